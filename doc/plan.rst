@@ -1,0 +1,409 @@
+FRANGIPANI-DRX specification
+============================
+
+FRANGIPANI-DRX is the receive baseband of an underwater acoustic modem. It
+captures one zero-padded OFDM packet at a time, measures the packet's time
+compression from its preamble and postamble sweeps, resamples and transforms
+each of the seven data blocks, estimates the channel and its slope, cancels
+inter-carrier interference and streams soft QPSK symbols to the channel
+decoder. The block is one flat level, ``frangipani_drx``, in IHP SG13G2,
+closed at 128 MHz (7.8125 ns) at the slow corner (1.08 V, 125 C).
+
+The arithmetic of each unit is given in its own chapter under ``doc/units``.
+Ports and registers are in the interface specification (``doc/interface.rst``).
+Every narrowing in the datapath rounds half to even and saturates, and the
+Python reference model in ``model/drx`` is bit-exact to the RTL.
+
+Packet and numerology
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - input rate
+     - 10 kHz in service, one sample every fourth core cycle at most in replay
+   * - transform
+     - N = 512 over 8 kHz, 15.625 Hz spacing, 640 input samples a symbol
+   * - block
+     - 640 symbol samples and 128 zero samples (768)
+   * - sweep
+     - 256 samples, linear FM from -4 kHz to +4 kHz, the same at both ends
+   * - packet
+     - sweep, 128 zero samples, seven blocks, sweep
+   * - nominal peak distance
+     - 5,760 input samples (last sample of one sweep to the last of the other)
+   * - subcarriers
+     - pilots at k mod 4 = 0 (128), nulls at k mod 16 = 2 (32), data elsewhere (352)
+   * - compression range
+     - abs(a) up to 2^-7
+   * - postamble window
+     - 5,715 to 5,805 samples after the preamble peak
+
+Pilot i (subcarrier k = 4i) carries p_i = (1 - 2 b[2i]) + j (1 - 2 b[2i+1]),
+where b is the output of PRBS7 (x^7 + x^6 + 1, register seeded with all ones,
+output bit 6 of the register before each shift). Data subcarriers carry QPSK.
+
+Time is measured in input samples. The sync places the preamble peak P1 and
+the postamble peak P2 to 1/16 sample and gives D = P2 - P1 in sixteenths of a
+sample. The packet's scale is u = D / 92,160, the input samples per nominal
+sample. Block b (0 to 6) starts at t_b = P1 + (129 + 768 b) u, and its outputs
+are spaced 1.25 u apart before the Doppler-rate term. After resampling, the
+carrier's own Doppler shift leaves a rotation of fc (92,160 - D) / 92,160 Hz,
+where fc is the carrier frequency register, which the rotator removes before
+the residual search.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+     - chapter
+   * - sync
+     - ``drx_sync``
+     - correlation against the sweep, peak rule, fit to 1/16 sample,
+       postamble window, preamble candidates, compression factor
+     - units/sync.rst
+   * - packet buffer
+     - ``drx_pbuf``
+     - six 512x64 banks, sample input register, write pointer, 12-sample reads
+     - units/resampler.rst
+   * - resampler
+     - ``drx_resamp``
+     - two lanes, 8 taps, 64 phases, fractional-time loop, 10-sample window,
+       prefetch queue, tail fold
+     - units/resampler.rst
+   * - transform engine
+     - ``drx_fft``
+     - rotator, null-energy search over eight candidates, 512-point transform
+     - units/fft.rst
+   * - pilot estimator and chain head
+     - ``drx_pilot``
+     - channel, slope, block exponent, one-tap decisions, the subcarrier stream
+     - units/chain.rst
+   * - canceller stage
+     - ``drx_ici``
+     - one cancellation iteration on the stream, ``ICI_STAGES`` instances
+     - units/chain.rst
+   * - output
+     - ``drx_out``
+     - scaling, rounding to 10 bits, saturation count, skid buffer
+     - units/chain.rst
+   * - sequencer
+     - ``drx_seq``
+     - packet and block schedule, bank interlocks, clock-gate enables, counters
+     - units/control.rst
+   * - memories
+     - ``drx_fdmem``, ``drx_chmem``
+     - bank wrappers, request merge and registered read data
+     - units/control.rst
+   * - registers
+     - ``drx_regs``
+     - AXI4-Lite slave, register file, interrupt, fabric clock
+     - interface.rst
+   * - pass-through
+     - ``drx_pt``
+     - 128-bit bus, valid and credit, two register stages each way
+     - interface.rst
+   * - BIST access
+     - ``drx_bist``
+     - registered BIST port, grant, bank select, read-data multiplexer
+     - interface.rst
+
+Common rules
+------------
+
+Every unit runs on ``clk_core`` except ``drx_regs`` and ``drx_pt``, which run
+on ``clk_fabric``. Units take the synchronized active-low reset of their
+domain (``rst_n``, asynchronous assertion inside the unit is allowed since the
+synchronizer releases it on a clock edge). A unit that the sequencer idles
+gets its clock from its own ``cg_icg`` in the top, and the sequencer raises
+that gate's enable at least one cycle before the unit's start pulse.
+
+Complex values are packed with the real part in the upper half of a word and
+the imaginary part in the lower half. Signed values are two's complement.
+
+Memory requests
+~~~~~~~~~~~~~~~
+
+A memory request is a bundle of ``men``, ``wen``, ``addr`` and ``wdata``
+driven from a register of the requesting unit. The memory module registers
+the request beside the bank, the bank acts on the next edge, and the read
+data is registered beside the bank again. Read data therefore appears at the
+requester three cycles after the cycle in which it drove the request, and a
+write requested in cycle n is seen by a read requested in cycle n + 1. A
+requester that does not own a bank port drives its bundle to zero. The memory
+modules OR the bundles of all requesters, and an assertion checks that at
+most one requester drives ``men`` on a bank port in any cycle.
+
+.. list-table:: Bank ports and their requesters
+   :header-rows: 1
+
+   * - bank
+     - word
+     - requesters
+   * - FD0 (``u_fdmem.u_bank0``), ports A and B
+     - 512 x 32, time-domain sample m or transform work
+     - ``drx_resamp`` (write, tail fold), ``drx_fft``
+   * - FD1 (``u_fdmem.u_bank1``), ports A and B
+     - 512 x 32, Y[k] at address k after the transform
+     - ``drx_fft``, ``drx_pilot``
+   * - CH0, CH1 (``u_chmem.u_bank0``, ``u_bank1``)
+     - 256 x 64, subcarrier k at address k / 2 in CH(k mod 2); H in [63:32], G in [31:0]
+     - ``drx_pilot``
+   * - PB0 to PB5 (``u_pbuf.u_bank0`` to ``u_bank5``)
+     - 512 x 64, samples 12r + 2j (bits [31:0]) and 12r + 2j + 1 (bits [63:32]) in bank j, row r
+     - ``drx_pbuf`` (write), ``drx_resamp`` (read)
+
+The BIST port reaches every bank through ``drx_bist`` and the banks' own BIST
+pins, only while the sequencer is idle and capture is disarmed.
+
+Packet buffer ports
+~~~~~~~~~~~~~~~~~~~
+
+``drx_pbuf`` registers the sample port (``smp_valid_i``, ``smp_re_i``,
+``smp_im_i``) once, writes the registered sample at the write pointer while
+``capture`` is high, and passes it on to the sync with its buffer index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``smp_valid``, ``smp_re[15:0]``, ``smp_im[15:0]``
+     - in
+     - the top's sample port, unregistered
+   * - ``capture``
+     - in
+     - from the sequencer; a registered sample is written only while high
+   * - ``smp_valid_q``, ``smp_q[31:0]``, ``smp_index_q[12:0]``
+     - out
+     - the registered sample, and the buffer index (0 to 6,143) it was or would
+       have been written at; the pointer advances only on written samples
+   * - ``dropped``
+     - out
+     - pulse: a registered sample arrived while ``capture`` was low and
+       ``count_drops`` was high
+   * - ``count_drops``
+     - in
+     - from the sequencer, high while a packet is processed
+   * - ``rd_req``, ``rd_row[8:0]``
+     - in
+     - read one row of 12 samples
+   * - ``rd_data[383:0]``
+     - out
+     - sample 12r + i in bits [32i+31:32i], valid three cycles after the request
+   * - ``bist_*``, ``bank_dout[383:0]``
+     - in, out
+     - BIST pins of the six banks and their raw read data (see ``drx_bist``)
+
+Sync ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``smp_valid``, ``smp[31:0]``, ``smp_index[12:0]``
+     - in
+     - from ``drx_pbuf``
+   * - ``search``
+     - in
+     - high while capture is on and peaks may be accepted
+   * - ``threshold[7:0]``
+     - in
+     - shadowed threshold register
+   * - ``found``
+     - out
+     - pulse: a postamble was paired with a preamble; the fields below hold
+       until the next pulse
+   * - ``pre_pos[16:0]``
+     - out
+     - P1 as a buffer index with four fraction bits (0 to 6,144 x 16 - 1)
+   * - ``dist[16:0]``
+     - out
+     - D, in sixteenths of a sample
+   * - ``scale[25:0]``
+     - out
+     - u, unsigned with 24 fraction bits, round half to even of D x 2^24 / 92,160
+   * - ``miss``
+     - out
+     - pulse: a preamble candidate's postamble window ended with no peak
+
+Resampler ports
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``start``, ``block[2:0]``
+     - in
+     - resample block b into FD0
+   * - ``pre_pos[16:0]``, ``scale[25:0]``, ``rate[23:0]``
+     - in
+     - held by the sequencer for the whole packet; ``rate`` is signed
+   * - ``done``
+     - out
+     - pulse: the last write of the block (tail fold included) has been requested
+   * - ``rd_req``, ``rd_row[8:0]``, ``rd_data[383:0]``
+     - out, out, in
+     - packet buffer read port
+   * - ``fd0_a_*``, ``fd0_b_*``
+     - out, in
+     - FD0 request bundles and read data
+
+Transform engine ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``search_start``, ``dist[16:0]``, ``carrier[15:0]``
+     - in
+     - rotate and search the block in FD0; ``carrier`` is in hertz
+   * - ``search_done``, ``cand[2:0]``
+     - out
+     - pulse and the winning candidate (held)
+   * - ``fft_start``
+     - in
+     - transform FD0 with the winning rotation, ending in FD1; the sequencer
+       gives it only when FD1 is free
+   * - ``fft_done``
+     - out
+     - pulse: the last write into FD1 has been requested
+   * - ``fd0_a_*``, ``fd0_b_*``, ``fd1_a_*``, ``fd1_b_*``
+     - out, in
+     - request bundles and read data
+
+Chain stream
+~~~~~~~~~~~~
+
+The pilot estimator's chain head sends each block as one contiguous stream
+of items, one in every advancing cycle, and every stage and the output stage
+shift on every advancing cycle. The global ``advance`` comes from ``drx_out``;
+when it is low every register of the chain holds. The stream of a block is
+3S items of the block's end (k = 512 - 3S to 511, ``ext`` set), the 512
+subcarriers in order, then 3S items of its start (k = 0 to 3S - 1, ``ext``
+set), where S is ``ICI_STAGES``. A window position outside the stream (the
+cycles before the first item and after the last) reads as zero.
+
+.. list-table:: Stream item
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``valid``
+     - 1
+     - an item is present
+   * - ``k``
+     - 9
+     - subcarrier
+   * - ``kind``
+     - 2
+     - 0 data, 1 pilot, 2 null
+   * - ``ext``
+     - 1
+     - wrapped item; its output is dropped
+   * - ``last``
+     - 1
+     - k = 511 of the block (not an ``ext`` item)
+   * - ``final``
+     - 1
+     - the block is the packet's last
+   * - ``exp``
+     - 4
+     - the block exponent
+   * - ``y``
+     - 32
+     - Y[k] from FD1
+   * - ``h``
+     - 32
+     - channel H[k]
+   * - ``g``
+     - 32
+     - slope G[k]
+   * - ``d``
+     - 4
+     - decision, real in [3:2] and imaginary in [1:0], each -1, 0 or +1 as
+       2-bit two's complement; pilots carry p_i, nulls zero
+
+A canceller stage passes ``y``, ``h``, ``g`` and the flags on unchanged and
+replaces ``d``. It also gives ``s``, the equalized soft value (two signed
+33-bit halves, s = Y' conj(H) with Y' the cancelled observation), which only
+the output stage reads from the last stage. The output stage sends data
+subcarriers that are not ``ext`` as
+``soft = sat10(rhe(s / 2^exp))`` with ``soft_exp_o = exp``. The block
+exponent is exp = min(15, max(0, L - 9)), where L is the bit length of the
+mean pilot power floor(sum |H_p|^2 / 128).
+
+Control ports of the chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - port
+     - meaning
+   * - ``drx_pilot``
+     - ``start``, ``first``, ``final``
+     - estimate block b from FD1 (``first`` for b = 0, when the slope is zero),
+       then stream it
+   * - ``drx_pilot``
+     - ``fd1_free``
+     - pulse: the chain head has read FD1 for the last time in this block
+   * - ``drx_pilot``
+     - ``done``
+     - pulse: the last item has been sent
+   * - ``drx_out``
+     - ``block_end``
+     - pulse: the soft symbol with ``soft_last_o`` has been taken
+   * - ``drx_out``
+     - ``saturated``
+     - pulse: a sent soft symbol had a saturated half
+
+Schedule
+--------
+
+The sequencer runs one block at a time through the transform engine, and the
+pilot estimator and the chain work on the previous block meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (per block)
+     - banks
+     - cycles
+   * - resample 614 outputs, two a cycle, and fold the tail
+     - packet buffer to FD0
+     - about 360
+   * - eight null-energy passes
+     - FD0, both ports reading
+     - about 2,300
+   * - transform with the winning candidate, 9 stages
+     - FD0 and FD1 in turn
+     - about 2,400
+   * - pilot estimation, then the chain, one subcarrier a cycle
+     - FD1, CH0 and CH1
+     - about 1,300, under the next block's first two steps
+
+The transform of block b + 1 starts only after ``fd1_free`` of block b. The
+pilot estimation of block b + 1 starts only after ``done`` of block b.
+Capture stops when the sync reports ``found`` and restarts when the last soft
+symbol of the packet has been taken, so the single-port packet buffer never
+reads and writes at once.
