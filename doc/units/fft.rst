@@ -1,0 +1,389 @@
+Transform engine
+================
+
+The transform engine ``drx_fft`` turns the 512 time-domain samples that the
+resampler leaves in FD0 into the 512 subcarriers Y[k] that the pilot
+estimator reads from FD1. It first removes the carrier's Doppler shift and
+searches eight residual carrier-offset candidates by the energy that each
+leaves on the null subcarriers. It then rotates the block by the winning
+candidate on the fly and runs a radix-2 decimation-in-time transform of nine
+stages, one butterfly a cycle, between FD0 and FD1. The unit is placed in
+band F between the pin edges of the two banks.
+
+All arithmetic is on integers and is reproduced exactly by the reference
+model ``model/drx/fft.py``. Every narrowing rounds half to even and
+saturates to 16 bits.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - gated core clock and the core reset, active low
+   * - ``search_start``
+     - in
+     - pulse: rotate and search the block in FD0
+   * - ``distance[16:0]``, ``carrier[15:0]``
+     - in
+     - D in sixteenths of a sample and fc in hertz, sampled with
+       ``search_start``
+   * - ``search_done``
+     - out
+     - pulse: ``cand`` holds the winner of this search
+   * - ``cand[2:0]``
+     - out
+     - winning candidate, held until the next ``search_done``
+   * - ``fft_start``
+     - in
+     - pulse: transform FD0 with the winning rotation into FD1
+   * - ``fft_done``
+     - out
+     - pulse in the cycle after the last write request into FD1
+   * - ``fd0_a_men``, ``fd0_a_wen``, ``fd0_a_addr[8:0]``, ``fd0_a_wdata[31:0]``
+     - out
+     - request bundle of FD0 port A, all zero while the port is unused
+   * - ``fd0_a_rdata[31:0]``
+     - in
+     - read data of FD0 port A, three cycles after the request
+   * - ``fd0_b_*``, ``fd1_a_*``, ``fd1_b_*``
+     - out, in
+     - the same for FD0 port B and both ports of FD1
+
+The specification names the distance port ``dist``, which is a SystemVerilog
+keyword, so the port is called ``distance``. Samples and results are complex
+words with the real part in bits [31:16] and the imaginary part in bits
+[15:0].
+
+Rotation
+--------
+
+Sample x[m] of the block is rotated by x'[m] = x[m] exp(-j 2 pi phi m),
+where the step phi in cycles a sample is the coarse step plus a candidate.
+Phases are unsigned 32-bit fractions of a cycle and wrap.
+
+The coarse step removes the rotation fc (92,160 - D) / 92,160 Hz that the
+carrier's own Doppler shift leaves after resampling. In units of 2^-32 cycle
+a sample it is computed once per search as
+
+.. code-block:: text
+
+   P      = fc * (92160 - D)                       signed, 34 bits
+   coarse = rhe(P * 24433592, 22) mod 2^32
+
+where 24,433,592 is round(2^37 / 5,625), since 2^32 / (92,160 x 8,000) is
+2^15 / 5,625. The product P x 24,433,592 is exact in 60 bits. Both
+multiplications are done by shift and add, one multiplier bit a cycle, so
+the coarse step is ready 43 cycles after ``search_start`` and costs one
+60-bit adder.
+
+Candidate i (0 to 7) adds c_i = (i - 3.5) / 4,096 cycle a sample, which is
+(2i - 7) x 2^19 in phase units. The candidates are eighth-bin steps from
+-0.4375 to +0.4375 bin. The rotation step of candidate i is
+
+.. code-block:: text
+
+   step_i = (coarse + (2i - 7) * 2^19) mod 2^32
+
+The phase of sample m is computed directly rather than accumulated, because
+the transform reads the samples in bit-reversed order. The table index is
+the top 11 bits of the phase, and the added 2^20 rounds it to the nearest
+1/2,048 cycle:
+
+.. code-block:: text
+
+   n(m) = ((2^20 + m * step) mod 2^32) >> 21
+
+The sine table holds C[r] = round(2^15 cos(2 pi r / 2,048)) and
+S[r] = round(2^15 sin(2 pi r / 2,048)) for r = 0 to 256, the first octant
+and its end point, as 16-bit unsigned values (C[0] is 32,768). Index n is
+folded with its octant o = n[10:8] and offset r = n[7:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - octant
+     - table entry
+     - cos
+     - sin
+   * - 0
+     - r
+     - C
+     - S
+   * - 1
+     - 256 - r
+     - S
+     - C
+   * - 2
+     - r
+     - -S
+     - C
+   * - 3
+     - 256 - r
+     - -C
+     - S
+   * - 4
+     - r
+     - -C
+     - -S
+   * - 5
+     - 256 - r
+     - -S
+     - -C
+   * - 6
+     - r
+     - S
+     - -C
+   * - 7
+     - 256 - r
+     - C
+     - -S
+
+The coefficients are 17-bit signed. The rotated sample is
+
+.. code-block:: text
+
+   re' = sat16(rhe(re * cos + im * sin, 15))
+   im' = sat16(rhe(im * cos - re * sin, 15))
+
+The largest phase error of the rounded index is 1/4,096 cycle, which leaves
+rotation noise about 61 dB under the signal. The hardware forms each product
+from three multiplications, cos (re + im), im (cos - sin) and re (cos + sin),
+which give the same integers as the four-product form.
+
+Null-energy search
+------------------
+
+The nulls sit at k mod 16 = 2. If the rotated block is also shifted down by
+two bins, the nulls land on the 32 bins k mod 16 = 0, and their energy is 32
+times the energy of the block folded modulo 32 in time (Parseval on the
+32-point transform). The shift is folded into the rotation, so the search of
+candidate i rotates with step_i + 2^24 and sums
+
+.. code-block:: text
+
+   z[p] = sum over l = 0..15 of x'[p + 32 l]       p = 0..31
+   E_i  = sum over p of (re z[p])^2 + (im z[p])^2
+
+The sums are exact. z[p] has 20-bit signed halves, a square is at most 2^38,
+and E_i fits 45 bits unsigned, so nothing is narrowed. The winner is the
+candidate with the least E_i, and the lowest index wins a tie. ``cand``
+changes only with ``search_done``.
+
+A pass reads the whole block once with both ports of FD0. Port A reads
+m = p + 32 l for p = 0 to 15 and port B reads m + 16, l running fastest,
+so each port completes one z[p] every 16 cycles. Each lane has its own
+accumulator, and a completed pair is copied to a holding register from which
+one serial squarer takes the four halves in four cycles. A pass issues 256
+reads and then drains for 15 cycles until the energy is complete, so that the
+next candidate starts from a cleared accumulator. A pass takes 271 cycles.
+
+Transform
+---------
+
+The transform is radix-2 decimation in time, in place in address but
+ping-ponging between the banks. Stage s (1 to 9) reads one bank with both
+ports and writes the other bank with both ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - reads
+     - writes
+   * - 1
+     - FD0 at bit-reversed addresses, rotated by step of ``cand``
+     - FD1
+   * - 2, 4, 6, 8
+     - FD1
+     - FD0
+   * - 3, 5, 7, 9
+     - FD0
+     - FD1
+
+Butterfly j (0 to 255) of stage s has span h = 2^(s - 1), k = j mod h,
+top i0 = 2h floor(j / h) + k and bottom i1 = i0 + h. It reads the top on
+port A and the bottom on port B, and writes them back at the same addresses
+in the other bank. Stage 1 reads x[rev9(i0)] and x[rev9(i1)], which are
+m = rev8(j) and m + 256, so the rotation phase of port B is that of port A
+plus 256 step. After stage 9, FD1 holds Y[k] at address k.
+
+The twiddle of butterfly j is W512^e = exp(-j 2 pi e / 512) with
+e = k 2^(9 - s). It comes from the rotation's table at index n = 4e, so
+twiddles have the same 16-bit quantization. Stage 1 has no twiddle. Its
+rotated inputs a' and b' are already 16-bit. With p = b x W at full
+precision (p = 2^15 b' in stage 1), the outputs are
+
+.. code-block:: text
+
+   y0 = sat16(rhe(2^15 a + p, 15 + g_s))
+   y1 = sat16(rhe(2^15 a - p, 15 + g_s))
+
+applied to real and imaginary parts alike. The scaling g_s is 1 in stages
+1, 2, 4, 6 and 8 and 0 in stages 3, 5, 7 and 9, so Y[k] is the transform of
+the rotated block divided by 32.
+
+Scaling
+~~~~~~~
+
+An unscaled stage raises the rms of an OFDM block by the square root of 2
+and a halving stage lowers it by the same factor. With the halvings above
+the rms of every stage output stays at or below 0.71 sigma, where sigma is
+the rms of one half of the input, and the output is at 0.71 sigma. At
+-6 dBFS (rms magnitude 2^15 x 10^(-6/20), sigma = 11,612) no stage output
+exceeds 8,211 rms, so a stage clips only values beyond four times its rms.
+Halving every stage instead would leave the output at sigma / 22.6, which
+is the loss of 4.5 bits that this choice avoids.
+
+Every halving adds rounding noise of 1/8 LSB squared. Propagated to the
+output, the five halvings and the rotation give about 1.2 LSB squared per
+half. At -50 dBFS (sigma = 73.5) the output is 52 LSB rms, about 33 dB above
+this noise. Halving in every stage would give about 16 dB.
+
+The rotation can raise a half by up to the square root of 2, and it is
+narrowed to 16 bits, so at -6 dBFS the rotator saturates about as often as
+the input is itself clipped. The table gives the model's error power
+relative to the output, against a floating-point transform of the rotated
+samples (the stages alone) and of the input samples (rotation and stages),
+averaged over four OFDM blocks a level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - output rms a half
+     - rotated halves saturated
+     - error of the stages
+     - error of rotation and stages
+   * - -6 dBFS
+     - 8,174
+     - 0.37%
+     - -77.6 dB
+     - -37.6 dB
+   * - -30 dBFS
+     - 518
+     - 0
+     - -53.9 dB
+     - -53.1 dB
+   * - -50 dBFS
+     - 52
+     - 0
+     - -33.8 dB
+     - -33.6 dB
+
+Pipeline
+--------
+
+Reads and writes are requested from registers. Every read of a pass or a
+stage follows the same pipeline, counted in cycles after the cycle r in
+which the read request is driven:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - r
+     - read request, phase 2^20 + m step of port A
+   * - r + 1
+     - phase of port B, twiddle index
+   * - r + 2
+     - table lookup
+   * - r + 3
+     - octant fold, read data arrives
+   * - r + 4
+     - three products a lane
+   * - r + 5
+     - real and imaginary sums
+   * - r + 6
+     - rounding of the rotated samples
+   * - r + 7
+     - fold accumulators (search), butterfly sums (transform)
+   * - r + 8
+     - rounding of the butterfly outputs
+   * - r + 9
+     - write request (transform)
+
+A stage issues its 256 reads in 256 consecutive cycles. The next stage reads
+what this one wrote, so its first read is requested in the cycle after the
+last write request. A stage then takes 265 cycles.
+
+Control
+-------
+
+``search_start`` and ``fft_start`` are accepted while the unit is idle or
+holding after a search, and ignored otherwise (an assertion flags them). The
+unit holds after ``search_done`` until ``fft_start``, reading nothing. The
+sequencer gives ``fft_start`` only when FD1 is free. A transform without a
+search in between uses the last search's coarse step and ``cand``.
+
+.. list-table:: Cycles from the start pulse
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - coarse step
+     - 43
+   * - one candidate pass
+     - 271
+   * - search, ``search_start`` to ``search_done``
+     - 2,212
+   * - one transform stage
+     - 265
+   * - transform, ``fft_start`` to ``fft_done``
+     - 2,387
+
+Verification
+------------
+
+The unit test ``unit-fft`` loads FD0 in a bench memory that keeps the
+three-cycle read latency, runs a search and a transform, and compares
+``cand``, the eight energies, the coarse step and the whole of FD1 with the
+model bit for bit. Its blocks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - content
+   * - OFDM
+     - random QPSK on data and pilots, zero nulls, at -6, -30 and -50 dBFS,
+       with a residual offset within 0.44 bin and the Doppler shift of a
+       carrier (fc between 20 and 30 kHz, abs(a) up to 2^-7)
+   * - random
+     - uniform 16-bit samples, which saturate the rotation and the stages
+   * - extremes
+     - fc 65,535 with D = 0 and D = 131,071, for the width of the coarse step
+   * - constant
+     - an all-zero block (every energy equal, candidate 0 wins) and a
+       full-scale block of -32,768 in both halves
+
+In the model, a floating-point check generates OFDM blocks over the whole
+residual range and requires the search to pick the candidate nearest the
+true residual, allowing either neighbor within 0.01 bin of a midpoint.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``unit-fft``, eleven blocks against the model
+     - pass, bit-exact
+   * - search against the true residual, 48 blocks
+     - 48 pass
+   * - synthesis at the slow corner, 7.8125 ns
+     - worst slack +2.14 ns (fold of the table output into the coefficient sums)
+   * - cells
+     - 20,943, of them 1,669 registers
+
+The cell count is well above the estimate of 14,000. A 16 x 18 multiplier
+alone maps to about 1,340 cells, and the unit has six of them in the two
+lanes, one 9 x 32 multiplier for the phase and a 20-bit squarer.

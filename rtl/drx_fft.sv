@@ -1,0 +1,414 @@
+module drx_fft (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        search_start,
+    input  logic [16:0] distance,
+    input  logic [15:0] carrier,
+    output logic        search_done,
+    output logic [2:0]  cand,
+    input  logic        fft_start,
+    output logic        fft_done,
+
+    output logic        fd0_a_men,
+    output logic        fd0_a_wen,
+    output logic [8:0]  fd0_a_addr,
+    output logic [31:0] fd0_a_wdata,
+    input  logic [31:0] fd0_a_rdata,
+    output logic        fd0_b_men,
+    output logic        fd0_b_wen,
+    output logic [8:0]  fd0_b_addr,
+    output logic [31:0] fd0_b_wdata,
+    input  logic [31:0] fd0_b_rdata,
+    output logic        fd1_a_men,
+    output logic        fd1_a_wen,
+    output logic [8:0]  fd1_a_addr,
+    output logic [31:0] fd1_a_wdata,
+    input  logic [31:0] fd1_a_rdata,
+    output logic        fd1_b_men,
+    output logic        fd1_b_wen,
+    output logic [8:0]  fd1_b_addr,
+    output logic [31:0] fd1_b_wdata,
+    input  logic [31:0] fd1_b_rdata
+);
+
+    typedef enum logic [2:0] {
+        IDLE,
+        COARSE,
+        PASS,
+        DRAIN,
+        HOLD,
+        STAGE,
+        FLUSH
+    } state_t;
+
+    localparam logic [31:0] FIRST_CANDIDATE = 32'hffc8_0000;
+    localparam logic [31:0] BIN_SHIFT_TWO = 32'h0100_0000;
+    localparam logic [31:0] INDEX_ROUNDING = 32'h0010_0000;
+
+    state_t      state;
+    logic [7:0]  count;
+    logic [2:0]  candidate;
+    logic [3:0]  stage;
+    logic [31:0] step;
+    logic [2:0]  leader;
+    logic [44:0] leader_energy;
+    logic        final_write;
+
+    logic        accept;
+    logic        coarse_done;
+    logic [31:0] coarse;
+    logic        null_done;
+    logic [44:0] energy;
+    logic        better;
+    logic        searching;
+    logic        transforming;
+    logic        rotating;
+    logic        issuing;
+    logic        write_end;
+
+    assign accept = (state == IDLE) || (state == HOLD);
+    assign searching = (state == PASS) || (state == DRAIN);
+    assign transforming = (state == STAGE) || (state == FLUSH);
+    assign rotating = searching || (transforming && stage == 4'd1);
+    assign issuing = (state == PASS) || (state == STAGE);
+    assign better = (candidate == 3'd0) || (energy < leader_energy);
+
+    drx_fft_coarse u_coarse (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .start   (accept && search_start),
+        .distance    (distance),
+        .carrier (carrier),
+        .done    (coarse_done),
+        .coarse  (coarse)
+    );
+
+    // sequence
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            count <= '0;
+            candidate <= '0;
+            stage <= 4'd1;
+            step <= '0;
+            leader <= '0;
+            leader_energy <= '0;
+            cand <= '0;
+            search_done <= 1'b0;
+            fft_done <= 1'b0;
+            final_write <= 1'b0;
+        end else begin
+            search_done <= 1'b0;
+            fft_done <= final_write;
+            final_write <= 1'b0;
+            case (state)
+                IDLE, HOLD: begin
+                    if (search_start) begin
+                        state <= COARSE;
+                    end else if (fft_start) begin
+                        state <= STAGE;
+                        stage <= 4'd1;
+                        count <= '0;
+                        step <= coarse + {9'd0, cand, 20'd0} + FIRST_CANDIDATE;
+                    end
+                end
+                COARSE: begin
+                    if (coarse_done) begin
+                        state <= PASS;
+                        count <= '0;
+                        candidate <= '0;
+                        step <= coarse + FIRST_CANDIDATE + BIN_SHIFT_TWO;
+                    end
+                end
+                PASS: begin
+                    count <= count + 8'd1;
+                    if (count == 8'd255) begin
+                        state <= DRAIN;
+                    end
+                end
+                DRAIN: begin
+                    if (null_done) begin
+                        if (better) begin
+                            leader <= candidate;
+                            leader_energy <= energy;
+                        end
+                        if (candidate == 3'd7) begin
+                            state <= HOLD;
+                            search_done <= 1'b1;
+                            cand <= better ? candidate : leader;
+                        end else begin
+                            state <= PASS;
+                            count <= '0;
+                            candidate <= candidate + 3'd1;
+                            step <= step + 32'h0010_0000;
+                        end
+                    end
+                end
+                STAGE: begin
+                    count <= count + 8'd1;
+                    if (count == 8'd255) begin
+                        state <= FLUSH;
+                    end
+                end
+                FLUSH: begin
+                    if (write_end) begin
+                        if (stage == 4'd9) begin
+                            state <= IDLE;
+                            final_write <= 1'b1;
+                        end else begin
+                            state <= STAGE;
+                            stage <= stage + 4'd1;
+                            count <= '0;
+                        end
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // butterfly addresses
+    logic [8:0] span;
+    logic [8:0] low_mask;
+    logic [8:0] issue_top;
+    logic [8:0] issue_bottom;
+    logic [7:0] reversed;
+
+    assign span = 9'd1 << (stage - 4'd1);
+    assign low_mask = span - 9'd1;
+
+    always_comb begin
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            reversed[bit_index] = count[7 - bit_index];
+        end
+    end
+
+    always_comb begin
+        if (searching) begin
+            issue_top = {count[3:0], 1'b0, count[7:4]};
+            issue_bottom = {count[3:0], 1'b1, count[7:4]};
+        end else if (stage == 4'd1) begin
+            issue_top = {1'b0, reversed};
+            issue_bottom = {1'b1, reversed};
+        end else begin
+            issue_top = (({1'b0, count} & ~low_mask) << 1) | ({1'b0, count} & low_mask);
+            issue_bottom = issue_top | span;
+        end
+    end
+
+    logic [7:0] write_count;
+    logic [8:0] write_top;
+    logic [8:0] write_bottom;
+
+    assign write_top = (({1'b0, write_count} & ~low_mask) << 1) | ({1'b0, write_count} & low_mask);
+    assign write_bottom = write_top | span;
+
+    // read tags, index 0 is the request cycle
+    logic [8:0] tag_valid;
+    logic [7:0] tag_first;
+    logic [7:0] tag_last;
+    logic [8:0] tag_end;
+    logic [8:0] sample_index;
+    logic [7:0] butterfly;
+    logic [7:0] butterfly_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_valid <= '0;
+            tag_first <= '0;
+            tag_last <= '0;
+            tag_end <= '0;
+            sample_index <= '0;
+            butterfly <= '0;
+            butterfly_q <= '0;
+        end else begin
+            tag_valid <= {tag_valid[7:0], issuing};
+            tag_first <= {tag_first[6:0], count[3:0] == 4'd0};
+            tag_last <= {tag_last[6:0], count[3:0] == 4'd15};
+            tag_end <= {tag_end[7:0], count == 8'd255};
+            sample_index <= issue_top;
+            butterfly <= count;
+            butterfly_q <= butterfly;
+        end
+    end
+
+    // phases and table indices
+    logic [31:0] phase_a;
+    logic [31:0] phase_b;
+    logic [10:0] index_a;
+    logic [10:0] index_b;
+    logic [7:0]  twiddle_k;
+    logic [10:0] twiddle;
+
+    assign phase_b = phase_a + (searching ? step << 4 : step << 8);
+    assign twiddle_k = butterfly_q & low_mask[7:0];
+    assign twiddle = 11'({3'd0, twiddle_k} << (4'd11 - stage));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_a <= '0;
+            index_a <= '0;
+            index_b <= '0;
+        end else begin
+            phase_a <= INDEX_ROUNDING + 32'(sample_index * step);
+            index_a <= rotating ? phase_a[31:21] : 11'd0;
+            index_b <= rotating ? phase_b[31:21] : twiddle;
+        end
+    end
+
+    // read data
+    logic [31:0] sample_a;
+    logic [31:0] sample_b;
+    logic        read_fd1;
+
+    assign read_fd1 = transforming && !stage[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_a <= '0;
+            sample_b <= '0;
+        end else begin
+            sample_a <= read_fd1 ? fd1_a_rdata : fd0_a_rdata;
+            sample_b <= read_fd1 ? fd1_b_rdata : fd0_b_rdata;
+        end
+    end
+
+    // rotation and twiddle lanes
+    logic [31:0]        rotated_a;
+    logic signed [32:0] product_a_re;
+    logic signed [32:0] product_a_im;
+    logic [31:0]        rotated_b;
+    logic signed [32:0] product_b_re;
+    logic signed [32:0] product_b_im;
+
+    drx_fft_lane u_lane_a (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .index      (index_a),
+        .sample     (sample_a),
+        .product_re (product_a_re),
+        .product_im (product_a_im),
+        .rotated    (rotated_a)
+    );
+
+    drx_fft_lane u_lane_b (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .index      (index_b),
+        .sample     (sample_b),
+        .product_re (product_b_re),
+        .product_im (product_b_im),
+        .rotated    (rotated_b)
+    );
+
+    // null energy
+    drx_fft_null u_null (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .clear    (issuing && searching && count == 8'd0),
+        .valid    (tag_valid[7] && searching),
+        .first    (tag_first[7]),
+        .last     (tag_last[7]),
+        .pass_end (tag_end[7]),
+        .sample_a (rotated_a),
+        .sample_b (rotated_b),
+        .energy   (energy),
+        .done     (null_done)
+    );
+
+    // butterfly
+    logic signed [32:0] bottom_re;
+    logic signed [32:0] bottom_im;
+    logic [31:0]        sum;
+    logic [31:0]        difference;
+    logic               halve;
+
+    assign bottom_re = rotating ? 33'($signed(rotated_b[31:16])) <<< 15 : product_b_re;
+    assign bottom_im = rotating ? 33'($signed(rotated_b[15:0])) <<< 15 : product_b_im;
+    assign halve = (stage == 4'd1) || !stage[0];
+
+    drx_fft_butterfly u_butterfly (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .top        (rotated_a),
+        .bottom_re  (bottom_re),
+        .bottom_im  (bottom_im),
+        .halve      (halve),
+        .sum        (sum),
+        .difference (difference)
+    );
+
+    // requests
+    logic write_valid;
+    logic write_fd0;
+    logic read_fd0_now;
+    logic read_fd1_now;
+
+    assign write_valid = tag_valid[8] && transforming;
+    assign write_fd0 = !stage[0];
+    assign write_end = write_valid && tag_end[8];
+    assign read_fd0_now = issuing && (searching || stage[0]);
+    assign read_fd1_now = issuing && transforming && !stage[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_count <= '0;
+        end else if (write_valid) begin
+            write_count <= write_count + 8'd1;
+        end
+    end
+
+    logic [42:0] request_a_read;
+    logic [42:0] request_b_read;
+    logic [42:0] request_a_write;
+    logic [42:0] request_b_write;
+
+    assign request_a_read = {2'b10, issue_top, 32'd0};
+    assign request_b_read = {2'b10, issue_bottom, 32'd0};
+    assign request_a_write = {2'b11, write_top, sum};
+    assign request_b_write = {2'b11, write_bottom, difference};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            {fd0_a_men, fd0_a_wen, fd0_a_addr, fd0_a_wdata} <= '0;
+            {fd0_b_men, fd0_b_wen, fd0_b_addr, fd0_b_wdata} <= '0;
+            {fd1_a_men, fd1_a_wen, fd1_a_addr, fd1_a_wdata} <= '0;
+            {fd1_b_men, fd1_b_wen, fd1_b_addr, fd1_b_wdata} <= '0;
+        end else begin
+            if (read_fd0_now) begin
+                {fd0_a_men, fd0_a_wen, fd0_a_addr, fd0_a_wdata} <= request_a_read;
+                {fd0_b_men, fd0_b_wen, fd0_b_addr, fd0_b_wdata} <= request_b_read;
+            end else if (write_valid && write_fd0) begin
+                {fd0_a_men, fd0_a_wen, fd0_a_addr, fd0_a_wdata} <= request_a_write;
+                {fd0_b_men, fd0_b_wen, fd0_b_addr, fd0_b_wdata} <= request_b_write;
+            end else begin
+                {fd0_a_men, fd0_a_wen, fd0_a_addr, fd0_a_wdata} <= '0;
+                {fd0_b_men, fd0_b_wen, fd0_b_addr, fd0_b_wdata} <= '0;
+            end
+            if (read_fd1_now) begin
+                {fd1_a_men, fd1_a_wen, fd1_a_addr, fd1_a_wdata} <= request_a_read;
+                {fd1_b_men, fd1_b_wen, fd1_b_addr, fd1_b_wdata} <= request_b_read;
+            end else if (write_valid && !write_fd0) begin
+                {fd1_a_men, fd1_a_wen, fd1_a_addr, fd1_a_wdata} <= request_a_write;
+                {fd1_b_men, fd1_b_wen, fd1_b_addr, fd1_b_wdata} <= request_b_write;
+            end else begin
+                {fd1_a_men, fd1_a_wen, fd1_a_addr, fd1_a_wdata} <= '0;
+                {fd1_b_men, fd1_b_wen, fd1_b_addr, fd1_b_wdata} <= '0;
+            end
+        end
+    end
+
+    // protocol checks
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            start_accepted: assert (!(search_start || fft_start) || accept)
+                else $error("drx_fft: start pulse while busy");
+            bank_read_write: assert (!(read_fd0_now && write_valid && write_fd0) && !(read_fd1_now && write_valid && !write_fd0))
+                else $error("drx_fft: read and write on one bank");
+        end
+    end
+
+endmodule

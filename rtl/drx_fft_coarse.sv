@@ -1,0 +1,82 @@
+module drx_fft_coarse (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        start,
+    input  logic [16:0] distance,
+    input  logic [15:0] carrier,
+    output logic        done,
+    output logic [31:0] coarse
+);
+
+    // round(2^37 / 5625), so that coarse = rhe(P * CONSTANT, 22)
+    localparam logic [24:0] CONSTANT = 25'd24433592;
+    localparam logic [17:0] NOMINAL = 18'd92160;
+
+    logic               busy;
+    logic               finish;
+    logic [5:0]         count;
+    logic signed [59:0] multiplicand;
+    logic [24:0]        multiplier;
+    logic signed [59:0] accumulator;
+    logic signed [59:0] partial;
+    logic signed [17:0] difference;
+
+    assign difference = NOMINAL - {1'b0, distance};
+    assign partial = multiplier[0] ? accumulator + multiplicand : accumulator;
+
+    // shift and add, carrier bits first, then the constant
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+            finish <= 1'b0;
+            count <= '0;
+            multiplicand <= '0;
+            multiplier <= '0;
+            accumulator <= '0;
+        end else begin
+            finish <= 1'b0;
+            if (start) begin
+                busy <= 1'b1;
+                count <= '0;
+                multiplicand <= 60'(difference);
+                multiplier <= {9'd0, carrier};
+                accumulator <= '0;
+            end else if (busy) begin
+                count <= count + 6'd1;
+                if (count == 6'd15) begin
+                    multiplicand <= partial;
+                    multiplier <= CONSTANT;
+                    accumulator <= '0;
+                end else begin
+                    multiplicand <= multiplicand <<< 1;
+                    multiplier <= multiplier >> 1;
+                    accumulator <= partial;
+                end
+                if (count == 6'd40) begin
+                    busy <= 1'b0;
+                    finish <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // round half to even by 2^22, keep 32 bits
+    logic [31:0] quotient;
+    logic        round_up;
+
+    assign quotient = accumulator[53:22];
+    assign round_up = accumulator[21] & ((|accumulator[20:0]) | accumulator[22]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done <= 1'b0;
+            coarse <= '0;
+        end else begin
+            done <= finish;
+            if (finish) begin
+                coarse <= quotient + 32'(round_up);
+            end
+        end
+    end
+
+endmodule

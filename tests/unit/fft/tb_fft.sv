@@ -1,0 +1,238 @@
+`timescale 1ns / 1ps
+
+module tb;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+
+    always #3.90625 clk = ~clk;
+
+    logic        search_start = 1'b0;
+    logic [16:0] distance = '0;
+    logic [15:0] carrier = '0;
+    logic        search_done;
+    logic [2:0]  cand;
+    logic        fft_start = 1'b0;
+    logic        fft_done;
+
+    logic        fd0_a_men;
+    logic        fd0_a_wen;
+    logic [8:0]  fd0_a_addr;
+    logic [31:0] fd0_a_wdata;
+    logic [31:0] fd0_a_rdata;
+    logic        fd0_b_men;
+    logic        fd0_b_wen;
+    logic [8:0]  fd0_b_addr;
+    logic [31:0] fd0_b_wdata;
+    logic [31:0] fd0_b_rdata;
+    logic        fd1_a_men;
+    logic        fd1_a_wen;
+    logic [8:0]  fd1_a_addr;
+    logic [31:0] fd1_a_wdata;
+    logic [31:0] fd1_a_rdata;
+    logic        fd1_b_men;
+    logic        fd1_b_wen;
+    logic [8:0]  fd1_b_addr;
+    logic [31:0] fd1_b_wdata;
+    logic [31:0] fd1_b_rdata;
+
+    drx_fft dut (.*);
+
+    bank_model u_fd0 (
+        .clk     (clk),
+        .a_men   (fd0_a_men),
+        .a_wen   (fd0_a_wen),
+        .a_addr  (fd0_a_addr),
+        .a_wdata (fd0_a_wdata),
+        .a_rdata (fd0_a_rdata),
+        .b_men   (fd0_b_men),
+        .b_wen   (fd0_b_wen),
+        .b_addr  (fd0_b_addr),
+        .b_wdata (fd0_b_wdata),
+        .b_rdata (fd0_b_rdata)
+    );
+
+    bank_model u_fd1 (
+        .clk     (clk),
+        .a_men   (fd1_a_men),
+        .a_wen   (fd1_a_wen),
+        .a_addr  (fd1_a_addr),
+        .a_wdata (fd1_a_wdata),
+        .a_rdata (fd1_a_rdata),
+        .b_men   (fd1_b_men),
+        .b_wen   (fd1_b_wen),
+        .b_addr  (fd1_b_addr),
+        .b_wdata (fd1_b_wdata),
+        .b_rdata (fd1_b_rdata)
+    );
+
+    // bundle rules
+    logic searching;
+    logic holding;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (fd0_a_men || {fd0_a_wen, fd0_a_addr, fd0_a_wdata} == '0) else $error("fd0 port A bundle not zero while idle");
+            assert (fd0_b_men || {fd0_b_wen, fd0_b_addr, fd0_b_wdata} == '0) else $error("fd0 port B bundle not zero while idle");
+            assert (fd1_a_men || {fd1_a_wen, fd1_a_addr, fd1_a_wdata} == '0) else $error("fd1 port A bundle not zero while idle");
+            assert (fd1_b_men || {fd1_b_wen, fd1_b_addr, fd1_b_wdata} == '0) else $error("fd1 port B bundle not zero while idle");
+            assert (!(searching && (fd1_a_men || fd1_b_men || fd0_a_wen || fd0_b_wen))) else $error("search touched FD1 or wrote FD0");
+            assert (!(holding && (fd0_a_men || fd0_b_men || fd1_a_men || fd1_b_men))) else $error("request while holding");
+            assert (!$isunknown({search_done, fft_done, fd0_a_men, fd0_b_men, fd1_a_men, fd1_b_men})) else $error("unknown control output");
+        end
+    end
+
+    string       directory;
+    int          case_count;
+    int          failures = 0;
+    int          file;
+    int          scanned;
+    int          cycle = 0;
+    logic [31:0] expected_coarse;
+    logic [2:0]  expected_cand;
+    logic [47:0] expected_energy [8];
+    logic [31:0] expected_fd1 [512];
+    int          energy_index;
+    int          failures_at_start;
+    int          search_cycles;
+    int          fft_cycles;
+
+    int          start_seen;
+    int          done_seen;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (search_start || fft_start) begin
+            start_seen <= cycle;
+        end
+        if (search_done || fft_done) begin
+            done_seen <= cycle;
+        end
+    end
+
+    // energies and coarse step as the passes finish
+    always @(posedge clk) begin
+        if (searching && dut.u_null.done) begin
+            if (energy_index < 8 && 48'(dut.u_null.energy) !== expected_energy[energy_index]) begin
+                $display("  energy %0d: %h, model %h", energy_index, dut.u_null.energy, expected_energy[energy_index]);
+                failures++;
+            end
+            energy_index++;
+        end
+        if (dut.u_coarse.done && dut.u_coarse.coarse !== expected_coarse) begin
+            $display("  coarse step %h, model %h", dut.u_coarse.coarse, expected_coarse);
+            failures++;
+        end
+    end
+
+    task automatic transform_and_compare(input int index);
+        int mismatches;
+        fft_start <= 1'b1;
+        @(posedge clk);
+        fft_start <= 1'b0;
+        while (!fft_done) begin
+            @(posedge clk);
+        end
+        repeat (3) @(posedge clk);
+        fft_cycles = done_seen - start_seen;
+        mismatches = 0;
+        for (int address = 0; address < 512; address++) begin
+            if (u_fd1.memory[address] !== expected_fd1[address]) begin
+                if (mismatches < 4) begin
+                    $display("  Y[%0d] %h, model %h", address, u_fd1.memory[address], expected_fd1[address]);
+                end
+                mismatches++;
+            end
+        end
+        if (mismatches != 0) begin
+            $display("  %0d of 512 outputs differ", mismatches);
+            failures++;
+        end
+    endtask
+
+    task automatic load_banks(input int index);
+        $readmemh($sformatf("%s/case%0d.fd0", directory, index), u_fd0.memory);
+        for (int address = 0; address < 512; address++) begin
+            u_fd1.memory[address] = 'x;
+        end
+    endtask
+
+    task automatic run_case(input int index);
+        failures_at_start = failures;
+
+        load_banks(index);
+        $readmemh($sformatf("%s/case%0d.fd1", directory, index), expected_fd1);
+        file = $fopen($sformatf("%s/case%0d.txt", directory, index), "r");
+        scanned = $fscanf(file, "%h %h %h %h", distance, carrier, expected_coarse, expected_cand);
+        for (int candidate = 0; candidate < 8; candidate++) begin
+            scanned = $fscanf(file, "%h", expected_energy[candidate]);
+        end
+        $fclose(file);
+
+        // search
+        energy_index = 0;
+        searching = 1'b1;
+        @(posedge clk);
+        search_start <= 1'b1;
+        @(posedge clk);
+        search_start <= 1'b0;
+        distance <= 'x;
+        carrier <= 'x;
+        while (!search_done) begin
+            @(posedge clk);
+        end
+        @(posedge clk);
+        search_cycles = done_seen - start_seen;
+        searching = 1'b0;
+        if (cand !== expected_cand) begin
+            $display("  cand %0d, model %0d", cand, expected_cand);
+            failures++;
+        end
+        if (energy_index != 8) begin
+            $display("  %0d energies seen", energy_index);
+            failures++;
+        end
+
+        // hold, then transform
+        holding = 1'b1;
+        repeat (20) @(posedge clk);
+        holding = 1'b0;
+        transform_and_compare(index);
+        $display("case%0d: cand %0d, search %0d cycles, transform %0d cycles, %s", index, cand, search_cycles,
+                 fft_cycles, failures == failures_at_start ? "ok" : "FAILED");
+    endtask
+
+    initial begin
+        searching = 1'b0;
+        holding = 1'b0;
+        if (!$value$plusargs("cases=%s", directory)) begin
+            $fatal(1, "no +cases=DIR");
+        end
+        file = $fopen({directory, "/count"}, "r");
+        scanned = $fscanf(file, "%d", case_count);
+        $fclose(file);
+
+        repeat (5) @(posedge clk);
+        rst_n <= 1'b1;
+        repeat (5) @(posedge clk);
+
+        for (int index = 0; index < case_count; index++) begin
+            run_case(index);
+        end
+
+        // a second transform of the last block reuses the held search result
+        failures_at_start = failures;
+        load_banks(case_count - 1);
+        transform_and_compare(case_count - 1);
+        $display("repeat transform of case%0d without a search, %s", case_count - 1,
+                 failures == failures_at_start ? "ok" : "FAILED");
+
+        if (failures == 0) begin
+            $display("PASS unit-fft: %0d cases bit-exact with the model", case_count);
+            $finish;
+        end else begin
+            $fatal(1, "FAIL unit-fft: %0d mismatches", failures);
+        end
+    end
+
+endmodule
