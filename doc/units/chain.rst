@@ -1,0 +1,412 @@
+Pilot estimator and cancellation chain
+======================================
+
+The chain turns the 512 subcarriers of a block in FD1 into 352 soft QPSK
+symbols. The pilot estimator ``drx_pilot`` first makes one pass over the
+block, in which it estimates the channel H[k] and its slope G[k] for every
+subcarrier, writes both into the channel banks and measures the mean pilot
+power. Its chain head then reads FD1 and the channel banks once more and
+sends the block as a stream of items. ``ICI_STAGES`` canceller stages
+(``drx_ici``) each run one iteration of interference cancellation on the
+stream, and the output stage ``drx_out`` scales the last stage's soft values
+to 10 bits and hands them to the decoder over valid and ready.
+
+Every register of the streaming part (the head's output pipeline, the stages
+and the output stage's scaling pipeline) shifts only in cycles in which
+``advance`` is high. ``advance`` is a register in ``drx_out`` and is the only
+form of back-pressure in the chain. The estimation pass and the head's memory
+reads do not depend on it.
+
+All arithmetic is on integers and is reproduced exactly by the reference
+model ``model/drx/chain.py``. Complex values are written (re, im). The stream
+format, the FD1 and channel bank words, the memory latency and the block
+exponent rule are those of the specification, sections Memory requests and
+Chain stream.
+
+Channel estimate
+----------------
+
+Pilot i sits at subcarrier 4i and carries p_i = (pr, pi), each part +1 or -1.
+With Y the FD1 word at address 4i, the pilot's channel is
+
+    Hp_i = (sat16(rhe((yr pr + yi pi) / 2)), sat16(rhe((yi pr - yr pi) / 2)))
+
+where rhe rounds half to even and sat16 saturates to a signed 16-bit value.
+The sums are 18-bit values, and only sums of 65,535 and 65,536 round to
+32,768 and saturate.
+
+Subcarrier k = 4i + r (r = 0 to 3) takes the linear interpolation between
+pilots i and i + 1, where pilot 128 is pilot 0:
+
+    H[k] = rhe(((4 - r) Hp_i + r Hp_(i+1)) / 4)
+
+for each part. The weighted sum is an 18-bit value and the result lies
+between the two pilot values, so it needs no saturation. For r = 0 the result
+is Hp_i.
+
+The slope is the change of the channel since the previous block,
+G[k] = sat16(H[k] - Hprev[k]) for each part, where Hprev is the H that the
+channel banks hold from the previous block. For the first block of a packet
+(``first`` high with ``start``) G is zero and the banks' old content is not
+used.
+
+The mean pilot power is P = floor(A / 128) with A the sum of hr^2 + hi^2 over
+the 128 pilot values Hp_i, an unsigned value of at most 2^38. With L the bit
+length of P, the block exponent is
+
+    exp = min(15, max(0, L - 12)) = min(15, max(0, bitlength(A) - 19))
+
+and is held on ``block_exp`` until the next block's estimate replaces it.
+
+Estimation pass
+---------------
+
+Cycles are counted from the cycle in which ``start`` is high (cycle 0). FD1
+port A is read for pilot j (0 to 128) at address 4j mod 512 in cycle 4j + 2,
+so pilot 0 is read twice and enters the power sum once. Channel bank k mod 2
+is read at address k / 2 in cycle k + 8 and written with {H[k], G[k]} in cycle
+k + 13. Because the two requests for one subcarrier are five cycles apart, a
+bank is read in the cycles of one parity and written in the cycles of the
+other, so each single-port bank carries one request a cycle at most.
+
+.. list-table:: Estimation pass
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 4j + 2 (j = 0 to 128)
+     - FD1 read request of pilot j mod 128
+   * - 4j + 6
+     - Hp_j formed from the registered read data
+   * - k + 8 (k = 0 to 511)
+     - channel bank read request of Hprev[k]
+   * - k + 11
+     - H[k] interpolated from Hp_i and Hp_(i+1)
+   * - k + 12
+     - G[k] formed from H[k] and the registered Hprev[k]
+   * - k + 13
+     - channel bank write request of {H[k], G[k]}
+   * - 519
+     - ``block_exp`` valid
+   * - 525
+     - first stream read request
+
+One squarer, shared by the two parts of each pilot, forms the power sum.
+
+Chain head
+----------
+
+The head sends 512 + 6S items, where S is ``ICI_STAGES``. Item q
+(0 to 511 + 6S) carries subcarrier k = (q - 3S) mod 512. The first 3S and the
+last 3S items have ``ext`` set. ``last`` is set on the item with k = 511 that
+is not ``ext``. Each item needs one read of FD1 port A (address k) and one
+read of channel bank k mod 2 (address k / 2), both issued in the same cycle.
+
+The reads are issued independently of ``advance`` and land in a read buffer
+of five entries (y, h and g, 96 bits each). A read is issued in a cycle when
+fewer than five items are issued and not yet taken out of the buffer,
+counting an item taken in the same cycle. An item is taken in an advancing
+cycle when the buffer is not empty. From request to buffer entry takes four
+cycles, so at most four items are in flight and five entries keep at least
+one item in the buffer in every advancing cycle after the first. The stream
+therefore has no gaps once it has started, whatever the pattern of
+``advance``.
+
+The head's output pipeline has three registers, all shifting on ``advance``:
+the item taken from the buffer, the four products yr hr, yi hi, yi hr and
+yr hi, and the output item with its decision. The decision d is, for data,
+the signs of s0 = Y conj(H), that is (yr hr + yi hi, yi hr - yr hi), with
+zero taken as +1; for pilots p_i; for nulls zero.
+
+The head stays busy until its last item has left its output register, and
+it ignores ``start`` while busy. The last item needs three advancing cycles to
+leave, and no item enters behind it in them, so at least three empty
+positions separate two blocks in the stream and no stage's window holds items
+of two blocks. ``fd1_free`` pulses
+in the cycle after the last FD1 read request of the block, and ``done`` in the
+cycle after the last item has left the head.
+
+Canceller stage
+---------------
+
+For a channel that changes by G per block of 768 input samples (614.4 output
+samples) and linearly within the transform window, subcarrier m leaks into
+subcarrier k with the weight
+
+    C(delta) = -1 / (614.4 (1 - exp(-j 2 pi delta / 512))),   delta = k - m
+
+which is also
+
+    C(delta) = -1/1228.8 + j cot(pi delta / 512) / 1228.8.
+
+A stage forms Y' = Y - sum C(k - m) G[m] d[m] over the six neighbours
+m = k - 3 to k + 3, m not k. The real part of C is the same for every delta
+and the imaginary part is odd in delta, so the sum equals CR w + j t with w
+and t as below, which takes three constant multipliers a part in place of six
+complex ones. The weights are quantized with 16 fraction bits:
+
+.. list-table:: Interference weights (units of 2^-16)
+   :header-rows: 1
+
+   * - quantity
+     - exact
+     - constant
+   * - real part, every delta
+     - -53.333
+     - CR = -53
+   * - imaginary part, delta = 1
+     - 8691.873
+     - CI1 = 8692
+   * - imaginary part, delta = 2
+     - 4345.773
+     - CI2 = 4346
+   * - imaginary part, delta = 3
+     - 2897.000
+     - CI3 = 2897
+
+For item k, with d and g the previous stage's decisions and slopes, the stage
+computes:
+
+.. list-table:: Stage arithmetic
+   :header-rows: 1
+
+   * - value
+     - definition
+     - bits (each part, signed)
+   * - u[m]
+     - g[m] d[m] = (gr dr - gi di, gr di + gi dr), zero for an empty position
+     - 18
+   * - v_delta
+     - u[k - delta] - u[k + delta], delta = 1 to 3
+     - 19
+   * - w
+     - sum of the six u
+     - 20
+   * - t
+     - CI1 v_1 + CI2 v_2 + CI3 v_3
+     - 32
+   * - c
+     - (CR wr - ti, CR wi + tr)
+     - 33
+   * - Y'
+     - sat16(y - rhe(c / 2^16))
+     - 16
+   * - s
+     - Y' conj(H) = (y'r hr + y'i hi, y'i hr - y'r hi), exact
+     - 33
+
+The new decision d' is, for data, the signs of s with zero taken as +1; for
+pilots the incoming d (which is p_i); for nulls zero. The stage passes y, h,
+g, k and the flags on unchanged, replaces d with d' and adds s.
+
+A stage holds the last seven items in a window, the newest at position 0.
+Item k is at the centre (position 3) when item k + 3 arrives. Seven more
+registers follow: v and the pair sums, the weighted terms and w, t and CR w,
+c, Y', the four products, and s with d'. The latency from the stage's
+input to its output is eleven advancing cycles, and every field travels
+through the same eleven registers.
+
+Wrapped items
+~~~~~~~~~~~~~
+
+Stage j (1 to S) gives the circular result for every stream position whose
+window lies inside the positions where stage j - 1 was circular. The head is
+circular everywhere, so stage j is circular for positions 3j to 511 + 6S - 3j
+and the last stage for exactly the 512 items without ``ext``. The model
+therefore computes every stage circularly over k = 0 to 511, and the output
+of the RTL equals it bit for bit. The symbols sent never depend on what lies
+outside the block's own stream.
+
+Output stage
+------------
+
+For data items without ``ext``, the output stage sends
+
+    soft = sat10(rhe(s / 2^(exp + 4)))
+
+for each part, with ``soft_exp_o`` = exp and ``soft_last_o`` on k = 511.
+Other items are dropped. A symbol whose real or imaginary part saturated is
+marked and causes one ``saturated`` pulse when it is taken. The scaling takes
+two registers that shift on ``advance``: shift with the rounding bits, then
+increment and saturation.
+
+The symbol then enters a queue of three entries, the first of which is the
+port register that drives ``soft_*_o`` directly. ``advance`` for the next
+cycle is set when occupancy + push <= 2, where occupancy counts the symbols
+in the queue and push is 1 when a symbol leaves the scaling pipeline in this
+cycle. Because ``advance`` is a register, one more symbol can arrive in the
+cycle after the rule turns it off, and the third entry takes it. The rule
+does not look at ``soft_ready_i``, which therefore only reaches the port
+register. With ``soft_ready_i`` held high the queue holds one symbol and
+``advance`` stays high.
+
+A symbol is taken in a cycle with ``soft_valid_o`` and ``soft_ready_i`` high.
+``block_end`` and ``saturated`` are registered and pulse in the cycle after
+the symbol was taken.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - ``start`` to the first stream read request
+     - 525
+   * - stream read request to the head's output register
+     - 7
+   * - items per block
+     - 512 + 6S
+   * - each canceller stage
+     - 11
+   * - last stage to the port register
+     - 3
+   * - ``start`` to ``done``, ``soft_ready_i`` high
+     - 1,044 + 6S
+   * - ``start`` to the symbol with ``soft_last_o`` in the port register
+     - 1,046 + 14S
+
+Ports
+-----
+
+.. list-table:: ``drx_pilot`` (parameter ``ICI_STAGES``, 1 to 4)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - chain clock and core reset, active low
+   * - ``start``, ``first``, ``final_block``
+     - in
+     - pulse: estimate and stream the block in FD1; ``first`` and
+       ``final_block`` (the specification's ``final``, a reserved word in
+       SystemVerilog) are sampled with it
+   * - ``fd1_free``
+     - out
+     - pulse: the last FD1 read of the block has been requested
+   * - ``done``
+     - out
+     - pulse: the last item of the block has left the head
+   * - ``block_exp[3:0]``
+     - out
+     - block exponent, valid from cycle 519 after ``start`` until the same
+       cycle of the next block
+   * - ``fd1_a_men``, ``fd1_a_wen``, ``fd1_a_addr[8:0]``, ``fd1_a_wdata[31:0]``
+     - out
+     - FD1 port A request bundle (reads only, zero when idle)
+   * - ``fd1_a_rdata[31:0]``
+     - in
+     - FD1 port A read data
+   * - ``ch0_men``, ``ch0_wen``, ``ch0_addr[7:0]``, ``ch0_wdata[63:0]``,
+       and the same for ``ch1``
+     - out
+     - channel bank request bundles
+   * - ``ch0_rdata[63:0]``, ``ch1_rdata[63:0]``
+     - in
+     - channel bank read data
+   * - ``advance``
+     - in
+     - from ``drx_out``
+   * - ``out_valid``, ``out_k[8:0]``, ``out_kind[1:0]``, ``out_ext``,
+       ``out_last``, ``out_final``, ``out_exp[3:0]``, ``out_y[31:0]``,
+       ``out_h[31:0]``, ``out_g[31:0]``, ``out_d[3:0]``
+     - out
+     - stream item
+
+.. list-table:: ``drx_ici``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``, ``rst_n``, ``advance``
+     - in
+     - chain clock, core reset and the chain's advance
+   * - ``in_valid`` to ``in_d[3:0]``
+     - in
+     - stream item, the same fields as the head's ``out_*``
+   * - ``out_valid`` to ``out_d[3:0]``
+     - out
+     - stream item with the new decision
+   * - ``out_s[65:0]``
+     - out
+     - soft value, real part in [65:33], imaginary part in [32:0]
+
+.. list-table:: ``drx_out``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - chain clock and core reset
+   * - ``in_valid``, ``in_kind[1:0]``, ``in_ext``, ``in_last``,
+       ``in_exp[3:0]``, ``in_s[65:0]``
+     - in
+     - the last stage's item
+   * - ``advance``
+     - out
+     - chain advance, high after reset
+   * - ``soft_valid_o``, ``soft_re_o[9:0]``, ``soft_im_o[9:0]``,
+       ``soft_exp_o[3:0]``, ``soft_last_o``
+     - out
+     - soft symbol, from the port register
+   * - ``soft_ready_i``
+     - in
+     - the decoder takes the symbol
+   * - ``saturated``
+     - out
+     - pulse: a taken symbol had a saturated part
+   * - ``block_end``
+     - out
+     - pulse: the symbol with ``soft_last_o`` was taken
+
+The head drives FD1 port A only. The chain clock must run while the port
+register holds a symbol, because the handshake is made there.
+
+Verification
+------------
+
+The unit test ``make unit-chain`` runs the pilot estimator, the stages and the
+output stage against bank models with the three-cycle latency of the
+specification, for ``ICI_STAGES`` of 1, 3 and 4. The model writes ten blocks:
+a seven-block packet on a multipath channel whose taps change by about their
+own size per block, so that the stages change decisions; a block whose
+largest soft value is at k = 511 and saturates; and single blocks at -66 and
+-12 dBFS, which give exponents 0 and 15. Each configuration runs with
+``soft_ready_i`` held high, with it random (55% high, with occasional stalls
+of 20 to 80 cycles), and with it held low for 700 cycles after every
+``done``, which stalls the head with its read buffer full. The bench compares
+every symbol, exponent and ``soft_last_o`` with the model in order, the
+saturation count of every block at its ``block_end``, the number of
+``fd1_free`` and ``block_end`` pulses, the stability of a waiting symbol, and
+the empty positions before each block.
+
+A floating-point check with the exact weights runs ten two-block trials on a
+channel that changes by about 0.7 of its size per block, and requires the
+first stage to lower the number of wrong decisions and the fourth to lower it
+by at least a fifth.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench, 9 runs (S = 1, 3, 4 and three ``soft_ready_i`` patterns)
+     - pass, 3,520 symbols each, 1,062 to 1,065 saturations
+   * - float check, wrong decisions of 3,520 data symbols
+     - head 106, stages 1 to 4: 81, 76, 73, 73
+   * - ``drx_pilot`` synthesis, slow corner, 7.8125 ns
+     - 13,343 cells (1,394 registers), worst slack 2.19 ns
+   * - ``drx_ici`` synthesis
+     - 19,917 cells (2,415 registers), worst slack 2.92 ns
+   * - ``drx_out`` synthesis
+     - 1,383 cells (185 registers), worst slack 5.91 ns
+
+The synthesis figures are for an ideal clock and no wires. About a fifth of
+the pilot estimator's area is in the four 16 x 16 multipliers of the one-tap
+decision, and a third is in registers.

@@ -1,0 +1,197 @@
+"""Bit-exact model of the pilot estimator, the canceller stages and the output stage."""
+
+import cmath
+import math
+
+from drx.fixed import narrow, rhe_shift, sat, sat_flag
+from drx.numerology import N, PILOTS, kind
+
+DATA = 0
+PILOT = 1
+NULL = 2
+
+BLOCK_OUTPUTS = 614.4
+WEIGHT_BITS = 16
+WEIGHT_REAL = -53
+WEIGHT_IMAG = (8692, 4346, 2897)
+SOFT_BITS = 10
+
+
+def weight(delta):
+    """Interference weight C(delta) of a channel that changes linearly over one block."""
+    return -1 / (BLOCK_OUTPUTS * (1 - cmath.exp(-2j * math.pi * delta / N)))
+
+
+def weight_constants():
+    """The quantized weights: real part shared by every delta, imaginary part odd in delta."""
+    real = round(weight(1).real * (1 << WEIGHT_BITS))
+    imag = tuple(round(weight(delta).imag * (1 << WEIGHT_BITS)) for delta in (1, 2, 3))
+    return real, imag
+
+
+def sign(value):
+    return 1 if value >= 0 else -1
+
+
+def times_decision(value, decision):
+    """value * decision, where every part of the decision is -1, 0 or +1."""
+    return (value[0] * decision[0] - value[1] * decision[1],
+            value[0] * decision[1] + value[1] * decision[0])
+
+
+def times_conjugate(value, channel):
+    """value * conj(channel), exact."""
+    return (value[0] * channel[0] + value[1] * channel[1],
+            value[1] * channel[0] - value[0] * channel[1])
+
+
+def decide(k, soft):
+    carrier = kind(k)
+    if carrier == PILOT:
+        return PILOTS[k // 4]
+    if carrier == NULL:
+        return (0, 0)
+    return (sign(soft[0]), sign(soft[1]))
+
+
+def estimate(fd1, previous, first):
+    """Channel H, slope G and block exponent from one block of FD1."""
+    pilots = []
+    for i in range(N // 4):
+        y = fd1[4 * i]
+        p = PILOTS[i]
+        pilots.append((narrow(y[0] * p[0] + y[1] * p[1], 1, 16),
+                       narrow(y[1] * p[0] - y[0] * p[1], 1, 16)))
+
+    channel = []
+    for k in range(N):
+        i = k // 4
+        r = k % 4
+        low = pilots[i]
+        high = pilots[(i + 1) % len(pilots)]
+        channel.append(tuple(rhe_shift((4 - r) * low[part] + r * high[part], 2) for part in (0, 1)))
+
+    if first:
+        slope = [(0, 0)] * N
+    else:
+        slope = [tuple(sat(channel[k][part] - previous[k][part], 16) for part in (0, 1))
+                 for k in range(N)]
+
+    total = sum(h[0] * h[0] + h[1] * h[1] for h in pilots)
+    power = total >> 7
+    exponent = min(15, max(0, power.bit_length() - 12))
+    return channel, slope, exponent
+
+
+def head_decisions(fd1, channel):
+    return [decide(k, times_conjugate(fd1[k], channel[k])) for k in range(N)]
+
+
+def cancel(y, g, decisions, k):
+    """Y' at subcarrier k from the previous decisions and slopes of its six neighbours."""
+    terms = {}
+    for delta in (-3, -2, -1, 1, 2, 3):
+        m = (k - delta) % N
+        terms[delta] = times_decision(g[m], decisions[m])
+    total = [sum(terms[delta][part] for delta in terms) for part in (0, 1)]
+    odd = [0, 0]
+    for delta in (1, 2, 3):
+        for part in (0, 1):
+            odd[part] += WEIGHT_IMAG[delta - 1] * (terms[delta][part] - terms[-delta][part])
+    correction = (WEIGHT_REAL * total[0] - odd[1], WEIGHT_REAL * total[1] + odd[0])
+    return tuple(sat(y[k][part] - rhe_shift(correction[part], WEIGHT_BITS), 16) for part in (0, 1))
+
+
+def stage(y, h, g, decisions):
+    """One canceller iteration over the block, circular in k. Returns (soft values s, new decisions)."""
+    soft = []
+    for k in range(N):
+        soft.append(times_conjugate(cancel(y, g, decisions, k), h[k]))
+    return soft, [decide(k, soft[k]) for k in range(N)]
+
+
+SHIFT_OFFSET = 4
+
+
+def scale(soft, exponent):
+    re, re_clipped = sat_flag(rhe_shift(soft[0], exponent + SHIFT_OFFSET), SOFT_BITS)
+    im, im_clipped = sat_flag(rhe_shift(soft[1], exponent + SHIFT_OFFSET), SOFT_BITS)
+    return re, im, re_clipped or im_clipped
+
+
+class Chain:
+    """Pilot estimator, ICI_STAGES canceller stages and output stage, one block per call."""
+
+    def __init__(self, stages):
+        if not 1 <= stages <= 4:
+            raise ValueError("stages must be 1 to 4")
+        self.stages = stages
+        self.previous = [(0, 0)] * N
+        self.channel = None
+        self.slope = None
+        self.exponent = None
+        self.decisions = []
+        self.soft = None
+
+    @property
+    def pilot_estimate(self):
+        """(H, G, exp) of the last block, H and G as lists of 512 (re, im) tuples."""
+        return self.channel, self.slope, self.exponent
+
+    def process_block(self, fd1, first, final):
+        if len(fd1) != N:
+            raise ValueError("a block has 512 subcarriers")
+        y = [(int(re), int(im)) for re, im in fd1]
+        h, g, exponent = estimate(y, self.previous, first)
+        self.channel = h
+        self.slope = g
+        self.exponent = exponent
+        self.previous = h
+
+        decisions = head_decisions(y, h)
+        self.decisions = [decisions]
+        soft = None
+        for _ in range(self.stages):
+            soft, decisions = stage(y, h, g, decisions)
+            self.decisions.append(decisions)
+        self.soft = soft
+
+        symbols = []
+        saturations = 0
+        for k in range(N):
+            if kind(k) != DATA:
+                continue
+            re, im, clipped = scale(soft[k], exponent)
+            symbols.append((re, im, exponent, k == N - 1))
+            saturations += int(clipped)
+        return symbols, saturations
+
+
+def float_decisions(y, h, g, stages):
+    """The same iterations in floating point with exact weights, for error-rate studies.
+
+    y, h and g are lists of 512 complex values. Returns the decisions of the head and of every
+    stage as lists of complex values.
+    """
+    weights = {delta: weight(delta) for delta in (-3, -2, -1, 1, 2, 3)}
+
+    def choose(k, value):
+        carrier = kind(k)
+        if carrier == PILOT:
+            p = PILOTS[k // 4]
+            return complex(p[0], p[1])
+        if carrier == NULL:
+            return 0j
+        return complex(sign(value.real), sign(value.imag))
+
+    decisions = [choose(k, y[k] * h[k].conjugate()) for k in range(N)]
+    history = [decisions]
+    for _ in range(stages):
+        updated = []
+        for k in range(N):
+            interference = sum(weights[delta] * g[(k - delta) % N] * decisions[(k - delta) % N]
+                               for delta in weights)
+            updated.append(choose(k, (y[k] - interference) * h[k].conjugate()))
+        decisions = updated
+        history.append(decisions)
+    return history
