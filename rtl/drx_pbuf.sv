@@ -1,0 +1,238 @@
+module drx_pbuf (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         smp_valid,
+    input  logic [15:0]  smp_re,
+    input  logic [15:0]  smp_im,
+    input  logic         capture,
+    input  logic         count_drops,
+    output logic         smp_valid_q,
+    output logic [31:0]  smp_q,
+    output logic [12:0]  smp_index_q,
+    output logic         dropped,
+    input  logic         rd_req,
+    input  logic [8:0]   rd_row,
+    output logic [383:0] rd_data,
+    input  logic [5:0]   bist_en,
+    input  logic [5:0]   bist_men,
+    input  logic         bist_wen,
+    input  logic         bist_ren,
+    input  logic [8:0]   bist_addr,
+    input  logic [63:0]  bist_din,
+    input  logic [63:0]  bist_bm,
+    output logic [383:0] bank_dout
+);
+
+    logic [8:0]       row_q;
+    logic [3:0]       column_q;
+    logic             write;
+    logic             read;
+
+    logic [5:0]       men_q;
+    logic [5:0]       wen_q;
+    logic [5:0]       ren_q;
+    logic [5:0][8:0]  addr_q;
+    logic [5:0][31:0] din_q;
+    logic [5:0]       upper_q;
+    logic [5:0][63:0] bank_bm;
+
+    // sample register and write pointer
+    assign write = smp_valid_q & capture;
+    assign read = rd_req & ~write;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            smp_valid_q <= 1'b0;
+            smp_q <= '0;
+            smp_index_q <= '0;
+            row_q <= '0;
+            column_q <= '0;
+            dropped <= 1'b0;
+        end else begin
+            smp_valid_q <= smp_valid;
+            if (smp_valid) begin
+                smp_q <= {smp_re, smp_im};
+            end
+            if (write) begin
+                if (column_q == 4'd11) begin
+                    column_q <= '0;
+                    row_q <= row_q + 9'd1;
+                end else begin
+                    column_q <= column_q + 4'd1;
+                end
+                smp_index_q <= (smp_index_q == 13'd6143) ? 13'd0 : smp_index_q + 13'd1;
+            end
+            dropped <= smp_valid_q & ~capture & count_drops;
+        end
+    end
+
+    // bank requests, registered beside each bank
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            men_q <= '0;
+            wen_q <= '0;
+            ren_q <= '0;
+            addr_q <= '0;
+            din_q <= '0;
+            upper_q <= '0;
+        end else begin
+            for (int j = 0; j < 6; j++) begin
+                if (write && column_q[3:1] == 3'(j)) begin
+                    men_q[j] <= 1'b1;
+                    wen_q[j] <= 1'b1;
+                    ren_q[j] <= 1'b0;
+                    addr_q[j] <= row_q;
+                    din_q[j] <= smp_q;
+                    upper_q[j] <= column_q[0];
+                end else if (read) begin
+                    men_q[j] <= 1'b1;
+                    wen_q[j] <= 1'b0;
+                    ren_q[j] <= 1'b1;
+                    addr_q[j] <= rd_row;
+                end else begin
+                    men_q[j] <= 1'b0;
+                    wen_q[j] <= 1'b0;
+                    ren_q[j] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    for (genvar j = 0; j < 6; j++) begin : g_mask
+        assign bank_bm[j] = upper_q[j] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    end
+
+    // banks
+    sram_sp_512x64 u_bank0 (
+        .clk       (clk),
+        .men       (men_q[0]),
+        .wen       (wen_q[0]),
+        .ren       (ren_q[0]),
+        .addr      (addr_q[0]),
+        .din       ({din_q[0], din_q[0]}),
+        .bm        (bank_bm[0]),
+        .dout      (bank_dout[63:0]),
+        .bist_en   (bist_en[0]),
+        .bist_men  (bist_men[0]),
+        .bist_wen  (bist_wen),
+        .bist_ren  (bist_ren),
+        .bist_addr (bist_addr),
+        .bist_din  (bist_din),
+        .bist_bm   (bist_bm)
+    );
+
+    sram_sp_512x64 u_bank1 (
+        .clk       (clk),
+        .men       (men_q[1]),
+        .wen       (wen_q[1]),
+        .ren       (ren_q[1]),
+        .addr      (addr_q[1]),
+        .din       ({din_q[1], din_q[1]}),
+        .bm        (bank_bm[1]),
+        .dout      (bank_dout[127:64]),
+        .bist_en   (bist_en[1]),
+        .bist_men  (bist_men[1]),
+        .bist_wen  (bist_wen),
+        .bist_ren  (bist_ren),
+        .bist_addr (bist_addr),
+        .bist_din  (bist_din),
+        .bist_bm   (bist_bm)
+    );
+
+    sram_sp_512x64 u_bank2 (
+        .clk       (clk),
+        .men       (men_q[2]),
+        .wen       (wen_q[2]),
+        .ren       (ren_q[2]),
+        .addr      (addr_q[2]),
+        .din       ({din_q[2], din_q[2]}),
+        .bm        (bank_bm[2]),
+        .dout      (bank_dout[191:128]),
+        .bist_en   (bist_en[2]),
+        .bist_men  (bist_men[2]),
+        .bist_wen  (bist_wen),
+        .bist_ren  (bist_ren),
+        .bist_addr (bist_addr),
+        .bist_din  (bist_din),
+        .bist_bm   (bist_bm)
+    );
+
+    sram_sp_512x64 u_bank3 (
+        .clk       (clk),
+        .men       (men_q[3]),
+        .wen       (wen_q[3]),
+        .ren       (ren_q[3]),
+        .addr      (addr_q[3]),
+        .din       ({din_q[3], din_q[3]}),
+        .bm        (bank_bm[3]),
+        .dout      (bank_dout[255:192]),
+        .bist_en   (bist_en[3]),
+        .bist_men  (bist_men[3]),
+        .bist_wen  (bist_wen),
+        .bist_ren  (bist_ren),
+        .bist_addr (bist_addr),
+        .bist_din  (bist_din),
+        .bist_bm   (bist_bm)
+    );
+
+    sram_sp_512x64 u_bank4 (
+        .clk       (clk),
+        .men       (men_q[4]),
+        .wen       (wen_q[4]),
+        .ren       (ren_q[4]),
+        .addr      (addr_q[4]),
+        .din       ({din_q[4], din_q[4]}),
+        .bm        (bank_bm[4]),
+        .dout      (bank_dout[319:256]),
+        .bist_en   (bist_en[4]),
+        .bist_men  (bist_men[4]),
+        .bist_wen  (bist_wen),
+        .bist_ren  (bist_ren),
+        .bist_addr (bist_addr),
+        .bist_din  (bist_din),
+        .bist_bm   (bist_bm)
+    );
+
+    sram_sp_512x64 u_bank5 (
+        .clk       (clk),
+        .men       (men_q[5]),
+        .wen       (wen_q[5]),
+        .ren       (ren_q[5]),
+        .addr      (addr_q[5]),
+        .din       ({din_q[5], din_q[5]}),
+        .bm        (bank_bm[5]),
+        .dout      (bank_dout[383:320]),
+        .bist_en   (bist_en[5]),
+        .bist_men  (bist_men[5]),
+        .bist_wen  (bist_wen),
+        .bist_ren  (bist_ren),
+        .bist_addr (bist_addr),
+        .bist_din  (bist_din),
+        .bist_bm   (bist_bm)
+    );
+
+    // read data, registered beside the banks
+    // loaded every cycle with no enable, because the macros' own access time leaves little of the cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_data <= '0;
+        end else begin
+            rd_data <= bank_dout;
+        end
+    end
+
+    // checks start one cycle after reset, so the reset stays out of their sampled logic
+    logic checking;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checking <= 1'b0;
+        end else begin
+            checking <= 1'b1;
+        end
+    end
+
+    no_collision: assert property (@(posedge clk) disable iff (!checking)
+        !(write && rd_req));
+
+endmodule
