@@ -1,0 +1,428 @@
+Sequencer and memories
+======================
+
+The sequencer ``drx_seq`` runs the packet and block schedule of the core. It
+starts and stops capture, starts every step of every block through
+one-cycle pulses, checks the bank interlocks with the units' own handshakes,
+opens and closes the clock gates of the idled units, and keeps the counters,
+event toggles and last-packet results that the register file reads. The
+memory modules ``drx_fdmem`` and ``drx_chmem`` hold the frequency-domain
+banks (FD0, FD1) and the channel banks (CH0, CH1). They merge the request
+bundles of their requesters, register them beside the banks and register the
+read data again. The sequencer and both memory modules run on the ungated
+``clk_core`` with the core reset.
+
+Packet states
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``capture``, ``search``
+     - ``count_drops``
+     - leaves to
+   * - idle
+     - 0
+     - 0
+     - arm, when ``cfg_arm`` is set and ``bist_request`` and ``bist_active``
+       are low
+   * - arm
+     - 0
+     - 1 after a packet, else 0
+     - capture, after one cycle
+   * - capture
+     - 1
+     - 0
+     - process on ``found``, idle when ``cfg_arm`` is clear
+   * - process
+     - 0
+     - 1
+     - arm if ``cfg_arm`` is set, else idle, when ``block_end`` of block 6
+       arrives
+
+The arm cycle opens the sync's clock gate one cycle before ``search`` rises
+and copies ``cfg_threshold``, ``cfg_carrier`` and ``cfg_rate`` into the
+shadow registers (``threshold``, ``carrier``, ``rate``). They hold until the
+next arm cycle, so a write to the registers or a fabric reset during a packet
+does not change it. On ``found`` the sequencer latches ``pre_pos``, ``dist``
+and ``scale`` from the sync. These values feed the resampler and the
+transform engine for the whole packet and are also the ``DIST`` and
+``SCALE`` status.
+
+A sample that the packet buffer registers while ``count_drops`` is high is
+dropped and counted. This covers the arm cycle that follows a packet, so no
+sample between two packets is lost without being counted. From idle the arm
+cycle counts nothing.
+
+Clearing ``cfg_arm`` during capture returns to idle at once and discards a
+preamble that the sync may hold. Clearing it during processing lets the
+packet finish.
+
+Block schedule
+--------------
+
+Processing runs two loops side by side. The front loop takes each block
+b = 0 to 6 through the resampler and the transform engine. The chain loop
+starts the pilot estimator on each transformed block, so the chain works on
+block b while the front loop resamples and searches block b + 1.
+
+.. list-table:: Front loop, per block
+   :header-rows: 1
+
+   * - step
+     - waits for
+     - pulse
+     - ends on
+   * - resample
+     - ``fft_done`` of block b - 1 (FD0 free)
+     - ``resamp_start`` with ``resamp_block`` = b
+     - ``resamp_done``
+   * - search
+     - ``resamp_done``
+     - ``search_start``
+     - ``search_done``, with ``cand`` latched into ``last_cands``
+   * - transform
+     - ``fd1_free`` of block b - 1 (FD1 free)
+     - ``fft_start``
+     - ``fft_done``
+
+.. list-table:: Chain loop, per block
+   :header-rows: 1
+
+   * - step
+     - waits for
+     - pulse
+     - ends on
+   * - pilot and chain
+     - ``fft_done`` of block b and ``done`` of block b - 1
+     - ``pilot_start`` with ``pilot_first`` (b = 0) and ``pilot_final``
+       (b = 6), held until the next start
+     - ``done``, with ``block_exp`` latched into ``last_exps``
+   * - output
+     - none
+     - none
+     - ``block_end`` from ``drx_out``
+
+Each step is preceded by one preparation cycle in which the unit's clock gate
+opens. The start pulse follows in the next cycle.
+
+Interlocks
+----------
+
+The sequencer keeps two flags. ``fd1_is_free`` is set when processing begins
+and by ``fd1_free``, and is cleared when ``fft_start`` is given.
+``fd1_is_full`` is set by ``fft_done`` and cleared when ``pilot_start`` is
+given. The transform of block b + 1 waits in its own state until
+``fd1_is_free`` is set, and the chain loop starts only from its idle state,
+which it reaches on ``done``. No cycle count of any unit is assumed, so a
+slow chain only delays the next transform. The resampler of block b + 1 is
+started after ``fft_done`` of block b, because the transform uses FD0 until
+its ninth stage.
+
+Capture is low before ``resamp_start`` of block 0 and stays low until the
+last soft symbol of block 6 has been taken. The packet buffer therefore never
+writes while the resampler reads it.
+
+Clock gates
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - units
+     - enable high
+   * - ``u_cg_sync``
+     - ``drx_sync``
+     - arm and capture
+   * - ``u_cg_resamp``
+     - ``drx_resamp``
+     - preparation cycle and resampling
+   * - ``u_cg_fft``
+     - ``drx_fft``
+     - preparation cycles, search and transform
+   * - ``u_cg_chain``
+     - ``drx_pilot``, ``drx_ici``, ``drx_out``
+     - preparation cycle, pilot running, or a started block whose
+       ``block_end`` has not arrived
+
+The enables are registers in ``drx_seq``. Each enable is high in the cycle
+before its unit's start pulse (or before ``search`` rises). After the unit
+finishes, the enable stays high three more cycles, so a registered done
+pulse and the unit's request bundle return to zero before its clock stops.
+The transform engine's gate also closes while a searched block waits for
+FD1. In test mode and scan shift every gate is open (test enable =
+``test_mode_i`` or ``scan_en_i``).
+
+Status and events
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - source
+   * - ``st_armed``
+     - the ``capture`` register
+   * - ``st_busy``
+     - the ``count_drops`` register
+   * - ``st_block``
+     - block in the front loop
+   * - ``cnt_packets``, ``ev_packet``
+     - ``block_end`` of block 6
+   * - ``cnt_misses``, ``ev_miss``
+     - ``miss`` of the sync
+   * - ``cnt_drops``, ``ev_drop``
+     - ``dropped`` of the packet buffer
+   * - ``cnt_sats``, ``ev_sat``
+     - ``saturated`` of ``drx_out``
+   * - ``ev_bist_refused``
+     - ``bist_refused`` of ``drx_bist``
+
+The counters are 16 bits wide and wrap. Each counter counts every event. The
+fabric samples the toggles only on ``clk_fabric`` edges, so a toggle changes
+at most once in two core cycles. An event that arrives in the cycle after a
+change is held and given in the next cycle, and further events meanwhile are
+merged into that one change.
+
+BIST grant
+----------
+
+``bist_allow`` is high while the sequencer is idle and ``cfg_arm`` is low. It
+is decoded from the state register and ``cfg_arm`` without a further
+register, so that a grant and the start of capture can never happen in the
+same cycle. The sequencer does not leave idle while ``bist_request`` or
+``bist_active`` is high. In idle every requester bundle is zero, so the
+functional memory enables are low around each change of BIST_EN.
+
+Memory modules
+--------------
+
+Each bank port has a set of requesters. A requester drives ``men``, ``wen``,
+``addr`` and ``wdata`` from its own registers and drives zero while it does
+not own the port. The module ORs the bundles, registers the result beside the
+bank and drives the macro from that register with the bit mask all ones.
+Read enable is ``men`` and not ``wen``. The read data of every port is
+registered beside the bank on every cycle and broadcast to all requesters of
+that port.
+
+.. list-table:: Bank ports
+   :header-rows: 1
+
+   * - bank port
+     - requesters (``drx_fdmem`` or ``drx_chmem`` ports)
+   * - FD0 A
+     - ``resamp_a_*``, ``fft_fd0_a_*``
+   * - FD0 B
+     - ``resamp_b_*``, ``fft_fd0_b_*``
+   * - FD1 A
+     - ``fft_fd1_a_*``, ``pilot_a_*``
+   * - FD1 B
+     - ``fft_fd1_b_*``, ``pilot_b_*`` (tied to zero in the top)
+   * - CH0, CH1
+     - ``ch0_*``, ``ch1_*`` from ``drx_pilot``
+
+.. list-table:: Latency
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - n
+     - the requester drives the bundle
+   * - n + 1
+     - the merged request is at the macro pins
+   * - n + 2
+     - the macro output carries the word (raw data for ``drx_bist``)
+   * - n + 3
+     - the registered word reaches the requesters
+
+A write requested in cycle n is seen by a read requested in cycle n + 1. The
+read register loads without an enable, because a load multiplexer would sit
+after the macro access time, which is the slowest path of the module. It
+holds the macro's last output, which is unknown in four-state simulation
+before the port's first read.
+
+Both modules carry assertions:
+
+* at most one requester drives ``men`` on a bank port in any cycle (one owner
+  per bank port per cycle)
+* while one requester drives ``men``, the other requester's bundle is all
+  zero, since it would corrupt the merged request
+* no functional ``men`` reaches a bank while its BIST_EN is high
+* the functional and the BIST ``men`` are low in the cycles before and after
+  every change of BIST_EN
+
+The checks start two cycles after the core reset is released. They stay off
+while the reset itself is still unknown, before the synchronizer has settled.
+
+The BIST pins of every bank come from ``drx_bist`` unchanged. ``bank_dout``
+carries the raw macro outputs in the order FD0 A, FD0 B, FD1 A, FD1 B (and
+CH0, CH1), lowest first.
+
+Top level
+---------
+
+``frangipani_drx`` contains only instances and wiring. Both resets pass
+through their own ``rst_sync`` (``u_rst_core``, ``u_rst_fabric``), and
+``core_in_reset`` is the inverted core reset. The canceller stages are
+``gen_ici[i].u_ici`` for i = 0 to ``ICI_STAGES`` - 1. Stage i reads stream
+position i and writes position i + 1, and ``drx_out`` reads the last
+position and the last stage's soft value. ``scan_in_i`` is unread and
+``scan_out_o`` is tied low, because the chains are stitched in the layout.
+The sync's ``dist`` port is an escaped name, since ``dist`` is a keyword of
+SystemVerilog.
+
+Ports
+-----
+
+.. list-table:: ``drx_seq``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``cfg_arm``, ``cfg_threshold``, ``cfg_carrier``, ``cfg_rate``
+     - in
+     - from ``drx_regs``
+   * - ``threshold``, ``carrier``, ``rate``
+     - out
+     - shadowed configuration
+   * - ``capture``, ``count_drops``, ``dropped``
+     - out, out, in
+     - packet buffer control
+   * - ``search``, ``found``, ``miss``, ``sync_pre_pos``, ``sync_dist``,
+       ``sync_scale``
+     - out, in
+     - sync control and results
+   * - ``packet_pre_pos``, ``packet_dist``, ``packet_scale``
+     - out
+     - values latched on ``found``, held for the packet
+   * - ``resamp_start``, ``resamp_block``, ``resamp_done``
+     - out, out, in
+     - resampler handshake
+   * - ``search_start``, ``search_done``, ``cand``, ``fft_start``,
+       ``fft_done``
+     - out, in
+     - transform engine handshake
+   * - ``pilot_start``, ``pilot_first``, ``pilot_final``, ``fd1_free``,
+       ``pilot_done``, ``block_exp``
+     - out, in
+     - pilot estimator handshake
+   * - ``block_end``, ``saturated``
+     - in
+     - from ``drx_out``
+   * - ``sync_clock_en``, ``resamp_clock_en``, ``fft_clock_en``,
+       ``chain_clock_en``
+     - out
+     - clock-gate enables
+   * - ``bist_request``, ``bist_allow``, ``bist_active``, ``bist_refused``
+     - in, out, in, in
+     - BIST handshake
+   * - ``st_*``, ``cnt_*``, ``last_cands``, ``last_exps``, ``ev_*``
+     - out
+     - status and event toggles for ``drx_regs``
+
+.. list-table:: ``drx_fdmem`` and ``drx_chmem``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``<requester>_men``, ``_wen``, ``_addr``, ``_wdata``
+     - in
+     - request bundles (table Bank ports)
+   * - ``fd0_a_rdata`` to ``fd1_b_rdata``, ``ch0_rdata``, ``ch1_rdata``
+     - out
+     - registered read data of each bank port
+   * - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``,
+       ``bist_addr``, ``bist_din``, ``bist_bm``
+     - in
+     - BIST pins from ``drx_bist``, one enable and one memory enable a port
+   * - ``bank_dout``
+     - out
+     - raw macro outputs
+
+Verification
+------------
+
+The unit test (``make unit-seq``) runs ``drx_seq`` against responder models
+of the sync, the packet buffer, the resampler, the transform engine, the
+pilot estimator, the output stage and the BIST access. Each responder runs on
+its own gated clock through ``cg_icg`` and the kit's clock-gate cell model,
+so a start given to a closed gate is lost and the run stops at its timeout.
+Latencies are random, and the chain is made slow in part of the run so that
+the transform has to wait for FD1. Four seeds are run, each with 12 packets,
+misses, drops, saturations, refused and granted BIST requests, disarming
+during capture and during processing, and arming during BIST. The test
+checks:
+
+* the order of the handshakes of every block and of the blocks in the chain
+* FD0 free before each resample, FD1 released before each transform, and
+  the previous ``done`` before each pilot start, with ``first`` and
+  ``final`` correct
+* the enable of each gate high in the cycle of a start and the cycle before,
+  open for three edges after each done pulse, and closed again within five
+  cycles of its unit going idle
+* no sample written while the resampler reads the buffer, and capture off
+  during processing and BIST
+* the shadow registers against the configuration at capture start and their
+  stability during the packet
+* the counters against the responders' event counts, every event followed by
+  a toggle change within two cycles, and no toggle changing in two
+  consecutive cycles
+* ``last_cands``, ``last_exps``, ``DIST`` and ``SCALE`` after every packet
+
+The same target runs a test of the memory modules with random traffic on all
+six bank ports, one owner per port and cycle, against a reference memory. It
+checks the data and the latency of every read of a written word (about
+42,000 reads).
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``unit-seq``, seeds 1 to 4
+     - pass
+   * - memory test
+     - pass, 41,801 reads
+   * - seeded faults in ``drx_seq`` (no FD1 wait, pilot start before
+       ``done``, no hold, no lead, no toggle merge, capture during BIST,
+       shadow loaded late, search before ``resamp_done``)
+     - each detected
+   * - top level, one packet at replay spacing with ``ICI_STAGES`` = 3,
+       against the model given the sync's measured values
+     - 2,464 soft symbols bit-exact in the simulator and in Verilator
+
+Timing
+------
+
+Synthesis at 7.8125 ns, slow corner, ideal clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - worst slack
+     - cells
+     - registers
+   * - ``drx_seq``
+     - 6.19 ns
+     - 1,110
+     - 277
+   * - ``drx_fdmem``
+     - 1.02 ns
+     - 487
+     - 304
+   * - ``drx_chmem``
+     - 2.43 ns
+     - 285
+     - 278
+
+The worst path of ``drx_fdmem`` runs from the two-port macro's clock to its
+output (6.59 ns at the slow corner) straight into the read register, with no
+logic between. It misses the +1.5 ns rule because of the macro's own access
+time and cannot be shortened in the RTL. The request inputs have no input
+delay in this run, so the paths from the requesters' registers through the
+OR into the request register are not timed here.
