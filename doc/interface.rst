@@ -300,9 +300,9 @@ specification's section "Chain stream" gives them,
    * - field
      - value
    * - ``soft_re_o``
-     - sat10(rhe(Re(s) / 2^exp))
+     - sat10(rhe(Re(s) / 2^(exp + 4)))
    * - ``soft_im_o``
-     - sat10(rhe(Im(s) / 2^exp))
+     - sat10(rhe(Im(s) / 2^(exp + 4)))
    * - ``soft_exp_o``
      - exp, the same for every symbol of a block
 

@@ -228,7 +228,7 @@ Sync ports
    * - ``pre_pos[16:0]``
      - out
      - P1 as a buffer index with four fraction bits (0 to 6,144 x 16 - 1)
-   * - ``dist[16:0]``
+   * - ``distance[16:0]``
      - out
      - D, in sixteenths of a sample
    * - ``scale[25:0]``
@@ -272,7 +272,7 @@ Transform engine ports
    * - port
      - dir
      - meaning
-   * - ``search_start``, ``dist[16:0]``, ``carrier[15:0]``
+   * - ``search_start``, ``distance[16:0]``, ``carrier[15:0]``
      - in
      - rotate and search the block in FD0; ``carrier`` is in hertz
    * - ``search_done``, ``cand[2:0]``
@@ -347,8 +347,8 @@ replaces ``d``. It also gives ``s``, the equalized soft value (two signed
 33-bit halves, s = Y' conj(H) with Y' the cancelled observation), which only
 the output stage reads from the last stage. The output stage sends data
 subcarriers that are not ``ext`` as
-``soft = sat10(rhe(s / 2^exp))`` with ``soft_exp_o = exp``. The block
-exponent is exp = min(15, max(0, L - 9)), where L is the bit length of the
+``soft = sat10(rhe(s / 2^(exp + 4)))`` with ``soft_exp_o = exp``. The block
+exponent is exp = min(15, max(0, L - 12)), where L is the bit length of the
 mean pilot power floor(sum |H_p|^2 / 128).
 
 Control ports of the chain
