@@ -361,7 +361,7 @@ Control ports of the chain
      - port
      - meaning
    * - ``drx_pilot``
-     - ``start``, ``first``, ``final``
+     - ``start``, ``first``, ``final_block``
      - estimate block b from FD1 (``first`` for b = 0, when the slope is zero),
        then stream it
    * - ``drx_pilot``

@@ -232,7 +232,7 @@ module drx_pbuf (
         end
     end
 
-    no_collision: assert property (@(posedge clk) disable iff (!checking)
+    no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checking !== 1'b1)
         !(write && rd_req));
 
 endmodule

@@ -201,7 +201,7 @@ module drx_resamp (
         end
     end
 
-    one_request: assert property (@(posedge clk) disable iff (!checking)
+    one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checking !== 1'b1)
         !(valid_q[3] && advance && tail));
 
 endmodule

@@ -250,16 +250,16 @@ module drx_resamp_loop (
     assign reference_lane1 = {1'b0, fraction} + {1'b0, step};
     assign reference_head = (head + (reference_sum[40] & running ? 6'd3 : 6'd2)) % 6'(QUEUE);
 
-    shift_applied: assert property (@(posedge clk) disable iff (!checking)
+    shift_applied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checking !== 1'b1)
         step_any && !begin_block |=> window == $past(reference_sum[40] && running ? shifted_by_three : shifted_by_two));
 
-    pointer_moved: assert property (@(posedge clk) disable iff (!checking)
+    pointer_moved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checking !== 1'b1)
         step_any && !begin_block |=> head == $past(reference_head));
 
-    lane1_offset: assert property (@(posedge clk) disable iff (!checking)
+    lane1_offset: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checking !== 1'b1)
         running |-> offset1 == reference_lane1[40] && phase1 == reference_lane1[39:34]);
 
-    queue_level: assert property (@(posedge clk) disable iff (!checking)
+    queue_level: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checking !== 1'b1)
         level >= -7'sd11 && level <= 7'sd36);
 
 endmodule
