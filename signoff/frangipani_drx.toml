@@ -1,0 +1,37 @@
+include = "signoff/frangipani_drx.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/frangipani_drx.v"
+def = "build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by its own domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "test mode hands the reset pins straight to the flops so that scan controls reset"
