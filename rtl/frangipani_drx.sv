@@ -377,7 +377,7 @@ module frangipani_drx #(
         .threshold   (threshold),
         .found       (sync_found),
         .pre_pos     (sync_pre_pos),
-        .\dist       (sync_dist),
+        .distance    (sync_dist),
         .scale       (sync_scale),
         .miss        (sync_miss)
     );
