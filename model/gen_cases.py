@@ -1,0 +1,204 @@
+"""Write the top-level testbench's sample streams and expected outputs into tests/cases."""
+
+import argparse
+import cmath
+import math
+import os
+import sys
+
+from drx import packet
+from drx.packet import Impairments
+from drx.receiver import Config, Receiver, symbol_errors
+
+STAMP = "// made by python3 model/gen_cases.py"
+HEADER_WORDS = 16
+PACKET_WORDS = 16
+THRESHOLD = 128
+SERVICE_GAP = 2
+
+
+def rate_register(rate):
+    """Loop rate term for a physical compression rate (per sample): -1.25^2 r 2^40."""
+    return int(round(-1.5625 * rate * 2.0 ** 40))
+
+
+def peaked_paths(taps, bin_index):
+    """Equal paths one sample apart, phased so that the channel peaks at subcarrier bin_index."""
+    frequency = (bin_index - 512 if bin_index >= 256 else bin_index) * 15.625
+    paths = []
+    for delay in range(taps):
+        gain = cmath.exp(2j * math.pi * frequency * delay / packet.SAMPLE_RATE) / taps
+        paths.append((float(delay), gain, gain))
+    return tuple(paths)
+
+
+def workload():
+    floor = -82.0
+    return dict(carrier=11000, rate=0, packets=[
+        (11, Impairments(paths=((0, 1, 1), (6.3, 0.35j, 0.3)), compression=2 ** -9,
+                         carrier=11000, noise=floor, lead=400, trail=160)),
+        (12, Impairments(paths=((0, 0.9, 1), (2.5, -0.3, 0.2j), (17.0, 0.2, 0.25)),
+                         compression=-2 ** -8, carrier=11000, noise=floor, lead=100, trail=160)),
+        (13, Impairments(compression=0.0, carrier=11000, noise=floor, lead=100, trail=200)),
+    ])
+
+
+def levels():
+    floor = -86.0
+    return dict(carrier=0, rate=0, packets=[
+        (21, Impairments(level=-6.0, paths=((0, 1, 1), (4.0, 0.3, 0.3)), compression=2 ** -10,
+                         noise=floor, lead=400, trail=160)),
+        (22, Impairments(level=-30.0, compression=-2 ** -10, noise=floor, lead=100, trail=160)),
+        (23, Impairments(level=-50.0, compression=2 ** -11, noise=floor, lead=100, trail=200)),
+    ])
+
+
+def echoes():
+    floor = -84.0
+    return dict(carrier=0, rate=0, packets=[
+        (31, Impairments(pre_echo=(30.0, 0.6), post_echo=(30.0, 0.6), noise=floor,
+                         lead=400, trail=160)),
+        (32, Impairments(postamble=False, noise=floor, lead=100, trail=100)),
+        (33, Impairments(compression=2 ** -9, noise=floor, lead=100, trail=160)),
+        (34, Impairments(post_echo=(40.0, 0.7), noise=floor, lead=100, trail=400)),
+        (35, Impairments(compression=-2 ** -9, noise=floor, lead=100, trail=200)),
+    ])
+
+
+def arming():
+    floor = -82.0
+    return dict(carrier=0, rate=0, armed_at=400 + 256 + 128 + 3 * 768, packets=[
+        (41, Impairments(noise=floor, lead=400, trail=1000)),
+        (42, Impairments(compression=2 ** -9, noise=floor, lead=1000, trail=1000)),
+        (43, Impairments(compression=-2 ** -10, noise=floor, lead=1000, trail=200)),
+    ])
+
+
+def doppler():
+    floor = -82.0
+    carrier = 10500
+    rate = 2e-8
+    return dict(carrier=carrier, rate=rate_register(rate), packets=[
+        (51, Impairments(paths=((0, 1, 1), (3.0, 0.4j, 0.3j)), compression=2 ** -7,
+                         rate=rate, carrier=carrier, noise=floor, lead=400, trail=160)),
+        (52, Impairments(paths=((0, 1, 1), (5.0, -0.3, -0.3)), compression=-2 ** -7,
+                         rate=rate, carrier=carrier, noise=floor, lead=100, trail=160)),
+        (53, Impairments(paths=((0, 1, 1), (100.0, 0.5, 0.45)), compression=2 ** -8,
+                         rate=rate, carrier=carrier, noise=floor, lead=100, trail=260)),
+        (54, Impairments(paths=peaked_paths(4, 511), compression=-2 ** -9, rate=rate,
+                         carrier=carrier, noise=floor, lead=100, trail=200)),
+    ])
+
+
+CASES = {
+    "workload": workload,
+    "levels": levels,
+    "echoes": echoes,
+    "arming": arming,
+    "doppler": doppler,
+}
+
+
+def build_stream(spec):
+    samples = []
+    sent = []
+    for seed, impairments in spec["packets"]:
+        made = packet.make_packet(seed, impairments)
+        sent.append((len(samples) + made.post_peak, made))
+        samples.extend(made.samples)
+    return samples, sent
+
+
+def word(value):
+    return "%08x" % (value & 0xFFFFFFFF)
+
+
+def symbol_word(symbol):
+    re, im, exp, last = symbol
+    return "%07x" % ((last << 24) | (exp << 20) | ((re & 0x3FF) << 10) | (im & 0x3FF))
+
+
+def write_case(name, spec, directory, stages, verbose):
+    samples, sent = build_stream(spec)
+    config = Config(threshold=THRESHOLD, carrier=spec["carrier"], rate=spec["rate"],
+                    stages=stages)
+    receiver = Receiver(config)
+    armed_at = spec.get("armed_at", 0)
+    results = receiver.run(samples, restart_gap=SERVICE_GAP, armed_at=armed_at)
+    counters = receiver.counters
+
+    header = [0] * HEADER_WORDS
+    header[0] = len(samples)
+    header[1] = len(results)
+    header[2] = THRESHOLD
+    header[3] = spec["carrier"]
+    header[4] = spec["rate"] & 0xFFFFFF
+    header[5] = armed_at
+    header[6] = SERVICE_GAP
+    header[7] = counters.found
+    header[8] = counters.missed
+    header[9] = counters.dropped
+    header[10] = counters.saturated
+    header[11] = sum(len(result.symbols) for result in results)
+
+    records = []
+    symbols = []
+    for number, result in enumerate(results):
+        matched = min(sent, key=lambda item: abs(item[0] - result.post_stream))
+        errors = -1
+        if abs(matched[0] - result.post_stream) < 4:
+            errors = symbol_errors(result.symbols, matched[1].data)
+        candidates = sum(cand << (3 * block) for block, cand in enumerate(result.candidates))
+        exponents = sum(exp << (4 * block) for block, exp in enumerate(result.exponents))
+        record = [0] * PACKET_WORDS
+        record[0] = result.post_stream
+        record[1] = result.decided_stream
+        record[2] = result.pre_pos
+        record[3] = result.dist
+        record[4] = result.scale
+        record[5] = candidates
+        record[6] = exponents
+        record[7] = result.saturations
+        record[8] = len(symbols)
+        record[9] = errors
+        record[10] = result.pre_index
+        record[11] = result.write_pointer
+        records.extend(record)
+        symbols.extend(result.symbols)
+        if verbose:
+            print("%s packet %d: seed %d post %d dist %d candidates %s exponents %s "
+                  "saturations %d symbol errors %d of %d"
+                  % (name, number, matched[1].seed, result.post_stream, result.dist,
+                     result.candidates, result.exponents, result.saturations, errors,
+                     len(result.symbols)))
+    if verbose:
+        print("%s: %d samples, found %d, missed %d, dropped %d, saturated %d"
+              % (name, len(samples), counters.found, counters.missed, counters.dropped,
+                 counters.saturated))
+
+    def dump(suffix, lines):
+        with open(os.path.join(directory, name + suffix), "w") as handle:
+            handle.write(STAMP + "\n")
+            handle.write("\n".join(lines) + "\n")
+
+    dump(".smp.hex", ["%04x%04x" % (re & 0xFFFF, im & 0xFFFF) for re, im in samples])
+    dump(".exp.hex", [word(value) for value in header + records])
+    dump(".sym.hex", [symbol_word(symbol) for symbol in symbols] or ["0000000"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--stages", type=int, default=1, help="canceller stages (ICI_STAGES)")
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args()
+    names = args.names or list(CASES)
+    for name in names:
+        if name not in CASES:
+            sys.exit("unknown case " + name)
+        write_case(name, CASES[name](), args.out, args.stages, not args.quiet)
+
+
+if __name__ == "__main__":
+    main()
