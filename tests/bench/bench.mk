@@ -1,0 +1,104 @@
+BENCH_BUILD := build/bench
+BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_PERIOD := 7.8125
+
+BENCH_TOP := frangipani_drx_tb
+BENCH_FILES := \
+	tests/bench/pt_source.sv \
+	tests/bench/pt_sink.sv \
+	tests/bench/frangipani_drx_tb.sv
+BENCH_RTL := $(filter-out rtl/frangipani_drx.sv,$(wildcard rtl/*.sv))
+BENCH_MODELS := \
+	$(BENCH_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(BENCH_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(BENCH_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(BENCH_CELLS)/sg13g2_stdcell.v \
+	$(BENCH_CELLS)/sg13g2_udp.v
+
+# one entry a run with its plusargs joined by commas, at most twelve; the
+# sign-off configuration lists the same
+BENCH_RUNS := \
+	+test=workload \
+	+test=stalls,+seed=3 \
+	+test=registers \
+	+test=resets \
+	+test=reset_cycles,+verilator+rand+reset+2,+verilator+seed+5 \
+	+test=passthrough,+seed=7 \
+	+test=bist,+seed=11 \
+	+test=levels \
+	+test=echoes \
+	+test=arming \
+	+test=doppler
+
+.PHONY: bench bench-verilator bench-stages cases
+
+bench:
+	@mkdir -p $(BENCH_BUILD)/sim
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+		name=$$(echo $$run | sed 's/^+test=//; s/,.*//'); \
+		args=$$(echo $$run | sed 's/,/ /g'); \
+		$(SIM) --timescale 1ns/1ps -nospecify +define+FUNCTIONAL --top $(BENCH_TOP) \
+			$(BENCH_FILES) rtl/frangipani_drx.sv $(BENCH_RTL) $(BENCH_MODELS) \
+			$$args +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/sim/$$name.log 2> $(BENCH_BUILD)/sim/$$name.err; \
+		if [ $$? -eq 0 ] && [ "$$(tail -n 1 $(BENCH_BUILD)/sim/$$name.log)" = "BENCH PASS" ]; then \
+			echo "PASS $$name"; \
+		else \
+			echo "FAIL $$name (log in $(BENCH_BUILD)/sim/$$name.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# Verilator as sign-off runs it: one build, then every run from the repository root
+bench-verilator:
+	@mkdir -p $(BENCH_BUILD)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --threads 1 \
+		--top-module $(BENCH_TOP) +define+FUNCTIONAL --timescale 1ns/1ps \
+		-Mdir $(BENCH_BUILD)/verilator/obj \
+		$(BENCH_FILES) rtl/frangipani_drx.sv $(BENCH_RTL) $(BENCH_MODELS) \
+		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/verilator/build.log; exit 1)
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+		name=$$(echo $$run | sed 's/^+test=//; s/,.*//'); \
+		args=$$(echo $$run | sed 's/,/ /g'); \
+		start=$$(date +%s.%N); \
+		$(BENCH_BUILD)/verilator/obj/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) \
+			> $(BENCH_BUILD)/verilator/$$name.log 2> $(BENCH_BUILD)/verilator/$$name.err; \
+		code=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$code -eq 0 ] && [ "$$(grep -v "^- " $(BENCH_BUILD)/verilator/$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "PASS $$name ($$seconds s)"; \
+		else \
+			echo "FAIL $$name ($$seconds s, log in $(BENCH_BUILD)/verilator/$$name.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# the workload outside the bench at the ends of the stage range, with the
+# expected symbols of that stage count; the bench itself never sets ICI_STAGES
+BENCH_STAGES := 1 4
+
+bench-stages:
+	@status=0; \
+	for stages in $(BENCH_STAGES); do \
+		dir=$(BENCH_BUILD)/stages$$stages; \
+		mkdir -p $$dir; \
+		python3 model/gen_cases.py --quiet --stages $$stages --out $$dir workload || exit 1; \
+		sed -E 's/(parameter int ICI_STAGES = )[0-9]+/\1'$$stages'/' rtl/frangipani_drx.sv \
+			> $$dir/frangipani_drx.sv; \
+		$(SIM) --timescale 1ns/1ps -nospecify +define+FUNCTIONAL --top $(BENCH_TOP) \
+			$(BENCH_FILES) $$dir/frangipani_drx.sv $(BENCH_RTL) $(BENCH_MODELS) \
+			+test=workload +cases=$$dir +period_ns=$(BENCH_PERIOD) > $$dir/workload.log 2> $$dir/workload.err; \
+		if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$dir/workload.log)" = "BENCH PASS" ]; then \
+			echo "PASS workload at ICI_STAGES = $$stages: $$(grep '^FIGURE' $$dir/workload.log)"; \
+		else \
+			echo "FAIL workload at ICI_STAGES = $$stages (log in $$dir/workload.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+cases:
+	python3 model/gen_cases.py --out tests/cases
