@@ -83,7 +83,8 @@
       "+test=echoes",
       "+test=arming",
       "+test=doppler"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/drx/receiver.py",

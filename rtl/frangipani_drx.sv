@@ -1,5 +1,5 @@
 module frangipani_drx #(
-    parameter int ICI_STAGES = 3
+    parameter int ICI_STAGES = 1
 ) (
     input  logic         clk_core,
     input  logic         clk_fabric,
