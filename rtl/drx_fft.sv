@@ -402,13 +402,12 @@ module drx_fft (
     end
 
     // protocol checks
-    always @(posedge clk or negedge rst_n) begin
-        if (rst_n) begin
-            start_accepted: assert (!(search_start || fft_start) || accept)
-                else $error("drx_fft: start pulse while busy");
-            bank_read_write: assert (!(read_fd0_now && write_valid && write_fd0) && !(read_fd1_now && write_valid && !write_fd0))
-                else $error("drx_fft: read and write on one bank");
-        end
-    end
+    start_accepted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(search_start || fft_start) || accept)
+        else $error("drx_fft: start pulse while busy");
+
+    bank_read_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(read_fd0_now && write_valid && write_fd0) && !(read_fd1_now && write_valid && !write_fd0))
+        else $error("drx_fft: read and write on one bank");
 
 endmodule
