@@ -39,7 +39,8 @@ Packet and numerology
    * - compression range
      - abs(a) up to 2^-7
    * - postamble window
-     - 5,715 to 5,805 samples after the preamble peak
+     - 5,714 to 5,806 samples after the preamble peak (5,760 / (1 +- 2^-7) with one
+       sample either side for the rounding of both peaks)
 
 Pilot i (subcarrier k = 4i) carries p_i = (1 - 2 b[2i]) + j (1 - 2 b[2i+1]),
 where b is the output of PRBS7 (x^7 + x^6 + 1, register seeded with all ones,

@@ -237,7 +237,7 @@ Results
      - pass, 0.9 s
      - pass
    * - reset_cycles
-     - fail at 4 ns (see below)
+     - pass, 0.2 s
      - pass
    * - passthrough
      - pass, 0.04 s
@@ -265,20 +265,20 @@ The eleven runs take about 7 s together in Verilator.
 
    * - ``ICI_STAGES``
      - worst packet (cycles)
-   * - 1
+   * - 1 (default)
      - 48,799
-   * - 3 (default)
+   * - 3
      - 48,827
    * - 4
      - 48,841
 
-The reset_cycles run fails in Verilator from random and from all-ones
-initial values. At the first core edge, before the reset synchronizers have
-asserted their domains' resets, RTL assertions fire on the random state
-(for example ``drx_bist``: "memory enable high next to a BIST_EN change",
-and ``drx_fdmem``: "FD0 port A requested by two units"). The assertions are
-only disabled by the synchronized reset, which is itself unknown for the
-first two edges after power-up. From zero initial values the run passes.
+From a random start the registers hold arbitrary values until the reset
+pins have passed both synchronizers, two edges of each clock. The bench
+therefore turns the design's assertions off at time zero and on again after
+three fabric cycles, while both reset pins are still low. Without that, the
+reset_cycles run failed at the first core edge on assertions that judged
+the random state (for example ``drx_fdmem``: "FD0 port A requested by two
+units").
 
 .. list-table:: Symbol errors of the model against the sent data (of 2,464 a packet)
    :header-rows: 1

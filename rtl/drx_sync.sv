@@ -16,8 +16,8 @@ module drx_sync (
 
     localparam int SLOTS = 4;
     localparam logic [12:0] AMPLITUDE_FLOOR = 13'd512;
-    localparam logic [12:0] WINDOW_FIRST = 13'd5715;
-    localparam logic [12:0] WINDOW_LAST = 13'd5805;
+    localparam logic [12:0] WINDOW_FIRST = 13'd5714;
+    localparam logic [12:0] WINDOW_LAST = 13'd5806;
     localparam logic [12:0] ECHO_LAST = 13'd256;
     localparam logic [7:0]  GUARD = 8'd130;
     localparam logic [16:0] MODULUS = 17'd98304;

@@ -184,7 +184,7 @@ sample, so a candidate's age at a peak is the distance between the two peak
 samples. On each decision sample with ``search`` high the unit handles a
 peak (if one was decided and the guard is not running) in this order:
 
-#. If a candidate's age is 5,715 to 5,805, the peak is the postamble of that
+#. If a candidate's age is 5,714 to 5,806, the peak is the postamble of that
    candidate. ``found`` is given with P1 = the candidate's P and P2 = the
    peak's P, every candidate is dropped and the guard starts. Candidates lie
    more than 256 samples apart, so at most one is in its window.
@@ -194,10 +194,14 @@ peak (if one was decided and the guard is not running) in this order:
    With four held the peak is ignored. The oldest candidates then reach the
    ends of their windows first and free their places.
 
-A candidate whose age reaches 5,806 without a postamble is dropped and
-``miss`` is given on that sample (the sample that would have decided a peak
-at age 5,805). When ``found`` is given, no ``miss`` is given for candidates
+A candidate whose age reaches the window's end (5,806) without a postamble
+is dropped and ``miss`` is given on that sample, after a peak at that age
+has had its chance. When ``found`` is given, no ``miss`` is given for candidates
 dropped with it.
+
+The window is one sample wider on each side than the compression range
+alone gives (5,760 / (1 +- 2^-7) = 5,715.35 to 5,805.35), because each
+peak is an integer sample and the two can round apart by one.
 
 A decision sample with ``search`` low drops every candidate without ``miss``
 and accepts no peak, because the samples around such a peak are not in the

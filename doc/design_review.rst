@@ -1,0 +1,192 @@
+FRANGIPANI-DRX design review
+============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time by reading the plan and the
+requirements alone. Each finding below is a failing case that was worked
+through the plan. The fix is in the specification and the RTL, and the last
+column names the test or run of this repository that covers it. Bench runs
+are the plusargs of ``frangipani_drx_tb`` (see the verification plan).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - Step 1.25 with lane 0 at t = 0.25: lane 0 shifts by 2 while lane 1
+       (t + 1.25) shifts by 3, so one select for two 8-sample windows puts
+       lane 1 one sample off in about half the cycles.
+     - serious
+     - One 10-sample window aligned to lane 0. Lane 1 takes its taps at
+       offset 1 or 2 from the carry of frac(t) + frac(step).
+     - ``make resamp-lanes`` (both lanes bit-exact over start phases at
+       a = +-2^-7), assertion ``shift_applied`` in ``drx_resamp_loop``
+   * - DR-2
+     - A peak is known only when the next correlation value exists, one
+       sample (12,800 cycles) later. A detector that waits two samples
+       reaches about 62,000 cycles.
+     - serious
+     - First local maximum above the threshold, decided on the next sample.
+       Turnaround counted from the peak sample's strobe.
+     - bench ``workload`` (48,799 cycles), ``make bench-stages`` at 1 and 4
+       stages
+   * - DR-3
+     - Rounding 16 bits straight to a 4-bit copy zeroes every sample under
+       2,048 LSB, so a sweep at 1,000 LSB is never found.
+     - serious
+     - Shift by the running energy before rounding to 4 bits.
+     - bench ``levels`` (-6, -30 and -50 dBFS), ``make unit-sync``
+   * - DR-4
+     - Three stages each reading Y and the channel every cycle need three
+       ports on FD1 and on each single-port channel bank.
+     - serious
+     - The chain head is the only reader. Y, channel and slope travel with
+       each subcarrier.
+     - one-owner assertions in ``drx_fdmem`` and ``drx_chmem`` in every
+       bench run, ``make bench-stages`` at 4 stages
+   * - DR-5
+     - With a skid buffer only, symbol k = 1 leaves before k = 511 is
+       decided, so the exponent cannot come from the block's largest value.
+     - serious
+     - Exponent from the mean channel power, known before the chain starts.
+       Values beyond 10 bits saturate and are counted.
+     - bench ``doppler`` (block peaking at k = 511 with its saturation
+       count), ``make unit-chain``
+   * - DR-6
+     - A 30-sample echo of the preamble is paired as the postamble, and a
+       missed postamble pairs with the next preamble.
+     - serious
+     - Postamble accepted only 5,714 to 5,806 samples after its preamble,
+       crossings between ignored, a miss counted at the window's end.
+     - bench ``echoes``, ``make unit-sync``
+   * - DR-7
+     - A reset of one domain that falls just before the other domain's edge
+       reaches the other's registers during setup.
+     - serious
+     - Each synchronizer samples its pin as data, so a domain's reset
+       asserts and releases on its own edges. The core shadows its
+       configuration at capture start.
+     - bench ``resets`` and ``reset_cycles``, ``make unit-fabric``; the
+       four-state run and the sign-off timing of the reset arcs are not
+       run yet
+   * - DR-8
+     - A fabric reset during a burst clears words and credits, and a word
+       sent in the first cycle after release is dropped, so the link
+       stalls.
+     - serious
+     - Endpoints reset their credit counters with ``rst_fabric_n`` and hold
+       off for three fabric cycles after it rises.
+     - bench ``passthrough``, ``make unit-fabric``
+   * - DR-9
+     - ``bist_en_i`` rising during capture loses samples and returns BIST
+       data to the datapath.
+     - serious
+     - BIST granted only while the sequencer is idle and disarmed, with MEN
+       low around each change of BIST_EN. Other requests are refused and
+       flagged.
+     - bench ``bist``, assertions in ``drx_bist``, ``drx_fdmem`` and
+       ``drx_chmem``
+   * - DR-10
+     - A drop check fed along the whole TopMetal1 straps never shows the
+       case of feeds at the SoC's TopMetal2 crossings.
+     - minor
+     - Power sources at the assumed TopMetal2 crossings. The 3% stays the
+       block's own.
+     - sign-off drop check with those sources (not run yet)
+   * - DR-11
+     - About 256 of the 384 read bits run horizontally up to 1.2 mm in the
+       middle band, on the layers of the pass-through.
+     - minor
+     - The middle band's horizontal tracks are budgeted for the read bus,
+       pass-through, write data and BIST together.
+     - global-route congestion map (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-12
+     - At a = 2^-7 the carrier's own Doppler shift leaves 187.5 Hz (12
+       subcarriers) with a 24 kHz carrier, which eight sub-bin candidates
+       cannot cover.
+     - serious
+     - ``CARRIER`` register. The rotator removes fc (92,160 - D) / 92,160 Hz
+       before the residual search.
+     - bench ``doppler`` (10,500 Hz at a = +-2^-7), ``make unit-fft``
+   * - DR-13
+     - After one missed preamble, with packets 2,000 samples apart, every
+       postamble is taken as a preamble and every later packet is lost.
+     - serious
+     - Up to four preamble candidates, each with its own postamble window.
+     - bench ``arming``, ``make unit-sync``
+   * - DR-14
+     - An echo of the postamble 40 samples late becomes the next preamble,
+       and the real packet 2,000 samples later is lost.
+     - serious
+     - Crossings ignored for 130 samples after an accepted postamble,
+       dropped samples counted.
+     - bench ``echoes``, ``make unit-sync``
+   * - DR-15
+     - A pass-through word or credit sent in the first fabric cycle after
+       reset is lost while the block's synchronizer still holds its stage.
+     - serious
+     - Both endpoints hold valid and credit low for three fabric cycles
+       after ``rst_fabric_n`` rises (interface specification).
+     - bench ``passthrough``, ``make unit-fabric``
+   * - DR-16
+     - Without folding the zero-padding tail, an echo 100 samples late
+       loses a sixth of its symbol and fills the nulls.
+     - serious
+     - The resampler continues for 102 outputs through the guard and adds
+       them onto the block's first outputs.
+     - ``make unit-resamp``, bench ``doppler`` (100-sample echo)
+   * - DR-17
+     - Subcarrier 511's neighbours 0 to 2 and subcarrier 1's neighbours 510
+       and 511 are never in a stage's window.
+     - serious
+     - The chain head sends 3 x ``ICI_STAGES`` wrapped subcarriers before
+       and after the block and their outputs are dropped.
+     - ``make unit-chain`` at 1, 3 and 4 stages
+
+Found during verification
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-18
+     - A 100-sample echo at a = 2^-8 gives 191 symbol errors of 2,464 in the
+       model. The channel turns by more than half a cycle between
+       neighbouring pilots, which linear interpolation does not follow.
+     - moderate
+     - None yet. Open.
+     - bench ``doppler`` (the RTL matches the model; the error rate is the
+       model's)
+   * - DR-19
+     - At a = -2^-7 the peak distance is 5,805.35 samples, and two integer
+       peaks can lie 5,806 apart, past the window's end of 5,805.
+     - moderate
+     - Window widened by one sample on each side to 5,714 to 5,806.
+     - bench ``doppler`` (a = -2^-7 found), ``make unit-sync``
