@@ -4,3 +4,13 @@ SYNTH ?= gatesyn
 PNR ?= laypnr
 EQUIV ?= eqcheck
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# synthesis: $(SYNTH_RUN) TOP OUT_DIR SDC FILE...
+SYNTH_RUN = EDA_NO_STAMP=1 $(SYNTH) $(TOOLS_DIR)synth.tcl
+
+# the layout flow runs on the place-and-route tool through OpenROAD-flow-scripts
+PNR_EXE := $(shell command -v $(PNR))
+PNR_RUN = $(PNR) -exit
+
+# routability of a placed database, without changing it
+PNR_CONGESTION = $(PNR) -exit $(TOOLS_DIR)congestion.tcl
