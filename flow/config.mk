@@ -1,0 +1,61 @@
+export DESIGN_NAME = frangipani_drx
+export DESIGN_NICKNAME = frangipani_drx
+export PLATFORM = ihp-sg13g2
+
+export FLOW_SOURCE := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(FLOW_SOURCE)/..)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SOURCE)/outline.tcl
+export FLOORPLAN_UTILIZATION = 0.62
+export FLOORPLAN_ASPECT = 0.5
+export FLOORPLAN_MARGIN = 10
+export MAKE_TRACKS = $(FLOW_SOURCE)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SOURCE)/scan_swap.tcl
+export SCAN_CHAINS = 8
+
+# macros and pins
+export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/macros.tcl
+export MACRO_CHANNEL = 40
+export MACRO_PLACE_HALO = 40 40
+export MACRO_PIN_GAP = 144
+export MACRO_BAND_F = 520
+export POST_MACRO_PLACE_TCL = $(FLOW_SOURCE)/pins.tcl
+export TAPCELL_TCL = $(FLOW_SOURCE)/rows.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_SOURCE)/pdn.tcl
+export PDN_STRAP_WIDTH = 2.2
+export PDN_STRAP_PITCH = 50.0
+export PDN_STRAP_OFFSET = 12.5
+export PDN_MACRO_WIDTH = 2.0
+export PDN_MACRO_PITCH = 20.0
+export PDN_MACRO_OFFSET = 5.0
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(FLOW_SOURCE)/route_layers.tcl
+
+# placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export NUM_CORES = 8
+export OR_SEED = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/bank_registers.tcl
+export BANK_STRIP_FILL = 0.5

@@ -1,0 +1,131 @@
+source $::env(FLOW_SOURCE)/common.tcl
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_left [microns [$die xMin]]
+set die_bottom [microns [$die yMin]]
+set die_right [microns [$die xMax]]
+set die_top [microns [$die yMax]]
+set channel $::env(MACRO_CHANNEL)
+
+proc box {inst} {
+    set bbox [$inst getBBox]
+    list [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]
+}
+
+# spans between the macros, in the order the interfaces are listed
+lassign [box [bank u_pbuf.u_bank3]] - - - west_low
+lassign [box [bank u_pbuf.u_bank0]] - west_high - -
+lassign [box [bank u_fdmem.u_bank1]] - - - east_low
+lassign [box [bank u_fdmem.u_bank0]] - east_high - -
+lassign [box [bank u_pbuf.u_bank2]] - - gap_north_low -
+lassign [box [bank u_chmem.u_bank0]] gap_north_high - - -
+lassign [box [bank u_pbuf.u_bank5]] - - gap_south_low -
+lassign [box [bank u_chmem.u_bank1]] gap_south_high - - -
+
+# edge, span, layers, ports in order
+set interfaces [list \
+    west [list [expr {$west_low + $channel}] [expr {$west_high - $channel}]] {Metal3} \
+        {pt_data_i* pt_valid_i pt_credit_o clk_core clk_fabric rst_core_n rst_fabric_n smp_valid_i smp_re_i* smp_im_i*} \
+    east [list [expr {$east_low + $channel}] [expr {$east_high - $channel}]] {Metal3} \
+        {pt_data_o* pt_valid_o pt_credit_i soft_valid_o soft_ready_i soft_last_o soft_exp_o* soft_re_o* soft_im_o*} \
+    north [list [expr {$gap_north_low + 4}] [expr {$gap_north_high - 4}]] {Metal2 Metal4} \
+        {axi_aw* axi_w* axi_b* axi_ar* axi_r* irq_o} \
+    south [list [expr {$gap_south_low + 4}] [expr {$gap_south_high - 4}]] {Metal2 Metal4} \
+        {scan_en_i test_mode_i scan_in_i* scan_out_o* bist_*} \
+]
+
+# ports by interface, each exactly once
+proc ports_matching {patterns taken} {
+    set found {}
+    foreach pattern $patterns {
+        set group {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set name [plain_name $bterm]
+            if {[string match $pattern $name] && ![dict exists $taken $name]} {
+                lappend group [list [bit_order $name] $bterm]
+                dict set taken $name 1
+            }
+        }
+        foreach entry [lsort -index 0 -dictionary $group] {
+            lappend found [lindex $entry 1]
+        }
+    }
+    return [list $found $taken]
+}
+
+proc bit_order {name} {
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+        return [format "%s %06d" $base $bit]
+    }
+    return $name
+}
+
+set taken {}
+set plan {}
+foreach {edge span layers patterns} $interfaces {
+    lassign [ports_matching $patterns $taken] ports taken
+    dict set plan $edge [list $span $layers $ports]
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $taken [plain_name $bterm]]} {
+        utl::error FLW 903 "port [plain_name $bterm] belongs to no interface"
+    }
+}
+
+# spread each edge's ports evenly over its span, alternating between its layers
+# and snapped to the tracks that run across the edge
+set track 0.48
+set row_track 0.42
+dict for {edge entry} $plan {
+    lassign $entry span layers ports
+    lassign $span low high
+    set count [llength $ports]
+    set pitch [expr {($high - $low) / $count}]
+    set least [expr {$track * 2 / [llength $layers]}]
+    if {$pitch < $least} {
+        utl::error FLW 904 [format "%d ports on the %s edge need %.2f um, the span holds %.2f um" $count $edge [expr {$count * $least}] [expr {$high - $low}]]
+    }
+    set index 0
+    foreach bterm $ports {
+        set along [expr {$low + ($index + 0.5) * $pitch}]
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        switch $edge {
+            west  { set location [list $die_left [expr {round($along / $row_track) * $row_track}]] }
+            east  { set location [list $die_right [expr {round($along / $row_track) * $row_track}]] }
+            north { set location [list [expr {round($along / $track) * $track}] $die_top] }
+            south { set location [list [expr {round($along / $track) * $track}] $die_bottom] }
+        }
+        place_pin -pin_name [plain_name $bterm] -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+    utl::info FLW 905 [format "%s edge: %d ports on %s, pitch %.2f um" $edge $count [join $layers { and }] $pitch]
+}
+
+# check each port against its edge and layer
+set misplaced 0
+dict for {edge entry} $plan {
+    lassign $entry span layers ports
+    lassign $span low high
+    foreach bterm $ports {
+        set pin [lindex [$bterm getBPins] 0]
+        set shape [lindex [$pin getBoxes] 0]
+        set layer [[$shape getTechLayer] getName]
+        set x [expr {([microns [$shape xMin]] + [microns [$shape xMax]]) / 2}]
+        set y [expr {([microns [$shape yMin]] + [microns [$shape yMax]]) / 2}]
+        switch $edge {
+            west  { set ok [expr {$x < $die_left + 1 && $y > $low && $y < $high}] }
+            east  { set ok [expr {$x > $die_right - 1 && $y > $low && $y < $high}] }
+            north { set ok [expr {$y > $die_top - 1 && $x > $low && $x < $high}] }
+            south { set ok [expr {$y < $die_bottom + 1 && $x > $low && $x < $high}] }
+        }
+        if {!$ok || $layer ni $layers} {
+            utl::warn FLW 906 "port [plain_name $bterm] is at $x $y on $layer, outside its $edge span"
+            incr misplaced
+        }
+    }
+}
+if {$misplaced} {
+    utl::error FLW 907 "$misplaced ports off their edge or layer"
+}

@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+"""usage: check_floorplan.py PLACED.def CONFIG.mk [NAME=VALUE ...]
+
+Settings given after the configuration replace those in it.
+"""
+
+import fnmatch
+import os
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION = 0.62
+UTILIZATION_CEILING = 0.72
+ASPECT = 0.5
+HALO = 40.0
+PIN_GAP = 144.0
+SCAN_CHAINS = 8
+SIGNAL_LAYERS = ("Metal2", "TopMetal1")
+TOP_SUPPLY_LAYER = "TopMetal1"
+FORBIDDEN_LAYER = "TopMetal2"
+WIDE_LINE = 5.0
+WIDE_SPACING = 5.0
+TOLERANCE = 0.5
+
+# role, row, orientation in DEF terms (N is R0, FS is MX)
+MACROS = {
+    "u_pbuf.u_bank0": ("north", "N"),
+    "u_pbuf.u_bank1": ("north", "N"),
+    "u_pbuf.u_bank2": ("north", "N"),
+    "u_pbuf.u_bank3": ("south", "FS"),
+    "u_pbuf.u_bank4": ("south", "FS"),
+    "u_pbuf.u_bank5": ("south", "FS"),
+    "u_chmem.u_bank0": ("north east", "N"),
+    "u_chmem.u_bank1": ("south east", "FS"),
+    "u_fdmem.u_bank0": ("east", "N"),
+    "u_fdmem.u_bank1": ("east", "FS"),
+}
+
+# edge, layers, port patterns
+PINS = [
+    ("west", {"Metal3"}, ["clk_*", "rst_*", "smp_*", "pt_data_i*", "pt_valid_i", "pt_credit_o"]),
+    ("east", {"Metal3"}, ["soft_*", "pt_data_o*", "pt_valid_o", "pt_credit_i"]),
+    ("north", {"Metal2", "Metal4"}, ["axi_*", "irq_o"]),
+    ("south", {"Metal2", "Metal4"}, ["scan_*", "test_mode_i", "bist_*"]),
+]
+
+PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbpq?_\d$")
+SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbpq?_\d$")
+PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap|antenna)")
+
+
+def read_settings(path, overrides):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    for item in overrides:
+        name, value = item.split("=", 1)
+        settings[name] = value
+    return settings
+
+
+def read_lef_sizes():
+    kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
+    sizes = {}
+    files = [kit / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"]
+    files += sorted((kit / "sg13g2_sram" / "lef").glob("RM_IHPSG13_*.lef"))
+    for path in files:
+        macro = None
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (float(v) for v in match.groups())
+        rows.append((x / units, y / units, count_x * step_x / units, max(count_y * step_y, 1) / units))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    components = []
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
+        name, master, rest = match.groups()
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", rest)
+        if placed:
+            status, x, y, orient = placed.groups()
+            components.append((name.replace("\\", ""), master, float(x) / units, float(y) / units, orient))
+        else:
+            components.append((name.replace("\\", ""), master, None, None, None))
+
+    pins = {}
+    supply_layers = set()
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for block in re.split(r"\n\s*- ", "\n" + section)[1:]:
+        name = block.split()[0].replace("\\", "")
+        if "USE POWER" in block or "USE GROUND" in block:
+            supply_layers.update(re.findall(r"\+ LAYER (\S+)", block))
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", block)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \)", block)
+        pins[name] = (layer.group(1) if layer else None,
+                      float(place.group(1)) / units if place else None,
+                      float(place.group(2)) / units if place else None)
+
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    special = special.group(1) if special else ""
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    nets = nets.group(1) if nets else ""
+    chains = len(re.findall(r"^\s*- \S+", re.search(r"^SCANCHAINS \d+ ;(.*?)^END SCANCHAINS", text, re.M | re.S).group(1), re.M)) \
+        if "SCANCHAINS" in text else None
+    return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins,
+            "special": special, "nets": nets, "chains": chains, "supply_layers": supply_layers}
+
+
+def main(argv):
+    if len(argv) < 3:
+        print(__doc__.strip().splitlines()[0])
+        return 2
+    settings = read_settings(argv[2], argv[3:])
+    layout = read_def(argv[1])
+    sizes = read_lef_sizes()
+    failures = []
+
+    def check(condition, message):
+        if not condition:
+            failures.append(message)
+
+    # outline
+    macros = {}
+    for name, master, x, y, orient in layout["components"]:
+        if master.startswith("RM_IHPSG13_"):
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros[name] = (x, y, x + width, y + height, orient)
+    left = min([r[0] for r in layout["rows"]] + [m[0] for m in macros.values()])
+    bottom = min([r[1] for r in layout["rows"]] + [m[1] for m in macros.values()])
+    right = max([r[0] + r[2] for r in layout["rows"]] + [m[2] for m in macros.values()])
+    top = max([r[1] + r[3] for r in layout["rows"]] + [m[3] for m in macros.values()])
+    width, height = right - left, top - bottom
+    check(abs(height / width - ASPECT) < 0.01,
+          f"core is {width:.1f} x {height:.1f} um, not a 2:1 rectangle with the long side east-west")
+    check(float(settings.get("FLOORPLAN_UTILIZATION", 0)) == UTILIZATION,
+          f"FLOORPLAN_UTILIZATION is {settings.get('FLOORPLAN_UTILIZATION')}, the target is {UTILIZATION}")
+    check(float(settings.get("FLOORPLAN_ASPECT", 0)) == ASPECT,
+          f"FLOORPLAN_ASPECT is {settings.get('FLOORPLAN_ASPECT')}, the target is {ASPECT}")
+
+    # utilization of the placed cells
+    cell_area = 0.0
+    unplaced = []
+    plain_flops = []
+    for name, master, x, y, orient in layout["components"]:
+        if master.startswith("RM_IHPSG13_") or PHYSICAL_ONLY.match(master):
+            continue
+        if x is None:
+            unplaced.append(name)
+        if PLAIN_FLOPS.match(master):
+            plain_flops.append(name)
+        cell_area += sizes[master][0] * sizes[master][1]
+    macro_area = sum((m[2] - m[0]) * (m[3] - m[1]) for m in macros.values())
+    utilization = (cell_area + macro_area) / (width * height)
+    check(not unplaced, f"{len(unplaced)} cells are not placed, such as {unplaced[:3]}")
+    check(utilization <= UTILIZATION_CEILING,
+          f"placed utilization is {utilization:.1%}, over {UTILIZATION_CEILING:.0%}")
+
+    # a core under the target utilization is allowed only where the north row
+    # of three buffer banks, their channels, the pin gap and CH0 sets its width
+    bank_width = sizes["RM_IHPSG13_1P_512x64_c2_bm_bist"][0]
+    row_width = 3 * bank_width + 2 * HALO + PIN_GAP + sizes["RM_IHPSG13_1P_256x64_c2_bm_bist"][0]
+    if utilization < UTILIZATION - 0.01:
+        check(width - row_width < 1.0,
+              f"placed utilization is {utilization:.1%} in a core {width:.1f} um wide, "
+              f"though the macro rows need only {row_width:.1f} um")
+
+    # macros: rows, orientation, halos
+    channel = float(settings.get("MACRO_CHANNEL", 0))
+    check(channel >= HALO - TOLERANCE, f"MACRO_CHANNEL is {channel}, the halo target is {HALO} um")
+    found = {}
+    for role, (row, orient) in MACROS.items():
+        names = [n for n in macros if n.startswith(role + ".")]
+        if len(names) != 1:
+            failures.append(f"{role}: expected one macro, found {len(names)}")
+            continue
+        found[role] = macros[names[0]]
+        x1, y1, x2, y2, placed_orient = found[role]
+        check(placed_orient == orient, f"{role} is {placed_orient}, the target is {orient}")
+        if "north" in row:
+            check(abs(y2 - top) < TOLERANCE, f"{role} is not in the north row (top at {y2:.2f}, core top {top:.2f})")
+        if "south" in row:
+            check(abs(y1 - bottom) < TOLERANCE, f"{role} is not in the south row (bottom at {y1:.2f}, core bottom {bottom:.2f})")
+        if "east" in row:
+            check(abs(x2 - right) < TOLERANCE, f"{role} is not flush east ({x2:.2f} against {right:.2f})")
+    if len(found) == len(MACROS):
+        for north, south in (("u_pbuf.u_bank0", "u_pbuf.u_bank3"), ("u_pbuf.u_bank1", "u_pbuf.u_bank4"),
+                             ("u_pbuf.u_bank2", "u_pbuf.u_bank5")):
+            check(abs(found[north][0] - found[south][0]) < TOLERANCE, f"{north} and {south} are not stacked")
+        for first, second in (("u_pbuf.u_bank0", "u_pbuf.u_bank1"), ("u_pbuf.u_bank1", "u_pbuf.u_bank2")):
+            gap = found[second][0] - found[first][2]
+            check(HALO - TOLERANCE <= gap <= HALO + 1.0, f"{first} to {second} leaves {gap:.2f} um, the channel is {HALO}")
+        check(abs(found["u_pbuf.u_bank0"][0] - left) < TOLERANCE, "u_pbuf.u_bank0 is not at the west edge of the core")
+        gap = found["u_chmem.u_bank0"][0] - found["u_pbuf.u_bank2"][2]
+        check(gap >= PIN_GAP - 1.0, f"the north pin gap is {gap:.2f} um, the target is {PIN_GAP}")
+        band = found["u_fdmem.u_bank0"][1] - found["u_fdmem.u_bank1"][3]
+        check(abs(band - float(settings.get("MACRO_BAND_F", 0))) < 1.0, f"band F is {band:.2f} um")
+        order = ["u_chmem.u_bank0", "u_fdmem.u_bank0", "u_fdmem.u_bank1", "u_chmem.u_bank1"]
+        for upper, lower in zip(order, order[1:]):
+            check(found[upper][1] - found[lower][3] >= 2 * HALO - TOLERANCE,
+                  f"{upper} and {lower} leave less than two halos between them")
+
+    for x, y, row_width, row_height in layout["rows"]:
+        for name, (x1, y1, x2, y2, _) in macros.items():
+            dx = max(x1 - (x + row_width), x - x2, 0)
+            dy = max(y1 - (y + row_height), y - y2, 0)
+            if dx < HALO - TOLERANCE and dy < HALO - TOLERANCE:
+                failures.append(f"a row at ({x:.2f}, {y:.2f}) lies within the halo of {name}")
+                break
+    intruders = 0
+    for name, master, x, y, orient in layout["components"]:
+        if x is None or master.startswith("RM_IHPSG13_"):
+            continue
+        cell_width, cell_height = sizes[master]
+        for x1, y1, x2, y2, _ in macros.values():
+            if x < x2 + HALO - TOLERANCE and x + cell_width > x1 - HALO + TOLERANCE \
+                    and y < y2 + HALO - TOLERANCE and y + cell_height > y1 - HALO + TOLERANCE:
+                intruders += 1
+                break
+    check(intruders == 0, f"{intruders} cells lie inside a macro halo")
+
+    # pins by edge and layer
+    die_left, die_bottom, die_right, die_top = layout["die"]
+    spans = {}
+    if len(found) == len(MACROS):
+        spans = {
+            "west": (found["u_pbuf.u_bank3"][3], found["u_pbuf.u_bank0"][1]),
+            "east": (found["u_fdmem.u_bank1"][3], found["u_fdmem.u_bank0"][1]),
+            "north": (found["u_pbuf.u_bank2"][2], found["u_chmem.u_bank0"][0]),
+            "south": (found["u_pbuf.u_bank5"][2], found["u_chmem.u_bank1"][0]),
+        }
+    assigned = set()
+    for edge, layers, patterns in PINS:
+        for name, (layer, x, y) in layout["pins"].items():
+            base = name.split("[")[0]
+            if name in assigned or not any(fnmatch.fnmatchcase(base, p) for p in patterns):
+                continue
+            assigned.add(name)
+            if x is None:
+                failures.append(f"port {name} is not placed")
+                continue
+            on_edge = {"west": abs(x - die_left) < 1, "east": abs(x - die_right) < 1,
+                       "north": abs(y - die_top) < 1, "south": abs(y - die_bottom) < 1}[edge]
+            along = y if edge in ("west", "east") else x
+            low, high = spans.get(edge, (-1e9, 1e9))
+            if not on_edge or not low < along < high:
+                failures.append(f"port {name} at ({x:.2f}, {y:.2f}) is off its {edge} span")
+            if layer not in layers:
+                failures.append(f"port {name} is on {layer}, the {edge} edge uses {' and '.join(sorted(layers))}")
+    for name in sorted(set(layout["pins"]) - assigned):
+        failures.append(f"port {name} belongs to no interface")
+
+    # scan
+    check(int(settings.get("SCAN_CHAINS", 0)) == SCAN_CHAINS, f"SCAN_CHAINS is {settings.get('SCAN_CHAINS')}, the target is {SCAN_CHAINS}")
+    check(not plain_flops, f"{len(plain_flops)} flops have no scan twin, such as {plain_flops[:3]}")
+    if layout["chains"] is not None:
+        check(layout["chains"] == SCAN_CHAINS, f"the DEF has {layout['chains']} scan chains, the target is {SCAN_CHAINS}")
+
+    # routing layers and the grid
+    check((settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")) == SIGNAL_LAYERS,
+          f"signal routing is {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}, "
+          f"the target is {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}")
+    for text, what in ((layout["special"], "supply wires"), (layout["nets"], "signal wires")):
+        check(FORBIDDEN_LAYER not in text, f"{what} use {FORBIDDEN_LAYER}, which belongs to the SoC grid")
+    supply_layers = layout["supply_layers"]
+    check(supply_layers == {TOP_SUPPLY_LAYER}, f"supply pins on {sorted(supply_layers)}, the target is {TOP_SUPPLY_LAYER}")
+    strap_width = float(settings.get("PDN_STRAP_WIDTH", 0))
+    strap_gap = float(settings.get("PDN_STRAP_PITCH", 0)) / 2 - strap_width
+    check(strap_width <= WIDE_LINE or strap_gap >= WIDE_SPACING,
+          f"TopMetal1 straps of {strap_width} um stand {strap_gap} um apart, under {WIDE_SPACING} um")
+
+    print(f"core {width:.2f} x {height:.2f} um, utilization {utilization:.1%}, "
+          f"{len(macros)} macros, {len(assigned)} ports, chains "
+          f"{layout['chains'] if layout['chains'] is not None else 'not stitched'}")
+    for message in failures:
+        print(f"FAIL: {message}")
+    print("floorplan check: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
