@@ -636,7 +636,7 @@ the requests to the banks are registered once more.
    * - n + 2
      - the access is at the bank's pins, and the bank acts at the end of the
        cycle
-   * - n + 4
+   * - n + 5
      - a read's word is on ``bist_rdata_o``
    * - m
      - ``bist_en_i`` is low again, and accesses from this cycle on are ignored
@@ -647,10 +647,10 @@ the requests to the banks are registered once more.
      - ``STATUS.BIST`` clears and the core may start again
 
 A write in cycle n is seen by a read in cycle n + 1. ``bist_rdata_o`` shows
-the output register of the bank selected four cycles earlier, so it keeps a
+the read register of the bank selected five cycles earlier, so it keeps a
 read's word until the next read of that bank or a change of ``bist_sel_i``
-or ``bist_port_b_i``. It is zero from the second cycle after BIST_EN falls until
-the second cycle after it rises again. A bank returns an unknown word until it has been
+or ``bist_port_b_i``. It is zero from the third cycle after BIST_EN falls until
+the third cycle after it rises again. A bank returns an unknown word until it has been
 read once.
 
 A request is refused when, in cycle t + 2, the core is processing or
@@ -864,5 +864,6 @@ at all ten banks (twelve ports) together, so a change of ``bist_sel_i``
 during a session needs no guard cycles. The request bundles to the
 banks are registered in ``drx_bist``, and BIST_EN, BIST MEN, WEN, REN,
 address, data and mask reach the bank pins without further registers. The
-raw read data of the banks (``pb_dout``, ``fd_dout``, ``ch_dout``) returns
-to ``drx_bist``, which selects one word and registers it.
+read data of the banks returns through the read registers beside the banks
+(``pb_rdata``, ``fd_rdata``, ``ch_rdata``) to ``drx_bist``, which selects
+one word and registers it.

@@ -200,9 +200,9 @@ Packet buffer ports
    * - ``rd_data[383:0]``
      - out
      - sample 12r + i in bits [32i+31:32i], valid three cycles after the request
-   * - ``bist_*``, ``bank_dout[383:0]``
-     - in, out
-     - BIST pins of the six banks and their raw read data (see ``drx_bist``)
+   * - ``bist_*``
+     - in
+     - BIST pins of the six banks; BIST reads return on ``rd_data``
 
 Sync ports
 ~~~~~~~~~~

@@ -25,7 +25,7 @@ module drx_bist (
     output logic [8:0]    pb_bist_addr,
     output logic [63:0]   pb_bist_din,
     output logic [63:0]   pb_bist_bm,
-    input  logic [383:0]  pb_dout,
+    input  logic [383:0]  pb_rdata,
 
     output logic [3:0]    fd_bist_en,
     output logic [3:0]    fd_bist_men,
@@ -34,7 +34,7 @@ module drx_bist (
     output logic [8:0]    fd_bist_addr,
     output logic [31:0]   fd_bist_din,
     output logic [31:0]   fd_bist_bm,
-    input  logic [127:0]  fd_dout,
+    input  logic [127:0]  fd_rdata,
 
     output logic [1:0]    ch_bist_en,
     output logic [1:0]    ch_bist_men,
@@ -43,7 +43,7 @@ module drx_bist (
     output logic [7:0]    ch_bist_addr,
     output logic [63:0]   ch_bist_din,
     output logic [63:0]   ch_bist_bm,
-    input  logic [127:0]  ch_dout
+    input  logic [127:0]  ch_rdata
 );
 
     typedef enum logic [2:0] {
@@ -86,6 +86,9 @@ module drx_bist (
     logic [3:0]   sel_pin;
     logic         port_b_pin;
 
+    logic         bank_open_q;
+    logic [3:0]   sel_bank;
+    logic         port_b_bank;
     logic         data_open;
     logic [3:0]   sel_data;
     logic         port_b_data;
@@ -251,30 +254,39 @@ module drx_bist (
     assign ch_bist_bm = bm_pin;
 
     // read data
+    // the words come from the read registers beside the banks, one cycle after
+    // the macros' outputs, because the access time leaves no room for a wire
+    // across the die and a multiplexer behind the raw outputs
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            bank_open_q <= 1'b0;
+            sel_bank <= '0;
+            port_b_bank <= 1'b0;
             data_open <= 1'b0;
             sel_data <= '0;
             port_b_data <= 1'b0;
         end else begin
-            data_open <= bank_en_q;
-            sel_data <= sel_pin;
-            port_b_data <= port_b_pin;
+            bank_open_q <= bank_en_q;
+            sel_bank <= sel_pin;
+            port_b_bank <= port_b_pin;
+            data_open <= bank_open_q;
+            sel_data <= sel_bank;
+            port_b_data <= port_b_bank;
         end
     end
 
     always_comb begin
         case (sel_data)
-            4'd0: read_word = pb_dout[63:0];
-            4'd1: read_word = pb_dout[127:64];
-            4'd2: read_word = pb_dout[191:128];
-            4'd3: read_word = pb_dout[255:192];
-            4'd4: read_word = pb_dout[319:256];
-            4'd5: read_word = pb_dout[383:320];
-            4'd6: read_word = {32'd0, port_b_data ? fd_dout[63:32] : fd_dout[31:0]};
-            4'd7: read_word = {32'd0, port_b_data ? fd_dout[127:96] : fd_dout[95:64]};
-            4'd8: read_word = ch_dout[63:0];
-            4'd9: read_word = ch_dout[127:64];
+            4'd0: read_word = pb_rdata[63:0];
+            4'd1: read_word = pb_rdata[127:64];
+            4'd2: read_word = pb_rdata[191:128];
+            4'd3: read_word = pb_rdata[255:192];
+            4'd4: read_word = pb_rdata[319:256];
+            4'd5: read_word = pb_rdata[383:320];
+            4'd6: read_word = {32'd0, port_b_data ? fd_rdata[63:32] : fd_rdata[31:0]};
+            4'd7: read_word = {32'd0, port_b_data ? fd_rdata[127:96] : fd_rdata[95:64]};
+            4'd8: read_word = ch_rdata[63:0];
+            4'd9: read_word = ch_rdata[127:64];
             default: read_word = '0;
         endcase
     end

@@ -20,8 +20,7 @@ module drx_chmem (
     input  logic         bist_ren,
     input  logic [7:0]   bist_addr,
     input  logic [63:0]  bist_din,
-    input  logic [63:0]  bist_bm,
-    output logic [127:0] bank_dout
+    input  logic [63:0]  bist_bm
 );
 
     // the pilot estimator is the only requester, so the merge is a plain register
@@ -96,8 +95,6 @@ module drx_chmem (
         .bist_din  (bist_din),
         .bist_bm   (bist_bm)
     );
-
-    assign bank_dout = dout;
 
     // read data register beside the bank
     always_ff @(posedge clk or negedge rst_n) begin

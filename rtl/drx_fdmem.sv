@@ -48,8 +48,7 @@ module drx_fdmem (
     input  logic         bist_ren,
     input  logic [8:0]   bist_addr,
     input  logic [31:0]  bist_din,
-    input  logic [31:0]  bist_bm,
-    output logic [127:0] bank_dout
+    input  logic [31:0]  bist_bm
 );
 
     // bank ports in the order FD0 A, FD0 B, FD1 A, FD1 B
@@ -168,8 +167,6 @@ module drx_fdmem (
         .b_bist_din  (bist_din),
         .b_bist_bm   (bist_bm)
     );
-
-    assign bank_dout = dout;
 
     // read data register beside the bank
     // it loads every cycle because a load enable would put a mux after the

@@ -19,10 +19,10 @@ module drx_pbuf (
     input  logic         bist_ren,
     input  logic [8:0]   bist_addr,
     input  logic [63:0]  bist_din,
-    input  logic [63:0]  bist_bm,
-    output logic [383:0] bank_dout
+    input  logic [63:0]  bist_bm
 );
 
+    logic [383:0]     bank_dout;
     logic [8:0]       row_q;
     logic [3:0]       column_q;
     logic             write;

@@ -195,7 +195,6 @@ module frangipani_drx #(
     logic [8:0]   pb_bist_addr;
     logic [63:0]  pb_bist_din;
     logic [63:0]  pb_bist_bm;
-    logic [383:0] pb_dout;
     logic [3:0]   fd_bist_en;
     logic [3:0]   fd_bist_men;
     logic         fd_bist_wen;
@@ -203,7 +202,6 @@ module frangipani_drx #(
     logic [8:0]   fd_bist_addr;
     logic [31:0]  fd_bist_din;
     logic [31:0]  fd_bist_bm;
-    logic [127:0] fd_dout;
     logic [1:0]   ch_bist_en;
     logic [1:0]   ch_bist_men;
     logic         ch_bist_wen;
@@ -211,7 +209,6 @@ module frangipani_drx #(
     logic [7:0]   ch_bist_addr;
     logic [63:0]  ch_bist_din;
     logic [63:0]  ch_bist_bm;
-    logic [127:0] ch_dout;
 
     // chain stream, position 0 from the chain head, position i + 1 from stage i
     logic        advance;
@@ -362,8 +359,7 @@ module frangipani_drx #(
         .bist_ren    (pb_bist_ren),
         .bist_addr   (pb_bist_addr),
         .bist_din    (pb_bist_din),
-        .bist_bm     (pb_bist_bm),
-        .bank_dout   (pb_dout)
+        .bist_bm     (pb_bist_bm)
     );
 
     drx_sync u_sync (
@@ -486,8 +482,7 @@ module frangipani_drx #(
         .bist_ren        (fd_bist_ren),
         .bist_addr       (fd_bist_addr),
         .bist_din        (fd_bist_din),
-        .bist_bm         (fd_bist_bm),
-        .bank_dout       (fd_dout)
+        .bist_bm         (fd_bist_bm)
     );
 
     drx_chmem u_chmem (
@@ -509,8 +504,7 @@ module frangipani_drx #(
         .bist_ren  (ch_bist_ren),
         .bist_addr (ch_bist_addr),
         .bist_din  (ch_bist_din),
-        .bist_bm   (ch_bist_bm),
-        .bank_dout (ch_dout)
+        .bist_bm   (ch_bist_bm)
     );
 
     // chain
@@ -688,7 +682,7 @@ module frangipani_drx #(
         .pb_bist_addr  (pb_bist_addr),
         .pb_bist_din   (pb_bist_din),
         .pb_bist_bm    (pb_bist_bm),
-        .pb_dout       (pb_dout),
+        .pb_rdata        (pbuf_rd_data),
         .fd_bist_en    (fd_bist_en),
         .fd_bist_men   (fd_bist_men),
         .fd_bist_wen   (fd_bist_wen),
@@ -696,7 +690,7 @@ module frangipani_drx #(
         .fd_bist_addr  (fd_bist_addr),
         .fd_bist_din   (fd_bist_din),
         .fd_bist_bm    (fd_bist_bm),
-        .fd_dout       (fd_dout),
+        .fd_rdata        ({fd1_b_rdata, fd1_a_rdata, fd0_b_rdata, fd0_a_rdata}),
         .ch_bist_en    (ch_bist_en),
         .ch_bist_men   (ch_bist_men),
         .ch_bist_wen   (ch_bist_wen),
@@ -704,7 +698,7 @@ module frangipani_drx #(
         .ch_bist_addr  (ch_bist_addr),
         .ch_bist_din   (ch_bist_din),
         .ch_bist_bm    (ch_bist_bm),
-        .ch_dout       (ch_dout)
+        .ch_rdata        ({ch1_rdata, ch0_rdata})
     );
 
 endmodule

@@ -256,9 +256,10 @@ Both modules carry assertions:
 The checks start two cycles after the core reset is released. They stay off
 while the reset itself is still unknown, before the synchronizer has settled.
 
-The BIST pins of every bank come from ``drx_bist`` unchanged. ``bank_dout``
-carries the raw macro outputs in the order FD0 A, FD0 B, FD1 A, FD1 B (and
-CH0, CH1), lowest first.
+The BIST pins of every bank come from ``drx_bist`` unchanged. BIST reads
+return through the same read registers as functional reads, which the top
+hands to ``drx_bist`` in the order FD0 A, FD0 B, FD1 A, FD1 B (and CH0,
+CH1), lowest first.
 
 Top level
 ---------
@@ -339,9 +340,6 @@ Ports
        ``bist_addr``, ``bist_din``, ``bist_bm``
      - in
      - BIST pins from ``drx_bist``, one enable and one memory enable a port
-   * - ``bank_dout``
-     - out
-     - raw macro outputs
 
 Verification
 ------------

@@ -92,9 +92,6 @@ per-bank enables are separate and the rest is shared.
    * - ``bist_din[63:0]``, ``bist_bm[63:0]``
      - in
      - A_BIST_DIN and A_BIST_BM of every bank
-   * - ``bank_dout[383:0]``
-     - out
-     - A_DOUT of bank j in bits [64j+63:64j], unregistered
 
 Resampler
 ---------

@@ -204,6 +204,17 @@ module tb;
     logic [63:0]  ch_bist_bm;
     logic [127:0] ch_dout;
 
+    // read registers beside the banks, as in the memory modules
+    logic [383:0] pb_rdata;
+    logic [127:0] fd_rdata;
+    logic [127:0] ch_rdata;
+
+    always_ff @(posedge clk_core) begin
+        pb_rdata <= pb_dout;
+        fd_rdata <= fd_dout;
+        ch_rdata <= ch_dout;
+    end
+
     drx_bist u_bist (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
@@ -228,7 +239,7 @@ module tb;
         .pb_bist_addr  (pb_bist_addr),
         .pb_bist_din   (pb_bist_din),
         .pb_bist_bm    (pb_bist_bm),
-        .pb_dout       (pb_dout),
+        .pb_rdata      (pb_rdata),
         .fd_bist_en    (fd_bist_en),
         .fd_bist_men   (fd_bist_men),
         .fd_bist_wen   (fd_bist_wen),
@@ -236,7 +247,7 @@ module tb;
         .fd_bist_addr  (fd_bist_addr),
         .fd_bist_din   (fd_bist_din),
         .fd_bist_bm    (fd_bist_bm),
-        .fd_dout       (fd_dout),
+        .fd_rdata      (fd_rdata),
         .ch_bist_en    (ch_bist_en),
         .ch_bist_men   (ch_bist_men),
         .ch_bist_wen   (ch_bist_wen),
@@ -244,7 +255,7 @@ module tb;
         .ch_bist_addr  (ch_bist_addr),
         .ch_bist_din   (ch_bist_din),
         .ch_bist_bm    (ch_bist_bm),
-        .ch_dout       (ch_dout)
+        .ch_rdata      (ch_rdata)
     );
 
     // functional requests of a busy sequencer: reads only, so BIST data survives

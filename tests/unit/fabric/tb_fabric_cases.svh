@@ -211,7 +211,7 @@
         earlier = bist_rdata_o;
         same_bank = bist_last_read && sel == bist_last_sel && port_b == bist_last_port_b;
         bist_drive(sel, port_b, 1'b0, addr, '0, '0);
-        core_cycles(2);
+        core_cycles(3);
         if (same_bank && earlier !== want) begin
             expect_equal("bist_rdata_o a cycle early", bist_rdata_o, earlier);
         end
