@@ -61,20 +61,34 @@ module drx_fft_coarse (
     end
 
     // round half to even by 2^22, keep 32 bits
+    // the rounding carry crosses the word in two halves, one a cycle
     logic [31:0] quotient;
     logic        round_up;
+    logic        carry;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        settle;
 
     assign quotient = accumulator[53:22];
     assign round_up = accumulator[21] & ((|accumulator[20:0]) | accumulator[22]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            carry <= 1'b0;
+            low <= '0;
+            high <= '0;
+            settle <= 1'b0;
             done <= 1'b0;
             coarse <= '0;
         end else begin
-            done <= finish;
+            settle <= finish;
+            done <= settle;
             if (finish) begin
-                coarse <= quotient + 32'(round_up);
+                {carry, low} <= 17'(quotient[15:0]) + 17'(round_up);
+                high <= quotient[31:16];
+            end
+            if (settle) begin
+                coarse <= {high + 16'(carry), low};
             end
         end
     end

@@ -94,18 +94,38 @@ module drx_fft_null (
         end
     end
 
-    // energy of the pass
+    // energy of the pass, in two halves with the carry between them a cycle late
+    logic [22:0] energy_low;
+    logic [21:0] energy_high;
+    logic        carry;
+    logic [15:0] square_high;
+    logic        settle;
+
+    assign square_high = square_q_valid ? square[38:23] : 16'd0;
+    assign energy = {energy_high, energy_low};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            energy <= '0;
+            energy_low <= '0;
+            energy_high <= '0;
+            carry <= 1'b0;
+            settle <= 1'b0;
             done <= 1'b0;
         end else begin
             if (clear) begin
-                energy <= '0;
-            end else if (square_q_valid) begin
-                energy <= energy + 45'(square);
+                energy_low <= '0;
+                energy_high <= '0;
+                carry <= 1'b0;
+            end else begin
+                if (square_q_valid) begin
+                    {carry, energy_low} <= 24'(energy_low) + 24'(square[22:0]);
+                end else begin
+                    carry <= 1'b0;
+                end
+                energy_high <= energy_high + 22'(square_high) + 22'(carry);
             end
-            done <= square_q_valid & square_q_end;
+            settle <= square_q_valid & square_q_end;
+            done <= settle;
         end
     end
 

@@ -8,8 +8,10 @@ module drx_resamp_lane (
 );
 
     logic [7:0][15:0]        coefficient_q;
-    logic [7:0][31:0]        product_re;
-    logic [7:0][31:0]        product_im;
+    logic [7:0][23:0]        high_re;
+    logic [7:0][23:0]        high_im;
+    logic [7:0][23:0]        low_re;
+    logic [7:0][23:0]        low_im;
     logic signed [34:0]      sum_re;
     logic signed [34:0]      sum_im;
     logic signed [34:0]      total_re;
@@ -106,15 +108,19 @@ module drx_resamp_lane (
         end
     end
 
-    // products
+    // half products, by the signed high and the unsigned low byte of the coefficient
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_re <= '0;
-            product_im <= '0;
+            high_re <= '0;
+            high_im <= '0;
+            low_re <= '0;
+            low_im <= '0;
         end else begin
             for (int i = 0; i < 8; i++) begin
-                product_re[i] <= 32'($signed(taps[i][31:16]) * $signed(coefficient_q[i]));
-                product_im[i] <= 32'($signed(taps[i][15:0]) * $signed(coefficient_q[i]));
+                high_re[i] <= 24'($signed(taps[i][31:16]) * $signed(coefficient_q[i][15:8]));
+                high_im[i] <= 24'($signed(taps[i][15:0]) * $signed(coefficient_q[i][15:8]));
+                low_re[i] <= 24'($signed(taps[i][31:16]) * $signed({1'b0, coefficient_q[i][7:0]}));
+                low_im[i] <= 24'($signed(taps[i][15:0]) * $signed({1'b0, coefficient_q[i][7:0]}));
             end
         end
     end
@@ -124,8 +130,8 @@ module drx_resamp_lane (
         total_re = '0;
         total_im = '0;
         for (int i = 0; i < 8; i++) begin
-            total_re = total_re + 35'($signed(product_re[i]));
-            total_im = total_im + 35'($signed(product_im[i]));
+            total_re = total_re + (35'($signed(high_re[i])) <<< 8) + 35'($signed(low_re[i]));
+            total_im = total_im + (35'($signed(high_im[i])) <<< 8) + 35'($signed(low_im[i]));
         end
     end
 

@@ -14,13 +14,13 @@ module drx_resamp_setup (
     output logic [3:0]  first_offset
 );
 
-    logic [2:0]  block_q;
+    logic [12:0] block_samples;
     logic        stage1;
     logic        stage2;
+    logic        stage3;
     logic [38:0] offset_q;
     logic [12:0] index_q;
 
-    logic [12:0] block_samples;
     logic [42:0] step_full;
     logic [55:0] start_time;
     logic [15:0] start_integer;
@@ -30,21 +30,21 @@ module drx_resamp_setup (
     logic [12:0] row_start;
 
     // block offset (129 + 768 b) u
-    assign block_samples = 13'd129 + 13'd768 * {10'd0, block_q};
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            block_q <= '0;
+            block_samples <= '0;
             stage1 <= 1'b0;
             stage2 <= 1'b0;
+            stage3 <= 1'b0;
             ready <= 1'b0;
         end else begin
             if (start) begin
-                block_q <= block;
+                block_samples <= 13'd129 + 13'd768 * {10'd0, block};
             end
             stage1 <= start;
             stage2 <= stage1;
-            ready <= stage2;
+            stage3 <= stage2;
+            ready <= stage3;
         end
     end
 
@@ -86,7 +86,15 @@ module drx_resamp_setup (
     assign row_product = {11'd0, window_first[12:2]} * 22'd683;
     assign row = row_product[19:11];
     assign row_start = {1'b0, row, 3'd0} + {2'd0, row, 2'd0};
-    assign first_row = row;
-    assign first_offset = 4'(window_first - row_start);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_row <= '0;
+            first_offset <= '0;
+        end else if (stage3) begin
+            first_row <= row;
+            first_offset <= 4'(window_first - row_start);
+        end
+    end
 
 endmodule

@@ -75,24 +75,40 @@ module drx_sync (
         end
     end
 
-    // metric and threshold
+    // sizes and floor
     logic [11:0] size_re;
     logic [11:0] size_im;
     logic [12:0] size_sum;
     logic [11:0] size_max;
-    logic [13:0] octagon;
     logic [12:0] floored;
+    logic        sized;
 
     assign size_re = 12'(corr_re[12] ? -13'(corr_re) : corr_re);
     assign size_im = 12'(corr_im[12] ? -13'(corr_im) : corr_im);
-    assign size_sum = 13'(size_re) + 13'(size_im);
-    assign size_max = (size_re > size_im) ? size_re : size_im;
-    assign octagon = ({size_sum, 1'b0} > 14'(size_max) * 14'd3) ? {size_sum, 1'b0} : 14'(size_max) * 14'd3;
-    assign floored = (window_amplitude > AMPLITUDE_FLOOR) ? window_amplitude : AMPLITUDE_FLOOR;
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            size_sum <= '0;
+            size_max <= '0;
+            floored <= '0;
+            sized <= 1'b0;
+        end else begin
+            sized <= corr_valid;
+            if (corr_valid) begin
+                size_sum <= 13'(size_re) + 13'(size_im);
+                size_max <= (size_re > size_im) ? size_re : size_im;
+                floored <= (window_amplitude > AMPLITUDE_FLOOR) ? window_amplitude : AMPLITUDE_FLOOR;
+            end
+        end
+    end
+
+    // metric and threshold
+    logic [13:0] octagon;
     logic [13:0] metric;
     logic [19:0] limit;
     logic        metric_valid;
+
+    assign octagon = ({size_sum, 1'b0} > 14'(size_max) * 14'd3) ? {size_sum, 1'b0} : 14'(size_max) * 14'd3;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -100,8 +116,8 @@ module drx_sync (
             limit <= '0;
             metric_valid <= 1'b0;
         end else begin
-            metric_valid <= corr_valid;
-            if (corr_valid) begin
+            metric_valid <= sized;
+            if (sized) begin
                 metric <= octagon;
                 limit <= 20'(threshold) * 20'(floored);
             end

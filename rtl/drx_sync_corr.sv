@@ -97,22 +97,34 @@ module drx_sync_corr (
     endfunction
 
     logic [22:0] level;
+    logic [22:0] decayed;
     logic [16:0] magnitude;
+    logic [16:0] magnitude_q;
     logic        level_done;
+    logic        level_ready;
 
     assign magnitude = 17'(in_re[15] ? -18'(in_re) : 18'(in_re)) + 17'(in_im[15] ? -18'(in_im) : 18'(in_im));
 
+    // the update takes two cycles, and the new shift still lands before the next sample
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             level <= '0;
+            decayed <= '0;
+            magnitude_q <= '0;
             level_done <= 1'b0;
+            level_ready <= 1'b0;
             shift <= '0;
         end else begin
             level_done <= in_valid;
+            level_ready <= level_done;
             if (in_valid) begin
-                level <= level - (level >> 6) + 23'(magnitude);
+                decayed <= level - (level >> 6);
+                magnitude_q <= magnitude;
             end
             if (level_done) begin
+                level <= decayed + 23'(magnitude_q);
+            end
+            if (level_ready) begin
                 shift <= 4'(bit_length(level) > 9 ? bit_length(level) - 9 : 0);
             end
         end

@@ -33,7 +33,6 @@ module drx_sync_fit (
     logic [17:0] trial;
     logic        fits;
 
-    assign trial = 18'(denominator) << (step[1:0]);
     assign fits = 18'(remainder) >= trial;
 
     logic        up;
@@ -52,6 +51,7 @@ module drx_sync_fit (
             remainder <= '0;
             quotient <= '0;
             step <= '0;
+            trial <= '0;
             busy <= 1'b0;
             rounding <= 1'b0;
             done <= 1'b0;
@@ -64,6 +64,7 @@ module drx_sync_fit (
                 remainder <= magnitude;
                 negative <= difference[17];
                 denominator <= 15'({centre, 1'b0}) - 15'(left) - 15'(right);
+                trial <= {3'd0, 15'({centre, 1'b0}) - 15'(left) - 15'(right)} << 3;
                 base <= {index, 4'd0};
                 quotient <= '0;
                 step <= 3'd3;
@@ -74,6 +75,7 @@ module drx_sync_fit (
                 end
                 quotient[step[1:0]] <= fits;
                 step <= step - 3'd1;
+                trial <= trial >> 1;
                 if (step == 3'd0) begin
                     busy <= 1'b0;
                     rounding <= 1'b1;

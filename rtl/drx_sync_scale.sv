@@ -15,6 +15,10 @@ module drx_sync_scale (
     logic [4:0]  count;
     logic        busy;
     logic        last;
+    logic        carry;
+    logic [12:0] low;
+    logic [12:0] high;
+    logic        finish;
 
     logic [6:0] trial;
     logic       fits;
@@ -29,10 +33,15 @@ module drx_sync_scale (
             count <= '0;
             busy <= 1'b0;
             last <= 1'b0;
+            carry <= 1'b0;
+            low <= '0;
+            high <= '0;
+            finish <= 1'b0;
             done <= 1'b0;
             scale <= '0;
         end else begin
             last <= 1'b0;
+            finish <= 1'b0;
             done <= 1'b0;
             if (start) begin
                 work <= {distance, 13'd0};
@@ -50,8 +59,14 @@ module drx_sync_scale (
             end
 
             // the divisor is odd, so a remainder never lies exactly half way
+            // the rounding carry crosses the word in two halves, one a cycle
             if (last) begin
-                scale <= 26'(work) + 26'(remainder >= 6'd23);
+                {carry, low} <= 14'(work[12:0]) + 14'(remainder >= 6'd23);
+                high <= work[25:13];
+                finish <= 1'b1;
+            end
+            if (finish) begin
+                scale <= {high + 13'(carry), low};
                 done <= 1'b1;
             end
         end

@@ -79,8 +79,8 @@ a sample it is computed once per search as
 where 24,433,592 is round(2^37 / 5,625), since 2^32 / (92,160 x 8,000) is
 2^15 / 5,625. The product P x 24,433,592 is exact in 60 bits. Both
 multiplications are done by shift and add, one multiplier bit a cycle, so
-the coarse step is ready 43 cycles after ``search_start`` and costs one
-60-bit adder.
+the coarse step is ready 44 cycles after ``search_start`` and costs one
+60-bit adder. The rounding carry is added over two cycles, 16 bits in each.
 
 Candidate i (0 to 7) adds c_i = (i - 3.5) / 4,096 cycle a sample, which is
 (2i - 7) x 2^19 in phase units. The candidates are eighth-bin steps from
@@ -179,9 +179,11 @@ A pass reads the whole block once with both ports of FD0. Port A reads
 m = p + 32 l for p = 0 to 15 and port B reads m + 16, l running fastest,
 so each port completes one z[p] every 16 cycles. Each lane has its own
 accumulator, and a completed pair is copied to a holding register from which
-one serial squarer takes the four halves in four cycles. A pass issues 256
-reads and then drains for 15 cycles until the energy is complete, so that the
-next candidate starts from a cleared accumulator. A pass takes 271 cycles.
+one serial squarer takes the four halves in four cycles. The energy is kept
+as two halves of 23 and 22 bits, and the carry out of the lower half is added
+to the upper half one cycle later. A pass issues 256 reads and then drains
+for 16 cycles until the energy is complete, so that the next candidate
+starts from a cleared accumulator. A pass takes 272 cycles.
 
 Transform
 ---------
@@ -328,11 +330,11 @@ search in between uses the last search's coarse step and ``cand``.
    * - step
      - cycles
    * - coarse step
-     - 43
+     - 44
    * - one candidate pass
-     - 271
+     - 272
    * - search, ``search_start`` to ``search_done``
-     - 2,212
+     - 2,221
    * - one transform stage
      - 265
    * - transform, ``fft_start`` to ``fft_done``

@@ -224,7 +224,7 @@ holds every loop register keeps its value.
 Start
 ~~~~~
 
-``start`` loads ``block``. The start time and the steps take three cycles.
+``start`` loads ``block``. The start time, the steps and the first row take four cycles.
 The first row read is (n - 3) / 12 modulo 512, where n is the integer part
 of t_b, and the pointer starts at (n - 3) mod 12 in it. The window is then
 filled by five shifts of two, with the select held at zero, before the
@@ -241,9 +241,10 @@ Pipeline and FD0 writes
    * - c
      - loop advance, coefficient look-up of both phases
    * - c + 1
-     - lane 1 tap select, 32 products
+     - lane 1 tap select, 64 half products (each tap by the signed high and
+       the unsigned low byte of its coefficient)
    * - c + 2
-     - four sums of eight products
+     - four sums of eight products, each taken as its two halves
    * - c + 3
      - rounding and saturation
    * - c + 4
@@ -262,7 +263,7 @@ the tail at about half rate. Each port is driven to zero in every cycle
 with no request.
 
 ``done`` is asserted in the cycle in which the write of output 613 (the
-last tail write) is driven. ``done`` follows 377 or 378 cycles after the
+last tail write) is driven. ``done`` follows 378 or 379 cycles after the
 cycle in which ``start`` is high. Of these, 256 go to outputs 0 to 511 and
 about 100 to the tail at half rate.
 

@@ -246,27 +246,33 @@ Let cycle 0 be the cycle in which ``smp_valid`` carries the decision sample.
    * - 0
      - sample registered at the unit's input
    * - 1
-     - normalization, history shift, level update
+     - normalization, history shift, level decay and sample magnitude
+   * - 2
+     - level sum
    * - 2 to 5
      - four bit planes of the correlation, window amplitude update
+   * - 3
+     - new shift from the level
    * - 6
      - last accumulation, c' complete
    * - 7
-     - metric and threshold product
+     - sizes of c' and floor of the window amplitude
    * - 8
-     - threshold compare, peak rule, fit started
+     - metric and threshold product
    * - 9
-     - pairing, guard and candidate update
+     - threshold compare, peak rule, fit started
    * - 10
+     - pairing, guard and candidate update
+   * - 11
      - ``miss`` high
-   * - 14
+   * - 15
      - fit position ready, distance formed
-   * - 15 to 46
-     - scale division (30 steps) and rounding
-   * - 47
+   * - 16 to 48
+     - scale division (30 steps), then the rounding carry over two cycles
+   * - 49
      - ``found`` high with ``pre_pos``, ``distance`` and ``scale``
 
-``found`` is therefore high exactly 47 cycles and ``miss`` exactly 10 cycles
+``found`` is therefore high exactly 49 cycles and ``miss`` exactly 11 cycles
 after the decision sample's strobe. The steps of successive samples never
 overlap at the minimum spacing of four cycles, and the fit ends before the
 next peak can be decided. The scale division runs inside the guard, so no

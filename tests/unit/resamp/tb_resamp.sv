@@ -31,7 +31,6 @@ module tb_resamp;
     logic         rd_req;
     logic [8:0]   rd_row;
     logic [383:0] rd_data;
-    logic [383:0] bank_dout;
     logic         done;
 
     logic        fd0_a_men;
@@ -66,8 +65,7 @@ module tb_resamp;
         .bist_ren    (1'b0),
         .bist_addr   (9'd0),
         .bist_din    (64'd0),
-        .bist_bm     (64'd0),
-        .bank_dout   (bank_dout)
+        .bist_bm     (64'd0)
     );
 
     drx_resamp u_resamp (

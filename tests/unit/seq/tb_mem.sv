@@ -21,7 +21,6 @@ module tb_mem;
     logic [31:0]  fd0_b_rdata;
     logic [31:0]  fd1_a_rdata;
     logic [31:0]  fd1_b_rdata;
-    logic [127:0] fd_dout;
 
     drx_fdmem u_fdmem (
         .clk             (clk),
@@ -68,8 +67,7 @@ module tb_mem;
         .bist_ren        (1'b0),
         .bist_addr       (9'd0),
         .bist_din        (32'd0),
-        .bist_bm         (32'd0),
-        .bank_dout       (fd_dout)
+        .bist_bm         (32'd0)
     );
 
     // channel banks, one requester
@@ -79,7 +77,6 @@ module tb_mem;
     logic [1:0][63:0] ch_wdata;
     logic [63:0]      ch0_rdata;
     logic [63:0]      ch1_rdata;
-    logic [127:0]     ch_dout;
 
     drx_chmem u_chmem (
         .clk       (clk),
@@ -100,8 +97,7 @@ module tb_mem;
         .bist_ren  (1'b0),
         .bist_addr (8'd0),
         .bist_din  (64'd0),
-        .bist_bm   (64'd0),
-        .bank_dout (ch_dout)
+        .bist_bm   (64'd0)
     );
 
     // reference contents and expected reads, per bank port

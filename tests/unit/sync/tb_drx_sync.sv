@@ -1,7 +1,7 @@
 module tb;
 
-    localparam int FOUND_LATENCY = 47;
-    localparam int MISS_LATENCY = 10;
+    localparam int FOUND_LATENCY = 49;
+    localparam int MISS_LATENCY = 11;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
