@@ -15,20 +15,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_NETLIST=$(abspath $(NETLIST)) OPENROAD_EXE=$(PNR_EXE) \
 	-o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
-# the flow takes its netlist and constraints as given and no longer follows
-# their dates, so a stage's database is dropped here when one of its inputs is
-# newer, and netlist and constraints are copied only when their content differs
-define restart-from
-	@for script in $(2); do \
-		if [ -f $(RESULTS)/$(1) ] && [ $$script -nt $(RESULTS)/$(1) ]; then rm -f $(RESULTS)/$(1); fi; \
-	done
-endef
+# the flow goes by dates, so before each call a stage's database is dropped
+# when the content of what it reads has changed, and kept otherwise
+OVERRIDES = $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),'$(name)=$($(name))'))
+STAMPS = $(PYTHON) flow/stamps.py
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-negative
+.PHONY: synth floorplan place check-floorplan check-floorplan-negative FORCE
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+# synthesis reruns only when the digest of its inputs changes
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@cat $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	mkdir -p $(SYNTH_DIR)/run
 	$(SYNTH_RUN) $(DESIGN) $(SYNTH_DIR)/run constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/run/synth.log 2>&1 \
 		|| (tail -20 $(SYNTH_DIR)/run/synth.log; exit 1)
@@ -44,17 +46,15 @@ $(RESULTS)/1_2_yosys.sdc: constraints/func.sdc
 	cmp -s $< $@ || cp $< $@
 
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
-	$(call restart-from,1_synth.odb,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc)
-	$(call restart-from,2_1_floorplan.odb,flow/config.mk flow/common.tcl flow/outline.tcl flow/tracks.tcl flow/route_layers.tcl flow/scan_swap.tcl)
-	$(call restart-from,2_2_floorplan_macro.odb,flow/macros.tcl flow/pins.tcl)
-	$(call restart-from,2_3_floorplan_tapcell.odb,flow/rows.tcl)
-	$(call restart-from,2_4_floorplan_pdn.odb,flow/pdn.tcl)
+	@$(STAMPS) keep $(RESULTS) flow/config.mk $(OVERRIDES)
 	$(ORFS) floorplan
+	@$(STAMPS) record $(RESULTS) flow/config.mk $(OVERRIDES)
 	LAYOUT_DB=$(RESULTS)/2_floorplan.odb LAYOUT_DEF=$(RESULTS)/2_floorplan.def $(PNR_RUN) flow/write_def.tcl > /dev/null
 
 place: floorplan
-	$(call restart-from,3_3_place_gp.odb,flow/bank_registers.tcl)
+	@$(STAMPS) keep $(RESULTS) flow/config.mk $(OVERRIDES)
 	$(ORFS) place
+	@$(STAMPS) record $(RESULTS) flow/config.mk $(OVERRIDES)
 	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_DEF=$(RESULTS)/3_place.def $(PNR_RUN) flow/write_def.tcl > /dev/null
 	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_SDC=$(RESULTS)/3_place.sdc $(PNR_RUN) flow/report_place.tcl > $(REPORTS)/place_timing.txt
 	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_CONGESTION=$(REPORTS)/place_congestion.rpt $(PNR_CONGESTION) > $(REPORTS)/place_congestion.txt
@@ -62,12 +62,15 @@ place: floorplan
 		openroad -exit flow/picture.tcl > /dev/null
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk $(RESULTS)/1_2_yosys.v
 
-# the check must catch a flipped buffer bank and signal routing raised to TopMetal2
+# the check must catch a flipped buffer bank, signal routing raised to
+# TopMetal2 and a core wider than the outline for the cell area
 check-floorplan-negative:
 	sed -e '/ u_pbuf.u_bank0.u_macro /s/) N ;/) FS ;/' $(RESULTS)/3_place.def > $(FLOW_DIR)/flipped_bank.def
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/flipped_bank.def flow/config.mk > $(FLOW_DIR)/flipped_bank.txt; \
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/flipped_bank.def flow/config.mk $(RESULTS)/1_2_yosys.v > $(FLOW_DIR)/flipped_bank.txt; \
 		test $$? -eq 1 && grep "u_pbuf.u_bank0 is FS" $(FLOW_DIR)/flipped_bank.txt
-	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk MAX_ROUTING_LAYER=TopMetal2 > $(FLOW_DIR)/top_layer.txt; \
+	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk $(RESULTS)/1_2_yosys.v MAX_ROUTING_LAYER=TopMetal2 > $(FLOW_DIR)/top_layer.txt; \
 		test $$? -eq 1 && grep "TopMetal2" $(FLOW_DIR)/top_layer.txt
+	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk $(RESULTS)/1_2_yosys.v FLOORPLAN_CELL_AREA=1500000 > $(FLOW_DIR)/wide_core.txt; \
+		test $$? -eq 1 && grep "the outline for 1500000 um2" $(FLOW_DIR)/wide_core.txt

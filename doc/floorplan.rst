@@ -1,30 +1,30 @@
 FRANGIPANI-DRX floorplan
 ========================
 
-The block is one flat rectangle, twice as wide as it is tall, with the ten
-SRAM banks in two rows along the north and south edges and an east bay. The
-logic fills the middle band between the rows. The floorplan follows the data
-flow of the specification (section Schedule). Samples enter on the west edge,
-the packet buffer surrounds the resampler, the transform engine and the chain
-sit beside their banks in the east bay, and soft symbols leave on the east
-edge. Every position below is measured from the south-west corner of the
-core, and the scripts in ``flow/`` find each macro and port by its name.
+The block is one flat rectangle, twice as wide as it is tall. Six packet
+buffer banks stand in two rows along the north and south edges, the two
+transform banks in an east bay, and the two channel banks as a pair at the
+east end of the middle band. The logic fills the middle band between the
+rows and the east bay. The floorplan follows the data flow of the
+specification (section Schedule). Samples enter on the west edge, the packet
+buffer surrounds the resampler, the transform engine sits between its banks,
+the chain head sits beside FD1 and the channel banks, and soft symbols leave
+on the east edge. Every position below is measured from the south-west
+corner of the core, and the scripts in ``flow/`` find each macro and port by
+its name.
 
 Outline
 -------
 
-The core is sized so that the synthesized cells and the macros fill 62% of
-it, with the long side east-west:
+The core is sized so that the synthesized cells and the macros fill exactly
+62% of it, with the long side east-west:
 
 .. math::
 
    W = \sqrt{2 (A_{cells} + A_{macros}) / 0.62}, \qquad H = W / 2
 
 The macros take A_macros = 1,388,276 um2. W is rounded up to the 0.48 um site
-and H to the 3.78 um row. The north row needs three buffer banks, two 40 um
-channels, the 144 um pin gap and a channel bank, that is
-3 x 784.48 + 2 x 40 + 144 + 784.48 = 3,361.9 um, and W is never made smaller
-than that.
+and H to the 3.78 um row, and nothing else changes the outline.
 
 .. list-table:: Outline for the netlists seen so far
    :header-rows: 1
@@ -42,11 +42,17 @@ than that.
      - 62.0%
      - 68.5%
    * - ``ICI_STAGES`` = 1
-     - 121,113
-     - 1,689,851
-     - 3,361.92 x 1,682.10 (set by the north row)
-     - 54.4%
-     - 60.0%
+     - 120,972
+     - 1,688,673
+     - 3,150.72 x 1,576.26
+     - 62.0%
+     - 67.9%
+   * - ``ICI_STAGES`` = 1, split long paths
+     - 124,348
+     - 1,754,238
+     - 3,184.32 x 1,595.16
+     - 61.9%
+     - 67.9%
 
 The placed figure includes the scan flops, which are 30% larger than the
 plain ones, and the buffers of placement repair. The die adds a margin of
@@ -55,12 +61,17 @@ that the core starts on both grids. The outline follows the netlist until
 the RTL is frozen. It is then fixed by setting ``FLOORPLAN_CELL_AREA`` in
 ``flow/config.mk`` to the measured cell area.
 
+The figures below are given for the ``ICI_STAGES`` = 1 core (W = 3,150.72 um,
+H = 1,576.26 um). The arrangement keeps its shape for any core from about
+3,000 um wide upward.
+
 Macros
 ------
 
 All signal pins of the three SRAM types lie on the bottom edge (Metal2), so
 the orientation decides which way a bank faces. Every bank faces the logic
-that reads it.
+that reads it, and every bank stays in R0 or MX, so its Metal4 supply pins
+run north-south.
 
 .. list-table::
    :header-rows: 1
@@ -77,14 +88,6 @@ that reads it.
      - 784.48 x 191.34
      - MX, pins north
      - (0, 0), (824.64, 0), (1,649.28, 0)
-   * - CH0 (``u_chmem.u_bank0``)
-     - 784.48 x 118.78
-     - R0, pins south
-     - (W - 784.48, H - 118.78)
-   * - CH1 (``u_chmem.u_bank1``)
-     - 784.48 x 118.78
-     - MX, pins north
-     - (W - 784.48, 0)
    * - FD0 (``u_fdmem.u_bank0``)
      - 685.49 x 219.77
      - R0, pins south
@@ -93,22 +96,43 @@ that reads it.
      - 685.49 x 219.77
      - MX, pins north
      - (W - 685.49, H / 2 - 260 - 219.77)
+   * - CH0 (``u_chmem.u_bank0``)
+     - 784.48 x 118.78
+     - R0, pins south
+     - (W - 1,470.24, H / 2 + 100)
+   * - CH1 (``u_chmem.u_bank1``)
+     - 784.48 x 118.78
+     - MX, pins north
+     - (W - 1,470.24, H / 2 - 100 - 118.78)
 
-The plan placed the buffer banks at a pitch of 824 um for banks 784 um wide.
-The real banks are 784.48 um wide, so the pitch is the width plus one 40 um
-channel, rounded up to the site grid, and PB1 and PB2 sit at 824.64 and
-1,649.28 um. The pin gap between PB2 and CH0 is then 143.7 um at the
-narrowest core. The east bay stacks, from north to south, CH0, band U, FD0,
-band F (520 um), FD1, band L and CH1. At H = 1,682.1 um, bands U and L are
-242.5 um each. The middle band between the buffer rows is 1,299.4 um from
-macro edge to macro edge and holds 1,219.4 um of rows.
+The buffer banks stand at a pitch of their width plus one 40 um channel
+(``BUFFER_CHANNEL``), rounded up to the site grid. The north row therefore
+ends at 2,433.76 um, and the east bay beyond it is 716.96 um wide. A channel
+bank, at 784.48 um, cannot stand in the row beside PB2, because even with
+the channels closed the row would leave 12.3 um for the 113 AXI ports.
+
+The transform banks stand flush east with band F (``MACRO_BAND_F``, 520 um)
+between their pin edges, so the transform engine sits between them. FD0 ends
+1,267.90 um up, 117.0 um below the north row, and FD1 starts 117.0 um above
+the south row, so the east bay stays open to the middle band above and below
+them.
+
+The channel banks form a stacked pair whose east edge meets the west edge of
+band F, rounded down to the site grid (0.27 um short of it). Their pin edges
+face each other across band C (``MACRO_BAND_C``, 200 um), which holds both
+register strips, 75 um of rows for the chain head, and opens east into band
+F beside the pin edge of FD1. The pair lies within the height of band F, and
+378 um of middle band remain between it and each buffer row. Standing
+(R90, R270) channel banks and standing transform banks were placed as well
+and timed worse (run record Macro arrangement in the 62% outline), as did a
+band C of 130 and 300 um.
 
 Halos and rows
 --------------
 
-No cell row lies within 40 um of a macro, so the 40 um channels between the
-buffer banks carry only wires. The macro placer adds soft blockages over the
-same halos. Every macro is fixed.
+No cell row lies within 40 um (``MACRO_HALO``) of a macro, so the channels
+between the buffer banks carry only wires. The macro placer adds soft
+blockages over the same halos. Every macro is fixed.
 
 Bank registers
 --------------
@@ -117,8 +141,10 @@ A bank's read data arrive 6.4 to 6.9 ns after its clock at the slow corner
 (the SRAM views' clock-to-output), which leaves about 0.5 ns for the wire to
 the register that takes them. The registers fed by a bank's read data, and
 the request registers whose outputs reach only that bank, are therefore kept
-in a strip just past the halo on the bank's pin edge, as wide as the bank and
-deep enough to fill half of it.
+in a strip just past the halo on the bank's pin edge, as long as that edge
+and deep enough to fill half of it. The script finds the pin edge from the
+placed pins, so a turned bank gets a strip of columns beside its east or
+west edge.
 
 .. list-table::
    :header-rows: 1
@@ -140,19 +166,21 @@ Other cells may share a strip. Placement repair adds buffers that belong to
 no strip, and an exclusive strip pushed them, and the paths through them,
 away from the bank.
 
-The resampler is not fenced. Left free, its 53,842 cells settle 24 um west
-and 47 um south of the centroid of the six buffer banks, which is where the
-specification wants the cluster. Every fence tried at the centroid made
-timing and congestion worse (run record Resampler cluster).
+The resampler is not fenced. Left free, its cells settle 247 um west and
+97 um north of the centroid of the six buffer banks, with a spread of 413 um
+east-west and 264 um north-south, since the channel banks take the east end
+of the middle band. Every fence tried at the centroid made timing and
+congestion worse (run record Resampler cluster).
 
 Pins
 ----
 
-Each interface has its own edge and span, and the ports of a bus are placed
-in bit order. North and south ports alternate between Metal2 and Metal4, and
-west and east ports use Metal3. The pin script stops the flow when a port
-matches no interface or a span is too short, and checks every placed port
-against its edge and layer.
+Each interface takes the longest stretch of its edge that no macro within a
+halo of that edge shadows, and the ports of a bus are placed in bit order.
+North and south ports alternate between Metal2 and Metal4, and west and east
+ports use Metal3. The pin script stops the flow when a port matches no
+interface or a span is too short, and checks every placed port against its
+edge and layer.
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +190,14 @@ against its edge and layer.
      - ports
      - count
      - layers
-     - pitch at H = 1,682.1 um
+     - pitch
    * - west
      - between the buffer rows, 40 um clear of each
      - ``pt_data_i``, ``pt_valid_i``, ``pt_credit_o``, ``clk_core``,
        ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``, ``smp_*``
      - 167
      - Metal3
-     - 7.3 um
+     - 6.7 um
    * - east
      - band F, 40 um clear of FD0 and FD1
      - ``pt_data_o``, ``pt_valid_o``, ``pt_credit_i``, ``soft_*``
@@ -177,17 +205,17 @@ against its edge and layer.
      - Metal3
      - 2.8 um
    * - north
-     - the pin gap between PB2 and CH0, 4 um clear of each
+     - from PB2 to the north-east corner, 4 um clear of each
      - ``axi_*``, ``irq_o``
      - 113
      - Metal2, Metal4
-     - 1.2 um (2.4 um on each layer)
+     - 6.3 um
    * - south
-     - the pin gap between PB5 and CH1, 4 um clear of each
+     - from PB5 to the south-east corner, 4 um clear of each
      - ``scan_*``, ``test_mode_i``, ``bist_*``
      - 228
      - Metal2, Metal4
-     - 0.6 um (1.2 um on each layer)
+     - 3.1 um
 
 The clock ports sit at the middle of the west edge, between the
 pass-through inputs and the sample port.
@@ -236,8 +264,9 @@ The rails reach the straps through via stacks at every crossing. Each bank's
 ``VDD!`` and ``VDDARRAY!`` pins join VDD and its ``VSS!`` pins join VSS
 through the Metal5 straps, which the TopMetal1 straps cross. Because the
 bank's ``VDD!`` pins are only 38.8 um tall at one end, the 20 um pitch puts at
-least one VDD strap on them. In the placed design every one of the 1,824
-supply pin shapes of the ten banks has a via to a Metal5 strap.
+least one VDD strap on them. Every bank stays in R0 or MX, so these
+straps always cross its pins. In the floorplan, OpenROAD's
+``check_power_grid`` finds every shape of VDD and VSS connected.
 
 The SoC feeds the block from TopMetal2 straps that run east-west, and the
 block assumes a TopMetal2 pitch of 100 um. The power sources for sign-off are
@@ -265,9 +294,9 @@ with 20% input activity and no clock tree. The limit is 3% of the supply,
      - 0.016 mV
 
 The drop is two orders of magnitude under the limit, so the grid is sized by
-connectivity and routing. The narrowest row pieces lie in the pin gaps
-(143.7 - 2 x 40 = 63.7 um), so the pitch for each net must stay under that
-to cross every piece with both nets. The straps are under 5 um wide, so the
+connectivity and routing. The pitch for each net must stay under the
+shortest row piece, so that both nets cross every piece, and no row piece is
+shorter than 645.6 um (east of the channel banks). The straps are under 5 um wide, so the
 5 um spacing for wide lines running side by side does not apply. Two straps
 of 2.2 um take 9% of TopMetal1 for signals.
 
@@ -291,13 +320,30 @@ first global placement. The swap adds about 15 um2 to each flop.
 Checks
 ------
 
-``make check-floorplan`` holds the placed DEF and ``flow/config.mk`` to these
-targets. It fails when the outline is not 2:1, when the utilization exceeds
-72%, when a core under 61% is wider than the north row needs, when a macro is
-out of its row or orientation or a row or cell lies within a halo, when a
-port leaves its edge, span or layers, when a flop has no scan twin, when the
-DEF holds other than eight chains, when routing reaches beyond Metal2 to
-TopMetal1, when anything is drawn on TopMetal2 or the supply pins leave
-TopMetal1, and when wide TopMetal1 straps stand closer than 5 um.
-``make check-floorplan-negative`` flips PB0 and raises the top routing layer,
-and passes only if the check catches both.
+``make check-floorplan`` holds the placed DEF, ``flow/config.mk`` and the
+synthesized netlist to these targets. It fails when the core is not the
+outline that the formula gives for the netlist's cell area (or for
+``FLOORPLAN_CELL_AREA``), when the utilization after placement exceeds 72%,
+when a macro is off its edge or orientation, when the buffer banks are not
+stacked at the channel pitch, when FD0 and FD1 are not flush east with band F
+between them, when the channel banks are not a stacked pair with band C
+between them that ends at band F and keeps two halos from the buffer rows,
+when a row or cell lies within a halo, when a port leaves its edge, span or
+layers, when a flop has no scan twin, when the DEF holds other than eight
+chains, when routing reaches beyond Metal2 to TopMetal1, when anything is
+drawn on TopMetal2 or the supply pins leave TopMetal1, and when wide
+TopMetal1 straps stand closer than 5 um. ``make check-floorplan-negative``
+flips PB0, raises the top routing layer and gives a cell area of
+1,500,000 um2, and passes only if the check catches all three.
+
+Rebuilds
+--------
+
+The top ``Makefile`` keeps a digest of what each stage reads beside its
+database (``flow/stamps.py``): the scripts, the settings of
+``flow/config.mk`` that the stage uses, and for the first stage the netlist
+and constraints. A stage whose digest has changed is dropped together with
+every later one, and the dates of the others are renewed, so a fresh
+checkout or a touched file redoes nothing. A setting that no stage claims
+counts for the first. Synthesis reruns only when the digest of the RTL, the
+constraints and the synthesis script changes.

@@ -1,8 +1,10 @@
 source $::env(FLOW_SOURCE)/common.tcl
 
 set block [ord::get_db_block]
-set channel $::env(MACRO_CHANNEL)
-set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set halo $::env(MACRO_HALO)
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
 set core_bottom [microns [[$block getCoreArea] yMin]]
 
 proc is_flop {inst} {
@@ -80,6 +82,28 @@ proc cell_area {insts} {
     return $area
 }
 
+# the side of a bank that its signal pins are on, whatever its orientation
+proc pin_side {bank} {
+    set count 0
+    set x 0.0
+    set y 0.0
+    foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set shape [$iterm getBBox]
+        set x [expr {$x + ([$shape xMin] + [$shape xMax]) / 2.0}]
+        set y [expr {$y + ([$shape yMin] + [$shape yMax]) / 2.0}]
+        incr count
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set bbox [$bank getBBox]
+    set distances [list \
+        south [expr {$y - [$bbox yMin]}] north [expr {[$bbox yMax] - $y}] \
+        west [expr {$x - [$bbox xMin]}] east [expr {[$bbox xMax] - $x}]]
+    lindex [lsort -real -stride 2 -index 1 $distances] 0
+}
+
 proc strip {name insts x1 y1 x2 y2} {
     set block [ord::get_db_block]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -128,16 +152,36 @@ foreach path {u_pbuf.u_bank0 u_pbuf.u_bank1 u_pbuf.u_bank2 u_pbuf.u_bank3 u_pbuf
     set bbox [$bank getBBox]
     set left [microns [$bbox xMin]]
     set right [microns [$bbox xMax]]
-    set rows [expr {int(ceil([cell_area $members] / ($right - $left) / $::env(BANK_STRIP_FILL) / $row_height))}]
-    if {[$bank getOrient] eq "R0"} {
-        set edge [expr {floor(([microns [$bbox yMin]] - $channel - $core_bottom) / $row_height)}]
-        strip $path $members $left [expr {$core_bottom + ($edge - $rows) * $row_height}] \
-            $right [expr {$core_bottom + $edge * $row_height}]
-    } else {
-        set edge [expr {ceil(([microns [$bbox yMax]] + $channel - $core_bottom) / $row_height)}]
-        strip $path $members $left [expr {$core_bottom + $edge * $row_height}] \
-            $right [expr {$core_bottom + ($edge + $rows) * $row_height}]
+    set low [microns [$bbox yMin]]
+    set high [microns [$bbox yMax]]
+    set area [expr {[cell_area $members] / $::env(BANK_STRIP_FILL)}]
+    set side [pin_side $bank]
+    switch $side {
+        south {
+            set rows [expr {int(ceil($area / ($right - $left) / $row_height))}]
+            set edge [expr {floor(($low - $halo - $core_bottom) / $row_height)}]
+            strip $path $members $left [expr {$core_bottom + ($edge - $rows) * $row_height}] \
+                $right [expr {$core_bottom + $edge * $row_height}]
+        }
+        north {
+            set rows [expr {int(ceil($area / ($right - $left) / $row_height))}]
+            set edge [expr {ceil(($high + $halo - $core_bottom) / $row_height)}]
+            strip $path $members $left [expr {$core_bottom + $edge * $row_height}] \
+                $right [expr {$core_bottom + ($edge + $rows) * $row_height}]
+        }
+        east {
+            set width [expr {ceil($area / ($high - $low) / $site_width) * $site_width}]
+            strip $path $members [expr {$right + $halo}] $low [expr {$right + $halo + $width}] $high
+        }
+        west {
+            set width [expr {ceil($area / ($high - $low) / $site_width) * $site_width}]
+            strip $path $members [expr {$left - $halo - $width}] $low [expr {$left - $halo}] $high
+        }
     }
-    utl::info FLW 908 [format "%s: %d registers kept in %d rows" $path [llength $members] $rows]
+    if {$side in {south north}} {
+        utl::info FLW 908 [format "%s: %d registers kept in %d rows on its %s side" $path [llength $members] $rows $side]
+    } else {
+        utl::info FLW 908 [format "%s: %d registers kept in %.1f um on its %s side" $path [llength $members] $width $side]
+    }
 }
 

@@ -30,10 +30,11 @@ export SCAN_CHAINS = 8
 
 # macros and pins
 export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/macros.tcl
-export MACRO_CHANNEL = 40
+export MACRO_HALO = 40
 export MACRO_PLACE_HALO = 40 40
-export MACRO_PIN_GAP = 144
+export BUFFER_CHANNEL = 40
 export MACRO_BAND_F = 520
+export MACRO_BAND_C = 200
 export POST_MACRO_PLACE_TCL = $(FLOW_SOURCE)/pins.tcl
 export TAPCELL_TCL = $(FLOW_SOURCE)/rows.tcl
 

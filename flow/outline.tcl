@@ -24,16 +24,6 @@ if {[env_var_exists_and_non_empty FLOORPLAN_CELL_AREA]} {
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {sqrt($core_area / $::env(FLOORPLAN_ASPECT))}]
-
-# the north row must hold three buffer banks with their channels, the pin gap
-# and a channel bank, so a small netlist cannot shrink the core below that
-set channel $::env(MACRO_CHANNEL)
-set narrowest [expr {3 * [master_width [bank u_pbuf.u_bank0]] + 2 * $channel \
-    + $::env(MACRO_PIN_GAP) + [master_width [bank u_chmem.u_bank0]]}]
-if {$width < $narrowest} {
-    utl::warn FLW 901 [format "core widened from %.1f to %.1f um to hold the macro rows" $width $narrowest]
-    set width $narrowest
-}
 set height [expr {$width * $::env(FLOORPLAN_ASPECT)}]
 
 # snap to the site width and the row height

@@ -6,32 +6,57 @@ set die_left [microns [$die xMin]]
 set die_bottom [microns [$die yMin]]
 set die_right [microns [$die xMax]]
 set die_top [microns [$die yMax]]
-set channel $::env(MACRO_CHANNEL)
+set core [$block getCoreArea]
+set ::core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 
 proc box {inst} {
     set bbox [$inst getBBox]
     list [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]
 }
 
-# spans between the macros, in the order the interfaces are listed
-lassign [box [bank u_pbuf.u_bank3]] - - - west_low
-lassign [box [bank u_pbuf.u_bank0]] - west_high - -
-lassign [box [bank u_fdmem.u_bank1]] - - - east_low
-lassign [box [bank u_fdmem.u_bank0]] - east_high - -
-lassign [box [bank u_pbuf.u_bank2]] - - gap_north_low -
-lassign [box [bank u_chmem.u_bank0]] gap_north_high - - -
-lassign [box [bank u_pbuf.u_bank5]] - - gap_south_low -
-lassign [box [bank u_chmem.u_bank1]] gap_south_high - - -
+# longest stretch of an edge that no macro within a halo of it shadows, less
+# a clearance at each end
+proc free_span {edge clearance} {
+    lassign $::core_box left bottom right top
+    set halo $::env(MACRO_HALO)
+    if {$edge in {west east}} {
+        set shadows [list [list -1e9 $bottom] [list $top 1e9]]
+    } else {
+        set shadows [list [list -1e9 $left] [list $right 1e9]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lassign [box $inst] x1 y1 x2 y2
+        switch $edge {
+            west  { if {$x1 - $left < $halo}   { lappend shadows [list $y1 $y2] } }
+            east  { if {$right - $x2 < $halo}  { lappend shadows [list $y1 $y2] } }
+            north { if {$top - $y2 < $halo}    { lappend shadows [list $x1 $x2] } }
+            south { if {$y1 - $bottom < $halo} { lappend shadows [list $x1 $x2] } }
+        }
+    }
+    set best {0 0}
+    set reach -1e9
+    foreach shadow [lsort -real -index 0 $shadows] {
+        lassign $shadow from to
+        set low [expr {$reach + $clearance}]
+        set high [expr {$from - $clearance}]
+        if {$high - $low > [lindex $best 1] - [lindex $best 0]} {
+            set best [list $low $high]
+        }
+        set reach [expr {max($reach, $to)}]
+    }
+    return $best
+}
 
 # edge, span, layers, ports in order
 set interfaces [list \
-    west [list [expr {$west_low + $channel}] [expr {$west_high - $channel}]] {Metal3} \
+    west [free_span west $::env(MACRO_HALO)] {Metal3} \
         {pt_data_i* pt_valid_i pt_credit_o clk_core clk_fabric rst_core_n rst_fabric_n smp_valid_i smp_re_i* smp_im_i*} \
-    east [list [expr {$east_low + $channel}] [expr {$east_high - $channel}]] {Metal3} \
+    east [free_span east $::env(MACRO_HALO)] {Metal3} \
         {pt_data_o* pt_valid_o pt_credit_i soft_valid_o soft_ready_i soft_last_o soft_exp_o* soft_re_o* soft_im_o*} \
-    north [list [expr {$gap_north_low + 4}] [expr {$gap_north_high - 4}]] {Metal2 Metal4} \
+    north [free_span north 4] {Metal2 Metal4} \
         {axi_aw* axi_w* axi_b* axi_ar* axi_r* irq_o} \
-    south [list [expr {$gap_south_low + 4}] [expr {$gap_south_high - 4}]] {Metal2 Metal4} \
+    south [free_span south 4] {Metal2 Metal4} \
         {scan_en_i test_mode_i scan_in_i* scan_out_o* bist_*} \
 ]
 

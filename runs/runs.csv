@@ -11,3 +11,10 @@ place-9,ICI_STAGES=1,121258,placed,-4.506,-768.001,1194,2.013,-0.680,120,1,,1377
 place-10,ICI_STAGES=1,121258,placed,-5.123,-682.435,1028,3.868,-0.681,118,1,,137673,2034779,60.5,bank strips and an exclusive fence on all 55547 resampler cells
 place-11,ICI_STAGES=1,121113,placed,-2.254,-142.706,375,4.069,-0.681,102,0,,135189,2005073,60.0,bank strips only; current flow
 place-12,ICI_STAGES=1,121113,placed and setup-repaired,-0.959,-104.050,246,3.792,0.034,,,,,2000180,59.9,place-11 followed by the flow's optional post-placement repair; a side branch that the clock tree stage does not read
+place-13,ICI_STAGES=1,120972,placed,0.299,0.000,0,4.508,-0.672,105,0,,133831,1986779,59.7,outline widened to 3361.9 um (54.4% at the start) and the old arrangement; reference for the runs below
+place-14,ICI_STAGES=1,120972,placed,-0.090,-0.331,6,3.779,-0.677,109,0,,133628,1984228,67.9,2:1 outline at 62% (3150.7 x 1576.3 um); arrangement B: FD0 and FD1 as before; CH0 and CH1 stacked west of band F with band C of 200 um
+place-15,ICI_STAGES=1,120972,placed,-2.090,-126.108,152,3.818,-0.690,120,0,,133473,1983206,67.9,62% outline; arrangement A: CH0 (R90) and CH1 (R270) standing face to face west of band F
+place-16,ICI_STAGES=1,120972,placed,-0.316,-0.636,4,3.810,-0.686,102,0,,133664,1986472,68.0,62% outline; arrangement C: FD0 (R90) and FD1 (R270) standing face to face across band F; CH pair as in B
+place-17,ICI_STAGES=1,120972,placed,-0.423,-4.081,16,3.818,-0.683,122,0,,133578,1986158,67.9,arrangement B with band C of 300 um
+place-18,ICI_STAGES=1,120972,placed,-0.169,-0.763,10,3.178,-0.687,111,0,,133469,1986086,67.9,arrangement B with band C of 130 um
+place-19,ICI_STAGES=1,124348,placed,0.185,0.000,0,2.512,-0.680,112,0,,136900,2058195,67.9,arrangement B as the flow's default on the RTL of commit ab06cc7 (core 3184.32 x 1595.16 um)

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""usage: check_floorplan.py PLACED.def CONFIG.mk [NAME=VALUE ...]
+"""usage: check_floorplan.py PLACED.def CONFIG.mk NETLIST.v [NAME=VALUE ...]
 
-Settings given after the configuration replace those in it.
+Settings given after the netlist replace those in the configuration.
 """
 
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -14,7 +15,8 @@ UTILIZATION = 0.62
 UTILIZATION_CEILING = 0.72
 ASPECT = 0.5
 HALO = 40.0
-PIN_GAP = 144.0
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
 SCAN_CHAINS = 8
 SIGNAL_LAYERS = ("Metal2", "TopMetal1")
 TOP_SUPPLY_LAYER = "TopMetal1"
@@ -23,18 +25,18 @@ WIDE_LINE = 5.0
 WIDE_SPACING = 5.0
 TOLERANCE = 0.5
 
-# role, row, orientation in DEF terms (N is R0, FS is MX)
+# role, edges it is flush with, orientation in DEF terms (N is R0, FS is MX)
 MACROS = {
-    "u_pbuf.u_bank0": ("north", "N"),
+    "u_pbuf.u_bank0": ("north west", "N"),
     "u_pbuf.u_bank1": ("north", "N"),
     "u_pbuf.u_bank2": ("north", "N"),
-    "u_pbuf.u_bank3": ("south", "FS"),
+    "u_pbuf.u_bank3": ("south west", "FS"),
     "u_pbuf.u_bank4": ("south", "FS"),
     "u_pbuf.u_bank5": ("south", "FS"),
-    "u_chmem.u_bank0": ("north east", "N"),
-    "u_chmem.u_bank1": ("south east", "FS"),
     "u_fdmem.u_bank0": ("east", "N"),
     "u_fdmem.u_bank1": ("east", "FS"),
+    "u_chmem.u_bank0": ("", "N"),
+    "u_chmem.u_bank1": ("", "FS"),
 }
 
 # edge, layers, port patterns
@@ -76,6 +78,14 @@ def read_lef_sizes():
             elif words[:1] == ["SIZE"] and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def netlist_area(path, sizes):
+    area = 0.0
+    for master in re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s", Path(path).read_text(), re.M):
+        if not master.startswith("RM_IHPSG13_"):
+            area += sizes[master][0] * sizes[master][1]
+    return area
 
 
 def read_def(path):
@@ -124,10 +134,10 @@ def read_def(path):
 
 
 def main(argv):
-    if len(argv) < 3:
+    if len(argv) < 4:
         print(__doc__.strip().splitlines()[0])
         return 2
-    settings = read_settings(argv[2], argv[3:])
+    settings = read_settings(argv[2], argv[4:])
     layout = read_def(argv[1])
     sizes = read_lef_sizes()
     failures = []
@@ -174,20 +184,25 @@ def main(argv):
     check(utilization <= UTILIZATION_CEILING,
           f"placed utilization is {utilization:.1%}, over {UTILIZATION_CEILING:.0%}")
 
-    # a core under the target utilization is allowed only where the north row
-    # of three buffer banks, their channels, the pin gap and CH0 sets its width
-    bank_width = sizes["RM_IHPSG13_1P_512x64_c2_bm_bist"][0]
-    row_width = 3 * bank_width + 2 * HALO + PIN_GAP + sizes["RM_IHPSG13_1P_256x64_c2_bm_bist"][0]
-    if utilization < UTILIZATION - 0.01:
-        check(width - row_width < 1.0,
-              f"placed utilization is {utilization:.1%} in a core {width:.1f} um wide, "
-              f"though the macro rows need only {row_width:.1f} um")
+    # the outline is the formula's, from the synthesized cells or the frozen
+    # cell area, rounded up to the site and the row and never widened
+    if settings.get("FLOORPLAN_CELL_AREA"):
+        synthesized = float(settings["FLOORPLAN_CELL_AREA"])
+    else:
+        synthesized = netlist_area(argv[3], sizes)
+    exact = math.sqrt((synthesized + macro_area) / UTILIZATION / ASPECT)
+    expected = (math.ceil(exact / SITE_WIDTH - 1e-6) * SITE_WIDTH,
+                math.ceil(exact * ASPECT / ROW_HEIGHT - 1e-6) * ROW_HEIGHT)
+    check(abs(width - expected[0]) < 0.01 and abs(height - expected[1]) < 0.01,
+          f"core is {width:.2f} x {height:.2f} um, the outline for {synthesized:.0f} um2 of cells "
+          f"at {UTILIZATION:.0%} is {expected[0]:.2f} x {expected[1]:.2f} um")
+    starting = (synthesized + macro_area) / (width * height)
 
-    # macros: rows, orientation, halos
-    channel = float(settings.get("MACRO_CHANNEL", 0))
-    check(channel >= HALO - TOLERANCE, f"MACRO_CHANNEL is {channel}, the halo target is {HALO} um")
+    # macros: edges, orientation, bands
+    halo = float(settings.get("MACRO_HALO", 0))
+    check(halo >= HALO - TOLERANCE, f"MACRO_HALO is {halo}, the halo target is {HALO} um")
     found = {}
-    for role, (row, orient) in MACROS.items():
+    for role, (edges, orient) in MACROS.items():
         names = [n for n in macros if n.startswith(role + ".")]
         if len(names) != 1:
             failures.append(f"{role}: expected one macro, found {len(names)}")
@@ -195,28 +210,39 @@ def main(argv):
         found[role] = macros[names[0]]
         x1, y1, x2, y2, placed_orient = found[role]
         check(placed_orient == orient, f"{role} is {placed_orient}, the target is {orient}")
-        if "north" in row:
+        if "north" in edges:
             check(abs(y2 - top) < TOLERANCE, f"{role} is not in the north row (top at {y2:.2f}, core top {top:.2f})")
-        if "south" in row:
+        if "south" in edges:
             check(abs(y1 - bottom) < TOLERANCE, f"{role} is not in the south row (bottom at {y1:.2f}, core bottom {bottom:.2f})")
-        if "east" in row:
+        if "east" in edges:
             check(abs(x2 - right) < TOLERANCE, f"{role} is not flush east ({x2:.2f} against {right:.2f})")
+        if "west" in edges:
+            check(abs(x1 - left) < TOLERANCE, f"{role} is not flush west ({x1:.2f} against {left:.2f})")
     if len(found) == len(MACROS):
-        for north, south in (("u_pbuf.u_bank0", "u_pbuf.u_bank3"), ("u_pbuf.u_bank1", "u_pbuf.u_bank4"),
-                             ("u_pbuf.u_bank2", "u_pbuf.u_bank5")):
-            check(abs(found[north][0] - found[south][0]) < TOLERANCE, f"{north} and {south} are not stacked")
-        for first, second in (("u_pbuf.u_bank0", "u_pbuf.u_bank1"), ("u_pbuf.u_bank1", "u_pbuf.u_bank2")):
-            gap = found[second][0] - found[first][2]
-            check(HALO - TOLERANCE <= gap <= HALO + 1.0, f"{first} to {second} leaves {gap:.2f} um, the channel is {HALO}")
-        check(abs(found["u_pbuf.u_bank0"][0] - left) < TOLERANCE, "u_pbuf.u_bank0 is not at the west edge of the core")
-        gap = found["u_chmem.u_bank0"][0] - found["u_pbuf.u_bank2"][2]
-        check(gap >= PIN_GAP - 1.0, f"the north pin gap is {gap:.2f} um, the target is {PIN_GAP}")
-        band = found["u_fdmem.u_bank0"][1] - found["u_fdmem.u_bank1"][3]
+        pb = [found[f"u_pbuf.u_bank{i}"] for i in range(6)]
+        fd0, fd1 = found["u_fdmem.u_bank0"], found["u_fdmem.u_bank1"]
+        ch0, ch1 = found["u_chmem.u_bank0"], found["u_chmem.u_bank1"]
+        for north, south in ((0, 3), (1, 4), (2, 5)):
+            check(abs(pb[north][0] - pb[south][0]) < TOLERANCE, f"u_pbuf.u_bank{north} and u_bank{south} are not stacked")
+        channel = float(settings.get("BUFFER_CHANNEL", 0))
+        for first in (0, 1):
+            gap = pb[first + 1][0] - pb[first][2]
+            check(channel - TOLERANCE <= gap <= channel + SITE_WIDTH + TOLERANCE,
+                  f"u_pbuf.u_bank{first} to u_bank{first + 1} leaves {gap:.2f} um, the channel is {channel}")
+        check(abs(fd0[0] - fd1[0]) < TOLERANCE and fd1[3] < fd0[1], "FD0 does not stand over FD1 in the east bay")
+        band = fd0[1] - fd1[3]
         check(abs(band - float(settings.get("MACRO_BAND_F", 0))) < 1.0, f"band F is {band:.2f} um")
-        order = ["u_chmem.u_bank0", "u_fdmem.u_bank0", "u_fdmem.u_bank1", "u_chmem.u_bank1"]
-        for upper, lower in zip(order, order[1:]):
-            check(found[upper][1] - found[lower][3] >= 2 * HALO - TOLERANCE,
-                  f"{upper} and {lower} leave less than two halos between them")
+        check(abs(ch0[0] - ch1[0]) < TOLERANCE and ch1[3] < ch0[1], "CH0 and CH1 are not a stacked pair")
+        band = ch0[1] - ch1[3]
+        check(abs(band - float(settings.get("MACRO_BAND_C", 0))) < 1.0, f"band C is {band:.2f} um")
+        check(-SITE_WIDTH - TOLERANCE < fd0[0] - ch0[2] < TOLERANCE,
+              f"the channel pair ends at {ch0[2]:.2f}, band F starts at {fd0[0]:.2f}")
+        check(fd1[3] <= ch1[1] and ch0[3] <= fd0[1], "the channel pair reaches beyond band F")
+        check(pb[0][1] - ch0[3] >= 2 * HALO - TOLERANCE and ch1[1] - pb[3][3] >= 2 * HALO - TOLERANCE,
+              "the channel pair leaves less than two halos to a buffer row")
+        check(fd0[0] - pb[2][2] >= -TOLERANCE and fd0[3] <= pb[2][1] - 2 * HALO + TOLERANCE,
+              "FD0 reaches into the north buffer row")
+        check(fd1[1] >= pb[5][3] + 2 * HALO - TOLERANCE, "FD1 reaches into the south buffer row")
 
     for x, y, row_width, row_height in layout["rows"]:
         for name, (x1, y1, x2, y2, _) in macros.items():
@@ -244,8 +270,8 @@ def main(argv):
         spans = {
             "west": (found["u_pbuf.u_bank3"][3], found["u_pbuf.u_bank0"][1]),
             "east": (found["u_fdmem.u_bank1"][3], found["u_fdmem.u_bank0"][1]),
-            "north": (found["u_pbuf.u_bank2"][2], found["u_chmem.u_bank0"][0]),
-            "south": (found["u_pbuf.u_bank5"][2], found["u_chmem.u_bank1"][0]),
+            "north": (found["u_pbuf.u_bank2"][2], right),
+            "south": (found["u_pbuf.u_bank5"][2], right),
         }
     assigned = set()
     for edge, layers, patterns in PINS:
@@ -287,7 +313,7 @@ def main(argv):
     check(strap_width <= WIDE_LINE or strap_gap >= WIDE_SPACING,
           f"TopMetal1 straps of {strap_width} um stand {strap_gap} um apart, under {WIDE_SPACING} um")
 
-    print(f"core {width:.2f} x {height:.2f} um, utilization {utilization:.1%}, "
+    print(f"core {width:.2f} x {height:.2f} um, starting utilization {starting:.1%}, placed {utilization:.1%}, "
           f"{len(macros)} macros, {len(assigned)} ports, chains "
           f"{layout['chains'] if layout['chains'] is not None else 'not stitched'}")
     for message in failures:
