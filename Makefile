@@ -1,4 +1,6 @@
 include tools/tools.mk
+
+.DEFAULT_GOAL := place
 include $(wildcard tests/unit/*/unit.mk tests/bench/*.mk)
 
 DESIGN := frangipani_drx
@@ -74,3 +76,19 @@ check-floorplan-negative:
 		test $$? -eq 1 && grep "TopMetal2" $(FLOW_DIR)/top_layer.txt
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk $(RESULTS)/1_2_yosys.v FLOORPLAN_CELL_AREA=1500000 > $(FLOW_DIR)/wide_core.txt; \
 		test $$? -eq 1 && grep "the outline for 1500000 um2" $(FLOW_DIR)/wide_core.txt
+
+include tools/equiv.mk
+
+.PHONY: ci size-split
+
+# every check of a landing, as continuous integration runs it
+ci:
+	bash scripts/ci.sh
+
+# per-unit cell split at one and three canceller stages
+size-split:
+	mkdir -p build/sizing
+	for stages in 1 3; do \
+		$(SYNTH) tools/size_split.tcl build/sizing/s$$stages $$stages $(RTL_FILES) > build/sizing/s$$stages.log 2>&1 || exit 1; \
+	done
+	grep -A2 "design hierarchy" build/sizing/s1/stat.txt build/sizing/s3/stat.txt
