@@ -36,7 +36,7 @@ First review
      - serious
      - First local maximum above the threshold, decided on the next sample.
        Turnaround counted from the peak sample's strobe.
-     - bench ``workload`` (48,799 cycles), ``make bench-stages`` at 1 and 4
+     - bench ``workload`` (48,871 cycles), ``make bench-stages`` at 1 and 4
        stages
    * - DR-3
      - Rounding 16 bits straight to a 4-bit copy zeroes every sample under

@@ -61,7 +61,7 @@ into ``tests/cases``, and the bench reads them with ``$readmemh``.
      - one soft symbol a line as {last, exp[3:0], re[9:0], im[9:0]}
 
 Every case runs with ``THRESHOLD`` at 128 and a noise floor about 50 dB
-below the packets.
+below the packets, except where the table says otherwise.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -74,22 +74,54 @@ below the packets.
      - two and three paths with time variation, a = +2^-9, -2^-8 and 0,
        carrier 11,000 Hz, -30 dBFS
    * - ``levels``
-     - 3
-     - -6, -30 and -50 dBFS, small compression
+     - 4
+     - -6, -30 and -50 dBFS, small compression, then -66 dBFS with a second
+       path that fades in, where some head products Y conj(H) sum to within
+       a few units of zero
    * - ``echoes``
-     - 5
+     - 6
      - a 30-sample echo on both sweeps, a packet without postamble, a good
-       packet, a postamble echo 40 samples late, a good packet
+       packet, a postamble echo 40 samples late, a good packet, and a packet
+       6 dB below its noise (-24 dBFS) whose postamble peak passes the
+       threshold by less than 16 units of the window amplitude
    * - ``arming``
      - 3
      - packets 2,000 samples apart, capture armed in the middle of the first
        (in its fourth block)
    * - ``doppler``
-     - 4
+     - 5
      - carrier 10,500 Hz with a = +2^-7 and -2^-7, a 100-sample echo with
-       a = 2^-8, and a channel of four equal paths that peaks at k = 511; all
-       with a compression rate of 2 x 10^-8 per sample and ``RATE`` set to
-       match it within a block
+       a = 2^-8, a channel of four equal paths that peaks at k = 511, and
+       a = -0.002974 (D = 92,430); all with a compression rate of 2 x 10^-8
+       per sample and ``RATE`` set to match it within a block
+
+Four packets sit on a corner of the arithmetic. Their values were found by
+running the unit models with the corner changed and keeping a value for which
+the output then differs.
+
+.. list-table:: Packets on a corner
+   :header-rows: 1
+
+   * - case (seed)
+     - placement
+     - corner
+   * - levels (24)
+     - -66 dBFS, 20 dB above its noise
+     - head decisions where yr hr + yi hi lies within a few units of zero,
+       which is taken as +1
+   * - echoes (40)
+     - noise at -24 dBFS, 6 dB above the packet
+     - the threshold test 128 M > T max(A, 512), which the postamble peak
+       passes by less than 16 in A
+   * - doppler (54)
+     - lead of 115 samples
+     - block 6 starts at buffer index n = 2, so its first window sample
+       n - 3 wraps to 6,143
+   * - doppler (55)
+     - a = -0.002974, so D = 92,430
+     - with ``RATE`` = -34,360 the lane-0 fraction sum carries out of bits
+       0 to 6 with no carry generated in bits 7 to 14, and a wrong carry
+       into bit 15 moves the phase of one output in every block
 
 Stimulus and timing
 -------------------
@@ -117,7 +149,10 @@ reset their counters with ``rst_fabric_n`` and hold off for three fabric
 cycles after it rises, as the interface specification's section
 "Pass-through around a fabric reset" requires. A checker compares the
 outputs with the inputs two fabric cycles earlier outside resets, and the
-sink reports a gap, a repeat or a word without a credit.
+sink reports a gap, a repeat or a word without a credit. For one phase of the
+passthrough run the bench holds ``pt_valid_i`` and ``pt_credit_i`` high
+through a fabric reset, as a misbehaving source and sink would, and keeps
+what comes out from the two endpoints.
 
 A watchdog ends a run after 3,000,000 core cycles, and a packet whose last
 symbol has not come 400,000 cycles after its decision sample fails the run.
@@ -159,9 +194,12 @@ Runs
        read raised in the first cycle after it (the packet completes
        bit-exactly and is counted); a core reset while the next packet is
        processed (no further symbol, read-only registers zero, ``ARM``
-       kept), then the stream again from its start; the sample at the fourth
+       kept), then the stream again from its start; in test mode a core
+       pulse between two clock edges while symbols are sent (``PACKETS`` and
+       ``DIST`` zero, the packet again bit-exact); the sample at the fourth
        core edge after a core reset is captured and one at the third is not,
-       read back through the BIST port
+       read back through the BIST port; in test mode a fabric pulse between
+       two edges (``THRESHOLD`` and ``IRQ_ENABLE`` back to reset values)
      - DR-7, DR-8
    * - ``+test=reset_cycles +verilator+rand+reset+2 +verilator+seed+5``
      - workload
@@ -177,7 +215,10 @@ Runs
      - the link at full rate, then a minimum-length fabric reset at twelve
        offsets into bursts at different loads; outputs two cycles after
        inputs, nothing lost or repeated after the hold-off, the source back
-       to six credits when the link has drained
+       to six credits when the link has drained; valid and credit held high
+       through a fabric reset, with both outputs low after rising edges 1 to
+       3 after the pin rises (what was sampled in reset) and high after
+       edges 5 to 8
      - DR-8
    * - ``+test=bist +seed=11``
      - workload
@@ -189,12 +230,13 @@ Runs
      - DR-9
    * - ``+test=levels``
      - levels
-     - each packet found with the model's ``DIST`` and symbols
+     - each packet found with the model's ``DIST`` and symbols, including
+       head decisions on products that sum to about zero
      - DR-3
    * - ``+test=echoes``
      - echoes
-     - four packets found, one miss, nothing sent for the packet without a
-       postamble
+     - five packets found, one miss, nothing sent for the packet without a
+       postamble, the packet below its noise found on the threshold's edge
      - DR-6
    * - ``+test=arming``
      - arming
@@ -204,8 +246,9 @@ Runs
    * - ``+test=doppler``
      - doppler
      - compression at both ends of the range with the carrier's own Doppler
-       shift, the tail fold, and saturated symbols at k = 511 with their
-       count
+       shift, the tail fold, saturated symbols at k = 511 with their count,
+       a block window that wraps at the buffer's end, and the loop's fraction
+       carries
      - DR-5
 
 ``make bench-stages`` runs the workload at ``ICI_STAGES`` = 1 and 4. It
@@ -225,40 +268,51 @@ Results
      - Verilator
      - simulator
    * - workload
-     - pass, 0.7 s
+     - pass, 1.0 s
      - pass
    * - stalls
-     - pass, 0.9 s
+     - pass, 1.0 s
      - pass
    * - registers
-     - pass, 0.3 s
+     - pass, 0.2 s
      - pass
    * - resets
-     - pass, 0.9 s
+     - pass, 1.1 s
      - pass
    * - reset_cycles
      - pass, 0.2 s
      - pass
    * - passthrough
-     - pass, 0.04 s
+     - pass, 0.03 s
      - pass
    * - bist
      - pass, 0.6 s
      - pass
    * - levels
-     - pass, 0.6 s
+     - pass, 0.8 s
      - pass
    * - echoes
-     - pass, 0.8 s
+     - pass, 1.2 s
      - pass
    * - arming
      - pass, 0.6 s
      - pass
    * - doppler
-     - pass, 1.1 s
+     - pass, 1.0 s
      - pass
 
-The eleven runs take about 7 s together in Verilator.
+The eleven runs take about 7.6 s together in Verilator and 13 s in the
+simulator.
+
+The bist run once failed in the simulator only, with a ``STATUS`` read
+during a packet that returned ``EXPONENTS``::
+
+   ERROR 974180000 core 124703: BIST granted while STATUS is 0x07777776
+
+The register watcher and the BIST requests each ran an AXI read at the same
+time on the one master, and the simulator interleaved the two address
+phases where Verilator did not. The master now lets one transaction hold its
+signals at a time.
 
 .. list-table:: Turnaround, postamble peak strobe to the last soft symbol
    :header-rows: 1
@@ -266,11 +320,61 @@ The eleven runs take about 7 s together in Verilator.
    * - ``ICI_STAGES``
      - worst packet (cycles)
    * - 1 (default)
-     - 48,799
+     - 48,871
    * - 3
-     - 48,827
+     - 48,899
    * - 4
-     - 48,841
+     - 48,913
+
+The sign-off mutation check (``signoff run signoff/frangipani_drx.toml
+--only mutants``) catches 28 of the 30 mutants of its general draw and 17 of
+the 20 of its control-logic draw, where it needs 26 and 14. Six of the
+general draw are caught only by the corner tests above:
+
+.. list-table:: Mutants caught by the corner tests
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - ``u_pt.valid_west`` never reset
+     - passthrough, valid held high through a fabric reset
+   * - core reset synchronizer's test-mode select held off
+     - resets, core pulse between two edges in test mode
+   * - bit 4 of the sync window amplitude inverted
+     - echoes, the packet below its noise
+   * - setup's wrap test ``index_q >= 3`` changed to ``>= 2``
+     - doppler, block 6 of packet 54 at buffer index 2
+   * - bit 2 of the head decision's negated product inverted
+     - levels, the -66 dBFS packet
+   * - one propagate term of the lane-0 prefix adder inverted
+     - doppler, packet 55
+
+.. list-table:: Survivors
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``u_seq.resamp_clock_en`` held at 1 (general draw)
+     - the gate is open from the preparation cycle to three cycles after
+       the block, and outside that time the resampler's registers keep their
+       values with the clock running, so an open gate changes no port
+   * - ``u_chmem.ren_q[0]`` held at 1 (general draw)
+     - CH0 then writes through to its output, but the pilot estimator reads
+       the output only at its own read latency, and BIST uses the BIST pins
+   * - ``u_fft.count[0]`` set on entry to the coarse step (control draw)
+     - the count enters the coarse step at zero and is set to zero again
+       before the first pass, and what it drives there (the read tags) is
+       flushed before any tag is valid
+   * - ``u_pilot.product_valid`` never reset (control draw)
+     - ``advance`` resets to 1 and ``taken_valid`` to 0, so the first edge of
+       any reset clears it. A test-mode pulse between edges keeps it, but
+       the stale item is a pilot at k = 0 with zero data, which the output
+       stage drops
+   * - sync history gate's test enable held at 0 (control draw)
+     - outside test mode the gate follows the sample strobe either way. In
+       test mode the open gate shifts the history on every clock instead of
+       every sample, but the sync's behaviour in test mode is not a
+       requirement and the bench feeds no samples there
 
 From a random start the registers hold arbitrary values until the reset
 pins have passed both synchronizers, two edges of each clock. The bench
@@ -286,27 +390,39 @@ units").
    * - case
      - errors by packet
    * - workload
-     - 24, 27, 0
+     - 24, 26, 0
    * - levels
-     - 5, 1, 0
+     - 5, 1, 0, 186
    * - echoes
-     - 0, 13, 0, 14
+     - 0, 13, 0, 14, 1,694
    * - arming
      - 12, 1
    * - doppler
-     - 17, 27, 191, 137
+     - 17, 27, 191, 135, 26
 
 The 100-sample echo gives 191 errors (7.8%), although the echo lies inside
 the 128-sample guard. The same echo gives 46 errors with no compression
 and none at 60 samples. The channel then turns by one cycle every 6.4
 subcarriers, more than half a cycle between neighbouring pilots, which the
 linear interpolation between pilots does not follow. The channel that peaks
-at k = 511 has deep nulls, which explains its errors.
+at k = 511 has deep nulls, which explains its errors. The -66 dBFS packet
+has 20 dB of signal to noise, and the packet 6 dB below its noise is found
+but not decoded (69% errors). Both are there for bit-exact comparison at
+their corners, not for the error rate.
 
 Not covered
 -----------
 
-Scan shift and test mode are not exercised by the bench. The simulator's
+Scan shift is not exercised by the bench. Test mode is used only with
+``scan_en_i`` low and the functional clocks, for the reset pulses of the
+resets run. The interface specification states that test mode bypasses the
+reset synchronizers, but its table of modes lists only functional and scan
+shift, so this combination is taken from the port and reset sections. Three
+kinds of change cannot be seen at the ports in functional operation: a
+clock-gate enable held on, a clock gate's test enable held off, and a read
+enable of a single-port bank held on where the bank's output is only used
+at the read latency. The bench does not force them into view (see the
+survivors above). The simulator's
 runs start from unknown values rather than random ones, because a random
 start is a tool option. A W1C in the exact cycle of an event is approached
 by clearing the bit while refused BIST requests keep coming, not placed on

@@ -50,6 +50,10 @@ def levels():
                          noise=floor, lead=400, trail=160)),
         (22, Impairments(level=-30.0, compression=-2 ** -10, noise=floor, lead=100, trail=160)),
         (23, Impairments(level=-50.0, compression=2 ** -11, noise=floor, lead=100, trail=200)),
+        # small enough that some head products Y conj(H) sum to within a few
+        # units of zero, where a decision rests on the exact comparison
+        (24, Impairments(level=-66.0, paths=((0, 1, 0.6), (3.0, 0.5j, 0.9)), compression=2 ** -9,
+                         noise=floor, lead=100, trail=200)),
     ])
 
 
@@ -62,6 +66,9 @@ def echoes():
         (33, Impairments(compression=2 ** -9, noise=floor, lead=100, trail=160)),
         (34, Impairments(post_echo=(40.0, 0.7), noise=floor, lead=100, trail=400)),
         (35, Impairments(compression=-2 ** -9, noise=floor, lead=100, trail=200)),
+        # 6 dB below its noise; the postamble peak passes the threshold by
+        # less than 16 units of the window amplitude
+        (40, Impairments(compression=2 ** -10, noise=-24.0, lead=300, trail=300)),
     ])
 
 
@@ -85,7 +92,13 @@ def doppler():
                          rate=rate, carrier=carrier, noise=floor, lead=100, trail=160)),
         (53, Impairments(paths=((0, 1, 1), (100.0, 0.5, 0.45)), compression=2 ** -8,
                          rate=rate, carrier=carrier, noise=floor, lead=100, trail=260)),
+        # the lead puts the start of block 6 at buffer index 2, so that its
+        # first window sample (n - 3) wraps to 6,143
         (54, Impairments(paths=peaked_paths(4, 511), compression=-2 ** -9, rate=rate,
+                         carrier=carrier, noise=floor, lead=115, trail=200)),
+        # D = 92,430, for which the carry into bit 15 of the loop's fraction
+        # sum decides the phase of one output in every block
+        (55, Impairments(paths=((0, 1, 1), (2.0, 0.3, 0.4j)), compression=-0.002974, rate=rate,
                          carrier=carrier, noise=floor, lead=100, trail=200)),
     ])
 

@@ -185,14 +185,23 @@ module frangipani_drx_tb;
     int pt_level;
     int pt_sink_errors;
 
+    // a misbehaving source and sink hold valid and credit high, and the
+    // well-behaved endpoints neither see nor count what the block passes then
+    logic pt_stuck = 1'b0;
+    logic source_valid;
+    logic sink_credit;
+
+    assign pt_valid_i = source_valid | pt_stuck;
+    assign pt_credit_i = sink_credit | pt_stuck;
+
     pt_source #(.CREDITS(PT_CREDITS)) u_source (
         .clk          (clk_fabric),
         .rst_n        (rst_fabric_n),
         .enable       (pt_enable),
         .send_percent (pt_send_percent),
-        .valid        (pt_valid_i),
+        .valid        (source_valid),
         .data         (pt_data_i),
-        .credit       (pt_credit_o),
+        .credit       (pt_credit_o && !pt_stuck),
         .sent         (pt_sent),
         .credits      (pt_credits),
         .errors       (pt_source_errors)
@@ -202,9 +211,9 @@ module frangipani_drx_tb;
         .clk           (clk_fabric),
         .rst_n         (rst_fabric_n),
         .drain_percent (pt_drain_percent),
-        .valid         (pt_valid_o),
+        .valid         (pt_valid_o && !pt_stuck),
         .data          (pt_data_o),
-        .credit        (pt_credit_i),
+        .credit        (sink_credit),
         .received      (pt_received),
         .level         (pt_level),
         .errors        (pt_sink_errors)
@@ -315,8 +324,27 @@ module frangipani_drx_tb;
     longint response_cycle;
     longint data_cycle;
 
+    // the register watcher reads while other threads write and read, so one
+    // transaction at a time holds the master's signals
+    bit axi_owned = 1'b0;
+
     task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
                              input logic [3:0] strobe = 4'hF);
+        while (axi_owned) @(negedge clk_fabric);
+        axi_owned = 1'b1;
+        axi_write_transfer(address, data, strobe);
+        axi_owned = 1'b0;
+    endtask
+
+    task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+        while (axi_owned) @(negedge clk_fabric);
+        axi_owned = 1'b1;
+        axi_read_transfer(address, data);
+        axi_owned = 1'b0;
+    endtask
+
+    task automatic axi_write_transfer(input logic [11:0] address, input logic [31:0] data,
+                                      input logic [3:0] strobe);
         bit address_pending = 1'b1;
         bit data_pending = 1'b1;
         int resets = fabric_resets;
@@ -348,7 +376,7 @@ module frangipani_drx_tb;
         if (axi_bresp != 2'b00) fail($sformatf("write of 0x%03h answered %0d", address, axi_bresp));
     endtask
 
-    task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    task automatic axi_read_transfer(input logic [11:0] address, output logic [31:0] data);
         int resets = fabric_resets;
         data = '0;
         @(negedge clk_fabric);
@@ -671,7 +699,7 @@ module frangipani_drx_tb;
         bist_men_i = 1'b0;
         bist_wen_i = 1'b0;
         bist_ren_i = 1'b0;
-        repeat (3) @(negedge clk_core);
+        repeat (4) @(negedge clk_core);
         read_data = bist_rdata_o;
     endtask
 
@@ -1006,9 +1034,70 @@ module frangipani_drx_tb;
         end
         check_counters(1, 0, 0, packet_word(0, 7));
 
+        // a core pulse between two edges in test mode abandons the packet
+        // being sent, and the packet then comes again bit-exact
+        restart_sink();
+        registers_checked = 0;
+        next_slot = core_cycle;
+        feed(0, post_sample(0) + 2);
+        wait (symbol_index > 1200);
+        sink_on = 1'b0;
+        @(negedge clk_core);
+        test_mode_i = 1'b1;
+        repeat (2) @(negedge clk_core);
+        core_pulse_between_edges();
+        repeat (2) @(negedge clk_core);
+        test_mode_i = 1'b0;
+        expect_register(PACKETS, 0, "PACKETS after a core pulse in test mode");
+        expect_register(DIST, 0, "DIST after a core pulse in test mode");
+        held_valid = 1'b0;
+        restart_sink();
+        sink_on = 1'b1;
+        next_slot = core_cycle;
+        feed(0, post_sample(0) + 2);
+        wait_packet(0);
+        check_packet_registers(0);
+        repeat (64) @(negedge clk_core);
+        if (symbol_index != SYMBOLS_PER_PACKET) begin
+            fail($sformatf("%0d symbols after the core pulse in test mode, %0d expected", symbol_index,
+                           SYMBOLS_PER_PACKET));
+        end
+        check_counters(1, 0, 0, packet_word(0, 7));
+
         // first sample after a core reset: the one at the fourth edge is kept
         first_sample_after_core_reset(4, 32'h1234_5678);
         first_sample_after_core_reset(3, 32'h0bad_0bad);
+
+        // a fabric pulse between two edges in test mode clears the registers
+        axi_write(THRESHOLD, 32'h5A);
+        axi_write(IRQ_ENABLE, 32'h1F);
+        @(negedge clk_fabric);
+        test_mode_i = 1'b1;
+        fabric_pulse_between_edges();
+        repeat (2) @(negedge clk_fabric);
+        test_mode_i = 1'b0;
+        repeat (4) @(negedge clk_fabric);
+        expect_register(THRESHOLD, 32'h80, "THRESHOLD after a fabric pulse in test mode");
+        expect_register(IRQ_ENABLE, 0, "IRQ_ENABLE after a fabric pulse in test mode");
+    endtask
+
+    // in test mode the pins reach the flops without the synchronizers, so a
+    // pulse that no rising edge of the domain's clock sees still resets it
+    task automatic core_pulse_between_edges();
+        @(negedge clk_core);
+        #(period_ns / 8.0);
+        rst_core_n = 1'b0;
+        #(period_ns / 4.0);
+        rst_core_n = 1'b1;
+    endtask
+
+    // around a falling edge of clk_fabric, so that the endpoints reset with it
+    task automatic fabric_pulse_between_edges();
+        @(posedge clk_fabric);
+        #(period_ns * 7.0 / 8.0);
+        rst_fabric_n = 1'b0;
+        #(period_ns / 4.0);
+        rst_fabric_n = 1'b1;
     endtask
 
     task automatic first_read_after_fabric_reset(input logic [31:0] value);
@@ -1157,9 +1246,42 @@ module frangipani_drx_tb;
             reset_fabric(FABRIC_RESET_MIN);
             repeat (150) @(negedge clk_fabric);
         end
+        stuck_through_reset();
+        pt_send_percent = 80;
+        pt_drain_percent = 70;
+        repeat (300) @(negedge clk_fabric);
         drain_link();
         $display("%0d words crossed the pass-through", pt_words);
         if (pt_words < 1000) fail($sformatf("only %0d words crossed the pass-through", pt_words));
+    endtask
+
+    // valid and credit held high through a fabric reset, with rising edges
+    // counted from the pin's rise; what the block sampled at edges 1 and 2 was
+    // sampled in reset, so it must not come out after edges 2 and 3
+    task automatic stuck_through_reset();
+        pt_enable = 1'b0;
+        repeat (40) @(negedge clk_fabric);
+        pt_stuck = 1'b1;
+        reset_fabric(FABRIC_RESET_MIN);
+        for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+            @(negedge clk_fabric);
+            if (edge_number <= 3 && (pt_valid_o !== 1'b0 || pt_credit_o !== 1'b0)) begin
+                fail($sformatf("pass-through valid %b credit %b after edge %0d: sampled while in reset",
+                               pt_valid_o, pt_credit_o, edge_number));
+            end
+            if (edge_number >= 5 && (pt_valid_o !== 1'b1 || pt_credit_o !== 1'b1)) begin
+                fail($sformatf("pass-through valid %b credit %b after edge %0d: input from edge %0d lost",
+                               pt_valid_o, pt_credit_o, edge_number, edge_number - 1));
+            end
+        end
+
+        // the endpoints must not see the stuck link once it is released
+        @(negedge clk_fabric);
+        rst_fabric_n = 1'b0;
+        pt_stuck = 1'b0;
+        repeat (FABRIC_RESET_MIN) @(negedge clk_fabric);
+        rst_fabric_n = 1'b1;
+        pt_enable = 1'b1;
     endtask
 
     int pt_words = 0;
