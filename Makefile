@@ -10,6 +10,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/base
 REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
+LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN)/base
 PYTHON ?= python3
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -76,6 +77,105 @@ check-floorplan-negative:
 		test $$? -eq 1 && grep "TopMetal2" $(FLOW_DIR)/top_layer.txt
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk $(RESULTS)/1_2_yosys.v FLOORPLAN_CELL_AREA=1500000 > $(FLOW_DIR)/wide_core.txt; \
 		test $$? -eq 1 && grep "the outline for 1500000 um2" $(FLOW_DIR)/wide_core.txt
+
+.PHONY: cts grt route eco finish gds check-grt check-flow check-flow-negative picture power-sources
+
+# each stage keeps its database and DEF, with the scan chains written into it
+define stage_def
+	$(2) LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_DEF=$(RESULTS)/$(1).def $(PNR_RUN) flow/write_def.tcl > $(REPORTS)/$(1)_def.log
+endef
+
+# timing of a stage by the project's constraints, as sign-off reads them
+define stage_timing
+	LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_SDC=constraints/$(3).sdc LAYOUT_MODE=$(3) LAYOUT_PARASITICS=$(2) \
+		LAYOUT_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/$(1)_timing_$(3).txt
+endef
+
+define stage_layout
+	LAYOUT_DB=$(RESULTS)/$(1).odb $(PNR_RUN) flow/check_layout.tcl > $(REPORTS)/$(1)_layout.txt
+endef
+
+cts: place
+	@$(STAMPS) keep $(RESULTS) flow/config.mk $(OVERRIDES)
+	$(ORFS) cts
+	@$(STAMPS) record $(RESULTS) flow/config.mk $(OVERRIDES)
+	$(call stage_def,4_cts)
+	$(call stage_timing,4_cts,placement,func)
+
+# global routing is judged on its own before detailed routing starts
+grt: cts
+	@$(STAMPS) keep $(RESULTS) flow/config.mk $(OVERRIDES)
+	$(ORFS) grt
+	@$(STAMPS) record $(RESULTS) flow/config.mk $(OVERRIDES)
+	$(call stage_def,5_1_grt)
+	$(call stage_timing,5_1_grt,global_routing,func)
+	$(PYTHON) flow/congestion_map.py $(RESULTS)/5_1_grt.def $(RESULTS)/route.guide $(LOGS)/5_1_grt.log \
+		$(REPORTS)/congestion_post_recover_power.rpt $(FLOW_DIR)/$(DESIGN)_congestion.png > $(REPORTS)/congestion_map.txt
+
+# detailed routing starts only from a global route that nearly meets timing
+# and has no more overflow than accepted here; the gcells where the channel
+# banks meet band F stay over the adjusted capacity with every layout tried
+GRT_ACCEPTED_OVERFLOW ?= 20
+
+check-grt: grt
+	$(PYTHON) scripts/check_flow.py --stage grt --accept $(GRT_ACCEPTED_OVERFLOW) $(FLOW_DIR)
+
+route: check-grt
+	@$(STAMPS) keep $(RESULTS) flow/config.mk $(OVERRIDES)
+	$(ORFS) route
+	@$(STAMPS) record $(RESULTS) flow/config.mk $(OVERRIDES)
+	$(call stage_def,5_route)
+
+# timing repair on the routed layout, written as the flow's fill stage
+eco: route
+	@$(STAMPS) keep $(RESULTS) flow/config.mk $(OVERRIDES)
+	$(ORFS) $(abspath $(RESULTS))/6_1_fill.odb
+	@$(STAMPS) record $(RESULTS) flow/config.mk $(OVERRIDES)
+
+finish: eco
+	@$(STAMPS) keep $(RESULTS) flow/config.mk $(OVERRIDES)
+	$(ORFS) finish
+	@$(STAMPS) record $(RESULTS) flow/config.mk $(OVERRIDES)
+	$(call stage_def,6_final,LAYOUT_CHAINS_ONLY=1)
+	$(call stage_timing,6_final,spef,func)
+	$(call stage_timing,6_final,spef,shift)
+	$(call stage_layout,6_final)
+	$(MAKE) --no-print-directory picture power-sources
+
+gds: finish
+
+picture:
+	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(FLOW_DIR)/$(DESIGN)_route.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > /dev/null
+
+check-flow:
+	$(PYTHON) scripts/check_flow.py $(FLOW_DIR)
+
+# the check must fail on a setup miss that is not pending, a missing report,
+# an unconnected supply pin and a constraint that matches nothing; each case
+# sees the flow's files through links, with one file changed
+NEGATIVE := $(FLOW_DIR)/negative
+BASE := ihp-sg13g2/$(DESIGN)/base
+
+define negative_case
+	rm -rf $(NEGATIVE)/$(1)
+	mkdir -p $(NEGATIVE)/$(1)
+	cp -as $(abspath $(FLOW_DIR))/logs $(abspath $(FLOW_DIR))/reports $(abspath $(FLOW_DIR))/results $(NEGATIVE)/$(1)/
+	$(2) $(FLOW_DIR)/$(3) > $(NEGATIVE)/$(1).changed
+	rm $(NEGATIVE)/$(1)/$(3)
+	$(if $(4),,mv $(NEGATIVE)/$(1).changed $(NEGATIVE)/$(1)/$(3))
+	$(PYTHON) scripts/check_flow.py $(NEGATIVE)/$(1) > $(NEGATIVE)/$(1).txt; \
+		test $$? -eq 1 && grep -q "$(5)" $(NEGATIVE)/$(1).txt
+endef
+
+check-flow-negative:
+	$(call negative_case,setup,sed -e 's/^slow setup all .*/slow setup all -0.500 -3.000 7 46788/',reports/$(BASE)/6_final_timing_func.txt,,FAIL $(DESIGN):slack:setup/func/slow_1p08V_125C)
+	$(call negative_case,missing,cat,reports/$(BASE)/6_final_layout.txt,drop,6_final_layout.txt is missing)
+	$(call negative_case,supply,sed -e '$$a supply_unconnected u_out.valid_q VDD',reports/$(BASE)/6_final_layout.txt,,supply pins unconnected)
+	$(call negative_case,unmatched,sed -e '$$a [WARNING STA-0366] port '"'"'no_such_port'"'"' not found.',logs/$(BASE)/6_report.log,,constraints match nothing)
+
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(RESULTS)/6_final.def signoff/power_sources.toml
 
 include tools/equiv.mk
 

@@ -224,14 +224,83 @@ Clocking
 --------
 
 ``clk_core`` and ``clk_fabric`` enter on the west edge and are timed
-together as one synchronous pair (``constraints/func.sdc``). Both trees are to
-be built to the same insertion delay, with no more than eight sinks on a
-buffer because of the library's fanout limit. The banks' clock pins are to
-hang on the register tree rather than on a tree of their own, so that the
-bank registers and their banks see the same clock. Every unit that the
-sequencer idles has its own clock gate, which the tree builder treats as an
-ordinary branch. Until the tree is built, timing at placement uses ideal
-clocks.
+together as one synchronous pair (``constraints/func.sdc``). Each has a tree
+of its own, built after placement with no more than eight sinks on a buffer,
+because the library limits every output to a fanout of 8. The four unit clock
+gates and the gate inside the sync's correlator are branches of the
+``clk_core`` tree, and their registers are balanced against the free ones.
+The banks' clock pins hang on the register tree, so that the bank registers
+and their banks see the same clock.
+
+The tree builder balances each clock alone. ``clk_fabric`` drives a
+thirty-fourth of the sinks and comes out 0.8 ns earlier, so
+``flow/cts_repair.tcl`` adds ``sg13g2_buf_4`` stages at its root until its
+mean insertion delay at the slow corner is within half a stage of that of
+``clk_core``. The trees below are measured at the slow corner after the
+tree stage, with wires estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - buffers
+     - levels
+     - insertion delay (ns)
+     - skew (ns)
+   * - ``clk_core``
+     - 14,254
+     - 2,277
+     - 9 to 13
+     - 1.99 to 2.24, mean 2.19
+     - 0.25
+   * - ``clk_fabric``
+     - 416
+     - 91 and 7 at the root
+     - 16
+     - mean 2.25
+     - 0.03
+
+The insertion delay of both trees is therefore 2.2 ns at the slow corner.
+The skew is bounded at 0.25 ns (``CTS_MAX_SKEW``), which keeps the builder
+from trading skew for slack, and the timer reads 0.46 ns between the
+earliest and latest ``clk_core`` register once the 5% derates are applied.
+The clock gates themselves are reached 1.3 ns before the last register, as
+every gate drives a subtree of its own.
+
+Timing repair
+-------------
+
+After the tree is built, the constraints are read again with the tree in
+place, so that the port budgets count from the mean clock arrival of the
+built tree (``flow/flow_constraints.tcl``). Repair then runs at the slow and
+the fast corner together. Two settings differ from the sign-off constraints,
+and only during repair:
+
+* ``scan_en_i`` is released from its case analysis, so that the scan paths
+  from each flop to the next get hold repair. Its setup paths belong to shift
+  mode at 40 ns and are excluded.
+* The clock pins of the banks carry 0.1 ns more hold uncertainty
+  (``BANK_HOLD_MARGIN``), because the SRAM views' hold times leave little
+  room between the estimate and extraction.
+
+The registers are repaired to a hold margin of 0.03 ns
+(``HOLD_SLACK_MARGIN``). Repair runs again at global routing, and once more
+on the routed layout (``flow/eco.tcl``, ``make eco``) with the extracted
+parasitics of each corner. That last round repairs slew and capacitance
+with a margin of 10%, setup to 0.25 ns where it misses, in functional and then
+in shift mode, and hold to 0.02 ns, and then routes the touched nets again
+before the fill cells are put back. Shift mode needs its own pass, because in
+test mode the reset pins reach every flop through the synchronizers' bypass.
+The setup margin covers the difference between the flow's extraction and
+sign-off's, which read 0.13 ns apart on the BIST write data into PB0.
+
+The flow's timing reports (``flow/report_timing.tcl``) read the constraints
+of each mode as sign-off does, the platform's cell views, which the flow and
+sign-off read too, and the kit's SRAM views. The kit's own cell views are a
+later revision and about 4% slower on the longest paths. Each corner reads
+the extraction with its capacitance scaled as sign-off scales it, by 1.12 at
+the slow corner and by 0.88 at the fast one (``flow/corner_spef.tcl``).
 
 Power grid
 ----------
@@ -269,8 +338,15 @@ straps always cross its pins. In the floorplan, OpenROAD's
 ``check_power_grid`` finds every shape of VDD and VSS connected.
 
 The SoC feeds the block from TopMetal2 straps that run east-west, and the
-block assumes a TopMetal2 pitch of 100 um. The power sources for sign-off are
-the crossings of those straps with the block's TopMetal1 straps.
+block assumes a TopMetal2 pitch of 100 um for each net, with the VDD straps
+at y = 25 + 100k um and the VSS straps at y = 75 + 100k um from the die's
+south edge. Nothing in the block's straps argues for another pitch, since
+the drop along a TopMetal1 strap between two crossings is negligible (table
+below). The power sources for sign-off are the crossings of those straps
+with the block's TopMetal1 straps of the same net, 16 on each strap, which
+gives 1,008 points on VDD and 1,024 on VSS. ``make power-sources`` writes them
+from the routed DEF into ``signoff/power_sources.toml``
+(``scripts/power_sources.py``).
 
 The drop is estimated for 150 mW at 1.2 V over the core (22 mA/mm2), more
 than twice the 66 mW that the placed netlist gives at the typical corner
@@ -304,9 +380,46 @@ Routing layers
 --------------
 
 Signals route on Metal2 to TopMetal1, with Metal1 for pin access only.
-Nothing is drawn on TopMetal2. The global router keeps 65% of Metal2, 50% of
-Metal3 and 15% of the layers above in reserve for detailed routing and pin
-access. Over the banks only Metal5 and TopMetal1 are free.
+Nothing is drawn on TopMetal2. Over the banks only Metal5 and TopMetal1, and
+Metal4 between the banks' own Metal4 shapes, are free.
+
+Placement estimates congestion with 65% of Metal2, 50% of Metal3 and 15% of
+the layers above held in reserve (``flow/route_layers.tcl``). Global routing
+sets its own reserve (``flow/grt_layers.tcl``), so that trying another one
+reruns global routing alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - reserve in global routing
+   * - Metal2
+     - 30%
+   * - Metal3
+     - none
+   * - Metal4
+     - 5%
+   * - Metal5, TopMetal1
+     - none
+
+With the placement's reserve, global routing left 984 tracks of overflow,
+mostly on Metal2, Metal3 and TopMetal1 around the channel banks (run record
+Global routing layers). The detailed router then clears every violation in
+about five minutes. Seventeen gcells remain over the reserved capacity, all
+where the channel banks meet band F (around x = 2,509 um, y = 1,022 to
+1,073 um, where the transform engine reaches the west end of FD0's pins) and
+beside the east edge north of the east ports. The make target ``check-grt``
+accepts up to 20 such gcells (``GRT_ACCEPTED_OVERFLOW``) before detailed
+routing starts. A gap of one gcell (7.2 um) between the channel pair and band
+F is expected to remove them.
+
+``make grt`` draws the use of each gcell after global routing into
+``build/flow/frangipani_drx_congestion.png`` (``flow/congestion_map.py``),
+scaled on each layer to the router's own demand, with the gcells that the
+router reports over capacity in magenta and the middle band between white
+lines. The middle band carries the buffer read bus, the pass-through, write
+data and BIST together. Its busiest strips run along the pin edges of the
+buffer rows.
 
 Scan
 ----
@@ -314,8 +427,62 @@ Scan
 Right after the floorplan, and before the power grid is built, every flop is
 swapped for its scan twin under the same name (``sg13g2_dfrbp*`` for
 ``sg13g2_sdfrbp*``). Its scan enable is joined to ``scan_en_i``, and its scan
-input to its own data input until the eight chains are stitched after the
-first global placement. The swap adds about 15 um2 to each flop.
+input to its own data input. The swap adds about 15 um2 to each flop.
+
+After the first global placement, ``flow/scan_stitch.tcl`` stitches eight
+chains by location. Each chain runs from ``scan_in_i[k]`` through a port
+buffer to its flops, and from its last flop through a port buffer to
+``scan_out_o[k]``, whose tie cell is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - order
+   * - 0
+     - 413 ``clk_fabric`` flops, a lockup latch, then 1,418 ``clk_core`` flops
+     - the ``clk_fabric`` flops from the nearest to ``scan_in_i[0]`` onward,
+       then the westmost stripe of ``clk_core`` flops
+   * - 1 to 7
+     - 1,830 ``clk_core`` flops each
+     - one stripe each, from west to east
+
+The ``clk_core`` flops are cut into eight stripes of equal count by their x
+position. A chain goes north through the west half of its stripe and south
+through the east half, in bands about ten flops deep, so that both its ends
+lie at the south edge. The lockup latch (``scan_lockup_0``,
+``sg13g2_dllrq_1``) stands at the last ``clk_fabric`` flop, is clocked by
+``clk_fabric`` and is open while the clock is low, and its ``RESET_B`` is tied
+high by ``scan_lockup_tie_0``. It holds the last ``clk_fabric`` bit through
+the high phase, so the first ``clk_core`` flop cannot take it early. Flops
+behind the clock gates share the ``clk_core`` edge and need no latch.
+
+Both stages of each reset synchronizer (``u_rst_core``, ``u_rst_fabric``) are
+left out of the chains, so no chain ends on or passes through a flop that
+samples a reset pin. Their scan inputs stay joined to their data inputs.
+
+``scan_en_i`` reaches its 14,645 loads through a buffer tree with at most
+eight loads on each buffer. Placement repair builds the tree, and hold repair
+lengthens it, so that the routed layout has 3,058 buffers on it, up to 30 in a
+row. Every DEF the flow
+writes from the tree stage on holds the chains in a ``SCANCHAINS`` section,
+traced from the database (``flow/scan_def.tcl``). Each chain has a partition
+of its own, because OpenROAD's DEF reader stops on a chain without one.
+
+Finishing
+---------
+
+Fill cells without decap (``sg13g2_fill_1`` to ``sg13g2_fill_8``) close the
+rows after detailed routing, because the kit's decap cells break rule M1.b.
+The GDS is merged from the final DEF by KLayout. Its signal vias are kept
+(1.2 million via instances), and the pins stand on the kit's pin purpose, so
+no copy between datatypes is needed. The routed layout is drawn into
+``build/flow/frangipani_drx_route.png``.
+
+Every stage keeps its database and DEF (``4_cts``, ``5_1_grt``, ``5_route``,
+``6_final``) in ``build/flow/results/ihp-sg13g2/frangipani_drx/base``, with
+the netlist of the routed layout as ``6_final.v``.
 
 Checks
 ------
@@ -335,6 +502,23 @@ drawn on TopMetal2 or the supply pins leave TopMetal1, and when wide
 TopMetal1 straps stand closer than 5 um. ``make check-floorplan-negative``
 flips PB0, raises the top routing layer and gives a cell area of
 1,500,000 um2, and passes only if the check catches all three.
+
+``make check-flow`` holds the routed layout to the targets of a finished
+block (``scripts/check_flow.py``). It reads the flow's logs, the timing
+reports of both modes at both corners, which the flow writes with the
+project's constraints and the extracted parasitics, and a report of the
+routed database (``flow/check_layout.tcl``). It fails when an endpoint or
+input is unconstrained (other than an input without loads, or a reset pin
+bounded by ``set_max_delay``), when a constraint matches nothing, when a
+macro is unplaced, off the grid, outside the die, overlapping another or
+turned other than R0 or MX, when a supply pin is unconnected, when a signal
+net is unrouted or open, when the router reports a DRC violation, when setup
+or hold slack is negative and ``signoff/pending`` does not list it, and when
+a report it needs is missing or cannot be read. With ``--stage grt`` it
+judges global routing instead, by its overflow and its setup slack.
+``make check-flow-negative`` feeds it a setup miss, a missing report, an
+unconnected supply pin and a constraint that matches nothing, and passes
+only if each of them fails it.
 
 Rebuilds
 --------

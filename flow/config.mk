@@ -60,3 +60,45 @@ export NUM_CORES = 8
 export OR_SEED = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/bank_registers.tcl
 export BANK_STRIP_FILL = 0.5
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+# the tree builder trades skew for slack unless the skew is bounded
+export CTS_MAX_SKEW = 0.25
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SOURCE)/cts_repair.tcl
+# the flow drops SDC_FILE before the hook after the tree runs, so the
+# constraints reach it under a name of their own
+export CONSTRAINTS_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
+
+# timing repair
+export HOLD_SLACK_MARGIN = 0.03
+export BANK_HOLD_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# global routing
+# placement keeps the larger reserve of route_layers.tcl for its estimate
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/grt_layers.tcl
+export GRT_ADJUST_METAL2 = 0.30
+export GRT_ADJUST_METAL3 = 0.0
+export GRT_ADJUST_METAL4 = 0.05
+export GRT_ADJUST_METAL5 = 0.0
+export GRT_ADJUST_TOPMETAL1 = 0.0
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+
+# routing and finish
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# no decap cells, which break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# repair on the routed layout
+export POST_DENSITY_FILL_TCL = $(FLOW_SOURCE)/eco.tcl
+export ECO_SETUP_MARGIN = 0.25
+export ECO_HOLD_MARGIN = 0.02
+export ECO_LIMIT_MARGIN = 10
+# the finishing stages are not given FILL_CELLS
+export ECO_FILL_CELLS = $(FILL_CELLS)

@@ -28,10 +28,31 @@ STAGES = [
     ("3_2_place_iop", ["3_2_place_iop.odb"], [], []),
     ("3_3_place_gp", ["3_3_place_gp.odb"], ["flow/common.tcl"],
      ["PRE_GLOBAL_PLACE_TCL", "BANK_STRIP_FILL", "MACRO_HALO", "PLACE_DENSITY", "GPL_TIMING_DRIVEN",
-      "GPL_ROUTABILITY_DRIVEN", "OR_SEED"]),
+      "GPL_ROUTABILITY_DRIVEN", "OR_SEED", "POST_GLOBAL_PLACE_TCL", "SCAN_CHAINS"]),
     ("3_4_place_resized", ["3_4_place_resized.odb"], [], []),
     ("3_5_place_dp", ["3_5_place_dp.odb"], [], []),
     ("3_place", ["3_place.odb", "3_place.sdc"], [], []),
+    ("4_1_cts", ["4_1_cts.odb", "4_cts.sdc"], ["flow/common.tcl", "flow/flow_constraints.tcl", "constraints/func.sdc"],
+     ["CTS_CLUSTER_SIZE", "CTS_MAX_SKEW", "CTS_ARGS", "SKIP_CTS_REPAIR_TIMING", "POST_CTS_TCL",
+      "CONSTRAINTS_SDC", "HOLD_SLACK_MARGIN", "BANK_HOLD_MARGIN", "SETUP_SLACK_MARGIN"]),
+    ("4_cts", ["4_cts.odb"], [], []),
+    ("5_1_grt", ["5_1_grt.odb", "5_1_grt.sdc"], [],
+     ["FASTROUTE_TCL", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PRE_GLOBAL_ROUTE_TCL",
+      "POST_GLOBAL_ROUTE_TCL", "GLOBAL_ROUTE_ARGS", "GRT_ADJUST_METAL2", "GRT_ADJUST_METAL3",
+      "GRT_ADJUST_METAL4", "GRT_ADJUST_METAL5", "GRT_ADJUST_TOPMETAL1", "SKIP_INCREMENTAL_REPAIR", "MAX_REPAIR_ANTENNAS_ITER_GRT",
+      "HOLD_SLACK_MARGIN", "SETUP_SLACK_MARGIN"]),
+    ("5_2_route", ["5_2_route.odb"], [],
+     ["DETAILED_ROUTE_END_ITERATION", "DETAILED_ROUTE_ARGS", "MAX_REPAIR_ANTENNAS_ITER_DRT", "POST_DETAIL_ROUTE_TCL"]),
+    ("5_3_fillcell", ["5_3_fillcell.odb"], [], ["FILL_CELLS"]),
+    ("5_route", ["5_route.odb", "5_route.sdc"], [], []),
+    ("6_1_fill", ["6_1_fill.odb", "6_1_fill.sdc"],
+     ["flow/common.tcl", "flow/flow_constraints.tcl", "flow/corner_spef.tcl", "constraints/func.sdc",
+      "constraints/shift.sdc"],
+     ["POST_DENSITY_FILL_TCL", "ECO_SETUP_MARGIN", "ECO_HOLD_MARGIN", "ECO_LIMIT_MARGIN", "ECO_FILL_CELLS", "BANK_HOLD_MARGIN",
+      "CONSTRAINTS_SDC", "SHIFT_SDC"]),
+    ("6_final", ["6_final.odb", "6_final.def", "6_final.v", "6_final.sdc", "log/6_report.log"], [],
+     ["POST_FINAL_REPORT_TCL"]),
+    ("6_gds", ["6_1_merged.gds", "6_final.gds"], [], []),
 ]
 
 # thread counts do not change a database
@@ -73,12 +94,14 @@ def main(argv):
     settings = read_settings(config, argv[4:])
     claimed = {name for *_, names in STAGES if names for name in names}
     rest = sorted(set(settings) - claimed - IGNORED)
+    # the flow's logs mirror its results folder, and some of its rules go by a log
+    logs = results.parents[2].with_name("logs") / results.relative_to(results.parents[2])
 
     restarted = False
     for stage, outputs, files, names in STAGES:
         inputs = digest(results, config.parent, files, rest if names is None else names, settings)
         stamp = results / f"{stage}.inputs"
-        paths = [results / name for name in outputs]
+        paths = [logs / name[4:] if name.startswith("log/") else results / name for name in outputs]
         built = all(path.is_file() for path in paths)
         if action == "record":
             if built:

@@ -1,20 +1,40 @@
-run,netlist,synth_cells,stage,clk_core_wns_ns,clk_core_tns_ns,clk_core_failing_endpoints,clk_fabric_wns_ns,hold_wns_ns,congestion_peak_pct,die_over_capacity_pct,drc,placed_cells,cell_area_um2,utilization_pct,setting
-place-1,ICI_STAGES=3,156046,placed,-2.247,-344.804,980,3.593,-0.673,106,0,,,2578021,68.5,outline and macros only
-place-2,ICI_STAGES=3,156046,placed,-3.150,-2453.666,2704,2.158,-0.680,236,17,,,2602268,69.0,exclusive bank strips and a band-tall exclusive fence on the resampler's named cells
-place-3,ICI_STAGES=3,156046,placed,-3.323,-2739.792,2926,3.316,-0.680,203,16,,,2607135,69.1,inclusive bank strips and the band-tall fence made inclusive
-place-4,ICI_STAGES=3,156046,placed,-1.434,-616.221,1526,4.198,-0.680,125,3,,,2599551,68.9,inclusive bank strips and a square inclusive fence on the resampler's named cells
-place-5,ICI_STAGES=1,121102,placed,-1.615,-133.665,303,3.967,-0.680,103,0,,135546,2005745,60.0,inclusive bank strips only
-place-6,ICI_STAGES=1,121102,placed,-1.082,-243.012,882,4.693,-0.663,101,0,,135470,2005894,60.0,no bank strips (reference for place-5)
-place-7,ICI_STAGES=1,121102,placed,-2.418,-491.899,1312,3.845,-0.679,128,3,,136952,2022151,60.3,bank strips and a square exclusive fence on the resampler's named cells
-place-8,ICI_STAGES=1,121258,placed,-1.780,-156.950,319,3.787,-0.680,99,0,,135247,2001679,59.9,bank strips; netlist with module paths in every cell name
-place-9,ICI_STAGES=1,121258,placed,-4.506,-768.001,1194,2.013,-0.680,120,1,,137799,2034438,60.5,bank strips and an inclusive fence on all 55547 resampler cells
-place-10,ICI_STAGES=1,121258,placed,-5.123,-682.435,1028,3.868,-0.681,118,1,,137673,2034779,60.5,bank strips and an exclusive fence on all 55547 resampler cells
-place-11,ICI_STAGES=1,121113,placed,-2.254,-142.706,375,4.069,-0.681,102,0,,135189,2005073,60.0,bank strips only; current flow
-place-12,ICI_STAGES=1,121113,placed and setup-repaired,-0.959,-104.050,246,3.792,0.034,,,,,2000180,59.9,place-11 followed by the flow's optional post-placement repair; a side branch that the clock tree stage does not read
-place-13,ICI_STAGES=1,120972,placed,0.299,0.000,0,4.508,-0.672,105,0,,133831,1986779,59.7,outline widened to 3361.9 um (54.4% at the start) and the old arrangement; reference for the runs below
-place-14,ICI_STAGES=1,120972,placed,-0.090,-0.331,6,3.779,-0.677,109,0,,133628,1984228,67.9,2:1 outline at 62% (3150.7 x 1576.3 um); arrangement B: FD0 and FD1 as before; CH0 and CH1 stacked west of band F with band C of 200 um
-place-15,ICI_STAGES=1,120972,placed,-2.090,-126.108,152,3.818,-0.690,120,0,,133473,1983206,67.9,62% outline; arrangement A: CH0 (R90) and CH1 (R270) standing face to face west of band F
-place-16,ICI_STAGES=1,120972,placed,-0.316,-0.636,4,3.810,-0.686,102,0,,133664,1986472,68.0,62% outline; arrangement C: FD0 (R90) and FD1 (R270) standing face to face across band F; CH pair as in B
-place-17,ICI_STAGES=1,120972,placed,-0.423,-4.081,16,3.818,-0.683,122,0,,133578,1986158,67.9,arrangement B with band C of 300 um
-place-18,ICI_STAGES=1,120972,placed,-0.169,-0.763,10,3.178,-0.687,111,0,,133469,1986086,67.9,arrangement B with band C of 130 um
-place-19,ICI_STAGES=1,124348,placed,0.185,0.000,0,2.512,-0.680,112,0,,136900,2058195,67.9,arrangement B as the flow's default on the RTL of commit ab06cc7 (core 3184.32 x 1595.16 um)
+run,netlist,synth_cells,stage,clk_core_wns_ns,clk_core_tns_ns,clk_core_failing_endpoints,clk_fabric_wns_ns,hold_wns_ns,congestion_peak_pct,die_over_capacity_pct,drc,placed_cells,cell_area_um2,utilization_pct,setting,hold_fast_wns_ns,grt_overflow
+place-1,ICI_STAGES=3,156046,placed,-2.247,-344.804,980,3.593,-0.673,106,0,,,2578021,68.5,outline and macros only,,
+place-2,ICI_STAGES=3,156046,placed,-3.150,-2453.666,2704,2.158,-0.680,236,17,,,2602268,69.0,exclusive bank strips and a band-tall exclusive fence on the resampler's named cells,,
+place-3,ICI_STAGES=3,156046,placed,-3.323,-2739.792,2926,3.316,-0.680,203,16,,,2607135,69.1,inclusive bank strips and the band-tall fence made inclusive,,
+place-4,ICI_STAGES=3,156046,placed,-1.434,-616.221,1526,4.198,-0.680,125,3,,,2599551,68.9,inclusive bank strips and a square inclusive fence on the resampler's named cells,,
+place-5,ICI_STAGES=1,121102,placed,-1.615,-133.665,303,3.967,-0.680,103,0,,135546,2005745,60.0,inclusive bank strips only,,
+place-6,ICI_STAGES=1,121102,placed,-1.082,-243.012,882,4.693,-0.663,101,0,,135470,2005894,60.0,no bank strips (reference for place-5),,
+place-7,ICI_STAGES=1,121102,placed,-2.418,-491.899,1312,3.845,-0.679,128,3,,136952,2022151,60.3,bank strips and a square exclusive fence on the resampler's named cells,,
+place-8,ICI_STAGES=1,121258,placed,-1.780,-156.950,319,3.787,-0.680,99,0,,135247,2001679,59.9,bank strips; netlist with module paths in every cell name,,
+place-9,ICI_STAGES=1,121258,placed,-4.506,-768.001,1194,2.013,-0.680,120,1,,137799,2034438,60.5,bank strips and an inclusive fence on all 55547 resampler cells,,
+place-10,ICI_STAGES=1,121258,placed,-5.123,-682.435,1028,3.868,-0.681,118,1,,137673,2034779,60.5,bank strips and an exclusive fence on all 55547 resampler cells,,
+place-11,ICI_STAGES=1,121113,placed,-2.254,-142.706,375,4.069,-0.681,102,0,,135189,2005073,60.0,bank strips only; current flow,,
+place-12,ICI_STAGES=1,121113,placed and setup-repaired,-0.959,-104.050,246,3.792,0.034,,,,,2000180,59.9,place-11 followed by the flow's optional post-placement repair; a side branch that the clock tree stage does not read,,
+place-13,ICI_STAGES=1,120972,placed,0.299,0.000,0,4.508,-0.672,105,0,,133831,1986779,59.7,outline widened to 3361.9 um (54.4% at the start) and the old arrangement; reference for the runs below,,
+place-14,ICI_STAGES=1,120972,placed,-0.090,-0.331,6,3.779,-0.677,109,0,,133628,1984228,67.9,2:1 outline at 62% (3150.7 x 1576.3 um); arrangement B: FD0 and FD1 as before; CH0 and CH1 stacked west of band F with band C of 200 um,,
+place-15,ICI_STAGES=1,120972,placed,-2.090,-126.108,152,3.818,-0.690,120,0,,133473,1983206,67.9,62% outline; arrangement A: CH0 (R90) and CH1 (R270) standing face to face west of band F,,
+place-16,ICI_STAGES=1,120972,placed,-0.316,-0.636,4,3.810,-0.686,102,0,,133664,1986472,68.0,62% outline; arrangement C: FD0 (R90) and FD1 (R270) standing face to face across band F; CH pair as in B,,
+place-17,ICI_STAGES=1,120972,placed,-0.423,-4.081,16,3.818,-0.683,122,0,,133578,1986158,67.9,arrangement B with band C of 300 um,,
+place-18,ICI_STAGES=1,120972,placed,-0.169,-0.763,10,3.178,-0.687,111,0,,133469,1986086,67.9,arrangement B with band C of 130 um,,
+place-19,ICI_STAGES=1,124348,placed,0.185,0.000,0,2.512,-0.680,112,0,,136900,2058195,67.9,arrangement B as the flow's default on the RTL of commit ab06cc7 (core 3184.32 x 1595.16 um),,
+place-20,ICI_STAGES=1,124348,placed,0.199,0.000,0,2.161,-0.644,,,,,2060645,68,eight scan chains stitched by location after global placement; lockup latch in chain 0,,
+cts-1,ICI_STAGES=1,124348,clock tree,0.165,,,,,,,,,,,trees balanced alone: clk_core 1.99 to 2.24 ns and clk_fabric 1.40 to 1.42 ns; figures of the repair with the flow constraints,0.033,
+cts-2,ICI_STAGES=1,124348,clock tree,-1.031,,,,,,,,,,,seven buffers at the clk_fabric root (mean 2.25 against 2.19 ns); miss from scan_en_i to the clock gates in the flow constraints,0.030,
+cts-3,ICI_STAGES=1,124348,clock tree,0.353,0.000,0,2.409,0.158,,,,,2097002,69,no setup repair from scan_en_i; 1377 hold buffers,0.031,
+grt-1,ICI_STAGES=1,124348,global route,,,,,,,,,,,,placement reserve 0.65 0.50 0.15 0.15 0.15 on Metal2 to TopMetal1,,984 tracks
+grt-2,ICI_STAGES=1,124348,global route,,,,,,,,,,,,reserve 0.55 0.40 0.15 0.10 0.05,,609 tracks
+grt-3,ICI_STAGES=1,124348,global route,,,,,,,,,,,,reserve 0.45 0.30 0.10 0.05 0,,180 tracks
+grt-4,ICI_STAGES=1,124348,global route,,,,,,,,,,,,reserve 0.40 0.20 0.10 0 0.01,,108 tracks
+grt-5,ICI_STAGES=1,124348,global route,,,,,,,,,,,,grt-4 with 0.10 on Metal2 and Metal3 over the halos,,759 tracks
+grt-6,ICI_STAGES=1,124348,global route,,,,,,,,,,,,reserve 0.35 0.10 0.10 0 0,,97 tracks
+grt-7,ICI_STAGES=1,124348,global route,-0.815,,15,,,,,,,,,grt-6 with 100 rounds; detoured nets,,69 tracks
+grt-8,ICI_STAGES=1,124348,global route,0.319,0.000,0,2.189,0.179,,,,,2119268,69,reserve 0.30 0 0.05 0 0; the flow setting,0.046,17 gcells
+grt-9,ICI_STAGES=1,124348,global route,,,,,,,,,,,,grt-8 without timing-driven routing,,14 gcells
+grt-10,ICI_STAGES=1,124348,global route,,,,,,,,,,,,reserve 0.25 0 0.05 0 0 without timing-driven routing,,16 gcells and 7 edges over tracks
+grt-11,ICI_STAGES=1,124348,global route,,,,,,,,,,,,reserve 0.30 0 0 0 0 without timing-driven routing,,15 gcells and 4 edges over tracks
+grt-12,ICI_STAGES=1,124348,global route,,,,,,,,,,,,grt-8 with 0.15 on TopMetal1 and 0.05 on Metal5,,229 gcells
+route-1,ICI_STAGES=1,124348,routed,0.292,0.000,0,,,,,0,,,,detailed route from grt-8 with fill; no router violation after five minutes,0.004,17 gcells
+eco-1,ICI_STAGES=1,124348,routed and repaired,0.292,0.000,0,2.14,0.163,,,0,141593,2120311,69,make finish from the netlist; hold repair on the routed layout (142 buffers); shift mode +0.233 setup and +0.029 hold,0.029,17 gcells
+eco-2,ICI_STAGES=1,124348,routed and repaired,0.100,0.000,0,2.140,0.190,,,0,141669,2121188,69,extraction scaled by corner as sign-off does (1.12 slow and 0.88 fast); repair of slew and capacitance and a shift-mode setup pass on the routed layout; shift mode +0.119 setup and +0.035 hold,0.035,17 gcells
+eco-3,ICI_STAGES=1,124348,routed and repaired,0.247,0.000,0,2.048,0.190,,,0,141669,2121218,69,eco-2 with a setup margin of 0.25 ns on the routed layout; sign-off read eco-2 at -0.026 ns on u_bist.din_pin[24] to PB0; shift mode +0.270 setup,0.035,17 gcells

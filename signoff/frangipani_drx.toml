@@ -1,4 +1,4 @@
-include = "signoff/frangipani_drx.limits.toml"
+include = ["signoff/frangipani_drx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -35,3 +35,14 @@ scheme = "other"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "test mode hands the reset pins straight to the flops so that scan controls reset"
+
+[[inserted]]
+hold = { scan_en_i = 0, test_mode_i = 0 }
+ports = ["scan_in_i*", "scan_out_o*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement and the lockup latch is added then"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where scan chain 0 passes from the clk_fabric flops to the clk_core flops"

@@ -1,0 +1,36 @@
+source $::env(FLOW_SOURCE)/common.tcl
+
+# constraints again, with port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clk_fabric to the insertion delay of clk_core
+# the tree builder balances each clock on its own, and clk_fabric, with a
+# thirtieth of the sinks, comes out about 0.8 ns earlier; buffers at its root
+# close the gap to within half a buffer at the slow corner
+set target [mean_clock_arrival clk_core slow]
+set root [[[ord::get_db_block] findBTerm clk_fabric] getNet]
+set pin [[lindex [[[ord::get_db_block] findBTerm clk_fabric] getBPins] 0] getBBox]
+set location [list [expr {[microns [$pin xMax]] + 20}] [expr {[microns [$pin yMin]]}]]
+for {set count 0} {$count < 16} {incr count} {
+    set before [mean_clock_arrival clk_fabric slow]
+    if {$count && $target - $before < $step / 2} break
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$root getName] -location $location \
+        -buffer_name clk_fabric_delay -net_name clk_fabric_delay
+    estimate_parasitics -placement
+    set step [expr {[mean_clock_arrival clk_fabric slow] - $before}]
+}
+utl::info FLW 930 [format "clk_fabric delayed by %d buffers: mean insertion %.3f ns against %.3f ns of clk_core" \
+    $count [mean_clock_arrival clk_fabric slow] $target]
+
+source $::env(FLOW_SOURCE)/flow_constraints.tcl
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

@@ -1,0 +1,52 @@
+source $::env(FLOW_SOURCE)/common.tcl
+
+source $::env(FLOW_SOURCE)/corner_spef.tcl
+
+# parasitics of the routed layout for both corners
+# extraction annotates a single corner of its own, so its result goes through
+# a SPEF that each corner then reads
+proc annotate {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_1_eco.spef
+    read_corner_spefs $::env(RESULTS_DIR)/6_1_eco.spef
+}
+
+annotate
+source $::env(FLOW_SOURCE)/flow_constraints.tcl
+report_checks -path_delay max -format end -group_path_count 2
+report_checks -path_delay min -format end -group_path_count 2
+
+# repair in place
+# the fillers come out so that new and resized cells find room, and only the
+# nets that the repair touched are routed again; setup repair runs only on a
+# miss, since it also resizes cells that meet
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN) -verbose
+if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+}
+
+# shift mode, read over the functional constraints, which it replaces clock by
+# clock and port by port; in test mode the reset pins drive every flop through
+# the synchronizers' bypass, which the functional constraints never time
+read_sdc $::env(SHIFT_SDC)
+if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+}
+source $::env(FLOW_SOURCE)/flow_constraints.tcl
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+
+annotate
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
