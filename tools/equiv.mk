@@ -10,6 +10,8 @@ EQUIV_DB = $(firstword $(wildcard $(addprefix $(RESULTS)/,$(EQUIV_STAGES))))
 EQUIV_THREADS ?= 8
 EQUIV_WALL ?= 2400
 
+# the scan outputs exist only once the chains are stitched, so they come off
+# both designs, and scan and test mode are held off
 # the checker refuses paths through a link and inputs in its own folder, so
 # it runs in the real build folder with its inputs one folder below
 .PHONY: equiv
@@ -17,8 +19,9 @@ equiv:
 	@test -n "$(EQUIV_DB)" || (echo "equiv: no layout database in $(RESULTS)"; exit 1)
 	@set -e; root=$$(realpath -m $(FLOW_DIR))/equiv; rm -rf $$root; mkdir -p $$root/in; \
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --findings $$root/in/findings.txt \
-		-o $$root/in/ref.v $(RTL_FILES) > $$root/ref.log 2>&1; \
-	LAYOUT_DB=$(EQUIV_DB) LAYOUT_NETLIST=$$root/in/net.v $(PNR_RUN) flow/write_netlist.tcl > $$root/netlist.log 2>&1; \
+		--remove-port scan_out_o -o $$root/in/ref.v $(RTL_FILES) > $$root/ref.log 2>&1; \
+	LAYOUT_DB=$(EQUIV_DB) LAYOUT_NETLIST=$$root/layout.v $(PNR_RUN) flow/write_netlist.tcl > $$root/netlist.log 2>&1; \
+	python3 $(TOOLS_DIR)drop_port.py scan_out_o $$root/layout.v $$root/in/net.v; \
 	cp -r $(SYNTH_DIR)/run/stages $$root/in/stages; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
