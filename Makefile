@@ -178,6 +178,7 @@ power-sources:
 	$(PYTHON) scripts/power_sources.py $(RESULTS)/6_final.def signoff/power_sources.toml
 
 include tools/equiv.mk
+include scripts/checks.mk
 
 .PHONY: ci size-split
 

@@ -46,3 +46,6 @@ reason = "the scan chains are stitched by location after global placement and th
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch where scan chain 0 passes from the clk_fabric flops to the clk_core flops"
+
+[decks]
+extra_rules = false
