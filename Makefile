@@ -193,3 +193,7 @@ size-split:
 		$(SYNTH) tools/size_split.tcl build/sizing/s$$stages $$stages $(RTL_FILES) > build/sizing/s$$stages.log 2>&1 || exit 1; \
 	done
 	grep -A2 "design hierarchy" build/sizing/s1/stat.txt build/sizing/s3/stat.txt
+
+# the routed layout picture of the README, made from the flow's picture
+doc/layout.png: $(FLOW_DIR)/$(DESIGN)_route.png
+	convert $< -resize 640x -colors 64 $@

@@ -1,6 +1,7 @@
 include = ["signoff/frangipani_drx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
+related_clocks = [["clk_core", "clk_fabric"]]
 
 [files]
 synth = "build/flow/synth/frangipani_drx.v"
@@ -46,6 +47,16 @@ reason = "the scan chains are stitched by location after global placement and th
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch where scan chain 0 passes from the clk_fabric flops to the clk_core flops"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "AXI4-Lite inputs that no register uses: byte-address bits below the word, the protection bits, and the top byte lane, since no register field reaches bit 24 with a write"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every access completes with OKAY, unmapped and read-only addresses included, as the interface specification states"
 
 [decks]
 extra_rules = false
