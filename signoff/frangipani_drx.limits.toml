@@ -87,3 +87,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_max_turnaround_cycles"
 max = 60000
+
+# outline, fixed from RTL freeze on: 2:1 at 62% starting utilization of the
+# 124,348-cell netlist (core 3,184.32 x 1,595.16 um, die 3,204.48 x 1,617.84 um)
+[[goal]]
+figure = "die_area_um2"
+min = 5184000
+max = 5184700
