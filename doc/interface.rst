@@ -612,7 +612,9 @@ nothing while it is granted.
 
 A BIST session is timed from cycle t, the first core cycle in which
 ``bist_en_i`` is high. Every BIST input is registered once at the pins, and
-the requests to the banks are registered once more.
+the requests to the banks are registered once more, in a register set of each
+bank's own that is placed beside the bank. The timing below is the same for
+every bank.
 
 .. list-table::
    :header-rows: 1

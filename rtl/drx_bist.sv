@@ -20,29 +20,29 @@ module drx_bist (
 
     output logic [5:0]    pb_bist_en,
     output logic [5:0]    pb_bist_men,
-    output logic          pb_bist_wen,
-    output logic          pb_bist_ren,
-    output logic [8:0]    pb_bist_addr,
-    output logic [63:0]   pb_bist_din,
-    output logic [63:0]   pb_bist_bm,
+    output logic [5:0]    pb_bist_wen,
+    output logic [5:0]    pb_bist_ren,
+    output logic [53:0]   pb_bist_addr,
+    output logic [383:0]  pb_bist_din,
+    output logic [383:0]  pb_bist_bm,
     input  logic [383:0]  pb_rdata,
 
     output logic [3:0]    fd_bist_en,
     output logic [3:0]    fd_bist_men,
-    output logic          fd_bist_wen,
-    output logic          fd_bist_ren,
-    output logic [8:0]    fd_bist_addr,
-    output logic [31:0]   fd_bist_din,
-    output logic [31:0]   fd_bist_bm,
+    output logic [1:0]    fd_bist_wen,
+    output logic [1:0]    fd_bist_ren,
+    output logic [17:0]   fd_bist_addr,
+    output logic [63:0]   fd_bist_din,
+    output logic [63:0]   fd_bist_bm,
     input  logic [127:0]  fd_rdata,
 
     output logic [1:0]    ch_bist_en,
     output logic [1:0]    ch_bist_men,
-    output logic          ch_bist_wen,
-    output logic          ch_bist_ren,
-    output logic [7:0]    ch_bist_addr,
-    output logic [63:0]   ch_bist_din,
-    output logic [63:0]   ch_bist_bm,
+    output logic [1:0]    ch_bist_wen,
+    output logic [1:0]    ch_bist_ren,
+    output logic [15:0]   ch_bist_addr,
+    output logic [127:0]  ch_bist_din,
+    output logic [127:0]  ch_bist_bm,
     input  logic [127:0]  ch_rdata
 );
 
@@ -78,11 +78,18 @@ module drx_bist (
 
     logic         bank_en_q;
     logic [11:0]  bank_men_q;
-    logic         wen_pin;
-    logic         ren_pin;
-    logic [8:0]   addr_pin;
-    logic [63:0]  din_pin;
-    logic [63:0]  bm_pin;
+    logic [9:0]   en_pin;
+    logic [9:0]   wen_pin;
+    logic [9:0]   ren_pin;
+    logic [5:0][8:0]   pb_addr_pin;
+    logic [5:0][63:0]  pb_din_pin;
+    logic [5:0][63:0]  pb_bm_pin;
+    logic [1:0][8:0]   fd_addr_pin;
+    logic [1:0][31:0]  fd_din_pin;
+    logic [1:0][31:0]  fd_bm_pin;
+    logic [1:0][7:0]   ch_addr_pin;
+    logic [1:0][63:0]  ch_din_pin;
+    logic [1:0][63:0]  ch_bm_pin;
     logic [3:0]   sel_pin;
     logic         port_b_pin;
 
@@ -209,49 +216,72 @@ module drx_bist (
         if (!rst_n) begin
             bank_en_q <= 1'b0;
             bank_men_q <= '0;
-            wen_pin <= 1'b0;
-            ren_pin <= 1'b0;
-            addr_pin <= '0;
-            din_pin <= '0;
-            bm_pin <= '0;
             sel_pin <= '0;
             port_b_pin <= 1'b0;
         end else begin
             bank_en_q <= bank_en;
             bank_men_q <= bank_men;
-            wen_pin <= wen_q;
-            ren_pin <= ren_q;
-            addr_pin <= addr_q;
-            din_pin <= wdata_q;
-            bm_pin <= mask_q;
             sel_pin <= sel_q;
             port_b_pin <= port_b_q;
         end
     end
 
-    assign pb_bist_en = {6{bank_en_q}};
+    // request registers, one set for each bank
+    // each set is placed beside its bank, because a single set could not
+    // reach banks on three sides of the die within the macros' setup times
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            en_pin <= '0;
+            wen_pin <= '0;
+            ren_pin <= '0;
+            pb_addr_pin <= '0;
+            pb_din_pin <= '0;
+            pb_bm_pin <= '0;
+            fd_addr_pin <= '0;
+            fd_din_pin <= '0;
+            fd_bm_pin <= '0;
+            ch_addr_pin <= '0;
+            ch_din_pin <= '0;
+            ch_bm_pin <= '0;
+        end else begin
+            en_pin <= {10{bank_en}};
+            wen_pin <= {10{wen_q}};
+            ren_pin <= {10{ren_q}};
+            pb_addr_pin <= {6{addr_q}};
+            pb_din_pin <= {6{wdata_q}};
+            pb_bm_pin <= {6{mask_q}};
+            fd_addr_pin <= {2{addr_q}};
+            fd_din_pin <= {2{wdata_q[31:0]}};
+            fd_bm_pin <= {2{mask_q[31:0]}};
+            ch_addr_pin <= {2{addr_q[7:0]}};
+            ch_din_pin <= {2{wdata_q}};
+            ch_bm_pin <= {2{mask_q}};
+        end
+    end
+
+    assign pb_bist_en = en_pin[5:0];
     assign pb_bist_men = bank_men_q[5:0];
-    assign pb_bist_wen = wen_pin;
-    assign pb_bist_ren = ren_pin;
-    assign pb_bist_addr = addr_pin;
-    assign pb_bist_din = din_pin;
-    assign pb_bist_bm = bm_pin;
+    assign pb_bist_wen = wen_pin[5:0];
+    assign pb_bist_ren = ren_pin[5:0];
+    assign pb_bist_addr = pb_addr_pin;
+    assign pb_bist_din = pb_din_pin;
+    assign pb_bist_bm = pb_bm_pin;
 
-    assign fd_bist_en = {4{bank_en_q}};
+    assign fd_bist_en = {en_pin[7], en_pin[7], en_pin[6], en_pin[6]};
     assign fd_bist_men = bank_men_q[9:6];
-    assign fd_bist_wen = wen_pin;
-    assign fd_bist_ren = ren_pin;
-    assign fd_bist_addr = addr_pin;
-    assign fd_bist_din = din_pin[31:0];
-    assign fd_bist_bm = bm_pin[31:0];
+    assign fd_bist_wen = wen_pin[7:6];
+    assign fd_bist_ren = ren_pin[7:6];
+    assign fd_bist_addr = fd_addr_pin;
+    assign fd_bist_din = fd_din_pin;
+    assign fd_bist_bm = fd_bm_pin;
 
-    assign ch_bist_en = {2{bank_en_q}};
+    assign ch_bist_en = en_pin[9:8];
     assign ch_bist_men = bank_men_q[11:10];
-    assign ch_bist_wen = wen_pin;
-    assign ch_bist_ren = ren_pin;
-    assign ch_bist_addr = addr_pin[7:0];
-    assign ch_bist_din = din_pin;
-    assign ch_bist_bm = bm_pin;
+    assign ch_bist_wen = wen_pin[9:8];
+    assign ch_bist_ren = ren_pin[9:8];
+    assign ch_bist_addr = ch_addr_pin;
+    assign ch_bist_din = ch_din_pin;
+    assign ch_bist_bm = ch_bm_pin;
 
     // read data
     // the words come from the read registers beside the banks, one cycle after

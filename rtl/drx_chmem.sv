@@ -16,11 +16,11 @@ module drx_chmem (
 
     input  logic [1:0]   bist_en,
     input  logic [1:0]   bist_men,
-    input  logic         bist_wen,
-    input  logic         bist_ren,
-    input  logic [7:0]   bist_addr,
-    input  logic [63:0]  bist_din,
-    input  logic [63:0]  bist_bm
+    input  logic [1:0]   bist_wen,
+    input  logic [1:0]   bist_ren,
+    input  logic [15:0]  bist_addr,
+    input  logic [127:0] bist_din,
+    input  logic [127:0] bist_bm
 );
 
     // the pilot estimator is the only requester, so the merge is a plain register
@@ -71,11 +71,11 @@ module drx_chmem (
         .dout      (dout[0]),
         .bist_en   (bist_en[0]),
         .bist_men  (bist_men[0]),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din),
-        .bist_bm   (bist_bm)
+        .bist_wen  (bist_wen[0]),
+        .bist_ren  (bist_ren[0]),
+        .bist_addr (bist_addr[7:0]),
+        .bist_din  (bist_din[63:0]),
+        .bist_bm   (bist_bm[63:0])
     );
 
     sram_sp_256x64 u_bank1 (
@@ -89,11 +89,11 @@ module drx_chmem (
         .dout      (dout[1]),
         .bist_en   (bist_en[1]),
         .bist_men  (bist_men[1]),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din),
-        .bist_bm   (bist_bm)
+        .bist_wen  (bist_wen[1]),
+        .bist_ren  (bist_ren[1]),
+        .bist_addr (bist_addr[15:8]),
+        .bist_din  (bist_din[127:64]),
+        .bist_bm   (bist_bm[127:64])
     );
 
     // read data register beside the bank

@@ -44,11 +44,11 @@ module drx_fdmem (
 
     input  logic [3:0]   bist_en,
     input  logic [3:0]   bist_men,
-    input  logic         bist_wen,
-    input  logic         bist_ren,
-    input  logic [8:0]   bist_addr,
-    input  logic [31:0]  bist_din,
-    input  logic [31:0]  bist_bm
+    input  logic [1:0]   bist_wen,
+    input  logic [1:0]   bist_ren,
+    input  logic [17:0]  bist_addr,
+    input  logic [63:0]  bist_din,
+    input  logic [63:0]  bist_bm
 );
 
     // bank ports in the order FD0 A, FD0 B, FD1 A, FD1 B
@@ -122,18 +122,18 @@ module drx_fdmem (
         .b_dout      (dout[1]),
         .a_bist_en   (bist_en[0]),
         .a_bist_men  (bist_men[0]),
-        .a_bist_wen  (bist_wen),
-        .a_bist_ren  (bist_ren),
-        .a_bist_addr (bist_addr),
-        .a_bist_din  (bist_din),
-        .a_bist_bm   (bist_bm),
+        .a_bist_wen  (bist_wen[0]),
+        .a_bist_ren  (bist_ren[0]),
+        .a_bist_addr (bist_addr[8:0]),
+        .a_bist_din  (bist_din[31:0]),
+        .a_bist_bm   (bist_bm[31:0]),
         .b_bist_en   (bist_en[1]),
         .b_bist_men  (bist_men[1]),
-        .b_bist_wen  (bist_wen),
-        .b_bist_ren  (bist_ren),
-        .b_bist_addr (bist_addr),
-        .b_bist_din  (bist_din),
-        .b_bist_bm   (bist_bm)
+        .b_bist_wen  (bist_wen[0]),
+        .b_bist_ren  (bist_ren[0]),
+        .b_bist_addr (bist_addr[8:0]),
+        .b_bist_din  (bist_din[31:0]),
+        .b_bist_bm   (bist_bm[31:0])
     );
 
     sram_dp_512x32 u_bank1 (
@@ -154,18 +154,18 @@ module drx_fdmem (
         .b_dout      (dout[3]),
         .a_bist_en   (bist_en[2]),
         .a_bist_men  (bist_men[2]),
-        .a_bist_wen  (bist_wen),
-        .a_bist_ren  (bist_ren),
-        .a_bist_addr (bist_addr),
-        .a_bist_din  (bist_din),
-        .a_bist_bm   (bist_bm),
+        .a_bist_wen  (bist_wen[1]),
+        .a_bist_ren  (bist_ren[1]),
+        .a_bist_addr (bist_addr[17:9]),
+        .a_bist_din  (bist_din[63:32]),
+        .a_bist_bm   (bist_bm[63:32]),
         .b_bist_en   (bist_en[3]),
         .b_bist_men  (bist_men[3]),
-        .b_bist_wen  (bist_wen),
-        .b_bist_ren  (bist_ren),
-        .b_bist_addr (bist_addr),
-        .b_bist_din  (bist_din),
-        .b_bist_bm   (bist_bm)
+        .b_bist_wen  (bist_wen[1]),
+        .b_bist_ren  (bist_ren[1]),
+        .b_bist_addr (bist_addr[17:9]),
+        .b_bist_din  (bist_din[63:32]),
+        .b_bist_bm   (bist_bm[63:32])
     );
 
     // read data register beside the bank

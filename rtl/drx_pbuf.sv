@@ -15,11 +15,11 @@ module drx_pbuf (
     output logic [383:0] rd_data,
     input  logic [5:0]   bist_en,
     input  logic [5:0]   bist_men,
-    input  logic         bist_wen,
-    input  logic         bist_ren,
-    input  logic [8:0]   bist_addr,
-    input  logic [63:0]  bist_din,
-    input  logic [63:0]  bist_bm
+    input  logic [5:0]   bist_wen,
+    input  logic [5:0]   bist_ren,
+    input  logic [53:0]  bist_addr,
+    input  logic [383:0] bist_din,
+    input  logic [383:0] bist_bm
 );
 
     logic [383:0]     bank_dout;
@@ -114,11 +114,11 @@ module drx_pbuf (
         .dout      (bank_dout[63:0]),
         .bist_en   (bist_en[0]),
         .bist_men  (bist_men[0]),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din),
-        .bist_bm   (bist_bm)
+        .bist_wen  (bist_wen[0]),
+        .bist_ren  (bist_ren[0]),
+        .bist_addr (bist_addr[8:0]),
+        .bist_din  (bist_din[63:0]),
+        .bist_bm   (bist_bm[63:0])
     );
 
     sram_sp_512x64 u_bank1 (
@@ -132,11 +132,11 @@ module drx_pbuf (
         .dout      (bank_dout[127:64]),
         .bist_en   (bist_en[1]),
         .bist_men  (bist_men[1]),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din),
-        .bist_bm   (bist_bm)
+        .bist_wen  (bist_wen[1]),
+        .bist_ren  (bist_ren[1]),
+        .bist_addr (bist_addr[17:9]),
+        .bist_din  (bist_din[127:64]),
+        .bist_bm   (bist_bm[127:64])
     );
 
     sram_sp_512x64 u_bank2 (
@@ -150,11 +150,11 @@ module drx_pbuf (
         .dout      (bank_dout[191:128]),
         .bist_en   (bist_en[2]),
         .bist_men  (bist_men[2]),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din),
-        .bist_bm   (bist_bm)
+        .bist_wen  (bist_wen[2]),
+        .bist_ren  (bist_ren[2]),
+        .bist_addr (bist_addr[26:18]),
+        .bist_din  (bist_din[191:128]),
+        .bist_bm   (bist_bm[191:128])
     );
 
     sram_sp_512x64 u_bank3 (
@@ -168,11 +168,11 @@ module drx_pbuf (
         .dout      (bank_dout[255:192]),
         .bist_en   (bist_en[3]),
         .bist_men  (bist_men[3]),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din),
-        .bist_bm   (bist_bm)
+        .bist_wen  (bist_wen[3]),
+        .bist_ren  (bist_ren[3]),
+        .bist_addr (bist_addr[35:27]),
+        .bist_din  (bist_din[255:192]),
+        .bist_bm   (bist_bm[255:192])
     );
 
     sram_sp_512x64 u_bank4 (
@@ -186,11 +186,11 @@ module drx_pbuf (
         .dout      (bank_dout[319:256]),
         .bist_en   (bist_en[4]),
         .bist_men  (bist_men[4]),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din),
-        .bist_bm   (bist_bm)
+        .bist_wen  (bist_wen[4]),
+        .bist_ren  (bist_ren[4]),
+        .bist_addr (bist_addr[44:36]),
+        .bist_din  (bist_din[319:256]),
+        .bist_bm   (bist_bm[319:256])
     );
 
     sram_sp_512x64 u_bank5 (
@@ -204,11 +204,11 @@ module drx_pbuf (
         .dout      (bank_dout[383:320]),
         .bist_en   (bist_en[5]),
         .bist_men  (bist_men[5]),
-        .bist_wen  (bist_wen),
-        .bist_ren  (bist_ren),
-        .bist_addr (bist_addr),
-        .bist_din  (bist_din),
-        .bist_bm   (bist_bm)
+        .bist_wen  (bist_wen[5]),
+        .bist_ren  (bist_ren[5]),
+        .bist_addr (bist_addr[53:45]),
+        .bist_din  (bist_din[383:320]),
+        .bist_bm   (bist_bm[383:320])
     );
 
     // read data, registered beside the banks

@@ -256,7 +256,9 @@ Both modules carry assertions:
 The checks start two cycles after the core reset is released. They stay off
 while the reset itself is still unknown, before the synchronizer has settled.
 
-The BIST pins of every bank come from ``drx_bist`` unchanged. BIST reads
+The BIST pins of every bank come straight from a request register set of that
+bank's own in ``drx_bist`` (an FD bank's two ports share one set), which the
+layout places in the bank's register strip. BIST reads
 return through the same read registers as functional reads, which the top
 hands to ``drx_bist`` in the order FD0 A, FD0 B, FD1 A, FD1 B (and CH0,
 CH1), lowest first.
