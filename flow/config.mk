@@ -21,7 +21,10 @@ export CORNERS = slow fast
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SOURCE)/outline.tcl
+# the outline is frozen at 62% of the cell area of the 124,348-cell netlist,
+# so later netlists start from the same die
 export FLOORPLAN_UTILIZATION = 0.62
+export FLOORPLAN_CELL_AREA = 1754238
 export FLOORPLAN_ASPECT = 0.5
 export FLOORPLAN_MARGIN = 10
 export MAKE_TRACKS = $(FLOW_SOURCE)/tracks.tcl
