@@ -26,14 +26,10 @@ step() {
 
 placed_def=build/flow/results/ihp-sg13g2/frangipani_drx/base/3_place.def
 
-step function signoff run signoff/frangipani_drx.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
 step units make unit-sync unit-resamp unit-fft unit-chain unit-seq unit-fabric
-step flow make synth floorplan place finish
-step routed make check-flow check-flow-negative
+step signoff make signoff
 step equiv make equiv
 step early signoff run signoff/frangipani_drx.toml --early "$placed_def" --out build/ci/early -j 8
-step floorplan make check-floorplan check-floorplan-negative
-step own-checks make check-scan check-reset check-clocks check-topmetal2
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
