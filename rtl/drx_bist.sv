@@ -78,18 +78,18 @@ module drx_bist (
 
     logic         bank_en_q;
     logic [11:0]  bank_men_q;
-    logic [9:0]   en_pin;
-    logic [9:0]   wen_pin;
-    logic [9:0]   ren_pin;
+    logic [8:0]   en_pin;
+    logic [8:0]   wen_pin;
+    logic [8:0]   ren_pin;
     logic [5:0][8:0]   pb_addr_pin;
     logic [5:0][63:0]  pb_din_pin;
     logic [5:0][63:0]  pb_bm_pin;
     logic [1:0][8:0]   fd_addr_pin;
     logic [1:0][31:0]  fd_din_pin;
     logic [1:0][31:0]  fd_bm_pin;
-    logic [1:0][7:0]   ch_addr_pin;
-    logic [1:0][63:0]  ch_din_pin;
-    logic [1:0][63:0]  ch_bm_pin;
+    logic [7:0]   ch_addr_pin;
+    logic [63:0]  ch_din_pin;
+    logic [63:0]  ch_bm_pin;
     logic [3:0]   sel_pin;
     logic         port_b_pin;
 
@@ -228,7 +228,9 @@ module drx_bist (
 
     // request registers, one set for each bank
     // each set is placed beside its bank, because a single set could not
-    // reach banks on three sides of the die within the macros' setup times
+    // reach banks on three sides of the die within the macros' setup times;
+    // CH0 and CH1 face each other across a narrow channel and share one set
+    // at its mouth, since two sets crowded the channel
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             en_pin <= '0;
@@ -244,18 +246,18 @@ module drx_bist (
             ch_din_pin <= '0;
             ch_bm_pin <= '0;
         end else begin
-            en_pin <= {10{bank_en}};
-            wen_pin <= {10{wen_q}};
-            ren_pin <= {10{ren_q}};
+            en_pin <= {9{bank_en}};
+            wen_pin <= {9{wen_q}};
+            ren_pin <= {9{ren_q}};
             pb_addr_pin <= {6{addr_q}};
             pb_din_pin <= {6{wdata_q}};
             pb_bm_pin <= {6{mask_q}};
             fd_addr_pin <= {2{addr_q}};
             fd_din_pin <= {2{wdata_q[31:0]}};
             fd_bm_pin <= {2{mask_q[31:0]}};
-            ch_addr_pin <= {2{addr_q[7:0]}};
-            ch_din_pin <= {2{wdata_q}};
-            ch_bm_pin <= {2{mask_q}};
+            ch_addr_pin <= addr_q[7:0];
+            ch_din_pin <= wdata_q;
+            ch_bm_pin <= mask_q;
         end
     end
 
@@ -275,13 +277,13 @@ module drx_bist (
     assign fd_bist_din = fd_din_pin;
     assign fd_bist_bm = fd_bm_pin;
 
-    assign ch_bist_en = en_pin[9:8];
+    assign ch_bist_en = {2{en_pin[8]}};
     assign ch_bist_men = bank_men_q[11:10];
-    assign ch_bist_wen = wen_pin[9:8];
-    assign ch_bist_ren = ren_pin[9:8];
-    assign ch_bist_addr = ch_addr_pin;
-    assign ch_bist_din = ch_din_pin;
-    assign ch_bist_bm = ch_bm_pin;
+    assign ch_bist_wen = {2{wen_pin[8]}};
+    assign ch_bist_ren = {2{ren_pin[8]}};
+    assign ch_bist_addr = {2{ch_addr_pin}};
+    assign ch_bist_din = {2{ch_din_pin}};
+    assign ch_bist_bm = {2{ch_bm_pin}};
 
     // read data
     // the words come from the read registers beside the banks, one cycle after
