@@ -2,14 +2,10 @@ source $::env(FLOW_SOURCE)/common.tcl
 
 source $::env(FLOW_SOURCE)/corner_spef.tcl
 
-# parasitics of the routed layout for both corners
-# extraction annotates a single corner of its own, so its result goes through
-# a SPEF that each corner then reads
+# parasitics of the routed layout for both corners, extracted as sign-off
+# extracts them
 proc annotate {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/6_1_eco.spef
-    read_corner_spefs $::env(RESULTS_DIR)/6_1_eco.spef
+    extract_corner_spefs $::env(RESULTS_DIR)/6_1_eco.spef
 }
 
 annotate

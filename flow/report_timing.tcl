@@ -16,12 +16,20 @@ switch $::env(LAYOUT_PARASITICS) {
     global_routing { estimate_parasitics -global_routing }
     spef {
         source [file dirname [info script]]/corner_spef.tcl
-        read_corner_spefs $::env(LAYOUT_SPEF)
+        extract_corner_spefs $::env(LAYOUT_SPEF)
     }
 }
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+
+# the port budgets ask the timer for arrivals, after which it keeps the net
+# models it built then, so the extraction is read once more as sign-off does
+if {$::env(LAYOUT_PARASITICS) eq "spef"} {
+    dict for {corner scale} $::capacitance_scale {
+        read_spef -corner $corner "[file rootname $::env(LAYOUT_SPEF)]_$corner.spef"
+    }
+}
 puts "mode $::env(LAYOUT_MODE) constraints $::env(LAYOUT_SDC)"
 
 # endpoint slack by corner, check and clock group
@@ -34,8 +42,8 @@ proc endpoints {corner delay} {
     set group ""
     foreach line [split $text "\n"] {
         if {[regexp {group (\S+)} $line -> group]} continue
-        if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
-            dict lappend groups $group $slack
+        if {[regexp {^(\S+) .*\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
+            dict lappend groups $group [list $slack $pin]
         }
     }
     return $groups
@@ -45,7 +53,10 @@ puts "corner check group wns_ns tns_ns failing endpoints"
 foreach corner {slow fast} {
     foreach {check delay} {setup max hold min} {
         set all {}
-        dict for {group slacks} [endpoints $corner $delay] {
+        set worst {}
+        dict for {group ends} [endpoints $corner $delay] {
+            lappend worst {*}$ends
+            set slacks [lmap end $ends {lindex $end 0}]
             lappend all {*}$slacks
             set failing [lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]
             puts [format "%s %s %s %.3f %.3f %d %d" $corner $check $group [tcl::mathfunc::min {*}$slacks] \
@@ -54,6 +65,15 @@ foreach corner {slow fast} {
         set failing [lmap slack $all {expr {$slack < 0 ? $slack : [continue]}}]
         puts [format "%s %s all %.3f %.3f %d %d" $corner $check [tcl::mathfunc::min {*}$all] \
             [tcl::mathop::+ 0.0 {*}$failing] [llength $failing] [llength $all]]
+        dict set ten_worst "$corner $check" [lrange [lsort -real -index 0 $worst] 0 9]
+    }
+}
+
+# the ten worst endpoints of each corner and check, to set beside sign-off's
+puts "\ncorner check slack_ns endpoint"
+dict for {key ends} $ten_worst {
+    foreach end $ends {
+        puts [format "worst %s %.4f %s" $key {*}$end]
     }
 }
 
