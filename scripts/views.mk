@@ -1,0 +1,115 @@
+VIEWS_RESULTS ?= build/flow/results/ihp-sg13g2/frangipani_drx/base
+VIEWS_DIR ?= build/views
+VIEWS_COMMITTED ?= views
+VIEWS_PYTHON ?= python3
+VIEWS_NAME := frangipani_drx
+VIEWS_CORNERS := slow fast
+
+VIEWS_BUILT := $(VIEWS_DIR)/$(VIEWS_NAME).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
+VIEWS_PRODUCTS := $(VIEWS_BUILT) $(VIEWS_DIR)/$(VIEWS_NAME).gds $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_fill_pg.v \
+	$(VIEWS_DIR)/$(VIEWS_NAME).spef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef)
+
+.PHONY: views views-update views-compare check-integration check-integration-negative
+
+views: $(VIEWS_PRODUCTS)
+
+# the committed LEF and Liberty are copies of the built ones
+views-update: $(VIEWS_BUILT)
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS_BUILT) $(VIEWS_COMMITTED)/
+
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_fill_pg.v &: \
+		$(VIEWS_RESULTS)/6_final.odb flow/views_abstract.tcl
+	@mkdir -p $(@D)
+	VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_LEF=$(VIEWS_DIR)/$(VIEWS_NAME).lef \
+		VIEWS_NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME).v VIEWS_NETLIST_PG=$(VIEWS_DIR)/$(VIEWS_NAME)_fill_pg.v \
+		$(PNR_RUN) flow/views_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -5 $(VIEWS_DIR)/abstract.log; exit 1; }
+	@! grep -qi '$(PNR)' $(VIEWS_DIR)/$(VIEWS_NAME).lef || { echo "views: the LEF names the layout tool"; exit 1; }
+
+# the timing views come from the functional constraints with two changes:
+# no driving cell on the clock ports, which the model would count into every
+# arc, and scan enable and test mode left free, so that their arcs and those
+# of both modes are in the model and the SoC's case analysis picks the mode
+$(VIEWS_DIR)/views_func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell /s/\[all_inputs\]/[all_inputs -no_clocks]/' -e '/^set_case_analysis /d' $< > $@
+	@grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]' $@ || { echo "views: no driving cell line to narrow in $<"; rm $@; exit 1; }
+	@! grep -q 'set_case_analysis\|\[all_inputs\]' $@ || { echo "views: $@ still holds case analysis or a clock driver"; rm $@; exit 1; }
+
+# extraction as sign-off runs it, from the routed database
+$(VIEWS_DIR)/$(VIEWS_NAME).spef: $(VIEWS_RESULTS)/6_final.odb flow/views_extract.tcl flow/corner_spef.tcl
+	@mkdir -p $(@D)
+	VIEWS_DB=$< VIEWS_SPEF=$@ $(PNR_RUN) flow/views_extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 \
+		|| { tail -5 $(VIEWS_DIR)/extract.log; exit 1; }
+
+# each corner in a session of its own; it also leaves the corner's SPEF
+define views_corner
+$(VIEWS_DIR)/$(VIEWS_NAME)_$(1).lib $(VIEWS_DIR)/$(VIEWS_NAME)_$(1).spef &: $(VIEWS_RESULTS)/6_final.odb \
+		$(VIEWS_DIR)/$(VIEWS_NAME).spef $(VIEWS_DIR)/views_func.sdc flow/views_liberty.tcl flow/corner_spef.tcl
+	VIEWS_CORNER=$(1) VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME).spef \
+		VIEWS_SDC=$(VIEWS_DIR)/views_func.sdc VIEWS_LIB=$(VIEWS_DIR)/$(VIEWS_NAME)_$(1).lib \
+		$(PNR_RUN) flow/views_liberty.tcl > $(VIEWS_DIR)/liberty_$(1).log 2>&1 || { tail -5 $(VIEWS_DIR)/liberty_$(1).log; exit 1; }
+	@test -s $(VIEWS_DIR)/$(VIEWS_NAME)_$(1).spef || { echo "views: no $(1) SPEF was written"; exit 1; }
+	@! grep -qi '$(PNR)' $(VIEWS_DIR)/$(VIEWS_NAME)_$(1).lib || { echo "views: the Liberty names the layout tool"; exit 1; }
+	@grep '^insertion' $(VIEWS_DIR)/liberty_$(1).log
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
+
+# the check reads the committed views, as the SoC receives them
+CHECK_INTEGRATION = $(VIEWS_PYTHON) scripts/check_integration.py check --spec doc/interface.rst --floorplan doc/floorplan.rst \
+	--sdc func=constraints/frangipani_drx_handoff.sdc --sdc shift=constraints/frangipani_drx_handoff_shift.sdc
+VIEWS_CHECKED ?= $(VIEWS_COMMITTED)
+
+check-integration:
+	$(CHECK_INTEGRATION) --lef $(VIEWS_CHECKED)/$(VIEWS_NAME).lef --gds $(VIEWS_DIR)/$(VIEWS_NAME).gds \
+		$(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_CHECKED)/$(VIEWS_NAME)_$(corner).lib)
+
+# the check must fail on the setup arc of the sample valid in the slow view
+# slowed by 1 ns, on that pin moved to the east edge, and on a Liberty file
+# cut short
+VIEWS_NEGATIVE := $(VIEWS_DIR)/negative
+VIEWS_CLEAN_ARGS = --lef $(VIEWS_CHECKED)/$(VIEWS_NAME).lef $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_CHECKED)/$(VIEWS_NAME)_$(corner).lib)
+
+check-integration-negative:
+	@mkdir -p $(VIEWS_NEGATIVE)
+	$(VIEWS_PYTHON) tests/checks/views_faults.py slow-arc $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib smp_valid_i setup_rising 1.0 \
+		$(VIEWS_NEGATIVE)/slow_arc.lib
+	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib,$(VIEWS_NEGATIVE)/slow_arc.lib,$(VIEWS_CLEAN_ARGS)) \
+		> $(VIEWS_NEGATIVE)/slow_arc.txt; \
+		test $$? -eq 1 && grep "FAIL slow func: setup of smp_valid_i misses its budget" $(VIEWS_NEGATIVE)/slow_arc.txt
+	$(VIEWS_PYTHON) tests/checks/views_faults.py move-pin $(VIEWS_CHECKED)/$(VIEWS_NAME).lef smp_valid_i east \
+		$(VIEWS_NEGATIVE)/moved_pin.lef
+	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME).lef,$(VIEWS_NEGATIVE)/moved_pin.lef,$(VIEWS_CLEAN_ARGS)) \
+		> $(VIEWS_NEGATIVE)/moved_pin.txt; \
+		test $$? -eq 1 && grep "FAIL pin smp_valid_i is on the east edge, the specification puts it west" $(VIEWS_NEGATIVE)/moved_pin.txt
+	head -c 100000 $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib > $(VIEWS_NEGATIVE)/cut.lib
+	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib,$(VIEWS_NEGATIVE)/cut.lib,$(VIEWS_CLEAN_ARGS)) \
+		> $(VIEWS_NEGATIVE)/cut.txt; \
+		test $$? -eq 1 && grep "cannot read the views" $(VIEWS_NEGATIVE)/cut.txt
+
+# the Liberty arcs beside the flat layout's timing of the same paths, by the
+# sign-off constraints, one corner a session
+VIEWS_COMPARE_INPUTS ?= smp_valid_i smp_re_i[10] soft_ready_i pt_data_i[115] bist_sel_i[3] axi_awvalid
+VIEWS_COMPARE_OUTPUTS ?= soft_valid_o bist_rdata_o[49] pt_data_o[6] axi_rdata[31] scan_out_o[0]
+
+define views_flat
+$(VIEWS_DIR)/compare/flat_$(1).txt: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_DIR)/$(VIEWS_NAME).spef flow/views_compare.tcl \
+		flow/corner_spef.tcl constraints/func.sdc
+	@mkdir -p $$(@D)
+	cp $(VIEWS_DIR)/$(VIEWS_NAME).spef $(VIEWS_DIR)/compare/$(1).spef
+	VIEWS_CORNER=$(1) VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_DIR)/compare/$(1).spef \
+		VIEWS_SDC=constraints/func.sdc VIEWS_INPUTS="$(VIEWS_COMPARE_INPUTS)" VIEWS_OUTPUTS="$(VIEWS_COMPARE_OUTPUTS)" \
+		$(PNR_RUN) flow/views_compare.tcl > $$@ 2>&1 || { tail -5 $$@; exit 1; }
+	rm -f $(VIEWS_DIR)/compare/$(1).spef $(VIEWS_DIR)/compare/$(1)_$(1).spef
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_flat,$(corner))))
+
+views-compare: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/compare/flat_$(corner).txt $(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib)
+	$(VIEWS_PYTHON) scripts/check_integration.py compare \
+		$(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib --flat $(corner)=$(VIEWS_DIR)/compare/flat_$(corner).txt) \
+		> $(VIEWS_DIR)/compare/compare.txt || { cat $(VIEWS_DIR)/compare/compare.txt; exit 1; }
+	cat $(VIEWS_DIR)/compare/compare.txt

@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""usage: views_faults.py slow-arc LIB PIN TIMING_TYPE DELTA_NS OUT
+       views_faults.py move-pin LEF PIN EDGE OUT
+
+Writes a faulty copy of a hand-off view for the negative integration check:
+every table of PIN's arcs of TIMING_TYPE raised by DELTA_NS, or PIN's shapes moved
+to EDGE of the die.
+"""
+
+import re
+import sys
+from pathlib import Path
+
+
+def slow_arc(lib, pin, kind, delta, out):
+    text = Path(lib).read_text()
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        raise SystemExit(f"no pin {pin} in {lib}")
+    end = text.find('\n    pin("', start + 1)
+    end = len(text) if end < 0 else end
+    groups = text[start:end].split("timing() {")
+
+    def raise_values(match):
+        values = re.sub(r"-?\d+\.?\d*(?:e-?\d+)?", lambda number: f"{float(number.group(0)) + delta:.5f}", match.group(2))
+        return match.group(1) + values
+
+    changed = 0
+    for index, group in enumerate(groups[1:], 1):
+        if f"timing_type : {kind};" in group:
+            groups[index] = re.sub(r"((?:cell_(?:rise|fall)|(?:rise|fall)_constraint)\(\w+\) \{\s*values\()([^;]*)",
+                                   raise_values, group)
+            changed += 1
+    if not changed:
+        raise SystemExit(f"{pin} has no {kind} arc")
+    Path(out).write_text(text[:start] + "timing() {".join(groups) + text[end:])
+
+
+def move_pin(lef, pin, edge, out):
+    lines = Path(lef).read_text().splitlines()
+    size = next(line for line in lines if line.strip().startswith("SIZE")).split()
+    width, height = float(size[1]), float(size[3])
+    inside = False
+    moved = 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:2] == ["PIN", pin]:
+            inside = True
+        elif words[:2] == ["END", pin]:
+            inside = False
+        elif inside and words and words[0] == "RECT":
+            x1, y1, x2, y2 = map(float, words[1:5])
+            depth = x2 - x1
+            if edge == "east":
+                x1, x2 = width - depth, width
+            elif edge == "west":
+                x1, x2 = 0.0, depth
+            else:
+                raise SystemExit(f"edge {edge}: east or west")
+            lines[index] = f"        RECT  {x1:g} {y1:g} {x2:g} {y2:g} ;"
+            moved += 1
+    if not moved:
+        raise SystemExit(f"no shapes of {pin} in {lef}")
+    Path(out).write_text("\n".join(lines) + "\n")
+
+
+def main(argv):
+    if len(argv) == 7 and argv[1] == "slow-arc":
+        slow_arc(argv[2], argv[3], argv[4], float(argv[5]), argv[6])
+    elif len(argv) == 6 and argv[1] == "move-pin":
+        move_pin(argv[2], argv[3], argv[4], argv[5])
+    else:
+        print(__doc__.strip())
+        return 2
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
