@@ -179,6 +179,7 @@ power-sources:
 
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 .PHONY: signoff
 
@@ -186,9 +187,12 @@ include scripts/checks.mk
 # command on it, and the project's own checks; every part runs, and the
 # target fails if any of them failed
 SIGNOFF_ARGS ?= -j 8
-SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-flow check-flow-negative own-checks
+SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-flow check-flow-negative own-checks \
+	check-integration check-integration-negative
 
-signoff: finish
+# the hand-off views are built first, since sign-off holds the committed ones
+# to them
+signoff: finish views
 	@mkdir -p $(FLOW_DIR)/signoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff/run.log 2>&1 || status=1; \

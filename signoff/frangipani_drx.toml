@@ -8,6 +8,14 @@ synth = "build/flow/synth/frangipani_drx.v"
 def = "build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.gds"
 
+[[rebuilt]]
+committed = "views/frangipani_drx.lef"
+built = "build/views/frangipani_drx.lef"
+
+[[rebuilt]]
+committed = "views/frangipani_drx_*.lib"
+built = "build/views/frangipani_drx_*.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
