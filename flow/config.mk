@@ -100,7 +100,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # repair on the routed layout
 export POST_DENSITY_FILL_TCL = $(FLOW_SOURCE)/eco.tcl
-export ECO_SETUP_MARGIN = 0.25
+# the routed repair reads the extraction that sign-off reads, so its margin
+# only has to cover the rerouting of the repaired nets
+export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.02
 export ECO_LIMIT_MARGIN = 10
 # the finishing stages are not given FILL_CELLS
