@@ -690,12 +690,14 @@ def time_ports(view, mode, sdc, spec, lef_pins, slew, data_slews, report):
             continue
         # a bound that ignores clock latency is not kept in the model, only
         # the arc less the latency of each register, so it is bounded from
-        # the earliest and latest register and fails only beyond the earliest
+        # the earliest and latest register and fails only beyond the earliest;
+        # the bound holds inside the block, so it is taken at the slew of the
+        # driver that the constraints give the port, the smallest data slew
         limits = [value for ports, value in sdc["max_delay"] if matches(port, ports)]
         if limits:
             for arc in view.arcs(port, "setup_rising"):
-                value = max(arc.worst(["rise_constraint", "fall_constraint"], dict(inputs, constrained_pin_transition=data),
-                                      max) for data in data_slews)
+                value = arc.worst(["rise_constraint", "fall_constraint"],
+                                  dict(inputs, constrained_pin_transition=min(data_slews)), max)
                 low, high = value + insertion[arc.related][0], value + insertion[arc.related][1]
                 record(row, "max delay", limits[0] - low, port,
                        f"{low:.3f} to {high:.3f} ns to {arc.related} registers, bounded")
