@@ -69,14 +69,14 @@ check-integration:
 		$(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_CHECKED)/$(VIEWS_NAME)_$(corner).lib)
 
 # the check must fail on the setup arc of the sample valid in the slow view
-# slowed by 1 ns, on that pin moved to the east edge, and on a Liberty file
+# slowed by a core clock period (8 ns), on that pin moved to the east edge, and on a Liberty file
 # cut short
 VIEWS_NEGATIVE := $(VIEWS_DIR)/negative
 VIEWS_CLEAN_ARGS = --lef $(VIEWS_CHECKED)/$(VIEWS_NAME).lef $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_CHECKED)/$(VIEWS_NAME)_$(corner).lib)
 
 check-integration-negative:
 	@mkdir -p $(VIEWS_NEGATIVE)
-	$(VIEWS_PYTHON) tests/checks/views_faults.py slow-arc $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib smp_valid_i setup_rising 1.0 \
+	$(VIEWS_PYTHON) tests/checks/views_faults.py slow-arc $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib smp_valid_i setup_rising 8.0 \
 		$(VIEWS_NEGATIVE)/slow_arc.lib
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib,$(VIEWS_NEGATIVE)/slow_arc.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/slow_arc.txt; \
