@@ -38,3 +38,8 @@ route-1,ICI_STAGES=1,124348,routed,0.292,0.000,0,,,,,0,,,,detailed route from gr
 eco-1,ICI_STAGES=1,124348,routed and repaired,0.292,0.000,0,2.14,0.163,,,0,141593,2120311,69,make finish from the netlist; hold repair on the routed layout (142 buffers); shift mode +0.233 setup and +0.029 hold,0.029,17 gcells
 eco-2,ICI_STAGES=1,124348,routed and repaired,0.100,0.000,0,2.140,0.190,,,0,141669,2121188,69,extraction scaled by corner as sign-off does (1.12 slow and 0.88 fast); repair of slew and capacitance and a shift-mode setup pass on the routed layout; shift mode +0.119 setup and +0.035 hold,0.035,17 gcells
 eco-3,ICI_STAGES=1,124348,routed and repaired,0.247,0.000,0,2.048,0.190,,,0,141669,2121218,69,eco-2 with a setup margin of 0.25 ns on the routed layout; sign-off read eco-2 at -0.026 ns on u_bist.din_pin[24] to PB0; shift mode +0.270 setup,0.035,17 gcells
+grt-13,ICI_STAGES=1,124979,global route,-1.196,-11.537,37,2.361,,174,,,,,,one BIST request set for each of the ten banks (commit cfcc9f9); CH strips grew to 12 rows each in band C,,47 gcells
+grt-14,ICI_STAGES=1,124906,global route,0.286,0.000,0,2.309,,174,,,,,,CH0 and CH1 share one BIST request set (commit cba226b); run in a working tree that also held trial edits of the scan stitching and flow constraints,0.028,8 gcells
+eco-4,ICI_STAGES=1,124906,routed and repaired,0.096,0.000,0,2.125,0.151,,,0,142933,2203915,71,make finish from grt-14; routed repair on the router's extraction and final report by sign-off's; sign-off slack check: setup met and fast hold -0.008 ns at u_chmem.wdata_q[15] (3 endpoints),-0.008,
+grt-15,ICI_STAGES=1,124906,global route,-0.031,-0.053,2,2.298,0.166,180,,,,,,make finish from commit fd46542 in a clean checkout,0.019,6 gcells
+eco-5,ICI_STAGES=1,124906,routed and repaired,0.160,0.000,0,2.045,0.201,,,0,143608,2207836,71,grt-15 routed; repair on sign-off's extraction with a setup margin of 0.1 ns (380 hold buffers); shift +0.122 setup and +0.039 hold,0.039,6 gcells
