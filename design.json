@@ -82,7 +82,8 @@
       "+test=levels",
       "+test=echoes",
       "+test=arming",
-      "+test=doppler"
+      "+test=doppler",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

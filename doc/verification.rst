@@ -250,6 +250,14 @@ Runs
        a block window that wraps at the buffer's end, and the loop's fraction
        carries
      - DR-5
+   * - ``+test=test_mode``
+     - workload
+     - a packet fed with ``test_mode_i`` high and ``scan_en_i`` low is not
+       found, then one packet bit-exact in functional mode, then the words
+       of the last reads of CH0 and CH1 on ``bist_rdata_o`` after a core
+       pulse in test mode between the pilot estimator's last estimate reads
+       and its first stream reads (section "Clock gates and test mode")
+     -
 
 ``make bench-stages`` runs the workload at ``ICI_STAGES`` = 1 and 4. It
 writes the workload case for that stage count into ``build/bench`` and
@@ -300,9 +308,14 @@ Results
    * - doppler
      - pass, 1.0 s
      - pass
+   * - test_mode
+     - pass, 0.7 s
+     - pass, 1.6 s
 
-The eleven runs take about 7.6 s together in Verilator and 13 s in the
-simulator.
+The other eleven figures come from an earlier, quieter run. On the RTL of
+commit cba226b, with the machine shared with other jobs, the twelve runs
+took 10.8 s together in ``make bench-verilator`` and 19 s in ``make bench``
+(build folder build/verif/bench).
 
 The bist run once failed in the simulator only, with a ``STATUS`` read
 during a packet that returned ``EXPONENTS``::
@@ -326,10 +339,53 @@ signals at a time.
    * - 4
      - 48,913
 
-The sign-off mutation check (``signoff run signoff/frangipani_drx.toml
---only mutants``) catches 28 of the 30 mutants of its general draw and 17 of
-the 20 of its control-logic draw, where it needs 26 and 14. Six of the
-general draw are caught only by the corner tests above:
+The sign-off mutation check, run as ``signoff run
+signoff/frangipani_drx.toml --only mutants --out build/verif/mutants2 -j 4``
+on the RTL of commit cba226b with the twelve runs of this document, catches
+29 of the 30 mutants of its general draw and 18 of the 20 of its
+control-logic draw (one of them by a hang), where it needs 26 and 14. One
+more mutant of the control draw was proved equivalent and replaced. The run
+took 479 s. A first run (build/verif/mutants), before the test_mode run
+checked CH1, gave the same figures, and before the test_mode run existed
+the check caught 28 and 17. After the second run only comments and one
+message of the bench changed.
+
+.. list-table:: Survivors of the earlier run
+   :header-rows: 1
+
+   * - mutant
+     - draw
+     - before
+     - now
+   * - ``u_seq.resamp_clock_en`` held at 1 at the gate's ``GATE`` pin
+     - general
+     - survived
+     - survives; the workload run of ``make bench-gates`` fails on it
+   * - ``u_chmem.ren_q[0]`` held at 1 at CH0's ``A_REN``
+     - general
+     - survived
+     - caught by test_mode
+   * - ``u_fft.count[0]`` set on entry to the coarse step
+     - control
+     - survived
+     - survives, proved harmless below
+   * - ``u_pilot.product_valid`` never reset
+     - control
+     - survived
+     - survives, proved harmless below
+   * - ``test_mode_i`` held at 0 in ``test_enable = test_mode_i | scan_en_i``
+     - control
+     - survived
+     - caught by test_mode
+
+The last of these was listed before as the sync history gate's test enable
+held at 0. It sits at the top, in front of all five gates, so it leaves
+every gate open in scan shift, where ``scan_en_i`` is high, and closes the
+gates of idle units in test mode with ``scan_en_i`` low, which is the
+capture cycle of a scan test.
+
+Seven of the general draw and one of the control draw are caught only by the
+corner tests:
 
 .. list-table:: Mutants caught by the corner tests
    :header-rows: 1
@@ -348,33 +404,63 @@ general draw are caught only by the corner tests above:
      - levels, the -66 dBFS packet
    * - one propagate term of the lane-0 prefix adder inverted
      - doppler, packet 55
+   * - CH0's read enable held at 1
+     - test_mode, CH0's word after a core pulse between the estimate's last
+       read and the stream's first
+   * - ``test_mode_i`` held at 0 in the gates' test enable (control draw)
+     - test_mode, the packet fed in test mode
 
 .. list-table:: Survivors
    :header-rows: 1
 
    * - mutant
      - reason
-   * - ``u_seq.resamp_clock_en`` held at 1 (general draw)
-     - the gate is open from the preparation cycle to three cycles after
-       the block, and outside that time the resampler's registers keep their
-       values with the clock running, so an open gate changes no port
-   * - ``u_chmem.ren_q[0]`` held at 1 (general draw)
-     - CH0 then writes through to its output, but the pilot estimator reads
-       the output only at its own read latency, and BIST uses the BIST pins
+   * - ``u_seq.resamp_clock_en`` held at 1 at the gate's ``GATE`` pin
+       (general draw)
+     - no port can show it. With its clock running while idle the
+       resampler keeps every register: the loop steps only while filling or
+       running, the pipelines shift in zeros that are already there, and
+       ``done`` and the request bundle are zero from the third cycle after
+       the block. The sign-off bench may not look at the gated clock, and
+       the mutation run has no assertions. The bound checks see the clock
+       run and the workload run of ``make bench-gates`` fails: "resampler
+       clock running while the sequencer idles it"
    * - ``u_fft.count[0]`` set on entry to the coarse step (control draw)
-     - the count enters the coarse step at zero and is set to zero again
-       before the first pass, and what it drives there (the read tags) is
-       flushed before any tag is valid
+     - proof below
    * - ``u_pilot.product_valid`` never reset (control draw)
-     - ``advance`` resets to 1 and ``taken_valid`` to 0, so the first edge of
-       any reset clears it. A test-mode pulse between edges keeps it, but
-       the stale item is a pilot at k = 0 with zero data, which the output
-       stage drops
-   * - sync history gate's test enable held at 0 (control draw)
-     - outside test mode the gate follows the sample strobe either way. In
-       test mode the open gate shifts the history on every clock instead of
-       every sample, but the sync's behaviour in test mode is not a
-       requirement and the bench feeds no samples there
+     - proof below
+
+``u_fft.count[0]`` set on entry to the coarse step. IDLE and HOLD are the
+only states that take ``search_start``, and the count is zero in both: reset
+clears it, STAGE and PASS hand over to FLUSH and DRAIN in the cycle in which
+the count wraps from 255 to 0, and FLUSH at stage 9 and DRAIN at candidate 7
+leave it there. The mutant therefore makes the count 1 in COARSE, and
+COARSE sets it to 0 on ``coarse_done``, so the count differs in COARSE
+alone. There ``issuing``, ``searching`` and ``transforming`` are low, so
+every bank request bundle is zero, the null unit's clear is low and the
+state moves on ``coarse_done`` alone. The other loads of the count (the tag
+shift registers, ``butterfly`` and ``sample_index``, and through these the
+phase, index, lane and butterfly registers) are delay lines, each used only
+where the ``tag_valid`` bit of the same age is set (the null unit's
+``valid`` and the transform's ``write_valid``, and the null unit's sums
+change only on ``valid``). ``tag_valid`` shifts in zeros during COARSE, and
+its first set bit comes from the first PASS cycle, where the count is 0 in
+both designs. No request, energy, candidate or output differs.
+
+``u_pilot.product_valid`` never reset. The designs can differ only after a
+reset that meets ``product_valid`` at 1. Every other register of the head
+pipeline still resets (``taken_valid`` and ``out_valid`` to 0, ``product_k``,
+``product_data`` and the flags to 0), and ``advance`` resets to 1. At the
+first edge of the chain clock after the reset (the next chain start,
+or at once in test mode, where the gate is open) the stale bit moves to
+``out_valid`` with k = 0, zero y, h and g and no last, end or final flag, and
+``product_valid`` follows ``taken_valid`` again. That item is a pilot (k mod
+4 = 0), so the output stage drops it. Its slope g is zero, so it adds to the
+canceller's window the same zero term as an empty position, and
+``stream_end`` needs ``out_end``. The item leaves the chain during the 523
+cycles of the next estimate, in which nothing else enters and ``advance``
+stays high because the output holds nothing, so it never shares a window
+with a real item. No port differs.
 
 From a random start the registers hold arbitrary values until the reset
 pins have passed both synchronizers, two edges of each clock. The bench
@@ -410,22 +496,156 @@ has 20 dB of signal to noise, and the packet 6 dB below its noise is found
 but not decoded (69% errors). Both are there for bit-exact comparison at
 their corners, not for the error rate.
 
+Clock gates and test mode
+-------------------------
+
+The sequencer idles the sync, the resampler, the transform engine and the
+chain by closing their clock gates, and the sync's correlator clocks its
+sample history only on the sample strobe. Every one of the five gates opens
+in test mode and in scan shift, where its test enable is ``test_mode_i`` or
+``scan_en_i``. Sign-off accepts only a bench that stays at the ports (its
+design check fails a hierarchical reference or a ``bind``), and its mutation
+run simulates a flattened copy of the RTL without assertions. The gates are
+therefore checked in two ways: at the ports by the ``test_mode`` run, and
+inside the design by checks that are bound into the top outside sign-off.
+
+With ``test_mode_i`` high the history clock runs at every core edge, so the
+history holds each sample four times and the preamble no longer correlates.
+The ``test_mode`` run feeds the first workload packet at the replay rate
+with ``test_mode_i`` high and ``scan_en_i`` low, and 2,000 cycles after the
+decision sample expects ``STATUS`` armed and not busy and ``PACKETS`` zero.
+A gate that follows its enable in test mode lets the packet be found. A core
+reset then clears the sync, and the same packet is fed in functional mode
+and compared bit-exactly. The plusarg ``+shift`` adds the packet with
+``scan_en_i`` high, with and without ``test_mode_i``. That variant is not in
+the sign-off list, because the final netlist shifts its scan chains while
+``scan_en_i`` is high. Shifting through the stitched chains at 40 ns is
+covered by the scan check (layout and netlist checks, section "Scan
+shift").
+
+The run ends with the read enables of the channel banks. ``bist_rdata_o``
+shows the read register of the selected bank, which keeps the word of the
+bank's last read until its next read (interface specification, section
+"BIST access"). In the first block of a packet the pilot estimator reads
+word 255 of CH0 and of CH1 last, at the end of its estimate, and then only
+writes the two banks until its stream starts. The run writes a pattern to
+word 255 of each bank through BIST and reads it back, feeds the packet
+again, gives a core pulse in test mode 28 cycles before the cycle in which
+the packet's first soft symbol came in the functional pass, and then opens
+BIST and selects each bank with no access. ``bist_rdata_o`` must show each
+bank's pattern. A read enable held high makes every write pass through to
+the bank's output, which then shows the last estimate written instead.
+Sweeps of the pulse with ``+channel_gap=N`` (8 to 90 cycles before the first
+symbol with CH0 alone, then 18 to 36 with both banks) put the gap at 24 to 31
+cycles for CH0 and 25 to 30 for CH1. A change of the latency of the pilot
+estimator or the chain moves the gap and fails the run until the distance is
+measured again.
+
+``make bench-gates`` builds the bench with ``tests/bench/clock_gate_checks.sv``
+bound into the top and runs the twelve runs and ``test_mode`` with
+``+shift``. The checks compare the gated clocks of the four units and of
+the sync history with the units' own handshakes and with the test pins, and
+end the run with an error in two cases:
+
+* a gated clock gives no rising edge in a core cycle for which
+  ``test_mode_i`` or ``scan_en_i`` was high at both falling edges around it
+* a unit's gated clock rises, outside resets, test mode and the three
+  cycles after them, in a cycle in which the unit is not busy, was not busy
+  in the five cycles before and does not become busy in the next
+
+.. list-table:: Busy units for the clock-gate checks
+   :header-rows: 1
+
+   * - unit
+     - busy
+   * - sync
+     - while ``search`` is high
+   * - resampler
+     - from ``resamp_start`` to ``resamp_done``
+   * - transform engine
+     - from ``search_start`` to ``search_done`` and from ``fft_start`` to
+       ``fft_done``
+   * - chain
+     - from ``pilot_start`` to ``pilot_done``, and while a started block has
+       not given its ``block_end``
+
+The five cycles cover the three cycles that an enable stays high after its
+unit, the enable register itself and, for the chain, the registered count of
+blocks in flight.
+
+``make bench-faults`` shows that each of these checks fails on a fault. It
+writes a copy of the RTL with one hand-made change (``tests/bench/faults.py``)
+for each entry, builds the bench with or without the bound checks, and
+expects the named run to fail. It runs ``bench-gates`` first, so the same
+runs are seen to pass without the fault.
+
+.. list-table:: Faults of ``make bench-faults`` (on commit cba226b, build folder build/verif/bench)
+   :header-rows: 1
+
+   * - fault
+     - bench
+     - run
+     - first error
+   * - resampler gate's enable tied to 1 (as the surviving mutant)
+     - with the bound checks
+     - workload
+     - resampler clock running while the sequencer idles it (at 172 ns)
+   * - ``test_mode_i`` taken out of the gates' test enable (as the caught
+       mutant)
+     - sign-off bench
+     - test_mode
+     - test_mode_i 1 scan_en_i 0: ``STATUS`` 0x00000002 after a packet
+   * - the same
+     - with the bound checks
+     - test_mode
+     - resampler clock stopped with test_mode_i 1 and scan_en_i 0
+   * - ``scan_en_i`` taken out of the gates' test enable
+     - sign-off bench
+     - test_mode with ``+shift``
+     - test_mode_i 0 scan_en_i 1: ``STATUS`` 0x00000002 after a packet
+   * - the same
+     - with the bound checks
+     - test_mode with ``+shift``
+     - resampler clock stopped with test_mode_i 0 and scan_en_i 1
+   * - history gate's test enable tied to 0
+     - sign-off bench
+     - test_mode
+     - test_mode_i 1 scan_en_i 0: ``STATUS`` 0x00000002 after a packet
+   * - CH0's read enable tied to 1
+     - sign-off bench
+     - test_mode
+     - ``bist_rdata_o`` 0x0148fe9600000000 for CH0, its last read
+       0x5a0fc3a50ff096e1
+   * - CH1's read enable tied to 1
+     - sign-off bench
+     - test_mode
+     - ``bist_rdata_o`` 0x012dfe9500000000 for CH1, its last read
+       0x3c96a55ae1870ff0
+
+Without a fault the same build passes all thirteen runs of ``make
+bench-gates``. A ``STATUS`` of 0x00000002 is busy and no longer armed: the
+packet was found.
+
 Not covered
 -----------
 
-Scan shift is not exercised by the bench. Test mode is used only with
+Scan shift is not exercised by the sign-off bench. Test mode is used with
 ``scan_en_i`` low and the functional clocks, for the reset pulses of the
-resets run. The interface specification states that test mode bypasses the
-reset synchronizers, but its table of modes lists only functional and scan
-shift, so this combination is taken from the port and reset sections. Three
-kinds of change cannot be seen at the ports in functional operation: a
-clock-gate enable held on, a clock gate's test enable held off, and a read
-enable of a single-port bank held on where the bank's output is only used
-at the read latency. The bench does not force them into view (see the
-survivors above). The simulator's
-runs start from unknown values rather than random ones, because a random
-start is a tool option. A W1C in the exact cycle of an event is approached
-by clearing the bit while refused BIST requests keep coming, not placed on
-the cycle. ``soft_valid_o`` not depending on ``soft_ready_i`` in the same
+resets and test_mode runs and for the packet of the test_mode run.
+``scan_en_i`` rises only in the ``+shift`` variant, on the RTL, which has no
+scan chains, so the shift clock of 25 MHz is not simulated either. The
+interface specification states that test mode bypasses the reset
+synchronizers and opens the clock gates, but its table of modes lists only
+functional and scan shift, so this combination is taken from the port and
+reset sections. A clock-gate enable held on cannot be seen at the ports at
+all, because the idle unit's registers keep their values with the clock
+running. Only the bound checks of ``make bench-gates`` see it, and neither
+sign-off nor continuous integration runs them. A read enable held high is
+tested for the channel banks, not for the packet buffer's banks. The
+test_mode run has not yet been run on the synthesized or the final netlist.
+The simulator's runs start from unknown values rather than random ones,
+because a random start is a tool option. A W1C in the exact cycle of an
+event is approached by clearing the bit while refused BIST requests keep
+coming, not placed on the cycle. ``soft_valid_o`` not depending on ``soft_ready_i`` in the same
 cycle is not checked. The expected symbols follow the unit models, so
 ``make cases`` must be run again whenever a unit model changes.

@@ -31,9 +31,10 @@ BENCH_RUNS := \
 	+test=levels \
 	+test=echoes \
 	+test=arming \
-	+test=doppler
+	+test=doppler \
+	+test=test_mode
 
-.PHONY: bench bench-verilator bench-stages cases
+.PHONY: bench bench-verilator bench-stages bench-gates bench-faults cases
 
 bench:
 	@mkdir -p $(BENCH_BUILD)/sim
@@ -52,27 +53,78 @@ bench:
 	done; \
 	exit $$status
 
+BENCH_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --threads 1 \
+	--top-module $(BENCH_TOP) +define+FUNCTIONAL --timescale 1ns/1ps
+
+# runs on one Verilator build: $(call bench_runs,FOLDER,RUNS)
+bench_runs = status=0; \
+	for run in $(2); do \
+		name=$$(echo $$run | sed 's/^+test=//; s/,+shift/_shift/; s/,.*//'); \
+		args=$$(echo $$run | sed 's/,/ /g'); \
+		start=$$(date +%s.%N); \
+		$(1)/obj/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > $(1)/$$name.log 2> $(1)/$$name.err; \
+		code=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$code -eq 0 ] && [ "$$(grep -v "^- " $(1)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "PASS $$name ($$seconds s)"; \
+		else \
+			echo "FAIL $$name ($$seconds s, log in $(1)/$$name.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 # Verilator as sign-off runs it: one build, then every run from the repository root
 bench-verilator:
 	@mkdir -p $(BENCH_BUILD)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --threads 1 \
-		--top-module $(BENCH_TOP) +define+FUNCTIONAL --timescale 1ns/1ps \
-		-Mdir $(BENCH_BUILD)/verilator/obj \
+	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/verilator/obj \
 		$(BENCH_FILES) rtl/frangipani_drx.sv $(BENCH_RTL) $(BENCH_MODELS) \
 		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/verilator/build.log; exit 1)
+	@$(call bench_runs,$(BENCH_BUILD)/verilator,$(BENCH_RUNS))
+
+# the same runs with the clock-gate checks bound into the top, and the test
+# mode run with scan shift added; sign-off takes no bench that reaches inside
+# the design, so these stay out of design.json
+BENCH_GATE_CHECKS := tests/bench/clock_gate_checks.sv
+BENCH_GATE_RUNS := $(BENCH_RUNS) +test=test_mode,+shift
+
+bench-gates:
+	@mkdir -p $(BENCH_BUILD)/gates
+	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/gates/obj \
+		$(BENCH_FILES) $(BENCH_GATE_CHECKS) rtl/frangipani_drx.sv $(BENCH_RTL) $(BENCH_MODELS) \
+		> $(BENCH_BUILD)/gates/build.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/gates/build.log; exit 1)
+	@$(call bench_runs,$(BENCH_BUILD)/gates,$(BENCH_GATE_RUNS))
+
+# hand-made faults from tests/bench/faults.py, each on its own copy of the RTL,
+# built with the bench alone or with the clock-gate checks; the run named with
+# each must fail
+BENCH_FAULTS := \
+	resamp_gate_open:gates:+test=workload \
+	test_mode_dropped:bench:+test=test_mode \
+	test_mode_dropped:gates:+test=test_mode \
+	scan_en_dropped:bench:+test=test_mode,+shift \
+	scan_en_dropped:gates:+test=test_mode,+shift \
+	history_test_enable_off:bench:+test=test_mode \
+	ch0_read_enable_on:bench:+test=test_mode \
+	ch1_read_enable_on:bench:+test=test_mode
+
+bench-faults: bench-gates
 	@status=0; \
-	for run in $(BENCH_RUNS); do \
-		name=$$(echo $$run | sed 's/^+test=//; s/,.*//'); \
-		args=$$(echo $$run | sed 's/,/ /g'); \
-		start=$$(date +%s.%N); \
-		$(BENCH_BUILD)/verilator/obj/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) \
-			> $(BENCH_BUILD)/verilator/$$name.log 2> $(BENCH_BUILD)/verilator/$$name.err; \
+	for entry in $(BENCH_FAULTS); do \
+		fault=$${entry%%:*}; rest=$${entry#*:}; kind=$${rest%%:*}; run=$${rest#*:}; \
+		dir=$(BENCH_BUILD)/faults/$$fault-$$kind; \
+		mkdir -p $$dir; \
+		python3 tests/bench/faults.py $$fault rtl $$dir/rtl || exit 1; \
+		checks=; if [ $$kind = gates ]; then checks=$(BENCH_GATE_CHECKS); fi; \
+		if ! $(BENCH_VERILATOR) -Mdir $$dir/obj $(BENCH_FILES) $$checks $$dir/rtl/*.sv $(BENCH_MODELS) \
+			> $$dir/build.log 2>&1; then \
+			echo "FAIL $$fault: no build (log in $$dir/build.log)"; status=1; continue; \
+		fi; \
+		$$dir/obj/V$(BENCH_TOP) $$(echo $$run | sed 's/,/ /g') +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1; \
 		code=$$?; \
-		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		if [ $$code -eq 0 ] && [ "$$(grep -v "^- " $(BENCH_BUILD)/verilator/$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
-			echo "PASS $$name ($$seconds s)"; \
+		if [ $$code -eq 0 ] && [ "$$(grep -v "^- " $$dir/run.log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "FAIL $$fault ($$kind): $$run passes"; status=1; \
 		else \
-			echo "FAIL $$name ($$seconds s, log in $(BENCH_BUILD)/verilator/$$name.log)"; status=1; \
+			echo "PASS $$fault ($$kind): $$run fails, $$(grep -m 1 -E '^ERROR|%Error' $$dir/run.log)"; \
 		fi; \
 	done; \
 	exit $$status

@@ -446,6 +446,7 @@ module frangipani_drx_tb;
     int lasts_seen = 0;
     longint done_cycle[MAX_PACKETS];
     longint peak_cycle[MAX_PACKETS];
+    longint first_symbol_cycle;
     int stall_percent = 0;
     bit long_stalls = 1'b0;
     bit sink_on = 1'b1;
@@ -509,6 +510,7 @@ module frangipani_drx_tb;
                                $signed(want[19:10]), $signed(want[9:0]), want[23:20], want[24]));
             end
         end
+        if (symbol_index == 0) first_symbol_cycle = core_cycle;
         symbol_index++;
         if (soft_last_o) begin
             lasts_seen++;
@@ -1432,6 +1434,123 @@ module frangipani_drx_tb;
         @(negedge clk_core);
     endtask
 
+    // in test mode every clock gate is open, so the sync's history shifts at
+    // every core edge instead of once a sample and holds each sample four
+    // times over; the preamble no longer matches and a packet fed in test mode
+    // must not be found. +shift adds scan_en_i high with and without
+    // test_mode_i, which only the RTL can take, because the final netlist
+    // shifts its scan chains then.
+    task automatic test_test_mode();
+        logic [31:0] status;
+        int symbols_wanted = symbol_count;
+        int last_mode = $test$plusargs("shift") ? 3 : 1;
+        start_run();
+        arm();
+        symbol_count = 0;
+
+        for (int mode = 1; mode <= last_mode; mode++) begin
+            @(negedge clk_core);
+            test_mode_i = mode[0];
+            scan_en_i = mode[1];
+            next_slot = core_cycle;
+            for (int index = 0; index < post_sample(0) + 2; index++) begin
+                strobe(samples[index], REPLAY_SPACING);
+            end
+            repeat (2000) @(negedge clk_core);
+            axi_read(STATUS, status);
+            if (status[1:0] !== 2'b01) begin
+                fail($sformatf("test_mode_i %b scan_en_i %b: STATUS 0x%08h after a packet, still armed and not busy expected",
+                               test_mode_i, scan_en_i, status));
+            end
+            expect_register(PACKETS, 0, $sformatf("PACKETS with test_mode_i %b scan_en_i %b",
+                                                  test_mode_i, scan_en_i));
+            @(negedge clk_core);
+            test_mode_i = 1'b0;
+            scan_en_i = 1'b0;
+            reset_core(CORE_RESET_MIN);
+            repeat (8) @(negedge clk_core);
+        end
+
+        // functional again, one packet bit-exact
+        symbol_count = symbols_wanted;
+        packet_count = 1;
+        fork
+            register_watcher();
+        join_none
+        next_slot = core_cycle;
+        feed(0, post_sample(0) + 2);
+        wait_packet(0);
+        wait (registers_checked == 1);
+        check_counters(1, 0, 0, packet_word(0, 7));
+
+        channel_words_after_estimate(first_symbol_cycle - peak_cycle[0]);
+    endtask
+
+    // bist_rdata_o keeps the word of a bank's last read until its next read,
+    // and the pilot estimator's first block reads word 255 of CH0 and CH1 last
+    // at the end of its estimate and then only writes them until its stream
+    // starts; a core pulse in that gap must leave the words that BIST wrote
+    // there on the output. A sweep put the gap at 24 to 31 cycles before the
+    // packet's first soft symbol for CH0 and 25 to 30 for CH1, and
+    // +channel_gap=N moves the pulse for another sweep.
+    int channel_gap = 28;
+
+    task automatic channel_words_after_estimate(input longint first_symbol_lead);
+        logic [63:0] data;
+        logic [63:0] pattern[2] = '{64'h5a0f_c3a5_0ff0_96e1, 64'h3c96_a55a_e187_0ff0};
+        longint peak;
+        void'($value$plusargs("channel_gap=%d", channel_gap));
+
+        // the words, written and read once through BIST
+        disarm_and_wait_idle();
+        bist_port_b_i = 1'b0;
+        bist_open(1'b1);
+        for (int bank = 0; bank < 2; bank++) begin
+            bist_access(4'(8 + bank), 1'b0, 1'b1, 9'd255, pattern[bank], data);
+            bist_access(4'(8 + bank), 1'b0, 1'b0, 9'd255, '0, data);
+            if (data !== pattern[bank]) begin
+                fail($sformatf("CH%0d word 255 reads 0x%016h after BIST wrote it", bank, data));
+            end
+        end
+        bist_close();
+
+        // the packet again from a core reset, with the pulse in the gap
+        sink_on = 1'b0;
+        reset_core(CORE_RESET_MIN);
+        repeat (8) @(negedge clk_core);
+        arm();
+        next_slot = core_cycle;
+        peak = 0;
+        for (int index = 0; index < post_sample(0) + 2; index++) begin
+            if (index == post_sample(0)) begin
+                while (core_cycle < next_slot) @(negedge clk_core);
+                peak = core_cycle;
+            end
+            strobe(samples[index], REPLAY_SPACING);
+        end
+        while (core_cycle < peak + first_symbol_lead - channel_gap) @(negedge clk_core);
+        test_mode_i = 1'b1;
+        core_pulse_between_edges();
+        repeat (2) @(negedge clk_core);
+        test_mode_i = 1'b0;
+        if (soft_valid_o !== 1'b0) fail("a soft symbol came before the core pulse in the channel bank gap");
+
+        // each bank selected again, with no access
+        disarm_and_wait_idle();
+        bist_open(1'b1);
+        for (int bank = 0; bank < 2; bank++) begin
+            bist_sel_i = 4'(8 + bank);
+            repeat (8) @(negedge clk_core);
+            if (bist_rdata_o !== pattern[bank]) begin
+                fail($sformatf("bist_rdata_o 0x%016h for CH%0d after a core pulse %0d cycles before the first symbol, its last read 0x%016h",
+                               bist_rdata_o, bank, channel_gap, pattern[bank]));
+            end
+        end
+        bist_close();
+        held_valid = 1'b0;
+        sink_on = 1'b1;
+    endtask
+
     // from a random start the registers are arbitrary until the reset pins have
     // passed both synchronizers, so the design's assertions wait for that
     initial begin
@@ -1447,7 +1566,8 @@ module frangipani_drx_tb;
         void'($urandom(seed));
         case_name = test_name;
         if (test_name == "stalls" || test_name == "bist" || test_name == "registers"
-            || test_name == "resets" || test_name == "reset_cycles" || test_name == "passthrough") begin
+            || test_name == "resets" || test_name == "reset_cycles" || test_name == "passthrough"
+            || test_name == "test_mode") begin
             case_name = "workload";
         end
         void'($value$plusargs("case=%s", case_name));
@@ -1463,6 +1583,7 @@ module frangipani_drx_tb;
             "reset_cycles": test_reset_cycles();
             "passthrough": test_passthrough();
             "bist": test_bist();
+            "test_mode": test_test_mode();
             "levels", "echoes", "arming", "doppler": run_stream();
             default: fail({"unknown test ", test_name});
         endcase

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Write a copy of the RTL with one hand-made fault, for the negative runs of the bench checks."""
+
+import argparse
+import pathlib
+import shutil
+import sys
+
+# name: (file, text in the RTL, replacement); each text must occur exactly once
+FAULTS = {
+    "resamp_gate_open": (
+        "frangipani_drx.sv",
+        ".enable      (resamp_clock_en),",
+        ".enable      (1'b1),",
+    ),
+    "test_mode_dropped": (
+        "frangipani_drx.sv",
+        "assign test_enable = test_mode_i | scan_en_i;",
+        "assign test_enable = 1'b0 | scan_en_i;",
+    ),
+    "scan_en_dropped": (
+        "frangipani_drx.sv",
+        "assign test_enable = test_mode_i | scan_en_i;",
+        "assign test_enable = test_mode_i | 1'b0;",
+    ),
+    "ch0_read_enable_on": (
+        "drx_chmem.sv",
+        ".ren       (ren_q[0]),",
+        ".ren       (1'b1),",
+    ),
+    "ch1_read_enable_on": (
+        "drx_chmem.sv",
+        ".ren       (ren_q[1]),",
+        ".ren       (1'b1),",
+    ),
+    "history_test_enable_off": (
+        "drx_sync_corr.sv",
+        ".enable      (in_valid),\n        .test_enable (test_enable),",
+        ".enable      (in_valid),\n        .test_enable (1'b0),",
+    ),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("rtl", type=pathlib.Path)
+    parser.add_argument("out", type=pathlib.Path)
+    args = parser.parse_args()
+
+    name, text, replacement = FAULTS[args.fault]
+    shutil.rmtree(args.out, ignore_errors=True)
+    shutil.copytree(args.rtl, args.out)
+    path = args.out / name
+    source = path.read_text()
+    if source.count(text) != 1:
+        sys.exit(f"fault {args.fault}: {text!r} occurs {source.count(text)} times in {path}")
+    path.write_text(source.replace(text, replacement))
+
+
+if __name__ == "__main__":
+    main()
