@@ -27,6 +27,7 @@ step() {
 placed_def=build/flow/results/ihp-sg13g2/frangipani_drx/base/3_place.def
 
 step units make unit-sync unit-resamp unit-fft unit-chain unit-seq unit-fabric
+step bench-faults make bench-faults
 step signoff make signoff
 step equiv make equiv
 step early signoff run signoff/frangipani_drx.toml --early "$placed_def" --out build/ci/early -j 8
