@@ -68,8 +68,17 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk $(RESULTS)/1_2_yosys.v
 
 # the check must catch a flipped buffer bank, signal routing raised to
-# TopMetal2 and a core wider than the outline for the cell area
+# TopMetal2, a core wider than the outline for the cell area, and the
+# transform banks and channel pair moved back against the east edge and each
+# other
 check-floorplan-negative:
+	awk 'NR == FNR { if ($$1 == "DIEAREA") right = $$7 - 10080; next } \
+		$$2 ~ /^u_fdmem\.u_bank[01]\.u_macro$$/ { $$7 = right - 685490 } \
+		$$2 ~ /^u_chmem\.u_bank[01]\.u_macro$$/ { $$7 = int((right - 685490 - 784480 - 10080) / 480) * 480 + 10080 } \
+		{ print }' $(RESULTS)/3_place.def $(RESULTS)/3_place.def > $(FLOW_DIR)/banks_abutting.def
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/banks_abutting.def flow/config.mk $(RESULTS)/1_2_yosys.v > $(FLOW_DIR)/banks_abutting.txt; \
+		test $$? -eq 1 && grep "u_fdmem.u_bank0 stands 0.00 um short of the east edge" $(FLOW_DIR)/banks_abutting.txt \
+		&& grep "the channel pair ends at 2508.64, band F starts at 2508.91" $(FLOW_DIR)/banks_abutting.txt
 	sed -e '/ u_pbuf.u_bank0.u_macro /s/) N ;/) FS ;/' $(RESULTS)/3_place.def > $(FLOW_DIR)/flipped_bank.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/flipped_bank.def flow/config.mk $(RESULTS)/1_2_yosys.v > $(FLOW_DIR)/flipped_bank.txt; \
 		test $$? -eq 1 && grep "u_pbuf.u_bank0 is FS" $(FLOW_DIR)/flipped_bank.txt
@@ -113,9 +122,8 @@ grt: cts
 		$(REPORTS)/congestion_post_recover_power.rpt $(FLOW_DIR)/$(DESIGN)_congestion.png > $(REPORTS)/congestion_map.txt
 
 # detailed routing starts only from a global route that nearly meets timing
-# and has no more overflow than accepted here; the gcells where the channel
-# banks meet band F stay over the adjusted capacity with every layout tried
-GRT_ACCEPTED_OVERFLOW ?= 20
+# and has no gcell over the adjusted capacity
+GRT_ACCEPTED_OVERFLOW ?= 0
 
 check-grt: grt
 	$(PYTHON) scripts/check_flow.py --stage grt --accept $(GRT_ACCEPTED_OVERFLOW) $(FLOW_DIR)

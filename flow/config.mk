@@ -36,7 +36,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/macros.tcl
 export MACRO_HALO = 40
 export MACRO_PLACE_HALO = 40 40
 export BUFFER_CHANNEL = 40
-export MACRO_BAND_F = 520
+export MACRO_BAND_F = 600
+# routing gap beside the transform banks, toward the east edge and toward the
+# channel pair, three gcells of global routing
+export MACRO_GAP_F = 21.6
 export MACRO_BAND_C = 200
 export POST_MACRO_PLACE_TCL = $(FLOW_SOURCE)/pins.tcl
 export TAPCELL_TCL = $(FLOW_SOURCE)/rows.tcl

@@ -167,7 +167,15 @@ def main(argv):
         worst = np.maximum(worst, ratio)
         print(f"{layer} {resource} {demand} {100 * ratio.max():.0f} {100 * ratio[band].max():.0f}")
 
-    overflow = read_overflow(report_path, die, size, shape)
+    # no report means no overflow only where the log's last total reads zero
+    if os.path.isfile(report_path):
+        overflow = read_overflow(report_path, die, size, shape)
+    else:
+        totals = re.findall(r"^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)", open(log_path).read(), re.M)
+        if not totals or totals[-1] != ("0", "0", "0"):
+            print(f"{report_path} is missing and the router's log reports overflow")
+            return 1
+        overflow = np.zeros(shape, dtype=bool)
     rgb = colour(np.minimum(worst, 1.0))
     rgb[overflow] = (230, 40, 230)
     for x1, y1, x2, y2 in outlines:

@@ -14,9 +14,9 @@ proc box {inst} {
     list [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]
 }
 
-# longest stretch of an edge that no macro within a halo of it shadows, less
-# a clearance at each end
-proc free_span {edge clearance} {
+# longest stretch of an edge that no macro within a halo of it shadows, or the
+# first one from the south or west end, less a clearance at each end
+proc free_span {edge clearance {pick longest}} {
     lassign $::core_box left bottom right top
     set halo $::env(MACRO_HALO)
     if {$edge in {west east}} {
@@ -42,21 +42,29 @@ proc free_span {edge clearance} {
         set high [expr {$from - $clearance}]
         if {$high - $low > [lindex $best 1] - [lindex $best 0]} {
             set best [list $low $high]
+            if {$pick eq "first"} {
+                return $best
+            }
         }
         set reach [expr {max($reach, $to)}]
     }
     return $best
 }
 
-# edge, span, layers, ports in order
+# interface, edge, span, layers, ports in order
+# the soft symbols leave south of FD1, beside the canceller, which the output
+# stage follows; from band F their wires ran up the east edge past FD1, where
+# global routing overflowed
 set interfaces [list \
-    west [free_span west $::env(MACRO_HALO)] {Metal3} \
+    west west [free_span west $::env(MACRO_HALO)] {Metal3} \
         {pt_data_i* pt_valid_i pt_credit_o clk_core clk_fabric rst_core_n rst_fabric_n smp_valid_i smp_re_i* smp_im_i*} \
-    east [free_span east $::env(MACRO_HALO)] {Metal3} \
-        {pt_data_o* pt_valid_o pt_credit_i soft_valid_o soft_ready_i soft_last_o soft_exp_o* soft_re_o* soft_im_o*} \
-    north [free_span north 4] {Metal2 Metal4} \
+    east east [free_span east $::env(MACRO_HALO)] {Metal3} \
+        {pt_data_o* pt_valid_o pt_credit_i} \
+    soft east [free_span east $::env(MACRO_HALO) first] {Metal3} \
+        {soft_valid_o soft_ready_i soft_last_o soft_exp_o* soft_re_o* soft_im_o*} \
+    north north [free_span north 4] {Metal2 Metal4} \
         {axi_aw* axi_w* axi_b* axi_ar* axi_r* irq_o} \
-    south [free_span south 4] {Metal2 Metal4} \
+    south south [free_span south 4] {Metal2 Metal4} \
         {scan_en_i test_mode_i scan_in_i* scan_out_o* bist_*} \
 ]
 
@@ -88,9 +96,9 @@ proc bit_order {name} {
 
 set taken {}
 set plan {}
-foreach {edge span layers patterns} $interfaces {
+foreach {name edge span layers patterns} $interfaces {
     lassign [ports_matching $patterns $taken] ports taken
-    dict set plan $edge [list $span $layers $ports]
+    dict set plan $name [list $edge $span $layers $ports]
 }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -103,8 +111,8 @@ foreach bterm [$block getBTerms] {
 # and snapped to the tracks that run across the edge
 set track 0.48
 set row_track 0.42
-dict for {edge entry} $plan {
-    lassign $entry span layers ports
+dict for {name entry} $plan {
+    lassign $entry edge span layers ports
     lassign $span low high
     set count [llength $ports]
     set pitch [expr {($high - $low) / $count}]
@@ -125,13 +133,13 @@ dict for {edge entry} $plan {
         place_pin -pin_name [plain_name $bterm] -layer $layer -location $location -force_to_die_boundary
         incr index
     }
-    utl::info FLW 905 [format "%s edge: %d ports on %s, pitch %.2f um" $edge $count [join $layers { and }] $pitch]
+    utl::info FLW 905 [format "%s ports, %s edge: %d on %s, pitch %.2f um" $name $edge $count [join $layers { and }] $pitch]
 }
 
 # check each port against its edge and layer
 set misplaced 0
-dict for {edge entry} $plan {
-    lassign $entry span layers ports
+dict for {name entry} $plan {
+    lassign $entry edge span layers ports
     lassign $span low high
     foreach bterm $ports {
         set pin [lindex [$bterm getBPins] 0]

@@ -24,8 +24,11 @@ FORBIDDEN_LAYER = "TopMetal2"
 WIDE_LINE = 5.0
 WIDE_SPACING = 5.0
 TOLERANCE = 0.5
+# least gap on each side of the transform banks, one gcell of global routing
+BAND_F_GAP = 7.2
 
-# role, edges it is flush with, orientation in DEF terms (N is R0, FS is MX)
+# role, edges it is flush with or bay (a gap short of the east edge),
+# orientation in DEF terms (N is R0, FS is MX)
 MACROS = {
     "u_pbuf.u_bank0": ("north west", "N"),
     "u_pbuf.u_bank1": ("north", "N"),
@@ -33,18 +36,22 @@ MACROS = {
     "u_pbuf.u_bank3": ("south west", "FS"),
     "u_pbuf.u_bank4": ("south", "FS"),
     "u_pbuf.u_bank5": ("south", "FS"),
-    "u_fdmem.u_bank0": ("east", "N"),
-    "u_fdmem.u_bank1": ("east", "FS"),
+    "u_fdmem.u_bank0": ("bay", "N"),
+    "u_fdmem.u_bank1": ("bay", "FS"),
     "u_chmem.u_bank0": ("", "N"),
     "u_chmem.u_bank1": ("", "FS"),
 }
 
-# edge, layers, port patterns
+# edge, span, layers, port patterns
+# the soft symbols leave on the east edge south of FD1, beside the output
+# stage; on band F their wires ran up the east edge past FD1 and overflowed
+# there in global routing
 PINS = [
-    ("west", {"Metal3"}, ["clk_*", "rst_*", "smp_*", "pt_data_i*", "pt_valid_i", "pt_credit_o"]),
-    ("east", {"Metal3"}, ["soft_*", "pt_data_o*", "pt_valid_o", "pt_credit_i"]),
-    ("north", {"Metal2", "Metal4"}, ["axi_*", "irq_o"]),
-    ("south", {"Metal2", "Metal4"}, ["scan_*", "test_mode_i", "bist_*"]),
+    ("west", "west", {"Metal3"}, ["clk_*", "rst_*", "smp_*", "pt_data_i*", "pt_valid_i", "pt_credit_o"]),
+    ("east", "south of FD1", {"Metal3"}, ["soft_*"]),
+    ("east", "band F", {"Metal3"}, ["pt_data_o*", "pt_valid_o", "pt_credit_i"]),
+    ("north", "north", {"Metal2", "Metal4"}, ["axi_*", "irq_o"]),
+    ("south", "south", {"Metal2", "Metal4"}, ["scan_*", "test_mode_i", "bist_*"]),
 ]
 
 PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbpq?_\d$")
@@ -201,6 +208,13 @@ def main(argv):
     # macros: edges, orientation, bands
     halo = float(settings.get("MACRO_HALO", 0))
     check(halo >= HALO - TOLERANCE, f"MACRO_HALO is {halo}, the halo target is {HALO} um")
+    # the transform banks stand a gap short of the east edge and the channel
+    # pair a gap west of them; against the edge and against each other, the
+    # banks' corners left the wires between band F and the logic north of FD0
+    # and of the pair a gcell column half covered by a bank, which global
+    # routing left over capacity
+    bay_gap = float(settings.get("MACRO_GAP_F", -1))
+    check(bay_gap >= BAND_F_GAP, f"MACRO_GAP_F is {settings.get('MACRO_GAP_F')}, the least gap is {BAND_F_GAP} um")
     found = {}
     for role, (edges, orient) in MACROS.items():
         names = [n for n in macros if n.startswith(role + ".")]
@@ -216,6 +230,9 @@ def main(argv):
             check(abs(y1 - bottom) < TOLERANCE, f"{role} is not in the south row (bottom at {y1:.2f}, core bottom {bottom:.2f})")
         if "east" in edges:
             check(abs(x2 - right) < TOLERANCE, f"{role} is not flush east ({x2:.2f} against {right:.2f})")
+        if "bay" in edges:
+            check(abs(right - x2 - bay_gap) < TOLERANCE,
+                  f"{role} stands {right - x2:.2f} um short of the east edge, the gap is {bay_gap} um")
         if "west" in edges:
             check(abs(x1 - left) < TOLERANCE, f"{role} is not flush west ({x1:.2f} against {left:.2f})")
     if len(found) == len(MACROS):
@@ -235,8 +252,8 @@ def main(argv):
         check(abs(ch0[0] - ch1[0]) < TOLERANCE and ch1[3] < ch0[1], "CH0 and CH1 are not a stacked pair")
         band = ch0[1] - ch1[3]
         check(abs(band - float(settings.get("MACRO_BAND_C", 0))) < 1.0, f"band C is {band:.2f} um")
-        check(-SITE_WIDTH - TOLERANCE < fd0[0] - ch0[2] < TOLERANCE,
-              f"the channel pair ends at {ch0[2]:.2f}, band F starts at {fd0[0]:.2f}")
+        check(bay_gap - TOLERANCE < fd0[0] - ch0[2] < bay_gap + SITE_WIDTH + TOLERANCE,
+              f"the channel pair ends at {ch0[2]:.2f}, band F starts at {fd0[0]:.2f}, the gap is {bay_gap} um")
         check(fd1[3] <= ch1[1] and ch0[3] <= fd0[1], "the channel pair reaches beyond band F")
         check(pb[0][1] - ch0[3] >= 2 * HALO - TOLERANCE and ch1[1] - pb[3][3] >= 2 * HALO - TOLERANCE,
               "the channel pair leaves less than two halos to a buffer row")
@@ -269,12 +286,13 @@ def main(argv):
     if len(found) == len(MACROS):
         spans = {
             "west": (found["u_pbuf.u_bank3"][3], found["u_pbuf.u_bank0"][1]),
-            "east": (found["u_fdmem.u_bank1"][3], found["u_fdmem.u_bank0"][1]),
+            "band F": (found["u_fdmem.u_bank1"][3], found["u_fdmem.u_bank0"][1]),
+            "south of FD1": (bottom, found["u_fdmem.u_bank1"][1]),
             "north": (found["u_pbuf.u_bank2"][2], right),
             "south": (found["u_pbuf.u_bank5"][2], right),
         }
     assigned = set()
-    for edge, layers, patterns in PINS:
+    for edge, span, layers, patterns in PINS:
         for name, (layer, x, y) in layout["pins"].items():
             base = name.split("[")[0]
             if name in assigned or not any(fnmatch.fnmatchcase(base, p) for p in patterns):
@@ -286,9 +304,9 @@ def main(argv):
             on_edge = {"west": abs(x - die_left) < 1, "east": abs(x - die_right) < 1,
                        "north": abs(y - die_top) < 1, "south": abs(y - die_bottom) < 1}[edge]
             along = y if edge in ("west", "east") else x
-            low, high = spans.get(edge, (-1e9, 1e9))
+            low, high = spans.get(span, (-1e9, 1e9))
             if not on_edge or not low < along < high:
-                failures.append(f"port {name} at ({x:.2f}, {y:.2f}) is off its {edge} span")
+                failures.append(f"port {name} at ({x:.2f}, {y:.2f}) is off its {edge} span ({span})")
             if layer not in layers:
                 failures.append(f"port {name} is on {layer}, the {edge} edge uses {' and '.join(sorted(layers))}")
     for name in sorted(set(layout["pins"]) - assigned):

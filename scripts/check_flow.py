@@ -143,12 +143,21 @@ def check_logs(paths):
 def check_overflow(logs, reports, accepted):
     # the router's last congestion report lists every gcell still over the
     # adjusted capacity, and its log warns of edges with more wires than tracks
+    # the router writes no report when nothing overflows, so a missing one
+    # counts as empty only where the log's last total reads zero overflow
     text = read(logs / "5_1_grt.log")
-    report = read(reports / "congestion_post_recover_power.rpt")
-    if text is None or report is None:
+    if text is None:
         return
     if "Final congestion report" not in text:
         fail("5_1_grt.log: global routing did not finish")
+        return
+    path = reports / "congestion_post_recover_power.rpt"
+    total = re.findall(r"^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)", text, re.M)
+    if not path.is_file() and total and total[-1] == ("0", "0", "0"):
+        report = ""
+    else:
+        report = read(path)
+    if report is None:
         return
     gcells = len(re.findall(r"^violation type: \w+ congestion", report, re.M))
     beyond = re.findall(r"GRT-1288\].*?(\d+) gcell edges have more wires than free tracks", text)
