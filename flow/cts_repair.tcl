@@ -1,5 +1,8 @@
 source $::env(FLOW_SOURCE)/common.tcl
 
+# chains in the order of the clock tree's leaves
+source $::env(FLOW_SOURCE)/scan_stitch.tcl
+
 # constraints again, with port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)

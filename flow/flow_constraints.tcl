@@ -3,11 +3,10 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
-# scan enable is held at 0 in the functional constraints, which would leave the
-# scan paths out of hold repair, so it is freed for repair alone; its own setup
-# paths belong to shift mode at 40 ns and are left out here
-unset_case_analysis [get_ports scan_en_i]
-set_false_path -setup -from [get_ports scan_en_i]
+# scan_en_i keeps the 0 of the functional constraints, as in sign-off, where
+# it is constant in both modes; the cell views put no condition on the hold
+# check of a scan input, so the scan paths from flop to flop are repaired all
+# the same, and only the enable's own tree is left alone
 
 # the banks get more hold margin than the registers, because the SRAM views'
 # hold times leave little room for the gap between estimate and extraction

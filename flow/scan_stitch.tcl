@@ -105,6 +105,170 @@ proc stripe_order {points} {
     concat [serpentine $west $band 1] [serpentine $east $band 0]
 }
 
+# leaf order
+# once the trees are built, each chain keeps its flops and takes them leaf by
+# leaf in the order of the tree, so that two flops in a row share a leaf or a
+# branch near it; stitched by location alone, one step in eighteen went from
+# one clock gate's subtree to another's, and hold repair buffered the skew
+# between them
+# the leaves are ranked with the southern branches first and again with the
+# northern ones first, so that a chain still goes up the west half of its
+# flops and down the east half and ends beside its ports
+proc rank_leaves {net direction} {
+    set ::rank($direction,[$net getName]) [incr ::ranked($direction)]
+    set branches {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|clkbuf|inv|clkinv|slgcp|lgcp)_} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend branches [list {*}[$inst getLocation] [$out getNet]]
+            }
+        }
+    }
+    set sense [expr {$direction eq "up" ? "-increasing" : "-decreasing"}]
+    foreach branch [lsort -integer $sense -index 1 [lsort -integer -index 0 $branches]] {
+        rank_leaves [lindex $branch 2] $direction
+    }
+}
+
+proc leaf_of {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm GATE_N]
+    }
+    return [[$pin getNet] getName]
+}
+
+# flops grouped by leaf, the groups west of the middle in the upward order of
+# the tree and the others in the downward order, nearest first within a group;
+# the flop given as last keeps its place at the end of the segment
+proc leaf_order {flops x y last} {
+    set groups {}
+    foreach flop $flops {
+        if {$flop ne $last} {
+            dict lappend groups [leaf_of $flop] [list $flop {*}[center $flop]]
+        }
+    }
+    set keyed {}
+    dict for {leaf points} $groups {
+        if {![info exists ::rank(up,$leaf)]} {
+            utl::error FLW 915 "[plain_name [lindex $points 0 0]] hangs on $leaf, which no clock port reaches"
+        }
+        set centre [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        lappend keyed [list $leaf $centre]
+    }
+    set keyed [lsort -real -index 1 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set west [lsort -command {apply {{a b} {expr {$::rank(up,$a) - $::rank(up,$b)}}}} \
+        [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}]]
+    set east [lsort -command {apply {{a b} {expr {$::rank(down,$a) - $::rank(down,$b)}}}} \
+        [lmap entry [lrange $keyed $half end] {lindex $entry 0}]]
+    set order {}
+    foreach leaf [concat $west $east] {
+        set walked [walk [dict get $groups $leaf] $x $y]
+        lappend order {*}$walked
+        lassign [center [lindex $walked end]] x y
+    }
+    if {$last ne ""} {
+        lappend order $last
+    }
+    return $order
+}
+
+proc leaf_changes {flops} {
+    set changes 0
+    foreach first [lrange $flops 0 end-1] second [lrange $flops 1 end] {
+        incr changes [expr {[leaf_of $first] ne [leaf_of $second]}]
+    }
+    return $changes
+}
+
+# repeaters that placement repair put ahead of a scan input and that now
+# drive nothing
+proc prune {name} {
+    set net [$::block findNet $name]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate\w*|inv)_} [[$inst getMaster] getName]]} break
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr ::pruned
+        set net $input
+    }
+}
+
+proc chain_segment {flops net} {
+    foreach flop $flops {
+        set pin [$flop findITerm SCD]
+        lappend ::loose [[$pin getNet] getName]
+        $pin disconnect
+        $pin connect $net
+        set net [output_net $flop Q]
+    }
+    return $net
+}
+
+proc join_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    lappend ::loose [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $net
+}
+
+if {[$::block findInst scan_in_buffer_0] ne "NULL"} {
+    source $::env(FLOW_SOURCE)/scan_def.tcl
+    foreach port {clk_core clk_fabric} {
+        foreach direction {up down} {
+            rank_leaves [[$::block findBTerm $port] getNet] $direction
+        }
+    }
+    set ::loose {}
+    set ::pruned 0
+    set before 0
+    set after 0
+    for {set chain 0} {[$::block findBTerm "scan_out_o\[$chain\]"] ne "NULL"} {incr chain} {
+        set segments {{}}
+        set latch ""
+        foreach cell [trace_chain $::block $chain] {
+            set inst [$::block findInst [lindex $cell 0]]
+            if {[string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+                set latch $inst
+                lappend segments {}
+            } else {
+                lset segments end [concat [lindex $segments end] [list $inst]]
+            }
+        }
+        set input [$::block findInst scan_in_buffer_$chain]
+        lassign [center $input] x y
+        set net [[$input findITerm X] getNet]
+        set index 0
+        foreach flops $segments {
+            # the lockup latch stands beside the last clk_fabric flop
+            set last [expr {$latch ne "" && $index == 0 ? [lindex $flops end] : ""}]
+            set order [leaf_order $flops $x $y $last]
+            incr before [leaf_changes $flops]
+            incr after [leaf_changes $order]
+            set net [chain_segment $order $net]
+            if {$latch ne "" && $index == 0} {
+                join_pin $latch D $net
+                set net [[$latch findITerm Q] getNet]
+                lassign [center $latch] x y
+            }
+            incr index
+        }
+        join_pin [$::block findInst scan_out_buffer_$chain] A $net
+    }
+    foreach name [lsort -unique $::loose] {
+        prune $name
+    }
+    utl::info FLW 916 "chains put in leaf order: $after changes of leaf, $before before, $::pruned repeaters removed"
+    return
+}
+
 # scan flops by clock
 # both stages of each reset synchronizer stay out of the chains, so no chain
 # passes through a flop that samples a reset pin as data
