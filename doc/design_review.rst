@@ -100,14 +100,19 @@ First review
      - minor
      - Power sources at the assumed TopMetal2 crossings. The 3% stays the
        block's own.
-     - sign-off drop check with those sources (not run yet)
+     - sign-off drop check with those sources (ir, passed in the recorded
+       sign-off run, ``runs/signoff.csv``)
    * - DR-11
      - About 256 of the 384 read bits run horizontally up to 1.2 mm in the
        middle band, on the layers of the pass-through.
      - minor
      - The middle band's horizontal tracks are budgeted for the read bus,
        pass-through, write data and BIST together.
-     - global-route congestion map (not run yet)
+     - global-route congestion map of every run (``make grt``); the read
+       bus and pass-through were not where the overflow was. It came from a
+       gcell column half covered by CH0 and FD0 and was removed by the
+       routing gap beside the transform banks (run record Global-route
+       overflow at the channel pair, grt-27 with no overflow)
 
 Second review
 -------------

@@ -91,19 +91,19 @@ run north-south.
    * - FD0 (``u_fdmem.u_bank0``)
      - 685.49 x 219.77
      - R0, pins south
-     - (W - 685.49, H / 2 + 260)
+     - (W - 707.09, H / 2 + 300)
    * - FD1 (``u_fdmem.u_bank1``)
      - 685.49 x 219.77
      - MX, pins north
-     - (W - 685.49, H / 2 - 260 - 219.77)
+     - (W - 707.09, H / 2 - 300 - 219.77)
    * - CH0 (``u_chmem.u_bank0``)
      - 784.48 x 118.78
      - R0, pins south
-     - (W - 1,470.24, H / 2 + 100)
+     - (W - 1,513.17 rounded down to the site grid, H / 2 + 100)
    * - CH1 (``u_chmem.u_bank1``)
      - 784.48 x 118.78
      - MX, pins north
-     - (W - 1,470.24, H / 2 - 100 - 118.78)
+     - (W - 1,513.17 rounded down to the site grid, H / 2 - 100 - 118.78)
 
 The buffer banks stand at a pitch of their width plus one 40 um channel
 (``BUFFER_CHANNEL``), rounded up to the site grid. The north row therefore
@@ -111,14 +111,19 @@ ends at 2,433.76 um, and the east bay beyond it is 716.96 um wide. A channel
 bank, at 784.48 um, cannot stand in the row beside PB2, because even with
 the channels closed the row would leave 12.3 um for the 113 AXI ports.
 
-The transform banks stand flush east with band F (``MACRO_BAND_F``, 520 um)
-between their pin edges, so the transform engine sits between them. FD0 ends
-1,267.90 um up, 117.0 um below the north row, and FD1 starts 117.0 um above
-the south row, so the east bay stays open to the middle band above and below
-them.
+The transform banks stand 21.6 um (``MACRO_GAP_F``, three gcells) short of
+the east edge, with band F (``MACRO_BAND_F``, 600 um) between their pin
+edges, so the transform engine sits between them. FD0 ends 1,317.35 um up,
+86.5 um below the north row, and FD1 starts 86.5 um above the south row, so
+the east bay stays open to the middle band above and below them, with two
+halos to each row. The engine does not fit into band F, and the wires
+between its parts pass the ends of FD0. With FD0 flush east and the channel
+pair against band F, each end of FD0 left a gcell column half covered by a
+bank, through which 62 nets ran, and global routing overflowed there (run
+record Global-route overflow at the channel pair).
 
-The channel banks form a stacked pair whose east edge meets the west edge of
-band F, rounded down to the site grid (0.27 um short of it). Their pin edges
+The channel banks form a stacked pair whose east edge stands the same gap
+west of band F, rounded down to the site grid. Their pin edges
 face each other across band C (``MACRO_BAND_C``, 200 um), which holds both
 register strips, 75 um of rows for the chain head, and opens east into band
 F beside the pin edge of FD1. The pair lies within the height of band F, and
@@ -200,10 +205,16 @@ edge and layer.
      - 6.7 um
    * - east
      - band F, 40 um clear of FD0 and FD1
-     - ``pt_data_o``, ``pt_valid_o``, ``pt_credit_i``, ``soft_*``
-     - 157
+     - ``pt_data_o``, ``pt_valid_o``, ``pt_credit_i``
+     - 130
      - Metal3
-     - 2.8 um
+     - 3.4 um
+   * - east
+     - south of FD1, 40 um clear of it
+     - ``soft_*``
+     - 27
+     - Metal3
+     - spread over the span
    * - north
      - from PB2 to the north-east corner, 4 um clear of each
      - ``axi_*``, ``irq_o``
@@ -277,9 +288,10 @@ built tree (``flow/flow_constraints.tcl``). Repair then runs at the slow and
 the fast corner together. Two settings differ from the sign-off constraints,
 and only during repair:
 
-* ``scan_en_i`` is released from its case analysis, so that the scan paths
-  from each flop to the next get hold repair. Its setup paths belong to shift
-  mode at 40 ns and are excluded.
+* ``scan_en_i`` keeps the 0 of the functional constraints, as in sign-off,
+  where it is constant in both modes. The cell views put no condition on the
+  hold check of a scan input, so the paths from each flop to the next still
+  get hold repair.
 * The clock pins of the banks carry 0.1 ns more hold uncertainty
   (``BANK_HOLD_MARGIN``), because the SRAM views' hold times leave little
   room between the estimate and extraction.
@@ -405,13 +417,13 @@ reruns global routing alone:
 With the placement's reserve, global routing left 984 tracks of overflow,
 mostly on Metal2, Metal3 and TopMetal1 around the channel banks (run record
 Global routing layers). The detailed router then clears every violation in
-about five minutes. Seventeen gcells remain over the reserved capacity, all
-where the channel banks meet band F (around x = 2,509 um, y = 1,022 to
-1,073 um, where the transform engine reaches the west end of FD0's pins) and
-beside the east edge north of the east ports. The make target ``check-grt``
-accepts up to 20 such gcells (``GRT_ACCEPTED_OVERFLOW``) before detailed
-routing starts. A gap of one gcell (7.2 um) between the channel pair and band
-F is expected to remove them.
+about five minutes. With the routing gap beside the transform banks and the
+soft-symbol ports south of FD1, global routing ends with no gcell over the
+reserved capacity (run grt-27 in ``runs/runs.csv``), and the make target
+``check-grt`` accepts none (``GRT_ACCEPTED_OVERFLOW``) before detailed
+routing starts. The router writes no congestion report when nothing
+overflows, so the checks take a missing report as empty only where the
+router's log totals zero overflow.
 
 ``make grt`` draws the use of each gcell after global routing into
 ``build/flow/frangipani_drx_congestion.png`` (``flow/congestion_map.py``),
@@ -430,7 +442,12 @@ swapped for its scan twin under the same name (``sg13g2_dfrbp*`` for
 input to its own data input. The swap adds about 15 um2 to each flop.
 
 After the first global placement, ``flow/scan_stitch.tcl`` stitches eight
-chains by location. Each chain runs from ``scan_in_i[k]`` through a port
+chains by location. Once the trees are built, the same script puts each
+chain's flops in the order of the clock tree's leaves, again up the west half
+of its flops and down the east half, so that two flops in a row share a leaf
+or a branch near it. Stitched by location alone, one step in eighteen went
+from one clock gate's subtree to another's, and hold repair buffered the skew
+between them (run record Scan hold buffers). Each chain runs from ``scan_in_i[k]`` through a port
 buffer to its flops, and from its last flop through a port buffer to
 ``scan_out_o[k]``, whose tie cell is removed.
 
@@ -463,9 +480,9 @@ left out of the chains, so no chain ends on or passes through a flop that
 samples a reset pin. Their scan inputs stay joined to their data inputs.
 
 ``scan_en_i`` reaches its 14,645 loads through a buffer tree with at most
-eight loads on each buffer. Placement repair builds the tree, and hold repair
-lengthens it, so that the routed layout has 3,058 buffers on it, up to 30 in a
-row. Every DEF the flow
+eight loads on each buffer. Placement repair builds it, about 2,700 buffers
+at global routing; it is not balanced, and its depth follows the placer's
+buffering. Every DEF the flow
 writes from the tree stage on holds the chains in a ``SCANCHAINS`` section,
 traced from the database (``flow/scan_def.tcl``). Each chain has a partition
 of its own, because OpenROAD's DEF reader stops on a chain without one.
@@ -492,16 +509,18 @@ synthesized netlist to these targets. It fails when the core is not the
 outline that the formula gives for the netlist's cell area (or for
 ``FLOORPLAN_CELL_AREA``), when the utilization after placement exceeds 72%,
 when a macro is off its edge or orientation, when the buffer banks are not
-stacked at the channel pitch, when FD0 and FD1 are not flush east with band F
-between them, when the channel banks are not a stacked pair with band C
-between them that ends at band F and keeps two halos from the buffer rows,
+stacked at the channel pitch, when FD0 and FD1 do not stand the gap short of
+the east edge with band F between them, when the channel banks are not a
+stacked pair with band C between them that ends the gap west of band F and
+keeps two halos from the buffer rows,
 when a row or cell lies within a halo, when a port leaves its edge, span or
 layers, when a flop has no scan twin, when the DEF holds other than eight
 chains, when routing reaches beyond Metal2 to TopMetal1, when anything is
 drawn on TopMetal2 or the supply pins leave TopMetal1, and when wide
 TopMetal1 straps stand closer than 5 um. ``make check-floorplan-negative``
-flips PB0, raises the top routing layer and gives a cell area of
-1,500,000 um2, and passes only if the check catches all three.
+flips PB0, raises the top routing layer, gives a cell area of
+1,500,000 um2 and moves the transform banks and the channel pair back against
+the east edge and each other, and passes only if the check catches all four.
 
 ``make check-flow`` holds the routed layout to the targets of a finished
 block (``scripts/check_flow.py``). It reads the flow's logs, the timing
