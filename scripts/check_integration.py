@@ -509,8 +509,13 @@ def read_floorplan(path):
         if rows[0][:2] == ["edge", "span"] and "layers" in rows[0]:
             column = rows[0].index("layers")
             count = rows[0].index("count")
-            return {row[0]: (set(row[column].replace(",", " ").replace(" and ", " ").split()), int(row[count]))
-                    for row in rows[1:]}
+            # an edge may hold several spans, each a row of its own
+            edges = {}
+            for row in rows[1:]:
+                layers, total = edges.get(row[0], (set(), 0))
+                edges[row[0]] = (layers | set(row[column].replace(",", " ").replace(" and ", " ").split()),
+                                 total + int(row[count]))
+            return edges
     raise ParseError(f"{path}: no pin table with edge, span and layers")
 
 
