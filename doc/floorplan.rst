@@ -202,31 +202,31 @@ edge and layer.
        ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``, ``smp_*``
      - 167
      - Metal3
-     - 6.7 um
+     - 6.78 um
    * - east
      - band F, 40 um clear of FD0 and FD1
      - ``pt_data_o``, ``pt_valid_o``, ``pt_credit_i``
      - 130
      - Metal3
-     - 3.4 um
+     - 4.00 um
    * - east
      - south of FD1, 40 um clear of it
      - ``soft_*``
      - 27
      - Metal3
-     - spread over the span
+     - 7.33 um
    * - north
      - from PB2 to the north-east corner, 4 um clear of each
      - ``axi_*``, ``irq_o``
      - 113
      - Metal2, Metal4
-     - 6.3 um
+     - 6.57 um
    * - south
      - from PB5 to the south-east corner, 4 um clear of each
      - ``scan_*``, ``test_mode_i``, ``bist_*``
      - 228
      - Metal2, Metal4
-     - 3.1 um
+     - 3.26 um
 
 The clock ports sit at the middle of the west edge, between the
 pass-through inputs and the sample port.

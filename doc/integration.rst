@@ -1,0 +1,518 @@
+FRANGIPANI-DRX integration
+==========================
+
+``frangipani_drx`` is delivered as one flat hard block of 3,204.48 x
+1,617.84 um in IHP SG13G2, with its origin at the south-west corner of the
+die. It routes on Metal1 to TopMetal1, brings its supplies out as TopMetal1
+straps over the whole die and leaves TopMetal2 to the SoC grid. It has two
+synchronous clocks, two asynchronous resets and 665 signal pins, all on the
+die edge.
+
+Every figure below comes from the routed and filled layout eco-6, the final
+layout, unless a figure names another run.
+
+Views
+-----
+
+The views are made from the routed database by ``make views``, which takes
+the layout's results folder as ``VIEWS_RESULTS`` and writes into
+``build/views``. ``make views-update`` copies the LEF and the two Liberty
+files into ``views/``, where they are committed. Each committed file names
+its generator in its first line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - abstract
+     - ``views/frangipani_drx.lef``
+     - die size and origin, every signal pin on its edge and layer as placed,
+       the TopMetal1 straps as ``VDD`` and ``VSS`` pins, an obstruction over
+       the whole die on Metal1 to TopMetal1, antenna figures on the pins
+   * - timing, slow
+     - ``views/frangipani_drx_slow.lib``
+     - 1.08 V, 125 C for cells and SRAMs, extraction capacitance x 1.12
+   * - timing, fast
+     - ``views/frangipani_drx_fast.lib``
+     - 1.32 V, -40 C for cells and -55 C for SRAMs, extraction capacitance
+       x 0.88
+   * - layout
+     - ``build/views/frangipani_drx.gds``
+     - top cell ``frangipani_drx``, with the fill cells, the SRAMs and the
+       standard cells merged
+   * - netlist
+     - ``build/views/frangipani_drx.v``
+     - routed netlist without fill cells and supply pins, for timing and
+       simulation
+   * - netlist
+     - ``build/views/frangipani_drx_fill_pg.v``
+     - routed netlist with fill cells and ``VDD``/``VSS`` connections, for
+       LVS and power
+   * - parasitics
+     - ``build/views/frangipani_drx.spef``, ``_slow.spef``, ``_fast.spef``
+     - extraction of the routed layout with the kit's rules, as sign-off
+       runs it, and the copy of each corner with its capacitance scaled as
+       sign-off scales it
+   * - constraints
+     - ``constraints/frangipani_drx_handoff.sdc``,
+       ``constraints/frangipani_drx_handoff_shift.sdc``
+     - clocks, uncertainties, derates, mode, drivers, loads and every port
+       budget as a number, for functional and scan shift mode
+
+Each corner's Liberty is written in a session of its own with only that
+corner loaded, from the routed layout and that corner's copy of the
+extraction. The model is written from the functional constraints with two
+changes. The clock pins have no driving cell, because the model would count
+the driver into every arc, and ``scan_en_i`` and ``test_mode_i`` are left
+free. The model
+therefore holds the arcs of both modes, and the SoC's own case analysis on
+these two pins selects the mode.
+
+The model's setup and hold checks and its clock tree paths hold the block's
+5% derate. Its clock-to-output arcs hold none, so the SoC timer must give the
+model's delay arcs its usual cell-delay derate and must not derate the
+checks again. The output tables are indexed by the total capacitance of the
+net, starting at the pin's own capacitance, which is the block's wire to the
+pin. The SoC's load adds to it. The input arcs leave the SoC driver's delay
+into the pin capacitance to the SoC's timer. Most inputs load the SoC with
+less than 60 fF, but some carry a long wire to their first cell. At the
+slow corner ``test_mode_i`` takes 0.33 pF, ``pt_credit_i`` 0.19 pF,
+``bist_sel_i`` up to 0.15 pF, ``pt_data_i`` up to 0.15 pF with 18 bits over
+60 fF, ``bist_wdata_i`` up to 0.12 pF with 43 bits over 60 fF and
+``bist_men_i`` 0.07 pF. ``bist_en_i`` and ``pt_valid_i`` take 0.04 pF and
+``scan_in_i`` up to 0.03 pF.
+
+.. list-table:: Liberty arcs less the flat layout's timing of the same paths (eco-6, ``make views-compare``)
+   :header-rows: 1
+
+   * - corner
+     - input setup arcs
+     - input hold arcs
+     - clock to output, derated
+   * - slow
+     - +0.027 to +0.045 ns
+     - -0.040 to -0.030 ns
+     - -0.040 to -0.028 ns
+   * - fast
+     - +0.009 to +0.013 ns
+     - -0.014 to -0.009 ns
+     - -0.014 to -0.009 ns
+
+The comparison covers ``smp_valid_i``, ``smp_re_i[10]``, ``soft_ready_i``,
+``pt_data_i[115]``, ``bist_sel_i[3]``, ``axi_awvalid``, ``soft_valid_o``,
+``bist_rdata_o[49]``, ``pt_data_o[6]``, ``axi_rdata[31]`` and
+``scan_out_o[0]``. The flat timing reads the sign-off constraints, which
+drive both clock pins through ``sg13g2_buf_4``. That driver's delay is
+the difference, about 0.04 ns on ``clk_core`` (10.3 fF) and 0.03 to
+0.04 ns on ``clk_fabric`` (5.4 fF) at the slow corner, and about 0.01 ns at
+the fast corner. The models are therefore closer
+to what the SoC sees than the flat figures are. Both sides read the same
+extraction.
+
+Clocks
+------
+
+``clk_fabric`` is ``clk_core`` divided by two outside the block, with the
+rising edges aligned at the block's pins. Every path between the two
+domains is an ordinary timed path, so the SoC must keep that phase, with no
+offset between the two pins beyond the uncertainty below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - pin capacitance
+   * - ``clk_core``
+     - 7.8125 ns (128 MHz)
+     - 0.25 ns, 0.45 ns to and from ``clk_fabric``
+     - 0.05 ns
+     - 10.3 fF
+   * - ``clk_fabric``
+     - 15.625 ns (64 MHz)
+     - 0.45 ns
+     - 0.05 ns
+     - 5.4 fF
+
+Both clocks run at 25 MHz in scan shift mode, with 0.25 ns and 0.05 ns.
+
+.. list-table:: Insertion delay from the clock pin to the registers, eco-6
+   :header-rows: 1
+
+   * - clock
+     - mean, slow
+     - mean, fast
+     - registers in the slow model
+     - registers in the fast model
+   * - ``clk_core``
+     - 2.070 ns
+     - 0.883 ns
+     - 1.818 to 2.270 ns
+     - 0.759 to 0.966 ns
+   * - ``clk_fabric``
+     - 2.055 ns
+     - 0.887 ns
+     - 2.056 to 2.141 ns
+     - 0.897 to 0.925 ns
+
+The means are taken over every register without derate, with an ideal
+clock edge at the pin. The model's range is derated, early for the earliest
+and late for the latest register. The SoC tree must reach the registers that
+talk to the block at the mean insertion delay, 2.07 ns for ``clk_core`` and
+2.06 ns for ``clk_fabric`` at the slow corner, so that the block's registers
+and the SoC's see the same edge.
+
+Port budgets
+------------
+
+The budgets are the input and output delays of the interface specification
+(section Ports), counted from the clock edge at the block's registers. The
+hand-off constraints give them as plain numbers on ideal clocks, which is the
+same reference as long as the SoC tree meets the insertion delay above.
+Every port has 12.0 ns in scan shift mode.
+
+.. list-table:: Budgets and the worst slack of the views against them, functional mode, eco-6
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+     - setup, slow
+     - hold, fast
+   * - ``smp_valid_i``, ``smp_re_i``, ``smp_im_i``
+     - ``clk_core``
+     - 3.1 ns in
+     - +2.030 ns
+     - +0.070 ns
+   * - ``soft_ready_i``
+     - ``clk_core``
+     - 3.9 ns in
+     - +0.666 ns
+     - +0.088 ns
+   * - ``soft_valid_o``, ``soft_re_o``, ``soft_im_o``, ``soft_exp_o``,
+       ``soft_last_o``
+     - ``clk_core``
+     - 3.9 ns out
+     - +2.542 ns
+     - +0.115 ns
+   * - ``pt_data_i``, ``pt_valid_i``, ``pt_credit_i``
+     - ``clk_fabric``
+     - 7.0 ns in
+     - +7.102 ns
+     - +0.023 ns
+   * - ``pt_data_o``, ``pt_valid_o``, ``pt_credit_o``
+     - ``clk_fabric``
+     - 7.0 ns out
+     - +5.266 ns
+     - +0.313 ns
+   * - ``axi_*``
+     - ``clk_fabric``
+     - 7.0 ns in and out
+     - +6.380 ns
+     - +0.051 ns
+   * - ``irq_o``
+     - ``clk_fabric``
+     - 7.0 ns out
+     - +7.027 ns
+     - +0.160 ns
+   * - ``bist_*``
+     - ``clk_core``
+     - 3.9 ns in and out
+     - +1.034 ns
+     - +0.015 ns
+   * - ``scan_in_i``, ``scan_out_o``
+     - ``clk_core``
+     - 3.9 ns in and out
+     - +0.919 ns
+     - +0.084 ns
+   * - ``rst_core_n``, ``rst_fabric_n``
+     - none
+     - 7.8 ns max delay
+     - +0.605 ns or more (bound)
+     -
+
+The slacks are those of ``make check-integration`` on the committed views.
+It takes the clock pins at a 0.05 ns transition and the data pins at 0.05
+and at 0.4 ns, whichever is worse, and the outputs with the 10 fF load of the
+hand-off constraints. The reset bound is estimated from the model, because a
+delay bound that ignores clock latency is not kept in it. On the flat layout
+the reset pins reach every flop's reset in test mode at the slow corner,
+``rst_core_n`` in 7.122 ns with 0.396 ns to spare and ``rst_fabric_n`` with
+2.142 ns to spare against 7.8 ns less the recovery time, as the sign-off run
+times them. In functional mode they reach only the first synchronizer stage,
+in 1.15 and 1.08 ns.
+
+The unread AXI inputs (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``,
+``axi_awprot``, ``axi_arprot``, ``axi_wdata[31:24]`` and ``axi_wstrb[3]``)
+and the constant responses ``axi_bresp`` and ``axi_rresp`` have no arcs. The
+hand-off constraints declare them as false paths.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each is sampled as data by
+a two-stage synchronizer on its own clock, so its domain enters and leaves
+reset on rising edges of that clock, two or three cycles after the pin
+changes. Both clocks must run during either reset and at power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - the other domain
+   * - ``rst_core_n``
+     - 5 core cycles, 39.1 ns
+     - sequencer, datapath, counters, last packet's results, ``STATUS``,
+       BIST access
+     - keeps its registers, and AXI keeps working
+   * - ``rst_fabric_n``
+     - 5 fabric cycles, 78.2 ns
+     - AXI slave, read-write registers (``ARM`` clears), ``IRQ_STATUS``,
+       ``IRQ_ENABLE``, ``irq_o``, both pass-through paths
+     - a packet in progress completes and is counted, then capture stops
+
+The core leaves reset at the latest at the fourth rising edge of
+``clk_core`` after ``rst_core_n`` rises, and the AXI readies rise at the
+latest at the fourth rising edge of ``clk_fabric`` after ``rst_fabric_n``
+rises. An AXI transaction in progress when the fabric reset asserts is
+dropped without a response, so the AXI master must be reset with the
+fabric.
+
+A fabric reset discards the words and credits in flight, up to two of each.
+Both pass-through endpoints must reset their credit counters with
+``rst_fabric_n`` (the sender to its full credit, the receiver to empty), and
+must hold ``pt_valid_i`` and ``pt_credit_i`` low while ``rst_fabric_n`` is
+low and for three fabric cycles after it rises. The first word or credit may
+be driven from the third rising edge of ``clk_fabric`` after the rise, and
+the block samples it at the fourth.
+
+In test mode (``test_mode_i`` high) the synchronizers are bypassed and each
+reset pin resets its domain directly. Both pins must be high while the
+chains shift.
+
+Pin map
+-------
+
+Every pin is a 0.2 x 0.72 um rectangle at the die edge. Positions run from
+the die's south-west corner, along y on the west and east edges and along x
+on the north and south edges. The ports of a bus are placed in bit order,
+lowest bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - pins
+     - layers
+     - span
+     - pitch
+   * - west
+     - ``pt_data_i``, ``pt_valid_i``, ``pt_credit_o``, ``clk_core``,
+       ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``, ``smp_valid_i``,
+       ``smp_re_i``, ``smp_im_i``
+     - 167
+     - Metal3
+     - 246.12 to 1,371.72 um
+     - 6.78 um
+   * - east, south of FD1
+     - ``soft_valid_o``, ``soft_ready_i``, ``soft_last_o``, ``soft_exp_o``,
+       ``soft_re_o``, ``soft_im_o``
+     - 27
+     - Metal3
+     - 55.02 to 245.28 um
+     - 7.33 um
+   * - east, band F
+     - ``pt_data_o``, ``pt_valid_o``, ``pt_credit_i``
+     - 130
+     - Metal3
+     - 551.04 to 1,066.80 um
+     - 4.00 um
+   * - north
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``,
+       ``irq_o``
+     - 113
+     - Metal2 and Metal4, alternating
+     - 2,451.36 to 3,187.20 um
+     - 6.57 um
+   * - south
+     - ``scan_en_i``, ``test_mode_i``, ``scan_in_i``, ``scan_out_o``,
+       ``bist_*``
+     - 228
+     - Metal2 and Metal4, alternating
+     - 2,449.44 to 3,188.64 um
+     - 3.26 um
+
+The east edge holds 157 pins in two spans. The transform banks FD0 and FD1
+stand 21.6 um short of the east edge with band F, 600 um, between them. The
+130 pass-through pins lie on band F and the 27 soft-symbol pins south of FD1,
+and both spans end 40 um clear of the banks. Each pitch is the mean distance
+between neighbouring pins. The pins are snapped to the routing tracks, so
+two neighbours may stand up to 0.4 um closer or farther apart.
+
+``clk_core`` is at y = 1,127.7 um and ``clk_fabric`` at y = 1,134.4 um on
+the west edge.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its
+pins are vertical TopMetal1 straps over the whole die height, 2.2 um wide
+at 50 um for each net. The 63 ``VDD`` straps stand at x = 46.48 + 50k um and
+the 64 ``VSS`` straps at x = 21.48 + 50k um (left edges). The SRAMs' supply
+pins are joined to them inside the block.
+
+The SoC feeds the block from TopMetal2 straps that run east-west across it.
+The block's drop figure assumes a TopMetal2 pitch of 100 um for each net,
+with ``VDD`` straps at y = 25 + 100k um and ``VSS`` straps at y = 75 + 100k
+um from the die's south edge, and vias at every crossing with a TopMetal1
+strap of the same net (1,008 points on ``VDD``, 1,024 on ``VSS``). A wider
+pitch must be checked again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power, typical corner, bench activity
+     - 52.6 mW
+     - sign-off run on eco-6
+   * - static drop on ``VDD``, from the TopMetal2 crossings to the cells
+     - 1.25 mV, 0.10% of the supply
+     - sign-off run on eco-6
+   * - static drop on ``VSS``, from the TopMetal2 crossings to the cells
+     - 0.90 mV, 0.08% of the supply
+     - sign-off run on eco-6
+   * - the block's share of the drop budget
+     - 3% of the supply, 36 mV on each rail
+     - limit
+
+The block's share counts from the TopMetal2 crossings. The drop of the SoC
+grid down to those crossings adds to it, and the SoC must hold the sum
+within its own budget. The figure is static, with ideal supplies at the
+crossings.
+
+Scan and BIST
+-------------
+
+Eight scan chains run from ``scan_in_i[k]`` to ``scan_out_o[k]``. Chain 0
+holds the 413 ``clk_fabric`` flops, a lockup latch and 1,542 ``clk_core``
+flops, and chains 1 to 7 hold 1,954 ``clk_core`` flops each. The chains
+shift on the rising edges of both clocks at 25 MHz with ``scan_en_i`` and
+``test_mode_i`` high and both resets high. In functional mode both pins must
+be held low, ``scan_in_i`` is ignored and ``scan_out_o`` carries no meaning.
+
+The BIST port reaches every SRAM bank through its own BIST pins, on
+``clk_core``, as the interface specification describes (section BIST
+access). A session is held by ``bist_en_i`` and is granted only while the
+core is idle and ``ARM`` is clear. A read's word appears on ``bist_rdata_o``
+five cycles after the access is driven. A session must end before
+``rst_core_n`` is asserted.
+
+SRAM views
+----------
+
+The ten banks are the kit's SRAM macros, with the kit's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - macro
+     - Liberty, slow / fast
+   * - PB0 to PB5
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``slow_1p08V_125C`` / ``fast_1p32V_m55C``
+   * - FD0, FD1
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``slow_1p08V_125C`` / ``fast_1p32V_m55C``
+   * - CH0, CH1
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - ``slow_1p08V_125C`` / ``fast_1p32V_m55C``
+
+The kit gives the fast SRAM view at -55 C, where the cells are at -40 C.
+No port arc passes through a bank, because every BIST input is registered
+at the pins and ``bist_rdata_o`` comes from a register. The figures that
+rest on the SRAM views are therefore estimates of the block's inside: its
+timing to and from the banks (setup at the slow corner and hold at the fast
+corner at the banks' pins), and the power and drop figures, which take the
+banks' power from the same views. DRC and LVS treat the banks as black
+boxes.
+
+Not signed off
+--------------
+
+In the sign-off run on eco-6 the worst setup slack is +0.183 ns at the slow
+corner and the worst hold slack +0.030 ns at the fast corner. Its timing,
+structure, crossing, DRC, LVS, power and drop checks pass. The table lists
+what that run notes as unchecked, and what the views leave out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - eco-6
+   * - DRC with the kit's extra rules
+     - not run, since the sign-off configuration leaves them off for a design
+       of over 10,000 cells
+   * - metal density
+     - not checked
+   * - the inside of the SRAM macros
+     - not checked, since DRC and LVS treat the banks as black boxes
+   * - glitch power
+     - left out, since the activity comes from a simulation without cell
+       delays
+   * - ``scan_en_i`` and ``test_mode_i`` transitions
+     - not timed, since both modes hold them constant
+   * - equivalence in scan and test mode
+     - not compared, since the comparison holds ``scan_en_i`` and
+       ``test_mode_i`` low and leaves out ``scan_out_o``
+   * - crossings in scan shift mode, and the crossing of ``rst_core_n``
+     - not searched in shift mode, and ``rst_core_n`` is listed with a
+       reason and not verified
+   * - Gray coding, pulse widths and the stability of crossing data
+     - left to the bench, since the crossing check reads the structure only
+   * - faults the bench does not detect
+     - three injected faults survive: the resampler's clock enable stuck at 1,
+       one bit of the FFT counter stuck at 1, and the pilot's unreset
+       ``product_valid``
+   * - code coverage
+     - 6 points in constant functions, or in code that constants switch off,
+       are not counted
+   * - some ``LEF58_ENCLOSURE`` rules, and the spacing of nets with a
+       non-default rule
+     - skipped by the router's checker, and held to the LEF's spacing
+   * - extraction at the slow and fast corners
+     - the kit's rules are nominal only, so the capacitance is scaled by 1.12
+       and 0.88
+   * - reset pins against 7.8 ns, in the views
+     - bounded only, see Port budgets
+   * - dynamic drop, and drop at a TopMetal2 pitch other than 100 um
+     - not run, since the sign-off drop is static with ideal supplies at the
+       1,008 ``VDD`` and 1,024 ``VSS`` crossings
+   * - typical-corner timing view, and power in the timing views
+     - not written
+
+Checks
+------
+
+``make check-integration`` reads the committed LEF and Liberty files, the
+GDS that ``make views`` copies, the two hand-off constraint files, the interface specification and the
+floorplan, as the SoC would. It fails when a port misses its budget at
+either corner in either mode, when a port budget of the constraints differs
+from the specification, when a port has no arc to its clock and is not a
+declared false path, when a pin lies off its edge or layer or an edge holds
+another number of pins than the floorplan gives, when anything is drawn on
+TopMetal2 in the LEF or the GDS, when the supply pins are not TopMetal1
+straps, when a timed pin lacks its antenna figure, when the GDS top cell is
+not ``frangipani_drx``, and when a file cannot be read. ``make
+check-integration-negative`` slows the setup arc of ``smp_valid_i`` in the
+slow view by 1 ns, moves that pin to the east edge and cuts the fast view
+short, and passes only if the check fails on each.
