@@ -192,8 +192,8 @@ include scripts/views.mk
 .PHONY: signoff
 
 # the whole sign-off from committed files: the layout to GDS, the sign-off
-# command on it, and the project's own checks; every part runs, and the
-# target fails if any of them failed
+# command on it, and the project's own checks beside it; every part runs,
+# and the target fails if any of them failed
 SIGNOFF_ARGS ?= -j 8
 SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-flow check-flow-negative own-checks \
 	check-integration check-integration-negative
@@ -202,17 +202,21 @@ SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-flow check-flow
 # to them
 signoff: finish views
 	@mkdir -p $(FLOW_DIR)/signoff
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff/run.log 2>&1 || status=1; \
-	grep -E "^(fail|FAIL|SIGNOFF)" $(FLOW_DIR)/signoff/run.log; \
-	tail -n 1 $(FLOW_DIR)/signoff/run.log | grep -qE "^SIGNOFF (PASS|OPEN)" || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
+	@rm -f $(FLOW_DIR)/signoff/checks.txt
+	@( for check in $(SIGNOFF_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(FLOW_DIR)/signoff/$$check.log 2>&1; then \
 			echo "PASS $$check"; \
 		else \
-			echo "FAIL $$check (log in $(FLOW_DIR)/signoff/$$check.log)"; status=1; \
+			echo "FAIL $$check (log in $(FLOW_DIR)/signoff/$$check.log)"; \
 		fi; \
-	done; \
+	done > $(FLOW_DIR)/signoff/checks.txt ) & checks=$$!; \
+	status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff/run.log 2>&1 || status=1; \
+	grep -E "^(fail|FAIL|SIGNOFF)" $(FLOW_DIR)/signoff/run.log; \
+	tail -n 1 $(FLOW_DIR)/signoff/run.log | grep -qE "^SIGNOFF (PASS|OPEN)" || status=1; \
+	wait $$checks; \
+	cat $(FLOW_DIR)/signoff/checks.txt; \
+	test $$(grep -c "^PASS" $(FLOW_DIR)/signoff/checks.txt) -eq $(words $(SIGNOFF_CHECKS)) || status=1; \
 	exit $$status
 
 .PHONY: ci size-split
