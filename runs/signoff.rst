@@ -54,4 +54,13 @@ What the run notes as left out, each as the run prints it:
 
 The surviving mutants are discussed in ``doc/verification.rst``. The first is
 caught by ``make bench-gates`` but by no run at the ports, and the other two
-are argued harmless there. The run was not made with ``--release``.
+are argued harmless there.
+
+The same layout was run again under the release bars (``signoff run
+signoff/frangipani_drx.toml --release --out build/signoff/release -j 4``,
+80 minutes), with the figures above in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS frangipani_drx: 31 passed; not applicable: frozen, levels, faults
