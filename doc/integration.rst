@@ -449,10 +449,11 @@ boxes.
 Not signed off
 --------------
 
-In the sign-off run on eco-6 the worst setup slack is +0.183 ns at the slow
-corner and the worst hold slack +0.030 ns at the fast corner. Its timing,
-structure, crossing, DRC, LVS, power and drop checks pass. The table lists
-what that run notes as unchecked, and what the views leave out.
+The block is signed off on eco-6. The recorded sign-off run ends in SIGNOFF
+PASS with 30 checks passed, and the run under the release bars in SIGNOFF
+PASS with 31 (``runs/signoff.rst``). The worst setup slack is +0.183 ns at
+the slow corner and the worst hold slack +0.030 ns at the fast corner. The
+table lists what those runs note as unchecked, and what the views leave out.
 
 .. list-table::
    :header-rows: 1
