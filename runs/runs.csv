@@ -43,3 +43,16 @@ grt-14,ICI_STAGES=1,124906,global route,0.286,0.000,0,2.309,,174,,,,,,CH0 and CH
 eco-4,ICI_STAGES=1,124906,routed and repaired,0.096,0.000,0,2.125,0.151,,,0,142933,2203915,71,make finish from grt-14; routed repair on the router's extraction and final report by sign-off's; sign-off slack check: setup met and fast hold -0.008 ns at u_chmem.wdata_q[15] (3 endpoints),-0.008,
 grt-15,ICI_STAGES=1,124906,global route,-0.031,-0.053,2,2.298,0.166,180,,,,,,make finish from commit fd46542 in a clean checkout,0.019,6 gcells
 eco-5,ICI_STAGES=1,124906,routed and repaired,0.160,0.000,0,2.045,0.201,,,0,143608,2207836,71,grt-15 routed; repair on sign-off's extraction with a setup margin of 0.1 ns (380 hold buffers); shift +0.122 setup and +0.039 hold,0.039,6 gcells
+grt-16,ICI_STAGES=1,124348,global route,0.319,0.000,0,,,,,,,2119268,,committed flow of eco-3 rerun as the reference of runs/scan_hold.rst and runs/grt_overflow.rst,0.046,17 gcells
+grt-17,ICI_STAGES=1,124348,global route,0.361,0.000,0,,,,,,,2115781,,scan_en_i kept at 0 in repair; chains restitched in leaf order after the tree,0.055,11 gcells
+grt-18,ICI_STAGES=1,124348,global route,,,,,,,,,,,,grt-17 with a 7.2 um gap between the channel pair and band F,,6 gcells
+grt-19,ICI_STAGES=1,124348,global route,,,,,,,,,,,,gap of 14.4 um,,3 gcells
+grt-20,ICI_STAGES=1,124348,global route,,,,,,,,,,,,gap of 14.4 um and band F of 600 um,,2 gcells
+grt-21,ICI_STAGES=1,124348,global route,,,,,,,,,,,,grt-20 with the soft-symbol ports at the south end of band F,,3 gcells
+grt-22,ICI_STAGES=1,124348,global route,,,,,,,,,,,,grt-20 with the soft-symbol ports south of FD1,,1 gcell
+grt-23,ICI_STAGES=1,124348,global route,,,,,,,,,,,,grt-22 with FD0 and FD1 14.4 um short of the east edge,,0 gcells
+grt-24,ICI_STAGES=1,124348,global route,,,,,,,,,,,,grt-23 with band F back at 520 um,,5 gcells
+grt-25,ICI_STAGES=1,124896,global route,-0.031,,,,,,,,,2204726,,committed flow on the shared BIST sets; reproduces grt-15,0.019,6 gcells
+grt-26,ICI_STAGES=1,124896,global route,0.254,,,,,,,,,,,scan and floorplan fixes with a gap of 14.4 um,0.040,1 gcell
+grt-27,ICI_STAGES=1,124896,global route,0.187,,,,,,,,,2196271,,scan and floorplan fixes with a gap of 21.6 um (MACRO_GAP_F); repeated with identical figures,0.037,0 gcells
+eco-6,ICI_STAGES=1,124906,routed and repaired,0.182,0.000,0,1.932,0.159,247,,0,142777,2198314,71,make finish of commit 2894b05 in a clean checkout (global route as grt-27); hold buffers 3645 after the tree and 251 and 265 in the later repairs; shift +0.401 setup and +0.030 hold,0.030,0 gcells
