@@ -84,7 +84,7 @@ bench-verilator:
 # the same runs with the clock-gate checks bound into the top, and the test
 # mode run with scan shift added; sign-off takes no bench that reaches inside
 # the design, so these stay out of design.json
-BENCH_GATE_CHECKS := tests/bench/clock_gate_checks.sv
+BENCH_GATE_CHECKS := $(sort $(wildcard tests/bench/*_gate_checks.sv))
 BENCH_GATE_RUNS := $(BENCH_RUNS) +test=test_mode,+shift
 
 bench-gates:
