@@ -140,7 +140,7 @@ offset between the two pins beyond the uncertainty below.
 
 Both clocks run at 25 MHz in scan shift mode, with 0.25 ns and 0.05 ns.
 
-.. list-table:: Insertion delay from the clock pin to the registers, eco-6
+.. list-table:: Insertion delay from the clock pin to the registers, release 1.0 (eco-6)
    :header-rows: 1
 
    * - clock
@@ -159,12 +159,24 @@ Both clocks run at 25 MHz in scan shift mode, with 0.25 ns and 0.05 ns.
      - 2.056 to 2.141 ns
      - 0.897 to 0.925 ns
 
-The means are taken over every register without derate, with an ideal
-clock edge at the pin. The model's range is derated, early for the earliest
-and late for the latest register. The SoC tree must reach the registers that
-talk to the block at the mean insertion delay, 2.07 ns for ``clk_core`` and
-2.06 ns for ``clk_fabric`` at the slow corner, so that the block's registers
-and the SoC's see the same edge.
+The SoC's clock tree is built to the means of release 1.0. It reaches the
+SoC registers that talk to the block at the mean insertion delay, so that
+the block's registers and the SoC's see the same edge. The means are taken
+over every register without derate, with an ideal clock edge at the pin.
+They are the target of the block's own tree in every later release, and each
+clock must stay within 10 ps of these figures at both corners. A change that
+adds stages to a tree must be trimmed at its root to get back to them.
+
+The Liberty models do not hold the mean. Each clock pin carries a
+``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, which give the
+earliest and the latest register, derated early and late. The model columns
+give them at a 0.05 ns clock transition. ``make check-integration`` holds both
+arcs of each clock at each corner to the same bound around these columns,
+and takes the mean as moved by the average of the two shifts. A shift of the
+whole tree, such as a stage added at the root, moves both ends and the mean
+alike. Registers that move between the two ends are not seen by the check,
+so such a change must be compared against the means that ``make views``
+prints on the lines starting with ``insertion``.
 
 Port budgets
 ------------

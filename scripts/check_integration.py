@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""usage: check_integration.py check --lef LEF --lib CORNER=LIB... --sdc MODE=SDC... --spec RST --floorplan RST [--gds GDS]
+"""usage: check_integration.py check --lef LEF --lib CORNER=LIB... --sdc MODE=SDC... --spec RST --floorplan RST --targets RST [--gds GDS]
        check_integration.py compare --lib CORNER=LIB... --flat CORNER=REPORT...
 
-Judges the hand-off views against the port budgets and the pin map, as the
-SoC would read them, or sets the Liberty arcs beside the flat layout's timing.
+Judges the hand-off views against the port budgets, the pin map and the
+SoC's clock-tree targets, as the SoC would read them, or sets the Liberty arcs
+beside the flat layout's timing.
 """
 
 import argparse
@@ -495,6 +496,34 @@ def read_spec(path):
     return spec, float(shift.group(1)), 1000.0 / float(shift_clock.group(1))
 
 
+CLOCK_TARGET_HEADER = ["clock", "mean, slow", "mean, fast", "registers in the slow model", "registers in the fast model"]
+
+
+def read_clock_targets(path):
+    text = Path(path).read_text()
+    bound = re.search(r"within\s+([0-9]+)\s+ps\s+of\s+these\s+figures", text)
+    if not bound:
+        raise ParseError(f"{path}: no bound on the insertion delay, 'within N ps of these figures'")
+    rows = next((rows[1:] for rows in list_tables(text, path) if rows[0] == CLOCK_TARGET_HEADER), None)
+    if rows is None:
+        raise ParseError(f"{path}: no clock table with {', '.join(CLOCK_TARGET_HEADER)}")
+    targets = {}
+    for cells in rows:
+        clock = re.fullmatch(r"``(\w+)``", cells[0])
+        if not clock or len(cells) != len(CLOCK_TARGET_HEADER):
+            raise ParseError(f"{path}: cannot read clock row {cells}")
+        targets[clock.group(1)] = {}
+        for corner, mean, span in (("slow", cells[1], cells[3]), ("fast", cells[2], cells[4])):
+            mean = re.fullmatch(r"([0-9.]+) ns", mean)
+            span = re.fullmatch(r"([0-9.]+) to ([0-9.]+) ns", span)
+            if not mean or not span:
+                raise ParseError(f"{path}: cannot read the {corner} figures of {clock.group(1)}")
+            targets[clock.group(1)][corner] = (float(mean.group(1)), float(span.group(1)), float(span.group(2)))
+    if set(targets) != {"clk_core", "clk_fabric"}:
+        raise ParseError(f"{path}: clock targets for {', '.join(sorted(targets))}, expected clk_core and clk_fabric")
+    return targets, float(bound.group(1)) / 1000
+
+
 def spec_row(spec, port):
     base = re.sub(r"\[\d+\]$", "", port)
     for row in spec:
@@ -766,6 +795,23 @@ def time_ports(view, mode, sdc, spec, lef_pins, slew, data_slews, report):
             report.fail(f"{view.corner} {mode}: {check} of {port} misses its budget by {-slack:.3f} ns ({detail})")
 
 
+def check_insertion(view, targets, bound, slew, report):
+    for clock, corners in sorted(targets.items()):
+        mean, first, last = corners[view.corner]
+        low, high = view.insertion(clock, slew)
+        shifts = (low - first, high - last)
+        # the model holds no mean, so it is taken as moved by the average of both ends
+        estimate = mean + sum(shifts) / 2
+        print(f"  {view.corner} {clock}: registers at {low:.3f} to {high:.3f} ns, release 1.0 {first:.3f} to {last:.3f} ns, "
+              f"mean {estimate:.3f} ns against the target {mean:.3f} ns")
+        # the table is rounded to 1 ps, so half of that is allowed on top
+        worst = max(shifts, key=abs)
+        if abs(worst) > bound + 0.0005:
+            report.fail(f"{view.corner}: {clock} insertion delay moved by {worst * 1000:+.0f} ps from release 1.0 "
+                        f"({low:.3f} to {high:.3f} ns against {first:.3f} to {last:.3f} ns), over the "
+                        f"{bound * 1000:.0f} ps the SoC clock tree allows")
+
+
 def check_budgets(mode, sdc, spec, shift_budget, shift_period, ports, report):
     if mode == "shift":
         for name, clock in sdc["clocks"].items():
@@ -804,6 +850,7 @@ def run_check(arguments):
     report = Report()
     spec, shift_budget, shift_period = read_spec(arguments.spec)
     floorplan = read_floorplan(arguments.floorplan)
+    targets, bound = read_clock_targets(arguments.targets)
     lef_pins = check_lef(arguments.lef, spec, floorplan, report)
     if arguments.gds:
         check_gds(arguments.gds, report)
@@ -826,6 +873,7 @@ def run_check(arguments):
                 report.fail(f"input {name} has arcs and no ANTENNAGATEAREA in the LEF")
             if pin["direction"] == "output" and pin["arcs"] and "ANTENNADIFFAREA" not in lef:
                 report.fail(f"output {name} has arcs and no ANTENNADIFFAREA in the LEF")
+        check_insertion(view, targets, bound, arguments.slew, report)
     directions = {name: pin["direction"] for name, pin in views["slow"].pins.items() if not pin["clock"]}
     for mode, sdc in sorted(modes.items()):
         check_budgets(mode, sdc, spec, shift_budget, shift_period, directions, report)
@@ -912,6 +960,7 @@ def main(argv):
     check.add_argument("--sdc", action="append", default=[])
     check.add_argument("--spec", required=True)
     check.add_argument("--floorplan", required=True)
+    check.add_argument("--targets", required=True, help="document with the clock-tree targets of the SoC")
     check.add_argument("--gds")
     check.add_argument("--slew", type=float, default=0.05, help="clock transition at the pins (ns)")
     check.add_argument("--data-slews", type=lambda text: [float(value) for value in text.split(",")], default=[0.05, 0.4],

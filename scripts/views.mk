@@ -61,7 +61,7 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
 
 # the check reads the committed views, as the SoC receives them
 CHECK_INTEGRATION = $(VIEWS_PYTHON) scripts/check_integration.py check --spec doc/interface.rst --floorplan doc/floorplan.rst \
-	--sdc func=constraints/frangipani_drx_handoff.sdc --sdc shift=constraints/frangipani_drx_handoff_shift.sdc
+	--targets doc/integration.rst --sdc func=constraints/frangipani_drx_handoff.sdc --sdc shift=constraints/frangipani_drx_handoff_shift.sdc
 VIEWS_CHECKED ?= $(VIEWS_COMMITTED)
 
 check-integration:
