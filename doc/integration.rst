@@ -517,15 +517,19 @@ Checks
 ------
 
 ``make check-integration`` reads the committed LEF and Liberty files, the
-GDS that ``make views`` copies, the two hand-off constraint files, the interface specification and the
-floorplan, as the SoC would. It fails when a port misses its budget at
-either corner in either mode, when a port budget of the constraints differs
-from the specification, when a port has no arc to its clock and is not a
-declared false path, when a pin lies off its edge or layer or an edge holds
-another number of pins than the floorplan gives, when anything is drawn on
-TopMetal2 in the LEF or the GDS, when the supply pins are not TopMetal1
-straps, when a timed pin lacks its antenna figure, when the GDS top cell is
-not ``frangipani_drx``, and when a file cannot be read. ``make
-check-integration-negative`` slows the setup arc of ``smp_valid_i`` in the
-slow view by 1 ns, moves that pin to the east edge and cuts the fast view
-short, and passes only if the check fails on each.
+GDS that ``make views`` copies, the two hand-off constraint files, the
+interface specification, the floorplan and the clock table of this document,
+as the SoC would. It fails when a port misses its budget at either corner in
+either mode, when a port budget of the constraints differs from the
+specification, when a port has no arc to its clock and is not a declared
+false path, when a pin lies off its edge or layer or an edge holds another
+number of pins than the floorplan gives, when anything is drawn on TopMetal2
+in the LEF or the GDS, when the supply pins are not TopMetal1 straps, when a
+timed pin lacks its antenna figure, when the GDS top cell is not
+``frangipani_drx``, when a clock tree path arc of either clock has moved
+beyond the bound of section Clocks, and when a file or a figure cannot be
+read. ``make check-integration-negative`` slows the setup arc of
+``smp_valid_i`` in the slow view by a core clock period (8 ns), moves that
+pin to the east edge, cuts the fast view short, delays both clock tree path
+arcs of ``clk_core`` in the fast view by 20 ps and drops a figure from the
+clock table, and passes only if the check fails on each.

@@ -69,8 +69,9 @@ check-integration:
 		$(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_CHECKED)/$(VIEWS_NAME)_$(corner).lib)
 
 # the check must fail on the setup arc of the sample valid in the slow view
-# slowed by a core clock period (8 ns), on that pin moved to the east edge, and on a Liberty file
-# cut short
+# slowed by a core clock period (8 ns), on that pin moved to the east edge, on a Liberty file
+# cut short, on the core clock tree of the fast view made 20 ps later, and on a clock target
+# dropped from the integration notes
 VIEWS_NEGATIVE := $(VIEWS_DIR)/negative
 VIEWS_CLEAN_ARGS = --lef $(VIEWS_CHECKED)/$(VIEWS_NAME).lef $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_CHECKED)/$(VIEWS_NAME)_$(corner).lib)
 
@@ -90,6 +91,16 @@ check-integration-negative:
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib,$(VIEWS_NEGATIVE)/cut.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/cut.txt; \
 		test $$? -eq 1 && grep "cannot read the views" $(VIEWS_NEGATIVE)/cut.txt
+	$(VIEWS_PYTHON) tests/checks/views_faults.py shift-clock $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib clk_core 0.020 \
+		$(VIEWS_NEGATIVE)/shifted_clock.lib
+	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib,$(VIEWS_NEGATIVE)/shifted_clock.lib,$(VIEWS_CLEAN_ARGS)) \
+		> $(VIEWS_NEGATIVE)/shifted_clock.txt; \
+		test $$? -eq 1 && grep "FAIL fast: clk_core insertion delay moved by +20 ps from release 1.0" $(VIEWS_NEGATIVE)/shifted_clock.txt
+	sed '/^   \* - ``clk_fabric``$$/,/^$$/{/0\.887 ns/d}' doc/integration.rst > $(VIEWS_NEGATIVE)/integration.rst
+	! cmp -s doc/integration.rst $(VIEWS_NEGATIVE)/integration.rst
+	$(subst --targets doc/integration.rst,--targets $(VIEWS_NEGATIVE)/integration.rst,$(CHECK_INTEGRATION)) $(VIEWS_CLEAN_ARGS) \
+		> $(VIEWS_NEGATIVE)/no_target.txt; \
+		test $$? -eq 1 && grep "cannot read the views.*clock row" $(VIEWS_NEGATIVE)/no_target.txt
 
 # the Liberty arcs beside the flat layout's timing of the same paths, by the
 # sign-off constraints, one corner a session

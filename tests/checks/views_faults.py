@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """usage: views_faults.py slow-arc LIB PIN TIMING_TYPE DELTA_NS OUT
+       views_faults.py shift-clock LIB CLOCK DELTA_NS OUT
        views_faults.py move-pin LEF PIN EDGE OUT
 
 Writes a faulty copy of a hand-off view for the negative integration check:
-every table of PIN's arcs of TIMING_TYPE raised by DELTA_NS, or PIN's shapes moved
-to EDGE of the die.
+every table of PIN's arcs of TIMING_TYPE raised by DELTA_NS, both clock tree
+path arcs of CLOCK raised by DELTA_NS, or PIN's shapes moved to EDGE of the die.
 """
 
 import re
@@ -13,7 +14,17 @@ from pathlib import Path
 
 
 def slow_arc(lib, pin, kind, delta, out):
+    Path(out).write_text(raise_arcs(Path(lib).read_text(), lib, pin, kind, delta))
+
+
+def shift_clock(lib, clock, delta, out):
     text = Path(lib).read_text()
+    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+        text = raise_arcs(text, lib, clock, kind, delta)
+    Path(out).write_text(text)
+
+
+def raise_arcs(text, lib, pin, kind, delta):
     start = text.find(f'pin("{pin}")')
     if start < 0:
         raise SystemExit(f"no pin {pin} in {lib}")
@@ -33,7 +44,7 @@ def slow_arc(lib, pin, kind, delta, out):
             changed += 1
     if not changed:
         raise SystemExit(f"{pin} has no {kind} arc")
-    Path(out).write_text(text[:start] + "timing() {".join(groups) + text[end:])
+    return text[:start] + "timing() {".join(groups) + text[end:]
 
 
 def move_pin(lef, pin, edge, out):
@@ -67,6 +78,8 @@ def move_pin(lef, pin, edge, out):
 def main(argv):
     if len(argv) == 7 and argv[1] == "slow-arc":
         slow_arc(argv[2], argv[3], argv[4], float(argv[5]), argv[6])
+    elif len(argv) == 6 and argv[1] == "shift-clock":
+        shift_clock(argv[2], argv[3], float(argv[4]), argv[5])
     elif len(argv) == 6 and argv[1] == "move-pin":
         move_pin(argv[2], argv[3], argv[4], argv[5])
     else:
