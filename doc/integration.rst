@@ -167,16 +167,13 @@ They are the target of the block's own tree in every later release, and each
 clock must stay within 10 ps of these figures at both corners. A change that
 adds stages to a tree must be trimmed at its root to get back to them.
 
-The Liberty models do not hold the mean. Each clock pin carries a
-``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, which give the
-earliest and the latest register, derated early and late. The model columns
-give them at a 0.05 ns clock transition. ``make check-integration`` holds both
-arcs of each clock at each corner to the same bound around these columns,
-and takes the mean as moved by the average of the two shifts. A shift of the
-whole tree, such as a stage added at the root, moves both ends and the mean
-alike. Registers that move between the two ends are not seen by the check,
-so such a change must be compared against the means that ``make views``
-prints on the lines starting with ``insertion``.
+Each Liberty model states the mean of both clocks at its corner in a
+comment line below its generator line, and carries a ``min_clock_tree_path``
+and a ``max_clock_tree_path`` arc on each clock pin, which give the earliest
+and the latest register, derated early and late. The model columns give them
+at a 0.05 ns clock transition. ``make check-integration`` holds the stated
+means to the targets above and prints both arcs beside the release 1.0
+columns, for the SoC's hold review.
 
 Port budgets
 ------------
@@ -526,10 +523,10 @@ false path, when a pin lies off its edge or layer or an edge holds another
 number of pins than the floorplan gives, when anything is drawn on TopMetal2
 in the LEF or the GDS, when the supply pins are not TopMetal1 straps, when a
 timed pin lacks its antenna figure, when the GDS top cell is not
-``frangipani_drx``, when a clock tree path arc of either clock has moved
+``frangipani_drx``, when the mean insertion delay of either clock has moved
 beyond the bound of section Clocks, and when a file or a figure cannot be
 read. ``make check-integration-negative`` slows the setup arc of
 ``smp_valid_i`` in the slow view by a core clock period (8 ns), moves that
-pin to the east edge, cuts the fast view short, delays both clock tree path
-arcs of ``clk_core`` in the fast view by 20 ps and drops a figure from the
+pin to the east edge, cuts the fast view short, delays ``clk_core``'s clock tree path
+arcs and mean in the fast view by 20 ps and drops a figure from the
 clock table, and passes only if the check fails on each.

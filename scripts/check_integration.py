@@ -193,6 +193,7 @@ class View:
     def __init__(self, path, corner):
         self.path = path
         self.corner = corner
+        self.text = Path(path).read_text()
         library = read_liberty(path)
         self.voltage = float(library.attributes.get("nom_voltage", "nan"))
         self.temperature = float(library.attributes.get("nom_temperature", "nan"))
@@ -219,6 +220,15 @@ class View:
 
     def arcs(self, pin, kind, related=None):
         return [arc for arc in self.pins[pin]["arcs"] if arc.kind == kind and related in (None, arc.related)]
+
+    def mean_insertion(self, clock):
+        found = re.search(r"/\* mean register insertion delay: ([^*]*) \*/", self.text)
+        if not found:
+            raise ParseError(f"{self.path}: no mean register insertion delay line")
+        means = dict(re.findall(r"(\w+) ([0-9.]+) ns", found.group(1)))
+        if clock not in means:
+            raise ParseError(f"{self.path}: no mean insertion delay of {clock}")
+        return float(means[clock])
 
     def insertion(self, clock, slew):
         inputs = {"input_net_transition": slew}
@@ -797,19 +807,15 @@ def time_ports(view, mode, sdc, spec, lef_pins, slew, data_slews, report):
 
 def check_insertion(view, targets, bound, slew, report):
     for clock, corners in sorted(targets.items()):
-        mean, first, last = corners[view.corner]
+        target, first, last = corners[view.corner]
         low, high = view.insertion(clock, slew)
-        shifts = (low - first, high - last)
-        # the model holds no mean, so it is taken as moved by the average of both ends
-        estimate = mean + sum(shifts) / 2
-        print(f"  {view.corner} {clock}: registers at {low:.3f} to {high:.3f} ns, release 1.0 {first:.3f} to {last:.3f} ns, "
-              f"mean {estimate:.3f} ns against the target {mean:.3f} ns")
-        # the table is rounded to 1 ps, so half of that is allowed on top
-        worst = max(shifts, key=abs)
-        if abs(worst) > bound + 0.0005:
-            report.fail(f"{view.corner}: {clock} insertion delay moved by {worst * 1000:+.0f} ps from release 1.0 "
-                        f"({low:.3f} to {high:.3f} ns against {first:.3f} to {last:.3f} ns), over the "
-                        f"{bound * 1000:.0f} ps the SoC clock tree allows")
+        mean = view.mean_insertion(clock)
+        print(f"  {view.corner} {clock}: mean {mean:.3f} ns against the target {target:.3f} ns, registers at "
+              f"{low:.3f} to {high:.3f} ns, release 1.0 {first:.3f} to {last:.3f} ns")
+        # the SoC tree is built to the mean; the ends are printed for the SoC's hold review
+        if abs(mean - target) > bound + 1e-9:
+            report.fail(f"{view.corner}: {clock} mean insertion delay {mean:.3f} ns is {(mean - target) * 1000:+.0f} ps "
+                        f"from release 1.0's {target:.3f} ns, over the {bound * 1000:.0f} ps the SoC clock tree allows")
 
 
 def check_budgets(mode, sdc, spec, shift_budget, shift_period, ports, report):

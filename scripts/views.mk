@@ -95,7 +95,11 @@ check-integration-negative:
 		$(VIEWS_NEGATIVE)/shifted_clock.lib
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib,$(VIEWS_NEGATIVE)/shifted_clock.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/shifted_clock.txt; \
-		test $$? -eq 1 && grep "FAIL fast: clk_core insertion delay moved by +20 ps from release 1.0" $(VIEWS_NEGATIVE)/shifted_clock.txt
+		test $$? -eq 1 && grep "FAIL fast: clk_core mean insertion delay .* is +20 ps from release 1.0" $(VIEWS_NEGATIVE)/shifted_clock.txt
+	sed '/mean register insertion delay/d' $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib > $(VIEWS_NEGATIVE)/no_mean.lib
+	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib,$(VIEWS_NEGATIVE)/no_mean.lib,$(VIEWS_CLEAN_ARGS)) \
+		> $(VIEWS_NEGATIVE)/no_mean.txt; \
+		test $$? -eq 1 && grep "cannot read the views.*no mean register insertion delay line" $(VIEWS_NEGATIVE)/no_mean.txt
 	sed '/^   \* - ``clk_fabric``$$/,/^$$/{/0\.887 ns/d}' doc/integration.rst > $(VIEWS_NEGATIVE)/integration.rst
 	! cmp -s doc/integration.rst $(VIEWS_NEGATIVE)/integration.rst
 	$(subst --targets doc/integration.rst,--targets $(VIEWS_NEGATIVE)/integration.rst,$(CHECK_INTEGRATION)) $(VIEWS_CLEAN_ARGS) \

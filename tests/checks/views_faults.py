@@ -5,7 +5,7 @@
 
 Writes a faulty copy of a hand-off view for the negative integration check:
 every table of PIN's arcs of TIMING_TYPE raised by DELTA_NS, both clock tree
-path arcs of CLOCK raised by DELTA_NS, or PIN's shapes moved to EDGE of the die.
+path arcs and the mean insertion delay of CLOCK raised by DELTA_NS, or PIN's shapes moved to EDGE of the die.
 """
 
 import re
@@ -21,7 +21,11 @@ def shift_clock(lib, clock, delta, out):
     text = Path(lib).read_text()
     for kind in ("min_clock_tree_path", "max_clock_tree_path"):
         text = raise_arcs(text, lib, clock, kind, delta)
-    Path(out).write_text(text)
+    line = re.search(r"/\* mean register insertion delay: .* \*/", text)
+    if not line:
+        raise SystemExit(f"no mean insertion delay line in {lib}")
+    shifted = re.sub(rf"({clock} )([0-9.]+)( ns)", lambda m: f"{m.group(1)}{float(m.group(2)) + delta:.3f}{m.group(3)}", line.group(0))
+    Path(out).write_text(text.replace(line.group(0), shifted))
 
 
 def raise_arcs(text, lib, pin, kind, delta):
