@@ -1,0 +1,2 @@
+source $::env(FLOW_SOURCE)/scan_stitch.tcl
+source $::env(FLOW_SOURCE)/spares.tcl
