@@ -66,7 +66,10 @@ export NUM_CORES = 8
 export OR_SEED = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/bank_registers.tcl
 export BANK_STRIP_FILL = 0.5
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/global_place_hooks.tcl
+# spare cells, one in a hundred, spread by the logic in each 200 um tile
+export SPARE_FRACTION = 0.01
+export SPARE_TILE = 200
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -82,7 +85,7 @@ export SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 
 # timing repair
 export HOLD_SLACK_MARGIN = 0.03
-export BANK_HOLD_MARGIN = 0.1
+export BANK_HOLD_MARGIN = 0.0
 export SETUP_SLACK_MARGIN = 0.0
 
 # global routing
@@ -110,3 +113,7 @@ export ECO_HOLD_MARGIN = 0.02
 export ECO_LIMIT_MARGIN = 10
 # the finishing stages are not given FILL_CELLS
 export ECO_FILL_CELLS = $(FILL_CELLS)
+# mean register arrival of each clock at the slow and fast corner, release
+# 1.0's figures, which the SoC's clock tree was built to
+export CLOCK_TARGETS = clk_core 2.070 0.883 clk_fabric 2.055 0.887
+export CLOCK_TRIM_TOLERANCE = 0.004

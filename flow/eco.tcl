@@ -10,6 +10,11 @@ proc annotate {} {
 
 annotate
 source $::env(FLOW_SOURCE)/flow_constraints.tcl
+
+# clock roots to the insertion delays of the SoC's tree
+source $::env(FLOW_SOURCE)/clock_trim.tcl
+trim_clock_roots_extracted annotate
+
 report_checks -path_delay max -format end -group_path_count 2
 report_checks -path_delay min -format end -group_path_count 2
 
