@@ -1,70 +1,7 @@
-include = ["signoff/frangipani_drx.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
-patience = 4
-related_clocks = [["clk_core", "clk_fabric"]]
+include = ["signoff/frangipani_drx.limits.toml", "signoff/power_sources.toml", "signoff/frangipani_drx.setup.toml"]
 
-[files]
-synth = "build/flow/synth/frangipani_drx.v"
-def = "build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.gds"
-
-[[rebuilt]]
-committed = "views/frangipani_drx.lef"
-built = "build/views/frangipani_drx.lef"
-
-[[rebuilt]]
-committed = "views/frangipani_drx_*.lib"
-built = "build/views/frangipani_drx_*.lib"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each sampled by its own domain's two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["shift"]
-reason = "test mode hands the reset pins straight to the flops so that scan controls reset"
-
-[[inserted]]
-hold = { scan_en_i = 0, test_mode_i = 0 }
-ports = ["scan_in_i*", "scan_out_o*"]
-stage = "layout"
-reason = "the scan chains are stitched by location after global placement and the lockup latch is added then"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_0"]
-reason = "lockup latch where scan chain 0 passes from the clk_fabric flops to the clk_core flops"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
-reason = "AXI4-Lite inputs that no register uses: byte-address bits below the word, the protection bits, and the top byte lane, since no register field reaches bit 24 with a write"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp", "axi_rresp"]
-reason = "every access completes with OKAY, unmapped and read-only addresses included, as the interface specification states"
-
+# the kit's extra rules take over an hour on this die and run in their own
+# variant, and density stays off here because the kit's deck also asks for
+# TopMetal2 density, which the block leaves to the SoC
 [decks]
 extra_rules = false
