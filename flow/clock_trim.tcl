@@ -15,13 +15,40 @@ proc trim_error {clock slow fast} {
 proc root_chain {clock} {
     set chain {}
     set net [[[ord::get_db_block] findBTerm $clock] getNet]
-    while {[llength [$net getITerms]] == 1} {
-        set inst [[lindex [$net getITerms] 0] getInst]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
         lappend chain $inst
         set net [[$inst findITerm X] getNet]
     }
     return $chain
+}
+
+# the root chain and the buffers of the first branch levels below it, whose
+# sizes move the mean in steps of a fraction of a buffer
+proc tree_top {clock levels} {
+    set top [root_chain $clock]
+    if {![llength $top]} {
+        return {}
+    }
+    set front [list [lindex $top end]]
+    for {set level 0} {$level < $levels} {incr level} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                    lappend next $load
+                }
+            }
+        }
+        lappend top {*}$next
+        set front $next
+    }
+    return $top
 }
 
 proc trim_buffers {clock} {
@@ -32,8 +59,7 @@ proc trim_buffers {clock} {
 
 # the buffer that the port drives, since insert_buffer may add to its name
 proc port_buffer {clock} {
-    set net [[[ord::get_db_block] findBTerm $clock] getNet]
-    [lindex [$net getITerms] 0] getInst
+    lindex [root_chain $clock] 0
 }
 
 proc unbuffer {inst} {
@@ -92,8 +118,8 @@ proc trim_clock {clock slow fast tolerance update} {
                 -location $location -buffer_name $name -net_name $name
         }
 
-        # other sizes for the buffers ahead of the tree's first branch
-        foreach inst [root_chain $clock] {
+        # other sizes for the buffers near the root
+        foreach inst [tree_top $clock 2] {
             set size [[$inst getMaster] getName]
             foreach other $::trim_sizes {
                 if {$other eq $size} continue
@@ -144,29 +170,74 @@ proc trim_clock_roots {update} {
     }
 }
 
-# on a routed layout the moves are timed on placement estimates, which read
-# the tree's insertion up to 0.1 ns off the extraction at the fast corner, so
-# each target is moved by the gap that the extraction shows first
-proc trim_clock_roots_extracted {annotate} {
-    set targets {}
+# on a routed layout each round measures the means as the views do, in a
+# session a corner on the extraction, and then times buffer moves on
+# placement estimates, shifted by the error that the measurement showed
+proc view_means {spef} {
+    set base [file rootname $spef]
+    set source [open $::env(CONSTRAINTS_SDC)]
+    set text [read $source]
+    close $source
+    regsub -all -line {^set_case_analysis .*$} $text {} text
+    if {![regsub -line {^(set_driving_cell .*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]} {
+        error "no driving cell line in $::env(CONSTRAINTS_SDC)"
+    }
+    set target [open $base.means.sdc w]
+    puts -nonewline $target $text
+    close $target
+    write_db $base.means.odb
+    set means {}
+    foreach corner {slow fast} {
+        set log $base.means_$corner.log
+        exec env MEANS_CORNER=$corner MEANS_DB=$base.means.odb MEANS_SPEF=${base}_$corner.spef \
+            MEANS_SDC=$base.means.sdc [info nameofexecutable] -threads 1 -exit \
+            $::env(FLOW_SOURCE)/clock_means.tcl > $log 2>@1
+        set file [open $log]
+        foreach {line clock mean} [regexp -all -inline -line {^insertion \w+ (\w+) mean ([0-9.]+)$} [read $file]] {
+            dict set means $clock $corner $mean
+        }
+        close $file
+    }
+    file delete $base.means.odb
     foreach {clock slow fast} $::env(CLOCK_TARGETS) {
-        dict set extracted $clock [list [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+        if {![dict exists $means $clock slow] || ![dict exists $means $clock fast]} {
+            error "no mean insertion delay of $clock, see $base.means_slow.log and $base.means_fast.log"
+        }
+    }
+    return $means
+}
+
+proc trim_cost {means} {
+    set cost 0.0
+    foreach {clock slow fast} $::env(CLOCK_TARGETS) {
+        set measured_slow [dict get $means $clock slow]
+        set measured_fast [dict get $means $clock fast]
+        utl::info FLW 933 [format "%s mean insertion %.3f ns slow, %.3f ns fast, against %.3f and %.3f" \
+            $clock $measured_slow $measured_fast $slow $fast]
+        set cost [expr {max($cost, abs($measured_slow - $slow), abs($measured_fast - $fast))}]
+    }
+    return $cost
+}
+
+# one round on a routed layout, whose extraction the spef holds: the means
+# are measured, and the moves are timed on estimates shifted by the error;
+# the nets that a move cuts keep part of their old wires until they are
+# routed again, so the next measurement must wait for the router
+proc trim_clock_roots_extracted {spef} {
+    set means [view_means $spef]
+    if {[trim_cost $means] <= $::env(CLOCK_TRIM_TOLERANCE)} {
+        return 0
     }
     estimate_parasitics -placement
-    foreach {clock slow fast} $::env(CLOCK_TARGETS) {
-        lassign [dict get $extracted $clock] extracted_slow extracted_fast
-        lappend targets $clock \
-            [expr {$slow - $extracted_slow + [mean_clock_arrival $clock slow]}] \
-            [expr {$fast - $extracted_fast + [mean_clock_arrival $clock fast]}]
-    }
     set saved $::env(CLOCK_TARGETS)
+    set targets {}
+    foreach {clock slow fast} $saved {
+        lappend targets $clock \
+            [expr {$slow - [dict get $means $clock slow] + [mean_clock_arrival $clock slow]}] \
+            [expr {$fast - [dict get $means $clock fast] + [mean_clock_arrival $clock fast]}]
+    }
     set ::env(CLOCK_TARGETS) $targets
     trim_clock_roots {estimate_parasitics -placement}
     set ::env(CLOCK_TARGETS) $saved
-
-    eval $annotate
-    foreach {clock slow fast} $::env(CLOCK_TARGETS) {
-        utl::info FLW 933 [format "%s extracted mean insertion %.3f ns slow, %.3f ns fast, against %.3f and %.3f" \
-            $clock [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast] $slow $fast]
-    }
+    return 1
 }

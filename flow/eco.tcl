@@ -11,10 +11,6 @@ proc annotate {} {
 annotate
 source $::env(FLOW_SOURCE)/flow_constraints.tcl
 
-# clock roots to the insertion delays of the SoC's tree
-source $::env(FLOW_SOURCE)/clock_trim.tcl
-trim_clock_roots_extracted annotate
-
 report_checks -path_delay max -format end -group_path_count 2
 report_checks -path_delay min -format end -group_path_count 2
 
@@ -24,6 +20,14 @@ report_checks -path_delay min -format end -group_path_count 2
 # miss, since it also resizes cells that meet
 remove_fillers
 global_route -start_incremental
+
+# clock roots to the insertion delays of the SoC's tree
+source $::env(FLOW_SOURCE)/clock_trim.tcl
+if {[trim_clock_roots_extracted $::env(RESULTS_DIR)/6_1_eco.spef]} {
+    annotate
+    source $::env(FLOW_SOURCE)/flow_constraints.tcl
+}
+
 repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN) -verbose
 if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
@@ -47,6 +51,21 @@ filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
 annotate
+
+# a second trim once the first one's nets are routed
+if {[trim_cost [view_means $::env(RESULTS_DIR)/6_1_eco.spef]] > $::env(CLOCK_TRIM_TOLERANCE)} {
+    remove_fillers
+    global_route -start_incremental
+    trim_clock_roots_extracted $::env(RESULTS_DIR)/6_1_eco.spef
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_trim.rpt
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_trim_drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $::env(REPORTS_DIR)/trim_antennas.log
+    filler_placement $::env(ECO_FILL_CELLS)
+    global_connect
+    annotate
+    trim_cost [view_means $::env(RESULTS_DIR)/6_1_eco.spef]
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
