@@ -103,6 +103,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # no decap cells, which break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# metal fill, added last on the routed layout
+export METAL_FILL_RULES = $(FLOW_SOURCE)/fill.json
 
 # repair on the routed layout
 export POST_DENSITY_FILL_TCL = $(FLOW_SOURCE)/eco.tcl

@@ -66,6 +66,10 @@ if {[trim_cost [view_means $::env(RESULTS_DIR)/6_1_eco.spef]] > $::env(CLOCK_TRI
     annotate
     trim_cost [view_means $::env(RESULTS_DIR)/6_1_eco.spef]
 }
+# metal fill toward the kit's density rules, on Metal1 to TopMetal1 only,
+# since TopMetal2 belongs to the SoC's grid
+density_fill -rules $::env(METAL_FILL_RULES)
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
