@@ -14,3 +14,8 @@ PNR_RUN = $(PNR) -exit
 
 # routability of a placed database, without changing it
 PNR_CONGESTION = $(PNR) -exit $(TOOLS_DIR)congestion.tcl
+
+# a compiled simulation that writes the toggle counts of every net, memories
+# included, into the SAIF file its $dumpfile names
+SIM_SAIF_BUILD = $(SIM_VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 \
+	--trace-saif --trace-underscore --trace-max-array 1024
