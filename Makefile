@@ -188,6 +188,7 @@ power-sources:
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/power.mk
 
 .PHONY: signoff
 
