@@ -237,6 +237,9 @@ foreach class {macro gate} {
 if {[dict get $count flop] == 0 || [dict get $matched flop] < 0.99 * [dict get $count flop]} {
     lappend missing "[expr {[dict get $count flop] - [dict get $matched flop]}] flops"
 }
+if {$tree_annotated < [dict size $tree]} {
+    lappend missing "[expr {[dict size $tree] - $tree_annotated}] tree cells"
+}
 if {[llength $missing]} {
     error "no simulated activity for [join $missing {, }]"
 }
