@@ -19,3 +19,8 @@ PNR_CONGESTION = $(PNR) -exit $(TOOLS_DIR)congestion.tcl
 # included, into the SAIF file its $dumpfile names
 SIM_SAIF_BUILD = $(SIM_VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 \
 	--trace-saif --trace-underscore --trace-max-array 1024
+
+# first line of a copied model file whose own nets the compiled simulation
+# leaves out of the SAIF, so that a netlist run traces its nets and not the
+# insides of every cell
+SIM_TRACE_OFF := // verilator tracing_off
