@@ -46,22 +46,25 @@ switch $::env(POWER_STAGE) {
     }
 }
 
-# activity table
-set activity {}
-set file [open $::env(POWER_ACTIVITY)]
-gets $file header
-if {![regexp {^duration_ns ([0-9.]+)$} $header -> duration] || $duration <= 0} {
-    error "$::env(POWER_ACTIVITY) has no duration line"
-}
-while {[gets $file line] >= 0} {
-    if {[llength $line] != 3} {
-        error "$::env(POWER_ACTIVITY): line not understood: $line"
+proc read_activity {path} {
+    set table {}
+    set file [open $path]
+    gets $file header
+    if {![regexp {^duration_ns ([0-9.]+)$} $header -> duration] || $duration <= 0} {
+        error "$path has no duration line"
     }
-    dict set activity [lindex $line 0] [lrange $line 1 2]
+    while {[gets $file line] >= 0} {
+        if {[llength $line] != 3} {
+            error "$path: line not understood: $line"
+        }
+        dict set table [lindex $line 0] [lrange $line 1 2]
+    }
+    close $file
+    puts [format "activity of %d nets over %.1f us from %s" [dict size $table] [expr {$duration / 1e3}] $path]
+    return [list $duration $table]
 }
-close $file
-puts [format "activity of %d nets over %.1f us from %s" [dict size $activity] [expr {$duration / 1e3}] \
-    $::env(POWER_ACTIVITY)]
+
+lassign [read_activity $::env(POWER_ACTIVITY)] duration activity
 
 proc sta_pin {iterm} {
     return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -203,6 +206,32 @@ dict for {name root} $tree {
 puts [format "annotated: %d input ports, %d of %d flops, %d of %d macros, %d of %d clock gates, %d of %d tree cells" \
     $ports_annotated [dict get $matched flop] [dict get $count flop] [dict get $matched macro] \
     [dict get $count macro] [dict get $matched gate] [dict get $count gate] $tree_annotated [dict size $tree]]
+
+# the stage's own netlist, simulated on the same run, gives every net its
+# activity, and it replaces the register-level and propagated figures
+lassign [read_activity $::env(POWER_NETS)] net_duration nets
+if {abs($net_duration - $duration) > 1e-3 * $duration} {
+    error "$::env(POWER_NETS) lasts $net_duration ns, the workload $duration ns"
+}
+set simulated 0
+set unsimulated {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [string map {\\ {}} [[$iterm getNet] getName]]
+        if {![dict exists $nets $name]} {
+            lappend unsimulated $name
+            continue
+        }
+        lassign [dict get $nets $name] density duty
+        set_power_activity -pins [sta_pin $iterm] -density $density -duty $duty
+        incr simulated
+    }
+}
+puts [format "netlist activity on %d cell outputs, %d without" $simulated [llength $unsimulated]]
+if {[llength $unsimulated]} {
+    error "no netlist activity for [llength $unsimulated] cell outputs, such as [lrange $unsimulated 0 4]"
+}
 
 # propagation takes the inputs of a gate as independent, and through adders
 # and xor trees that gives nets many toggles a cycle, where a cycle
