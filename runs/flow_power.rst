@@ -1,74 +1,85 @@
 Power of the eco-6 layout at the workload activity
 ==================================================
 
-The flow's own finish report prices every net at a default toggle rate and
-reads 242 mW at the slow corner, which cannot rank one design change against
-another. ``make power-report STAGE=place|cts|final`` prices the layout of a
-stage at the activity of the bench's workload run (``+test=workload``), at
-the typical corner (typ_1p20V_25C cell and SRAM views), and prints a table
-by unit (top-level instance prefix) and by class, written to
-``reports/.../power_<stage>.txt``. On eco-6 the final report reads 53.29 mW
-against sign-off's 52.6 mW (+1.3 %), but that agreement hides two errors of
-opposite sign in the classes, given below.
+``make power-report STAGE=place|cts|final`` prices the layout of a stage at
+the activity of the bench's workload run (``+test=workload``), at the typical
+corner (typ_1p20V_25C cell and SRAM views), and prints a table by unit
+(top-level instance prefix) and by class, written to
+``reports/.../power_<stage>.txt``. The flow's own finish report prices every
+net at a default toggle rate (242 mW at the slow corner) and cannot rank one
+design change against another. On eco-6 the final report now reads 7.60 mW
+of logic against sign-off's 7.6 mW, and the tree and macros agree within 1 %.
+The flops still read 40 % low, so the total reads 40.67 mW against 52.6 mW.
 
 Method
 ------
 
-The activity comes from an RTL simulation, not from a netlist simulation.
-``make power-activity`` builds the sign-off bench with a trace module bound
-into it (``tests/bench/power_trace.sv``), so that the locked bench itself is
-unchanged, runs the workload (1752 us, 224,000 core cycles, 17 s in all) and
-writes a SAIF file with the toggle count of every net of the design, memory
-arrays included. ``scripts/power_activity.py`` turns it into a table of
-densities and duties under the dotted names of the flattened netlist. A
-netlist simulation of 125,000 cells over the same run was judged too slow
-for a report that must take minutes, and its build for this kit needs cell
-models made from the Liberty views, which were not written.
+Two simulations of the same bench and run feed the report, and each is
+written as a table of density and duty per name.
+
+.. list-table:: Activity sources
+   :header-rows: 1
+
+   * - make target
+     - simulation
+     - used for
+   * - ``power-activity``
+     - the RTL, with a SAIF trace module bound into the bench
+       (``tests/bench/power_trace.sv``)
+     - input ports, and the checks that every register, macro, clock gate
+       and unit of the design has simulated activity
+   * - ``power-nets``
+     - the stage's own netlist, written from its database, with the kit's
+       cell and SRAM models (``tests/bench/power_trace_nets.sv``)
+     - every cell output of the stage, flops, tree, clock gates and logic
+       alike
+
+The netlist run takes the locked bench unchanged and must end in ``BENCH
+PASS`` (all three eco-6 netlists give the RTL's turnaround of 48,871
+cycles), so it also shows that the stage's netlist still does the workload.
+The cell and SRAM models are copied into the build folder with a first line
+that keeps their own nets out of the trace. Traced inside the cells, the
+final netlist ran 3,000 core cycles in 30 s, which puts the whole run near
+40 minutes. Traced at the netlist's own nets only, it took 7 s, and the whole
+run under 15 minutes. The simulation is single-threaded and its build uses
+four jobs.
 
 ``flow/power_report.tcl`` reads the stage's database in the router, the
 stage's SDC with the slow library name changed to the typical one, and the
 parasitics of the stage: ``estimate_parasitics -placement`` after placement
 and after the tree (propagated clocks after the tree), and at the end the
-extraction of ``flow/corner_spef.tcl`` (``extract_corner_spefs``) read
-unscaled, since sign-off scales the capacitance by 1.12 and 0.88 at the slow
-and fast corners only. It then annotates, by name:
+extraction of ``flow/corner_spef.tcl`` read unscaled, since sign-off scales
+the capacitance by 1.12 and 0.88 at the slow and fast corners only. It
+annotates the RTL activity as before and then sets every cell output from the
+netlist activity by net name, so that nothing is left to the timer's
+propagation. The propagated densities that the timer gave before reached 20
+toggles a cycle on single nets inside adders and xor trees, and had to be
+capped at one toggle a core cycle. No net of the netlist run exceeds the
+clock's own 0.256 toggles per ns, and the cap now finds no net.
 
-.. list-table:: Annotated pins
-   :header-rows: 1
+The report fails when:
 
-   * - pins
-     - activity from
-   * - input ports, clocks among them
-     - the port in the simulation
-   * - register outputs (flop instance name less its ``$_...`` suffix)
-     - the register bit
-   * - the driver of each register's D net
-     - the register bit, which a cycle simulation toggles once per change of D
-   * - macro outputs, and the drivers of macro inputs
-     - the macro pin in the simulation (``u_pbuf.u_bank0.u_macro.A_DOUT[3]``)
-   * - clock gate outputs
-     - ``GCLK`` of the gate in the simulation
-   * - every buffer and inverter of the tree
-     - the port or clock gate at the head of its branch
-   * - nets that keep an RTL name
-     - that signal
+* an activity table has no duration line or a line it cannot read,
+* more than 1 % of the flops, or any macro or clock gate, has no RTL activity,
+* a unit of the RTL simulation is absent from the layout,
+* the netlist run lasts other than the RTL run (0.1 % tolerance),
+* any cell output of the stage has no netlist activity,
+* the total is zero.
 
-The rest of the logic, the insides of the cones between registers, is
-propagated by the timer, which takes the inputs of a gate as independent.
-Through adders and xor trees that gave up to 20 toggles a cycle on one net,
-so each propagated density is capped at one toggle per clk_core cycle
-(3,890 nets are capped). The report fails when the activity has no duration
-line, when more than 1 % of the flops or any macro or clock gate has no
-simulated activity, when a unit of the simulation is absent from the layout,
-or when the total is zero. ``make power-report-negative`` runs the first
-three cases at placement, and each is seen to fail.
+``make power-nets`` itself fails when the netlist cannot be written or built,
+when the run does not end in ``BENCH PASS`` or takes over 30 minutes, and
+when its SAIF cannot be read. ``make power-report-negative`` runs five bad
+inputs at placement (no duration, no u_bist registers, an extra unit, netlist
+activity of a 1 us run, netlist activity without u_fft's nets) and sees each
+fail with its own message.
 
 Results
 -------
 
 The make calls were pointed at eco-6 with ``POWER_RESULTS`` set to the
 results of build_run2 and ``FLOW_DIR`` to a separate build folder. Figures
-are mW.
+are mW. The RTL-propagated column is the final report of the previous
+method.
 
 .. list-table:: eco-6 by class
    :header-rows: 1
@@ -77,35 +88,42 @@ are mW.
      - place
      - cts
      - final
+     - final, RTL-propagated
      - sign-off
    * - flop (15,638 cells)
      - 18.45
      - 18.27
+     - 18.18
      - 18.18
      - 30.1
    * - tree (2,489 cells after the tree)
      - 0
      - 12.35
      - 12.05
+     - 12.05
      - 12.1
    * - gate (5 clock gates)
      - 1.03
      - 0.02
      - 0.02
+     - 0.02
      - in other logic
    * - logic
-     - 20.63
-     - 20.62
+     - 7.71
+     - 7.75
+     - 7.60
      - 20.22
      - 7.6
    * - macro (10)
      - 2.83
      - 2.83
      - 2.83
+     - 2.83
      - 2.8
    * - total
-     - 42.94
-     - 54.08
+     - 30.02
+     - 41.22
+     - 40.67
      - 53.29
      - 52.6
 
@@ -113,51 +131,111 @@ Before the tree each gated clock drives its registers directly, so the
 placement figure lacks the 12 mW of the tree and carries the gated nets'
 wire in the gate class.
 
-.. list-table:: eco-6 by unit, final, against sign-off
+.. list-table:: eco-6 by unit
    :header-rows: 1
 
    * - unit
-     - report
+     - place
+     - cts
+     - final
+     - final, RTL-propagated
      - sign-off
-   * - u_bist
+   * - u_bist (flops)
+     - 3.84
+     - 3.76
+     - 3.76
      - 3.76
      - 7.6
    * - register strips of u_pbuf, u_fdmem, u_chmem (flops)
+     - 4.07
+     - 3.99
+     - 3.98
      - 3.98
      - 6.4
-   * - u_seq
+   * - u_seq (flops)
+     - 0.78
+     - 0.76
+     - 0.76
      - 0.76
      - 1.4
-   * - u_pt
+   * - u_pt (flops)
+     - 1.03
+     - 1.08
+     - 1.06
      - 1.06
      - 1.35
-   * - u_fft
+   * - u_fft (all)
+     - 6.27
+     - 6.22
+     - 6.15
      - 11.39
      - 5.5
-   * - u_sync
+   * - u_sync (all)
+     - 3.92
+     - 3.75
+     - 3.68
      - 6.66
      - 3.9
 
-The lines of the final report for the largest units:
+The lines of the final report:
 
 .. code-block:: text
 
+   netlist activity on 143417 cell outputs, 0 without
+   capped 0 propagated nets at 0.128 toggles per ns
    unit              flop    tree    gate   logic   macro    total   cells
-   u_fft            3.608   0.000   0.000   7.781   0.000   11.389   17769
-   u_resamp         0.853   0.000   0.000   3.843   0.000    4.696   55421
-   u_sync           2.565   0.000   0.002   4.091   0.000    6.659   11551
-   all             18.175  12.049   0.015  20.223   2.829   53.291  254099
+   u_fft            3.608   0.000   0.000   2.545   0.000    6.153   17769
+   u_sync           2.565   0.000   0.002   1.108   0.000    3.675   11551
+   all             18.176  12.049   0.015   7.598   2.829   40.666  254099
 
-The tree and the macros agree with sign-off within 1 %. The flops are 40 %
-low, uniformly: every unit that holds little but registers (u_bist, the
-register strips, u_seq, u_pt) reads 0.5 to 0.8 of sign-off's figure. The
-logic is 2.7 times sign-off's, most of it in the xor-rich cones of u_fft and
-u_sync, where the capped propagation still overprices the insides of the
-cones. The total agreement is therefore not a sign that the method is right,
-and a change that moves logic against registers will be misjudged. Before
-the report is used to rank clock gates, the cone activity should come from a
-netlist simulation, and the flop deficit should be traced to its arcs
-(clock pin against data pin energy).
+Logic now agrees with sign-off at every stage, and u_sync within 6 %. u_fft
+reads 12 % high. Its flops (3.61 mW) carry the same deficit as every other
+unit's, so its logic is higher than sign-off's split would allow, and the
+cause was not traced. Cells that the router added without a unit prefix
+(repair and hold buffers, 2.67 mW of logic at the end) are counted in the unit
+``top``, so the logic of a unit is a lower bound.
+
+Flop energy
+-----------
+
+The flop deficit was traced on single registers. For an idle u_bist register
+(``u_bist.addr_q[0]``, sg13g2_sdfrbpq_1, on clk_core without a gate) the
+report gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - activity in the report
+     - origin
+   * - CLK
+     - 0.256 toggles per ns, duty 0.5
+     - the clock (two transitions a 7.8125 ns cycle)
+   * - D, Q
+     - 0, duty 0
+     - the simulation
+   * - RESET_B, SCE
+     - about 0, duty 1 and 0
+     - propagated from the ports
+
+Registers behind a clock gate take the gated rate from their tree branch
+(``gen_ici[0]`` registers, for example, read 0.0256 toggles per ns, duty
+0.05). The Liberty view gives CLK an internal energy for both edges, 10.8 fJ
+rising and 10.7 fJ falling at the tree's slews, chosen by ``when`` conditions
+on D, Q, SCE and SCD with an unconditional table for the other states. That
+is 21.4 fJ a cycle, or 2.74 uW at 128 MHz. The report gives this register
+2.72 uW of internal power. Varying the duties of D, Q and SCE on it moved the
+clock-pin figure by at most 5 %, so the state-dependent tables are weighted
+correctly. A Q transition added about 10 fJ, and the view gives a D
+transition about 20 fJ.
+
+The report therefore prices each clock edge as the view gives it, and no
+activity or duty error was found. Sign-off's flop figures match the report's
+plus the clock-pin energy of every flop taken a second time: u_bist reads
+3.76 + 3.77 = 7.53 mW against 7.6, and all flops 18.18 + 10.7 to 13.7 mW
+(depending on how the ``when`` conditions are weighted) against 30.1 mW. The
+difference is kept as a known miss, with no scale factor in the report,
+because the report has no measured cause to apply one to.
 
 Run times
 ---------
@@ -166,25 +244,41 @@ Run times
    :header-rows: 1
 
    * - step
-     - wall time, one thread
-   * - ``make power-activity`` (build, workload run, table)
+     - wall time
+   * - ``make power-activity`` (build, RTL run, table)
      - 17 s
+   * - ``make power-nets STAGE=place`` (netlist, build, run, table)
+     - 11.2 min
+   * - ``make power-nets STAGE=cts``
+     - 14.0 min
+   * - ``make power-nets STAGE=final``
+     - 14.2 min
    * - ``make power-report STAGE=place``
-     - 5 s
-   * - ``make power-report STAGE=cts``
      - 6 s
+   * - ``make power-report STAGE=cts``
+     - 10 s
    * - ``make power-report STAGE=final``, extraction included
-     - 68 s
+     - 86 s
+   * - ``make power-report-negative``
+     - 18 s
+
+The three netlist runs went side by side on a machine with a load of about
+16, and the netlist build took 14 s of each. A report from a new layout thus
+takes about 15 minutes at the end and 11 after placement.
 
 Not covered
 -----------
 
-Glitches are not counted, because the activity is that of a cycle
-simulation. Registers declared with a range that does not start at zero are
-dumped from bit 0, so ``u_sync.sample_delay[8:1]`` is annotated one bit off
-and its bit 8 not at all; the scan lockup latch has no RTL name. Both are
-within the 1 % of flops allowed to go without activity. Cells without a unit
-prefix (tree, repair and hold buffers, fill) are counted in the unit
-``top``. The activity is the whole run, reset and idle time included, as the
-bench runs it. The per-unit split of sign-off was compared only where it was
-given.
+The flop class reads 40 % below sign-off's, as given above, and the total
+23 % below. Until that is settled, the report can rank changes within the
+logic, tree and macro classes, but a change that trades flops against logic
+will be misjudged.
+
+Glitches are not counted, because the netlist runs without delays. The scan
+lockup latch and the two bits of ``u_sync.sample_delay[8:1]`` that the RTL
+trace misnames still lack RTL activity, within the 1 % allowed, and take
+their netlist activity like every other cell. The activity is the whole run,
+reset and idle time included, as the bench runs it. The per-unit split of
+sign-off was compared only where it was given. There is no negative case for
+a netlist run that fails the bench, because it would take a broken netlist
+and a 15-minute run.
