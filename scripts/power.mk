@@ -52,7 +52,7 @@ $(POWER_DIR)/%.nets: $(POWER_RESULTS)/%.odb $(BENCH_FILES) tests/bench/power_tra
 	test "$$(grep -v "^- " $(POWER_DIR)/$*/workload.log | tail -n 1)" = "BENCH PASS"
 	$(PYTHON) scripts/power_activity.py $(POWER_DIR)/$*/workload.saif $@ --scope $(BENCH_TOP)/dut
 
-power-report: $(POWER_ACTIVITY) $(POWER_NETS)
+power-report: $(POWER_ACTIVITY) $(if $(POWER_DB),$(POWER_NETS))
 	@test -n "$(POWER_DB)" || { echo "power-report: FAIL, STAGE must be place, cts or final"; exit 1; }
 	@mkdir -p $(POWER_DIR) $(POWER_REPORTS)
 	LAYOUT_DB=$(POWER_RESULTS)/$(POWER_DB).odb LAYOUT_SDC=$(POWER_RESULTS)/$(POWER_DB).sdc POWER_STAGE=$(STAGE) \
