@@ -1,6 +1,7 @@
 module drx_bist (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          test_enable,
 
     input  logic          bist_en_i,
     input  logic [3:0]    bist_sel_i,
@@ -99,8 +100,12 @@ module drx_bist (
     logic         data_open;
     logic [3:0]   sel_data;
     logic         port_b_data;
+    logic         data_last;
     logic [63:0]  read_word;
     logic [63:0]  rdata_q;
+
+    logic         clock_en;
+    logic         bist_clk;
 
     // port registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -126,6 +131,20 @@ module drx_bist (
             mask_q <= bist_mask_i;
         end
     end
+
+    // clock gate
+    // en_q starts a request, so the port registers stay on the free clock.
+    // The gate stays open until bist_rdata_o is back to zero. The request
+    // copies beside the banks then keep stale values, which no bank uses
+    // while BIST_EN is low.
+    assign clock_en = en_q || state != IDLE || refused_q || bank_en_q || bank_open_q || data_open || data_last;
+
+    cg_icg u_cg_bist (
+        .clk         (clk),
+        .enable      (clock_en),
+        .test_enable (test_enable),
+        .gclk        (bist_clk)
+    );
 
     // grant and sequencing
     // the grant is decided in the cycle after the request is raised, so the
@@ -172,7 +191,7 @@ module drx_bist (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             refused_q <= 1'b0;
@@ -212,7 +231,7 @@ module drx_bist (
 
     assign bank_men = (bank_open && men_q) ? bank_select : 12'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_en_q <= 1'b0;
             bank_men_q <= '0;
@@ -231,7 +250,7 @@ module drx_bist (
     // reach banks on three sides of the die within the macros' setup times;
     // CH0 and CH1 face each other across a narrow channel and share one set
     // at its mouth, since two sets crowded the channel
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             en_pin <= '0;
             wen_pin <= '0;
@@ -289,7 +308,7 @@ module drx_bist (
     // the words come from the read registers beside the banks, one cycle after
     // the macros' outputs, because the access time leaves no room for a wire
     // across the die and a multiplexer behind the raw outputs
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_open_q <= 1'b0;
             sel_bank <= '0;
@@ -297,6 +316,7 @@ module drx_bist (
             data_open <= 1'b0;
             sel_data <= '0;
             port_b_data <= 1'b0;
+            data_last <= 1'b0;
         end else begin
             bank_open_q <= bank_en_q;
             sel_bank <= sel_pin;
@@ -304,6 +324,7 @@ module drx_bist (
             data_open <= bank_open_q;
             sel_data <= sel_bank;
             port_b_data <= port_b_bank;
+            data_last <= data_open;
         end
     end
 
@@ -323,7 +344,7 @@ module drx_bist (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata_q <= '0;
         end else begin

@@ -661,6 +661,7 @@ module frangipani_drx #(
     drx_bist u_bist (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
+        .test_enable   (test_enable),
         .bist_en_i     (bist_en_i),
         .bist_sel_i    (bist_sel_i),
         .bist_port_b_i (bist_port_b_i),
