@@ -1,6 +1,7 @@
 module drx_chmem (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable,
 
     input  logic         ch0_men,
     input  logic         ch0_wen,
@@ -36,6 +37,9 @@ module drx_chmem (
     logic [1:0][63:0] wdata_q;
     logic [1:0][63:0] dout;
     logic [1:0][63:0] rdata_q;
+    logic [1:0]       bank_read;
+    logic [1:0]       bank_read_q;
+    logic [1:0]       data_clk;
 
     assign req_men = {ch1_men, ch0_men};
     assign req_wen = {ch1_wen, ch0_wen};
@@ -97,11 +101,32 @@ module drx_chmem (
     );
 
     // read data register beside the bank
+    // clocked in the cycle after a functional or BIST read of its bank, since
+    // the macro's output holds between reads
+    assign bank_read = (bist_en & bist_men & bist_ren) | (~bist_en & men_q & ren_q);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rdata_q <= '0;
+            bank_read_q <= '0;
         end else begin
-            rdata_q <= dout;
+            bank_read_q <= bank_read;
+        end
+    end
+
+    for (genvar bank = 0; bank < 2; bank++) begin : g_data
+        cg_icg u_cg_data (
+            .clk         (clk),
+            .enable      (bank_read_q[bank]),
+            .test_enable (test_enable),
+            .gclk        (data_clk[bank])
+        );
+
+        always_ff @(posedge data_clk[bank] or negedge rst_n) begin
+            if (!rst_n) begin
+                rdata_q[bank] <= '0;
+            end else begin
+                rdata_q[bank] <= dout[bank];
+            end
         end
     end
 

@@ -1,6 +1,7 @@
 module drx_fdmem (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable,
 
     input  logic         resamp_a_men,
     input  logic         resamp_a_wen,
@@ -64,6 +65,9 @@ module drx_fdmem (
     logic [3:0][31:0] wdata_q;
     logic [3:0][31:0] dout;
     logic [3:0][31:0] rdata_q;
+    logic [3:0]       port_read;
+    logic [3:0]       port_read_q;
+    logic [3:0]       data_clk;
 
     // request merge
     assign req_men[0] = resamp_a_men | fft_fd0_a_men;
@@ -169,13 +173,37 @@ module drx_fdmem (
     );
 
     // read data register beside the bank
-    // it loads every cycle because a load enable would put a mux after the
-    // macro's access time, which leaves the least slack in the unit
+    // a port's output changes only after it reads, so its register is clocked
+    // only in the cycle after a functional or BIST read. A load enable would
+    // put a mux after the macro's access time, which leaves the least slack.
+    always_comb begin
+        for (int port = 0; port < 4; port++) begin
+            port_read[port] = bist_en[port] ? bist_men[port] & bist_ren[port / 2] : men_q[port] & ren_q[port];
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rdata_q <= '0;
+            port_read_q <= '0;
         end else begin
-            rdata_q <= dout;
+            port_read_q <= port_read;
+        end
+    end
+
+    for (genvar port = 0; port < 4; port++) begin : g_data
+        cg_icg u_cg_data (
+            .clk         (clk),
+            .enable      (port_read_q[port]),
+            .test_enable (test_enable),
+            .gclk        (data_clk[port])
+        );
+
+        always_ff @(posedge data_clk[port] or negedge rst_n) begin
+            if (!rst_n) begin
+                rdata_q[port] <= '0;
+            end else begin
+                rdata_q[port] <= dout[port];
+            end
         end
     end
 

@@ -1,6 +1,7 @@
 module drx_pbuf (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable,
     input  logic         smp_valid,
     input  logic [15:0]  smp_re,
     input  logic [15:0]  smp_im,
@@ -35,6 +36,9 @@ module drx_pbuf (
     logic [5:0][31:0] din_q;
     logic [5:0]       upper_q;
     logic [5:0][63:0] bank_bm;
+    logic [5:0]       bank_read;
+    logic [5:0]       bank_read_q;
+    logic [5:0]       data_clk;
 
     // sample register and write pointer
     assign write = smp_valid_q & capture;
@@ -212,12 +216,37 @@ module drx_pbuf (
     );
 
     // read data, registered beside the banks
-    // loaded every cycle with no enable, because the macros' own access time leaves little of the cycle
+    // a macro's output changes only after a read, so each read register is
+    // clocked only in the cycle after its bank has read, in function or BIST.
+    // A gate rather than a load enable keeps the mux off the access path.
+    always_comb begin
+        for (int j = 0; j < 6; j++) begin
+            bank_read[j] = bist_en[j] ? bist_men[j] & bist_ren[j] : men_q[j] & ren_q[j];
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_data <= '0;
+            bank_read_q <= '0;
         end else begin
-            rd_data <= bank_dout;
+            bank_read_q <= bank_read;
+        end
+    end
+
+    for (genvar j = 0; j < 6; j++) begin : g_data
+        cg_icg u_cg_data (
+            .clk         (clk),
+            .enable      (bank_read_q[j]),
+            .test_enable (test_enable),
+            .gclk        (data_clk[j])
+        );
+
+        always_ff @(posedge data_clk[j] or negedge rst_n) begin
+            if (!rst_n) begin
+                rd_data[j*64 +: 64] <= '0;
+            end else begin
+                rd_data[j*64 +: 64] <= bank_dout[j*64 +: 64];
+            end
         end
     end
 

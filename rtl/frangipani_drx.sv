@@ -341,6 +341,7 @@ module frangipani_drx #(
     drx_pbuf u_pbuf (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
+        .test_enable (test_enable),
         .smp_valid   (smp_valid_i),
         .smp_re      (smp_re_i),
         .smp_im      (smp_im_i),
@@ -440,6 +441,7 @@ module frangipani_drx #(
     drx_fdmem u_fdmem (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
+        .test_enable     (test_enable),
         .resamp_a_men    (resamp_a_men),
         .resamp_a_wen    (resamp_a_wen),
         .resamp_a_addr   (resamp_a_addr),
@@ -488,6 +490,7 @@ module frangipani_drx #(
     drx_chmem u_chmem (
         .clk       (clk_core),
         .rst_n     (core_rst_n),
+        .test_enable (test_enable),
         .ch0_men   (ch0_men),
         .ch0_wen   (ch0_wen),
         .ch0_addr  (ch0_addr),
