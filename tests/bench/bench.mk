@@ -34,7 +34,7 @@ BENCH_RUNS := \
 	+test=doppler \
 	+test=test_mode
 
-.PHONY: bench bench-verilator bench-stages bench-gates bench-faults cases
+.PHONY: bench bench-verilator bench-stages bench-gates bench-bist-gate bench-faults cases
 
 bench:
 	@mkdir -p $(BENCH_BUILD)/sim
@@ -87,16 +87,33 @@ bench-verilator:
 BENCH_GATE_CHECKS := $(sort $(wildcard tests/bench/*_gate_checks.sv))
 BENCH_GATE_RUNS := $(BENCH_RUNS) +test=test_mode,+shift
 
-bench-gates:
+bench-gates: bench-bist-gate
 	@mkdir -p $(BENCH_BUILD)/gates
 	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/gates/obj \
 		$(BENCH_FILES) $(BENCH_GATE_CHECKS) rtl/frangipani_drx.sv $(BENCH_RTL) $(BENCH_MODELS) \
 		> $(BENCH_BUILD)/gates/build.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/gates/build.log; exit 1)
 	@$(call bench_runs,$(BENCH_BUILD)/gates,$(BENCH_GATE_RUNS))
 
+# BIST cases that the bench's runs do not make, on the top with the gate checks
+BIST_GATE_TOP := bist_gate_tb
+BIST_GATE_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --threads 1 \
+	--top-module $(BIST_GATE_TOP) +define+FUNCTIONAL --timescale 1ns/1ps
+
+bench-bist-gate:
+	@mkdir -p $(BENCH_BUILD)/bist_gate
+	$(BIST_GATE_VERILATOR) -Mdir $(BENCH_BUILD)/bist_gate/obj \
+		tests/bench/$(BIST_GATE_TOP).sv $(BENCH_GATE_CHECKS) rtl/frangipani_drx.sv $(BENCH_RTL) $(BENCH_MODELS) \
+		> $(BENCH_BUILD)/bist_gate/build.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/bist_gate/build.log; exit 1)
+	@$(BENCH_BUILD)/bist_gate/obj/V$(BIST_GATE_TOP) > $(BENCH_BUILD)/bist_gate/run.log 2>&1; \
+	if [ $$? -eq 0 ] && [ "$$(grep -v "^- " $(BENCH_BUILD)/bist_gate/run.log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "PASS bist_gate"; \
+	else \
+		echo "FAIL bist_gate (log in $(BENCH_BUILD)/bist_gate/run.log)"; exit 1; \
+	fi
+
 # hand-made faults from tests/bench/faults.py, each on its own copy of the RTL,
-# built with the bench alone or with the clock-gate checks; the run named with
-# each must fail
+# built with the bench alone, with the clock-gate checks, or as the BIST gate
+# bench (own); the run named with each must fail
 BENCH_FAULTS := \
 	resamp_gate_open:gates:+test=workload \
 	test_mode_dropped:bench:+test=test_mode \
@@ -105,7 +122,19 @@ BENCH_FAULTS := \
 	scan_en_dropped:gates:+test=test_mode,+shift \
 	history_test_enable_off:bench:+test=test_mode \
 	ch0_read_enable_on:bench:+test=test_mode \
-	ch1_read_enable_on:bench:+test=test_mode
+	ch1_read_enable_on:bench:+test=test_mode \
+	bist_gate_no_pipeline:gates:+test=bist \
+	bist_gate_no_data_last:gates:+test=bist \
+	bist_gate_no_data_last:own:bist_gate \
+	bist_gate_no_request:own:bist_gate \
+	bist_gate_idle_closed:own:bist_gate \
+	bist_gate_open:gates:+test=registers \
+	bist_test_enable_off:gates:+test=test_mode \
+	pb_data_enable_early:gates:+test=workload \
+	fd_data_bist_read_missing:gates:+test=bist \
+	ch_data_gate_open:gates:+test=workload \
+	fd_requests_gated:gates:+test=workload \
+	pb_test_enable_off:gates:+test=test_mode
 
 bench-faults: bench-gates
 	@status=0; \
@@ -114,12 +143,18 @@ bench-faults: bench-gates
 		dir=$(BENCH_BUILD)/faults/$$fault-$$kind; \
 		mkdir -p $$dir; \
 		python3 tests/bench/faults.py $$fault rtl $$dir/rtl || exit 1; \
-		checks=; if [ $$kind = gates ]; then checks=$(BENCH_GATE_CHECKS); fi; \
-		if ! $(BENCH_VERILATOR) -Mdir $$dir/obj $(BENCH_FILES) $$checks $$dir/rtl/*.sv $(BENCH_MODELS) \
+		verilate="$(BENCH_VERILATOR)"; files="$(BENCH_FILES)"; top=$(BENCH_TOP); \
+		args="$$(echo $$run | sed 's/,/ /g') +period_ns=$(BENCH_PERIOD)"; \
+		checks=; if [ $$kind = gates ]; then checks="$(BENCH_GATE_CHECKS)"; fi; \
+		if [ $$kind = own ]; then \
+			verilate="$(BIST_GATE_VERILATOR)"; files=tests/bench/$(BIST_GATE_TOP).sv; top=$(BIST_GATE_TOP); \
+			args=; checks="$(BENCH_GATE_CHECKS)"; \
+		fi; \
+		if ! $$verilate -Mdir $$dir/obj $$files $$checks $$dir/rtl/*.sv $(BENCH_MODELS) \
 			> $$dir/build.log 2>&1; then \
 			echo "FAIL $$fault: no build (log in $$dir/build.log)"; status=1; continue; \
 		fi; \
-		$$dir/obj/V$(BENCH_TOP) $$(echo $$run | sed 's/,/ /g') +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1; \
+		$$dir/obj/V$$top $$args > $$dir/run.log 2>&1; \
 		code=$$?; \
 		if [ $$code -eq 0 ] && [ "$$(grep -v "^- " $$dir/run.log | tail -n 1)" = "BENCH PASS" ]; then \
 			echo "FAIL $$fault ($$kind): $$run passes"; status=1; \

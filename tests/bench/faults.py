@@ -38,6 +38,61 @@ FAULTS = {
         ".enable      (in_valid),\n        .test_enable (test_enable),",
         ".enable      (in_valid),\n        .test_enable (1'b0),",
     ),
+    "bist_gate_no_pipeline": (
+        "drx_bist.sv",
+        "assign clock_en = en_q || state != IDLE || refused_q || bank_en_q || bank_open_q || data_open || data_last;",
+        "assign clock_en = en_q || state != IDLE || refused_q;",
+    ),
+    "bist_gate_no_data_last": (
+        "drx_bist.sv",
+        "assign clock_en = en_q || state != IDLE || refused_q || bank_en_q || bank_open_q || data_open || data_last;",
+        "assign clock_en = en_q || state != IDLE || refused_q || bank_en_q || bank_open_q || data_open;",
+    ),
+    "bist_gate_no_request": (
+        "drx_bist.sv",
+        "assign clock_en = en_q || state != IDLE || refused_q || bank_en_q || bank_open_q || data_open || data_last;",
+        "assign clock_en = state != IDLE || refused_q || bank_en_q || bank_open_q || data_open || data_last;",
+    ),
+    "bist_gate_idle_closed": (
+        "drx_bist.sv",
+        "assign clock_en = en_q || state != IDLE || refused_q || bank_en_q || bank_open_q || data_open || data_last;",
+        "assign clock_en = en_q || bank_en_q || bank_open_q || data_open || data_last;",
+    ),
+    "bist_gate_open": (
+        "drx_bist.sv",
+        "assign clock_en = en_q || state != IDLE || refused_q || bank_en_q || bank_open_q || data_open || data_last;",
+        "assign clock_en = 1'b1;",
+    ),
+    "bist_test_enable_off": (
+        "drx_bist.sv",
+        ".test_enable (test_enable),\n        .gclk        (bist_clk)",
+        ".test_enable (1'b0),\n        .gclk        (bist_clk)",
+    ),
+    "pb_data_enable_early": (
+        "drx_pbuf.sv",
+        ".enable      (bank_read_q[j]),",
+        ".enable      (bank_read[j]),",
+    ),
+    "fd_data_bist_read_missing": (
+        "drx_fdmem.sv",
+        "port_read[port] = bist_en[port] ? bist_men[port] & bist_ren[port / 2] : men_q[port] & ren_q[port];",
+        "port_read[port] = men_q[port] & ren_q[port];",
+    ),
+    "ch_data_gate_open": (
+        "drx_chmem.sv",
+        ".enable      (bank_read_q[bank]),",
+        ".enable      (1'b1),",
+    ),
+    "fd_requests_gated": (
+        "drx_fdmem.sv",
+        "// request register beside the bank\n    always_ff @(posedge clk or negedge rst_n)",
+        "// request register beside the bank\n    always_ff @(posedge data_clk[0] or negedge rst_n)",
+    ),
+    "pb_test_enable_off": (
+        "drx_pbuf.sv",
+        ".test_enable (test_enable),",
+        ".test_enable (1'b0),",
+    ),
 }
 
 
