@@ -195,3 +195,60 @@ Found during verification
      - moderate
      - Window widened by one sample on each side to 5,714 to 5,806.
      - bench ``doppler`` (a = -2^-7 found), ``make unit-sync``
+
+Clock gates of the BIST unit and the bank strips
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1.1-1
+     - The pass-through ``u_pt`` gated together with the BIST unit and the
+       bank strips.
+     - moderate
+     - ``u_pt`` is not gated and stays on ``clk_fabric``.
+     - bench ``passthrough``
+   * - R1.1-2
+     - A BIST gate that is open only while a request is in flight never
+       opens, because ``en_q``, which starts the request, is behind it.
+       Closed at IDLE, it also stops the read pipeline before
+       ``bist_rdata_o`` is zero at m + 6, and it leaves a refusal flag set,
+       so ``ev_bist_refused`` toggles every cycle.
+     - serious
+     - The port registers stay on the free clock. The gate is enabled by
+       ``en_q``, a state other than IDLE, ``refused_q`` and each read
+       pipeline flag, the last of which (``data_last``) holds it open until
+       ``bist_rdata_o`` is zero.
+     - ``make bench-gates`` (``bank_gate_checks``: shadow registers on the
+       free clock, the gated clock in test mode, zero at m + 6), ``make
+       bench-bist-gate`` (request after 3,000 idle cycles, ``bist_rdata_o``
+       at n + 5, m + 5 and m + 6, a request refused in its last cycle),
+       faults ``bist_gate_no_pipeline``, ``bist_gate_no_data_last``,
+       ``bist_gate_no_request``, ``bist_gate_idle_closed``,
+       ``bist_gate_open`` and ``bist_test_enable_off``
+   * - R1.1-3
+     - A bank's whole register strip gated on "bank accessed": the request
+       registers end an access by loading zero in the next cycle, so gated
+       they stay high, FD0 rewrites a stale word while the transform engine
+       writes it through port B, and the memory enables are high when BIST
+       starts. The read register loads two edges after the request, so the
+       same enable is a cycle early. A gated strip beside a free macro clock
+       also adds hold cells at the SRAM pins.
+     - serious
+     - Only the read data registers are gated, one gate a bank port, from a
+       flop beside them that holds the port's read at the macro (functional,
+       or BIST while BIST_EN is high) one cycle later. The request registers
+       and the macros stay on the free clock.
+     - ``make bench-gates`` (``bank_gate_checks``: clock pulses exactly one
+       cycle after each read, read data equal to a free-clock copy after the
+       first read, request registers equal to their requests, every memory
+       enable low beside each BIST_EN change), every bench run bit-exact in
+       ``make bench-verilator``, faults ``pb_data_enable_early``,
+       ``fd_data_bist_read_missing``, ``ch_data_gate_open``,
+       ``fd_requests_gated`` and ``pb_test_enable_off``

@@ -9,8 +9,9 @@ event toggles and last-packet results that the register file reads. The
 memory modules ``drx_fdmem`` and ``drx_chmem`` hold the frequency-domain
 banks (FD0, FD1) and the channel banks (CH0, CH1). They merge the request
 bundles of their requesters, register them beside the banks and register the
-read data again. The sequencer and both memory modules run on the ungated
-``clk_core`` with the core reset.
+read data again. The sequencer and both memory modules run on ``clk_core``
+with the core reset, and only the read data registers of the memory modules
+are on gated clocks.
 
 Packet states
 -------------
@@ -155,6 +156,45 @@ The transform engine's gate also closes while a searched block waits for
 FD1. In test mode and scan shift every gate is open (test enable =
 ``test_mode_i`` or ``scan_en_i``).
 
+The banks' read data registers and the BIST unit have gates of their own,
+each enabled from flops beside it. A gate's clock arrives about 1.3 ns before
+its flops' clock after clock-tree synthesis, so an enable from another unit's
+logic would fail setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable high
+   * - ``u_pbuf.g_data[j].u_cg_data``
+     - ``rd_data`` of PB j
+     - cycle after a read of PB j
+   * - ``u_fdmem.g_data[p].u_cg_data``
+     - ``rdata_q`` of FD port p (FD0 A, FD0 B, FD1 A, FD1 B)
+     - cycle after a read on port p
+   * - ``u_chmem.g_data[b].u_cg_data``
+     - ``rdata_q`` of CH b
+     - cycle after a read of CH b
+   * - ``u_bist.u_cg_bist``
+     - every register of ``drx_bist`` except the port registers
+     - ``en_q``, a state other than IDLE, ``refused_q``, or one of the read
+       pipeline flags ``bank_en_q``, ``bank_open_q``, ``data_open`` and
+       ``data_last``
+
+A read counts when the macro's own multiplexer sees it, that is the
+functional ``men`` and ``ren`` while BIST_EN is low and the BIST ``men`` and
+``ren`` while it is high. The flop that holds it for the gate loads every
+cycle. The request registers (``men_q``, ``wen_q``, ``ren_q``, address and
+data) stay on ``clk_core``, because they end an access by loading zero in
+the next cycle.
+
+The port registers of ``drx_bist`` stay on ``clk_core``, because ``en_q``
+starts a request. Its gate opens in the cycle after ``bist_en_i`` rises and
+closes after cycle m + 5 of a session, once ``bist_rdata_o`` has returned to
+zero. The request copies beside the banks then keep their last values, which
+no bank uses while BIST_EN is low.
+
 Status and events
 -----------------
 
@@ -238,10 +278,11 @@ that port.
      - the registered word reaches the requesters
 
 A write requested in cycle n is seen by a read requested in cycle n + 1. The
-read register loads without an enable, because a load multiplexer would sit
-after the macro access time, which is the slowest path of the module. It
-holds the macro's last output, which is unknown in four-state simulation
-before the port's first read.
+read register is clocked only in cycle n + 2 of a read (see Clock gates). A
+load multiplexer instead of the gate would sit after the macro access time,
+which is the slowest path of the module. The macro changes its output only
+on a read, so the register holds the word of the port's last read, and zero
+after the core reset until the port's first read.
 
 Both modules carry assertions:
 

@@ -60,12 +60,14 @@ Read path
 
 ``rd_req`` and ``rd_row`` are registered beside the banks, the banks read
 on the next edge, and their outputs are registered beside the banks again.
-``rd_data`` is therefore valid in the third cycle after the request. The
-read register has no enable and loads every cycle, because the macros' own
-access time leaves little of the cycle for a multiplexer. The macros change
-their outputs only on a read, so ``rd_data`` holds the last row until the
-next read. The wire of about 1.9 mm from this register to the resampler's
-queue has the whole of the third cycle.
+``rd_data`` is therefore valid in the third cycle after the request. Each
+bank's read register has a clock gate, enabled from a flop beside it that
+holds the bank's read (a functional read, or a BIST read while BIST_EN is
+high) one cycle later. A load multiplexer is avoided because the macros' own
+access time leaves little of the cycle. The macros change their outputs only
+on a read, so ``rd_data`` holds the last row until the next read, and zero
+after the core reset until the first. The wire of about 1.9 mm from this
+register to the resampler's queue has the whole of the third cycle.
 
 The sequencer never reads while capture is on. If a write and a read meet in
 one cycle, the write is done and the read is dropped, so ``rd_data`` keeps
