@@ -1,6 +1,7 @@
 module drx_fft (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable = 1'b0,
 
     input  logic        search_start,
     input  logic [16:0] distance,
@@ -77,6 +78,7 @@ module drx_fft (
     drx_fft_coarse u_coarse (
         .clk     (clk),
         .rst_n   (rst_n),
+        .test_enable (test_enable),
         .start   (accept && search_start),
         .distance    (distance),
         .carrier (carrier),
@@ -308,6 +310,7 @@ module drx_fft (
     drx_fft_null u_null (
         .clk      (clk),
         .rst_n    (rst_n),
+        .test_enable (test_enable),
         .clear    (issuing && searching && count == 8'd0),
         .valid    (tag_valid[7] && searching),
         .first    (tag_first[7]),

@@ -1,6 +1,7 @@
 module drx_fft_coarse (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable = 1'b0,
     input  logic        start,
     input  logic [16:0] distance,
     input  logic [15:0] carrier,
@@ -29,33 +30,47 @@ module drx_fft_coarse (
         if (!rst_n) begin
             busy <= 1'b0;
             finish <= 1'b0;
-            count <= '0;
-            multiplicand <= '0;
-            multiplier <= '0;
-            accumulator <= '0;
         end else begin
             finish <= 1'b0;
             if (start) begin
                 busy <= 1'b1;
-                count <= '0;
-                multiplicand <= 60'(difference);
-                multiplier <= {9'd0, carrier};
+            end else if (busy && count == 6'd40) begin
+                busy <= 1'b0;
+                finish <= 1'b1;
+            end
+        end
+    end
+
+    logic work_clk;
+
+    cg_icg u_cg_work (
+        .clk         (clk),
+        .enable      (start || busy),
+        .test_enable (test_enable),
+        .gclk        (work_clk)
+    );
+
+    always_ff @(posedge work_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= '0;
+            multiplicand <= '0;
+            multiplier <= '0;
+            accumulator <= '0;
+        end else if (start) begin
+            count <= '0;
+            multiplicand <= 60'(difference);
+            multiplier <= {9'd0, carrier};
+            accumulator <= '0;
+        end else begin
+            count <= count + 6'd1;
+            if (count == 6'd15) begin
+                multiplicand <= partial;
+                multiplier <= CONSTANT;
                 accumulator <= '0;
-            end else if (busy) begin
-                count <= count + 6'd1;
-                if (count == 6'd15) begin
-                    multiplicand <= partial;
-                    multiplier <= CONSTANT;
-                    accumulator <= '0;
-                end else begin
-                    multiplicand <= multiplicand <<< 1;
-                    multiplier <= multiplier >> 1;
-                    accumulator <= partial;
-                end
-                if (count == 6'd40) begin
-                    busy <= 1'b0;
-                    finish <= 1'b1;
-                end
+            end else begin
+                multiplicand <= multiplicand <<< 1;
+                multiplier <= multiplier >> 1;
+                accumulator <= partial;
             end
         end
     end

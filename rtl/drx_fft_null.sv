@@ -1,6 +1,7 @@
 module drx_fft_null (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable = 1'b0,
     input  logic        clear,
     input  logic        valid,
     input  logic        first,
@@ -27,13 +28,22 @@ module drx_fft_null (
     assign next_b_re = (first ? 20'sd0 : fold_b_re) + 20'($signed(sample_b[31:16]));
     assign next_b_im = (first ? 20'sd0 : fold_b_im) + 20'($signed(sample_b[15:0]));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic fold_clk;
+
+    cg_icg u_cg_fold (
+        .clk         (clk),
+        .enable      (valid),
+        .test_enable (test_enable),
+        .gclk        (fold_clk)
+    );
+
+    always_ff @(posedge fold_clk or negedge rst_n) begin
         if (!rst_n) begin
             fold_a_re <= '0;
             fold_a_im <= '0;
             fold_b_re <= '0;
             fold_b_im <= '0;
-        end else if (valid) begin
+        end else begin
             fold_a_re <= next_a_re;
             fold_a_im <= next_a_im;
             fold_b_re <= next_b_re;

@@ -1,6 +1,7 @@
 module drx_regs (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable = 1'b0,
 
     input  logic [11:0] axi_awaddr,
     input  logic [2:0]  axi_awprot,
@@ -246,10 +247,19 @@ module drx_regs (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_clk;
+
+    cg_icg u_cg_read (
+        .clk         (clk),
+        .enable      (ar_held),
+        .test_enable (test_enable),
+        .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata_q <= '0;
-        end else if (ar_held) begin
+        end else begin
             rdata_q <= read_value;
         end
     end

@@ -1,6 +1,7 @@
 module drx_seq (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable = 1'b0,
 
     input  logic         cfg_arm,
     input  logic [7:0]   cfg_threshold,
@@ -227,12 +228,24 @@ module drx_seq (
     end
 
     // configuration shadow, taken as capture starts
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic shadow_load;
+    logic shadow_clk;
+
+    assign shadow_load = packet_next == PACKET_ARM && packet_state != PACKET_ARM;
+
+    cg_icg u_cg_shadow (
+        .clk         (clk),
+        .enable      (shadow_load),
+        .test_enable (test_enable),
+        .gclk        (shadow_clk)
+    );
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
         if (!rst_n) begin
             threshold <= '0;
             carrier <= '0;
             rate <= '0;
-        end else if (packet_next == PACKET_ARM && packet_state != PACKET_ARM) begin
+        end else begin
             threshold <= cfg_threshold;
             carrier <= cfg_carrier;
             rate <= cfg_rate;
@@ -240,12 +253,21 @@ module drx_seq (
     end
 
     // packet measurement from the sync
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic measure_clk;
+
+    cg_icg u_cg_measure (
+        .clk         (clk),
+        .enable      (packet_found),
+        .test_enable (test_enable),
+        .gclk        (measure_clk)
+    );
+
+    always_ff @(posedge measure_clk or negedge rst_n) begin
         if (!rst_n) begin
             packet_pre_pos <= '0;
             packet_dist <= '0;
             packet_scale <= '0;
-        end else if (packet_found) begin
+        end else begin
             packet_pre_pos <= sync_pre_pos;
             packet_dist <= sync_dist;
             packet_scale <= sync_scale;
@@ -398,29 +420,52 @@ module drx_seq (
         end
     end
 
-    // event counters
-    always_ff @(posedge clk or negedge rst_n) begin
+    // event counters, each on its own gate
+    // the enable is added rather than muxed, so a counter holds while test
+    // mode opens its gate
+    logic [3:0] count_load;
+    logic [3:0] count_clk;
+
+    assign count_load = {saturated, dropped, miss, packet_end};
+
+    for (genvar counter = 0; counter < 4; counter++) begin : g_count
+        cg_icg u_cg_count (
+            .clk         (clk),
+            .enable      (count_load[counter]),
+            .test_enable (test_enable),
+            .gclk        (count_clk[counter])
+        );
+    end
+
+    always_ff @(posedge count_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
             cnt_packets <= '0;
+        end else begin
+            cnt_packets <= cnt_packets + 16'(count_load[0]);
+        end
+    end
+
+    always_ff @(posedge count_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
             cnt_misses <= '0;
+        end else begin
+            cnt_misses <= cnt_misses + 16'(count_load[1]);
+        end
+    end
+
+    always_ff @(posedge count_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
             cnt_drops <= '0;
+        end else begin
+            cnt_drops <= cnt_drops + 16'(count_load[2]);
+        end
+    end
+
+    always_ff @(posedge count_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
             cnt_sats <= '0;
         end else begin
-            if (packet_end) begin
-                cnt_packets <= cnt_packets + 16'd1;
-            end
-
-            if (miss) begin
-                cnt_misses <= cnt_misses + 16'd1;
-            end
-
-            if (dropped) begin
-                cnt_drops <= cnt_drops + 16'd1;
-            end
-
-            if (saturated) begin
-                cnt_sats <= cnt_sats + 16'd1;
-            end
+            cnt_sats <= cnt_sats + 16'(count_load[3]);
         end
     end
 

@@ -86,19 +86,32 @@ module drx_sync (
     assign size_re = 12'(corr_re[12] ? -13'(corr_re) : corr_re);
     assign size_im = 12'(corr_im[12] ? -13'(corr_im) : corr_im);
 
+    logic size_clk;
+
+    cg_icg u_cg_size (
+        .clk         (clk),
+        .enable      (corr_valid),
+        .test_enable (test_enable),
+        .gclk        (size_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sized <= 1'b0;
+        end else begin
+            sized <= corr_valid;
+        end
+    end
+
+    always_ff @(posedge size_clk or negedge rst_n) begin
         if (!rst_n) begin
             size_sum <= '0;
             size_max <= '0;
             floored <= '0;
-            sized <= 1'b0;
         end else begin
-            sized <= corr_valid;
-            if (corr_valid) begin
-                size_sum <= 13'(size_re) + 13'(size_im);
-                size_max <= (size_re > size_im) ? size_re : size_im;
-                floored <= (window_amplitude > AMPLITUDE_FLOOR) ? window_amplitude : AMPLITUDE_FLOOR;
-            end
+            size_sum <= 13'(size_re) + 13'(size_im);
+            size_max <= (size_re > size_im) ? size_re : size_im;
+            floored <= (window_amplitude > AMPLITUDE_FLOOR) ? window_amplitude : AMPLITUDE_FLOOR;
         end
     end
 
@@ -110,17 +123,30 @@ module drx_sync (
 
     assign octagon = ({size_sum, 1'b0} > 14'(size_max) * 14'd3) ? {size_sum, 1'b0} : 14'(size_max) * 14'd3;
 
+    logic metric_clk;
+
+    cg_icg u_cg_metric (
+        .clk         (clk),
+        .enable      (sized),
+        .test_enable (test_enable),
+        .gclk        (metric_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            metric <= '0;
-            limit <= '0;
             metric_valid <= 1'b0;
         end else begin
             metric_valid <= sized;
-            if (sized) begin
-                metric <= octagon;
-                limit <= 20'(threshold) * 20'(floored);
-            end
+        end
+    end
+
+    always_ff @(posedge metric_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            metric <= '0;
+            limit <= '0;
+        end else begin
+            metric <= octagon;
+            limit <= 20'(threshold) * 20'(floored);
         end
     end
 
@@ -136,21 +162,34 @@ module drx_sync (
     assign above = {metric, 7'd0} > 21'(limit);
     assign peak = above_centre && (metric_centre >= metric_left) && (metric_centre > metric);
 
+    logic peak_clk;
+
+    cg_icg u_cg_peak (
+        .clk         (clk),
+        .enable      (metric_valid),
+        .test_enable (test_enable),
+        .gclk        (peak_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step <= 1'b0;
+        end else begin
+            step <= metric_valid;
+        end
+    end
+
+    always_ff @(posedge peak_clk or negedge rst_n) begin
         if (!rst_n) begin
             above_centre <= 1'b0;
             metric_left <= '0;
             metric_centre <= '0;
             peak_decided <= 1'b0;
-            step <= 1'b0;
         end else begin
-            step <= metric_valid;
-            if (metric_valid) begin
-                above_centre <= above;
-                metric_left <= metric_centre;
-                metric_centre <= metric;
-                peak_decided <= peak;
-            end
+            above_centre <= above;
+            metric_left <= metric_centre;
+            metric_centre <= metric;
+            peak_decided <= peak;
         end
     end
 

@@ -278,6 +278,7 @@ module frangipani_drx #(
     drx_seq u_seq (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
+        .test_enable     (test_enable),
         .cfg_arm         (cfg_arm),
         .cfg_threshold   (cfg_threshold),
         .cfg_carrier     (cfg_carrier),
@@ -406,6 +407,7 @@ module frangipani_drx #(
     drx_fft u_fft (
         .clk          (fft_clk),
         .rst_n        (core_rst_n),
+        .test_enable  (test_enable),
         .search_start (search_start),
         .distance     (packet_dist),
         .carrier      (carrier),
@@ -603,6 +605,7 @@ module frangipani_drx #(
     drx_regs u_regs (
         .clk             (clk_fabric),
         .rst_n           (fabric_rst_n),
+        .test_enable     (test_enable),
         .axi_awaddr      (axi_awaddr),
         .axi_awprot      (axi_awprot),
         .axi_awvalid     (axi_awvalid),
