@@ -129,6 +129,34 @@ that gate's enable at least one cycle before the unit's start pulse.
 Complex values are packed with the real part in the upper half of a word and
 the imaginary part in the lower half. Signed values are two's complement.
 
+Clock gating of register groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps a register with a load enable to a flop and a 2:1 multiplexer
+(``sg13g2_mux2_1``, 18.14 um2), because the kit has no enable flop. A group
+of N bits that shares one load condition can instead take its clock from a
+``cg_icg`` (``sg13g2_slgcp_1``, 30.84 um2) enabled by that condition, and the
+multiplexers go. The gate takes one sink of the parent tree (1/8 of a
+``sg13g2_buf_4``, 14.52 um2, at eight sinks a buffer), and its own subtree
+needs ceil(N / 8) leaf buffers where the parent needed N / 8, so it costs at
+most 30.84 + 14.52 + 1.81 = 47.17 um2. The multiplexers cost 18.14 N, so a
+group is gated from three bits on (54.43 um2).
+
+Power gives a lower bound. A flop draws about 5 uW on an ungated clock and
+0.3 to 0.8 uW behind a closed gate, and the gate's own clock pin draws about
+what one ungated flop does, so a gate pays back from two rarely loaded bits.
+Groups are gated first where their clock runs most often without a load, on
+the free clocks and in the transform engine.
+
+A gated group loads on every edge of its gated clock, so the enable must be
+exactly the old load condition, and the register keeps its reset. The enable
+must come from flops of the unit or of its direct neighbour through a few
+gates, because the gate's clock arrives about 1.3 ns ahead of its flops'
+after the clock tree is built. Every gate's test enable is the top's
+``test_enable`` (``test_mode_i | scan_en_i``), so the gate is open in test
+mode and scan shift. A counter adds its enable to its count instead, so that
+it holds while test mode opens its gate.
+
 Memory requests
 ~~~~~~~~~~~~~~~
 

@@ -155,6 +155,39 @@ The transform engine's gate also closes while a searched block waits for
 FD1. In test mode and scan shift every gate is open (test enable =
 ``test_mode_i`` or ``scan_en_i``).
 
+Register groups of the sequencer
+--------------------------------
+
+Four register groups of the sequencer are clocked through gates of their own
+inside ``drx_seq``. Each gate is enabled exactly in the cycles in which its
+group loads, and its registers take their next value on every edge of the
+gated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - bits
+     - enable high
+   * - ``u_cg_shadow``
+     - ``threshold``, ``carrier``, ``rate``
+     - 48
+     - arm cycle
+   * - ``u_cg_measure``
+     - ``packet_pre_pos``, ``packet_dist``, ``packet_scale``
+     - 60
+     - ``found`` in capture
+   * - ``g_count[0]`` to ``g_count[3]``
+     - ``cnt_packets``, ``cnt_misses``, ``cnt_drops``, ``cnt_sats``
+     - 4 x 16
+     - the counter's event
+
+A counter adds its event to its count rather than selecting the sum, so a
+counter holds while test mode opens its gate. The shadow and measurement
+registers follow their inputs in test mode and take their values again at
+the next arm cycle and ``found``.
+
 Status and events
 -----------------
 

@@ -324,6 +324,15 @@ unit holds after ``search_done`` until ``fft_start``, reading nothing. The
 sequencer gives ``fft_start`` only when FD1 is free. A transform without a
 search in between uses the last search's coarse step and ``cand``.
 
+Two register groups that load in a small part of the unit's busy time run on
+gates of their own under the unit's clock. The shift-and-add registers of
+the coarse step (``count``, ``multiplicand``, ``multiplier``,
+``accumulator``, 151 bits) are clocked in the start cycle and while ``busy``
+is high, 42 cycles of each search. The four fold accumulators of
+``drx_fft_null`` (80 bits) are clocked only when a rotated pair reaches them
+in a candidate pass, and not at all during a transform. ``busy``,
+``finish`` and the rest of the unit stay on the unit's clock.
+
 .. list-table:: Cycles from the start pulse
    :header-rows: 1
 

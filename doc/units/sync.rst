@@ -278,6 +278,32 @@ overlap at the minimum spacing of four cycles, and the fit ends before the
 next peak can be decided. The scale division runs inside the guard, so no
 second pair can start before it ends.
 
+The three registers of the sample path after the correlator load once a
+sample, on cycles 7, 8 and 9, and each takes its clock from a gate of its own
+enabled by the valid flag that loaded it before. The valid flags stay on the
+unit's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - bits
+     - enable high
+   * - ``u_cg_size``
+     - ``size_sum``, ``size_max``, ``floored``
+     - 38
+     - ``corr_valid``
+   * - ``u_cg_metric``
+     - ``metric``, ``limit``
+     - 34
+     - ``sized``
+   * - ``u_cg_peak``
+     - ``above_centre``, ``metric_left``, ``metric_centre``,
+       ``peak_decided``
+     - 30
+     - ``metric_valid``
+
 Verification
 ------------
 
