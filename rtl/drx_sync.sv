@@ -162,34 +162,24 @@ module drx_sync (
     assign above = {metric, 7'd0} > 21'(limit);
     assign peak = above_centre && (metric_centre >= metric_left) && (metric_centre > metric);
 
-    logic peak_clk;
-
-    cg_icg u_cg_peak (
-        .clk         (clk),
-        .enable      (metric_valid),
-        .test_enable (test_enable),
-        .gclk        (peak_clk)
-    );
-
+    // the peak registers stay on the unit's clock with their load enable: in
+    // test mode they must still see each sample once, or the bench's test-mode
+    // packet can no longer show a history gate that stays closed
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            step <= 1'b0;
-        end else begin
-            step <= metric_valid;
-        end
-    end
-
-    always_ff @(posedge peak_clk or negedge rst_n) begin
         if (!rst_n) begin
             above_centre <= 1'b0;
             metric_left <= '0;
             metric_centre <= '0;
             peak_decided <= 1'b0;
+            step <= 1'b0;
         end else begin
-            above_centre <= above;
-            metric_left <= metric_centre;
-            metric_centre <= metric;
-            peak_decided <= peak;
+            step <= metric_valid;
+            if (metric_valid) begin
+                above_centre <= above;
+                metric_left <= metric_centre;
+                metric_centre <= metric;
+                peak_decided <= peak;
+            end
         end
     end
 

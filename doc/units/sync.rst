@@ -278,10 +278,12 @@ overlap at the minimum spacing of four cycles, and the fit ends before the
 next peak can be decided. The scale division runs inside the guard, so no
 second pair can start before it ends.
 
-The three registers of the sample path after the correlator load once a
-sample, on cycles 7, 8 and 9, and each takes its clock from a gate of its own
-enabled by the valid flag that loaded it before. The valid flags stay on the
-unit's clock.
+The sizes and the metric load once a sample, on cycles 7 and 8, and each
+group takes its clock from a gate of its own enabled by the valid flag that
+loaded it before. The valid flags stay on the unit's clock. The peak
+registers keep their load enable on the unit's clock, because in test mode
+they must still take each sample once for the test-mode packet to show a
+history gate that stays closed.
 
 .. list-table::
    :header-rows: 1
@@ -298,11 +300,6 @@ unit's clock.
      - ``metric``, ``limit``
      - 34
      - ``sized``
-   * - ``u_cg_peak``
-     - ``above_centre``, ``metric_left``, ``metric_centre``,
-       ``peak_decided``
-     - 30
-     - ``metric_valid``
 
 Verification
 ------------

@@ -176,17 +176,6 @@ bind frangipani_drx group_gate_check #(.NAME("sync metric"), .WIDTH(34)) u_group
     .q         ({u_sync.metric, u_sync.limit})
 );
 
-bind frangipani_drx group_gate_check #(.NAME("sync peak"), .WIDTH(30)) u_group_peak_check (
-    .clk       (sync_clk),
-    .gclk      (u_sync.peak_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode_i),
-    .scan_en   (scan_en_i),
-    .enable    (u_sync.u_cg_peak.enable),
-    .load      (u_sync.metric_valid),
-    .q         ({u_sync.above_centre, u_sync.metric_left, u_sync.metric_centre, u_sync.peak_decided})
-);
-
 // register file on the free fabric clock
 bind frangipani_drx group_gate_check #(.NAME("read data"), .WIDTH(32)) u_group_read_check (
     .clk       (clk_fabric),
