@@ -105,7 +105,10 @@ BENCH_FAULTS := \
 	scan_en_dropped:gates:+test=test_mode,+shift \
 	history_test_enable_off:bench:+test=test_mode \
 	ch0_read_enable_on:bench:+test=test_mode \
-	ch1_read_enable_on:bench:+test=test_mode
+	ch1_read_enable_on:bench:+test=test_mode \
+	coarse_test_enable_off:gates:+test=test_mode \
+	coarse_start_dropped:gates:+test=workload \
+	read_data_free_clock:gates:+test=registers
 
 bench-faults: bench-gates
 	@status=0; \
@@ -114,7 +117,7 @@ bench-faults: bench-gates
 		dir=$(BENCH_BUILD)/faults/$$fault-$$kind; \
 		mkdir -p $$dir; \
 		python3 tests/bench/faults.py $$fault rtl $$dir/rtl || exit 1; \
-		checks=; if [ $$kind = gates ]; then checks=$(BENCH_GATE_CHECKS); fi; \
+		checks=; if [ $$kind = gates ]; then checks="$(BENCH_GATE_CHECKS)"; fi; \
 		if ! $(BENCH_VERILATOR) -Mdir $$dir/obj $(BENCH_FILES) $$checks $$dir/rtl/*.sv $(BENCH_MODELS) \
 			> $$dir/build.log 2>&1; then \
 			echo "FAIL $$fault: no build (log in $$dir/build.log)"; status=1; continue; \

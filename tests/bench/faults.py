@@ -38,6 +38,21 @@ FAULTS = {
         ".enable      (in_valid),\n        .test_enable (test_enable),",
         ".enable      (in_valid),\n        .test_enable (1'b0),",
     ),
+    "coarse_test_enable_off": (
+        "drx_fft_coarse.sv",
+        ".enable      (start || busy),\n        .test_enable (test_enable),",
+        ".enable      (start || busy),\n        .test_enable (1'b0),",
+    ),
+    "coarse_start_dropped": (
+        "drx_fft_coarse.sv",
+        ".enable      (start || busy),",
+        ".enable      (busy),",
+    ),
+    "read_data_free_clock": (
+        "drx_regs.sv",
+        "always_ff @(posedge read_clk or negedge rst_n) begin",
+        "always_ff @(posedge clk or negedge rst_n) begin",
+    ),
 }
 
 
