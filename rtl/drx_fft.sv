@@ -93,9 +93,6 @@ module drx_fft (
             count <= '0;
             candidate <= '0;
             stage <= 4'd1;
-            step <= '0;
-            leader <= '0;
-            leader_energy <= '0;
             cand <= '0;
             search_done <= 1'b0;
             fft_done <= 1'b0;
@@ -112,7 +109,6 @@ module drx_fft (
                         state <= STAGE;
                         stage <= 4'd1;
                         count <= '0;
-                        step <= coarse + {9'd0, cand, 20'd0} + FIRST_CANDIDATE;
                     end
                 end
                 COARSE: begin
@@ -120,7 +116,6 @@ module drx_fft (
                         state <= PASS;
                         count <= '0;
                         candidate <= '0;
-                        step <= coarse + FIRST_CANDIDATE + BIN_SHIFT_TWO;
                     end
                 end
                 PASS: begin
@@ -131,10 +126,6 @@ module drx_fft (
                 end
                 DRAIN: begin
                     if (null_done) begin
-                        if (better) begin
-                            leader <= candidate;
-                            leader_energy <= energy;
-                        end
                         if (candidate == 3'd7) begin
                             state <= HOLD;
                             search_done <= 1'b1;
@@ -143,7 +134,6 @@ module drx_fft (
                             state <= PASS;
                             count <= '0;
                             candidate <= candidate + 3'd1;
-                            step <= step + 32'h0010_0000;
                         end
                     end
                 end
@@ -169,6 +159,55 @@ module drx_fft (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // step of the pass or transform
+    logic step_load;
+    logic step_clk;
+
+    assign step_load = (accept && !search_start && fft_start) || (state == COARSE && coarse_done)
+                    || (state == DRAIN && null_done && candidate != 3'd7);
+
+    cg_icg u_cg_step (
+        .clk         (clk),
+        .enable      (step_load),
+        .test_enable (test_enable),
+        .gclk        (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step <= '0;
+        end else if (state == COARSE) begin
+            step <= coarse + FIRST_CANDIDATE + BIN_SHIFT_TWO;
+        end else if (state == DRAIN) begin
+            step <= step + 32'h0010_0000;
+        end else begin
+            step <= coarse + {9'd0, cand, 20'd0} + FIRST_CANDIDATE;
+        end
+    end
+
+    // leading candidate of the search
+    logic leader_load;
+    logic leader_clk;
+
+    assign leader_load = state == DRAIN && null_done && better;
+
+    cg_icg u_cg_leader (
+        .clk         (clk),
+        .enable      (leader_load),
+        .test_enable (test_enable),
+        .gclk        (leader_clk)
+    );
+
+    always_ff @(posedge leader_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            leader <= '0;
+            leader_energy <= '0;
+        end else begin
+            leader <= candidate;
+            leader_energy <= energy;
         end
     end
 

@@ -87,24 +87,49 @@ module drx_fft_coarse (
     assign quotient = accumulator[53:22];
     assign round_up = accumulator[21] & ((|accumulator[20:0]) | accumulator[22]);
 
+    logic round_clk;
+    logic result_clk;
+
+    cg_icg u_cg_round (
+        .clk         (clk),
+        .enable      (finish),
+        .test_enable (test_enable),
+        .gclk        (round_clk)
+    );
+
+    cg_icg u_cg_result (
+        .clk         (clk),
+        .enable      (settle),
+        .test_enable (test_enable),
+        .gclk        (result_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle <= 1'b0;
+            done <= 1'b0;
+        end else begin
+            settle <= finish;
+            done <= settle;
+        end
+    end
+
+    always_ff @(posedge round_clk or negedge rst_n) begin
         if (!rst_n) begin
             carry <= 1'b0;
             low <= '0;
             high <= '0;
-            settle <= 1'b0;
-            done <= 1'b0;
+        end else begin
+            {carry, low} <= 17'(quotient[15:0]) + 17'(round_up);
+            high <= quotient[31:16];
+        end
+    end
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
             coarse <= '0;
         end else begin
-            settle <= finish;
-            done <= settle;
-            if (finish) begin
-                {carry, low} <= 17'(quotient[15:0]) + 17'(round_up);
-                high <= quotient[31:16];
-            end
-            if (settle) begin
-                coarse <= {high + 16'(carry), low};
-            end
+            coarse <= {high + 16'(carry), low};
         end
     end
 

@@ -324,14 +324,43 @@ unit holds after ``search_done`` until ``fft_start``, reading nothing. The
 sequencer gives ``fft_start`` only when FD1 is free. A transform without a
 search in between uses the last search's coarse step and ``cand``.
 
-Two register groups that load in a small part of the unit's busy time run on
-gates of their own under the unit's clock. The shift-and-add registers of
-the coarse step (``count``, ``multiplicand``, ``multiplier``,
-``accumulator``, 151 bits) are clocked in the start cycle and while ``busy``
-is high, 42 cycles of each search. The four fold accumulators of
-``drx_fft_null`` (80 bits) are clocked only when a rotated pair reaches them
-in a candidate pass, and not at all during a transform. ``busy``,
-``finish`` and the rest of the unit stay on the unit's clock.
+Register groups that load in a small part of the unit's busy time run on
+gates of their own under the unit's clock. Each gate is enabled exactly in
+the cycles in which its group loads. The control flags (``busy``,
+``finish``, ``settle``) and the rest of the unit stay on the unit's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - bits
+     - enable high
+   * - ``u_coarse.u_cg_work``
+     - ``count``, ``multiplicand``, ``multiplier``, ``accumulator``
+     - 151
+     - start cycle and ``busy``, 42 cycles a search
+   * - ``u_coarse.u_cg_round``
+     - ``carry``, ``low``, ``high``
+     - 33
+     - ``finish``
+   * - ``u_coarse.u_cg_result``
+     - ``coarse``
+     - 32
+     - ``settle``
+   * - ``u_cg_step``
+     - ``step``
+     - 32
+     - ``fft_start`` accepted, coarse step done, each candidate pass but
+       the last drained
+   * - ``u_cg_leader``
+     - ``leader``, ``leader_energy``
+     - 48
+     - a drained pass with a lower energy than the leader (or the first)
+   * - ``u_null.u_cg_fold``
+     - ``fold_a_re``, ``fold_a_im``, ``fold_b_re``, ``fold_b_im``
+     - 80
+     - a rotated pair in a candidate pass, never in a transform
 
 .. list-table:: Cycles from the start pulse
    :header-rows: 1

@@ -153,6 +153,53 @@ bind frangipani_drx group_gate_check #(.NAME("null fold"), .WIDTH(80)) u_group_f
                  u_fft.u_null.fold_b_im})
 );
 
+bind frangipani_drx group_gate_check #(.NAME("coarse rounding"), .WIDTH(33)) u_group_round_check (
+    .clk       (fft_clk),
+    .gclk      (u_fft.u_coarse.round_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode_i),
+    .scan_en   (scan_en_i),
+    .enable    (u_fft.u_coarse.u_cg_round.enable),
+    .load      (u_fft.u_coarse.finish),
+    .q         ({u_fft.u_coarse.carry, u_fft.u_coarse.low, u_fft.u_coarse.high})
+);
+
+bind frangipani_drx group_gate_check #(.NAME("coarse result"), .WIDTH(32)) u_group_result_check (
+    .clk       (fft_clk),
+    .gclk      (u_fft.u_coarse.result_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode_i),
+    .scan_en   (scan_en_i),
+    .enable    (u_fft.u_coarse.u_cg_result.enable),
+    .load      (u_fft.u_coarse.settle),
+    .q         (u_fft.u_coarse.coarse)
+);
+
+bind frangipani_drx group_gate_check #(.NAME("transform step"), .WIDTH(32)) u_group_step_check (
+    .clk       (fft_clk),
+    .gclk      (u_fft.step_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode_i),
+    .scan_en   (scan_en_i),
+    .enable    (u_fft.u_cg_step.enable),
+    .load      (((u_fft.state == 3'd0 || u_fft.state == 3'd4) && !u_fft.search_start && u_fft.fft_start)
+                || (u_fft.state == 3'd1 && u_fft.coarse_done)
+                || (u_fft.state == 3'd3 && u_fft.null_done && u_fft.candidate != 3'd7)),
+    .q         (u_fft.step)
+);
+
+bind frangipani_drx group_gate_check #(.NAME("search leader"), .WIDTH(48)) u_group_leader_check (
+    .clk       (fft_clk),
+    .gclk      (u_fft.leader_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode_i),
+    .scan_en   (scan_en_i),
+    .enable    (u_fft.u_cg_leader.enable),
+    .load      (u_fft.state == 3'd3 && u_fft.null_done
+                && (u_fft.candidate == 3'd0 || u_fft.energy < u_fft.leader_energy)),
+    .q         ({u_fft.leader, u_fft.leader_energy})
+);
+
 // sync, under sync_clk
 bind frangipani_drx group_gate_check #(.NAME("sync sizes"), .WIDTH(38)) u_group_size_check (
     .clk       (sync_clk),
