@@ -154,8 +154,10 @@ must come from flops of the unit or of its direct neighbour through a few
 gates, because the gate's clock arrives about 1.3 ns ahead of its flops'
 after the clock tree is built. Every gate's test enable is the top's
 ``test_enable`` (``test_mode_i | scan_en_i``), so the gate is open in test
-mode and scan shift. A counter adds its enable to its count instead, so that
-it holds while test mode opens its gate.
+mode and scan shift. A counter adds its enable to its count rather than
+selecting the sum, so it holds while test mode opens its gate. A group that
+the test-mode packet relies on to take each sample once (the sync's peak
+registers) keeps its load enable and its unit's clock.
 
 Memory requests
 ~~~~~~~~~~~~~~~

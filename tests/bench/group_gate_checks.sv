@@ -41,18 +41,20 @@ module group_gate_check #(
         test_q = test_now;
     end
 
-    // in functional mode the enable equals the load condition in every cycle,
-    // and the group keeps its value through every edge without a load; a reset
-    // pulse between two edges ends the comparison
     always @(posedge clk) begin
         logic functional;
         functional = rst_n === 1'b1 && !(test_mode || scan_en);
+
+        // enable equal to the load condition in every functional cycle
         if (functional && enable !== load) begin
             report($sformatf("enable %b with load condition %b", enable, load));
         end
+
+        // group unchanged across every edge without a load, unless a reset pulse came between
         if (functional && checked_q && !reset_seen && !load_q && q !== value_q) begin
             report($sformatf("registers changed from %h to %h without a load", value_q, q));
         end
+
         checked_q = functional;
         reset_seen = 1'b0;
         load_q = load;
