@@ -1,6 +1,7 @@
 module drx_fft_coarse (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable = 1'b0,
     input  logic        start,
     input  logic [16:0] distance,
     input  logic [15:0] carrier,
@@ -29,33 +30,47 @@ module drx_fft_coarse (
         if (!rst_n) begin
             busy <= 1'b0;
             finish <= 1'b0;
-            count <= '0;
-            multiplicand <= '0;
-            multiplier <= '0;
-            accumulator <= '0;
         end else begin
             finish <= 1'b0;
             if (start) begin
                 busy <= 1'b1;
-                count <= '0;
-                multiplicand <= 60'(difference);
-                multiplier <= {9'd0, carrier};
+            end else if (busy && count == 6'd40) begin
+                busy <= 1'b0;
+                finish <= 1'b1;
+            end
+        end
+    end
+
+    logic work_clk;
+
+    cg_icg u_cg_work (
+        .clk         (clk),
+        .enable      (start || busy),
+        .test_enable (test_enable),
+        .gclk        (work_clk)
+    );
+
+    always_ff @(posedge work_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= '0;
+            multiplicand <= '0;
+            multiplier <= '0;
+            accumulator <= '0;
+        end else if (start) begin
+            count <= '0;
+            multiplicand <= 60'(difference);
+            multiplier <= {9'd0, carrier};
+            accumulator <= '0;
+        end else begin
+            count <= count + 6'd1;
+            if (count == 6'd15) begin
+                multiplicand <= partial;
+                multiplier <= CONSTANT;
                 accumulator <= '0;
-            end else if (busy) begin
-                count <= count + 6'd1;
-                if (count == 6'd15) begin
-                    multiplicand <= partial;
-                    multiplier <= CONSTANT;
-                    accumulator <= '0;
-                end else begin
-                    multiplicand <= multiplicand <<< 1;
-                    multiplier <= multiplier >> 1;
-                    accumulator <= partial;
-                end
-                if (count == 6'd40) begin
-                    busy <= 1'b0;
-                    finish <= 1'b1;
-                end
+            end else begin
+                multiplicand <= multiplicand <<< 1;
+                multiplier <= multiplier >> 1;
+                accumulator <= partial;
             end
         end
     end
@@ -72,24 +87,49 @@ module drx_fft_coarse (
     assign quotient = accumulator[53:22];
     assign round_up = accumulator[21] & ((|accumulator[20:0]) | accumulator[22]);
 
+    logic round_clk;
+    logic result_clk;
+
+    cg_icg u_cg_round (
+        .clk         (clk),
+        .enable      (finish),
+        .test_enable (test_enable),
+        .gclk        (round_clk)
+    );
+
+    cg_icg u_cg_result (
+        .clk         (clk),
+        .enable      (settle),
+        .test_enable (test_enable),
+        .gclk        (result_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle <= 1'b0;
+            done <= 1'b0;
+        end else begin
+            settle <= finish;
+            done <= settle;
+        end
+    end
+
+    always_ff @(posedge round_clk or negedge rst_n) begin
         if (!rst_n) begin
             carry <= 1'b0;
             low <= '0;
             high <= '0;
-            settle <= 1'b0;
-            done <= 1'b0;
+        end else begin
+            {carry, low} <= 17'(quotient[15:0]) + 17'(round_up);
+            high <= quotient[31:16];
+        end
+    end
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
             coarse <= '0;
         end else begin
-            settle <= finish;
-            done <= settle;
-            if (finish) begin
-                {carry, low} <= 17'(quotient[15:0]) + 17'(round_up);
-                high <= quotient[31:16];
-            end
-            if (settle) begin
-                coarse <= {high + 16'(carry), low};
-            end
+            coarse <= {high + 16'(carry), low};
         end
     end
 

@@ -134,7 +134,10 @@ BENCH_FAULTS := \
 	fd_data_bist_read_missing:gates:+test=bist \
 	ch_data_gate_open:gates:+test=workload \
 	fd_requests_gated:gates:+test=workload \
-	pb_test_enable_off:gates:+test=test_mode
+	pb_test_enable_off:gates:+test=test_mode \
+	coarse_test_enable_off:gates:+test=test_mode \
+	coarse_start_dropped:gates:+test=workload \
+	read_data_free_clock:gates:+test=registers
 
 bench-faults: bench-gates
 	@status=0; \
