@@ -196,8 +196,13 @@ Found during verification
      - Window widened by one sample on each side to 5,714 to 5,806.
      - bench ``doppler`` (a = -2^-7 found), ``make unit-sync``
 
-Clock gates of the BIST unit and the bank strips
-------------------------------------------------
+Release 1.1 plan
+----------------
+
+The plan of release 1.1 (power and area recovery at the same clocks,
+outline and budgets) was read against the requirements and the released
+design before work on it began, looking for faults at mode changes, at
+limits and against the budgets.
 
 .. list-table::
    :header-rows: 1
@@ -209,11 +214,14 @@ Clock gates of the BIST unit and the bank strips
      - fix
      - test or run
    * - R1.1-1
-     - The pass-through ``u_pt`` gated together with the BIST unit and the
-       bank strips.
-     - moderate
+     - The pass-through stages gated while ``pt_valid_i`` is low. The
+       interface specification has ``pt_data_o`` in cycle n + 2 carry
+       ``pt_data_i`` of cycle n whether or not valid is high, and the bench
+       checks that every fabric cycle, so a gated stage that holds the last
+       valid word fails. The saving would be at most about 0.5 mW.
+     - serious
      - ``u_pt`` is not gated and stays on ``clk_fabric``.
-     - bench ``passthrough``
+     - bench ``passthrough`` unchanged and passing
    * - R1.1-2
      - A BIST gate that is open only while a request is in flight never
        opens, because ``en_q``, which starts the request, is behind it.
@@ -252,3 +260,30 @@ Clock gates of the BIST unit and the bank strips
        ``make bench-verilator``, faults ``pb_data_enable_early``,
        ``fd_data_bist_read_missing``, ``ch_data_gate_open``,
        ``fd_requests_gated`` and ``pb_test_enable_off``
+   * - R1.1-4
+     - New gate stages raise ``clk_core``'s insertion delay and the fabric
+       root follows, but the SoC built its tree to the release 1.0 means
+       (2.070 and 2.055 ns slow, 0.883 and 0.887 ns fast, ``clk_core`` and
+       ``clk_fabric``), with SoC-side hold margins of +0.015 and +0.023 ns
+       on the ``bist_*`` and ``pt_*`` inputs at the fast corner. A check
+       that measures from the model's own insertion delay passes any shift.
+     - serious
+     - Both roots are trimmed on the routed layout to the release 1.0 means
+       within 10 ps at both corners (``flow/clock_trim.tcl``). The Liberty
+       views state each clock's mean, and the integration check compares it
+       with the release 1.0 figures.
+     - ``make check-integration`` against the release 1.0 means, ``make
+       check-integration-negative`` (``clk_core`` shifted by 20 ps in the
+       fast view, a view without the mean, a missing target)
+   * - R1.1-5
+     - The kit's density deck also holds TopMetal2 minimums, and the block
+       leaves TopMetal2 to the SoC, so density in the sign-off configuration
+       can never pass, and fill on TopMetal2 would break the SoC grid and
+       the TopMetal2 checks.
+     - serious
+     - Metal fill on Metal1 to TopMetal1 only (``flow/fill.json``). Density
+       runs in its own configuration, and the TopMetal2 figures go to the SoC
+       in the integration notes. The main configuration keeps density off.
+     - sign-off ``drc`` with ``signoff/frangipani_drx_density.toml`` and
+       ``signoff/frangipani_drx_extra.toml``, each with its own output
+       folder (``runs/density.rst``)

@@ -17,6 +17,9 @@ SEQ_MEM_SOURCES := \
 	rtl/drx_chmem.sv \
 	rtl/sram_dp_512x32.sv \
 	rtl/sram_sp_256x64.sv \
+	rtl/cg_icg.sv \
+	-v $(SEQ_CELLS)/sg13g2_stdcell.v \
+	-v $(SEQ_CELLS)/sg13g2_udp.v \
 	-v $(SEQ_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	-v $(SEQ_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	-v $(SEQ_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
