@@ -112,8 +112,11 @@ cts: place
 	$(call stage_timing,4_cts,placement,func)
 
 # global routing is judged on its own before detailed routing starts
+# the router writes a congestion report only when it ends over capacity, so
+# an earlier run's reports go before a new one
 grt: cts
 	@$(STAMPS) keep $(RESULTS) flow/config.mk $(OVERRIDES)
+	@test -f $(RESULTS)/5_1_grt.odb || rm -f $(REPORTS)/congestion*.rpt
 	$(ORFS) grt
 	@$(STAMPS) record $(RESULTS) flow/config.mk $(OVERRIDES)
 	$(call stage_def,5_1_grt)
