@@ -16,7 +16,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # mode
-set_case_analysis 1 [get_ports scan_en_i]
+# scan enable is left free, so that shift and capture are both timed
 set_case_analysis 1 [get_ports test_mode_i]
 
 # drivers and loads

@@ -15,9 +15,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # mode
-# in shift mode scan enable selects the scan inputs of every flop, and test
-# mode opens the clock gates and hands the reset pins straight to the flops
-set_case_analysis 1 [get_ports scan_en_i]
+# test mode opens the clock gates and hands the reset pins straight to the
+# flops, and scan enable is left free, so that shift, capture and the enable's
+# own tree to every scan flop are all timed at the shift clock
 set_case_analysis 1 [get_ports test_mode_i]
 
 # drivers and loads
