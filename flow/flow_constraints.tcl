@@ -3,10 +3,14 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
-# scan_en_i keeps the 0 of the functional constraints, as in sign-off, where
-# it is constant in both modes; the cell views put no condition on the hold
-# check of a scan input, so the scan paths from flop to flop are repaired all
-# the same, and only the enable's own tree is left alone
+# scan enable
+# repair reads the functional constraints, which hold scan_en_i at 0, so it is
+# freed here and given the shift constraints' timing: the 12 ns input budget
+# and one 40 ns shift period, the same setup check that sign-off makes in shift
+# mode; its hold check is the functional one, which equals that of shift mode
+unset_case_analysis [get_ports scan_en_i]
+set_input_delay {*}[at_mean_arrival clk_core] -max 12.0 [get_ports scan_en_i]
+set_max_delay 40.0 -from [get_ports scan_en_i]
 
 # the banks get more hold margin than the registers, because the SRAM views'
 # hold times leave little room for the gap between estimate and extraction
