@@ -147,6 +147,8 @@ finish: eco
 	$(call stage_def,6_final,LAYOUT_CHAINS_ONLY=1)
 	$(call stage_timing,6_final,spef,func)
 	$(call stage_timing,6_final,spef,shift)
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SDC=constraints/shift.sdc LAYOUT_PARASITICS=spef \
+		LAYOUT_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) flow/report_scan_enable.tcl > $(REPORTS)/6_final_scan_enable.txt
 	$(call stage_layout,6_final)
 	$(MAKE) --no-print-directory picture power-sources
 
