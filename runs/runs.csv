@@ -56,3 +56,6 @@ grt-25,ICI_STAGES=1,124896,global route,-0.031,,,,,,,,,2204726,,committed flow o
 grt-26,ICI_STAGES=1,124896,global route,0.254,,,,,,,,,,,scan and floorplan fixes with a gap of 14.4 um,0.040,1 gcell
 grt-27,ICI_STAGES=1,124896,global route,0.187,,,,,,,,,2196271,,scan and floorplan fixes with a gap of 21.6 um (MACRO_GAP_F); repeated with identical figures,0.037,0 gcells
 eco-6,ICI_STAGES=1,124906,routed and repaired,0.182,0.000,0,1.932,0.159,247,,0,142777,2198314,71,make finish of commit 2894b05 in a clean checkout (global route as grt-27); hold buffers 3645 after the tree and 251 and 265 in the later repairs; shift +0.401 setup and +0.030 hold,0.030,0 gcells
+grt-28,ICI_STAGES=1,124906,global route,0.183,0.000,0,2.041,0.111,225,,,,2200304,,placement of eco-6 with scan_en_i freed in repair and bounded by the shift budget (12 ns input delay and one 40 ns period); tree sized down to buf_1 and inv_1 with 721 fanout buffers; stopped at check-grt,0.028,1 gcell
+grt-29,ICI_STAGES=1,124906,global route,0.193,0.000,0,1.795,0.127,151,,,,2231601,,grt-28 with a bound of one clk_core period on scan_en_i; 1083 enable endpoints short after the tree and 1863 setup buffers at global routing; dropped,0.036,1 gcell
+eco-7,ICI_STAGES=1,124906,routed and repaired,0.101,0.000,0,2.039,0.129,225,,0,143271,2202215,71,make finish with GRT_ACCEPTED_OVERFLOW=1 from the placement of eco-6 (global route as grt-28); scan_en_i tree 3386 cells in 2 to 38 levels with shift slack +15.491 setup and +0.148 hold at the slow corner and +0.086 hold at the fast; shift +0.753 setup and +0.033 hold,0.033,1 gcell
