@@ -288,10 +288,13 @@ built tree (``flow/flow_constraints.tcl``). Repair then runs at the slow and
 the fast corner together. Two settings differ from the sign-off constraints,
 and only during repair:
 
-* ``scan_en_i`` keeps the 0 of the functional constraints, as in sign-off,
-  where it is constant in both modes. The cell views put no condition on the
-  hold check of a scan input, so the paths from each flop to the next still
-  get hold repair.
+* ``scan_en_i`` is released from the functional case analysis and timed as
+  in shift mode, with its 12 ns input delay and a bound of one 40 ns shift
+  period from the port to every scan flop. Its hold check, with the input
+  delay of 0 ns from the mean clock arrival, is the same in both modes, so
+  hold repair also covers the enable's transition after the capture edge.
+  The paths from each flop to the next get hold repair as before, because the
+  cell views put no condition on the hold check of a scan input.
 * The clock pins of the banks carry 0.1 ns more hold uncertainty
   (``BANK_HOLD_MARGIN``), because the SRAM views' hold times leave little
   room between the estimate and extraction.
@@ -479,10 +482,14 @@ Both stages of each reset synchronizer (``u_rst_core``, ``u_rst_fabric``) are
 left out of the chains, so no chain ends on or passes through a flop that
 samples a reset pin. Their scan inputs stay joined to their data inputs.
 
-``scan_en_i`` reaches its 14,645 loads through a buffer tree with at most
-eight loads on each buffer. Placement repair builds it, about 2,700 buffers
-at global routing; it is not balanced, and its depth follows the placer's
-buffering. Every DEF the flow
+``scan_en_i`` reaches its 15,637 loads through a buffer tree with at most
+eight loads on each buffer. Placement repair builds it. It is not balanced,
+and its depth follows the placer's buffering. Repair after the tree times it
+against the shift budget, which leaves it over 15 ns, so the tree is sized to
+the smallest buffers and inverters, and repair at global routing adds about
+700 buffers to it. In eco-7 the tree holds 3,386 cells in 2 to 38 levels
+and reaches the scan flops in 0.21 to 11.56 ns at the slow corner, 15.5 ns
+inside the shift budget (run record Scan enable timing). Every DEF the flow
 writes from the tree stage on holds the chains in a ``SCANCHAINS`` section,
 traced from the database (``flow/scan_def.tcl``). Each chain has a partition
 of its own, because OpenROAD's DEF reader stops on a chain without one.

@@ -408,6 +408,10 @@ flops, and chains 1 to 7 hold 1,954 ``clk_core`` flops each. The chains
 shift on the rising edges of both clocks at 25 MHz with ``scan_en_i`` and
 ``test_mode_i`` high and both resets high. In functional mode both pins must
 be held low, ``scan_in_i`` is ignored and ``scan_out_o`` carries no meaning.
+The shift constraints hold only ``test_mode_i`` high. ``scan_en_i`` keeps its
+12.0 ns budget and is timed to every scan flop, so the shift cycles, the
+capture cycle and the enable's change before and after the capture edge are
+all checked at 25 MHz.
 
 The BIST port reaches every SRAM bank through its own BIST pins, on
 ``clk_core``, as the interface specification describes (section BIST
@@ -470,8 +474,13 @@ table lists what those runs note as unchecked, and what the views leave out.
    * - glitch power
      - left out, since the activity comes from a simulation without cell
        delays
-   * - ``scan_en_i`` and ``test_mode_i`` transitions
-     - not timed, since both modes hold them constant
+   * - ``scan_en_i`` transitions
+     - not timed in the sign-off of eco-6, whose modes both held the pin
+       constant. Under the present shift constraints eco-6 misses the
+       enable's hold by 0.050 ns at the slow corner, at a flop whose scan
+       enable hangs on the port net (run record Scan enable timing).
+   * - ``test_mode_i`` transitions
+     - not timed, since both modes hold the pin constant
    * - equivalence in scan and test mode
      - not compared, since the comparison holds ``scan_en_i`` and
        ``test_mode_i`` low and leaves out ``scan_out_o``
