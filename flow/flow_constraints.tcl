@@ -5,9 +5,9 @@ set_propagated_clock [all_clocks]
 
 # scan enable
 # repair reads the functional constraints, which hold scan_en_i at 0, so it is
-# freed here and given the shift constraints' timing: the 12 ns input budget
-# and one 40 ns shift period, the same setup check that sign-off makes in shift
-# mode; its hold check is the functional one, which equals that of shift mode
+# freed here and given the 12 ns input delay and the 40 ns period of shift
+# mode, which is the setup check that sign-off makes there. Its hold check
+# stays the functional one, which is the same in both modes.
 unset_case_analysis [get_ports scan_en_i]
 set_input_delay {*}[at_mean_arrival clk_core] -max 12.0 [get_ports scan_en_i]
 set_max_delay 40.0 -from [get_ports scan_en_i]
