@@ -220,15 +220,15 @@ proc trim_cost {means} {
 }
 
 # one round on a routed layout, whose extraction the spef holds: the means
-# are measured, and the moves are timed on estimates shifted by the error;
-# the nets that a move cuts keep part of their old wires until they are
-# routed again, so the next measurement must wait for the router
+# are measured as the views measure them, and the moves are timed in this
+# session on the same extraction, whose wires stay valid for a new size; a
+# buffer put in or taken out leaves its nets without parasitics until the
+# router has been, so the result is measured again after routing
 proc trim_clock_roots_extracted {spef} {
     set means [view_means $spef]
     if {[trim_cost $means] <= $::env(CLOCK_TRIM_TOLERANCE)} {
         return 0
     }
-    estimate_parasitics -placement
     set saved $::env(CLOCK_TARGETS)
     set targets {}
     foreach {clock slow fast} $saved {
@@ -237,7 +237,7 @@ proc trim_clock_roots_extracted {spef} {
             [expr {$fast - [dict get $means $clock fast] + [mean_clock_arrival $clock fast]}]
     }
     set ::env(CLOCK_TARGETS) $targets
-    trim_clock_roots {estimate_parasitics -placement}
+    trim_clock_roots {}
     set ::env(CLOCK_TARGETS) $saved
     return 1
 }

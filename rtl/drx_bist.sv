@@ -250,30 +250,66 @@ module drx_bist (
     // reach banks on three sides of the die within the macros' setup times;
     // CH0 and CH1 face each other across a narrow channel and share one set
     // at its mouth, since two sets crowded the channel
-    always_ff @(posedge bist_clk or negedge rst_n) begin
+    // each set has a clock gate of its own beside it, with the unit's enable;
+    // one gate for all nine sets drove a subtree across the die and raised
+    // the insertion delay of the whole core tree by about 0.2 ns
+    logic [8:0] set_clk;
+
+    for (genvar set = 0; set < 9; set++) begin : g_set_gate
+        cg_icg u_cg_set (
+            .clk         (clk),
+            .enable      (clock_en),
+            .test_enable (test_enable),
+            .gclk        (set_clk[set])
+        );
+
+        always_ff @(posedge set_clk[set] or negedge rst_n) begin
+            if (!rst_n) begin
+                en_pin[set] <= 1'b0;
+                wen_pin[set] <= 1'b0;
+                ren_pin[set] <= 1'b0;
+            end else begin
+                en_pin[set] <= bank_en;
+                wen_pin[set] <= wen_q;
+                ren_pin[set] <= ren_q;
+            end
+        end
+    end
+
+    for (genvar bank = 0; bank < 6; bank++) begin : g_pb_set
+        always_ff @(posedge set_clk[bank] or negedge rst_n) begin
+            if (!rst_n) begin
+                pb_addr_pin[bank] <= '0;
+                pb_din_pin[bank] <= '0;
+                pb_bm_pin[bank] <= '0;
+            end else begin
+                pb_addr_pin[bank] <= addr_q;
+                pb_din_pin[bank] <= wdata_q;
+                pb_bm_pin[bank] <= mask_q;
+            end
+        end
+    end
+
+    for (genvar bank = 0; bank < 2; bank++) begin : g_fd_set
+        always_ff @(posedge set_clk[6 + bank] or negedge rst_n) begin
+            if (!rst_n) begin
+                fd_addr_pin[bank] <= '0;
+                fd_din_pin[bank] <= '0;
+                fd_bm_pin[bank] <= '0;
+            end else begin
+                fd_addr_pin[bank] <= addr_q;
+                fd_din_pin[bank] <= wdata_q[31:0];
+                fd_bm_pin[bank] <= mask_q[31:0];
+            end
+        end
+    end
+
+    always_ff @(posedge set_clk[8] or negedge rst_n) begin
         if (!rst_n) begin
-            en_pin <= '0;
-            wen_pin <= '0;
-            ren_pin <= '0;
-            pb_addr_pin <= '0;
-            pb_din_pin <= '0;
-            pb_bm_pin <= '0;
-            fd_addr_pin <= '0;
-            fd_din_pin <= '0;
-            fd_bm_pin <= '0;
             ch_addr_pin <= '0;
             ch_din_pin <= '0;
             ch_bm_pin <= '0;
         end else begin
-            en_pin <= {9{bank_en}};
-            wen_pin <= {9{wen_q}};
-            ren_pin <= {9{ren_q}};
-            pb_addr_pin <= {6{addr_q}};
-            pb_din_pin <= {6{wdata_q}};
-            pb_bm_pin <= {6{mask_q}};
-            fd_addr_pin <= {2{addr_q}};
-            fd_din_pin <= {2{wdata_q[31:0]}};
-            fd_bm_pin <= {2{mask_q[31:0]}};
             ch_addr_pin <= addr_q[7:0];
             ch_din_pin <= wdata_q;
             ch_bm_pin <= mask_q;

@@ -8,6 +8,7 @@ module bank_gate_checks (
 
     // BIST unit
     input logic               bist_clk,
+    input logic [8:0]         set_clk,
     input logic               en_q,
     input logic [2:0]         state,
     input logic [2:0]         state_next,
@@ -93,6 +94,18 @@ module bank_gate_checks (
     end
 
     always @(posedge bist_clk) bist_edges++;
+
+    int set_edges [9];
+    int set_edges_seen [9];
+    initial begin
+        for (int set = 0; set < 9; set++) begin
+            set_edges[set] = 0;
+            set_edges_seen[set] = 0;
+        end
+    end
+    for (genvar set = 0; set < 9; set++) begin : g_set_edges
+        always @(posedge set_clk[set]) set_edges[set]++;
+    end
 
     for (genvar port = 0; port < PORTS; port++) begin : g_edges
         always @(posedge data_clk[port]) data_edges[port]++;
@@ -197,11 +210,17 @@ module bank_gate_checks (
     always @(negedge clk) begin
         logic test_now;
         logic bist_pulsed;
+        logic [8:0] set_pulsed;
         logic [PORTS-1:0] data_pulsed;
 
         test_now = test_mode || scan_en;
         bist_pulsed = bist_edges != bist_edges_seen;
         bist_edges_seen = bist_edges;
+        set_pulsed = '0;
+        for (int set = 0; set < 9; set++) begin
+            set_pulsed[set] = set_edges[set] != set_edges_seen[set];
+            set_edges_seen[set] = set_edges[set];
+        end
         for (int port = 0; port < PORTS; port++) begin
             data_pulsed[port] = data_edges[port] != data_edges_seen[port];
             data_edges_seen[port] = data_edges[port];
@@ -210,6 +229,7 @@ module bank_gate_checks (
         // every gate open in test mode and scan shift
         if (rst_n && test_now && test_q) begin
             if (!bist_pulsed) report("BIST clock stopped in test mode or scan shift");
+            if (set_pulsed != '1) report($sformatf("BIST request set clocks %b stopped in test mode or scan shift", set_pulsed));
             for (int port = 0; port < PORTS; port++) begin
                 if (!data_pulsed[port]) report($sformatf("%s read data clock stopped in test mode or scan shift",
                                                          names[port]));
@@ -308,6 +328,7 @@ bind frangipani_drx bank_gate_checks u_bank_gate_checks (
     .test_mode    (test_mode_i),
     .scan_en      (scan_en_i),
     .bist_clk     (u_bist.bist_clk),
+    .set_clk      (u_bist.set_clk),
     .en_q         (u_bist.en_q),
     .state        (u_bist.state),
     .state_next   (u_bist.state_next),

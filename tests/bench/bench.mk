@@ -135,6 +135,7 @@ BENCH_FAULTS := \
 	ch_data_gate_open:gates:+test=workload \
 	fd_requests_gated:gates:+test=workload \
 	pb_test_enable_off:gates:+test=test_mode \
+	bist_set_test_enable_off:gates:+test=test_mode \
 	coarse_test_enable_off:gates:+test=test_mode \
 	coarse_start_dropped:gates:+test=workload \
 	read_data_free_clock:gates:+test=registers

@@ -93,6 +93,11 @@ FAULTS = {
         ".test_enable (test_enable),",
         ".test_enable (1'b0),",
     ),
+    "bist_set_test_enable_off": (
+        "drx_bist.sv",
+        ".test_enable (test_enable),\n            .gclk        (set_clk[set])",
+        ".test_enable (1'b0),\n            .gclk        (set_clk[set])",
+    ),
     "coarse_test_enable_off": (
         "drx_fft_coarse.sv",
         ".enable      (start || busy),\n        .test_enable (test_enable),",
