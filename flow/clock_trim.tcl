@@ -5,10 +5,14 @@
 # the best one kept, until both corners are within the tolerance
 set ::trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# the fast corner comes first, since the SoC's hold margins at the block's
+# inputs are taken there; once it is within the tolerance the slow corner is
+# brought as close as the tree's own ratio of slow to fast delay allows
 proc trim_error {clock slow fast} {
     set late_slow [expr {[mean_clock_arrival $clock slow] - $slow}]
     set late_fast [expr {[mean_clock_arrival $clock fast] - $fast}]
-    list [expr {max(abs($late_slow), abs($late_fast))}] $late_slow $late_fast
+    set tolerance $::env(CLOCK_TRIM_TOLERANCE)
+    list [expr {max(abs($late_fast), $tolerance) + 0.05 * abs($late_slow)}] $late_slow $late_fast
 }
 
 # buffers between the port and the tree, nearest the port first
@@ -81,7 +85,7 @@ proc trim_clock {clock slow fast tolerance update} {
     eval $update
     lassign [trim_error $clock $slow $fast] cost late_slow late_fast
     set moves 0
-    while {$cost > $tolerance && $moves < 24} {
+    while {$moves < 24} {
         set best ""
         set best_cost $cost
 
@@ -151,8 +155,9 @@ proc trim_clock {clock slow fast tolerance update} {
     }
     utl::info FLW 931 [format "%s root trimmed in %d moves: mean insertion %.3f ns slow, %.3f ns fast, against %.3f and %.3f" \
         $clock $moves [expr {$slow + $late_slow}] [expr {$fast + $late_fast}] $slow $fast]
-    if {$cost > $tolerance} {
-        utl::warn FLW 932 [format "%s stays %.3f ns from its insertion target" $clock $cost]
+    if {max(abs($late_slow), abs($late_fast)) > $tolerance} {
+        utl::warn FLW 932 [format "%s stays %+.3f ns slow and %+.3f ns fast from its insertion target" \
+            $clock $late_slow $late_fast]
     }
 }
 
@@ -207,6 +212,7 @@ proc view_means {spef} {
     return $means
 }
 
+# a round is needed while a fast corner mean is off its target
 proc trim_cost {means} {
     set cost 0.0
     foreach {clock slow fast} $::env(CLOCK_TARGETS) {
@@ -214,7 +220,7 @@ proc trim_cost {means} {
         set measured_fast [dict get $means $clock fast]
         utl::info FLW 933 [format "%s mean insertion %.3f ns slow, %.3f ns fast, against %.3f and %.3f" \
             $clock $measured_slow $measured_fast $slow $fast]
-        set cost [expr {max($cost, abs($measured_slow - $slow), abs($measured_fast - $fast))}]
+        set cost [expr {max($cost, abs($measured_fast - $fast))}]
     }
     return $cost
 }
