@@ -142,7 +142,7 @@ route: check-grt
 # timing repair on the routed layout, written as the flow's fill stage
 eco: route
 	@$(STAMPS) keep $(RESULTS) flow/config.mk $(OVERRIDES)
-	$(ORFS) $(abspath $(RESULTS))/6_1_fill.odb
+	$(ORFS) $(abspath $(RESULTS))/6_1_fill.odb $(abspath $(RESULTS))/6_1_fill.sdc
 	@$(STAMPS) record $(RESULTS) flow/config.mk $(OVERRIDES)
 
 finish: eco

@@ -295,9 +295,11 @@ and only during repair:
   hold repair also covers the enable's transition after the capture edge.
   The paths from each flop to the next get hold repair as before, because the
   cell views put no condition on the hold check of a scan input.
-* The clock pins of the banks carry 0.1 ns more hold uncertainty
-  (``BANK_HOLD_MARGIN``), because the SRAM views' hold times leave little
-  room between the estimate and extraction.
+* The clock pins of the banks can carry more hold uncertainty than the
+  registers (``BANK_HOLD_MARGIN``). Release 1.0 used 0.1 ns, set before the
+  flow's extraction matched sign-off's. Release 1.1 uses 0, because the
+  repair on the routed layout reads the same extraction as sign-off and
+  mends what the estimate leaves (``runs/bank_hold_margin.rst``).
 
 The registers are repaired to a hold margin of 0.03 ns
 (``HOLD_SLACK_MARGIN``). Repair runs again at global routing, and once more
@@ -494,12 +496,53 @@ writes from the tree stage on holds the chains in a ``SCANCHAINS`` section,
 traced from the database (``flow/scan_def.tcl``). Each chain has a partition
 of its own, because OpenROAD's DEF reader stops on a chain without one.
 
+Spare cells
+-----------
+
+About one cell in a hundred is a spare, so that a later fix can be made in
+metal only. ``flow/spares.tcl`` places them after global placement, before
+the resizer and the detailed placer, and is sourced with the scan stitching
+by ``flow/global_place_hooks.tcl``. The core is cut into 200 um tiles
+(``SPARE_TILE``), and each tile gets spares in proportion to its logic
+cells, each set at the place of one of its cells, so that spares sit among
+the logic that a fix would touch. The mix repeats every 32 spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - share
+   * - ``sg13g2_nand2_2``
+     - 8 of 32
+   * - ``sg13g2_nor2_2``
+     - 7 of 32
+   * - ``sg13g2_inv_2``
+     - 8 of 32
+   * - ``sg13g2_buf_2``
+     - 4 of 32
+   * - ``sg13g2_mux2_1``
+     - 4 of 32
+   * - ``sg13g2_sdfrbpq_1``
+     - 1 of 32
+
+Every input is tied low through ``sg13g2_tielo`` cells, one to eight
+inputs, except the flops' clock pins, which hang on ``clk_core``. Gates,
+tie cells and tie nets are dont_touch, so that repair neither sizes nor
+buffers them. The flops are left free, because the tree builder must take
+them as sinks, and they stay out of the scan chains, which are stitched
+before the spares exist. Spares are named ``spare_N`` and tie cells
+``spare_tie_N``, and the figures of the run records count them apart.
+
 Finishing
 ---------
 
 Fill cells without decap (``sg13g2_fill_1`` to ``sg13g2_fill_8``) close the
 rows after detailed routing, because the kit's decap cells break rule M1.b.
-The GDS is merged from the final DEF by KLayout. Its signal vias are kept
+The last step of the repair on the routed layout puts metal fill on
+Metal1 to TopMetal1 toward the kit's density rules (``flow/fill.json``,
+shapes of 2 x 5 um on Metal1 to Metal5 and 10 x 5 um on TopMetal1 on the
+filler datatype). TopMetal2 gets none, because it belongs to the SoC's
+grid. The GDS is merged from the final DEF by KLayout. Its signal vias are kept
 (1.2 million via instances), and the pins stand on the kit's pin purpose, so
 no copy between datatypes is needed. The routed layout is drawn into
 ``build/flow/frangipani_drx_route.png``.
