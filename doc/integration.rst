@@ -167,6 +167,35 @@ They are the target of the block's own tree in every later release, and each
 clock must stay within 10 ps of these figures at both corners. A change that
 adds stages to a tree must be trimmed at its root to get back to them.
 
+Release 1.1 misses three of these figures, which stay open. Its tree is
+built to the fast corner first, since the SoC's hold margins at the
+block's inputs (+0.015 ns on ``bist_*`` and +0.023 ns on ``pt_*``) are taken
+there. The new clock gates leave the tree a smaller ratio of slow to fast
+delay than release 1.0's, and buffers at the root, at about 2.3, cannot
+raise the slow corner to its target without taking the fast corner past
+its own (``runs/clock_insertion.rst``). The check passes a listed miss only
+at the mean given here.
+
+.. list-table:: Open insertion delay misses, release 1.1 (r11-c)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean
+     - reason
+   * - ``clk_core``
+     - slow
+     - 1.919 ns
+     - 151 ps early, the root trim stops once the fast corner is on target
+   * - ``clk_fabric``
+     - slow
+     - 1.911 ns
+     - 144 ps early, as for ``clk_core``
+   * - ``clk_core``
+     - fast
+     - 0.871 ns
+     - 12 ps early, the second trim round moved it 20 ps past its estimate
+
 Each Liberty model states the mean of both clocks at its corner in a
 comment line below its generator line, and carries a ``min_clock_tree_path``
 and a ``max_clock_tree_path`` arc on each clock pin, which give the earliest
@@ -533,9 +562,12 @@ number of pins than the floorplan gives, when anything is drawn on TopMetal2
 in the LEF or the GDS, when the supply pins are not TopMetal1 straps, when a
 timed pin lacks its antenna figure, when the GDS top cell is not
 ``frangipani_drx``, when the mean insertion delay of either clock has moved
-beyond the bound of section Clocks, and when a file or a figure cannot be
-read. ``make check-integration-negative`` slows the setup arc of
+beyond the bound of section Clocks and is not listed as an open miss at
+that mean, when a listed miss meets its target, and when a file or a figure
+cannot be read. ``make check-integration-negative`` slows the setup arc of
 ``smp_valid_i`` in the slow view by a core clock period (8 ns), moves that
-pin to the east edge, cuts the fast view short, delays ``clk_core``'s clock tree path
-arcs and mean in the fast view by 20 ps and drops a figure from the
-clock table, and passes only if the check fails on each.
+pin to the east edge, cuts the fast view short, delays ``clk_fabric``'s
+clock tree path arcs and mean in the fast view by 20 ps, delays the listed
+``clk_core`` miss by 40 ps, removes the mean line from the slow view and
+drops a figure from the clock table, and passes only if the check fails on
+each.

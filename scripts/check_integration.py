@@ -534,6 +534,24 @@ def read_clock_targets(path):
     return targets, float(bound.group(1)) / 1000
 
 
+MISS_HEADER = ["clock", "corner", "mean", "reason"]
+
+
+# misses of the insertion targets that a release lists as open, each with the
+# mean it was measured at; a missing table lists none
+def read_listed_misses(path):
+    text = Path(path).read_text()
+    rows = next((rows[1:] for rows in list_tables(text, path) if rows[0] == MISS_HEADER), [])
+    listed = {}
+    for cells in rows:
+        clock = re.fullmatch(r"``(\w+)``", cells[0]) if len(cells) == len(MISS_HEADER) else None
+        mean = re.fullmatch(r"([0-9.]+) ns", cells[2]) if clock else None
+        if not clock or cells[1] not in ("slow", "fast") or not mean or not cells[3].strip():
+            raise ParseError(f"{path}: cannot read open miss row {cells}")
+        listed[(clock.group(1), cells[1])] = float(mean.group(1))
+    return listed
+
+
 def spec_row(spec, port):
     base = re.sub(r"\[\d+\]$", "", port)
     for row in spec:
@@ -805,7 +823,7 @@ def time_ports(view, mode, sdc, spec, lef_pins, slew, data_slews, report):
             report.fail(f"{view.corner} {mode}: {check} of {port} misses its budget by {-slack:.3f} ns ({detail})")
 
 
-def check_insertion(view, targets, bound, slew, report):
+def check_insertion(view, targets, bound, slew, listed, report):
     for clock, corners in sorted(targets.items()):
         target, first, last = corners[view.corner]
         low, high = view.insertion(clock, slew)
@@ -813,7 +831,20 @@ def check_insertion(view, targets, bound, slew, report):
         print(f"  {view.corner} {clock}: mean {mean:.3f} ns against the target {target:.3f} ns, registers at "
               f"{low:.3f} to {high:.3f} ns, release 1.0 {first:.3f} to {last:.3f} ns")
         # the SoC tree is built to the mean; the ends are printed for the SoC's hold review
-        if abs(mean - target) > bound + 1e-9:
+        miss = abs(mean - target) > bound + 1e-9
+        if (clock, view.corner) in listed:
+            # a listed miss holds only at the mean it was listed with
+            if not miss:
+                report.fail(f"{view.corner}: {clock} mean insertion delay {mean:.3f} ns meets its target, "
+                            f"so its open miss must be dropped")
+            elif abs(mean - listed[(clock, view.corner)]) > 0.0015:
+                report.fail(f"{view.corner}: {clock} mean insertion delay {mean:.3f} ns differs from the "
+                            f"{listed[(clock, view.corner)]:.3f} ns of its open miss")
+            else:
+                print(f"MISS {view.corner}: {clock} mean insertion delay {mean:.3f} ns is "
+                      f"{(mean - target) * 1000:+.0f} ps from release 1.0's {target:.3f} ns, listed as open")
+            continue
+        if miss:
             report.fail(f"{view.corner}: {clock} mean insertion delay {mean:.3f} ns is {(mean - target) * 1000:+.0f} ps "
                         f"from release 1.0's {target:.3f} ns, over the {bound * 1000:.0f} ps the SoC clock tree allows")
 
@@ -857,6 +888,7 @@ def run_check(arguments):
     spec, shift_budget, shift_period = read_spec(arguments.spec)
     floorplan = read_floorplan(arguments.floorplan)
     targets, bound = read_clock_targets(arguments.targets)
+    listed = read_listed_misses(arguments.targets)
     lef_pins = check_lef(arguments.lef, spec, floorplan, report)
     if arguments.gds:
         check_gds(arguments.gds, report)
@@ -879,7 +911,7 @@ def run_check(arguments):
                 report.fail(f"input {name} has arcs and no ANTENNAGATEAREA in the LEF")
             if pin["direction"] == "output" and pin["arcs"] and "ANTENNADIFFAREA" not in lef:
                 report.fail(f"output {name} has arcs and no ANTENNADIFFAREA in the LEF")
-        check_insertion(view, targets, bound, arguments.slew, report)
+        check_insertion(view, targets, bound, arguments.slew, listed, report)
     directions = {name: pin["direction"] for name, pin in views["slow"].pins.items() if not pin["clock"]}
     for mode, sdc in sorted(modes.items()):
         check_budgets(mode, sdc, spec, shift_budget, shift_period, directions, report)
