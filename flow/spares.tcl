@@ -61,7 +61,7 @@ foreach key [lsort [dict keys $tiles]] {
                 $tie setLocation $x $y
                 $tie setPlacementStatus PLACED
                 lappend kept $tie
-                set tie_net [odb::dbNet_create $block "spare_tie_$ties"]
+                set tie_net [odb::dbNet_create $block "spare_tie_net_$ties"]
                 lappend tie_nets $tie_net
                 [$tie findITerm L_LO] connect $tie_net
                 incr ties
