@@ -65,3 +65,17 @@ what = "constant_output"
 names = ["axi_bresp", "axi_rresp"]
 reason = "every access completes with OKAY, unmapped and read-only addresses included, as the interface specification states"
 
+
+# release 1.1 targets: power and area recovered at the same turnaround
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2198314
+
+[[goal]]
+figure = "bench_turnaround_cycles"
+min = 48871
+max = 48871
