@@ -50,9 +50,9 @@ foreach key [lsort [dict keys $tiles]] {
 
         # tie cells, one to every eight inputs, beside their first spare
         foreach term [$master getMTerms] {
-            if {[$term getSigType] ne "SIGNAL" || [$term getIoType] ne "INPUT"} continue
+            if {[$term getSigType] ni {SIGNAL CLOCK} || [$term getIoType] ne "INPUT"} continue
             set iterm [$spare findITerm [$term getName]]
-            if {[$term getName] eq "CLK"} {
+            if {[$term getSigType] eq "CLOCK"} {
                 $iterm connect $clock
                 continue
             }
