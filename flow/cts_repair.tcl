@@ -2,6 +2,7 @@ source $::env(FLOW_SOURCE)/common.tcl
 
 # chains in the order of the clock tree's leaves
 source $::env(FLOW_SOURCE)/scan_stitch.tcl
+source $::env(FLOW_SOURCE)/spare_clocks.tcl
 
 # constraints again, with port budgets from the built tree
 set ::clock_tree_built 1

@@ -2,7 +2,8 @@
 # about one cell in a hundred, spread over the core in proportion to the
 # logic around each spot, so that a fix finds spares near the cells it
 # touches; their inputs are tied low, and all but the flops are dont_touch,
-# since a dont_touch flop stops the tree builder
+# since a dont_touch flop stops the tree builder; the flops' clock pins are
+# joined to the built tree by flow/spare_clocks.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tile [expr {round($::env(SPARE_TILE) * [[$db getTech] getDbUnitsPerMicron])}]
@@ -27,7 +28,6 @@ foreach inst [$block getInsts] {
 set total [expr {round($logic * $::env(SPARE_FRACTION))}]
 
 # spares of each tile, at evenly chosen cells of its logic
-set clock [[$block findBTerm clk_core] getNet]
 set count 0
 set ties 0
 set owed 0.0
@@ -50,12 +50,8 @@ foreach key [lsort [dict keys $tiles]] {
 
         # tie cells, one to every eight inputs, beside their first spare
         foreach term [$master getMTerms] {
-            if {[$term getSigType] ni {SIGNAL CLOCK} || [$term getIoType] ne "INPUT"} continue
+            if {[$term getSigType] ne "SIGNAL" || [$term getIoType] ne "INPUT"} continue
             set iterm [$spare findITerm [$term getName]]
-            if {[$term getSigType] eq "CLOCK"} {
-                $iterm connect $clock
-                continue
-            }
             if {$tie_net eq "" || $tie_loads == 8} {
                 set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "spare_tie_$ties"]
                 $tie setLocation $x $y

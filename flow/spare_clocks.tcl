@@ -1,0 +1,44 @@
+# spare flops on the clk_core tree
+# each joins the nearest leaf net of the built tree that has room under the
+# fanout limit; hung on the port before the tree, the 42 flops across the
+# die made the builder balance to them and raised the tree by 0.5 ns
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_clk_core [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    lappend leaves [list $net {*}[$inst getLocation] $loads]
+}
+if {![llength $leaves]} {
+    utl::error FLW 941 "no leaf of the clk_core tree"
+}
+
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    set best -1
+    set best_distance 1e18
+    set index 0
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y loads
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$loads < 8 && $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    if {$best < 0} {
+        utl::error FLW 942 "no leaf of the clk_core tree has room for [$inst getName]"
+    }
+    $pin connect [lindex $leaves $best 0]
+    lset leaves $best 3 [expr {[lindex $leaves $best 3] + 1}]
+    incr joined
+}
+utl::info FLW 943 "$joined spare flops joined to leaves of the clk_core tree"
