@@ -9,8 +9,21 @@ foreach inst [$block getInsts] {
     set output [$inst findITerm X]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
-    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-    lappend leaves [list $net {*}[$inst getLocation] $loads]
+
+    # only leaves that clock registers, since a leaf ahead of a clock gate
+    # arrives up to 0.4 ns early and would set the views' earliest register
+    set loads 0
+    set registers 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {![string match sg13g2_sdfrbp* [[[$iterm getInst] getMaster] getName]]} {
+            set registers 0
+        }
+    }
+    if {$registers} {
+        lappend leaves [list $net {*}[$inst getLocation] $loads]
+    }
 }
 if {![llength $leaves]} {
     utl::error FLW 941 "no leaf of the clk_core tree"
