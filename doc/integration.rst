@@ -167,7 +167,7 @@ They are the target of the block's own tree in every later release, and each
 clock must stay within 10 ps of these figures at both corners. A change that
 adds stages to a tree must be trimmed at its root to get back to them.
 
-Release 1.1 misses three of these figures, which stay open. Its tree is
+Release 1.1 misses the two slow-corner figures, which stay open. Its tree is
 built to the fast corner first, since the SoC's hold margins at the
 block's inputs (+0.015 ns on ``bist_*`` and +0.023 ns on ``pt_*``) are taken
 there. The new clock gates leave the tree a smaller ratio of slow to fast
@@ -176,7 +176,7 @@ raise the slow corner to its target without taking the fast corner past
 its own (``runs/clock_insertion.rst``). The check passes a listed miss only
 at the mean given here.
 
-.. list-table:: Open insertion delay misses, release 1.1 (r11-c)
+.. list-table:: Open insertion delay misses, release 1.1 (r11-g)
    :header-rows: 1
 
    * - clock
@@ -185,16 +185,12 @@ at the mean given here.
      - reason
    * - ``clk_core``
      - slow
-     - 1.919 ns
-     - 151 ps early, the root trim stops once the fast corner is on target
+     - 1.986 ns
+     - 84 ps early, the root trim stops once the fast corner is on target
    * - ``clk_fabric``
      - slow
      - 1.911 ns
      - 144 ps early, as for ``clk_core``
-   * - ``clk_core``
-     - fast
-     - 0.871 ns
-     - 12 ps early, the second trim round moved it 20 ps past its estimate
 
 Each Liberty model states the mean of both clocks at its corner in a
 comment line below its generator line, and carries a ``min_clock_tree_path``
