@@ -564,6 +564,6 @@ cannot be read. ``make check-integration-negative`` slows the setup arc of
 ``smp_valid_i`` in the slow view by a core clock period (8 ns), moves that
 pin to the east edge, cuts the fast view short, delays ``clk_fabric``'s
 clock tree path arcs and mean in the fast view by 20 ps, delays the listed
-``clk_core`` miss by 40 ps, removes the mean line from the slow view and
+slow ``clk_core`` miss by 40 ps, removes the mean line from the slow view and
 drops a figure from the clock table, and passes only if the check fails on
 each.

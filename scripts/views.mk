@@ -96,11 +96,11 @@ check-integration-negative:
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib,$(VIEWS_NEGATIVE)/shifted_clock.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/shifted_clock.txt; \
 		test $$? -eq 1 && grep "FAIL fast: clk_fabric mean insertion delay .* ps from release 1.0" $(VIEWS_NEGATIVE)/shifted_clock.txt
-	$(VIEWS_PYTHON) tests/checks/views_faults.py shift-clock $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib clk_core 0.040 \
+	$(VIEWS_PYTHON) tests/checks/views_faults.py shift-clock $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib clk_core 0.040 \
 		$(VIEWS_NEGATIVE)/shifted_miss.lib
-	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib,$(VIEWS_NEGATIVE)/shifted_miss.lib,$(VIEWS_CLEAN_ARGS)) \
+	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib,$(VIEWS_NEGATIVE)/shifted_miss.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/shifted_miss.txt; \
-		test $$? -eq 1 && grep "FAIL fast: clk_core mean insertion delay .* differs from the .* of its open miss" $(VIEWS_NEGATIVE)/shifted_miss.txt
+		test $$? -eq 1 && grep "FAIL slow: clk_core mean insertion delay .* differs from the .* of its open miss" $(VIEWS_NEGATIVE)/shifted_miss.txt
 	sed '/mean register insertion delay/d' $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib > $(VIEWS_NEGATIVE)/no_mean.lib
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib,$(VIEWS_NEGATIVE)/no_mean.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/no_mean.txt; \
