@@ -125,10 +125,8 @@ grt: cts
 		$(REPORTS)/congestion_post_recover_power.rpt $(FLOW_DIR)/$(DESIGN)_congestion.png > $(REPORTS)/congestion_map.txt
 
 # detailed routing starts only from a global route that nearly meets timing
-# and has at most one gcell over the adjusted capacity; release 1.1 leaves
-# one gcell at the east mouth of the channel between the CH banks with all
-# 14 of its tracks in use, which detailed routing clears (runs/runs.csv)
-GRT_ACCEPTED_OVERFLOW ?= 1
+# and has no gcell over the adjusted capacity
+GRT_ACCEPTED_OVERFLOW ?= 0
 
 check-grt: grt
 	$(PYTHON) scripts/check_flow.py --stage grt --accept $(GRT_ACCEPTED_OVERFLOW) $(FLOW_DIR)

@@ -59,3 +59,10 @@ eco-6,ICI_STAGES=1,124906,routed and repaired,0.182,0.000,0,1.932,0.159,247,,0,1
 grt-28,ICI_STAGES=1,124906,global route,0.183,0.000,0,2.041,0.111,225,,,,2200304,,placement of eco-6 with scan_en_i freed in repair and bounded by the shift budget (12 ns input delay and one 40 ns period); tree sized down to buf_1 and inv_1 with 721 fanout buffers; stopped at check-grt,0.028,1 gcell
 grt-29,ICI_STAGES=1,124906,global route,0.193,0.000,0,1.795,0.127,151,,,,2231601,,grt-28 with a bound of one clk_core period on scan_en_i; 1083 enable endpoints short after the tree and 1863 setup buffers at global routing; dropped,0.036,1 gcell
 eco-7,ICI_STAGES=1,124906,routed and repaired,0.101,0.000,0,2.039,0.129,225,,0,143271,2202215,71,make finish with GRT_ACCEPTED_OVERFLOW=1 from the placement of eco-6 (global route as grt-28); scan_en_i tree 3386 cells in 2 to 38 levels with shift slack +15.491 setup and +0.148 hold at the slow corner and +0.086 hold at the fast; shift +0.753 setup and +0.033 hold,0.033,1 gcell
+r11-a,ICI_STAGES=1,124497,global route,0.344,0.000,0,,,,,,,,,first layout with the 28 new clock gates and the spare cells (make finish of commit afee0ba); stopped at check-grt on a congestion report left by an earlier build in the same folder,,stale report
+r11-b,ICI_STAGES=1,124497,routed and repaired,0.252,0.000,0,0.804,0.184,244,,0,143640,,,r11-a rerun with stale reports removed; bank hold margin 0; clk_core mean insertion 2.250/0.976 ns slow/fast before the root trim and 2.135/0.955 after two trims,0.027,0 gcells
+r11-c,ICI_STAGES=1,124497,routed and repaired,0.165,0.000,0,,0.021,181,,0,144159,,,one clock gate for each BIST request set; tree 0.25 ns early at the slow corner; root trim for the fast corner first: means 1.919/0.871 and 1.911/0.890 ns; accepted one gcell at capacity,0.021,1 gcell
+r11-d,ICI_STAGES=1,124497,routed and repaired,0.165,0.000,0,,0.021,181,,0,144159,,,r11-c with the spare tie nets renamed apart from their tie cells,0.021,1 gcell
+r11-e,ICI_STAGES=1,124497,global route,0.374,0.000,0,,,133,,,,,,spare flops hung on the clk_core port before the tree: tree mean 2.33 ns at placement against 1.79; stopped at check-grt,,2 gcells
+r11-f,ICI_STAGES=1,124497,routed and repaired,0.103,0.000,0,,0.026,,,0,,,,spare flops joined to the nearest leaves after the tree; one joined a leaf ahead of a clock gate and set the views' earliest register to 0.382 ns at the fast corner,0.026,
+r11-g,ICI_STAGES=1,124497,routed and repaired,0.133,0.000,0,2.110,0.140,171,,0,144157,,,release 1.1 layout: spare flops only on leaves that clock registers; means 1.986/0.884 and 1.911/0.891 ns slow/fast; shift +0.696 setup and +0.039 hold,0.039,0 gcells
