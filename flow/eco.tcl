@@ -42,6 +42,11 @@ if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
 }
 source $::env(FLOW_SOURCE)/flow_constraints.tcl
 
+# the core outputs get hold margin of their own, since the views measure
+# their hold from the SoC's release 1.0 clock, which the slow corner of the
+# trimmed tree reaches about 0.1 ns late (r11-h missed by 0.045 ns)
+set_output_delay {*}[at_mean_arrival clk_core] -min -0.1 \
+    [get_ports {soft_*_o* bist_rdata_o*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
