@@ -42,9 +42,10 @@ if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
 }
 source $::env(FLOW_SOURCE)/flow_constraints.tcl
 
-# the core outputs get hold margin of their own, since the views measure
-# their hold from the SoC's release 1.0 clock, which the slow corner of the
-# trimmed tree reaches about 0.1 ns late (r11-h missed by 0.045 ns)
+# the core outputs get hold margin of their own, since the SoC clocks its
+# registers at release 1.0's mean insertion, and at the slow corner the
+# block's tree, trimmed for the fast corner, launches about 0.1 ns before it
+# (r11-h missed the hold of soft_re_o by 0.045 ns)
 set_output_delay {*}[at_mean_arrival clk_core] -min -0.1 \
     [get_ports {soft_*_o* bist_rdata_o*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
