@@ -8,8 +8,11 @@ straps over the whole die and leaves TopMetal2 to the SoC grid. It has two
 synchronous clocks, two asynchronous resets and 665 signal pins, all on the
 die edge.
 
-Every figure below comes from the routed and filled layout eco-6, the final
-layout, unless a figure names another run.
+Release 1.1 is the routed and filled layout r11-i. A figure that names
+eco-6 is release 1.0's and was not measured again on r11-g, because the
+change between them (clock gates, spare cells, metal fill and the timing of
+``scan_en_i``) does not move it or moves it within the checks that ``make
+check-integration`` repeats on every build.
 
 Views
 -----
@@ -176,7 +179,7 @@ raise the slow corner to its target without taking the fast corner past
 its own (``runs/clock_insertion.rst``). The check passes a listed miss only
 at the mean given here.
 
-.. list-table:: Open insertion delay misses, release 1.1 (r11-g)
+.. list-table:: Open insertion delay misses, release 1.1 (r11-i)
    :header-rows: 1
 
    * - clock
@@ -185,12 +188,12 @@ at the mean given here.
      - reason
    * - ``clk_core``
      - slow
-     - 1.986 ns
-     - 84 ps early, the root trim stops once the fast corner is on target
+     - 1.974 ns
+     - 96 ps early, the root trim stops once the fast corner is on target
    * - ``clk_fabric``
      - slow
-     - 1.911 ns
-     - 144 ps early, as for ``clk_core``
+     - 1.925 ns
+     - 130 ps early, as for ``clk_core``
 
 Each Liberty model states the mean of both clocks at its corner in a
 comment line below its generator line, and carries a ``min_clock_tree_path``
@@ -432,6 +435,69 @@ The block's share counts from the TopMetal2 crossings. The drop of the SoC
 grid down to those crossings adds to it, and the SoC must hold the sum
 within its own budget. The figure is static, with ideal supplies at the
 crossings.
+
+Density and fill
+----------------
+
+The block carries metal fill on Metal1 to TopMetal1 and none on TopMetal2,
+which is left to the SoC grid. The kit's density deck reads these global
+densities on the block alone (density run of r11-c, ``runs/density.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - the kit's rule
+   * - Activ
+     - 32.8%
+     - 35% to 55%
+   * - GatPoly
+     - 17.9%
+     - 15% at least
+   * - Metal1
+     - 35.2%
+     - 35% to 60%
+   * - Metal2
+     - 20.9%
+     - 35% to 60%
+   * - Metal3
+     - 25.6%
+     - 35% to 60%
+   * - Metal4
+     - 26.1%
+     - 35% to 60%
+   * - Metal5
+     - 29.2%
+     - 35% to 60%
+   * - TopMetal1
+     - 23.7%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 25% to 70%
+
+TopMetal2 density (TM2.c, and the window rules of TopMetal2) is the SoC's:
+its grid over the block must bring the chip to 25%. Activ is under its
+minimum too and can only be filled at chip level, outside the block's
+cells. Metal2 to TopMetal1 are under their minimums in the block, and 60
+windows of 800 x 800 um are under 25% on Metal2 to Metal5. These are open
+in release 1.1 (see Not signed off).
+
+Spare cells
+-----------
+
+The block holds 1,344 spare cells, 305 tie cells and 42 spare clock buffers
+(r11-i), about one cell
+in a hundred, spread over the core by its logic (floorplan reference,
+section Spare cells): ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_mux2_1`` and 42
+``sg13g2_sdfrbpq_1``. Their inputs are tied low and their outputs are open.
+The spare flops are clocked through a buffer each from leaves of the
+``clk_core`` tree, are held
+in reset by their tied ``RESET_B``, and are on no scan chain. A fix in metal
+only reconnects them in the block's layout, and the views are then made
+again.
 
 Scan and BIST
 -------------

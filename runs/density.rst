@@ -1,0 +1,109 @@
+Density and the kit's extra rules
+=================================
+
+The block's GDS had filler cells but no metal fill, and sign-off had never
+run the kit's density deck or its extra DRC rules on it. Release 1.1 puts
+metal fill on Metal1 to TopMetal1 at the end of the repair on the routed
+layout (``flow/fill.json``, ``density_fill``), with the kit's fill shapes and
+spacings: 2 x 5 um shapes 1.2 um apart and 1.0 um from other metal on
+Metal1 to Metal5, and 5 x 10 um shapes 3.0 um apart and 4.9 um from other
+metal on TopMetal1. TopMetal2 gets none, because it belongs to the SoC's grid
+and its checks.
+
+The main sign-off configuration keeps density off, because the kit's deck
+also asks for 25% of TopMetal2, which the block leaves to the SoC. Two
+variants run the sign-off command's drc check on their own:
+
+.. code-block:: text
+
+   signoff run signoff/frangipani_drx_density.toml -j 2 --only drc --out .../density_g
+   signoff run signoff/frangipani_drx_extra.toml -j 3 --only drc --out .../extra_g
+
+Global density
+--------------
+
+.. list-table:: The kit's density deck, global density of the block
+   :header-rows: 1
+
+   * - layer
+     - eco-6, no fill
+     - r11-c, with fill
+     - rule
+   * - Activ
+     - 32.77%
+     - 32.78%
+     - 35% to 55% (AFil.g)
+   * - GatPoly
+     - 17.91%
+     - 17.85%
+     - 15% at least
+   * - Metal1
+     - 29.82%
+     - 35.21%
+     - 35% to 60% (M1.j)
+   * - Metal2
+     - 17.09%
+     - 20.86%
+     - 35% to 60% (M2.j)
+   * - Metal3
+     - 21.50%
+     - 25.63%
+     - 35% to 60% (M3.j)
+   * - Metal4
+     - 20.45%
+     - 26.06%
+     - 35% to 60% (M4.j)
+   * - Metal5
+     - 14.95%
+     - 29.16%
+     - 35% to 60% (M5.j)
+   * - TopMetal1
+     - 14.11%
+     - 23.68%
+     - 25% to 70% (TM1.c)
+   * - TopMetal2
+     - 0.00%
+     - 0.00%
+     - 25% to 70% (TM2.c), chip level
+
+.. list-table:: Markers of the density deck
+   :header-rows: 1
+
+   * - rule
+     - eco-6
+     - r11-c
+   * - M1.j
+     - 1
+     - 0
+   * - M2.j, M3.j, M4.j, M5.j
+     - 1 each
+     - 1 each
+   * - M2Fil.h (25% in any 800 x 800 um window)
+     - 32
+     - 32
+   * - M3Fil.h
+     - 32
+     - 11
+   * - M4Fil.h
+     - 32
+     - 12
+   * - M5Fil.h
+     - 32
+     - 5
+   * - TM1.c
+     - 1
+     - 1
+   * - TM2.c, AFil.g
+     - 1 each
+     - 1 each
+
+Fill with the kit's shapes and spacing brings Metal1 over its minimum and
+halves the window markers above Metal2, but not more. Between the standard
+cell rows Metal2 to Metal4 carry pins, vias and short wires every few
+microns, and a 2 x 5 um shape with 1.0 um to any of them finds little room.
+The markers on Metal2 to TopMetal1 stay open. Closing them needs denser
+fill (smaller shapes, the kit's minimum spacings) checked against the main
+and extra decks, which was not tried in this release.
+
+The main deck and the wells deck found no marker on the filled layout of
+r11-c. The run on the release layout r11-g is in the section below.
