@@ -73,3 +73,56 @@ second round follows once the first round's nets are routed.
 Buffer spacing of the tree builder was tried as a knob on the placement of
 r11-b, from 150 to 1,000 um. The mean moved from 1.966 to 3.183 ns with no
 order in it, so it was left at the default.
+
+Attempts and result
+-------------------
+
+.. list-table:: Mean insertion on the routed layouts, views' measurement
+   :header-rows: 1
+
+   * - run
+     - change
+     - ``clk_core`` slow / fast
+     - ``clk_fabric`` slow / fast
+   * - r11-b
+     - root trim for the larger error, one BIST gate
+     - 2.135 / 0.955 ns
+     - 2.027 / 0.879 ns
+   * - r11-c
+     - a gate for each BIST request set, same trim
+     - 2.096 / 0.934 ns (trim's estimate)
+     - 2.041 / 0.941 ns (trim's estimate)
+   * - r11-c
+     - the fast corner first
+     - 1.919 / 0.871 ns
+     - 1.911 / 0.890 ns
+   * - r11-i
+     - as r11-c, spare flops on buffers after the tree
+     - 1.974 / 0.885 ns
+     - 1.925 / 0.888 ns
+   * - target
+     - release 1.0
+     - 2.070 / 0.883 ns
+     - 2.055 / 0.887 ns
+
+After the BIST gate was split, the untrimmed tree of r11-c read 1.819 /
+0.826 ns on ``clk_core`` and 1.703 / 0.806 ns on ``clk_fabric``. To reach
+the targets the roots needed 0.251 / 0.057 ns and 0.352 / 0.081 ns more, a
+ratio of slow to fast of about 4.4, where a buffer at the root adds about
+2.3. Trimmed for the larger error, both clocks stopped 36 and 45 ps off at
+both corners. The trim therefore brings the fast corner to the target first,
+because the SoC's hold margins at the block's inputs are taken there, and
+leaves the slow corner early: 96 ps on ``clk_core`` and 130 ps on
+``clk_fabric`` in r11-i. The release 1.0 tree had a higher ratio because the
+one BIST gate put a long, cell-heavy subtree on every path, at the cost of
+0.2 ns.
+
+The slow-corner shift moves the outputs' launch about 0.1 ns ahead of the
+SoC's clock at that corner. The repair on the routed layout gives the core
+outputs 0.1 ns of hold margin for it, and ``make check-integration`` holds
+every port to its budget at both corners in both modes on r11-i.
+
+Open: the two slow-corner means, listed in the integration notes. Not
+tried: a tree built with the slow corner as its own target (the tree builder
+times one corner), or delay cells at the roots, whose ratio of slow to fast
+delay was not measured.
