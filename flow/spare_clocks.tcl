@@ -1,9 +1,9 @@
 # spare flops on the clk_core tree
-# each gets a buffer of its own beside it, fed from the nearest leaf net of
-# the built tree that has room under the fanout limit; hung on the port
-# before the tree, the 42 flops across the die made the builder balance to
-# them and raised the tree by 0.5 ns, and hung on a leaf without a buffer
-# the farthest saw a clock slew of 340 ps
+# each joins the nearest leaf net of the built tree that has room under the
+# fanout limit, and moves beside the leaf buffer; hung on the port before
+# the tree, the 42 flops across the die made the builder balance to them and
+# raised the tree by 0.5 ns, and left in place on a far leaf, with or without
+# a buffer of their own, they slowed the clock slew to over 330 ps
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -52,16 +52,13 @@ foreach inst [$block getInsts] {
     if {$best < 0} {
         utl::error FLW 942 "no leaf of the clk_core tree has room for [$inst getName]"
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "spare_clock_buffer_$joined"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [lindex $leaves $best 0]
-    set net [odb::dbNet_create $block "spare_clock_$joined"]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    $pin connect $net
+    # the flop moves beside its leaf, so that the leaf's own sinks keep
+    # their slew; a spare's exact place matters less than the tree's
+    set leaf_driver [[lindex $leaves $best 0] getFirstOutput]
+    lassign [[$leaf_driver getInst] getLocation] leaf_x leaf_y
+    $inst setLocation $leaf_x [expr {$leaf_y + 3780}]
+    $pin connect [lindex $leaves $best 0]
     lset leaves $best 3 [expr {[lindex $leaves $best 3] + 1}]
     incr joined
 }
-global_connect
 utl::info FLW 943 "$joined spare flops joined to leaves of the clk_core tree"
