@@ -626,6 +626,40 @@ Without a fault the same build passes all thirteen runs of ``make
 bench-gates``. A ``STATUS`` of 0x00000002 is busy and no longer armed: the
 packet was found.
 
+Release 1.1 gates
+-----------------
+
+``make bench-gates`` also binds ``tests/bench/bank_gate_checks.sv`` and
+``tests/bench/group_gate_checks.sv``, and runs the own BIST bench
+(``make bench-bist-gate``, ``tests/bench/bist_gate_tb.sv``) first. For each
+release 1.1 gate:
+
+* the gated clock rises in every core cycle of test mode and scan shift
+  (the 13 BIST and bank gates, the nine BIST request set gates and the 15
+  register group gates)
+* the BIST clock pulses only within six cycles of ``en_q``, and a bank's read
+  data clock exactly one cycle after a read of that port at the macro
+* the gated BIST registers and the read data registers equal copies on the
+  free clock, and the request registers equal their requests
+* a group gate's enable equals the group's old load condition, and its
+  registers do not change across an edge with no load
+* every memory enable is low beside each change of BIST_EN
+
+The own BIST bench drives the top's ports for the cases that the locked
+bench does not make: a request after 3,000 idle cycles, ``bist_rdata_o``
+at n + 5, m + 5 and m + 6 (zero at m + 6), and a request refused in its
+last cycle, whose flag must clear.
+
+``make bench-faults`` holds 24 hand-made faults, among them a fault for each
+kind of new check: the BIST enable without its pipeline flags or its
+``data_last``, without ``en_q``, closed at IDLE or tied open, each test
+enable of the new gates tied low, a strip enable a cycle early, a BIST read
+left out of the FD read count, the FD request registers on the gated clock,
+the coarse search's start dropped from its enable, and the register file's
+read data back on the free clock. On commit 953587a every fault failed its
+run and every run passed without a fault (16 minutes with four build
+threads).
+
 Not covered
 -----------
 

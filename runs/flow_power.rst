@@ -282,3 +282,37 @@ reset and idle time included, as the bench runs it. The per-unit split of
 sign-off was compared only where it was given. There is no negative case for
 a netlist run that fails the bench, because it would take a broken netlist
 and a 15-minute run.
+
+Release 1.1
+-----------
+
+The report ranked the release 1.1 gates after the tree, before routing. On
+the tree database of r11-c (all 28 new gates in place, one BIST gate for
+each request set), netlist activity, estimated parasitics:
+
+.. list-table:: ``make power-report STAGE=cts`` on r11-c against eco-6
+   :header-rows: 1
+
+   * - class
+     - eco-6
+     - r11-c
+   * - flop
+     - 18.27 mW
+     - 12.38 mW
+   * - tree
+     - 12.35 mW
+     - 8.09 mW
+   * - logic
+     - 7.75 mW
+     - 7.63 mW
+   * - macro
+     - 2.83 mW
+     - 2.83 mW
+   * - total
+     - 41.22 mW
+     - 31.02 mW
+
+The report's 10.2 mW saving became 14.4 mW at sign-off, which reads 38.2 mW
+on r11-g and r11-i against 52.6 mW on eco-6, as the flop gap above predicts:
+each gated flop saves its clock-pin energy twice in sign-off's figure. The
+final stage of the release layout was not reported by the flow.
