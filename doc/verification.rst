@@ -656,9 +656,8 @@ kind of new check: the BIST enable without its pipeline flags or its
 enable of the new gates tied low, a strip enable a cycle early, a BIST read
 left out of the FD read count, the FD request registers on the gated clock,
 the coarse search's start dropped from its enable, and the register file's
-read data back on the free clock. On commit 953587a every fault failed its
-run and every run passed without a fault (16 minutes with four build
-threads).
+read data back on the free clock. On commit cb025c1 every fault failed its
+run and every run passed without a fault.
 
 Not covered
 -----------
