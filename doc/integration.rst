@@ -8,7 +8,7 @@ straps over the whole die and leaves TopMetal2 to the SoC grid. It has two
 synchronous clocks, two asynchronous resets and 665 signal pins, all on the
 die edge.
 
-Release 1.1 is the routed and filled layout r11-i. A figure that names
+Release 1.1 is the routed and filled layout r11-j. A figure that names
 eco-6 is release 1.0's and was not measured again on r11-g, because the
 change between them (clock gates, spare cells, metal fill and the timing of
 ``scan_en_i``) does not move it or moves it within the checks that ``make
@@ -179,7 +179,7 @@ raise the slow corner to its target without taking the fast corner past
 its own (``runs/clock_insertion.rst``). The check passes a listed miss only
 at the mean given here.
 
-.. list-table:: Open insertion delay misses, release 1.1 (r11-i)
+.. list-table:: Open insertion delay misses, release 1.1 (r11-j)
    :header-rows: 1
 
    * - clock
@@ -188,12 +188,12 @@ at the mean given here.
      - reason
    * - ``clk_core``
      - slow
-     - 1.974 ns
-     - 96 ps early, the root trim stops once the fast corner is on target
+     - 1.973 ns
+     - 97 ps early, the root trim stops once the fast corner is on target
    * - ``clk_fabric``
      - slow
-     - 1.925 ns
-     - 130 ps early, as for ``clk_core``
+     - 1.891 ns
+     - 164 ps early, as for ``clk_core``
 
 Each Liberty model states the mean of both clocks at its corner in a
 comment line below its generator line, and carries a ``min_clock_tree_path``
@@ -487,14 +487,13 @@ in release 1.1 (see Not signed off).
 Spare cells
 -----------
 
-The block holds 1,344 spare cells, 305 tie cells and 42 spare clock buffers
-(r11-i), about one cell
+The block holds 1,344 spare cells and 305 tie cells (r11-j), about one cell
 in a hundred, spread over the core by its logic (floorplan reference,
 section Spare cells): ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
 ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_mux2_1`` and 42
 ``sg13g2_sdfrbpq_1``. Their inputs are tied low and their outputs are open.
-The spare flops are clocked through a buffer each from leaves of the
-``clk_core`` tree, are held
+The spare flops stand beside leaves of the ``clk_core`` tree and are
+clocked from them, are held
 in reset by their tied ``RESET_B``, and are on no scan chain. A fix in metal
 only reconnects them in the block's layout, and the views are then made
 again.

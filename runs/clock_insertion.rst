@@ -100,6 +100,10 @@ Attempts and result
      - as r11-c, spare flops on buffers after the tree
      - 1.974 / 0.885 ns
      - 1.925 / 0.888 ns
+   * - r11-j
+     - as r11-i, spare flops moved beside their leaves
+     - 1.973 / 0.883 ns
+     - 1.891 / 0.882 ns
    * - target
      - release 1.0
      - 2.070 / 0.883 ns
@@ -112,15 +116,15 @@ ratio of slow to fast of about 4.4, where a buffer at the root adds about
 2.3. Trimmed for the larger error, both clocks stopped 36 and 45 ps off at
 both corners. The trim therefore brings the fast corner to the target first,
 because the SoC's hold margins at the block's inputs are taken there, and
-leaves the slow corner early: 96 ps on ``clk_core`` and 130 ps on
-``clk_fabric`` in r11-i. The release 1.0 tree had a higher ratio because the
+leaves the slow corner early: 97 ps on ``clk_core`` and 164 ps on
+``clk_fabric`` in r11-j. The release 1.0 tree had a higher ratio because the
 one BIST gate put a long, cell-heavy subtree on every path, at the cost of
 0.2 ns.
 
 The slow-corner shift moves the outputs' launch about 0.1 ns ahead of the
 SoC's clock at that corner. The repair on the routed layout gives the core
 outputs 0.1 ns of hold margin for it, and ``make check-integration`` holds
-every port to its budget at both corners in both modes on r11-i.
+every port to its budget at both corners in both modes on r11-j.
 
 Open: the two slow-corner means, listed in the integration notes. Not
 tried: a tree built with the slow corner as its own target (the tree builder

@@ -68,3 +68,4 @@ r11-f,ICI_STAGES=1,124497,routed and repaired,0.103,0.000,0,,0.026,,,0,,,,spare 
 r11-g,ICI_STAGES=1,124497,routed and repaired,0.133,0.000,0,2.110,0.140,171,,0,144157,,,release 1.1 layout: spare flops only on leaves that clock registers; means 1.986/0.884 and 1.911/0.891 ns slow/fast; shift +0.696 setup and +0.039 hold,0.039,0 gcells
 r11-h,ICI_STAGES=1,124497,routed and repaired,0.120,0.000,0,2.185,0.160,234,,0,,,,each spare flop clocked through a buffer of its own beside it; means 1.974/0.885 and 1.925/0.888 ns slow/fast; the integration check found the hold of soft_re_o and soft_exp_o 0.045 and 0.012 ns short at the slow corner,0.021,0 gcells
 r11-i,ICI_STAGES=1,124497,routed and repaired,0.120,0.000,0,2.185,0.160,234,,0,143335,,,release 1.1 layout: r11-h with 0.1 ns of hold margin on the core outputs in the routed repair; every port budget met; shift +0.859 setup and +0.021 hold,0.021,0 gcells
+r11-j,ICI_STAGES=1,124497,routed and repaired,0.117,0.000,0,,,,,0,,,,release 1.1 layout: spare flops moved beside the leaf buffers they join (r11-i slowed 13 leaf clock pins to 334 ps); means 1.973/0.883 and 1.891/0.882 ns slow/fast; every port budget met,0.022,0 gcells
