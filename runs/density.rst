@@ -105,5 +105,35 @@ The markers on Metal2 to TopMetal1 stay open. Closing them needs denser
 fill (smaller shapes, the kit's minimum spacings) checked against the main
 and extra decks, which was not tried in this release.
 
-The main deck and the wells deck found no marker on the filled layout of
-r11-c. The run on the release layout r11-g is in the section below.
+The main deck and the wells deck found no marker on the filled layouts of
+r11-c and r11-i.
+
+Run on r11-i
+------------
+
+The density variant ran on r11-i, whose fill, cells and wires equal those
+of the release layout r11-j but for the 42 spare flops, which r11-j moves
+beside their clock leaves. Densities: Activ 32.76%, GatPoly 17.88%,
+Metal1 35.18%, Metal2 20.84%, Metal3 25.69%, Metal4 26.48%, Metal5
+28.85%, TopMetal1 23.84%, TopMetal2 0%.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 14 items passed, 2240 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+           fail rule/M2Fil.h: 32 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+           fail rule/M3.j: 1 ...
+           fail rule/M3Fil.h: 12 ...
+           fail rule/M4.j: 1 ...
+           fail rule/M4Fil.h: 10 ...
+           fail rule/M5.j: 1 ...
+           fail rule/M5Fil.h: 7 ...
+           fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.'
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+   SIGNOFF FAIL frangipani_drx-density (not signed off): 0 passed; failed: drc
+
+The three items that pass are the main deck's front-end and back-end rules
+and the wells, with no marker. Metal1 meets its minimum. The markers on
+Metal2 to TopMetal1 stay open, and so do AFil.g and TM2.c, which are
+chip-level.
