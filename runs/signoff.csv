@@ -1,15 +1,15 @@
 name,figure,value
 frangipani_drx,bench_turnaround_cycles,48871
-frangipani_drx,cell_area_um2,2.19831e+06
+frangipani_drx,cell_area_um2,2.19766e+06
 frangipani_drx,core_area_um2,5.0795e+06
 frangipani_drx,die_area_um2,5.18434e+06
-frangipani_drx,excepted_endpoints,31296
-frangipani_drx,exceptions,8
-frangipani_drx,hold_slack_ns,0.029725
+frangipani_drx,excepted_endpoints,31322
+frangipani_drx,exceptions,7
+frangipani_drx,hold_slack_ns,0.021652
 frangipani_drx,max_delays_ns,7.8
 frangipani_drx,period_ns,7.8125
-frangipani_drx,power_mw,52.6404
-frangipani_drx,setup_slack_ns,0.183449
-frangipani_drx,synth_cells,124896
-frangipani_drx,timed_endpoints,99526
-frangipani_drx,wire_length_um,8.56373e+06
+frangipani_drx,power_mw,37.8584
+frangipani_drx,setup_slack_ns,0.11597
+frangipani_drx,synth_cells,124273
+frangipani_drx,timed_endpoints,115322
+frangipani_drx,wire_length_um,8.72481e+06
