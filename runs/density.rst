@@ -137,3 +137,20 @@ The three items that pass are the main deck's front-end and back-end rules
 and the wells, with no marker. Metal1 meets its minimum. The markers on
 Metal2 to TopMetal1 stay open, and so do AFil.g and TM2.c, which are
 chip-level.
+
+Extra rules on r11-i
+--------------------
+
+The extra-rules variant ran the main deck and the kit's extra rules on
+r11-i in 72 minutes with three cores. It found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4294 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL frangipani_drx-extra (not signed off): 1 passed
+
+The release layout r11-j differs from r11-i only in the places of the 42
+spare flops and the wires the repair on the routed layout gave again; the
+extra rules were not run on r11-j.
