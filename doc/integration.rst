@@ -419,8 +419,8 @@ pitch must be checked again.
      - value
      - run
    * - power, typical corner, bench activity
-     - 52.6 mW
-     - sign-off run on eco-6
+     - 37.9 mW (release 1.0: 52.6 mW)
+     - sign-off run on r11-j
    * - static drop on ``VDD``, from the TopMetal2 crossings to the cells
      - 1.25 mV, 0.10% of the supply
      - sign-off run on eco-6
@@ -552,32 +552,32 @@ boxes.
 Not signed off
 --------------
 
-The block is signed off on eco-6. The recorded sign-off run ends in SIGNOFF
-PASS with 30 checks passed, and the run under the release bars in SIGNOFF
-PASS with 31 (``runs/signoff.rst``). The worst setup slack is +0.183 ns at
-the slow corner and the worst hold slack +0.030 ns at the fast corner. The
-table lists what those runs note as unchecked, and what the views leave out.
+Release 1.1 (r11-j) has its sign-off runs in ``runs/signoff.rst``. The worst setup slack is +0.116 ns at the slow corner, and the worst hold slack
++0.022 ns at the fast corner. Release 1.0 was signed off on eco-6. The table lists what the runs note
+as unchecked, and what the views leave out.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - eco-6
+     - state
    * - DRC with the kit's extra rules
-     - not run, since the sign-off configuration leaves them off for a design
-       of over 10,000 cells
+     - run once on r11-i in their own configuration (no marker), left off in the
+       main configuration for their run time
    * - metal density
-     - not checked
+     - run once on r11-i with the kit's deck: Metal2 to TopMetal1 under
+       their minimums, open (section Density and fill)
    * - the inside of the SRAM macros
      - not checked, since DRC and LVS treat the banks as black boxes
    * - glitch power
      - left out, since the activity comes from a simulation without cell
        delays
    * - ``scan_en_i`` transitions
-     - not timed in the sign-off of eco-6, whose modes both held the pin
-       constant. Under the present shift constraints eco-6 misses the
-       enable's hold by 0.050 ns at the slow corner, at a flop whose scan
-       enable hangs on the port net (run record Scan enable timing).
+     - timed in shift mode from release 1.1 on; eco-6 missed the enable's
+       hold by 0.050 ns under those constraints (run record Scan enable
+       timing)
+   * - the slow-corner mean insertion delays
+     - 96 and 130 ps early of release 1.0's, open (section Clocks)
    * - ``test_mode_i`` transitions
      - not timed, since both modes hold the pin constant
    * - equivalence in scan and test mode
