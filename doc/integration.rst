@@ -552,7 +552,8 @@ boxes.
 Not signed off
 --------------
 
-Release 1.1 (r11-j) has its sign-off runs in ``runs/signoff.rst``. The worst setup slack is +0.116 ns at the slow corner, and the worst hold slack
+Release 1.1 (r11-j) is signed off by a run under the release bars that ends
+in SIGNOFF PASS with 31 checks (``runs/signoff.rst``). The worst setup slack is +0.116 ns at the slow corner, and the worst hold slack
 +0.022 ns at the fast corner. Release 1.0 was signed off on eco-6. The table lists what the runs note
 as unchecked, and what the views leave out.
 

@@ -1,5 +1,82 @@
-Sign-off of the eco-6 layout
-============================
+Sign-off
+========
+
+Release 1.1, r11-j
+------------------
+
+The layout r11-j is ``make finish`` of commit d246c86 (``runs/runs.csv``).
+Its main figures were recorded into ``runs/signoff.csv`` by ``signoff run
+signoff/frangipani_drx.toml -j 4 --record --only
+bench,size,placement,routing,power,slack,exceptions,constrained``, which
+renews the figures of those checks. A whole run with ``--record`` beside it
+was stopped by the machine's memory limit when a second run started, and
+was not repeated. The whole run under the release bars, ``signoff run
+signoff/frangipani_drx.toml -j 4 --release``, followed on the same layout.
+
+The release run took 76 minutes on 4 cores, most of it the RTL-to-netlist
+comparison (``rtl``, 4,571 s), and ended:
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS frangipani_drx: 31 passed; not applicable: frozen, levels, faults
+
+The goals include power at most 40 mW, cell area at most release 1.0's and
+a turnaround of exactly 48,871 cycles, and the record check holds the run's
+figures within 2% of ``runs/signoff.csv``. Clock latency 2.005 ns, clock
+skew 0.346 ns, port skew 0.225 ns, clock slew 96 ps. Static drop 0.077%
+(0.92 mV). Lines 99.4%, branches 98.9%. Mutants 28 of 30 (93.3%, release
+1.0: 29 of 30) and 18 of 20 (90%). The new survivor of the general draw is
+``rtl/drx_bist.sv:205: 'state == GRANT' stuck at 0, in the logic of
+u_bist.bist_active``: no bench run starts the core in the one cycle of
+GRANT. It stays a listed miss until a test for it exists. The release bars
+leave out the kit's extra rules at this size; they ran on r11-i in their
+own configuration with no marker (``runs/density.rst``).
+
+What the run notes as left out, as it prints it:
+
+.. code-block:: text
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   note: density was not checked
+   note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   note: activity comes from a run without cell delays, so glitch power is left out
+   note: compared only with scan_en_i = 0, test_mode_i = 0
+   note: not a full proof: 2254 of 50170 compare points rest on 20000 random cycles (gen_ici[0].u_ici.cw_im[10], ...)
+   note: survivor 6 (all): rtl/drx_bist.sv:205: 'state == GRANT' stuck at 0, in the logic of u_bist.bist_active
+   note: survivor 16 (all): rtl/cg_icg.sv:8: u_seq.resamp_clock_en stuck at 1 at pin GATE of u_cg_resamp.u_gate
+   note: survivor 100 (control): rtl/drx_fft.sv:107: u_fft.count[0] stuck at 1 in 'state <= COARSE;', ...
+   note: survivor 103 (control): rtl/drx_pilot.sv:416: u_pilot.product_valid is never reset
+
+.. list-table:: Figures of the recorded checks on r11-j
+   :header-rows: 1
+
+   * - figure
+     - func
+     - shift
+   * - setup slack, slow corner
+     - +0.116 ns
+     - +0.712 ns
+   * - hold slack, slow corner
+     - +0.158 ns
+     - +0.158 ns
+   * - setup slack, fast corner
+     - +2.572 ns
+     - +5.013 ns
+   * - hold slack, fast corner
+     - +0.022 ns
+     - +0.022 ns
+
+Power 37.86 mW in the workload run at the typical corner (release 1.0:
+52.64 mW): 19.39 mW in flops, 8.12 mW in the clock tree, 7.53 mW in other
+logic and 2.83 mW in the macros. Utilisation 70.6% with 143,561 placed
+cells of 2,197,661 um2 (release 1.0: 2,198,314 um2), die 5,184,336 um2.
+Wire 8,724,813 um, none on TopMetal2. 124,273 cells in the synthesized
+netlist.
+
+Release 1.0, eco-6
+------------------
 
 The recorded run is ``signoff run signoff/frangipani_drx.toml --record -j 8``
 on the layout eco-6 of ``runs/runs.csv`` (``make finish`` of commit 2894b05
