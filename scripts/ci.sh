@@ -24,13 +24,15 @@ step() {
     fi
 }
 
-placed_def=build/flow/results/ihp-sg13g2/frangipani_drx/base/3_place.def
+# the early check reads the layout after the clock tree, because the spare
+# flops join the tree's leaves only once it is built
+tree_def=build/flow/results/ihp-sg13g2/frangipani_drx/base/4_cts.def
 
 step units make unit-sync unit-resamp unit-fft unit-chain unit-seq unit-fabric
 step bench-faults make bench-faults
 step signoff make signoff
 step equiv make equiv
-step early signoff run signoff/frangipani_drx.toml --early "$placed_def" --out build/ci/early -j 8
+step early signoff run signoff/frangipani_drx.toml --early "$tree_def" --out build/ci/early -j 8
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
