@@ -22,11 +22,32 @@ CHECKS_FAST_LIBS := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 CHECKS_CLOCK_ARGS = --pnr "$(PNR_RUN)" --slow-libs "$(CHECKS_SLOW_LIBS)" --fast-libs "$(CHECKS_FAST_LIBS)" \
 	--rc $(CHECKS_PLATFORM)/setRC.tcl
 
-.PHONY: own-checks checks-netlist check-scan check-reset check-topmetal2 check-clocks \
-	check-scan-negative check-reset-negative check-topmetal2-negative check-clocks-negative
+.PHONY: own-checks checks-netlist check-scan check-reset check-topmetal2 check-clocks check-fill-rules \
+	check-scan-negative check-reset-negative check-topmetal2-negative check-clocks-negative check-fill-rules-negative
 
-own-checks: check-scan check-reset check-topmetal2 check-clocks \
-	check-scan-negative check-reset-negative check-topmetal2-negative check-clocks-negative
+own-checks: check-scan check-reset check-topmetal2 check-clocks check-fill-rules \
+	check-scan-negative check-reset-negative check-topmetal2-negative check-clocks-negative check-fill-rules-negative
+
+# the committed fill rules are the output of their generator
+check-fill-rules:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) flow/fill_rules.py $(CHECKS_DIR)/fill.json
+	@cmp flow/fill.json $(CHECKS_DIR)/fill.json && echo "check-fill-rules: PASS, flow/fill.json is flow/fill_rules.py's output" \
+		|| { echo "check-fill-rules: FAIL, flow/fill.json differs from flow/fill_rules.py's output"; exit 1; }
+
+# and the comparison fails on a copy whose fill spacing was edited by hand
+check-fill-rules-negative:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) flow/fill_rules.py $(CHECKS_DIR)/fill_generated.json
+	sed '0,/"space_to_non_fill": 0.43/s//"space_to_non_fill": 0.3/' flow/fill.json > $(CHECKS_DIR)/fill_edited.json
+	@! cmp -s $(CHECKS_DIR)/fill_edited.json flow/fill.json || { echo "check-fill-rules-negative: FAIL, the edit did not take"; exit 1; }
+	@! cmp -s $(CHECKS_DIR)/fill_edited.json $(CHECKS_DIR)/fill_generated.json \
+		&& echo "check-fill-rules-negative: PASS, an edited copy differs from the generator's output" \
+		|| { echo "check-fill-rules-negative: FAIL, an edited copy was taken as the generator's output"; exit 1; }
+
+# fill rules for the repair stage, written by their generator
+fill-rules:
+	$(CHECKS_PYTHON) flow/fill_rules.py flow/fill.json
 
 checks-netlist:
 	@mkdir -p $(CHECKS_DIR)
