@@ -113,7 +113,9 @@ bench-bist-gate:
 
 # hand-made faults from tests/bench/faults.py, each on its own copy of the RTL,
 # built with the bench alone, with the clock-gate checks, or as the BIST gate
-# bench (own); the run named with each must fail
+# bench (own); the run named with each must fail. Each fault's model and RTL
+# copy are removed after its run, and only its logs are kept, so that the
+# builds never hold more than one model's disk at once
 BENCH_FAULTS := \
 	resamp_gate_open:gates:+test=workload \
 	test_mode_dropped:bench:+test=test_mode \
@@ -156,10 +158,11 @@ bench-faults: bench-gates
 		fi; \
 		if ! $$verilate -Mdir $$dir/obj $$files $$checks $$dir/rtl/*.sv $(BENCH_MODELS) \
 			> $$dir/build.log 2>&1; then \
-			echo "FAIL $$fault: no build (log in $$dir/build.log)"; status=1; continue; \
+			echo "FAIL $$fault: no build (log in $$dir/build.log, $$(df -h --output=avail $$dir | tail -n 1) free)"; status=1; continue; \
 		fi; \
 		$$dir/obj/V$$top $$args > $$dir/run.log 2>&1; \
 		code=$$?; \
+		rm -rf $$dir/obj $$dir/rtl; \
 		if [ $$code -eq 0 ] && [ "$$(grep -v "^- " $$dir/run.log | tail -n 1)" = "BENCH PASS" ]; then \
 			echo "FAIL $$fault ($$kind): $$run passes"; status=1; \
 		else \
