@@ -79,3 +79,14 @@ max = 2198314
 figure = "bench_turnaround_cycles"
 min = 48871
 max = 48871
+
+# the BIST gate bench of make bench-bist-gate: it makes the cases the locked
+# bench does not, among them the race between arming and a BIST grant, and
+# judges them at the ports; sign-off counts it for coverage and mutants,
+# though not at a release. The gate checks that make bench-bist-gate binds
+# into the top reach into its units by name, and sign-off's mutant runs
+# read the design flattened, so they are left out here
+[[extra_bench]]
+top = "bist_gate_tb"
+files = ["tests/bench/bist_gate_tb.sv"]
+plusargs = ["+test=bist_gate"]

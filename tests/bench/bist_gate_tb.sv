@@ -4,7 +4,9 @@ module bist_gate_tb;
 
     localparam real PERIOD = 7.8125;
     localparam logic [11:0] CTRL = 12'h004;
+    localparam logic [11:0] STATUS = 12'h008;
     localparam logic [11:0] IRQ_STATUS = 12'h00C;
+    localparam int ARM_SWEEP = 24;
     localparam int IDLE_CYCLES = 3000;
 
     logic clk_core = 1'b0;
@@ -41,6 +43,7 @@ module bist_gate_tb;
     logic [63:0] bist_rdata_o;
 
     int errors = 0;
+    int granted = 0;
 
     initial begin
         forever begin
@@ -228,6 +231,42 @@ module bist_gate_tb;
         axi_write(CTRL, 32'h0);
         repeat (8) @(negedge clk_core);
         session(4'd9, 9'd12, 64'hfeed_f00d_dead_beef);
+
+        // arming against a BIST request: CTRL.ARM is written while bist_en_i
+        // rises 0 to ARM_SWEEP core cycles after the write starts, so that the
+        // arm reaches the sequencer in each cycle of the request, the grant and
+        // the cycles after it; whichever comes first wins, and the receiver is
+        // never armed while BIST holds the banks
+        for (int delay = 0; delay <= ARM_SWEEP; delay++) begin
+            fork
+                axi_write(CTRL, 32'h1);
+                begin
+                    repeat (delay) @(negedge clk_core);
+                    bist_en_i = 1'b1;
+                end
+            join
+            repeat (30) @(negedge clk_core);
+            axi_read(STATUS, data);
+            if (data[0] === 1'b1 && data[2] === 1'b1) begin
+                fail($sformatf("STATUS 0x%08h: armed during a BIST session, bist_en_i raised %0d cycles into the CTRL write",
+                               data, delay));
+            end
+            if (data[0] !== 1'b1 && data[2] !== 1'b1) begin
+                fail($sformatf("STATUS 0x%08h: neither armed nor in BIST, bist_en_i raised %0d cycles into the CTRL write",
+                               data, delay));
+            end
+            if (data[2] === 1'b1) granted++;
+            bist_en_i = 1'b0;
+            repeat (10) @(negedge clk_core);
+            axi_write(CTRL, 32'h0);
+            axi_write(IRQ_STATUS, 32'h1f);
+            repeat (20) @(negedge clk_core);
+        end
+        $display("- arm sweep: %0d of %0d steps granted BIST", granted, ARM_SWEEP + 1);
+        // both outcomes must have been seen, or the sweep missed the race
+        if (granted == 0 || granted > ARM_SWEEP) begin
+            fail($sformatf("%0d of %0d sweep steps granted BIST: the sweep does not cross the race", granted, ARM_SWEEP + 1));
+        end
 
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL (%0d errors)", errors);

@@ -53,6 +53,11 @@ FAULTS = {
         "assign clock_en = en_q || state != IDLE || refused_q || bank_en_q || bank_open_q || data_open || data_last;",
         "assign clock_en = state != IDLE || refused_q || bank_en_q || bank_open_q || data_open || data_last;",
     ),
+    "bist_active_grant_dropped": (
+        "drx_bist.sv",
+        "assign bist_active = state == GRANT || state == RAISE",
+        "assign bist_active = 1'b0 || state == RAISE",
+    ),
     "bist_gate_idle_closed": (
         "drx_bist.sv",
         "assign clock_en = en_q || state != IDLE || refused_q || bank_en_q || bank_open_q || data_open || data_last;",
