@@ -225,7 +225,7 @@ signoff: finish views
 	test $$(grep -c "^PASS" $(FLOW_DIR)/signoff/checks.txt) -eq $(words $(SIGNOFF_CHECKS)) || status=1; \
 	exit $$status
 
-.PHONY: ci size-split
+.PHONY: ci size-split fill-report
 
 # every check of a landing, as continuous integration runs it
 ci:
@@ -238,6 +238,13 @@ size-split:
 		$(SYNTH) tools/size_split.tcl build/sizing/s$$stages $$stages $(RTL_FILES) > build/sizing/s$$stages.log 2>&1 || exit 1; \
 	done
 	grep -A2 "design hierarchy" build/sizing/s1/stat.txt build/sizing/s3/stat.txt
+
+# metal fill of the final layout, by layer, as a share of the die
+fill-report:
+	@mkdir -p $(FLOW_DIR)/reports
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_REPORT=$(FLOW_DIR)/reports/fill_area.txt \
+		$(PNR_RUN) flow/fill_area.tcl > $(FLOW_DIR)/reports/fill_area.log 2>&1 || { tail -5 $(FLOW_DIR)/reports/fill_area.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/fill_area.txt
 
 # the routed layout picture of the README, made from the flow's picture
 doc/layout.png: $(FLOW_DIR)/$(DESIGN)_route.png

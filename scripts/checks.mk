@@ -22,7 +22,7 @@ CHECKS_FAST_LIBS := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 CHECKS_CLOCK_ARGS = --pnr "$(PNR_RUN)" --slow-libs "$(CHECKS_SLOW_LIBS)" --fast-libs "$(CHECKS_FAST_LIBS)" \
 	--rc $(CHECKS_PLATFORM)/setRC.tcl
 
-.PHONY: own-checks checks-netlist check-scan check-reset check-topmetal2 check-clocks check-fill-rules \
+.PHONY: own-checks checks-netlist check-scan check-reset check-topmetal2 check-clocks check-fill-rules fill-rules \
 	check-scan-negative check-reset-negative check-topmetal2-negative check-clocks-negative check-fill-rules-negative
 
 own-checks: check-scan check-reset check-topmetal2 check-clocks check-fill-rules \
