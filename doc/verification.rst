@@ -650,14 +650,45 @@ bench does not make: a request after 3,000 idle cycles, ``bist_rdata_o``
 at n + 5, m + 5 and m + 6 (zero at m + 6), and a request refused in its
 last cycle, whose flag must clear.
 
-``make bench-faults`` holds 24 hand-made faults, among them a fault for each
+It also races arming against a BIST request. ``CTRL.ARM`` is written while
+``bist_en_i`` rises 0 to 24 core cycles after the write starts, so that the
+arm reaches the sequencer in each cycle of the request, of the grant and of
+the cycles after it. Thirty cycles later ``STATUS`` must show either armed
+or BIST, never both, and over the 25 offsets both outcomes must occur
+(2 of 25 offsets are granted). This case answers the mutant that drops
+``state == GRANT`` from ``bist_active``, which survived the locked bench:
+in the grant cycle the sequencer then arms while BIST takes the banks. The
+fault ``bist_active_grant_dropped`` of ``make bench-faults`` is that mutant,
+and the bench fails on it (``STATUS 0x00000005`` at offset 1).
+
+Sign-off runs this bench as an extra bench (``[[extra_bench]]`` in
+``signoff/frangipani_drx.setup.toml``), so that it counts for coverage and
+mutants, but not at a release, where only the locked bench counts. The
+gate checks that ``make bench-bist-gate`` binds into the top reach into the
+units by hierarchical names, which sign-off's mutant runs do not keep, so
+the extra bench runs without them and judges at the ports alone.
+
+The sign-off mutation check on commit 885c78a (``signoff run
+signoff/frangipani_drx.toml --only mutants -j 2``, 902 s) catches 29 of the
+30 mutants of its general draw and 18 of the 20 of its control draw with the
+extra bench, and 28 and 18 with the locked bench alone, which is what binds
+at a release. The GRANT mutant is the one that only the extra bench
+catches. The survivors are those of release 1.0 above: the resampler gate's
+enable held at 1, which ``make bench-gates`` catches, and the two control
+mutants argued harmless above (``u_fft.count[0]`` set on entry to the coarse
+step, ``u_pilot.product_valid`` never reset).
+
+``make bench-faults`` holds 25 hand-made faults, among them a fault for each
 kind of new check: the BIST enable without its pipeline flags or its
 ``data_last``, without ``en_q``, closed at IDLE or tied open, each test
 enable of the new gates tied low, a strip enable a cycle early, a BIST read
 left out of the FD read count, the FD request registers on the gated clock,
 the coarse search's start dropped from its enable, and the register file's
 read data back on the free clock. On commit cb025c1 every fault failed its
-run and every run passed without a fault.
+run and every run passed without a fault. The 25th fault,
+``bist_active_grant_dropped``, was added with the arming race; it was seen to
+fail the own BIST bench by hand on commit 885c78a, and in the whole of
+``make bench-faults`` as listed under Release 1.1 runs in ``runs/signoff.rst``.
 
 Not covered
 -----------
