@@ -286,4 +286,4 @@ limits and against the budgets.
        in the integration notes. The main configuration keeps density off.
      - sign-off ``drc`` with ``signoff/frangipani_drx_density.toml`` and
        ``signoff/frangipani_drx_extra.toml``, each with its own output
-       folder (``runs/density.rst``)
+       folder (run record *Density and the kit's extra rules*)

@@ -299,7 +299,7 @@ and only during repair:
   registers (``BANK_HOLD_MARGIN``). Release 1.0 used 0.1 ns, set before the
   flow's extraction matched sign-off's. Release 1.1 uses 0, because the
   repair on the routed layout reads the same extraction as sign-off and
-  mends what the estimate leaves (``runs/bank_hold_margin.rst``).
+  mends what the estimate leaves (run record *Bank hold margin*).
 
 The registers are repaired to a hold margin of 0.03 ns
 (``HOLD_SLACK_MARGIN``). Repair runs again at global routing, and once more
@@ -540,9 +540,12 @@ Fill cells without decap (``sg13g2_fill_1`` to ``sg13g2_fill_8``) close the
 rows after detailed routing, because the kit's decap cells break rule M1.b.
 The last step of the repair on the routed layout puts metal fill on
 Metal1 to TopMetal1 toward the kit's density rules (``flow/fill.json``,
-shapes of 2 x 5 um on Metal1 to Metal5 and 10 x 5 um on TopMetal1 on the
-filler datatype). TopMetal2 gets none, because it belongs to the SoC's
-grid. The GDS is merged from the final DEF by KLayout. Its signal vias are kept
+written by ``flow/fill_rules.py``: shapes of 1.0 to 5.0 um on a side in
+steps of 0.25 um, 0.43 um apart and from other metal, on Metal1 to Metal5,
+and 5 x 10 or 5 x 5 um, 3.0 um apart and from other metal, on TopMetal1,
+all on the filler datatype). TopMetal2 gets none, because it belongs to the
+SoC's grid. ``make fill-report`` gives the fill's share of the die by
+layer. The GDS is merged from the final DEF by KLayout. Its signal vias are kept
 (1.2 million via instances), and the pins stand on the kit's pin purpose, so
 no copy between datatypes is needed. The routed layout is drawn into
 ``build/flow/frangipani_drx_route.png``.

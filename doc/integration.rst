@@ -176,7 +176,7 @@ block's inputs (+0.015 ns on ``bist_*`` and +0.023 ns on ``pt_*``) are taken
 there. The new clock gates leave the tree a smaller ratio of slow to fast
 delay than release 1.0's, and buffers at the root, at about 2.3, cannot
 raise the slow corner to its target without taking the fast corner past
-its own (``runs/clock_insertion.rst``). The check passes a listed miss only
+its own (run record *Clock insertion delay with the release 1.1 gates*). The check passes a listed miss only
 at the mean given here.
 
 .. list-table:: Open insertion delay misses, release 1.1 (r11-j)
@@ -440,8 +440,11 @@ Density and fill
 ----------------
 
 The block carries metal fill on Metal1 to TopMetal1 and none on TopMetal2,
-which is left to the SoC grid. The kit's density deck reads these global
-densities on the block alone (density run of r11-c, ``runs/density.rst``):
+which is left to the SoC grid. The fill shapes are 1.0 to 5.0 um on a side
+on Metal1 to Metal5, 0.43 um from other metal, and 5 x 5 or 5 x 10 um on
+TopMetal1, 3.0 um from other metal, all on the kit's filler datatype 22. The
+kit's density deck reads these global densities on the block alone (density
+run of r12-a, run record *Density and the kit's extra rules*):
 
 .. list-table::
    :header-rows: 1
@@ -456,33 +459,33 @@ densities on the block alone (density run of r11-c, ``runs/density.rst``):
      - 17.9%
      - 15% at least
    * - Metal1
-     - 35.2%
+     - 45.8%
      - 35% to 60%
    * - Metal2
-     - 20.9%
+     - 37.2%
      - 35% to 60%
    * - Metal3
-     - 25.6%
+     - 37.7%
      - 35% to 60%
    * - Metal4
-     - 26.1%
+     - 43.0%
      - 35% to 60%
    * - Metal5
-     - 29.2%
+     - 49.2%
      - 35% to 60%
    * - TopMetal1
-     - 23.7%
+     - 34.2%
      - 25% to 70%
    * - TopMetal2
      - 0%
      - 25% to 70%
 
-TopMetal2 density (TM2.c, and the window rules of TopMetal2) is the SoC's:
-its grid over the block must bring the chip to 25%. Activ is under its
-minimum too and can only be filled at chip level, outside the block's
-cells. Metal2 to TopMetal1 are under their minimums in the block, and 60
-windows of 800 x 800 um are under 25% on Metal2 to Metal5. These are open
-in release 1.1 (see Not signed off).
+Metal1 to TopMetal1 meet their global rules and every 800 x 800 um window
+rule of the deck. TopMetal2 density (TM2.c, and the window rules of
+TopMetal2) is the SoC's: its grid over the block must bring the chip to
+25%. Activ is under its minimum too; the block's Activ is that of its cells,
+which fill the rows, so Activ fill can only be added at chip level, outside
+the block. Metal fill the SoC adds over the block belongs on TopMetal2 only.
 
 Spare cells
 -----------
@@ -553,7 +556,7 @@ Not signed off
 --------------
 
 Release 1.1 (r11-j) is signed off by a run under the release bars that ends
-in SIGNOFF PASS with 31 checks (``runs/signoff.rst``). The worst setup slack is +0.116 ns at the slow corner, and the worst hold slack
+in SIGNOFF PASS with 31 checks (run record *Sign-off*). The worst setup slack is +0.116 ns at the slow corner, and the worst hold slack
 +0.022 ns at the fast corner. Release 1.0 was signed off on eco-6. The table lists what the runs note
 as unchecked, and what the views leave out.
 

@@ -10,7 +10,7 @@ decoder. The block is one flat level, ``frangipani_drx``, in IHP SG13G2,
 closed at 128 MHz (7.8125 ns) at the slow corner (1.08 V, 125 C).
 
 The arithmetic of each unit is given in its own chapter under ``doc/units``.
-Ports and registers are in the interface specification (``doc/interface.rst``).
+Ports and registers are in the interface specification (*FRANGIPANI-DRX interface specification*).
 Every narrowing in the datapath rounds half to even and saturates, and the
 Python reference model in ``model/drx`` is bit-exact to the RTL.
 

@@ -5,7 +5,7 @@ The bank clock pins carried 0.1 ns of hold uncertainty on top of the
 registers' during repair (``BANK_HOLD_MARGIN``). The margin was set while the
 flow's parasitics still read differently from sign-off's. Since release 1.0
 the repair on the routed layout reads the extraction that sign-off reads
-(``runs/flow_signoff_correlation.rst``), so the margin was judged again.
+(run record *Correlation of the flow's final timing with sign-off*), so the margin was judged again.
 
 Method
 ------

@@ -4,7 +4,7 @@ Closure by class
 The starting point is the sign-off run of the eco-3 layout, which failed on
 one setup path and on the structure and crossing checks before their answers
 were in the configuration. The end point is the recorded run of eco-6
-(``runs/signoff.rst``), which passes. Each class below was judged at
+(run record *Sign-off*), which passes. Each class below was judged at
 placement or global route first, and detailed routing was started only from
 a global route with no overflow.
 

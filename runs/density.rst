@@ -154,3 +154,142 @@ r11-i in 72 minutes with three cores. It found no marker:
 The release layout r11-j differs from r11-i only in the places of the 42
 spare flops and the wires the repair on the routed layout gave again; the
 extra rules were not run on r11-j.
+
+Denser fill (r12-a)
+-------------------
+
+Cause. The first fill used only the kit's example shape, 2 x 5 um, 1.2 um
+apart and 1.0 um from any other metal. Between the standard cell rows
+Metal2 to Metal4 carry pins, vias and wires every few microns, so a shape of
+that size with a micron of clearance all round rarely fits. On r11-j the
+fill covered only 3.8% of the die on Metal2 and 4.2% on Metal3
+(``make fill-report``), while the wiring covers 17.0% and 21.4%.
+
+Fix. ``flow/fill_rules.py`` writes ``flow/fill.json`` with every shape from
+5.0 um down to the kit's minimum fill width of 1.0 um, in steps of 0.25 um
+and in both directions, so that the fill reaches into the narrow gaps. Fill
+stands 0.43 um from fill and from other metal of its layer, against the
+kit's 0.42 um (MxFil.b between fill shapes, MxFil.c between fill and drawn
+metal), and no shape is over 5.0 um across (MxFil.a2). TopMetal1 fill now
+stands 3.0 um from other TopMetal1 (TM1Fil.c) instead of 4.9 um, the
+kit's distance to its TRANS marker layer (TM1Fil.d), which the block does
+not draw. ``make own-checks`` holds ``flow/fill.json`` equal to the
+generator's output.
+
+The candidates were judged on r11-j's routed database by filling it again
+and summing the fill area per layer, a second each, before any flow run.
+The shares of the die below are the fill's; the wiring's own share is added
+from the density run of r11-i (density there minus r11-i's fill):
+
+.. list-table:: Fill candidates on r11-j, share of the die covered by fill
+   :header-rows: 1
+
+   * - shapes, spacing
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - 2 x 5 um, 1.2 / 1.0 um (r11-j)
+     - 3.8%
+     - 4.2%
+     - 5.6%
+     - 13.6%
+   * - 1 and 2 x 4 and 5 um, 0.6 / 0.6 um
+     - 11.2%
+     - 10.3%
+     - 15.0%
+     - 24.9%
+   * - 1 to 2 x 1 to 5 um, 0.45 / 0.45 um
+     - 16.0%
+     - 13.3%
+     - 18.8%
+     - 30.4%
+   * - 1 to 5 x 1 to 5 um in 0.5 um steps, 0.43 / 0.43 um
+     - 19.7%
+     - 15.3%
+     - 21.2%
+     - 32.9%
+   * - 1 to 5 x 1 to 5 um in 0.25 um steps, 0.43 / 0.43 um (r12-a)
+     - 20.2%
+     - 16.2%
+     - 22.2%
+     - 34.0%
+
+The shape's orientation made no difference, and 1.0 um from other metal
+with the small shapes gave Metal2 only 8.4%. The last candidate leaves
+Metal2 and Metal3 about two points over the 35% minimum, the only one that
+left a margin, and became r12-a: ``make finish`` of commit e947520 reran
+only the repair stage on the routed layout of r11-j (11 minutes). Cells,
+wires, slack (+0.117 ns setup, +0.022 ns hold in the flow's report) and the
+hand-off views are those of r11-j; only the fill differs. The fill has
+902,491 shapes.
+
+Density run on r12-a:
+
+.. code-block:: text
+
+   signoff run signoff/frangipani_drx_density.toml --only drc -j 2
+   FAIL  drc          3 of 5 items passed, 1873 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+.. list-table:: The kit's density deck on r12-a, global density of the block
+   :header-rows: 1
+
+   * - layer
+     - r11-i
+     - r12-a
+     - rule
+   * - Activ
+     - 32.76%
+     - 32.77%
+     - 35% to 55% (AFil.g), chip level
+   * - GatPoly
+     - 17.88%
+     - 17.87%
+     - 15% at least
+   * - Metal1
+     - 35.18%
+     - 45.78%
+     - 35% to 60%
+   * - Metal2
+     - 20.84%
+     - 37.19%
+     - 35% to 60%
+   * - Metal3
+     - 25.69%
+     - 37.70%
+     - 35% to 60%
+   * - Metal4
+     - 26.48%
+     - 43.03%
+     - 35% to 60%
+   * - Metal5
+     - 28.85%
+     - 49.23%
+     - 35% to 60%
+   * - TopMetal1
+     - 23.84%
+     - 34.19%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 25% to 70% (TM2.c), chip level
+
+Every global and window rule of Metal1 to TopMetal1 passes: no M1.j to
+M5.j, no MxFil.h window under 25% and no TM1.c marker, against 61 markers
+on r11-i. The main deck's front-end and back-end rules and the wells pass
+with the new fill, which the main deck's MxFil.c and MxFil.a2 rules read.
+AFil.g and TM2.c stay, both chip-level: the block's Activ is that of its
+cells, which abut in full rows, and TopMetal2 is the SoC's grid. They are
+listed in ``signoff/pending`` under the density variant.
+
+Fill 0.43 um from signal wires couples to them more than fill 1.0 um away.
+The recorded sign-off run of r12-a reads the same setup and hold slack as
+r11-j's to the femtosecond (+0.11597 and +0.021652 ns), so sign-off's
+extraction does not count fill, and the flow's does not either. The
+coupling of the floating fill is therefore not in any timing figure of the
+block; the setup slack of +0.116 ns at the slow corner is what is left to
+cover it. It was not measured.

@@ -32,7 +32,7 @@ skew 0.346 ns, port skew 0.225 ns, clock slew 96 ps. Static drop 0.077%
 u_bist.bist_active``: no bench run starts the core in the one cycle of
 GRANT. It stays a listed miss until a test for it exists. The release bars
 leave out the kit's extra rules at this size; they ran on r11-i in their
-own configuration with no marker (``runs/density.rst``).
+own configuration with no marker (run record *Density and the kit's extra rules*).
 
 What the run notes as left out, as it prints it:
 
@@ -129,7 +129,7 @@ What the run notes as left out, each as the run prints it:
    note: survivor 102 (control): rtl/drx_fft.sv:108: u_fft.count[0] stuck at 1 in 'state <= COARSE;'
    note: survivor 105 (control): rtl/drx_pilot.sv:416: u_pilot.product_valid is never reset
 
-The surviving mutants are discussed in ``doc/verification.rst``. The first is
+The surviving mutants are discussed in *FRANGIPANI-DRX verification*. The first is
 caught by ``make bench-gates`` but by no run at the ports, and the other two
 are argued harmless there.
 
