@@ -8,7 +8,9 @@ straps over the whole die and leaves TopMetal2 to the SoC grid. It has two
 synchronous clocks, two asynchronous resets and 665 signal pins, all on the
 die edge.
 
-Release 1.1 is the routed and filled layout r11-j. A figure that names
+Release 1.1 is the routed and filled layout r12-a, which is the layout
+r11-j with denser metal fill: its cells, wires, timing and views are
+r11-j's, so a figure that names r11-j holds for r12-a. A figure that names
 eco-6 is release 1.0's and was not measured again on r11-g, because the
 change between them (clock gates, spare cells, metal fill and the timing of
 ``scan_en_i``) does not move it or moves it within the checks that ``make
@@ -555,8 +557,7 @@ boxes.
 Not signed off
 --------------
 
-Release 1.1 (r11-j) is signed off by a run under the release bars that ends
-in SIGNOFF PASS with 31 checks (run record *Sign-off*). The worst setup slack is +0.116 ns at the slow corner, and the worst hold slack
+Release 1.1 (r12-a) is signed off by a run under the release bars that ends in SIGNOFF PASS with 31 checks (run record *Sign-off*). The worst setup slack is +0.116 ns at the slow corner, and the worst hold slack
 +0.022 ns at the fast corner. Release 1.0 was signed off on eco-6. The table lists what the runs note
 as unchecked, and what the views leave out.
 
@@ -566,11 +567,11 @@ as unchecked, and what the views leave out.
    * - item
      - state
    * - DRC with the kit's extra rules
-     - run once on r11-i in their own configuration (no marker), left off in the
-       main configuration for their run time
-   * - metal density
-     - run once on r11-i with the kit's deck: Metal2 to TopMetal1 under
-       their minimums, open (section Density and fill)
+     - run on r12-a in their own configuration, with no marker, left off in the main configuration for their run time
+   * - density
+     - run on r12-a in its own configuration: Metal1 to TopMetal1 meet every
+       rule; Activ and TopMetal2 are under their minimums and chip level
+       (section Density and fill)
    * - the inside of the SRAM macros
      - not checked, since DRC and LVS treat the banks as black boxes
    * - glitch power
@@ -581,7 +582,7 @@ as unchecked, and what the views leave out.
        hold by 0.050 ns under those constraints (run record Scan enable
        timing)
    * - the slow-corner mean insertion delays
-     - 96 and 130 ps early of release 1.0's, open (section Clocks)
+     - 97 and 164 ps early of release 1.0's, open (section Clocks)
    * - ``test_mode_i`` transitions
      - not timed, since both modes hold the pin constant
    * - equivalence in scan and test mode

@@ -293,3 +293,19 @@ extraction does not count fill, and the flow's does not either. The
 coupling of the floating fill is therefore not in any timing figure of the
 block; the setup slack of +0.116 ns at the slow corner is what is left to
 cover it. It was not measured.
+
+Extra rules on r12-a
+--------------------
+
+The extra-rules variant ran on r12-a in 64 minutes with three cores and
+found no marker. Its rules include the fill rules that the main deck leaves
+out: minimum fill width (MxFil.a1), fill spacing (MxFil.b) and fill to the
+TRANS marker (MxFil.d) on Metal1 to Metal5, and TM1Fil.a to TM1Fil.d.
+
+.. code-block:: text
+
+   signoff run signoff/frangipani_drx_extra.toml --only drc -j 3
+   PASS  drc          3 of 3 items passed, 3816 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL frangipani_drx-extra (not signed off): 1 passed

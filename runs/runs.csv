@@ -69,3 +69,4 @@ r11-g,ICI_STAGES=1,124497,routed and repaired,0.133,0.000,0,2.110,0.140,171,,0,1
 r11-h,ICI_STAGES=1,124497,routed and repaired,0.120,0.000,0,2.185,0.160,234,,0,,,,each spare flop clocked through a buffer of its own beside it; means 1.974/0.885 and 1.925/0.888 ns slow/fast; the integration check found the hold of soft_re_o and soft_exp_o 0.045 and 0.012 ns short at the slow corner,0.021,0 gcells
 r11-i,ICI_STAGES=1,124497,routed and repaired,0.120,0.000,0,2.185,0.160,234,,0,143335,,,release 1.1 layout: r11-h with 0.1 ns of hold margin on the core outputs in the routed repair; every port budget met; shift +0.859 setup and +0.021 hold,0.021,0 gcells
 r11-j,ICI_STAGES=1,124497,routed and repaired,0.117,0.000,0,,,,,0,,,,release 1.1 layout: spare flops moved beside the leaf buffers they join (r11-i slowed 13 leaf clock pins to 334 ps); means 1.973/0.883 and 1.891/0.882 ns slow/fast; every port budget met,0.022,0 gcells
+r12-a,ICI_STAGES=1,124497,routed and repaired,0.117,0.000,0,,,,,0,143561,,,release 1.1 layout: r11-j with fill shapes of 1.0 to 5.0 um 0.43 um from other metal (flow/fill_rules.py); fill covers Metal2 20.2% and Metal3 16.2% of the die against 3.8% and 4.2%; slack and views unchanged,0.022,0 gcells

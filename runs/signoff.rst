@@ -1,6 +1,78 @@
 Sign-off
 ========
 
+Release 1.1, r12-a
+------------------
+
+The layout r12-a is ``make finish`` of commit e947520: the repair stage on
+the routed layout of r11-j run again with the denser metal fill of run
+record *Density and the kit's extra rules*, section Denser fill (r12-a).
+Cells, wires and views are r11-j's.
+
+The whole recorded run, ``signoff run signoff/frangipani_drx.toml -j 8
+--record`` on commit 885c78a, took 62 minutes and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1536 s
+   PASS  mutants      2 of 2 items passed, 1864 s
+   PASS  rtl          7 of 7 items passed, 3704 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS frangipani_drx: 30 passed; not applicable: frozen, levels, faults, record
+
+The 14 recorded figures equal those recorded on r11-j: setup +0.11597 ns
+(func, slow corner) and +0.712 ns (shift), hold +0.021652 ns (fast corner),
+power 37.858 mW, cell area 2,197,661 um2, 143,561 placed cells, wire length
+8,724,813 um, turnaround 48,871 cycles. The fill changed no timing figure,
+because sign-off's extraction does not read fill. Clock latency 2.005 ns,
+clock skew 0.346 ns, port skew 0.225 ns, clock slew 96 ps, static drop
+0.077% (0.92 mV). Lines 99.4%, branches 98.9%. Mutants 29 of 30 and 18 of
+20 with the own BIST bench as an extra bench (the GRANT survivor of r11-j's
+run is caught by its arming race), 28 of 30 and 18 of 20 by the locked bench
+alone, which binds at a release.
+
+The whole run under the release bars, ``signoff run
+signoff/frangipani_drx.toml -j 8 --release`` on commit 9e3c254 (which adds
+``signoff/pending``), followed on the same layout. It took 67 minutes, the
+kit's extra DRC rules running beside it, and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1542 s
+   PASS  mutants      2 of 2 items passed, 1816 s
+   PASS  rtl          7 of 7 items passed, 3990 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS frangipani_drx: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal the record's. At a release only the locked bench counts
+for mutants: 28 of 30 and 18 of 20, the GRANT mutant among the survivors.
+The release bars leave out the kit's extra rules at this size and the
+density deck; both ran in their own configurations (below).
+
+Other runs on r12-a and its commits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/frangipani_drx_density.toml --only drc -j 2``
+     - Metal1 to TopMetal1 meet every rule; only AFil.g and TM2.c fail, both
+       chip level and in ``signoff/pending`` (1,873 s)
+   * - ``signoff run signoff/frangipani_drx_extra.toml --only drc -j 3``
+     - the main deck and the kit's extra rules, fill rules MxFil.a1 to
+       MxFil.d and TM1Fil.a to TM1Fil.d among them: no marker (3,816 s)
+   * - ``signoff run signoff/frangipani_drx.toml --only mutants -j 2`` on
+       commit 885c78a
+     - 29 of 30 and 18 of 20 with the extra bench (902 s)
+   * - ``make bench-faults`` on commit 885c78a
+     - each of the 25 faults fails its run, ``bist_active_grant_dropped``
+       included (14 min 45 s; 315 MB of build folder, now that each model is
+       removed after its run)
+
 Release 1.1, r11-j
 ------------------
 
