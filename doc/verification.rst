@@ -688,7 +688,7 @@ read data back on the free clock. On commit cb025c1 every fault failed its
 run and every run passed without a fault. The 25th fault,
 ``bist_active_grant_dropped``, was added with the arming race; it was seen to
 fail the own BIST bench by hand on commit 885c78a, and in the whole of
-``make bench-faults`` as listed under Release 1.1 runs in run record *Sign-off*.
+``make bench-faults`` on commit 885c78a (run record *Sign-off*, section Release 1.1, r12-a).
 
 Not covered
 -----------
