@@ -314,5 +314,65 @@ each request set), netlist activity, estimated parasitics:
 
 The report's 10.2 mW saving became 14.4 mW at sign-off, which reads 38.2 mW
 on r11-g and r11-i against 52.6 mW on eco-6, as the flop gap above predicts:
-each gated flop saves its clock-pin energy twice in sign-off's figure. The
-final stage of the release layout was not reported by the flow.
+each gated flop saves its clock-pin energy twice in sign-off's figure.
+
+The release layout r12-a
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-report STAGE=final`` on r12-a (15 min 43 s, netlist run
+included) against the recorded sign-off run of r12-a, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - flow report
+     - sign-off
+   * - flop (15,693 cells, the scan lockup latch among them)
+     - 12.39
+     - 19.39 (sequential)
+   * - tree
+     - 8.03
+     - 8.12 (clock)
+   * - gate (42 clock gates)
+     - 0.08
+     - in the above
+   * - logic
+     - 7.48
+     - 7.53 (combinational)
+   * - macro
+     - 2.83
+     - 2.83
+   * - total
+     - 30.81
+     - 37.86
+
+Tree, logic and macros agree within 1 to 2%; the flops read 7.0 mW low, as
+on eco-6. ``make power-flops STAGE=final`` writes each flop's internal power
+with the activity of its pins after the same report, and
+``scripts/power_flops.py`` joins that table with sign-off's per-instance
+table (``power/instances.tsv`` of the run's output folder). It fails when a
+flop cannot be joined, as it did on the first try, before the escaped
+brackets of bus bits were matched.
+
+.. code-block:: text
+
+   flops                         count   flow mW  other mW  ratio
+   clock stopped                  1246     0.004     0.004   1.00
+   free clock, D and Q still       204     0.551     1.116   2.03
+   other clocked                 14243    10.385    16.813   1.62
+
+A flop on the free clock whose D and Q never change draws only its clock
+pin's energy. The view gives that pin about 10.5 fJ for a rising and 10.5 fJ
+for a falling edge in this state, 2.7 uW at 128 MHz, which is what the flow
+reports (``u_bist.en_q``: 2.87 uW); sign-off reports 5.64 uW for it, and
+2.03 times the flow's figure over all 204 such flops. Flops whose Q also
+toggles add Q's energy, which both count alike, so their ratio is lower. The
+whole flop gap is therefore sign-off counting each clock edge's energy
+twice, and the flow's report stands as the estimate at the library's own
+convention (one rising and one falling energy a cycle). This stays open as a
+``tool:`` row in ``signoff/pending``: the requirement of a flow report
+within a few percent of sign-off's figure cannot be met by a report that
+prices the view correctly. The power goal of 40 mW is judged on sign-off's
+higher figure, so the goal holds with about 7 mW to spare at the library's
+convention.

@@ -11,7 +11,7 @@ power_db_cts := 4_cts
 power_db_final := 6_final
 POWER_DB = $(power_db_$(STAGE))
 
-.PHONY: power-activity power-nets power-report power-report-negative
+.PHONY: power-activity power-nets power-report power-report-negative power-flops
 
 power-activity: $(POWER_ACTIVITY)
 
@@ -87,3 +87,15 @@ power-report-negative: $(POWER_ACTIVITY) $(POWER_NEGATIVE_NETS)
 	$(call power_negative_case,ghost_unit,activity,sed -e '$$a u_ghost.q 0.1 0.5',units of the simulation not in the layout: u_ghost)
 	$(call power_negative_case,short_run,nets,sed -e '1s/ .*/ 1000.000/',lasts 1000.000 ns)
 	$(call power_negative_case,no_fft_nets,nets,grep -v "^u_fft\.",no netlist activity for [0-9]* cell outputs)
+
+# each flop's internal power and pin activity after the power report of the
+# stage, for a comparison with another per-instance table
+# (scripts/power_flops.py FLOPS.tsv INSTANCES.tsv)
+power-flops: $(POWER_ACTIVITY) $(if $(POWER_DB),$(POWER_NETS))
+	@mkdir -p $(POWER_DIR)
+	LAYOUT_DB=$(POWER_RESULTS)/$(POWER_DB).odb LAYOUT_SDC=$(POWER_RESULTS)/$(POWER_DB).sdc POWER_STAGE=$(STAGE) \
+		POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_NETS=$(POWER_NETS) POWER_SDC=$(POWER_DIR)/$(POWER_DB).sdc POWER_SPEF=$(abspath $(POWER_DIR))/$(POWER_DB).spef \
+		PROBE_OUT=$(POWER_DIR)/flops_$(STAGE).tsv \
+		$(PNR_RUN) flow/power_flops.tcl > $(POWER_DIR)/flops_$(STAGE).log 2>&1 \
+		|| { tail -n 3 $(POWER_DIR)/flops_$(STAGE).log; exit 1; }
+	@echo "flops of $(POWER_DB) in $(POWER_DIR)/flops_$(STAGE).tsv"
