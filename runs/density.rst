@@ -284,7 +284,16 @@ on r11-i. The main deck's front-end and back-end rules and the wells pass
 with the new fill, which the main deck's MxFil.c and MxFil.a2 rules read.
 AFil.g and TM2.c stay, both chip-level: the block's Activ is that of its
 cells, which abut in full rows, and TopMetal2 is the SoC's grid. They are
-listed in ``signoff/pending`` under the density variant.
+listed in ``signoff/pending`` under the density variant. Run again with
+that list in place (commit 392fbd3, 2,577 s beside continuous
+integration), the density variant's drc is open on those two rules alone:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 5 items passed, 2577 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' ... [open: chip level: ...]
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: chip level: ...]
+   SIGNOFF PARTIAL frangipani_drx-density (not signed off): 0 passed; open: drc
 
 Fill 0.43 um from signal wires couples to them more than fill 1.0 um away.
 The recorded sign-off run of r12-a reads the same setup and hold slack as

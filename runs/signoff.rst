@@ -61,7 +61,8 @@ Other runs on r12-a and its commits:
      - result
    * - ``signoff run signoff/frangipani_drx_density.toml --only drc -j 2``
      - Metal1 to TopMetal1 meet every rule; only AFil.g and TM2.c fail, both
-       chip level and in ``signoff/pending`` (1,873 s)
+       chip level (1,873 s); with them in ``signoff/pending`` the drc is
+       open on those two alone (2,577 s)
    * - ``signoff run signoff/frangipani_drx_extra.toml --only drc -j 3``
      - the main deck and the kit's extra rules, fill rules MxFil.a1 to
        MxFil.d and TM1Fil.a to TM1Fil.d among them: no marker (3,816 s)
