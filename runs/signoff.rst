@@ -69,6 +69,10 @@ Other runs on r12-a and its commits:
    * - ``signoff run signoff/frangipani_drx.toml --only mutants -j 2`` on
        commit 885c78a
      - 29 of 30 and 18 of 20 with the extra bench (902 s)
+   * - ``.ci/run`` on a clean clone of commit 0f2f83f, ``HOME`` empty
+     - 5 passed in 119 minutes: units 14 s, bench-faults 1,188 s, signoff
+       5,729 s (SIGNOFF PASS, 31 checks, and the seven own checks), equiv
+       50 s, early 144 s; the machine ran other jobs beside it
    * - ``make bench-faults`` on commit 885c78a
      - each of the 25 faults fails its run, ``bist_active_grant_dropped``
        included (14 min 45 s; 315 MB of build folder, now that each model is
