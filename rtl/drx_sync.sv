@@ -72,6 +72,14 @@ module drx_sync (
                 index_late <= index_mid;
                 search_late <= search_mid;
             end
+
+            // samples still in flight when search falls are marked as out of
+            // the search, because the clock stops before they reach the end
+            if (!search) begin
+                search_early <= 1'b0;
+                search_mid <= 1'b0;
+                search_late <= 1'b0;
+            end
         end
     end
 
@@ -303,6 +311,16 @@ module drx_sync (
                 fill_wait <= 1'b0;
                 found_wait <= 1'b0;
             end
+
+            // the sequencer stops this clock three edges after search falls,
+            // before a sample with search low can reach the decision, so the
+            // candidates and waits are dropped on the live signal
+            if (!search) begin
+                slot_valid <= '0;
+                miss <= 1'b0;
+                found_wait <= 1'b0;
+                fill_wait <= 1'b0;
+            end
         end
     end
 
@@ -325,6 +343,7 @@ module drx_sync (
     drx_sync_scale u_scale (
         .clk   (clk),
         .rst_n (rst_n),
+        .search (search),
         .start (fit_done && found_wait),
         .distance (difference),
         .done  (scale_done),
@@ -339,7 +358,7 @@ module drx_sync (
             distance <= '0;
             scale <= '0;
         end else begin
-            found <= scale_done;
+            found <= scale_done && search;
             if (scale_done) begin
                 pre_pos <= found_pre;
                 distance <= found_dist;

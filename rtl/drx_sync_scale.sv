@@ -1,6 +1,7 @@
 module drx_sync_scale (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        search,
     input  logic        start,
     input  logic [16:0] distance,
     output logic        done,
@@ -56,6 +57,11 @@ module drx_sync_scale (
                     busy <= 1'b0;
                     last <= 1'b1;
                 end
+            end
+
+            // a pairing in flight is dropped when search falls
+            if (!search) begin
+                busy <= 1'b0;
             end
 
             // the divisor is odd, so a remainder never lies exactly half way
