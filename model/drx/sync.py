@@ -1,7 +1,12 @@
 """Bit-exact model of the sync unit (drx_sync).
 
 Sync(threshold).push(re, im, index, search) is called once per registered
-sample, in order, and returns the events decided on that sample:
+sample, in order, and returns the events decided on that sample. ``search``
+is the flag the sample is decided with: high only if the unit's search input
+stayed high from the sample's arrival to its decision, because the unit
+clears the flags of samples in flight when search falls.
+Sync.search_fell() is called when the search input falls, before the
+samples decided after that edge, and drops every candidate at once.
 
 * ``{"kind": "found", "pre_pos", "dist", "scale", "pre_index", "post_index",
   "decided_index"}`` when a postamble peak is paired with a preamble
@@ -10,6 +15,10 @@ sample, in order, and returns the events decided on that sample:
 * ``{"kind": "miss", "pre_index", "decided_index"}`` when a candidate's
   postamble window ends with no peak. ``pre_index`` is the candidate's peak
   sample and ``decided_index`` the sample on which the pulse is given.
+
+A pair whose ``found`` has not been given when search falls is dropped as
+well. ``found`` comes 38 clocked edges after the decision, which the caller
+counts, since the model has no notion of cycles.
 """
 
 from operator import mul
@@ -99,6 +108,9 @@ class Sync:
         metric = max(2 * (abs(real) + abs(imag)), 3 * max(abs(real), abs(imag)))
         above = (metric << 7) > self.threshold * max(self.amplitude, AMPLITUDE_FLOOR)
         return metric, above
+
+    def search_fell(self):
+        self.candidates = []
 
     def push(self, re, im, index, search):
         xr, xi = self.normalize(re, im)

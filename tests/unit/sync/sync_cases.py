@@ -1,20 +1,30 @@
 #!/usr/bin/env python3
 
 import argparse
+import bisect
 import os
 import sys
+from collections import deque
 
 import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
-from drx.numerology import BLOCK, BLOCKS, BUFFER_SAMPLES, GUARD, INPUT_PER_SYMBOL, SWEEP, sweep  # noqa: E402
+from drx.numerology import BLOCK, BLOCKS, BUFFER_SAMPLES, GUARD, INPUT_PER_SYMBOL, POST_WINDOW, SWEEP, sweep  # noqa: E402
 from drx.sync import THRESHOLD_RESET, Sync  # noqa: E402
 
 FULL_SCALE = 32768
 NOISE_DBFS = -72.0
 SAMPLE_GAP = 4
 SINC_HALF = 16
+
+# clocked edges of the unit from a sample's arrival to its decision and to found
+DECISION_EDGES = 10
+FOUND_EDGES = 48
+TAIL_CYCLES = 69
+
+# the sequencer keeps the clock open three edges after search falls
+OPEN_AFTER_FALL = 3
 
 
 def packet(rng, amplitude, postamble=True):
@@ -49,24 +59,53 @@ class Stream:
         self.signal = []
         self.arm = []
         self.truth = []
+        self.disarms = []
+        self.triggers = []
+
+    def length(self):
+        return sum(len(part) for part in self.signal)
+
+    def disarm(self, delay, idle):
+        """Clear ARM delay cycles after the last sample so far, and arm again after idle cycles."""
+        self.disarms.append((self.length() - 1, delay, idle))
+
+    def preamble(self, dbfs, scale, disarm=None):
+        """A lone sweep, which the sync holds as a candidate; disarm as for packet()."""
+        amplitude = FULL_SCALE * 10 ** (dbfs / 20)
+        received = compress(np.array(sweep(amplitude)), scale)
+        start = self.length()
+        self.truth.append({"peaks": [start + (SWEEP - 1) * scale], "scale": scale, "paired": False,
+                           "dropped": True})
+        if disarm:
+            self.triggers.append((start,) + disarm)
+        self.signal.append(received)
+        self.arm.append(np.full(len(received), True))
 
     def quiet(self, count, armed=True):
         self.signal.append(np.zeros(count, dtype=complex))
         self.arm.append(np.full(count, armed))
 
-    def packet(self, dbfs, scale, echo_delay=0, echo_gain=0.0, postamble=True, arm_at=None):
-        """Add one packet; arm_at keeps search low for that many of its first samples."""
+    def packet(self, dbfs, scale, echo_delay=0, echo_gain=0.0, postamble=True, arm_at=None, disarm=None):
+        """Add one packet; arm_at keeps search low for that many of its first samples.
+
+        disarm is (event, delay, idle): ARM is cleared delay cycles after the
+        arrival of the sample that decides the packet's first event of that
+        kind ("found" or "candidate"), and set again after idle cycles.
+        """
         amplitude = FULL_SCALE * 10 ** (dbfs / 20)
         received = compress(packet(self.rng, amplitude, postamble), scale)
         if echo_delay:
             delayed = np.concatenate([np.zeros(echo_delay), received])
             received = np.concatenate([received, np.zeros(echo_delay)])
             received = received + echo_gain * np.exp(1j * 0.7) * delayed
-        start = sum(len(part) for part in self.signal)
+        start = self.length()
         peaks = [start + (SWEEP - 1) * scale]
         if postamble:
             peaks.append(start + (SWEEP - 1 + 5760) * scale)
-        self.truth.append({"peaks": peaks, "scale": scale, "paired": postamble and arm_at is None})
+        self.truth.append({"peaks": peaks, "scale": scale, "paired": postamble and arm_at is None and not disarm,
+                           "dropped": bool(disarm)})
+        if disarm:
+            self.triggers.append((start,) + disarm)
         armed = np.full(len(received), True)
         if arm_at is not None:
             armed[:arm_at] = False
@@ -115,33 +154,141 @@ def build(rng):
     stream.packet(-12, 1 - 0.3 / 128, echo_delay=40, echo_gain=0.7)
     stream.quiet(600)
 
+    # ARM cleared and set again with a preamble held as a candidate: no miss
+    # when its window ends, and the next preamble, placed inside that window
+    # behind the 101 samples missed while disarmed, starts a good packet
+    stream.preamble(-20, 1 + 0.2 / 128)
+    stream.quiet(1000)
+    stream.disarm(1, 401)
+    stream.quiet(6000)
+    stream.preamble(-20, 1 + 0.2 / 128)
+    stream.quiet(1000)
+    stream.disarm(1, 401)
+    stream.quiet(5760 + 101 - 1256)
+    stream.packet(-20, 1 + 0.2 / 128)
+    stream.quiet(1500)
+
+    # idle times keep the samples on either side of a stop four clocked edges
+    # apart, as the unit requires
+
+    # ARM cleared so that the clock stops on the decision that would give miss
+    stream.preamble(-20, 1 - 0.4 / 128, disarm=("candidate", SAMPLE_GAP * POST_WINDOW[1] + 8, 400))
+    stream.quiet(6200)
+
+    # ARM cleared during the fit, early in the scale and on its last edges
+    for delay in (13, 25, 45):
+        stream.packet(-20, 1 - 0.5 / 128, disarm=("found", delay, 401))
+        stream.quiet(1500)
+    stream.packet(-20, 1 - 0.5 / 128)
+    stream.quiet(600)
+
     # search stays low for 300 samples after a found, but only 4 after the seventh
     hold = {6: 4}
     return stream, hold
 
 
 def run(stream, hold, threshold, start_index):
+    """Drive the model on the unit's clocked edges, as the testbench drives the RTL.
+
+    A row is (kind, gap, a, b, c, d): kind 0 is a sample (re, im, index,
+    search), kind 1 sets the clock gate (a) and search (d) as the sequencer
+    does.
+    """
     re, im, armed = stream.samples()
     sync = Sync(threshold)
-    index = start_index
-    search = True
-    held = 0
-    founds = 0
+
+    def arrival(number):
+        return SAMPLE_GAP * (number + 1)
+
+    # sequencer changes (cycle, gate open, search)
+    controls = []
+
+    def clear_arm(cycle, idle):
+        closed = cycle + OPEN_AFTER_FALL
+        for change in [(cycle, True, False), (closed, False, False), (closed + idle, True, False),
+                       (closed + idle + 1, True, True)]:
+            bisect.insort(controls, change)
+
+    for number, delay, idle in stream.disarms:
+        clear_arm(arrival(number) + delay, idle)
+    triggers = sorted(stream.triggers)
+
+    def trigger(kind, number):
+        for request in triggers:
+            first, wanted, delay, idle = request
+            if wanted == kind and first <= number:
+                triggers.remove(request)
+                clear_arm(arrival(number) + delay, idle)
+                return
+
     rows = []
     events = []
-    for number in range(len(re)):
-        search = bool(armed[number]) and held == 0
-        if held:
-            held -= 1
-        rows.append((SAMPLE_GAP, int(re[number]), int(im[number]), index, int(search)))
-        for event in sync.push(int(re[number]), int(im[number]), index, search):
-            event["number"] = number
-            events.append(event)
-            if event["kind"] == "found":
-                held = hold.get(founds, 300)
-                founds += 1
-        if search:
-            index = (index + 1) % BUFFER_SAMPLES
+    edges = []
+    in_flight = deque()
+    pairs = deque()
+    gate = True
+    search = True
+    sequencer_search = True
+    index = start_index
+    held = 0
+    founds = 0
+    number = 0
+    last_row = 0
+    last_arrival = None
+    cycle = 0
+    while number < len(re) or controls or cycle <= last_row + TAIL_CYCLES:
+        presented = None
+        if number < len(re) and arrival(number) == cycle:
+            search = sequencer_search and bool(armed[number]) and held == 0
+            if held:
+                held -= 1
+            rows.append((0, cycle - last_row, int(re[number]) & 0xFFFF, int(im[number]) & 0xFFFF, index, int(search)))
+            last_row = cycle
+            presented = (number, int(re[number]), int(im[number]), index)
+            if search:
+                index = (index + 1) % BUFFER_SAMPLES
+            number += 1
+        if controls and controls[0][0] < cycle:
+            raise ValueError("a disarm was asked for cycle %d, after it had passed" % controls[0][0])
+        while controls and controls[0][0] == cycle:
+            _, gate, sequencer_search = controls.pop(0)
+            search = sequencer_search
+            rows.append((1, cycle - last_row, int(gate), 0, 0, int(search)))
+            last_row = cycle
+
+        # the unit's edge, if the gate is open
+        if gate:
+            edge = len(edges)
+            edges.append(search)
+            if presented:
+                if last_arrival is not None and edge - last_arrival < SAMPLE_GAP:
+                    raise ValueError("samples %d clocked edges apart" % (edge - last_arrival))
+                last_arrival = edge
+                in_flight.append((edge,) + presented)
+            if edge > 0 and edges[edge - 1] and not search:
+                sync.search_fell()
+
+            while in_flight and in_flight[0][0] + DECISION_EDGES == edge:
+                entry, sample, sample_re, sample_im, sample_index = in_flight.popleft()
+                decided = sync.push(sample_re, sample_im, sample_index, all(edges[entry:]))
+                if any(candidate["age"] == 0 for candidate in sync.candidates):
+                    trigger("candidate", sample)
+                for event in decided:
+                    event["number"] = sample
+                    if event["kind"] == "found":
+                        pairs.append((entry + FOUND_EDGES, entry, event))
+                        trigger("found", sample)
+                    else:
+                        events.append(event)
+
+            # a pair is given only if search stayed high until found
+            while pairs and pairs[0][0] == edge:
+                _, entry, event = pairs.popleft()
+                if all(edges[entry:]):
+                    events.append(event)
+                    held = hold.get(founds, 300)
+                    founds += 1
+        cycle += 1
     return rows, events
 
 
@@ -160,7 +307,7 @@ def check_scenario(stream, events):
         post = truth["peaks"][1]
         if abs(event["number"] - 1 - post) > 2:
             problems.append("postamble at sample %d against %.1f" % (event["number"] - 1, post))
-    unpaired = len(stream.truth) - len(wanted)
+    unpaired = len([truth for truth in stream.truth if not truth["paired"] and not truth["dropped"]])
     if len(misses) != unpaired:
         problems.append("%d misses, expected %d" % (len(misses), unpaired))
     return problems
@@ -178,13 +325,13 @@ def main():
     stream, hold = build(rng)
     rows, events = run(stream, hold, args.threshold, args.start_index)
 
-    # stim.txt has a line per sample (gap in cycles, re, im, index, search),
+    # stim.txt has a line per row as run() gives it,
     # expect.txt a line per event (kind, decision sample number, pre_pos, dist, scale)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "stim.txt"), "w") as stim:
         stim.write("%d %d\n" % (len(rows), args.threshold))
-        for gap, re, im, index, search in rows:
-            stim.write("%d %d %d %d %d\n" % (gap, re & 0xFFFF, im & 0xFFFF, index, search))
+        for row in rows:
+            stim.write("%d %d %d %d %d %d\n" % row)
     with open(os.path.join(args.out, "expect.txt"), "w") as expect:
         expect.write("%d\n" % len(events))
         for event in events:

@@ -4,6 +4,8 @@ module tb;
     localparam int MISS_LATENCY = 11;
 
     logic        clk = 1'b0;
+    logic        sync_clk;
+    logic        gate_enable = 1'b1;
     logic        rst_n = 1'b0;
     logic        smp_valid = 1'b0;
     logic [31:0] smp = '0;
@@ -18,8 +20,16 @@ module tb;
 
     always #4 clk = ~clk;
 
-    drx_sync dut (
+    // the sequencer's clock gate, opened and closed by the control rows
+    cg_icg u_gate (
         .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (1'b0),
+        .gclk        (sync_clk)
+    );
+
+    drx_sync dut (
+        .clk         (sync_clk),
         .rst_n       (rst_n),
         .test_enable (1'b0),
         .smp_valid   (smp_valid),
@@ -93,6 +103,7 @@ module tb;
         int expect_file;
         int count;
         int events;
+        int row_kind;
         int value;
         int gap;
         int re;
@@ -132,17 +143,27 @@ module tb;
         rst_n = 1'b1;
         repeat (5) @(negedge clk);
 
+        // a row with gap 0 takes effect on the same falling edge as the row before
         for (int n = 0; n < count; n++) begin
-            void'($fscanf(stim_file, "%d %d %d %d %d", gap, re, im, index, armed));
-            repeat (gap - 1) @(negedge clk);
-            smp_valid = 1'b1;
-            smp = {16'(re), 16'(im)};
-            smp_index = 13'(index);
-            search = armed[0];
-            sample_cycle.push_back(cycle);
-            @(negedge clk);
-            smp_valid = 1'b0;
+            void'($fscanf(stim_file, "%d %d %d %d %d %d", row_kind, gap, re, im, index, armed));
+            if (gap > 0) begin
+                @(negedge clk);
+                smp_valid = 1'b0;
+                repeat (gap - 1) @(negedge clk);
+            end
+            if (row_kind == 0) begin
+                smp_valid = 1'b1;
+                smp = {16'(re), 16'(im)};
+                smp_index = 13'(index);
+                search = armed[0];
+                sample_cycle.push_back(cycle);
+            end else begin
+                gate_enable = re[0];
+                search = armed[0];
+            end
         end
+        @(negedge clk);
+        smp_valid = 1'b0;
         $fclose(stim_file);
 
         repeat (FOUND_LATENCY + 20) @(negedge clk);
@@ -152,7 +173,7 @@ module tb;
             errors++;
         end
         if (errors == 0) begin
-            $display("PASS unit-sync: %0d samples, %0d events bit-exact", count, checked);
+            $display("PASS unit-sync: %0d samples, %0d events bit-exact", sample_cycle.size(), checked);
         end else begin
             $error("FAIL unit-sync: %0d mismatches in %0d events", errors, checked);
         end
