@@ -39,7 +39,8 @@ Ports
    * - ``search``
      - in
      - sampled with ``smp_valid``, and a peak is accepted only on a decision
-       sample that carries it high
+       sample that carries it high, while low on any clocked edge drops every
+       candidate and a pair in flight
    * - ``threshold[7:0]``
      - in
      - shadowed threshold register, reset value 128
@@ -203,9 +204,14 @@ The window is one sample wider on each side than the compression range
 alone gives (5,760 / (1 +- 2^-7) = 5,715.35 to 5,805.35), because each
 peak is an integer sample and the two can round apart by one.
 
-A decision sample with ``search`` low drops every candidate without ``miss``
-and accepts no peak, because the samples around such a peak are not in the
-packet buffer.
+A decision sample with ``search`` low accepts no peak, because the samples
+around such a peak are not in the packet buffer. On every clocked edge with
+``search`` low the unit drops every candidate without ``miss``, clears the
+``search`` flags of the samples in flight and drops a pair in the fit or the
+scale division, so no ``found`` follows it. This acts on the live input
+because the sequencer stops the unit's clock three edges after it lowers
+``search``, before a sample taken with ``search`` low reaches its decision,
+and a candidate or pair must not outlive a disarm.
 
 Postamble echo guard
 --------------------
@@ -273,10 +279,11 @@ Let cycle 0 be the cycle in which ``smp_valid`` carries the decision sample.
      - ``found`` high with ``pre_pos``, ``distance`` and ``scale``
 
 ``found`` is therefore high exactly 49 cycles and ``miss`` exactly 11 cycles
-after the decision sample's strobe. The steps of successive samples never
-overlap at the minimum spacing of four cycles, and the fit ends before the
-next peak can be decided. The scale division runs inside the guard, so no
-second pair can start before it ends.
+after the decision sample's strobe, provided ``search`` stays high until
+then. The steps of successive samples never overlap at the minimum spacing
+of four cycles, and the fit ends before the next peak can be decided. The
+scale division runs inside the guard, so no second pair can start before it
+ends.
 
 The sizes and the metric load once a sample, on cycles 7 and 8, and each
 group takes its clock from a gate of its own enabled by the valid flag that
@@ -305,14 +312,20 @@ Verification
 ------------
 
 The unit test ``unit-sync`` builds a stream of packets (sweep, 128 zero
-samples, seven blocks of complex Gaussian noise standing in for OFDM symbols,
-sweep), compresses each by windowed-sinc interpolation, adds echoes and
-noise at -72 dBFS and quantizes to 16 bits. It runs the stream through the
-model, feeds it to the RTL with one sample every fourth cycle and compares
-every event, its fields and its cycle. The test also checks the model's
-events against the packets that were sent: the number of pairs and misses,
-D within 16 of 92,160 times the applied scale, and the postamble peak within
-two samples of the true one.
+samples, seven blocks of complex Gaussian noise standing in for OFDM
+symbols, sweep), compresses each by windowed-sinc interpolation, adds echoes
+and noise at -72 dBFS and quantizes to 16 bits. It runs the stream through
+the model, feeds it to the RTL with one sample every fourth cycle and
+compares every event, its fields and its cycle. The unit's clock passes
+through a clock gate that the testbench opens and closes as the sequencer
+does. On a disarm ``search`` falls and the gate closes three edges later,
+and on re-arm the gate opens one edge before ``search`` rises. The model is
+driven on the same clocked edges, so a sample decided after ``search`` fell
+is pushed with ``search`` low and a pair is dropped if ``search`` falls
+before its ``found``. The test also checks the model's events against the
+packets that were sent: the number of pairs and misses, D within 16 of
+92,160 times the applied scale, and the postamble peak within two samples of
+the true one.
 
 .. list-table::
    :header-rows: 1
@@ -336,19 +349,36 @@ two samples of the true one.
      - two packets with a 40-sample echo at 0.7 amplitude, 2,000 samples
        apart, ``search`` low for only four samples after the first pair
      - two pairs, the echo ignored
+   * - disarm with a candidate
+     - a lone sweep held as a candidate, disarm 1,000 samples later, 401
+       cycles idle, re-arm, then 6,000 quiet samples
+     - no ``miss``
+   * - disarm, then a packet in the window
+     - the same, then a good packet whose preamble lies in the old
+       candidate's window
+     - one pair with the good packet's own preamble
+   * - disarm on the last edge
+     - a lone sweep, disarm timed so that the clock stops on the decision
+       that would give ``miss``
+     - no ``miss``
+   * - disarm during the pairing
+     - three packets, disarm 13, 25 and 45 cycles after the postamble's
+       decision sample (fit, early scale division, its last edges), then a
+       good packet
+     - one pair, for the last packet
 
-After each pair ``search`` is held low for 300 samples as during
-processing, except in the echo case. The buffer index advances only while
-``search`` is high, as the packet buffer's write pointer does, and starts at
-5,000, so positions wrap several times.
+After each pair ``search`` is held low for 300 samples from the first sample
+after ``found``, as during processing, except in the echo case. The buffer
+index advances only while ``search`` is high, as the packet buffer's write
+pointer does, and starts at 5,000, so positions wrap several times.
 
 .. list-table:: Results
    :header-rows: 1
 
    * - check
      - result
-   * - ``unit-sync``, 75,234 samples
-     - PASS, 8 pairs and 2 misses bit-exact and on their cycle
+   * - ``unit-sync``, 131,399 samples
+     - PASS, 10 pairs and 2 misses bit-exact and on their cycle
    * - the same cases with noise seeds 1, 2 and 3, and with T = 100 and 170
      - PASS, same pairs and misses
    * - synthesis at 7.8125 ns, slow corner, ideal clock
