@@ -26,6 +26,9 @@ TAIL_CYCLES = 69
 # the sequencer keeps the clock open three edges after search falls
 OPEN_AFTER_FALL = 3
 
+# closest spacing of samples that the unit accepts, in its clocked edges
+MIN_SPACING = 4
+
 
 def packet(rng, amplitude, postamble=True):
     chirp = np.array(sweep(amplitude))
@@ -261,7 +264,7 @@ def run(stream, hold, threshold, start_index):
             edge = len(edges)
             edges.append(search)
             if presented:
-                if last_arrival is not None and edge - last_arrival < SAMPLE_GAP:
+                if last_arrival is not None and edge - last_arrival < MIN_SPACING:
                     raise ValueError("samples %d clocked edges apart" % (edge - last_arrival))
                 last_arrival = edge
                 in_flight.append((edge,) + presented)
