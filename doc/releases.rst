@@ -1,0 +1,262 @@
+FRANGIPANI-DRX releases
+=======================
+
+A release of FRANGIPANI-DRX is a routed and filled layout of the block,
+built by ``make finish`` from a named commit, with the hand-off views made
+from it. Each release so far was signed off on its layout by the recorded
+run of the sign-off command, which writes the figures of
+``runs/signoff.csv``, and was run again under the release bars (``signoff
+run signoff/frangipani_drx.toml --release``), which also hold the run's
+figures within 2% of that record. Both runs ended in SIGNOFF PASS. Their
+reports are in the run record *Sign-off*.
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout eco-6 of the frozen RTL, built by ``make finish``
+from commit 2894b05 in a clean checkout. It is signed off by the recorded
+run of commit 89634d1, where ``make signoff`` rebuilds the layout (run
+record *Sign-off* at that commit, section Release 1.0, eco-6). The release
+bars were run on the same layout.
+
+.. list-table:: Sign-off runs of eco-6
+   :header-rows: 1
+
+   * - run
+     - time
+     - result
+   * - ``signoff run signoff/frangipani_drx.toml --record -j 8``
+     - 72 minutes on 8 cores
+     - SIGNOFF PASS, 30 checks passed, figures written to
+       ``runs/signoff.csv``
+   * - ``signoff run signoff/frangipani_drx.toml --release --out
+       build/signoff/release -j 4``
+     - 80 minutes
+     - SIGNOFF PASS, 31 checks passed, the record among them
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit cba226b. Synthesis gives 124,906 cells with
+1,797,219 um2 of standard cells (3,185,495 um2 with the ten SRAM macros). The
+outline is fixed by ``FLOORPLAN_CELL_AREA`` = 1,754,238 um2, the cell area of
+the 124,348-cell netlist before the BIST request registers were added, at 62%
+and 2:1. This gives a core of 3,184.32 x 1,595.16 um and a die of 3,204.48 x
+1,617.84 um. The frozen netlist starts at 62.7% of that core. From the freeze
+on, a change of the RTL needs a reason from a report, a review or a failing
+test, written in its commit.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The hand-off views are built from the routed layout by ``make views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - abstract
+     - ``views/frangipani_drx.lef`` (committed)
+   * - timing, slow and fast corner
+     - ``views/frangipani_drx_slow.lib``, ``views/frangipani_drx_fast.lib``
+       (committed)
+   * - layout with fill
+     - ``build/views/frangipani_drx.gds``
+   * - netlists, without and with fill and supplies
+     - ``build/views/frangipani_drx.v``, ``build/views/frangipani_drx_fill_pg.v``
+   * - parasitics of each corner
+     - ``build/views/frangipani_drx_slow.spef``, ``_fast.spef``
+   * - constraints
+     - ``constraints/frangipani_drx_handoff.sdc``,
+       ``constraints/frangipani_drx_handoff_shift.sdc``
+
+``make check-integration`` reads only these views and the hand-off
+constraints, as the SoC does, and holds every port to its budget at both
+corners. The sign-off run holds the committed LEF and Liberty equal to the
+rebuilt ones.
+
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing is open under the release bars. The run under them on eco-6 ended in
+SIGNOFF PASS with 31 checks passed, the record among them. The items below
+are what that run and the project's own checks leave unchecked or noted.
+
+* Sign-off did not run the kit's extra DRC rules (``decks.extra_rules`` is
+  false at this size) or the density check, checks the SRAMs as black boxes
+  in LVS, and takes the drop as static with ideal supplies at the assumed
+  TopMetal2 crossings (100 um pitch, *FRANGIPANI-DRX integration*). Glitch
+  power is left out, and 2,253 of the 50,131 compare points of the
+  RTL-to-netlist comparison rest on 20,000 random cycles instead of a proof.
+* The mutant that holds the resampler's clock enable at 1 survives at the
+  ports. It is caught only by ``make bench-gates``, which sign-off does not
+  run. Two more survivors are argued harmless in *FRANGIPANI-DRX
+  verification*.
+* A 100-sample echo at 2^-8 gives 7.8% symbol errors in the model, from the
+  linear pilot interpolation (design review DR-18).
+* The locked limits allow 230,000 cells where the requirements plan about
+  115,000. The planned size is corrected to the measured 124,906 synthesized
+  cells (run record *Trial synthesis and the canceller stage count*).
+* 3,645 hold buffers stand in front of the SRAM pins after the tree, under a
+  bank hold margin of 0.1 ns that was not judged again once the flow's
+  extraction matched sign-off's. The ``scan_en_i`` tree is not balanced
+  (run record *Scan enable tree and scan hold buffers*).
+* The shift constraints now time ``scan_en_i``, and eco-6 misses the
+  enable's hold there by 0.050 ns at the slow corner. The layout eco-7 meets
+  it, but the hand-off views are still eco-6's (run record *Scan enable
+  timing*).
+* Run ``test_mode`` of the bench is not simulated on the gate-level netlist,
+  and scan shift at 25 MHz is checked by ``make check-scan`` on the netlist,
+  not by sign-off.
+
+Release 1.1
+-----------
+
+Release 1.1 lowers the power of release 1.0 at the same clocks, outline,
+port budgets and function. It is the layout r12-a, built by ``make finish``
+from commit e947520. That layout is r11-j of commit d246c86 with denser metal
+fill, which brings Metal1 to TopMetal1 over every rule of the kit's density
+deck. Its cells, wires and views are r11-j's.
+
+.. list-table:: Sign-off runs of r12-a
+   :header-rows: 1
+
+   * - run
+     - commit or layout
+     - result
+   * - recorded run, ``signoff run signoff/frangipani_drx.toml -j 8
+       --record``
+     - 885c78a
+     - SIGNOFF PASS, 30 checks passed in 62 minutes, the 14 figures of
+       ``runs/signoff.csv`` written and equal to those recorded on r11-j
+   * - run under the release bars, ``signoff run
+       signoff/frangipani_drx.toml -j 8 --release``, with ``signoff/pending``
+       in place
+     - 9e3c254
+     - SIGNOFF PASS, 31 checks passed in 67 minutes, the goals of release 1.1
+       and the record among them
+   * - density variant, ``signoff run signoff/frangipani_drx_density.toml
+       --only drc -j 2``
+     - r12-a
+     - Metal1 to TopMetal1 meet every rule, and with AFil.g and TM2.c in
+       ``signoff/pending`` the drc is open on those two chip-level rules
+       alone, with no failure
+   * - the kit's extra rules, ``signoff run
+       signoff/frangipani_drx_extra.toml --only drc -j 3``
+     - r12-a
+     - no marker
+   * - ``.ci/run`` on a clean clone, with an empty ``HOME``
+     - 0f2f83f
+     - all five steps passed in 119 minutes, ``make signoff`` ending in
+       SIGNOFF PASS with 31 checks
+
+Before the denser fill, the figures of release 1.1 were recorded on r11-j,
+and its run under the release bars ended in SIGNOFF PASS with 31 checks
+(run record *Sign-off*, section Release 1.1, r11-j).
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL changes after the freeze, each with the power report as its reason
+in its commit:
+
+* The BIST unit runs on a gated clock while no request is in flight, with
+  one gate for its central registers and one beside each bank's request
+  register set. The port registers that start a request stay on the free
+  clock (design review R1.1-2).
+* The read data registers of the bank strips are gated, one gate a bank
+  port, from a flop of the strip's own read request. The request registers
+  load every cycle (R1.1-3).
+* Fifteen register groups of the sequencer, the transform engine, the sync
+  and the register file that share a load enable are gated by the width rule
+  of *FRANGIPANI-DRX specification*, section Clock gating of register
+  groups. The pass-through is not gated (R1.1-1).
+
+The flow adds spare cells (*FRANGIPANI-DRX floorplan*, section Spare cells)
+and metal fill on Metal1 to TopMetal1 down to the kit's minimum shapes and
+spacing. It trims the root of both clock trees toward release 1.0's
+insertion delays (R1.1-4), applies a bank hold margin of 0 judged on the
+correlated extraction (run record *Bank hold margin*), and builds and times a
+``scan_en_i`` tree to the shift budget (run record *Scan enable timing*).
+The flow's own power report reads the workload run's activity (``make
+power-report``, run record *Power of the eco-6 layout at the workload
+activity*).
+
+The main sign-off configuration keeps the kit's density deck off, because
+that deck also asks for 25% of TopMetal2, which the block leaves to the SoC.
+Density and the kit's extra DRC rules run in configurations of their own,
+``signoff/frangipani_drx_density.toml`` and
+``signoff/frangipani_drx_extra.toml`` (run record *Density and the kit's
+extra rules*).
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The slow-corner mean insertion delays stay 97 ps (``clk_core``) and 164 ps
+  (``clk_fabric``) early of release 1.0's, listed as open in *FRANGIPANI-DRX
+  integration*, section Clocks. The new gates leave the tree a ratio of slow
+  to fast delay that root buffers cannot close at both corners. Three
+  attempts are in run record *Clock insertion delay with the release 1.1
+  gates*. Root buffers and sizes trimmed for the larger error stopped both
+  clocks 36 and 45 ps off at both corners. A gate for each BIST request set
+  was tried with the tree builder's buffer spacing swept. The last attempt
+  trims the fast corner first, which every port budget meets.
+* The two slow-corner means and the chip-level density rules AFil.g
+  (Activ) and TM2.c (TopMetal2) of the density variant stand in
+  ``signoff/pending`` with their reasons. The density variant's drc is
+  therefore open on those two rules alone, with no failure. TopMetal2 and
+  Activ density are given to the SoC in *FRANGIPANI-DRX integration*,
+  section Density and fill.
+* The denser fill stands 0.43 um from signal wires. Neither sign-off's
+  extraction nor the flow's reads fill, so its coupling is in no timing
+  figure. It was not measured.
+* The flow's power report is not within a few percent of sign-off's figure.
+  On r12-a it reads 30.81 mW against 37.86 mW, with tree, logic and macros
+  within 2% and the flops 7.0 mW low. Free-running flops whose D and Q never
+  change draw only their clock pin's energy. Sign-off's per-instance figure
+  for them is 2.03 times the flow's, because it prices one rising and one
+  falling edge a cycle as the Liberty view gives them. This stands as a
+  ``tool:`` row in ``signoff/pending``, and the flow report (``make
+  power-report``, ``make power-flops``) stands in (run record *Power of the
+  eco-6 layout at the workload activity*, section The release layout r12-a).
+  The 40 mW goal is judged on sign-off's higher figure.
+* The mutant that holds ``'state == GRANT'`` at 0 in ``u_bist.bist_active``
+  survives the locked bench, which never arms the receiver in the one grant
+  cycle. The score that binds at a release is therefore 28 of 30 against
+  release 1.0's 29 of 30. The BIST gate bench of the project races arming
+  against a grant and catches it. Sign-off counts that bench as an extra
+  bench (29 of 30), but not at a release, and the locked bench cannot
+  change.
+* The clean-clone run of ``.ci/run`` on commit 0f2f83f ran beside other
+  runs on the same machine (``make signoff`` took 95 minutes of it and
+  passed every own check). The commits after it change documents, ``signoff/pending``
+  and the power report's scripts, which continuous integration does not
+  run.
+* The open items of release 1.0 still stand, except the bank hold margin,
+  the unchecked density and extra rules, and the untimed ``scan_en_i``.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only ECO of the release 1.1 layout r12-a. It fixes
+design review finding R1.2-1, a preamble candidate held over a disarm. The
+base layers of r12-a are kept, so the fix can use only cells already placed
+there, the spare cells among them (*FRANGIPANI-DRX integration*, section
+Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+   * - layout
+     - r13-a (name TBD), ``make finish`` of commit TBD
+   * - sign-off runs
+     - TBD
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TBD. The open items of release 1.1 stand until this section lists them
+again.
