@@ -188,6 +188,11 @@ module drx_sync (
                 metric_centre <= metric;
                 peak_decided <= peak;
             end
+
+            // a peak still waiting for the sample that decides it goes too
+            if (!search) begin
+                above_centre <= 1'b0;
+            end
         end
     end
 

@@ -111,6 +111,7 @@ class Sync:
 
     def search_fell(self):
         self.candidates = []
+        self.above = False
 
     def push(self, re, im, index, search):
         xr, xi = self.normalize(re, im)
