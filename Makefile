@@ -157,6 +157,59 @@ finish: eco
 
 gds: finish
 
+# release 1.1's layout, rebuilt from its own commit, since the current RTL
+# builds another netlist
+RELEASE11_COMMIT := e947520
+RELEASE11_DIR := build/release11
+RELEASE11_RESULTS := $(RELEASE11_DIR)/src/build/flow/results/ihp-sg13g2/$(DESIGN)/base
+
+.PHONY: release11 metal-eco
+
+release11:
+	@mkdir -p $(RELEASE11_DIR)
+	@if [ "$$(cat $(RELEASE11_DIR)/commit 2>/dev/null)" != "$(RELEASE11_COMMIT)" ]; then \
+		git rev-parse -q --verify "$(RELEASE11_COMMIT)^{commit}" > /dev/null \
+			|| { echo "release11: commit $(RELEASE11_COMMIT) is not in this clone"; exit 1; }; \
+		rm -rf $(RELEASE11_DIR)/src && mkdir -p $(RELEASE11_DIR)/src \
+			&& git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11_DIR)/src \
+			&& echo $(RELEASE11_COMMIT) > $(RELEASE11_DIR)/commit; \
+	fi
+	cd $(RELEASE11_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory finish
+
+# release 1.2: the fix of the sync in metal only, on release 1.1's layout;
+# the stage reruns when the start, its script or its settings change
+ECO_SETTINGS := ECO_FILL_TILE=7.2 ECO_FILL_SPACING=0.43 ECO_HELD_LAYERS=TopMetal1 ECO_PIN_MARGIN=1.0
+
+metal-eco: release11
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	@cmp -s $(RELEASE11_RESULTS)/6_final.odb $(RESULTS)/6_0_start.odb || { \
+		rm -f $(RESULTS)/*; \
+		cp -a $(RELEASE11_RESULTS)/. $(RESULTS)/; \
+		cp -a $(RELEASE11_RESULTS)/../../../../reports/ihp-sg13g2/$(DESIGN)/base/. $(REPORTS)/; \
+		cp -a $(RELEASE11_RESULTS)/../../../../logs/ihp-sg13g2/$(DESIGN)/base/. $(LOGS)/; \
+		cp $(RELEASE11_RESULTS)/6_final.odb $(RESULTS)/6_0_start.odb; \
+		cp $(RELEASE11_RESULTS)/6_final.sdc $(RESULTS)/6_0_start.sdc; \
+		cp $(RELEASE11_RESULTS)/6_final.def $(RESULTS)/6_0_start.def; }
+	@cat $(RESULTS)/6_0_start.odb flow/metal_eco.tcl flow/config.mk | sha256sum > $(RESULTS)/6_0_metal_eco.inputs.new; \
+		echo "$(ECO_SETTINGS)" >> $(RESULTS)/6_0_metal_eco.inputs.new
+	@if cmp -s $(RESULTS)/6_0_metal_eco.inputs.new $(RESULTS)/6_0_metal_eco.inputs && test -f $(RESULTS)/6_final.def; then \
+		echo "metal-eco: inputs unchanged, layout kept"; rm $(RESULTS)/6_0_metal_eco.inputs.new; \
+	else \
+		rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/6_final.* $(RESULTS)/6_0_metal_eco.inputs && \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=6_0_metal_eco $(ECO_SETTINGS) > /dev/null && \
+		test -f $(RESULTS)/6_1_fill.odb && \
+		$(ORFS) do-6_final.sdc do-6_report do-gds && \
+		mv $(RESULTS)/6_0_metal_eco.inputs.new $(RESULTS)/6_0_metal_eco.inputs; \
+	fi
+	@test -f $(RESULTS)/6_0_metal_eco.inputs || { echo "metal-eco: FAIL, log in $(LOGS)/6_0_metal_eco.log"; exit 1; }
+	$(call stage_def,6_final,LAYOUT_CHAINS_ONLY=1)
+	$(call stage_timing,6_final,spef,func)
+	$(call stage_timing,6_final,spef,shift)
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SDC=constraints/shift.sdc LAYOUT_PARASITICS=spef \
+		LAYOUT_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) flow/report_scan_enable.tcl > $(REPORTS)/6_final_scan_enable.txt
+	$(call stage_layout,6_final)
+	$(MAKE) --no-print-directory picture power-sources
+
 picture:
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(FLOW_DIR)/$(DESIGN)_route.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > /dev/null
@@ -204,9 +257,10 @@ SIGNOFF_ARGS ?= -j 8
 SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-flow check-flow-negative own-checks \
 	check-integration check-integration-negative
 
-# the hand-off views are built first, since sign-off holds the committed ones
-# to them
-signoff: finish views
+# the release layout is the metal-only fix of release 1.1's, and the
+# hand-off views are built first, since sign-off holds the committed ones to
+# them
+signoff: metal-eco synth views
 	@mkdir -p $(FLOW_DIR)/signoff
 	@rm -f $(FLOW_DIR)/signoff/checks.txt
 	@( for check in $(SIGNOFF_CHECKS); do \

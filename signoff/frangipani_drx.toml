@@ -5,3 +5,11 @@ include = ["signoff/frangipani_drx.limits.toml", "signoff/power_sources.toml", "
 # TopMetal2 density, which the block leaves to the SoC
 [decks]
 extra_rules = false
+
+# release 1.2 changes release 1.1's layout in metal only: spare cells take
+# the fix of the sync, and only its nets and the few whose wires lay over its
+# pins are routed again
+[frozen]
+start = "build/release11/src/build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
