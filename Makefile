@@ -170,11 +170,13 @@ release11:
 	@if [ "$$(cat $(RELEASE11_DIR)/commit 2>/dev/null)" != "$(RELEASE11_COMMIT)" ]; then \
 		git rev-parse -q --verify "$(RELEASE11_COMMIT)^{commit}" > /dev/null \
 			|| { echo "release11: commit $(RELEASE11_COMMIT) is not in this clone"; exit 1; }; \
-		rm -rf $(RELEASE11_DIR)/src && mkdir -p $(RELEASE11_DIR)/src \
+		rm -rf $(RELEASE11_DIR)/src $(RELEASE11_DIR)/finished && mkdir -p $(RELEASE11_DIR)/src \
 			&& git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11_DIR)/src \
 			&& echo $(RELEASE11_COMMIT) > $(RELEASE11_DIR)/commit; \
 	fi
-	cd $(RELEASE11_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory finish
+	@test -f $(RELEASE11_DIR)/finished || { \
+		( cd $(RELEASE11_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory finish ) \
+		&& touch $(RELEASE11_DIR)/finished; }
 
 # release 1.2: the fix of the sync in metal only, on release 1.1's layout;
 # the stage reruns when the start, its script or its settings change
