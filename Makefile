@@ -190,6 +190,43 @@ check-flow-negative:
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(RESULTS)/6_final.def signoff/power_sources.toml
 
+# setup and hold of a layout without its metal fill and with the fill taken as
+# grounded metal, at both corners in both modes
+FILL_TIMING_DB ?= $(RESULTS)/6_final.odb
+FILL_TIMING_DIR ?= $(FLOW_DIR)/fill_timing
+FILL_TIMING_REPORT ?= $(FLOW_DIR)/reports/fill_timing.txt
+
+.PHONY: fill-timing
+
+fill-timing: $(FILL_TIMING_REPORT)
+	@grep -E "^(mode|fill_shapes|corner check no_fill_ns fill_ns change_ns no_fill_failing fill_failing$$|worst)" $<
+
+# the report is made again when the content of the layout changes, whatever
+# its path and date
+$(FILL_TIMING_DIR)/layout.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum < $(FILL_TIMING_DB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the two extractions run side by side on one thread each
+$(FILL_TIMING_REPORT): $(FILL_TIMING_DIR)/layout.sha256 flow/fill_extract.tcl flow/fill_timing.tcl flow/corner_spef.tcl \
+		constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(FILL_TIMING_DIR) $(dir $(FILL_TIMING_REPORT))
+	rm -f $(FILL_TIMING_REPORT) $(FILL_TIMING_DIR)/*.spef $(FILL_TIMING_DIR)/*.txt
+	@status=0; \
+	LAYOUT_DB=$(FILL_TIMING_DB) FILL_TIMING_DIR=$(FILL_TIMING_DIR) FILL_TIMING_VARIANT=no_fill \
+		$(PNR_RUN) flow/fill_extract.tcl > $(FILL_TIMING_DIR)/extract_no_fill.log 2>&1 & without=$$!; \
+	LAYOUT_DB=$(FILL_TIMING_DB) FILL_TIMING_DIR=$(FILL_TIMING_DIR) FILL_TIMING_VARIANT=fill \
+		$(PNR_RUN) flow/fill_extract.tcl > $(FILL_TIMING_DIR)/extract_fill.log 2>&1 || status=1; \
+	wait $$without || status=1; \
+	test $$status -eq 0 || { tail -n 3 $(FILL_TIMING_DIR)/extract_*.log; exit 1; }
+	for mode in func shift; do \
+		LAYOUT_DB=$(FILL_TIMING_DB) LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_MODE=$$mode FILL_TIMING_DIR=$(FILL_TIMING_DIR) \
+			FILL_TIMING_REPORT=$(FILL_TIMING_DIR)/$$mode.txt $(PNR_RUN) flow/fill_timing.tcl \
+			> $(FILL_TIMING_DIR)/$$mode.log 2>&1 || { tail -5 $(FILL_TIMING_DIR)/$$mode.log; exit 1; }; \
+	done
+	cat $(FILL_TIMING_DIR)/func.txt $(FILL_TIMING_DIR)/shift.txt > $(FILL_TIMING_REPORT)
+
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/views.mk
