@@ -208,3 +208,26 @@ with extracted parasitics after routing, and Liberty's own slew limits.
 [all_clocks]`` to a copy of ``constraints/func.sdc``. No tree pin has a slew
 under 10 ps, so the check must fail for clk_core in func mode at the slow
 corner.
+
+Timing with metal fill
+----------------------
+
+Neither sign-off's extraction nor the flow's reads the metal fill, so
+``check-fill-timing`` judges the report of ``make fill-timing`` (the
+method and the figures of r12-a are in run record *Metal fill and timing*).
+The target extracts the layout named by ``FILL_TIMING_DB`` (default
+``6_final.odb`` of the flow's results) twice, once as it is and once with
+every fill shape drawn as a wire of VSS, and times both in func and shift
+mode at the slow and fast corners. ``scripts/fill_timing.py`` fails when a
+slack with fill is below zero, when a mode or a corner and check has no
+worst slack, when a change is not the difference of its two slacks, and when
+a line cannot be read. A missing report fails as ``cannot run``.
+
+The report is made again only when the content of the layout, the two
+scripts or the constraints change. It takes about 3.5 minutes, because the
+two extractions run side by side on one thread each.
+
+``check-fill-timing-negative`` feeds the check three edited copies of the
+report (a fast hold slack of −0.010 ns with fill in func mode, no shift
+section, an unreadable slack) and a missing file, and each must fail with
+its own message.

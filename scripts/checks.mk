@@ -23,7 +23,8 @@ CHECKS_CLOCK_ARGS = --pnr "$(PNR_RUN)" --slow-libs "$(CHECKS_SLOW_LIBS)" --fast-
 	--rc $(CHECKS_PLATFORM)/setRC.tcl
 
 .PHONY: own-checks checks-netlist check-scan check-reset check-topmetal2 check-clocks check-fill-rules fill-rules \
-	check-scan-negative check-reset-negative check-topmetal2-negative check-clocks-negative check-fill-rules-negative
+	check-scan-negative check-reset-negative check-topmetal2-negative check-clocks-negative check-fill-rules-negative \
+	check-fill-timing check-fill-timing-negative
 
 own-checks: check-scan check-reset check-topmetal2 check-clocks check-fill-rules \
 	check-scan-negative check-reset-negative check-topmetal2-negative check-clocks-negative check-fill-rules-negative
@@ -108,3 +109,25 @@ check-clocks-negative:
 	$(CHECKS_PYTHON) scripts/clock_tree.py $(CHECKS_CLOCK_DB) $(CHECKS_CLOCK_ARGS) --func-sdc $(CHECKS_DIR)/tight.sdc \
 		--work $(CHECKS_DIR)/clocks_tight > $(CHECKS_DIR)/clocks_tight.txt; \
 		test $$? -eq 1 && grep "clock-path slew over the limit: clk_core func slow" $(CHECKS_DIR)/clocks_tight.txt
+
+# slack with the fill as grounded metal, from the report of make fill-timing
+check-fill-timing: $(FILL_TIMING_REPORT)
+	$(CHECKS_PYTHON) scripts/fill_timing.py $(FILL_TIMING_REPORT)
+
+# the check must fail on a hold miss with fill, on a report without the shift
+# mode, on a slack it cannot read and on a missing report
+check-fill-timing-negative: $(FILL_TIMING_REPORT)
+	@mkdir -p $(CHECKS_DIR)/fill_timing
+	sed -e '/^mode func/,/^mode shift/s/^worst fast hold \([^ ]*\) .*/worst fast hold \1 -0.010 -0.032 0 1/' \
+		$(FILL_TIMING_REPORT) > $(CHECKS_DIR)/fill_timing/hold_miss.txt
+	$(CHECKS_PYTHON) scripts/fill_timing.py $(CHECKS_DIR)/fill_timing/hold_miss.txt > $(CHECKS_DIR)/fill_timing/hold_miss.out; \
+		test $$? -eq 1 && grep "FAIL func fast hold slack with fill -0.010 ns" $(CHECKS_DIR)/fill_timing/hold_miss.out
+	sed -e '/^mode shift/,$$d' $(FILL_TIMING_REPORT) > $(CHECKS_DIR)/fill_timing/no_shift.txt
+	$(CHECKS_PYTHON) scripts/fill_timing.py $(CHECKS_DIR)/fill_timing/no_shift.txt > $(CHECKS_DIR)/fill_timing/no_shift.out; \
+		test $$? -eq 1 && grep "FAIL shift slow setup: no worst slack in the report" $(CHECKS_DIR)/fill_timing/no_shift.out
+	sed -e '0,/^worst slow setup /s/^worst slow setup \([^ ]*\) .*/worst slow setup \1 n\/a +0.000 0 0/' \
+		$(FILL_TIMING_REPORT) > $(CHECKS_DIR)/fill_timing/unread.txt
+	$(CHECKS_PYTHON) scripts/fill_timing.py $(CHECKS_DIR)/fill_timing/unread.txt > $(CHECKS_DIR)/fill_timing/unread.out; \
+		test $$? -eq 1 && grep "cannot be read: 'worst slow setup .* n/a" $(CHECKS_DIR)/fill_timing/unread.out
+	$(CHECKS_PYTHON) scripts/fill_timing.py $(CHECKS_DIR)/fill_timing/none.txt > $(CHECKS_DIR)/fill_timing/none.out; \
+		test $$? -eq 1 && grep "check-fill-timing: FAIL, cannot run: .*No such file" $(CHECKS_DIR)/fill_timing/none.out
