@@ -545,7 +545,8 @@ steps of 0.25 um, 0.43 um apart and from other metal, on Metal1 to Metal5,
 and 5 x 10 or 5 x 5 um, 3.0 um apart and from other metal, on TopMetal1,
 all on the filler datatype). TopMetal2 gets none, because it belongs to the
 SoC's grid. ``make fill-report`` gives the fill's share of the die by
-layer. The GDS is merged from the final DEF by KLayout. Its signal vias are kept
+layer, and ``make fill-timing`` its effect on setup and hold with the fill
+taken as grounded metal (run record *Metal fill and timing*). The GDS is merged from the final DEF by KLayout. Its signal vias are kept
 (1.2 million via instances), and the pins stand on the kit's pin purpose, so
 no copy between datatypes is needed. The routed layout is drawn into
 ``build/flow/frangipani_drx_route.png``.
