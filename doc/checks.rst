@@ -16,7 +16,7 @@ Targets
 -------
 
 ``scripts/checks.mk`` is included from the top Makefile. ``own-checks`` runs
-all eight targets below, and ``make -k own-checks`` runs them past a failure.
+all twelve targets below, and ``make -k own-checks`` runs them past a failure.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,12 @@ all eight targets below, and ``make -k own-checks`` runs them past a failure.
    * - ``check-clocks``
      - ``scripts/clock_tree.py`` and ``scripts/clock_tree.tcl``
      - last database from ``4_cts.odb`` on
+   * - ``check-fill-rules``
+     - ``flow/fill_rules.py``
+     - ``flow/fill.json``
+   * - ``check-fill-timing``
+     - ``scripts/fill_timing.py``
+     - report of ``make fill-timing`` on ``6_final.odb``
    * - ``check-scan-negative``
      - ``scripts/scan_shift.py``
      - ``tests/checks/scan_small.v`` and two damaged copies
@@ -48,6 +54,12 @@ all eight targets below, and ``make -k own-checks`` runs them past a failure.
    * - ``check-clocks-negative``
      - ``scripts/clock_tree.py``
      - ``constraints/func.sdc`` with a 10 ps clock-path slew limit
+   * - ``check-fill-rules-negative``
+     - ``flow/fill_rules.py``
+     - a copy of ``flow/fill.json`` with one spacing edited
+   * - ``check-fill-timing-negative``
+     - ``scripts/fill_timing.py``
+     - three edited copies of the report and a missing file
 
 The inputs can be overridden on the make command line.
 
@@ -225,7 +237,8 @@ a line cannot be read. A missing report fails as ``cannot run``.
 
 The report is made again only when the content of the layout, the two
 scripts or the constraints change. It takes about 3.5 minutes, because the
-two extractions run side by side on one thread each.
+two extractions run side by side on one thread each, and so the check is
+part of ``own-checks``.
 
 ``check-fill-timing-negative`` feeds the check three edited copies of the
 report (a fast hold slack of −0.010 ns with fill in func mode, no shift

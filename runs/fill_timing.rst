@@ -253,4 +253,6 @@ Not covered
   clock arrives about 0.1 ns later at the slow corner, which port paths
   lose in full.
 * The check ``check-fill-timing`` fails on r12-a for the four endpoints
-  above. The report and the check take about 3.5 minutes.
+  above. The report and the check take about 3.5 minutes, so the check is
+  part of ``own-checks``, and ``make signoff`` fails on r12-a until the fill
+  or these nets change.

@@ -26,8 +26,9 @@ CHECKS_CLOCK_ARGS = --pnr "$(PNR_RUN)" --slow-libs "$(CHECKS_SLOW_LIBS)" --fast-
 	check-scan-negative check-reset-negative check-topmetal2-negative check-clocks-negative check-fill-rules-negative \
 	check-fill-timing check-fill-timing-negative
 
-own-checks: check-scan check-reset check-topmetal2 check-clocks check-fill-rules \
-	check-scan-negative check-reset-negative check-topmetal2-negative check-clocks-negative check-fill-rules-negative
+own-checks: check-scan check-reset check-topmetal2 check-clocks check-fill-rules check-fill-timing \
+	check-scan-negative check-reset-negative check-topmetal2-negative check-clocks-negative check-fill-rules-negative \
+	check-fill-timing-negative
 
 # the committed fill rules are the output of their generator
 check-fill-rules:
