@@ -115,7 +115,7 @@ time. Slack in ns:
      - 0
 
 Without fill the figures equal the flow's own timing report of r12-a in
-both modes. They agree with sign-off within 2 ps, except shift setup at the
+both modes. They agree with sign-off within 4 ps, except shift setup at the
 slow corner, which sign-off gives as +0.712 ns.
 
 The failing paths
