@@ -209,8 +209,12 @@ Open items of release 1.1
   Activ density are given to the SoC in *FRANGIPANI-DRX integration*,
   section Density and fill.
 * The denser fill stands 0.43 um from signal wires. Neither sign-off's
-  extraction nor the flow's reads fill, so its coupling is in no timing
-  figure. It was not measured.
+  extraction nor the flow's reads fill. Taken as grounded metal (``make
+  fill-timing``), the fill brings func setup at the slow corner from +0.117
+  to -0.276 ns on four endpoints, three of the BIST write data and one of
+  u_pilot, and leaves every other margin positive (run record *Metal fill
+  and timing*). Real fill floats, so this is an upper bound. Release 1.2
+  answers it.
 * The flow's power report is not within a few percent of sign-off's figure.
   On r12-a it reads 30.81 mW against 37.86 mW, with tree, logic and macros
   within 2% and the flops 7.0 mW low. Free-running flops whose D and Q never
