@@ -8,13 +8,14 @@ import sys
 
 from drx import packet
 from drx.packet import Impairments
-from drx.receiver import Config, Receiver, symbol_errors
+from drx.receiver import Config, Counters, Receiver, symbol_errors
 
 STAMP = "// made by python3 model/gen_cases.py"
 HEADER_WORDS = 16
 PACKET_WORDS = 16
 THRESHOLD = 128
 SERVICE_GAP = 2
+NOMINAL_DISTANCE = 5760
 
 
 def rate_register(rate):
@@ -103,13 +104,61 @@ def doppler():
     ])
 
 
+def rearming():
+    # each segment starts from a core reset: the first held samples of the
+    # packet, a disarm and rearm with no sample between, then the whole packet
+    floor = -82.0
+    return dict(carrier=0, rate=0, rearm=True,
+                packet=(61, Impairments(noise=floor, lead=400, trail=100)),
+                segments=[("peak", 8, THRESHOLD), ("start", NOMINAL_DISTANCE, THRESHOLD),
+                          ("start", 380, 1)])
+
+
 CASES = {
     "workload": workload,
     "levels": levels,
     "echoes": echoes,
     "arming": arming,
     "doppler": doppler,
+    "rearming": rearming,
 }
+
+
+def run_segments(spec, stages):
+    """The rearming stream: per segment the held samples, then the packet, each from a reset."""
+    seed, impairments = spec["packet"]
+    made = packet.make_packet(seed, impairments)
+    config = Config(threshold=THRESHOLD, carrier=spec["carrier"], rate=spec["rate"], stages=stages)
+    alone = Receiver(config).run(made.samples, restart_gap=SERVICE_GAP)
+    pre_index = alone[0].pre_index
+
+    samples = []
+    results = []
+    counters = Counters()
+    extras = []
+    for origin, held, threshold in spec["segments"]:
+        count = held + (pre_index if origin == "peak" else 0)
+        start = len(samples)
+        receiver = Receiver(Config(threshold=threshold, carrier=spec["carrier"],
+                                   rate=spec["rate"], stages=stages))
+        for re, im in made.samples[:count]:
+            receiver.push(re, im, SERVICE_GAP, 0)
+        receiver.disarm()
+        receiver.arm(THRESHOLD)
+        for re, im in made.samples:
+            receiver.push(re, im, SERVICE_GAP, 0)
+        for result in receiver.packets:
+            result.post_stream += start
+            result.decided_stream += start
+            results.append(result)
+            extras.append((start, count, threshold))
+        for field in ("found", "missed", "dropped", "saturated"):
+            setattr(counters, field, getattr(counters, field) + getattr(receiver.counters, field))
+        samples.extend(made.samples[:count])
+        samples.extend(made.samples)
+    sent = [(start + count + made.post_peak, made) for start, count, _ in extras]
+    return samples, sent, results, counters, extras
+
 
 
 def build_stream(spec):
@@ -132,13 +181,17 @@ def symbol_word(symbol):
 
 
 def write_case(name, spec, directory, stages, verbose):
-    samples, sent = build_stream(spec)
-    config = Config(threshold=THRESHOLD, carrier=spec["carrier"], rate=spec["rate"],
-                    stages=stages)
-    receiver = Receiver(config)
     armed_at = spec.get("armed_at", 0)
-    results = receiver.run(samples, restart_gap=SERVICE_GAP, armed_at=armed_at)
-    counters = receiver.counters
+    extras = []
+    if spec.get("rearm"):
+        samples, sent, results, counters, extras = run_segments(spec, stages)
+    else:
+        samples, sent = build_stream(spec)
+        config = Config(threshold=THRESHOLD, carrier=spec["carrier"], rate=spec["rate"],
+                        stages=stages)
+        receiver = Receiver(config)
+        results = receiver.run(samples, restart_gap=SERVICE_GAP, armed_at=armed_at)
+        counters = receiver.counters
 
     header = [0] * HEADER_WORDS
     header[0] = len(samples)
@@ -176,6 +229,8 @@ def write_case(name, spec, directory, stages, verbose):
         record[9] = errors
         record[10] = result.pre_index
         record[11] = result.write_pointer
+        if extras:
+            record[12], record[13], record[14] = extras[number]
         records.extend(record)
         symbols.extend(result.symbols)
         if verbose:

@@ -71,6 +71,16 @@ class Receiver:
             self.push(re, im, restart_gap, armed_at)
         return self.packets
 
+    def disarm(self):
+        """ARM cleared while searching: capture stops and the candidates are dropped."""
+        self.capture = False
+        self.sync.disarm()
+
+    def arm(self, threshold):
+        """ARM set again; the threshold is shadowed as capture starts."""
+        self.capture = True
+        self.sync.threshold = threshold
+
     def push(self, re, im, restart_gap, armed_at):
         if self.stream_index == armed_at:
             self.capture = True

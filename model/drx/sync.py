@@ -81,6 +81,10 @@ class Sync:
         self.candidates = []
         self.guard = 0
 
+    def disarm(self):
+        """Search stopped between two samples: every candidate is dropped without a miss."""
+        self.candidates = []
+
     def normalize(self, re, im):
         shift = shift_from_level(self.level)
         magnitude = abs(re) + abs(im)
