@@ -1408,6 +1408,11 @@ module frangipani_drx_tb;
         expect_register(IRQ_STATUS, 32'h11 | (expected[10] != 0 ? 32'h8 : 32'h0),
                         "IRQ_STATUS after refused requests");
         check_counters(expected[7], expected[8], drops_expected, expected[10]);
+
+        // a BIST session between disarming with a candidate held and rearming
+        load_case(case_directory, "rearming");
+        configure();
+        rearm_then_packet(0, 1'b1, "preamble held over a BIST session");
     endtask
 
     // a request with a write to every bank in its cycles; none may land
@@ -1551,6 +1556,207 @@ module frangipani_drx_tb;
         sink_on = 1'b1;
     endtask
 
+    // disarm and rearm around a held candidate
+
+    // found is high FOUND_LATENCY core cycles after the cycle in which
+    // smp_valid_i carries the decision sample: one in the sample register and
+    // 49 in the sync
+    localparam int FOUND_LATENCY = 50;
+    localparam int MISS_LATENCY = 11;
+    localparam int WINDOW_LAST = 5806;
+    localparam int SYNC_OPEN_EDGES = 3;
+
+    // CTRL written so that cfg_arm holds the new value from core cycle target
+    // on: the transfer is taken at the fabric edge that starts cycle target - 2
+    // and the register loads at the one that starts cycle target
+    task automatic write_ctrl_at(input logic [31:0] value, input longint target);
+        while (axi_owned) @(negedge clk_core);
+        axi_owned = 1'b1;
+        while (core_cycle < target - 3) @(negedge clk_core);
+        if (core_cycle != target - 3 || clk_fabric !== 1'b0) begin
+            fail($sformatf("CTRL write for core cycle %0d cannot start in time", target));
+        end
+        if (!axi_awready || !axi_wready) fail("slave busy at a timed CTRL write");
+        axi_awaddr = CTRL;
+        axi_wdata = value;
+        axi_wstrb = 4'hF;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+        @(negedge clk_core);
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        while (!axi_bvalid) @(negedge clk_fabric);
+        @(negedge clk_fabric);
+        axi_owned = 1'b0;
+    endtask
+
+    // waits for a free sample slot in which a timed CTRL write can still make
+    // cfg_arm change offset cycles later, then strobes the sample there
+    task automatic strobe_then_write_ctrl(input logic [31:0] sample, input int offset,
+                                          input logic [31:0] value);
+        longint strobe_cycle;
+        while (core_cycle < next_slot || clk_fabric !== !offset[0]) @(negedge clk_core);
+        strobe_cycle = core_cycle;
+        fork
+            strobe(sample, REPLAY_SPACING);
+            write_ctrl_at(value, strobe_cycle + offset);
+        join
+    endtask
+
+    task automatic restart_core_armed();
+        sink_on = 1'b0;
+        reset_core(CORE_RESET_MIN);
+        held_valid = 1'b0;
+        restart_sink();
+        sink_on = 1'b1;
+        arm();
+        next_slot = core_cycle;
+    endtask
+
+    // segment k of the rearming case, from a core reset: the core holds a
+    // candidate from the segment's first samples, the samples stop as they do
+    // at the service spacing, ARM is cleared and set again, and the whole
+    // packet then follows. It must come out bit-exact and be the only event
+    task automatic rearm_then_packet(input int segment, input bit bist_between, input string what);
+        logic [31:0] irq_bits;
+        int errors_before = errors;
+        int start = packet_word(segment, 12);
+        int held = packet_word(segment, 13);
+        $display("%s, from core cycle %0d", what, core_cycle);
+        axi_write(THRESHOLD, packet_word(segment, 14));
+        restart_core_armed();
+        axi_write(IRQ_STATUS, 32'h1F);
+        for (int index = start; index < start + held; index++) begin
+            strobe(samples[index], REPLAY_SPACING);
+        end
+        repeat (100) @(negedge clk_core);
+        disarm_and_wait_idle();
+        if (bist_between) begin
+            bist_open(1'b1);
+            bist_close();
+        end
+        axi_write(THRESHOLD, expected[2]);
+        arm();
+
+        symbol_index = segment * SYMBOLS_PER_PACKET;
+        symbol_count = (segment + 1) * SYMBOLS_PER_PACKET;
+        lasts_seen = 7 * segment;
+        packets_done = segment;
+        packet_count = segment + 1;
+        registers_checked = segment;
+        fork
+            register_watcher();
+        join_none
+        next_slot = core_cycle;
+        feed(start + held, post_sample(segment) + 2);
+        wait (registers_checked == segment + 1);
+        repeat (64) @(negedge clk_core);
+        if (symbol_index != symbol_count) begin
+            fail($sformatf("%s: %0d soft symbols, %0d expected", what,
+                           symbol_index - segment * SYMBOLS_PER_PACKET, SYMBOLS_PER_PACKET));
+        end
+        expect_register(PACKETS, 1, {what, ": PACKETS"});
+        expect_register(MISSES, 0, {what, ": MISSES"});
+        axi_read(IRQ_STATUS, irq_bits);
+        if (irq_bits[IRQ_MISS]) fail({what, ": IRQ_STATUS.MISS set"});
+        $display("%s: %0d errors", what, errors - errors_before);
+    endtask
+
+    // ARM cleared in one core cycle around the pairing of packet 0, each time
+    // from a core reset so that the sync pairs the postamble in the same cycle
+    // at every offset. Up to found the packet is dropped and rearming must not
+    // bring it back; from the cycle of found on it is processed, and the core
+    // is idle after its last symbol
+    task automatic disarm_at_pairing(input int offset);
+        logic [31:0] status;
+        string what = $sformatf("ARM cleared %0d cycles after the decision sample", offset);
+        restart_core_armed();
+        symbol_count = SYMBOLS_PER_PACKET;
+        for (int index = 0; index <= post_sample(0); index++) begin
+            strobe(samples[index], REPLAY_SPACING);
+        end
+        strobe_then_write_ctrl(samples[post_sample(0) + 1], offset, 32'h0);
+        repeat (FOUND_LATENCY) @(negedge clk_core);
+        axi_read(STATUS, status);
+
+        if (offset >= FOUND_LATENCY) begin
+            if (status[1] !== 1'b1) fail($sformatf("%s: STATUS 0x%08h, the packet is not processed", what, status));
+            wait_packet(0);
+            repeat (64) @(negedge clk_core);
+            if (symbol_index != SYMBOLS_PER_PACKET) begin
+                fail($sformatf("%s: %0d soft symbols, %0d expected", what, symbol_index, SYMBOLS_PER_PACKET));
+            end
+            check_packet_registers(0);
+            axi_read(STATUS, status);
+            if (status[2:0] !== 3'b000) fail($sformatf("%s: STATUS 0x%08h after the packet, idle expected", what, status));
+            expect_register(PACKETS, 1, {what, ": PACKETS"});
+        end else begin
+            if (status[2:0] !== 3'b000) fail($sformatf("%s: STATUS 0x%08h, idle expected", what, status));
+            arm();
+            repeat (2 * FOUND_LATENCY) @(negedge clk_core);
+            axi_read(STATUS, status);
+            if (status[2:0] !== 3'b001) fail($sformatf("%s: STATUS 0x%08h after rearming, a stale packet", what, status));
+            if (symbol_index != 0) fail($sformatf("%s: %0d soft symbols after rearming", what, symbol_index));
+            expect_register(PACKETS, 0, {what, ": PACKETS"});
+        end
+        expect_register(MISSES, 0, {what, ": MISSES"});
+    endtask
+
+    // a candidate of packet 0 whose postamble never comes (zeros replace it)
+    // reaches the end of its window on the decision sample, and ARM is
+    // cleared so that the sync clock's last open edge is the one that
+    // decides the miss; MISSES may count it once, and must then hold
+    task automatic disarm_at_expiry();
+        logic [31:0] first;
+        logic [31:0] later;
+        logic [31:0] irq_bits;
+        int expiry = packet_word(0, 10) + WINDOW_LAST + 1;
+        int offset = MISS_LATENCY - SYNC_OPEN_EDGES;
+        restart_core_armed();
+        for (int index = 0; index < expiry; index++) begin
+            strobe(index < post_sample(0) - 400 ? samples[index] : 32'h0, REPLAY_SPACING);
+        end
+        strobe_then_write_ctrl(32'h0, offset, 32'h0);
+        repeat (20) @(negedge clk_core);
+        axi_read(MISSES, first);
+        repeat (200) @(negedge clk_core);
+        axi_read(MISSES, later);
+        $display("MISSES %0d after the disarm, %0d 200 cycles later", first, later);
+        if (first > 1 || later != first) begin
+            fail($sformatf("ARM cleared at a candidate's last decision: MISSES %0d, then %0d 200 cycles later",
+                           first, later));
+        end
+        axi_write(IRQ_STATUS, 32'h1F);
+        repeat (20) @(negedge clk_core);
+        axi_read(IRQ_STATUS, irq_bits);
+        if (irq_bits[IRQ_MISS]) fail("IRQ_STATUS.MISS set again after W1C while disarmed");
+    endtask
+
+    task automatic test_rearming();
+        int errors_before;
+        string failed = "";
+        load_case(case_directory, "rearming");
+        configure();
+        rearm_then_packet(0, 1'b0, "preamble held over a rearm");
+        rearm_then_packet(2, 1'b0, "noise peaks held over a rearm");
+        rearm_then_packet(1, 1'b0, "preamble held over a rearm for the nominal distance");
+
+        // one offset for each hop of the decision sample on its way to the
+        // pairing, then every cycle of the fit and the scale up to found + 1
+        load_case(case_directory, "workload");
+        configure();
+        $display("ARM cleared 3, 6 and 9 to %0d cycles after the decision sample, from core cycle %0d",
+                 FOUND_LATENCY + 1, core_cycle);
+        for (int offset = 3; offset <= FOUND_LATENCY + 1; offset += offset < 9 ? 3 : 1) begin
+            errors_before = errors;
+            disarm_at_pairing(offset);
+            if (errors != errors_before) failed = {failed, $sformatf(" %0d", offset)};
+        end
+        $display("offsets with errors:%s", failed == "" ? " none" : failed);
+        $display("ARM cleared at a candidate's last decision, from core cycle %0d", core_cycle);
+        disarm_at_expiry();
+    endtask
+
     // from a random start the registers are arbitrary until the reset pins have
     // passed both synchronizers, so the design's assertions wait for that
     initial begin
@@ -1584,7 +1790,11 @@ module frangipani_drx_tb;
             "passthrough": test_passthrough();
             "bist": test_bist();
             "test_mode": test_test_mode();
-            "levels", "echoes", "arming", "doppler": run_stream();
+            "levels", "echoes", "doppler": run_stream();
+            "arming": begin
+                run_stream();
+                test_rearming();
+            end
             default: fail({"unknown test ", test_name});
         endcase
 
