@@ -131,6 +131,7 @@ BENCH_FAULTS := \
 	bist_gate_no_request:own:bist_gate \
 	bist_gate_idle_closed:own:bist_gate \
 	bist_active_grant_dropped:own:bist_gate \
+	bist_active_grant_dropped:bench:+test=bist \
 	bist_gate_open:gates:+test=registers \
 	bist_test_enable_off:gates:+test=test_mode \
 	pb_data_enable_early:gates:+test=workload \

@@ -1409,6 +1409,8 @@ module frangipani_drx_tb;
                         "IRQ_STATUS after refused requests");
         check_counters(expected[7], expected[8], drops_expected, expected[10]);
 
+        arm_against_bist();
+
         // a BIST session between disarming with a candidate held and rearming
         load_case(case_directory, "rearming");
         configure();
@@ -1755,6 +1757,50 @@ module frangipani_drx_tb;
         $display("offsets with errors:%s", failed == "" ? " none" : failed);
         $display("ARM cleared at a candidate's last decision, from core cycle %0d", core_cycle);
         disarm_at_expiry();
+    endtask
+
+    // arming against a BIST request: bist_en_i rises 0 to ARM_SWEEP core
+    // cycles into a write of CTRL.ARM, so that the arm reaches the sequencer
+    // in each cycle of the request, the grant and the cycles after it. One of
+    // the two must win, never both
+    localparam int ARM_SWEEP = 24;
+
+    task automatic arm_against_bist();
+        logic [31:0] status;
+        int granted = 0;
+        disarm_and_wait_idle();
+        axi_write(IRQ_STATUS, 32'h1F);
+        for (int delay = 0; delay <= ARM_SWEEP; delay++) begin
+            fork
+                axi_write(CTRL, 32'h1);
+                begin
+                    repeat (delay) @(negedge clk_core);
+                    bist_en_i = 1'b1;
+                end
+            join
+            repeat (30) @(negedge clk_core);
+            axi_read(STATUS, status);
+            if (status[0] === 1'b1 && status[2] === 1'b1) begin
+                fail($sformatf("STATUS 0x%08h: armed during a BIST session, bist_en_i raised %0d cycles into the CTRL write",
+                               status, delay));
+            end
+            if (status[0] !== 1'b1 && status[2] !== 1'b1) begin
+                fail($sformatf("STATUS 0x%08h: neither armed nor in BIST, bist_en_i raised %0d cycles into the CTRL write",
+                               status, delay));
+            end
+            if (status[2] === 1'b1) granted++;
+            @(negedge clk_core);
+            bist_en_i = 1'b0;
+            repeat (10) @(negedge clk_core);
+            axi_write(CTRL, 32'h0);
+            axi_write(IRQ_STATUS, 32'h1F);
+            repeat (20) @(negedge clk_core);
+        end
+        $display("arm against BIST: %0d of %0d offsets granted", granted, ARM_SWEEP + 1);
+        if (granted == 0 || granted > ARM_SWEEP) begin
+            fail($sformatf("%0d of %0d offsets granted BIST: the sweep does not cross the race",
+                           granted, ARM_SWEEP + 1));
+        end
     endtask
 
     // from a random start the registers are arbitrary until the reset pins have
