@@ -141,8 +141,12 @@ module tb_seq;
     int pilot_settle = 0;
     int out_settle = 0;
 
-    // sync: a miss now and then, a pairing after a while
+    // sync: a candidate is held from the first edge with search high and
+    // ends 30 to 300 edges later, in a miss now and then, else in a pairing.
+    // As in the sync, it stays held while the clock is stopped and is dropped
+    // only on an edge of the sync clock with search low
     int sync_wait = 0;
+    bit candidate_held = 1'b0;
 
     always @(posedge sync_clk) begin
         if (sync_settle > 0) begin
@@ -151,6 +155,9 @@ module tb_seq;
         found <= 1'b0;
         miss <= 1'b0;
         if (!rst_n || !search) begin
+            candidate_held <= 1'b0;
+        end else if (!candidate_held) begin
+            candidate_held <= 1'b1;
             sync_wait <= $urandom_range(30, 300);
         end else if (sync_wait > 0) begin
             sync_wait <= sync_wait - 1;
@@ -158,7 +165,7 @@ module tb_seq;
             miss <= 1'b1;
             exp_misses++;
             misses_wanted--;
-            sync_wait <= $urandom_range(30, 300);
+            candidate_held <= 1'b0;
         end else begin
             found <= 1'b1;
             sync_settle <= SETTLE_EDGES;
@@ -725,6 +732,27 @@ module tb_seq;
         if (capture || st_armed) begin
             fail("capture continued after disarm while searching");
         end
+        allow_miss = 1'b1;
+
+        // disarm with a candidate held, then arm again: the candidate must be
+        // dropped on the sync clock's edges with search low before it stops
+        @(negedge clk);
+        allow_miss = 1'b0;
+        cfg_arm = 1'b1;
+        wait (candidate_held);
+        wait_cycles(10);
+        @(negedge clk);
+        cfg_arm = 1'b0;
+        wait_cycles(20);
+        if (candidate_held) begin
+            fail("candidate still held with the sync clock stopped after disarm");
+        end
+        @(negedge clk);
+        cfg_arm = 1'b1;
+        wait_packets(1);
+        @(negedge clk);
+        cfg_arm = 1'b0;
+        wait_idle();
         allow_miss = 1'b1;
 
         // arm while BIST is granted: capture waits for the end of BIST
