@@ -463,7 +463,11 @@ The meaning of ``THRESHOLD`` is given in the sync chapter and that of
 ``PACKETS`` on are core registers, cleared by ``rst_core_n`` and not by
 ``rst_fabric_n``. The counters wrap at 2^16. ``DIST``, ``SCALE``,
 ``CANDIDATES`` and ``EXPONENTS`` keep the values of the last packet until the
-next packet replaces them.
+next packet replaces them. ``DIST`` and ``SCALE`` are replaced when the
+postamble is paired. ``CANDIDATES`` and ``EXPONENTS`` are replaced block by
+block as the packet is processed, so while ``BUSY`` is set they hold the new
+packet's fields for the blocks done so far and the previous packet's fields
+for the others.
 
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
@@ -474,7 +478,8 @@ next packet replaces them.
      - the core captures and searches for a packet
    * - ``BUSY``
      - a packet is processed, from the pairing of its postamble to the taking
-       of its last soft symbol
+       of its last soft symbol. With ``ARM`` set it stays high one more core
+       cycle, in which capture is armed again
    * - ``BIST``
      - BIST access is granted
    * - ``BLOCK``
@@ -557,7 +562,11 @@ Requests that meet
    * - write to ``IRQ_ENABLE`` or W1C of ``IRQ_STATUS``
      - ``irq_o`` follows one cycle after the register changes
    * - ``ARM`` cleared while the core searches for a packet
-     - capture stops, and a preamble already found is discarded
+     - capture stops, and a preamble already found is discarded. It is
+       neither paired nor counted in ``MISSES`` after ``ARM`` is set again
+   * - ``ARM`` cleared in the core cycle in which the postamble is paired
+     - the packet is processed and counted, and the core is idle after its
+       last soft symbol if ``ARM`` is still clear
    * - ``ARM`` cleared while a packet is processed
      - the packet completes and is counted, then capture stops
    * - ``ARM`` set while BIST is granted
@@ -570,6 +579,12 @@ Requests that meet
      - refused and flagged, and no bank sees the request (see BIST access)
    * - ``THRESHOLD``, ``CARRIER`` or ``RATE`` written during a packet
      - the packet keeps the values shadowed at its capture start
+
+The core sees a write of ``CTRL`` from the core cycle that begins at the end
+of fabric cycle w + 1. A postamble is paired 50 core cycles after the cycle
+in which ``smp_valid_i`` carries its decision sample, the sample that
+follows the postamble's peak sample. An ``ARM`` clear that the core first
+sees in that cycle or later no longer stops the packet.
 
 BIST access
 -----------
