@@ -287,3 +287,63 @@ limits and against the budgets.
      - sign-off ``drc`` with ``signoff/frangipani_drx_density.toml`` and
        ``signoff/frangipani_drx_extra.toml``, each with its own output
        folder (run record *Density and the kit's extra rules*)
+
+Release 1.1 control logic
+-------------------------
+
+The control logic of release 1.1 (registers, sequencer, sync control,
+output queue, BIST and pass-through) was read against the interface
+specification and the unit notes before release 1.2, looking for behavior
+at the ports and registers that differs from the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1.2-1
+     - ARM is cleared while the core searches, with a preamble (or a noise
+       peak above the threshold) held as a candidate. The sync drops its
+       candidates only when a sample with ``search`` low reaches its
+       pairing stage, eight clocked edges after that sample, but the
+       sequencer stops the sync clock three edges after the disarm and
+       samples are at least four cycles apart, so the candidate survives the
+       next arm. About 4,750 samples later it ends as a MISS, or a peak in
+       its window (the next packet's preamble) is paired with it and a
+       spliced packet is processed while the real one is lost. A disarm
+       during the fit or the scale lets the stale pair finish after the next
+       arm. A candidate whose window ends on the last open edge leaves
+       ``miss`` high with the clock stopped, so ``MISSES`` counts every
+       cycle.
+     - serious
+     - On every edge of the sync clock with ``search`` low, the sync drops
+       its candidates, its fill and found waits, its ``miss`` pulse, the
+       ``search`` flags of the samples in flight and the scale divider's
+       busy flag, and ``found`` is given only with ``search`` high.
+     - bench ``arming``: ``rearm_then_packet`` on segments 0 to 2 of the
+       ``rearming`` case (preamble held, preamble held for the nominal
+       distance, noise peaks at threshold 1), ``disarm_at_pairing`` at
+       offsets 3, 6 and 9 to 51, ``disarm_at_expiry``; bench ``bist``:
+       ``rearm_then_packet`` with a BIST session between disarm and arm;
+       ``make unit-seq`` (the sync stand-in holds its candidate while its
+       clock is stopped, and a disarm with a candidate held)
+   * - R1.2-2
+     - A pairing in the same core cycle as the ARM clear is processed, and
+       the interface specification gives no outcome for that meeting.
+     - minor
+     - The outcome is stated in the interface specification: the packet is
+       processed and counted, and the core is idle after it. The fix of
+       R1.2-1 keeps it, because ``search`` falls only at the next edge.
+     - bench ``arming``: ``disarm_at_pairing`` at offsets 49 (dropped), 50
+       (the same cycle, processed bit-exact, then idle) and 51
+   * - R1.2-3
+     - ``STATUS.BUSY`` stays high for the arm cycle after a packet's end,
+       and ``CANDIDATES`` and ``EXPONENTS`` mix two packets while ``BUSY``
+       is set. Neither is stated.
+     - minor
+     - Both stated in the interface specification. No RTL change.
+     - none beyond the existing register checks of every bench run

@@ -56,7 +56,8 @@ into ``tests/cases``, and the bench reads them with ``$readmemh``.
        rate, arming sample, counters, symbol count), then 16 words a packet
        (postamble peak sample, decision sample, P1, ``DIST``, ``SCALE``,
        ``CANDIDATES``, ``EXPONENTS``, saturations, first symbol, symbol
-       errors, peak buffer indices, write pointer)
+       errors, peak buffer indices, write pointer, and in the rearming case
+       the segment's first sample, held samples and threshold)
    * - ``NAME.sym.hex``
      - one soft symbol a line as {last, exp[3:0], re[9:0], im[9:0]}
 
@@ -94,6 +95,14 @@ below the packets, except where the table says otherwise.
        a = 2^-8, a channel of four equal paths that peaks at k = 511, and
        a = -0.002974 (D = 92,430); all with a compression rate of 2 x 10^-8
        per sample and ``RATE`` set to match it within a block
+   * - ``rearming``
+     - 3
+     - three segments, each the first samples of one packet, a disarm and a
+       rearm with no sample between, then the whole packet: held to 8
+       samples past the preamble peak, held for the nominal distance of
+       5,760 samples, and the first 380 samples (noise) at ``THRESHOLD`` 1.
+       The model runs each segment from its reset state and drops its
+       candidates at the disarm
 
 Four packets sit on a corner of the arithmetic. Their values were found by
 running the unit models with the corner changed and keeping a value for which
@@ -226,8 +235,10 @@ Runs
        every bank and both ports of FD0 and FD1, zero for selects 10 to 15),
        then requests every 600 to 1,000 core cycles during capture and in
        every block of every packet, each with a write to every bank; the
-       packets stay bit-exact and ``BIST_REFUSED`` is set
-     - DR-9
+       packets stay bit-exact and ``BIST_REFUSED`` is set; then a candidate
+       held over a disarm, a BIST session and a rearm, and ``ARM`` written
+       against a BIST request at 25 offsets (section "Disarm and rearm")
+     - DR-9, R1.2-1
    * - ``+test=levels``
      - levels
      - each packet found with the model's ``DIST`` and symbols, including
@@ -241,8 +252,9 @@ Runs
    * - ``+test=arming``
      - arming
      - ``ARM`` written at sample 3,088 (the fourth block of the first packet);
-       the first packet is lost as a miss and the other two are found
-     - DR-6
+       the first packet is lost as a miss and the other two are found; then
+       the disarm and rearm cases of section "Disarm and rearm"
+     - DR-6, R1.2-1, R1.2-2
    * - ``+test=doppler``
      - doppler
      - compression at both ends of the range with the carrier's own Doppler
@@ -294,7 +306,8 @@ Results
      - pass, 0.03 s
      - pass
    * - bist
-     - pass, 0.6 s
+     - pass, 0.6 s; fails on release 1.1 with the rearm case, passes with
+       the sync fix (section "Disarm and rearm")
      - pass
    * - levels
      - pass, 0.8 s
@@ -303,7 +316,8 @@ Results
      - pass, 1.2 s
      - pass
    * - arming
-     - pass, 0.6 s
+     - pass, 0.6 s; fails on release 1.1 with the rearm cases, passes in
+       9.8 s with the sync fix (section "Disarm and rearm")
      - pass
    * - doppler
      - pass, 1.0 s
@@ -661,6 +675,11 @@ in the grant cycle the sequencer then arms while BIST takes the banks. The
 fault ``bist_active_grant_dropped`` of ``make bench-faults`` is that mutant,
 and the bench fails on it (``STATUS 0x00000005`` at offset 1).
 
+The bist run of the locked bench makes the same race after its own checks
+(section "Disarm and rearm"), so the GRANT mutant no longer depends on the
+extra bench, and ``make bench-faults`` also runs
+``bist_active_grant_dropped`` against the bist run.
+
 Sign-off runs this bench as an extra bench (``[[extra_bench]]`` in
 ``signoff/frangipani_drx.setup.toml``), so that it counts for coverage and
 mutants, but not at a release, where only the locked bench counts. The
@@ -690,6 +709,122 @@ run and every run passed without a fault. The 25th fault,
 fail the own BIST bench by hand on commit 885c78a, and in the whole of
 ``make bench-faults`` on commit 885c78a (run record *Sign-off*, section Release 1.1, r12-a).
 
+Disarm and rearm
+----------------
+
+The interface specification (section "Requests that meet") requires that a
+preamble already found is discarded when ``ARM`` is cleared while the core
+searches, so that it is neither paired nor counted as a miss after ``ARM``
+is set again. The arming and bist runs check this after their own part.
+Each rearm case starts from a core reset, with ``ARM`` kept in the register
+file.
+
+.. list-table:: Disarm and rearm cases
+   :header-rows: 1
+
+   * - run and task
+     - stimulus
+     - checks
+   * - arming, ``rearm_then_packet``
+     - segments of the rearming case: samples up to 8 past the preamble
+       peak, the first 380 samples (noise) at ``THRESHOLD`` 1, and 5,760
+       samples, so that the held preamble's window covers the next preamble
+       peak; the samples stop for 100 cycles, ``ARM`` is cleared and set
+       again, and the whole packet follows
+     - the packet bit-exact with its registers, ``PACKETS`` 1, ``MISSES`` 0
+       and ``IRQ_STATUS.MISS`` clear
+   * - bist, ``rearm_then_packet``
+     - the first segment, with a granted BIST session between the disarm
+       and the arm
+     - the same
+   * - arming, ``disarm_at_pairing``
+     - packet 0 of the workload, with ``ARM`` cleared d core cycles after
+       the strobe of the decision sample, for d = 3, 6 and 9 to 51
+     - up to d = 49 the core is idle, and 100 cycles after a new arm it is
+       armed, not busy and has sent no symbol; at d = 50 and 51 the packet
+       is bit-exact and counted, and the core is idle after it
+   * - arming, ``disarm_at_expiry``
+     - a candidate of packet 0 whose postamble is replaced by zeros, with
+       ``ARM`` cleared so that the sync clock's last open edge decides its
+       miss
+     - ``MISSES`` at most 1 and unchanged 200 cycles later,
+       ``IRQ_STATUS.MISS`` clear after W1C
+   * - bist, ``arm_against_bist``
+     - ``bist_en_i`` raised 0 to 24 core cycles into a write of ``ARM``
+     - ``STATUS`` shows armed or BIST, never both, and both occur
+
+The samples stop before each disarm, as they do at the service spacing, so
+that no sample with ``search`` low is in flight when the sync clock stops.
+In the rearming case the model runs each segment from its reset state and
+drops its candidates at the disarm, which gives the packet's expected
+symbols after the held samples.
+
+The pairing is made 50 core cycles after the cycle in which
+``smp_valid_i`` carries the decision sample: one cycle in the sample
+register and 49 in the sync, as the sync unit's timing table gives.
+``disarm_at_pairing`` starts the ``CTRL`` write in the core cycle before a
+rising edge of ``clk_fabric``, so that the transfer is taken at that edge
+and the register changes at the next fabric edge, two core cycles later.
+The core then sees ``ARM`` clear from cycle s + d, with s the decision
+sample's cycle. Where the fabric phase does not fit d, the decision sample
+waits one more core cycle. Every offset starts from a core reset with the
+same samples, so the pairing falls on cycle s + 50 each time, and d = 50 is
+the meeting of the pairing with the ARM clear. The outcome changes from
+dropped at d = 49 to processed at d = 50 on both RTLs, which confirms that
+count at the ports.
+
+On the release 1.1 RTL both runs fail, and with the sync fix applied to a
+copy of the RTL both pass, with every other run still passing.
+
+.. list-table:: Disarm and rearm results
+   :header-rows: 1
+
+   * - case
+     - release 1.1
+     - with the sync fix
+   * - preamble held over a rearm
+     - fails, one MISS
+     - passes
+   * - noise peaks held over a rearm
+     - fails, two MISSes
+     - passes
+   * - preamble held for the nominal distance
+     - fails, a spliced packet (354 errors)
+     - passes
+   * - preamble held over a BIST session
+     - fails, one MISS
+     - passes
+   * - ``disarm_at_pairing``
+     - fails at d = 3 to 45 (a stale packet after the arm), passes at 46
+       to 51
+     - passes at every offset
+   * - ``disarm_at_expiry``
+     - fails, ``MISSES`` 21 and then 225
+     - passes, ``MISSES`` 0
+   * - ``arm_against_bist``
+     - passes, 2 of 25 offsets granted
+     - passes, 2 of 25 offsets granted
+
+Lines from the release 1.1 runs::
+
+   ERROR 1782241000 core 228141: preamble held over a rearm: MISSES: register 0x024 reads 0x00000001, 0x00000000 expected
+   ERROR 2278335000 core 291645: noise peaks held over a rearm: MISSES: register 0x024 reads 0x00000002, 0x00000000 expected
+   ERROR 2757816000 core 353023: packet 1 block 6 symbol 0: re 44 im -1 exp 6 last 0, expected re 142 im -124 exp 7 last 0
+   offsets with errors: 3 6 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39 40 41 42 43 44 45
+   MISSES 21 after the disarm, 225 200 cycles later
+   ERROR 1985947000 core 254217: preamble held over a BIST session: MISSES: register 0x024 reads 0x00000001, 0x00000000 expected
+
+The spliced packet pairs the held preamble with the next preamble at a
+distance of exactly 5,760 samples, so its first six blocks decode the held
+copy of the same data and only block 6 differs. At d = 46 to 49 the sync
+clock stays open long enough in release 1.1 for the pairing to end while
+the sequencer is idle, so only the earlier offsets leave a stale pair.
+
+The cases add about 1.3 million core cycles to the arming run, most of
+them in the 45 pairings of ``disarm_at_pairing``. The twelve runs took
+15.2 s together in ``make bench-verilator`` before the cases and 24.3 s
+with them on the fixed RTL (arming 9.8 s).
+
 Not covered
 -----------
 
@@ -711,5 +846,8 @@ The simulator's runs start from unknown values rather than random ones,
 because a random start is a tool option. A W1C in the exact cycle of an
 event is approached by clearing the bit while refused BIST requests keep
 coming, not placed on the cycle. ``soft_valid_o`` not depending on ``soft_ready_i`` in the same
-cycle is not checked. The expected symbols follow the unit models, so
+cycle is not checked. The disarm and rearm cases run at RTL only, not yet on the
+synthesized or the routed netlist, and ``disarm_at_pairing`` leaves out the
+offsets 1, 2, 4, 5, 7 and 8, which fall on the same sample hops as 3, 6 and
+9. The expected symbols follow the unit models, so
 ``make cases`` must be run again whenever a unit model changes.
