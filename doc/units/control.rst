@@ -426,10 +426,13 @@ pilot estimator, the output stage and the BIST access. Each responder runs on
 its own gated clock through ``cg_icg`` and the kit's clock-gate cell model,
 so a start given to a closed gate is lost and the run stops at its timeout.
 Latencies are random, and the chain is made slow in part of the run so that
-the transform has to wait for FD1. Four seeds are run, each with 12 packets,
+the transform has to wait for FD1. Four seeds are run, each with 13 packets,
 misses, drops, saturations, refused and granted BIST requests, disarming
-during capture and during processing, and arming during BIST. The test
-checks:
+during capture (once with a candidate held) and during processing, and
+arming during BIST. The sync's responder holds a candidate from the first
+edge of its clock with ``search`` high, keeps it while its clock is stopped
+and drops it only on an edge of its clock with ``search`` low, as the sync
+does. The test checks:
 
 * the order of the handshakes of every block and of the blocks in the chain
 * FD0 free before each resample, FD1 released before each transform, and
@@ -446,6 +449,8 @@ checks:
   a toggle change within two cycles, and no toggle changing in two
   consecutive cycles
 * ``last_cands``, ``last_exps``, ``DIST`` and ``SCALE`` after every packet
+* no candidate still held once the sync clock has stopped after a disarm,
+  so the sync clock gives at least one edge with ``search`` low
 
 The same target runs a test of the memory modules with random traffic on all
 six bank ports, one owner per port and cycle, against a reference memory. It
