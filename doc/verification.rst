@@ -308,7 +308,7 @@ Results
    * - bist
      - pass, 0.6 s; fails on release 1.1 with the rearm case, passes with
        the sync fix (section "Disarm and rearm")
-     - pass
+     - the same, 4.3 s with the sync fix
    * - levels
      - pass, 0.8 s
      - pass
@@ -318,7 +318,7 @@ Results
    * - arming
      - pass, 0.6 s; fails on release 1.1 with the rearm cases, passes in
        9.8 s with the sync fix (section "Disarm and rearm")
-     - pass
+     - the same, 12.0 s with the sync fix
    * - doppler
      - pass, 1.0 s
      - pass
@@ -773,8 +773,9 @@ the meeting of the pairing with the ARM clear. The outcome changes from
 dropped at d = 49 to processed at d = 50 on both RTLs, which confirms that
 count at the ports.
 
-On the release 1.1 RTL both runs fail, and with the sync fix applied to a
-copy of the RTL both pass, with every other run still passing.
+On the release 1.1 RTL both runs fail in Verilator and in the simulator,
+and with the sync fix applied to a copy of the RTL both pass in both, with
+every other run still passing in Verilator.
 
 .. list-table:: Disarm and rearm results
    :header-rows: 1
@@ -789,7 +790,8 @@ copy of the RTL both pass, with every other run still passing.
      - fails, two MISSes
      - passes
    * - preamble held for the nominal distance
-     - fails, a spliced packet (354 errors)
+     - fails, a spliced packet (354 errors in Verilator, 2,458 in the
+       simulator)
      - passes
    * - preamble held over a BIST session
      - fails, one MISS
