@@ -92,7 +92,7 @@ class Sync:
 
     def disarm(self):
         """Search stopped between two samples: every candidate is dropped without a miss."""
-        self.candidates = []
+        self.search_fell()
 
     def normalize(self, re, im):
         shift = shift_from_level(self.level)
