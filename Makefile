@@ -180,7 +180,12 @@ release11:
 
 # release 1.2: the fix of the sync in metal only, on release 1.1's layout;
 # the stage reruns when the start, its script or its settings change
-ECO_SETTINGS := ECO_FILL_TILE=7.2 ECO_FILL_SPACING=0.43 ECO_HELD_LAYERS=TopMetal1 ECO_PIN_MARGIN=1.0
+# fill then keeps 2 um from the wires of every setup path that fill, taken
+# as grounded metal, brings within 0.15 ns, and off the metal just above and
+# below them (run record Metal fill and timing)
+ECO_SETTINGS := ECO_FILL_TILE=7.2 ECO_FILL_SPACING=0.43 ECO_HELD_LAYERS=TopMetal1 ECO_PIN_MARGIN=1.0 \
+	ECO_BRANCH_REACH=1000 ECO_FILL_MARGIN=0.15 ECO_FILL_KEEPOUT=2.0 ECO_FILL_KEEPOUT_ADJACENT=1.0
+ECO_FILL_DIR := $(FLOW_DIR)/fill_keepout
 
 metal-eco: release11
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -192,7 +197,8 @@ metal-eco: release11
 		cp $(RELEASE11_RESULTS)/6_final.odb $(RESULTS)/6_0_start.odb; \
 		cp $(RELEASE11_RESULTS)/6_final.sdc $(RESULTS)/6_0_start.sdc; \
 		cp $(RELEASE11_RESULTS)/6_final.def $(RESULTS)/6_0_start.def; }
-	@cat $(RESULTS)/6_0_start.odb flow/metal_eco.tcl flow/config.mk | sha256sum > $(RESULTS)/6_0_metal_eco.inputs.new; \
+	@cat $(RESULTS)/6_0_start.odb flow/metal_eco.tcl flow/fill_extract.tcl flow/fill_keepout.tcl flow/corner_spef.tcl \
+		constraints/func.sdc constraints/shift.sdc flow/config.mk | sha256sum > $(RESULTS)/6_0_metal_eco.inputs.new; \
 		echo "$(ECO_SETTINGS)" >> $(RESULTS)/6_0_metal_eco.inputs.new
 	@if cmp -s $(RESULTS)/6_0_metal_eco.inputs.new $(RESULTS)/6_0_metal_eco.inputs && test -f $(RESULTS)/6_final.def; then \
 		echo "metal-eco: inputs unchanged, layout kept"; rm $(RESULTS)/6_0_metal_eco.inputs.new; \
@@ -200,6 +206,12 @@ metal-eco: release11
 		rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/6_final.* $(RESULTS)/6_0_metal_eco.inputs && \
 		$(ORFS) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=6_0_metal_eco $(ECO_SETTINGS) > /dev/null && \
 		test -f $(RESULTS)/6_1_fill.odb && \
+		mkdir -p $(ECO_FILL_DIR) && \
+		LAYOUT_DB=$(RESULTS)/6_1_fill.odb FILL_TIMING_DIR=$(ECO_FILL_DIR) FILL_TIMING_VARIANT=fill \
+			$(PNR_RUN) flow/fill_extract.tcl > $(LOGS)/6_0_fill_extract.log 2>&1 && \
+		LAYOUT_DB=$(RESULTS)/6_1_fill.odb LAYOUT_OUT=$(RESULTS)/6_1_fill.odb FILL_TIMING_DIR=$(ECO_FILL_DIR) \
+			FILL_KEEPOUT_REPORT=$(REPORTS)/fill_keepout.txt $(ECO_SETTINGS) \
+			$(PNR_RUN) flow/fill_keepout.tcl > $(LOGS)/6_0_fill_keepout.log 2>&1 && \
 		$(ORFS) do-6_final.sdc do-6_report do-gds && \
 		mv $(RESULTS)/6_0_metal_eco.inputs.new $(RESULTS)/6_0_metal_eco.inputs; \
 	fi

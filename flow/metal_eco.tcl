@@ -96,15 +96,28 @@ proc join_input {inst pin net} {
 set eco_records {}
 global_route -start_incremental
 
-# search buffered beside its register, so that the long branch to the sync's
-# far registers does not load the sequencer's flop
-lassign [$source_reg getLocation] x y
-set buffer [take_spare sg13g2_buf_2 $x $y]
-set branch [odb::dbNet_create $block eco_search]
-join_input $buffer A $search
-[$buffer findITerm X] connect $branch
-lappend changed $branch
-lappend eco_records [list [$buffer getName] sg13g2_buf_2 [plain_name $source_reg] [$search getName] [$branch getName]]
+# search buffered beside its register, so that the long branches to the
+# sync's registers do not load the sequencer's flop; a register farther than
+# the reach gets a branch and a buffer of its own
+lassign [$source_reg getLocation] source_x source_y
+set reach [expr {round($::env(ECO_BRANCH_REACH) * [$tech getDbUnitsPerMicron])}]
+set branches {}
+proc branch_for {register} {
+    global branches reach source_reg source_x source_y search block eco_records changed
+    set far [expr {[distance $register $source_x $source_y] > $reach}]
+    set name [expr {$far ? "eco_search_[llength $branches]" : "eco_search"}]
+    if {[dict exists $branches $name]} {
+        return [dict get $branches $name]
+    }
+    set buffer [take_spare sg13g2_buf_2 $source_x $source_y]
+    set branch [odb::dbNet_create $block $name]
+    join_input $buffer A $search
+    [$buffer findITerm X] connect $branch
+    lappend changed $branch
+    lappend eco_records [list [$buffer getName] sg13g2_buf_2 [plain_name $source_reg] [$search getName] $name]
+    dict set branches $name $branch
+    return $branch
+}
 
 # each register's data input through a spare mux whose other input stays
 # tied low: D = search ? D : 0
@@ -118,7 +131,7 @@ foreach register $registers {
     $data connect $gated
     [$mux findITerm X] connect $gated
     join_input $mux A1 $old
-    join_input $mux S $branch
+    join_input $mux S [branch_for $register]
     lappend changed $gated
     lappend eco_records [list [$mux getName] sg13g2_mux2_1 [plain_name $register] [$old getName] [$gated getName]]
 }

@@ -8,8 +8,9 @@ extra_rules = false
 
 # release 1.2 changes release 1.1's layout in metal only: spare cells take
 # the fix of the sync, and only its nets and the few whose wires lay over its
-# pins are routed again
+# pins are routed again; Metal1 to Metal5 and their vias change, the layers
+# named here do not
 [frozen]
 start = "build/release11/src/build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1"]
