@@ -8,6 +8,7 @@ EQUIV_LIBS := $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQUIV_STAGES := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb
 EQUIV_DB = $(firstword $(wildcard $(addprefix $(RESULTS)/,$(EQUIV_STAGES))))
 EQUIV_THREADS ?= 8
+EQUIV_HINTS ?= $(SYNTH_DIR)/run/stages
 EQUIV_WALL ?= 2400
 
 # the scan outputs exist only once the chains are stitched, so they come off
@@ -22,7 +23,7 @@ equiv:
 		--remove-port scan_out_o -o $$root/in/ref.v $(RTL_FILES) > $$root/ref.log 2>&1; \
 	LAYOUT_DB=$(EQUIV_DB) LAYOUT_NETLIST=$$root/layout.v $(PNR_RUN) flow/write_netlist.tcl > $$root/netlist.log 2>&1; \
 	python3 $(TOOLS_DIR)drop_port.py scan_out_o $$root/layout.v $$root/in/net.v; \
-	cp -r $(SYNTH_DIR)/run/stages $$root/in/stages; \
+	cp -r $(EQUIV_HINTS) $$root/in/stages; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
