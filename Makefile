@@ -178,6 +178,18 @@ release11:
 		( cd $(RELEASE11_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory finish ) \
 		&& touch $(RELEASE11_DIR)/finished; }
 
+# the layout's netlist comes from release 1.1's synthesis, so the proof
+# against the RTL takes that synthesis' stages as hints, and sign-off holds
+# the layout to that netlist with the fix's gates added
+EQUIV_HINTS := $(RELEASE11_DIR)/src/build/flow/synth/run/stages
+ECO_NETLIST := $(FLOW_DIR)/synth/$(DESIGN)_eco.v
+
+.PHONY: eco-netlist
+
+eco-netlist: release11
+	@mkdir -p $(dir $(ECO_NETLIST))
+	$(PYTHON) scripts/eco_netlist.py $(RELEASE11_DIR)/src/build/flow/synth/$(DESIGN).v $(ECO_NETLIST)
+
 # release 1.2: the fix of the sync in metal only, on release 1.1's layout;
 # the stage reruns when the start, its script or its settings change
 # fill then keeps 2 um from the wires of every setup path that fill, taken
@@ -311,7 +323,7 @@ SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-flow check-flow
 # the release layout is the metal-only fix of release 1.1's, and the
 # hand-off views are built first, since sign-off holds the committed ones to
 # them
-signoff: metal-eco synth views
+signoff: metal-eco eco-netlist views
 	@mkdir -p $(FLOW_DIR)/signoff
 	@rm -f $(FLOW_DIR)/signoff/checks.txt
 	@( for check in $(SIGNOFF_CHECKS); do \

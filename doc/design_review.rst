@@ -322,15 +322,18 @@ at the ports and registers that differs from the specification.
      - serious
      - On every edge of the sync clock with ``search`` low, the sync drops
        its candidates, its fill and found waits, its ``miss`` pulse, the
-       ``search`` flags of the samples in flight and the scale divider's
-       busy flag, and ``found`` is given only with ``search`` high.
+       ``search`` flags of the samples in flight, a peak that waits for its
+       deciding sample and the scale divider's busy flag, and ``found`` is
+       given only with ``search`` high. Release 1.2 makes it in metal only,
+       from 13 spare multiplexers and 2 spare buffers of release 1.1.
      - bench ``arming``: ``rearm_then_packet`` on segments 0 to 2 of the
        ``rearming`` case (preamble held, preamble held for the nominal
        distance, noise peaks at threshold 1), ``disarm_at_pairing`` at
        offsets 3, 6 and 9 to 51, ``disarm_at_expiry``; bench ``bist``:
        ``rearm_then_packet`` with a BIST session between disarm and arm;
        ``make unit-seq`` (the sync stand-in holds its candidate while its
-       clock is stopped, and a disarm with a candidate held)
+       clock is stopped, and a disarm with a candidate held); ``make
+       unit-sync`` (disarm cases under a gated clock)
    * - R1.2-2
      - A pairing in the same core cycle as the ARM clear is processed, and
        the interface specification gives no outcome for that meeting.

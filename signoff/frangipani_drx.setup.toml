@@ -2,8 +2,11 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk_core", "clk_fabric"]]
 
+# the layout's netlist is release 1.1's synthesis with the fix's gates, which
+# synthesis of the current RTL restructures (run record Metal-only ECO for the
+# held preamble); the rtl check holds the layout to the current RTL itself
 [files]
-synth = "build/flow/synth/frangipani_drx.v"
+synth = "build/flow/synth/frangipani_drx_eco.v"
 def = "build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.gds"
 

@@ -207,8 +207,9 @@ peak is an integer sample and the two can round apart by one.
 A decision sample with ``search`` low accepts no peak, because the samples
 around such a peak are not in the packet buffer. On every clocked edge with
 ``search`` low the unit drops every candidate without ``miss``, clears the
-``search`` flags of the samples in flight and drops a pair in the fit or the
-scale division, so no ``found`` follows it. This acts on the live input
+``search`` flags of the samples in flight, forgets a peak that still waits
+for the sample that decides it, and drops a pair in the fit or the scale
+division, so no ``found`` follows it. This acts on the live input
 because the sequencer stops the unit's clock three edges after it lowers
 ``search``, before a sample taken with ``search`` low reaches its decision,
 and a candidate or pair must not outlive a disarm.
