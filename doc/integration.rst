@@ -8,13 +8,19 @@ straps over the whole die and leaves TopMetal2 to the SoC grid. It has two
 synchronous clocks, two asynchronous resets and 665 signal pins, all on the
 die edge.
 
-Release 1.1 is the routed and filled layout r12-a, which is the layout
-r11-j with denser metal fill: its cells, wires, timing and views are
-r11-j's, so a figure that names r11-j holds for r12-a. A figure that names
-eco-6 is release 1.0's and was not measured again on r11-g, because the
-change between them (clock gates, spare cells, metal fill and the timing of
-``scan_en_i``) does not move it or moves it within the checks that ``make
-check-integration`` repeats on every build.
+Release 1.2 is the layout r13-a, release 1.1's layout r12-a changed in
+metal only: spare cells of r12-a take the fix of the sync (design review
+R1.2-1), and every cell, its place, the pins, the outline and the base
+layers stay as they were. Its wires change on Metal1 to Metal5 and Via1 to
+Via4, and its fill on Metal1 to Metal5. TopVia1, TopMetal1 and TopMetal2 are
+release 1.1's (run record *Metal-only ECO for the held preamble*). Of the
+views, the abstract is unchanged and the two Liberty models are new. A
+figure that names r12-a or r11-j holds for r13-a unless this document gives
+an r13-a figure beside it. A figure that names eco-6 is release 1.0's and was
+not measured again on r11-g, because the change between them (clock gates,
+spare cells, metal fill and the timing of ``scan_en_i``) does not move it or
+moves it within the checks that ``make check-integration`` repeats on every
+build.
 
 Views
 -----
@@ -181,7 +187,7 @@ raise the slow corner to its target without taking the fast corner past
 its own (run record *Clock insertion delay with the release 1.1 gates*). The check passes a listed miss only
 at the mean given here.
 
-.. list-table:: Open insertion delay misses, release 1.1 (r11-j)
+.. list-table:: Open insertion delay misses, release 1.2 (r13-a)
    :header-rows: 1
 
    * - clock
@@ -190,12 +196,19 @@ at the mean given here.
      - reason
    * - ``clk_core``
      - slow
-     - 1.973 ns
-     - 97 ps early, the root trim stops once the fast corner is on target
+     - 1.975 ns
+     - 95 ps early, the root trim of release 1.1 stops once the fast corner
+       is on target
    * - ``clk_fabric``
      - slow
-     - 1.891 ns
-     - 164 ps early, as for ``clk_core``
+     - 1.905 ns
+     - 150 ps early, as for ``clk_core``
+
+The fix of release 1.2 moved the ``clk_fabric`` means by +14 ps (slow) and
++9 ps (fast) from release 1.1's 1.891 and 0.882 ns, because its new wires
+cross the trunk net ``clknet_1_0_0_clk_fabric``. The fast mean (0.891 ns)
+is within 10 ps of release 1.0's 0.887 ns, and ``clk_core`` moved by 2 ps
+and 1 ps.
 
 Each Liberty model states the mean of both clocks at its corner in a
 comment line below its generator line, and carries a ``min_clock_tree_path``
