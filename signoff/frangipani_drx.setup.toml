@@ -69,14 +69,20 @@ names = ["axi_bresp", "axi_rresp"]
 reason = "every access completes with OKAY, unmapped and read-only addresses included, as the interface specification states"
 
 
-# release 1.1 targets: power and area recovered at the same turnaround
+# release 1.2 targets: the fix in metal only, at release 1.1's power, cell
+# area and turnaround
 [[goal]]
 figure = "power_mw"
 max = 40.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 2198314
+min = 2197661.15
+max = 2197661.16
+
+[[goal]]
+figure = "cells_added"
+max = 0
 
 [[goal]]
 figure = "bench_turnaround_cycles"
