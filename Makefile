@@ -363,6 +363,14 @@ fill-report:
 		$(PNR_RUN) flow/fill_area.tcl > $(FLOW_DIR)/reports/fill_area.log 2>&1 || { tail -5 $(FLOW_DIR)/reports/fill_area.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/fill_area.txt
 
+# the release 1.2 patch alone: its new nets and the cells they join
+picture-patch:
+	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(FLOW_DIR)/$(DESIGN)_patch.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture_patch.tcl > /dev/null
+
+doc/patch.png: $(FLOW_DIR)/$(DESIGN)_patch.png
+	convert $< -resize 1000x -colors 64 $@
+
 # the routed layout picture of the README, made from the flow's picture
 doc/layout.png: $(FLOW_DIR)/$(DESIGN)_route.png
 	convert $< -resize 640x -colors 64 $@

@@ -70,3 +70,9 @@ r11-h,ICI_STAGES=1,124497,routed and repaired,0.120,0.000,0,2.185,0.160,234,,0,,
 r11-i,ICI_STAGES=1,124497,routed and repaired,0.120,0.000,0,2.185,0.160,234,,0,143335,,,release 1.1 layout: r11-h with 0.1 ns of hold margin on the core outputs in the routed repair; every port budget met; shift +0.859 setup and +0.021 hold,0.021,0 gcells
 r11-j,ICI_STAGES=1,124497,routed and repaired,0.117,0.000,0,,,,,0,,,,release 1.1 layout: spare flops moved beside the leaf buffers they join (r11-i slowed 13 leaf clock pins to 334 ps); means 1.973/0.883 and 1.891/0.882 ns slow/fast; every port budget met,0.022,0 gcells
 r12-a,ICI_STAGES=1,124497,routed and repaired,0.117,0.000,0,,,,,0,143561,,,release 1.1 layout: r11-j with fill shapes of 1.0 to 5.0 um 0.43 um from other metal (flow/fill_rules.py); fill covers Metal2 20.2% and Metal3 16.2% of the die against 3.8% and 4.2%; slack and views unchanged,0.022,0 gcells
+r13-t1,ICI_STAGES=1,124497,metal-only ECO trial,,,,,,,,14768,143561,,,fix of the sync on r12-a with the detailed route's top layer at Metal3: 308 nets with wire above it routed anew and 352 nets changed; dropped,,
+r13-t2,ICI_STAGES=1,124497,metal-only ECO trial,,,,,,,,0,143561,,,global route of the patch closed on Metal4 to TopMetal1: guides on Metal1 to Metal3 only but the detailed router still laid the patch's nets on Metal4 and Metal5; dropped,,
+r13-t3,ICI_STAGES=1,124497,metal-only ECO trial,,,,,,,,176573,143561,,,blockages 0.6 um round every clock wire to keep the patch off the trees: pins shut; dropped,,
+r13-t4,ICI_STAGES=1,124497,metal-only ECO trial,,,,,,,,39283,143561,,,blockages 0.6 um round the clock trunks on Metal3 and above: 249 nets moved; dropped,,
+r13-t5,ICI_STAGES=1,124497,metal-only ECO trial,,,,,,,,0,143561,,,patch routed first and without timing under guides below Metal4: clknet_1_0_0_clk_fabric still +10.8 fF; dropped,,
+r13-a,ICI_STAGES=1,124497,routed and repaired,0.112,0.000,0,1.982,0.158,,,0,143561,2197661,,release 1.2 layout: r12-a with the fix of the sync from 13 spare muxes and 2 spare buffers in metal only (make metal-eco); 64 nets routed anew; fill 2 um from the nets of setup paths that grounded fill brings within 0.15 ns; means 1.975/0.884 and 1.905/0.891 ns slow/fast,0.022,0 gcells
