@@ -191,18 +191,24 @@ foreach fill [$block getFills] {
 }
 utl::info FLW 964 "[llength $lifted] fill shapes lifted from [dict size $cleared] tiles"
 
-# wires of every net before routing, to tell which ones the router moved
-proc wire_signature {net} {
+# every shape of a net's wire, to tell which nets the router moved
+proc wire_shapes {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return none
     }
-    set box [$wire getBBox]
-    list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$wire count]
-}
-set before {}
-foreach net [$block getNets] {
-    dict set before [$net getName] [wire_signature $net]
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            lappend shapes [concat [expr {[$shape getTechVia] ne "NULL" ? [[$shape getTechVia] getName] : [[$shape getVia] getName]}] [$shape getViaXY]]
+        } else {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    lsort $shapes
 }
 
 # the router moves wires already in place to make way, so every other net
@@ -291,6 +297,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 968 "[llength $held] nets held, $copies shapes standing as fixed metal, [llength $yielding] over the patch's pins free to move"
 
+# only the patch's nets and those free to move can change
+set before {}
+foreach net [concat $changed $yielding] {
+    dict set before [$net getName] [wire_shapes $net]
+}
+
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/metal_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -306,15 +318,16 @@ foreach entry $held {
 check_antennas -report_file $::env(REPORTS_DIR)/metal_eco_antennas.log
 
 set rerouted {}
-foreach net [$block getNets] {
-    if {[dict get $before [$net getName]] ne [wire_signature $net]} {
+foreach net [concat $changed $yielding] {
+    if {[dict get $before [$net getName]] ne [wire_shapes $net]} {
         lappend rerouted $net
     }
 }
 
-# new wire shapes by layer, vias by their metal enclosures
+# wire shapes of the nets that could move, by layer, vias by their metal
+# enclosures
 set shapes {}
-foreach net $rerouted {
+foreach net [concat $changed $yielding] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set iterator [odb::dbWireShapeItr]
@@ -337,8 +350,14 @@ foreach net $rerouted {
     }
 }
 
-# lifted fill goes back where it keeps its spacing to every new wire
+# lifted fill goes back, and then every fill shape closer to a new wire
+# than the fill rules allow goes: the router keeps only metal spacing from
+# fill, so wires that left the cleared tiles may pass fill too closely
 set spacing [expr {round($::env(ECO_FILL_SPACING) * [$tech getDbUnitsPerMicron])}]
+foreach shape $lifted {
+    lassign $shape layer fx0 fy0 fx1 fy1 mask
+    odb::dbFill_create $block 0 $mask [$tech findLayer $layer] $fx0 $fy0 $fx1 $fy1
+}
 set buckets {}
 dict for {layer boxes} $shapes {
     foreach box $boxes {
@@ -351,9 +370,14 @@ dict for {layer boxes} $shapes {
     }
 }
 set removed {}
-set restored 0
-foreach shape $lifted {
-    lassign $shape layer fx0 fy0 fx1 fy1 mask
+set dropped 0
+foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    set rect [$fill getRect]
+    set fx0 [$rect xMin]
+    set fy0 [$rect yMin]
+    set fx1 [$rect xMax]
+    set fy1 [$rect yMax]
     set clash 0
     foreach corner [list "$layer [expr {$fx0 / $tile}] [expr {$fy0 / $tile}]" "$layer [expr {$fx1 / $tile}] [expr {$fy1 / $tile}]" \
                         "$layer [expr {$fx0 / $tile}] [expr {$fy1 / $tile}]" "$layer [expr {$fx1 / $tile}] [expr {$fy0 / $tile}]"] {
@@ -369,12 +393,11 @@ foreach shape $lifted {
     }
     if {$clash} {
         dict incr removed $layer
-    } else {
-        odb::dbFill_create $block 0 $mask [$tech findLayer $layer] $fx0 $fy0 $fx1 $fy1
-        incr restored
+        odb::dbFill_destroy $fill
+        incr dropped
     }
 }
-utl::info FLW 965 "$restored fill shapes restored, [expr {[llength $lifted] - $restored}] left out beside new wires"
+utl::info FLW 965 "[llength $lifted] lifted fill shapes back, $dropped fill shapes left out beside new wires"
 
 # record of the patch
 set report [open $::env(REPORTS_DIR)/metal_eco.txt w]
@@ -382,7 +405,7 @@ foreach record $eco_records {
     puts $report "spare [join $record { }]"
 }
 foreach net $rerouted {
-    puts $report "rerouted [$net getName] [dict get $before [$net getName]] -> [wire_signature $net]"
+    puts $report "rerouted [$net getName] [expr {[dict get $before [$net getName]] eq "none" ? "new" : "moved"}]"
 }
 dict for {layer count} $removed {
     puts $report "fill_removed $layer $count"
