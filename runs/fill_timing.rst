@@ -229,9 +229,49 @@ skew. The largest hold loss is 0.019 ns at the fast corner, at
 ``u_fdmem.wdata_q[46]$_DFF_PP0_/D`` (+0.170 to +0.151 ns). The worst hold
 endpoint stays ``u_fdmem.u_bank1.u_macro/A_REN`` (+0.022 to +0.033 ns).
 
-No fix was made. The failing nets can be kept free of fill over a wider
-distance, or be given stronger drivers, as long as the density rules still
-hold on every window.
+No fix was made on r12-a. No cell may change in a metal-only release, so
+release 1.2 keeps fill further from the slow nets instead.
+
+Release 1.2
+-----------
+
+``make metal-eco`` extracts its patched layout with the fill as grounded
+metal (``flow/fill_extract.tcl``) and runs ``flow/fill_keepout.tcl`` on it.
+That script collects the nets of every setup path that is within 0.15 ns at
+the slow corner in either mode, 109 nets on 8 endpoints of func and none of
+shift, and removes the fill within 2 um of their wires on the same layer and
+within 1 um of them on the metal just above and below (Metal1 to Metal5,
+since TopMetal1 stays as it was). It took out 10,078 of the 902,491 shapes.
+Hold paths are left alone, because fill only adds to hold slack.
+
+A first trial kept 1 um on the same layer and only the shapes over the wires
+above and below, for the paths within 0.1 ns. It left
+``u_pilot.state[0]`` at -0.018 ns, and a second round of it found no fill
+left to take near that path's nets, so the distances were widened.
+
+.. list-table:: Worst slack with fill as grounded metal, ns (``make fill-timing``)
+   :header-rows: 1
+
+   * - mode, corner, check
+     - r12-a
+     - r13-a
+   * - func, slow, setup
+     - -0.276
+     - +0.017
+   * - func, fast, hold
+     - +0.033
+     - +0.033
+   * - shift, slow, setup
+     - +0.467
+     - +0.470
+   * - shift, fast, hold
+     - +0.033
+     - +0.033
+
+The worst path with fill on r13-a is still ``u_pilot.state[0]``, 0.116 ns
+slower than without fill. On the ECO test layout its launch clock arrived
+0.104 ns later with fill, and its data path 0.136 ns later, before the keep-out
+was widened; the keep-out does not cover clock nets.
 
 Not covered
 -----------
@@ -253,6 +293,7 @@ Not covered
   clock arrives about 0.1 ns later at the slow corner, which port paths
   lose in full.
 * The check ``check-fill-timing`` fails on r12-a for the four endpoints
-  above. The report and the check take about 3.5 minutes, so the check is
-  part of ``own-checks``, and ``make signoff`` fails on r12-a until the fill
-  or these nets change.
+  above and passes on r13-a. The report and the check take about 3.5
+  minutes, so the check is part of ``own-checks``.
+* The keep-out covers the data nets of the slow paths, not their clock
+  nets. Fill near the clock trees was left in place.

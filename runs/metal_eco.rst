@@ -112,7 +112,7 @@ wires already in place to make way, so while it runs every other net is made
 special, its wire detached, and where it crosses the tiles of the new
 routes a copy of its shapes stands as fixed metal. Nets whose wires lie over
 the pins of the patch's cells (within 1 um) are left free, because fixed
-metal there shut two spare outputs in (DRT-0073). Of those, 17 were moved.
+metal there shut two spare outputs in (DRT-0073). Of those, 18 were moved.
 The wires of every other net are the start's, which the frozen check
 confirms.
 
@@ -121,12 +121,18 @@ confirms.
    [INFO FLW-0968] 142704 nets held, 1750664 shapes standing as fixed metal, 495 over the patch's pins free to move
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
-   [INFO FLW-0963] 15 spares used, 62 nets routed anew
+   [INFO FLW-0965] 47615 lifted fill shapes back, 1609 fill shapes left out beside new wires
+   [INFO FLW-0963] 15 spares used, 63 nets routed anew
 
 The router takes fill for fixed metal, so fill leaves the new routes' tiles
-before routing and goes back afterwards wherever it keeps 0.43 um from
-every new wire: 46,011 of 47,615 lifted shapes went back, and 1,604 stayed
-out (Metal2 39, Metal3 52, Metal4 710, Metal5 803). Fill then keeps 2 um
+before routing and goes back afterwards. The router keeps only the metal
+spacing from fill, not the 0.42 um of the kit's fill rules, so every fill
+shape within 0.43 um of a wire of the patch or of a net that was free to
+move is then removed, 1,609 in all (Metal2 40, Metal3 52, Metal4 711,
+Metal5 806). A first version checked only the lifted shapes, and the density
+deck found six markers (M2Fil.c, M4Fil.c and M5Fil.c) where moved wires
+passed fill that had stayed in place; it also told moved nets by length and
+bounding box, which missed one. Fill then keeps 2 um
 from the wires of the 109 nets on setup paths that fill, taken as grounded
 metal, brings within 0.15 ns, and leaves the metal just above and below
 them (Metal1 111, Metal2 1,336, Metal3 1,254, Metal4 4,709 and Metal5 2,668
