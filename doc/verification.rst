@@ -697,6 +697,16 @@ enable held at 1, which ``make bench-gates`` catches, and the two control
 mutants argued harmless above (``u_fft.count[0]`` set on entry to the coarse
 step, ``u_pilot.product_valid`` never reset).
 
+In release 1.2 the arming race also runs in the main bench's ``bist`` run
+(section "Disarm and rearm"). A partial sign-off run on the release 1.2
+RTL and bench (``--only bench,gatesim,mutants,coverage -j 4``, commit
+2da8961, 41 minutes) passed every bench run at RTL (16 items) and on the
+routed netlist of r13-a (24 items), with 99.37% of lines and 99.03% of
+branches, and caught 29 of the 30 mutants of the general draw and 18 of the
+20 of the control draw. The GRANT mutant is caught by the main bench
+(``test=bist,seed=11``), so the score that binds at a release is 29 of 30
+again. The survivors are the three above.
+
 ``make bench-faults`` holds 25 hand-made faults, among them a fault for each
 kind of new check: the BIST enable without its pipeline flags or its
 ``data_last``, without ``en_q``, closed at IDLE or tied open, each test
