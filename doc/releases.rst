@@ -243,24 +243,71 @@ Open items of release 1.1
 Release 1.2
 -----------
 
-Release 1.2 is a metal-only ECO of the release 1.1 layout r12-a. It fixes
-design review finding R1.2-1, a preamble candidate held over a disarm. The
-base layers of r12-a are kept, so the fix can use only cells already placed
-there, the spare cells among them (*FRANGIPANI-DRX integration*, section
-Spare cells).
+Release 1.2 fixes design review finding R1.2-1, a preamble candidate held
+over a disarm, in metal only. It is the layout r13-a, which ``make
+metal-eco`` makes from release 1.1's layout r12-a: ``make release11``
+rebuilds r12-a from commit e947520 (byte-identical to the recorded one), and
+``flow/metal_eco.tcl`` wires 13 spare multiplexers and 2 spare buffers of
+r12-a into the sync and routes only their nets. No cell is added, removed,
+moved or resized, and the pins, outline, base layers, clock tree, TopVia1
+and TopMetal1 are r12-a's. Metal1 to Metal5 and Via1 to Via4 change (run
+record *Metal-only ECO for the held preamble*). Fill keeps 2 um from the
+nets of the setup paths that fill, taken as grounded metal, would bring
+within 0.15 ns (run record *Metal fill and timing*).
 
-.. list-table::
+The RTL fix is in ``drx_sync`` (commits 8f745fc and d7ec255). On every edge
+of the sync clock with ``search`` low, the sync drops its candidates, its
+waits, its ``miss`` pulse, the search flags of the samples in flight, a peak
+that still waits for its deciding sample and a pair in the scale division.
+The bench gains the disarm and rearm cases in its ``arming`` and ``bist``
+runs, and the arming race against a BIST grant in its ``bist`` run, so the
+GRANT mutant is caught by the bench that binds at a release. R1.2-2 and
+R1.2-3 are stated in the interface specification.
+
+.. list-table:: Sign-off runs of r13-a
    :header-rows: 1
 
-   * - item
-     - release 1.2
-   * - layout
-     - r13-a (name TBD), ``make finish`` of commit TBD
-   * - sign-off runs
-     - TBD
+   * - run
+     - commit or layout
+     - result
+   * - recorded run, ``make signoff`` with ``SIGNOFF_ARGS="--record -j 8"``
+       in a clean clone, inside ``.ci/run``
+     - RECORD_COMMIT
+     - RECORD_RESULT
+   * - run under the release bars, ``signoff run
+       signoff/frangipani_drx.toml -j 8 --release``
+     - RELEASE_COMMIT
+     - RELEASE_RESULT
+   * - density variant, ``signoff run signoff/frangipani_drx_density.toml
+       --only drc -j 2``
+     - r13-a
+     - DENSITY_RESULT
+   * - the kit's extra rules, ``signoff run
+       signoff/frangipani_drx_extra.toml --only drc -j 2``
+     - r13-a
+     - EXTRA_RESULT
 
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-TBD. The open items of release 1.1 stand until this section lists them
-again.
+* The ``clk_fabric`` mean insertion delays moved by +14 ps (slow) and +9 ps
+  (fast) from release 1.1's, against the 5 ps allowed. The patch's wires
+  cross the trunk ``clknet_1_0_0_clk_fabric``, whose capacitance rose by
+  10.8 fF. Three tries to keep them off the trunks are in run record
+  *Metal-only ECO for the held preamble*. ``clk_core`` moved by 2 and 1 ps.
+* The slow-corner means stay 95 ps (``clk_core``) and 150 ps
+  (``clk_fabric``) early of release 1.0's, as in release 1.1.
+* The patch changes Metal4, Via4 and Metal5 too: the router laid the longer
+  nets there even under guides kept to Metal1 to Metal3.
+* Sign-off holds the layout to release 1.1's synthesis with the fix's gates
+  (``make eco-netlist``), because its equivalence check leaves nine
+  registers of the resampler's product undecided against a new synthesis of
+  the current RTL. The rtl check and ``make equiv`` compare the layout with
+  the current RTL.
+* The guard of 130 samples that a pair starts is not cleared by a disarm.
+  A pair dropped on the first edge after a disarm still starts it, so a
+  preamble within about 130 samples of the next arm is ignored. This was
+  reasoned from the RTL and not simulated.
+* Release 1.1's items on density at chip level, the flow's power report and
+  release 1.0's items still stand. The fill timing and the GRANT mutant are
+  closed.
