@@ -8,6 +8,7 @@ EQUIV_LIBS := $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQUIV_STAGES := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb
 EQUIV_DB = $(firstword $(wildcard $(addprefix $(RESULTS)/,$(EQUIV_STAGES))))
 EQUIV_THREADS ?= 8
+# synthesis stages that guide the proof, in the order the checker tries them
 EQUIV_HINTS ?= $(SYNTH_DIR)/run/stages
 EQUIV_WALL ?= 2400
 
@@ -23,7 +24,9 @@ equiv:
 		--remove-port scan_out_o -o $$root/in/ref.v $(RTL_FILES) > $$root/ref.log 2>&1; \
 	LAYOUT_DB=$(EQUIV_DB) LAYOUT_NETLIST=$$root/layout.v $(PNR_RUN) flow/write_netlist.tcl > $$root/netlist.log 2>&1; \
 	python3 $(TOOLS_DIR)drop_port.py scan_out_o $$root/layout.v $$root/in/net.v; \
-	cp -r $(EQUIV_HINTS) $$root/in/stages; \
+	hints=""; index=0; for stages in $(EQUIV_HINTS); do \
+		cp -r $$stages $$root/in/stages_$$index; hints="$$hints$${hints:+, }'in/stages_$$index'"; index=$$((index + 1)); \
+	done; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -36,7 +39,7 @@ equiv:
 	  echo "clock: ['clk_core', 'clk_fabric']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en_i: 0, test_mode_i: 0}"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: [$$hints]"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL)"; \
 	  echo "report_json: 'report.json'"; \
