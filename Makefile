@@ -179,12 +179,15 @@ release11:
 		&& touch $(RELEASE11_DIR)/finished; }
 
 # the layout's netlist comes from release 1.1's synthesis, so the proof
-# against the RTL takes that synthesis' stages as hints, and sign-off holds
-# the layout to that netlist with the fix's gates added
-EQUIV_HINTS := $(RELEASE11_DIR)/src/build/flow/synth/run/stages
+# against the RTL takes the current synthesis' stages and then that
+# synthesis' stages as hints, and sign-off holds the layout to that netlist
+# with the fix's gates added
+EQUIV_HINTS := $(SYNTH_DIR)/run/stages $(RELEASE11_DIR)/src/build/flow/synth/run/stages
 ECO_NETLIST := $(FLOW_DIR)/synth/$(DESIGN)_eco.v
 
 .PHONY: eco-netlist
+
+equiv: $(NETLIST) release11
 
 eco-netlist: release11
 	@mkdir -p $(dir $(ECO_NETLIST))

@@ -514,7 +514,9 @@ The spare flops stand beside leaves of the ``clk_core`` tree and are
 clocked from them, are held
 in reset by their tied ``RESET_B``, and are on no scan chain. A fix in metal
 only reconnects them in the block's layout, and the views are then made
-again.
+again. Release 1.2 uses 13 ``sg13g2_mux2_1`` and 2 ``sg13g2_buf_2`` of them
+for the fix of the sync, with 16 tie cells' nets released in part; 1,329
+spares stay free (run record *Metal-only ECO for the held preamble*).
 
 Scan and BIST
 -------------
