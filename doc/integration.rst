@@ -457,9 +457,12 @@ Density and fill
 The block carries metal fill on Metal1 to TopMetal1 and none on TopMetal2,
 which is left to the SoC grid. The fill shapes are 1.0 to 5.0 um on a side
 on Metal1 to Metal5, 0.43 um from other metal, and 5 x 5 or 5 x 10 um on
-TopMetal1, 3.0 um from other metal, all on the kit's filler datatype 22. The
-kit's density deck reads these global densities on the block alone (density
-run of r12-a, run record *Density and the kit's extra rules*):
+TopMetal1, 3.0 um from other metal, all on the kit's filler datatype 22. In
+release 1.2 fill also keeps 2 um from the wires of the slowest setup paths
+and leaves the metal just above and below them (run record *Metal fill and
+timing*, section Release 1.2). The kit's density deck reads these global
+densities on the block alone (density run of r13-a, run record *Density and
+the kit's extra rules*):
 
 .. list-table::
    :header-rows: 1
@@ -477,16 +480,16 @@ run of r12-a, run record *Density and the kit's extra rules*):
      - 45.8%
      - 35% to 60%
    * - Metal2
-     - 37.2%
+     - 37.0%
      - 35% to 60%
    * - Metal3
-     - 37.7%
+     - 37.5%
      - 35% to 60%
    * - Metal4
-     - 43.0%
+     - 42.3%
      - 35% to 60%
    * - Metal5
-     - 49.2%
+     - 48.8%
      - 35% to 60%
    * - TopMetal1
      - 34.2%

@@ -318,3 +318,59 @@ TRANS marker (MxFil.d) on Metal1 to Metal5, and TM1Fil.a to TM1Fil.d.
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
    SIGNOFF PARTIAL frangipani_drx-extra (not signed off): 1 passed
+
+Release 1.2 (r13-a)
+-------------------
+
+The metal-only patch of release 1.2 lifts fill along its routes, puts it back
+where it keeps 0.43 um from the new wires, and takes fill away from the
+slowest setup paths (run record *Metal-only ECO for the held preamble*).
+
+On the first r13-a the density variant (34 minutes, two cores) and the
+extra-rules variant (67 minutes, three cores) both found the same six fill
+spacing markers and no other, three on Metal5, two on Metal2 and one on
+Metal4:
+
+.. code-block:: text
+
+   fail rule/M2Fil.c: 2 of '5.18. M2Fil.c : Min. Metal2:filler space to Metal2 is 0.42 um' at (1441.57, 1072.53) in frangipani_drx, (1441.57, 1072.18) in frangipani_drx
+   fail rule/M4Fil.c: 1 of '5.18. M4Fil.c : Min. Metal4:filler space to Metal4 is 0.42 um' at (1994.41, 1230.32) in frangipani_drx
+   fail rule/M5Fil.c: 3 of '5.18. M5Fil.c : Min. Metal5:filler space to Metal5 is 0.42 um' at (1352.06, 1252.64) in frangipani_drx, ...
+
+Each lay where a neighbour's wire had moved past fill that the patch had not
+lifted, because the router keeps only the metal spacing from fill. The patch
+now removes every fill shape within 0.43 um of a wire of the nets that could
+move, which took out five more shapes. On the final r13-a the density
+variant ended OPEN on AFil.g and TM2.c alone, as on r12-a, with these global
+densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - r12-a
+     - r13-a
+   * - Metal1
+     - 45.78%
+     - 45.77%
+   * - Metal2
+     - 37.19%
+     - 37.04%
+   * - Metal3
+     - 37.70%
+     - 37.53%
+   * - Metal4
+     - 43.03%
+     - 42.30%
+   * - Metal5
+     - 49.23%
+     - 48.80%
+   * - TopMetal1
+     - 34.19%
+     - 34.19%
+
+.. code-block:: text
+
+   signoff run signoff/frangipani_drx_density.toml --only drc -j 2
+   OPEN  drc          3 of 5 items passed, 2037 s
+   SIGNOFF PARTIAL frangipani_drx-density (not signed off): 0 passed; open: drc
