@@ -199,7 +199,7 @@ eco-netlist: release11
 # as grounded metal, brings within 0.15 ns, and off the metal just above and
 # below them (run record Metal fill and timing)
 ECO_SETTINGS := ECO_FILL_TILE=7.2 ECO_FILL_SPACING=0.43 ECO_HELD_LAYERS=TopMetal1 ECO_PIN_MARGIN=1.0 \
-	ECO_BRANCH_REACH=1000 ECO_FILL_MARGIN=0.15 ECO_FILL_KEEPOUT=2.0 ECO_FILL_KEEPOUT_ADJACENT=1.0
+	ECO_BRANCH_REACH=1000 ECO_BRANCH_FANOUT=8 ECO_FILL_MARGIN=0.15 ECO_FILL_KEEPOUT=2.0 ECO_FILL_KEEPOUT_ADJACENT=1.0
 ECO_FILL_DIR := $(FLOW_DIR)/fill_keepout
 
 metal-eco: release11

@@ -97,26 +97,38 @@ set eco_records {}
 global_route -start_incremental
 
 # search buffered beside its register, so that the long branches to the
-# sync's registers do not load the sequencer's flop; a register farther than
-# the reach gets a branch and a buffer of its own
+# sync's registers do not load the sequencer's flop; the registers within
+# the reach share branches of at most the library's fanout, west to east,
+# and a register farther away gets a branch of its own
 lassign [$source_reg getLocation] source_x source_y
 set reach [expr {round($::env(ECO_BRANCH_REACH) * [$tech getDbUnitsPerMicron])}]
-set branches {}
-proc branch_for {register} {
-    global branches reach source_reg source_x source_y search block eco_records changed
-    set far [expr {[distance $register $source_x $source_y] > $reach}]
-    set name [expr {$far ? "eco_search_[llength $branches]" : "eco_search"}]
-    if {[dict exists $branches $name]} {
-        return [dict get $branches $name]
+set near {}
+set groups {}
+foreach register $registers {
+    if {[distance $register $source_x $source_y] > $reach} {
+        lappend groups [list $register]
+    } else {
+        lappend near [list [lindex [$register getLocation] 0] $register]
     }
+}
+set near [lmap entry [lsort -integer -index 0 $near] {lindex $entry 1}]
+set count [expr {([llength $near] + $::env(ECO_BRANCH_FANOUT) - 1) / $::env(ECO_BRANCH_FANOUT)}]
+set size [expr {([llength $near] + $count - 1) / $count}]
+for {set index 0} {$index < [llength $near]} {incr index $size} {
+    lappend groups [lrange $near $index [expr {$index + $size - 1}]]
+}
+set branch_of {}
+foreach group $groups {
+    set name "eco_search_[llength [lsort -unique [dict values $branch_of]]]"
     set buffer [take_spare sg13g2_buf_2 $source_x $source_y]
     set branch [odb::dbNet_create $block $name]
     join_input $buffer A $search
     [$buffer findITerm X] connect $branch
     lappend changed $branch
     lappend eco_records [list [$buffer getName] sg13g2_buf_2 [plain_name $source_reg] [$search getName] $name]
-    dict set branches $name $branch
-    return $branch
+    foreach register $group {
+        dict set branch_of [$register getName] $branch
+    }
 }
 
 # each register's data input through a spare mux whose other input stays
@@ -131,7 +143,7 @@ foreach register $registers {
     $data connect $gated
     [$mux findITerm X] connect $gated
     join_input $mux A1 $old
-    join_input $mux S [branch_for $register]
+    join_input $mux S [dict get $branch_of [$register getName]]
     lappend changed $gated
     lappend eco_records [list [$mux getName] sg13g2_mux2_1 [plain_name $register] [$old getName] [$gated getName]]
 }
