@@ -201,14 +201,14 @@ at the mean given here.
        is on target
    * - ``clk_fabric``
      - slow
-     - 1.905 ns
-     - 150 ps early, as for ``clk_core``
+     - 1.904 ns
+     - 151 ps early, as for ``clk_core``
 
-The fix of release 1.2 moved the ``clk_fabric`` means by +14 ps (slow) and
-+9 ps (fast) from release 1.1's 1.891 and 0.882 ns, because its new wires
-cross the trunk net ``clknet_1_0_0_clk_fabric``. The fast mean (0.891 ns)
+The fix of release 1.2 moved the ``clk_fabric`` means by +13 ps (slow) and
++8 ps (fast) from release 1.1's 1.891 and 0.882 ns, because its new wires
+cross the trunk net ``clknet_1_0_0_clk_fabric``. The fast mean (0.890 ns)
 is within 10 ps of release 1.0's 0.887 ns, and ``clk_core`` moved by 2 ps
-and 1 ps.
+(slow) and not at all (fast).
 
 Each Liberty model states the mean of both clocks at its corner in a
 comment line below its generator line, and carries a ``min_clock_tree_path``
@@ -517,8 +517,8 @@ The spare flops stand beside leaves of the ``clk_core`` tree and are
 clocked from them, are held
 in reset by their tied ``RESET_B``, and are on no scan chain. A fix in metal
 only reconnects them in the block's layout, and the views are then made
-again. Release 1.2 uses 13 ``sg13g2_mux2_1`` and 2 ``sg13g2_buf_2`` of them
-for the fix of the sync, with 16 tie cells' nets released in part; 1,329
+again. Release 1.2 uses 13 ``sg13g2_mux2_1`` and 3 ``sg13g2_buf_2`` of them
+for the fix of the sync, with tie cells' nets released in part; 1,328
 spares stay free (run record *Metal-only ECO for the held preamble*).
 
 Scan and BIST

@@ -247,7 +247,7 @@ Release 1.2 fixes design review finding R1.2-1, a preamble candidate held
 over a disarm, in metal only. It is the layout r13-a, which ``make
 metal-eco`` makes from release 1.1's layout r12-a: ``make release11``
 rebuilds r12-a from commit e947520 (byte-identical to the recorded one), and
-``flow/metal_eco.tcl`` wires 13 spare multiplexers and 2 spare buffers of
+``flow/metal_eco.tcl`` wires 13 spare multiplexers and 3 spare buffers of
 r12-a into the sync and routes only their nets. No cell is added, removed,
 moved or resized, and the pins, outline, base layers, clock tree, TopVia1
 and TopMetal1 are r12-a's. Metal1 to Metal5 and Via1 to Via4 change (run
@@ -290,12 +290,12 @@ R1.2-3 are stated in the interface specification.
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The ``clk_fabric`` mean insertion delays moved by +14 ps (slow) and +9 ps
+* The ``clk_fabric`` mean insertion delays moved by +13 ps (slow) and +8 ps
   (fast) from release 1.1's, against the 5 ps allowed. The patch's wires
   cross the trunk ``clknet_1_0_0_clk_fabric``, whose capacitance rose by
   10.8 fF. Three tries to keep them off the trunks are in run record
-  *Metal-only ECO for the held preamble*. ``clk_core`` moved by 2 and 1 ps.
-* The slow-corner means stay 95 ps (``clk_core``) and 150 ps
+  *Metal-only ECO for the held preamble*. ``clk_core`` moved by 2 and 0 ps.
+* The slow-corner means stay 95 ps (``clk_core``) and 151 ps
   (``clk_fabric``) early of release 1.0's, as in release 1.1.
 * The patch changes Metal4, Via4 and Metal5 too: the router laid the longer
   nets there even under guides kept to Metal1 to Metal3.

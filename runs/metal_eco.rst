@@ -35,10 +35,13 @@ thirteen registers, the sequencer's ``search`` register and the free spares
 (a spare whose output has no load), and for each register takes the
 nearest free ``sg13g2_mux2_1``: ``A1`` takes the register's former data net,
 ``S`` the search branch, ``A0`` stays on its tie net, and ``X`` drives the
-register's ``D``. Two spare ``sg13g2_buf_2`` beside the search register
-drive the branches, one for the registers within 1 mm and one for
-``u_sync.above_centre``, which lies at the die's west edge. No cell is added,
-removed, moved or resized, and the former logic stays in place and connected.
+register's ``D``. Three spare ``sg13g2_buf_2`` beside the search register
+drive the branches: two for the twelve registers within 1 mm, six each from
+west to east, since the library allows a fanout of eight, and one for
+``u_sync.above_centre``, which lies at the die's west edge. A first version
+drove the twelve from one buffer, and the recorded sign-off run failed its
+fanout (``spare_1220/X`` 12, at most 8). No cell is added, removed, moved or
+resized, and the former logic stays in place and connected.
 
 .. list-table:: Spares used
    :header-rows: 1
@@ -48,16 +51,16 @@ removed, moved or resized, and the former logic stays in place and connected.
      - register
      - data net in
      - net out
-   * - spare_1220
-     - sg13g2_buf_2
-     - u_seq.search
-     - _2815_
-     - eco_search
    * - spare_1228
      - sg13g2_buf_2
      - u_seq.search
      - _2815_
-     - eco_search_0
+     - eco_search_0 (u_sync.above_centre)
+   * - spare_1220, spare_1268
+     - sg13g2_buf_2
+     - u_seq.search
+     - _2815_
+     - eco_search_1 and eco_search_2 (six registers each)
    * - spare_1205, spare_1133, spare_1213
      - sg13g2_mux2_1
      - u_sync.search_early, search_mid, search_late
@@ -106,36 +109,36 @@ registers' capture. No spare flop was used and no clock pin changed.
 Routing
 -------
 
-Only the changed nets are routed: the 15 new nets, the 13 former data nets,
-``_2815_`` and the 16 tie nets whose inputs were released. The router moves
+Only the changed nets are routed: the 16 new nets, the 13 former data nets,
+``_2815_`` and the tie nets whose inputs were released. The router moves
 wires already in place to make way, so while it runs every other net is made
 special, its wire detached, and where it crosses the tiles of the new
 routes a copy of its shapes stands as fixed metal. Nets whose wires lie over
 the pins of the patch's cells (within 1 um) are left free, because fixed
-metal there shut two spare outputs in (DRT-0073). Of those, 18 were moved.
+metal there shut two spare outputs in (DRT-0073). Of those, 19 were moved.
 The wires of every other net are the start's, which the frozen check
 confirms.
 
 .. code-block:: text
 
-   [INFO FLW-0968] 142704 nets held, 1750664 shapes standing as fixed metal, 495 over the patch's pins free to move
+   [INFO FLW-0968] 142685 nets held, 1749246 shapes standing as fixed metal, 514 over the patch's pins free to move
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
-   [INFO FLW-0965] 47615 lifted fill shapes back, 1609 fill shapes left out beside new wires
-   [INFO FLW-0963] 15 spares used, 63 nets routed anew
+   [INFO FLW-0965] 47664 lifted fill shapes back, 1460 fill shapes left out beside new wires
+   [INFO FLW-0963] 16 spares used, 61 nets routed anew
 
 The router takes fill for fixed metal, so fill leaves the new routes' tiles
 before routing and goes back afterwards. The router keeps only the metal
 spacing from fill, not the 0.42 um of the kit's fill rules, so every fill
 shape within 0.43 um of a wire of the patch or of a net that was free to
-move is then removed, 1,609 in all (Metal2 40, Metal3 52, Metal4 711,
-Metal5 806). A first version checked only the lifted shapes, and the density
+move is then removed, 1,460 in all (Metal2 42, Metal3 49, Metal4 676,
+Metal5 693). A first version checked only the lifted shapes, and the density
 deck found six markers (M2Fil.c, M4Fil.c and M5Fil.c) where moved wires
 passed fill that had stayed in place; it also told moved nets by length and
 bounding box, which missed one. Fill then keeps 2 um
 from the wires of the 109 nets on setup paths that fill, taken as grounded
 metal, brings within 0.15 ns, and leaves the metal just above and below
-them (Metal1 111, Metal2 1,336, Metal3 1,254, Metal4 4,709 and Metal5 2,668
+them (Metal1 111, Metal2 1,336, Metal3 1,254, Metal4 4,706 and Metal5 2,672
 shapes), which answers run record *Metal fill and timing*.
 
 Masks
@@ -196,10 +199,10 @@ Results
      - 0, 0, 0, 0
    * - nets routed anew (sign-off's frozen check)
      - 
-     - 64
+     - 62
    * - setup slack, slow corner, func (sign-off)
      - +0.116 ns
-     - +0.111 ns
+     - +0.102 ns
    * - hold slack, fast corner (sign-off)
      - +0.022 ns
      - +0.022 ns
@@ -214,19 +217,19 @@ Results
      - +0.033 ns
    * - mean insertion ``clk_core``, slow / fast
      - 1.973 / 0.883 ns
-     - 1.975 / 0.884 ns
+     - 1.975 / 0.883 ns
    * - mean insertion ``clk_fabric``, slow / fast
      - 1.891 / 0.882 ns
-     - 1.905 / 0.891 ns
+     - 1.904 / 0.890 ns
    * - abstract (LEF)
      - 
      - unchanged
 
 The slack figures without fill are those of the partial sign-off run
-``--only frozen,equiv,slack`` on r13-a; the fill figures are ``make
-fill-timing`` on r12-a and on r13-a.
+``--only electrical,frozen,slack`` on the final r13-a; the fill figures are
+``make fill-timing`` on r12-a and on r13-a.
 
-The ``clk_fabric`` means moved by 14 and 9 ps, against the 5 ps that the
+The ``clk_fabric`` means moved by 13 and 8 ps, against the 5 ps that the
 release allows. The new wires cross the trunk ``clknet_1_0_0_clk_fabric``,
 whose extracted capacitance rose from 109.6 to 120.4 fF. Three tries to keep
 the new wires off the trunks failed: blockages 0.6 um round every clock
