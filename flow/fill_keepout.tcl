@@ -17,8 +17,44 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set margin $::env(ECO_FILL_MARGIN)
 
+# the clock nets from the launching register back to the root, through
+# the tree's buffers and gates
+proc launch_clock_nets {start} {
+    set block [ord::get_db_block]
+    set names {}
+    set pin [get_full_name $start]
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+        return {}
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+        return {}
+    }
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$iterm ne "NULL" && $depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        lappend names [$net getName]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set iterm NULL
+        foreach candidate [$driver getITerms] {
+            if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "CLOCK"} {
+                set iterm $candidate
+            }
+        }
+    }
+    return $names
+}
+
 # nets of the setup paths within the margin at the slow corner, in both
-# modes, with the fill's extraction; fill only adds to hold slack
+# modes, with the fill's extraction, and the clock nets that launch them;
+# fill only adds to hold slack
 set nets {}
 foreach mode {func shift} {
     set ::clock_tree_built 1
@@ -37,6 +73,13 @@ foreach mode {func shift} {
                 if {$net ne ""} {
                     dict set nets [get_full_name $net] 1
                 }
+            }
+            set start [get_property $end startpoint]
+            if {[get_property -quiet $start direction] eq "input" && [get_ports -quiet [get_full_name $start]] eq ""} {
+                set start [get_pins [get_full_name $start]]
+            }
+            foreach name [launch_clock_nets $start] {
+                dict set nets $name 1
             }
         }
     }
