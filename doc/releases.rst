@@ -252,8 +252,8 @@ r12-a into the sync and routes only their nets. No cell is added, removed,
 moved or resized, and the pins, outline, base layers, clock tree, TopVia1
 and TopMetal1 are r12-a's. Metal1 to Metal5 and Via1 to Via4 change (run
 record *Metal-only ECO for the held preamble*). Fill keeps 2 um from the
-nets of the setup paths that fill, taken as grounded metal, would bring
-within 0.15 ns (run record *Metal fill and timing*).
+data and launch clock nets of the setup paths that fill, taken as grounded
+metal, would bring within 0.15 ns (run record *Metal fill and timing*).
 
 The RTL fix is in ``drx_sync`` (commits 8f745fc and d7ec255). On every edge
 of the sync clock with ``search`` low, the sync drops its candidates, its

@@ -238,16 +238,22 @@ Release 1.2
 ``make metal-eco`` extracts its patched layout with the fill as grounded
 metal (``flow/fill_extract.tcl``) and runs ``flow/fill_keepout.tcl`` on it.
 That script collects the nets of every setup path that is within 0.15 ns at
-the slow corner in either mode, 109 nets on 8 endpoints of func and none of
-shift, and removes the fill within 2 um of their wires on the same layer and
-within 1 um of them on the metal just above and below (Metal1 to Metal5,
-since TopMetal1 stays as it was). It took out 10,078 of the 902,491 shapes.
-Hold paths are left alone, because fill only adds to hold slack.
+the slow corner in either mode, with the clock nets that launch it back to
+the root, 148 nets in all, and removes the fill within 2 um of their wires
+on the same layer and within 1 um of them on the metal just above and below
+(Metal1 to Metal5, since TopMetal1 stays as it was). It took out 17,005 of
+the 902,491 shapes (Metal1 125, Metal2 1,776, Metal3 1,979, Metal4 7,597,
+Metal5 5,528). Hold paths are left alone, because fill only adds to hold
+slack.
 
 A first trial kept 1 um on the same layer and only the shapes over the wires
 above and below, for the paths within 0.1 ns. It left
 ``u_pilot.state[0]`` at -0.018 ns, and a second round of it found no fill
-left to take near that path's nets, so the distances were widened.
+left to take near that path's nets, so the distances were widened. With the
+data nets alone the first r13-a reached +0.017 ns, but the final patch moved
+a neighbour of that path, which then read -0.014 ns with fill. Its launch
+clock arrived about 0.1 ns later with fill, so the clock nets that launch the
+slow paths joined the keep-out.
 
 .. list-table:: Worst slack with fill as grounded metal, ns (``make fill-timing``)
    :header-rows: 1
@@ -257,21 +263,19 @@ left to take near that path's nets, so the distances were widened.
      - r13-a
    * - func, slow, setup
      - -0.276
-     - +0.017
+     - +0.005
    * - func, fast, hold
      - +0.033
-     - +0.033
+     - +0.032
    * - shift, slow, setup
      - +0.467
-     - +0.470
+     - +0.478
    * - shift, fast, hold
      - +0.033
-     - +0.033
+     - +0.032
 
-The worst path with fill on r13-a is still ``u_pilot.state[0]``, 0.116 ns
-slower than without fill. On the ECO test layout its launch clock arrived
-0.104 ns later with fill, and its data path 0.136 ns later, before the keep-out
-was widened; the keep-out does not cover clock nets.
+The worst path with fill on r13-a is still ``u_pilot.state[0]``, +0.101 ns
+without fill and +0.005 ns with it.
 
 Not covered
 -----------
@@ -295,5 +299,6 @@ Not covered
 * The check ``check-fill-timing`` fails on r12-a for the four endpoints
   above and passes on r13-a. The report and the check take about 3.5
   minutes, so the check is part of ``own-checks``.
-* The keep-out covers the data nets of the slow paths, not their clock
-  nets. Fill near the clock trees was left in place.
+* The keep-out covers the data and launch clock nets of the slow paths
+  only. Fill near the rest of the clock trees was left in place, so the
+  trees' insertion with fill is later than the figures without it.

@@ -136,10 +136,11 @@ Metal5 693). A first version checked only the lifted shapes, and the density
 deck found six markers (M2Fil.c, M4Fil.c and M5Fil.c) where moved wires
 passed fill that had stayed in place; it also told moved nets by length and
 bounding box, which missed one. Fill then keeps 2 um
-from the wires of the 109 nets on setup paths that fill, taken as grounded
-metal, brings within 0.15 ns, and leaves the metal just above and below
-them (Metal1 111, Metal2 1,336, Metal3 1,254, Metal4 4,706 and Metal5 2,672
-shapes), which answers run record *Metal fill and timing*.
+from the wires of the 148 data and launch clock nets of the setup paths that
+fill, taken as grounded metal, brings within 0.15 ns, and leaves the metal
+just above and below them (Metal1 125, Metal2 1,776, Metal3 1,979, Metal4
+7,597 and Metal5 5,528 shapes), which answers run record *Metal fill and
+timing*.
 
 Masks
 -----
@@ -208,13 +209,13 @@ Results
      - +0.022 ns
    * - setup slack, slow, func, fill as grounded metal
      - -0.276 ns (4 endpoints)
-     - +0.017 ns
+     - +0.005 ns
    * - shift setup, slow, fill as grounded metal
      - +0.467 ns
-     - +0.470 ns
+     - +0.478 ns
    * - hold, fast, fill as grounded metal
      - +0.033 ns
-     - +0.033 ns
+     - +0.032 ns
    * - mean insertion ``clk_core``, slow / fast
      - 1.973 / 0.883 ns
      - 1.975 / 0.883 ns
