@@ -486,10 +486,10 @@ the kit's extra rules*):
      - 37.5%
      - 35% to 60%
    * - Metal4
-     - 42.3%
+     - 42.0%
      - 35% to 60%
    * - Metal5
-     - 48.8%
+     - 48.4%
      - 35% to 60%
    * - TopMetal1
      - 34.2%

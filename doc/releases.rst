@@ -281,11 +281,13 @@ R1.2-3 are stated in the interface specification.
    * - density variant, ``signoff run signoff/frangipani_drx_density.toml
        --only drc -j 2``
      - r13-a
-     - DENSITY_RESULT
+     - Metal1 to TopMetal1 meet every rule (Metal2 37.00% at the lowest), and
+       the drc is open on AFil.g and TM2.c alone, as on r12-a
    * - the kit's extra rules, ``signoff run
-       signoff/frangipani_drx_extra.toml --only drc -j 2``
-     - r13-a
-     - EXTRA_RESULT
+       signoff/frangipani_drx_extra.toml --only drc -j 3``
+     - the first r13-a (commit d3ffe17)
+     - six fill spacing markers (M2Fil.c, M4Fil.c, M5Fil.c) and no other,
+       fixed since; not run again on the final r13-a
 
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -340,9 +340,11 @@ Metal4:
 Each lay where a neighbour's wire had moved past fill that the patch had not
 lifted, because the router keeps only the metal spacing from fill. The patch
 now removes every fill shape within 0.43 um of a wire of the nets that could
-move, which took out five more shapes. On the final r13-a the density
-variant ended OPEN on AFil.g and TM2.c alone, as on r12-a, with these global
-densities:
+move, which took out five more shapes on that layout. The final r13-a
+(``make metal-eco`` of commit 70e65df) also splits the search branch for the
+fanout limit and keeps fill from the launch clock nets of the slowest
+paths. On it the density variant ended OPEN on AFil.g and TM2.c alone, as on
+r12-a, with these global densities:
 
 .. list-table::
    :header-rows: 1
@@ -355,16 +357,16 @@ densities:
      - 45.77%
    * - Metal2
      - 37.19%
-     - 37.04%
+     - 37.00%
    * - Metal3
      - 37.70%
-     - 37.53%
+     - 37.45%
    * - Metal4
      - 43.03%
-     - 42.30%
+     - 41.95%
    * - Metal5
      - 49.23%
-     - 48.80%
+     - 48.41%
    * - TopMetal1
      - 34.19%
      - 34.19%
@@ -372,5 +374,10 @@ densities:
 .. code-block:: text
 
    signoff run signoff/frangipani_drx_density.toml --only drc -j 2
-   OPEN  drc          3 of 5 items passed, 2037 s
+   OPEN  drc          3 of 5 items passed, 1896 s
    SIGNOFF PARTIAL frangipani_drx-density (not signed off): 0 passed; open: drc
+
+The extra-rules variant was not run again on the final r13-a. A run beside
+the recorded sign-off run was stopped to keep that run's memory, and each
+takes over an hour. The final layout differs from the first r13-a in the
+routing of the two search branches and in fill that was only removed.

@@ -76,4 +76,4 @@ r13-t3,ICI_STAGES=1,124497,metal-only ECO trial,,,,,,,,176573,143561,,,blockages
 r13-t4,ICI_STAGES=1,124497,metal-only ECO trial,,,,,,,,39283,143561,,,blockages 0.6 um round the clock trunks on Metal3 and above: 249 nets moved; dropped,,
 r13-t5,ICI_STAGES=1,124497,metal-only ECO trial,,,,,,,,0,143561,,,patch routed first and without timing under guides below Metal4: clknet_1_0_0_clk_fabric still +10.8 fF; dropped,,
 r13-t6,ICI_STAGES=1,124497,routed and repaired,0.112,0.000,0,1.982,0.158,,,0,143561,2197661,,first release 1.2 layout: 13 spare muxes and 2 spare buffers; fill left 0.43 um only from the lifted shapes (six fill spacing markers in the density and extra-rules decks) and one buffer drove 12 muxes (fanout over 8 in the recorded run); replaced by r13-a,0.022,0 gcells
-r13-a,ICI_STAGES=1,124497,routed and repaired,0.101,0.000,0,1.981,0.158,,,0,143561,2197661,,release 1.2 layout: r12-a with the fix of the sync from 13 spare muxes and 3 spare buffers in metal only (make metal-eco); 62 nets routed anew; fill 0.43 um from every wire that could move and 2 um from the nets of setup paths that grounded fill brings within 0.15 ns; means 1.975/0.883 and 1.904/0.890 ns slow/fast,0.022,0 gcells
+r13-a,ICI_STAGES=1,124497,routed and repaired,0.101,0.000,0,1.981,0.158,,,0,143561,2197661,,release 1.2 layout: r12-a with the fix of the sync from 13 spare muxes and 3 spare buffers in metal only (make metal-eco); 62 nets routed anew; fill 0.43 um from every wire that could move and 2 um from the data and launch clock nets of setup paths that grounded fill brings within 0.15 ns; means 1.975/0.883 and 1.904/0.890 ns slow/fast,0.022,0 gcells
