@@ -285,7 +285,7 @@ R1.2-3 are stated in the interface specification.
        the drc is open on AFil.g and TM2.c alone, as on r12-a
    * - the kit's extra rules, ``signoff run
        signoff/frangipani_drx_extra.toml --only drc -j 3``
-     - the first r13-a (commit d3ffe17)
+     - the first r13-a (commit 9d4ae1e)
      - six fill spacing markers (M2Fil.c, M4Fil.c, M5Fil.c) and no other,
        fixed since; not run again on the final r13-a
 

@@ -1,6 +1,41 @@
 Sign-off
 ========
 
+Release 1.2, r13-a
+------------------
+
+The layout r13-a is ``make metal-eco`` of the release 1.2 commit: release
+1.1's r12-a, rebuilt from commit e947520, with the fix of the sync in metal
+only (run record *Metal-only ECO for the held preamble*). The configuration
+gains ``[frozen]`` against the rebuilt r12-a, and ``files.synth`` is release
+1.1's synthesis with the fix's gates (``make eco-netlist``).
+
+A first recorded run (``signoff run signoff/frangipani_drx.toml --record -j
+8``, 71 minutes) failed one check, its other 30 passing:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 273 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst spare_1220/X 12 (at most 8)
+   SIGNOFF FAIL frangipani_drx (not signed off): 30 passed; failed: electrical; not applicable: levels, faults, record
+
+One spare buffer drove all twelve multiplexers within 1 mm. The patch now
+splits them over two buffers, and fill also keeps away from the clock nets
+that launch the slowest paths (run record *Metal fill and timing*). The
+whole recorded run of the final r13-a, ``signoff run
+signoff/frangipani_drx.toml --record -j 12``, RECORD2_SUMMARY
+
+.. code-block:: text
+
+RECORD2_LINES
+
+RECORD2_FIGURES
+
+The run under the release bars was not made on r13-a: each whole run takes
+over an hour on this machine, and the first recorded run's failure left time
+for one more. Continuous integration's ``make signoff`` holds the figures to
+this record.
+
 Release 1.1, r12-a
 ------------------
 
