@@ -270,14 +270,18 @@ R1.2-3 are stated in the interface specification.
    * - run
      - commit or layout
      - result
-   * - recorded run, ``make signoff`` with ``SIGNOFF_ARGS="--record -j 8"``
-       in a clean clone, inside ``.ci/run``
-     - RECORD_COMMIT
-     - RECORD_RESULT
-   * - run under the release bars, ``signoff run
-       signoff/frangipani_drx.toml -j 8 --release``
-     - RELEASE_COMMIT
-     - RELEASE_RESULT
+   * - first recorded run, ``signoff run signoff/frangipani_drx.toml
+       --record -j 8``
+     - ``make metal-eco`` of f65ce8a, with one search buffer for twelve loads
+     - SIGNOFF FAIL on the fanout of ``spare_1220/X`` (12, at most 8), 30
+       checks passed
+   * - recorded run, ``signoff run signoff/frangipani_drx.toml --record -j
+       12``
+     - 551ec52 (r13-a, ``make metal-eco`` of 70e65df)
+     - SIGNOFF PASS, 31 checks passed in 59 minutes, the figures of ``runs/signoff.csv`` written
+   * - run under the release bars
+     - 
+     - not made on r13-a
    * - density variant, ``signoff run signoff/frangipani_drx_density.toml
        --only drc -j 2``
      - r13-a

@@ -23,13 +23,20 @@ One spare buffer drove all twelve multiplexers within 1 mm. The patch now
 splits them over two buffers, and fill also keeps away from the clock nets
 that launch the slowest paths (run record *Metal fill and timing*). The
 whole recorded run of the final r13-a, ``signoff run
-signoff/frangipani_drx.toml --record -j 12``, RECORD2_SUMMARY
+signoff/frangipani_drx.toml --record -j 12``, took 59 minutes and ended in SIGNOFF PASS with 31 checks passed:
 
 .. code-block:: text
 
-RECORD2_LINES
+   PASS  electrical   19 of 19 items passed, 269 s
+   PASS  mutants      2 of 2 items passed, 710 s
+   PASS  frozen       8 of 8 items passed, 810 s
+   PASS  drc          3 of 3 items passed, 1563 s
+   PASS  rtl          7 of 7 items passed, 3535 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS frangipani_drx: 31 passed; not applicable: levels, faults, record
 
-RECORD2_FIGURES
+Figures: setup +0.10180 ns (func, slow corner), hold +0.021652 ns (fast corner), power 37.865 mW, cell area 2,197,661 um2, wire length 8,733,457 um, turnaround 48871 cycles, cells added 0, removed 0, moved 0, resized 0, nets rerouted 62. Lines 99.4%, branches 99.0%, mutants 96.7% of the general draw and 90.0% of the control draw.
 
 The run under the release bars was not made on r13-a: each whole run takes
 over an hour on this machine, and the first recorded run's failure left time
