@@ -65,42 +65,42 @@ resized, and the former logic stays in place and connected.
      - sg13g2_mux2_1
      - u_sync.search_early, search_mid, search_late
      - u_sync._1402_, _1400_, _1389_
-     - eco_u_sync_search_*
+     - ``eco_u_sync_search_*``
    * - spare_1341, spare_1261, spare_1325, spare_1197
      - sg13g2_mux2_1
      - u_sync.slot_valid[0] to [3]
      - u_sync._1882_, _1888_, _1918_, _1899_
-     - eco_u_sync_slot_valid_*
+     - ``eco_u_sync_slot_valid_*``
    * - spare_1277
      - sg13g2_mux2_1
      - u_sync.miss
      - u_sync._2029_
-     - eco_u_sync_miss_DFF_PP0_
+     - ``eco_u_sync_miss_DFF_PP0_``
    * - spare_1221
      - sg13g2_mux2_1
      - u_sync.found_wait
      - u_sync._1860_
-     - eco_u_sync_found_wait_DFFE_PP0P_
+     - ``eco_u_sync_found_wait_DFFE_PP0P_``
    * - spare_1269
      - sg13g2_mux2_1
      - u_sync.fill_wait
      - u_sync._2030_
-     - eco_u_sync_fill_wait_DFFE_PP0P_
+     - ``eco_u_sync_fill_wait_DFFE_PP0P_``
    * - spare_61
      - sg13g2_mux2_1
      - u_sync.above_centre
      - u_sync._1821_
-     - eco_u_sync_above_centre_DFFE_PP0P_
+     - ``eco_u_sync_above_centre_DFFE_PP0P_``
    * - spare_1333
      - sg13g2_mux2_1
      - u_sync.u_scale.busy
      - u_sync.u_scale._286_
-     - eco_u_sync_u_scale_busy_DFFE_PP0P_
+     - ``eco_u_sync_u_scale_busy_DFFE_PP0P_``
    * - spare_197
      - sg13g2_mux2_1
      - u_sync.found
      - net21081
-     - eco_u_sync_found_DFF_PP0_
+     - ``eco_u_sync_found_DFF_PP0_``
 
 The registers keep their places on their scan chains; only their functional
 ``D`` input changed, so scan reaches the new multiplexers through the
