@@ -350,3 +350,19 @@ at the ports and registers that differs from the specification.
      - minor
      - Both stated in the interface specification. No RTL change.
      - none beyond the existing register checks of every bench run
+   * - R1.2-4
+     - A disarm during a pair's fit or scale drops the pair but not the
+       130-sample guard that it started, and the guard does not count
+       while the clock is stopped. Correlation peaks in up to the first 130
+       samples after the next arm are neither paired nor held.
+     - minor
+     - No RTL change. Only a sweep that began at least 125 samples before
+       the arm can peak inside the guard, and the core ignores samples
+       while disarmed, so no preamble that arrives while armed is lost. The
+       outcome is stated in the interface specification.
+     - ``make unit-sync``: after a disarm 25 cycles into the scale (124
+       samples of guard left), a preamble whose peak comes 118 samples
+       after the arm is not paired and its postamble ends as a miss, and
+       one whose peak comes 128 samples after it is paired. The case
+       checks that both pair when a disarm clears the guard, so the first
+       is held off by the guard and not by the threshold.

@@ -564,6 +564,12 @@ Requests that meet
    * - ``ARM`` cleared while the core searches for a packet
      - capture stops, and a preamble already found is discarded. It is
        neither paired nor counted in ``MISSES`` after ``ARM`` is set again
+   * - ``ARM`` cleared less than 50 core cycles after a postamble's decision
+       sample, so that the pair is dropped, and set again
+     - the dropped pair's echo guard runs on for up to 130 samples after
+       capture restarts, and a correlation peak in that span is neither
+       paired nor held. A preamble that arrives after capture restarts is
+       found, because its peak comes at least 255 samples after the restart
    * - ``ARM`` cleared in the core cycle in which the postamble is paired
      - the packet is processed and counted, and the core is idle after its
        last soft symbol if ``ARM`` is still clear
@@ -585,6 +591,15 @@ of fabric cycle w + 1. A postamble is paired 50 core cycles after the cycle
 in which ``smp_valid_i`` carries its decision sample, the sample that
 follows the postamble's peak sample. An ``ARM`` clear that the core first
 sees in that cycle or later no longer stops the packet.
+
+A postamble's pair starts an echo guard of 130 samples, which a dropped pair
+starts as well. The guard does not count while the core is disarmed, so after
+a drop up to 130 samples of it are left when capture starts again. A peak
+inside them ends a sweep of 256 samples that began at least 125 samples
+before the restart, while samples were ignored, so it can come only from a
+preamble that the core was not armed for. Such a preamble
+is not found, and its postamble is then held as a preamble and counted in
+``MISSES`` when its window ends.
 
 BIST access
 -----------

@@ -224,6 +224,13 @@ capture may restart within a few samples. The length is the 128-sample delay
 spread that the packet's zero guard allows, plus one sample for a compression
 of 2^-7 over that span and one for the fit.
 
+A disarm does not clear the guard, and it does not count while the clock is
+stopped. A pair dropped in the fit or the scale therefore leaves the rest of
+its guard to the next capture. Only a sweep that began before the arm can
+peak inside that rest, so no preamble that arrives while armed is lost
+(``make unit-sync`` shows a peak 118 samples after the arm held off and one
+128 samples after it paired, with 124 samples of guard left).
+
 Outputs
 -------
 

@@ -10,7 +10,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
-from drx.numerology import BLOCK, BLOCKS, BUFFER_SAMPLES, GUARD, INPUT_PER_SYMBOL, POST_WINDOW, SWEEP, sweep  # noqa: E402
+from drx.numerology import (BLOCK, BLOCKS, BUFFER_SAMPLES, GUARD, INPUT_PER_SYMBOL, PEAK_DISTANCE,  # noqa: E402
+                            POST_WINDOW, SWEEP, sweep)
 from drx.sync import THRESHOLD_RESET, Sync  # noqa: E402
 
 FULL_SCALE = 32768
@@ -28,6 +29,12 @@ OPEN_AFTER_FALL = 3
 
 # closest spacing of samples that the unit accepts, in its clocked edges
 MIN_SPACING = 4
+
+# a disarm 25 cycles after the pair's decision leaves 124 samples of its
+# guard; preamble peaks after the arm in samples, with the outcome, and the
+# stop in cycles (300 samples)
+GUARD_CASES = ((118, False), (128, True))
+REARM_IDLE = 1201
 
 
 def packet(rng, amplitude, postamble=True):
@@ -64,6 +71,7 @@ class Stream:
         self.truth = []
         self.disarms = []
         self.triggers = []
+        self.rearms = []
 
     def length(self):
         return sum(len(part) for part in self.signal)
@@ -87,6 +95,23 @@ class Stream:
     def quiet(self, count, armed=True):
         self.signal.append(np.zeros(count, dtype=complex))
         self.arm.append(np.full(count, armed))
+
+    def rearmed_packet(self, offset, delay, idle, dbfs, scale, paired):
+        """A packet whose preamble peak lands offset samples after the arm that
+        follows a disarm of the last packet (delay and idle as for disarm).
+
+        Its postamble is a lone candidate unless paired."""
+        last = self.truth[-1]
+        decision = int(np.floor(last["peaks"][-1])) + 2
+        arm = SAMPLE_GAP * (decision + 1) + delay + OPEN_AFTER_FALL + idle + 1
+        first = -(-arm // SAMPLE_GAP) - 1
+        start = int(round(first + offset - (SWEEP - 1) * scale))
+        if start < self.length():
+            raise ValueError("peak %d samples after the arm starts before the last packet ends" % offset)
+        self.quiet(start - self.length())
+        self.packet(dbfs, scale)
+        self.truth[-1]["paired"] = paired
+        self.rearms.append((first, offset, paired))
 
     def packet(self, dbfs, scale, echo_delay=0, echo_gain=0.0, postamble=True, arm_at=None, disarm=None):
         """Add one packet; arm_at keeps search low for that many of its first samples.
@@ -185,12 +210,29 @@ def build(rng):
     stream.packet(-20, 1 - 0.5 / 128)
     stream.quiet(600)
 
+    # ARM cleared in the scale, so that the dropped pair's guard still counts
+    # when ARM is set again; the next preamble has most of its sweep in the
+    # stop and its peak inside the guard, then just after it
+    for offset, paired in GUARD_CASES:
+        stream.packet(-20, 1 + 0.3 / 128, disarm=("found", 25, REARM_IDLE))
+        stream.rearmed_packet(offset, 25, REARM_IDLE, -20, 1 - 0.2 / 128, paired)
+        stream.quiet(6200)
+
     # search stays low for 300 samples after a found, but only 4 after the seventh
     hold = {6: 4}
     return stream, hold
 
 
-def run(stream, hold, threshold, start_index):
+class GuardClearedSync(Sync):
+    """The sync with its pairing guard dropped on a disarm too, to show that
+    the guard cases turn on the guard and not on the threshold."""
+
+    def search_fell(self):
+        super().search_fell()
+        self.guard = 0
+
+
+def run(stream, hold, threshold, start_index, unit=Sync):
     """Drive the model on the unit's clocked edges, as the testbench drives the RTL.
 
     A row is (kind, gap, a, b, c, d): kind 0 is a sample (re, im, index,
@@ -198,7 +240,7 @@ def run(stream, hold, threshold, start_index):
     does.
     """
     re, im, armed = stream.samples()
-    sync = Sync(threshold)
+    sync = unit(threshold)
 
     def arrival(number):
         return SAMPLE_GAP * (number + 1)
@@ -326,6 +368,7 @@ def main():
 
     rng = np.random.default_rng(args.seed)
     stream, hold = build(rng)
+    noise = rng.bit_generator.state
     rows, events = run(stream, hold, args.threshold, args.start_index)
 
     # stim.txt has a line per row as run() gives it,
@@ -350,7 +393,19 @@ def main():
                      event["dist"], event["scale"]))
         else:
             print("model: miss at sample %d  pre_index %d" % (event["number"], event["pre_index"]))
+    for first, offset, paired in stream.rearms:
+        print("model: armed again at sample %d, preamble peak %d samples later, %s"
+              % (first, offset, "paired" if paired else "held off by the guard"))
     problems = check_scenario(stream, events)
+
+    # the same stream with the guard dropped on a disarm pairs every guard case
+    rng.bit_generator.state = noise
+    _, cleared = run(stream, hold, args.threshold, args.start_index, GuardClearedSync)
+    for first, offset, paired in stream.rearms:
+        after = [event["number"] - first - offset for event in cleared if event["kind"] == "found"]
+        if not any(abs(distance - PEAK_DISTANCE) < 100 for distance in after):
+            problems.append("the preamble %d samples after the arm at sample %d is not paired with the guard dropped"
+                            % (offset, first))
     for problem in problems:
         print("FAIL unit-sync model: " + problem)
     return 1 if problems else 0
