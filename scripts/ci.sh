@@ -28,7 +28,7 @@ step() {
 # flops join the tree's leaves only once it is built
 tree_def=build/flow/results/ihp-sg13g2/frangipani_drx/base/4_cts.def
 
-step units make unit-sync unit-resamp unit-fft unit-chain unit-seq unit-fabric
+step units make unit-sync unit-resamp unit-fft unit-chain unit-seq unit-fabric model-echoes
 step bench-faults make bench-faults
 step signoff make signoff
 step equiv make equiv

@@ -83,6 +83,121 @@ def estimate(fd1, previous, first):
     return channel, slope, exponent
 
 
+# release 2.0: a delay-centred estimator for blocks whose echo lies late in the guard
+
+PILOT_COUNT = N // 4
+WIDE_FIRST_TAP = -3
+WIDE_COEF_FRACTION = 14
+WIDE_TURNED_BITS = 17
+WIDE_FRACTION = 2
+WIDE_BITS = 20
+ROTATION_FRACTION = 15
+NULL_CARRIERS = tuple(range(2, N, 16))
+
+# least-squares pilot weights over +-0.40 cycle a pilot, phases 1 and 2;
+# phase 3 is phase 1 reversed
+WIDE_PHASE_ONE = (-394, 1001, -2484, 14499, 4899, -1851, 884, -387)
+WIDE_PHASE_TWO = (-548, 1314, -2968, 10244, 10244, -2968, 1314, -548)
+WIDE_WEIGHTS = (None, WIDE_PHASE_ONE, WIDE_PHASE_TWO, tuple(reversed(WIDE_PHASE_ONE)))
+
+
+def rotation_table():
+    """(cos, sin) of 2 pi m / 32, m = 0 to 31, in units of 2^-15."""
+    scale = 1 << ROTATION_FRACTION
+    return tuple((round(scale * math.cos(2 * math.pi * m / 32)),
+                  round(scale * math.sin(2 * math.pi * m / 32))) for m in range(32))
+
+
+ROTATION = rotation_table()
+
+
+def narrowed_pilots(fd1):
+    pilots = []
+    for i in range(PILOT_COUNT):
+        y = fd1[4 * i]
+        p = PILOTS[i]
+        pilots.append((narrow(y[0] * p[0] + y[1] * p[1], 1, 16),
+                       narrow(y[1] * p[0] - y[0] * p[1], 1, 16)))
+    return pilots
+
+
+def turned_pilot(value, i):
+    """Pilot i times exp(+j 2 pi 3 i / 8), 17 bits a part."""
+    eighth = (3 * i) % 8
+    re, im = value
+    for _ in range(eighth // 2):
+        re, im = -im, re
+    if eighth % 2:
+        half = ROTATION[4][0]
+        re, im = (narrow((re - im) * half, ROTATION_FRACTION, WIDE_TURNED_BITS),
+                  narrow((re + im) * half, ROTATION_FRACTION, WIDE_TURNED_BITS))
+    return re, im
+
+
+def rotate_back(value, k):
+    """value times exp(-j 2 pi 3 k / 32), from 2 fraction bits to 16 bits a part."""
+    cos, sin = ROTATION[(3 * k) % 32]
+    re, im = value
+    shift = ROTATION_FRACTION + WIDE_FRACTION
+    return narrow(re * cos + im * sin, shift, 16), narrow(im * cos - re * sin, shift, 16)
+
+
+def block_measures(fd1, pilots):
+    """Pilot power A, lag-one product R = sum Hp(i+1) conj(Hp(i)) and null energy Z."""
+    power = sum(h[0] * h[0] + h[1] * h[1] for h in pilots)
+    lag_re = 0
+    lag_im = 0
+    for i in range(PILOT_COUNT):
+        low = pilots[i]
+        high = pilots[(i + 1) % PILOT_COUNT]
+        lag_re += high[0] * low[0] + high[1] * low[1]
+        lag_im += high[1] * low[0] - high[0] * low[1]
+    nulls = sum(fd1[k][0] ** 2 + fd1[k][1] ** 2 for k in NULL_CARRIERS)
+    return power, lag_re, lag_im, nulls
+
+
+def choose_wide(power, lag_re, lag_im, nulls):
+    """10 Re(R) < 9 A, 10 Im(R) > -A and 8 Z < A: the channel turns fast from pilot
+    to pilot, its energy lies late in the guard, and the block is not buried in noise."""
+    return 10 * lag_re < 9 * power and 10 * lag_im > -power and 8 * nulls < power
+
+
+def wide_channel(pilots):
+    turned = [turned_pilot(pilots[i], i) for i in range(PILOT_COUNT)]
+    channel = []
+    for k in range(N):
+        i = k // 4
+        r = k % 4
+        if r == 0:
+            channel.append(pilots[i])
+            continue
+        acc = [0, 0]
+        for t, weight in enumerate(WIDE_WEIGHTS[r]):
+            value = turned[(i + WIDE_FIRST_TAP + t) % PILOT_COUNT]
+            acc[0] += weight * value[0]
+            acc[1] += weight * value[1]
+        shift = WIDE_COEF_FRACTION - WIDE_FRACTION
+        wide = (narrow(acc[0], shift, WIDE_BITS), narrow(acc[1], shift, WIDE_BITS))
+        channel.append(rotate_back(wide, k))
+    return channel
+
+
+def estimate_switched(fd1, previous, first):
+    """Release 2.0's estimate: the wide channel where choose_wide() holds, else estimate()'s."""
+    pilots = narrowed_pilots(fd1)
+    measures = block_measures(fd1, pilots)
+    if not choose_wide(*measures):
+        return estimate(fd1, previous, first)
+    channel = wide_channel(pilots)
+    if first:
+        slope = [(0, 0)] * N
+    else:
+        slope = [tuple(sat(channel[k][part] - previous[k][part], 16) for part in (0, 1))
+                 for k in range(N)]
+    exponent = min(15, max(0, (measures[0] >> 7).bit_length() - 12))
+    return channel, slope, exponent
+
+
 def head_decisions(fd1, channel):
     return [decide(k, times_conjugate(fd1[k], channel[k])) for k in range(N)]
 
@@ -122,10 +237,11 @@ def scale(soft, exponent):
 class Chain:
     """Pilot estimator, ICI_STAGES canceller stages and output stage, one block per call."""
 
-    def __init__(self, stages):
+    def __init__(self, stages, estimator=estimate):
         if not 1 <= stages <= 4:
             raise ValueError("stages must be 1 to 4")
         self.stages = stages
+        self.estimator = estimator
         self.previous = [(0, 0)] * N
         self.channel = None
         self.slope = None
@@ -142,7 +258,7 @@ class Chain:
         if len(fd1) != N:
             raise ValueError("a block has 512 subcarriers")
         y = [(int(re), int(im)) for re, im in fd1]
-        h, g, exponent = estimate(y, self.previous, first)
+        h, g, exponent = self.estimator(y, self.previous, first)
         self.channel = h
         self.slope = g
         self.exponent = exponent

@@ -2,7 +2,7 @@
 
 import math
 
-from drx.fixed import narrow, rhe_shift, to_unsigned
+from drx.fixed import narrow, rhe_shift, sat, to_unsigned
 from drx.numerology import CANDIDATES, N, PEAK_DISTANCE_16
 
 PHASE_BITS = 32
@@ -98,6 +98,52 @@ def candidate_energies(fd0, dist, carrier):
 def search(fd0, dist, carrier):
     energies = candidate_energies(fd0, dist, carrier)
     return energies.index(min(energies))
+
+
+def tail_index(step):
+    """Table index of sample 512, the same for every tail output of a pass."""
+    return phase_index(N, step)
+
+
+def turn_tail(sample, index):
+    """Tail output times exp(-j 2 pi index / 2048), rounded by 2^15 and kept at 17 bits."""
+    re, im = multiply(sample, index)
+    return rhe_shift(re, 15), rhe_shift(im, 15)
+
+
+def fold_turned(head, tail, step):
+    """Release 2.0's fold: outputs 512 on, turned by the phase of sample 512, onto outputs 0 on."""
+    index = tail_index(step)
+    folded = list(head)
+    for m, sample in enumerate(tail):
+        turned = turn_tail(sample, index)
+        folded[m] = tuple(sat(head[m][part] + turned[part], 16) for part in (0, 1))
+    return folded
+
+
+def correct_fold(fd0, tail, first_step, step):
+    """Take back the tail turned by first_step and add it turned by step.
+
+    This equals fold_turned() with step wherever the first fold did not saturate.
+    """
+    first = tail_index(first_step)
+    index = tail_index(step)
+    corrected = list(fd0)
+    for m, sample in enumerate(tail):
+        old = turn_tail(sample, first)
+        new = turn_tail(sample, index)
+        corrected[m] = tuple(sat(fd0[m][part] - old[part] + new[part], 16) for part in (0, 1))
+    return corrected
+
+
+def search_folded(outputs, dist, carrier):
+    """Release 2.0's search: fold with the coarse step's turn, search, then correct
+    the fold to the winner's turn. Returns the winner and FD0 as the transform reads it."""
+    head = outputs[:N]
+    tail = outputs[N:]
+    coarse = coarse_step(dist, carrier)
+    cand = search(fold_turned(head, tail, coarse), dist, carrier)
+    return cand, correct_fold(fold_turned(head, tail, coarse), tail, coarse, candidate_step(coarse, cand))
 
 
 def bit_reverse(value, bits):

@@ -11,12 +11,14 @@ from . import sync as sync_model
 
 @dataclass
 class Config:
-    """Register values that the sequencer shadows at packet start."""
+    """Register values that the sequencer shadows at packet start, and the release
+    whose fold and pilot estimator the model follows ("1.2" or "2.0")."""
 
     threshold: int = 64
     carrier: int = 0
     rate: int = 0
     stages: int = 3
+    release: str = "1.2"
 
 
 @dataclass
@@ -121,11 +123,18 @@ class Receiver:
             decided_stream=self.stream_index,
             write_pointer=self.write_pointer,
         )
-        chain = chain_model.Chain(self.config.stages)
+        wide = self.config.release == "2.0"
+        estimator = chain_model.estimate_switched if wide else chain_model.estimate
+        chain = chain_model.Chain(self.config.stages, estimator)
         for block in range(BLOCKS):
-            fd0 = resamp_model.resample_block(self.buffer, event["pre_pos"], event["scale"],
-                                              self.config.rate, block)
-            cand = fft_model.search(fd0, event["dist"], self.config.carrier)
+            if wide:
+                outputs = resamp_model.resample_outputs(self.buffer, event["pre_pos"], event["scale"],
+                                                        self.config.rate, block)
+                cand, fd0 = fft_model.search_folded(outputs, event["dist"], self.config.carrier)
+            else:
+                fd0 = resamp_model.resample_block(self.buffer, event["pre_pos"], event["scale"],
+                                                  self.config.rate, block)
+                cand = fft_model.search(fd0, event["dist"], self.config.carrier)
             fd1 = fft_model.transform(fd0, event["dist"], self.config.carrier, cand)
             symbols, saturations = chain.process_block(fd1, block == 0, block == BLOCKS - 1)
             result.candidates.append(cand)

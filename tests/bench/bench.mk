@@ -198,3 +198,14 @@ bench-stages:
 
 cases:
 	python3 model/gen_cases.py --out tests/cases
+
+# release 2.0's echo acceptance on the model, with release 1.2 seen to fail it
+.PHONY: model-echoes
+model-echoes:
+	@mkdir -p build/model
+	cd model && python3 echo_table.py --release 2.0 --workers 4
+	@cd model && if python3 echo_table.py --release 1.2 --workers 4 > ../build/model/echoes_1.2.log; then \
+		echo "FAIL model-echoes: release 1.2 meets the echo acceptance"; exit 1; \
+	else \
+		grep "^FAIL" ../build/model/echoes_1.2.log; echo "PASS model-echoes: release 1.2 fails the echo acceptance, as it must"; \
+	fi
