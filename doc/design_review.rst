@@ -186,9 +186,11 @@ Found during verification
        model. The channel turns by more than half a cycle between
        neighbouring pilots, which linear interpolation does not follow.
      - moderate
-     - None yet. Open.
+     - Open in release 1.2. Release 2.0 plans a switched estimator and a
+       two-pass tail fold (specification, section "Release 2.0: echoes late
+       in the guard"), and rows R2.0-1 to R2.0-5 review that plan.
      - bench ``doppler`` (the RTL matches the model; the error rate is the
-       model's)
+       model's); ``make model-echoes`` on release 2.0's model
    * - DR-19
      - At a = -2^-7 the peak distance is 5,805.35 samples, and two integer
        peaks can lie 5,806 apart, past the window's end of 5,805.
@@ -366,3 +368,71 @@ at the ports and registers that differs from the specification.
        one whose peak comes 128 samples after it is paired. The case
        checks that both pair when a disarm clears the guard, so the first
        is held off by the guard and not by the threshold.
+
+Release 2.0 plan
+----------------
+
+The plan of release 2.0 (specification, section "Release 2.0: echoes late in
+the guard") was read against the stream timing, the banks' owners and the
+sequencer before any RTL, with the model of both releases at hand. Rows
+without an RTL test yet name the check that the RTL must add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R2.0-1
+     - The resampler folds the tail before the rotator, so the folded part
+       of an echo keeps 512 phi cycles of rotation (0.61 cycle on the
+       doppler case's echo packet). No pilot estimator then meets the
+       acceptance: a channel fitted to all 480 known subcarriers still gives
+       89 errors at an echo of 120 samples.
+     - serious
+     - The two-pass fold: the tail is turned by the coarse step's phase of
+       sample 512 before the search and corrected to the winner's after it.
+     - ``make model-echoes`` (release 2.0 passes, release 1.2 fails); the
+       RTL must add unit cases of the fold passes in ``make unit-fft``
+   * - R2.0-2
+     - Folding after the search, on outputs 0 to 511 alone, changes the
+       winning candidate in 78 of 553 blocks and misses the acceptance (25
+       errors at an echo of 80, 31 at 120).
+     - serious
+     - Rejected for the two-pass fold, whose winner equals that of a fold
+       with each candidate's own turn in every block.
+     - ``make model-echoes``
+   * - R2.0-3
+     - The fold must keep the tail until after the search, but FD0 is full,
+       FD1 belongs to the previous block's chain until ``fd1_free``, and the
+       channel banks hold the previous block's channel.
+     - serious
+     - The tail goes to the packet buffer, over the first 102 samples of the
+       preamble sweep, which no block reads. The resampler becomes a
+       writer of the packet buffer while capture is stopped, and it must
+       not write in a cycle in which it reads a row.
+     - the RTL must add an assertion that no packet buffer bank is read and
+       written in one cycle
+   * - R2.0-4
+     - The estimator shares the chain head's multipliers and FD1 port B. A
+       stream still in the head's output pipeline, or a transform that
+       starts before ``fd1_free``, would meet the estimate on them.
+     - moderate
+     - The estimate of block b + 1 starts only after ``done`` of block b,
+       and the transform only after ``fd1_free``, as in release 1.2. The
+       estimate keeps product registers of its own.
+     - the memory modules' assertion (one requester a bank port), and the
+       bench's ``stalls`` run with ``soft_ready_i`` low at the block's end
+   * - R2.0-5
+     - The acceptance is met without margin (24 errors at echoes 100 and
+       60), other seeds of the same channel give up to 31, and the switch's
+       thresholds were chosen on the same packets that judge them.
+     - moderate
+     - None in the plan. The bench judges the acceptance on the seed that
+       the specification names, and the margin is listed as a weakness of
+       release 2.0.
+     - ``make model-echoes``
+

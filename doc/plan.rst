@@ -438,3 +438,189 @@ pilot estimation of block b + 1 starts only after ``done`` of block b.
 Capture stops when the sync reports ``found`` and restarts when the last soft
 symbol of the packet has been taken, so the single-port packet buffer never
 reads and writes at once.
+
+Release 2.0: echoes late in the guard
+-------------------------------------
+
+Release 2.0 follows echoes up to the 128-sample zero guard, which release
+1.2 does not (design review finding DR-18). The model of release 1.2 has
+two causes for it, and release 2.0 removes both. The model of release 2.0
+is ``Config(release="2.0")`` in ``model/drx/receiver.py``, beside release
+1.2's, and the bench cases follow release 1.2 until the RTL of release 2.0
+lands.
+
+* The pilot estimator interpolates linearly between pilots four
+  subcarriers apart. An echo d transform samples late (0.8 d input samples)
+  turns the channel by 4d / 512 cycle from one pilot to the next, more than
+  half a cycle from d = 64 on.
+* The resampler folds outputs 512 to 613 onto outputs 0 to 101 before the
+  rotator, which then turns output 512 + m with the phase of sample m. The
+  folded part of every echo keeps 512 phi cycles of the rotation (phi the
+  rotator's step), 0.61 cycle for the doppler case's echo packet (a =
+  2^-8, carrier 10,500 Hz). With the fold mended, release 1.2's estimator
+  still gives 138 errors on that packet, and with the estimator mended but
+  not the fold, 113.
+
+Pilot estimate
+~~~~~~~~~~~~~~
+
+The estimator first measures, over the 128 pilot values Hp_i of release
+1.2 and the 32 nulls:
+
+    A = sum |Hp_i|^2,  R = sum Hp_(i+1) conj(Hp_i) (i + 1 taken mod 128),
+    Z = sum over the nulls of |Y[k]|^2
+
+all exact (A 39 bits, each part of R 40 bits signed, Z 37 bits). The block
+takes the wide channel if 10 Re(R) < 9 A, 10 Im(R) > -A and 8 Z < A, and
+release 1.2's linear channel otherwise. The first condition says that the
+channel turns noticeably from pilot to pilot, the second that its energy
+lies late in the guard (the pilots see delays above 64 transform samples as
+negative ones, so the sign of Im(R) tells a late echo from an early one),
+and the third that the block is not buried in noise. The slope and the
+block exponent are release 1.2's.
+
+The wide channel centres the delay spread at d_c = 48 transform samples.
+Pilot i is turned by exp(+j 2 pi 3i / 8): quarter turns exactly, and for odd
+i the eighth turn as ((a - b), (a + b)) x 23,170 rounded by 2^15 to 17 bits
+a part. Subcarrier k = 4i + r with r = 1, 2 or 3 is
+
+    W[k] = narrow20(sum over t = 0 to 7 of w_r[t] T_(i - 3 + t), 12)
+
+with T the turned pilots (index mod 128) and w_r the 16-bit weights below
+(14 fraction bits), rounded by 2^12 to 20 bits a part with 2 fraction bits.
+H[k] is then W[k] exp(-j 2 pi 3k / 32), with (cos, sin) of 2 pi m / 32 in
+16-bit words of 15 fraction bits, rounded by 2^17 and saturated to 16 bits.
+Pilots keep H[4i] = Hp_i. Every narrowing rounds half to even. The weights
+are the least-squares interpolators for a flat delay spread of +-0.40 cycle
+a pilot about d_c, that is delays of -3 to 99 transform samples, with a
+loading of 10^-3:
+
+.. list-table:: Weights w_r[t], t = 0 to 7
+   :header-rows: 1
+
+   * - r
+     - weights
+   * - 1
+     - -394, 1001, -2484, 14499, 4899, -1851, 884, -387
+   * - 2
+     - -548, 1314, -2968, 10244, 10244, -2968, 1314, -548
+   * - 3
+     - phase 1 reversed
+
+Phase 3 mirrors phase 1 and phase 2 is symmetric, so the two pilots of a
+mirrored pair are added and subtracted first and a group of four subcarriers
+takes 24 real products, plus 12 for the turns back and 8 for the odd
+pilots' turns.
+
+Tail fold
+~~~~~~~~~
+
+The resampler writes outputs 0 to 511 into FD0 and the tail t[m] (output 512
++ m, m = 0 to 101) into the packet buffer, at the first 102 samples of the
+preamble sweep (buffer index pre_index - 255 on, mod 6,144), which no block
+reads. The transform engine then folds it twice with its rotator's table.
+With n(step) = ((step + 2^11) >> 12) mod 2,048 the rotator's index of sample
+512, and u(n) = rhe(t[m] exp(-j 2 pi n / 2,048), 15) at 17 bits a part,
+unsaturated:
+
+1. Before the search, FD0[m] = sat16(x[m] + u(n_c)) with n_c the index of
+   the coarse step, the same for the whole packet.
+2. The search runs as in release 1.2.
+3. After it, FD0[m] = sat16(FD0[m] - u(n_c) + u(n_w)) with n_w = (n_c +
+   (2 cand - 7) 128) mod 2,048, the winner's index.
+
+The result equals a fold with the winner's turn wherever step 1 does not
+saturate, which happened on 3 halves of the -6 dBFS packet, with the same
+result. Searching on outputs 0 to 511 alone, without the tail, was
+rejected: it chose another candidate in 78 of 553 blocks of the cases and
+the delay sweep, because the block without its tail leaves echo energy on
+the nulls that differs between candidates. The two-pass fold chose the
+winner of a fold with each candidate's own turn in every block.
+
+Memory accesses and cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator's measure pass reads the 128 pilots and 32 nulls on FD1 ports
+A and B (port B is free of the transform engine until ``fd1_free``) and
+forms A, R and Z with the chain head's four multipliers and the squarer,
+which the stream uses only later, in about 210 cycles. A linear block then
+takes release 1.2's pass of 523 cycles. A wide block reads the eight pilots
+of each group again, two a cycle, and takes 11 cycles a group on the four
+multipliers, about 1,430 cycles with the channel bank requests of release
+1.2 (one read and one write a subcarrier). The estimate of a wide block
+grows by about 1,120 cycles, within the 1,557 cycles by which the estimate
+can grow before the transform of the next block waits for FD1 (measured on
+the top bench with ``soft_ready_i`` high). The two fold passes add about
+100 cycles each to the transform engine's share of a block.
+
+.. list-table:: Turnaround of release 2.0, estimated
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - release 1.2, sustained-packet run
+     - 48,871
+   * - two fold passes in each of seven blocks
+     - about 1,400
+   * - wide estimate of the last block
+     - about 1,120
+   * - release 2.0
+     - about 51,400, against 60,000
+
+Estimated cells
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - um2, synthesized
+   * - measures A, R and Z, switch, accumulators, multiplier input
+       selection, weight and turn tables, control (``drx_pilot``)
+     - about 3,500
+     - about 40,000
+   * - tail path to the packet buffer, tail stream and fold passes
+       (``drx_resamp``, ``drx_pbuf``, ``drx_fft``), sequencer steps
+     - about 1,000
+     - about 12,000
+   * - release 2.0's increase
+     - about 4,500
+     - about 52,000
+
+The multipliers are shared with the chain head. A multiplier of its own
+costs 10,800 um2 (16 x 16 bits, synthesized alone), so an estimator with
+its own would not fit. Release 1.2's layout places 2,197,661 um2 of cells
+in the frozen core, a utilization of 70.6%, with a synthesized area of
+1,793,126 um2 (placed 1.226 times that). The floorplan check allows 72%,
+which leaves about 58,000 um2 synthesized, and the RTL after release 1.2's
+layout already adds 5,354 um2. The increase therefore fits with almost
+nothing to spare, and the RTL must be held to its estimate.
+
+Alternatives
+~~~~~~~~~~~~
+
+A delay-domain estimator (a 128-point inverse transform of the pilots, a
+window on the delay taps and a transform back to 512 subcarriers) gave the
+same errors within a few, at about twice the products and with a 512-word
+working store. Complex weights with the turns folded in need 6,144 products
+a block against 4,736. Eight taps served as well as 10 to 16, and six taps
+missed the acceptance. Centres of 52 and 56 put the band's edge on the main
+path. A wide channel on every block lost 5 to 20 errors on early echoes at
++-2^-8 and 61 on the packet 6 dB below its noise, which the switch avoids:
+no packet of the cases but the echo packet takes the wide channel.
+
+Acceptance
+~~~~~~~~~~
+
+With ``ICI_STAGES`` = 1, the doppler case's echo packet at a = 2^-8
+(echo 100 input samples, gain 0.5 falling to 0.45) and the same packet with
+its echo at 60, 80 and 120 samples each have at most 24 symbol errors of
+2,464 (1%). No other packet of the cases gains more than 24 errors against
+release 1.2's model. ``make model-echoes`` holds the model to both and sees
+release 1.2 fail them. The model meets them with 24, 24, 21 and 22 errors,
+so at 100 and 60 samples without margin, and other seeds of the same
+channel give up to 31. The limit sits at what the one-stage canceller
+leaves, not at the estimator: the echo at 60 samples takes the linear
+channel, and the wide one gives 23 there. The table of errors against echo
+delay is in the verification document.

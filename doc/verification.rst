@@ -510,6 +510,165 @@ has 20 dB of signal to noise, and the packet 6 dB below its noise is found
 but not decoded (69% errors). Both are there for bit-exact comparison at
 their corners, not for the error rate.
 
+Release 2.0's model (``Config(release="2.0")``, specification section
+"Release 2.0: echoes late in the guard") is held by ``make model-echoes``,
+which runs the doppler case's echo packet with its echo moved from 0 to 128
+input samples at three compressions, and every packet of the cases alone,
+in both releases' models. It fails if the packet at a = 2^-8 with its echo
+at 100, 60, 80 or 120 samples has more than 24 errors in release 2.0, or if
+a case packet gains more than 24 errors against release 1.2, and it runs
+release 1.2 once to see it fail. The table below is its output on commit
+11ce8ea. Run alone, the case packets give release 1.2's errors in release
+2.0 except for workload (24 and 26 become 18 and 24), levels (186 becomes
+199 on the -66 dBFS packet), doppler (17, 27, 191, 135 and 26 become 10,
+21, 24, 87 and 25) and the packet 6 dB below its noise (1,694 becomes
+1,688). Apart from the echo packet, they come from the fold, because no
+other packet takes the wide channel.
+
+.. list-table:: Symbol errors of the model against echo delay (of 2,464, packet seed 53, ``make model-echoes``)
+   :header-rows: 1
+
+   * - echo (input samples)
+     - a = 0, 1.2
+     - a = 0, 2.0
+     - a = +2^-8, 1.2
+     - a = +2^-8, 2.0
+     - a = -2^-8, 1.2
+     - a = -2^-8, 2.0
+   * - 0
+     - 0
+     - 0
+     - 12
+     - 12
+     - 14
+     - 14
+   * - 8
+     - 1
+     - 1
+     - 7
+     - 5
+     - 11
+     - 12
+   * - 16
+     - 2
+     - 1
+     - 13
+     - 4
+     - 15
+     - 8
+   * - 24
+     - 3
+     - 3
+     - 23
+     - 14
+     - 24
+     - 13
+   * - 32
+     - 3
+     - 2
+     - 32
+     - 14
+     - 28
+     - 14
+   * - 40
+     - 0
+     - 0
+     - 53
+     - 18
+     - 37
+     - 14
+   * - 48
+     - 1
+     - 1
+     - 44
+     - 14
+     - 54
+     - 9
+   * - 56
+     - 2
+     - 2
+     - 46
+     - 5
+     - 47
+     - 7
+   * - 60
+     - 0
+     - 0
+     - 74
+     - 24
+     - 70
+     - 15
+   * - 64
+     - 1
+     - 0
+     - 74
+     - 19
+     - 73
+     - 20
+   * - 72
+     - 9
+     - 1
+     - 94
+     - 21
+     - 90
+     - 22
+   * - 80
+     - 19
+     - 0
+     - 171
+     - 21
+     - 153
+     - 21
+   * - 88
+     - 18
+     - 0
+     - 157
+     - 20
+     - 134
+     - 27
+   * - 96
+     - 31
+     - 0
+     - 148
+     - 13
+     - 137
+     - 19
+   * - 100
+     - 40
+     - 0
+     - 191
+     - 24
+     - 153
+     - 22
+   * - 104
+     - 70
+     - 0
+     - 180
+     - 23
+     - 175
+     - 22
+   * - 112
+     - 131
+     - 3
+     - 253
+     - 23
+     - 190
+     - 19
+   * - 120
+     - 114
+     - 0
+     - 430
+     - 22
+     - 334
+     - 21
+   * - 128
+     - 381
+     - 6
+     - 310
+     - 31
+     - 270
+     - 21
+
 Clock gates and test mode
 -------------------------
 
