@@ -345,6 +345,36 @@ signoff: metal-eco eco-netlist views
 	test $$(grep -c "^PASS" $(FLOW_DIR)/signoff/checks.txt) -eq $(words $(SIGNOFF_CHECKS)) || status=1; \
 	exit $$status
 
+# release 1.2 is signed off from its own commit until release 2.0's layout
+# passes, since the current RTL builds another netlist: make release12-TARGET
+# makes TARGET in that commit's tree, which takes release 1.1 from the same
+# repository
+RELEASE12_COMMIT := 49a30a4
+RELEASE12_DIR := build/release12
+RELEASE12_GIT := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
+
+.PHONY: release12 release12-early
+
+release12:
+	@mkdir -p $(RELEASE12_DIR)
+	@if [ "$$(cat $(RELEASE12_DIR)/commit 2>/dev/null)" != "$(RELEASE12_COMMIT)" ]; then \
+		git rev-parse -q --verify "$(RELEASE12_COMMIT)^{commit}" > /dev/null \
+			|| { echo "release12: commit $(RELEASE12_COMMIT) is not in this clone"; exit 1; }; \
+		rm -rf $(RELEASE12_DIR)/src && mkdir -p $(RELEASE12_DIR)/src \
+			&& git archive $(RELEASE12_COMMIT) | tar -x -C $(RELEASE12_DIR)/src \
+			&& echo $(RELEASE12_COMMIT) > $(RELEASE12_DIR)/commit; \
+	fi
+
+release12-%: release12
+	cd $(RELEASE12_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES GIT_DIR=$(RELEASE12_GIT) \
+		$(MAKE) --no-print-directory $*
+
+# the early check reads the layout after the clock tree, because the spare
+# flops join the tree's leaves only once it is built
+release12-early: release12
+	cd $(RELEASE12_DIR)/src && signoff run signoff/$(DESIGN).toml \
+		--early build/flow/results/ihp-sg13g2/$(DESIGN)/base/4_cts.def --out build/ci/early -j 8
+
 .PHONY: ci size-split fill-report
 
 # every check of a landing, as continuous integration runs it

@@ -38,10 +38,31 @@ signoff/frangipani_drx.toml --record -j 12``, took 59 minutes and ended in SIGNO
 
 Figures: setup +0.10180 ns (func, slow corner), hold +0.021652 ns (fast corner), power 37.865 mW, cell area 2,197,661 um2, wire length 8,733,457 um, turnaround 48871 cycles, cells added 0, removed 0, moved 0, resized 0, nets rerouted 62. Lines 99.4%, branches 99.0%, mutants 96.7% of the general draw and 90.0% of the control draw.
 
-The run under the release bars was not made on r13-a: each whole run takes
-over an hour on this machine, and the first recorded run's failure left time
-for one more. Continuous integration's ``make signoff`` holds the figures to
-this record.
+The run under the release bars, ``signoff run signoff/frangipani_drx.toml
+--release -j 8``, was made on the release 1.2 commit 49a30a4 in a checkout
+and build folder of its own, where ``make metal-eco`` kept the layout
+("inputs unchanged") and its ``6_final.def`` equals the recorded one byte for
+byte. It took 71 minutes and ended in SIGNOFF PASS with 32 checks, the
+record among them:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 570 s
+   PASS  drc          3 of 3 items passed, 1557 s
+   PASS  mutants      2 of 2 items passed, 2052 s
+   PASS  gatesim      24 of 24 items passed, 2157 s
+   PASS  rtl          7 of 7 items passed, 4225 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS frangipani_drx: 32 passed; not applicable: levels, faults
+
+Its figures equal the record's: setup +0.1018 ns, hold +0.021652 ns, power
+37.865 mW, cell area 2,197,661 um2, turnaround 48,871 cycles. At a release,
+sign-off runs the main DRC deck alone on a design of this size, so the kit's
+extra rules ran in their own configuration (run record *Density and the
+kit's extra rules*).
 
 Release 1.1, r12-a
 ------------------

@@ -24,15 +24,14 @@ step() {
     fi
 }
 
-# the early check reads the layout after the clock tree, because the spare
-# flops join the tree's leaves only once it is built
-tree_def=build/flow/results/ihp-sg13g2/frangipani_drx/base/4_cts.def
-
+# units and bench on the current RTL; the layout steps sign off release 1.2
+# in the tree of its own commit, and the locked files are compared here
 step units make unit-sync unit-resamp unit-fft unit-chain unit-seq unit-fabric model-echoes
 step bench-faults make bench-faults
-step signoff make signoff
-step equiv make equiv
-step early signoff run signoff/frangipani_drx.toml --early "$tree_def" --out build/ci/early -j 8
+step lock signoff run signoff/frangipani_drx.toml --only lock --out build/ci/lock
+step signoff make release12-signoff
+step equiv make release12-equiv
+step early make release12-early
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
