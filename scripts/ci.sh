@@ -28,7 +28,7 @@ step() {
 # in the tree of its own commit, and the locked files are compared here
 step units make unit-sync unit-resamp unit-fft unit-chain unit-seq unit-fabric model-echoes
 step bench-faults make bench-faults
-step lock signoff run signoff/frangipani_drx.toml --only lock --out build/ci/lock
+step lock signoff run signoff/frangipani_drx.toml --only lock,design --out build/ci/lock
 step signoff make release12-signoff
 step equiv make release12-equiv
 step early make release12-early
