@@ -2,8 +2,8 @@ FRANGIPANI-DRX releases
 =======================
 
 A release of FRANGIPANI-DRX is a routed and filled layout of the block,
-built by ``make finish`` from a named commit, with the hand-off views made
-from it. Each release so far was signed off on its layout by the recorded
+built from a named commit (by ``make finish``, and for release 1.2 by ``make
+metal-eco``), with the hand-off views made from it. Each release so far was signed off on its layout by the recorded
 run of the sign-off command, which writes the figures of
 ``runs/signoff.csv``, and was run again under the release bars (``signoff
 run signoff/frangipani_drx.toml --release``), which also hold the run's
@@ -253,7 +253,10 @@ moved or resized, and the pins, outline, base layers, clock tree, TopVia1
 and TopMetal1 are r12-a's. Metal1 to Metal5 and Via1 to Via4 change (run
 record *Metal-only ECO for the held preamble*). Fill keeps 2 um from the
 data and launch clock nets of the setup paths that fill, taken as grounded
-metal, would bring within 0.15 ns (run record *Metal fill and timing*).
+metal, would bring within 0.15 ns (run record *Metal fill and timing*). The release commit is 49a30a4, which holds
+the recorded figures. Its ``make metal-eco`` makes the same layout as commit
+70e65df, where r13-a was first made, because the ECO stage's inputs have not
+changed since.
 
 The RTL fix is in ``drx_sync`` (commits 8f745fc and d7ec255). On every edge
 of the sync clock with ``search`` low, the sync drops its candidates, its
@@ -279,9 +282,11 @@ R1.2-3 are stated in the interface specification.
        12``
      - 551ec52 (r13-a, ``make metal-eco`` of 70e65df)
      - SIGNOFF PASS, 31 checks passed in 59 minutes, the figures of ``runs/signoff.csv`` written
-   * - run under the release bars
-     - 
-     - not made on r13-a
+   * - run under the release bars, ``signoff run
+       signoff/frangipani_drx.toml --release -j 8``
+     - 49a30a4, in a checkout and build folder of its own (r13-a, the
+       recorded ``6_final.def`` byte for byte)
+     - SIGNOFF PASS, 32 checks passed in 71 minutes, the record among them
    * - density variant, ``signoff run signoff/frangipani_drx_density.toml
        --only drc -j 2``
      - r13-a
@@ -291,7 +296,16 @@ R1.2-3 are stated in the interface specification.
        signoff/frangipani_drx_extra.toml --only drc -j 3``
      - the first r13-a (commit 9d4ae1e)
      - six fill spacing markers (M2Fil.c, M4Fil.c, M5Fil.c) and no other,
-       fixed since; not run again on the final r13-a
+       fixed since
+   * - the kit's extra rules, as above
+     - 49a30a4 (the final r13-a)
+     - no marker, in 53 minutes on six cores (run record *Density and the
+       kit's extra rules*)
+   * - ``.ci/run`` on a clean clone, with an empty ``HOME``
+     - the landing of 49a30a4
+     - passed: ``make ci``, in which ``make signoff`` rebuilt release 1.1
+       from commit e947520, made the ECO and the views, and ran the whole
+       sign-off in CI mode against ``runs/signoff.csv``
 
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,10 +324,13 @@ Open items of release 1.2
   registers of the resampler's product undecided against a new synthesis of
   the current RTL. The rtl check and ``make equiv`` compare the layout with
   the current RTL.
-* The guard of 130 samples that a pair starts is not cleared by a disarm.
-  A pair dropped on the first edge after a disarm still starts it, so a
-  preamble within about 130 samples of the next arm is ignored. This was
-  reasoned from the RTL and not simulated.
+* Design review finding R1.2-4 is closed without an RTL change. A disarm
+  during a pair's fit or scale leaves the rest of the pair's 130-sample
+  guard to the next capture. ``make unit-sync`` shows a preamble peak 118
+  samples after the arm held off (124 samples of guard left) and one at 128
+  samples paired. A peak inside the guard ends a sweep that began before the
+  arm, while samples were ignored, so no preamble that arrives while armed
+  is lost. The interface specification states the outcome.
 * Release 1.1's items on density at chip level, the flow's power report and
   release 1.0's items still stand. The fill timing and the GRANT mutant are
   closed.

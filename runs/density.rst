@@ -377,7 +377,18 @@ r12-a, with these global densities:
    OPEN  drc          3 of 5 items passed, 1896 s
    SIGNOFF PARTIAL frangipani_drx-density (not signed off): 0 passed; open: drc
 
-The extra-rules variant was not run again on the final r13-a. A run beside
-the recorded sign-off run was stopped to keep that run's memory, and each
-takes over an hour. The final layout differs from the first r13-a in the
-routing of the two search branches and in fill that was only removed.
+The extra-rules variant then ran on the final r13-a, from the release
+commit 49a30a4 in the checkout of the run under the release bars and after
+that run, and found no marker in 53 minutes with six cores:
+
+.. code-block:: text
+
+   signoff run signoff/frangipani_drx_extra.toml --only drc -j 6
+   PASS  drc          3 of 3 items passed, 3182 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL frangipani_drx-extra (not signed off): 1 passed
+
+The six markers of the first r13-a are therefore gone on the final one,
+and with them every fill spacing rule of the extra deck is met. The density
+variant was not run again, since the layout is the one it ran on.
