@@ -14,6 +14,10 @@ module drx_pbuf (
     input  logic         rd_req,
     input  logic [8:0]   rd_row,
     output logic [383:0] rd_data,
+    input  logic         wr_req,
+    input  logic [8:0]   wr_row,
+    input  logic [3:0]   wr_column,
+    input  logic [31:0]  wr_data,
     input  logic [5:0]   bist_en,
     input  logic [5:0]   bist_men,
     input  logic [5:0]   bist_wen,
@@ -26,7 +30,13 @@ module drx_pbuf (
     logic [383:0]     bank_dout;
     logic [8:0]       row_q;
     logic [3:0]       column_q;
+    logic             tail_q;
+    logic [8:0]       tail_row_q;
+    logic [3:0]       tail_column_q;
+    logic             sample_write;
     logic             write;
+    logic [8:0]       write_row;
+    logic [3:0]       write_column;
     logic             read;
 
     logic [5:0]       men_q;
@@ -41,7 +51,12 @@ module drx_pbuf (
     logic [5:0]       data_clk;
 
     // sample register and write pointer
-    assign write = smp_valid_q & capture;
+    // a tail output from the resampler takes the sample register while capture
+    // is low, so the bank requests keep their single data source
+    assign sample_write = smp_valid_q & capture;
+    assign write = sample_write | tail_q;
+    assign write_row = tail_q ? tail_row_q : row_q;
+    assign write_column = tail_q ? tail_column_q : column_q;
     assign read = rd_req & ~write;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -51,13 +66,21 @@ module drx_pbuf (
             smp_index_q <= '0;
             row_q <= '0;
             column_q <= '0;
+            tail_q <= 1'b0;
+            tail_row_q <= '0;
+            tail_column_q <= '0;
             dropped <= 1'b0;
         end else begin
             smp_valid_q <= smp_valid;
-            if (smp_valid) begin
+            if (wr_req) begin
+                smp_q <= wr_data;
+            end else if (smp_valid) begin
                 smp_q <= {smp_re, smp_im};
             end
-            if (write) begin
+            tail_q <= wr_req;
+            tail_row_q <= wr_row;
+            tail_column_q <= wr_column;
+            if (sample_write) begin
                 if (column_q == 4'd11) begin
                     column_q <= '0;
                     row_q <= row_q + 9'd1;
@@ -81,13 +104,13 @@ module drx_pbuf (
             upper_q <= '0;
         end else begin
             for (int j = 0; j < 6; j++) begin
-                if (write && column_q[3:1] == 3'(j)) begin
+                if (write && write_column[3:1] == 3'(j)) begin
                     men_q[j] <= 1'b1;
                     wen_q[j] <= 1'b1;
                     ren_q[j] <= 1'b0;
-                    addr_q[j] <= row_q;
+                    addr_q[j] <= write_row;
                     din_q[j] <= smp_q;
-                    upper_q[j] <= column_q[0];
+                    upper_q[j] <= write_column[0];
                 end else if (read) begin
                     men_q[j] <= 1'b1;
                     wen_q[j] <= 1'b0;
@@ -261,7 +284,11 @@ module drx_pbuf (
         end
     end
 
+    // a bank is never read and written in one cycle, so no read is dropped
     no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checking !== 1'b1)
         !(write && rd_req));
+
+    tail_while_capture: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checking !== 1'b1)
+        !(wr_req && capture));
 
 endmodule

@@ -7,19 +7,24 @@ module drx_resamp (
     input  logic [25:0]  scale,
     input  logic [23:0]  rate,
     output logic         done,
+    input  logic         tail_start,
+    output logic         tail_valid,
+    output logic [31:0]  tail_word,
     output logic         rd_req,
     output logic [8:0]   rd_row,
     input  logic [383:0] rd_data,
+    output logic         wr_req,
+    output logic [8:0]   wr_row,
+    output logic [3:0]   wr_column,
+    output logic [31:0]  wr_data,
     output logic         fd0_a_men,
     output logic         fd0_a_wen,
     output logic [8:0]   fd0_a_addr,
     output logic [31:0]  fd0_a_wdata,
-    input  logic [31:0]  fd0_a_rdata,
     output logic         fd0_b_men,
     output logic         fd0_b_wen,
     output logic [8:0]   fd0_b_addr,
-    output logic [31:0]  fd0_b_wdata,
-    input  logic [31:0]  fd0_b_rdata
+    output logic [31:0]  fd0_b_wdata
 );
 
     logic             setup_ready;
@@ -28,6 +33,8 @@ module drx_resamp (
     logic [39:0]      init_advance;
     logic [8:0]       first_row;
     logic [3:0]       first_offset;
+    logic             tail_ready;
+    logic [8:0]       tail_row;
 
     logic             advance;
     logic [8:0]       cycle;
@@ -45,7 +52,10 @@ module drx_resamp (
     logic [7:0][31:0] taps1;
     logic [31:0]      result0;
     logic [31:0]      result1;
-    logic             port_busy;
+    logic             lane0_due;
+    logic             lane1_due;
+    logic             last_due;
+    logic [8:0]       tail_first_row;
 
     drx_resamp_setup u_setup (
         .clk          (clk),
@@ -60,20 +70,26 @@ module drx_resamp (
         .step         (init_step),
         .advance      (init_advance),
         .first_row    (first_row),
-        .first_offset (first_offset)
+        .first_offset (first_offset),
+        .tail_ready   (tail_ready),
+        .tail_row     (tail_row)
     );
+
+    // the stream starts where the tail writes started, eight rows back
+    assign tail_first_row = wr_row - 9'd8;
 
     drx_resamp_loop u_loop (
         .clk           (clk),
         .rst_n         (rst_n),
-        .begin_block   (setup_ready),
+        .begin_block   (setup_ready | tail_start),
+        .stream        (tail_start),
         .init_fraction (init_fraction),
         .init_step     (init_step),
         .init_advance  (init_advance),
         .rate          (rate),
-        .first_row     (first_row),
-        .first_offset  (first_offset),
-        .port_busy     (port_busy),
+        .first_row     (tail_start ? tail_first_row : first_row),
+        .first_offset  (tail_start ? 4'd0 : first_offset),
+        .write_due     (wr_req),
         .rd_req        (rd_req),
         .rd_row        (rd_row),
         .rd_data       (rd_data),
@@ -83,7 +99,9 @@ module drx_resamp (
         .window        (window),
         .phase0        (phase0),
         .offset1       (offset1),
-        .phase1        (phase1)
+        .phase1        (phase1),
+        .stream_valid  (tail_valid),
+        .stream_word   (tail_word)
     );
 
     // item pipeline, stage i holds the item of the loop step i + 1 cycles back
@@ -104,8 +122,6 @@ module drx_resamp (
             tail_q <= {tail_q[2:0], tail};
         end
     end
-
-    assign port_busy = valid_q[3];
 
     // lanes
     assign taps1 = offset1_q ? window_q[9:2] : window_q[8:1];
@@ -128,19 +144,7 @@ module drx_resamp (
         .result (result1)
     );
 
-    function automatic logic [15:0] add_saturate(input logic [15:0] x, input logic [15:0] y);
-        logic signed [16:0] total;
-        total = $signed({x[15], x}) + $signed({y[15], y});
-        if (total > 17'sd32767) begin
-            add_saturate = 16'h7fff;
-        end else if (total < -17'sd32768) begin
-            add_saturate = 16'h8000;
-        end else begin
-            add_saturate = total[15:0];
-        end
-    endfunction
-
-    // fd0 requests: the write of a finished output, else the read for a tail output
+    // fd0 writes of outputs 0 to 511
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fd0_a_men <= 1'b0;
@@ -151,42 +155,55 @@ module drx_resamp (
             fd0_b_wen <= 1'b0;
             fd0_b_addr <= '0;
             fd0_b_wdata <= '0;
-            done <= 1'b0;
+        end else if (valid_q[3] & ~tail_q[3]) begin
+            fd0_a_men <= 1'b1;
+            fd0_a_wen <= 1'b1;
+            fd0_a_addr <= {cycle_q[3][7:0], 1'b0};
+            fd0_a_wdata <= result0;
+            fd0_b_men <= 1'b1;
+            fd0_b_wen <= 1'b1;
+            fd0_b_addr <= {cycle_q[3][7:0], 1'b1};
+            fd0_b_wdata <= result1;
         end else begin
-            if (valid_q[3]) begin
-                fd0_a_men <= 1'b1;
-                fd0_a_wen <= 1'b1;
-                fd0_a_addr <= {cycle_q[3][7:0], 1'b0};
-                fd0_b_men <= 1'b1;
-                fd0_b_wen <= 1'b1;
-                fd0_b_addr <= {cycle_q[3][7:0], 1'b1};
-                if (tail_q[3]) begin
-                    fd0_a_wdata <= {add_saturate(result0[31:16], fd0_a_rdata[31:16]), add_saturate(result0[15:0], fd0_a_rdata[15:0])};
-                    fd0_b_wdata <= {add_saturate(result1[31:16], fd0_b_rdata[31:16]), add_saturate(result1[15:0], fd0_b_rdata[15:0])};
+            fd0_a_men <= 1'b0;
+            fd0_a_wen <= 1'b0;
+            fd0_a_addr <= '0;
+            fd0_a_wdata <= '0;
+            fd0_b_men <= 1'b0;
+            fd0_b_wen <= 1'b0;
+            fd0_b_addr <= '0;
+            fd0_b_wdata <= '0;
+        end
+    end
+
+    // tail outputs into the packet buffer, lane 0 then lane 1 into one word
+    // the lanes hold their results for two cycles because tail steps are paced
+    assign lane0_due = valid_q[3] & tail_q[3];
+    assign wr_req = lane0_due | lane1_due;
+    assign wr_data = lane1_due ? result1 : result0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane1_due <= 1'b0;
+            last_due <= 1'b0;
+            done <= 1'b0;
+            wr_row <= '0;
+            wr_column <= '0;
+        end else begin
+            lane1_due <= lane0_due;
+            last_due <= lane0_due & (cycle_q[3] == 9'd306);
+            done <= last_due;
+            if (tail_ready) begin
+                wr_row <= tail_row;
+                wr_column <= '0;
+            end else if (wr_req) begin
+                if (wr_column == 4'd11) begin
+                    wr_row <= wr_row + 9'd1;
+                    wr_column <= '0;
                 end else begin
-                    fd0_a_wdata <= result0;
-                    fd0_b_wdata <= result1;
+                    wr_column <= wr_column + 4'd1;
                 end
-            end else if (advance & tail) begin
-                fd0_a_men <= 1'b1;
-                fd0_a_wen <= 1'b0;
-                fd0_a_addr <= {cycle[7:0], 1'b0};
-                fd0_a_wdata <= '0;
-                fd0_b_men <= 1'b1;
-                fd0_b_wen <= 1'b0;
-                fd0_b_addr <= {cycle[7:0], 1'b1};
-                fd0_b_wdata <= '0;
-            end else begin
-                fd0_a_men <= 1'b0;
-                fd0_a_wen <= 1'b0;
-                fd0_a_addr <= '0;
-                fd0_a_wdata <= '0;
-                fd0_b_men <= 1'b0;
-                fd0_b_wen <= 1'b0;
-                fd0_b_addr <= '0;
-                fd0_b_wdata <= '0;
             end
-            done <= valid_q[3] & (cycle_q[3] == 9'd306);
         end
     end
 
@@ -201,7 +218,7 @@ module drx_resamp (
         end
     end
 
-    one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checking !== 1'b1)
-        !(valid_q[3] && advance && tail));
+    write_before_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checking !== 1'b1)
+        wr_req |=> !rd_req);
 
 endmodule

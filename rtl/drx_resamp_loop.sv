@@ -2,13 +2,14 @@ module drx_resamp_loop (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             begin_block,
+    input  logic             stream,
     input  logic [39:0]      init_fraction,
     input  logic [39:0]      init_step,
     input  logic [39:0]      init_advance,
     input  logic [23:0]      rate,
     input  logic [8:0]       first_row,
     input  logic [3:0]       first_offset,
-    input  logic             port_busy,
+    input  logic             write_due,
     output logic             rd_req,
     output logic [8:0]       rd_row,
     input  logic [383:0]     rd_data,
@@ -18,13 +19,19 @@ module drx_resamp_loop (
     output logic [9:0][31:0] window,
     output logic [5:0]       phase0,
     output logic             offset1,
-    output logic [5:0]       phase1
+    output logic [5:0]       phase1,
+    output logic             stream_valid,
+    output logic [31:0]      stream_word
 );
 
     localparam int QUEUE = 36;
 
     logic              filling;
     logic              running;
+    logic              streaming;
+    logic              stepped;
+    logic              stream_first;
+    logic              stream_second;
     logic [2:0]        fill_count;
     logic [39:0]       fraction;
     logic [39:0]       step;
@@ -85,9 +92,10 @@ module drx_resamp_loop (
         );
     end
 
+    // tail outputs and the stream take a step at most every second cycle
     assign ready = level >= 7'sd3;
     assign tail = cycle[8];
-    assign step_any = (filling | running) & ready & ~(running & tail & port_busy);
+    assign step_any = (filling | running | streaming) & ready & ~(((running & tail) | streaming) & stepped);
     assign advance = step_any & running;
     assign phase0 = fraction[39:34];
     assign offset1 = carry1;
@@ -100,14 +108,16 @@ module drx_resamp_loop (
         if (!rst_n) begin
             filling <= 1'b0;
             running <= 1'b0;
+            streaming <= 1'b0;
             fill_count <= '0;
             cycle <= '0;
             fraction <= '0;
             step <= '0;
             advance_fraction <= '0;
         end else if (begin_block) begin
-            filling <= 1'b1;
+            filling <= ~stream;
             running <= 1'b0;
+            streaming <= stream;
             fill_count <= '0;
             cycle <= '0;
             fraction <= init_fraction;
@@ -120,6 +130,11 @@ module drx_resamp_loop (
                     filling <= 1'b0;
                     running <= 1'b1;
                 end
+            end else if (streaming) begin
+                cycle <= cycle + 9'd1;
+                if (cycle == 9'd50) begin
+                    streaming <= 1'b0;
+                end
             end else begin
                 fraction <= sum0;
                 step <= step + rate_twice;
@@ -131,6 +146,22 @@ module drx_resamp_loop (
             end
         end
     end
+
+    // tail stream, two words a step
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stepped <= 1'b0;
+            stream_first <= 1'b0;
+            stream_second <= 1'b0;
+        end else begin
+            stepped <= step_any;
+            stream_first <= step_any & streaming;
+            stream_second <= stream_first;
+        end
+    end
+
+    assign stream_valid = stream_first | stream_second;
+    assign stream_word = stream_first ? window[8] : window[9];
 
     // queue head
     for (genvar slot = 0; slot < 3; slot++) begin : g_queue
@@ -175,7 +206,7 @@ module drx_resamp_loop (
     assign shift = select[4] ? 3'd3 : 3'd2;
     assign next_offset = {1'b0, read_offset} + {2'd0, shift};
     assign freed = step_any & (next_offset >= 5'd12);
-    assign issue = (filling | running) & (outstanding != 2'd3);
+    assign issue = (filling | running | streaming) & (outstanding != 2'd3) & ~write_due;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -11,7 +11,9 @@ module drx_resamp_setup (
     output logic [39:0] step,
     output logic [39:0] advance,
     output logic [8:0]  first_row,
-    output logic [3:0]  first_offset
+    output logic [3:0]  first_offset,
+    output logic        tail_ready,
+    output logic [8:0]  tail_row
 );
 
     logic [12:0] block_samples;
@@ -25,6 +27,8 @@ module drx_resamp_setup (
     logic [55:0] start_time;
     logic [15:0] start_integer;
     logic [12:0] window_first;
+    logic [13:0] tail_difference;
+    logic [12:0] tail_first;
     logic [21:0] row_product;
     logic [8:0]  row;
     logic [12:0] row_start;
@@ -81,11 +85,19 @@ module drx_resamp_setup (
         end
     end
 
+    // tail rows start at the first row boundary at or after P - 255
+    assign tail_difference = {1'b0, pre_pos[16:4]} - 14'd244;
+    assign tail_first = tail_difference[13] ? {2'b10, tail_difference[10:0]} : tail_difference[12:0];
+
     // first window sample, row by a multiply with 683 / 2048 (exact below 6144)
-    assign window_first = (index_q >= 13'd3) ? index_q - 13'd3 : index_q + 13'd6141;
+    // the multiply is idle in stage 1 and takes the tail's first row there
+    assign window_first = stage1 ? tail_first : (index_q >= 13'd3) ? index_q - 13'd3 : index_q + 13'd6141;
     assign row_product = {11'd0, window_first[12:2]} * 22'd683;
     assign row = row_product[19:11];
     assign row_start = {1'b0, row, 3'd0} + {2'd0, row, 2'd0};
+
+    assign tail_ready = stage1;
+    assign tail_row = row;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

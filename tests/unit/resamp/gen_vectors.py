@@ -9,9 +9,8 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
 from drx.fixed import to_unsigned, pack_complex  # noqa: E402
-from drx.numerology import BUFFER_SAMPLES  # noqa: E402
-from drx.resamp import (PHASE_BITS, TIME_FRACTION, resample_block,  # noqa: E402
-                        resample_outputs, start_time)
+from drx.numerology import BUFFER_SAMPLES, N, ROW_SAMPLES, SWEEP  # noqa: E402
+from drx.resamp import PHASE_BITS, TIME_FRACTION, resample_outputs, start_time  # noqa: E402
 
 UNIT = 1 << 24
 EDGE = 1 << 17
@@ -44,6 +43,7 @@ def unit_cases(rng):
         (1, 6143 * 16 + 15, UNIT - EDGE, 777, 0),
         (1, 1500 * 16 + 7, UNIT + EDGE, -1000, 6),
         (0, 5500 * 16 + 2, UNIT + 5000, 300000, 3),
+        (0, 200 * 16 + 9, UNIT - 3000, 4321, 2),
     ]
     for _ in range(3):
         cases.append((rng.randint(0, 1), rng.randint(0, BUFFER_SAMPLES * 16 - 1),
@@ -71,6 +71,12 @@ def lane_cases(rng, per_sign=32):
     return cases
 
 
+def tail_row(pre_pos):
+    """First row boundary at or after the preamble sweep's first sample, P - 255."""
+    first = ((pre_pos >> 4) - (SWEEP - 1)) % BUFFER_SAMPLES
+    return -(-first // ROW_SAMPLES) % (BUFFER_SAMPLES // ROW_SAMPLES)
+
+
 def write_words(path, words):
     with open(path, "w") as handle:
         for word in words:
@@ -93,16 +99,24 @@ def main():
         buffers = [random_buffer(rng)]
         cases = lane_cases(rng)
 
+    # a block's tail stays in the buffer and is read by later blocks of the same fill
     buffer_words = [pack_complex(re, im) for buffer in buffers for re, im in buffer]
     case_words = []
     fd0_words = []
     lane_words = []
     phases = []
+    loaded = None
     for buffer_id, pre_pos, scale, rate, block in cases:
-        buffer = buffers[buffer_id]
-        case_words += [buffer_id, pre_pos, scale, to_unsigned(rate, 24), block]
-        fd0_words += [pack_complex(re, im) for re, im in resample_block(buffer, pre_pos, scale, rate, block)]
-        lane_words += [pack_complex(re, im) for re, im in resample_outputs(buffer, pre_pos, scale, rate, block)]
+        if buffer_id != loaded:
+            buffer = list(buffers[buffer_id])
+            loaded = buffer_id
+        outputs = resample_outputs(buffer, pre_pos, scale, rate, block)
+        row = tail_row(pre_pos)
+        case_words += [buffer_id, pre_pos, scale, to_unsigned(rate, 24), block, row]
+        fd0_words += [pack_complex(re, im) for re, im in outputs[:N]]
+        lane_words += [pack_complex(re, im) for re, im in outputs]
+        for m, sample in enumerate(outputs[N:]):
+            buffer[(ROW_SAMPLES * row + m) % BUFFER_SAMPLES] = sample
         fraction = start_time(pre_pos, scale, block) & ((1 << TIME_FRACTION) - 1)
         phases.append(fraction >> (TIME_FRACTION - PHASE_BITS))
 

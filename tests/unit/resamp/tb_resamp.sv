@@ -6,6 +6,9 @@ module tb_resamp;
     localparam int MAX_BUFFERS = 2;
     localparam int MAX_CASES = 64;
     localparam int CASE_LIMIT = 600;
+    localparam int CASE_WORDS = 6;
+    localparam int TAIL = 102;
+    localparam int STREAM_LIMIT = 200;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -19,6 +22,7 @@ module tb_resamp;
     logic        capture = 1'b0;
     logic        count_drops = 1'b0;
     logic        start = 1'b0;
+    logic        tail_start = 1'b0;
     logic [2:0]  block = '0;
     logic [16:0] pre_pos = '0;
     logic [25:0] scale = '0;
@@ -31,18 +35,22 @@ module tb_resamp;
     logic         rd_req;
     logic [8:0]   rd_row;
     logic [383:0] rd_data;
+    logic         wr_req;
+    logic [8:0]   wr_row;
+    logic [3:0]   wr_column;
+    logic [31:0]  wr_data;
     logic         done;
+    logic         tail_valid;
+    logic [31:0]  tail_word;
 
     logic        fd0_a_men;
     logic        fd0_a_wen;
     logic [8:0]  fd0_a_addr;
     logic [31:0] fd0_a_wdata;
-    logic [31:0] fd0_a_rdata;
     logic        fd0_b_men;
     logic        fd0_b_wen;
     logic [8:0]  fd0_b_addr;
     logic [31:0] fd0_b_wdata;
-    logic [31:0] fd0_b_rdata;
 
     drx_pbuf u_pbuf (
         .clk         (clk),
@@ -59,6 +67,10 @@ module tb_resamp;
         .rd_req      (rd_req),
         .rd_row      (rd_row),
         .rd_data     (rd_data),
+        .wr_req      (wr_req),
+        .wr_row      (wr_row),
+        .wr_column   (wr_column),
+        .wr_data     (wr_data),
         .bist_en     (6'd0),
         .bist_men    (6'd0),
         .bist_wen    (1'b0),
@@ -77,29 +89,32 @@ module tb_resamp;
         .scale       (scale),
         .rate        (rate),
         .done        (done),
+        .tail_start  (tail_start),
+        .tail_valid  (tail_valid),
+        .tail_word   (tail_word),
         .rd_req      (rd_req),
         .rd_row      (rd_row),
         .rd_data     (rd_data),
+        .wr_req      (wr_req),
+        .wr_row      (wr_row),
+        .wr_column   (wr_column),
+        .wr_data     (wr_data),
         .fd0_a_men   (fd0_a_men),
         .fd0_a_wen   (fd0_a_wen),
         .fd0_a_addr  (fd0_a_addr),
         .fd0_a_wdata (fd0_a_wdata),
-        .fd0_a_rdata (fd0_a_rdata),
         .fd0_b_men   (fd0_b_men),
         .fd0_b_wen   (fd0_b_wen),
         .fd0_b_addr  (fd0_b_addr),
-        .fd0_b_wdata (fd0_b_wdata),
-        .fd0_b_rdata (fd0_b_rdata)
+        .fd0_b_wdata (fd0_b_wdata)
     );
 
-    // fd0 with the memory modules' timing: request registered, bank, read data registered
+    // fd0, written one cycle after the request as the memory module does
     logic [31:0] fd0 [512];
     logic [1:0]       port_men;
     logic [1:0]       port_wen;
     logic [1:0][8:0]  port_addr;
     logic [1:0][31:0] port_wdata;
-    logic [1:0][31:0] port_dout;
-    logic [1:0][31:0] port_rdata;
 
     always @(posedge clk) begin
         port_men <= {fd0_b_men, fd0_a_men};
@@ -109,20 +124,35 @@ module tb_resamp;
         for (int p = 0; p < 2; p++) begin
             if (port_men[p] && port_wen[p]) begin
                 fd0[port_addr[p]] <= port_wdata[p];
-            end else if (port_men[p]) begin
-                port_dout[p] <= fd0[port_addr[p]];
             end
         end
-        port_rdata <= port_dout;
     end
 
-    assign fd0_a_rdata = port_rdata[0];
-    assign fd0_b_rdata = port_rdata[1];
+    fd0_writes_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(fd0_a_men && !fd0_a_wen) && !(fd0_b_men && !fd0_b_wen));
+
+    // the testbench's own copy of the buffer, and the banks read back through the macros' arrays
+    logic [31:0] buffer_model [SAMPLES];
+
+    function automatic logic [31:0] bank_sample(input int index);
+        logic [63:0] word;
+        int row;
+        row = index / 12;
+        case ((index % 12) / 2)
+            0: word = u_pbuf.u_bank0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row];
+            1: word = u_pbuf.u_bank1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row];
+            2: word = u_pbuf.u_bank2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row];
+            3: word = u_pbuf.u_bank3.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row];
+            4: word = u_pbuf.u_bank4.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row];
+            default: word = u_pbuf.u_bank5.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row];
+        endcase
+        return index[0] ? word[63:32] : word[31:0];
+    endfunction
 
     // vectors
     logic [31:0] sizes [2];
     logic [31:0] buffers [MAX_BUFFERS*SAMPLES];
-    logic [31:0] cases [MAX_CASES*5];
+    logic [31:0] cases [MAX_CASES*CASE_WORDS];
     logic [31:0] expect_fd0 [MAX_CASES*512];
     logic [31:0] expect_lanes [MAX_CASES*614];
 
@@ -135,6 +165,9 @@ module tb_resamp;
     int    cycles;
     int    longest = 0;
     int    shortest = CASE_LIMIT;
+    int    stream_longest = 0;
+    int    stream_shortest = STREAM_LIMIT;
+    int    streams = 0;
 
     int monitor_errors = 0;
     int write_count = 0;
@@ -169,7 +202,7 @@ module tb_resamp;
             done_pulses <= done_pulses + 1;
             done_tick <= tick;
         end
-        if (tick > done_tick && tick <= done_tick + 8 && (done || fd0_a_men || fd0_b_men)) begin
+        if (tick > done_tick && tick <= done_tick + 8 && (done || fd0_a_men || fd0_b_men || wr_req)) begin
             monitor_errors <= monitor_errors + 1;
             $error("activity in the cycles after done");
         end
@@ -197,6 +230,7 @@ module tb_resamp;
         for (int s = 0; s < SAMPLES; s++) begin
             smp_valid <= 1'b1;
             {smp_re, smp_im} <= buffers[buffer_id*SAMPLES + s];
+            buffer_model[s] = buffers[buffer_id*SAMPLES + s];
             @(posedge clk);
         end
         smp_valid <= 1'b0;
@@ -225,16 +259,71 @@ module tb_resamp;
         end
     endtask
 
+    // tail stream, twice as for the two fold passes
+    int stream_words = 0;
+    int stream_errors = 0;
+    int stream_case = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && tail_valid) begin
+            if (stream_words >= TAIL) begin
+                stream_errors <= stream_errors + 1;
+                $error("case %0d: tail word %0d streamed", stream_case, stream_words);
+            end else if (tail_word !== expect_lanes[stream_case*614 + 512 + stream_words]) begin
+                stream_errors <= stream_errors + 1;
+                $error("case %0d tail word %0d: %08x, model %08x", stream_case, stream_words, tail_word,
+                       expect_lanes[stream_case*614 + 512 + stream_words]);
+            end
+            stream_words <= stream_words + 1;
+        end
+        if (rst_n && tail_valid && (wr_req || fd0_a_men || fd0_b_men)) begin
+            stream_errors <= stream_errors + 1;
+            $error("case %0d: a write during the tail stream", stream_case);
+        end
+    end
+
+    task automatic stream_tail(input int index);
+        int waited;
+        int first;
+        stream_case = index;
+        stream_words = 0;
+        @(posedge clk);
+        tail_start <= 1'b1;
+        @(posedge clk);
+        tail_start <= 1'b0;
+        first = tick;
+        waited = 0;
+        while (stream_words < TAIL && waited < STREAM_LIMIT) begin
+            @(posedge clk);
+            waited++;
+        end
+        repeat (8) @(posedge clk);
+        if (stream_words != TAIL) begin
+            errors++;
+            $error("case %0d: %0d tail words streamed", index, stream_words);
+        end
+        streams++;
+        if (waited > stream_longest) begin
+            stream_longest = waited;
+        end
+        if (waited < stream_shortest) begin
+            stream_shortest = waited;
+        end
+    endtask
+
     task automatic run_case(input int index);
         int pulses_before;
         int waited;
+        int row;
+        int mismatches;
         for (int a = 0; a < 512; a++) begin
             fd0[a] = 32'h5a5a0000 + 32'(a);
         end
-        pre_pos <= cases[index*5 + 1][16:0];
-        scale <= cases[index*5 + 2][25:0];
-        rate <= cases[index*5 + 3][23:0];
-        block <= cases[index*5 + 4][2:0];
+        pre_pos <= cases[index*CASE_WORDS + 1][16:0];
+        scale <= cases[index*CASE_WORDS + 2][25:0];
+        rate <= cases[index*CASE_WORDS + 3][23:0];
+        block <= cases[index*CASE_WORDS + 4][2:0];
+        row = int'(cases[index*CASE_WORDS + 5]);
         @(posedge clk);
         start <= 1'b1;
         @(posedge clk);
@@ -265,6 +354,24 @@ module tb_resamp;
                 end
             end
         end
+
+        // the tail at 12 row + m, and nothing else written
+        for (int m = 0; m < TAIL; m++) begin
+            buffer_model[(12 * row + m) % SAMPLES] = expect_lanes[index*614 + 512 + m];
+        end
+        mismatches = 0;
+        for (int sample = 0; sample < SAMPLES; sample++) begin
+            if (bank_sample(sample) !== buffer_model[sample]) begin
+                mismatches++;
+                if (mismatches < 5) begin
+                    $error("case %0d buffer[%0d]: %08x, model %08x", index, sample, bank_sample(sample), buffer_model[sample]);
+                end
+            end
+        end
+        errors += mismatches;
+
+        stream_tail(index);
+        stream_tail(index);
     endtask
 
     initial begin
@@ -286,8 +393,8 @@ module tb_resamp;
         loaded = -1;
         for (int c = 0; c < int'(sizes[1]); c++) begin
             case_index = c;
-            if (int'(cases[c*5]) != loaded) begin
-                loaded = int'(cases[c*5]);
+            if (int'(cases[c*CASE_WORDS]) != loaded) begin
+                loaded = int'(cases[c*CASE_WORDS]);
                 fill_buffer(loaded);
                 if (c == 0) begin
                     check_drops();
@@ -296,13 +403,15 @@ module tb_resamp;
             run_case(c);
         end
 
-        errors += monitor_errors;
+        errors += monitor_errors + stream_errors;
         if (lanes && lane_checked != 614 * int'(sizes[1])) begin
             errors++;
             $error("%0d lane outputs seen", lane_checked);
         end
         $display("%s: %0d cases, done %0d to %0d cycles after start, %0d lane outputs checked",
                  lanes ? "resamp-lanes" : "unit-resamp", sizes[1], shortest, longest, lane_checked);
+        $display("%0d tail streams of %0d words, last word %0d to %0d cycles after tail_start",
+                 streams, TAIL, stream_shortest, stream_longest);
         if (errors == 0) begin
             $display("PASS");
         end else begin
