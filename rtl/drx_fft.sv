@@ -3,6 +3,13 @@ module drx_fft (
     input  logic        rst_n,
     input  logic        test_enable = 1'b0,
 
+    input  logic        fold_start,
+    input  logic        fold_second,
+    output logic        fold_done,
+    output logic        tail_request,
+    input  logic        tail_valid,
+    input  logic [31:0] tail_word,
+
     input  logic        search_start,
     input  logic [16:0] distance,
     input  logic [15:0] carrier,
@@ -40,7 +47,8 @@ module drx_fft (
         DRAIN,
         HOLD,
         STAGE,
-        FLUSH
+        FLUSH,
+        FOLD
     } state_t;
 
     localparam logic [31:0] FIRST_CANDIDATE = 32'hffc8_0000;
@@ -55,6 +63,8 @@ module drx_fft (
     logic [2:0]  leader;
     logic [44:0] leader_energy;
     logic        final_write;
+    logic        second;
+    logic        tail_valid_q;
 
     logic        accept;
     logic        coarse_done;
@@ -67,19 +77,27 @@ module drx_fft (
     logic        rotating;
     logic        issuing;
     logic        write_end;
+    logic        folding;
+    logic        fold_enter;
+    logic        fold_read;
+    logic        fold_write;
+    logic        fold_last;
 
     assign accept = (state == IDLE) || (state == HOLD);
     assign searching = (state == PASS) || (state == DRAIN);
     assign transforming = (state == STAGE) || (state == FLUSH);
+    assign folding = state == FOLD;
     assign rotating = searching || (transforming && stage == 4'd1);
-    assign issuing = (state == PASS) || (state == STAGE);
+    assign fold_read = folding && tail_valid_q;
+    assign issuing = (state == PASS) || (state == STAGE) || fold_read;
     assign better = (candidate == 3'd0) || (energy < leader_energy);
+    assign fold_enter = (accept && fold_start && fold_second) || (state == COARSE && coarse_done);
 
     drx_fft_coarse u_coarse (
         .clk     (clk),
         .rst_n   (rst_n),
         .test_enable (test_enable),
-        .start   (accept && search_start),
+        .start   (accept && fold_start && !fold_second),
         .distance    (distance),
         .carrier (carrier),
         .done    (coarse_done),
@@ -97,14 +115,25 @@ module drx_fft (
             search_done <= 1'b0;
             fft_done <= 1'b0;
             final_write <= 1'b0;
+            second <= 1'b0;
+            fold_done <= 1'b0;
+            tail_request <= 1'b0;
         end else begin
             search_done <= 1'b0;
             fft_done <= final_write;
             final_write <= 1'b0;
+            fold_done <= fold_last;
+            tail_request <= fold_enter;
             case (state)
                 IDLE, HOLD: begin
-                    if (search_start) begin
-                        state <= COARSE;
+                    if (fold_start) begin
+                        state <= fold_second ? FOLD : COARSE;
+                        second <= fold_second;
+                        count <= '0;
+                    end else if (search_start) begin
+                        state <= PASS;
+                        count <= '0;
+                        candidate <= '0;
                     end else if (fft_start) begin
                         state <= STAGE;
                         stage <= 4'd1;
@@ -113,9 +142,15 @@ module drx_fft (
                 end
                 COARSE: begin
                     if (coarse_done) begin
-                        state <= PASS;
-                        count <= '0;
-                        candidate <= '0;
+                        state <= FOLD;
+                    end
+                end
+                FOLD: begin
+                    if (fold_read) begin
+                        count <= count + 8'd1;
+                    end
+                    if (fold_last) begin
+                        state <= HOLD;
                     end
                 end
                 PASS: begin
@@ -166,7 +201,7 @@ module drx_fft (
     logic step_load;
     logic step_clk;
 
-    assign step_load = (accept && !search_start && fft_start) || (state == COARSE && coarse_done)
+    assign step_load = (accept && !fold_start && (search_start || fft_start))
                     || (state == DRAIN && null_done && candidate != 3'd7);
 
     cg_icg u_cg_step (
@@ -179,10 +214,10 @@ module drx_fft (
     always_ff @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             step <= '0;
-        end else if (state == COARSE) begin
-            step <= coarse + FIRST_CANDIDATE + BIN_SHIFT_TWO;
         end else if (state == DRAIN) begin
             step <= step + 32'h0010_0000;
+        end else if (search_start) begin
+            step <= coarse + FIRST_CANDIDATE + BIN_SHIFT_TWO;
         end else begin
             step <= coarse + {9'd0, cand, 20'd0} + FIRST_CANDIDATE;
         end
@@ -228,7 +263,10 @@ module drx_fft (
     end
 
     always_comb begin
-        if (searching) begin
+        if (folding) begin
+            issue_top = {1'b0, count};
+            issue_bottom = '0;
+        end else if (searching) begin
             issue_top = {count[3:0], 1'b0, count[7:4]};
             issue_bottom = {count[3:0], 1'b1, count[7:4]};
         end else if (stage == 4'd1) begin
@@ -288,6 +326,14 @@ module drx_fft (
     assign twiddle_k = butterfly_q & low_mask[7:0];
     assign twiddle = 11'({3'd0, twiddle_k} << (4'd11 - stage));
 
+    // tail turns, the phase of sample 512 with the coarse step, ((coarse + 2^11) >> 12) mod 2048,
+    // and in the second pass the winner's, (2 cand - 7) 128 further on
+    logic [10:0] turn_coarse;
+    logic [10:0] turn_b;
+
+    assign turn_coarse = coarse[22:12] + 11'(coarse[11]);
+    assign turn_b = coarse[22:12] + (second ? {~cand[2], cand[1:0], 8'h80} : 11'd0) + 11'(coarse[11]);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase_a <= '0;
@@ -295,8 +341,13 @@ module drx_fft (
             index_b <= '0;
         end else begin
             phase_a <= INDEX_ROUNDING + 32'(sample_index * step);
-            index_a <= rotating ? phase_a[31:21] : 11'd0;
-            index_b <= rotating ? phase_b[31:21] : twiddle;
+            if (folding) begin
+                index_a <= turn_coarse;
+                index_b <= turn_b;
+            end else begin
+                index_a <= rotating ? phase_a[31:21] : 11'd0;
+                index_b <= rotating ? phase_b[31:21] : twiddle;
+            end
         end
     end
 
@@ -311,17 +362,26 @@ module drx_fft (
         if (!rst_n) begin
             sample_a <= '0;
             sample_b <= '0;
+            tail_valid_q <= 1'b0;
         end else begin
-            sample_a <= read_fd1 ? fd1_a_rdata : fd0_a_rdata;
-            sample_b <= read_fd1 ? fd1_b_rdata : fd0_b_rdata;
+            tail_valid_q <= tail_valid && folding;
+            if (folding) begin
+                sample_a <= second ? tail_word : 32'd0;
+                sample_b <= tail_word;
+            end else begin
+                sample_a <= read_fd1 ? fd1_a_rdata : fd0_a_rdata;
+                sample_b <= read_fd1 ? fd1_b_rdata : fd0_b_rdata;
+            end
         end
     end
 
     // rotation and twiddle lanes
     logic [31:0]        rotated_a;
+    logic [33:0]        turned_a;
     logic signed [32:0] product_a_re;
     logic signed [32:0] product_a_im;
     logic [31:0]        rotated_b;
+    logic [33:0]        turned_b;
     logic signed [32:0] product_b_re;
     logic signed [32:0] product_b_im;
 
@@ -332,6 +392,7 @@ module drx_fft (
         .sample     (sample_a),
         .product_re (product_a_re),
         .product_im (product_a_im),
+        .turned     (turned_a),
         .rotated    (rotated_a)
     );
 
@@ -342,6 +403,7 @@ module drx_fft (
         .sample     (sample_b),
         .product_re (product_b_re),
         .product_im (product_b_im),
+        .turned     (turned_b),
         .rotated    (rotated_b)
     );
 
@@ -383,6 +445,48 @@ module drx_fft (
         .difference (difference)
     );
 
+    // fold, lane A turns by the coarse step (zero in the first pass) and lane B
+    // by the pass's own step, FD0 gets sat16(x + B - A)
+    logic signed [17:0] fold_re;
+    logic signed [17:0] fold_im;
+    logic signed [17:0] fold_sum_re;
+    logic signed [17:0] fold_sum_im;
+    logic [31:0]        fold_word;
+    logic               fold_clk;
+
+    cg_icg u_cg_fold (
+        .clk         (clk),
+        .enable      (folding),
+        .test_enable (test_enable),
+        .gclk        (fold_clk)
+    );
+
+    always_ff @(posedge fold_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fold_re <= '0;
+            fold_im <= '0;
+        end else begin
+            fold_re <= 18'($signed(turned_b[33:17])) - 18'($signed(turned_a[33:17]));
+            fold_im <= 18'($signed(turned_b[16:0])) - 18'($signed(turned_a[16:0]));
+        end
+    end
+
+    function automatic logic [15:0] saturate_16(input logic signed [17:0] value);
+        if (value > 18'sd32767) begin
+            saturate_16 = 16'h7fff;
+        end else if (value < -18'sd32768) begin
+            saturate_16 = 16'h8000;
+        end else begin
+            saturate_16 = value[15:0];
+        end
+    endfunction
+
+    assign fold_sum_re = 18'($signed(fd0_a_rdata[31:16])) + fold_re;
+    assign fold_sum_im = 18'($signed(fd0_a_rdata[15:0])) + fold_im;
+    assign fold_word = {saturate_16(fold_sum_re), saturate_16(fold_sum_im)};
+    assign fold_write = folding && tag_valid[3];
+    assign fold_last = fold_write && write_count == 8'd101;
+
     // requests
     logic write_valid;
     logic write_fd0;
@@ -392,13 +496,15 @@ module drx_fft (
     assign write_valid = tag_valid[8] && transforming;
     assign write_fd0 = !stage[0];
     assign write_end = write_valid && tag_end[8];
-    assign read_fd0_now = issuing && (searching || stage[0]);
+    assign read_fd0_now = issuing && !folding && (searching || stage[0]);
     assign read_fd1_now = issuing && transforming && !stage[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_count <= '0;
-        end else if (write_valid) begin
+        end else if (accept) begin
+            write_count <= '0;
+        end else if (write_valid || fold_write) begin
             write_count <= write_count + 8'd1;
         end
     end
@@ -420,7 +526,10 @@ module drx_fft (
             {fd1_a_men, fd1_a_wen, fd1_a_addr, fd1_a_wdata} <= '0;
             {fd1_b_men, fd1_b_wen, fd1_b_addr, fd1_b_wdata} <= '0;
         end else begin
-            if (read_fd0_now) begin
+            if (folding) begin
+                {fd0_a_men, fd0_a_wen, fd0_a_addr, fd0_a_wdata} <= fold_read ? request_a_read : 43'd0;
+                {fd0_b_men, fd0_b_wen, fd0_b_addr, fd0_b_wdata} <= fold_write ? {2'b11, 1'b0, write_count, fold_word} : 43'd0;
+            end else if (read_fd0_now) begin
                 {fd0_a_men, fd0_a_wen, fd0_a_addr, fd0_a_wdata} <= request_a_read;
                 {fd0_b_men, fd0_b_wen, fd0_b_addr, fd0_b_wdata} <= request_b_read;
             end else if (write_valid && write_fd0) begin
@@ -445,7 +554,7 @@ module drx_fft (
 
     // protocol checks
     start_accepted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(search_start || fft_start) || accept)
+        !(fold_start || search_start || fft_start) || accept)
         else $error("drx_fft: start pulse while busy");
 
     bank_read_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

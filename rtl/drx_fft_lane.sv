@@ -5,22 +5,28 @@ module drx_fft_lane (
     input  logic [31:0]        sample,
     output logic signed [32:0] product_re,
     output logic signed [32:0] product_im,
+    output logic [33:0]        turned,
     output logic [31:0]        rotated
 );
 
-    function automatic logic [15:0] round_15(input logic signed [32:0] value);
+    // a rotated half never exceeds 2^15 sqrt(2), so 17 bits hold it unsaturated
+    function automatic logic [16:0] round_15(input logic signed [32:0] value);
         logic signed [17:0] quotient;
-        logic signed [18:0] rounded;
+        logic signed [17:0] rounded;
         logic               round_up;
         quotient = value[32:15];
         round_up = value[14] & ((|value[13:0]) | value[15]);
-        rounded = quotient + 19'($signed({1'b0, round_up}));
-        if (rounded > 19'sd32767) begin
-            round_15 = 16'h7fff;
-        end else if (rounded < -19'sd32768) begin
-            round_15 = 16'h8000;
+        rounded = quotient + 18'($signed({1'b0, round_up}));
+        round_15 = rounded[16:0];
+    endfunction
+
+    function automatic logic [15:0] saturate_16(input logic signed [16:0] value);
+        if (value > 17'sd32767) begin
+            saturate_16 = 16'h7fff;
+        end else if (value < -17'sd32768) begin
+            saturate_16 = 16'h8000;
         end else begin
-            round_15 = rounded[15:0];
+            saturate_16 = value[15:0];
         end
     endfunction
 
@@ -124,17 +130,19 @@ module drx_fft_lane (
         end
     end
 
-    // rounding
+    // rounding, saturated after the register for the search and the transform
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rotated <= '0;
+            turned <= '0;
             product_re <= '0;
             product_im <= '0;
         end else begin
-            rotated <= {round_15(sum_re), round_15(sum_im)};
+            turned <= {round_15(sum_re), round_15(sum_im)};
             product_re <= sum_re;
             product_im <= sum_im;
         end
     end
+
+    assign rotated = {saturate_16(turned[33:17]), saturate_16(turned[16:0])};
 
 endmodule

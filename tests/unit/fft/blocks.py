@@ -9,7 +9,7 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
 from drx.fixed import sat  # noqa: E402
-from drx.numerology import N, PEAK_DISTANCE_16, PILOTS, kind  # noqa: E402
+from drx.numerology import N, PEAK_DISTANCE_16, PILOTS, TAIL_OUTPUTS as TAIL, kind  # noqa: E402
 
 SAMPLE_RATE = 8000
 
@@ -46,6 +46,15 @@ def ofdm_block(rng, level_db, dist, carrier, residual_bins):
 
 def random_block(rng):
     return [(int(rng.integers(-32768, 32768)), int(rng.integers(-32768, 32768))) for _ in range(N)]
+
+
+def random_tail(rng):
+    return [(int(rng.integers(-32768, 32768)), int(rng.integers(-32768, 32768))) for _ in range(TAIL)]
+
+
+def echo_tail(block, gain=0.5):
+    """The block's start again at half level, as an echo late in the guard leaves it."""
+    return quantize([gain * complex(re, im) for re, im in block[:TAIL]])
 
 
 def nearest_candidate(residual_bins):

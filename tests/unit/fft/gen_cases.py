@@ -1,4 +1,5 @@
-"""Writes the unit test's cases: FD0, the inputs, and the model's coarse step, energies, winner and FD1."""
+"""Writes the unit test's cases: the block and its tail, the inputs, and the model's coarse step,
+FD0 after each fold pass, the energies, the winner and FD1."""
 
 import os
 import re
@@ -6,25 +7,48 @@ import sys
 
 import numpy as np
 
-from blocks import dist_for, ofdm_block, random_block
+from blocks import dist_for, ofdm_block, random_block, random_tail, echo_tail
 from drx import fft
 from drx.fixed import pack_complex
+from drx.numerology import N
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..")
 
 
+def ofdm_case(rng, level, compression, carrier, residual):
+    dist = dist_for(compression)
+    block = ofdm_block(rng, level, dist, carrier, residual)
+    return block, echo_tail(block), dist, carrier
+
+
 def cases(rng):
-    yield "ofdm -6 dBFS", ofdm_block(rng, -6, dist_for(0.005), 24000, 0.21), dist_for(0.005), 24000
-    yield "ofdm -30 dBFS", ofdm_block(rng, -30, dist_for(-0.0062), 27500, -0.17), dist_for(-0.0062), 27500
-    yield "ofdm -50 dBFS", ofdm_block(rng, -50, dist_for(2 ** -7), 20000, 0.04), dist_for(2 ** -7), 20000
-    yield "ofdm -6 dBFS, top candidate", ofdm_block(rng, -6, dist_for(-2 ** -7), 30000, 0.43), dist_for(-2 ** -7), 30000
-    yield "ofdm -30 dBFS, bottom candidate", ofdm_block(rng, -30, dist_for(0.0011), 22000, -0.43), dist_for(0.0011), 22000
-    yield "ofdm -50 dBFS, no Doppler", ofdm_block(rng, -50, 92160, 24000, -0.3), 92160, 24000
-    yield "random", random_block(rng), int(rng.integers(91000, 93000)), int(rng.integers(0, 65536))
-    yield "random, fc 65535 and D 0", random_block(rng), 0, 65535
-    yield "random, fc 65535 and D 131071", random_block(rng), 131071, 65535
-    yield "zero block", [(0, 0)] * 512, 92160, 24000
-    yield "full negative block", [(-32768, -32768)] * 512, 91800, 26000
+    yield ("ofdm -6 dBFS",) + ofdm_case(rng, -6, 0.005, 24000, 0.21)
+    yield ("ofdm -30 dBFS",) + ofdm_case(rng, -30, -0.0062, 27500, -0.17)
+    yield ("ofdm -50 dBFS",) + ofdm_case(rng, -50, 2 ** -7, 20000, 0.04)
+    yield ("ofdm -6 dBFS, top candidate",) + ofdm_case(rng, -6, -2 ** -7, 30000, 0.43)
+    yield ("ofdm -30 dBFS, bottom candidate",) + ofdm_case(rng, -30, 0.0011, 22000, -0.43)
+    yield ("ofdm -50 dBFS, no Doppler",) + ofdm_case(rng, -50, 0, 24000, -0.3)
+    yield "random", random_block(rng), random_tail(rng), int(rng.integers(91000, 93000)), int(rng.integers(0, 65536))
+    yield "random, fc 65535 and D 0", random_block(rng), random_tail(rng), 0, 65535
+    yield "random, fc 65535 and D 131071", random_block(rng), random_tail(rng), 131071, 65535
+    yield "zero block and tail", [(0, 0)] * N, [(0, 0)] * 102, 92160, 24000
+    yield "zero block, full negative tail", [(0, 0)] * N, [(-32768, -32768)] * 102, 91500, 21000
+    yield "full negative block and tail", [(-32768, -32768)] * N, [(-32768, -32768)] * 102, 91800, 26000
+
+
+def write_words(path, samples):
+    with open(path, "w") as out:
+        out.writelines(f"{pack_complex(re, im):08x}\n" for re, im in samples)
+
+
+def saturated_halves(head, tail, step):
+    """Halves of the first pass whose exact sum leaves 16 bits."""
+    index = fft.tail_index(step)
+    count = 0
+    for m, sample in enumerate(tail):
+        turned = fft.turn_tail(sample, index)
+        count += sum(1 for part in (0, 1) if not -32768 <= head[m][part] + turned[part] <= 32767)
+    return count
 
 
 def check_table():
@@ -42,19 +66,25 @@ def main():
     check_table()
     rng = np.random.default_rng(int(sys.argv[2]) if len(sys.argv) > 2 else 1)
     count = 0
-    for name, block, dist, carrier in cases(rng):
-        energies = fft.candidate_energies(block, dist, carrier)
+    for name, head, tail, dist, carrier in cases(rng):
+        coarse = fft.coarse_step(dist, carrier)
+        first = fft.fold_turned(head, tail, coarse)
+        energies = fft.candidate_energies(first, dist, carrier)
         cand = energies.index(min(energies))
-        result = fft.transform(block, dist, carrier, cand)
+        second = fft.correct_fold(first, tail, coarse, fft.candidate_step(coarse, cand))
+        if fft.search_folded(head + tail, dist, carrier) != (cand, second):
+            sys.exit(f"gen_cases: {name} differs from search_folded")
+        result = fft.transform(second, dist, carrier, cand)
         prefix = os.path.join(directory, f"case{count}")
-        with open(prefix + ".fd0", "w") as out:
-            out.writelines(f"{pack_complex(re, im):08x}\n" for re, im in block)
-        with open(prefix + ".fd1", "w") as out:
-            out.writelines(f"{pack_complex(re, im):08x}\n" for re, im in result)
+        write_words(prefix + ".fd0", head)
+        write_words(prefix + ".tail", tail)
+        write_words(prefix + ".fold1", first)
+        write_words(prefix + ".fold2", second)
+        write_words(prefix + ".fd1", result)
         with open(prefix + ".txt", "w") as out:
-            out.write(f"{dist:05x} {carrier:04x} {fft.coarse_step(dist, carrier):08x} {cand:x}\n")
+            out.write(f"{dist:05x} {carrier:04x} {coarse:08x} {cand:x}\n")
             out.writelines(f"{energy:012x}\n" for energy in energies)
-        print(f"case{count}: {name}, cand {cand}")
+        print(f"case{count}: {name}, cand {cand}, {saturated_halves(head, tail, coarse)} halves saturated in pass 1")
         count += 1
     with open(os.path.join(directory, "count"), "w") as out:
         out.write(f"{count}\n")

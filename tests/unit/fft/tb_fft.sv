@@ -7,6 +7,12 @@ module tb;
 
     always #3.90625 clk = ~clk;
 
+    logic        fold_start = 1'b0;
+    logic        fold_second = 1'b0;
+    logic        fold_done;
+    logic        tail_request;
+    logic        tail_valid = 1'b0;
+    logic [31:0] tail_word = '0;
     logic        search_start = 1'b0;
     logic [16:0] distance = '0;
     logic [15:0] carrier = '0;
@@ -66,9 +72,32 @@ module tb;
         .b_rdata (fd1_b_rdata)
     );
 
+    // tail source with the resampler's timing: the first word seven cycles
+    // after the request, then one a cycle, with gaps when asked for
+    logic [31:0] tail [102];
+    bit          tail_gaps = 1'b0;
+    int          tail_sent = 0;
+    int          tail_delay = -1;
+
+    always @(posedge clk) begin
+        tail_valid <= 1'b0;
+        tail_word <= 'x;
+        if (tail_request) begin
+            tail_sent <= 0;
+            tail_delay <= 6;
+        end else if (tail_delay > 0) begin
+            tail_delay <= tail_delay - 1;
+        end else if (tail_delay == 0 && tail_sent < 102 && !(tail_gaps && $urandom_range(0, 3) == 0)) begin
+            tail_valid <= 1'b1;
+            tail_word <= tail[tail_sent];
+            tail_sent <= tail_sent + 1;
+        end
+    end
+
     // bundle rules
     logic searching;
     logic holding;
+    logic folding;
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -78,7 +107,8 @@ module tb;
             assert (fd1_b_men || {fd1_b_wen, fd1_b_addr, fd1_b_wdata} == '0) else $error("fd1 port B bundle not zero while idle");
             assert (!(searching && (fd1_a_men || fd1_b_men || fd0_a_wen || fd0_b_wen))) else $error("search touched FD1 or wrote FD0");
             assert (!(holding && (fd0_a_men || fd0_b_men || fd1_a_men || fd1_b_men))) else $error("request while holding");
-            assert (!$isunknown({search_done, fft_done, fd0_a_men, fd0_b_men, fd1_a_men, fd1_b_men})) else $error("unknown control output");
+            assert (!(folding && (fd1_a_men || fd1_b_men || fd0_a_wen || (fd0_b_men && !fd0_b_wen)))) else $error("fold touched FD1, wrote on port A or read on port B");
+            assert (!$isunknown({fold_done, tail_request, search_done, fft_done, fd0_a_men, fd0_b_men, fd1_a_men, fd1_b_men})) else $error("unknown control output");
         end
     end
 
@@ -96,16 +126,18 @@ module tb;
     int          failures_at_start;
     int          search_cycles;
     int          fft_cycles;
+    int          fold_cycles [2];
+    logic [31:0] expected_fold [2][512];
 
     int          start_seen;
     int          done_seen;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        if (search_start || fft_start) begin
+        if (fold_start || search_start || fft_start) begin
             start_seen <= cycle;
         end
-        if (search_done || fft_done) begin
+        if (fold_done || search_done || fft_done) begin
             done_seen <= cycle;
         end
     end
@@ -150,6 +182,42 @@ module tb;
         end
     endtask
 
+    task automatic fold_and_compare(input int pass);
+        int mismatches;
+        folding = 1'b1;
+        @(posedge clk);
+        fold_start <= 1'b1;
+        fold_second <= pass == 1;
+        @(posedge clk);
+        fold_start <= 1'b0;
+        fold_second <= 1'bx;
+        distance <= 'x;
+        carrier <= 'x;
+        while (!fold_done) begin
+            @(posedge clk);
+        end
+        repeat (3) @(posedge clk);
+        folding = 1'b0;
+        fold_cycles[pass] = done_seen - start_seen;
+        if (tail_sent != 102) begin
+            $display("  pass %0d: %0d tail words taken", pass + 1, tail_sent);
+            failures++;
+        end
+        mismatches = 0;
+        for (int address = 0; address < 512; address++) begin
+            if (u_fd0.memory[address] !== expected_fold[pass][address]) begin
+                if (mismatches < 4) begin
+                    $display("  pass %0d FD0[%0d] %h, model %h", pass + 1, address, u_fd0.memory[address], expected_fold[pass][address]);
+                end
+                mismatches++;
+            end
+        end
+        if (mismatches != 0) begin
+            $display("  pass %0d: %0d of 512 words differ", pass + 1, mismatches);
+            failures++;
+        end
+    endtask
+
     task automatic load_banks(input int index);
         $readmemh($sformatf("%s/case%0d.fd0", directory, index), u_fd0.memory);
         for (int address = 0; address < 512; address++) begin
@@ -161,6 +229,9 @@ module tb;
         failures_at_start = failures;
 
         load_banks(index);
+        $readmemh($sformatf("%s/case%0d.tail", directory, index), tail);
+        $readmemh($sformatf("%s/case%0d.fold1", directory, index), expected_fold[0]);
+        $readmemh($sformatf("%s/case%0d.fold2", directory, index), expected_fold[1]);
         $readmemh($sformatf("%s/case%0d.fd1", directory, index), expected_fd1);
         file = $fopen($sformatf("%s/case%0d.txt", directory, index), "r");
         scanned = $fscanf(file, "%h %h %h %h", distance, carrier, expected_coarse, expected_cand);
@@ -169,15 +240,15 @@ module tb;
         end
         $fclose(file);
 
-        // search
+        // first pass, with the coarse step, then the search on its result
+        tail_gaps = index % 3 == 2;
+        fold_and_compare(0);
         energy_index = 0;
         searching = 1'b1;
         @(posedge clk);
         search_start <= 1'b1;
         @(posedge clk);
         search_start <= 1'b0;
-        distance <= 'x;
-        carrier <= 'x;
         while (!search_done) begin
             @(posedge clk);
         end
@@ -193,18 +264,21 @@ module tb;
             failures++;
         end
 
-        // hold, then transform
+        // hold, second pass to the winner's turn, then transform
         holding = 1'b1;
         repeat (20) @(posedge clk);
         holding = 1'b0;
+        fold_and_compare(1);
         transform_and_compare(index);
-        $display("case%0d: cand %0d, search %0d cycles, transform %0d cycles, %s", index, cand, search_cycles,
+        $display("case%0d: cand %0d, fold %0d and %0d cycles%s, search %0d, transform %0d, %s", index, cand,
+                 fold_cycles[0], fold_cycles[1], tail_gaps ? " (tail with gaps)" : "", search_cycles,
                  fft_cycles, failures == failures_at_start ? "ok" : "FAILED");
     endtask
 
     initial begin
         searching = 1'b0;
         holding = 1'b0;
+        folding = 1'b0;
         if (!$value$plusargs("cases=%s", directory)) begin
             $fatal(1, "no +cases=DIR");
         end
@@ -223,6 +297,7 @@ module tb;
         // a second transform of the last block reuses the held search result
         failures_at_start = failures;
         load_banks(case_count - 1);
+        $readmemh($sformatf("%s/case%0d.fold2", directory, case_count - 1), u_fd0.memory);
         transform_and_compare(case_count - 1);
         $display("repeat transform of case%0d without a search, %s", case_count - 1,
                  failures == failures_at_start ? "ok" : "FAILED");
