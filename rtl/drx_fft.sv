@@ -526,7 +526,7 @@ module drx_fft (
             {fd1_a_men, fd1_a_wen, fd1_a_addr, fd1_a_wdata} <= '0;
             {fd1_b_men, fd1_b_wen, fd1_b_addr, fd1_b_wdata} <= '0;
         end else begin
-            if (folding) begin
+            if (fold_read || fold_write) begin
                 {fd0_a_men, fd0_a_wen, fd0_a_addr, fd0_a_wdata} <= fold_read ? request_a_read : 43'd0;
                 {fd0_b_men, fd0_b_wen, fd0_b_addr, fd0_b_wdata} <= fold_write ? {2'b11, 1'b0, write_count, fold_word} : 43'd0;
             end else if (read_fd0_now) begin

@@ -31,8 +31,6 @@ module drx_pbuf (
     logic [8:0]       row_q;
     logic [3:0]       column_q;
     logic             tail_q;
-    logic [8:0]       tail_row_q;
-    logic [3:0]       tail_column_q;
     logic             sample_write;
     logic             write;
     logic [8:0]       write_row;
@@ -52,11 +50,12 @@ module drx_pbuf (
 
     // sample register and write pointer
     // a tail output from the resampler takes the sample register while capture
-    // is low, so the bank requests keep their single data source
+    // is low, so the bank requests keep their single data source. Its row and
+    // column come from the resampler in the next cycle, with the write
     assign sample_write = smp_valid_q & capture;
     assign write = sample_write | tail_q;
-    assign write_row = tail_q ? tail_row_q : row_q;
-    assign write_column = tail_q ? tail_column_q : column_q;
+    assign write_row = tail_q ? wr_row : row_q;
+    assign write_column = tail_q ? wr_column : column_q;
     assign read = rd_req & ~write;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -67,8 +66,6 @@ module drx_pbuf (
             row_q <= '0;
             column_q <= '0;
             tail_q <= 1'b0;
-            tail_row_q <= '0;
-            tail_column_q <= '0;
             dropped <= 1'b0;
         end else begin
             smp_valid_q <= smp_valid;
@@ -78,8 +75,6 @@ module drx_pbuf (
                 smp_q <= {smp_re, smp_im};
             end
             tail_q <= wr_req;
-            tail_row_q <= wr_row;
-            tail_column_q <= wr_column;
             if (sample_write) begin
                 if (column_q == 4'd11) begin
                     column_q <= '0;

@@ -55,6 +55,7 @@ module drx_resamp (
     logic             lane0_due;
     logic             lane1_due;
     logic             last_due;
+    logic             written;
     logic [8:0]       tail_first_row;
 
     drx_resamp_setup u_setup (
@@ -177,7 +178,9 @@ module drx_resamp (
     end
 
     // tail outputs into the packet buffer, lane 0 then lane 1 into one word
-    // the lanes hold their results for two cycles because tail steps are paced
+    // the lanes hold their results for two cycles because tail steps are paced.
+    // The buffer registers the sample and takes its row and column a cycle
+    // later, so the address moves on in the cycle after each write
     assign lane0_due = valid_q[3] & tail_q[3];
     assign wr_req = lane0_due | lane1_due;
     assign wr_data = lane1_due ? result1 : result0;
@@ -186,17 +189,19 @@ module drx_resamp (
         if (!rst_n) begin
             lane1_due <= 1'b0;
             last_due <= 1'b0;
+            written <= 1'b0;
             done <= 1'b0;
             wr_row <= '0;
             wr_column <= '0;
         end else begin
             lane1_due <= lane0_due;
             last_due <= lane0_due & (cycle_q[3] == 9'd306);
+            written <= wr_req;
             done <= last_due;
             if (tail_ready) begin
                 wr_row <= tail_row;
                 wr_column <= '0;
-            end else if (wr_req) begin
+            end else if (written) begin
                 if (wr_column == 4'd11) begin
                     wr_row <= wr_row + 9'd1;
                     wr_column <= '0;
