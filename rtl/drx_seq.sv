@@ -29,6 +29,9 @@ module drx_seq (
     output logic [2:0]   resamp_block,
     input  logic         resamp_done,
 
+    output logic         fold_start,
+    output logic         fold_second,
+    input  logic         fold_done,
     output logic         search_start,
     input  logic         search_done,
     input  logic [2:0]   cand,
@@ -76,14 +79,18 @@ module drx_seq (
     localparam logic [1:0] PACKET_CAPTURE = 2'd2;
     localparam logic [1:0] PACKET_PROCESS = 2'd3;
 
-    localparam logic [2:0] FRONT_IDLE = 3'd0;
-    localparam logic [2:0] FRONT_RESAMPLE_PREP = 3'd1;
-    localparam logic [2:0] FRONT_RESAMPLE = 3'd2;
-    localparam logic [2:0] FRONT_SEARCH_PREP = 3'd3;
-    localparam logic [2:0] FRONT_SEARCH = 3'd4;
-    localparam logic [2:0] FRONT_WAIT_FD1 = 3'd5;
-    localparam logic [2:0] FRONT_TRANSFORM_PREP = 3'd6;
-    localparam logic [2:0] FRONT_TRANSFORM = 3'd7;
+    localparam logic [3:0] FRONT_IDLE = 4'd0;
+    localparam logic [3:0] FRONT_RESAMPLE_PREP = 4'd1;
+    localparam logic [3:0] FRONT_RESAMPLE = 4'd2;
+    localparam logic [3:0] FRONT_SEARCH_PREP = 4'd3;
+    localparam logic [3:0] FRONT_SEARCH = 4'd4;
+    localparam logic [3:0] FRONT_WAIT_FD1 = 4'd5;
+    localparam logic [3:0] FRONT_TRANSFORM_PREP = 4'd6;
+    localparam logic [3:0] FRONT_TRANSFORM = 4'd7;
+    localparam logic [3:0] FRONT_FOLD1_PREP = 4'd8;
+    localparam logic [3:0] FRONT_FOLD1 = 4'd9;
+    localparam logic [3:0] FRONT_FOLD2_PREP = 4'd10;
+    localparam logic [3:0] FRONT_FOLD2 = 4'd11;
 
     localparam logic [1:0] CHAIN_IDLE = 2'd0;
     localparam logic [1:0] CHAIN_PREP = 2'd1;
@@ -93,8 +100,8 @@ module drx_seq (
 
     logic [1:0] packet_state;
     logic [1:0] packet_next;
-    logic [2:0] front_state;
-    logic [2:0] front_next;
+    logic [3:0] front_state;
+    logic [3:0] front_next;
     logic [1:0] chain_state;
     logic [1:0] chain_next;
 
@@ -168,6 +175,14 @@ module drx_seq (
             end
             FRONT_RESAMPLE: begin
                 if (resamp_done) begin
+                    front_next = FRONT_FOLD1_PREP;
+                end
+            end
+            FRONT_FOLD1_PREP: begin
+                front_next = FRONT_FOLD1;
+            end
+            FRONT_FOLD1: begin
+                if (fold_done) begin
                     front_next = FRONT_SEARCH_PREP;
                 end
             end
@@ -176,6 +191,14 @@ module drx_seq (
             end
             FRONT_SEARCH: begin
                 if (search_done) begin
+                    front_next = FRONT_FOLD2_PREP;
+                end
+            end
+            FRONT_FOLD2_PREP: begin
+                front_next = FRONT_FOLD2;
+            end
+            FRONT_FOLD2: begin
+                if (fold_done) begin
                     front_next = FRONT_WAIT_FD1;
                 end
             end
@@ -187,10 +210,13 @@ module drx_seq (
             FRONT_TRANSFORM_PREP: begin
                 front_next = FRONT_TRANSFORM;
             end
-            default: begin
+            FRONT_TRANSFORM: begin
                 if (fft_done) begin
                     front_next = (front_block == LAST_BLOCK) ? FRONT_IDLE : FRONT_RESAMPLE_PREP;
                 end
+            end
+            default: begin
+                front_next = FRONT_IDLE;
             end
         endcase
     end
@@ -344,6 +370,8 @@ module drx_seq (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             resamp_start <= 1'b0;
+            fold_start <= 1'b0;
+            fold_second <= 1'b0;
             search_start <= 1'b0;
             fft_start <= 1'b0;
             pilot_start <= 1'b0;
@@ -351,6 +379,8 @@ module drx_seq (
             pilot_final <= 1'b0;
         end else begin
             resamp_start <= front_state == FRONT_RESAMPLE_PREP;
+            fold_start <= front_state == FRONT_FOLD1_PREP || front_state == FRONT_FOLD2_PREP;
+            fold_second <= front_state == FRONT_FOLD2_PREP;
             search_start <= front_state == FRONT_SEARCH_PREP;
             fft_start <= front_state == FRONT_TRANSFORM_PREP;
             pilot_start <= chain_state == CHAIN_PREP;
@@ -366,9 +396,14 @@ module drx_seq (
     // clock enables
     // each gate stays open three cycles after its unit finishes, so the unit's
     // done pulse and request bundle return to zero before the clock stops
+    // the resampler streams the tail to the transform engine in both fold passes
     assign sync_want = packet_next == PACKET_ARM || packet_next == PACKET_CAPTURE;
-    assign resamp_want = front_next == FRONT_RESAMPLE_PREP || front_next == FRONT_RESAMPLE;
-    assign fft_want = front_next == FRONT_SEARCH_PREP || front_next == FRONT_SEARCH
+    assign resamp_want = front_next == FRONT_RESAMPLE_PREP || front_next == FRONT_RESAMPLE
+                      || front_next == FRONT_FOLD1_PREP || front_next == FRONT_FOLD1
+                      || front_next == FRONT_FOLD2_PREP || front_next == FRONT_FOLD2;
+    assign fft_want = front_next == FRONT_FOLD1_PREP || front_next == FRONT_FOLD1
+                   || front_next == FRONT_SEARCH_PREP || front_next == FRONT_SEARCH
+                   || front_next == FRONT_FOLD2_PREP || front_next == FRONT_FOLD2
                    || front_next == FRONT_TRANSFORM_PREP || front_next == FRONT_TRANSFORM;
     assign chain_want = chain_busy_next || chain_blocks != 2'd0;
 

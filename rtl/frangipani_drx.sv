@@ -110,6 +110,9 @@ module frangipani_drx #(
     logic        resamp_start;
     logic [2:0]  resamp_block;
     logic        resamp_done;
+    logic        fold_start;
+    logic        fold_second;
+    logic        fold_done;
     logic        search_start;
     logic        search_done;
     logic [2:0]  cand;
@@ -134,10 +137,17 @@ module frangipani_drx #(
     logic [16:0] sync_dist;
     logic [25:0] sync_scale;
 
-    // packet buffer reads
+    // packet buffer reads and tail writes, tail stream
     logic         pbuf_rd_req;
     logic [8:0]   pbuf_rd_row;
     logic [383:0] pbuf_rd_data;
+    logic         pbuf_wr_req;
+    logic [8:0]   pbuf_wr_row;
+    logic [3:0]   pbuf_wr_column;
+    logic [31:0]  pbuf_wr_data;
+    logic         tail_request;
+    logic         tail_valid;
+    logic [31:0]  tail_word;
 
     // bank requests and read data
     logic        resamp_a_men;
@@ -301,6 +311,9 @@ module frangipani_drx #(
         .resamp_start    (resamp_start),
         .resamp_block    (resamp_block),
         .resamp_done     (resamp_done),
+        .fold_start      (fold_start),
+        .fold_second     (fold_second),
+        .fold_done       (fold_done),
         .search_start    (search_start),
         .search_done     (search_done),
         .cand            (cand),
@@ -355,6 +368,10 @@ module frangipani_drx #(
         .rd_req      (pbuf_rd_req),
         .rd_row      (pbuf_rd_row),
         .rd_data     (pbuf_rd_data),
+        .wr_req      (pbuf_wr_req),
+        .wr_row      (pbuf_wr_row),
+        .wr_column   (pbuf_wr_column),
+        .wr_data     (pbuf_wr_data),
         .bist_en     (pb_bist_en),
         .bist_men    (pb_bist_men),
         .bist_wen    (pb_bist_wen),
@@ -390,25 +407,36 @@ module frangipani_drx #(
         .scale       (packet_scale),
         .rate        (rate),
         .done        (resamp_done),
+        .tail_start  (tail_request),
+        .tail_valid  (tail_valid),
+        .tail_word   (tail_word),
         .rd_req      (pbuf_rd_req),
         .rd_row      (pbuf_rd_row),
         .rd_data     (pbuf_rd_data),
+        .wr_req      (pbuf_wr_req),
+        .wr_row      (pbuf_wr_row),
+        .wr_column   (pbuf_wr_column),
+        .wr_data     (pbuf_wr_data),
         .fd0_a_men   (resamp_a_men),
         .fd0_a_wen   (resamp_a_wen),
         .fd0_a_addr  (resamp_a_addr),
         .fd0_a_wdata (resamp_a_wdata),
-        .fd0_a_rdata (fd0_a_rdata),
         .fd0_b_men   (resamp_b_men),
         .fd0_b_wen   (resamp_b_wen),
         .fd0_b_addr  (resamp_b_addr),
-        .fd0_b_wdata (resamp_b_wdata),
-        .fd0_b_rdata (fd0_b_rdata)
+        .fd0_b_wdata (resamp_b_wdata)
     );
 
     drx_fft u_fft (
         .clk          (fft_clk),
         .rst_n        (core_rst_n),
         .test_enable  (test_enable),
+        .fold_start   (fold_start),
+        .fold_second  (fold_second),
+        .fold_done    (fold_done),
+        .tail_request (tail_request),
+        .tail_valid   (tail_valid),
+        .tail_word    (tail_word),
         .search_start (search_start),
         .distance     (packet_dist),
         .carrier      (carrier),

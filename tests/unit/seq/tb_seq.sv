@@ -35,6 +35,9 @@ module tb_seq;
     logic        resamp_start;
     logic [2:0]  resamp_block;
     logic        resamp_done = 1'b0;
+    logic        fold_start;
+    logic        fold_second;
+    logic        fold_done = 1'b0;
     logic        search_start;
     logic        search_done = 1'b0;
     logic [2:0]  cand = '0;
@@ -122,6 +125,7 @@ module tb_seq;
     int fd0_block = -1;
     int fd1_block = -1;
     int fd0_searched = -1;
+    int fd0_folds = 0;
 
     // packet record
     logic [16:0] given_pre_pos;
@@ -187,6 +191,9 @@ module tb_seq;
     // packet buffer: samples at random spacing, drops while processing
     int  sample_wait = 4;
     bit  resamp_busy = 1'b0;
+    bit  streaming = 1'b0;
+    bit  stream_ended = 1'b0;
+    bit  tail_request = 1'b0;
 
     always @(posedge clk) begin
         dropped <= 1'b0;
@@ -195,8 +202,8 @@ module tb_seq;
         end else begin
             sample_wait <= $urandom_range(3, sample_gap_max);
             if (rst_n && capture) begin
-                if (resamp_busy) begin
-                    fail("sample written while the resampler reads the packet buffer");
+                if (resamp_busy || streaming) begin
+                    fail("sample written while the resampler uses the packet buffer");
                 end
             end else if (rst_n && count_drops) begin
                 dropped <= 1'b1;
@@ -205,7 +212,7 @@ module tb_seq;
         end
     end
 
-    // resampler
+    // resampler, which also streams the tail to the transform engine in each fold pass
     int resamp_wait = 0;
     int resamp_next_block = 0;
 
@@ -236,7 +243,21 @@ module tb_seq;
             resamp_busy = 1'b1;
             fd0_state = BANK_BUSY;
             fd0_block = resamp_block;
+            fd0_folds = 0;
             resamp_wait <= $urandom_range(8, 60);
+        end else if (tail_request) begin
+            if (resamp_busy || streaming) begin
+                fail("tail stream requested while the resampler is busy");
+            end
+            streaming = 1'b1;
+            resamp_wait <= $urandom_range(4, 40);
+        end else if (streaming) begin
+            if (resamp_wait > 0) begin
+                resamp_wait <= resamp_wait - 1;
+            end else begin
+                streaming = 1'b0;
+                stream_ended = 1'b1;
+            end
         end else if (resamp_busy) begin
             if (resamp_wait > 0) begin
                 resamp_wait <= resamp_wait - 1;
@@ -250,11 +271,13 @@ module tb_seq;
         end
     end
 
-    // transform engine, search then transform
+    // transform engine, fold, search, fold and transform
     int  fft_wait = 0;
+    bit  fft_folding = 1'b0;
     bit  fft_searching = 1'b0;
     bit  fft_transforming = 1'b0;
     int  fft_block = -1;
+    bit  fold_requested = 1'b0;
 
     always @(posedge fft_clk) begin
         if (fft_settle > 0) begin
@@ -262,25 +285,44 @@ module tb_seq;
         end
         search_done <= 1'b0;
         fft_done <= 1'b0;
-        if (search_start) begin
-            if (fft_searching || fft_transforming) begin
+        fold_done <= 1'b0;
+        tail_request <= 1'b0;
+        if (fold_start) begin
+            if (fft_folding || fft_searching || fft_transforming) begin
+                fail("fold started while the transform engine is busy");
+            end
+            if (fd0_state != BANK_FILLED || fd0_folds != int'(fold_second)) begin
+                fail($sformatf("fold %0d started after %0d folds of block %0d", fold_second + 1, fd0_folds, fd0_block));
+            end
+            if (fold_second && fd0_searched != fd0_block) begin
+                fail("second fold started before the search of its block");
+            end
+            if (!fold_second && fd0_searched == fd0_block) begin
+                fail("first fold started after the search of its block");
+            end
+            if (!fold_second && (packet_dist != given_dist || carrier != given_carrier)) begin
+                fail("coarse step parameters differ from the packet's");
+            end
+            fft_folding = 1'b1;
+            fold_requested = 1'b0;
+            fft_block = fd0_block;
+            fft_wait <= $urandom_range(2, fold_second ? 6 : 50);
+        end else if (search_start) begin
+            if (fft_folding || fft_searching || fft_transforming) begin
                 fail("search started while the transform engine is busy");
             end
-            if (fd0_state != BANK_FILLED) begin
-                fail("search started before the resampler filled FD0");
-            end
-            if (packet_dist != given_dist || carrier != given_carrier) begin
-                fail("search parameters differ from the packet's");
+            if (fd0_state != BANK_FILLED || fd0_folds != 1) begin
+                fail("search started before the first fold of FD0");
             end
             fft_searching = 1'b1;
             fft_block = fd0_block;
             fft_wait <= $urandom_range(10, 80);
         end else if (fft_start) begin
-            if (fft_searching || fft_transforming) begin
+            if (fft_folding || fft_searching || fft_transforming) begin
                 fail("transform started while the transform engine is busy");
             end
-            if (fd0_searched != fd0_block) begin
-                fail("transform started before the search of its block");
+            if (fd0_searched != fd0_block || fd0_folds != 2) begin
+                fail("transform started before the search and both folds of its block");
             end
             if (fd1_state != BANK_FREE) begin
                 fail($sformatf("transform of block %0d started before FD1 was released", fft_block));
@@ -288,6 +330,22 @@ module tb_seq;
             fft_transforming = 1'b1;
             fd1_state = BANK_BUSY;
             fft_wait <= $urandom_range(10, 80);
+        end else if (fft_folding) begin
+            if (fft_wait > 0) begin
+                fft_wait <= fft_wait - 1;
+            end else if (!fold_requested) begin
+                tail_request <= 1'b1;
+                fold_requested = 1'b1;
+                stream_ended = 1'b0;
+                if (!resamp_clock_en) begin
+                    fail("tail stream requested with the resampler's clock closed");
+                end
+            end else if (stream_ended) begin
+                fold_done <= 1'b1;
+                fft_settle <= SETTLE_EDGES;
+                fft_folding = 1'b0;
+                fd0_folds++;
+            end
         end else if (fft_searching) begin
             if (fft_wait > 0) begin
                 fft_wait <= fft_wait - 1;
@@ -485,17 +543,17 @@ module tb_seq;
     logic [15:0] carrier_cfg_d2;
     logic [23:0] rate_cfg_d1;
     logic [23:0] rate_cfg_d2;
-    logic [10:0] pulses_d;
+    logic [12:0] pulses_d;
     int          idle_with_clock [4];
     int          bist_cycles = 0;
-    logic [10:0] pulses;
+    logic [12:0] pulses;
     logic [3:0]  idle_now;
     int          fd1_wait_cycles = 0;
     int          chain_wait_cycles = 0;
     logic [3:0]  starting;
 
-    assign pulses = {resamp_start, search_start, fft_start, pilot_start, found, block_end,
-                     resamp_done, search_done, fft_done, fd1_free, pilot_done};
+    assign pulses = {resamp_start, fold_start, search_start, fft_start, pilot_start, found, block_end,
+                     resamp_done, fold_done, search_done, fft_done, fd1_free, pilot_done};
 
     always @(posedge clk) begin
         sync_en_d <= sync_clock_en;
@@ -516,8 +574,14 @@ module tb_seq;
             if (resamp_start && !(resamp_clock_en && resamp_en_d)) begin
                 fail("resampler start without its clock open a cycle earlier");
             end
-            if ((search_start || fft_start) && !(fft_clock_en && fft_en_d)) begin
+            if ((fold_start || search_start || fft_start) && !(fft_clock_en && fft_en_d)) begin
                 fail("transform engine start without its clock open a cycle earlier");
+            end
+            if (fold_start && !(resamp_clock_en && resamp_en_d)) begin
+                fail("fold start without the resampler's clock open a cycle earlier");
+            end
+            if ((fft_folding || streaming) && !resamp_clock_en) begin
+                fail("resampler clock closed during a fold pass");
             end
             if (pilot_start && !(chain_clock_en && chain_en_d)) begin
                 fail("pilot start without its clock open a cycle earlier");
@@ -539,12 +603,12 @@ module tb_seq;
             // clocks close soon after their unit goes idle; a run of idle cycles
             // that ends in a start may also contain the cycle that opens the clock
             idle_now[0] = sync_clock_en && !search;
-            idle_now[1] = resamp_clock_en && !resamp_busy && !resamp_start;
-            idle_now[2] = fft_clock_en && !fft_searching && !fft_transforming && !search_start && !fft_start;
+            idle_now[1] = resamp_clock_en && !resamp_busy && !resamp_start && !fft_folding && !fold_start && !streaming;
+            idle_now[2] = fft_clock_en && !fft_folding && !fft_searching && !fft_transforming && !fold_start && !search_start && !fft_start;
             idle_now[3] = chain_clock_en && !pilot_busy && !pilot_start && !out_streaming && out_queue.size() == 0;
             starting[0] = search;
-            starting[1] = resamp_start;
-            starting[2] = search_start || fft_start;
+            starting[1] = resamp_start || fold_start;
+            starting[2] = fold_start || search_start || fft_start;
             starting[3] = pilot_start;
             for (int unit = 0; unit < 4; unit++) begin
                 if (idle_now[unit]) begin
@@ -558,7 +622,7 @@ module tb_seq;
             end
 
             // the interlocks must actually hold work back in this run
-            if (fft_block >= 0 && fd0_searched == fft_block && !fft_transforming && fd1_state != BANK_FREE && st_busy) begin
+            if (fft_block >= 0 && fd0_folds == 2 && !fft_transforming && fd1_state != BANK_FREE && st_busy) begin
                 fd1_wait_cycles++;
             end
             if (fd1_state == BANK_FILLED && pilot_busy) begin
@@ -641,6 +705,7 @@ module tb_seq;
         fd0_block = -1;
         fd1_block = -1;
         fd0_searched = -1;
+        fd0_folds = 0;
         resamp_next_block = 0;
         pilot_next_block = 0;
         ended_blocks = 0;
