@@ -276,6 +276,11 @@ module tb;
     endtask
 
     initial begin
+        wait (cycle == 200000);
+        $fatal(1, "FAIL unit-fft: timeout at cycle %0d", cycle);
+    end
+
+    initial begin
         searching = 1'b0;
         holding = 1'b0;
         folding = 1'b0;
