@@ -66,7 +66,7 @@ Block schedule
 Processing runs two loops side by side. The front loop takes each block
 b = 0 to 6 through the resampler and the transform engine. The chain loop
 starts the pilot estimator on each transformed block, so the chain works on
-block b while the front loop resamples and searches block b + 1.
+block b while the front loop resamples, folds and searches block b + 1.
 
 .. list-table:: Front loop, per block
    :header-rows: 1
@@ -79,12 +79,20 @@ block b while the front loop resamples and searches block b + 1.
      - ``fft_done`` of block b - 1 (FD0 free)
      - ``resamp_start`` with ``resamp_block`` = b
      - ``resamp_done``
-   * - search
+   * - fold 1
      - ``resamp_done``
+     - ``fold_start``
+     - ``fold_done``
+   * - search
+     - ``fold_done`` of fold 1
      - ``search_start``
      - ``search_done``, with ``cand`` latched into ``last_cands``
+   * - fold 2
+     - ``search_done``
+     - ``fold_start`` with ``fold_second``
+     - ``fold_done``
    * - transform
-     - ``fd1_free`` of block b - 1 (FD1 free)
+     - ``fold_done`` of fold 2 and ``fd1_free`` of block b - 1 (FD1 free)
      - ``fft_start``
      - ``fft_done``
 
@@ -106,7 +114,15 @@ block b while the front loop resamples and searches block b + 1.
      - ``block_end`` from ``drx_out``
 
 Each step is preceded by one preparation cycle in which the unit's clock gate
-opens. The start pulse follows in the next cycle.
+opens. The start pulse follows in the next cycle. In both fold passes the
+transform engine asks the resampler for the tail stream itself, so the
+resampler's gate is opened with the engine's and stays open until the pass
+ends. Per block the front loop takes about 405 cycles for the resample, 160
+and 116 for the folds, 2,177 for the search and 2,387 for the transform,
+against 379, 2,221 and 2,387 in release 1.2. A block therefore takes about
+265 cycles more. The resampler spends 27 of them on the tail writes and the
+two passes 276, and the search saves the 44 cycles of the coarse step,
+which the first pass now computes.
 
 Interlocks
 ----------
@@ -123,7 +139,7 @@ its ninth stage.
 
 Capture is low before ``resamp_start`` of block 0 and stays low until the
 last soft symbol of block 6 has been taken. The packet buffer therefore never
-writes while the resampler reads it.
+takes a port sample while the resampler reads it or writes a tail into it.
 
 Clock gates
 -----------
@@ -139,10 +155,10 @@ Clock gates
      - arm and capture
    * - ``u_cg_resamp``
      - ``drx_resamp``
-     - preparation cycle and resampling
+     - preparation cycles, resampling and both fold passes
    * - ``u_cg_fft``
      - ``drx_fft``
-     - preparation cycles, search and transform
+     - preparation cycles, fold passes, search and transform
    * - ``u_cg_chain``
      - ``drx_pilot``, ``drx_ici``, ``drx_out``
      - preparation cycle, pilot running, or a started block whose
@@ -378,6 +394,10 @@ Ports
    * - ``resamp_start``, ``resamp_block``, ``resamp_done``
      - out, out, in
      - resampler handshake
+   * - ``fold_start``, ``fold_second``, ``fold_done``
+     - out, out, in
+     - fold passes of the transform engine, ``fold_second`` high with the
+       start of the second
    * - ``search_start``, ``search_done``, ``cand``, ``fft_start``,
        ``fft_done``
      - out, in
@@ -434,10 +454,15 @@ edge of its clock with ``search`` high, keeps it while its clock is stopped
 and drops it only on an edge of its clock with ``search`` low, as the sync
 does. The test checks:
 
-* the order of the handshakes of every block and of the blocks in the chain
+* the order of the handshakes of every block and of the blocks in the chain,
+  with fold 1 between the resample and the search, fold 2 between the
+  search and the transform, and ``fold_second`` set only for fold 2
 * FD0 free before each resample, FD1 released before each transform, and
   the previous ``done`` before each pilot start, with ``first`` and
   ``final`` correct
+* the resampler's clock open in the cycle of each fold start and the cycle
+  before, and through the whole pass, in which the engine's responder asks
+  the resampler's responder for the tail stream at a random time
 * the enable of each gate high in the cycle of a start and the cycle before,
   open for three edges after each done pulse, and closed again within five
   cycles of its unit going idle
@@ -470,9 +495,13 @@ checks the data and the latency of every read of a written word (about
        ``done``, no hold, no lead, no toggle merge, capture during BIST,
        shadow loaded late, search before ``resamp_done``)
      - each detected
+   * - seeded faults of release 2.0 (fold 2 skipped, fold 2 before the
+       search, ``fold_second`` on fold 1, resampler clock closed in fold 1)
+     - each detected
    * - top level, one packet at replay spacing with ``ICI_STAGES`` = 3,
        against the model given the sync's measured values
      - 2,464 soft symbols bit-exact in the simulator and in Verilator
+       (release 1.2, not yet run with the fold passes)
 
 Timing
 ------
@@ -487,9 +516,9 @@ Synthesis at 7.8125 ns, slow corner, ideal clock:
      - cells
      - registers
    * - ``drx_seq``
-     - 6.19 ns
-     - 1,110
-     - 277
+     - 6.25 ns
+     - 926
+     - 280
    * - ``drx_fdmem``
      - 1.02 ns
      - 487
@@ -498,6 +527,11 @@ Synthesis at 7.8125 ns, slow corner, ideal clock:
      - 2.43 ns
      - 285
      - 278
+
+The ``drx_seq`` row is from the unit timing script in ``tools/`` with
+release 2.0's schedule. Release 1.2's sequencer gave 886 cells, 277
+registers and 6.19 ns in the same run, so the fold steps cost 40 cells and
+523 um2.
 
 The worst path of ``drx_fdmem`` runs from the two-port macro's clock to its
 output (6.59 ns at the slow corner) straight into the read register, with no

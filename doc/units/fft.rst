@@ -3,12 +3,16 @@ Transform engine
 
 The transform engine ``drx_fft`` turns the 512 time-domain samples that the
 resampler leaves in FD0 into the 512 subcarriers Y[k] that the pilot
-estimator reads from FD1. It first removes the carrier's Doppler shift and
-searches eight residual carrier-offset candidates by the energy that each
-leaves on the null subcarriers. It then rotates the block by the winning
-candidate on the fly and runs a radix-2 decimation-in-time transform of nine
-stages, one butterfly a cycle, between FD0 and FD1. The unit is placed in
-band F between the pin edges of the two banks.
+estimator reads from FD1. It first folds the block's tail (resampler
+outputs 512 to 613, streamed from the packet buffer) onto its first 102
+samples, turned by the phase that the carrier's Doppler shift gives sample
+512. It then removes that shift from the block and searches eight residual
+carrier-offset candidates by the energy that each leaves on the null
+subcarriers. A second fold pass replaces the tail's turn by the winner's.
+Finally the engine rotates the block by the winning candidate on the fly
+and runs a radix-2 decimation-in-time transform of nine stages, one
+butterfly a cycle, between FD0 and FD1. The unit is placed in band F
+between the pin edges of the two banks.
 
 All arithmetic is on integers and is reproduced exactly by the reference
 model ``model/drx/fft.py``. Every narrowing rounds half to even and
@@ -26,13 +30,26 @@ Ports
    * - ``clk``, ``rst_n``
      - in
      - gated core clock and the core reset, active low
+   * - ``fold_start``, ``fold_second``
+     - in
+     - pulse: fold the tail into FD0, the first pass with ``fold_second``
+       low and the second with it high
+   * - ``fold_done``
+     - out
+     - pulse: the last write of the pass into FD0 is driven
+   * - ``tail_request``
+     - out
+     - pulse to the resampler's ``tail_start``: stream the tail now
+   * - ``tail_valid``, ``tail_word[31:0]``
+     - in
+     - the tail stream, output 512 + m with the m-th valid word
    * - ``search_start``
      - in
      - pulse: rotate and search the block in FD0
    * - ``distance[16:0]``, ``carrier[15:0]``
      - in
      - D in sixteenths of a sample and fc in hertz, sampled with
-       ``search_start``
+       ``fold_start`` of a first pass
    * - ``search_done``
      - out
      - pulse: ``cand`` holds the winner of this search
@@ -69,7 +86,8 @@ Phases are unsigned 32-bit fractions of a cycle and wrap.
 
 The coarse step removes the rotation fc (92,160 - D) / 92,160 Hz that the
 carrier's own Doppler shift leaves after resampling. In units of 2^-32 cycle
-a sample it is computed once per search as
+a sample it is computed once per block, at the start of the first fold
+pass, as
 
 .. code-block:: text
 
@@ -79,8 +97,10 @@ a sample it is computed once per search as
 where 24,433,592 is round(2^37 / 5,625), since 2^32 / (92,160 x 8,000) is
 2^15 / 5,625. The product P x 24,433,592 is exact in 60 bits. Both
 multiplications are done by shift and add, one multiplier bit a cycle, so
-the coarse step is ready 44 cycles after ``search_start`` and costs one
+the coarse step is ready 44 cycles after ``fold_start`` and costs one
 60-bit adder. The rounding carry is added over two cycles, 16 bits in each.
+The search and the transform use the coarse step of the block's first
+pass.
 
 Candidate i (0 to 7) adds c_i = (i - 3.5) / 4,096 cycle a sample, which is
 (2i - 7) x 2^19 in phase units. The candidates are eighth-bin steps from
@@ -154,7 +174,75 @@ The coefficients are 17-bit signed. The rotated sample is
 The largest phase error of the rounded index is 1/4,096 cycle, which leaves
 rotation noise about 61 dB under the signal. The hardware forms each product
 from three multiplications, cos (re + im), im (cos - sin) and re (cos + sin),
-which give the same integers as the four-product form.
+which give the same integers as the four-product form. Each lane registers
+its rounded product at 17 bits a half and saturates it to 16 bits after the
+register, because the fold passes need the unsaturated value.
+
+Tail fold
+---------
+
+A tail output t[m] = output 512 + m lies one transform length after
+output m, so it is turned by the phase of sample 512 before it is added to
+x[m]. With the step's index n(step) = n(512) of the rotation, which is
+((step + 2^11) >> 12) mod 2,048 in table units, the turned tail is
+
+.. code-block:: text
+
+   u(n) = rhe(re * cos + im * sin, 15), rhe(im * cos - re * sin, 15)
+
+with cos and sin of index n, 17 bits a half and not saturated (a turned
+half stays within 2^15 sqrt(2)). The index is the same for every m of a
+pass. The winner is known only after the search, so the fold runs twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - index
+     - FD0[m], m = 0 to 101
+   * - first, before the search
+     - n_c of the coarse step
+     - sat16(x[m] + u(n_c))
+   * - second, after the search
+     - n_w = (n_c + (2 cand - 7) 128) mod 2,048
+     - sat16(FD0[m] - u(n_c) + u(n_w))
+
+Sums are exact at 18 bits before the saturation. The result equals a fold
+with the winner's turn wherever the first pass did not saturate. The model
+is ``fold_turned``, ``correct_fold`` and ``search_folded`` in
+``model/drx/fft.py``.
+
+n_c is coarse[22:12] plus coarse[11], and n_w adds {not cand[2], cand[1:0],
+1, 0000000} to it. Both lanes turn the same tail word. Lane A takes index
+n_c and lane B index n_w in the second pass and n_c in the first, in which
+lane A's sample is zero. The difference d = u_B - u_A is registered, and
+the sum with x[m], read on FD0 port A, is written through port B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - a
+     - tail word at the port, taken into both lanes' sample registers
+   * - a + 1
+     - three products a lane, FD0 read of x[m] registered
+   * - a + 2
+     - real and imaginary sums, read request driven
+   * - a + 3
+     - rounding to 17 bits
+   * - a + 4
+     - d = u_B - u_A
+   * - a + 5
+     - x[m] arrives, sat16(x[m] + d) into the port B write request
+   * - a + 6
+     - write request driven
+
+Gaps in the stream pass through the pipeline as they come. A pass ends
+with its 102nd write request, and the engine then holds as after a search.
+In the first pass the engine computes the coarse step (44 cycles) before
+it asks for the stream. The resampler's first word follows about 7 cycles
+after ``tail_request``.
 
 Null-energy search
 ------------------
@@ -171,7 +259,9 @@ candidate i rotates with step_i + 2^24 and sums
    E_i  = sum over p of (re z[p])^2 + (im z[p])^2
 
 The sums are exact. z[p] has 20-bit signed halves, a square is at most 2^38,
-and E_i fits 45 bits unsigned, so nothing is narrowed. The winner is the
+and E_i fits 45 bits unsigned, so nothing is narrowed. The search runs on
+FD0 as the first fold pass leaves it, and starts its first pass in the
+cycle after ``search_start``. The winner is the
 candidate with the least E_i, and the lowest index wins a tie. ``cand``
 changes only with ``search_done``.
 
@@ -318,11 +408,12 @@ last write request. A stage then takes 265 cycles.
 Control
 -------
 
-``search_start`` and ``fft_start`` are accepted while the unit is idle or
-holding after a search, and ignored otherwise (an assertion flags them). The
-unit holds after ``search_done`` until ``fft_start``, reading nothing. The
-sequencer gives ``fft_start`` only when FD1 is free. A transform without a
-search in between uses the last search's coarse step and ``cand``.
+``fold_start``, ``search_start`` and ``fft_start`` are accepted while the
+unit is idle or holding after a fold pass or a search, and ignored
+otherwise (an assertion flags them). The unit holds between them, reading
+nothing. The sequencer gives ``fft_start`` only when FD1 is free. A
+transform without a search in between uses the last coarse step and
+``cand``.
 
 Register groups that load in a small part of the unit's busy time run on
 gates of their own under the unit's clock. Each gate is enabled exactly in
@@ -339,7 +430,7 @@ the cycles in which its group loads. The control flags (``busy``,
    * - ``u_coarse.u_cg_work``
      - ``count``, ``multiplicand``, ``multiplier``, ``accumulator``
      - 151
-     - start cycle and ``busy``, 42 cycles a search
+     - start cycle and ``busy``, 42 cycles a first fold pass
    * - ``u_coarse.u_cg_round``
      - ``carry``, ``low``, ``high``
      - 33
@@ -351,7 +442,7 @@ the cycles in which its group loads. The control flags (``busy``,
    * - ``u_cg_step``
      - ``step``
      - 32
-     - ``fft_start`` accepted, coarse step done, each candidate pass but
+     - ``search_start`` or ``fft_start`` accepted, each candidate pass but
        the last drained
    * - ``u_cg_leader``
      - ``leader``, ``leader_energy``
@@ -361,6 +452,10 @@ the cycles in which its group loads. The control flags (``busy``,
      - ``fold_a_re``, ``fold_a_im``, ``fold_b_re``, ``fold_b_im``
      - 80
      - a rotated pair in a candidate pass, never in a transform
+   * - ``u_cg_fold``
+     - ``fold_re``, ``fold_im``
+     - 36
+     - a fold pass
 
 .. list-table:: Cycles from the start pulse
    :header-rows: 1
@@ -369,10 +464,14 @@ the cycles in which its group loads. The control flags (``busy``,
      - cycles
    * - coarse step
      - 44
+   * - first fold pass, ``fold_start`` to ``fold_done``
+     - 160
+   * - second fold pass
+     - 116
    * - one candidate pass
      - 272
    * - search, ``search_start`` to ``search_done``
-     - 2,221
+     - 2,177
    * - one transform stage
      - 265
    * - transform, ``fft_start`` to ``fft_done``
@@ -381,10 +480,16 @@ the cycles in which its group loads. The control flags (``busy``,
 Verification
 ------------
 
-The unit test ``unit-fft`` loads FD0 in a bench memory that keeps the
-three-cycle read latency, runs a search and a transform, and compares
-``cand``, the eight energies, the coarse step and the whole of FD1 with the
-model bit for bit. Its blocks are:
+The unit test ``unit-fft`` loads FD0 with a block in a bench memory that
+keeps the three-cycle read latency, and streams the block's tail from a
+bench source with the resampler's timing whenever the engine asks for it.
+It runs a block as the sequencer does, first pass, search, second pass and
+transform, and compares FD0 after each pass, the coarse step, the eight
+energies, ``cand`` and the whole of FD1 with the model bit for bit. The
+expected values come from ``fold_turned``, ``candidate_energies``,
+``correct_fold`` and ``transform``, and the generator checks them against
+``search_folded``. Every third block has random gaps in its tail stream.
+Its blocks are:
 
 .. list-table::
    :header-rows: 1
@@ -394,15 +499,20 @@ model bit for bit. Its blocks are:
    * - OFDM
      - random QPSK on data and pilots, zero nulls, at -6, -30 and -50 dBFS,
        with a residual offset within 0.44 bin and the Doppler shift of a
-       carrier (fc between 20 and 30 kHz, abs(a) up to 2^-7)
+       carrier (fc between 20 and 30 kHz, abs(a) up to 2^-7), and a tail
+       that repeats the block's start at half level as an echo would
    * - random
-     - uniform 16-bit samples, which saturate the rotation and the stages
+     - uniform 16-bit samples and tail, which saturate the first pass, the
+       rotation and the stages
    * - extremes
      - fc 65,535 with D = 0 and D = 131,071, for the width of the coarse step
    * - constant
-     - an all-zero block (every energy equal, candidate 0 wins) and a
-       full-scale block of -32,768 in both halves
+     - an all-zero block and tail (every energy equal, candidate 0 wins), a
+       zero block with a full-scale tail of -32,768 in both halves, which
+       saturates all 102 words of the first pass, and a full-scale block
+       with the same tail
 
+Six of the twelve blocks saturate in the first pass (11 to 102 halves).
 In the model, a floating-point check generates OFDM blocks over the whole
 residual range and requires the search to pick the candidate nearest the
 true residual, allowing either neighbor within 0.01 bin of a midpoint.
@@ -410,19 +520,37 @@ true residual, allowing either neighbor within 0.01 bin of a midpoint.
 Results
 -------
 
+Timing is from synthesis of the unit alone at the slow corner with an ideal
+7.8125 ns clock (the unit timing script in ``tools/``).
+
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - ``unit-fft``, eleven blocks against the model
+   * - ``unit-fft``, twelve blocks against the model
      - pass, bit-exact
+   * - the same test on release 1.2's engine
+     - fails in every block (no tail taken, FD0, energies and FD1 differ)
    * - search against the true residual, 48 blocks
      - 48 pass
    * - synthesis at the slow corner, 7.8125 ns
-     - worst slack +2.14 ns (fold of the table output into the coefficient sums)
+     - worst slack +1.91 ns (lane B sample register through the
+       re (cos + sin) product)
+   * - FD0 port A read data through the fold sum to the port B request,
+       with 2.5 ns of input delay
+     - +1.49 ns
    * - cells
-     - 20,943, of them 1,669 registers
+     - 22,063, of them 1,746 registers, 280,061 um2
+
+Release 1.2's engine gave 21,496 cells, 1,705 registers and 273,501 um2 in
+the same run, so the fold passes cost 6,560 um2. With the lanes, the
+accumulators, the coarse step and the butterfly kept as modules the
+engine's own logic grew by 8,040 um2 and the kept modules by 400 um2,
+8,450 um2 in all. The fold adds the
+36-bit difference register, the tail and index selection, the 18-bit
+sums with their saturation and the fold requests. It has no multiplier of
+its own.
 
 The cell count is well above the estimate of 14,000. A 16 x 18 multiplier
 alone maps to about 1,340 cells, and the unit has six of them in the two

@@ -4,13 +4,16 @@ Packet buffer and resampler
 The packet buffer ``drx_pbuf`` holds the captured stream in six single-port
 512 x 64 banks. The resampler ``drx_resamp`` reads it twelve samples at a
 time and computes the 614 outputs of one block on two lanes, one output per
-lane and cycle, with an 8-tap, 64-phase interpolator. It then folds the last
-102 outputs onto the first 102 and leaves the 512 results in FD0 for the
-transform engine.
+lane and cycle, with an 8-tap, 64-phase interpolator. Outputs 0 to 511 go to
+FD0 for the transform engine. The last 102 outputs, the tail, are written
+back into the packet buffer over the block's own preamble sweep, and the
+resampler streams them to the transform engine once for each of its two fold
+passes.
 
 Both units run on the core clock and reset with ``rst_n``. The reference
-model is ``model/drx/resamp.py``, and ``resample_block`` gives the FD0
-content bit-exactly.
+model is ``model/drx/resamp.py``. ``resample_outputs`` gives all 614 outputs
+bit-exactly, so FD0 holds its outputs 0 to 511 and the tail is its outputs
+512 to 613.
 
 Packet buffer
 -------------
@@ -55,6 +58,44 @@ The write request is registered beside the bank that the pointer selects.
 The bank writes on the next edge, so a sample registered in cycle n is in
 the bank after the edge that ends cycle n + 1.
 
+Tail writes
+~~~~~~~~~~~
+
+While capture is low the resampler writes the tail of each block into the
+buffer, one sample a cycle. Tail output m (0 to 101) is stored at buffer
+index 12 R + m, modulo 6,144, where
+
+  R = floor(((P - 244) mod 6,144) / 12)
+
+and P is the integer part of ``pre_pos``. Row R is the first row boundary at
+or after P - 255, so the tail starts 0 to 11 samples into the preamble sweep
+and ends by P - 143. No block reads the sweep, and the last block's window
+ends about 590 samples before P. The start on a row boundary puts outputs 2k
+and 2k + 1 of one loop step into one 64-bit word, lane 0 in bits [31:0]
+and lane 1 in bits [63:32]. The two halves are written in consecutive
+cycles because the request registers beside each bank carry one 32-bit
+sample. A full-word write would need 64-bit data registers at all six banks.
+
+A tail sample enters ``smp_q`` in place of a port sample, so the bank
+requests keep their single data source. The resampler gives the sample with
+``wr_req`` and its row and column in the following cycle, when the buffer
+makes the bank request. Tail writes never move the write pointer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``wr_req``, ``wr_data[31:0]``
+     - in
+     - a tail sample, taken into ``smp_q``; allowed only while ``capture``
+       is low
+   * - ``wr_row[8:0]``, ``wr_column[3:0]``
+     - in
+     - row and sample position (0 to 11) of the sample given in the
+       previous cycle
+
 Read path
 ~~~~~~~~~
 
@@ -69,9 +110,11 @@ on a read, so ``rd_data`` holds the last row until the next read, and zero
 after the core reset until the first. The wire of about 1.9 mm from this
 register to the resampler's queue has the whole of the third cycle.
 
-The sequencer never reads while capture is on. If a write and a read meet in
-one cycle, the write is done and the read is dropped, so ``rd_data`` keeps
-the previous row. An assertion flags the case.
+The sequencer never reads while capture is on, and the resampler requests no
+read in the cycle in which one of its tail samples reaches the bank
+requests. If a write and a read meet in one cycle anyway, the write is done
+and the read is dropped, so ``rd_data`` keeps the previous row. An assertion
+flags the case.
 
 BIST pins
 ~~~~~~~~~
@@ -202,6 +245,10 @@ phase. One select for both lanes would put lane 1 one sample off in about
 half the cycles, which is why the lanes share the one ten-sample window
 instead.
 
+Steps of the tail (loop steps 256 to 306) are taken at most every second
+cycle, so that each lane holds its result for the two cycles of its pair of
+buffer writes.
+
 The integer parts of S and A stay at 1 and 2 for every u within
 1 +- 2^-7 and every rate (A stays within 2.47 to 2.53), so the shift is
 always 2 or 3 and lane 1's offset 1 or 2. The model asserts this.
@@ -221,7 +268,10 @@ is freed when the pointer leaves it, and a read of the next row is
 requested while fewer than three rows are requested and not yet freed.
 Rows follow each other modulo 512. The loop holds in any cycle in which the
 queue has fewer than three samples left, whatever the shift, and while it
-holds every loop register keeps its value.
+holds every loop register keeps its value. No read is issued in a cycle in
+which a tail sample is given to the buffer. Tail samples are given in
+almost every cycle of the tail, so its reads wait until the queue runs low
+and the loop stalls, and the tail's 51 steps take about 140 cycles.
 
 Start
 ~~~~~
@@ -250,32 +300,65 @@ Pipeline and FD0 writes
    * - c + 3
      - rounding and saturation
    * - c + 4
-     - tail addition, FD0 write request registered
+     - FD0 write request registered, or lane 0's tail sample given to the
+       packet buffer
    * - c + 5
-     - write request driven
+     - FD0 write request driven, or lane 1's tail sample given
 
 Lane 0 writes output m through FD0 port A and lane 1 through port B, at
-address m for m < 512. Outputs 512 to 613 are folded onto addresses 0 to
-101. For such an output the loop requests a read of address m - 512 on the
-lane's port in cycle c + 1, the read data arrives in cycle c + 4, and the
-sum of the output and the read word, each half saturated to 16 bits, is
-written back. A port carries at most one request a cycle, so a tail
-advance is held while a write is due from the rounding stage. This runs
-the tail at about half rate. Each port is driven to zero in every cycle
-with no request.
+address m, for m < 512. Each port is driven to zero in every cycle with no
+request, and the resampler never reads FD0.
 
-``done`` is asserted in the cycle in which the write of output 613 (the
-last tail write) is driven. ``done`` follows 378 or 379 cycles after the
-cycle in which ``start`` is high. Of these, 256 go to outputs 0 to 511 and
-about 100 to the tail at half rate.
+A tail output leaves the rounding stage in cycle c + 4. Lane 0's sample is
+given to the packet buffer in that cycle and lane 1's in cycle c + 5, and
+the buffer makes the bank requests one cycle later.
+
+``done`` is asserted in the cycle after output 613, the last tail sample,
+has been given to the buffer, so the sample is in its bank before a stream
+can read it. ``done`` follows 405 or 406 cycles after the cycle in which
+``start`` is high. Of these, 256 go to outputs 0 to 511 and about 140 to
+the tail.
+
+Tail stream
+~~~~~~~~~~~
+
+A pulse on ``tail_start`` makes the loop read the tail back in order,
+starting at row R with the queue pointer at the row's first sample. The
+start row is taken as the tail write row less 8, where the block's 102
+writes left it. The loop runs as in the fill, with the select held low, so
+each step shifts the window by two. Window samples 8 and 9 are then tail
+words 2k and 2k + 1, and they leave on ``tail_word`` in the two cycles
+after the step. Steps are taken at most every second cycle, and the stream
+ends after 51 steps. The first word follows about 7 cycles after
+``tail_start``, and the last 109 cycles after it. The transform engine
+gives ``tail_start`` at the start of each fold pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``tail_start``
+     - in
+     - pulse: stream the tail of the last resampled block; only after
+       ``done``
+   * - ``tail_valid``, ``tail_word[31:0]``
+     - out
+     - tail output m in the m-th cycle with ``tail_valid`` high, 102 in all
+   * - ``wr_req``, ``wr_row``, ``wr_column``, ``wr_data``
+     - out
+     - tail writes into the packet buffer
 
 Legal inputs
 ~~~~~~~~~~~~
 
 The sequencer holds ``pre_pos``, ``scale`` and ``rate`` for the whole
-packet and gives ``start`` only after the previous ``done``. The scale must
-lie within 1 +- 2^-7 (the specification, section Packet and numerology).
-``start`` while the unit is busy restarts the block and is not supported.
+packet and gives ``start`` only after the previous ``done``. The transform
+engine gives ``tail_start`` only between ``done`` and the next ``start``,
+and not while a stream runs. The scale must lie within 1 +- 2^-7 (the
+specification, section Packet and numerology). ``start`` while the unit is
+busy restarts the block and is not supported.
 
 Verification
 ------------
@@ -283,11 +366,16 @@ Verification
 The unit tests drive ``drx_pbuf`` through its sample port with capture on,
 so every bank write and read is exercised, and run ``drx_resamp`` against a
 testbench copy of FD0 with the memory modules' latency. Vectors are made by
-``tests/unit/resamp/gen_vectors.py`` from the model at run time. Every case
-compares all 512 FD0 words after ``done`` with ``resample_block``, checks
-that ``done`` pulses once and that no request follows it. The lane test
-also compares each lane's raw output as it leaves the rounding stage with
-``lane_outputs``.
+``tests/unit/resamp/gen_vectors.py`` from the model at run time. The
+generator keeps each block's tail in its copy of the buffer, because later
+blocks of the same buffer may read it. Every case compares all 512 FD0
+words after ``done`` with outputs 0 to 511 of ``resample_outputs``, and
+every sample of the six banks with the testbench's own copy of the buffer,
+into which it has written outputs 512 to 613 at 12 R + m. It checks that
+``done`` pulses once and that no request follows it. It then starts two
+tail streams, as for the two fold passes, and compares the 102 words of
+each with the model. The lane test also compares each lane's raw output as
+it leaves the rounding stage with ``lane_outputs``.
 
 .. list-table::
    :header-rows: 1
@@ -297,14 +385,16 @@ also compares each lane's raw output as it leaves the rounding stage with
    * - ``resamp-lanes``
      - one random buffer, 64 blocks at u = 1 + 2^-7 and u = 1 - 2^-7 (within
        512 LSB of the ends) and rate 0, start phases chosen across [0, 1),
-       all 614 outputs of both lanes and the FD0 content bit-exact
+       all 614 outputs of both lanes, FD0, the buffer and both streams
+       bit-exact
    * - ``unit-resamp``
-     - ``resamp-lanes``, then a random and a band-limited buffer with 12
+     - ``resamp-lanes``, then a random and a band-limited buffer with 13
        blocks: nominal u and both ends of the range, the largest positive
        and negative rate, blocks 0, 3 and 6, packet starts that wrap the
-       buffer (P1 near 6,143 and a block 6 start past the end), and three
-       random settings, with FD0 bit-exact, plus the write pointer and
-       ``dropped`` for samples that arrive with capture off
+       buffer (P1 near 6,143 and a block 6 start past the end), a tail that
+       wraps from row 511 to row 0 (P = 200), and three random settings,
+       with FD0, the buffer and both streams bit-exact, plus the write
+       pointer and ``dropped`` for samples that arrive with capture off
 
 The RTL holds these assertions, which are on in both tests.
 
@@ -327,43 +417,64 @@ The RTL holds these assertions, which are on in both tests.
    * - ``queue_level``
      - ``drx_resamp_loop``
      - the queue level stays within -11 to 36
-   * - ``one_request``
+   * - ``write_before_read``
      - ``drx_resamp``
-     - a port never gets a tail read and a write in the same cycle
+     - no read request in the cycle after a tail sample is given
    * - ``no_collision``
      - ``drx_pbuf``
-     - no read request while a sample is written
+     - no read request while a port or tail sample is written, so no bank
+       is read and written in one cycle
+   * - ``tail_while_capture``
+     - ``drx_pbuf``
+     - no tail sample while ``capture`` is high
 
 Results
 -------
 
-Timing is from synthesis at the slow corner with an ideal 7.8125 ns clock.
-Cell counts include the five kept select copies.
+Timing is from synthesis of each unit alone at the slow corner with an
+ideal 7.8125 ns clock (the unit timing script in ``tools/``). Cell counts
+include the five kept select copies. Ports have no input delay there, so
+the tail path into the buffer was timed once more with 2.5 ns on
+``wr_req``, ``wr_row``, ``wr_column`` and ``wr_data``, which leaves +1.86 ns
+from ``wr_column`` to a bank address register.
 
 .. list-table::
    :header-rows: 1
 
    * - module
      - cells
+     - area
      - worst slack
      - worst path
    * - ``drx_resamp``
-     - 55,486
-     - +1.63 ns
+     - 58,551
+     - 746,029 um2
+     - +2.23 ns
      - lane 0 coefficient register through a 16 x 16 product
    * - ``drx_resamp_loop``
-     - 11,510
-     - +4.44 ns
-     - queue pointer through the head multiplexer to the window
-   * - loop carry path
-     -
-     - +4.86 ns
-     - F[22] through the carry (1.55 ns) and select copy 1 to a window flop
-       (2.73 ns)
+     - 11,245
+     - 172,689 um2
+     - +4.76 ns
+     - advance A through the carry and a select copy to a window flop
+   * - ``drx_resamp_setup``
+     - 2,374
+     - 29,627 um2
+     - +3.78 ns
+     - stage flag through the row multiply to ``first_offset``
    * - ``drx_pbuf``
-     - 1,447 and six macros
-     - +1.15 ns
+     - 1,563 and six macros
+     - 942,819 um2
+     - +1.17 ns
      - bank A_CLK to A_DOUT (6.44 ns) into ``rd_data``
+
+Release 1.2's units gave 746,298 um2 (``drx_resamp``) and 942,205 um2
+(``drx_pbuf``) in the same run. The tail path and stream added 19 registers
+to the resampler and removed FD0's read-modify-write, and the resampler's
+total moved by -270 um2. Two runs of the resampler one register apart gave
+totals 6,300 um2 apart, so its change is taken from runs with the lanes,
+the loop and the setup kept as modules. There the loop grew by 1,370 um2,
+the setup by 960 um2 and the rest fell by 2,090 um2, +240 um2 in all, while
+the unchanged lanes moved by 2,180 um2. The packet buffer grew by 614 um2.
 
 The two lanes take about 20,000 cells each, nearly all in their 32
 multipliers and the product registers, so the resampler is well above the
