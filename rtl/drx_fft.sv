@@ -65,6 +65,7 @@ module drx_fft (
     logic        final_write;
     logic        second;
     logic        tail_valid_q;
+    logic [3:0]  fold_tags;
 
     logic        accept;
     logic        coarse_done;
@@ -89,7 +90,7 @@ module drx_fft (
     assign folding = state == FOLD;
     assign rotating = searching || (transforming && stage == 4'd1);
     assign fold_read = folding && tail_valid_q;
-    assign issuing = (state == PASS) || (state == STAGE) || fold_read;
+    assign issuing = (state == PASS) || (state == STAGE);
     assign better = (candidate == 3'd0) || (energy < leader_energy);
     assign fold_enter = (accept && fold_start && fold_second) || (state == COARSE && coarse_done);
 
@@ -363,8 +364,10 @@ module drx_fft (
             sample_a <= '0;
             sample_b <= '0;
             tail_valid_q <= 1'b0;
+            fold_tags <= '0;
         end else begin
             tail_valid_q <= tail_valid && folding;
+            fold_tags <= {fold_tags[2:0], fold_read};
             if (folding) begin
                 sample_a <= second ? tail_word : 32'd0;
                 sample_b <= tail_word;
@@ -484,7 +487,9 @@ module drx_fft (
     assign fold_sum_re = 18'($signed(fd0_a_rdata[31:16])) + fold_re;
     assign fold_sum_im = 18'($signed(fd0_a_rdata[15:0])) + fold_im;
     assign fold_word = {saturate_16(fold_sum_re), saturate_16(fold_sum_im)};
-    assign fold_write = folding && tag_valid[3];
+    // the fold keeps its own tags, because the read tags stop with the clock
+    // after a pass and would still hold its reads when the transform starts
+    assign fold_write = folding && fold_tags[3];
     assign fold_last = fold_write && write_count == 8'd101;
 
     // requests

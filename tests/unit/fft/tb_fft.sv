@@ -42,7 +42,18 @@ module tb;
     logic [31:0] fd1_b_wdata;
     logic [31:0] fd1_b_rdata;
 
-    drx_fft dut (.*);
+    // the engine's clock stops between steps, as the sequencer gates it
+    logic engine_on = 1'b1;
+    logic engine_clk;
+
+    cg_icg u_engine_gate (
+        .clk         (clk),
+        .enable      (engine_on),
+        .test_enable (1'b0),
+        .gclk        (engine_clk)
+    );
+
+    drx_fft dut (.*, .clk(engine_clk));
 
     bank_model u_fd0 (
         .clk     (clk),
@@ -157,15 +168,37 @@ module tb;
         end
     end
 
+    // back to back, the next start comes in the third cycle after a done and
+    // the clock runs on, as when FD1 is already free; otherwise it stops
+    bit back_to_back = 1'b0;
+
+    task automatic engine_start();
+        if (!engine_on) begin
+            engine_on <= 1'b1;
+            @(posedge clk);
+        end
+    endtask
+
+    task automatic engine_stop();
+        if (back_to_back) begin
+            repeat (2) @(posedge clk);
+        end else begin
+            repeat (3) @(posedge clk);
+            engine_on <= 1'b0;
+            @(posedge clk);
+        end
+    endtask
+
     task automatic transform_and_compare(input int index);
         int mismatches;
+        engine_start();
         fft_start <= 1'b1;
         @(posedge clk);
         fft_start <= 1'b0;
         while (!fft_done) begin
             @(posedge clk);
         end
-        repeat (3) @(posedge clk);
+        engine_stop();
         fft_cycles = done_seen - start_seen;
         mismatches = 0;
         for (int address = 0; address < 512; address++) begin
@@ -185,7 +218,7 @@ module tb;
     task automatic fold_and_compare(input int pass);
         int mismatches;
         folding = 1'b1;
-        @(posedge clk);
+        engine_start();
         fold_start <= 1'b1;
         fold_second <= pass == 1;
         @(posedge clk);
@@ -196,7 +229,7 @@ module tb;
         while (!fold_done) begin
             @(posedge clk);
         end
-        repeat (3) @(posedge clk);
+        engine_stop();
         folding = 1'b0;
         fold_cycles[pass] = done_seen - start_seen;
         if (tail_sent != 102) begin
@@ -242,17 +275,18 @@ module tb;
 
         // first pass, with the coarse step, then the search on its result
         tail_gaps = index % 3 == 2;
+        back_to_back = index % 2 == 0;
         fold_and_compare(0);
         energy_index = 0;
         searching = 1'b1;
-        @(posedge clk);
+        engine_start();
         search_start <= 1'b1;
         @(posedge clk);
         search_start <= 1'b0;
         while (!search_done) begin
             @(posedge clk);
         end
-        @(posedge clk);
+        engine_stop();
         search_cycles = done_seen - start_seen;
         searching = 1'b0;
         if (cand !== expected_cand) begin
@@ -265,13 +299,16 @@ module tb;
         end
 
         // hold, second pass to the winner's turn, then transform
-        holding = 1'b1;
-        repeat (20) @(posedge clk);
-        holding = 1'b0;
+        if (!back_to_back) begin
+            holding = 1'b1;
+            repeat (20) @(posedge clk);
+            holding = 1'b0;
+        end
         fold_and_compare(1);
         transform_and_compare(index);
-        $display("case%0d: cand %0d, fold %0d and %0d cycles%s, search %0d, transform %0d, %s", index, cand,
-                 fold_cycles[0], fold_cycles[1], tail_gaps ? " (tail with gaps)" : "", search_cycles,
+        $display("case%0d: cand %0d, fold %0d and %0d cycles%s%s, search %0d, transform %0d, %s", index, cand,
+                 fold_cycles[0], fold_cycles[1], tail_gaps ? ", tail with gaps" : "",
+                 back_to_back ? ", back to back" : "", search_cycles,
                  fft_cycles, failures == failures_at_start ? "ok" : "FAILED");
     endtask
 
@@ -294,6 +331,8 @@ module tb;
         repeat (5) @(posedge clk);
         rst_n <= 1'b1;
         repeat (5) @(posedge clk);
+        engine_on <= 1'b0;
+        @(posedge clk);
 
         for (int index = 0; index < case_count; index++) begin
             run_case(index);
