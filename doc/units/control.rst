@@ -122,7 +122,9 @@ and 116 for the folds, 2,177 for the search and 2,387 for the transform,
 against 379, 2,221 and 2,387 in release 1.2. A block therefore takes about
 265 cycles more. The resampler spends 27 of them on the tail writes and the
 two passes 276, and the search saves the 44 cycles of the coarse step,
-which the first pass now computes.
+which the first pass now computes. On the top bench's workload case a
+packet takes 50,698 cycles from its postamble peak to its last soft
+symbol, against 48,871.
 
 Interlocks
 ----------
@@ -501,7 +503,8 @@ checks the data and the latency of every read of a written word (about
    * - top level, one packet at replay spacing with ``ICI_STAGES`` = 3,
        against the model given the sync's measured values
      - 2,464 soft symbols bit-exact in the simulator and in Verilator
-       (release 1.2, not yet run with the fold passes)
+       (release 1.2; release 2.0's chain differs from these cases until its
+       estimator lands)
 
 Timing
 ------

@@ -240,6 +240,10 @@ the sum with x[m], read on FD0 port A, is written through port B:
 
 Gaps in the stream pass through the pipeline as they come. A pass ends
 with its 102nd write request, and the engine then holds as after a search.
+The pass tracks its reads with four tags of its own. The transform's read
+tags run to cycle r + 8, so a pass ended four cycles earlier would leave
+tags there when the clock stops, and a transform started soon after would
+take them for its own writes.
 In the first pass the engine computes the coarse step (44 cycles) before
 it asks for the stream. The resampler's first word follows about 7 cycles
 after ``tail_request``.
@@ -489,7 +493,11 @@ energies, ``cand`` and the whole of FD1 with the model bit for bit. The
 expected values come from ``fold_turned``, ``candidate_energies``,
 ``correct_fold`` and ``transform``, and the generator checks them against
 ``search_folded``. Every third block has random gaps in its tail stream.
-Its blocks are:
+The engine's clock comes through a clock gate, as in the top. In every
+second block each step starts in the third cycle after the previous done,
+the earliest the sequencer allows, so the clock runs on. In the others the
+clock stops three cycles after each done and opens a cycle before the next
+start. Its blocks are:
 
 .. list-table::
    :header-rows: 1
@@ -534,23 +542,26 @@ Timing is from synthesis of the unit alone at the slow corner with an ideal
      - fails in every block (no tail taken, FD0, energies and FD1 differ)
    * - search against the true residual, 48 blocks
      - 48 pass
+   * - the same test before the fold kept its own read tags
+     - fails in the six back-to-back blocks (a stray FD1 write)
    * - synthesis at the slow corner, 7.8125 ns
-     - worst slack +1.91 ns (lane B sample register through the
-       re (cos + sin) product)
+     - worst slack +2.27 ns (lane A octant fold into the coefficient
+       sums)
    * - FD0 port A read data through the fold sum to the port B request,
        with 2.5 ns of input delay
-     - +1.49 ns
+     - +1.54 ns
    * - cells
-     - 22,063, of them 1,746 registers, 280,061 um2
+     - 22,274, of them 1,750 registers, 282,506 um2
 
 Release 1.2's engine gave 21,496 cells, 1,705 registers and 273,501 um2 in
-the same run, so the fold passes cost 6,560 um2. With the lanes, the
+the same run, so the fold passes cost 9,010 um2. With the lanes, the
 accumulators, the coarse step and the butterfly kept as modules the
-engine's own logic grew by 8,040 um2 and the kept modules by 400 um2,
-8,450 um2 in all. The fold adds the
-36-bit difference register, the tail and index selection, the 18-bit
-sums with their saturation and the fold requests. It has no multiplier of
-its own.
+engine's own logic grew by 8,730 um2. The kept modules grew by 2,120 um2,
+of which 1,790 um2 are in the lanes, whose only change is the 17-bit
+rounding register, and the rest is the difference between runs. The fold
+adds the 36-bit difference register, its four read tags, the tail and
+index selection, the 18-bit sums with their saturation and the fold
+requests. It has no multiplier of its own.
 
 The cell count is well above the estimate of 14,000. A 16 x 18 multiplier
 alone maps to about 1,340 cells, and the unit has six of them in the two
