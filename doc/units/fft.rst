@@ -554,7 +554,7 @@ Timing is from synthesis of the unit alone at the slow corner with an ideal
      - 22,274, of them 1,750 registers, 282,506 um2
 
 Release 1.2's engine gave 21,496 cells, 1,705 registers and 273,501 um2 in
-the same run, so the fold passes cost 9,010 um2. With the lanes, the
+the same run, so the fold passes cost 9,005 um2. With the lanes, the
 accumulators, the coarse step and the butterfly kept as modules the
 engine's own logic grew by 8,730 um2. The kept modules grew by 2,120 um2,
 of which 1,790 um2 are in the lanes, whose only change is the 17-bit
