@@ -520,7 +520,7 @@ start. Its blocks are:
        saturates all 102 words of the first pass, and a full-scale block
        with the same tail
 
-Six of the twelve blocks saturate in the first pass (11 to 102 halves).
+Five of the twelve blocks saturate in the first pass (11 to 102 halves).
 In the model, a floating-point check generates OFDM blocks over the whole
 residual range and requires the search to pick the candidate nearest the
 true residual, allowing either neighbor within 0.01 bin of a midpoint.
