@@ -17,6 +17,12 @@ module drx_pilot #(
     output logic [31:0] fd1_a_wdata,
     input  logic [31:0] fd1_a_rdata,
 
+    output logic        fd1_b_men,
+    output logic        fd1_b_wen,
+    output logic [8:0]  fd1_b_addr,
+    output logic [31:0] fd1_b_wdata,
+    input  logic [31:0] fd1_b_rdata,
+
     output logic        ch0_men,
     output logic        ch0_wen,
     output logic [7:0]  ch0_addr,
@@ -51,16 +57,26 @@ module drx_pilot #(
     localparam logic [1:0] KIND_PILOT = 2'd1;
     localparam logic [1:0] KIND_NULL = 2'd2;
 
-    localparam logic [1:0] IDLE = 2'd0;
-    localparam logic [1:0] ESTIMATE = 2'd1;
-    localparam logic [1:0] STREAM = 2'd2;
+    localparam logic [2:0] IDLE = 3'd0;
+    localparam logic [2:0] LINEAR = 3'd1;
+    localparam logic [2:0] STREAM = 3'd2;
+    localparam logic [2:0] MEASURE = 3'd3;
+    localparam logic [2:0] WIDE = 3'd4;
 
-    localparam logic [9:0] ESTIMATE_LAST = 10'd522;
+    localparam logic [9:0] MEASURE_LAST = 10'd203;
+    localparam logic [9:0] LINEAR_LAST = 10'd522;
+    localparam logic [7:0] WIDE_LAST_FRAME = 8'd129;
+    localparam logic [3:0] WIDE_LAST_SLOT = 4'd8;
 
-    logic [1:0]  state;
+    localparam logic signed [15:0] EIGHTH = 16'sd23170;
+
+    logic [2:0]  state;
     logic [9:0]  count;
+    logic [7:0]  frame;
+    logic [3:0]  beat;
     logic        first_q;
     logic        final_q;
+
     // pilot signs {re negative, im negative} of p_i
     function automatic logic [1:0] pilot_sign(input logic [6:0] index);
         case (index)
@@ -101,6 +117,11 @@ module drx_pilot #(
         rounded = value >>> 1;
         rounded = rounded + {17'd0, value[0] & value[1]};
         halve = rounded > 18'sd32767 ? 16'h7fff : rounded[15:0];
+    endfunction
+
+    function automatic logic [31:0] pilot_value(input logic [31:0] word, input logic [1:0] sign);
+        pilot_value[31:16] = halve(signed_part(word[31:16], sign[1]) + signed_part(word[15:0], sign[0]));
+        pilot_value[15:0] = halve(signed_part(word[15:0], sign[1]) - signed_part(word[31:16], sign[0]));
     endfunction
 
     function automatic logic [15:0] interpolate(input logic [15:0] low, input logic [15:0] high, input logic [1:0] r);
@@ -152,7 +173,241 @@ module drx_pilot #(
         sign_code = negative ? 2'b11 : 2'b01;
     endfunction
 
-    // estimation pass
+    // quarter turns of pilot i, (3 i mod 8) / 2
+    function automatic logic [1:0] quarters(input logic [2:0] index);
+        logic [2:0] eighths;
+        eighths = 3'(index * 3'd3);
+        quarters = eighths[2:1];
+    endfunction
+
+    function automatic logic [33:0] quarter_turn(input logic [31:0] value, input logic [1:0] turns);
+        logic signed [16:0] re;
+        logic signed [16:0] im;
+        re = 17'($signed(value[31:16]));
+        im = 17'($signed(value[15:0]));
+        case (turns)
+            2'd0:    quarter_turn = {re, im};
+            2'd1:    quarter_turn = {-im, re};
+            2'd2:    quarter_turn = {-re, -im};
+            default: quarter_turn = {im, -re};
+        endcase
+    endfunction
+
+    function automatic logic signed [16:0] narrow_turn(input logic signed [35:0] value);
+        logic signed [21:0] quotient;
+        quotient = 22'(value >>> 15) + 22'(value[14] & ((|value[13:0]) | value[15]));
+        if (quotient > 22'sd65535) begin
+            narrow_turn = 17'sd65535;
+        end else if (quotient < -22'sd65536) begin
+            narrow_turn = -17'sd65536;
+        end else begin
+            narrow_turn = quotient[16:0];
+        end
+    endfunction
+
+    function automatic logic signed [19:0] narrow_weighted(input logic signed [39:0] value);
+        logic signed [27:0] quotient;
+        quotient = 28'(value >>> 13) + 28'(value[12] & ((|value[11:0]) | value[13]));
+        if (quotient > 28'sd524287) begin
+            narrow_weighted = 20'sd524287;
+        end else if (quotient < -28'sd524288) begin
+            narrow_weighted = -20'sd524288;
+        end else begin
+            narrow_weighted = quotient[19:0];
+        end
+    endfunction
+
+    function automatic logic [15:0] narrow_channel(input logic signed [36:0] value);
+        logic signed [20:0] quotient;
+        quotient = 21'(value >>> 17) + 21'(value[16] & ((|value[15:0]) | value[17]));
+        if (quotient > 21'sd32767) begin
+            narrow_channel = 16'h7fff;
+        end else if (quotient < -21'sd32768) begin
+            narrow_channel = 16'h8000;
+        end else begin
+            narrow_channel = quotient[15:0];
+        end
+    endfunction
+
+    // interpolator weights of mirrored pilot pair p (taps p and 7 - p):
+    // phase 1 plus and minus phase 3, and phase 2
+    function automatic logic signed [15:0] weight_sum(input logic [1:0] pair);
+        case (pair)
+            2'd0:    weight_sum = -16'sd781;
+            2'd1:    weight_sum = 16'sd1885;
+            2'd2:    weight_sum = -16'sd4335;
+            default: weight_sum = 16'sd19398;
+        endcase
+    endfunction
+
+    function automatic logic signed [15:0] weight_difference(input logic [1:0] pair);
+        case (pair)
+            2'd0:    weight_difference = -16'sd7;
+            2'd1:    weight_difference = 16'sd117;
+            2'd2:    weight_difference = -16'sd633;
+            default: weight_difference = 16'sd9600;
+        endcase
+    endfunction
+
+    function automatic logic signed [15:0] weight_middle(input logic [1:0] pair);
+        case (pair)
+            2'd0:    weight_middle = -16'sd548;
+            2'd1:    weight_middle = 16'sd1314;
+            2'd2:    weight_middle = -16'sd2968;
+            default: weight_middle = 16'sd10244;
+        endcase
+    endfunction
+
+    // cos and sin of 2 pi m / 32 with 15 fraction bits; the turn back never
+    // uses a multiple of 8, where the table would need 2^15
+    function automatic logic signed [15:0] cosine(input logic [4:0] m);
+        logic [2:0] offset;
+        logic signed [15:0] magnitude;
+        offset = m[3] ? 3'(4'd8 - {1'b0, m[2:0]}) : m[2:0];
+        case (offset)
+            3'd1:    magnitude = 16'sd32138;
+            3'd2:    magnitude = 16'sd30274;
+            3'd3:    magnitude = 16'sd27246;
+            3'd4:    magnitude = 16'sd23170;
+            3'd5:    magnitude = 16'sd18205;
+            3'd6:    magnitude = 16'sd12540;
+            3'd7:    magnitude = 16'sd6393;
+            default: magnitude = 16'sd0;
+        endcase
+        cosine = (m[4] ^ m[3]) ? -magnitude : magnitude;
+    endfunction
+
+    function automatic logic signed [15:0] sine(input logic [4:0] m);
+        sine = cosine(5'(m - 5'd8));
+    endfunction
+
+    // measure pass: lag products, then pilot powers, then the switch
+    logic        measuring;
+    logic        widening;
+    logic        measure_read_a;
+    logic        measure_read_b;
+    logic [8:0]  measure_addr_a;
+    logic [8:0]  measure_addr_b;
+    logic        measure_capture_a;
+    logic        measure_capture_b;
+    logic        measure_shift;
+    logic        measure_pair;
+    logic        measure_lag;
+    logic        measure_power;
+    logic [5:0]  read_pair;
+    logic [5:0]  load_pair;
+    logic        null_step;
+    logic [2:0]  wide_flags;
+
+    logic        estimating;
+
+    assign measuring = state == MEASURE;
+    assign widening = state == WIDE;
+    assign estimating = measuring || widening || state == LINEAR;
+
+    assign read_pair = 6'(count - 10'd129);
+    assign load_pair = 6'(count - 10'd134);
+
+    assign measure_read_a = measuring && count <= 10'd192;
+    assign measure_read_b = measuring && ((count <= 10'd62 && !count[0]) || count >= 10'd129) && count <= 10'd192;
+    assign measure_addr_a = count <= 10'd128 ? {count[6:0], 2'b00} : {read_pair, 3'b000};
+    assign measure_addr_b = count <= 10'd62 ? {count[5:1], 4'b0010} : {read_pair, 3'b100};
+    assign measure_capture_a = measuring && count >= 10'd4 && count <= 10'd196;
+    assign measure_capture_b = measuring && ((count >= 10'd4 && count <= 10'd66 && !count[0]) || count >= 10'd133) && count <= 10'd196;
+    assign measure_shift = measuring && count >= 10'd5 && count <= 10'd133;
+    assign measure_pair = measuring && count >= 10'd134 && count <= 10'd197;
+    assign measure_lag = measuring && count >= 10'd7 && count <= 10'd134;
+    assign measure_power = measuring && count >= 10'd135 && count <= 10'd198;
+    assign null_step = measuring && count >= 10'd5 && count <= 10'd68;
+
+    // wide pass, one frame of 11 beats a group g = frame - 1:
+    //  0  pair 3 of g - 1: sum products      6  pair 0: sum products
+    //  1  turn pair 0, pair 3 of g - 1: diff 7  turn pair 2, pair 1: difference
+    //  2  turn back r = 2 of g - 1           8  pair 1: sum products
+    //  3  turn back r = 1 of g - 1           9  turn pair 3, pair 2: difference
+    //  4  turn back r = 3 of g - 1           10 pair 2: sum products
+    //  5  turn pair 1, pair 0: difference
+    // pair p holds pilots g - 3 + p and g + 4 - p
+    logic [6:0]  group;
+    logic [6:0]  previous_group;
+    logic        wide_read;
+    logic [1:0]  wide_read_pair;
+    logic [6:0]  wide_read_group;
+    logic        wide_capture;
+    logic        wide_load;
+    logic [1:0]  wide_load_pair;
+    logic        turn_step;
+    logic        turn_load;
+    logic [1:0]  turn_pair;
+    logic        sum_step;
+    logic        difference_step;
+    logic [1:0]  fir_pair;
+    logic        back_step;
+    logic [1:0]  back_r;
+    logic        channel_valid;
+
+    assign group = 7'(frame - 8'd1);
+    assign previous_group = 7'(frame - 8'd2);
+    assign channel_valid = frame >= 8'd2;
+
+    always_comb begin
+        wide_read = 1'b0;
+        wide_read_pair = 2'd0;
+        wide_read_group = group;
+        case (beat)
+            4'd1: begin wide_read = 1'b1; wide_read_pair = 2'd2; end
+            4'd3: begin wide_read = 1'b1; wide_read_pair = 2'd3; end
+            4'd6: begin wide_read = frame <= 8'd128; wide_read_pair = 2'd0; wide_read_group = 7'(frame); end
+            4'd10: begin wide_read = frame <= 8'd128; wide_read_pair = 2'd1; wide_read_group = 7'(frame); end
+            default: ;
+        endcase
+        wide_read = wide_read && widening;
+
+        wide_capture = widening && (beat == 4'd3 || beat == 4'd5 || beat == 4'd7 || beat == 4'd10);
+
+        wide_load = widening;
+        case (beat)
+            4'd0: wide_load_pair = 2'd0;
+            4'd4: wide_load_pair = 2'd1;
+            4'd6: wide_load_pair = 2'd2;
+            4'd8: wide_load_pair = 2'd3;
+            default: begin wide_load = 1'b0; wide_load_pair = 2'd0; end
+        endcase
+
+        turn_step = widening;
+        turn_load = widening;
+        case (beat)
+            4'd1: turn_pair = 2'd0;
+            4'd2: turn_pair = 2'd0;
+            4'd5: turn_pair = 2'd1;
+            4'd6: turn_pair = 2'd1;
+            4'd7: turn_pair = 2'd2;
+            4'd8: turn_pair = 2'd2;
+            4'd9: turn_pair = 2'd3;
+            4'd10: turn_pair = 2'd3;
+            default: turn_pair = 2'd0;
+        endcase
+        turn_step = turn_step && (beat == 4'd1 || beat == 4'd5 || beat == 4'd7 || beat == 4'd9);
+        turn_load = turn_load && (beat == 4'd2 || beat == 4'd6 || beat == 4'd8 || beat == 4'd10);
+
+        sum_step = widening && (beat == 4'd0 || beat == 4'd6 || beat == 4'd8 || beat == 4'd10);
+        difference_step = turn_step;
+        case (beat)
+            4'd0, 4'd1: fir_pair = 2'd3;
+            4'd5, 4'd6: fir_pair = 2'd0;
+            4'd7, 4'd8: fir_pair = 2'd1;
+            default: fir_pair = 2'd2;
+        endcase
+
+        back_step = widening && beat >= 4'd2 && beat <= 4'd4;
+        case (beat)
+            4'd2: back_r = 2'd2;
+            4'd3: back_r = 2'd1;
+            default: back_r = 2'd3;
+        endcase
+    end
+
+    // pilot reads and values
     logic [8:0]  read_k;
     logic [1:0]  phase;
     logic [8:0]  write_k;
@@ -162,12 +417,15 @@ module drx_pilot #(
     logic        old_request;
     logic        interpolate_step;
     logic        write_request;
-    logic        square_step;
     logic [6:0]  pilot_index;
-    logic [1:0]  pilot_p;
+
+    logic [6:0]  load_index_a;
+    logic [6:0]  load_index_b;
+    logic [6:0]  read_index_a;
+    logic [6:0]  read_index_b;
 
     logic [31:0] fd1_q;
-    logic [31:0] pilot_next;
+    logic [31:0] fd1_b_q;
     logic [31:0] pilot_low;
     logic [31:0] pilot_high;
     logic [31:0] old_q;
@@ -176,65 +434,380 @@ module drx_pilot #(
     logic [15:0] square_in;
     logic [31:0] square;
     logic        square_valid;
-    logic [38:0] power;
+    logic [38:0] nulls;
 
     assign read_k = 9'(count - 10'd6);
     assign phase = 2'(count - 10'd10);
     assign write_k = 9'(count - 10'd11);
-    assign pilot_request = state == ESTIMATE && count[1:0] == 2'd0 && count <= 10'd512;
-    assign pilot_return = state == ESTIMATE && count[1:0] == 2'd0 && count >= 10'd4 && count <= 10'd516;
-    assign pilot_load = state == ESTIMATE && count[1:0] == 2'd1 && count >= 10'd5 && count <= 10'd517;
-    assign old_request = state == ESTIMATE && count >= 10'd6 && count <= 10'd517;
-    assign interpolate_step = state == ESTIMATE && count >= 10'd10 && count <= 10'd521;
-    assign write_request = state == ESTIMATE && count >= 10'd11 && count <= ESTIMATE_LAST;
-    assign square_step = state == ESTIMATE && count[1] && count >= 10'd6 && count <= 10'd515;
+    assign pilot_request = state == LINEAR && count[1:0] == 2'd0 && count <= 10'd512;
+    assign pilot_return = state == LINEAR && count[1:0] == 2'd0 && count >= 10'd4 && count <= 10'd516;
+    assign pilot_load = state == LINEAR && count[1:0] == 2'd1 && count >= 10'd5 && count <= 10'd517;
+    assign old_request = state == LINEAR && count >= 10'd6 && count <= 10'd517;
+    assign interpolate_step = state == LINEAR && count >= 10'd10 && count <= 10'd521;
+    assign write_request = state == LINEAR && count >= 10'd11 && count <= LINEAR_LAST;
 
     assign pilot_index = 7'((count - 10'd5) >> 2);
-    assign pilot_p = pilot_sign(pilot_index);
 
-    assign pilot_next[31:16] = halve(signed_part(fd1_q[31:16], pilot_p[1]) + signed_part(fd1_q[15:0], pilot_p[0]));
-    assign pilot_next[15:0] = halve(signed_part(fd1_q[15:0], pilot_p[1]) - signed_part(fd1_q[31:16], pilot_p[0]));
+    assign read_index_a = 7'(wide_read_group - 7'd3 + 7'(wide_read_pair));
+    assign read_index_b = 7'(wide_read_group + 7'd4 - 7'(wide_read_pair));
+
+    always_comb begin
+        if (widening) begin
+            load_index_a = 7'(group - 7'd3 + 7'(wide_load_pair));
+            load_index_b = 7'(group + 7'd4 - 7'(wide_load_pair));
+        end else if (measuring) begin
+            load_index_a = measure_pair ? {load_pair, 1'b0} : 7'(count - 10'd5);
+            load_index_b = {load_pair, 1'b1};
+        end else begin
+            load_index_a = pilot_index;
+            load_index_b = pilot_index;
+        end
+    end
 
     assign g_next[31:16] = first_q ? 16'd0 : difference(h_q[31:16], old_q[31:16]);
     assign g_next[15:0] = first_q ? 16'd0 : difference(h_q[15:0], old_q[15:0]);
 
-    assign square_in = count[0] ? pilot_high[15:0] : pilot_high[31:16];
+    assign square_in = count[0] ? fd1_b_q[31:16] : fd1_b_q[15:0];
+
+    // shared products: the head's four multipliers with the estimate's own
+    // registers; a complex pair of operands gives ar br, ai bi, ai br and ar bi
+    logic signed [19:0] operand_a_re;
+    logic signed [19:0] operand_a_im;
+    logic signed [15:0] operand_b_re;
+    logic signed [15:0] operand_b_im;
+    logic signed [19:0] mul_a [4];
+    logic signed [15:0] mul_b [4];
+    logic signed [35:0] mul_p [4];
+    logic signed [34:0] product [4];
+
+    // turns of the odd pilot of a pair: (re' - im', re' + im') by 23,170
+    logic        odd_is_a;
+    logic [31:0] odd_value;
+    logic [31:0] even_value;
+    logic [1:0]  odd_turns;
+    logic [1:0]  even_turns;
+    logic [2:0]  pair_low_index;
+    logic signed [17:0] odd_difference;
+    logic signed [17:0] odd_sum;
+
+    logic signed [16:0] turned_odd_re;
+    logic signed [16:0] turned_odd_im;
+    logic signed [16:0] turned_even_re;
+    logic signed [16:0] turned_even_im;
+    logic               turned_odd_is_a;
+    logic signed [17:0] pair_sum_re;
+    logic signed [17:0] pair_sum_im;
+    logic signed [17:0] pair_difference_re;
+    logic signed [17:0] pair_difference_im;
+    logic signed [15:0] difference_weight;
+
+    logic signed [39:0] acc [6];
+    logic signed [39:0] weighted_source_re;
+    logic signed [39:0] weighted_source_im;
+    logic [4:0]  rotation;
+
+    assign pair_low_index = 3'(group[2:0] - 3'd3 + {1'b0, turn_pair});
+    assign odd_is_a = pair_low_index[0];
+    assign odd_value = odd_is_a ? pilot_high : pilot_low;
+    assign even_value = odd_is_a ? pilot_low : pilot_high;
+    assign odd_turns = quarters(odd_is_a ? pair_low_index : 3'(group[2:0] + 3'd4 - {1'b0, turn_pair}));
+    assign even_turns = quarters(odd_is_a ? 3'(group[2:0] + 3'd4 - {1'b0, turn_pair}) : pair_low_index);
+    assign odd_difference = 18'($signed(odd_value[31:16])) - 18'($signed(odd_value[15:0]));
+    assign odd_sum = 18'($signed(odd_value[31:16])) + 18'($signed(odd_value[15:0]));
+
+    assign pair_sum_re = 18'(turned_odd_re) + 18'(turned_even_re);
+    assign pair_sum_im = 18'(turned_odd_im) + 18'(turned_even_im);
+    assign pair_difference_re = 18'(turned_odd_re) - 18'(turned_even_re);
+    assign pair_difference_im = 18'(turned_odd_im) - 18'(turned_even_im);
+    assign difference_weight = turned_odd_is_a ? weight_difference(fir_pair) : -weight_difference(fir_pair);
+
+    // turn back: W of r = 2 from the middle sums, r = 1 and 3 from the outer ones
+    always_comb begin
+        case (beat)
+            4'd2: begin
+                weighted_source_re = acc[4];
+                weighted_source_im = acc[5];
+            end
+            4'd3: begin
+                weighted_source_re = acc[0];
+                weighted_source_im = acc[1];
+            end
+            default: begin
+                weighted_source_re = acc[2];
+                weighted_source_im = acc[3];
+            end
+        endcase
+    end
+
+    assign rotation = 5'({previous_group[2:0], 2'b00} * 5'd3 + {3'd0, back_r} * 5'd3);
+
+    logic [95:0] taken_data;
+
+    always_comb begin
+        // head: y by h
+        operand_a_re = 20'($signed(taken_data[95:80]));
+        operand_a_im = 20'($signed(taken_data[79:64]));
+        operand_b_re = $signed(taken_data[63:48]);
+        operand_b_im = $signed(taken_data[47:32]);
+        if (measure_lag || measure_power) begin
+            operand_a_re = 20'($signed(pilot_high[31:16]));
+            operand_a_im = 20'($signed(pilot_high[15:0]));
+            operand_b_re = measure_power ? $signed(pilot_high[31:16]) : $signed(pilot_low[31:16]);
+            operand_b_im = measure_power ? $signed(pilot_high[15:0]) : $signed(pilot_low[15:0]);
+        end else if (back_step) begin
+            operand_a_re = narrow_weighted(weighted_source_re);
+            operand_a_im = narrow_weighted(weighted_source_im);
+            operand_b_re = cosine(rotation);
+            operand_b_im = sine(rotation);
+        end else if (sum_step) begin
+            operand_a_re = 20'(pair_sum_re);
+            operand_a_im = 20'(pair_sum_im);
+            operand_b_re = weight_sum(fir_pair);
+            operand_b_im = weight_middle(fir_pair);
+        end else if (difference_step) begin
+            operand_a_re = 20'(pair_difference_im);
+            operand_a_im = 20'(pair_difference_re);
+            operand_b_re = difference_weight;
+            operand_b_im = difference_weight;
+        end
+
+        mul_a[0] = operand_a_re;
+        mul_b[0] = operand_b_re;
+        mul_a[1] = operand_a_im;
+        mul_b[1] = operand_b_im;
+        mul_a[2] = operand_a_im;
+        mul_b[2] = operand_b_re;
+        mul_a[3] = operand_a_re;
+        mul_b[3] = operand_b_im;
+
+        // second pilot of a power step, and the turn of the odd pilot
+        if (measure_power) begin
+            mul_a[2] = 20'($signed(pilot_low[31:16]));
+            mul_b[2] = $signed(pilot_low[31:16]);
+            mul_a[3] = 20'($signed(pilot_low[15:0]));
+            mul_b[3] = $signed(pilot_low[15:0]);
+        end
+        if (difference_step) begin
+            mul_a[0] = 20'(odd_turns[0] ? odd_sum : odd_difference);
+            mul_a[1] = 20'(odd_turns[0] ? odd_difference : odd_sum);
+            mul_b[0] = (odd_turns == 2'd0 || odd_turns == 2'd3) ? EIGHTH : -EIGHTH;
+            mul_b[1] = (odd_turns == 2'd0 || odd_turns == 2'd1) ? EIGHTH : -EIGHTH;
+        end
+
+        for (int i = 0; i < 4; i++) begin
+            mul_p[i] = mul_a[i] * mul_b[i];
+        end
+    end
+
+    // accumulators, one adder each: the measures, then the weighted sums and
+    // the turned-back channel
+    // 0: re 2 W1, 1: im 2 W1, 2: re 2 W3, 3: im 2 W3, 4: re 2 W2, 5: im 2 W2
+    logic        acc_load [6];
+    logic        acc_clear [6];
+    logic        acc_subtract [6];
+    logic signed [39:0] acc_base [6];
+    logic signed [39:0] acc_addend [6];
+    logic signed [39:0] acc_sum [6];
+
+    always_comb begin
+        for (int i = 0; i < 6; i++) begin
+            acc_load[i] = 1'b0;
+            acc_clear[i] = 1'b0;
+            acc_subtract[i] = 1'b0;
+            acc_base[i] = acc[i];
+            acc_addend[i] = 40'(product[i % 4]);
+        end
+
+        if (measuring) begin
+            if (count >= 10'd8 && count <= 10'd135) begin
+                for (int i = 0; i < 4; i++) begin
+                    acc_load[i] = 1'b1;
+                    acc_clear[i] = count == 10'd8;
+                end
+            end
+            if (count >= 10'd136 && count <= 10'd199) begin
+                acc_load[1] = 1'b1;
+                acc_load[3] = 1'b1;
+                acc_load[4] = 1'b1;
+                acc_load[5] = 1'b1;
+                acc_addend[1] = 40'(product[0]);
+                acc_addend[3] = 40'(product[1]);
+                acc_addend[4] = 40'(product[2]);
+                acc_addend[5] = 40'(product[3]);
+                acc_clear[1] = count == 10'd136;
+                acc_clear[3] = count == 10'd136;
+                acc_clear[4] = count == 10'd136;
+                acc_clear[5] = count == 10'd136;
+            end
+            if (count == 10'd136) begin
+                acc_load[0] = 1'b1;
+                acc_load[2] = 1'b1;
+                acc_addend[0] = acc[1];
+                acc_addend[2] = acc[3];
+                acc_subtract[2] = 1'b1;
+            end
+            if (count == 10'd200) begin
+                acc_load[1] = 1'b1;
+                acc_load[4] = 1'b1;
+                acc_addend[1] = acc[3];
+                acc_addend[4] = acc[5];
+            end
+            if (count == 10'd201) begin
+                acc_load[4] = 1'b1;
+                acc_addend[4] = acc[1];
+            end
+        end
+
+        if (widening) begin
+            case (beat)
+                4'd1, 4'd7, 4'd9, 4'd0: begin
+                    for (int i = 0; i < 6; i++) begin
+                        acc_load[i] = 1'b1;
+                    end
+                    acc_addend[0] = 40'(product[0]);
+                    acc_addend[1] = 40'(product[2]);
+                    acc_addend[2] = 40'(product[0]);
+                    acc_addend[3] = 40'(product[2]);
+                    acc_addend[4] = 40'(product[3]) <<< 1;
+                    acc_addend[5] = 40'(product[1]) <<< 1;
+                    acc_clear[4] = beat == 4'd7;
+                    acc_clear[5] = beat == 4'd7;
+                end
+                4'd2, 4'd6, 4'd8, 4'd10: begin
+                    for (int i = 0; i < 4; i++) begin
+                        acc_load[i] = 1'b1;
+                        acc_clear[i] = beat == 4'd6;
+                    end
+                    acc_addend[0] = 40'(product[2]);
+                    acc_addend[1] = 40'(product[3]);
+                    acc_addend[2] = 40'(product[2]);
+                    acc_addend[3] = 40'(product[3]);
+                    acc_subtract[2] = 1'b1;
+                    acc_subtract[3] = 1'b1;
+                end
+                4'd3, 4'd4, 4'd5: begin
+                    // the middle sums are spent, so they take the turned-back channel
+                    acc_load[4] = 1'b1;
+                    acc_load[5] = 1'b1;
+                    acc_base[4] = 40'(product[0]);
+                    acc_base[5] = 40'(product[2]);
+                    acc_addend[4] = 40'(product[1]);
+                    acc_addend[5] = 40'(product[3]);
+                    acc_subtract[5] = 1'b1;
+                end
+                default: ;
+            endcase
+        end
+
+        for (int i = 0; i < 6; i++) begin
+            acc_sum[i] = (acc_clear[i] ? 40'sd0 : acc_base[i])
+                         + (acc_subtract[i] ? ~acc_addend[i] : acc_addend[i]) + 40'(acc_subtract[i]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 6; i++) begin
+                acc[i] <= '0;
+            end
+        end else begin
+            for (int i = 0; i < 6; i++) begin
+                if (acc_load[i]) begin
+                    acc[i] <= acc_sum[i];
+                end
+            end
+        end
+    end
+
+    // loaded every cycle; only the estimate reads them
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 4; i++) begin
+                product[i] <= '0;
+            end
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                product[i] <= mul_p[i][34:0];
+            end
+        end
+    end
+
+    // switch: 10 Re(R) < 9 A, 10 Im(R) > -A and 8 Z < A
+    logic signed [44:0] lag_re;
+    logic signed [44:0] lag_im;
+    logic signed [44:0] power;
+    logic signed [44:0] null_energy;
+    logic [31:0] pilot_next_a;
+
+    assign lag_re = 45'(acc[0]);
+    assign lag_im = 45'(acc[2]);
+    assign power = 45'(acc[4]);
+    assign null_energy = 45'(nulls);
+    assign pilot_next_a = pilot_value(fd1_q, pilot_sign(load_index_a));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fd1_q <= '0;
+            fd1_b_q <= '0;
             pilot_low <= '0;
             pilot_high <= '0;
             old_q <= '0;
             h_q <= '0;
             square <= '0;
             square_valid <= 1'b0;
-            power <= '0;
+            nulls <= '0;
             block_exp <= '0;
+            wide_flags <= '0;
+            turned_odd_re <= '0;
+            turned_odd_im <= '0;
+            turned_even_re <= '0;
+            turned_even_im <= '0;
+            turned_odd_is_a <= 1'b0;
         end else begin
-            if (pilot_return) begin
+            if (pilot_return || measure_capture_a || wide_capture) begin
                 fd1_q <= fd1_a_rdata;
             end
-            if (pilot_load) begin
-                pilot_low <= pilot_high;
-                pilot_high <= pilot_next;
+            if (measure_capture_b || wide_capture) begin
+                fd1_b_q <= fd1_b_rdata;
             end
+
+            if (pilot_load || measure_shift || measure_pair || wide_load) begin
+                pilot_high <= pilot_next_a;
+                pilot_low <= (measure_pair || wide_load) ? pilot_value(fd1_b_q, pilot_sign(load_index_b)) : pilot_high;
+            end
+
             if (interpolate_step) begin
                 h_q[31:16] <= interpolate(pilot_low[31:16], pilot_high[31:16], phase);
                 h_q[15:0] <= interpolate(pilot_low[15:0], pilot_high[15:0], phase);
                 old_q <= phase[0] ? ch1_rdata[63:32] : ch0_rdata[63:32];
+            end else if (widening && beat >= 4'd4 && beat <= 4'd7) begin
+                h_q <= beat == 4'd7 ? pilot_high : {narrow_channel(37'(acc[4])), narrow_channel(37'(acc[5]))};
+                old_q <= (beat == 4'd5 || beat == 4'd6) ? ch1_rdata[63:32] : ch0_rdata[63:32];
             end
-            square_valid <= square_step;
-            if (square_step) begin
+
+            // null energy on the squarer
+            square_valid <= null_step;
+            if (null_step) begin
                 square <= $signed(square_in) * $signed(square_in);
             end
             if (start) begin
-                power <= '0;
+                nulls <= '0;
             end else if (square_valid) begin
-                power <= power + 39'(square);
+                nulls <= nulls + 39'(square);
             end
-            if (state == ESTIMATE && count == 10'd517) begin
-                block_exp <= exponent(power);
+
+            if (measuring && count == 10'd202) begin
+                block_exp <= exponent(acc[4][38:0]);
+                wide_flags[0] <= (lag_re <<< 3) + (lag_re <<< 1) - (power <<< 3) - power < 0;
+                wide_flags[1] <= (lag_im <<< 3) + (lag_im <<< 1) + power > 0;
+                wide_flags[2] <= (null_energy <<< 3) < power;
+            end
+
+            if (turn_load) begin
+                turned_odd_re <= narrow_turn(36'(product[0]));
+                turned_odd_im <= narrow_turn(36'(product[1]));
+                {turned_even_re, turned_even_im} <= quarter_turn(even_value, even_turns);
+                turned_odd_is_a <= odd_is_a;
             end
         end
     end
@@ -270,6 +843,8 @@ module drx_pilot #(
         if (!rst_n) begin
             state <= IDLE;
             count <= '0;
+            frame <= '0;
+            beat <= '0;
             first_q <= 1'b0;
             final_q <= 1'b0;
             issued <= '0;
@@ -289,15 +864,33 @@ module drx_pilot #(
             case (state)
                 IDLE: begin
                     if (start) begin
-                        state <= ESTIMATE;
+                        state <= MEASURE;
                         first_q <= first;
                         final_q <= final_block;
                         count <= '0;
                     end
                 end
-                ESTIMATE: begin
+                MEASURE: begin
                     count <= count + 10'd1;
-                    if (count == ESTIMATE_LAST) begin
+                    if (count == MEASURE_LAST) begin
+                        count <= '0;
+                        frame <= '0;
+                        beat <= 4'd6;
+                        state <= &wide_flags ? WIDE : LINEAR;
+                    end
+                end
+                LINEAR: begin
+                    count <= count + 10'd1;
+                    if (count == LINEAR_LAST) begin
+                        state <= STREAM;
+                        issued <= '0;
+                        taken <= '0;
+                    end
+                end
+                WIDE: begin
+                    beat <= beat == 4'd10 ? 4'd0 : beat + 4'd1;
+                    frame <= frame + 8'(beat == 4'd10);
+                    if (frame == WIDE_LAST_FRAME && beat == WIDE_LAST_SLOT) begin
                         state <= STREAM;
                         issued <= '0;
                         taken <= '0;
@@ -341,16 +934,42 @@ module drx_pilot #(
     logic [1:0] bank_read;
     logic [1:0] bank_write;
     logic [1:0] bank_stream;
+    logic [8:0] bank_read_k;
+    logic [8:0] bank_write_k;
+    logic [1:0] wide_read_r;
+    logic [1:0] wide_write_r;
+
+    // the wide pass reads Hprev five cycles before the write, as the linear one
+    always_comb begin
+        case (beat)
+            4'd0: wide_read_r = 2'd2;
+            4'd1: wide_read_r = 2'd1;
+            4'd2: wide_read_r = 2'd3;
+            default: wide_read_r = 2'd0;
+        endcase
+        case (beat)
+            4'd5: wide_write_r = 2'd2;
+            4'd6: wide_write_r = 2'd1;
+            4'd7: wide_write_r = 2'd3;
+            default: wide_write_r = 2'd0;
+        endcase
+    end
 
     always_comb begin
         bank_read = '0;
         bank_write = '0;
         bank_stream = '0;
-        if (old_request) begin
-            bank_read[read_k[0]] = 1'b1;
+        bank_read_k = read_k;
+        bank_write_k = write_k;
+        if (widening) begin
+            bank_read_k = {previous_group, wide_read_r};
+            bank_write_k = {previous_group, wide_write_r};
         end
-        if (write_request) begin
-            bank_write[write_k[0]] = 1'b1;
+        if (old_request || (widening && channel_valid && beat <= 4'd3)) begin
+            bank_read[bank_read_k[0]] = 1'b1;
+        end
+        if (write_request || (widening && channel_valid && beat >= 4'd5 && beat <= 4'd8)) begin
+            bank_write[bank_write_k[0]] = 1'b1;
         end
         if (issue) begin
             bank_stream[issue_k[0]] = 1'b1;
@@ -361,6 +980,8 @@ module drx_pilot #(
         if (!rst_n) begin
             fd1_a_men <= 1'b0;
             fd1_a_addr <= '0;
+            fd1_b_men <= 1'b0;
+            fd1_b_addr <= '0;
             ch0_men <= 1'b0;
             ch0_wen <= 1'b0;
             ch0_addr <= '0;
@@ -370,23 +991,40 @@ module drx_pilot #(
             ch1_addr <= '0;
             ch1_wdata <= '0;
         end else begin
-            fd1_a_men <= pilot_request | issue;
-            fd1_a_addr <= pilot_request ? count[8:0] : (issue ? issue_k : 9'd0);
+            fd1_a_men <= pilot_request | measure_read_a | wide_read | issue;
+            if (pilot_request) begin
+                fd1_a_addr <= count[8:0];
+            end else if (measure_read_a) begin
+                fd1_a_addr <= measure_addr_a;
+            end else if (wide_read) begin
+                fd1_a_addr <= {read_index_a, 2'b00};
+            end else begin
+                fd1_a_addr <= issue ? issue_k : 9'd0;
+            end
+
+            fd1_b_men <= measure_read_b | wide_read;
+            if (measure_read_b) begin
+                fd1_b_addr <= measure_addr_b;
+            end else begin
+                fd1_b_addr <= wide_read ? {read_index_b, 2'b00} : 9'd0;
+            end
 
             ch0_men <= bank_read[0] | bank_write[0] | bank_stream[0];
             ch0_wen <= bank_write[0];
-            ch0_addr <= bank_read[0] ? read_k[8:1] : bank_write[0] ? write_k[8:1] : bank_stream[0] ? issue_k[8:1] : 8'd0;
+            ch0_addr <= bank_read[0] ? bank_read_k[8:1] : bank_write[0] ? bank_write_k[8:1] : bank_stream[0] ? issue_k[8:1] : 8'd0;
             ch0_wdata <= bank_write[0] ? {h_q, g_next} : 64'd0;
 
             ch1_men <= bank_read[1] | bank_write[1] | bank_stream[1];
             ch1_wen <= bank_write[1];
-            ch1_addr <= bank_read[1] ? read_k[8:1] : bank_write[1] ? write_k[8:1] : bank_stream[1] ? issue_k[8:1] : 8'd0;
+            ch1_addr <= bank_read[1] ? bank_read_k[8:1] : bank_write[1] ? bank_write_k[8:1] : bank_stream[1] ? issue_k[8:1] : 8'd0;
             ch1_wdata <= bank_write[1] ? {h_q, g_next} : 64'd0;
         end
     end
 
     assign fd1_a_wen = 1'b0;
     assign fd1_a_wdata = '0;
+    assign fd1_b_wen = 1'b0;
+    assign fd1_b_wdata = '0;
 
     // head pipeline, shifting on advance
     logic        taken_valid;
@@ -394,7 +1032,6 @@ module drx_pilot #(
     logic        taken_ext;
     logic        taken_last;
     logic        taken_end;
-    logic [95:0] taken_data;
     logic [8:0]  pop_k;
 
     logic        product_valid;
@@ -457,10 +1094,14 @@ module drx_pilot #(
             product_last <= taken_last;
             product_end <= taken_end;
             product_data <= taken_data;
-            product_rr <= $signed(taken_data[95:80]) * $signed(taken_data[63:48]);
-            product_ii <= $signed(taken_data[79:64]) * $signed(taken_data[47:32]);
-            product_ir <= $signed(taken_data[79:64]) * $signed(taken_data[63:48]);
-            product_ri <= $signed(taken_data[95:80]) * $signed(taken_data[47:32]);
+            // the estimate borrows the multipliers, and the head's products
+            // must stay as the empty stream left them
+            if (!estimating) begin
+                product_rr <= mul_p[0][31:0];
+                product_ii <= mul_p[1][31:0];
+                product_ir <= mul_p[2][31:0];
+                product_ri <= mul_p[3][31:0];
+            end
 
             out_valid <= product_valid;
             out_k <= product_k;

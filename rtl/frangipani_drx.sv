@@ -168,6 +168,10 @@ module frangipani_drx #(
     logic        pilot_a_wen;
     logic [8:0]  pilot_a_addr;
     logic [31:0] pilot_a_wdata;
+    logic        pilot_b_men;
+    logic        pilot_b_wen;
+    logic [8:0]  pilot_b_addr;
+    logic [31:0] pilot_b_wdata;
     logic [31:0] fd0_a_rdata;
     logic [31:0] fd0_b_rdata;
     logic [31:0] fd1_a_rdata;
@@ -472,10 +476,10 @@ module frangipani_drx #(
         .pilot_a_wen     (pilot_a_wen),
         .pilot_a_addr    (pilot_a_addr),
         .pilot_a_wdata   (pilot_a_wdata),
-        .pilot_b_men     (1'b0),
-        .pilot_b_wen     (1'b0),
-        .pilot_b_addr    (9'd0),
-        .pilot_b_wdata   (32'd0),
+        .pilot_b_men     (pilot_b_men),
+        .pilot_b_wen     (pilot_b_wen),
+        .pilot_b_addr    (pilot_b_addr),
+        .pilot_b_wdata   (pilot_b_wdata),
         .fd0_a_rdata     (fd0_a_rdata),
         .fd0_b_rdata     (fd0_b_rdata),
         .fd1_a_rdata     (fd1_a_rdata),
@@ -529,6 +533,11 @@ module frangipani_drx #(
         .fd1_a_addr  (pilot_a_addr),
         .fd1_a_wdata (pilot_a_wdata),
         .fd1_a_rdata (fd1_a_rdata),
+        .fd1_b_men   (pilot_b_men),
+        .fd1_b_wen   (pilot_b_wen),
+        .fd1_b_addr  (pilot_b_addr),
+        .fd1_b_wdata (pilot_b_wdata),
+        .fd1_b_rdata (fd1_b_rdata),
         .ch0_men     (ch0_men),
         .ch0_wen     (ch0_wen),
         .ch0_addr    (ch0_addr),

@@ -56,6 +56,11 @@ module tb_chain #(
     logic [8:0]  fd1_addr;
     logic [31:0] fd1_wdata;
     logic [31:0] fd1_rdata;
+    logic        fd1_b_men;
+    logic        fd1_b_wen;
+    logic [8:0]  fd1_b_addr;
+    logic [31:0] fd1_b_wdata;
+    logic [31:0] fd1_b_rdata;
 
     logic        ch_men [2];
     logic        ch_wen [2];
@@ -101,6 +106,11 @@ module tb_chain #(
         .fd1_a_addr  (fd1_addr),
         .fd1_a_wdata (fd1_wdata),
         .fd1_a_rdata (fd1_rdata),
+        .fd1_b_men   (fd1_b_men),
+        .fd1_b_wen   (fd1_b_wen),
+        .fd1_b_addr  (fd1_b_addr),
+        .fd1_b_wdata (fd1_b_wdata),
+        .fd1_b_rdata (fd1_b_rdata),
         .ch0_men     (ch_men[0]),
         .ch0_wen     (ch_wen[0]),
         .ch0_addr    (ch_addr[0]),
@@ -187,6 +197,15 @@ module tb_chain #(
         .rdata (fd1_rdata)
     );
 
+    tb_chain_ram #(.WORDS(512), .ABITS(9), .DBITS(32)) u_fd1_b (
+        .clk   (clk),
+        .men   (fd1_b_men),
+        .wen   (fd1_b_wen),
+        .addr  (fd1_b_addr),
+        .wdata (fd1_b_wdata),
+        .rdata (fd1_b_rdata)
+    );
+
     for (genvar b = 0; b < 2; b++) begin : gen_ch
         tb_chain_ram #(.WORDS(256), .ABITS(8), .DBITS(64)) u_ch (
             .clk   (clk),
@@ -199,7 +218,7 @@ module tb_chain #(
     end
 
     // expected symbols from the model
-    localparam int MAX_BLOCKS = 16;
+    localparam int MAX_BLOCKS = 24;
     localparam int MAX_SYMBOLS = MAX_BLOCKS * 352;
 
     string       dir;
@@ -207,11 +226,14 @@ module tb_chain #(
     int          block_first [MAX_BLOCKS];
     int          block_final [MAX_BLOCKS];
     int          block_sats [MAX_BLOCKS];
+    int          block_exp_want [MAX_BLOCKS];
+    int          block_wide [MAX_BLOCKS];
     int          want_re [MAX_SYMBOLS];
     int          want_im [MAX_SYMBOLS];
     int          want_exp [MAX_SYMBOLS];
     int          want_last [MAX_SYMBOLS];
     logic [31:0] fd1_words [MAX_BLOCKS * 512];
+    logic [63:0] channel_words [MAX_BLOCKS * 512];
 
     int errors = 0;
     int received = 0;
@@ -233,7 +255,8 @@ module tb_chain #(
         code = $fscanf(fd, "%d", blocks);
         n = 0;
         for (int b = 0; b < blocks; b++) begin
-            code = $fscanf(fd, "%d %d %d", block_first[b], block_final[b], block_sats[b]);
+            code = $fscanf(fd, "%d %d %d %d %d", block_first[b], block_final[b], block_sats[b],
+                           block_exp_want[b], block_wide[b]);
             for (int i = 0; i < 352; i++) begin
                 code = $fscanf(fd, "%d %d %d %d", want_re[n], want_im[n], want_exp[n], want_last[n]);
                 n++;
@@ -241,6 +264,71 @@ module tb_chain #(
         end
         $fclose(fd);
         $readmemh({dir, "/fd1.hex"}, fd1_words);
+        $readmemh({dir, "/channel.hex"}, channel_words);
+    endtask
+
+    // estimate: pass lengths, H and G in the channel banks, block exponent
+    localparam int MEASURE_CYCLES = 204;
+    localparam int LINEAR_CYCLES = 523;
+    localparam int WIDE_CYCLES = 1422;
+
+    int wide_blocks = 0;
+    int channel_errors = 0;
+
+    task automatic check_estimate(input int b);
+        int measure_cycles;
+        int pass_cycles;
+        int want_cycles;
+        logic [63:0] word;
+        measure_cycles = 0;
+        pass_cycles = 0;
+        @(negedge clk);
+        while (u_pilot.state == 3'd3) begin
+            measure_cycles++;
+            @(negedge clk);
+        end
+        if (u_pilot.state == 3'd4) begin
+            wide_blocks++;
+        end
+        if ((u_pilot.state == 3'd4) != (block_wide[b] != 0)) begin
+            $error("FAIL: block %0d took the %s channel, model %s", b, u_pilot.state == 3'd4 ? "wide" : "linear",
+                   block_wide[b] != 0 ? "wide" : "linear");
+            errors++;
+        end
+        want_cycles = block_wide[b] != 0 ? WIDE_CYCLES : LINEAR_CYCLES;
+        while (u_pilot.state == 3'd1 || u_pilot.state == 3'd4) begin
+            pass_cycles++;
+            @(negedge clk);
+        end
+        if (measure_cycles != MEASURE_CYCLES || pass_cycles != want_cycles) begin
+            $error("FAIL: block %0d measure pass %0d cycles, estimate pass %0d, want %0d and %0d",
+                   b, measure_cycles, pass_cycles, MEASURE_CYCLES, want_cycles);
+            errors++;
+        end
+        if (fd1_men) begin
+            $error("FAIL: block %0d stream read in the first stream cycle", b);
+            errors++;
+        end
+        @(negedge clk);
+        if (!fd1_men || u_pilot.issued != 10'd1) begin
+            $error("FAIL: block %0d first stream read not one cycle after the estimate", b);
+            errors++;
+        end
+        repeat (4) @(negedge clk);
+        for (int k = 0; k < 512; k++) begin
+            word = k[0] ? gen_ch[1].u_ch.mem[k / 2] : gen_ch[0].u_ch.mem[k / 2];
+            if (word !== channel_words[b * 512 + k]) begin
+                if (channel_errors < 20) begin
+                    $error("FAIL: block %0d k %0d H, G %h, model %h", b, k, word, channel_words[b * 512 + k]);
+                end
+                channel_errors++;
+                errors++;
+            end
+        end
+        if (int'(block_exp) != block_exp_want[b]) begin
+            $error("FAIL: block %0d exponent %0d, model %0d", b, block_exp, block_exp_want[b]);
+            errors++;
+        end
     endtask
 
     // decoder side
@@ -361,6 +449,7 @@ module tb_chain #(
         for (int b = 0; b < blocks; b++) begin
             for (int i = 0; i < 512; i++) begin
                 u_fd1.mem[i] = fd1_words[b * 512 + i];
+                u_fd1_b.mem[i] = fd1_words[b * 512 + i];
             end
             @(posedge clk);
             start <= 1'b1;
@@ -370,6 +459,7 @@ module tb_chain #(
             start <= 1'b0;
             first <= 1'b0;
             final_block <= 1'b0;
+            check_estimate(b);
             limit = 0;
             while (!done && limit < 200000) begin
                 @(posedge clk);
@@ -400,8 +490,8 @@ module tb_chain #(
             errors++;
         end
         if (errors == 0) begin
-            $display("PASS: chain, ICI_STAGES=%0d, %0d blocks, %0d symbols, %0d saturations, ready %s, %0d cycles, %0d held while streaming, %0d with the read buffer full",
-                     ICI_STAGES, blocks, received, sats_seen, ready_mode == 2 ? "stalled at block ends" : ready_mode == 1 ? "random" : "high", cycles, held_streaming, full_buffer);
+            $display("PASS: chain, ICI_STAGES=%0d, %0d blocks (%0d wide), %0d symbols, %0d saturations, ready %s, %0d cycles, %0d held while streaming, %0d with the read buffer full",
+                     ICI_STAGES, blocks, wide_blocks, received, sats_seen, ready_mode == 2 ? "stalled at block ends" : ready_mode == 1 ? "random" : "high", cycles, held_streaming, full_buffer);
         end else begin
             $display("FAIL: chain, ICI_STAGES=%0d, %0d errors", ICI_STAGES, errors);
         end
