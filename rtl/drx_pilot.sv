@@ -281,6 +281,42 @@ module drx_pilot #(
         sine = cosine(5'(m - 5'd8));
     endfunction
 
+    function automatic logic [1:0] turn_pair_of(input logic [3:0] at);
+        case (at)
+            4'd1, 4'd2:  turn_pair_of = 2'd0;
+            4'd5, 4'd6:  turn_pair_of = 2'd1;
+            4'd7, 4'd8:  turn_pair_of = 2'd2;
+            4'd9, 4'd10: turn_pair_of = 2'd3;
+            default:     turn_pair_of = 2'd0;
+        endcase
+    endfunction
+
+    function automatic logic [1:0] fir_pair_of(input logic [3:0] at);
+        case (at)
+            4'd0, 4'd1: fir_pair_of = 2'd3;
+            4'd5, 4'd6: fir_pair_of = 2'd0;
+            4'd7, 4'd8: fir_pair_of = 2'd1;
+            default:    fir_pair_of = 2'd2;
+        endcase
+    endfunction
+
+    function automatic logic [1:0] back_r_of(input logic [3:0] at);
+        case (at)
+            4'd2:    back_r_of = 2'd2;
+            4'd3:    back_r_of = 2'd1;
+            default: back_r_of = 2'd3;
+        endcase
+    endfunction
+
+    // quarter turns of the odd pilot of pair p of group g, and whether it is the first
+    function automatic logic [2:0] odd_turns_of(input logic [2:0] group_low, input logic [1:0] pair);
+        logic [2:0] first_index;
+        logic [2:0] second_index;
+        first_index = 3'(group_low - 3'd3 + {1'b0, pair});
+        second_index = 3'(group_low + 3'd4 - {1'b0, pair});
+        odd_turns_of = {first_index[0], quarters(first_index[0] ? first_index : second_index)};
+    endfunction
+
     // measure pass: lag products, then pilot powers, then the switch
     logic        measuring;
     logic        widening;
@@ -316,9 +352,6 @@ module drx_pilot #(
     assign measure_capture_b = measuring && ((count >= 10'd4 && count <= 10'd66 && !count[0]) || count >= 10'd133) && count <= 10'd196;
     assign measure_shift = measuring && count >= 10'd5 && count <= 10'd133;
     assign measure_pair = measuring && count >= 10'd134 && count <= 10'd197;
-    assign measure_lag = measuring && count >= 10'd7 && count <= 10'd134;
-    assign measure_power = measuring && count >= 10'd135 && count <= 10'd198;
-    assign null_step = measuring && count >= 10'd5 && count <= 10'd68;
 
     // wide pass, one frame of 11 beats a group g = frame - 1:
     //  0  pair 3 of g - 1: sum products      6  pair 0: sum products
@@ -336,14 +369,11 @@ module drx_pilot #(
     logic        wide_capture;
     logic        wide_load;
     logic [1:0]  wide_load_pair;
-    logic        turn_step;
     logic        turn_load;
     logic [1:0]  turn_pair;
     logic        sum_step;
     logic        difference_step;
-    logic [1:0]  fir_pair;
     logic        back_step;
-    logic [1:0]  back_r;
     logic        channel_valid;
 
     assign group = 7'(frame - 8'd1);
@@ -374,37 +404,83 @@ module drx_pilot #(
             default: begin wide_load = 1'b0; wide_load_pair = 2'd0; end
         endcase
 
-        turn_step = widening;
-        turn_load = widening;
-        case (beat)
-            4'd1: turn_pair = 2'd0;
-            4'd2: turn_pair = 2'd0;
-            4'd5: turn_pair = 2'd1;
-            4'd6: turn_pair = 2'd1;
-            4'd7: turn_pair = 2'd2;
-            4'd8: turn_pair = 2'd2;
-            4'd9: turn_pair = 2'd3;
-            4'd10: turn_pair = 2'd3;
-            default: turn_pair = 2'd0;
-        endcase
-        turn_step = turn_step && (beat == 4'd1 || beat == 4'd5 || beat == 4'd7 || beat == 4'd9);
-        turn_load = turn_load && (beat == 4'd2 || beat == 4'd6 || beat == 4'd8 || beat == 4'd10);
+        turn_pair = turn_pair_of(beat);
+        turn_load = widening && (beat == 4'd2 || beat == 4'd6 || beat == 4'd8 || beat == 4'd10);
+    end
 
-        sum_step = widening && (beat == 4'd0 || beat == 4'd6 || beat == 4'd8 || beat == 4'd10);
-        difference_step = turn_step;
-        case (beat)
-            4'd0, 4'd1: fir_pair = 2'd3;
-            4'd5, 4'd6: fir_pair = 2'd0;
-            4'd7, 4'd8: fir_pair = 2'd1;
-            default: fir_pair = 2'd2;
-        endcase
+    // the product selects and the wide pass's coefficients are registered a
+    // cycle ahead, which keeps the decode of the counters off the product paths
+    logic        next_wide;
+    logic [3:0]  next_beat;
+    logic [7:0]  next_frame;
+    logic [2:0]  next_odd_turns;
+    logic        next_odd_is_a;
+    logic signed [15:0] next_coefficient_re;
+    logic signed [15:0] next_coefficient_im;
+    logic signed [15:0] coefficient_re;
+    logic signed [15:0] coefficient_im;
+    logic        odd_swap;
+    logic [1:0]  eighth_negative;
+    logic [1:0]  back_r;
+    logic        odd_first;
+    logic        null_real;
 
-        back_step = widening && beat >= 4'd2 && beat <= 4'd4;
-        case (beat)
-            4'd2: back_r = 2'd2;
-            4'd3: back_r = 2'd1;
-            default: back_r = 2'd3;
+    assign next_wide = widening ? !(frame == WIDE_LAST_FRAME && beat == WIDE_LAST_SLOT)
+                                : measuring && count == MEASURE_LAST && &wide_flags;
+    assign next_beat = widening ? (beat == 4'd10 ? 4'd0 : beat + 4'd1) : 4'd6;
+    assign next_frame = widening ? frame + 8'(beat == 4'd10) : 8'd0;
+    assign next_odd_turns = odd_turns_of(3'(next_frame - 8'd1), turn_pair_of(next_beat));
+    assign next_odd_is_a = turn_load ? odd_is_a : turned_odd_is_a;
+
+    always_comb begin
+        case (next_beat)
+            4'd2, 4'd3, 4'd4: begin
+                next_coefficient_re = cosine(5'({3'(next_frame - 8'd2), 2'b00} * 5'd3 + {3'd0, back_r_of(next_beat)} * 5'd3));
+                next_coefficient_im = sine(5'({3'(next_frame - 8'd2), 2'b00} * 5'd3 + {3'd0, back_r_of(next_beat)} * 5'd3));
+            end
+            4'd0, 4'd6, 4'd8, 4'd10: begin
+                next_coefficient_re = weight_sum(fir_pair_of(next_beat));
+                next_coefficient_im = weight_middle(fir_pair_of(next_beat));
+            end
+            default: begin
+                next_coefficient_re = next_odd_is_a ? weight_difference(fir_pair_of(next_beat))
+                                                    : -weight_difference(fir_pair_of(next_beat));
+                next_coefficient_im = next_coefficient_re;
+            end
         endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            measure_lag <= 1'b0;
+            measure_power <= 1'b0;
+            null_step <= 1'b0;
+            sum_step <= 1'b0;
+            difference_step <= 1'b0;
+            back_step <= 1'b0;
+            coefficient_re <= '0;
+            coefficient_im <= '0;
+            odd_swap <= 1'b0;
+            eighth_negative <= '0;
+            back_r <= '0;
+            odd_first <= 1'b0;
+            null_real <= 1'b0;
+        end else begin
+            measure_lag <= measuring && count >= 10'd6 && count <= 10'd133;
+            measure_power <= measuring && count >= 10'd134 && count <= 10'd197;
+            null_step <= measuring && count >= 10'd4 && count <= 10'd67;
+            sum_step <= next_wide && (next_beat == 4'd0 || next_beat == 4'd6 || next_beat == 4'd8 || next_beat == 4'd10);
+            difference_step <= next_wide && (next_beat == 4'd1 || next_beat == 4'd5 || next_beat == 4'd7 || next_beat == 4'd9);
+            back_step <= next_wide && next_beat >= 4'd2 && next_beat <= 4'd4;
+            coefficient_re <= next_coefficient_re;
+            coefficient_im <= next_coefficient_im;
+            odd_swap <= next_odd_turns[0];
+            eighth_negative[0] <= next_odd_turns[1:0] == 2'd1 || next_odd_turns[1:0] == 2'd2;
+            eighth_negative[1] <= next_odd_turns[1];
+            back_r <= back_r_of(next_beat);
+            odd_first <= next_odd_turns[2];
+            null_real <= !count[0];
+        end
     end
 
     // pilot reads and values
@@ -467,7 +543,7 @@ module drx_pilot #(
     assign g_next[31:16] = first_q ? 16'd0 : difference(h_q[31:16], old_q[31:16]);
     assign g_next[15:0] = first_q ? 16'd0 : difference(h_q[15:0], old_q[15:0]);
 
-    assign square_in = count[0] ? fd1_b_q[31:16] : fd1_b_q[15:0];
+    assign square_in = null_real ? fd1_b_q[31:16] : fd1_b_q[15:0];
 
     // shared products: the head's four multipliers with the estimate's own
     // registers; a complex pair of operands gives ar br, ai bi, ai br and ar bi
@@ -484,7 +560,6 @@ module drx_pilot #(
     logic        odd_is_a;
     logic [31:0] odd_value;
     logic [31:0] even_value;
-    logic [1:0]  odd_turns;
     logic [1:0]  even_turns;
     logic [2:0]  pair_low_index;
     logic signed [17:0] odd_difference;
@@ -499,18 +574,15 @@ module drx_pilot #(
     logic signed [17:0] pair_sum_im;
     logic signed [17:0] pair_difference_re;
     logic signed [17:0] pair_difference_im;
-    logic signed [15:0] difference_weight;
 
     logic signed [39:0] acc [6];
     logic signed [39:0] weighted_source_re;
     logic signed [39:0] weighted_source_im;
-    logic [4:0]  rotation;
 
     assign pair_low_index = 3'(group[2:0] - 3'd3 + {1'b0, turn_pair});
     assign odd_is_a = pair_low_index[0];
-    assign odd_value = odd_is_a ? pilot_high : pilot_low;
+    assign odd_value = odd_first ? pilot_high : pilot_low;
     assign even_value = odd_is_a ? pilot_low : pilot_high;
-    assign odd_turns = quarters(odd_is_a ? pair_low_index : 3'(group[2:0] + 3'd4 - {1'b0, turn_pair}));
     assign even_turns = quarters(odd_is_a ? 3'(group[2:0] + 3'd4 - {1'b0, turn_pair}) : pair_low_index);
     assign odd_difference = 18'($signed(odd_value[31:16])) - 18'($signed(odd_value[15:0]));
     assign odd_sum = 18'($signed(odd_value[31:16])) + 18'($signed(odd_value[15:0]));
@@ -519,16 +591,15 @@ module drx_pilot #(
     assign pair_sum_im = 18'(turned_odd_im) + 18'(turned_even_im);
     assign pair_difference_re = 18'(turned_odd_re) - 18'(turned_even_re);
     assign pair_difference_im = 18'(turned_odd_im) - 18'(turned_even_im);
-    assign difference_weight = turned_odd_is_a ? weight_difference(fir_pair) : -weight_difference(fir_pair);
 
     // turn back: W of r = 2 from the middle sums, r = 1 and 3 from the outer ones
     always_comb begin
-        case (beat)
-            4'd2: begin
+        case (back_r)
+            2'd2: begin
                 weighted_source_re = acc[4];
                 weighted_source_im = acc[5];
             end
-            4'd3: begin
+            2'd1: begin
                 weighted_source_re = acc[0];
                 weighted_source_im = acc[1];
             end
@@ -539,7 +610,6 @@ module drx_pilot #(
         endcase
     end
 
-    assign rotation = 5'({previous_group[2:0], 2'b00} * 5'd3 + {3'd0, back_r} * 5'd3);
 
     logic [95:0] taken_data;
 
@@ -557,18 +627,18 @@ module drx_pilot #(
         end else if (back_step) begin
             operand_a_re = narrow_weighted(weighted_source_re);
             operand_a_im = narrow_weighted(weighted_source_im);
-            operand_b_re = cosine(rotation);
-            operand_b_im = sine(rotation);
+            operand_b_re = coefficient_re;
+            operand_b_im = coefficient_im;
         end else if (sum_step) begin
             operand_a_re = 20'(pair_sum_re);
             operand_a_im = 20'(pair_sum_im);
-            operand_b_re = weight_sum(fir_pair);
-            operand_b_im = weight_middle(fir_pair);
+            operand_b_re = coefficient_re;
+            operand_b_im = coefficient_im;
         end else if (difference_step) begin
             operand_a_re = 20'(pair_difference_im);
             operand_a_im = 20'(pair_difference_re);
-            operand_b_re = difference_weight;
-            operand_b_im = difference_weight;
+            operand_b_re = coefficient_re;
+            operand_b_im = coefficient_im;
         end
 
         mul_a[0] = operand_a_re;
@@ -588,10 +658,10 @@ module drx_pilot #(
             mul_b[3] = $signed(pilot_low[15:0]);
         end
         if (difference_step) begin
-            mul_a[0] = 20'(odd_turns[0] ? odd_sum : odd_difference);
-            mul_a[1] = 20'(odd_turns[0] ? odd_difference : odd_sum);
-            mul_b[0] = (odd_turns == 2'd0 || odd_turns == 2'd3) ? EIGHTH : -EIGHTH;
-            mul_b[1] = (odd_turns == 2'd0 || odd_turns == 2'd1) ? EIGHTH : -EIGHTH;
+            mul_a[0] = 20'(odd_swap ? odd_sum : odd_difference);
+            mul_a[1] = 20'(odd_swap ? odd_difference : odd_sum);
+            mul_b[0] = eighth_negative[0] ? -EIGHTH : EIGHTH;
+            mul_b[1] = eighth_negative[1] ? -EIGHTH : EIGHTH;
         end
 
         for (int i = 0; i < 4; i++) begin
@@ -699,9 +769,11 @@ module drx_pilot #(
             endcase
         end
 
+        // an accumulator that is not loaded adds zero, which is cheaper than a load enable
         for (int i = 0; i < 6; i++) begin
             acc_sum[i] = (acc_clear[i] ? 40'sd0 : acc_base[i])
-                         + (acc_subtract[i] ? ~acc_addend[i] : acc_addend[i]) + 40'(acc_subtract[i]);
+                         + (acc_load[i] ? (acc_subtract[i] ? ~acc_addend[i] : acc_addend[i]) : 40'sd0)
+                         + 40'(acc_load[i] & acc_subtract[i]);
         end
     end
 
@@ -712,9 +784,7 @@ module drx_pilot #(
             end
         end else begin
             for (int i = 0; i < 6; i++) begin
-                if (acc_load[i]) begin
-                    acc[i] <= acc_sum[i];
-                end
+                acc[i] <= acc_sum[i];
             end
         end
     end
