@@ -359,6 +359,18 @@ size-split:
 	done
 	grep -A2 "design hierarchy" build/sizing/s1/stat.txt build/sizing/s3/stat.txt
 
+# the pilot estimator alone, as the project's synthesis builds it
+PILOT_SYNTH_DIR ?= build/unit/pilot_synth
+PILOT_RTL ?= rtl/drx_pilot.sv
+
+.PHONY: synth-pilot
+
+synth-pilot:
+	mkdir -p $(PILOT_SYNTH_DIR)
+	$(SYNTH_RUN) drx_pilot $(PILOT_SYNTH_DIR) constraints/pilot_unit.sdc $(PILOT_RTL) > $(PILOT_SYNTH_DIR)/synth.log 2>&1 \
+		|| (tail -20 $(PILOT_SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area)" $(PILOT_SYNTH_DIR)/results.txt
+
 # metal fill of the final layout, by layer, as a share of the die
 fill-report:
 	@mkdir -p $(FLOW_DIR)/reports
