@@ -2,20 +2,20 @@ Pilot estimator and cancellation chain
 ======================================
 
 The chain turns the 512 subcarriers of a block in FD1 into 352 soft QPSK
-symbols. The pilot estimator ``drx_pilot`` first makes one pass over the
-block, in which it estimates the channel H[k] and its slope G[k] for every
-subcarrier, writes both into the channel banks and measures the mean pilot
-power. Its chain head then reads FD1 and the channel banks once more and
-sends the block as a stream of items. ``ICI_STAGES`` canceller stages
-(``drx_ici``) each run one iteration of interference cancellation on the
-stream, and the output stage ``drx_out`` scales the last stage's soft values
+symbols. The pilot estimator ``drx_pilot`` first measures the pilots and
+nulls of the block and chooses between a linear and a wide channel. It then
+estimates the channel H[k] and its slope G[k] for every subcarrier and writes
+both into the channel banks. Its chain head then reads FD1 and the channel
+banks once more and sends the block as a stream of items. ``ICI_STAGES``
+canceller stages (``drx_ici``) each run one iteration of interference
+cancellation on the stream, and the output stage ``drx_out`` scales the last stage's soft values
 to 10 bits and hands them to the decoder over valid and ready.
 
 Every register of the streaming part (the head's output pipeline, the stages
 and the output stage's scaling pipeline) shifts only in cycles in which
 ``advance`` is high. ``advance`` is a register in ``drx_out`` and is the only
-form of back-pressure in the chain. The estimation pass and the head's memory
-reads do not depend on it.
+form of back-pressure in the chain. The estimate and the head's memory reads
+do not depend on it.
 
 All arithmetic is on integers and is reproduced exactly by the reference
 model ``model/drx/chain.py``. Complex values are written (re, im). The stream
@@ -35,6 +35,20 @@ where rhe rounds half to even and sat16 saturates to a signed 16-bit value.
 The sums are 18-bit values, and only sums of 65,535 and 65,536 round to
 32,768 and saturate.
 
+Each block takes one of two channels, the linear one or the wide one, chosen
+from three measures of the block:
+
+    A = sum of hr^2 + hi^2,  R = sum of Hp_(i+1) conj(Hp_i),  Z = sum of yr^2 + yi^2
+
+where (hr, hi) runs over the 128 pilot values Hp_i, i + 1 is taken mod 128
+and (yr, yi) runs over the FD1 words of the 32 nulls. All three are exact. The block takes the wide
+channel when 10 Re(R) < 9 A, 10 Im(R) > -A and 8 Z < A all hold, and the
+linear channel otherwise. The comparisons are made on 45-bit values, which
+hold 10 R and 9 A without loss.
+
+Linear channel
+~~~~~~~~~~~~~~
+
 Subcarrier k = 4i + r (r = 0 to 3) takes the linear interpolation between
 pilots i and i + 1, where pilot 128 is pilot 0:
 
@@ -44,54 +58,270 @@ for each part. The weighted sum is an 18-bit value and the result lies
 between the two pilot values, so it needs no saturation. For r = 0 the result
 is Hp_i.
 
+Wide channel
+~~~~~~~~~~~~
+
+The wide channel interpolates the turned pilots T_i = Hp_i exp(+j 2 pi 3i / 8)
+with the 8-tap weights of the specification and turns the result back.
+Pilots keep H[4i] = Hp_i. A quarter turn only exchanges and negates the
+parts, so T_i is exact for even i and 17 bits a part. For odd i the quarter
+turns leave (re', im'), and the eighth turn is
+
+    T_i = (narrow17(rhe((re' - im') 23,170 / 2^15)), narrow17(rhe((re' + im') 23,170 / 2^15)))
+
+Subcarrier 4i + r with r = 1 to 3 takes the eight pilots i - 3 to i + 4
+(index mod 128). Taps t and 7 - t form pair p = t (0 to 3), the pilots
+i - 3 + p and i + 4 - p, of which one is odd and one even. The head adds and
+subtracts the two turned pilots of a pair, S_p = T_(i-3+p) + T_(i+4-p) and
+D_p = T_(i-3+p) - T_(i+4-p), 18 bits a part, so that
+
+    2 W1 = sum of (a_p S_p + b_p D_p),  2 W3 = sum of (a_p S_p - b_p D_p),  2 W2 = sum of 2 c_p S_p
+
+where W1, W2 and W3 are the weighted sums of phases 1, 2 and 3 before
+narrowing. The sums are exact, and each part of W_r is narrow20(rhe(2 W_r /
+2^13)), which equals the specification's rounding of W_r by 2^12.
+
+.. list-table:: Pair weights (14 fraction bits)
+   :header-rows: 1
+
+   * - pair p
+     - a_p, w1[p] + w1[7 - p]
+     - b_p, w1[p] - w1[7 - p]
+     - c_p, w2[p]
+   * - 0
+     - -781
+     - -7
+     - -548
+   * - 1
+     - 1,885
+     - 117
+     - 1,314
+   * - 2
+     - -4,335
+     - -633
+     - -2,968
+   * - 3
+     - 19,398
+     - 9,600
+     - 10,244
+
+The turn back is H[k] = (narrow16(rhe((Wr cos + Wi sin) / 2^17)),
+narrow16(rhe((Wi cos - Wr sin) / 2^17))) with (cos, sin) of 2 pi m / 32 and
+m = 3k mod 32. Because k is not a multiple of 4, m is never a multiple of 8,
+and every constant of the turn back fits a signed 16-bit word.
+
+Slope and exponent
+~~~~~~~~~~~~~~~~~~
+
 The slope is the change of the channel since the previous block,
 G[k] = sat16(H[k] - Hprev[k]) for each part, where Hprev is the H that the
-channel banks hold from the previous block. For the first block of a packet
-(``first`` high with ``start``) G is zero and the banks' old content is not
-used.
+channel banks hold from the previous block, whichever channel either block
+took. For the first block of a packet (``first`` high with ``start``) G is
+zero and the banks' old content is not used.
 
-The mean pilot power is P = floor(A / 128) with A the sum of hr^2 + hi^2 over
-the 128 pilot values Hp_i, an unsigned value of at most 2^38. With L the bit
-length of P, the block exponent is
+The mean pilot power is P = floor(A / 128), an unsigned value of at most
+2^38. With L the bit length of P, the block exponent is
 
     exp = min(15, max(0, L - 12)) = min(15, max(0, bitlength(A) - 19))
 
 and is held on ``block_exp`` until the next block's estimate replaces it.
 
-Estimation pass
----------------
+Estimate
+--------
 
-Cycles are counted from the cycle in which ``start`` is high (cycle 0). FD1
-port A is read for pilot j (0 to 128) at address 4j mod 512 in cycle 4j + 2,
-so pilot 0 is read twice and enters the power sum once. Channel bank k mod 2
-is read at address k / 2 in cycle k + 8 and written with {H[k], G[k]} in cycle
-k + 13. Because the two requests for one subcarrier are five cycles apart, a
-bank is read in the cycles of one parity and written in the cycles of the
-other, so each single-port bank carries one request a cycle at most.
+The estimate of a block is a measure pass followed by the linear or the wide
+pass. The measure pass reads FD1 on ports A and B, which the transform
+engine leaves free until ``fd1_free``, and forms A, R and Z on the head's
+four multipliers and on the squarer. The estimate never overlaps the stream
+of the previous block, because the sequencer starts it only after ``done``,
+so the multipliers serve both. The estimate has its own product registers,
+which load in every cycle whatever ``advance`` does, and the head's product
+registers hold while the estimate runs. Cycles are counted from the cycle in
+which ``start`` is high (cycle 0). A request is listed in the cycle in which
+it is on the bundle.
 
-.. list-table:: Estimation pass
+Measure pass
+~~~~~~~~~~~~
+
+The lag sum R comes first. Pilots 0 to 127 and pilot 0 again are read on
+port A, one a cycle, and the four multipliers form the four products of
+Hp_(i+1) conj(Hp_i) in each cycle. Meanwhile port B reads the 32 nulls, one
+every second cycle, and the squarer forms Z from one part a cycle. The pilots
+are then read again, two a cycle on ports A and B, and the multipliers square
+the four parts of the two pilots for A. Partial sums are added in the
+accumulators of the wide pass, which the measures use first.
+
+.. list-table:: Measure pass
    :header-rows: 1
 
    * - cycle
      - event
-   * - 4j + 2 (j = 0 to 128)
-     - FD1 read request of pilot j mod 128
-   * - 4j + 6
+   * - j + 2 (j = 0 to 128)
+     - FD1 port A request of pilot j mod 128
+   * - 2j + 2 (j = 0 to 31)
+     - FD1 port B request of null j (address 16j + 2)
+   * - 6 to 69
+     - squarer, the parts of each null in turn
+   * - i + 8 (i = 0 to 127)
+     - products of Hp_(i+1) conj(Hp_i)
+   * - j + 131 (j = 0 to 63)
+     - FD1 port A and B requests of pilots 2j and 2j + 1
+   * - j + 136
+     - squares of the parts of pilots 2j and 2j + 1
+   * - 137
+     - Re(R) and Im(R) formed from the partial sums
+   * - 201, 202
+     - partial sums of A added
+   * - 203
+     - ``block_exp`` and the three comparisons registered
+   * - 204
+     - last cycle, the linear or wide pass starts in cycle 205
+
+Linear pass
+~~~~~~~~~~~
+
+The linear pass is release 1.2's estimation pass, 523 cycles long, with its
+cycle numbers moved by 204. FD1 port A is read for pilot j (0 to 128) at
+address 4j mod 512. Channel bank k mod 2 is read at address k / 2 and written
+with {H[k], G[k]} five cycles later. Because the two requests for one
+subcarrier are five cycles apart, a bank is read in the cycles of one parity
+and written in the cycles of the other, so each single-port bank carries one
+request a cycle at most.
+
+.. list-table:: Linear pass
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 4j + 206 (j = 0 to 128)
+     - FD1 port A request of pilot j mod 128
+   * - 4j + 210
      - Hp_j formed from the registered read data
-   * - k + 8 (k = 0 to 511)
+   * - k + 212 (k = 0 to 511)
      - channel bank read request of Hprev[k]
-   * - k + 11
+   * - k + 215
      - H[k] interpolated from Hp_i and Hp_(i+1)
-   * - k + 12
+   * - k + 216
      - G[k] formed from H[k] and the registered Hprev[k]
-   * - k + 13
+   * - k + 217
      - channel bank write request of {H[k], G[k]}
-   * - 519
-     - ``block_exp`` valid
-   * - 525
+   * - 729
      - first stream read request
 
-One squarer, shared by the two parts of each pilot, forms the power sum.
+Wide pass
+~~~~~~~~~
+
+The wide pass takes a frame of 11 beats for each group of four subcarriers.
+Group g (0 to 127) is turned and summed in frame g, and its last pair, its
+turn back and its channel bank writes fall in frame g + 1. Beat b of frame g
+is cycle 210 + 11g + b. The pass runs from beat 6 of frame -1 to beat 8 of
+frame 128, 1,422 cycles, and the first stream read request follows in cycle
+1,628.
+
+Each beat uses all four multipliers, 44 products a group. In beats with a
+turn, two multipliers turn the odd pilot of a pair and two weight D of the
+pair before. In the beats with the pair sums, the multipliers form a_p S_p
+and c_p S_p. The turn back of group g - 1 takes beats 2 to 4 and reads W_r
+straight from its accumulators, narrowed in front of the multipliers. S_p
+and D_p are formed in front of the multipliers as well, from the two turned
+pilots of the pair, which are held in registers. The pairs in the table are
+those of group g unless it names another group.
+
+.. list-table:: Frame of group g
+   :header-rows: 1
+
+   * - beat
+     - multipliers
+     - FD1 requests (ports A and B)
+     - channel bank requests
+   * - 0
+     - sums of pair 3 of group g - 1
+     - pair 1 of group g
+     -
+   * - 1
+     - turn of pair 0, differences of pair 3 of group g - 1
+     -
+     - read 4g - 2 (bank 0)
+   * - 2
+     - turn back of 4g - 2
+     - pair 2
+     - read 4g - 3 (bank 1)
+   * - 3
+     - turn back of 4g - 3
+     -
+     - read 4g - 1 (bank 1)
+   * - 4
+     - turn back of 4g - 1
+     - pair 3
+     - read 4g - 4 (bank 0)
+   * - 5
+     - turn of pair 1, differences of pair 0
+     -
+     -
+   * - 6
+     - sums of pair 0
+     -
+     - write 4g - 2 (bank 0)
+   * - 7
+     - turn of pair 2, differences of pair 1
+     - pair 0 of group g + 1
+     - write 4g - 3 (bank 1)
+   * - 8
+     - sums of pair 1
+     -
+     - write 4g - 1 (bank 1)
+   * - 9
+     - turn of pair 3, differences of pair 2
+     -
+     - write 4g - 4 (bank 0)
+   * - 10
+     - sums of pair 2
+     -
+     -
+
+A pair's pilots are requested five beats before the turn of the pair. A
+subcarrier's Hprev is read five cycles before its write, as in the linear
+pass, and each bank carries at most one request in any beat. The pilot value
+written at 4g - 4 is Hp_(g-1), which pair 2 of group g reads again. Frames
+-1 and 0 make no channel bank requests, and the products of groups -1 and
+128 are discarded.
+
+Products and accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The multipliers take a 20-bit and a 16-bit signed operand. The head, the lag
+products, the pair sums and the turn back give them a complex pair (ar, ai)
+and (br, bi), from which they form ar br, ai bi, ai br and ar bi. The pilot
+squares and the odd pilots' turns replace the operands of two multipliers.
+Six accumulators of 40 bits add one product or one partial sum a cycle each.
+
+.. list-table:: Accumulators
+   :header-rows: 1
+
+   * - accumulator
+     - measure pass
+     - wide pass
+   * - 0
+     - sum of hr' hr, then Re(R)
+     - re 2 W1
+   * - 1
+     - sum of hi' hi, then part of A
+     - im 2 W1
+   * - 2
+     - sum of hi' hr, then Im(R)
+     - re 2 W3
+   * - 3
+     - sum of hr' hi, then part of A
+     - im 2 W3
+   * - 4
+     - part of A, then A
+     - re 2 W2, then Wr cos + Wi sin
+   * - 5
+     - part of A
+     - im 2 W2, then Wi cos - Wr sin
+
+Here h' is Hp_(i+1) and h is Hp_i. The squarer and its sum are release 1.2's
+power sum, which now holds Z.
 
 Chain head
 ----------
@@ -252,8 +482,10 @@ Latency and throughput
 
    * - step
      - cycles
-   * - ``start`` to the first stream read request
-     - 525
+   * - ``start`` to the first stream read request, linear channel
+     - 729
+   * - ``start`` to the first stream read request, wide channel
+     - 1,628
    * - stream read request to the head's output register
      - 7
    * - items per block
@@ -262,10 +494,13 @@ Latency and throughput
      - 11
    * - last stage to the port register
      - 3
-   * - ``start`` to ``done``, ``soft_ready_i`` high
-     - 1,044 + 6S
-   * - ``start`` to the symbol with ``soft_last_o`` in the port register
-     - 1,046 + 14S
+   * - ``start`` to ``done``, ``soft_ready_i`` high, linear channel
+     - 1,248 + 6S
+   * - ``start`` to ``done``, ``soft_ready_i`` high, wide channel
+     - 2,147 + 6S
+   * - ``start`` to the symbol with ``soft_last_o`` in the port register,
+       linear channel
+     - 1,250 + 14S
 
 Ports
 -----
@@ -292,7 +527,7 @@ Ports
      - pulse: the last item of the block has left the head
    * - ``block_exp[3:0]``
      - out
-     - block exponent, valid from cycle 519 after ``start`` until the same
+     - block exponent, valid from cycle 204 after ``start`` until the same
        cycle of the next block
    * - ``fd1_a_men``, ``fd1_a_wen``, ``fd1_a_addr[8:0]``, ``fd1_a_wdata[31:0]``
      - out
@@ -300,6 +535,12 @@ Ports
    * - ``fd1_a_rdata[31:0]``
      - in
      - FD1 port A read data
+   * - ``fd1_b_men``, ``fd1_b_wen``, ``fd1_b_addr[8:0]``, ``fd1_b_wdata[31:0]``
+     - out
+     - FD1 port B request bundle (reads of the estimate only, zero otherwise)
+   * - ``fd1_b_rdata[31:0]``
+     - in
+     - FD1 port B read data
    * - ``ch0_men``, ``ch0_wen``, ``ch0_addr[7:0]``, ``ch0_wdata[63:0]``,
        and the same for ``ch1``
      - out
@@ -365,7 +606,9 @@ Ports
      - out
      - pulse: the symbol with ``soft_last_o`` was taken
 
-The head drives FD1 port A only. The chain clock must run while the port
+The estimate reads FD1 on both ports and the stream on port A only. The top
+ORs the port B bundle with the transform engine's, which uses port B only
+after ``fd1_free``. The chain clock must run while the port
 register holds a symbol, because the handshake is made there.
 
 Verification
@@ -373,18 +616,27 @@ Verification
 
 The unit test ``make unit-chain`` runs the pilot estimator, the stages and the
 output stage against bank models with the three-cycle latency of the
-specification, for ``ICI_STAGES`` of 1, 3 and 4. The model writes ten blocks:
-a seven-block packet on a multipath channel whose taps change by about their
-own size per block, so that the stages change decisions; a block whose
-largest soft value is at k = 511 and saturates; and single blocks at -66 and
--12 dBFS, which give exponents 0 and 15. Each configuration runs with
+specification, for ``ICI_STAGES`` of 1, 3 and 4. The model
+(``estimate_switched``) writes seventeen blocks: a seven-block packet on a
+multipath channel whose taps change by about their own size per block, so
+that the stages change decisions; a block whose largest soft value is at
+k = 511 and saturates; single blocks at -66 and -12 dBFS, which give
+exponents 0 and 15; and the seven blocks of the doppler case's echo packet
+(seed 53), as release 2.0's receiver model hands them to the chain with one
+stage. The echo packet and block 4 of the first packet take the wide
+channel, the other nine blocks the linear one. Each configuration runs with
 ``soft_ready_i`` held high, with it random (55% high, with occasional stalls
 of 20 to 80 cycles), and with it held low for 700 cycles after every
 ``done``, which stalls the head with its read buffer full. The bench compares
 every symbol, exponent and ``soft_last_o`` with the model in order, the
 saturation count of every block at its ``block_end``, the number of
 ``fd1_free`` and ``block_end`` pulses, the stability of a waiting symbol, and
-the empty positions before each block.
+the empty positions before each block. After each estimate it compares H
+and G of all 512 subcarriers in the channel bank models, the block exponent
+and the channel taken with the model. It also requires a measure pass of 204
+cycles, a linear pass of 523 or a wide pass of 1,422 cycles, and the first
+stream read in the cycle after the estimate. Release 1.2's ``drx_pilot``, with
+port B tied off, fails this test with 6,593 errors in its first run.
 
 A floating-point check with the exact weights runs ten two-block trials on a
 channel that changes by about 0.7 of its size per block, and requires the
@@ -397,16 +649,21 @@ by at least a fifth.
    * - check
      - result
    * - bench, 9 runs (S = 1, 3, 4 and three ``soft_ready_i`` patterns)
-     - pass, 3,520 symbols each, 1,062 to 1,065 saturations
+     - pass, 5,984 symbols each, 36 saturations, 8 of 17 blocks wide
    * - float check, wrong decisions of 3,520 data symbols
      - head 106, stages 1 to 4: 81, 76, 73, 73
    * - ``drx_pilot`` synthesis, slow corner, 7.8125 ns
-     - 13,343 cells (1,394 registers), worst slack 2.19 ns
+     - 24,822 cells (1,945 registers), worst slack 0.54 ns
+   * - ``drx_pilot`` synthesized alone (``make synth-pilot``)
+     - 19,970 cells (1,949 registers), 266,966 um2, release 1.2's 156,738 um2
    * - ``drx_ici`` synthesis
      - 19,917 cells (2,415 registers), worst slack 2.92 ns
    * - ``drx_out`` synthesis
      - 1,383 cells (185 registers), worst slack 5.91 ns
 
-The synthesis figures are for an ideal clock and no wires. About a fifth of
-the pilot estimator's area is in the four 16 x 16 multipliers of the one-tap
-decision, and a third is in registers.
+The synthesis figures but the last are for an ideal clock and no wires. The
+last is the project's synthesis with the core clock's rules
+(``constraints/pilot_unit.sdc``), which meets the clock by its layout
+estimate. The estimate of release 2.0 adds 552 registers, mostly the six
+accumulators and the four product registers, and widens the four shared
+multipliers to 20 x 16 bits.
