@@ -66,7 +66,7 @@ module drx_pilot #(
     localparam logic [9:0] MEASURE_LAST = 10'd203;
     localparam logic [9:0] LINEAR_LAST = 10'd522;
     localparam logic [7:0] WIDE_LAST_FRAME = 8'd129;
-    localparam logic [3:0] WIDE_LAST_SLOT = 4'd8;
+    localparam logic [3:0] WIDE_LAST_BEAT = 4'd8;
 
     localparam logic signed [15:0] EIGHTH = 16'sd23170;
 
@@ -195,7 +195,9 @@ module drx_pilot #(
 
     function automatic logic signed [16:0] narrow_turn(input logic signed [35:0] value);
         logic signed [21:0] quotient;
-        quotient = 22'(value >>> 15) + 22'(value[14] & ((|value[13:0]) | value[15]));
+        logic               up;
+        up = value[14] & ((|value[13:0]) | value[15]);
+        quotient = 22'(value >>> 15) + 22'(up);
         if (quotient > 22'sd65535) begin
             narrow_turn = 17'sd65535;
         end else if (quotient < -22'sd65536) begin
@@ -207,7 +209,9 @@ module drx_pilot #(
 
     function automatic logic signed [19:0] narrow_weighted(input logic signed [39:0] value);
         logic signed [27:0] quotient;
-        quotient = 28'(value >>> 13) + 28'(value[12] & ((|value[11:0]) | value[13]));
+        logic               up;
+        up = value[12] & ((|value[11:0]) | value[13]);
+        quotient = 28'(value >>> 13) + 28'(up);
         if (quotient > 28'sd524287) begin
             narrow_weighted = 20'sd524287;
         end else if (quotient < -28'sd524288) begin
@@ -219,7 +223,9 @@ module drx_pilot #(
 
     function automatic logic [15:0] narrow_channel(input logic signed [36:0] value);
         logic signed [20:0] quotient;
-        quotient = 21'(value >>> 17) + 21'(value[16] & ((|value[15:0]) | value[17]));
+        logic               up;
+        up = value[16] & ((|value[15:0]) | value[17]);
+        quotient = 21'(value >>> 17) + 21'(up);
         if (quotient > 21'sd32767) begin
             narrow_channel = 16'h7fff;
         end else if (quotient < -21'sd32768) begin
@@ -229,8 +235,7 @@ module drx_pilot #(
         end
     endfunction
 
-    // interpolator weights of mirrored pilot pair p (taps p and 7 - p):
-    // phase 1 plus and minus phase 3, and phase 2
+    // weights of taps p and 7 - p, phase 1 plus and minus phase 3, and phase 2
     function automatic logic signed [15:0] weight_sum(input logic [1:0] pair);
         case (pair)
             2'd0:    weight_sum = -16'sd781;
@@ -353,14 +358,10 @@ module drx_pilot #(
     assign measure_shift = measuring && count >= 10'd5 && count <= 10'd133;
     assign measure_pair = measuring && count >= 10'd134 && count <= 10'd197;
 
-    // wide pass, one frame of 11 beats a group g = frame - 1:
-    //  0  pair 3 of g - 1: sum products      6  pair 0: sum products
-    //  1  turn pair 0, pair 3 of g - 1: diff 7  turn pair 2, pair 1: difference
-    //  2  turn back r = 2 of g - 1           8  pair 1: sum products
-    //  3  turn back r = 1 of g - 1           9  turn pair 3, pair 2: difference
-    //  4  turn back r = 3 of g - 1           10 pair 2: sum products
-    //  5  turn pair 1, pair 0: difference
-    // pair p holds pilots g - 3 + p and g + 4 - p
+    // wide pass, 11 beats a group g = frame - 1, pair p holding pilots
+    // g - 3 + p and g + 4 - p; the last pair and the turn back of g - 1 fall
+    // in beats 0 to 4 of the next frame, so the accumulators are read before
+    // the first products of g reach them
     logic [6:0]  group;
     logic [6:0]  previous_group;
     logic        wide_read;
@@ -425,7 +426,7 @@ module drx_pilot #(
     logic        odd_first;
     logic        null_real;
 
-    assign next_wide = widening ? !(frame == WIDE_LAST_FRAME && beat == WIDE_LAST_SLOT)
+    assign next_wide = widening ? !(frame == WIDE_LAST_FRAME && beat == WIDE_LAST_BEAT)
                                 : measuring && count == MEASURE_LAST && &wide_flags;
     assign next_beat = widening ? (beat == 4'd10 ? 4'd0 : beat + 4'd1) : 4'd6;
     assign next_frame = widening ? frame + 8'(beat == 4'd10) : 8'd0;
@@ -545,7 +546,7 @@ module drx_pilot #(
 
     assign square_in = null_real ? fd1_b_q[31:16] : fd1_b_q[15:0];
 
-    // shared products: the head's four multipliers with the estimate's own
+    // shared products, the head's four multipliers and the estimate's own
     // registers; a complex pair of operands gives ar br, ai bi, ai br and ar bi
     logic signed [19:0] operand_a_re;
     logic signed [19:0] operand_a_im;
@@ -556,7 +557,7 @@ module drx_pilot #(
     logic signed [35:0] mul_p [4];
     logic signed [34:0] product [4];
 
-    // turns of the odd pilot of a pair: (re' - im', re' + im') by 23,170
+    // turn of the odd pilot of a pair, (re' - im', re' + im') by 23,170
     logic        odd_is_a;
     logic [31:0] odd_value;
     logic [31:0] even_value;
@@ -592,7 +593,7 @@ module drx_pilot #(
     assign pair_difference_re = 18'(turned_odd_re) - 18'(turned_even_re);
     assign pair_difference_im = 18'(turned_odd_im) - 18'(turned_even_im);
 
-    // turn back: W of r = 2 from the middle sums, r = 1 and 3 from the outer ones
+    // turn back, W of r = 2 from the middle sums, r = 1 and 3 from the outer ones
     always_comb begin
         case (back_r)
             2'd2: begin
@@ -669,9 +670,8 @@ module drx_pilot #(
         end
     end
 
-    // accumulators, one adder each: the measures, then the weighted sums and
-    // the turned-back channel
-    // 0: re 2 W1, 1: im 2 W1, 2: re 2 W3, 3: im 2 W3, 4: re 2 W2, 5: im 2 W2
+    // accumulators, one adder each, for the measures and then for
+    // 2 W1, 2 W3 and 2 W2 (re, im) and the turned-back channel
     logic        acc_load [6];
     logic        acc_clear [6];
     logic        acc_subtract [6];
@@ -802,7 +802,7 @@ module drx_pilot #(
         end
     end
 
-    // switch: 10 Re(R) < 9 A, 10 Im(R) > -A and 8 Z < A
+    // switch
     logic signed [44:0] lag_re;
     logic signed [44:0] lag_im;
     logic signed [44:0] power;
@@ -960,7 +960,7 @@ module drx_pilot #(
                 WIDE: begin
                     beat <= beat == 4'd10 ? 4'd0 : beat + 4'd1;
                     frame <= frame + 8'(beat == 4'd10);
-                    if (frame == WIDE_LAST_FRAME && beat == WIDE_LAST_SLOT) begin
+                    if (frame == WIDE_LAST_FRAME && beat == WIDE_LAST_BEAT) begin
                         state <= STREAM;
                         issued <= '0;
                         taken <= '0;
