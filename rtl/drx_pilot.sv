@@ -72,6 +72,7 @@ module drx_pilot #(
 
     logic [2:0]  state;
     logic [9:0]  count;
+    logic [95:0] slot [SLOTS];
     logic [7:0]  frame;
     logic [3:0]  beat;
     logic        first_q;
@@ -459,8 +460,6 @@ module drx_pilot #(
             sum_step <= 1'b0;
             difference_step <= 1'b0;
             back_step <= 1'b0;
-            coefficient_re <= '0;
-            coefficient_im <= '0;
             odd_swap <= 1'b0;
             eighth_negative <= '0;
             back_r <= '0;
@@ -473,8 +472,6 @@ module drx_pilot #(
             sum_step <= next_wide && (next_beat == 4'd0 || next_beat == 4'd6 || next_beat == 4'd8 || next_beat == 4'd10);
             difference_step <= next_wide && (next_beat == 4'd1 || next_beat == 4'd5 || next_beat == 4'd7 || next_beat == 4'd9);
             back_step <= next_wide && next_beat >= 4'd2 && next_beat <= 4'd4;
-            coefficient_re <= next_coefficient_re;
-            coefficient_im <= next_coefficient_im;
             odd_swap <= next_odd_turns[0];
             eighth_negative[0] <= next_odd_turns[1:0] == 2'd1 || next_odd_turns[1:0] == 2'd2;
             eighth_negative[1] <= next_odd_turns[1];
@@ -777,17 +774,19 @@ module drx_pilot #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < 6; i++) begin
-                acc[i] <= '0;
-            end
-        end else begin
-            for (int i = 0; i < 6; i++) begin
-                acc[i] <= acc_sum[i];
-            end
+    // the read buffer is empty while the estimate runs, so it holds the
+    // accumulators, the coefficients, the turned pilots and port B's read data
+    always_comb begin
+        for (int i = 0; i < 3; i++) begin
+            acc[2 * i] = slot[i][39:0];
+            acc[2 * i + 1] = slot[i][79:40];
         end
     end
+
+    assign coefficient_re = slot[0][95:80];
+    assign coefficient_im = slot[1][95:80];
+    assign {turned_odd_is_a, turned_odd_re, turned_odd_im, turned_even_re, turned_even_im} = slot[3][68:0];
+    assign fd1_b_q = slot[4][31:0];
 
     // loaded every cycle; only the estimate reads them
     always_ff @(posedge clk or negedge rst_n) begin
@@ -818,7 +817,6 @@ module drx_pilot #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fd1_q <= '0;
-            fd1_b_q <= '0;
             pilot_low <= '0;
             pilot_high <= '0;
             old_q <= '0;
@@ -828,17 +826,9 @@ module drx_pilot #(
             nulls <= '0;
             block_exp <= '0;
             wide_flags <= '0;
-            turned_odd_re <= '0;
-            turned_odd_im <= '0;
-            turned_even_re <= '0;
-            turned_even_im <= '0;
-            turned_odd_is_a <= 1'b0;
         end else begin
             if (pilot_return || measure_capture_a || wide_capture) begin
                 fd1_q <= fd1_a_rdata;
-            end
-            if (measure_capture_b || wide_capture) begin
-                fd1_b_q <= fd1_b_rdata;
             end
 
             if (pilot_load || measure_shift || measure_pair || wide_load) begin
@@ -873,12 +863,6 @@ module drx_pilot #(
                 wide_flags[2] <= (null_energy <<< 3) < power;
             end
 
-            if (turn_load) begin
-                turned_odd_re <= narrow_turn(36'(product[0]));
-                turned_odd_im <= narrow_turn(36'(product[1]));
-                {turned_even_re, turned_even_im} <= quarter_turn(even_value, even_turns);
-                turned_odd_is_a <= odd_is_a;
-            end
         end
     end
 
@@ -897,7 +881,6 @@ module drx_pilot #(
     logic [3:0]  land;
     logic [3:0]  land_odd;
     logic        land_last;
-    logic [95:0] slot [SLOTS];
 
     // reads run ahead of advance; a read is issued only while the five slots can
     // take it, which covers the four reads in flight plus the item taken next
@@ -992,6 +975,19 @@ module drx_pilot #(
             if (land[3]) begin
                 slot[write_slot] <= {fd1_a_rdata, land_odd[3] ? ch1_rdata : ch0_rdata};
                 write_slot <= write_slot == 3'(SLOTS - 1) ? 3'd0 : write_slot + 3'd1;
+            end else if (measuring || widening) begin
+                for (int i = 0; i < 3; i++) begin
+                    slot[i][79:0] <= {acc_sum[2 * i + 1], acc_sum[2 * i]};
+                end
+                slot[0][95:80] <= next_coefficient_re;
+                slot[1][95:80] <= next_coefficient_im;
+                if (turn_load) begin
+                    slot[3][68:0] <= {odd_is_a, narrow_turn(36'(product[0])), narrow_turn(36'(product[1])),
+                                      quarter_turn(even_value, even_turns)};
+                end
+                if (measure_capture_b || wide_capture) begin
+                    slot[4][31:0] <= fd1_b_rdata;
+                end
             end
             if (pop) begin
                 read_slot <= read_slot == 3'(SLOTS - 1) ? 3'd0 : read_slot + 3'd1;
