@@ -337,7 +337,6 @@ module drx_pilot #(
     logic        measure_lag;
     logic        measure_power;
     logic [5:0]  read_pair;
-    logic [5:0]  load_pair;
     logic        null_step;
     logic [2:0]  wide_flags;
 
@@ -348,7 +347,6 @@ module drx_pilot #(
     assign estimating = measuring || widening || state == LINEAR;
 
     assign read_pair = 6'(count - 10'd129);
-    assign load_pair = 6'(count - 10'd134);
 
     assign measure_read_a = measuring && count <= 10'd192;
     assign measure_read_b = measuring && ((count <= 10'd62 && !count[0]) || count >= 10'd129) && count <= 10'd192;
@@ -370,7 +368,6 @@ module drx_pilot #(
     logic [6:0]  wide_read_group;
     logic        wide_capture;
     logic        wide_load;
-    logic [1:0]  wide_load_pair;
     logic        turn_load;
     logic [1:0]  turn_pair;
     logic        sum_step;
@@ -397,14 +394,7 @@ module drx_pilot #(
 
         wide_capture = widening && (beat == 4'd3 || beat == 4'd5 || beat == 4'd7 || beat == 4'd10);
 
-        wide_load = widening;
-        case (beat)
-            4'd0: wide_load_pair = 2'd0;
-            4'd4: wide_load_pair = 2'd1;
-            4'd6: wide_load_pair = 2'd2;
-            4'd8: wide_load_pair = 2'd3;
-            default: begin wide_load = 1'b0; wide_load_pair = 2'd0; end
-        endcase
+        wide_load = widening && (beat == 4'd0 || beat == 4'd4 || beat == 4'd6 || beat == 4'd8);
 
         turn_pair = turn_pair_of(beat);
         turn_load = widening && (beat == 4'd2 || beat == 4'd6 || beat == 4'd8 || beat == 4'd10);
@@ -491,7 +481,6 @@ module drx_pilot #(
     logic        old_request;
     logic        interpolate_step;
     logic        write_request;
-    logic [6:0]  pilot_index;
 
     logic [6:0]  load_index_a;
     logic [6:0]  load_index_b;
@@ -520,21 +509,45 @@ module drx_pilot #(
     assign interpolate_step = state == LINEAR && count >= 10'd10 && count <= 10'd521;
     assign write_request = state == LINEAR && count >= 10'd11 && count <= LINEAR_LAST;
 
-    assign pilot_index = 7'((count - 10'd5) >> 2);
 
     assign read_index_a = 7'(wide_read_group - 7'd3 + 7'(wide_read_pair));
     assign read_index_b = 7'(wide_read_group + 7'd4 - 7'(wide_read_pair));
 
+    // the signs of the pilots loaded in the next cycle are looked up a cycle
+    // ahead, which keeps the index arithmetic off the pilot value's adders
+    logic [9:0]  next_count;
+    logic [1:0]  next_load_pair;
+    logic [1:0]  sign_a;
+    logic [1:0]  sign_b;
+
+    assign next_count = count + 10'd1;
+
     always_comb begin
-        if (widening) begin
-            load_index_a = 7'(group - 7'd3 + 7'(wide_load_pair));
-            load_index_b = 7'(group + 7'd4 - 7'(wide_load_pair));
+        case (next_beat)
+            4'd4: next_load_pair = 2'd1;
+            4'd6: next_load_pair = 2'd2;
+            4'd8: next_load_pair = 2'd3;
+            default: next_load_pair = 2'd0;
+        endcase
+        if (next_wide) begin
+            load_index_a = 7'(next_frame - 8'd4 + 8'(next_load_pair));
+            load_index_b = 7'(next_frame + 8'd3 - 8'(next_load_pair));
         end else if (measuring) begin
-            load_index_a = measure_pair ? {load_pair, 1'b0} : 7'(count - 10'd5);
-            load_index_b = {load_pair, 1'b1};
+            load_index_a = next_count >= 10'd134 ? {6'(next_count - 10'd134), 1'b0} : 7'(next_count - 10'd5);
+            load_index_b = {6'(next_count - 10'd134), 1'b1};
         end else begin
-            load_index_a = pilot_index;
-            load_index_b = pilot_index;
+            load_index_a = 7'((next_count - 10'd5) >> 2);
+            load_index_b = load_index_a;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sign_a <= '0;
+            sign_b <= '0;
+        end else begin
+            sign_a <= pilot_sign(load_index_a);
+            sign_b <= pilot_sign(load_index_b);
         end
     end
 
@@ -812,7 +825,7 @@ module drx_pilot #(
     assign lag_im = 45'(acc[2]);
     assign power = 45'(acc[4]);
     assign null_energy = 45'(nulls);
-    assign pilot_next_a = pilot_value(fd1_q, pilot_sign(load_index_a));
+    assign pilot_next_a = pilot_value(fd1_q, sign_a);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -833,7 +846,7 @@ module drx_pilot #(
 
             if (pilot_load || measure_shift || measure_pair || wide_load) begin
                 pilot_high <= pilot_next_a;
-                pilot_low <= (measure_pair || wide_load) ? pilot_value(fd1_b_q, pilot_sign(load_index_b)) : pilot_high;
+                pilot_low <= (measure_pair || wide_load) ? pilot_value(fd1_b_q, sign_b) : pilot_high;
             end
 
             if (interpolate_step) begin
