@@ -788,7 +788,8 @@ module drx_pilot #(
     end
 
     // the read buffer is empty while the estimate runs, so it holds the
-    // accumulators, the coefficients, the turned pilots and port B's read data
+    // accumulators, the coefficients, the turned pilots, port B's read data
+    // and the pilot values
     always_comb begin
         for (int i = 0; i < 3; i++) begin
             acc[2 * i] = slot[i][39:0];
@@ -800,6 +801,7 @@ module drx_pilot #(
     assign coefficient_im = slot[1][95:80];
     assign {turned_odd_is_a, turned_odd_re, turned_odd_im, turned_even_re, turned_even_im} = slot[3][68:0];
     assign fd1_b_q = slot[4][31:0];
+    assign {pilot_high, pilot_low} = slot[4][95:32];
 
     // loaded every cycle; only the estimate reads them
     always_ff @(posedge clk or negedge rst_n) begin
@@ -830,8 +832,6 @@ module drx_pilot #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fd1_q <= '0;
-            pilot_low <= '0;
-            pilot_high <= '0;
             old_q <= '0;
             h_q <= '0;
             square <= '0;
@@ -844,10 +844,6 @@ module drx_pilot #(
                 fd1_q <= fd1_a_rdata;
             end
 
-            if (pilot_load || measure_shift || measure_pair || wide_load) begin
-                pilot_high <= pilot_next_a;
-                pilot_low <= (measure_pair || wide_load) ? pilot_value(fd1_b_q, sign_b) : pilot_high;
-            end
 
             if (interpolate_step) begin
                 h_q[31:16] <= interpolate(pilot_low[31:16], pilot_high[31:16], phase);
@@ -988,7 +984,11 @@ module drx_pilot #(
             if (land[3]) begin
                 slot[write_slot] <= {fd1_a_rdata, land_odd[3] ? ch1_rdata : ch0_rdata};
                 write_slot <= write_slot == 3'(SLOTS - 1) ? 3'd0 : write_slot + 3'd1;
-            end else if (measuring || widening) begin
+            end else if (estimating) begin
+                if (pilot_load || measure_shift || measure_pair || wide_load) begin
+                    slot[4][95:32] <= {pilot_next_a,
+                                       (measure_pair || wide_load) ? pilot_value(fd1_b_q, sign_b) : pilot_high};
+                end
                 for (int i = 0; i < 3; i++) begin
                     slot[i][79:0] <= {acc_sum[2 * i + 1], acc_sum[2 * i]};
                 end
