@@ -323,6 +323,34 @@ Six accumulators of 40 bits add one product or one partial sum a cycle each.
 Here h' is Hp_(i+1) and h is Hp_i. The squarer and its sum are release 1.2's
 power sum, which now holds Z.
 
+The head's read buffer is empty while the estimate runs, because the stream
+of the previous block has ended and the next one has not begun. Its entries
+hold the estimate's working state, 437 of its 480 bits, and take it only
+while no stream read lands. The product registers stay the estimate's own.
+
+.. list-table:: Estimate state in the read buffer
+   :header-rows: 1
+
+   * - entry
+     - bits
+     - content
+   * - 0, 1, 2
+     - [79:0]
+     - accumulators 0 and 1, 2 and 3, 4 and 5
+   * - 0, 1
+     - [95:80]
+     - the wide pass's coefficients (re, im) for the next cycle's products
+   * - 3
+     - [68:0]
+     - turned pilots of the current pair (odd re, odd im, even re, even im)
+       and whether the odd one is the pair's first
+   * - 4
+     - [31:0]
+     - FD1 port B read data
+   * - 4
+     - [95:32]
+     - pilot values Hp (port A's, then port B's or the previous one)
+
 Chain head
 ----------
 
@@ -653,9 +681,9 @@ by at least a fifth.
    * - float check, wrong decisions of 3,520 data symbols
      - head 106, stages 1 to 4: 81, 76, 73, 73
    * - ``drx_pilot`` synthesis, slow corner, 7.8125 ns
-     - 24,822 cells (1,945 registers), worst slack 0.54 ns
+     - 23,402 cells (1,512 registers), worst slack 0.66 ns
    * - ``drx_pilot`` synthesized alone (``make synth-pilot``)
-     - 19,970 cells (1,949 registers), 266,966 um2, release 1.2's 156,738 um2
+     - 19,475 cells (1,516 registers), 246,164 um2, release 1.2's 156,738 um2
    * - ``drx_ici`` synthesis
      - 19,917 cells (2,415 registers), worst slack 2.92 ns
    * - ``drx_out`` synthesis
@@ -664,6 +692,5 @@ by at least a fifth.
 The synthesis figures but the last are for an ideal clock and no wires. The
 last is the project's synthesis with the core clock's rules
 (``constraints/pilot_unit.sdc``), which meets the clock by its layout
-estimate. The estimate of release 2.0 adds 552 registers, mostly the six
-accumulators and the four product registers, and widens the four shared
-multipliers to 20 x 16 bits.
+estimate. The estimate of release 2.0 adds 119 registers, mostly the four
+product registers, and widens the four shared multipliers to 20 x 16 bits.
