@@ -292,7 +292,7 @@ that port.
    * - FD1 A
      - ``fft_fd1_a_*``, ``pilot_a_*``
    * - FD1 B
-     - ``fft_fd1_b_*``, ``pilot_b_*`` (tied to zero in the top)
+     - ``fft_fd1_b_*``, ``pilot_b_*`` (the pilot estimator's reads before ``fd1_free``)
    * - CH0, CH1
      - ``ch0_*``, ``ch1_*`` from ``drx_pilot``
 
