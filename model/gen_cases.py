@@ -17,6 +17,8 @@ THRESHOLD = 128
 SERVICE_GAP = 2
 NOMINAL_DISTANCE = 5760
 
+RELEASE = dict(release="2.0")
+
 
 def rate_register(rate):
     """Loop rate term for a physical compression rate (per sample): -1.25^2 r 2^40."""
@@ -128,7 +130,7 @@ def run_segments(spec, stages):
     """The rearming stream: per segment the held samples, then the packet, each from a reset."""
     seed, impairments = spec["packet"]
     made = packet.make_packet(seed, impairments)
-    config = Config(threshold=THRESHOLD, carrier=spec["carrier"], rate=spec["rate"], stages=stages)
+    config = Config(threshold=THRESHOLD, carrier=spec["carrier"], rate=spec["rate"], stages=stages, **RELEASE)
     alone = Receiver(config).run(made.samples, restart_gap=SERVICE_GAP)
     pre_index = alone[0].pre_index
 
@@ -140,7 +142,7 @@ def run_segments(spec, stages):
         count = held + (pre_index if origin == "peak" else 0)
         start = len(samples)
         receiver = Receiver(Config(threshold=threshold, carrier=spec["carrier"],
-                                   rate=spec["rate"], stages=stages))
+                                   rate=spec["rate"], stages=stages, **RELEASE))
         for re, im in made.samples[:count]:
             receiver.push(re, im, SERVICE_GAP, 0)
         receiver.disarm()
@@ -188,7 +190,7 @@ def write_case(name, spec, directory, stages, verbose):
     else:
         samples, sent = build_stream(spec)
         config = Config(threshold=THRESHOLD, carrier=spec["carrier"], rate=spec["rate"],
-                        stages=stages)
+                        stages=stages, **RELEASE)
         receiver = Receiver(config)
         results = receiver.run(samples, restart_gap=SERVICE_GAP, armed_at=armed_at)
         counters = receiver.counters

@@ -11,14 +11,16 @@ from . import sync as sync_model
 
 @dataclass
 class Config:
-    """Register values that the sequencer shadows at packet start, and the release
-    whose fold and pilot estimator the model follows ("1.2" or "2.0")."""
+    """Register values that the sequencer shadows at packet start, the release
+    whose fold and pilot estimator the model follows ("1.2" or "2.0"), and an
+    estimator that overrides the release's ("linear" or "switched")."""
 
     threshold: int = 64
     carrier: int = 0
     rate: int = 0
     stages: int = 3
     release: str = "1.2"
+    estimator: str = ""
 
 
 @dataclass
@@ -124,7 +126,8 @@ class Receiver:
             write_pointer=self.write_pointer,
         )
         wide = self.config.release == "2.0"
-        estimator = chain_model.estimate_switched if wide else chain_model.estimate
+        switched = self.config.estimator == "switched" or (wide and self.config.estimator != "linear")
+        estimator = chain_model.estimate_switched if switched else chain_model.estimate
         chain = chain_model.Chain(self.config.stages, estimator)
         for block in range(BLOCKS):
             if wide:
