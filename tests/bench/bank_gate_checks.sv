@@ -398,7 +398,7 @@ bind frangipani_drx bank_gate_checks u_bank_gate_checks (
                     u_pbuf.rd_data}),
     .pb_write     (u_pbuf.write),
     .pb_read      (u_pbuf.read),
-    .pb_column    (u_pbuf.column_q),
+    .pb_column    (u_pbuf.write_column),
     .pb_men_q     (u_pbuf.men_q),
     .pb_wen_q     (u_pbuf.wen_q),
     .pb_ren_q     (u_pbuf.ren_q),

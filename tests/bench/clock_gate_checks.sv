@@ -13,6 +13,8 @@ module clock_gate_checks (
     input logic search,
     input logic resamp_start,
     input logic resamp_done,
+    input logic fold_start,
+    input logic fold_done,
     input logic search_start,
     input logic search_done,
     input logic fft_start,
@@ -43,14 +45,15 @@ module clock_gate_checks (
     // unit activity from the start and done handshakes
     logic resamp_running = 1'b0;
     logic search_running = 1'b0;
+    logic fold_running = 1'b0;
     logic transform_running = 1'b0;
     logic pilot_running = 1'b0;
     int blocks_in_chain = 0;
     logic [UNITS-1:0] busy;
 
     assign busy[0] = search;
-    assign busy[1] = resamp_start || resamp_running;
-    assign busy[2] = search_start || search_running || fft_start || transform_running;
+    assign busy[1] = resamp_start || resamp_running || fold_start || fold_running;
+    assign busy[2] = fold_start || fold_running || search_start || search_running || fft_start || transform_running;
     assign busy[3] = pilot_start || pilot_running || blocks_in_chain != 0;
 
     // busy over the last LAG + 1 cycles, newest in bit 0
@@ -113,12 +116,15 @@ module clock_gate_checks (
         if (!rst_n) begin
             resamp_running = 1'b0;
             search_running = 1'b0;
+            fold_running = 1'b0;
             transform_running = 1'b0;
             pilot_running = 1'b0;
             blocks_in_chain = 0;
         end else begin
             if (resamp_start) resamp_running = 1'b1;
             if (resamp_done) resamp_running = 1'b0;
+            if (fold_start) fold_running = 1'b1;
+            if (fold_done) fold_running = 1'b0;
             if (search_start) search_running = 1'b1;
             if (search_done) search_running = 1'b0;
             if (fft_start) transform_running = 1'b1;
@@ -144,6 +150,8 @@ bind frangipani_drx clock_gate_checks u_clock_gate_checks (
     .search       (search),
     .resamp_start (resamp_start),
     .resamp_done  (resamp_done),
+    .fold_start   (fold_start),
+    .fold_done    (fold_done),
     .search_start (search_start),
     .search_done  (search_done),
     .fft_start    (fft_start),

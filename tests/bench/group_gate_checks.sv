@@ -138,9 +138,21 @@ bind frangipani_drx group_gate_check #(.NAME("coarse step"), .WIDTH(151)) u_grou
     .test_mode (test_mode_i),
     .scan_en   (scan_en_i),
     .enable    (u_fft.u_coarse.u_cg_work.enable),
-    .load      ((u_fft.accept && u_fft.search_start) || u_fft.u_coarse.busy),
+    .load      (((u_fft.state == 3'd0 || u_fft.state == 3'd4) && u_fft.fold_start && !u_fft.fold_second)
+                || u_fft.u_coarse.busy),
     .q         ({u_fft.u_coarse.count, u_fft.u_coarse.multiplicand, u_fft.u_coarse.multiplier,
                  u_fft.u_coarse.accumulator})
+);
+
+bind frangipani_drx group_gate_check #(.NAME("tail fold"), .WIDTH(36)) u_group_tail_check (
+    .clk       (fft_clk),
+    .gclk      (u_fft.fold_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode_i),
+    .scan_en   (scan_en_i),
+    .enable    (u_fft.u_cg_fold.enable),
+    .load      (u_fft.state == 3'd7),
+    .q         ({u_fft.fold_re, u_fft.fold_im})
 );
 
 bind frangipani_drx group_gate_check #(.NAME("null fold"), .WIDTH(80)) u_group_fold_check (
@@ -184,8 +196,8 @@ bind frangipani_drx group_gate_check #(.NAME("transform step"), .WIDTH(32)) u_gr
     .test_mode (test_mode_i),
     .scan_en   (scan_en_i),
     .enable    (u_fft.u_cg_step.enable),
-    .load      (((u_fft.state == 3'd0 || u_fft.state == 3'd4) && !u_fft.search_start && u_fft.fft_start)
-                || (u_fft.state == 3'd1 && u_fft.coarse_done)
+    .load      (((u_fft.state == 3'd0 || u_fft.state == 3'd4) && !u_fft.fold_start
+                 && (u_fft.search_start || u_fft.fft_start))
                 || (u_fft.state == 3'd3 && u_fft.null_done && u_fft.candidate != 3'd7)),
     .q         (u_fft.step)
 );
