@@ -186,9 +186,10 @@ Found during verification
        model. The channel turns by more than half a cycle between
        neighbouring pilots, which linear interpolation does not follow.
      - moderate
-     - Open in release 1.2. Release 2.0 plans a switched estimator and a
-       two-pass tail fold (specification, section "Release 2.0: echoes late
-       in the guard"), and rows R2.0-1 to R2.0-5 review that plan.
+     - Open in release 1.2. Release 2.0's RTL has a switched estimator and
+       a two-pass tail fold (specification, section "Release 2.0: echoes
+       late in the guard"), and rows R2.0-1 to R2.0-6 review that plan. It
+       has no layout yet.
      - bench ``doppler`` (the RTL matches the model; the error rate is the
        model's); ``make model-echoes`` on release 2.0's model
    * - DR-19
@@ -414,8 +415,9 @@ without an RTL test yet name the check that the RTL must add.
        preamble sweep, which no block reads. The resampler becomes a
        writer of the packet buffer while capture is stopped, and it must
        not write in a cycle in which it reads a row.
-     - the RTL must add an assertion that no packet buffer bank is read and
-       written in one cycle
+     - ``drx_pbuf``'s assertions ``no_collision`` (no bank read and written
+       in one cycle) and ``tail_while_capture``; ``make unit-resamp`` checks
+       every sample of the buffer against a copy after each block
    * - R2.0-4
      - The estimator shares the chain head's multipliers and FD1 port B. A
        stream still in the head's output pipeline, or a transform that
@@ -425,7 +427,8 @@ without an RTL test yet name the check that the RTL must add.
        and the transform only after ``fd1_free``, as in release 1.2. The
        estimate keeps product registers of its own.
      - the memory modules' assertion (one requester a bank port), and the
-       bench's ``stalls`` run with ``soft_ready_i`` low at the block's end
+       bench's ``stalls`` run with ``soft_ready_i`` low at the block's end;
+       ``make unit-chain`` with ready stalled at block ends
    * - R2.0-5
      - The acceptance is met without margin (24 errors at echoes 100 and
        60), other seeds of the same channel give up to 31, and the switch's
@@ -435,4 +438,15 @@ without an RTL test yet name the check that the RTL must add.
        the specification names, and the margin is listed as a weakness of
        release 2.0.
      - ``make model-echoes``
+   * - R2.0-6
+     - The estimator's first RTL adds 89,426 um2 to the chain head
+       (synthesized alone), against 40,000 planned. Release 2.0 would then
+       place at about 73% of the frozen core, above the floorplan check's
+       72%.
+     - serious
+     - Open. The datapath must shrink (the six 40-bit accumulators, operand
+       selection and rounding stages, and sizing for speed, which takes
+       about 25,000 um2), or a placement must show that the flow routes at
+       that utilization.
+     - ``make synth-pilot``
 

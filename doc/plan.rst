@@ -516,9 +516,11 @@ Tail fold
 ~~~~~~~~~
 
 The resampler writes outputs 0 to 511 into FD0 and the tail t[m] (output 512
-+ m, m = 0 to 101) into the packet buffer, at the first 102 samples of the
-preamble sweep (buffer index pre_index - 255 on, mod 6,144), which no block
-reads. The transform engine then folds it twice with its rotator's table.
++ m, m = 0 to 101) into the packet buffer, over the preamble sweep, which no
+block reads: sample 12 R + m (mod 6,144) with R = floor(((P - 244) mod
+6,144) / 12) and P = pre_pos / 16 rounded down, the first row boundary at or
+after P - 255. Starting on a row puts each pair of lane outputs in one bank
+word and lets the read-back start at the top of a row. The transform engine then folds it twice with its rotator's table.
 With n(step) = ((step + 2^11) >> 12) mod 2,048 the rotator's index of sample
 512, and u(n) = rhe(t[m] exp(-j 2 pi n / 2,048), 15) at 17 bits a part,
 unsaturated:
@@ -567,6 +569,12 @@ the top bench with ``soft_ready_i`` high). The two fold passes add about
    * - release 2.0
      - about 51,400, against 60,000
 
+The RTL's passes take 204 cycles (measure), 523 (linear) and 1,422 (wide),
+and the fold passes 160 and 116 cycles, with the search 44 cycles shorter
+because the coarse step is formed in the first pass. The top bench's
+sustained-packet run gives 50,902 cycles, whose last block takes the
+linear channel. A wide last block adds 1,103 cycles.
+
 Estimated cells
 ~~~~~~~~~~~~~~~
 
@@ -590,7 +598,19 @@ Estimated cells
 
 The multipliers are shared with the chain head. A multiplier of its own
 costs 10,800 um2 (16 x 16 bits, synthesized alone), so an estimator with
-its own would not fit. Release 1.2's layout places 2,197,661 um2 of cells
+its own would not fit.
+
+The first RTL misses this estimate. ``make synth-pilot`` gives the chain
+head with the new estimator 246,164 um2 against release 1.2's 156,738, an
+increase of 89,426 um2, 2.2 times the 40,000 estimated. The same RTL comes
+out about 25,000 um2 smaller when synthesized for 20 ns, so much of the
+increase is sizing for speed on the shared multipliers, the six 40-bit
+accumulators and their operand selection, and the rest is those adders and
+about ten rounding and saturation stages. The fold's units grew by about
+10,000 um2, as estimated. With about 100,000 um2 synthesized, release 2.0
+would place near 73% of the frozen core, above the 72% that the floorplan
+check allows, so the estimator's datapath must shrink before the layout, or
+a placement must show that the flow routes at that utilization. Release 1.2's layout places 2,197,661 um2 of cells
 in the frozen core, a utilization of 70.6%, with a synthesized area of
 1,793,126 um2 (placed 1.226 times that). The floorplan check allows 72%,
 which leaves about 58,000 um2 synthesized, and the RTL after release 1.2's

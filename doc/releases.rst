@@ -334,3 +334,34 @@ Open items of release 1.2
 * Release 1.1's items on density at chip level, the flow's power report and
   release 1.0's items still stand. The fill timing and the GRANT mutant are
   closed.
+
+Release 2.0, in progress
+------------------------
+
+Release 2.0 follows echoes up to the packet's 128-sample guard (design
+review DR-18), as the specification's chapter "Release 2.0: echoes late in
+the guard" plans it. It will be a new implementation from the RTL on
+release 1.2's floorplan. Until its layout passes, ``make ci`` signs off
+release 1.2 from commit 49a30a4 (``make release12-signoff``) and runs the
+units and the bench on the current RTL.
+
+The RTL now holds release 2.0's two-pass tail fold (resampler, packet
+buffer, transform engine, sequencer) and its switched pilot estimator, and
+the bench's cases are written by release 2.0's model. Every unit test and
+every bench run passes bit-exactly on them, with the clock-gate checks. The
+doppler case's echo packet falls from 191 to 24 symbol errors in the model,
+which the RTL matches. ``make model-echoes`` holds the model to the echo
+acceptance. The bench does not yet count errors against the sent data. The
+sustained-packet run's turnaround is 50,902 cycles.
+
+Open before a layout:
+
+* The estimator adds 89,426 um2 to the chain head, synthesized alone,
+  against 40,000 planned, so release 2.0 would place at about 73% of the
+  frozen core (design review R2.0-6).
+* The bench's own count of symbol errors against the sent data, with the
+  echo packets at 60, 80 and 120 samples, is not in.
+* The acceptance is met without margin at echoes of 100 and 60 samples
+  (R2.0-5).
+* Coverage and mutants of the new RTL have not been run.
+

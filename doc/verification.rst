@@ -484,31 +484,39 @@ reset_cycles run failed at the first core edge on assertions that judged
 the random state (for example ``drx_fdmem``: "FD0 port A requested by two
 units").
 
-.. list-table:: Symbol errors of the model against the sent data (of 2,464 a packet)
+.. list-table:: Symbol errors of the model against the sent data (of 2,464 a packet), as the cases give them
    :header-rows: 1
 
    * - case
-     - errors by packet
+     - release 1.2's model
+     - release 2.0's model (the cases now)
    * - workload
      - 24, 26, 0
+     - 18, 24, 0
    * - levels
      - 5, 1, 0, 186
+     - 5, 1, 0, 199
    * - echoes
      - 0, 13, 0, 14, 1,694
+     - 0, 13, 0, 14, 1,688
    * - arming
+     - 12, 1
      - 12, 1
    * - doppler
      - 17, 27, 191, 135, 26
+     - 10, 21, 24, 87, 25
 
-The 100-sample echo gives 191 errors (7.8%), although the echo lies inside
-the 128-sample guard. The same echo gives 46 errors with no compression
-and none at 60 samples. The channel then turns by one cycle every 6.4
-subcarriers, more than half a cycle between neighbouring pilots, which the
-linear interpolation between pilots does not follow. The channel that peaks
+In release 1.2's model the 100-sample echo gives 191 errors (7.8%), although
+the echo lies inside the 128-sample guard. The channel then turns by one
+cycle every 6.4 subcarriers, more than half a cycle between neighbouring
+pilots, which the linear interpolation between pilots does not follow, and
+the tail fold leaves the echo's folded part turned (design review DR-18 and
+R2.0-1). Release 2.0's model takes it to 24 errors. The channel that peaks
 at k = 511 has deep nulls, which explains its errors. The -66 dBFS packet
 has 20 dB of signal to noise, and the packet 6 dB below its noise is found
 but not decoded (69% errors). Both are there for bit-exact comparison at
-their corners, not for the error rate.
+their corners, not for the error rate. The cases are written by release
+2.0's model (``make cases``), since the RTL holds its fold and estimator.
 
 Release 2.0's model (``Config(release="2.0")``, specification section
 "Release 2.0: echoes late in the guard") is held by ``make model-echoes``,
