@@ -16,6 +16,7 @@ PACKET_WORDS = 16
 THRESHOLD = 128
 SERVICE_GAP = 2
 NOMINAL_DISTANCE = 5760
+ERROR_BOUND = 24
 
 
 def rate_register(rate):
@@ -82,17 +83,21 @@ def arming():
     ])
 
 
+def doppler_echo(delay):
+    return Impairments(paths=((0, 1, 1), (float(delay), 0.5, 0.45)), compression=2 ** -8,
+                       rate=2e-8, carrier=10500, noise=-82.0, lead=100, trail=260)
+
+
 def doppler():
     floor = -82.0
     carrier = 10500
     rate = 2e-8
-    return dict(carrier=carrier, rate=rate_register(rate), packets=[
+    packets = [
         (51, Impairments(paths=((0, 1, 1), (3.0, 0.4j, 0.3j)), compression=2 ** -7,
                          rate=rate, carrier=carrier, noise=floor, lead=400, trail=160)),
         (52, Impairments(paths=((0, 1, 1), (5.0, -0.3, -0.3)), compression=-2 ** -7,
                          rate=rate, carrier=carrier, noise=floor, lead=100, trail=160)),
-        (53, Impairments(paths=((0, 1, 1), (100.0, 0.5, 0.45)), compression=2 ** -8,
-                         rate=rate, carrier=carrier, noise=floor, lead=100, trail=260)),
+        (53, doppler_echo(100)),
         # the lead puts the start of block 6 at buffer index 2, so that its
         # first window sample (n - 3) wraps to 6,143
         (54, Impairments(paths=peaked_paths(4, 511), compression=-2 ** -9, rate=rate,
@@ -101,7 +106,14 @@ def doppler():
         # sum decides the phase of one output in every block
         (55, Impairments(paths=((0, 1, 1), (2.0, 0.3, 0.4j)), compression=-0.002974, rate=rate,
                          carrier=carrier, noise=floor, lead=100, trail=200)),
-    ])
+    ]
+
+    # the echo packet again with its echo moved (same seed, so the same data)
+    judged = [2]
+    for delay in (60, 80, 120):
+        judged.append(len(packets))
+        packets.append((53, doppler_echo(delay)))
+    return dict(carrier=carrier, rate=rate_register(rate), packets=packets, judged=judged)
 
 
 def rearming():
@@ -124,11 +136,12 @@ CASES = {
 }
 
 
-def run_segments(spec, stages):
+def run_segments(spec, stages, release):
     """The rearming stream: per segment the held samples, then the packet, each from a reset."""
     seed, impairments = spec["packet"]
     made = packet.make_packet(seed, impairments)
-    config = Config(threshold=THRESHOLD, carrier=spec["carrier"], rate=spec["rate"], stages=stages)
+    config = Config(threshold=THRESHOLD, carrier=spec["carrier"], rate=spec["rate"], stages=stages,
+                    release=release)
     alone = Receiver(config).run(made.samples, restart_gap=SERVICE_GAP)
     pre_index = alone[0].pre_index
 
@@ -140,7 +153,7 @@ def run_segments(spec, stages):
         count = held + (pre_index if origin == "peak" else 0)
         start = len(samples)
         receiver = Receiver(Config(threshold=threshold, carrier=spec["carrier"],
-                                   rate=spec["rate"], stages=stages))
+                                   rate=spec["rate"], stages=stages, release=release))
         for re, im in made.samples[:count]:
             receiver.push(re, im, SERVICE_GAP, 0)
         receiver.disarm()
@@ -180,15 +193,19 @@ def symbol_word(symbol):
     return "%07x" % ((last << 24) | (exp << 20) | ((re & 0x3FF) << 10) | (im & 0x3FF))
 
 
-def write_case(name, spec, directory, stages, verbose):
+def sign_word(data):
+    return "%x" % ((int(data.real < 0) << 1) | int(data.imag < 0))
+
+
+def write_case(name, spec, directory, stages, release, verbose):
     armed_at = spec.get("armed_at", 0)
     extras = []
     if spec.get("rearm"):
-        samples, sent, results, counters, extras = run_segments(spec, stages)
+        samples, sent, results, counters, extras = run_segments(spec, stages, release)
     else:
         samples, sent = build_stream(spec)
         config = Config(threshold=THRESHOLD, carrier=spec["carrier"], rate=spec["rate"],
-                        stages=stages)
+                        stages=stages, release=release)
         receiver = Receiver(config)
         results = receiver.run(samples, restart_gap=SERVICE_GAP, armed_at=armed_at)
         counters = receiver.counters
@@ -209,11 +226,20 @@ def write_case(name, spec, directory, stages, verbose):
 
     records = []
     symbols = []
+    signs = []
+    judged = spec.get("judged", ())
     for number, result in enumerate(results):
-        matched = min(sent, key=lambda item: abs(item[0] - result.post_stream))
+        index = min(range(len(sent)), key=lambda item: abs(sent[item][0] - result.post_stream))
+        matched = sent[index]
         errors = -1
+        data = [0] * len(result.symbols)
         if abs(matched[0] - result.post_stream) < 4:
             errors = symbol_errors(result.symbols, matched[1].data)
+            data = [symbol for block in matched[1].data for symbol in block][:len(result.symbols)]
+        bound = ERROR_BOUND if index in judged else 0
+        if bound and errors < 0:
+            sys.exit("%s packet %d: judged against the sent data but found away from its peak"
+                     % (name, number))
         candidates = sum(cand << (3 * block) for block, cand in enumerate(result.candidates))
         exponents = sum(exp << (4 * block) for block, exp in enumerate(result.exponents))
         record = [0] * PACKET_WORDS
@@ -231,14 +257,16 @@ def write_case(name, spec, directory, stages, verbose):
         record[11] = result.write_pointer
         if extras:
             record[12], record[13], record[14] = extras[number]
+        record[15] = bound
         records.extend(record)
         symbols.extend(result.symbols)
+        signs.extend(data)
         if verbose:
             print("%s packet %d: seed %d post %d dist %d candidates %s exponents %s "
-                  "saturations %d symbol errors %d of %d"
+                  "saturations %d symbol errors %d of %d%s"
                   % (name, number, matched[1].seed, result.post_stream, result.dist,
                      result.candidates, result.exponents, result.saturations, errors,
-                     len(result.symbols)))
+                     len(result.symbols), ", at most %d" % bound if bound else ""))
     if verbose:
         print("%s: %d samples, found %d, missed %d, dropped %d, saturated %d"
               % (name, len(samples), counters.found, counters.missed, counters.dropped,
@@ -252,6 +280,7 @@ def write_case(name, spec, directory, stages, verbose):
     dump(".smp.hex", ["%04x%04x" % (re & 0xFFFF, im & 0xFFFF) for re, im in samples])
     dump(".exp.hex", [word(value) for value in header + records])
     dump(".sym.hex", [symbol_word(symbol) for symbol in symbols] or ["0000000"])
+    dump(".sgn.hex", [sign_word(value) for value in signs] or ["0"])
 
 
 def main():
@@ -259,13 +288,15 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--stages", type=int, default=1, help="canceller stages (ICI_STAGES)")
+    parser.add_argument("--release", default="2.0", choices=("1.2", "2.0"),
+                        help="release whose fold and pilot estimator the model follows")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
     names = args.names or list(CASES)
     for name in names:
         if name not in CASES:
             sys.exit("unknown case " + name)
-        write_case(name, CASES[name](), args.out, args.stages, not args.quiet)
+        write_case(name, CASES[name](), args.out, args.stages, args.release, not args.quiet)
 
 
 if __name__ == "__main__":
