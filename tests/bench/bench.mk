@@ -3,6 +3,12 @@ BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_PERIOD := 7.8125
 
+# case folder of every run, for cases written outside tests/cases
+BENCH_CASES ?= tests/cases
+
+# release of the RTL in rtl/, whose model writes the cases
+RTL_RELEASE := 1.2
+
 BENCH_TOP := frangipani_drx_tb
 BENCH_FILES := \
 	tests/bench/pt_source.sv \
@@ -44,7 +50,7 @@ bench:
 		args=$$(echo $$run | sed 's/,/ /g'); \
 		$(SIM) --timescale 1ns/1ps -nospecify +define+FUNCTIONAL --top $(BENCH_TOP) \
 			$(BENCH_FILES) rtl/frangipani_drx.sv $(BENCH_RTL) $(BENCH_MODELS) \
-			$$args +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/sim/$$name.log 2> $(BENCH_BUILD)/sim/$$name.err; \
+			$$args +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/sim/$$name.log 2> $(BENCH_BUILD)/sim/$$name.err; \
 		if [ $$? -eq 0 ] && [ "$$(tail -n 1 $(BENCH_BUILD)/sim/$$name.log)" = "BENCH PASS" ]; then \
 			echo "PASS $$name"; \
 		else \
@@ -62,7 +68,7 @@ bench_runs = status=0; \
 		name=$$(echo $$run | sed 's/^+test=//; s/,+shift/_shift/; s/,.*//'); \
 		args=$$(echo $$run | sed 's/,/ /g'); \
 		start=$$(date +%s.%N); \
-		$(1)/obj/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > $(1)/$$name.log 2> $(1)/$$name.err; \
+		$(1)/obj/V$(BENCH_TOP) $$args +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD) > $(1)/$$name.log 2> $(1)/$$name.err; \
 		code=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if [ $$code -eq 0 ] && [ "$$(grep -v "^- " $(1)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
@@ -182,7 +188,7 @@ bench-stages:
 	for stages in $(BENCH_STAGES); do \
 		dir=$(BENCH_BUILD)/stages$$stages; \
 		mkdir -p $$dir; \
-		python3 model/gen_cases.py --quiet --stages $$stages --out $$dir workload || exit 1; \
+		python3 model/gen_cases.py --quiet --release $(RTL_RELEASE) --stages $$stages --out $$dir workload || exit 1; \
 		sed -E 's/(parameter int ICI_STAGES = )[0-9]+/\1'$$stages'/' rtl/frangipani_drx.sv \
 			> $$dir/frangipani_drx.sv; \
 		$(SIM) --timescale 1ns/1ps -nospecify +define+FUNCTIONAL --top $(BENCH_TOP) \
@@ -197,7 +203,7 @@ bench-stages:
 	exit $$status
 
 cases:
-	python3 model/gen_cases.py --out tests/cases
+	python3 model/gen_cases.py --release $(RTL_RELEASE) --out tests/cases
 
 # release 2.0's echo acceptance on the model, with release 1.2 seen to fail it
 .PHONY: model-echoes

@@ -1,6 +1,6 @@
 module frangipani_drx_tb;
 
-    localparam int MAX_SAMPLES = 40960;
+    localparam int MAX_SAMPLES = 65536;
     localparam int MAX_SYMBOLS = 20480;
     localparam int MAX_PACKETS = 8;
     localparam int HEADER_WORDS = 16;
@@ -261,13 +261,19 @@ module frangipani_drx_tb;
     logic [31:0] samples[MAX_SAMPLES];
     logic [31:0] expected[HEADER_WORDS + MAX_PACKETS * PACKET_WORDS];
     logic [24:0] symbols[MAX_SYMBOLS];
+    logic [1:0] signs[MAX_SYMBOLS];
     int sample_count;
     int packet_count;
     int symbol_count;
     int armed_at;
+    int judged_count;
 
     function automatic int packet_word(input int packet, input int index);
         return expected[HEADER_WORDS + packet * PACKET_WORDS + index];
+    endfunction
+
+    function automatic int error_bound(input int packet);
+        return packet < packet_count ? packet_word(packet, 15) : 0;
     endfunction
 
     function automatic int post_sample(input int packet);
@@ -282,8 +288,16 @@ module frangipani_drx_tb;
         packet_count = expected[1];
         symbol_count = expected[11];
         armed_at = expected[5];
-        $display("case %s: %0d samples, %0d packets, %0d symbols", name, sample_count,
-                 packet_count, symbol_count);
+        judged_count = 0;
+        for (int packet = 0; packet < packet_count; packet++) begin
+            if (error_bound(packet) != 0) judged_count++;
+        end
+
+        // only a case that judges a packet needs its signs file, so case
+        // files written before there was one still load
+        if (judged_count > 0) $readmemh({directory, "/", name, ".sgn.hex"}, signs);
+        $display("case %s: %0d samples, %0d packets, %0d symbols, %0d packets judged against the sent data",
+                 name, sample_count, packet_count, symbol_count, judged_count);
     endtask
 
     // resets
@@ -443,6 +457,7 @@ module frangipani_drx_tb;
 
     int symbol_index = 0;
     int packets_done = 0;
+    int sign_errors[MAX_PACKETS];
     int lasts_seen = 0;
     longint done_cycle[MAX_PACKETS];
     longint peak_cycle[MAX_PACKETS];
@@ -456,6 +471,7 @@ module frangipani_drx_tb;
     task automatic restart_sink();
         symbol_index = 0;
         packets_done = 0;
+        sign_errors = '{default: 0};
         lasts_seen = 0;
     endtask
 
@@ -497,6 +513,7 @@ module frangipani_drx_tb;
     task automatic check_symbol();
         logic [24:0] want;
         logic [24:0] seen;
+        int packet;
         seen = {soft_last_o, soft_exp_o, soft_re_o, soft_im_o};
         if (symbol_index >= symbol_count) begin
             fail($sformatf("unexpected soft symbol %h after the %0d expected", seen, symbol_count));
@@ -508,6 +525,12 @@ module frangipani_drx_tb;
                                (symbol_index % SYMBOLS_PER_PACKET) / 352, symbol_index % 352,
                                $signed(seen[19:10]), $signed(seen[9:0]), seen[23:20], seen[24],
                                $signed(want[19:10]), $signed(want[9:0]), want[23:20], want[24]));
+            end
+
+            // sign errors against the sent data, zero taken as positive
+            packet = symbol_index / SYMBOLS_PER_PACKET;
+            if (error_bound(packet) != 0 && {seen[19], seen[9]} != signs[symbol_index]) begin
+                sign_errors[packet]++;
             end
         end
         if (symbol_index == 0) first_symbol_cycle = core_cycle;
@@ -616,12 +639,24 @@ module frangipani_drx_tb;
         expect_register(EXPONENTS, packet_word(packet, 6), $sformatf("packet %0d EXPONENTS", packet));
     endtask
 
+    task automatic judge_packet(input int packet);
+        int bound = error_bound(packet);
+        if (bound == 0) return;
+        $display("packet %0d: %0d symbol errors of %0d against the sent data, at most %0d (model %0d)",
+                 packet, sign_errors[packet], SYMBOLS_PER_PACKET, bound, packet_word(packet, 9));
+        if (sign_errors[packet] > bound) begin
+            fail($sformatf("packet %0d: %0d symbol errors against the sent data, more than %0d",
+                           packet, sign_errors[packet], bound));
+        end
+    endtask
+
     int registers_checked = 0;
 
     task automatic register_watcher();
         while (registers_checked < packet_count) begin
             wait (packets_done > registers_checked);
             check_packet_registers(registers_checked);
+            judge_packet(registers_checked);
             registers_checked++;
         end
     endtask
