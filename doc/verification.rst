@@ -8,8 +8,9 @@ interface specification, not from the RTL. Every run compares each soft
 symbol (real, imaginary, exponent and last flag) bit-exactly with the model,
 reads ``DIST``, ``SCALE``, ``CANDIDATES`` and ``EXPONENTS`` after each
 packet, and checks the counters and ``IRQ_STATUS`` at the end of its stream.
-A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after its
-errors.
+A packet that the case marks as judged must also stay within a bound of
+symbol errors against the data that was sent. A run prints ``BENCH PASS`` as
+its last line, or ``BENCH FAIL`` after its errors.
 
 Reference model and cases
 -------------------------
@@ -41,8 +42,14 @@ that arrive while the packet is processed. For each packet it gives the soft
 symbols, the register values and the counters, and it counts the symbols
 whose signs differ from the transmitted data.
 
-``make cases`` (``python3 model/gen_cases.py``) writes three files a case
-into ``tests/cases``, and the bench reads them with ``$readmemh``.
+``make cases`` writes four files a case into ``tests/cases``, and the bench
+reads them with ``$readmemh``. The cases follow the model of the release
+that the RTL implements, which ``RTL_RELEASE`` in ``tests/bench/bench.mk``
+names (1.2 until release 2.0's RTL is integrated). Run directly,
+``python3 model/gen_cases.py`` takes ``--release 1.2`` or ``--release 2.0``
+and writes release 2.0's cases by default. ``make bench BENCH_CASES=DIR``
+and ``make bench-verilator BENCH_CASES=DIR`` run the bench on the cases in
+another folder.
 
 .. list-table:: Case files
    :header-rows: 1
@@ -56,10 +63,17 @@ into ``tests/cases``, and the bench reads them with ``$readmemh``.
        rate, arming sample, counters, symbol count), then 16 words a packet
        (postamble peak sample, decision sample, P1, ``DIST``, ``SCALE``,
        ``CANDIDATES``, ``EXPONENTS``, saturations, first symbol, symbol
-       errors, peak buffer indices, write pointer, and in the rearming case
-       the segment's first sample, held samples and threshold)
+       errors, peak buffer indices, write pointer, in the rearming case
+       the segment's first sample, held samples and threshold, and in word 15
+       the bound of symbol errors against the sent data, 0 for a packet that
+       is not judged)
    * - ``NAME.sym.hex``
      - one soft symbol a line as {last, exp[3:0], re[9:0], im[9:0]}
+   * - ``NAME.sgn.hex``
+     - the signs of the sent QPSK symbol for each line of ``NAME.sym.hex``,
+       one hexadecimal digit a line with bit 1 set for a negative real part
+       and bit 0 for a negative imaginary part (0 for a packet found away
+       from a sent postamble)
 
 Every case runs with ``THRESHOLD`` at 128 and a noise floor about 50 dB
 below the packets, except where the table says otherwise.
@@ -90,11 +104,13 @@ below the packets, except where the table says otherwise.
      - packets 2,000 samples apart, capture armed in the middle of the first
        (in its fourth block)
    * - ``doppler``
-     - 5
+     - 8
      - carrier 10,500 Hz with a = +2^-7 and -2^-7, a 100-sample echo with
-       a = 2^-8, a channel of four equal paths that peaks at k = 511, and
-       a = -0.002974 (D = 92,430); all with a compression rate of 2 x 10^-8
-       per sample and ``RATE`` set to match it within a block
+       a = 2^-8 (the echo packet), a channel of four equal paths that peaks
+       at k = 511, a = -0.002974 (D = 92,430), and the echo packet again
+       with its echo at 60, 80 and 120 samples; all with a compression rate
+       of 2 x 10^-8 per sample and ``RATE`` set to match it within a block.
+       The four echo packets are judged against the sent data
    * - ``rearming``
      - 3
      - three segments, each the first samples of one packet, a disarm and a
@@ -259,9 +275,10 @@ Runs
      - doppler
      - compression at both ends of the range with the carrier's own Doppler
        shift, the tail fold, saturated symbols at k = 511 with their count,
-       a block window that wraps at the buffer's end, and the loop's fraction
-       carries
-     - DR-5
+       a block window that wraps at the buffer's end, the loop's fraction
+       carries, and the four echo packets judged against the sent data
+       (section "Errors against the sent data")
+     - DR-5, DR-18
    * - ``+test=test_mode``
      - workload
      - a packet fed with ``test_mode_i`` high and ``scan_en_i`` low is not
@@ -277,6 +294,91 @@ builds a copy of the top whose parameter default is changed there, so that
 the bench itself sets no parameter. It answers DR-2 for the ends of the
 stage range, and DR-4 through the RTL's assertion of one owner per bank
 port per cycle.
+
+Errors against the sent data
+----------------------------
+
+Release 2.0 must decode the doppler case's echo packet (seed 53, a = 2^-8,
+gain 0.5 falling to 0.45) with at most 24 symbol errors of 2,464 (1%) with
+its echo at 100, 60, 80 and 120 input samples (specification, section
+"Release 2.0: echoes late in the guard"). The doppler case therefore carries
+the echo packet three more times after its first five packets, each time
+with the same seed and data and the echo moved, and gives these four
+packets a bound of 24 in word 15 of their records. Every other packet has a
+bound of 0 and is not judged.
+
+For a judged packet the bench compares the signs of each soft symbol with
+the signs file and counts the symbols in which either part differs. A zero
+part counts as positive, as in the model's ``symbol_errors``. When the
+packet's last symbol has been taken, the bench prints the count beside the
+model's own (word 9) and fails the run if the count is above the bound. The
+bit-exact comparison is unchanged, so a judged packet must pass both. The
+signs file is read only for a case that judges a packet, so case files
+written before it existed still load.
+
+Release 1.2 does not meet the bound. On cases written by release 1.2's
+model, which the release 1.2 RTL matches bit-exactly, the doppler run fails
+on the bound alone and the other eleven runs pass::
+
+   mkdir -p build/cases12
+   python3 model/gen_cases.py --release 1.2 --out build/cases12
+   make bench BENCH_CASES=build/cases12
+
+Lines from ``build/bench/sim/doppler.log`` on commit abd9e94::
+
+   packet 2: 191 symbol errors of 2464 against the sent data, at most 24 (model 191)
+   ERROR 1441404000 core 184511: packet 2: 191 symbol errors against the sent data, more than 24
+   packet 5: 74 symbol errors of 2464 against the sent data, at most 24 (model 74)
+   ERROR 2889483000 core 369877: packet 5: 74 symbol errors against the sent data, more than 24
+   packet 6: 171 symbol errors of 2464 against the sent data, at most 24 (model 171)
+   ERROR 3373265000 core 431805: packet 6: 171 symbol errors against the sent data, more than 24
+   packet 7: 430 symbol errors of 2464 against the sent data, at most 24 (model 430)
+   ERROR 3857640000 core 493809: packet 7: 430 symbol errors against the sent data, more than 24
+   4 errors in test doppler
+   BENCH FAIL
+
+``make bench-verilator BENCH_CASES=build/cases12`` gives the same counts and
+verdicts (doppler 2.5 s). With the bound raised to 500 in a copy of these
+cases the doppler run passes, with the same four counts.
+
+.. list-table:: Symbol errors of the echo packets (of 2,464, bound 24)
+   :header-rows: 1
+
+   * - packet
+     - echo (input samples)
+     - release 1.2 RTL
+     - release 1.2 model
+     - release 2.0 model
+   * - 2
+     - 100
+     - 191
+     - 191
+     - 24
+   * - 5
+     - 60
+     - 74
+     - 74
+     - 24
+   * - 6
+     - 80
+     - 171
+     - 171
+     - 21
+   * - 7
+     - 120
+     - 430
+     - 430
+     - 22
+
+With ``--release 1.2`` the generator writes the files of the other five
+cases byte for byte as they are in ``tests/cases``. The doppler case keeps
+the samples and symbols of its first five packets and grows by the three
+echo packets (51,707 samples and 19,712 symbols), and its header counts and
+the bound of packet 2 change with them. The committed ``tests/cases`` are
+still release 1.2's files without the new packets and signs, so the doppler
+run on them judges no packet. They are written again with release 2.0's
+model, with ``RTL_RELEASE`` set to 2.0, when release 2.0's RTL is
+integrated.
 
 Results
 -------
@@ -498,7 +600,7 @@ units").
    * - arming
      - 12, 1
    * - doppler
-     - 17, 27, 191, 135, 26
+     - 17, 27, 191, 135, 26, 74, 171, 430
 
 The 100-sample echo gives 191 errors (7.8%), although the echo lies inside
 the 128-sample guard. The same echo gives 46 errors with no compression
@@ -523,7 +625,9 @@ release 1.2 once to see it fail. The table below is its output on commit
 199 on the -66 dBFS packet), doppler (17, 27, 191, 135 and 26 become 10,
 21, 24, 87 and 25) and the packet 6 dB below its noise (1,694 becomes
 1,688). Apart from the echo packet, they come from the fold, because no
-other packet takes the wide channel.
+other packet takes the wide channel. Since the doppler case carries the echo
+packet four times, its list now shows seed 53 four times, and the three
+copies (74, 171 and 430 errors) give 24, 21 and 22 in release 2.0.
 
 .. list-table:: Symbol errors of the model against echo delay (of 2,464, packet seed 53, ``make model-echoes``)
    :header-rows: 1
@@ -1021,4 +1125,7 @@ cycle is not checked. The disarm and rearm cases run at RTL only, not yet on the
 synthesized or the routed netlist, and ``disarm_at_pairing`` leaves out the
 offsets 1, 2, 4, 5, 7 and 8, which fall on the same sample hops as 3, 6 and
 9. The expected symbols follow the unit models, so
-``make cases`` must be run again whenever a unit model changes.
+``make cases`` must be run again whenever a unit model changes. No RTL has
+met the bound of the echo packets yet, because release 2.0's RTL is not
+integrated. The check has been seen to fail on release 1.2 and to pass with
+a raised bound, not to pass on a design that meets it.
