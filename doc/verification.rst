@@ -338,8 +338,8 @@ Lines from ``build/bench/sim/doppler.log`` on commit abd9e94::
    BENCH FAIL
 
 ``make bench-verilator BENCH_CASES=build/cases12`` gives the same counts and
-verdicts (doppler 2.5 s). With the bound raised to 500 in a copy of these
-cases the doppler run passes, with the same four counts.
+verdicts (doppler 2.5 to 3.2 s in two runs). With the bound raised to 500 in
+a copy of these cases the doppler run passes, with the same four counts.
 
 .. list-table:: Symbol errors of the echo packets (of 2,464, bound 24)
    :header-rows: 1
