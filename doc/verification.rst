@@ -373,12 +373,17 @@ a copy of these cases the doppler run passes, with the same four counts.
 With ``--release 1.2`` the generator writes the files of the other five
 cases byte for byte as they are in ``tests/cases``. The doppler case keeps
 the samples and symbols of its first five packets and grows by the three
-echo packets (51,707 samples and 19,712 symbols), and its header counts and
-the bound of packet 2 change with them. The committed ``tests/cases`` are
-still release 1.2's files without the new packets and signs, so the doppler
-run on them judges no packet. They are written again with release 2.0's
-model, with ``RTL_RELEASE`` set to 2.0, when release 2.0's RTL is
-integrated.
+echo packets to 51,707 samples and 19,712 symbols. Apart from the header's
+counts, only word 15 of packet 2 changes, which now holds its bound. Written
+with ``--release 2.0``, the case gives the four echo packets the same 24,
+24, 21 and 22 errors in the stream as ``make model-echoes`` gives them
+alone, so release 2.0's cases meet the bound with no margin at 100 and 60
+samples.
+
+The committed ``tests/cases`` are still release 1.2's files without the new
+packets and signs, so the doppler run on them judges no packet. They are
+written again with release 2.0's model, with ``RTL_RELEASE`` set to 2.0,
+when release 2.0's RTL is integrated.
 
 Results
 -------
