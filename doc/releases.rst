@@ -348,19 +348,19 @@ units and the bench on the current RTL.
 The RTL now holds release 2.0's two-pass tail fold (resampler, packet
 buffer, transform engine, sequencer) and its switched pilot estimator, and
 the bench's cases are written by release 2.0's model. Every unit test and
-every bench run passes bit-exactly on them, with the clock-gate checks. The
-doppler case's echo packet falls from 191 to 24 symbol errors in the model,
-which the RTL matches. ``make model-echoes`` holds the model to the echo
-acceptance. The bench does not yet count errors against the sent data. The
-sustained-packet run's turnaround is 50,902 cycles.
+every bench run passes bit-exactly on them, with the clock-gate checks and
+the 40 seeded faults of ``make bench-faults``. The bench's doppler run
+counts the symbol errors of the echo packet at 100, 60, 80 and 120 samples
+against the sent data: 24, 24, 21 and 22, within the bound of 24, where
+release 1.2's RTL and model give 191, 74, 171 and 430. ``make model-echoes``
+holds the model to the same acceptance and to the other packets' errors.
+The sustained-packet run's turnaround is 50,902 cycles.
 
 Open before a layout:
 
 * The estimator adds 89,426 um2 to the chain head, synthesized alone,
   against 40,000 planned, so release 2.0 would place at about 73% of the
   frozen core (design review R2.0-6).
-* The bench's own count of symbol errors against the sent data, with the
-  echo packets at 60, 80 and 120 samples, is not in.
 * The acceptance is met without margin at echoes of 100 and 60 samples
   (R2.0-5).
 * Coverage and mutants of the new RTL have not been run.

@@ -42,7 +42,10 @@ def case_packets():
         spec = make()
         for seed, impairments in spec.get("packets", []):
             if impairments.postamble:
-                packets.append(("%s %d" % (name, seed), seed, impairments, spec))
+                label = "%s %d" % (name, seed)
+                if seed == SEED and len(impairments.paths) > 1:
+                    label += " echo %g" % impairments.paths[1][0]
+                packets.append((label, seed, impairments, spec))
     return packets
 
 
@@ -82,7 +85,7 @@ def main():
     for number, (label, _, _, _) in enumerate(cases):
         before = old[len(delay_jobs) + number]
         after = new[len(delay_jobs) + number]
-        print("%-12s %5s %5s" % (label, before, after))
+        print("%-20s %5s %5s" % (label, before, after))
         if before is None or after is None or after - before > LIMIT:
             problems.append("%s: %s errors against %s in release 1.2" % (label, after, before))
     for problem in problems:
