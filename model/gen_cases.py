@@ -17,6 +17,7 @@ THRESHOLD = 128
 SERVICE_GAP = 2
 NOMINAL_DISTANCE = 5760
 ERROR_BOUND = 24
+TAIL_WRAP_LEAD = 3544
 
 
 def rate_register(rate):
@@ -113,6 +114,14 @@ def doppler():
     for delay in (60, 80, 120):
         judged.append(len(packets))
         packets.append((53, doppler_echo(delay)))
+
+    # a loud echo packet, whose wide channel reaches the narrowings' limits;
+    # the lead puts its preamble peak at buffer index 200, so that the
+    # tail's rows start at row 508 and wrap to row 0
+    loud = doppler_echo(100)
+    loud.level = -6.0
+    loud.lead = TAIL_WRAP_LEAD
+    packets.append((56, loud))
     return dict(carrier=carrier, rate=rate_register(rate), packets=packets, judged=judged)
 
 

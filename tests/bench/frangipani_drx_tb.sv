@@ -1,8 +1,8 @@
 module frangipani_drx_tb;
 
     localparam int MAX_SAMPLES = 65536;
-    localparam int MAX_SYMBOLS = 20480;
-    localparam int MAX_PACKETS = 8;
+    localparam int MAX_SYMBOLS = 32768;
+    localparam int MAX_PACKETS = 12;
     localparam int HEADER_WORDS = 16;
     localparam int PACKET_WORDS = 16;
     localparam int SYMBOLS_PER_PACKET = 2464;
