@@ -354,7 +354,10 @@ counts the symbol errors of the echo packet at 100, 60, 80 and 120 samples
 against the sent data: 24, 24, 21 and 22, within the bound of 24, where
 release 1.2's RTL and model give 191, 74, 171 and 430. ``make model-echoes``
 holds the model to the same acceptance and to the other packets' errors.
-The sustained-packet run's turnaround is 50,902 cycles.
+The sustained-packet run's turnaround is 50,902 cycles. Sign-off's bench,
+coverage and mutant checks on the RTL give 99.5% of lines, 99.2% of
+branches and 29 of 30 and 19 of 20 mutants (*FRANGIPANI-DRX verification*,
+section Results).
 
 Open before a layout:
 
@@ -363,5 +366,4 @@ Open before a layout:
   frozen core (design review R2.0-6).
 * The acceptance is met without margin at echoes of 100 and 60 samples
   (R2.0-5).
-* Coverage and mutants of the new RTL have not been run.
 

@@ -609,8 +609,8 @@ units").
      - 12, 1
      - 12, 1
    * - doppler
-     - 17, 27, 191, 135, 26, 74, 171, 430
-     - 10, 21, 24, 87, 25, 24, 21, 22
+     - 17, 27, 191, 135, 26, 74, 171, 430, 213
+     - 10, 21, 24, 87, 25, 24, 21, 22, 30
 
 In release 1.2's model the 100-sample echo gives 191 errors (7.8%), although
 the echo lies inside the 128-sample guard. The channel then turns by one
@@ -623,6 +623,22 @@ has 20 dB of signal to noise, and the packet 6 dB below its noise is found
 but not decoded (69% errors). Both are there for bit-exact comparison at
 their corners, not for the error rate. The cases are written by release
 2.0's model (``make cases``), since the RTL holds its fold and estimator.
+The doppler case's ninth packet is the echo packet again at -6 dBFS, with
+its preamble peak at buffer index 200, so that the tail's rows wrap from
+row 508 to row 0 and the wide channel's narrowings reach their limits. A
+mutant of the tail's row arithmetic (``tail_difference[13]`` held at 0)
+survived the bench until it was added.
+
+On release 2.0's RTL (commit 8614c7e), sign-off's bench,
+coverage and mutant checks (``signoff run signoff/frangipani_drx.toml
+--only bench,coverage,mutants -j 4``) give 99.5% of lines and 99.2% of
+branches and kill 29 of 30 general and 19 of 20 control mutants, by the
+design's own bench. Coverage leaves out, with their reasons in the sign-off
+configuration, the turn back's table entries for index multiples of 4
+(only pilots have them, and pilots keep their own value) and the 17-bit
+limits of the turned pilots (at most 46,341 in magnitude). The surviving
+mutants hold the resampler's clock enable at 1 (as in release 1.2) and
+leave ``drx_pilot``'s ``product_valid`` without a reset.
 
 Release 2.0's model (``Config(release="2.0")``, specification section
 "Release 2.0: echoes late in the guard") is held by ``make model-echoes``,
