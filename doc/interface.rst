@@ -608,6 +608,11 @@ The BIST port reaches every SRAM bank through the banks' own BIST pins. It is
 granted only while the core is idle and ``ARM`` is clear, and the core starts
 nothing while it is granted.
 
+The banks keep what the core last wrote. Note that from release 2.0 the
+packet buffer does not hold a packet's samples unchanged after the packet:
+the resampler writes each block's 102 tail outputs over the first samples of
+the preamble sweep, so the last block's tail stands there.
+
 .. list-table:: Bank select
    :header-rows: 1
 
