@@ -63,7 +63,7 @@ module drx_pilot #(
     localparam logic [2:0] MEASURE = 3'd3;
     localparam logic [2:0] WIDE = 3'd4;
 
-    localparam logic [9:0] MEASURE_LAST = 10'd203;
+    localparam logic [9:0] MEASURE_LAST = 10'd205;
     localparam logic [9:0] LINEAR_LAST = 10'd522;
     localparam logic [7:0] WIDE_LAST_FRAME = 8'd129;
     localparam logic [3:0] WIDE_LAST_BEAT = 4'd8;
@@ -587,6 +587,7 @@ module drx_pilot #(
     logic signed [17:0] pair_difference_im;
 
     logic signed [39:0] acc [6];
+    logic signed [44:0] acc_wide [6];
     logic signed [39:0] weighted_source_re;
     logic signed [39:0] weighted_source_im;
 
@@ -685,17 +686,17 @@ module drx_pilot #(
     logic        acc_load [6];
     logic        acc_clear [6];
     logic        acc_subtract [6];
-    logic signed [39:0] acc_base [6];
-    logic signed [39:0] acc_addend [6];
-    logic signed [39:0] acc_sum [6];
+    logic signed [44:0] acc_base [6];
+    logic signed [44:0] acc_addend [6];
+    logic signed [44:0] acc_sum [6];
 
     always_comb begin
         for (int i = 0; i < 6; i++) begin
             acc_load[i] = 1'b0;
             acc_clear[i] = 1'b0;
             acc_subtract[i] = 1'b0;
-            acc_base[i] = acc[i];
-            acc_addend[i] = 40'(product[i % 4]);
+            acc_base[i] = acc_wide[i];
+            acc_addend[i] = 45'(product[i % 4]);
         end
 
         if (measuring) begin
@@ -710,10 +711,10 @@ module drx_pilot #(
                 acc_load[3] = 1'b1;
                 acc_load[4] = 1'b1;
                 acc_load[5] = 1'b1;
-                acc_addend[1] = 40'(product[0]);
-                acc_addend[3] = 40'(product[1]);
-                acc_addend[4] = 40'(product[2]);
-                acc_addend[5] = 40'(product[3]);
+                acc_addend[1] = 45'(product[0]);
+                acc_addend[3] = 45'(product[1]);
+                acc_addend[4] = 45'(product[2]);
+                acc_addend[5] = 45'(product[3]);
                 acc_clear[1] = count == 10'd136;
                 acc_clear[3] = count == 10'd136;
                 acc_clear[4] = count == 10'd136;
@@ -736,6 +737,30 @@ module drx_pilot #(
                 acc_load[4] = 1'b1;
                 acc_addend[4] = acc[1];
             end
+
+            // switch terms 10 Re(R) - 9 A and 10 Im(R) + A
+            if (count == 10'd137) begin
+                acc_load[0] = 1'b1;
+                acc_load[2] = 1'b1;
+                acc_addend[0] = acc_wide[0] <<< 2;
+                acc_addend[2] = acc_wide[2] <<< 2;
+            end
+            if (count == 10'd138) begin
+                acc_base[0] = acc_wide[0] <<< 1;
+                acc_base[2] = acc_wide[2] <<< 1;
+            end
+            if (count == 10'd202) begin
+                acc_load[0] = 1'b1;
+                acc_load[2] = 1'b1;
+                acc_subtract[0] = 1'b1;
+                acc_addend[0] = acc_wide[4] <<< 3;
+                acc_addend[2] = acc_wide[4];
+            end
+            if (count == 10'd203) begin
+                acc_load[0] = 1'b1;
+                acc_subtract[0] = 1'b1;
+                acc_addend[0] = acc_wide[4];
+            end
         end
 
         if (widening) begin
@@ -744,12 +769,12 @@ module drx_pilot #(
                     for (int i = 0; i < 6; i++) begin
                         acc_load[i] = 1'b1;
                     end
-                    acc_addend[0] = 40'(product[0]);
-                    acc_addend[1] = 40'(product[2]);
-                    acc_addend[2] = 40'(product[0]);
-                    acc_addend[3] = 40'(product[2]);
-                    acc_addend[4] = 40'(product[3]) <<< 1;
-                    acc_addend[5] = 40'(product[1]) <<< 1;
+                    acc_addend[0] = 45'(product[0]);
+                    acc_addend[1] = 45'(product[2]);
+                    acc_addend[2] = 45'(product[0]);
+                    acc_addend[3] = 45'(product[2]);
+                    acc_addend[4] = 45'(product[3]) <<< 1;
+                    acc_addend[5] = 45'(product[1]) <<< 1;
                     acc_clear[4] = beat == 4'd7;
                     acc_clear[5] = beat == 4'd7;
                 end
@@ -758,10 +783,10 @@ module drx_pilot #(
                         acc_load[i] = 1'b1;
                         acc_clear[i] = beat == 4'd6;
                     end
-                    acc_addend[0] = 40'(product[2]);
-                    acc_addend[1] = 40'(product[3]);
-                    acc_addend[2] = 40'(product[2]);
-                    acc_addend[3] = 40'(product[3]);
+                    acc_addend[0] = 45'(product[2]);
+                    acc_addend[1] = 45'(product[3]);
+                    acc_addend[2] = 45'(product[2]);
+                    acc_addend[3] = 45'(product[3]);
                     acc_subtract[2] = 1'b1;
                     acc_subtract[3] = 1'b1;
                 end
@@ -769,10 +794,10 @@ module drx_pilot #(
                     // the middle sums are spent, so they take the turned-back channel
                     acc_load[4] = 1'b1;
                     acc_load[5] = 1'b1;
-                    acc_base[4] = 40'(product[0]);
-                    acc_base[5] = 40'(product[2]);
-                    acc_addend[4] = 40'(product[1]);
-                    acc_addend[5] = 40'(product[3]);
+                    acc_base[4] = 45'(product[0]);
+                    acc_base[5] = 45'(product[2]);
+                    acc_addend[4] = 45'(product[1]);
+                    acc_addend[5] = 45'(product[3]);
                     acc_subtract[5] = 1'b1;
                 end
                 default: ;
@@ -781,9 +806,9 @@ module drx_pilot #(
 
         // an accumulator that is not loaded adds zero, which is cheaper than a load enable
         for (int i = 0; i < 6; i++) begin
-            acc_sum[i] = (acc_clear[i] ? 40'sd0 : acc_base[i])
-                         + (acc_load[i] ? (acc_subtract[i] ? ~acc_addend[i] : acc_addend[i]) : 40'sd0)
-                         + 40'(acc_load[i] & acc_subtract[i]);
+            acc_sum[i] = (acc_clear[i] ? 45'sd0 : acc_base[i])
+                         + (acc_load[i] ? (acc_subtract[i] ? ~acc_addend[i] : acc_addend[i]) : 45'sd0)
+                         + 45'(acc_load[i] & acc_subtract[i]);
         end
     end
 
@@ -795,6 +820,11 @@ module drx_pilot #(
             acc[2 * i] = slot[i][39:0];
             acc[2 * i + 1] = slot[i][79:40];
         end
+        for (int i = 0; i < 6; i++) begin
+            acc_wide[i] = 45'(acc[i]);
+        end
+        acc_wide[0] = {slot[2][84:80], acc[0]};
+        acc_wide[2] = {slot[2][89:85], acc[2]};
     end
 
     assign coefficient_re = slot[0][95:80];
@@ -816,17 +846,8 @@ module drx_pilot #(
         end
     end
 
-    // switch
-    logic signed [44:0] lag_re;
-    logic signed [44:0] lag_im;
-    logic signed [44:0] power;
-    logic signed [44:0] null_energy;
     logic [31:0] pilot_next_a;
 
-    assign lag_re = 45'(acc[0]);
-    assign lag_im = 45'(acc[2]);
-    assign power = 45'(acc[4]);
-    assign null_energy = 45'(nulls);
     assign pilot_next_a = pilot_value(fd1_q, sign_a);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -867,9 +888,11 @@ module drx_pilot #(
 
             if (measuring && count == 10'd202) begin
                 block_exp <= exponent(acc[4][38:0]);
-                wide_flags[0] <= (lag_re <<< 3) + (lag_re <<< 1) - (power <<< 3) - power < 0;
-                wide_flags[1] <= (lag_im <<< 3) + (lag_im <<< 1) + power > 0;
-                wide_flags[2] <= (null_energy <<< 3) < power;
+            end
+            if (measuring && count == 10'd204) begin
+                wide_flags[0] <= acc_wide[0] < 0;
+                wide_flags[1] <= acc_wide[2] > 0;
+                wide_flags[2] <= {nulls, 3'b000} < {3'b000, acc[4][38:0]};
             end
 
         end
@@ -990,8 +1013,9 @@ module drx_pilot #(
                                        (measure_pair || wide_load) ? pilot_value(fd1_b_q, sign_b) : pilot_high};
                 end
                 for (int i = 0; i < 3; i++) begin
-                    slot[i][79:0] <= {acc_sum[2 * i + 1], acc_sum[2 * i]};
+                    slot[i][79:0] <= {acc_sum[2 * i + 1][39:0], acc_sum[2 * i][39:0]};
                 end
+                slot[2][89:80] <= {acc_sum[2][44:40], acc_sum[0][44:40]};
                 slot[0][95:80] <= next_coefficient_re;
                 slot[1][95:80] <= next_coefficient_im;
                 if (turn_load) begin

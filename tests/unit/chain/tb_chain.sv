@@ -268,7 +268,7 @@ module tb_chain #(
     endtask
 
     // estimate: pass lengths, H and G in the channel banks, block exponent
-    localparam int MEASURE_CYCLES = 204;
+    localparam int MEASURE_CYCLES = 206;
     localparam int LINEAR_CYCLES = 523;
     localparam int WIDE_CYCLES = 1422;
 
