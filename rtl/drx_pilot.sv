@@ -63,10 +63,10 @@ module drx_pilot #(
     localparam logic [2:0] MEASURE = 3'd3;
     localparam logic [2:0] WIDE = 3'd4;
 
-    localparam logic [9:0] MEASURE_LAST = 10'd205;
+    localparam logic [9:0] MEASURE_LAST = 10'd268;
     localparam logic [9:0] LINEAR_LAST = 10'd522;
-    localparam logic [7:0] WIDE_LAST_FRAME = 8'd129;
-    localparam logic [3:0] WIDE_LAST_BEAT = 4'd8;
+    localparam logic [7:0] WIDE_LAST_FRAME = 8'd136;
+    localparam logic [3:0] WIDE_LAST_BEAT = 4'd3;
 
     localparam logic signed [15:0] EIGHTH = 16'sd23170;
 
@@ -181,86 +181,69 @@ module drx_pilot #(
         quarters = eighths[2:1];
     endfunction
 
-    function automatic logic [33:0] quarter_turn(input logic [31:0] value, input logic [1:0] turns);
-        logic signed [16:0] re;
-        logic signed [16:0] im;
-        re = 17'($signed(value[31:16]));
-        im = 17'($signed(value[15:0]));
-        case (turns)
-            2'd0:    quarter_turn = {re, im};
-            2'd1:    quarter_turn = {-im, re};
-            2'd2:    quarter_turn = {-re, -im};
-            default: quarter_turn = {im, -re};
-        endcase
-    endfunction
-
-    function automatic logic signed [16:0] narrow_turn(input logic signed [35:0] value);
-        logic signed [21:0] quotient;
+    // rhe by 2^15 to 17 bits, by 2^12 to 20 bits and by 2^17 to 16 bits
+    function automatic logic [16:0] narrow_turn(input logic signed [44:0] value);
+        logic signed [29:0] quotient;
         logic               up;
         up = value[14] & ((|value[13:0]) | value[15]);
-        quotient = 22'(value >>> 15) + 22'(up);
-        if (quotient > 22'sd65535) begin
-            narrow_turn = 17'sd65535;
-        end else if (quotient < -22'sd65536) begin
-            narrow_turn = -17'sd65536;
+        quotient = 30'(value >>> 15) + 30'(up);
+        if (quotient > 30'sd65535) begin
+            narrow_turn = 17'h0ffff;
+        end else if (quotient < -30'sd65536) begin
+            narrow_turn = 17'h10000;
         end else begin
             narrow_turn = quotient[16:0];
         end
     endfunction
 
-    function automatic logic signed [19:0] narrow_weighted(input logic signed [39:0] value);
-        logic signed [27:0] quotient;
+    function automatic logic signed [19:0] narrow_weighted(input logic signed [44:0] value);
+        logic signed [32:0] quotient;
         logic               up;
-        up = value[12] & ((|value[11:0]) | value[13]);
-        quotient = 28'(value >>> 13) + 28'(up);
-        if (quotient > 28'sd524287) begin
+        up = value[11] & ((|value[10:0]) | value[12]);
+        quotient = 33'(value >>> 12) + 33'(up);
+        if (quotient > 33'sd524287) begin
             narrow_weighted = 20'sd524287;
-        end else if (quotient < -28'sd524288) begin
+        end else if (quotient < -33'sd524288) begin
             narrow_weighted = -20'sd524288;
         end else begin
             narrow_weighted = quotient[19:0];
         end
     endfunction
 
-    function automatic logic [15:0] narrow_channel(input logic signed [36:0] value);
-        logic signed [20:0] quotient;
+    function automatic logic [15:0] narrow_channel(input logic signed [44:0] value);
+        logic signed [27:0] quotient;
         logic               up;
         up = value[16] & ((|value[15:0]) | value[17]);
-        quotient = 21'(value >>> 17) + 21'(up);
-        if (quotient > 21'sd32767) begin
+        quotient = 28'(value >>> 17) + 28'(up);
+        if (quotient > 28'sd32767) begin
             narrow_channel = 16'h7fff;
-        end else if (quotient < -21'sd32768) begin
+        end else if (quotient < -28'sd32768) begin
             narrow_channel = 16'h8000;
         end else begin
             narrow_channel = quotient[15:0];
         end
     endfunction
 
-    // weights of taps p and 7 - p, phase 1 plus and minus phase 3, and phase 2
-    function automatic logic signed [15:0] weight_sum(input logic [1:0] pair);
-        case (pair)
-            2'd0:    weight_sum = -16'sd781;
-            2'd1:    weight_sum = 16'sd1885;
-            2'd2:    weight_sum = -16'sd4335;
-            default: weight_sum = 16'sd19398;
+    // least-squares weights of phase 1 (phase 3 reversed) and phase 2
+    function automatic logic signed [15:0] phase_one(input logic [2:0] t);
+        case (t)
+            3'd0:    phase_one = -16'sd394;
+            3'd1:    phase_one = 16'sd1001;
+            3'd2:    phase_one = -16'sd2484;
+            3'd3:    phase_one = 16'sd14499;
+            3'd4:    phase_one = 16'sd4899;
+            3'd5:    phase_one = -16'sd1851;
+            3'd6:    phase_one = 16'sd884;
+            default: phase_one = -16'sd387;
         endcase
     endfunction
 
-    function automatic logic signed [15:0] weight_difference(input logic [1:0] pair);
-        case (pair)
-            2'd0:    weight_difference = -16'sd7;
-            2'd1:    weight_difference = 16'sd117;
-            2'd2:    weight_difference = -16'sd633;
-            default: weight_difference = 16'sd9600;
-        endcase
-    endfunction
-
-    function automatic logic signed [15:0] weight_middle(input logic [1:0] pair);
-        case (pair)
-            2'd0:    weight_middle = -16'sd548;
-            2'd1:    weight_middle = 16'sd1314;
-            2'd2:    weight_middle = -16'sd2968;
-            default: weight_middle = 16'sd10244;
+    function automatic logic signed [15:0] phase_two(input logic [1:0] t);
+        case (t)
+            2'd0:    phase_two = -16'sd548;
+            2'd1:    phase_two = 16'sd1314;
+            2'd2:    phase_two = -16'sd2968;
+            default: phase_two = 16'sd10244;
         endcase
     endfunction
 
@@ -287,189 +270,101 @@ module drx_pilot #(
         sine = cosine(5'(m - 5'd8));
     endfunction
 
-    function automatic logic [1:0] turn_pair_of(input logic [3:0] at);
-        case (at)
-            4'd1, 4'd2:  turn_pair_of = 2'd0;
-            4'd5, 4'd6:  turn_pair_of = 2'd1;
-            4'd7, 4'd8:  turn_pair_of = 2'd2;
-            4'd9, 4'd10: turn_pair_of = 2'd3;
-            default:     turn_pair_of = 2'd0;
-        endcase
-    endfunction
+    // estimate state, kept in the read buffer while no stream runs
+    logic [479:0] est;
+    logic [479:0] est_next;
 
-    function automatic logic [1:0] fir_pair_of(input logic [3:0] at);
-        case (at)
-            4'd0, 4'd1: fir_pair_of = 2'd3;
-            4'd5, 4'd6: fir_pair_of = 2'd0;
-            4'd7, 4'd8: fir_pair_of = 2'd1;
-            default:    fir_pair_of = 2'd2;
-        endcase
-    endfunction
+    assign est = {slot[4], slot[3], slot[2], slot[1], slot[0]};
 
-    function automatic logic [1:0] back_r_of(input logic [3:0] at);
-        case (at)
-            4'd2:    back_r_of = 2'd2;
-            4'd3:    back_r_of = 2'd1;
-            default: back_r_of = 2'd3;
-        endcase
-    endfunction
+    logic signed [44:0] acc_re;
+    logic signed [44:0] acc_im;
+    logic [33:0]        window [8];
+    logic signed [19:0] w1_re;
+    logic signed [19:0] w3_re;
+    logic signed [19:0] w1_im;
+    logic signed [19:0] w3_im;
+    logic [31:0]        pilot_low;
+    logic [31:0]        pilot_high;
+    logic [38:0]        power;
+    logic [31:0]        fd1_b_q;
 
-    // quarter turns of the odd pilot of pair p of group g, and whether it is the first
-    function automatic logic [2:0] odd_turns_of(input logic [2:0] group_low, input logic [1:0] pair);
-        logic [2:0] first_index;
-        logic [2:0] second_index;
-        first_index = 3'(group_low - 3'd3 + {1'b0, pair});
-        second_index = 3'(group_low + 3'd4 - {1'b0, pair});
-        odd_turns_of = {first_index[0], quarters(first_index[0] ? first_index : second_index)};
-    endfunction
+    assign acc_re = est[44:0];
+    assign acc_im = est[89:45];
+    always_comb begin
+        for (int t = 0; t < 8; t++) begin
+            window[t] = est[90 + 34 * t +: 34];
+        end
+    end
+    assign w1_re = est[381:362];
+    assign w3_re = est[401:382];
+    assign w1_im = est[421:402];
+    assign w3_im = est[441:422];
 
-    // measure pass: lag products, then pilot powers, then the switch
+    // the passes without a window reuse its bits
+    assign pilot_low = est[393:362];
+    assign pilot_high = est[425:394];
+    assign power = est[128:90];
+    assign fd1_b_q = est[160:129];
+
     logic        measuring;
     logic        widening;
-    logic        measure_read_a;
-    logic        measure_read_b;
-    logic [8:0]  measure_addr_a;
-    logic [8:0]  measure_addr_b;
-    logic        measure_capture_a;
-    logic        measure_capture_b;
-    logic        measure_shift;
-    logic        measure_pair;
-    logic        measure_lag;
-    logic        measure_power;
-    logic [5:0]  read_pair;
-    logic        null_step;
-    logic [2:0]  wide_flags;
-
     logic        estimating;
 
     assign measuring = state == MEASURE;
     assign widening = state == WIDE;
     assign estimating = measuring || widening || state == LINEAR;
 
-    assign read_pair = 6'(count - 10'd129);
-
-    assign measure_read_a = measuring && count <= 10'd192;
-    assign measure_read_b = measuring && ((count <= 10'd62 && !count[0]) || count >= 10'd129) && count <= 10'd192;
-    assign measure_addr_a = count <= 10'd128 ? {count[6:0], 2'b00} : {read_pair, 3'b000};
-    assign measure_addr_b = count <= 10'd62 ? {count[5:1], 4'b0010} : {read_pair, 3'b100};
-    assign measure_capture_a = measuring && count >= 10'd4 && count <= 10'd196;
-    assign measure_capture_b = measuring && ((count >= 10'd4 && count <= 10'd66 && !count[0]) || count >= 10'd133) && count <= 10'd196;
-    assign measure_shift = measuring && count >= 10'd5 && count <= 10'd133;
-    assign measure_pair = measuring && count >= 10'd134 && count <= 10'd197;
-
-    // wide pass, 11 beats a group g = frame - 1, pair p holding pilots
-    // g - 3 + p and g + 4 - p; the last pair and the turn back of g - 1 fall
-    // in beats 0 to 4 of the next frame, so the accumulators are read before
-    // the first products of g reach them
-    logic [6:0]  group;
-    logic [6:0]  previous_group;
-    logic        wide_read;
-    logic [1:0]  wide_read_pair;
-    logic [6:0]  wide_read_group;
-    logic        wide_capture;
-    logic        wide_load;
-    logic        turn_load;
-    logic [1:0]  turn_pair;
-    logic        sum_step;
-    logic        difference_step;
-    logic        back_step;
-    logic        channel_valid;
-
-    assign group = 7'(frame - 8'd1);
-    assign previous_group = 7'(frame - 8'd2);
-    assign channel_valid = frame >= 8'd2;
-
-    always_comb begin
-        wide_read = 1'b0;
-        wide_read_pair = 2'd0;
-        wide_read_group = group;
-        case (beat)
-            4'd1: begin wide_read = 1'b1; wide_read_pair = 2'd2; end
-            4'd3: begin wide_read = 1'b1; wide_read_pair = 2'd3; end
-            4'd6: begin wide_read = frame <= 8'd128; wide_read_pair = 2'd0; wide_read_group = 7'(frame); end
-            4'd10: begin wide_read = frame <= 8'd128; wide_read_pair = 2'd1; wide_read_group = 7'(frame); end
-            default: ;
-        endcase
-        wide_read = wide_read && widening;
-
-        wide_capture = widening && (beat == 4'd3 || beat == 4'd5 || beat == 4'd7 || beat == 4'd10);
-
-        wide_load = widening && (beat == 4'd0 || beat == 4'd4 || beat == 4'd6 || beat == 4'd8);
-
-        turn_pair = turn_pair_of(beat);
-        turn_load = widening && (beat == 4'd2 || beat == 4'd6 || beat == 4'd8 || beat == 4'd10);
-    end
-
-    // the product selects and the wide pass's coefficients are registered a
-    // cycle ahead, which keeps the decode of the counters off the product paths
-    logic        next_wide;
-    logic [3:0]  next_beat;
-    logic [7:0]  next_frame;
-    logic [2:0]  next_odd_turns;
-    logic        next_odd_is_a;
-    logic signed [15:0] next_coefficient_re;
-    logic signed [15:0] next_coefficient_im;
-    logic signed [15:0] coefficient_re;
-    logic signed [15:0] coefficient_im;
-    logic        odd_swap;
-    logic [1:0]  eighth_negative;
-    logic [1:0]  back_r;
-    logic        odd_first;
+    // measure pass: pilot powers, then lag products, then the switch terms
+    logic        measure_read_a;
+    logic        measure_read_b;
+    logic [8:0]  measure_addr_b;
+    logic        measure_capture_a;
+    logic        measure_capture_b;
+    logic        measure_load;
+    logic        lag_operands;
+    logic        null_step;
     logic        null_real;
+    logic [2:0]  wide_flags;
 
-    assign next_wide = widening ? !(frame == WIDE_LAST_FRAME && beat == WIDE_LAST_BEAT)
-                                : measuring && count == MEASURE_LAST && &wide_flags;
-    assign next_beat = widening ? (beat == 4'd10 ? 4'd0 : beat + 4'd1) : 4'd6;
-    assign next_frame = widening ? frame + 8'(beat == 4'd10) : 8'd0;
-    assign next_odd_turns = odd_turns_of(3'(next_frame - 8'd1), turn_pair_of(next_beat));
-    assign next_odd_is_a = turn_load ? odd_is_a : turned_odd_is_a;
-
-    always_comb begin
-        case (next_beat)
-            4'd2, 4'd3, 4'd4: begin
-                next_coefficient_re = cosine(5'({3'(next_frame - 8'd2), 2'b00} * 5'd3 + {3'd0, back_r_of(next_beat)} * 5'd3));
-                next_coefficient_im = sine(5'({3'(next_frame - 8'd2), 2'b00} * 5'd3 + {3'd0, back_r_of(next_beat)} * 5'd3));
-            end
-            4'd0, 4'd6, 4'd8, 4'd10: begin
-                next_coefficient_re = weight_sum(fir_pair_of(next_beat));
-                next_coefficient_im = weight_middle(fir_pair_of(next_beat));
-            end
-            default: begin
-                next_coefficient_re = next_odd_is_a ? weight_difference(fir_pair_of(next_beat))
-                                                    : -weight_difference(fir_pair_of(next_beat));
-                next_coefficient_im = next_coefficient_re;
-            end
-        endcase
-    end
+    assign measure_read_a = measuring && count <= 10'd255;
+    assign measure_read_b = measuring && count <= 10'd62 && !count[0];
+    assign measure_addr_b = {count[5:1], 4'b0010};
+    assign measure_capture_a = measuring && count >= 10'd4 && count <= 10'd259;
+    assign measure_capture_b = measuring && count >= 10'd4 && count <= 10'd66 && !count[0];
+    assign measure_load = measuring && count >= 10'd5 && count <= 10'd260;
+    assign lag_operands = count >= 10'd134;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            measure_lag <= 1'b0;
-            measure_power <= 1'b0;
             null_step <= 1'b0;
-            sum_step <= 1'b0;
-            difference_step <= 1'b0;
-            back_step <= 1'b0;
-            odd_swap <= 1'b0;
-            eighth_negative <= '0;
-            back_r <= '0;
-            odd_first <= 1'b0;
             null_real <= 1'b0;
         end else begin
-            measure_lag <= measuring && count >= 10'd6 && count <= 10'd133;
-            measure_power <= measuring && count >= 10'd134 && count <= 10'd197;
             null_step <= measuring && count >= 10'd4 && count <= 10'd67;
-            sum_step <= next_wide && (next_beat == 4'd0 || next_beat == 4'd6 || next_beat == 4'd8 || next_beat == 4'd10);
-            difference_step <= next_wide && (next_beat == 4'd1 || next_beat == 4'd5 || next_beat == 4'd7 || next_beat == 4'd9);
-            back_step <= next_wide && next_beat >= 4'd2 && next_beat <= 4'd4;
-            odd_swap <= next_odd_turns[0];
-            eighth_negative[0] <= next_odd_turns[1:0] == 2'd1 || next_odd_turns[1:0] == 2'd2;
-            eighth_negative[1] <= next_odd_turns[1];
-            back_r <= back_r_of(next_beat);
-            odd_first <= next_odd_turns[2];
             null_real <= !count[0];
         end
     end
+
+    // wide pass: frame f of 16 beats reads and turns pilot f - 3 into the
+    // window, and the window then holds the taps of group f - 8
+    logic [3:0]  next_beat;
+    logic [6:0]  turn_index;
+    logic [6:0]  group;
+    logic [6:0]  written_group;
+    logic        wide_read;
+    logic [6:0]  wide_read_index;
+    logic        wide_capture;
+    logic        group_valid;
+    logic        written_valid;
+
+    assign next_beat = 4'(beat + 4'd1);
+    assign turn_index = 7'(frame - 8'd3);
+    assign group = 7'(frame - 8'd8);
+    assign written_group = 7'(frame - 8'd9);
+    assign group_valid = frame >= 8'd8 && frame <= 8'd135;
+    assign written_valid = frame >= 8'd9;
+    assign wide_read = widening && (beat == 4'd6 || beat == 4'd13) && frame <= 8'd135;
+    assign wide_read_index = beat == 4'd6 ? turn_index : group;
+    assign wide_capture = widening && (beat == 4'd10 || beat == 4'd1);
 
     // pilot reads and values
     logic [8:0]  read_k;
@@ -482,15 +377,7 @@ module drx_pilot #(
     logic        interpolate_step;
     logic        write_request;
 
-    logic [6:0]  load_index_a;
-    logic [6:0]  load_index_b;
-    logic [6:0]  read_index_a;
-    logic [6:0]  read_index_b;
-
     logic [31:0] fd1_q;
-    logic [31:0] fd1_b_q;
-    logic [31:0] pilot_low;
-    logic [31:0] pilot_high;
     logic [31:0] old_q;
     logic [31:0] h_q;
     logic [31:0] g_next;
@@ -509,55 +396,34 @@ module drx_pilot #(
     assign interpolate_step = state == LINEAR && count >= 10'd10 && count <= 10'd521;
     assign write_request = state == LINEAR && count >= 10'd11 && count <= LINEAR_LAST;
 
-
-    assign read_index_a = 7'(wide_read_group - 7'd3 + 7'(wide_read_pair));
-    assign read_index_b = 7'(wide_read_group + 7'd4 - 7'(wide_read_pair));
-
-    // the signs of the pilots loaded in the next cycle are looked up a cycle
-    // ahead, which keeps the index arithmetic off the pilot value's adders
-    logic [9:0]  next_count;
-    logic [1:0]  next_load_pair;
+    // the sign of a pilot is registered with its read data
+    logic        fd1_capture;
+    logic [6:0]  capture_index;
     logic [1:0]  sign_a;
-    logic [1:0]  sign_b;
+    logic [31:0] pilot_next;
 
-    assign next_count = count + 10'd1;
+    assign fd1_capture = pilot_return || measure_capture_a || wide_capture;
 
     always_comb begin
-        case (next_beat)
-            4'd4: next_load_pair = 2'd1;
-            4'd6: next_load_pair = 2'd2;
-            4'd8: next_load_pair = 2'd3;
-            default: next_load_pair = 2'd0;
-        endcase
-        if (next_wide) begin
-            load_index_a = 7'(next_frame - 8'd4 + 8'(next_load_pair));
-            load_index_b = 7'(next_frame + 8'd3 - 8'(next_load_pair));
+        if (widening) begin
+            capture_index = beat == 4'd10 ? turn_index : 7'(frame - 8'd9);
         end else if (measuring) begin
-            load_index_a = next_count >= 10'd134 ? {6'(next_count - 10'd134), 1'b0} : 7'(next_count - 10'd5);
-            load_index_b = {6'(next_count - 10'd134), 1'b1};
+            capture_index = 7'(count - 10'd4);
         end else begin
-            load_index_a = 7'((next_count - 10'd5) >> 2);
-            load_index_b = load_index_a;
+            capture_index = 7'((count - 10'd4) >> 2);
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sign_a <= '0;
-            sign_b <= '0;
-        end else begin
-            sign_a <= pilot_sign(load_index_a);
-            sign_b <= pilot_sign(load_index_b);
-        end
-    end
+    assign pilot_next = pilot_value(fd1_q, sign_a);
 
     assign g_next[31:16] = first_q ? 16'd0 : difference(h_q[31:16], old_q[31:16]);
     assign g_next[15:0] = first_q ? 16'd0 : difference(h_q[15:0], old_q[15:0]);
 
     assign square_in = null_real ? fd1_b_q[31:16] : fd1_b_q[15:0];
 
-    // shared products, the head's four multipliers and the estimate's own
-    // registers; a complex pair of operands gives ar br, ai bi, ai br and ar bi
+    // the four shared multipliers take a 20-bit and a 16-bit complex operand,
+    // registered in the head's taken item, and form ar br, ai bi, ai br and
+    // ar bi into the head's product registers
     logic signed [19:0] operand_a_re;
     logic signed [19:0] operand_a_im;
     logic signed [15:0] operand_b_re;
@@ -566,293 +432,220 @@ module drx_pilot #(
     logic signed [15:0] mul_b [4];
     logic signed [35:0] mul_p [4];
     logic signed [34:0] product [4];
+    logic signed [34:0] product_rr;
+    logic signed [34:0] product_ii;
+    logic signed [34:0] product_ir;
+    logic signed [34:0] product_ri;
+    logic [95:0]        taken_data;
 
-    // turn of the odd pilot of a pair, (re' - im', re' + im') by 23,170
-    logic        odd_is_a;
-    logic [31:0] odd_value;
-    logic [31:0] even_value;
-    logic [1:0]  even_turns;
-    logic [2:0]  pair_low_index;
-    logic signed [17:0] odd_difference;
-    logic signed [17:0] odd_sum;
+    // taps p and 7 - p of the window
+    logic [1:0]         tap;
+    logic [33:0]        tap_low;
+    logic [33:0]        tap_high;
+    logic signed [17:0] tap_sum_re;
+    logic signed [17:0] tap_sum_im;
+    logic [1:0]         turn_quarters;
+    logic signed [15:0] turn_step;
+    logic [4:0]         back_m;
 
-    logic signed [16:0] turned_odd_re;
-    logic signed [16:0] turned_odd_im;
-    logic signed [16:0] turned_even_re;
-    logic signed [16:0] turned_even_im;
-    logic               turned_odd_is_a;
-    logic signed [17:0] pair_sum_re;
-    logic signed [17:0] pair_sum_im;
-    logic signed [17:0] pair_difference_re;
-    logic signed [17:0] pair_difference_im;
+    assign tap = next_beat[1:0];
+    assign tap_low = window[{1'b0, tap}];
+    assign tap_high = window[3'd7 - {1'b0, tap}];
+    assign tap_sum_re = 18'($signed(tap_low[33:17])) + 18'($signed(tap_high[33:17]));
+    assign tap_sum_im = 18'($signed(tap_low[16:0])) + 18'($signed(tap_high[16:0]));
+    assign turn_quarters = quarters(turn_index[2:0]);
+    assign turn_step = turn_index[0] ? EIGHTH : 16'sd16384;
+    assign back_m = 5'({group[2:0], 2'(next_beat - 4'd12)} * 5'd3);
 
-    logic signed [39:0] acc [6];
-    logic signed [44:0] acc_wide [6];
-    logic signed [39:0] weighted_source_re;
-    logic signed [39:0] weighted_source_im;
-
-    assign pair_low_index = 3'(group[2:0] - 3'd3 + {1'b0, turn_pair});
-    assign odd_is_a = pair_low_index[0];
-    assign odd_value = odd_first ? pilot_high : pilot_low;
-    assign even_value = odd_is_a ? pilot_low : pilot_high;
-    assign even_turns = quarters(odd_is_a ? 3'(group[2:0] + 3'd4 - {1'b0, turn_pair}) : pair_low_index);
-    assign odd_difference = 18'($signed(odd_value[31:16])) - 18'($signed(odd_value[15:0]));
-    assign odd_sum = 18'($signed(odd_value[31:16])) + 18'($signed(odd_value[15:0]));
-
-    assign pair_sum_re = 18'(turned_odd_re) + 18'(turned_even_re);
-    assign pair_sum_im = 18'(turned_odd_im) + 18'(turned_even_im);
-    assign pair_difference_re = 18'(turned_odd_re) - 18'(turned_even_re);
-    assign pair_difference_im = 18'(turned_odd_im) - 18'(turned_even_im);
-
-    // turn back, W of r = 2 from the middle sums, r = 1 and 3 from the outer ones
     always_comb begin
-        case (back_r)
-            2'd2: begin
-                weighted_source_re = acc[4];
-                weighted_source_im = acc[5];
-            end
-            2'd1: begin
-                weighted_source_re = acc[0];
-                weighted_source_im = acc[1];
-            end
-            default: begin
-                weighted_source_re = acc[2];
-                weighted_source_im = acc[3];
-            end
-        endcase
+        operand_a_re = 20'($signed(pilot_high[31:16]));
+        operand_a_im = 20'($signed(pilot_high[15:0]));
+        operand_b_re = $signed(pilot_high[31:16]);
+        operand_b_im = $signed(pilot_high[15:0]);
+        if (measuring && lag_operands) begin
+            operand_a_im = -20'($signed(pilot_high[15:0]));
+            operand_b_re = $signed(pilot_low[31:16]);
+            operand_b_im = $signed(pilot_low[15:0]);
+        end
+
+        if (widening) begin
+            case (next_beat[3:2])
+                2'd0, 2'd1: begin
+                    operand_a_re = 20'($signed(next_beat[2] ? tap_low[16:0] : tap_low[33:17]));
+                    operand_a_im = 20'($signed(next_beat[2] ? tap_high[16:0] : tap_high[33:17]));
+                    operand_b_re = phase_one({1'b0, tap});
+                    operand_b_im = phase_one(3'd7 - {1'b0, tap});
+                end
+                2'd2: begin
+                    operand_a_re = 20'(tap_sum_re);
+                    operand_a_im = 20'(tap_sum_im);
+                    operand_b_re = phase_two(tap);
+                    operand_b_im = 16'sd0;
+                end
+                default: begin
+                    // odd pilots by (1 + j) 23,170, even ones doubled by 16,384
+                    case (next_beat[1:0])
+                        2'd0: begin
+                            operand_a_re = turn_index[0] ? 20'($signed(pilot_next[31:16])) : {{3{pilot_next[31]}}, pilot_next[31:16], 1'b0};
+                            operand_a_im = turn_index[0] ? 20'($signed(pilot_next[15:0])) : {{3{pilot_next[15]}}, pilot_next[15:0], 1'b0};
+                            case (turn_quarters)
+                                2'd0: begin operand_b_re = turn_step; operand_b_im = turn_index[0] ? turn_step : 16'sd0; end
+                                2'd1: begin operand_b_re = turn_index[0] ? -turn_step : 16'sd0; operand_b_im = turn_step; end
+                                2'd2: begin operand_b_re = -turn_step; operand_b_im = turn_index[0] ? -turn_step : 16'sd0; end
+                                default: begin operand_b_re = turn_index[0] ? turn_step : 16'sd0; operand_b_im = -turn_step; end
+                            endcase
+                        end
+                        2'd1: begin
+                            operand_a_re = w1_re;
+                            operand_a_im = w1_im;
+                            operand_b_re = cosine(back_m);
+                            operand_b_im = -sine(back_m);
+                        end
+                        2'd2: begin
+                            operand_a_re = narrow_weighted(acc_re);
+                            operand_a_im = narrow_weighted(acc_im);
+                            operand_b_re = cosine(back_m);
+                            operand_b_im = -sine(back_m);
+                        end
+                        default: begin
+                            operand_a_re = w3_re;
+                            operand_a_im = w3_im;
+                            operand_b_re = cosine(back_m);
+                            operand_b_im = -sine(back_m);
+                        end
+                    endcase
+                end
+            endcase
+        end
     end
 
-
-    logic [95:0] taken_data;
-
     always_comb begin
-        // head: y by h
-        operand_a_re = 20'($signed(taken_data[95:80]));
-        operand_a_im = 20'($signed(taken_data[79:64]));
-        operand_b_re = $signed(taken_data[63:48]);
-        operand_b_im = $signed(taken_data[47:32]);
-        if (measure_lag || measure_power) begin
-            operand_a_re = 20'($signed(pilot_high[31:16]));
-            operand_a_im = 20'($signed(pilot_high[15:0]));
-            operand_b_re = measure_power ? $signed(pilot_high[31:16]) : $signed(pilot_low[31:16]);
-            operand_b_im = measure_power ? $signed(pilot_high[15:0]) : $signed(pilot_low[15:0]);
-        end else if (back_step) begin
-            operand_a_re = narrow_weighted(weighted_source_re);
-            operand_a_im = narrow_weighted(weighted_source_im);
-            operand_b_re = coefficient_re;
-            operand_b_im = coefficient_im;
-        end else if (sum_step) begin
-            operand_a_re = 20'(pair_sum_re);
-            operand_a_im = 20'(pair_sum_im);
-            operand_b_re = coefficient_re;
-            operand_b_im = coefficient_im;
-        end else if (difference_step) begin
-            operand_a_re = 20'(pair_difference_im);
-            operand_a_im = 20'(pair_difference_re);
-            operand_b_re = coefficient_re;
-            operand_b_im = coefficient_im;
-        end
-
-        mul_a[0] = operand_a_re;
-        mul_b[0] = operand_b_re;
-        mul_a[1] = operand_a_im;
-        mul_b[1] = operand_b_im;
-        mul_a[2] = operand_a_im;
-        mul_b[2] = operand_b_re;
-        mul_a[3] = operand_a_re;
-        mul_b[3] = operand_b_im;
-
-        // second pilot of a power step, and the turn of the odd pilot
-        if (measure_power) begin
-            mul_a[2] = 20'($signed(pilot_low[31:16]));
-            mul_b[2] = $signed(pilot_low[31:16]);
-            mul_a[3] = 20'($signed(pilot_low[15:0]));
-            mul_b[3] = $signed(pilot_low[15:0]);
-        end
-        if (difference_step) begin
-            mul_a[0] = 20'(odd_swap ? odd_sum : odd_difference);
-            mul_a[1] = 20'(odd_swap ? odd_difference : odd_sum);
-            mul_b[0] = eighth_negative[0] ? -EIGHTH : EIGHTH;
-            mul_b[1] = eighth_negative[1] ? -EIGHTH : EIGHTH;
-        end
-
+        // the head's taken item y by h, or the estimate's own operands with
+        // the upper bits of a in the item's g field
+        mul_a[0] = estimating ? $signed({taken_data[31:28], taken_data[95:80]}) : 20'($signed(taken_data[95:80]));
+        mul_a[1] = estimating ? $signed({taken_data[27:24], taken_data[79:64]}) : 20'($signed(taken_data[79:64]));
+        mul_b[0] = $signed(taken_data[63:48]);
+        mul_b[1] = $signed(taken_data[47:32]);
+        mul_a[2] = mul_a[1];
+        mul_b[2] = mul_b[0];
+        mul_a[3] = mul_a[0];
+        mul_b[3] = mul_b[1];
         for (int i = 0; i < 4; i++) begin
             mul_p[i] = mul_a[i] * mul_b[i];
         end
     end
 
-    // accumulators, one adder each, for the measures and then for
-    // 2 W1, 2 W3 and 2 W2 (re, im) and the turned-back channel
-    logic        acc_load [6];
-    logic        acc_clear [6];
-    logic        acc_subtract [6];
-    logic signed [44:0] acc_base [6];
-    logic signed [44:0] acc_addend [6];
-    logic signed [44:0] acc_sum [6];
+    // accumulator pair: re adds ar br +- ai bi, im adds ai br + ar bi
+    logic               acc_hold;
+    logic               acc_clear;
+    logic               acc_negative;
+    logic               switch_scale;
+    logic               switch_double;
+    logic               switch_power;
+    logic               switch_last;
+    logic signed [44:0] re_base;
+    logic signed [44:0] im_base;
+    logic signed [44:0] re_first;
+    logic signed [44:0] im_first;
+    logic signed [44:0] re_second;
+    logic signed [44:0] im_second;
+    logic signed [44:0] re_sum;
+    logic signed [44:0] im_sum;
+    logic [3:0]         wide_step;
+
+    assign wide_step = 4'(beat - 4'd1);
 
     always_comb begin
-        for (int i = 0; i < 6; i++) begin
-            acc_load[i] = 1'b0;
-            acc_clear[i] = 1'b0;
-            acc_subtract[i] = 1'b0;
-            acc_base[i] = acc_wide[i];
-            acc_addend[i] = 45'(product[i % 4]);
+        acc_hold = 1'b1;
+        acc_clear = 1'b0;
+        acc_negative = 1'b0;
+        switch_scale = 1'b0;
+        switch_double = 1'b0;
+        switch_power = 1'b0;
+        switch_last = 1'b0;
+        if (measuring) begin
+            acc_hold = !(count >= 10'd8 && count <= 10'd263);
+            acc_clear = count == 10'd8 || count == 10'd136;
+            acc_negative = count >= 10'd136;
+            switch_scale = count == 10'd264;
+            switch_double = count == 10'd265;
+            switch_power = count == 10'd265 || count == 10'd266;
+            switch_last = count == 10'd266;
+        end
+        if (widening) begin
+            // runs start in beats 1, 5 and 9; the turn and the turns back
+            // (beats 13 to 15 and 0) are single products
+            acc_hold = 1'b0;
+            acc_clear = wide_step[1:0] == 2'd0 || wide_step >= 4'd12;
+            acc_negative = wide_step >= 4'd12;
         end
 
+        re_base = acc_clear ? 45'sd0 : switch_double ? acc_re <<< 1 : acc_re;
+        im_base = acc_clear ? 45'sd0 : switch_double ? acc_im <<< 1 : acc_im;
+        re_first = acc_hold ? 45'sd0 : 45'(product[0]);
+        im_first = acc_hold ? 45'sd0 : 45'(product[2]);
+        re_second = acc_hold ? 45'sd0 : 45'(product[1]);
+        im_second = acc_hold ? 45'sd0 : 45'(product[3]);
+        if (switch_scale) begin
+            re_first = acc_re <<< 2;
+            im_first = acc_im <<< 2;
+        end
+        if (switch_power) begin
+            re_second = switch_last ? 45'(power) : 45'(power) <<< 3;
+            im_second = switch_last ? 45'sd0 : 45'(power);
+        end
+
+        re_sum = re_base + re_first + ((acc_negative || switch_power) ? ~re_second : re_second)
+                 + 45'(acc_negative || switch_power);
+        im_sum = im_base + im_first + (switch_power ? ~im_second : im_second) + 45'(switch_power);
+    end
+
+    // estimate state update
+    always_comb begin
+        est_next = est;
+        est_next[44:0] = re_sum;
+        est_next[89:45] = im_sum;
+
         if (measuring) begin
-            if (count >= 10'd8 && count <= 10'd135) begin
-                for (int i = 0; i < 4; i++) begin
-                    acc_load[i] = 1'b1;
-                    acc_clear[i] = count == 10'd8;
-                end
-            end
-            if (count >= 10'd136 && count <= 10'd199) begin
-                acc_load[1] = 1'b1;
-                acc_load[3] = 1'b1;
-                acc_load[4] = 1'b1;
-                acc_load[5] = 1'b1;
-                acc_addend[1] = 45'(product[0]);
-                acc_addend[3] = 45'(product[1]);
-                acc_addend[4] = 45'(product[2]);
-                acc_addend[5] = 45'(product[3]);
-                acc_clear[1] = count == 10'd136;
-                acc_clear[3] = count == 10'd136;
-                acc_clear[4] = count == 10'd136;
-                acc_clear[5] = count == 10'd136;
+            if (measure_load) begin
+                est_next[425:362] = {pilot_next, pilot_high};
             end
             if (count == 10'd136) begin
-                acc_load[0] = 1'b1;
-                acc_load[2] = 1'b1;
-                acc_addend[0] = acc[1];
-                acc_addend[2] = acc[3];
-                acc_subtract[2] = 1'b1;
+                est_next[128:90] = acc_re[38:0];
             end
-            if (count == 10'd200) begin
-                acc_load[1] = 1'b1;
-                acc_load[4] = 1'b1;
-                acc_addend[1] = acc[3];
-                acc_addend[4] = acc[5];
+            if (measure_capture_b) begin
+                est_next[160:129] = fd1_b_rdata;
             end
-            if (count == 10'd201) begin
-                acc_load[4] = 1'b1;
-                acc_addend[4] = acc[1];
-            end
+        end
 
-            // switch terms 10 Re(R) - 9 A and 10 Im(R) + A
-            if (count == 10'd137) begin
-                acc_load[0] = 1'b1;
-                acc_load[2] = 1'b1;
-                acc_addend[0] = acc_wide[0] <<< 2;
-                acc_addend[2] = acc_wide[2] <<< 2;
-            end
-            if (count == 10'd138) begin
-                acc_base[0] = acc_wide[0] <<< 1;
-                acc_base[2] = acc_wide[2] <<< 1;
-            end
-            if (count == 10'd202) begin
-                acc_load[0] = 1'b1;
-                acc_load[2] = 1'b1;
-                acc_subtract[0] = 1'b1;
-                acc_addend[0] = acc_wide[4] <<< 3;
-                acc_addend[2] = acc_wide[4];
-            end
-            if (count == 10'd203) begin
-                acc_load[0] = 1'b1;
-                acc_subtract[0] = 1'b1;
-                acc_addend[0] = acc_wide[4];
-            end
+        if (pilot_load) begin
+            est_next[425:362] = {pilot_next, pilot_high};
         end
 
         if (widening) begin
-            case (beat)
-                4'd1, 4'd7, 4'd9, 4'd0: begin
-                    for (int i = 0; i < 6; i++) begin
-                        acc_load[i] = 1'b1;
-                    end
-                    acc_addend[0] = 45'(product[0]);
-                    acc_addend[1] = 45'(product[2]);
-                    acc_addend[2] = 45'(product[0]);
-                    acc_addend[3] = 45'(product[2]);
-                    acc_addend[4] = 45'(product[3]) <<< 1;
-                    acc_addend[5] = 45'(product[1]) <<< 1;
-                    acc_clear[4] = beat == 4'd7;
-                    acc_clear[5] = beat == 4'd7;
-                end
-                4'd2, 4'd6, 4'd8, 4'd10: begin
-                    for (int i = 0; i < 4; i++) begin
-                        acc_load[i] = 1'b1;
-                        acc_clear[i] = beat == 4'd6;
-                    end
-                    acc_addend[0] = 45'(product[2]);
-                    acc_addend[1] = 45'(product[3]);
-                    acc_addend[2] = 45'(product[2]);
-                    acc_addend[3] = 45'(product[3]);
-                    acc_subtract[2] = 1'b1;
-                    acc_subtract[3] = 1'b1;
-                end
-                4'd3, 4'd4, 4'd5: begin
-                    // the middle sums are spent, so they take the turned-back channel
-                    acc_load[4] = 1'b1;
-                    acc_load[5] = 1'b1;
-                    acc_base[4] = 45'(product[0]);
-                    acc_base[5] = 45'(product[2]);
-                    acc_addend[4] = 45'(product[1]);
-                    acc_addend[5] = 45'(product[3]);
-                    acc_subtract[5] = 1'b1;
-                end
-                default: ;
-            endcase
-        end
-
-        // an accumulator that is not loaded adds zero, which is cheaper than a load enable
-        for (int i = 0; i < 6; i++) begin
-            acc_sum[i] = (acc_clear[i] ? 45'sd0 : acc_base[i])
-                         + (acc_load[i] ? (acc_subtract[i] ? ~acc_addend[i] : acc_addend[i]) : 45'sd0)
-                         + 45'(acc_load[i] & acc_subtract[i]);
-        end
-    end
-
-    // the read buffer is empty while the estimate runs, so it holds the
-    // accumulators, the coefficients, the turned pilots, port B's read data
-    // and the pilot values
-    always_comb begin
-        for (int i = 0; i < 3; i++) begin
-            acc[2 * i] = slot[i][39:0];
-            acc[2 * i + 1] = slot[i][79:40];
-        end
-        for (int i = 0; i < 6; i++) begin
-            acc_wide[i] = 45'(acc[i]);
-        end
-        acc_wide[0] = {slot[2][84:80], acc[0]};
-        acc_wide[2] = {slot[2][89:85], acc[2]};
-    end
-
-    assign coefficient_re = slot[0][95:80];
-    assign coefficient_im = slot[1][95:80];
-    assign {turned_odd_is_a, turned_odd_re, turned_odd_im, turned_even_re, turned_even_im} = slot[3][68:0];
-    assign fd1_b_q = slot[4][31:0];
-    assign {pilot_high, pilot_low} = slot[4][95:32];
-
-    // loaded every cycle; only the estimate reads them
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < 4; i++) begin
-                product[i] <= '0;
+            if (beat == 4'd5) begin
+                est_next[401:362] = {narrow_weighted(acc_im), narrow_weighted(acc_re)};
             end
-        end else begin
-            for (int i = 0; i < 4; i++) begin
-                product[i] <= mul_p[i][34:0];
+            if (beat == 4'd9) begin
+                est_next[441:402] = {narrow_weighted(acc_im), narrow_weighted(acc_re)};
+            end
+            if (beat == 4'd14) begin
+                est_next[327:90] = est[361:124];
+                est_next[361:328] = {narrow_turn(acc_re), narrow_turn(acc_im)};
             end
         end
     end
 
-    logic [31:0] pilot_next_a;
-
-    assign pilot_next_a = pilot_value(fd1_q, sign_a);
+    // head product registers, shared with the estimate
+    assign product[0] = product_rr;
+    assign product[1] = product_ii;
+    assign product[2] = product_ir;
+    assign product[3] = product_ri;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fd1_q <= '0;
+            sign_a <= '0;
             old_q <= '0;
             h_q <= '0;
             square <= '0;
@@ -861,18 +654,18 @@ module drx_pilot #(
             block_exp <= '0;
             wide_flags <= '0;
         end else begin
-            if (pilot_return || measure_capture_a || wide_capture) begin
+            if (fd1_capture) begin
                 fd1_q <= fd1_a_rdata;
+                sign_a <= pilot_sign(capture_index);
             end
-
 
             if (interpolate_step) begin
                 h_q[31:16] <= interpolate(pilot_low[31:16], pilot_high[31:16], phase);
                 h_q[15:0] <= interpolate(pilot_low[15:0], pilot_high[15:0], phase);
                 old_q <= phase[0] ? ch1_rdata[63:32] : ch0_rdata[63:32];
-            end else if (widening && beat >= 4'd4 && beat <= 4'd7) begin
-                h_q <= beat == 4'd7 ? pilot_high : {narrow_channel(37'(acc[4])), narrow_channel(37'(acc[5]))};
-                old_q <= (beat == 4'd5 || beat == 4'd6) ? ch1_rdata[63:32] : ch0_rdata[63:32];
+            end else if (widening && (beat == 4'd15 || beat <= 4'd2)) begin
+                h_q <= beat == 4'd2 ? pilot_next : {narrow_channel(acc_re), narrow_channel(acc_im)};
+                old_q <= beat[0] ? ch1_rdata[63:32] : ch0_rdata[63:32];
             end
 
             // null energy on the squarer
@@ -886,15 +679,15 @@ module drx_pilot #(
                 nulls <= nulls + 39'(square);
             end
 
-            if (measuring && count == 10'd202) begin
-                block_exp <= exponent(acc[4][38:0]);
+            // 8 Z < A, then 10 Re(R) - 9 A < 0 and -10 Im(R) - A < 0
+            if (measuring && count == 10'd136) begin
+                block_exp <= exponent(acc_re[38:0]);
+                wide_flags[2] <= {nulls, 3'b000} < {3'b000, acc_re[38:0]};
             end
-            if (measuring && count == 10'd204) begin
-                wide_flags[0] <= acc_wide[0] < 0;
-                wide_flags[1] <= acc_wide[2] > 0;
-                wide_flags[2] <= {nulls, 3'b000} < {3'b000, acc[4][38:0]};
+            if (measuring && count == 10'd267) begin
+                wide_flags[0] <= acc_re < 0;
+                wide_flags[1] <= acc_im < 0;
             end
-
         end
     end
 
@@ -960,7 +753,7 @@ module drx_pilot #(
                     if (count == MEASURE_LAST) begin
                         count <= '0;
                         frame <= '0;
-                        beat <= 4'd6;
+                        beat <= '0;
                         state <= &wide_flags ? WIDE : LINEAR;
                     end
                 end
@@ -973,8 +766,8 @@ module drx_pilot #(
                     end
                 end
                 WIDE: begin
-                    beat <= beat == 4'd10 ? 4'd0 : beat + 4'd1;
-                    frame <= frame + 8'(beat == 4'd10);
+                    beat <= beat + 4'd1;
+                    frame <= frame + 8'(beat == 4'd15);
                     if (frame == WIDE_LAST_FRAME && beat == WIDE_LAST_BEAT) begin
                         state <= STREAM;
                         issued <= '0;
@@ -1008,22 +801,8 @@ module drx_pilot #(
                 slot[write_slot] <= {fd1_a_rdata, land_odd[3] ? ch1_rdata : ch0_rdata};
                 write_slot <= write_slot == 3'(SLOTS - 1) ? 3'd0 : write_slot + 3'd1;
             end else if (estimating) begin
-                if (pilot_load || measure_shift || measure_pair || wide_load) begin
-                    slot[4][95:32] <= {pilot_next_a,
-                                       (measure_pair || wide_load) ? pilot_value(fd1_b_q, sign_b) : pilot_high};
-                end
-                for (int i = 0; i < 3; i++) begin
-                    slot[i][79:0] <= {acc_sum[2 * i + 1][39:0], acc_sum[2 * i][39:0]};
-                end
-                slot[2][89:80] <= {acc_sum[2][44:40], acc_sum[0][44:40]};
-                slot[0][95:80] <= next_coefficient_re;
-                slot[1][95:80] <= next_coefficient_im;
-                if (turn_load) begin
-                    slot[3][68:0] <= {odd_is_a, narrow_turn(36'(product[0])), narrow_turn(36'(product[1])),
-                                      quarter_turn(even_value, even_turns)};
-                end
-                if (measure_capture_b || wide_capture) begin
-                    slot[4][31:0] <= fd1_b_rdata;
+                for (int i = 0; i < SLOTS; i++) begin
+                    slot[i] <= est_next[96 * i +: 96];
                 end
             end
             if (pop) begin
@@ -1039,25 +818,8 @@ module drx_pilot #(
     logic [1:0] bank_stream;
     logic [8:0] bank_read_k;
     logic [8:0] bank_write_k;
-    logic [1:0] wide_read_r;
-    logic [1:0] wide_write_r;
 
     // the wide pass reads Hprev five cycles before the write, as the linear one
-    always_comb begin
-        case (beat)
-            4'd0: wide_read_r = 2'd2;
-            4'd1: wide_read_r = 2'd1;
-            4'd2: wide_read_r = 2'd3;
-            default: wide_read_r = 2'd0;
-        endcase
-        case (beat)
-            4'd5: wide_write_r = 2'd2;
-            4'd6: wide_write_r = 2'd1;
-            4'd7: wide_write_r = 2'd3;
-            default: wide_write_r = 2'd0;
-        endcase
-    end
-
     always_comb begin
         bank_read = '0;
         bank_write = '0;
@@ -1065,13 +827,13 @@ module drx_pilot #(
         bank_read_k = read_k;
         bank_write_k = write_k;
         if (widening) begin
-            bank_read_k = {previous_group, wide_read_r};
-            bank_write_k = {previous_group, wide_write_r};
+            bank_read_k = {group, 2'(beat - 4'd10)};
+            bank_write_k = {written_group, 2'(beat + 4'd1)};
         end
-        if (old_request || (widening && channel_valid && beat <= 4'd3)) begin
+        if (old_request || (widening && group_valid && beat >= 4'd11 && beat <= 4'd14)) begin
             bank_read[bank_read_k[0]] = 1'b1;
         end
-        if (write_request || (widening && channel_valid && beat >= 4'd5 && beat <= 4'd8)) begin
+        if (write_request || (widening && written_valid && beat <= 4'd3)) begin
             bank_write[bank_write_k[0]] = 1'b1;
         end
         if (issue) begin
@@ -1098,19 +860,15 @@ module drx_pilot #(
             if (pilot_request) begin
                 fd1_a_addr <= count[8:0];
             end else if (measure_read_a) begin
-                fd1_a_addr <= measure_addr_a;
+                fd1_a_addr <= {count[6:0], 2'b00};
             end else if (wide_read) begin
-                fd1_a_addr <= {read_index_a, 2'b00};
+                fd1_a_addr <= {wide_read_index, 2'b00};
             end else begin
                 fd1_a_addr <= issue ? issue_k : 9'd0;
             end
 
-            fd1_b_men <= measure_read_b | wide_read;
-            if (measure_read_b) begin
-                fd1_b_addr <= measure_addr_b;
-            end else begin
-                fd1_b_addr <= wide_read ? {read_index_b, 2'b00} : 9'd0;
-            end
+            fd1_b_men <= measure_read_b;
+            fd1_b_addr <= measure_read_b ? measure_addr_b : 9'd0;
 
             ch0_men <= bank_read[0] | bank_write[0] | bank_stream[0];
             ch0_wen <= bank_write[0];
@@ -1143,14 +901,22 @@ module drx_pilot #(
     logic        product_last;
     logic        product_end;
     logic [95:0] product_data;
-    logic signed [31:0] product_rr;
-    logic signed [31:0] product_ii;
-    logic signed [31:0] product_ir;
-    logic signed [31:0] product_ri;
 
     logic [1:0]  pilot_code;
 
     assign pop_k = taken[8:0] - 9'(WRAP);
+
+    // the estimate's operands wait in the taken item while no stream runs
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            taken_data <= '0;
+        end else if (estimating) begin
+            taken_data <= {operand_a_re[15:0], operand_a_im[15:0], operand_b_re, operand_b_im,
+                           operand_a_re[19:16], operand_a_im[19:16], 24'd0};
+        end else if (advance) begin
+            taken_data <= pop ? slot[read_slot] : 96'd0;
+        end
+    end
     assign pilot_code = pilot_sign(product_k[8:2]);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1160,17 +926,12 @@ module drx_pilot #(
             taken_ext <= 1'b0;
             taken_last <= 1'b0;
             taken_end <= 1'b0;
-            taken_data <= '0;
             product_valid <= 1'b0;
             product_k <= '0;
             product_ext <= 1'b0;
             product_last <= 1'b0;
             product_end <= 1'b0;
             product_data <= '0;
-            product_rr <= '0;
-            product_ii <= '0;
-            product_ir <= '0;
-            product_ri <= '0;
             out_valid <= 1'b0;
             out_k <= '0;
             out_kind <= '0;
@@ -1189,7 +950,6 @@ module drx_pilot #(
             taken_ext <= taken < 10'(WRAP) || taken >= 10'(512 + WRAP);
             taken_last <= taken == 10'(511 + WRAP);
             taken_end <= taken == 10'(ITEMS - 1);
-            taken_data <= pop ? slot[read_slot] : 96'd0;
 
             product_valid <= taken_valid;
             product_k <= taken_k;
@@ -1197,14 +957,6 @@ module drx_pilot #(
             product_last <= taken_last;
             product_end <= taken_end;
             product_data <= taken_data;
-            // the estimate borrows the multipliers, and the head's products
-            // must stay as the empty stream left them
-            if (!estimating) begin
-                product_rr <= mul_p[0][31:0];
-                product_ii <= mul_p[1][31:0];
-                product_ir <= mul_p[2][31:0];
-                product_ri <= mul_p[3][31:0];
-            end
 
             out_valid <= product_valid;
             out_k <= product_k;
@@ -1218,10 +970,27 @@ module drx_pilot #(
             out_g <= product_data[31:0];
             out_end <= product_end;
             case (kind_of(product_k[3:0]))
-                KIND_DATA: out_d <= {sign_code(sum_negative(product_rr, product_ii, 1'b0)), sign_code(sum_negative(product_ir, product_ri, 1'b1))};
+                KIND_DATA: out_d <= {sign_code(sum_negative(product_rr[31:0], product_ii[31:0], 1'b0)),
+                                            sign_code(sum_negative(product_ir[31:0], product_ri[31:0], 1'b1))};
                 KIND_PILOT: out_d <= {sign_code(pilot_code[1]), sign_code(pilot_code[0])};
                 default: out_d <= 4'd0;
             endcase
+        end
+    end
+
+    // the estimate loads the products in every cycle, so the head's next
+    // block starts with stale products, which only empty positions carry
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_rr <= '0;
+            product_ii <= '0;
+            product_ir <= '0;
+            product_ri <= '0;
+        end else if (estimating || advance) begin
+            product_rr <= mul_p[0][34:0];
+            product_ii <= mul_p[1][34:0];
+            product_ir <= mul_p[2][34:0];
+            product_ri <= mul_p[3][34:0];
         end
     end
 

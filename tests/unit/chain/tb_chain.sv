@@ -268,9 +268,9 @@ module tb_chain #(
     endtask
 
     // estimate: pass lengths, H and G in the channel banks, block exponent
-    localparam int MEASURE_CYCLES = 206;
+    localparam int MEASURE_CYCLES = 269;
     localparam int LINEAR_CYCLES = 523;
-    localparam int WIDE_CYCLES = 1422;
+    localparam int WIDE_CYCLES = 2180;
 
     int wide_blocks = 0;
     int channel_errors = 0;
