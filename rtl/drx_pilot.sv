@@ -437,6 +437,8 @@ module drx_pilot #(
     logic signed [34:0] product_ir;
     logic signed [34:0] product_ri;
     logic [95:0]        taken_data;
+    logic [3:0]         operand_top_re;
+    logic [3:0]         operand_top_im;
 
     // taps p and 7 - p of the window
     logic [1:0]         tap;
@@ -520,10 +522,9 @@ module drx_pilot #(
     end
 
     always_comb begin
-        // the head's taken item y by h, or the estimate's own operands with
-        // the upper bits of a in the item's g field
-        mul_a[0] = estimating ? $signed({taken_data[31:28], taken_data[95:80]}) : 20'($signed(taken_data[95:80]));
-        mul_a[1] = estimating ? $signed({taken_data[27:24], taken_data[79:64]}) : 20'($signed(taken_data[79:64]));
+        // the head's taken item y by h, or the estimate's own operands
+        mul_a[0] = $signed({operand_top_re, taken_data[95:80]});
+        mul_a[1] = $signed({operand_top_im, taken_data[79:64]});
         mul_b[0] = $signed(taken_data[63:48]);
         mul_b[1] = $signed(taken_data[47:32]);
         mul_a[2] = mul_a[1];
@@ -551,35 +552,35 @@ module drx_pilot #(
     logic signed [44:0] im_second;
     logic signed [44:0] re_sum;
     logic signed [44:0] im_sum;
-    logic [3:0]         wide_step;
+    logic [9:0]         next_count;
+    logic [3:0]         next_step;
 
-    assign wide_step = 4'(beat - 4'd1);
+    // the controls are decoded a cycle ahead, off the accumulators' paths
+    assign next_count = count + 10'd1;
+    assign next_step = beat;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_hold <= 1'b1;
+            acc_clear <= 1'b0;
+            acc_negative <= 1'b0;
+            switch_scale <= 1'b0;
+            switch_double <= 1'b0;
+            switch_power <= 1'b0;
+            switch_last <= 1'b0;
+        end else begin
+            acc_hold <= !widening && !(measuring && next_count >= 10'd8 && next_count <= 10'd263);
+            acc_clear <= widening ? next_step[1:0] == 2'd0 || next_step >= 4'd12
+                                  : measuring && (next_count == 10'd8 || next_count == 10'd136);
+            acc_negative <= widening ? next_step >= 4'd12 : measuring && next_count >= 10'd136;
+            switch_scale <= measuring && next_count == 10'd264;
+            switch_double <= measuring && next_count == 10'd265;
+            switch_power <= measuring && (next_count == 10'd265 || next_count == 10'd266);
+            switch_last <= measuring && next_count == 10'd266;
+        end
+    end
 
     always_comb begin
-        acc_hold = 1'b1;
-        acc_clear = 1'b0;
-        acc_negative = 1'b0;
-        switch_scale = 1'b0;
-        switch_double = 1'b0;
-        switch_power = 1'b0;
-        switch_last = 1'b0;
-        if (measuring) begin
-            acc_hold = !(count >= 10'd8 && count <= 10'd263);
-            acc_clear = count == 10'd8 || count == 10'd136;
-            acc_negative = count >= 10'd136;
-            switch_scale = count == 10'd264;
-            switch_double = count == 10'd265;
-            switch_power = count == 10'd265 || count == 10'd266;
-            switch_last = count == 10'd266;
-        end
-        if (widening) begin
-            // runs start in beats 1, 5 and 9; the turn and the turns back
-            // (beats 13 to 15 and 0) are single products
-            acc_hold = 1'b0;
-            acc_clear = wide_step[1:0] == 2'd0 || wide_step >= 4'd12;
-            acc_negative = wide_step >= 4'd12;
-        end
-
         re_base = acc_clear ? 45'sd0 : switch_double ? acc_re <<< 1 : acc_re;
         im_base = acc_clear ? 45'sd0 : switch_double ? acc_im <<< 1 : acc_im;
         re_first = acc_hold ? 45'sd0 : 45'(product[0]);
@@ -910,11 +911,16 @@ module drx_pilot #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             taken_data <= '0;
+            operand_top_re <= '0;
+            operand_top_im <= '0;
         end else if (estimating) begin
-            taken_data <= {operand_a_re[15:0], operand_a_im[15:0], operand_b_re, operand_b_im,
-                           operand_a_re[19:16], operand_a_im[19:16], 24'd0};
+            taken_data <= {operand_a_re[15:0], operand_a_im[15:0], operand_b_re, operand_b_im, 32'd0};
+            operand_top_re <= operand_a_re[19:16];
+            operand_top_im <= operand_a_im[19:16];
         end else if (advance) begin
             taken_data <= pop ? slot[read_slot] : 96'd0;
+            operand_top_re <= pop ? {4{slot[read_slot][95]}} : 4'd0;
+            operand_top_im <= pop ? {4{slot[read_slot][79]}} : 4'd0;
         end
     end
     assign pilot_code = pilot_sign(product_k[8:2]);
