@@ -181,46 +181,48 @@ module drx_pilot #(
         quarters = eighths[2:1];
     endfunction
 
-    // rhe by 2^15 to 17 bits, by 2^12 to 20 bits and by 2^17 to 16 bits
+    // rhe by 2^15 to 17 bits, by 2^12 to 20 bits and by 2^17 to 16 bits; the
+    // increment covers the kept bits only, and the bits above them decide
+    // the saturation
     function automatic logic [16:0] narrow_turn(input logic signed [44:0] value);
-        logic signed [29:0] quotient;
-        logic               up;
+        logic        up;
+        logic [16:0] kept;
         up = value[14] & ((|value[13:0]) | value[15]);
-        quotient = 30'(value >>> 15) + 30'(up);
-        if (quotient > 30'sd65535) begin
+        kept = value[31:15];
+        if (value[44:31] != {14{value[44]}}) begin
+            narrow_turn = value[44] ? 17'h10000 : 17'h0ffff;
+        end else if (kept == 17'h0ffff && up) begin
             narrow_turn = 17'h0ffff;
-        end else if (quotient < -30'sd65536) begin
-            narrow_turn = 17'h10000;
         end else begin
-            narrow_turn = quotient[16:0];
+            narrow_turn = kept + 17'(up);
         end
     endfunction
 
     function automatic logic signed [19:0] narrow_weighted(input logic signed [44:0] value);
-        logic signed [32:0] quotient;
-        logic               up;
+        logic        up;
+        logic [19:0] kept;
         up = value[11] & ((|value[10:0]) | value[12]);
-        quotient = 33'(value >>> 12) + 33'(up);
-        if (quotient > 33'sd524287) begin
-            narrow_weighted = 20'sd524287;
-        end else if (quotient < -33'sd524288) begin
-            narrow_weighted = -20'sd524288;
+        kept = value[31:12];
+        if (value[44:31] != {14{value[44]}}) begin
+            narrow_weighted = value[44] ? 20'h80000 : 20'h7ffff;
+        end else if (kept == 20'h7ffff && up) begin
+            narrow_weighted = 20'h7ffff;
         end else begin
-            narrow_weighted = quotient[19:0];
+            narrow_weighted = kept + 20'(up);
         end
     endfunction
 
     function automatic logic [15:0] narrow_channel(input logic signed [44:0] value);
-        logic signed [27:0] quotient;
-        logic               up;
+        logic        up;
+        logic [15:0] kept;
         up = value[16] & ((|value[15:0]) | value[17]);
-        quotient = 28'(value >>> 17) + 28'(up);
-        if (quotient > 28'sd32767) begin
+        kept = value[32:17];
+        if (value[44:32] != {13{value[44]}}) begin
+            narrow_channel = value[44] ? 16'h8000 : 16'h7fff;
+        end else if (kept == 16'h7fff && up) begin
             narrow_channel = 16'h7fff;
-        end else if (quotient < -28'sd32768) begin
-            narrow_channel = 16'h8000;
         end else begin
-            narrow_channel = quotient[15:0];
+            narrow_channel = kept + 16'(up);
         end
     endfunction
 
