@@ -471,6 +471,13 @@ module drx_pilot #(
             operand_b_re = $signed(pilot_low[31:16]);
             operand_b_im = $signed(pilot_low[15:0]);
         end
+        // the accumulators add in every cycle, so the products are zeroed
+        // while the switch terms are formed; elsewhere outside the sweeps
+        // their sums are cleared or not read
+        if (measuring && count >= 10'd262) begin
+            operand_b_re = 16'sd0;
+            operand_b_im = 16'sd0;
+        end
 
         if (widening) begin
             case (next_beat[3:2])
@@ -539,7 +546,6 @@ module drx_pilot #(
     end
 
     // accumulator pair: re adds ar br +- ai bi, im adds ai br + ar bi
-    logic               acc_hold;
     logic               acc_clear;
     logic               acc_negative;
     logic               switch_scale;
@@ -563,7 +569,6 @@ module drx_pilot #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            acc_hold <= 1'b1;
             acc_clear <= 1'b0;
             acc_negative <= 1'b0;
             switch_scale <= 1'b0;
@@ -571,7 +576,6 @@ module drx_pilot #(
             switch_power <= 1'b0;
             switch_last <= 1'b0;
         end else begin
-            acc_hold <= !widening && !(measuring && next_count >= 10'd8 && next_count <= 10'd263);
             acc_clear <= widening ? next_step[1:0] == 2'd0 || next_step >= 4'd12
                                   : measuring && (next_count == 10'd8 || next_count == 10'd136);
             acc_negative <= widening ? next_step >= 4'd12 : measuring && next_count >= 10'd136;
@@ -585,10 +589,10 @@ module drx_pilot #(
     always_comb begin
         re_base = acc_clear ? 45'sd0 : switch_double ? acc_re <<< 1 : acc_re;
         im_base = acc_clear ? 45'sd0 : switch_double ? acc_im <<< 1 : acc_im;
-        re_first = acc_hold ? 45'sd0 : 45'(product[0]);
-        im_first = acc_hold ? 45'sd0 : 45'(product[2]);
-        re_second = acc_hold ? 45'sd0 : 45'(product[1]);
-        im_second = acc_hold ? 45'sd0 : 45'(product[3]);
+        re_first = 45'(product[0]);
+        im_first = 45'(product[2]);
+        re_second = 45'(product[1]);
+        im_second = 45'(product[3]);
         if (switch_scale) begin
             re_first = acc_re <<< 2;
             im_first = acc_im <<< 2;
