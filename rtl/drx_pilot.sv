@@ -63,7 +63,7 @@ module drx_pilot #(
     localparam logic [2:0] MEASURE = 3'd3;
     localparam logic [2:0] WIDE = 3'd4;
 
-    localparam logic [9:0] MEASURE_LAST = 10'd268;
+    localparam logic [9:0] MEASURE_LAST = 10'd267;
     localparam logic [9:0] LINEAR_LAST = 10'd522;
     localparam logic [7:0] WIDE_LAST_FRAME = 8'd136;
     localparam logic [3:0] WIDE_LAST_BEAT = 4'd3;
@@ -334,7 +334,7 @@ module drx_pilot #(
     assign measure_capture_a = measuring && count >= 10'd4 && count <= 10'd259;
     assign measure_capture_b = measuring && count >= 10'd4 && count <= 10'd66 && !count[0];
     assign measure_load = measuring && count >= 10'd5 && count <= 10'd260;
-    assign lag_operands = count >= 10'd134;
+    assign lag_operands = count >= 10'd133;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -451,6 +451,7 @@ module drx_pilot #(
     logic [1:0]         turn_quarters;
     logic signed [15:0] turn_step;
     logic [4:0]         back_m;
+    logic               turn_double;
 
     assign tap = next_beat[1:0];
     assign tap_low = window[{1'b0, tap}];
@@ -459,22 +460,19 @@ module drx_pilot #(
     assign tap_sum_im = 18'($signed(tap_low[16:0])) + 18'($signed(tap_high[16:0]));
     assign turn_quarters = quarters(turn_index[2:0]);
     assign turn_step = turn_index[0] ? EIGHTH : 16'sd16384;
+    assign turn_double = widening && !turn_index[0];
     assign back_m = 5'({group[2:0], 2'(next_beat - 4'd12)} * 5'd3);
 
     always_comb begin
-        operand_a_re = 20'($signed(pilot_high[31:16]));
-        operand_a_im = 20'($signed(pilot_high[15:0]));
-        operand_b_re = $signed(pilot_high[31:16]);
-        operand_b_im = $signed(pilot_high[15:0]);
-        if (measuring && lag_operands) begin
-            operand_a_im = -20'($signed(pilot_high[15:0]));
-            operand_b_re = $signed(pilot_low[31:16]);
-            operand_b_im = $signed(pilot_low[15:0]);
-        end
+        // pilots straight from the read data, the even ones doubled for the turn
+        operand_a_re = turn_double ? {{3{pilot_next[31]}}, pilot_next[31:16], 1'b0} : 20'($signed(pilot_next[31:16]));
+        operand_a_im = turn_double ? {{3{pilot_next[15]}}, pilot_next[15:0], 1'b0} : 20'($signed(pilot_next[15:0]));
+        operand_b_re = lag_operands ? $signed(pilot_high[31:16]) : $signed(pilot_next[31:16]);
+        operand_b_im = lag_operands ? $signed(pilot_high[15:0]) : $signed(pilot_next[15:0]);
         // the accumulators add in every cycle, so the products are zeroed
         // while the switch terms are formed; elsewhere outside the sweeps
         // their sums are cleared or not read
-        if (measuring && count >= 10'd262) begin
+        if (measuring && count >= 10'd261) begin
             operand_b_re = 16'sd0;
             operand_b_im = 16'sd0;
         end
@@ -497,8 +495,6 @@ module drx_pilot #(
                     // odd pilots by (1 + j) 23,170, even ones doubled by 16,384
                     case (next_beat[1:0])
                         2'd0: begin
-                            operand_a_re = turn_index[0] ? 20'($signed(pilot_next[31:16])) : {{3{pilot_next[31]}}, pilot_next[31:16], 1'b0};
-                            operand_a_im = turn_index[0] ? 20'($signed(pilot_next[15:0])) : {{3{pilot_next[15]}}, pilot_next[15:0], 1'b0};
                             case (turn_quarters)
                                 2'd0: begin operand_b_re = turn_step; operand_b_im = turn_index[0] ? turn_step : 16'sd0; end
                                 2'd1: begin operand_b_re = turn_index[0] ? -turn_step : 16'sd0; operand_b_im = turn_step; end
@@ -548,6 +544,7 @@ module drx_pilot #(
     // accumulator pair: re adds ar br +- ai bi, im adds ai br + ar bi
     logic               acc_clear;
     logic               acc_negative;
+    logic               lag_negative;
     logic               switch_scale;
     logic               switch_double;
     logic               switch_power;
@@ -571,18 +568,20 @@ module drx_pilot #(
         if (!rst_n) begin
             acc_clear <= 1'b0;
             acc_negative <= 1'b0;
+            lag_negative <= 1'b0;
             switch_scale <= 1'b0;
             switch_double <= 1'b0;
             switch_power <= 1'b0;
             switch_last <= 1'b0;
         end else begin
             acc_clear <= widening ? next_step[1:0] == 2'd0 || next_step >= 4'd12
-                                  : measuring && (next_count == 10'd8 || next_count == 10'd136);
-            acc_negative <= widening ? next_step >= 4'd12 : measuring && next_count >= 10'd136;
-            switch_scale <= measuring && next_count == 10'd264;
-            switch_double <= measuring && next_count == 10'd265;
-            switch_power <= measuring && (next_count == 10'd265 || next_count == 10'd266);
-            switch_last <= measuring && next_count == 10'd266;
+                                  : measuring && (next_count == 10'd7 || next_count == 10'd135);
+            acc_negative <= widening && next_step >= 4'd12;
+            lag_negative <= measuring && next_count >= 10'd135 && next_count <= 10'd262;
+            switch_scale <= measuring && next_count == 10'd263;
+            switch_double <= measuring && next_count == 10'd264;
+            switch_power <= measuring && (next_count == 10'd264 || next_count == 10'd265);
+            switch_last <= measuring && next_count == 10'd265;
         end
     end
 
@@ -604,7 +603,7 @@ module drx_pilot #(
 
         re_sum = re_base + re_first + ((acc_negative || switch_power) ? ~re_second : re_second)
                  + 45'(acc_negative || switch_power);
-        im_sum = im_base + im_first + (switch_power ? ~im_second : im_second) + 45'(switch_power);
+        im_sum = im_base + im_first + (lag_negative ? ~im_second : im_second) + 45'(lag_negative);
     end
 
     // estimate state update
@@ -617,7 +616,7 @@ module drx_pilot #(
             if (measure_load) begin
                 est_next[425:362] = {pilot_next, pilot_high};
             end
-            if (count == 10'd136) begin
+            if (count == 10'd135) begin
                 est_next[128:90] = acc_re[38:0];
             end
             if (measure_capture_b) begin
@@ -686,14 +685,14 @@ module drx_pilot #(
                 nulls <= nulls + 39'(square);
             end
 
-            // 8 Z < A, then 10 Re(R) - 9 A < 0 and -10 Im(R) - A < 0
-            if (measuring && count == 10'd136) begin
+            // 8 Z < A, then 10 Re(R) - 9 A < 0 and 10 Im(R) + A > 0
+            if (measuring && count == 10'd135) begin
                 block_exp <= exponent(acc_re[38:0]);
                 wide_flags[2] <= {nulls, 3'b000} < {3'b000, acc_re[38:0]};
             end
-            if (measuring && count == 10'd267) begin
+            if (measuring && count == 10'd266) begin
                 wide_flags[0] <= acc_re < 0;
-                wide_flags[1] <= acc_im < 0;
+                wide_flags[1] <= acc_im > 0;
             end
         end
     end

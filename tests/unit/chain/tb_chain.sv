@@ -268,7 +268,7 @@ module tb_chain #(
     endtask
 
     // estimate: pass lengths, H and G in the channel banks, block exponent
-    localparam int MEASURE_CYCLES = 269;
+    localparam int MEASURE_CYCLES = 268;
     localparam int LINEAR_CYCLES = 523;
     localparam int WIDE_CYCLES = 2180;
 
