@@ -285,6 +285,7 @@ module drx_pilot #(
     logic signed [19:0] w3_re;
     logic signed [19:0] w1_im;
     logic signed [19:0] w3_im;
+    logic [31:0]        group_pilot;
     logic [31:0]        pilot_low;
     logic [31:0]        pilot_high;
     logic [38:0]        power;
@@ -301,6 +302,7 @@ module drx_pilot #(
     assign w3_re = est[401:382];
     assign w1_im = est[421:402];
     assign w3_im = est[441:422];
+    assign group_pilot = est[473:442];
 
     // the passes without a window reuse its bits
     assign pilot_low = est[393:362];
@@ -364,9 +366,9 @@ module drx_pilot #(
     assign written_group = 7'(frame - 8'd9);
     assign group_valid = frame >= 8'd8 && frame <= 8'd135;
     assign written_valid = frame >= 8'd9;
-    assign wide_read = widening && (beat == 4'd6 || beat == 4'd13) && frame <= 8'd135;
+    assign wide_read = widening && (beat == 4'd6 || beat == 4'd12) && frame <= 8'd135;
     assign wide_read_index = beat == 4'd6 ? turn_index : group;
-    assign wide_capture = widening && (beat == 4'd10 || beat == 4'd1);
+    assign wide_capture = widening && (beat == 4'd10 || beat == 4'd0);
 
     // pilot reads and values
     logic [8:0]  read_k;
@@ -632,6 +634,9 @@ module drx_pilot #(
             if (beat == 4'd5) begin
                 est_next[401:362] = {narrow_weighted(acc_im), narrow_weighted(acc_re)};
             end
+            if (beat == 4'd1) begin
+                est_next[473:442] = pilot_next;
+            end
             if (beat == 4'd9) begin
                 est_next[441:402] = {narrow_weighted(acc_im), narrow_weighted(acc_re)};
             end
@@ -670,7 +675,7 @@ module drx_pilot #(
                 h_q[15:0] <= interpolate(pilot_low[15:0], pilot_high[15:0], phase);
                 old_q <= phase[0] ? ch1_rdata[63:32] : ch0_rdata[63:32];
             end else if (widening && (beat == 4'd15 || beat <= 4'd2)) begin
-                h_q <= beat == 4'd2 ? pilot_next : {narrow_channel(acc_re), narrow_channel(acc_im)};
+                h_q <= beat == 4'd2 ? group_pilot : {narrow_channel(acc_re), narrow_channel(acc_im)};
                 old_q <= beat[0] ? ch1_rdata[63:32] : ch0_rdata[63:32];
             end
 
