@@ -130,58 +130,60 @@ Estimate
 --------
 
 The estimate of a block is a measure pass followed by the linear or the wide
-pass. The measure pass reads FD1 on ports A and B, which the transform
-engine leaves free until ``fd1_free``, and forms A, R and Z on the head's
-four multipliers and on the squarer. The estimate never overlaps the stream
-of the previous block, because the sequencer starts it only after ``done``,
-so the multipliers serve both. The estimate has its own product registers,
-which load in every cycle whatever ``advance`` does, and the head's product
-registers hold while the estimate runs. Cycles are counted from the cycle in
-which ``start`` is high (cycle 0). A request is listed in the cycle in which
-it is on the bundle.
+pass. The measure pass reads the pilots on FD1 port A and the nulls on port
+B, which the transform engine leaves free until ``fd1_free``, and forms A, R
+and Z on the head's four multipliers and on the squarer. The estimate never
+overlaps the stream of the previous block, because the sequencer starts it
+only after ``done``, so the multipliers serve both. The estimate's operands
+wait in the head's taken-item register and its products in the head's
+product registers, and both load in every cycle of the estimate whatever
+``advance`` does. The next block's stream therefore starts with stale
+contents in them, which only empty positions carry, and the first item
+reloads them on its way to the output register. Cycles are counted from the
+cycle in which ``start`` is high (cycle 0). A request is listed in the cycle
+in which it is on the bundle.
 
 Measure pass
 ~~~~~~~~~~~~
 
-The lag sum R comes first. Pilots 0 to 127 and pilot 0 again are read on
-port A, one a cycle, and the four multipliers form the four products of
-Hp_(i+1) conj(Hp_i) in each cycle. Meanwhile port B reads the 32 nulls, one
-every second cycle, and the squarer forms Z from one part a cycle. The pilots
-are then read again, two a cycle on ports A and B, and the multipliers square
-the four parts of the two pilots for A. Partial sums are added in the
-accumulators of the wide pass, which the measures use first.
+Port A reads the 128 pilots twice, one a cycle. The first sweep sums the
+pilot powers into A, the second the lag products Hp_(i+1) conj(Hp_i) into R.
+The second sweep takes each pilot with the one read before it, so its first
+product pairs pilot 0 with pilot 127 of the first sweep and no pilot is read
+a third time. Meanwhile port B reads the 32 nulls, one every second cycle,
+and the squarer forms Z from one part a cycle. The switch terms
+10 Re(R) - 9 A and 10 Im(R) + A are then built in the accumulators by shifts
+and additions, and 8 Z < A is one comparison.
 
 .. list-table:: Measure pass
    :header-rows: 1
 
    * - cycle
      - event
-   * - j + 2 (j = 0 to 128)
+   * - j + 2 (j = 0 to 255)
      - FD1 port A request of pilot j mod 128
    * - 2j + 2 (j = 0 to 31)
      - FD1 port B request of null j (address 16j + 2)
    * - 6 to 69
      - squarer, the parts of each null in turn
-   * - i + 8 (i = 0 to 127)
-     - products of Hp_(i+1) conj(Hp_i)
-   * - j + 131 (j = 0 to 63)
-     - FD1 port A and B requests of pilots 2j and 2j + 1
-   * - j + 136
-     - squares of the parts of pilots 2j and 2j + 1
-   * - 137
-     - Re(R) and Im(R) formed from the partial sums
-   * - 201, 202
-     - partial sums of A added
-   * - 203
-     - ``block_exp`` and the three comparisons registered
-   * - 204
-     - last cycle, the linear or wide pass starts in cycle 205
+   * - i + 7 (i = 0 to 127)
+     - products of |Hp_i|^2
+   * - n + 135 (n = 0 to 127)
+     - products of Hp_n conj(Hp_(n-1)), pilot -1 being pilot 127
+   * - 136
+     - ``block_exp`` and 8 Z < A registered
+   * - 264 to 266
+     - switch terms formed from R and A
+   * - 267
+     - the other two comparisons registered
+   * - 268
+     - last cycle, the linear or wide pass starts in cycle 269
 
 Linear pass
 ~~~~~~~~~~~
 
 The linear pass is release 1.2's estimation pass, 523 cycles long, with its
-cycle numbers moved by 204. FD1 port A is read for pilot j (0 to 128) at
+cycle numbers moved by 268. FD1 port A is read for pilot j (0 to 128) at
 address 4j mod 512. Channel bank k mod 2 is read at address k / 2 and written
 with {H[k], G[k]} five cycles later. Because the two requests for one
 subcarrier are five cycles apart, a bank is read in the cycles of one parity
@@ -193,163 +195,181 @@ request a cycle at most.
 
    * - cycle
      - event
-   * - 4j + 206 (j = 0 to 128)
+   * - 4j + 270 (j = 0 to 128)
      - FD1 port A request of pilot j mod 128
-   * - 4j + 210
+   * - 4j + 274
      - Hp_j formed from the registered read data
-   * - k + 212 (k = 0 to 511)
+   * - k + 276 (k = 0 to 511)
      - channel bank read request of Hprev[k]
-   * - k + 215
+   * - k + 279
      - H[k] interpolated from Hp_i and Hp_(i+1)
-   * - k + 216
+   * - k + 280
      - G[k] formed from H[k] and the registered Hprev[k]
-   * - k + 217
+   * - k + 281
      - channel bank write request of {H[k], G[k]}
-   * - 729
+   * - 793
      - first stream read request
 
 Wide pass
 ~~~~~~~~~
 
-The wide pass takes a frame of 11 beats for each group of four subcarriers.
-Group g (0 to 127) is turned and summed in frame g, and its last pair, its
-turn back and its channel bank writes fall in frame g + 1. Beat b of frame g
-is cycle 210 + 11g + b. The pass runs from beat 6 of frame -1 to beat 8 of
-frame 128, 1,422 cycles, and the first stream read request follows in cycle
-1,628.
+The wide pass keeps a window of the eight turned pilots T_(g-3) to T_(g+4)
+of group g and takes a frame of 16 beats for each group. Frame f turns
+pilot f - 3 and shifts it into the window, so frame f works on group
+g = f - 8. Beat b of frame f is cycle 269 + 16f + b. The pass runs from beat
+0 of frame 0 to beat 3 of frame 136, 2,180 cycles, and the first stream read
+request follows in cycle 2,450. Frames 0 to 7 fill the window, and their
+sums are discarded.
 
-Each beat uses all four multipliers, 44 products a group. In beats with a
-turn, two multipliers turn the odd pilot of a pair and two weight D of the
-pair before. In the beats with the pair sums, the multipliers form a_p S_p
-and c_p S_p. The turn back of group g - 1 takes beats 2 to 4 and reads W_r
-straight from its accumulators, narrowed in front of the multipliers. S_p
-and D_p are formed in front of the multipliers as well, from the two turned
-pilots of the pair, which are held in registers. The pairs in the table are
-those of group g unless it names another group.
+Every beat uses the four multipliers once. W1 and W3 share their taps, because
+phase 3 is phase 1 reversed, so one beat with the real parts of the pair's
+two turned pilots as a and (w1[p], w1[7 - p]) as b adds the pair to the real
+parts of both, and a second beat does the same for the imaginary parts. W2 is
+symmetric and takes the pair sum S_p = T_(g-3+p) + T_(g+4-p), 18 bits a part,
+with w2[p]. Each part of W_r is narrow20(rhe(W_r / 2^12)).
 
 .. list-table:: Frame of group g
    :header-rows: 1
 
    * - beat
      - multipliers
-     - FD1 requests (ports A and B)
+     - FD1 port A request
      - channel bank requests
    * - 0
-     - sums of pair 3 of group g - 1
-     - pair 1 of group g
+     - W1 and W3, real parts, pair 0
      -
-   * - 1
-     - turn of pair 0, differences of pair 3 of group g - 1
      -
-     - read 4g - 2 (bank 0)
-   * - 2
-     - turn back of 4g - 2
-     - pair 2
-     - read 4g - 3 (bank 1)
-   * - 3
-     - turn back of 4g - 3
+   * - 1 to 3
+     - W1 and W3, real parts, pairs 1 to 3
      -
-     - read 4g - 1 (bank 1)
+     - write 4g - 3 (bank 1), 4g - 2 (bank 0), 4g - 1 (bank 1)
    * - 4
-     - turn back of 4g - 1
-     - pair 3
-     - read 4g - 4 (bank 0)
-   * - 5
-     - turn of pair 1, differences of pair 0
-     -
-     -
-   * - 6
-     - sums of pair 0
-     -
-     - write 4g - 2 (bank 0)
-   * - 7
-     - turn of pair 2, differences of pair 1
-     - pair 0 of group g + 1
-     - write 4g - 3 (bank 1)
-   * - 8
-     - sums of pair 1
-     -
-     - write 4g - 1 (bank 1)
-   * - 9
-     - turn of pair 3, differences of pair 2
+     - W1 and W3, imaginary parts, pair 0
      -
      - write 4g - 4 (bank 0)
-   * - 10
-     - sums of pair 2
+   * - 5 to 7
+     - W1 and W3, imaginary parts, pairs 1 to 3
+     - pilot g + 5 in beat 7
+     -
+   * - 8 to 11
+     - W2, pairs 0 to 3
      -
      -
+   * - 12
+     - turn of pilot g + 5
+     -
+     - read 4g + 1 (bank 1)
+   * - 13
+     - turn back of 4g + 1
+     - pilot g
+     - read 4g + 2 (bank 0)
+   * - 14
+     - turn back of 4g + 2
+     -
+     - read 4g + 3 (bank 1)
+   * - 15
+     - turn back of 4g + 3
+     -
+     - read 4g (bank 0)
 
-A pair's pilots are requested five beats before the turn of the pair. A
-subcarrier's Hprev is read five cycles before its write, as in the linear
-pass, and each bank carries at most one request in any beat. The pilot value
-written at 4g - 4 is Hp_(g-1), which pair 2 of group g reads again. Frames
--1 and 0 make no channel bank requests, and the products of groups -1 and
-128 are discarded.
+A subcarrier's Hprev is read five cycles before its write, as in the linear
+pass, and each bank carries at most one request in any beat. The writes of
+group g fall in beats 0 to 3 of the next frame. The pilot value written at
+4g is Hp_g, read again in beat 13 and held until its write. Channel bank
+reads run in frames 8 to 135 and writes in frames 9 to 136.
 
 Products and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The multipliers take a 20-bit and a 16-bit signed operand. The head, the lag
-products, the pair sums and the turn back give them a complex pair (ar, ai)
-and (br, bi), from which they form ar br, ai bi, ai br and ar bi. The pilot
-squares and the odd pilots' turns replace the operands of two multipliers.
-Six accumulators of 40 bits add one product or one partial sum a cycle each.
+The multipliers take a 20-bit and a 16-bit signed complex operand (ar, ai)
+and (br, bi), registered in the cycle before, and form ar br, ai bi, ai br and
+ar bi. The upper four bits of a have registers of their own, which hold the
+sign of y while the head streams. One accumulator pair of 45 bits adds two
+products a cycle to each of its halves, as the table gives, and clears at
+the start of every sum. The pilot values come straight from the
+registered read data.
 
-.. list-table:: Accumulators
+.. list-table:: Products
    :header-rows: 1
 
-   * - accumulator
-     - measure pass
-     - wide pass
-   * - 0
-     - sum of hr' hr, then Re(R)
-     - re 2 W1
-   * - 1
-     - sum of hi' hi, then part of A
-     - im 2 W1
-   * - 2
-     - sum of hi' hr, then Im(R)
-     - re 2 W3
-   * - 3
-     - sum of hr' hi, then part of A
-     - im 2 W3
-   * - 4
-     - part of A, then A
-     - re 2 W2, then Wr cos + Wi sin
-   * - 5
-     - part of A
-     - im 2 W2, then Wi cos - Wr sin
+   * - step
+     - a
+     - b
+     - re
+     - im
+   * - pilot power
+     - Hp_i
+     - Hp_i
+     - ar br + ai bi
+     - not used
+   * - lag product
+     - Hp_n
+     - Hp_(n-1)
+     - ar br + ai bi
+     - ai br - ar bi
+   * - W1 and W3, pair p
+     - (T_(g-3+p), T_(g+4-p)), real or imaginary parts
+     - (w1[p], w1[7 - p])
+     - ar br + ai bi, to W1
+     - ai br + ar bi, to W3
+   * - W2, pair p
+     - S_p
+     - (w2[p], 0)
+     - ar br + ai bi
+     - ai br + ar bi
+   * - turn, odd pilot
+     - Hp
+     - 23,170 (1 + j) j^q
+     - ar br - ai bi
+     - ai br + ar bi
+   * - turn, even pilot
+     - 2 Hp
+     - 16,384 j^q
+     - ar br - ai bi
+     - ai br + ar bi
+   * - turn back of 4g + r
+     - W_r
+     - (cos, -sin) of 2 pi m / 32
+     - ar br - ai bi
+     - ai br + ar bi
 
-Here h' is Hp_(i+1) and h is Hp_i. The squarer and its sum are release 1.2's
-power sum, which now holds Z.
+Here q is the number of quarter turns of the pilot, (3i mod 8) / 2, and m =
+3k mod 32. A turned pilot is the pair rounded by 2^15 to 17 bits, which is
+exact for an even one, and a channel value the pair rounded by 2^17 and
+saturated to 16 bits. Every rounding stage adds its rounding bit to the bits
+it keeps only and saturates on the bits above them.
+
+For the switch each half first adds four times itself, giving 5 R. The next
+cycle doubles it and subtracts 8 A from the real part and adds A to the
+imaginary one, and a last cycle subtracts A once more, which leaves
+10 Re(R) - 9 A and 10 Im(R) + A. The block takes the wide channel if the
+first is negative, the second positive and 8 Z < A. These values need 44
+bits. The products are zeroed while these terms
+are formed, because the accumulators add in every cycle.
 
 The head's read buffer is empty while the estimate runs, because the stream
-of the previous block has ended and the next one has not begun. Its entries
-hold the estimate's working state, 437 of its 480 bits, and take it only
-while no stream read lands. The product registers stay the estimate's own.
+of the previous block has ended and the next one has not begun. Its five
+entries, read as one 480-bit word with entry 0 in the lowest bits, hold the
+estimate's working state and take it only while no stream read lands.
 
 .. list-table:: Estimate state in the read buffer
    :header-rows: 1
 
-   * - entry
-     - bits
-     - content
-   * - 0, 1, 2
-     - [79:0]
-     - accumulators 0 and 1, 2 and 3, 4 and 5
-   * - 0, 1
-     - [95:80]
-     - the wide pass's coefficients (re, im) for the next cycle's products
-   * - 3
-     - [68:0]
-     - turned pilots of the current pair (odd re, odd im, even re, even im)
-       and whether the odd one is the pair's first
-   * - 4
-     - [31:0]
-     - FD1 port B read data
-   * - 4
-     - [95:32]
-     - pilot values Hp (port A's, then port B's or the previous one)
+   * - bits
+     - wide pass
+     - measure and linear passes
+   * - [44:0], [89:45]
+     - accumulators re and im
+     - accumulators re and im
+   * - [361:90]
+     - window T_(g-3) to T_(g+4), 34 bits each (re above im)
+     - A in [128:90], port B read data in [160:129]
+   * - [441:362]
+     - W1 and W3, re in [401:362] and im in [441:402]
+     - pilot values, the latest in [425:394] and the one before in [393:362]
+   * - [473:442]
+     - Hp_g until its write
+     -
 
 Chain head
 ----------
@@ -511,9 +531,9 @@ Latency and throughput
    * - step
      - cycles
    * - ``start`` to the first stream read request, linear channel
-     - 729
+     - 793
    * - ``start`` to the first stream read request, wide channel
-     - 1,628
+     - 2,450
    * - stream read request to the head's output register
      - 7
    * - items per block
@@ -523,12 +543,12 @@ Latency and throughput
    * - last stage to the port register
      - 3
    * - ``start`` to ``done``, ``soft_ready_i`` high, linear channel
-     - 1,248 + 6S
+     - 1,312 + 6S
    * - ``start`` to ``done``, ``soft_ready_i`` high, wide channel
-     - 2,147 + 6S
+     - 2,969 + 6S
    * - ``start`` to the symbol with ``soft_last_o`` in the port register,
        linear channel
-     - 1,250 + 14S
+     - 1,314 + 14S
 
 Ports
 -----
@@ -555,7 +575,7 @@ Ports
      - pulse: the last item of the block has left the head
    * - ``block_exp[3:0]``
      - out
-     - block exponent, valid from cycle 204 after ``start`` until the same
+     - block exponent, valid from cycle 137 after ``start`` until the same
        cycle of the next block
    * - ``fd1_a_men``, ``fd1_a_wen``, ``fd1_a_addr[8:0]``, ``fd1_a_wdata[31:0]``
      - out
@@ -661,8 +681,8 @@ saturation count of every block at its ``block_end``, the number of
 ``fd1_free`` and ``block_end`` pulses, the stability of a waiting symbol, and
 the empty positions before each block. After each estimate it compares H
 and G of all 512 subcarriers in the channel bank models, the block exponent
-and the channel taken with the model. It also requires a measure pass of 204
-cycles, a linear pass of 523 or a wide pass of 1,422 cycles, and the first
+and the channel taken with the model. It also requires a measure pass of 268
+cycles, a linear pass of 523 or a wide pass of 2,180 cycles, and the first
 stream read in the cycle after the estimate. Release 1.2's ``drx_pilot``, with
 port B tied off, fails this test with 6,593 errors in its first run.
 
@@ -681,16 +701,20 @@ by at least a fifth.
    * - float check, wrong decisions of 3,520 data symbols
      - head 106, stages 1 to 4: 81, 76, 73, 73
    * - ``drx_pilot`` synthesis, slow corner, 7.8125 ns
-     - 23,402 cells (1,512 registers), worst slack 0.66 ns
+     - 18,732 cells (1,383 registers), worst slack 2.51 ns
    * - ``drx_pilot`` synthesized alone (``make synth-pilot``)
-     - 19,475 cells (1,516 registers), 246,164 um2, release 1.2's 156,738 um2
+     - 15,495 cells (1,390 registers), 201,789 um2, release 1.2's 156,738 um2
    * - ``drx_ici`` synthesis
      - 19,917 cells (2,415 registers), worst slack 2.92 ns
    * - ``drx_out`` synthesis
      - 1,383 cells (185 registers), worst slack 5.91 ns
 
-The synthesis figures but the last are for an ideal clock and no wires. The
-last is the project's synthesis with the core clock's rules
-(``constraints/pilot_unit.sdc``), which meets the clock by its layout
-estimate. The estimate of release 2.0 adds 119 registers, mostly the four
-product registers, and widens the four shared multipliers to 20 x 16 bits.
+The figures of ``make synth-pilot`` come from the project's synthesis with
+the core clock's rules (``constraints/pilot_unit.sdc``), which meets the clock
+by its layout estimate, and the other synthesis figures are for an ideal
+clock and no wires. The estimate of release 2.0 keeps its state in the read
+buffer and its operands and products in the head's registers, so the head
+has fewer registers than release 1.2's, and it widens the four shared
+multipliers to 20 x 16 bits. The multipliers are the largest part of the
+head, about 10,600 um2 each, because they are built for speed to meet the
+clock.
