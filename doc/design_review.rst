@@ -425,7 +425,9 @@ without an RTL test yet name the check that the RTL must add.
      - moderate
      - The estimate of block b + 1 starts only after ``done`` of block b,
        and the transform only after ``fd1_free``, as in release 1.2. The
-       estimate keeps product registers of its own.
+       estimate loads its operands and products into the head's registers,
+       which after ``done`` carry only empty positions, and reads only the
+       nulls on port B.
      - the memory modules' assertion (one requester a bank port), and the
        bench's ``stalls`` run with ``soft_ready_i`` low at the block's end;
        ``make unit-chain`` with ready stalled at block ends
@@ -444,9 +446,11 @@ without an RTL test yet name the check that the RTL must add.
        place at about 73% of the frozen core, above the floorplan check's
        72%.
      - serious
-     - Open. The datapath must shrink (the six 40-bit accumulators, operand
-       selection and rounding stages, and sizing for speed, which takes
-       about 25,000 um2), or a placement must show that the flow routes at
-       that utilization.
+     - The datapath was reworked to one accumulator pair, the head's
+       operand and product registers and port A alone for the pilots, so
+       the increase is 45,051 um2 (201,789 um2 synthesized alone). With
+       the fold, release 2.0 adds about 55,000 um2 against about 52,600
+       left below 72%, so a placement must still show that the flow routes
+       at that utilization.
      - ``make synth-pilot``
 

@@ -542,18 +542,18 @@ winner of a fold with each candidate's own turn in every block.
 Memory accesses and cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimator's measure pass reads the 128 pilots and 32 nulls on FD1 ports
-A and B (port B is free of the transform engine until ``fd1_free``) and
-forms A, R and Z with the chain head's four multipliers and the squarer,
-which the stream uses only later, in about 210 cycles. A linear block then
-takes release 1.2's pass of 523 cycles. A wide block reads the eight pilots
-of each group again, two a cycle, and takes 11 cycles a group on the four
-multipliers, about 1,430 cycles with the channel bank requests of release
-1.2 (one read and one write a subcarrier). The estimate of a wide block
-grows by about 1,120 cycles, within the 1,557 cycles by which the estimate
-can grow before the transform of the next block waits for FD1 (measured on
-the top bench with ``soft_ready_i`` high). The two fold passes add about
-100 cycles each to the transform engine's share of a block.
+The estimator's measure pass reads the 128 pilots twice on FD1 port A and
+the 32 nulls on port B (port B is free of the transform engine until
+``fd1_free``), and forms A, R and Z with the chain head's four multipliers
+and the squarer, which the stream uses only later. A linear block then
+takes release 1.2's pass of 523 cycles. A wide block keeps the eight turned
+pilots of a group in a window, turns one new pilot a group and takes 16
+cycles a group on the four multipliers and one accumulator pair, with the
+channel bank requests of release 1.2 (one read and one write a
+subcarrier). The estimate can grow by 1,557 cycles before the transform of
+the next block waits for FD1 (measured on the top bench with
+``soft_ready_i`` high). The two fold passes add about 100 cycles each to
+the transform engine's share of a block.
 
 .. list-table:: Turnaround of release 2.0, estimated
    :header-rows: 1
@@ -569,11 +569,14 @@ the top bench with ``soft_ready_i`` high). The two fold passes add about
    * - release 2.0
      - about 51,400, against 60,000
 
-The RTL's passes take 204 cycles (measure), 523 (linear) and 1,422 (wide),
+The RTL's passes take 268 cycles (measure), 523 (linear) and 2,180 (wide),
 and the fold passes 160 and 116 cycles, with the search 44 cycles shorter
 because the coarse step is formed in the first pass. The top bench's
-sustained-packet run gives 50,902 cycles, whose last block takes the
-linear channel. A wide last block adds 1,103 cycles.
+sustained-packet run gives 50,966 cycles, whose last block takes the
+linear channel. A wide block's estimate takes 2,448 cycles, 1,925 more
+than release 1.2's 523, so the transform of the block after it waits
+about 370 cycles for FD1. A wide last block adds 1,657 cycles to the
+turnaround.
 
 Estimated cells
 ~~~~~~~~~~~~~~~
@@ -600,22 +603,24 @@ The multipliers are shared with the chain head. A multiplier of its own
 costs 10,800 um2 (16 x 16 bits, synthesized alone), so an estimator with
 its own would not fit.
 
-The first RTL misses this estimate. ``make synth-pilot`` gives the chain
+The first RTL missed this estimate. ``make synth-pilot`` gave the chain
 head with the new estimator 246,164 um2 against release 1.2's 156,738, an
-increase of 89,426 um2, 2.2 times the 40,000 estimated. The same RTL comes
-out about 25,000 um2 smaller when synthesized for 20 ns, so much of the
-increase is sizing for speed on the shared multipliers, the six 40-bit
-accumulators and their operand selection, and the rest is those adders and
-about ten rounding and saturation stages. The fold's units grew by about
-10,000 um2, as estimated. With about 100,000 um2 synthesized, release 2.0
-would place near 73% of the frozen core, above the 72% that the floorplan
-check allows, so the estimator's datapath must shrink before the layout, or
-a placement must show that the flow routes at that utilization. Release 1.2's layout places 2,197,661 um2 of cells
-in the frozen core, a utilization of 70.6%, with a synthesized area of
-1,793,126 um2 (placed 1.226 times that). The floorplan check allows 72%,
-which leaves about 58,000 um2 synthesized, and the RTL after release 1.2's
-layout already adds 5,354 um2. The increase therefore fits with almost
-nothing to spare, and the RTL must be held to its estimate.
+increase of 89,426 um2, 2.2 times the 40,000 estimated. Most of it was six
+40-bit accumulators with their operand selection, product registers of the
+estimate's own, two pilot value paths and about ten rounding stages, all
+sized for speed. The estimator now uses one accumulator pair, takes its
+operands and products in the head's registers, reads the pilots on port A
+alone and rounds in three stages. ``make
+synth-pilot`` gives 201,789 um2, an increase of 45,051 um2. The four shared
+multipliers, widened to 20 x 16 bits and built for speed, take about 42,400
+um2 of the head. The fold's units grew by about 10,000 um2, as estimated.
+
+Release 1.2's layout places 2,197,661 um2 of cells in the frozen core, a
+utilization of 70.6%, with a synthesized area of 1,793,126 um2 (placed 1.226
+times that). The floorplan check allows 72%, which leaves about 58,000 um2
+synthesized, and the RTL after release 1.2's layout already adds 5,354 um2.
+About 52,600 um2 therefore remain for release 2.0, which adds about 55,000,
+so a placement must show that the flow routes at that utilization.
 
 Alternatives
 ~~~~~~~~~~~~

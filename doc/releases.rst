@@ -354,13 +354,14 @@ counts the symbol errors of the echo packet at 100, 60, 80 and 120 samples
 against the sent data: 24, 24, 21 and 22, within the bound of 24, where
 release 1.2's RTL and model give 191, 74, 171 and 430. ``make model-echoes``
 holds the model to the same acceptance and to the other packets' errors.
-The sustained-packet run's turnaround is 50,902 cycles.
+The sustained-packet run's turnaround is 50,966 cycles.
 
 Open before a layout:
 
-* The estimator adds 89,426 um2 to the chain head, synthesized alone,
-  against 40,000 planned, so release 2.0 would place at about 73% of the
-  frozen core (design review R2.0-6).
+* The estimator adds 45,051 um2 to the chain head, synthesized alone
+  (89,426 in its first RTL), so release 2.0 adds about 55,000 um2 against
+  about 52,600 left below the floorplan check's 72%, and a placement must
+  show that it routes (design review R2.0-6).
 * The acceptance is met without margin at echoes of 100 and 60 samples
   (R2.0-5).
 * Coverage and mutants of the new RTL have not been run.
