@@ -355,7 +355,8 @@ against the sent data: 24, 24, 21 and 22, within the bound of 24, where
 release 1.2's RTL and model give 191, 74, 171 and 430. ``make model-echoes``
 holds the model to the same acceptance and to the other packets' errors.
 The sustained-packet run's turnaround is 50,966 cycles. Sign-off's bench,
-coverage and mutant checks on the RTL give RUNNING
+coverage and mutant checks on the RTL give 99.4% of lines, 99.1% of
+branches and 29 of 30 and 18 of 20 mutants
 (*FRANGIPANI-DRX verification*, section Results).
 
 Open before a layout:

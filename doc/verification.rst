@@ -629,16 +629,21 @@ row 508 to row 0 and the wide channel's narrowings reach their limits. A
 mutant of the tail's row arithmetic (``tail_difference[13]`` held at 0)
 survived the bench until it was added.
 
-On release 2.0's RTL (commit 8614c7e), sign-off's bench,
-coverage and mutant checks (``signoff run signoff/frangipani_drx.toml
---only bench,coverage,mutants -j 4``) give 99.5% of lines and 99.2% of
-branches and kill 29 of 30 general and 19 of 20 control mutants, by the
-design's own bench. Coverage leaves out, with their reasons in the sign-off
-configuration, the turn back's table entries for index multiples of 4
-(only pilots have them, and pilots keep their own value) and the 17-bit
-limits of the turned pilots (at most 46,341 in magnitude). The surviving
-mutants hold the resampler's clock enable at 1 (as in release 1.2) and
-leave ``drx_pilot``'s ``product_valid`` without a reset.
+On release 2.0's RTL with the smaller estimator (commit 278867c),
+sign-off's bench, coverage and mutant checks (``signoff run
+signoff/frangipani_drx.toml --only bench,coverage,mutants -j 4``) give
+99.4% of lines and 99.1% of branches and kill 29 of 30 general and 18 of 20
+control mutants, by the design's own bench. Coverage leaves out, with the
+reason in the sign-off configuration, the turn back's table entries for
+index multiples of 4, since only pilots have them and pilots keep their
+own value. The surviving mutants hold the resampler's clock enable at 1 (as
+in release 1.2), leave ``drx_pilot``'s ``product_valid`` without a reset,
+and hold ``drx_pilot``'s ``fd1_capture`` at 1, which reloads the read data
+register in cycles where nothing reads it. That last survivor was not
+shown to be equivalent, and no test was added for it. The first estimator
+(commit 8614c7e) gave 99.5%, 99.2%, 29 of 30 and 19 of 20, with a second
+exclusion for its turned pilots' 17-bit limits, which the smaller
+estimator no longer has.
 
 Release 2.0's model (``Config(release="2.0")``, specification section
 "Release 2.0: echoes late in the guard") is held by ``make model-echoes``,

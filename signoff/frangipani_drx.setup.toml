@@ -106,9 +106,3 @@ plusargs = ["+test=bist_gate"]
 module = "drx_pilot"
 text = ["3'd4: magnitude = 16'sd23170;", "default: magnitude = 16'sd0;"]
 reason = "turn-back index 3k mod 32 is a multiple of 4 only on pilots, which keep their own value"
-
-# a turned pilot is at most 65,536 x 23,170 / 2^15 = 46,341 in magnitude
-[[coverage.exclude]]
-module = "drx_pilot"
-text = ["if (quotient > 22'sd65535) begin", "end else if (quotient < -22'sd65536) begin"]
-reason = "a turned pilot's eighth turn reaches at most 46,341, below the 17-bit limits"
