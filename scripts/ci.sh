@@ -30,7 +30,9 @@ step units make unit-sync unit-resamp unit-fft unit-chain unit-seq unit-fabric m
 step bench-faults make bench-faults
 step lock signoff run signoff/frangipani_drx.toml --only lock,design --out build/ci/lock
 step signoff make release12-signoff
-step equiv make release12-equiv
+# the proof ends in about 7 minutes on four threads; on eight it ran out of
+# its 2,400-second budget twice in release 1.2's tree
+step equiv env EQUIV_THREADS=4 make release12-equiv
 step early make release12-early
 
 echo "$passed passed, $failed failed"
