@@ -343,7 +343,15 @@ review DR-18), as the specification's chapter "Release 2.0: echoes late in
 the guard" plans it. It will be a new implementation from the RTL on
 release 1.2's floorplan. Until its layout passes, ``make ci`` signs off
 release 1.2 from commit 49a30a4 (``make release12-signoff``) and runs the
-units and the bench on the current RTL.
+units and the bench on the current RTL. A clean clone of commit 78c70c3,
+run as ``.ci/run`` with an empty ``HOME``, passed the units, the bench with
+its faults, ``make release12-signoff`` (95 minutes, SIGNOFF PASS in release
+1.2's tree) and the early check. Its root lock comparison then ran alone and
+failed where no locked files sit beside the clone, so it now runs with the
+design check. Its ``make release12-equiv`` ended INCONCLUSIVE at the
+2,400-second budget on eight threads, and again on a quiet machine, and
+ended EQUIVALENT in 6 minutes 54 seconds on four, which ``make ci`` now
+uses. No clean clone of the last commit was run through ``make ci``.
 
 The RTL now holds release 2.0's two-pass tail fold (resampler, packet
 buffer, transform engine, sequencer) and its switched pilot estimator, and
