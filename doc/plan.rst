@@ -649,3 +649,23 @@ channel give up to 31. The limit sits at what the one-stage canceller
 leaves, not at the estimator: the echo at 60 samples takes the linear
 channel, and the wide one gives 23 there. The table of errors against echo
 delay is in the verification document.
+
+Held-out echo packets
+~~~~~~~~~~~~~~~~~~~~~
+
+The switch's thresholds were chosen on the echo packet of seed 53, which
+also judges them. They are therefore judged again on packets that took no
+part in choosing them. The held-out set is the echo packet's channel (two
+paths, the echo's gain 0.5 falling to 0.45, rate 2e-8 per sample, carrier
+10,500 Hz, noise -82 dBFS, lead 100 and trail 260 samples) drawn from the
+32 seeds 2001 to 2032, with the echo at 60, 80, 100 and 120 input samples
+and a = 0, +2^-8 and -2^-8, which makes 384 packets. No case, unit test or
+study of the project uses these seeds. Each packet is run alone with
+``ICI_STAGES`` = 1, as for the acceptance above. A point (echo, a) meets the
+acceptance on this set if the mean over its 32 seeds is at most 24 symbol
+errors of 2,464, and the worst seed is given beside the mean.
+
+The thresholds stay as they are (10 Re(R) < 9 A, 10 Im(R) > -A, 8 Z < A).
+If they are ever changed, this set is spent, because it would then have
+served to choose them. A new set of seeds must be drawn and written into
+this section before the changed thresholds are run on it.
