@@ -29,8 +29,9 @@ def summary(counts):
     found = [count for count in counts if count is not None]
     lost = len(counts) - len(found)
     if not found:
-        return None, None, lost
-    return statistics.fmean(found), max(found), lost
+        return None, None, 0, lost
+    over = sum(count > LIMIT for count in found)
+    return statistics.fmean(found), max(found), over, lost
 
 
 def main():
@@ -62,21 +63,24 @@ def main():
 
     # per point
     print()
-    print("held-out echo packets, seeds %d to %d, symbol errors of %s, mean and worst over %d seeds"
-          % (seeds[0], seeds[-1], format(SYMBOLS, ","), len(seeds)))
-    heading = "%5s %6s  %-20s" % ("echo", "a", "release %s" % args.release)
+    print("held-out echo packets, seeds %d to %d, symbol errors of %s: mean and worst over %d seeds,"
+          " and the seeds above %d" % (seeds[0], seeds[-1], format(SYMBOLS, ","), len(seeds), LIMIT))
+    releases_line = "%5s %6s  %-26s" % ("", "", "release %s" % args.release)
+    columns_line = "%5s %6s  %-26s" % ("echo", "a", "  mean worst >%d verdict" % LIMIT)
     if args.compare:
-        heading += "  release %s" % args.compare
-    print(heading)
+        releases_line += "  release %s" % args.compare
+        columns_line += "    mean worst >%d" % LIMIT
+    print(releases_line.rstrip())
+    print(columns_line.rstrip())
     misses = []
     for delay, name, _ in points:
         columns = []
         for release in releases:
-            mean, worst, lost = summary([counts[release, delay, name, seed] for seed in seeds])
+            mean, worst, over, lost = summary([counts[release, delay, name, seed] for seed in seeds])
             if mean is None:
                 text = "none found"
             else:
-                text = "%6.1f %4d" % (mean, worst)
+                text = "%6.1f %5d %3d" % (mean, worst, over)
             if lost:
                 text += " (%d lost)" % lost
             if release == args.release:
@@ -85,7 +89,7 @@ def main():
                 if not within:
                     misses.append("echo %d a = %s: mean %s, worst %s, %d lost"
                                   % (delay, name, "-" if mean is None else "%.1f" % mean, worst, lost))
-            columns.append("%-20s" % text)
+            columns.append("%-26s" % text)
         print(("%5d %6s  %s" % (delay, name, "  ".join(columns))).rstrip())
 
     print()
