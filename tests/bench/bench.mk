@@ -217,13 +217,15 @@ model-echoes:
 	fi
 
 # release 2.0's switch on the held-out echo packets, with release 1.2 beside it
-# and, on the first four seeds, seen to fail the bound
+# and, on the first four seeds, seen to fail the bound. The negative run goes
+# ahead when release 2.0 misses, and the target then fails with its status.
 .PHONY: model-heldout
 model-heldout:
 	@mkdir -p build/model
-	cd model && python3 heldout.py --release 2.0 --compare 1.2 --workers 4
-	@cd model && if python3 heldout.py --release 1.2 --compare "" --seeds 4 --workers 4 > ../build/model/heldout_1.2.log; then \
+	@cd model && python3 heldout.py --release 2.0 --compare 1.2 --workers 4; status=$$?; \
+	if python3 heldout.py --release 1.2 --compare "" --seeds 4 --workers 4 > ../build/model/heldout_1.2.log; then \
 		echo "FAIL model-heldout: release 1.2 meets the bound on the held-out packets"; exit 1; \
 	else \
 		grep "^FAIL" ../build/model/heldout_1.2.log; echo "PASS model-heldout: release 1.2 fails the bound on the held-out packets, as it must"; \
-	fi
+	fi; \
+	exit $$status
