@@ -806,6 +806,154 @@ copies (74, 171 and 430 errors) give 24, 21 and 22 in release 2.0.
      - 270
      - 21
 
+Held-out echo packets
+---------------------
+
+The switch's thresholds were chosen on the echo packets of seed 53, which
+also judge the acceptance. ``make model-heldout`` therefore runs release
+2.0's model on the held-out set of the specification (section "Held-out
+echo packets"), which was written down before any run on it. Every packet runs alone with ``ICI_STAGES`` = 1
+on four workers, one line a packet as it finishes. For each echo and
+compression the target gives the mean and the worst errors over the 32
+seeds and the number of seeds above 24, and it fails if a mean of release
+2.0 exceeds 24. Release 1.2's model (``Config(release="1.2")``, its own fold
+and linear estimator) runs on the same packets beside it. The target then
+runs release 1.2 as the judged release on the first four seeds and expects
+that to fail, which it does at 10 of the 12 points.
+
+The table below is its output on commit 71d6447, made by ``make
+model-heldout`` in 1 min 36 s (768 packets and the 48 of the negative run).
+The thresholds and the estimator are those of the RTL, unchanged.
+
+.. list-table:: Symbol errors of the held-out echo packets (of 2,464, 32 seeds a point, ``make model-heldout``)
+   :header-rows: 1
+
+   * - echo (input samples)
+     - a
+     - release 2.0 mean
+     - release 2.0 worst
+     - release 2.0 seeds above 24
+     - release 2.0 mean within 1%
+     - release 1.2 mean
+     - release 1.2 worst
+   * - 60
+     - 0
+     - 0.0
+     - 0
+     - 0
+     - yes
+     - 0.8
+     - 3
+   * - 60
+     - +2^-8
+     - 28.0
+     - 39
+     - 25
+     - no
+     - 66.6
+     - 81
+   * - 60
+     - -2^-8
+     - 17.9
+     - 23
+     - 0
+     - yes
+     - 61.8
+     - 77
+   * - 80
+     - 0
+     - 0.0
+     - 0
+     - 0
+     - yes
+     - 14.3
+     - 27
+   * - 80
+     - +2^-8
+     - 19.2
+     - 23
+     - 0
+     - yes
+     - 175.7
+     - 198
+   * - 80
+     - -2^-8
+     - 21.2
+     - 23
+     - 0
+     - yes
+     - 149.5
+     - 173
+   * - 100
+     - 0
+     - 0.0
+     - 0
+     - 0
+     - yes
+     - 35.4
+     - 59
+   * - 100
+     - +2^-8
+     - 26.5
+     - 35
+     - 23
+     - no
+     - 189.5
+     - 221
+   * - 100
+     - -2^-8
+     - 21.9
+     - 26
+     - 3
+     - yes
+     - 156.7
+     - 187
+   * - 120
+     - 0
+     - 0.0
+     - 0
+     - 0
+     - yes
+     - 96.4
+     - 113
+   * - 120
+     - +2^-8
+     - 23.0
+     - 31
+     - 11
+     - yes
+     - 494.8
+     - 533
+   * - 120
+     - -2^-8
+     - 20.0
+     - 23
+     - 0
+     - yes
+     - 481.3
+     - 613
+
+At a = 2^-8, the compression of the acceptance, the mean of release 2.0 is
+above 1% at two of the four echoes:
+
+* 60 samples: 28.0 errors, worst 39, with 25 of the 32 seeds above 24. The
+  mean is over the bound.
+* 80 samples: 19.2 errors, worst 23, no seed above 24. The mean is within.
+* 100 samples: 26.5 errors, worst 35, 23 seeds above 24. The mean is over
+  the bound.
+* 120 samples: 23.0 errors, worst 31, 11 seeds above 24. The mean is within,
+  by one error.
+
+At a = 0 release 2.0 decodes all 128 packets without an error, and at a =
+-2^-8 every mean is within (17.9, 21.2, 21.9 and 20.0, worst 26 at 100
+samples with 3 seeds above 24). Release 1.2 misses at every point but the
+60 and 80 sample echoes at a = 0. Seed 53 gives 24 errors at 60 and at 100
+samples on the same commit (``make model-echoes``), below the held-out
+means of 28.0 and 26.5, so the acceptance as the bench judges it shows the
+switch at better than its average on this channel. Design review R2.0-5
+therefore stays open, and R2.0-9 records this run. ``make model-heldout``
+fails at present for these two points and is not part of ``make ci``.
+
 Clock gates and test mode
 -------------------------
 
