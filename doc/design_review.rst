@@ -436,10 +436,13 @@ without an RTL test yet name the check that the RTL must add.
        60), other seeds of the same channel give up to 31, and the switch's
        thresholds were chosen on the same packets that judge them.
      - moderate
-     - None in the plan. The bench judges the acceptance on the seed that
-       the specification names, and the margin is listed as a weakness of
-       release 2.0.
-     - ``make model-echoes``
+     - Open. The bench judges the acceptance on the seed that the
+       specification names, and the margin is listed as a weakness of
+       release 2.0. On the held-out packets of R2.0-9 the mean at a = 2^-8
+       is 28.0 errors at an echo of 60 samples and 26.5 at 100, above the
+       bound, and 19.2 at 80 and 23.0 at 120.
+     - ``make model-echoes``; ``make model-heldout``, which fails at 60 and
+       100 samples
    * - R2.0-6
      - The estimator's first RTL adds 89,426 um2 to the chain head
        (synthesized alone), against 40,000 planned. Release 2.0 would then
@@ -453,4 +456,21 @@ without an RTL test yet name the check that the RTL must add.
        left below 72%, so a placement must still show that the flow routes
        at that utilization.
      - ``make synth-pilot``
+   * - R2.0-9
+     - The switch's thresholds were judged on the same packets they were
+       chosen on (seed 53 with its echo at 100, 60, 80 and 120 samples), so
+       the 24, 24, 21 and 22 errors there say little of other packets of
+       the channel.
+     - moderate
+     - A held-out set, written into the specification before any run:
+       seeds 2001 to 2032 at echoes of 60, 80, 100 and 120 samples and a =
+       0 and +-2^-8, with the thresholds fixed, and spent if they change.
+       At a = 2^-8 release 2.0's model gives means of 28.0, 19.2, 26.5 and
+       23.0 errors (worst 39, 23, 35 and 31) at 60, 80, 100 and 120
+       samples, so the bound is missed at 60 and 100 and R2.0-5 stays
+       open. At a = 0 no packet has an error, and at a = -2^-8 every mean
+       is within (at most 21.9). Release 1.2's model gives 66.6, 175.7,
+       189.5 and 494.8 at a = 2^-8.
+     - ``make model-heldout`` (fails at 60 and 100 samples, and sees
+       release 1.2 fail)
 
