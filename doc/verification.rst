@@ -1310,3 +1310,7 @@ offsets 1, 2, 4, 5, 7 and 8, which fall on the same sample hops as 3, 6 and
 met the bound of the echo packets yet, because release 2.0's RTL is not
 integrated. The check has been seen to fail on release 1.2 and to pass with
 a raised bound, not to pass on a design that meets it.
+
+The held-out echo packets run on the model alone. The RTL matches the model
+bit-exactly on the cases, but no held-out packet has been run on the bench,
+and the set covers the echo packet's channel only, at one noise level.
