@@ -374,5 +374,7 @@ Open before a layout:
   about 52,600 left below the floorplan check's 72%, and a placement must
   show that it routes (design review R2.0-6).
 * The acceptance is met without margin at echoes of 100 and 60 samples
-  (R2.0-5).
+  (R2.0-5). On 32 held-out seeds of the same channel at a = 2^-8 the mean
+  is 28.0 errors at 60 samples and 26.5 at 100, above the bound of 24, and
+  19.2 at 80 and 23.0 at 120 (R2.0-9, ``make model-heldout``).
 
