@@ -182,6 +182,12 @@ def wide_channel(pilots):
     return channel
 
 
+def takes_wide(fd1):
+    """Whether estimate_switched() gives this block the wide channel."""
+    y = [(int(re), int(im)) for re, im in fd1]
+    return choose_wide(*block_measures(y, narrowed_pilots(y)))
+
+
 def estimate_switched(fd1, previous, first):
     """Release 2.0's estimate: the wide channel where choose_wide() holds, else estimate()'s."""
     pilots = narrowed_pilots(fd1)

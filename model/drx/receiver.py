@@ -40,6 +40,7 @@ class PacketResult:
     exponents: list = field(default_factory=list)
     symbols: list = field(default_factory=list)
     saturations: int = 0
+    channels: list = field(default_factory=list)
 
 
 @dataclass
@@ -144,6 +145,7 @@ class Receiver:
             result.exponents.append(symbols[0][2] if symbols else 0)
             result.symbols.extend(symbols)
             result.saturations += saturations
+            result.channels.append("wide" if switched and chain_model.takes_wide(fd1) else "linear")
         self.counters.saturated += result.saturations
         return result
 
