@@ -125,6 +125,15 @@ def doppler():
     return dict(carrier=carrier, rate=rate_register(rate), packets=packets, judged=judged)
 
 
+def wide():
+    # the doppler case's echo packet with new data and its echo at 80 to 120
+    # samples, back to back as in workload(); every block must take the wide
+    # channel, which write_case() checks
+    packets = [(seed, doppler_echo(delay)) for seed, delay in ((71, 100), (72, 80), (73, 120), (74, 100))]
+    packets[0][1].lead = 400
+    return dict(carrier=10500, rate=rate_register(2e-8), packets=packets, all_wide=True)
+
+
 def rearming():
     # each segment starts from a core reset: the first held samples of the
     # packet, a disarm and rearm with no sample between, then the whole packet
@@ -142,6 +151,7 @@ CASES = {
     "arming": arming,
     "doppler": doppler,
     "rearming": rearming,
+    "wide": wide,
 }
 
 
@@ -219,6 +229,12 @@ def write_case(name, spec, directory, stages, release, verbose):
         results = receiver.run(samples, restart_gap=SERVICE_GAP, armed_at=armed_at)
         counters = receiver.counters
 
+    if spec.get("all_wide"):
+        for number, result in enumerate(results):
+            if "linear" in result.channels:
+                sys.exit("%s packet %d: block %d takes the linear channel"
+                         % (name, number, result.channels.index("linear")))
+
     header = [0] * HEADER_WORDS
     header[0] = len(samples)
     header[1] = len(results)
@@ -272,10 +288,12 @@ def write_case(name, spec, directory, stages, release, verbose):
         signs.extend(data)
         if verbose:
             print("%s packet %d: seed %d post %d dist %d candidates %s exponents %s "
-                  "saturations %d symbol errors %d of %d%s"
+                  "channels %s saturations %d symbol errors %d of %d%s"
                   % (name, number, matched[1].seed, result.post_stream, result.dist,
-                     result.candidates, result.exponents, result.saturations, errors,
-                     len(result.symbols), ", at most %d" % bound if bound else ""))
+                     result.candidates, result.exponents,
+                     "".join("W" if channel == "wide" else "L" for channel in result.channels),
+                     result.saturations, errors, len(result.symbols),
+                     ", at most %d" % bound if bound else ""))
     if verbose:
         print("%s: %d samples, found %d, missed %d, dropped %d, saturated %d"
               % (name, len(samples), counters.found, counters.missed, counters.dropped,
