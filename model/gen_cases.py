@@ -229,7 +229,8 @@ def write_case(name, spec, directory, stages, release, verbose):
         results = receiver.run(samples, restart_gap=SERVICE_GAP, armed_at=armed_at)
         counters = receiver.counters
 
-    if spec.get("all_wide"):
+    # release 1.2 has no wide channel, so its copy of the case is left unchecked
+    if spec.get("all_wide") and release != "1.2":
         for number, result in enumerate(results):
             if "linear" in result.channels:
                 sys.exit("%s packet %d: block %d takes the linear channel"
