@@ -1863,7 +1863,7 @@ module frangipani_drx_tb;
         load_case(case_directory, case_name);
 
         case (test_name)
-            "workload": test_workload();
+            "workload", "wide": test_workload();
             "stalls": test_stalls();
             "registers": test_registers();
             "resets": test_resets();
