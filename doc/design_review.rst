@@ -188,7 +188,7 @@ Found during verification
      - moderate
      - Open in release 1.2. Release 2.0's RTL has a switched estimator and
        a two-pass tail fold (specification, section "Release 2.0: echoes
-       late in the guard"), and rows R2.0-1 to R2.0-6 review that plan. It
+       late in the guard"), and rows R2.0-1 to R2.0-7 review that plan. It
        has no layout yet.
      - bench ``doppler`` (the RTL matches the model; the error rate is the
        model's); ``make model-echoes`` on release 2.0's model
@@ -453,4 +453,16 @@ without an RTL test yet name the check that the RTL must add.
        left below 72%, so a placement must still show that the flow routes
        at that utilization.
      - ``make synth-pilot``
+   * - R2.0-7
+     - A wide block's turnaround was unmeasured. The workload run is the
+       only one that measures turnaround, and its blocks take the linear
+       channel. From the passes measured on the RTL, a packet of seven wide
+       blocks would take about 55,000 cycles against the 60,000 allowed.
+     - moderate
+     - Bench run ``+test=wide`` on the ``wide`` case, four sustained echo
+       packets whose 28 blocks all take the wide channel, fed as in the
+       workload run. The worst packet takes 53,259 cycles, 2,293 more than
+       the workload run's 50,966.
+     - bench ``wide`` (``make bench-verilator``), ``FIGURE
+       turnaround_cycles 53259``; run beside sign-off's twelve, not by it
 

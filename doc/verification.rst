@@ -119,6 +119,13 @@ below the packets, except where the table says otherwise.
        5,760 samples, and the first 380 samples (noise) at ``THRESHOLD`` 1.
        The model runs each segment from its reset state and drops its
        candidates at the disarm
+   * - ``wide``
+     - 4
+     - the doppler case's echo packet with the data of seeds 71 to 74 and
+       its echo at 100, 80, 120 and 100 samples, back to back with leads of
+       100 samples after the first. Every block of every packet takes the
+       wide channel in release 2.0's model, and the generator refuses to
+       write the case if one does not
 
 Four packets sit on a corner of the arithmetic. Their values were found by
 running the unit models with the corner changed and keeping a value for which
@@ -158,11 +165,11 @@ reads every output there, so no input changes at an edge that samples it.
 
 Samples go in at the replay rate, one every fourth core cycle, up to and
 including each postamble peak sample. What follows depends on the run. In
-the workload run the following samples come at the service spacing of
-12,800 cycles until the packet's last soft symbol has been taken. In the
-other runs the decision sample follows at the replay rate and the feeder
-then waits for the last soft symbol. The replay rate resumes 16 cycles after
-that symbol. Samples fed between the decision sample and the last symbol
+the workload and wide runs the following samples come at the service
+spacing of 12,800 cycles until the packet's last soft symbol has been taken.
+In the other runs the decision sample follows at the replay rate and the
+feeder then waits for the last soft symbol. The replay rate resumes 16
+cycles after that symbol. Samples fed between the decision sample and the last symbol
 are the expected ``DROPS``. The gap between packets is noise, so how many
 samples arrive during processing changes only the write pointer and
 ``DROPS``, not the soft symbols.
@@ -287,6 +294,23 @@ Runs
        pulse in test mode between the pilot estimator's last estimate reads
        and its first stream reads (section "Clock gates and test mode")
      -
+   * - ``+test=wide``
+     - wide
+     - as the workload run, on packets whose 28 blocks all take the wide
+       channel; prints each packet's turnaround and ``FIGURE
+       turnaround_cycles N``, and fails above 60,000 cycles
+     - R2.0-7
+
+Sign-off takes twelve runs at most, so the wide run is kept out of
+design.json. ``BENCH_EXTRA_RUNS`` in ``tests/bench/bench.mk`` names it, and
+``make bench`` and ``make bench-verilator`` run it after the twelve.
+
+No port or register shows which channel a block took, and sign-off's bench
+must not reach inside the design, so the wide run checks the channel only
+through the bit-exact comparison. Wide and linear estimates give different
+symbols on these packets: with the case written by the same model forced to
+the linear estimate, the run fails with 9,856 errors, the first in symbol 0
+of block 0.
 
 ``make bench-stages`` runs the workload at ``ICI_STAGES`` = 1 and 4. It
 writes the workload case for that stage count into ``build/bench`` and
@@ -431,11 +455,31 @@ Results
    * - test_mode
      - pass, 0.7 s
      - pass, 1.6 s
+   * - wide
+     - pass, 1.7 s, ``FIGURE turnaround_cycles 53259``
+     - pass, ``FIGURE turnaround_cycles 53258``
 
 The other eleven figures come from an earlier, quieter run. On the RTL of
 commit cba226b, with the machine shared with other jobs, the twelve runs
 took 10.8 s together in ``make bench-verilator`` and 19 s in ``make bench``
 (build folder build/verif/bench).
+
+The wide run's figures come from ``make bench-verilator`` and ``make bench``
+on commit dd3f9e4, on a shared machine. The thirteen runs took 32 s together
+in Verilator (workload 1.3 s, build not counted) and 37 s in the simulator
+with its compilations. The simulator takes the first packet's last symbol
+one cycle earlier. Lines from ``build/bench/verilator/wide.log``::
+
+   packet 0: turnaround 53259 cycles
+   packet 1: turnaround 53258 cycles
+   packet 2: turnaround 53258 cycles
+   packet 3: turnaround 53258 cycles
+   FIGURE turnaround_cycles 53259
+   BENCH PASS
+
+In the same run the workload run gives ``FIGURE turnaround_cycles 50966``.
+Both runs decide one sample after the postamble peak, so the wide blocks
+add 2,293 cycles to the processing of a packet.
 
 The bist run once failed in the simulator only, with a ``STATUS`` read
 during a packet that returned ``EXPONENTS``::
