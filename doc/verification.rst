@@ -122,10 +122,10 @@ below the packets, except where the table says otherwise.
    * - ``wide``
      - 4
      - the doppler case's echo packet with the data of seeds 71 to 74 and
-       its echo at 100, 80, 120 and 100 samples, back to back with leads of
-       100 samples after the first. Every block of every packet takes the
-       wide channel in release 2.0's model, and the generator refuses to
-       write the case if one does not
+       its echo at 100, 80, 120 and 100 samples, back to back with 100
+       noise samples before each but the first. Every block of every
+       packet takes the wide channel in release 2.0's model, and the
+       generator refuses to write the case if one does not
 
 Four packets sit on a corner of the arithmetic. Their values were found by
 running the unit models with the corner changed and keeping a value for which
@@ -165,12 +165,12 @@ reads every output there, so no input changes at an edge that samples it.
 
 Samples go in at the replay rate, one every fourth core cycle, up to and
 including each postamble peak sample. What follows depends on the run. In
-the workload and wide runs the following samples come at the service
-spacing of 12,800 cycles until the packet's last soft symbol has been taken.
-In the other runs the decision sample follows at the replay rate and the
-feeder then waits for the last soft symbol. The replay rate resumes 16
-cycles after that symbol. Samples fed between the decision sample and the last symbol
-are the expected ``DROPS``. The gap between packets is noise, so how many
+the workload and wide runs the following samples come at the service spacing
+of 12,800 cycles until the packet's last soft symbol has been taken. In the
+other runs the decision sample follows at the replay rate and the feeder
+then waits for the last soft symbol. The replay rate resumes 16 cycles after
+that symbol. Samples fed between the decision sample and the last symbol are
+the expected ``DROPS``. The gap between packets is noise, so how many
 samples arrive during processing changes only the write pointer and
 ``DROPS``, not the soft symbols.
 
@@ -465,10 +465,10 @@ took 10.8 s together in ``make bench-verilator`` and 19 s in ``make bench``
 (build folder build/verif/bench).
 
 The wide run's figures come from ``make bench-verilator`` and ``make bench``
-on commit dd3f9e4, on a shared machine. The thirteen runs took 32 s together
-in Verilator (workload 1.3 s, build not counted) and 37 s in the simulator
-with its compilations. The simulator takes the first packet's last symbol
-one cycle earlier. Lines from ``build/bench/verilator/wide.log``::
+on commit dd3f9e4, with other jobs on the machine. The thirteen runs took
+32 s together in Verilator (workload 1.3 s, build not counted) and 37 s in
+the simulator with its compilations. The simulator takes the first packet's
+last symbol one cycle earlier. Lines from ``build/bench/verilator/wide.log``::
 
    packet 0: turnaround 53259 cycles
    packet 1: turnaround 53258 cycles
