@@ -127,8 +127,8 @@ def doppler():
 
 def wide():
     # the doppler case's echo packet with new data and its echo at 80 to 120
-    # samples, back to back as in workload(); every block must take the wide
-    # channel, which write_case() checks
+    # samples, back to back as in workload(). Every block must take the wide
+    # channel, and write_case() checks it
     packets = [(seed, doppler_echo(delay)) for seed, delay in ((71, 100), (72, 80), (73, 120), (74, 100))]
     packets[0][1].lead = 400
     return dict(carrier=10500, rate=rate_register(2e-8), packets=packets, all_wide=True)
