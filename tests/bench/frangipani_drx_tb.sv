@@ -288,6 +288,17 @@ module frangipani_drx_tb;
         packet_count = expected[1];
         symbol_count = expected[11];
         armed_at = expected[5];
+
+        // $readmemh may only warn when a file overruns its array, so a case
+        // larger than the bench is refused here before any of it runs
+        if (sample_count > MAX_SAMPLES || packet_count > MAX_PACKETS || symbol_count > MAX_SYMBOLS) begin
+            fail($sformatf("case %s: %0d samples, %0d packets and %0d symbols, the bench holds %0d, %0d and %0d",
+                           name, sample_count, packet_count, symbol_count, MAX_SAMPLES, MAX_PACKETS,
+                           MAX_SYMBOLS));
+            finish_run();
+            return;
+        end
+
         judged_count = 0;
         for (int packet = 0; packet < packet_count; packet++) begin
             if (error_bound(packet) != 0) judged_count++;
