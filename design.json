@@ -80,7 +80,6 @@
       "+test=passthrough +seed=7",
       "+test=bist +seed=11",
       "+test=levels",
-      "+test=echoes",
       "+test=arming",
       "+test=doppler",
       "+test=test_mode"

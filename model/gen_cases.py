@@ -47,28 +47,23 @@ def workload():
 
 
 def levels():
-    floor = -86.0
+    # signal levels from -6 to -66 dBFS, then sweep echoes, a missing
+    # postamble and a packet below its noise, all at carrier 0 and rate 0
     return dict(carrier=0, rate=0, packets=[
         (21, Impairments(level=-6.0, paths=((0, 1, 1), (4.0, 0.3, 0.3)), compression=2 ** -10,
-                         noise=floor, lead=400, trail=160)),
-        (22, Impairments(level=-30.0, compression=-2 ** -10, noise=floor, lead=100, trail=160)),
-        (23, Impairments(level=-50.0, compression=2 ** -11, noise=floor, lead=100, trail=200)),
+                         noise=-86.0, lead=400, trail=160)),
+        (22, Impairments(level=-30.0, compression=-2 ** -10, noise=-86.0, lead=100, trail=160)),
+        (23, Impairments(level=-50.0, compression=2 ** -11, noise=-86.0, lead=100, trail=200)),
         # small enough that some head products Y conj(H) sum to within a few
         # units of zero, where a decision rests on the exact comparison
         (24, Impairments(level=-66.0, paths=((0, 1, 0.6), (3.0, 0.5j, 0.9)), compression=2 ** -9,
-                         noise=floor, lead=100, trail=200)),
-    ])
-
-
-def echoes():
-    floor = -84.0
-    return dict(carrier=0, rate=0, packets=[
-        (31, Impairments(pre_echo=(30.0, 0.6), post_echo=(30.0, 0.6), noise=floor,
+                         noise=-86.0, lead=100, trail=200)),
+        (31, Impairments(pre_echo=(30.0, 0.6), post_echo=(30.0, 0.6), noise=-84.0,
                          lead=400, trail=160)),
-        (32, Impairments(postamble=False, noise=floor, lead=100, trail=100)),
-        (33, Impairments(compression=2 ** -9, noise=floor, lead=100, trail=160)),
-        (34, Impairments(post_echo=(40.0, 0.7), noise=floor, lead=100, trail=400)),
-        (35, Impairments(compression=-2 ** -9, noise=floor, lead=100, trail=200)),
+        (32, Impairments(postamble=False, noise=-84.0, lead=100, trail=100)),
+        (33, Impairments(compression=2 ** -9, noise=-84.0, lead=100, trail=160)),
+        (34, Impairments(post_echo=(40.0, 0.7), noise=-84.0, lead=100, trail=400)),
+        (35, Impairments(compression=-2 ** -9, noise=-84.0, lead=100, trail=200)),
         # 6 dB below its noise; the postamble peak passes the threshold by
         # less than 16 units of the window amplitude
         (40, Impairments(compression=2 ** -10, noise=-24.0, lead=300, trail=300)),
@@ -147,7 +142,6 @@ def rearming():
 CASES = {
     "workload": workload,
     "levels": levels,
-    "echoes": echoes,
     "arming": arming,
     "doppler": doppler,
     "rearming": rearming,

@@ -35,7 +35,6 @@ BENCH_RUNS := \
 	+test=passthrough,+seed=7 \
 	+test=bist,+seed=11 \
 	+test=levels \
-	+test=echoes \
 	+test=arming \
 	+test=doppler \
 	+test=test_mode

@@ -1882,7 +1882,7 @@ module frangipani_drx_tb;
             "passthrough": test_passthrough();
             "bist": test_bist();
             "test_mode": test_test_mode();
-            "levels", "echoes", "doppler": run_stream();
+            "levels", "doppler": run_stream();
             "arming": begin
                 run_stream();
                 test_rearming();
