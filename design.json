@@ -82,7 +82,8 @@
       "+test=levels",
       "+test=arming",
       "+test=doppler",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=wide"
     ],
     "timescale": "1ns/1ps"
   },

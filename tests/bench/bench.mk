@@ -37,18 +37,15 @@ BENCH_RUNS := \
 	+test=levels \
 	+test=arming \
 	+test=doppler \
-	+test=test_mode
-
-# sign-off takes twelve runs at most, so further runs stay out of design.json
-# and only make bench and bench-verilator add them
-BENCH_EXTRA_RUNS := +test=wide
+	+test=test_mode \
+	+test=wide
 
 .PHONY: bench bench-verilator bench-stages bench-gates bench-bist-gate bench-faults cases
 
 bench:
 	@mkdir -p $(BENCH_BUILD)/sim
 	@status=0; \
-	for run in $(BENCH_RUNS) $(BENCH_EXTRA_RUNS); do \
+	for run in $(BENCH_RUNS); do \
 		name=$$(echo $$run | sed 's/^+test=//; s/,.*//'); \
 		args=$$(echo $$run | sed 's/,/ /g'); \
 		$(SIM) --timescale 1ns/1ps -nospecify +define+FUNCTIONAL --top $(BENCH_TOP) \
@@ -88,7 +85,7 @@ bench-verilator:
 	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/verilator/obj \
 		$(BENCH_FILES) rtl/frangipani_drx.sv $(BENCH_RTL) $(BENCH_MODELS) \
 		> $(BENCH_BUILD)/verilator/build.log 2>&1 || (tail -n 40 $(BENCH_BUILD)/verilator/build.log; exit 1)
-	@$(call bench_runs,$(BENCH_BUILD)/verilator,$(BENCH_RUNS) $(BENCH_EXTRA_RUNS))
+	@$(call bench_runs,$(BENCH_BUILD)/verilator,$(BENCH_RUNS))
 
 # the same runs with the clock-gate checks bound into the top, and the test
 # mode run with scan shift added; sign-off takes no bench that reaches inside
