@@ -66,7 +66,8 @@ First review
      - serious
      - Postamble accepted only 5,714 to 5,806 samples after its preamble,
        crossings between ignored, a miss counted at the window's end.
-     - bench ``echoes``, ``make unit-sync``
+     - bench ``levels`` (the echo and missing-postamble packets), ``make
+       unit-sync``
    * - DR-7
      - A reset of one domain that falls just before the other domain's edge
        reaches the other's registers during setup.
@@ -146,7 +147,8 @@ Second review
      - serious
      - Crossings ignored for 130 samples after an accepted postamble,
        dropped samples counted.
-     - bench ``echoes``, ``make unit-sync``
+     - bench ``levels`` (the postamble echo 40 samples late), ``make
+       unit-sync``
    * - DR-15
      - A pass-through word or credit sent in the first fabric cycle after
        reset is lost while the block's synchronizer still holds its stage.
@@ -463,6 +465,8 @@ without an RTL test yet name the check that the RTL must add.
        packets whose 28 blocks all take the wide channel, fed as in the
        workload run. The worst packet takes 53,259 cycles, 2,293 more than
        the workload run's 50,966.
-     - bench ``wide`` (``make bench-verilator``), ``FIGURE
-       turnaround_cycles 53259``; run beside sign-off's twelve, not by it
+     - bench ``wide``, one of sign-off's twelve runs since the echoes case
+       joined the levels case, so ``bench_max_turnaround_cycles`` is the
+       worst of the workload and wide runs (``FIGURE turnaround_cycles
+       53259``)
 
