@@ -576,7 +576,9 @@ sustained-packet run gives 50,966 cycles, whose last block takes the
 linear channel. A wide block's estimate takes 2,448 cycles, 1,925 more
 than release 1.2's 523, so the transform of the block after it waits
 about 370 cycles for FD1. A wide last block adds 1,657 cycles to the
-turnaround.
+turnaround. The bench's wide run, whose packets take the wide channel in
+all seven blocks, gives 53,259 cycles, and sign-off's turnaround figure is
+the worse of this run and the sustained-packet run.
 
 Estimated cells
 ~~~~~~~~~~~~~~~
