@@ -89,16 +89,14 @@ below the packets, except where the table says otherwise.
      - two and three paths with time variation, a = +2^-9, -2^-8 and 0,
        carrier 11,000 Hz, -30 dBFS
    * - ``levels``
-     - 4
+     - 10
      - -6, -30 and -50 dBFS, small compression, then -66 dBFS with a second
        path that fades in, where some head products Y conj(H) sum to within
-       a few units of zero
-   * - ``echoes``
-     - 6
-     - a 30-sample echo on both sweeps, a packet without postamble, a good
-       packet, a postamble echo 40 samples late, a good packet, and a packet
-       6 dB below its noise (-24 dBFS) whose postamble peak passes the
-       threshold by less than 16 units of the window amplitude
+       a few units of zero. Then, in the same stream, a 30-sample echo on
+       both sweeps, a packet without postamble, a good packet, a postamble
+       echo 40 samples late, a good packet, and a packet 6 dB below its
+       noise (-24 dBFS) whose postamble peak passes the threshold by less
+       than 16 units of the window amplitude
    * - ``arming``
      - 3
      - packets 2,000 samples apart, capture armed in the middle of the first
@@ -141,7 +139,7 @@ the output then differs.
      - -66 dBFS, 20 dB above its noise
      - head decisions where yr hr + yi hi lies within a few units of zero,
        which is taken as +1
-   * - echoes (40)
+   * - levels (40)
      - noise at -24 dBFS, 6 dB above the packet
      - the threshold test 128 M > T max(A, 512), which the postamble peak
        passes by less than 16 in A
@@ -264,14 +262,11 @@ Runs
      - DR-9, R1.2-1
    * - ``+test=levels``
      - levels
-     - each packet found with the model's ``DIST`` and symbols, including
-       head decisions on products that sum to about zero
-     - DR-3
-   * - ``+test=echoes``
-     - echoes
-     - five packets found, one miss, nothing sent for the packet without a
-       postamble, the packet below its noise found on the threshold's edge
-     - DR-6
+     - nine packets found with the model's ``DIST`` and symbols, including
+       head decisions on products that sum to about zero, one miss and
+       nothing sent for the packet without a postamble, and the packet
+       below its noise found on the threshold's edge
+     - DR-3, DR-6, DR-14
    * - ``+test=arming``
      - arming
      - ``ARM`` written at sample 3,088 (the fourth block of the first packet);
@@ -301,9 +296,16 @@ Runs
        turnaround_cycles N``, and fails above 60,000 cycles
      - R2.0-7
 
-Sign-off takes twelve runs at most, so the wide run is kept out of
-design.json. ``BENCH_EXTRA_RUNS`` in ``tests/bench/bench.mk`` names it, and
-``make bench`` and ``make bench-verilator`` run it after the twelve.
+Sign-off takes twelve runs at most. The levels and echo packets share
+carrier 0, rate 0 and the stream run, so they form one case, and the wide
+run takes the twelfth place in design.json and in ``BENCH_RUNS``. Sign-off
+reads ``FIGURE turnaround_cycles`` from every run that prints it. Its
+``bench_max_turnaround_cycles``, the design's goal figure, is then the
+larger of the workload and wide figures, while ``bench_turnaround_cycles``
+remains the workload run's. The joined case holds 64,551 samples, 9 packets
+and 22,176 symbols, within the bench's 65,536, 12 and 32,768. The bench
+refuses a case beyond these before the run starts, since the simulator only
+warns when a case file overruns its array.
 
 No port or register shows which channel a block took, and sign-off's bench
 must not reach inside the design, so the wide run checks the channel only
@@ -440,10 +442,7 @@ Results
        the sync fix (section "Disarm and rearm")
      - the same, 4.3 s with the sync fix
    * - levels
-     - pass, 0.8 s
-     - pass
-   * - echoes
-     - pass, 1.2 s
+     - pass, 3.0 s
      - pass
    * - arming
      - pass, 0.6 s; fails on release 1.1 with the rearm cases, passes in
@@ -459,16 +458,18 @@ Results
      - pass, 1.7 s, ``FIGURE turnaround_cycles 53259``
      - pass, ``FIGURE turnaround_cycles 53258``
 
-The other eleven figures come from an earlier, quieter run. On the RTL of
-commit cba226b, with the machine shared with other jobs, the twelve runs
-took 10.8 s together in ``make bench-verilator`` and 19 s in ``make bench``
-(build folder build/verif/bench).
+The other ten figures come from an earlier, quieter run. On the RTL of
+commit cba226b, with the machine shared with other jobs, the twelve runs of
+that time (levels and echoes still apart, no wide run) took 10.8 s together
+in ``make bench-verilator`` and 19 s in ``make bench`` (build folder
+build/verif/bench).
 
-The wide run's figures come from ``make bench-verilator`` and ``make bench``
-on commit dd3f9e4, with other jobs on the machine. The thirteen runs took
-32 s together in Verilator (workload 1.3 s, build not counted) and 37 s in
-the simulator with its compilations. The simulator takes the first packet's
-last symbol one cycle earlier. Lines from ``build/bench/verilator/wide.log``::
+The levels and wide figures come from ``make bench-verilator`` and ``make
+bench`` on commit 2398a25, with other jobs on the machine. The twelve runs
+took 24 s together in Verilator (build not counted), within sign-off's 40 s,
+and 36 s in the simulator with its compilations. In the simulator the last
+symbol of the wide run's first packet comes one cycle earlier. Lines from
+``build/bench/verilator/wide.log``::
 
    packet 0: turnaround 53259 cycles
    packet 1: turnaround 53258 cycles
@@ -480,6 +481,13 @@ last symbol one cycle earlier. Lines from ``build/bench/verilator/wide.log``::
 In the same run the workload run gives ``FIGURE turnaround_cycles 50966``.
 Both runs decide one sample after the postamble peak, so the wide blocks
 add 2,293 cycles to the processing of a packet.
+
+Sign-off's view of the same commit (``signoff run
+signoff/frangipani_drx.toml --only design,bench --out build/so_bench -j
+1``, 60 s) passes 14 design items, among them "12 runs (at most 12)", and
+16 bench items, and its report gives ``bench_turnaround_cycles`` 50,966,
+``bench_min_turnaround_cycles`` 50,966 and ``bench_max_turnaround_cycles``
+53,259.
 
 The bist run once failed in the simulator only, with a ``STATUS`` read
 during a packet that returned ``EXPONENTS``::
@@ -561,7 +569,7 @@ corner tests:
    * - core reset synchronizer's test-mode select held off
      - resets, core pulse between two edges in test mode
    * - bit 4 of the sync window amplitude inverted
-     - echoes, the packet below its noise
+     - levels, the packet below its noise
    * - setup's wrap test ``index_q >= 3`` changed to ``>= 2``
      - doppler, block 6 of packet 54 at buffer index 2
    * - bit 2 of the head decision's negated product inverted
@@ -644,11 +652,8 @@ units").
      - 24, 26, 0
      - 18, 24, 0
    * - levels
-     - 5, 1, 0, 186
-     - 5, 1, 0, 199
-   * - echoes
-     - 0, 13, 0, 14, 1,694
-     - 0, 13, 0, 14, 1,688
+     - 5, 1, 0, 186, 0, 13, 0, 14, 1,694
+     - 5, 1, 0, 199, 0, 13, 0, 14, 1,688
    * - arming
      - 12, 1
      - 12, 1
