@@ -80,10 +80,10 @@
       "+test=passthrough +seed=7",
       "+test=bist +seed=11",
       "+test=levels",
-      "+test=echoes",
       "+test=arming",
       "+test=doppler",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=wide"
     ],
     "timescale": "1ns/1ps"
   },

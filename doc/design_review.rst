@@ -66,7 +66,8 @@ First review
      - serious
      - Postamble accepted only 5,714 to 5,806 samples after its preamble,
        crossings between ignored, a miss counted at the window's end.
-     - bench ``echoes``, ``make unit-sync``
+     - bench ``levels`` (the echo and missing-postamble packets), ``make
+       unit-sync``
    * - DR-7
      - A reset of one domain that falls just before the other domain's edge
        reaches the other's registers during setup.
@@ -146,7 +147,8 @@ Second review
      - serious
      - Crossings ignored for 130 samples after an accepted postamble,
        dropped samples counted.
-     - bench ``echoes``, ``make unit-sync``
+     - bench ``levels`` (the postamble echo 40 samples late), ``make
+       unit-sync``
    * - DR-15
      - A pass-through word or credit sent in the first fabric cycle after
        reset is lost while the block's synchronizer still holds its stage.
@@ -188,7 +190,7 @@ Found during verification
      - moderate
      - Open in release 1.2. Release 2.0's RTL has a switched estimator and
        a two-pass tail fold (specification, section "Release 2.0: echoes
-       late in the guard"), and rows R2.0-1 to R2.0-6 review that plan. It
+       late in the guard"), and rows R2.0-1 to R2.0-7 review that plan. It
        has no layout yet.
      - bench ``doppler`` (the RTL matches the model; the error rate is the
        model's); ``make model-echoes`` on release 2.0's model
@@ -456,6 +458,20 @@ without an RTL test yet name the check that the RTL must add.
        left below 72%, so a placement must still show that the flow routes
        at that utilization.
      - ``make synth-pilot``
+   * - R2.0-7
+     - A wide block's turnaround was unmeasured. The workload run is the
+       only one that measures turnaround, and its blocks take the linear
+       channel. From the passes measured on the RTL, a packet of seven wide
+       blocks would take about 55,000 cycles against the 60,000 allowed.
+     - moderate
+     - Bench run ``+test=wide`` on the ``wide`` case, four sustained echo
+       packets whose 28 blocks all take the wide channel, fed as in the
+       workload run. The worst packet takes 53,259 cycles, 2,293 more than
+       the workload run's 50,966.
+     - bench ``wide``, one of sign-off's twelve runs since the echoes case
+       joined the levels case, so ``bench_max_turnaround_cycles`` is the
+       worst of the workload and wide runs (``FIGURE turnaround_cycles
+       53259``)
    * - R2.0-9
      - The switch's thresholds were judged on the same packets they were
        chosen on (seed 53 with its echo at 100, 60, 80 and 120 samples), so

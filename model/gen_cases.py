@@ -47,28 +47,23 @@ def workload():
 
 
 def levels():
-    floor = -86.0
+    # signal levels from -6 to -66 dBFS, then sweep echoes, a missing
+    # postamble and a packet below its noise, all at carrier 0 and rate 0
     return dict(carrier=0, rate=0, packets=[
         (21, Impairments(level=-6.0, paths=((0, 1, 1), (4.0, 0.3, 0.3)), compression=2 ** -10,
-                         noise=floor, lead=400, trail=160)),
-        (22, Impairments(level=-30.0, compression=-2 ** -10, noise=floor, lead=100, trail=160)),
-        (23, Impairments(level=-50.0, compression=2 ** -11, noise=floor, lead=100, trail=200)),
+                         noise=-86.0, lead=400, trail=160)),
+        (22, Impairments(level=-30.0, compression=-2 ** -10, noise=-86.0, lead=100, trail=160)),
+        (23, Impairments(level=-50.0, compression=2 ** -11, noise=-86.0, lead=100, trail=200)),
         # small enough that some head products Y conj(H) sum to within a few
         # units of zero, where a decision rests on the exact comparison
         (24, Impairments(level=-66.0, paths=((0, 1, 0.6), (3.0, 0.5j, 0.9)), compression=2 ** -9,
-                         noise=floor, lead=100, trail=200)),
-    ])
-
-
-def echoes():
-    floor = -84.0
-    return dict(carrier=0, rate=0, packets=[
-        (31, Impairments(pre_echo=(30.0, 0.6), post_echo=(30.0, 0.6), noise=floor,
+                         noise=-86.0, lead=100, trail=200)),
+        (31, Impairments(pre_echo=(30.0, 0.6), post_echo=(30.0, 0.6), noise=-84.0,
                          lead=400, trail=160)),
-        (32, Impairments(postamble=False, noise=floor, lead=100, trail=100)),
-        (33, Impairments(compression=2 ** -9, noise=floor, lead=100, trail=160)),
-        (34, Impairments(post_echo=(40.0, 0.7), noise=floor, lead=100, trail=400)),
-        (35, Impairments(compression=-2 ** -9, noise=floor, lead=100, trail=200)),
+        (32, Impairments(postamble=False, noise=-84.0, lead=100, trail=100)),
+        (33, Impairments(compression=2 ** -9, noise=-84.0, lead=100, trail=160)),
+        (34, Impairments(post_echo=(40.0, 0.7), noise=-84.0, lead=100, trail=400)),
+        (35, Impairments(compression=-2 ** -9, noise=-84.0, lead=100, trail=200)),
         # 6 dB below its noise; the postamble peak passes the threshold by
         # less than 16 units of the window amplitude
         (40, Impairments(compression=2 ** -10, noise=-24.0, lead=300, trail=300)),
@@ -125,6 +120,15 @@ def doppler():
     return dict(carrier=carrier, rate=rate_register(rate), packets=packets, judged=judged)
 
 
+def wide():
+    # the doppler case's echo packet with new data and its echo at 80 to 120
+    # samples, back to back as in workload(). Every block must take the wide
+    # channel, and write_case() checks it
+    packets = [(seed, doppler_echo(delay)) for seed, delay in ((71, 100), (72, 80), (73, 120), (74, 100))]
+    packets[0][1].lead = 400
+    return dict(carrier=10500, rate=rate_register(2e-8), packets=packets, all_wide=True)
+
+
 def rearming():
     # each segment starts from a core reset: the first held samples of the
     # packet, a disarm and rearm with no sample between, then the whole packet
@@ -138,10 +142,10 @@ def rearming():
 CASES = {
     "workload": workload,
     "levels": levels,
-    "echoes": echoes,
     "arming": arming,
     "doppler": doppler,
     "rearming": rearming,
+    "wide": wide,
 }
 
 
@@ -219,6 +223,13 @@ def write_case(name, spec, directory, stages, release, verbose):
         results = receiver.run(samples, restart_gap=SERVICE_GAP, armed_at=armed_at)
         counters = receiver.counters
 
+    # release 1.2 has no wide channel, so its copy of the case is left unchecked
+    if spec.get("all_wide") and release != "1.2":
+        for number, result in enumerate(results):
+            if "linear" in result.channels:
+                sys.exit("%s packet %d: block %d takes the linear channel"
+                         % (name, number, result.channels.index("linear")))
+
     header = [0] * HEADER_WORDS
     header[0] = len(samples)
     header[1] = len(results)
@@ -272,10 +283,12 @@ def write_case(name, spec, directory, stages, release, verbose):
         signs.extend(data)
         if verbose:
             print("%s packet %d: seed %d post %d dist %d candidates %s exponents %s "
-                  "saturations %d symbol errors %d of %d%s"
+                  "channels %s saturations %d symbol errors %d of %d%s"
                   % (name, number, matched[1].seed, result.post_stream, result.dist,
-                     result.candidates, result.exponents, result.saturations, errors,
-                     len(result.symbols), ", at most %d" % bound if bound else ""))
+                     result.candidates, result.exponents,
+                     "".join("W" if channel == "wide" else "L" for channel in result.channels),
+                     result.saturations, errors, len(result.symbols),
+                     ", at most %d" % bound if bound else ""))
     if verbose:
         print("%s: %d samples, found %d, missed %d, dropped %d, saturated %d"
               % (name, len(samples), counters.found, counters.missed, counters.dropped,

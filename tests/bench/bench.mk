@@ -35,10 +35,10 @@ BENCH_RUNS := \
 	+test=passthrough,+seed=7 \
 	+test=bist,+seed=11 \
 	+test=levels \
-	+test=echoes \
 	+test=arming \
 	+test=doppler \
-	+test=test_mode
+	+test=test_mode \
+	+test=wide
 
 .PHONY: bench bench-verilator bench-stages bench-gates bench-bist-gate bench-faults cases
 
