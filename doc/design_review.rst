@@ -453,4 +453,26 @@ without an RTL test yet name the check that the RTL must add.
        left below 72%, so a placement must still show that the flow routes
        at that utilization.
      - ``make synth-pilot``
+   * - R2.0-8
+     - The fd1_capture survivor. Sign-off's mutant with ``drx_pilot``'s
+       ``fd1_capture`` held at 1 passes every bench run and ``make
+       unit-chain``. It reloads ``fd1_q`` and ``sign_a`` in every cycle,
+       but each cycle that reads them (measure cycles 5 to 260, the linear
+       pass's pilot loads, wide beats 1 and 11) follows a capture of the
+       unchanged design, with the same read data and ``capture_index``.
+       The other reloads reach only the operand and product registers in
+       cycles whose sums are cleared (measure cycles 0 to 6), multiplied by
+       a zeroed operand (measure cycle 261 on), or never read (the linear
+       pass), and the head's outputs during the estimate, which carry
+       empty positions.
+     - minor
+     - None in the RTL. The change differs at ``out_y``, ``out_h``,
+       ``out_g`` and ``out_d`` of empty positions alone, whose content the
+       chain's description leaves stale, so no test of valid items can
+       fail on it. An induction proof of a miter of the two designs was
+       undecided after 25 minutes and is not claimed.
+     - ``make unit-chain CHAIN_RTL="<copy> rtl/drx_ici.sv rtl/drx_out.sv"``
+       passes all nine runs on the mutant (no failing lines); a
+       side-by-side run of both designs at 1 and 3 stages found no
+       difference at any port except the data of empty positions
 

@@ -639,9 +639,11 @@ index multiples of 4, since only pilots have them and pilots keep their
 own value. The surviving mutants hold the resampler's clock enable at 1 (as
 in release 1.2), leave ``drx_pilot``'s ``product_valid`` without a reset,
 and hold ``drx_pilot``'s ``fd1_capture`` at 1, which reloads the read data
-register in cycles where nothing reads it. That last survivor was not
-shown to be equivalent, and no test was added for it. The first estimator
-(commit 8614c7e) gave 99.5%, 99.2%, 29 of 30 and 19 of 20, with a second
+register in cycles where nothing reads it. That last survivor (design
+review R2.0-8) passes ``make unit-chain`` in all nine runs, and differs
+from the RTL only in the data of empty positions, so no test was added.
+Its equivalence at the valid items is argued there and was not proved. The
+first estimator (commit 8614c7e) gave 99.5%, 99.2%, 29 of 30 and 19 of 20, with a second
 exclusion for its turned pilots' 17-bit limits, which the smaller
 estimator no longer has.
 
