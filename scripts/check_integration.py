@@ -458,11 +458,11 @@ def port_budget(sdc, port, direction, side):
 
 # specification
 
-def list_tables(text, path):
+def captioned_tables(text, path):
     tables = []
-    for block in re.finditer(r"\.\. list-table::.*?\n((?:[ \t]+:[^\n]*\n)*)\n((?:(?:[ \t]+[^\n]*)?\n)+)", text):
+    for block in re.finditer(r"\.\. list-table::(.*?)\n((?:[ \t]+:[^\n]*\n)*)\n((?:(?:[ \t]+[^\n]*)?\n)+)", text):
         rows = []
-        for line in block.group(2).splitlines():
+        for line in block.group(3).splitlines():
             item = re.match(r"\s*(\* )?- ?(.*)$", line)
             if item and item.group(1):
                 rows.append([item.group(2)])
@@ -472,10 +472,14 @@ def list_tables(text, path):
                 rows[-1][-1] += " " + line.strip()
         rows = [[" ".join(cell.split()) for cell in row] for row in rows]
         if rows:
-            tables.append(rows)
+            tables.append((block.group(1).strip(), rows))
     if not tables:
         raise ParseError(f"{path}: no list tables")
     return tables
+
+
+def list_tables(text, path):
+    return [rows for _, rows in captioned_tables(text, path)]
 
 
 def read_spec(path):
@@ -514,9 +518,14 @@ def read_clock_targets(path):
     bound = re.search(r"within\s+([0-9]+)\s+ps\s+of\s+these\s+figures", text)
     if not bound:
         raise ParseError(f"{path}: no bound on the insertion delay, 'within N ps of these figures'")
-    rows = next((rows[1:] for rows in list_tables(text, path) if rows[0] == CLOCK_TARGET_HEADER), None)
+    caption, rows = next(((caption, rows[1:]) for caption, rows in captioned_tables(text, path)
+                          if rows[0] == CLOCK_TARGET_HEADER), (None, None))
     if rows is None:
         raise ParseError(f"{path}: no clock table with {', '.join(CLOCK_TARGET_HEADER)}")
+    # the SoC tree is built to one release's layout, which the caption names
+    release = re.search(r"release [0-9]+\.[0-9]+", caption)
+    if not release:
+        raise ParseError(f"{path}: the clock table's caption {caption!r} names no release")
     targets = {}
     for cells in rows:
         clock = re.fullmatch(r"``(\w+)``", cells[0])
@@ -531,7 +540,7 @@ def read_clock_targets(path):
             targets[clock.group(1)][corner] = (float(mean.group(1)), float(span.group(1)), float(span.group(2)))
     if set(targets) != {"clk_core", "clk_fabric"}:
         raise ParseError(f"{path}: clock targets for {', '.join(sorted(targets))}, expected clk_core and clk_fabric")
-    return targets, float(bound.group(1)) / 1000
+    return targets, float(bound.group(1)) / 1000, release.group(0)
 
 
 MISS_HEADER = ["clock", "corner", "mean", "reason"]
@@ -823,13 +832,13 @@ def time_ports(view, mode, sdc, spec, lef_pins, slew, data_slews, report):
             report.fail(f"{view.corner} {mode}: {check} of {port} misses its budget by {-slack:.3f} ns ({detail})")
 
 
-def check_insertion(view, targets, bound, slew, listed, report):
+def check_insertion(view, targets, bound, release, slew, listed, report):
     for clock, corners in sorted(targets.items()):
         target, first, last = corners[view.corner]
         low, high = view.insertion(clock, slew)
         mean = view.mean_insertion(clock)
         print(f"  {view.corner} {clock}: mean {mean:.3f} ns against the target {target:.3f} ns, registers at "
-              f"{low:.3f} to {high:.3f} ns, release 1.0 {first:.3f} to {last:.3f} ns")
+              f"{low:.3f} to {high:.3f} ns ({first:.3f} to {last:.3f} ns in the {release} table)")
         # the SoC tree is built to the mean; the ends are printed for the SoC's hold review
         miss = abs(mean - target) > bound + 1e-9
         if (clock, view.corner) in listed:
@@ -842,11 +851,11 @@ def check_insertion(view, targets, bound, slew, listed, report):
                             f"{listed[(clock, view.corner)]:.3f} ns of its open miss")
             else:
                 print(f"MISS {view.corner}: {clock} mean insertion delay {mean:.3f} ns is "
-                      f"{(mean - target) * 1000:+.0f} ps from release 1.0's {target:.3f} ns, listed as open")
+                      f"{(mean - target) * 1000:+.0f} ps from {release}'s {target:.3f} ns, listed as open")
             continue
         if miss:
             report.fail(f"{view.corner}: {clock} mean insertion delay {mean:.3f} ns is {(mean - target) * 1000:+.0f} ps "
-                        f"from release 1.0's {target:.3f} ns, over the {bound * 1000:.0f} ps the SoC clock tree allows")
+                        f"from {release}'s {target:.3f} ns, over the {bound * 1000:.0f} ps the SoC clock tree allows")
 
 
 def check_budgets(mode, sdc, spec, shift_budget, shift_period, ports, report):
@@ -887,7 +896,7 @@ def run_check(arguments):
     report = Report()
     spec, shift_budget, shift_period = read_spec(arguments.spec)
     floorplan = read_floorplan(arguments.floorplan)
-    targets, bound = read_clock_targets(arguments.targets)
+    targets, bound, release = read_clock_targets(arguments.targets)
     listed = read_listed_misses(arguments.targets)
     lef_pins = check_lef(arguments.lef, spec, floorplan, report)
     if arguments.gds:
@@ -911,7 +920,7 @@ def run_check(arguments):
                 report.fail(f"input {name} has arcs and no ANTENNAGATEAREA in the LEF")
             if pin["direction"] == "output" and pin["arcs"] and "ANTENNADIFFAREA" not in lef:
                 report.fail(f"output {name} has arcs and no ANTENNADIFFAREA in the LEF")
-        check_insertion(view, targets, bound, arguments.slew, listed, report)
+        check_insertion(view, targets, bound, release, arguments.slew, listed, report)
     directions = {name: pin["direction"] for name, pin in views["slow"].pins.items() if not pin["clock"]}
     for mode, sdc in sorted(modes.items()):
         check_budgets(mode, sdc, spec, shift_budget, shift_period, directions, report)
