@@ -2,10 +2,12 @@
 """usage: views_faults.py slow-arc LIB PIN TIMING_TYPE DELTA_NS OUT
        views_faults.py shift-clock LIB CLOCK DELTA_NS OUT
        views_faults.py move-pin LEF PIN EDGE OUT
+       views_faults.py list-miss RST CLOCK CORNER MEAN_NS OUT
 
 Writes a faulty copy of a hand-off view for the negative integration check:
 every table of PIN's arcs of TIMING_TYPE raised by DELTA_NS, both clock tree
-path arcs and the mean insertion delay of CLOCK raised by DELTA_NS, or PIN's shapes moved to EDGE of the die.
+path arcs and the mean insertion delay of CLOCK raised by DELTA_NS, PIN's shapes moved to EDGE of the die,
+or an open insertion delay miss of CLOCK at CORNER listed at MEAN_NS in a copy of the integration notes.
 """
 
 import re
@@ -79,6 +81,23 @@ def move_pin(lef, pin, edge, out):
     Path(out).write_text("\n".join(lines) + "\n")
 
 
+MISS_HEADER = "   * - clock\n     - corner\n     - mean\n     - reason\n"
+
+
+def list_miss(rst, clock, corner, mean, out):
+    text = Path(rst).read_text()
+    row = f"   * - ``{clock}``\n     - {corner}\n     - {mean:.3f} ns\n     - listed by the negative check\n"
+    header = re.search(r"^\.\. list-table::[^\n]*\n(?:[ \t]+:[^\n]*\n)*\n" + re.escape(MISS_HEADER), text, re.M)
+    if header:
+        # the table ends at the first line that is neither blank nor indented
+        end = re.compile(r"\n*(?=^\S|\Z)", re.M).search(text, header.end()).start() + 1
+        text = text[:end] + row + text[end:]
+    else:
+        table = f".. list-table:: Open insertion delay misses\n   :header-rows: 1\n\n{MISS_HEADER}{row}"
+        text = text.rstrip("\n") + "\n\n" + table
+    Path(out).write_text(text)
+
+
 def main(argv):
     if len(argv) == 7 and argv[1] == "slow-arc":
         slow_arc(argv[2], argv[3], argv[4], float(argv[5]), argv[6])
@@ -86,6 +105,8 @@ def main(argv):
         shift_clock(argv[2], argv[3], float(argv[4]), argv[5])
     elif len(argv) == 6 and argv[1] == "move-pin":
         move_pin(argv[2], argv[3], argv[4], argv[5])
+    elif len(argv) == 7 and argv[1] == "list-miss":
+        list_miss(argv[2], argv[3], argv[4], float(argv[5]), argv[6])
     else:
         print(__doc__.strip())
         return 2
