@@ -151,7 +151,7 @@ offset between the two pins beyond the uncertainty below.
 
 Both clocks run at 25 MHz in scan shift mode, with 0.25 ns and 0.05 ns.
 
-.. list-table:: Insertion delay from the clock pin to the registers, release 1.0 (eco-6)
+.. list-table:: Insertion delay from the clock pin to the registers, release 1.2 (r13-a)
    :header-rows: 1
 
    * - clock
@@ -160,63 +160,40 @@ Both clocks run at 25 MHz in scan shift mode, with 0.25 ns and 0.05 ns.
      - registers in the slow model
      - registers in the fast model
    * - ``clk_core``
-     - 2.070 ns
-     - 0.883 ns
-     - 1.818 to 2.270 ns
-     - 0.759 to 0.966 ns
-   * - ``clk_fabric``
-     - 2.055 ns
-     - 0.887 ns
-     - 2.056 to 2.141 ns
-     - 0.897 to 0.925 ns
-
-The SoC's clock tree is built to the means of release 1.0. It reaches the
-SoC registers that talk to the block at the mean insertion delay, so that
-the block's registers and the SoC's see the same edge. The means are taken
-over every register without derate, with an ideal clock edge at the pin.
-They are the target of the block's own tree in every later release, and each
-clock must stay within 10 ps of these figures at both corners. A change that
-adds stages to a tree must be trimmed at its root to get back to them.
-
-Release 1.1 misses the two slow-corner figures, which stay open. Its tree is
-built to the fast corner first, since the SoC's hold margins at the
-block's inputs (+0.015 ns on ``bist_*`` and +0.023 ns on ``pt_*``) are taken
-there. The new clock gates leave the tree a smaller ratio of slow to fast
-delay than release 1.0's, and buffers at the root, at about 2.3, cannot
-raise the slow corner to its target without taking the fast corner past
-its own (run record *Clock insertion delay with the release 1.1 gates*). The check passes a listed miss only
-at the mean given here.
-
-.. list-table:: Open insertion delay misses, release 1.2 (r13-a)
-   :header-rows: 1
-
-   * - clock
-     - corner
-     - mean
-     - reason
-   * - ``clk_core``
-     - slow
      - 1.975 ns
-     - 95 ps early, the root trim of release 1.1 stops once the fast corner
-       is on target
+     - 0.883 ns
+     - 1.761 to 2.229 ns
+     - 0.794 to 0.970 ns
    * - ``clk_fabric``
-     - slow
      - 1.904 ns
-     - 151 ps early, as for ``clk_core``
+     - 0.890 ns
+     - 1.911 to 1.975 ns
+     - 0.894 to 0.915 ns
 
-The fix of release 1.2 moved the ``clk_fabric`` means by +13 ps (slow) and
-+8 ps (fast) from release 1.1's 1.891 and 0.882 ns, because its new wires
-cross the trunk net ``clknet_1_0_0_clk_fabric``. The fast mean (0.890 ns)
-is within 10 ps of release 1.0's 0.887 ns, and ``clk_core`` moved by 2 ps
-(slow) and not at all (fast).
+The SoC's clock trees are balanced to the means of release 1.2. They reach
+the SoC registers that talk to the block at the mean insertion delay, so
+that the block's registers and the SoC's see the same edge. The means are
+taken over every register without derate, with an ideal clock edge at the
+pin. Every later release must stay within 10 ps of these figures at both
+corners, and a change that adds stages to a tree must be trimmed at its root
+to get back to them. Up to release 1.2 the target was release 1.0's means,
+which releases 1.1 and 1.2 missed at the slow corner (*FRANGIPANI-DRX
+releases*).
+
+A release that cannot meet a figure lists the miss as open, in a table with
+the columns clock, corner, mean and reason. The check passes a listed miss
+only at the mean given there, and fails it once the figure is met. No miss
+is open.
 
 Each Liberty model states the mean of both clocks at its corner in a
 comment line below its generator line, and carries a ``min_clock_tree_path``
 and a ``max_clock_tree_path`` arc on each clock pin, which give the earliest
 and the latest register, derated early and late. The model columns give them
-at a 0.05 ns clock transition. ``make check-integration`` holds the stated
-means to the targets above and prints both arcs beside the release 1.0
-columns, for the SoC's hold review.
+at a 0.05 ns clock transition, which delays the arcs by 17 to 31 ps against
+the ideal edge of the means. This is why the ``clk_fabric`` means lie below
+its earliest register. ``make check-integration`` holds the stated means to
+the targets above and prints both arcs beside the model columns, for the
+SoC's hold review.
 
 Port budgets
 ------------
@@ -599,8 +576,6 @@ as unchecked, and what the views leave out.
      - timed in shift mode from release 1.1 on; eco-6 missed the enable's
        hold by 0.050 ns under those constraints (run record Scan enable
        timing)
-   * - the slow-corner mean insertion delays
-     - 97 and 164 ps early of release 1.0's, open (section Clocks)
    * - ``test_mode_i`` transitions
      - not timed, since both modes hold the pin constant
    * - equivalence in scan and test mode
@@ -647,11 +622,22 @@ in the LEF or the GDS, when the supply pins are not TopMetal1 straps, when a
 timed pin lacks its antenna figure, when the GDS top cell is not
 ``frangipani_drx``, when the mean insertion delay of either clock has moved
 beyond the bound of section Clocks and is not listed as an open miss at
-that mean, when a listed miss meets its target, and when a file or a figure
-cannot be read. ``make check-integration-negative`` slows the setup arc of
-``smp_valid_i`` in the slow view by a core clock period (8 ns), moves that
-pin to the east edge, cuts the fast view short, delays ``clk_fabric``'s
-clock tree path arcs and mean in the fast view by 20 ps, delays the listed
-slow ``clk_core`` miss by 40 ps, removes the mean line from the slow view and
-drops a figure from the clock table, and passes only if the check fails on
-each.
+that mean, when a listed miss meets its target, when the clock table's
+caption names no release, and when a file or a figure cannot be read.
+
+``make check-integration-negative`` passes only if the check fails on each
+of these faults:
+
+* the setup arc of ``smp_valid_i`` in the slow view slowed by a core clock
+  period (8 ns)
+* that pin moved to the east edge
+* the fast view cut short
+* ``clk_fabric``'s clock tree path arcs and mean in the fast view delayed by
+  20 ps
+* ``clk_core``'s arcs and mean in the slow view delayed by 40 ps, with a
+  copy of this document that lists a slow ``clk_core`` miss at 25 ps late
+* a copy of this document that lists the met fast ``clk_fabric`` mean as a
+  miss
+* the mean line removed from the slow view
+* a figure dropped from the clock table
+* the release removed from the clock table's caption

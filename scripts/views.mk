@@ -68,10 +68,8 @@ check-integration:
 	$(CHECK_INTEGRATION) --lef $(VIEWS_CHECKED)/$(VIEWS_NAME).lef --gds $(VIEWS_DIR)/$(VIEWS_NAME).gds \
 		$(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_CHECKED)/$(VIEWS_NAME)_$(corner).lib)
 
-# the check must fail on the setup arc of the sample valid in the slow view
-# slowed by a core clock period (8 ns), on that pin moved to the east edge, on a Liberty file
-# cut short, on the core clock tree of the fast view made 20 ps later, and on a clock target
-# dropped from the integration notes
+# the notes list no insertion miss, so the miss cases list their own in a
+# copy of the notes
 VIEWS_NEGATIVE := $(VIEWS_DIR)/negative
 VIEWS_CLEAN_ARGS = --lef $(VIEWS_CHECKED)/$(VIEWS_NAME).lef $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_CHECKED)/$(VIEWS_NAME)_$(corner).lib)
 
@@ -95,21 +93,35 @@ check-integration-negative:
 		$(VIEWS_NEGATIVE)/shifted_clock.lib
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib,$(VIEWS_NEGATIVE)/shifted_clock.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/shifted_clock.txt; \
-		test $$? -eq 1 && grep "FAIL fast: clk_fabric mean insertion delay .* ps from release 1.0" $(VIEWS_NEGATIVE)/shifted_clock.txt
+		test $$? -eq 1 && grep "FAIL fast: clk_fabric mean insertion delay .* ps from release 1.2's" $(VIEWS_NEGATIVE)/shifted_clock.txt
 	$(VIEWS_PYTHON) tests/checks/views_faults.py shift-clock $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib clk_core 0.040 \
 		$(VIEWS_NEGATIVE)/shifted_miss.lib
-	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib,$(VIEWS_NEGATIVE)/shifted_miss.lib,$(VIEWS_CLEAN_ARGS)) \
+	$(VIEWS_PYTHON) tests/checks/views_faults.py list-miss doc/integration.rst clk_core slow 2.000 $(VIEWS_NEGATIVE)/listed_miss.rst
+	$(subst --targets doc/integration.rst,--targets $(VIEWS_NEGATIVE)/listed_miss.rst,$(CHECK_INTEGRATION)) \
+		$(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib,$(VIEWS_NEGATIVE)/shifted_miss.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/shifted_miss.txt; \
-		test $$? -eq 1 && grep "FAIL slow: clk_core mean insertion delay .* differs from the .* of its open miss" $(VIEWS_NEGATIVE)/shifted_miss.txt
+		test $$? -eq 1 && grep "FAIL slow: clk_core mean insertion delay 2.015 ns differs from the 2.000 ns of its open miss" \
+		$(VIEWS_NEGATIVE)/shifted_miss.txt
+	$(VIEWS_PYTHON) tests/checks/views_faults.py list-miss doc/integration.rst clk_fabric fast 0.890 $(VIEWS_NEGATIVE)/stale_miss.rst
+	$(subst --targets doc/integration.rst,--targets $(VIEWS_NEGATIVE)/stale_miss.rst,$(CHECK_INTEGRATION)) $(VIEWS_CLEAN_ARGS) \
+		> $(VIEWS_NEGATIVE)/stale_miss.txt; \
+		test $$? -eq 1 && grep "FAIL fast: clk_fabric mean insertion delay 0.890 ns meets its target, so its open miss must be dropped" \
+		$(VIEWS_NEGATIVE)/stale_miss.txt
 	sed '/mean register insertion delay/d' $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib > $(VIEWS_NEGATIVE)/no_mean.lib
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib,$(VIEWS_NEGATIVE)/no_mean.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/no_mean.txt; \
 		test $$? -eq 1 && grep "cannot read the views.*no mean register insertion delay line" $(VIEWS_NEGATIVE)/no_mean.txt
-	sed '/^   \* - ``clk_fabric``$$/,/^$$/{/0\.887 ns/d}' doc/integration.rst > $(VIEWS_NEGATIVE)/integration.rst
+	sed '/^   \* - ``clk_fabric``$$/,/^$$/{/0\.890 ns/d}' doc/integration.rst > $(VIEWS_NEGATIVE)/integration.rst
 	! cmp -s doc/integration.rst $(VIEWS_NEGATIVE)/integration.rst
 	$(subst --targets doc/integration.rst,--targets $(VIEWS_NEGATIVE)/integration.rst,$(CHECK_INTEGRATION)) $(VIEWS_CLEAN_ARGS) \
 		> $(VIEWS_NEGATIVE)/no_target.txt; \
 		test $$? -eq 1 && grep "cannot read the views.*clock row" $(VIEWS_NEGATIVE)/no_target.txt
+	sed 's/^\(\.\. list-table:: Insertion delay from the clock pin to the registers\), release [0-9.]* ([^)]*)$$/\1/' \
+		doc/integration.rst > $(VIEWS_NEGATIVE)/no_release.rst
+	! cmp -s doc/integration.rst $(VIEWS_NEGATIVE)/no_release.rst
+	$(subst --targets doc/integration.rst,--targets $(VIEWS_NEGATIVE)/no_release.rst,$(CHECK_INTEGRATION)) $(VIEWS_CLEAN_ARGS) \
+		> $(VIEWS_NEGATIVE)/no_release.txt; \
+		test $$? -eq 1 && grep "cannot read the views.*caption .* names no release" $(VIEWS_NEGATIVE)/no_release.txt
 
 # the Liberty arcs beside the flat layout's timing of the same paths, by the
 # sign-off constraints, one corner a session
