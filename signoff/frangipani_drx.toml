@@ -6,11 +6,10 @@ include = ["signoff/frangipani_drx.limits.toml", "signoff/power_sources.toml", "
 [decks]
 extra_rules = false
 
-# release 1.2 changes release 1.1's layout in metal only: spare cells take
-# the fix of the sync, and only its nets and the few whose wires lay over its
-# pins are routed again; Metal1 to Metal5 and their vias change, the layers
-# named here do not
+# release 2.0 is a new layout of new synthesis on release 1.2's floorplan:
+# its ports, pin shapes, pin order and outline are held to those of the
+# release 1.2 layout r13-a, read from an excerpt of its DEF written by
+# scripts/frozen_start.py
 [frozen]
-start = "build/release11/src/build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1"]
+start = "signoff/frangipani_drx_r13a_start.def"
+keep = ["ports", "pins", "pin_order", "outline"]
