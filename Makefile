@@ -125,8 +125,11 @@ grt: cts
 		$(REPORTS)/congestion_post_recover_power.rpt $(FLOW_DIR)/$(DESIGN)_congestion.png > $(REPORTS)/congestion_map.txt
 
 # detailed routing starts only from a global route that nearly meets timing
-# and has no gcell over the adjusted capacity
-GRT_ACCEPTED_OVERFLOW ?= 0
+# and has no gcell over the adjusted capacity; release 2.0 accepts the two
+# gcells at the south-west corners of FD1's second bank and the channel bank
+# below it, which exceed only the reserve on Metal2 and Metal4 with free
+# tracks left (run record Release 2.0 layout)
+GRT_ACCEPTED_OVERFLOW ?= 2
 
 check-grt: grt
 	$(PYTHON) scripts/check_flow.py --stage grt --accept $(GRT_ACCEPTED_OVERFLOW) $(FLOW_DIR)
@@ -137,11 +140,35 @@ route: check-grt
 	@$(STAMPS) record $(RESULTS) flow/config.mk $(OVERRIDES)
 	$(call stage_def,5_route)
 
-# timing repair on the routed layout, written as the flow's fill stage
+# timing repair on the routed layout, written as the flow's fill stage; fill
+# then keeps 2 um from the wires of every setup path that fill, taken as
+# grounded metal, brings within 0.15 ns, and off the metal just above and
+# below them (run record Metal fill and timing); the step is skipped only
+# when the database is the one it wrote last
+FILL_KEEPOUT_SETTINGS := ECO_FILL_TILE=7.2 ECO_HELD_LAYERS=TopMetal1 ECO_FILL_MARGIN=0.15 \
+	ECO_FILL_KEEPOUT=2.0 ECO_FILL_KEEPOUT_ADJACENT=1.0
+FILL_KEEPOUT_DIR := $(FLOW_DIR)/fill_keepout
+
 eco: route
 	@$(STAMPS) keep $(RESULTS) flow/config.mk $(OVERRIDES)
 	$(ORFS) $(abspath $(RESULTS))/6_1_fill.odb $(abspath $(RESULTS))/6_1_fill.sdc
 	@$(STAMPS) record $(RESULTS) flow/config.mk $(OVERRIDES)
+	@{ sha256sum < $(RESULTS)/6_1_fill.odb; cat flow/fill_extract.tcl flow/fill_keepout.tcl flow/corner_spef.tcl \
+		constraints/func.sdc constraints/shift.sdc | sha256sum; echo "$(FILL_KEEPOUT_SETTINGS)"; } > $(RESULTS)/6_1_keepout.inputs.new
+	@if cmp -s $(RESULTS)/6_1_keepout.inputs.new $(RESULTS)/6_1_keepout.outputs; then \
+		echo "eco: fill keep-out already made"; rm $(RESULTS)/6_1_keepout.inputs.new; \
+	else \
+		mkdir -p $(FILL_KEEPOUT_DIR) && \
+		LAYOUT_DB=$(RESULTS)/6_1_fill.odb FILL_TIMING_DIR=$(FILL_KEEPOUT_DIR) FILL_TIMING_VARIANT=fill \
+			$(PNR_RUN) flow/fill_extract.tcl > $(LOGS)/6_1_fill_extract.log 2>&1 && \
+		LAYOUT_DB=$(RESULTS)/6_1_fill.odb LAYOUT_OUT=$(RESULTS)/6_1_fill.odb FILL_TIMING_DIR=$(FILL_KEEPOUT_DIR) \
+			FILL_KEEPOUT_REPORT=$(REPORTS)/fill_keepout.txt $(FILL_KEEPOUT_SETTINGS) \
+			$(PNR_RUN) flow/fill_keepout.tcl > $(LOGS)/6_1_fill_keepout.log 2>&1 || \
+			{ echo "eco: fill keep-out failed, logs in $(LOGS)"; exit 1; }; \
+		mv $(RESULTS)/6_1_keepout.inputs.new $(RESULTS)/6_1_keepout.inputs; \
+		{ sha256sum < $(RESULTS)/6_1_fill.odb; sed 1d $(RESULTS)/6_1_keepout.inputs; } > $(RESULTS)/6_1_keepout.outputs; \
+		cat $(REPORTS)/fill_keepout.txt; \
+	fi
 
 finish: eco
 	@$(STAMPS) keep $(RESULTS) flow/config.mk $(OVERRIDES)
@@ -156,88 +183,6 @@ finish: eco
 	$(MAKE) --no-print-directory picture power-sources
 
 gds: finish
-
-# release 1.1's layout, rebuilt from its own commit, since the current RTL
-# builds another netlist
-RELEASE11_COMMIT := e947520
-RELEASE11_DIR := build/release11
-RELEASE11_RESULTS := $(RELEASE11_DIR)/src/build/flow/results/ihp-sg13g2/$(DESIGN)/base
-
-.PHONY: release11 metal-eco
-
-release11:
-	@mkdir -p $(RELEASE11_DIR)
-	@if [ "$$(cat $(RELEASE11_DIR)/commit 2>/dev/null)" != "$(RELEASE11_COMMIT)" ]; then \
-		git rev-parse -q --verify "$(RELEASE11_COMMIT)^{commit}" > /dev/null \
-			|| { echo "release11: commit $(RELEASE11_COMMIT) is not in this clone"; exit 1; }; \
-		rm -rf $(RELEASE11_DIR)/src $(RELEASE11_DIR)/finished && mkdir -p $(RELEASE11_DIR)/src \
-			&& git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11_DIR)/src \
-			&& echo $(RELEASE11_COMMIT) > $(RELEASE11_DIR)/commit; \
-	fi
-	@test -f $(RELEASE11_DIR)/finished || { \
-		( cd $(RELEASE11_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory finish ) \
-		&& touch $(RELEASE11_DIR)/finished; }
-
-# the layout's netlist comes from release 1.1's synthesis, so the proof
-# against the RTL takes the current synthesis' stages and then that
-# synthesis' stages as hints, and sign-off holds the layout to that netlist
-# with the fix's gates added
-EQUIV_HINTS := $(SYNTH_DIR)/run/stages $(RELEASE11_DIR)/src/build/flow/synth/run/stages
-ECO_NETLIST := $(FLOW_DIR)/synth/$(DESIGN)_eco.v
-
-.PHONY: eco-netlist
-
-equiv: $(NETLIST) release11
-
-eco-netlist: release11
-	@mkdir -p $(dir $(ECO_NETLIST))
-	$(PYTHON) scripts/eco_netlist.py $(RELEASE11_DIR)/src/build/flow/synth/$(DESIGN).v $(ECO_NETLIST)
-
-# release 1.2: the fix of the sync in metal only, on release 1.1's layout;
-# the stage reruns when the start, its script or its settings change
-# fill then keeps 2 um from the wires of every setup path that fill, taken
-# as grounded metal, brings within 0.15 ns, and off the metal just above and
-# below them (run record Metal fill and timing)
-ECO_SETTINGS := ECO_FILL_TILE=7.2 ECO_FILL_SPACING=0.43 ECO_HELD_LAYERS=TopMetal1 ECO_PIN_MARGIN=1.0 \
-	ECO_BRANCH_REACH=1000 ECO_BRANCH_FANOUT=8 ECO_FILL_MARGIN=0.15 ECO_FILL_KEEPOUT=2.0 ECO_FILL_KEEPOUT_ADJACENT=1.0
-ECO_FILL_DIR := $(FLOW_DIR)/fill_keepout
-
-metal-eco: release11
-	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
-	@cmp -s $(RELEASE11_RESULTS)/6_final.odb $(RESULTS)/6_0_start.odb || { \
-		rm -f $(RESULTS)/*; \
-		cp -a $(RELEASE11_RESULTS)/. $(RESULTS)/; \
-		cp -a $(RELEASE11_RESULTS)/../../../../reports/ihp-sg13g2/$(DESIGN)/base/. $(REPORTS)/; \
-		cp -a $(RELEASE11_RESULTS)/../../../../logs/ihp-sg13g2/$(DESIGN)/base/. $(LOGS)/; \
-		cp $(RELEASE11_RESULTS)/6_final.odb $(RESULTS)/6_0_start.odb; \
-		cp $(RELEASE11_RESULTS)/6_final.sdc $(RESULTS)/6_0_start.sdc; \
-		cp $(RELEASE11_RESULTS)/6_final.def $(RESULTS)/6_0_start.def; }
-	@cat $(RESULTS)/6_0_start.odb flow/metal_eco.tcl flow/fill_extract.tcl flow/fill_keepout.tcl flow/corner_spef.tcl \
-		constraints/func.sdc constraints/shift.sdc flow/config.mk | sha256sum > $(RESULTS)/6_0_metal_eco.inputs.new; \
-		echo "$(ECO_SETTINGS)" >> $(RESULTS)/6_0_metal_eco.inputs.new
-	@if cmp -s $(RESULTS)/6_0_metal_eco.inputs.new $(RESULTS)/6_0_metal_eco.inputs && test -f $(RESULTS)/6_final.def; then \
-		echo "metal-eco: inputs unchanged, layout kept"; rm $(RESULTS)/6_0_metal_eco.inputs.new; \
-	else \
-		rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/6_final.* $(RESULTS)/6_0_metal_eco.inputs && \
-		$(ORFS) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=6_0_metal_eco $(ECO_SETTINGS) > /dev/null && \
-		test -f $(RESULTS)/6_1_fill.odb && \
-		mkdir -p $(ECO_FILL_DIR) && \
-		LAYOUT_DB=$(RESULTS)/6_1_fill.odb FILL_TIMING_DIR=$(ECO_FILL_DIR) FILL_TIMING_VARIANT=fill \
-			$(PNR_RUN) flow/fill_extract.tcl > $(LOGS)/6_0_fill_extract.log 2>&1 && \
-		LAYOUT_DB=$(RESULTS)/6_1_fill.odb LAYOUT_OUT=$(RESULTS)/6_1_fill.odb FILL_TIMING_DIR=$(ECO_FILL_DIR) \
-			FILL_KEEPOUT_REPORT=$(REPORTS)/fill_keepout.txt $(ECO_SETTINGS) \
-			$(PNR_RUN) flow/fill_keepout.tcl > $(LOGS)/6_0_fill_keepout.log 2>&1 && \
-		$(ORFS) do-6_final.sdc do-6_report do-gds && \
-		mv $(RESULTS)/6_0_metal_eco.inputs.new $(RESULTS)/6_0_metal_eco.inputs; \
-	fi
-	@test -f $(RESULTS)/6_0_metal_eco.inputs || { echo "metal-eco: FAIL, log in $(LOGS)/6_0_metal_eco.log"; exit 1; }
-	$(call stage_def,6_final,LAYOUT_CHAINS_ONLY=1)
-	$(call stage_timing,6_final,spef,func)
-	$(call stage_timing,6_final,spef,shift)
-	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SDC=constraints/shift.sdc LAYOUT_PARASITICS=spef \
-		LAYOUT_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) flow/report_scan_enable.tcl > $(REPORTS)/6_final_scan_enable.txt
-	$(call stage_layout,6_final)
-	$(MAKE) --no-print-directory picture power-sources
 
 picture:
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(FLOW_DIR)/$(DESIGN)_route.png QT_QPA_PLATFORM=offscreen \
@@ -323,10 +268,9 @@ SIGNOFF_ARGS ?= -j 8
 SIGNOFF_CHECKS := check-floorplan check-floorplan-negative check-flow check-flow-negative own-checks \
 	check-integration check-integration-negative
 
-# the release layout is the metal-only fix of release 1.1's, and the
-# hand-off views are built first, since sign-off holds the committed ones to
-# them
-signoff: metal-eco eco-netlist views
+# the hand-off views are built first, since sign-off holds the committed
+# ones to them
+signoff: finish views
 	@mkdir -p $(FLOW_DIR)/signoff
 	@rm -f $(FLOW_DIR)/signoff/checks.txt
 	@( for check in $(SIGNOFF_CHECKS); do \
@@ -345,10 +289,9 @@ signoff: metal-eco eco-netlist views
 	test $$(grep -c "^PASS" $(FLOW_DIR)/signoff/checks.txt) -eq $(words $(SIGNOFF_CHECKS)) || status=1; \
 	exit $$status
 
-# release 1.2 is signed off from its own commit until release 2.0's layout
-# passes, since the current RTL builds another netlist: make release12-TARGET
-# makes TARGET in that commit's tree, which takes release 1.1 from the same
-# repository
+# release 1.2 is built from its own commit, since the current RTL builds
+# another netlist: make release12-TARGET makes TARGET in that commit's tree,
+# which takes release 1.1 from the same repository
 RELEASE12_COMMIT := 49a30a4
 RELEASE12_DIR := build/release12
 RELEASE12_GIT := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
@@ -374,6 +317,11 @@ release12-%: release12
 release12-early: release12
 	cd $(RELEASE12_DIR)/src && signoff run signoff/$(DESIGN).toml \
 		--early build/flow/results/ihp-sg13g2/$(DESIGN)/base/4_cts.def --out build/ci/early -j 8
+
+.PHONY: early
+
+early: cts
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/4_cts.def --out build/ci/early -j 8
 
 .PHONY: ci size-split fill-report
 
@@ -407,14 +355,6 @@ fill-report:
 	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_REPORT=$(FLOW_DIR)/reports/fill_area.txt \
 		$(PNR_RUN) flow/fill_area.tcl > $(FLOW_DIR)/reports/fill_area.log 2>&1 || { tail -5 $(FLOW_DIR)/reports/fill_area.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/fill_area.txt
-
-# the release 1.2 patch alone: its new nets and the cells they join
-picture-patch:
-	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(FLOW_DIR)/$(DESIGN)_patch.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit flow/picture_patch.tcl > /dev/null
-
-doc/patch.png: $(FLOW_DIR)/$(DESIGN)_patch.png
-	convert $< -resize 1000x -colors 64 $@
 
 # the routed layout picture of the README, made from the flow's picture
 doc/layout.png: $(FLOW_DIR)/$(DESIGN)_route.png

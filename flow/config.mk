@@ -75,7 +75,12 @@ export SPARE_TILE = 200
 export CTS_CLUSTER_SIZE = 8
 # the tree builder trades skew for slack unless the skew is bounded
 export CTS_MAX_SKEW = 0.25
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+# left to itself, the tree builder now keeps to buffers so that every way to
+# a register has like cells, which made the tree 26% slower (CTS-0946) and
+# 0.5 ns later than release 1.2's at placement; with the inverters and
+# buffers of release 1.2's tree it is built as that one was
+export CTS_CELLS = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) -buf_list {$(CTS_CELLS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SOURCE)/cts_repair.tcl
 # the flow drops SDC_FILE before the hook after the tree runs, so the
@@ -116,6 +121,6 @@ export ECO_LIMIT_MARGIN = 10
 # the finishing stages are not given FILL_CELLS
 export ECO_FILL_CELLS = $(FILL_CELLS)
 # mean register arrival of each clock at the slow and fast corner, release
-# 1.0's figures, which the SoC's clock tree was built to
-export CLOCK_TARGETS = clk_core 2.070 0.883 clk_fabric 2.055 0.887
+# 1.2's figures, to which the SoC's clock trees are balanced
+export CLOCK_TARGETS = clk_core 1.975 0.883 clk_fabric 1.904 0.890
 export CLOCK_TRIM_TOLERANCE = 0.004

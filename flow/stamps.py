@@ -35,7 +35,7 @@ STAGES = [
     ("4_1_cts", ["4_1_cts.odb", "4_cts.sdc"],
      ["flow/common.tcl", "flow/flow_constraints.tcl", "flow/scan_stitch.tcl", "flow/spare_clocks.tcl",
       "constraints/func.sdc"],
-     ["CTS_CLUSTER_SIZE", "CTS_MAX_SKEW", "CTS_ARGS", "SKIP_CTS_REPAIR_TIMING", "POST_CTS_TCL",
+     ["CTS_CLUSTER_SIZE", "CTS_MAX_SKEW", "CTS_CELLS", "CTS_ARGS", "SKIP_CTS_REPAIR_TIMING", "POST_CTS_TCL",
       "CONSTRAINTS_SDC", "HOLD_SLACK_MARGIN", "BANK_HOLD_MARGIN", "SETUP_SLACK_MARGIN"]),
     ("4_cts", ["4_cts.odb"], [], []),
     ("5_1_grt", ["5_1_grt.odb", "5_1_grt.sdc"], [],
