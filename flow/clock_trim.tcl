@@ -4,15 +4,21 @@
 # there, or by sizing the first buffers of the tree; every move is timed and
 # the best one kept, until both corners are within the tolerance
 set ::trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::trim_inverter_sizes {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
-# the fast corner comes first, since the SoC's hold margins at the block's
-# inputs are taken there; once it is within the tolerance the slow corner is
-# brought as close as the tree's own ratio of slow to fast delay allows
+proc trim_sizes_of {master} {
+    expr {[string match sg13g2_inv_* $master] ? $::trim_inverter_sizes : $::trim_sizes}
+}
+
+# both corners count alike, since the targets are release 1.2's means, which
+# share the ratio of slow to fast delay that the tree has; the worse corner
+# is brought in first and the sum decides between moves that leave it equal
 proc trim_error {clock slow fast} {
     set late_slow [expr {[mean_clock_arrival $clock slow] - $slow}]
     set late_fast [expr {[mean_clock_arrival $clock fast] - $fast}]
     set tolerance $::env(CLOCK_TRIM_TOLERANCE)
-    list [expr {max(abs($late_fast), $tolerance) + 0.05 * abs($late_slow)}] $late_slow $late_fast
+    list [expr {max(abs($late_fast), abs($late_slow), $tolerance) + 0.05 * (abs($late_fast) + abs($late_slow))}] \
+        $late_slow $late_fast
 }
 
 # buffers between the port and the tree, nearest the port first
@@ -34,23 +40,34 @@ proc root_chain {clock} {
 # sizes move the mean in steps of a fraction of a buffer
 proc tree_top {clock levels} {
     set top [root_chain $clock]
-    if {![llength $top]} {
-        return {}
+    set block [ord::get_db_block]
+    # a tree whose root is an inverter has no root chain, and starts at the
+    # port's own net
+    set nets [list [[$block findBTerm $clock] getNet]]
+    if {[llength $top]} {
+        set nets [list [[[lindex $top end] findITerm X] getNet]]
     }
-    set front [list [lindex $top end]]
     for {set level 0} {$level < $levels} {incr level} {
         set next {}
-        foreach inst $front {
-            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
-                if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                set master [[$load getMaster] getName]
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
                     lappend next $load
                 }
             }
         }
         lappend top {*}$next
-        set front $next
+        set nets {}
+        foreach inst $next {
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm Y]
+            }
+            lappend nets [$output getNet]
+        }
     }
     return $top
 }
@@ -123,9 +140,9 @@ proc trim_clock {clock slow fast tolerance update} {
         }
 
         # other sizes for the buffers near the root
-        foreach inst [tree_top $clock 2] {
+        foreach inst [tree_top $clock $::env(CLOCK_TRIM_LEVELS)] {
             set size [[$inst getMaster] getName]
-            foreach other $::trim_sizes {
+            foreach other [trim_sizes_of $size] {
                 if {$other eq $size} continue
                 $inst swapMaster [[ord::get_db] findMaster $other]
                 eval $update
@@ -212,7 +229,7 @@ proc view_means {spef} {
     return $means
 }
 
-# a round is needed while a fast corner mean is off its target
+# a round is needed while a mean is off its target at either corner
 proc trim_cost {means} {
     set cost 0.0
     foreach {clock slow fast} $::env(CLOCK_TARGETS) {
@@ -220,7 +237,7 @@ proc trim_cost {means} {
         set measured_fast [dict get $means $clock fast]
         utl::info FLW 933 [format "%s mean insertion %.3f ns slow, %.3f ns fast, against %.3f and %.3f" \
             $clock $measured_slow $measured_fast $slow $fast]
-        set cost [expr {max($cost, abs($measured_fast - $fast))}]
+        set cost [expr {max($cost, abs($measured_fast - $fast), abs($measured_slow - $slow))}]
     }
     return $cost
 }

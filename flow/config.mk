@@ -124,3 +124,7 @@ export ECO_FILL_CELLS = $(FILL_CELLS)
 # 1.2's figures, to which the SoC's clock trees are balanced
 export CLOCK_TARGETS = clk_core 1.975 0.883 clk_fabric 1.904 0.890
 export CLOCK_TRIM_TOLERANCE = 0.004
+# levels of the tree that the trim sizes; the top of each tree is a chain
+# of five single inverters, so eight levels reach its first branches, whose
+# sizes move the mean in smaller steps
+export CLOCK_TRIM_LEVELS = 8

@@ -77,3 +77,10 @@ r13-t4,ICI_STAGES=1,124497,metal-only ECO trial,,,,,,,,39283,143561,,,blockages 
 r13-t5,ICI_STAGES=1,124497,metal-only ECO trial,,,,,,,,0,143561,,,patch routed first and without timing under guides below Metal4: clknet_1_0_0_clk_fabric still +10.8 fF; dropped,,
 r13-t6,ICI_STAGES=1,124497,routed and repaired,0.112,0.000,0,1.982,0.158,,,0,143561,2197661,,first release 1.2 layout: 13 spare muxes and 2 spare buffers; fill left 0.43 um only from the lifted shapes (six fill spacing markers in the density and extra-rules decks) and one buffer drove 12 muxes (fanout over 8 in the recorded run); replaced by r13-a,0.022,0 gcells
 r13-a,ICI_STAGES=1,124497,routed and repaired,0.101,0.000,0,1.981,0.158,,,0,143561,2197661,,release 1.2 layout: r12-a with the fix of the sync from 13 spare muxes and 3 spare buffers in metal only (make metal-eco); 62 nets routed anew; fill 0.43 um from every wire that could move and 2 um from the data and launch clock nets of setup paths that grounded fill brings within 0.15 ns; means 1.975/0.883 and 1.904/0.890 ns slow/fast,0.022,0 gcells
+r21-a,ICI_STAGES=1,129900,global route,0.317,0.000,0,2.381,,108,0,,,2272766,70.2,first release 2.0 layout on release 1.2's floorplan (make grt of the release 2.0 RTL); placement +0.119 ns on clk_core (u_pilot.state to its operand registers); tree of buffers alone (CTS-0934) at 2.083 to 2.346 ns; 2 gcells over the Metal2 and Metal4 reserve at the south-west corners of u_fdmem.u_bank1 and u_chmem.u_bank1,0.045,2 gcells
+r21-b,ICI_STAGES=1,129900,placement,0.119,0.000,0,2.576,,108,0,,,,70.2,r21-a with blockages at 50% density 40 um beside both corners; placement unchanged to the last digit; dropped,,2 gcells
+r21-c,ICI_STAGES=1,129900,placement,,,,,,,,,,,,the estimator in an inclusive region outside the pocket south of FD1's second bank; detailed placement failed (DPL-0036) where the region overlapped the banks' register strips; dropped,,
+r21-d,ICI_STAGES=1,129900,placement,-5.672,-1303.805,837,2.009,,896,,,,,,r21-c with the strips cut out of the region; the placer kept all other cells out of it as from a fence; dropped,,
+r21-e,ICI_STAGES=1,129900,routed,,,,,,,,0,,,,r21-a routed with GRT_ACCEPTED_OVERFLOW=2: no violation after antenna repair; the routed means 2.278/0.988 ns (clk_core) and 2.300/1.029 ns (clk_fabric) lay past what the root trim takes out; the repair was stopped,,2 gcells
+r21-f,ICI_STAGES=1,129900,routed and repaired,0.115,0.000,0,,0.180,,,0,,,,tree built from release 1.2's inverters and buffers (CTS_CELLS) at 1.786 to 2.032 ns at placement; global route +0.331 setup and +0.041 hold with 1 gcell over the reserve; trim fast corner first: means 1.977/0.895 and 1.941/0.880 ns slow/fast,0.023,1 gcell
+r21-g,ICI_STAGES=1,129900,routed and repaired,0.115,0.000,0,,0.180,,,0,,,,r21-f with the trim weighing both corners alike: means 1.977/0.895 and 1.911/0.877 ns slow/fast; the trim reached no size of clk_core's tree because its root is an inverter,0.023,1 gcell
