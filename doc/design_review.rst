@@ -455,9 +455,15 @@ without an RTL test yet name the check that the RTL must add.
        operand and product registers and port A alone for the pilots, so
        the increase is 45,051 um2 (201,789 um2 synthesized alone). With
        the fold, release 2.0 adds about 55,000 um2 against about 52,600
-       left below 72%, so a placement must still show that the flow routes
-       at that utilization.
-     - ``make synth-pilot``
+       left below 72%, so a placement had to show that the flow routes at
+       that utilization. Synthesis of the whole RTL adds 54,606 um2, and
+       the placement on the frozen core is at 70.2% by the floorplan
+       check. Its global route ends one gcell over the Metal2 and Metal4
+       reserve at the south-west corner of FD1's second bank, with free
+       tracks left, and detailed routing ends with no violation (run
+       record *Release 2.0 layout*). The 72% rule stands unchanged.
+     - ``make synth-pilot``, ``make check-floorplan`` and the routed
+       layout r21-h
    * - R2.0-7
      - A wide block's turnaround was unmeasured. The workload run is the
        only one that measures turnaround, and its blocks take the linear

@@ -53,9 +53,24 @@ and H to the 3.78 um row, and nothing else changes the outline.
      - 3,184.32 x 1,595.16
      - 61.9%
      - 67.9%
+   * - release 1.1 and 1.2, frozen core
+     - 124,283
+     - 1,792,274
+     - 3,184.32 x 1,595.16
+     - 62.6%
+     - 69.1%
+   * - release 2.0, frozen core
+     - 129,900
+     - 1,846,880
+     - 3,184.32 x 1,595.16
+     - 63.7%
+     - 70.2%
 
 The placed figure includes the scan flops, which are 30% larger than the
-plain ones, and the buffers of placement repair. The die adds a margin of
+plain ones, and the buffers of placement repair. The two frozen-core rows
+are the synthesis of each release and ``make check-floorplan`` on its
+placement. Release 2.0 placed at 70.2% routes with no violation (run record
+*Release 2.0 layout*). The die adds a margin of
 10.08 um (21 sites) east and west and 11.34 um (3 rows) north and south, so
 that the core starts on both grids. The outline follows the netlist until
 the RTL is frozen. It is then fixed by setting ``FLOORPLAN_CELL_AREA`` in
