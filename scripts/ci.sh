@@ -24,16 +24,16 @@ step() {
     fi
 }
 
-# units and bench on the current RTL; the layout steps sign off release 1.2
-# in the tree of its own commit, and the locked files are compared here
+# units and bench on the current RTL, the locked files, then release 2.0
+# from RTL to GDS with the sign-off command and the project's own checks
 step units make unit-sync unit-resamp unit-fft unit-chain unit-seq unit-fabric model-echoes
 step bench-faults make bench-faults
 step lock signoff run signoff/frangipani_drx.toml --only lock,design --out build/ci/lock
-step signoff make release12-signoff
-# the proof ends in about 7 minutes on four threads; on eight it ran out of
-# its 2,400-second budget twice in release 1.2's tree
-step equiv env EQUIV_THREADS=4 make release12-equiv
-step early make release12-early
+step signoff make signoff
+# the proof ends in minutes on four threads; on eight it ran out of its
+# 2,400-second budget twice in release 1.2's tree
+step equiv env EQUIV_THREADS=4 make equiv
+step early make early
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

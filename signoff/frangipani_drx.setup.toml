@@ -2,11 +2,8 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk_core", "clk_fabric"]]
 
-# the layout's netlist is release 1.1's synthesis with the fix's gates, which
-# synthesis of the current RTL restructures (run record Metal-only ECO for the
-# held preamble); the rtl check holds the layout to the current RTL itself
 [files]
-synth = "build/flow/synth/frangipani_drx_eco.v"
+synth = "build/flow/synth/frangipani_drx.v"
 def = "build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/frangipani_drx/base/6_final.gds"
 
@@ -69,25 +66,15 @@ names = ["axi_bresp", "axi_rresp"]
 reason = "every access completes with OKAY, unmapped and read-only addresses included, as the interface specification states"
 
 
-# release 1.2 targets: the fix in metal only, at release 1.1's power, cell
-# area and turnaround
+# release 2.0 targets: release 1.2's power limit and the turnaround limit,
+# which the worst of the sustained linear and wide runs must meet
 [[goal]]
 figure = "power_mw"
 max = 40.0
 
 [[goal]]
-figure = "cell_area_um2"
-min = 2197661.15
-max = 2197661.16
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
 figure = "bench_turnaround_cycles"
-min = 48871
-max = 48871
+max = 60000
 
 # the BIST gate bench of make bench-bist-gate: it makes the cases the locked
 # bench does not, among them the race between arming and a BIST grant, and
