@@ -359,3 +359,11 @@ fill-report:
 # the routed layout picture of the README, made from the flow's picture
 doc/layout.png: $(FLOW_DIR)/$(DESIGN)_route.png
 	convert $< -resize 640x -colors 64 $@
+
+# the placement and global-route congestion pictures of the release 2.0 run
+# record, made from the flow's pictures
+runs/release20_place.png: $(FLOW_DIR)/$(DESIGN)_place.png
+	convert $< -resize 800x -colors 64 $@
+
+runs/release20_congestion.png: $(FLOW_DIR)/$(DESIGN)_congestion.png
+	convert $< -resize 800x -colors 64 $@

@@ -86,6 +86,18 @@ bank's south-west corner.
      - the placer keeps every other cell out of the region, as a fence:
        ``clk_core`` -5.672 ns at placement, a gcell at 896%
 
+.. image:: release20_place.png
+
+Placement of r21-h (``make runs/release20_place.png``). The estimator's
+cells fill the pocket at the south-east corner of the die and the rows
+against the channel banks.
+
+.. image:: release20_congestion.png
+
+Wire use of r21-h's global route (``make runs/release20_congestion.png``).
+The hot spot at the south-west corner of FD1's second bank, where the
+pocket opens to the core, holds the gcell over the reserve.
+
 The two gcells exceed only the reserve, so ``GRT_ACCEPTED_OVERFLOW`` is 2
 for this layout and detailed routing starts from r21-a's global route. It
 ends with no violation after the antenna repair (r21-e).
