@@ -195,3 +195,55 @@ followed by the canceller's weight (``gen_ici[0].u_ici.cw_im[25]``
 +0.208 ns). The worst hold, at the fast corner, is the packet buffer
 banks' write and select enables (``u_pbuf.u_bank3.u_macro/A_WEN``
 +0.023 ns), as in release 1.2.
+
+Power
+-----
+
+Sign-off's power at the workload, typical corner, is 40.684 mW against the
+40 mW allowed, 2.82 mW above release 1.2's 37.865 mW. Its per-instance
+table, grouped by unit and by class beside release 1.2's run under the
+release bars, puts the increase in the clock tree and in the flops of the
+clock-gated units:
+
+.. list-table:: Power by class, workload, typical corner (sign-off's per-instance tables)
+   :header-rows: 1
+
+   * - class
+     - release 1.2 (r13-a)
+     - release 2.0 (r21-h)
+     - change
+   * - flops
+     - 19.383 mW
+     - 20.546 mW
+     - +1.162 mW
+   * - clock tree
+     - 8.040 mW
+     - 9.361 mW
+     - +1.321 mW
+   * - logic
+     - 7.529 mW
+     - 7.835 mW
+     - +0.306 mW
+   * - macros
+     - 2.829 mW
+     - 2.857 mW
+     - +0.028 mW
+   * - clock gates
+     - 0.083 mW
+     - 0.086 mW
+     - +0.002 mW
+
+The flops of the ungated units draw what they drew in release 1.2 (2.59 uW
+a flop in ``u_fft``, 2.12 uW in ``u_pbuf``). Those behind clock gates draw
+more: 0.37 against 0.25 uW a flop in ``u_resamp`` (+0.53 mW), 0.86 against
+0.71 uW in ``gen_ici[0]`` (+0.26 mW), 0.73 against 0.59 uW in ``u_pilot``
+(+0.19 mW). Their clocks run longer in release 2.0, which folds the tail in
+two passes and adds the estimator's measure pass to every block (the
+workload's turnaround grows from 48,871 to 50,966 cycles). Which enables
+stay open longer was not traced. The gated branches of the tree draw more for the same reason, and
+the tree's switching power rises by 0.72 mW with 5% more clock cells
+(2,885 against 2,731) and 10% more wire over the die. The power goal is
+open in ``signoff/pending``; no attempt to lower it was made on this
+layout. The cause lies mostly in the RTL's clock enables, so a fix at the
+layout alone (clock wires at a wider spacing, power recovery on the logic)
+reaches at most part of the 0.68 mW.
