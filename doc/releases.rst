@@ -256,7 +256,10 @@ data and launch clock nets of the setup paths that fill, taken as grounded
 metal, would bring within 0.15 ns (run record *Metal fill and timing*). The release commit is 49a30a4, which holds
 the recorded figures. Its ``make metal-eco`` makes the same layout as commit
 70e65df, where r13-a was first made, because the ECO stage's inputs have not
-changed since.
+changed since. ``make metal-eco``, ``make release11`` and ``make
+eco-netlist`` belong to that commit's tree. From release 2.0 on, ``make
+release12-TARGET`` makes a target of that tree under ``build/release12``
+(``make release12-signoff`` rebuilds r13-a and signs it off).
 
 The RTL fix is in ``drx_sync`` (commits 8f745fc and d7ec255). On every edge
 of the sync clock with ``search`` low, the sync drops its candidates, its
@@ -335,46 +338,62 @@ Open items of release 1.2
   release 1.0's items still stand. The fill timing and the GRANT mutant are
   closed.
 
-Release 2.0, in progress
-------------------------
+Release 2.0
+-----------
 
 Release 2.0 follows echoes up to the packet's 128-sample guard (design
 review DR-18), as the specification's chapter "Release 2.0: echoes late in
-the guard" plans it. It will be a new implementation from the RTL on
-release 1.2's floorplan. Until its layout passes, ``make ci`` signs off
-release 1.2 from commit 49a30a4 (``make release12-signoff``) and runs the
-units and the bench on the current RTL. A clean clone of commit 78c70c3,
-run as ``.ci/run`` with an empty ``HOME``, passed the units, the bench with
-its faults, ``make release12-signoff`` (95 minutes, SIGNOFF PASS in release
-1.2's tree) and the early check. Its root lock comparison then ran alone and
-failed where no locked files sit beside the clone, so it now runs with the
-design check. Its ``make release12-equiv`` ended INCONCLUSIVE at the
-2,400-second budget on eight threads, and again on a quiet machine, and
-ended EQUIVALENT in 6 minutes 54 seconds on four, which ``make ci`` now
-uses. No clean clone of the last commit was run through ``make ci``.
+the guard" plans it: a switched pilot estimator, which takes a wide,
+delay-centred channel where the pilots show a late echo, and a two-pass
+tail fold (resampler, packet buffer, transform engine, sequencer). It is
+the layout r21-h, ``make finish`` of the release 2.0 RTL on release 1.2's
+floorplan, with the views made from it. The die, core, rows, pins and
+their order, macro places, power grid and TopMetal1 straps are release
+1.2's, and sign-off holds the ports, pin shapes, pin order and outline to
+r13-a through an excerpt of its DEF (``signoff/frangipani_drx_r13a_start.def``,
+written by ``scripts/frozen_start.py``). Spare cells are placed as in
+release 1.1. The clock trees are built anew and trimmed to release 1.2's
+mean insertion delays, to which the SoC's trees are balanced. The release
+commit is COMMIT (run record *Release 2.0 layout*).
 
-The RTL now holds release 2.0's two-pass tail fold (resampler, packet
-buffer, transform engine, sequencer) and its switched pilot estimator, and
-the bench's cases are written by release 2.0's model. Every unit test and
-every bench run passes bit-exactly on them, with the clock-gate checks and
-the 40 seeded faults of ``make bench-faults``. The bench's doppler run
-counts the symbol errors of the echo packet at 100, 60, 80 and 120 samples
-against the sent data: 24, 24, 21 and 22, within the bound of 24, where
-release 1.2's RTL and model give 191, 74, 171 and 430. ``make model-echoes``
-holds the model to the same acceptance and to the other packets' errors.
-The sustained-packet run's turnaround is 50,966 cycles. Sign-off's bench,
-coverage and mutant checks on the RTL give 99.4% of lines, 99.1% of
-branches and 29 of 30 and 18 of 20 mutants
-(*FRANGIPANI-DRX verification*, section Results).
+Every unit test and bench run passes bit-exactly on the RTL, with the
+clock-gate checks and the seeded faults of ``make bench-faults``. The
+doppler run counts the symbol errors of the echo packet at 100, 60, 80 and
+120 samples against the sent data: 24, 24, 21 and 22, within the bound of
+24, where release 1.2's RTL gives 191, 74, 171 and 430. The bench's
+``levels`` run now holds the former ``echoes`` case too, and the new
+``wide`` run, four sustained packets whose 28 blocks all take the wide
+channel, measures the turnaround of wide blocks: 53,259 cycles, against
+50,966 for the workload run's linear blocks.
 
-Open before a layout:
+SIGNOFF_TABLE
 
-* The estimator adds 45,051 um2 to the chain head, synthesized alone
-  (89,426 in its first RTL), so release 2.0 adds about 55,000 um2 against
-  about 52,600 left below the floorplan check's 72%, and a placement must
-  show that it routes (design review R2.0-6).
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
 * The acceptance is met without margin at echoes of 100 and 60 samples
   (R2.0-5). On 32 held-out seeds of the same channel at a = 2^-8 the mean
   is 28.0 errors at 60 samples and 26.5 at 100, above the bound of 24, and
-  19.2 at 80 and 23.0 at 120 (R2.0-9, ``make model-heldout``).
+  19.2 at 80 and 23.0 at 120 (R2.0-9, ``make model-heldout``, which fails
+  on those two points and is not part of ``make ci``). At a = 0 no packet
+  has an error, and at a = -2^-8 every mean is within the bound.
+* The mutant that holds ``drx_pilot``'s ``fd1_capture`` at 1 survives
+  every test (R2.0-8). It changes only the data of empty positions, which
+  no consumer reads, and is argued equivalent at every valid output, but
+  no proof ended and no test kills it.
+* ``clk_fabric``'s mean insertion delay is 1.915 ns at the slow corner,
+  11 ps later than release 1.2's 1.904 ns against the 10 ps allowed, with
+  the fast mean 0.880 ns, 10 ps early. The tree's ratio of slow to fast
+  delay is larger than release 1.2's, and every trim move shifts both
+  corners in about that ratio (three attempts, run record *Release 2.0
+  layout*, section Clock trees). ``clk_core`` is within (1.972 and
+  0.893 ns).
+* The abstract equals release 1.2's but for the pins' antenna figures,
+  which follow the new wiring.
+* The global route ends one gcell over the Metal2 and Metal4 reserve at
+  the south-west corner of FD1's second bank, accepted with free tracks
+  left, and detailed routing is clean. Three placements that tried to keep
+  the estimator out of the pocket beside it are in the run record.
+* Release 1.1's items on density at chip level and the flow's power report
+  still stand.
 

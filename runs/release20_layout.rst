@@ -37,6 +37,14 @@ estimate of about 55,000 um2 (45,051 um2 of estimator and about 10,000 um2
 of fold). The worst path at synthesis is the canceller's weight update, as
 in release 1.1, and repair closes it.
 
+The estimator's cells in the routed layout (instances under ``u_pilot``,
+repair buffers inside the unit included) are 15,246 with 214,711 um2,
+against 10,846 with 172,783 um2 in r13-a, an increase of 41,928 um2 where
+``make synth-pilot`` gave 45,051 um2 for the unit alone. Its worst path is
+the state decode into the operand registers at placement (+0.119 ns) and a
+product register after the routed repair (``u_pilot.product_ii[33]``,
++0.208 ns), so the estimator never set the block's worst slack.
+
 Placement
 ---------
 

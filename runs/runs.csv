@@ -84,3 +84,4 @@ r21-d,ICI_STAGES=1,129900,placement,-5.672,-1303.805,837,2.009,,896,,,,,,r21-c w
 r21-e,ICI_STAGES=1,129900,routed,,,,,,,,0,,,,r21-a routed with GRT_ACCEPTED_OVERFLOW=2: no violation after antenna repair; the routed means 2.278/0.988 ns (clk_core) and 2.300/1.029 ns (clk_fabric) lay past what the root trim takes out; the repair was stopped,,2 gcells
 r21-f,ICI_STAGES=1,129900,routed and repaired,0.115,0.000,0,,0.180,,,0,,,,tree built from release 1.2's inverters and buffers (CTS_CELLS) at 1.786 to 2.032 ns at placement; global route +0.331 setup and +0.041 hold with 1 gcell over the reserve; trim fast corner first: means 1.977/0.895 and 1.941/0.880 ns slow/fast,0.023,1 gcell
 r21-g,ICI_STAGES=1,129900,routed and repaired,0.115,0.000,0,,0.180,,,0,,,,r21-f with the trim weighing both corners alike: means 1.977/0.895 and 1.911/0.877 ns slow/fast; the trim reached no size of clk_core's tree because its root is an inverter,0.023,1 gcell
+r21-h,ICI_STAGES=1,129890,routed and repaired,0.109,0.000,0,,0.180,,,0,149974,2261950,70.2,release 2.0 layout (make finish of the release 2.0 RTL): trim of both corners down to the first branches; means 1.972/0.893 and 1.915/0.880 ns slow/fast; fill kept off 310 critical nets; recorded run: every check passes but the power goal (40.684 mW); shift +2.749 setup and +0.022 hold,0.022,1 gcell
