@@ -229,3 +229,19 @@ model-heldout:
 		grep "^FAIL" ../build/model/heldout_1.2.log; echo "PASS model-heldout: release 1.2 fails the bound on the held-out packets, as it must"; \
 	fi; \
 	exit $$status
+
+# enabled cycles of every clock gate in the workload run, with the states
+# that hold the top-level gates open; the bench itself stays as sign-off runs it
+BENCH_ENABLES := $(BENCH_BUILD)/enables
+
+.PHONY: bench-enables
+
+bench-enables:
+	@mkdir -p $(BENCH_ENABLES)
+	$(BENCH_VERILATOR) -Mdir $(BENCH_ENABLES)/obj \
+		$(BENCH_FILES) tests/bench/gate_enables.sv rtl/frangipani_drx.sv $(BENCH_RTL) $(BENCH_MODELS) \
+		> $(BENCH_ENABLES)/build.log 2>&1 || (tail -n 40 $(BENCH_ENABLES)/build.log; exit 1)
+	$(BENCH_ENABLES)/obj/V$(BENCH_TOP) +test=workload +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD) \
+		> $(BENCH_ENABLES)/workload.log 2>&1
+	test "$$(grep -v "^- " $(BENCH_ENABLES)/workload.log | tail -n 1)" = "BENCH PASS"
+	@grep -E "^- (enables|phases) " $(BENCH_ENABLES)/workload.log | sed 's/^- //; s/frangipani_drx_tb\.dut\.//'
