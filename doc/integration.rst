@@ -8,19 +8,54 @@ straps over the whole die and leaves TopMetal2 to the SoC grid. It has two
 synchronous clocks, two asynchronous resets and 665 signal pins, all on the
 die edge.
 
-Release 1.2 is the layout r13-a, release 1.1's layout r12-a changed in
-metal only: spare cells of r12-a take the fix of the sync (design review
-R1.2-1), and every cell, its place, the pins, the outline and the base
-layers stay as they were. Its wires change on Metal1 to Metal5 and Via1 to
-Via4, and its fill on Metal1 to Metal5. TopVia1, TopMetal1 and TopMetal2 are
-release 1.1's (run record *Metal-only ECO for the held preamble*). Of the
-views, the abstract is unchanged and the two Liberty models are new. A
-figure that names r12-a or r11-j holds for r13-a unless this document gives
-an r13-a figure beside it. A figure that names eco-6 is release 1.0's and was
-not measured again on r11-g, because the change between them (clock gates,
-spare cells, metal fill and the timing of ``scan_en_i``) does not move it or
-moves it within the checks that ``make check-integration`` repeats on every
-build.
+Release 2.0 is the layout r21-h, a new implementation of the release 2.0
+RTL (switched pilot estimator and two-pass tail fold) on release 1.2's
+floorplan. The die, the pins and their order, the macro places, the power
+straps and the use of TopMetal1 are release 1.2's, and sign-off holds the
+ports, pin shapes, pin order and outline to release 1.2's layout r13-a.
+Every cell, wire and fill shape below TopMetal1 is new (run record *Release
+2.0 layout*). Section Changes in release 2.0 lists what the SoC sees
+change. A figure that names r21-h is release 2.0's. A figure that names
+r13-a, r12-a, r11-j or eco-6 belongs to an earlier release and was not
+measured again on r21-h, unless this document gives an r21-h figure beside
+it.
+
+Changes in release 2.0
+----------------------
+
+The abstract keeps release 1.2's outline, pins, pin shapes, obstructions
+and supply straps. Only the pins' antenna figures differ, because they
+follow the new wiring inside the block. The timing models are new. The
+table gives the worst margin of the models against the port budgets of the
+interface specification in functional mode, as ``make check-integration``
+prints it for release 1.2's committed models and for release 2.0's.
+
+.. list-table:: Worst margin against the port budgets, functional mode (``make check-integration``)
+   :header-rows: 1
+
+   * - corner and check
+     - release 1.2 (r13-a)
+     - release 2.0 (r21-h)
+   * - slow, setup
+     - +0.834 ns, ``soft_ready_i``
+     - +0.621 ns, ``scan_out_o[1]``
+   * - slow, hold
+     - +0.143 ns, ``bist_en_i``
+     - +0.101 ns, ``axi_rdata[29]``
+   * - fast, setup
+     - +2.537 ns, ``soft_ready_i``
+     - +2.586 ns, ``soft_ready_i``
+   * - fast, hold
+     - +0.022 ns, ``bist_en_i``
+     - +0.013 ns, ``axi_rdata[29]``
+
+The hold margins of the BIST inputs grow (``bist_en_i`` from +0.022 to
++0.124 ns at the fast corner) and those of the outputs shrink, the AXI read
+data most (``axi_rdata[29]`` from +0.044 to +0.013 ns), since the trees
+reach the registers at the target means with a new spread. The mean
+insertion delays are within 10 ps of release 1.2's, but for ``clk_fabric``
+at the slow corner, 11 ps late (section Clocks). Power at the workload
+rises from 37.9 to 40.7 mW, above the block's 40 mW (section Power).
 
 Views
 -----
@@ -221,7 +256,7 @@ hand-off constraints give them as plain numbers on ideal clocks, which is the
 same reference as long as the SoC tree meets the insertion delay above.
 Every port has 12.0 ns in scan shift mode.
 
-.. list-table:: Budgets and the worst slack of the views against them, functional mode, eco-6
+.. list-table:: Budgets and the worst slack of the views against them, functional mode, r21-h
    :header-rows: 1
 
    * - ports
@@ -232,53 +267,53 @@ Every port has 12.0 ns in scan shift mode.
    * - ``smp_valid_i``, ``smp_re_i``, ``smp_im_i``
      - ``clk_core``
      - 3.1 ns in
-     - +2.030 ns
-     - +0.070 ns
+     - +2.585 ns
+     - +0.108 ns
    * - ``soft_ready_i``
      - ``clk_core``
      - 3.9 ns in
-     - +0.666 ns
-     - +0.088 ns
+     - +0.980 ns
+     - +0.205 ns
    * - ``soft_valid_o``, ``soft_re_o``, ``soft_im_o``, ``soft_exp_o``,
        ``soft_last_o``
      - ``clk_core``
      - 3.9 ns out
-     - +2.542 ns
-     - +0.115 ns
+     - +2.619 ns
+     - +0.119 ns
    * - ``pt_data_i``, ``pt_valid_i``, ``pt_credit_i``
      - ``clk_fabric``
      - 7.0 ns in
-     - +7.102 ns
-     - +0.023 ns
+     - +6.172 ns
+     - +0.050 ns
    * - ``pt_data_o``, ``pt_valid_o``, ``pt_credit_o``
      - ``clk_fabric``
      - 7.0 ns out
-     - +5.266 ns
-     - +0.313 ns
+     - +5.760 ns
+     - +0.162 ns
    * - ``axi_*``
      - ``clk_fabric``
      - 7.0 ns in and out
-     - +6.380 ns
-     - +0.051 ns
+     - +6.344 ns
+     - +0.013 ns
    * - ``irq_o``
      - ``clk_fabric``
      - 7.0 ns out
-     - +7.027 ns
-     - +0.160 ns
+     - +7.090 ns
+     - +0.135 ns
    * - ``bist_*``
      - ``clk_core``
      - 3.9 ns in and out
-     - +1.034 ns
-     - +0.015 ns
+     - +1.209 ns
+     - +0.070 ns
    * - ``scan_in_i``, ``scan_out_o``
      - ``clk_core``
      - 3.9 ns in and out
-     - +0.919 ns
-     - +0.084 ns
+     - +0.621 ns
+     - +0.155 ns
    * - ``rst_core_n``, ``rst_fabric_n``
      - none
      - 7.8 ns max delay
-     - +0.605 ns or more (bound)
+     - +0.122 ns or more (bound)
      -
 
 The slacks are those of ``make check-integration`` on the committed views.
@@ -289,7 +324,9 @@ delay bound that ignores clock latency is not kept in it. On the flat layout
 the reset pins reach every flop's reset in test mode at the slow corner,
 ``rst_core_n`` in 7.122 ns with 0.396 ns to spare and ``rst_fabric_n`` with
 2.142 ns to spare against 7.8 ns less the recovery time, as the sign-off run
-times them. In functional mode they reach only the first synchronizer stage,
+of eco-6 times them. In r21-h's models ``rst_fabric_n`` reaches its
+registers in 7.678 to 7.940 ns at the slow corner, so its bound keeps only
+0.122 ns. In functional mode they reach only the first synchronizer stage,
 in 1.15 and 1.08 ns.
 
 The unread AXI inputs (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``,
@@ -428,14 +465,15 @@ pitch must be checked again.
      - value
      - run
    * - power, typical corner, bench activity
-     - 37.9 mW (release 1.0: 52.6 mW)
-     - sign-off run on r11-j
+     - 40.7 mW, over the 40 mW allowed (release 1.2: 37.9 mW, release 1.0:
+       52.6 mW)
+     - recorded sign-off run on r21-h
    * - static drop on ``VDD``, from the TopMetal2 crossings to the cells
-     - 1.25 mV, 0.10% of the supply
-     - sign-off run on eco-6
+     - 1.40 mV, 0.12% of the supply
+     - recorded sign-off run on r21-h
    * - static drop on ``VSS``, from the TopMetal2 crossings to the cells
-     - 0.90 mV, 0.08% of the supply
-     - sign-off run on eco-6
+     - 0.83 mV, 0.07% of the supply
+     - recorded sign-off run on r21-h
    * - the block's share of the drop budget
      - 3% of the supply, 36 mV on each rail
      - limit
@@ -452,43 +490,53 @@ The block carries metal fill on Metal1 to TopMetal1 and none on TopMetal2,
 which is left to the SoC grid. The fill shapes are 1.0 to 5.0 um on a side
 on Metal1 to Metal5, 0.43 um from other metal, and 5 x 5 or 5 x 10 um on
 TopMetal1, 3.0 um from other metal, all on the kit's filler datatype 22. In
-release 1.2 fill also keeps 2 um from the wires of the slowest setup paths
-and leaves the metal just above and below them (run record *Metal fill and
-timing*, section Release 1.2). The kit's density deck reads these global
-densities on the block alone (density run of r13-a, run record *Density and
-the kit's extra rules*):
+release 1.2 and 2.0 fill also keeps 2 um from the wires of the slowest
+setup paths and leaves the metal just above and below them (run record
+*Metal fill and timing*, section Release 1.2, and *Release 2.0 layout*).
+The kit's density deck reads these global densities on the block alone
+(density runs of r13-a and r21-h):
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - density
+     - r13-a
+     - r21-h
      - the kit's rule
    * - Activ
      - 32.8%
+     - 32.96%
      - 35% to 55%
    * - GatPoly
      - 17.9%
+     - 17.64%
      - 15% at least
    * - Metal1
      - 45.8%
+     - 45.51%
      - 35% to 60%
    * - Metal2
      - 37.0%
+     - 35.72%
      - 35% to 60%
    * - Metal3
      - 37.5%
+     - 35.69%
      - 35% to 60%
    * - Metal4
      - 42.0%
+     - 41.02%
      - 35% to 60%
    * - Metal5
      - 48.4%
+     - 45.19%
      - 35% to 60%
    * - TopMetal1
      - 34.2%
+     - 33.38%
      - 25% to 70%
    * - TopMetal2
+     - 0%
      - 0%
      - 25% to 70%
 
@@ -569,9 +617,13 @@ boxes.
 Not signed off
 --------------
 
-Release 1.1 (r12-a) is signed off by a run under the release bars that ends in SIGNOFF PASS with 31 checks (run record *Sign-off*). The worst setup slack is +0.116 ns at the slow corner, and the worst hold slack
-+0.022 ns at the fast corner. Release 1.0 was signed off on eco-6. The table lists what the runs note
-as unchecked, and what the views leave out.
+Release 2.0 (r21-h) is not signed off. Its recorded sign-off run passes
+every check but the power goal (40.684 mW against 40 mW), with a worst
+setup slack of +0.109 ns at the slow corner and a worst hold slack of
++0.022 ns at the fast corner, and it has no run under the release bars.
+Release 1.2 (r13-a) is signed off by runs that end in SIGNOFF PASS (run
+record *Sign-off*). The table lists what the runs note as unchecked, and
+what the views leave out.
 
 .. list-table::
    :header-rows: 1
@@ -579,9 +631,10 @@ as unchecked, and what the views leave out.
    * - item
      - state
    * - DRC with the kit's extra rules
-     - run on r12-a in their own configuration, with no marker, left off in the main configuration for their run time
+     - run on r21-h in their own configuration, with no marker, left off in
+       the main configuration for their run time
    * - density
-     - run on r12-a in its own configuration: Metal1 to TopMetal1 meet every
+     - run on r21-h in its own configuration: Metal1 to TopMetal1 meet every
        rule; Activ and TopMetal2 are under their minimums and chip level
        (section Density and fill)
    * - the inside of the SRAM macros
@@ -604,9 +657,9 @@ as unchecked, and what the views leave out.
    * - Gray coding, pulse widths and the stability of crossing data
      - left to the bench, since the crossing check reads the structure only
    * - faults the bench does not detect
-     - three injected faults survive: the resampler's clock enable stuck at 1,
-       one bit of the FFT counter stuck at 1, and the pilot's unreset
-       ``product_valid``
+     - injected faults that survive: the resampler's clock enable stuck at
+       1, the pilot's unreset ``product_valid``, and in release 2.0
+       ``drx_pilot``'s ``fd1_capture`` stuck at 1
    * - code coverage
      - 6 points in constant functions, or in code that constants switch off,
        are not counted

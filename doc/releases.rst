@@ -353,8 +353,12 @@ their order, macro places, power grid and TopMetal1 straps are release
 r13-a through an excerpt of its DEF (``signoff/frangipani_drx_r13a_start.def``,
 written by ``scripts/frozen_start.py``). Spare cells are placed as in
 release 1.1. The clock trees are built anew and trimmed to release 1.2's
-mean insertion delays, to which the SoC's trees are balanced. The release
-commit is COMMIT (run record *Release 2.0 layout*).
+mean insertion delays, to which the SoC's trees are balanced (run record
+*Release 2.0 layout*). The flow's inputs have not changed since commit
+db8ce6c, whose ``make finish`` makes r21-h, and the recorded run's figures
+were committed in b25389b. Release 2.0 is not signed off: its power is
+over the limit, so it has no run under the release bars and no release
+commit.
 
 Every unit test and bench run passes bit-exactly on the RTL, with the
 clock-gate checks and the seeded faults of ``make bench-faults``. The
@@ -366,7 +370,31 @@ doppler run counts the symbol errors of the echo packet at 100, 60, 80 and
 channel, measures the turnaround of wide blocks: 53,259 cycles, against
 50,966 for the workload run's linear blocks.
 
-SIGNOFF_TABLE
+.. list-table:: Sign-off runs of r21-h
+   :header-rows: 1
+
+   * - run
+     - commit or layout
+     - result
+   * - recorded run, ``signoff run signoff/frangipani_drx.toml --record -j
+       8``
+     - r21-h, the tree of commit db8ce6c
+     - SIGNOFF FAIL on the power goal alone (40.684 mW, at most 40), 30
+       checks passed in 76 minutes; the figures of ``runs/signoff.csv``
+       written, and the goal listed open in ``signoff/pending`` since
+   * - density variant, ``signoff run signoff/frangipani_drx_density.toml
+       --only drc -j 2``
+     - r21-h
+     - Metal1 to TopMetal1 meet every rule (Metal3 35.69% and Metal2
+       35.72% at the lowest), and the drc is open on AFil.g (Activ 32.96%)
+       and TM2.c alone, as on r13-a, in 35 minutes on two cores
+   * - the kit's extra rules, ``signoff run
+       signoff/frangipani_drx_extra.toml --only drc -j 6``
+     - r21-h
+     - no marker, in 56 minutes on six cores
+   * - ``make equiv`` on four threads
+     - r21-h
+     - EQUIVALENT in about one minute
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,5 +423,7 @@ Open items of release 2.0
   left, and detailed routing is clean. Three placements that tried to keep
   the estimator out of the pocket beside it are in the run record.
 * Release 1.1's items on density at chip level and the flow's power report
-  still stand.
+  still stand. ``make power-report STAGE=final`` on r21-h reads 33.22 mW
+  against sign-off's 40.68 mW: tree, logic and macros agree within 1%, and
+  the flops read 13.13 against 20.55 mW.
 

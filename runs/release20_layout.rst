@@ -255,3 +255,74 @@ open in ``signoff/pending``; no attempt to lower it was made on this
 layout. The cause lies mostly in the RTL's clock enables, so a fix at the
 layout alone (clock wires at a wider spacing, power recovery on the logic)
 reaches at most part of the 0.68 mW.
+
+Sign-off
+--------
+
+The recorded run read r21-h from the tree of commit db8ce6c (``signoff run
+signoff/frangipani_drx.toml --record -j 8``, 76 minutes):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 508 s
+   PASS  rtl          7 of 7 items passed, 4574 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail power_mw: 40.684 (at most 40)
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL frangipani_drx (not signed off): 30 passed; failed: goals; not applicable: levels, faults, record
+
+.. list-table:: Release 1.2 and release 2.0 in their recorded runs
+   :header-rows: 1
+
+   * - figure
+     - r13-a
+     - r21-h
+   * - setup slack, func, slow
+     - +0.102 ns
+     - +0.109 ns
+   * - hold slack, fast
+     - +0.022 ns
+     - +0.022 ns
+   * - power, workload, typical
+     - 37.865 mW
+     - 40.684 mW
+   * - cell area
+     - 2,197,661 um2
+     - 2,261,950 um2
+   * - placed cells
+     - 143,561
+     - 149,974
+   * - wire length
+     - 8,733,457 um
+     - 9,630,651 um
+   * - turnaround, worst sustained run
+     - 48,871 cycles
+     - 53,259 cycles (wide run; 50,966 in the workload run)
+   * - lines, branches, mutants
+     - 99.4%, 99.0%, 29 of 30, 18 of 20
+     - 99.4%, 99.1%, 29 of 30, 18 of 20
+
+The power goal is listed open in ``signoff/pending``, so ``make signoff``
+ends in SIGNOFF OPEN on this layout, and there is no run under the release
+bars. ``make fill-timing`` with the fill taken as grounded metal leaves
++0.047 ns of setup (func, slow) and +0.037 ns of hold (fast), and every
+project check of ``make signoff`` passed beside the run. ``make equiv``
+proved the routed netlist equal to the RTL on four threads in about a
+minute.
+
+The density variant (``signoff run signoff/frangipani_drx_density.toml
+--only drc -j 2``, 35 minutes) finds Metal1 to TopMetal1 within every rule,
+Metal3 lowest at 35.69% and Metal2 at 35.72% against 35%, and leaves AFil.g
+(Activ 32.96%) and TM2.c open at chip level, as on r13-a. The kit's extra
+rules find no marker (``signoff run signoff/frangipani_drx_extra.toml
+--only drc -j 6``, 56 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3359 s
+           note: density was not checked
+   SIGNOFF PARTIAL frangipani_drx-extra (not signed off): 1 passed
+
+A clean clone of commit b25389b rebuilt r21-h with ``make finish``: its
+``6_final.def``, LEF and both Liberty models equal this layout's byte for
+byte.
