@@ -517,4 +517,19 @@ without an RTL test yet name the check that the RTL must add.
        189.5 and 494.8 at a = 2^-8.
      - ``make model-heldout`` (fails at 60 and 100 samples, and sees
        release 1.2 fail)
+   * - R2.0-10
+     - Release 2.0's layout draws 40.684 mW at the workload against the
+       40 mW allowed (37.865 mW in release 1.2). The resampler's clock
+       gate is open through both fold passes, where only its loop streams
+       the tail, and the chain's gate through the estimator's measure pass,
+       where the canceller and the output stage do nothing.
+     - serious
+     - Open. ``make bench-enables`` counts 14,520 enabled cycles of the
+       resampler's gate in the workload run against 8,052 in release 1.2,
+       and 28,035 of the chain's against 22,407. A gate of its own for the
+       resampler's setup, lanes and write registers (2,666 registers),
+       closed through the folds, is estimated at -0.30 mW, and one for the
+       canceller and output stage, open only while the chain head streams,
+       at about -0.97 mW.
+     - sign-off's power goal on the recorded run of r21-h
 
