@@ -696,6 +696,12 @@ first estimator (commit 8614c7e) gave 99.5%, 99.2%, 29 of 30 and 19 of 20, with 
 exclusion for its turned pilots' 17-bit limits, which the smaller
 estimator no longer has.
 
+The recorded sign-off run of release 2.0's layout r21-h, with the levels
+and echoes cases joined and the wide run among the twelve, gives the same
+scores: 99.4% of lines, 99.1% of branches, 29 of 30 and 18 of 20 mutants,
+with the same three survivors, and its gatesim check passes on the
+synthesized and the routed netlist (run record *Release 2.0 layout*).
+
 Release 2.0's model (``Config(release="2.0")``, specification section
 "Release 2.0: echoes late in the guard") is held by ``make model-echoes``,
 which runs the doppler case's echo packet with its echo moved from 0 to 128
