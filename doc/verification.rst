@@ -1363,10 +1363,11 @@ cycle is not checked. The disarm and rearm cases run at RTL only, not yet on the
 synthesized or the routed netlist, and ``disarm_at_pairing`` leaves out the
 offsets 1, 2, 4, 5, 7 and 8, which fall on the same sample hops as 3, 6 and
 9. The expected symbols follow the unit models, so
-``make cases`` must be run again whenever a unit model changes. No RTL has
-met the bound of the echo packets yet, because release 2.0's RTL is not
-integrated. The check has been seen to fail on release 1.2 and to pass with
-a raised bound, not to pass on a design that meets it.
+``make cases`` must be run again whenever a unit model changes. Release
+2.0's RTL meets the bound of the echo packets in the doppler run, and
+release 1.2's fails it. The resampler's unit testbench passes when its
+vector folder is empty, so a missing ``make`` step before it would go
+unseen.
 
 The held-out echo packets run on the model alone. The RTL matches the model
 bit-exactly on the cases, but no held-out packet has been run on the bench,
