@@ -326,3 +326,14 @@ rules find no marker (``signoff run signoff/frangipani_drx_extra.toml
 A clean clone of commit b25389b rebuilt r21-h with ``make finish``: its
 ``6_final.def``, LEF and both Liberty models equal this layout's byte for
 byte.
+
+Not run or left open
+--------------------
+
+No run under the release bars was made, since the power goal is open. The
+power goal and ``clk_fabric``'s slow-corner insertion delay are open, and
+no attempt to lower the power was made on the layout (design review
+R2.0-10 gives the cause and two narrower clock gates to try). The flow's
+stage stamps record the inputs of every built stage when a run ends, so a
+script edited while a run is under way is taken as applied; once, during
+the trim runs, the repair stage had to be forced by removing its stamp.
