@@ -395,6 +395,15 @@ channel, measures the turnaround of wide blocks: 53,259 cycles, against
    * - ``make equiv`` on four threads
      - r21-h
      - EQUIVALENT in about one minute
+   * - clean clone with an empty ``HOME`` and ``CI=true``: the steps of
+       ``make ci`` (units, ``make bench-faults``, the lock and design
+       check, ``make signoff``, ``make equiv``, ``make early``)
+     - a3017f5 (``make signoff``) and b25389b (the other steps)
+     - every step passed; ``make finish`` rebuilt r21-h with its
+       ``6_final.def``, LEF and Liberty models equal byte for byte, and
+       ``make signoff`` took 82 minutes and ended in SIGNOFF OPEN on the
+       power goal with the record check passing 16 of 16 and every project
+       check passing
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

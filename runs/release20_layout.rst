@@ -325,7 +325,10 @@ rules find no marker (``signoff run signoff/frangipani_drx_extra.toml
 
 A clean clone of commit b25389b rebuilt r21-h with ``make finish``: its
 ``6_final.def``, LEF and both Liberty models equal this layout's byte for
-byte.
+byte. In the same clone, brought to commit a3017f5 and run with
+``CI=true``, ``make signoff`` ended in SIGNOFF OPEN on the power goal, with
+the record check passing 16 of 16 against ``runs/signoff.csv``, in 82
+minutes.
 
 Not run or left open
 --------------------
