@@ -225,7 +225,8 @@ clock at the block's registers. Every port has 12.0 ns in scan shift mode.
      - core
      - south
      - 3.9 ns
-     - write data and bit mask, bits [31:0] for FD0 and FD1
+     - write data and bit mask (a bit is written where its mask bit is 1),
+       bits [31:0] for FD0 and FD1
    * - ``bist_rdata_o``
      - 64
      - out
@@ -252,6 +253,11 @@ processed: seven blocks of soft symbols leave on the soft-symbol port. When
 the last soft symbol of the packet has been taken, ``PACKETS`` counts it,
 ``IRQ_STATUS.PACKET`` is set, and capture restarts if ``ARM`` is still set.
 
+From idle, capture takes the samples from the core cycle after the one in
+which the core first sees ``ARM`` set, and ``STATUS.ARMED`` is set from the
+cycle after that. A clear of ``ARM`` that the core sees in cycle c of capture
+stops capture from the sample of cycle c.
+
 The core copies ``THRESHOLD``, ``CARRIER`` and ``RATE`` into its own shadow
 registers when capture starts. Writes to them during a packet take effect
 from the next capture.
@@ -262,7 +268,8 @@ Sample input
 A sample is taken at every rising edge of ``clk_core`` at which
 ``smp_valid_i`` is high. Samples must be at least four core cycles apart
 (``smp_valid_i`` high for one cycle and low for at least three). The port has
-no back-pressure.
+no back-pressure. A sample is judged by the core's state in the cycle after
+it arrives.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +318,8 @@ with either half saturated is counted in ``SATURATIONS`` and flagged in
 ``IRQ_STATUS.SAT``. The last soft symbol of a packet leaves within 60,000
 core cycles of the strobe of the postamble's peak sample, with the samples
 after that peak at the service spacing of 12,800 core cycles and
-``soft_ready_i`` held high.
+``soft_ready_i`` held high. The time from the pairing to the last soft symbol
+does not depend on the sample spacing.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -464,10 +472,11 @@ The meaning of ``THRESHOLD`` is given in the sync chapter and that of
 ``rst_fabric_n``. The counters wrap at 2^16. ``DIST``, ``SCALE``,
 ``CANDIDATES`` and ``EXPONENTS`` keep the values of the last packet until the
 next packet replaces them. ``DIST`` and ``SCALE`` are replaced when the
-postamble is paired. ``CANDIDATES`` and ``EXPONENTS`` are replaced block by
-block as the packet is processed, so while ``BUSY`` is set they hold the new
-packet's fields for the blocks done so far and the previous packet's fields
-for the others.
+postamble is paired. For a single-path packet in the compression range,
+``DIST`` is within 16 (one sample) of the true distance. ``CANDIDATES`` and
+``EXPONENTS`` are replaced block by block as the packet is processed, so
+while ``BUSY`` is set they hold the new packet's fields for the blocks done
+so far and the previous packet's fields for the others.
 
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
@@ -477,13 +486,15 @@ for the others.
    * - ``ARMED``
      - the core captures and searches for a packet
    * - ``BUSY``
-     - a packet is processed, from the pairing of its postamble to the taking
-       of its last soft symbol. With ``ARM`` set it stays high one more core
-       cycle, in which capture is armed again
+     - a packet is processed, from the cycle after the pairing of its
+       postamble to the cycle after the one in which its last soft symbol is
+       taken, and one cycle longer with ``ARM`` set, followed by ``ARMED`` in
+       the next cycle
    * - ``BIST``
      - BIST access is granted
    * - ``BLOCK``
-     - number of the block in the transform engine while ``BUSY``
+     - number of the block in the transform engine while ``BUSY``, 6 after
+       a packet until the next pairing, and 0 after the core reset
 
 Interrupt
 ~~~~~~~~~
@@ -498,21 +509,29 @@ both set.
 
    * - bit
      - event
+     - flagged and counted by the core at the end of
    * - ``PACKET``
      - the last soft symbol of a packet was taken
+     - the cycle after the one in which the symbol is taken
    * - ``MISS``
      - a preamble's postamble window ended with no peak
+     - the twelfth cycle after the one in which ``smp_valid_i`` carries the
+       sample at which the window ends
    * - ``DROP``
      - a sample was dropped
+     - the second cycle after the one in which the dropped sample arrives
    * - ``SAT``
      - a soft symbol with a saturated half was sent
+     - the cycle after the one in which the symbol is taken
    * - ``BIST_REFUSED``
      - a BIST request was refused
+     - cycle t + 3 of the request (see BIST access), with no counter
 
-An event is recorded by the fabric at the first rising edge of
-``clk_fabric`` that follows it, and the bit reads as set from the next cycle
-on. Several events of one kind between two reads of ``IRQ_STATUS`` set the
-bit once, and the counters give their number.
+A flag that falls in the cycle after a flag of the same kind comes a cycle
+later, and the counter is never delayed. The fabric records the flag at the
+next rising edge of ``clk_fabric``, and the bit reads as set from the next
+cycle on. Several events of one kind between two reads of ``IRQ_STATUS`` set
+the bit once, and the counters give their number.
 
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
@@ -593,13 +612,13 @@ follows the postamble's peak sample. An ``ARM`` clear that the core first
 sees in that cycle or later no longer stops the packet.
 
 A postamble's pair starts an echo guard of 130 samples, which a dropped pair
-starts as well. The guard does not count while the core is disarmed, so after
-a drop up to 130 samples of it are left when capture starts again. A peak
-inside them ends a sweep of 256 samples that began at least 125 samples
-before the restart, while samples were ignored, so it can come only from a
-preamble that the core was not armed for. Such a preamble
-is not found, and its postamble is then held as a preamble and counted in
-``MISSES`` when its window ends.
+starts as well. The guard does not count while the core is disarmed or
+processing a packet, so up to 130 samples of it are left when capture starts
+again. A peak inside them ends a sweep of 256 samples that began at least
+125 samples before the restart, while samples were ignored or dropped, so it
+can come only from a preamble that the core was not capturing. Such a
+preamble is not found, and its postamble is then held as a preamble and
+counted in ``MISSES`` when its window ends.
 
 BIST access
 -----------
@@ -683,21 +702,25 @@ every bank.
    * - m + 4
      - ``STATUS.BIST`` clears and the core may start again
 
-A write in cycle n is seen by a read in cycle n + 1. ``bist_rdata_o`` shows
-the read register of the bank selected five cycles earlier, so it keeps a
-read's word until the next read of that bank or a change of ``bist_sel_i``
-or ``bist_port_b_i``. It is zero from the third cycle after BIST_EN falls until
-the third cycle after it rises again. A bank returns an unknown word until it has been
+A write in cycle n is seen by a read in cycle n + 1. An access with both
+``bist_wen_i`` and ``bist_ren_i`` high writes the word and reads back the
+word that the bank holds after the write. ``bist_rdata_o`` shows the read
+register of the bank selected five cycles earlier, so it keeps a read's word
+until the next read of that bank or a change of ``bist_sel_i`` or
+``bist_port_b_i``. It is zero from cycle m + 6 of a session to cycle t + 7 of
+the next, both included. A bank returns an unknown word until it has been
 read once.
 
 A request is refused when, in cycle t + 2, the core is processing or
 capturing or ``ARM`` is set. No bank then sees BIST_EN or a memory enable,
 and the request is not retried. A new request needs ``bist_en_i`` low for at
 least one cycle first. A request that is withdrawn before it is decided
-(``bist_en_i`` high in cycle t only) is neither granted nor refused. A BIST
-session must end before ``rst_core_n`` is asserted, because the core reset
-drops BIST_EN and the memory enables in the same cycle and the word being
-accessed is then undefined.
+(``bist_en_i`` high in cycle t only) is neither granted nor refused. A
+request that is not withdrawn in cycle t + 1 must hold ``bist_en_i`` high to
+cycle t + 3 at least, because the session table holds only for m of t + 4 or
+later. A BIST session must end before ``rst_core_n`` is asserted, because the
+core reset drops BIST_EN and the memory enables in the same cycle and the
+word being accessed is then undefined.
 
 Resets
 ------
