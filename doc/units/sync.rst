@@ -10,11 +10,12 @@ postamble peak with an earlier preamble peak that lies the nominal peak
 distance before it. For each pair it reports the preamble position P1, the
 distance D = P2 - P1 and the scale u.
 
-The unit works on every sample that ``drx_pbuf`` passes on, whether or not
-the sample is written to the packet buffer, so the correlator history stays
-valid while a packet is processed. Peaks are accepted only while ``search``
-is high. The Python class ``Sync`` in ``model/drx/sync.py`` is the bit-exact
-model of the unit.
+The unit works on the samples that ``drx_pbuf`` passes on while its clock
+runs. The sequencer opens the clock in arm and capture and stops it three
+edges after ``search`` falls, so the samples that arrive while a packet is
+processed reach neither the correlator history nor the echo guard. Peaks are
+accepted only while ``search`` is high. The Python class ``Sync`` in
+``model/drx/sync.py`` is the bit-exact model of the unit.
 
 Ports
 -----
@@ -218,16 +219,16 @@ Postamble echo guard
 --------------------
 
 After a pair, peaks up to 130 samples after the postamble peak are ignored.
-The guard counts every sample, including those that arrive while ``search``
-is low and are dropped by the packet buffer, because at the service rate
-capture may restart within a few samples. The length is the 128-sample delay
-spread that the packet's zero guard allows, plus one sample for a compression
-of 2^-7 over that span and one for the fit.
+The length is the 128-sample delay spread that the packet's zero guard
+allows, plus one sample for a compression of 2^-7 over that span and one for
+the fit.
 
-A disarm does not clear the guard, and it does not count while the clock is
-stopped. A pair dropped in the fit or the scale therefore leaves the rest of
-its guard to the next capture. Only a sweep that began before the arm can
-peak inside that rest, so no preamble that arrives while armed is lost
+The guard counts only the samples that reach the unit, the same samples that
+advance the history, and a disarm does not clear it. What is left of it when
+the clock stops, in processing or on a disarm, therefore runs on when capture
+restarts, over a history that still holds the postamble and the start of its
+echoes. Only a sweep that began before the restart can peak inside that
+rest, so no preamble that arrives while armed is lost
 (``make unit-sync`` shows a peak 118 samples after the arm held off and one
 128 samples after it paired, with 124 samples of guard left).
 
