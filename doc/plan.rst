@@ -488,8 +488,9 @@ a part. Subcarrier k = 4i + r with r = 1, 2 or 3 is
 
 with T the turned pilots (index mod 128) and w_r the 16-bit weights below
 (14 fraction bits), rounded by 2^12 to 20 bits a part with 2 fraction bits.
-H[k] is then W[k] exp(-j 2 pi 3k / 32), with (cos, sin) of 2 pi m / 32 in
-16-bit words of 15 fraction bits, rounded by 2^17 and saturated to 16 bits.
+H[k] is then W[k] exp(-j 2 pi 3k / 32), with (cos, sin) of 2 pi m / 32
+rounded to nearest in 16-bit words of 15 fraction bits, rounded by 2^17 and
+saturated to 16 bits.
 Pilots keep H[4i] = Hp_i. Every narrowing rounds half to even. The weights
 are the least-squares interpolators for a flat delay spread of +-0.40 cycle
 a pilot about d_c, that is delays of -3 to 99 transform samples, with a

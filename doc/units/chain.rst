@@ -106,9 +106,10 @@ narrowing. The sums are exact, and each part of W_r is narrow20(rhe(2 W_r /
      - 10,244
 
 The turn back is H[k] = (narrow16(rhe((Wr cos + Wi sin) / 2^17)),
-narrow16(rhe((Wi cos - Wr sin) / 2^17))) with (cos, sin) of 2 pi m / 32 and
-m = 3k mod 32. Because k is not a multiple of 4, m is never a multiple of 8,
-and every constant of the turn back fits a signed 16-bit word.
+narrow16(rhe((Wi cos - Wr sin) / 2^17))) with (cos, sin) of 2 pi m / 32
+rounded to nearest in 15 fraction bits and m = 3k mod 32. Because k is not
+a multiple of 4, m is never a multiple of 8, and every constant of the turn
+back fits a signed 16-bit word.
 
 Slope and exponent
 ~~~~~~~~~~~~~~~~~~
