@@ -313,21 +313,23 @@ Every port has 12.0 ns in scan shift mode.
    * - ``rst_core_n``, ``rst_fabric_n``
      - none
      - 7.8 ns max delay
-     - +0.122 ns or more (bound)
+     - at most +0.122 ns in the models
      -
 
 The slacks are those of ``make check-integration`` on the committed views.
 It takes the clock pins at a 0.05 ns transition and the data pins at 0.05
 and at 0.4 ns, whichever is worse, and the outputs with the 10 fF load of the
-hand-off constraints. The reset bound is estimated from the model, because a
-delay bound that ignores clock latency is not kept in it. On the flat layout
-the reset pins reach every flop's reset in test mode at the slow corner,
-``rst_core_n`` in 7.122 ns with 0.396 ns to spare and ``rst_fabric_n`` with
-2.142 ns to spare against 7.8 ns less the recovery time, as the sign-off run
-of eco-6 times them. In r21-h's models ``rst_fabric_n`` reaches its
-registers in 7.678 to 7.940 ns at the slow corner, so its bound keeps only
-0.122 ns. In functional mode they reach only the first synchronizer stage,
-in 1.15 and 1.08 ns.
+hand-off constraints. The reset margin is estimated from the models, because
+a delay bound that ignores clock latency is not kept in them. On the flat
+layout the reset pins reach every flop's reset in test mode at the slow
+corner, ``rst_core_n`` in 7.122 ns with 0.396 ns to spare and
+``rst_fabric_n`` with 2.142 ns to spare against 7.8 ns less the recovery
+time, as the sign-off run of eco-6 times them. In r21-h's models
+``rst_fabric_n`` reaches its registers in 7.678 to 7.940 ns at the slow
+corner. The models give the margin from the earliest register only. With
+these arrivals it lies between -0.140 and +0.122 ns, so the table gives its
+upper bound. In functional mode they reach only the first synchronizer
+stage, in 1.15 and 1.08 ns.
 
 The unread AXI inputs (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``,
 ``axi_awprot``, ``axi_arprot``, ``axi_wdata[31:24]`` and ``axi_wstrb[3]``)
@@ -670,7 +672,7 @@ what the views leave out.
      - the kit's rules are nominal only, so the capacitance is scaled by 1.12
        and 0.88
    * - reset pins against 7.8 ns, in the views
-     - bounded only, see Port budgets
+     - an upper bound only, see Port budgets
    * - dynamic drop, and drop at a TopMetal2 pitch other than 100 um
      - not run, since the sign-off drop is static with ideal supplies at the
        1,008 ``VDD`` and 1,024 ``VSS`` crossings
