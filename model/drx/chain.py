@@ -54,8 +54,12 @@ def decide(k, soft):
     return (sign(soft[0]), sign(soft[1]))
 
 
-def estimate(fd1, previous, first):
-    """Channel H, slope G and block exponent from one block of FD1."""
+EDGE_PILOT = N // 8 - 1
+
+
+def estimate(fd1, previous, first, edge=True):
+    """Channel H, slope G and block exponent from one block of FD1. Release 1.2's
+    estimate interpolates across the band's edge too (edge False)."""
     pilots = []
     for i in range(N // 4):
         y = fd1[4 * i]
@@ -67,6 +71,14 @@ def estimate(fd1, previous, first):
     for k in range(N):
         i = k // 4
         r = k % 4
+        if edge and i == EDGE_PILOT:
+            # the phase steps between +4 and -4 kHz, so the last
+            # subcarriers below it are extrapolated from their own side
+            low = pilots[i - 1]
+            high = pilots[i]
+            channel.append(tuple(sat(rhe_shift((4 + r) * high[part] - r * low[part], 2), 16)
+                                 for part in (0, 1)))
+            continue
         low = pilots[i]
         high = pilots[(i + 1) % len(pilots)]
         channel.append(tuple(rhe_shift((4 - r) * low[part] + r * high[part], 2) for part in (0, 1)))
@@ -81,6 +93,10 @@ def estimate(fd1, previous, first):
     power = total >> 7
     exponent = min(15, max(0, power.bit_length() - 12))
     return channel, slope, exponent
+
+
+def estimate_release12(fd1, previous, first):
+    return estimate(fd1, previous, first, edge=False)
 
 
 # release 2.0: a delay-centred estimator for blocks whose echo lies late in the guard

@@ -2,7 +2,9 @@
 
 import math
 
-from drx.fixed import narrow, rhe_shift, sat, to_unsigned
+from fractions import Fraction
+
+from drx.fixed import narrow, rhe_shift, sat, to_unsigned, wrap
 from drx.numerology import CANDIDATES, N, PEAK_DISTANCE_16
 
 PHASE_BITS = 32
@@ -70,9 +72,31 @@ def candidate_step(coarse, candidate):
     return to_unsigned(coarse + (2 * candidate - 7) * CANDIDATE_UNIT, PHASE_BITS)
 
 
-def phase_index(sample_index, step):
+# blocks start 614.4 outputs apart, so block b's rotation goes on from
+# block b - 1's by the step times 614.4: the coarse step's part as 0.6 coarse
+# rounded, times 1,024, and the candidate's part from a table
+BLOCK_OUTPUTS = Fraction(3072, 5)
+TURN_CONSTANT = 2516582
+TURN_SHIFT = 22
+
+
+def candidate_turn(candidate):
+    return to_unsigned(round((2 * candidate - 7) * CANDIDATE_UNIT * BLOCK_OUTPUTS), PHASE_BITS)
+
+
+def coarse_turn(coarse):
+    """0.6 times the coarse step as a signed word, rounded half to even."""
+    return to_unsigned(rhe_shift(wrap(coarse, PHASE_BITS) * TURN_CONSTANT, TURN_SHIFT), PHASE_BITS)
+
+
+def block_turn(coarse, candidate):
+    """Phase of a block's output 0 less that of the block before, in units of 2^-32 cycle."""
+    return to_unsigned((coarse_turn(coarse) << 10) + candidate_turn(candidate), PHASE_BITS)
+
+
+def phase_index(sample_index, step, start=INDEX_ROUNDING):
     """Table index of sample m, the phase rounded to 2^-11 cycle."""
-    phase = to_unsigned(INDEX_ROUNDING + sample_index * step, PHASE_BITS)
+    phase = to_unsigned(start + sample_index * step, PHASE_BITS)
     return phase >> (PHASE_BITS - INDEX_BITS)
 
 
@@ -154,10 +178,11 @@ def bit_reverse(value, bits):
     return result
 
 
-def transform(fd0, dist, carrier, cand):
-    """FD1 after the transform, Y[k] at address k."""
+def transform(fd0, dist, carrier, cand, start=INDEX_ROUNDING):
+    """FD1 after the transform, Y[k] at address k. start is the rotation's phase at
+    sample 0 with the index rounding added."""
     step = candidate_step(coarse_step(dist, carrier), cand)
-    work = [rotate(fd0[m], phase_index(m, step)) for m in range(N)]
+    work = [rotate(fd0[m], phase_index(m, step, start)) for m in range(N)]
     work = [work[bit_reverse(i, STAGES)] for i in range(N)]
 
     for stage in range(1, STAGES + 1):

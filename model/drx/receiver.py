@@ -128,18 +128,27 @@ class Receiver:
         )
         wide = self.config.release == "2.0"
         switched = self.config.estimator == "switched" or (wide and self.config.estimator != "linear")
-        estimator = chain_model.estimate_switched if switched else chain_model.estimate
+        if switched:
+            estimator = chain_model.estimate_switched
+        elif wide:
+            estimator = chain_model.estimate
+        else:
+            estimator = chain_model.estimate_release12
         chain = chain_model.Chain(self.config.stages, estimator)
+        coarse = fft_model.coarse_step(event["dist"], self.config.carrier)
+        start = fft_model.INDEX_ROUNDING
         for block in range(BLOCKS):
             if wide:
                 outputs = resamp_model.resample_outputs(self.buffer, event["pre_pos"], event["scale"],
-                                                        self.config.rate, block)
+                                                        self.config.rate, block, coarse)
                 cand, fd0 = fft_model.search_folded(outputs, event["dist"], self.config.carrier)
+                if block > 0:
+                    start = (start + fft_model.block_turn(coarse, cand)) % (1 << fft_model.PHASE_BITS)
             else:
                 fd0 = resamp_model.resample_block(self.buffer, event["pre_pos"], event["scale"],
                                                   self.config.rate, block)
                 cand = fft_model.search(fd0, event["dist"], self.config.carrier)
-            fd1 = fft_model.transform(fd0, event["dist"], self.config.carrier, cand)
+            fd1 = fft_model.transform(fd0, event["dist"], self.config.carrier, cand, start)
             symbols, saturations = chain.process_block(fd1, block == 0, block == BLOCKS - 1)
             result.candidates.append(cand)
             result.exponents.append(symbols[0][2] if symbols else 0)

@@ -2,8 +2,8 @@
 
 import math
 
-from drx.fixed import narrow, sat
-from drx.numerology import BLOCK, BUFFER_SAMPLES, FIRST_BLOCK_OFFSET, N, TAIL_OUTPUTS
+from drx.fixed import narrow, sat, wrap
+from drx.numerology import BLOCK, BUFFER_SAMPLES, FIRST_BLOCK_OFFSET, N, SWEEP, TAIL_OUTPUTS
 
 TIME_FRACTION = 40
 PHASE_BITS = 6
@@ -54,10 +54,28 @@ def _phase_taps(phase):
 COEFFICIENTS = [_phase_taps(p) for p in range(PHASES)]
 
 
-def start_time(pre_pos, scale, block):
-    """Lane 0 time of output 0, in input samples with TIME_FRACTION fraction bits, wrapped to the buffer."""
-    offset = (FIRST_BLOCK_OFFSET + BLOCK * block) * scale
-    value = (pre_pos << (TIME_FRACTION - 4)) + (offset << (TIME_FRACTION - 24))
+def sweep_lead(coarse):
+    """How early a sweep shifted by the coarse step's frequency peaks: fd / 31.25 Hz
+    samples, which is the step over 2^24, in units of 2^-TIME_FRACTION sample."""
+    return wrap(coarse, 32) << (TIME_FRACTION - 24)
+
+
+SWEEP_CENTRE_16 = 2040
+
+
+def start_time(pre_pos, scale, block, coarse=None):
+    """Lane 0 time of output 0, in input samples with TIME_FRACTION fraction bits, wrapped to the buffer.
+
+    With the coarse step given (release 2.0), the block is timed from the sweep's
+    centre, 127.5 samples before P1, which compression leaves in place, and P1 is
+    moved by the sweep's lead."""
+    if coarse is None:
+        offset = (FIRST_BLOCK_OFFSET + BLOCK * block) * scale
+        value = (pre_pos << (TIME_FRACTION - 4)) + (offset << (TIME_FRACTION - 24))
+    else:
+        offset = (2 * FIRST_BLOCK_OFFSET + SWEEP - 1 + 2 * BLOCK * block) * scale
+        value = ((pre_pos - SWEEP_CENTRE_16) << (TIME_FRACTION - 4)) + (offset << (TIME_FRACTION - 25))
+        value += sweep_lead(coarse)
     return value % BUFFER_TIME
 
 
@@ -66,14 +84,14 @@ def lane_step(scale):
     return (5 * scale) << (TIME_FRACTION - 26)
 
 
-def loop_trace(pre_pos, scale, rate, block):
+def loop_trace(pre_pos, scale, rate, block, coarse=None):
     """One entry a loop cycle: lane 0 index and fraction, lane 1 offset and fraction, and the shift.
 
     The index is the buffer index of the output's sample at or before its time.
     Lane 1's offset is counted from lane 0's index. The shift is the number of
     samples that enter the window at the end of the cycle.
     """
-    time = start_time(pre_pos, scale, block)
+    time = start_time(pre_pos, scale, block, coarse)
     step = lane_step(scale)
     advance = 2 * step + rate
     trace = []
@@ -113,20 +131,20 @@ def interpolate(buffer, index, phase):
     return narrow(acc_re, COEF_FRACTION, 16), narrow(acc_im, COEF_FRACTION, 16)
 
 
-def lane_outputs(buffer, pre_pos, scale, rate, block):
+def lane_outputs(buffer, pre_pos, scale, rate, block, coarse=None):
     """Both lanes' 307 outputs before the tail fold: lane 0 has outputs 0, 2, .. and lane 1 outputs 1, 3, .."""
     lane0 = []
     lane1 = []
-    for entry in loop_trace(pre_pos, scale, rate, block):
+    for entry in loop_trace(pre_pos, scale, rate, block, coarse):
         index = entry["index"]
         lane0.append(interpolate(buffer, index, phase_of(entry["fraction0"])))
         lane1.append(interpolate(buffer, index + entry["offset1"], phase_of(entry["fraction1"])))
     return lane0, lane1
 
 
-def resample_outputs(buffer, pre_pos, scale, rate, block):
+def resample_outputs(buffer, pre_pos, scale, rate, block, coarse=None):
     """The 614 outputs of a block in order."""
-    lane0, lane1 = lane_outputs(buffer, pre_pos, scale, rate, block)
+    lane0, lane1 = lane_outputs(buffer, pre_pos, scale, rate, block, coarse)
     outputs = []
     for even, odd in zip(lane0, lane1):
         outputs.append(even)
