@@ -3,6 +3,10 @@ module drx_fft (
     input  logic        rst_n,
     input  logic        test_enable = 1'b0,
 
+    input  logic        coarse_start,
+    output logic        coarse_done,
+    output logic [31:0] coarse,
+
     input  logic        fold_start,
     input  logic        fold_second,
     output logic        fold_done,
@@ -42,7 +46,6 @@ module drx_fft (
 
     typedef enum logic [2:0] {
         IDLE,
-        COARSE,
         PASS,
         DRAIN,
         HOLD,
@@ -68,8 +71,7 @@ module drx_fft (
     logic [3:0]  fold_tags;
 
     logic        accept;
-    logic        coarse_done;
-    logic [31:0] coarse;
+    logic [21:0] turn;
     logic        null_done;
     logic [44:0] energy;
     logic        better;
@@ -92,17 +94,18 @@ module drx_fft (
     assign fold_read = folding && tail_valid_q;
     assign issuing = (state == PASS) || (state == STAGE);
     assign better = (candidate == 3'd0) || (energy < leader_energy);
-    assign fold_enter = (accept && fold_start && fold_second) || (state == COARSE && coarse_done);
+    assign fold_enter = accept && fold_start;
 
     drx_fft_coarse u_coarse (
         .clk     (clk),
         .rst_n   (rst_n),
         .test_enable (test_enable),
-        .start   (accept && fold_start && !fold_second),
+        .start   (accept && coarse_start),
         .distance    (distance),
         .carrier (carrier),
         .done    (coarse_done),
-        .coarse  (coarse)
+        .coarse  (coarse),
+        .turn    (turn)
     );
 
     // sequence
@@ -128,7 +131,7 @@ module drx_fft (
             case (state)
                 IDLE, HOLD: begin
                     if (fold_start) begin
-                        state <= fold_second ? FOLD : COARSE;
+                        state <= FOLD;
                         second <= fold_second;
                         count <= '0;
                     end else if (search_start) begin
@@ -139,11 +142,6 @@ module drx_fft (
                         state <= STAGE;
                         stage <= 4'd1;
                         count <= '0;
-                    end
-                end
-                COARSE: begin
-                    if (coarse_done) begin
-                        state <= FOLD;
                     end
                 end
                 FOLD: begin
@@ -247,6 +245,52 @@ module drx_fft (
         end
     end
 
+    // rotation start of the transform, which goes on from the block before
+    // by the step times 614.4 outputs, the coarse part as 1,024 turn and the
+    // candidate's part from a table
+    logic [31:0] rotation_start;
+    logic        rotation_fresh;
+    logic        rotation_load;
+    logic        rotation_clk;
+    logic [31:0] candidate_turn;
+
+    assign rotation_load = accept && !fold_start && (coarse_start || fft_start);
+
+    always_comb begin
+        case (cand)
+            3'd0:    candidate_turn = 32'h7999_999a;
+            3'd1:    candidate_turn = 32'ha000_0000;
+            3'd2:    candidate_turn = 32'hc666_6666;
+            3'd3:    candidate_turn = 32'heccc_cccd;
+            3'd4:    candidate_turn = 32'h1333_3333;
+            3'd5:    candidate_turn = 32'h3999_999a;
+            3'd6:    candidate_turn = 32'h6000_0000;
+            default: candidate_turn = 32'h8666_6666;
+        endcase
+    end
+
+    cg_icg u_cg_rotation (
+        .clk         (clk),
+        .enable      (rotation_load),
+        .test_enable (test_enable),
+        .gclk        (rotation_clk)
+    );
+
+    always_ff @(posedge rotation_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rotation_start <= INDEX_ROUNDING;
+            rotation_fresh <= 1'b1;
+        end else if (coarse_start) begin
+            rotation_start <= INDEX_ROUNDING;
+            rotation_fresh <= 1'b1;
+        end else begin
+            if (!rotation_fresh) begin
+                rotation_start <= rotation_start + {turn, 10'd0} + candidate_turn;
+            end
+            rotation_fresh <= 1'b0;
+        end
+    end
+
     // butterfly addresses
     logic [8:0] span;
     logic [8:0] low_mask;
@@ -341,7 +385,7 @@ module drx_fft (
             index_a <= '0;
             index_b <= '0;
         end else begin
-            phase_a <= INDEX_ROUNDING + 32'(sample_index * step);
+            phase_a <= (transforming ? rotation_start : INDEX_ROUNDING) + 32'(sample_index * step);
             if (folding) begin
                 index_a <= turn_coarse;
                 index_b <= turn_b;

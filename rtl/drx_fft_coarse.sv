@@ -6,15 +6,21 @@ module drx_fft_coarse (
     input  logic [16:0] distance,
     input  logic [15:0] carrier,
     output logic        done,
-    output logic [31:0] coarse
+    output logic [31:0] coarse,
+    output logic [21:0] turn
 );
 
     // round(2^37 / 5625), so that coarse = rhe(P * CONSTANT, 22)
     localparam logic [24:0] CONSTANT = 25'd24433592;
     localparam logic [17:0] NOMINAL = 18'd92160;
+    // round(0.6 * 2^22), so that turn = rhe(coarse * TURN_CONSTANT, 22); the
+    // block turn takes it times 1,024, so only its low 22 bits are kept
+    localparam logic [24:0] TURN_CONSTANT = 25'd2516582;
 
     logic               busy;
     logic               finish;
+    logic               second;
+    logic               launch;
     logic [5:0]         count;
     logic signed [59:0] multiplicand;
     logic [24:0]        multiplier;
@@ -25,16 +31,22 @@ module drx_fft_coarse (
     assign difference = NOMINAL - {1'b0, distance};
     assign partial = multiplier[0] ? accumulator + multiplicand : accumulator;
 
-    // shift and add, carrier bits first, then the constant
+    // shift and add, carrier bits first, then the constant; the second
+    // product takes the rounded coarse step by the turn constant
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
             finish <= 1'b0;
+            second <= 1'b0;
         end else begin
             finish <= 1'b0;
             if (start) begin
                 busy <= 1'b1;
-            end else if (busy && count == 6'd40) begin
+                second <= 1'b0;
+            end else if (launch) begin
+                busy <= 1'b1;
+                second <= 1'b1;
+            end else if (busy && count == (second ? 6'd24 : 6'd40)) begin
                 busy <= 1'b0;
                 finish <= 1'b1;
             end
@@ -45,7 +57,7 @@ module drx_fft_coarse (
 
     cg_icg u_cg_work (
         .clk         (clk),
-        .enable      (start || busy),
+        .enable      (start || launch || busy),
         .test_enable (test_enable),
         .gclk        (work_clk)
     );
@@ -61,9 +73,14 @@ module drx_fft_coarse (
             multiplicand <= 60'(difference);
             multiplier <= {9'd0, carrier};
             accumulator <= '0;
+        end else if (launch) begin
+            count <= '0;
+            multiplicand <= 60'($signed(coarse));
+            multiplier <= TURN_CONSTANT;
+            accumulator <= '0;
         end else begin
             count <= count + 6'd1;
-            if (count == 6'd15) begin
+            if (!second && count == 6'd15) begin
                 multiplicand <= partial;
                 multiplier <= CONSTANT;
                 accumulator <= '0;
@@ -99,7 +116,7 @@ module drx_fft_coarse (
 
     cg_icg u_cg_result (
         .clk         (clk),
-        .enable      (settle),
+        .enable      (settle && !second),
         .test_enable (test_enable),
         .gclk        (result_clk)
     );
@@ -107,10 +124,12 @@ module drx_fft_coarse (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             settle <= 1'b0;
+            launch <= 1'b0;
             done <= 1'b0;
         end else begin
             settle <= finish;
-            done <= settle;
+            launch <= settle && !second;
+            done <= settle && second;
         end
     end
 
@@ -130,6 +149,23 @@ module drx_fft_coarse (
             coarse <= '0;
         end else begin
             coarse <= {high + 16'(carry), low};
+        end
+    end
+
+    logic turn_clk;
+
+    cg_icg u_cg_turn (
+        .clk         (clk),
+        .enable      (settle && second),
+        .test_enable (test_enable),
+        .gclk        (turn_clk)
+    );
+
+    always_ff @(posedge turn_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            turn <= '0;
+        end else begin
+            turn <= {6'(high + 16'(carry)), low};
         end
     end
 

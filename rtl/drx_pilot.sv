@@ -142,6 +142,30 @@ module drx_pilot #(
         interpolate = sum[17:2] + 16'(up);
     endfunction
 
+    // k = 253 to 255 lie below the step between +4 and -4 kHz, so they are
+    // extrapolated from pilots 62 and 63 rather than taken across it
+    function automatic logic [15:0] extrapolate(input logic [15:0] low, input logic [15:0] high, input logic [1:0] r);
+        logic signed [19:0] a;
+        logic signed [19:0] b;
+        logic signed [19:0] sum;
+        logic signed [17:0] rounded;
+        a = {{4{low[15]}}, low};
+        b = {{4{high[15]}}, high};
+        case (r)
+            2'd1:    sum = (b <<< 2) + b - a;
+            2'd2:    sum = (b <<< 2) + (b <<< 1) - (a <<< 1);
+            default: sum = (b <<< 3) - b - (a <<< 1) - a;
+        endcase
+        rounded = sum[19:2] + 18'(sum[1] & (sum[0] | sum[2]));
+        if (rounded > 18'sd32767) begin
+            extrapolate = 16'h7fff;
+        end else if (rounded < -18'sd32768) begin
+            extrapolate = 16'h8000;
+        end else begin
+            extrapolate = rounded[15:0];
+        end
+    endfunction
+
     function automatic logic [15:0] difference(input logic [15:0] current, input logic [15:0] previous);
         logic signed [16:0] diff;
         diff = {current[15], current} - {previous[15], previous};
@@ -399,6 +423,14 @@ module drx_pilot #(
     assign old_request = state == LINEAR && count >= 10'd6 && count <= 10'd517;
     assign interpolate_step = state == LINEAR && count >= 10'd10 && count <= 10'd521;
     assign write_request = state == LINEAR && count >= 10'd11 && count <= LINEAR_LAST;
+
+    // pilot 62 is kept as it leaves the pair for the band's edge
+    logic [31:0] pilot_edge;
+    logic        edge_load;
+    logic        edge_step;
+
+    assign edge_load = pilot_load && count == 10'd261;
+    assign edge_step = count >= 10'd263 && count <= 10'd265;
 
     // the sign of a pilot is registered with its read data
     logic        fd1_capture;
@@ -659,6 +691,7 @@ module drx_pilot #(
             sign_a <= '0;
             old_q <= '0;
             h_q <= '0;
+            pilot_edge <= '0;
             square <= '0;
             square_valid <= 1'b0;
             nulls <= '0;
@@ -670,7 +703,15 @@ module drx_pilot #(
                 sign_a <= pilot_sign(capture_index);
             end
 
-            if (interpolate_step) begin
+            if (edge_load) begin
+                pilot_edge <= pilot_low;
+            end
+
+            if (interpolate_step && edge_step) begin
+                h_q[31:16] <= extrapolate(pilot_edge[31:16], pilot_low[31:16], phase);
+                h_q[15:0] <= extrapolate(pilot_edge[15:0], pilot_low[15:0], phase);
+                old_q <= phase[0] ? ch1_rdata[63:32] : ch0_rdata[63:32];
+            end else if (interpolate_step) begin
                 h_q[31:16] <= interpolate(pilot_low[31:16], pilot_high[31:16], phase);
                 h_q[15:0] <= interpolate(pilot_low[15:0], pilot_high[15:0], phase);
                 old_q <= phase[0] ? ch1_rdata[63:32] : ch0_rdata[63:32];

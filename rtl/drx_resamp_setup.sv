@@ -5,6 +5,7 @@ module drx_resamp_setup (
     input  logic [2:0]  block,
     input  logic [16:0] pre_pos,
     input  logic [25:0] scale,
+    input  logic [31:0] coarse,
     input  logic [23:0] rate,
     output logic        ready,
     output logic [39:0] fraction,
@@ -16,11 +17,12 @@ module drx_resamp_setup (
     output logic [8:0]  tail_row
 );
 
-    logic [12:0] block_samples;
+    logic [13:0] block_halves;
     logic        stage1;
     logic        stage2;
     logic        stage3;
-    logic [38:0] offset_q;
+    logic [39:0] offset_q;
+    logic [55:0] lead_q;
     logic [12:0] index_q;
 
     logic [42:0] step_full;
@@ -33,17 +35,19 @@ module drx_resamp_setup (
     logic [8:0]  row;
     logic [12:0] row_start;
 
-    // block offset (129 + 768 b) u
+    // blocks are timed from the sweep's centre, 127.5 samples before P1,
+    // which compression leaves in place: P1 - 127.5 + (256.5 + 768 b) u, in
+    // half samples for the offset
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            block_samples <= '0;
+            block_halves <= '0;
             stage1 <= 1'b0;
             stage2 <= 1'b0;
             stage3 <= 1'b0;
             ready <= 1'b0;
         end else begin
             if (start) begin
-                block_samples <= 13'd129 + 13'd768 * {10'd0, block};
+                block_halves <= 14'd513 + 14'd1536 * {11'd0, block};
             end
             stage1 <= start;
             stage2 <= stage1;
@@ -58,17 +62,20 @@ module drx_resamp_setup (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             offset_q <= '0;
+            lead_q <= '0;
             step <= '0;
             advance <= '0;
         end else if (stage1) begin
-            offset_q <= {13'd0, scale} * {26'd0, block_samples};
+            offset_q <= {14'd0, scale} * {26'd0, block_halves};
+            lead_q <= {3'd0, pre_pos, 36'd0} - {9'd0, 11'd2040, 36'd0} + {{8{coarse[31]}}, coarse, 16'd0};
             step <= step_full[39:0];
             advance <= {step_full[38:0], 1'b0} + {{16{rate[23]}}, rate};
         end
     end
 
-    // start time, wrapped once to the buffer
-    assign start_time = {3'd0, pre_pos, 36'd0} + {1'b0, offset_q, 16'd0};
+    // start time, wrapped once to the buffer; a shifted sweep peaks early by
+    // its frequency over 31.25 Hz a sample, which is the coarse step over 2^24
+    assign start_time = lead_q + {1'b0, offset_q, 15'd0};
     assign start_integer = start_time[55:40];
 
     always_ff @(posedge clk or negedge rst_n) begin

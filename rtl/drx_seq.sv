@@ -25,6 +25,8 @@ module drx_seq (
     output logic [16:0]  packet_dist,
     output logic [25:0]  packet_scale,
 
+    output logic         coarse_start,
+    input  logic         coarse_done,
     output logic         resamp_start,
     output logic [2:0]   resamp_block,
     input  logic         resamp_done,
@@ -91,6 +93,8 @@ module drx_seq (
     localparam logic [3:0] FRONT_FOLD1 = 4'd9;
     localparam logic [3:0] FRONT_FOLD2_PREP = 4'd10;
     localparam logic [3:0] FRONT_FOLD2 = 4'd11;
+    localparam logic [3:0] FRONT_COARSE_PREP = 4'd12;
+    localparam logic [3:0] FRONT_COARSE = 4'd13;
 
     localparam logic [1:0] CHAIN_IDLE = 2'd0;
     localparam logic [1:0] CHAIN_PREP = 2'd1;
@@ -167,6 +171,14 @@ module drx_seq (
         case (front_state)
             FRONT_IDLE: begin
                 if (packet_found) begin
+                    front_next = FRONT_COARSE_PREP;
+                end
+            end
+            FRONT_COARSE_PREP: begin
+                front_next = FRONT_COARSE;
+            end
+            FRONT_COARSE: begin
+                if (coarse_done) begin
                     front_next = FRONT_RESAMPLE_PREP;
                 end
             end
@@ -369,6 +381,7 @@ module drx_seq (
     // start pulses, one cycle after the unit's clock is enabled
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            coarse_start <= 1'b0;
             resamp_start <= 1'b0;
             fold_start <= 1'b0;
             fold_second <= 1'b0;
@@ -378,6 +391,7 @@ module drx_seq (
             pilot_first <= 1'b0;
             pilot_final <= 1'b0;
         end else begin
+            coarse_start <= front_state == FRONT_COARSE_PREP;
             resamp_start <= front_state == FRONT_RESAMPLE_PREP;
             fold_start <= front_state == FRONT_FOLD1_PREP || front_state == FRONT_FOLD2_PREP;
             fold_second <= front_state == FRONT_FOLD2_PREP;
@@ -401,7 +415,8 @@ module drx_seq (
     assign resamp_want = front_next == FRONT_RESAMPLE_PREP || front_next == FRONT_RESAMPLE
                       || front_next == FRONT_FOLD1_PREP || front_next == FRONT_FOLD1
                       || front_next == FRONT_FOLD2_PREP || front_next == FRONT_FOLD2;
-    assign fft_want = front_next == FRONT_FOLD1_PREP || front_next == FRONT_FOLD1
+    assign fft_want = front_next == FRONT_COARSE_PREP || front_next == FRONT_COARSE
+                   || front_next == FRONT_FOLD1_PREP || front_next == FRONT_FOLD1
                    || front_next == FRONT_SEARCH_PREP || front_next == FRONT_SEARCH
                    || front_next == FRONT_FOLD2_PREP || front_next == FRONT_FOLD2
                    || front_next == FRONT_TRANSFORM_PREP || front_next == FRONT_TRANSFORM;

@@ -107,6 +107,9 @@ module frangipani_drx #(
     logic [16:0] packet_pre_pos;
     logic [16:0] packet_dist;
     logic [25:0] packet_scale;
+    logic        coarse_start;
+    logic        coarse_done;
+    logic [31:0] coarse;
     logic        resamp_start;
     logic [2:0]  resamp_block;
     logic        resamp_done;
@@ -312,6 +315,8 @@ module frangipani_drx #(
         .packet_pre_pos  (packet_pre_pos),
         .packet_dist     (packet_dist),
         .packet_scale    (packet_scale),
+        .coarse_start    (coarse_start),
+        .coarse_done     (coarse_done),
         .resamp_start    (resamp_start),
         .resamp_block    (resamp_block),
         .resamp_done     (resamp_done),
@@ -409,6 +414,7 @@ module frangipani_drx #(
         .block       (resamp_block),
         .pre_pos     (packet_pre_pos),
         .scale       (packet_scale),
+        .coarse      (coarse),
         .rate        (rate),
         .done        (resamp_done),
         .tail_start  (tail_request),
@@ -435,6 +441,9 @@ module frangipani_drx #(
         .clk          (fft_clk),
         .rst_n        (core_rst_n),
         .test_enable  (test_enable),
+        .coarse_start (coarse_start),
+        .coarse_done  (coarse_done),
+        .coarse       (coarse),
         .fold_start   (fold_start),
         .fold_second  (fold_second),
         .fold_done    (fold_done),

@@ -74,15 +74,21 @@ def main():
         second = fft.correct_fold(first, tail, coarse, fft.candidate_step(coarse, cand))
         if fft.search_folded(head + tail, dist, carrier) != (cand, second):
             sys.exit(f"gen_cases: {name} differs from search_folded")
-        result = fft.transform(second, dist, carrier, cand)
+        # blocks 0 to 2 of one packet, each starting where the block before it ends
+        starts = [fft.INDEX_ROUNDING]
+        for _ in range(2):
+            starts.append((starts[-1] + fft.block_turn(coarse, cand)) % (1 << fft.PHASE_BITS))
+        results = [fft.transform(second, dist, carrier, cand, start) for start in starts]
         prefix = os.path.join(directory, f"case{count}")
         write_words(prefix + ".fd0", head)
         write_words(prefix + ".tail", tail)
         write_words(prefix + ".fold1", first)
         write_words(prefix + ".fold2", second)
-        write_words(prefix + ".fd1", result)
+        for block, result in enumerate(results):
+            write_words(prefix + f".fd1_{block}", result)
+        turn = fft.coarse_turn(coarse) & ((1 << 22) - 1)
         with open(prefix + ".txt", "w") as out:
-            out.write(f"{dist:05x} {carrier:04x} {coarse:08x} {cand:x}\n")
+            out.write(f"{dist:05x} {carrier:04x} {coarse:08x} {cand:x} {turn:06x}\n")
             out.writelines(f"{energy:012x}\n" for energy in energies)
         print(f"case{count}: {name}, cand {cand}, {saturated_halves(head, tail, coarse)} halves saturated in pass 1")
         count += 1

@@ -7,6 +7,9 @@ module tb;
 
     always #3.90625 clk = ~clk;
 
+    logic        coarse_start = 1'b0;
+    logic        coarse_done;
+    logic [31:0] coarse;
     logic        fold_start = 1'b0;
     logic        fold_second = 1'b0;
     logic        fold_done;
@@ -130,6 +133,7 @@ module tb;
     int          scanned;
     int          cycle = 0;
     logic [31:0] expected_coarse;
+    logic [21:0] expected_turn;
     logic [2:0]  expected_cand;
     logic [47:0] expected_energy [8];
     logic [31:0] expected_fd1 [512];
@@ -138,6 +142,7 @@ module tb;
     int          search_cycles;
     int          fft_cycles;
     int          fold_cycles [2];
+    int          coarse_cycles;
     logic [31:0] expected_fold [2][512];
 
     int          start_seen;
@@ -145,10 +150,10 @@ module tb;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        if (fold_start || search_start || fft_start) begin
+        if (coarse_start || fold_start || search_start || fft_start) begin
             start_seen <= cycle;
         end
-        if (fold_done || search_done || fft_done) begin
+        if (coarse_done || fold_done || search_done || fft_done) begin
             done_seen <= cycle;
         end
     end
@@ -162,8 +167,12 @@ module tb;
             end
             energy_index++;
         end
-        if (dut.u_coarse.done && dut.u_coarse.coarse !== expected_coarse) begin
-            $display("  coarse step %h, model %h", dut.u_coarse.coarse, expected_coarse);
+        if (coarse_done && coarse !== expected_coarse) begin
+            $display("  coarse step %h, model %h", coarse, expected_coarse);
+            failures++;
+        end
+        if (coarse_done && dut.u_coarse.turn !== expected_turn) begin
+            $display("  turn %h, model %h", dut.u_coarse.turn, expected_turn);
             failures++;
         end
     end
@@ -215,6 +224,20 @@ module tb;
         end
     endtask
 
+    task automatic coarse_and_check();
+        engine_start();
+        coarse_start <= 1'b1;
+        @(posedge clk);
+        coarse_start <= 1'b0;
+        distance <= 'x;
+        carrier <= 'x;
+        while (!coarse_done) begin
+            @(posedge clk);
+        end
+        engine_stop();
+        coarse_cycles = done_seen - start_seen;
+    endtask
+
     task automatic fold_and_compare(input int pass);
         int mismatches;
         folding = 1'b1;
@@ -224,8 +247,6 @@ module tb;
         @(posedge clk);
         fold_start <= 1'b0;
         fold_second <= 1'bx;
-        distance <= 'x;
-        carrier <= 'x;
         while (!fold_done) begin
             @(posedge clk);
         end
@@ -265,17 +286,18 @@ module tb;
         $readmemh($sformatf("%s/case%0d.tail", directory, index), tail);
         $readmemh($sformatf("%s/case%0d.fold1", directory, index), expected_fold[0]);
         $readmemh($sformatf("%s/case%0d.fold2", directory, index), expected_fold[1]);
-        $readmemh($sformatf("%s/case%0d.fd1", directory, index), expected_fd1);
+        $readmemh($sformatf("%s/case%0d.fd1_0", directory, index), expected_fd1);
         file = $fopen($sformatf("%s/case%0d.txt", directory, index), "r");
-        scanned = $fscanf(file, "%h %h %h %h", distance, carrier, expected_coarse, expected_cand);
+        scanned = $fscanf(file, "%h %h %h %h %h", distance, carrier, expected_coarse, expected_cand, expected_turn);
         for (int candidate = 0; candidate < 8; candidate++) begin
             scanned = $fscanf(file, "%h", expected_energy[candidate]);
         end
         $fclose(file);
 
-        // first pass, with the coarse step, then the search on its result
+        // the packet's coarse step, the first pass with it, then the search
         tail_gaps = index % 3 == 2;
         back_to_back = index % 2 == 0;
+        coarse_and_check();
         fold_and_compare(0);
         energy_index = 0;
         searching = 1'b1;
@@ -306,14 +328,23 @@ module tb;
         end
         fold_and_compare(1);
         transform_and_compare(index);
-        $display("case%0d: cand %0d, fold %0d and %0d cycles%s%s, search %0d, transform %0d, %s", index, cand,
-                 fold_cycles[0], fold_cycles[1], tail_gaps ? ", tail with gaps" : "",
+
+        // blocks 1 and 2 reuse the held search result, and each rotation
+        // starts where the block before it ended
+        for (int block = 1; block < 3; block++) begin
+            load_banks(index);
+            $readmemh($sformatf("%s/case%0d.fold2", directory, index), u_fd0.memory);
+            $readmemh($sformatf("%s/case%0d.fd1_%0d", directory, index, block), expected_fd1);
+            transform_and_compare(index);
+        end
+        $display("case%0d: cand %0d, coarse %0d cycles, fold %0d and %0d%s%s, search %0d, transform %0d, %s", index, cand,
+                 coarse_cycles, fold_cycles[0], fold_cycles[1], tail_gaps ? ", tail with gaps" : "",
                  back_to_back ? ", back to back" : "", search_cycles,
                  fft_cycles, failures == failures_at_start ? "ok" : "FAILED");
     endtask
 
     initial begin
-        wait (cycle == 200000);
+        wait (cycle == 400000);
         $fatal(1, "FAIL unit-fft: timeout at cycle %0d", cycle);
     end
 
@@ -337,14 +368,6 @@ module tb;
         for (int index = 0; index < case_count; index++) begin
             run_case(index);
         end
-
-        // a second transform of the last block reuses the held search result
-        failures_at_start = failures;
-        load_banks(case_count - 1);
-        $readmemh($sformatf("%s/case%0d.fold2", directory, case_count - 1), u_fd0.memory);
-        transform_and_compare(case_count - 1);
-        $display("repeat transform of case%0d without a search, %s", case_count - 1,
-                 failures == failures_at_start ? "ok" : "FAILED");
 
         if (failures == 0) begin
             $display("PASS unit-fft: %0d cases bit-exact with the model", case_count);

@@ -14,6 +14,9 @@ from drx.resamp import PHASE_BITS, TIME_FRACTION, resample_outputs, start_time  
 
 UNIT = 1 << 24
 EDGE = 1 << 17
+# the coarse step of a pairing that the sync accepts, 65,535 Hz at 46 samples
+# of 5,760, is within 2^28.1
+COARSE_EDGE = 290000000
 
 
 def random_buffer(rng):
@@ -34,21 +37,22 @@ def band_limited_buffer(rng, tones=24, peak=14000):
 
 def unit_cases(rng):
     cases = [
-        (0, 2000 * 16 + 3, UNIT, 0, 0),
-        (0, 700 * 16 + 11, UNIT + EDGE, (1 << 23) - 1, 6),
-        (0, 300 * 16 + 8, UNIT - EDGE, -(1 << 23), 6),
-        (1, 1200 * 16 + 1, UNIT + EDGE, 12345, 0),
-        (1, 90 * 16 + 15, UNIT - EDGE, -54321, 6),
-        (1, 6000 * 16 + 5, UNIT, 0, 0),
-        (1, 6143 * 16 + 15, UNIT - EDGE, 777, 0),
-        (1, 1500 * 16 + 7, UNIT + EDGE, -1000, 6),
-        (0, 5500 * 16 + 2, UNIT + 5000, 300000, 3),
-        (0, 200 * 16 + 9, UNIT - 3000, 4321, 2),
+        (0, 2000 * 16 + 3, UNIT, 0, 0, 0),
+        (0, 700 * 16 + 11, UNIT + EDGE, (1 << 23) - 1, 6, COARSE_EDGE),
+        (0, 300 * 16 + 8, UNIT - EDGE, -(1 << 23), 6, -COARSE_EDGE),
+        (1, 1200 * 16 + 1, UNIT + EDGE, 12345, 0, 123456789),
+        (1, 90 * 16 + 15, UNIT - EDGE, -54321, 6, -98765432),
+        (1, 0, UNIT - EDGE, 0, 0, -COARSE_EDGE),
+        (1, 6000 * 16 + 5, UNIT, 0, 0, 0),
+        (1, 6143 * 16 + 15, UNIT - EDGE, 777, 0, COARSE_EDGE),
+        (1, 1500 * 16 + 7, UNIT + EDGE, -1000, 6, 5000000),
+        (0, 5500 * 16 + 2, UNIT + 5000, 300000, 3, -7654321),
+        (0, 200 * 16 + 9, UNIT - 3000, 4321, 2, 1),
     ]
     for _ in range(3):
         cases.append((rng.randint(0, 1), rng.randint(0, BUFFER_SAMPLES * 16 - 1),
                       rng.randint(UNIT - EDGE, UNIT + EDGE), rng.randint(-(1 << 23), (1 << 23) - 1),
-                      rng.randint(0, 6)))
+                      rng.randint(0, 6), rng.randint(-COARSE_EDGE, COARSE_EDGE)))
     return cases
 
 
@@ -63,10 +67,11 @@ def lane_cases(rng, per_sign=32):
                 block = rng.randint(0, 6)
                 scale = UNIT + sign * (EDGE - rng.randint(0, 511))
                 pre_pos = rng.randint(0, BUFFER_SAMPLES - 1) * 16 + rng.randint(0, 15)
-                fraction = (start_time(pre_pos, scale, block) & ((1 << TIME_FRACTION) - 1)) / (1 << TIME_FRACTION)
+                coarse = rng.randint(-COARSE_EDGE, COARSE_EDGE)
+                fraction = (start_time(pre_pos, scale, block, coarse) & ((1 << TIME_FRACTION) - 1)) / (1 << TIME_FRACTION)
                 distance = abs(fraction - target)
                 if best is None or distance < best[0]:
-                    best = (distance, (0, pre_pos, scale, 0, block))
+                    best = (distance, (0, pre_pos, scale, 0, block, coarse))
             cases.append(best[1])
     return cases
 
@@ -106,18 +111,18 @@ def main():
     lane_words = []
     phases = []
     loaded = None
-    for buffer_id, pre_pos, scale, rate, block in cases:
+    for buffer_id, pre_pos, scale, rate, block, coarse in cases:
         if buffer_id != loaded:
             buffer = list(buffers[buffer_id])
             loaded = buffer_id
-        outputs = resample_outputs(buffer, pre_pos, scale, rate, block)
+        outputs = resample_outputs(buffer, pre_pos, scale, rate, block, coarse)
         row = tail_row(pre_pos)
-        case_words += [buffer_id, pre_pos, scale, to_unsigned(rate, 24), block, row]
+        case_words += [buffer_id, pre_pos, scale, to_unsigned(rate, 24), block, row, to_unsigned(coarse, 32)]
         fd0_words += [pack_complex(re, im) for re, im in outputs[:N]]
         lane_words += [pack_complex(re, im) for re, im in outputs]
         for m, sample in enumerate(outputs[N:]):
             buffer[(ROW_SAMPLES * row + m) % BUFFER_SAMPLES] = sample
-        fraction = start_time(pre_pos, scale, block) & ((1 << TIME_FRACTION) - 1)
+        fraction = start_time(pre_pos, scale, block, coarse) & ((1 << TIME_FRACTION) - 1)
         phases.append(fraction >> (TIME_FRACTION - PHASE_BITS))
 
     write_words(os.path.join(args.folder, "sizes.hex"), [len(buffers), len(cases)])

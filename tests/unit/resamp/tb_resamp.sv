@@ -6,7 +6,7 @@ module tb_resamp;
     localparam int MAX_BUFFERS = 2;
     localparam int MAX_CASES = 64;
     localparam int CASE_LIMIT = 600;
-    localparam int CASE_WORDS = 6;
+    localparam int CASE_WORDS = 7;
     localparam int TAIL = 102;
     localparam int STREAM_LIMIT = 200;
 
@@ -26,6 +26,7 @@ module tb_resamp;
     logic [2:0]  block = '0;
     logic [16:0] pre_pos = '0;
     logic [25:0] scale = '0;
+    logic [31:0] coarse = '0;
     logic [23:0] rate = '0;
 
     logic         smp_valid_q;
@@ -87,6 +88,7 @@ module tb_resamp;
         .block       (block),
         .pre_pos     (pre_pos),
         .scale       (scale),
+        .coarse      (coarse),
         .rate        (rate),
         .done        (done),
         .tail_start  (tail_start),
@@ -323,6 +325,7 @@ module tb_resamp;
         scale <= cases[index*CASE_WORDS + 2][25:0];
         rate <= cases[index*CASE_WORDS + 3][23:0];
         block <= cases[index*CASE_WORDS + 4][2:0];
+        coarse <= cases[index*CASE_WORDS + 6];
         row = int'(cases[index*CASE_WORDS + 5]);
         @(posedge clk);
         start <= 1'b1;

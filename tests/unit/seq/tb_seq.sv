@@ -32,6 +32,8 @@ module tb_seq;
     logic [16:0] packet_pre_pos;
     logic [16:0] packet_dist;
     logic [25:0] packet_scale;
+    logic        coarse_start;
+    logic        coarse_done = 1'b0;
     logic        resamp_start;
     logic [2:0]  resamp_block;
     logic        resamp_done = 1'b0;
@@ -234,6 +236,9 @@ module tb_seq;
             if (capture) begin
                 fail("resampler started while capture is on");
             end
+            if (!coarse_ready) begin
+                fail("resampler started before the packet's coarse step was done");
+            end
             if (packet_pre_pos != given_pre_pos || packet_scale != given_scale || rate != given_rate) begin
                 fail("resampler parameters differ from the packet's");
             end
@@ -271,8 +276,11 @@ module tb_seq;
         end
     end
 
-    // transform engine, fold, search, fold and transform
+    // transform engine, the packet's coarse step, then fold, search, fold and
+    // transform of each block
     int  fft_wait = 0;
+    bit  fft_coarse = 1'b0;
+    bit  coarse_ready = 1'b0;
     bit  fft_folding = 1'b0;
     bit  fft_searching = 1'b0;
     bit  fft_transforming = 1'b0;
@@ -286,9 +294,20 @@ module tb_seq;
         search_done <= 1'b0;
         fft_done <= 1'b0;
         fold_done <= 1'b0;
+        coarse_done <= 1'b0;
         tail_request <= 1'b0;
-        if (fold_start) begin
-            if (fft_folding || fft_searching || fft_transforming) begin
+        if (coarse_start) begin
+            if (fft_coarse || fft_folding || fft_searching || fft_transforming) begin
+                fail("coarse step started while the transform engine is busy");
+            end
+            if (packet_dist != given_dist || carrier != given_carrier) begin
+                fail("coarse step parameters differ from the packet's");
+            end
+            fft_coarse = 1'b1;
+            coarse_ready = 1'b0;
+            fft_wait <= $urandom_range(20, 80);
+        end else if (fold_start) begin
+            if (fft_coarse || fft_folding || fft_searching || fft_transforming) begin
                 fail("fold started while the transform engine is busy");
             end
             if (fd0_state != BANK_FILLED || fd0_folds != int'(fold_second)) begin
@@ -299,9 +318,6 @@ module tb_seq;
             end
             if (!fold_second && fd0_searched == fd0_block) begin
                 fail("first fold started after the search of its block");
-            end
-            if (!fold_second && (packet_dist != given_dist || carrier != given_carrier)) begin
-                fail("coarse step parameters differ from the packet's");
             end
             fft_folding = 1'b1;
             fold_requested = 1'b0;
@@ -330,6 +346,15 @@ module tb_seq;
             fft_transforming = 1'b1;
             fd1_state = BANK_BUSY;
             fft_wait <= $urandom_range(10, 80);
+        end else if (fft_coarse) begin
+            if (fft_wait > 0) begin
+                fft_wait <= fft_wait - 1;
+            end else begin
+                coarse_done <= 1'b1;
+                fft_settle <= SETTLE_EDGES;
+                fft_coarse = 1'b0;
+                coarse_ready = 1'b1;
+            end
         end else if (fft_folding) begin
             if (fft_wait > 0) begin
                 fft_wait <= fft_wait - 1;
@@ -543,17 +568,17 @@ module tb_seq;
     logic [15:0] carrier_cfg_d2;
     logic [23:0] rate_cfg_d1;
     logic [23:0] rate_cfg_d2;
-    logic [12:0] pulses_d;
+    logic [14:0] pulses_d;
     int          idle_with_clock [4];
     int          bist_cycles = 0;
-    logic [12:0] pulses;
+    logic [14:0] pulses;
     logic [3:0]  idle_now;
     int          fd1_wait_cycles = 0;
     int          chain_wait_cycles = 0;
     logic [3:0]  starting;
 
-    assign pulses = {resamp_start, fold_start, search_start, fft_start, pilot_start, found, block_end,
-                     resamp_done, fold_done, search_done, fft_done, fd1_free, pilot_done};
+    assign pulses = {coarse_start, coarse_done, resamp_start, fold_start, search_start, fft_start, pilot_start,
+                     found, block_end, resamp_done, fold_done, search_done, fft_done, fd1_free, pilot_done};
 
     always @(posedge clk) begin
         sync_en_d <= sync_clock_en;
@@ -574,7 +599,7 @@ module tb_seq;
             if (resamp_start && !(resamp_clock_en && resamp_en_d)) begin
                 fail("resampler start without its clock open a cycle earlier");
             end
-            if ((fold_start || search_start || fft_start) && !(fft_clock_en && fft_en_d)) begin
+            if ((coarse_start || fold_start || search_start || fft_start) && !(fft_clock_en && fft_en_d)) begin
                 fail("transform engine start without its clock open a cycle earlier");
             end
             if (fold_start && !(resamp_clock_en && resamp_en_d)) begin
@@ -604,11 +629,12 @@ module tb_seq;
             // that ends in a start may also contain the cycle that opens the clock
             idle_now[0] = sync_clock_en && !search;
             idle_now[1] = resamp_clock_en && !resamp_busy && !resamp_start && !fft_folding && !fold_start && !streaming;
-            idle_now[2] = fft_clock_en && !fft_folding && !fft_searching && !fft_transforming && !fold_start && !search_start && !fft_start;
+            idle_now[2] = fft_clock_en && !fft_coarse && !fft_folding && !fft_searching && !fft_transforming
+                          && !coarse_start && !fold_start && !search_start && !fft_start;
             idle_now[3] = chain_clock_en && !pilot_busy && !pilot_start && !out_streaming && out_queue.size() == 0;
             starting[0] = search;
             starting[1] = resamp_start || fold_start;
-            starting[2] = fold_start || search_start || fft_start;
+            starting[2] = coarse_start || fold_start || search_start || fft_start;
             starting[3] = pilot_start;
             for (int unit = 0; unit < 4; unit++) begin
                 if (idle_now[unit]) begin
