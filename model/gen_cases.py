@@ -17,6 +17,8 @@ THRESHOLD = 128
 SERVICE_GAP = 2
 NOMINAL_DISTANCE = 5760
 ERROR_BOUND = 24
+# bit 16 of a packet's bound word marks it judged, so that a bound of zero can be asked
+JUDGED = 1 << 16
 TAIL_WRAP_LEAD = 3544
 
 
@@ -120,6 +122,29 @@ def doppler():
     return dict(carrier=carrier, rate=rate_register(rate), packets=packets, judged=judged)
 
 
+def offsets():
+    # clean single-path packets at 23,523 Hz with sweeps at -12 dBFS and no
+    # noise, every one judged with no symbol error allowed. 91 to 93: a carrier
+    # that turns between blocks, by 3.5 candidates at a = 0 and by half a
+    # cycle a block at a = 45.6 Hz / 23,523 Hz. 94 to 96: 184 Hz of carrier
+    # Doppler at +-2^-7, which moves the sweeps' peaks by 5.9 samples, with
+    # data at +-100 a part and, for 95, at +-38 a part
+    carrier = 23523
+    sweep = -12.25
+    def clean(compression, offset, data, lead=100):
+        return Impairments(compression=compression, offset=offset, carrier=carrier, level=sweep,
+                           data_level=data, lead=lead, trail=200)
+    packets = [
+        (91, clean(0.0, 3.5 * 1.953125, -22.72, lead=400)),
+        (92, clean(0.0, -3.5 * 1.953125, -22.72)),
+        (93, clean(45.6 / carrier, 0.0, -22.72)),
+        (94, clean(2 ** -7, 0.0, -20.79)),
+        (95, clean(-2 ** -7, 0.0, -29.19)),
+        (96, clean(-2 ** -7, 0.0, -20.79)),
+    ]
+    return dict(carrier=carrier, rate=0, packets=packets, judged=list(range(len(packets))), bound=0)
+
+
 def wide():
     # the doppler case's echo packet with new data and its echo at 80 to 120
     # samples, back to back as in workload(). Every block must take the wide
@@ -146,6 +171,7 @@ CASES = {
     "doppler": doppler,
     "rearming": rearming,
     "wide": wide,
+    "offsets": offsets,
 }
 
 
@@ -253,11 +279,14 @@ def write_case(name, spec, directory, stages, release, verbose):
         matched = sent[index]
         errors = -1
         data = [0] * len(result.symbols)
-        if abs(matched[0] - result.post_stream) < 4:
+        # a carrier shift moves a sweep's peak by its frequency over 31.25 Hz,
+        # up to 17 samples in the compression range
+        if abs(matched[0] - result.post_stream) < 24:
             errors = symbol_errors(result.symbols, matched[1].data)
             data = [symbol for block in matched[1].data for symbol in block][:len(result.symbols)]
-        bound = ERROR_BOUND if index in judged else 0
-        if bound and errors < 0:
+        judged_here = index in judged
+        bound = spec.get("bound", ERROR_BOUND) if judged_here else 0
+        if judged_here and errors < 0:
             sys.exit("%s packet %d: judged against the sent data but found away from its peak"
                      % (name, number))
         candidates = sum(cand << (3 * block) for block, cand in enumerate(result.candidates))
@@ -277,7 +306,7 @@ def write_case(name, spec, directory, stages, release, verbose):
         record[11] = result.write_pointer
         if extras:
             record[12], record[13], record[14] = extras[number]
-        record[15] = bound
+        record[15] = (JUDGED | bound) if judged_here else 0
         records.extend(record)
         symbols.extend(result.symbols)
         signs.extend(data)
@@ -288,7 +317,7 @@ def write_case(name, spec, directory, stages, release, verbose):
                      result.candidates, result.exponents,
                      "".join("W" if channel == "wide" else "L" for channel in result.channels),
                      result.saturations, errors, len(result.symbols),
-                     ", at most %d" % bound if bound else ""))
+                     ", at most %d" % bound if judged_here else ""))
     if verbose:
         print("%s: %d samples, found %d, missed %d, dropped %d, saturated %d"
               % (name, len(samples), counters.found, counters.missed, counters.dropped,

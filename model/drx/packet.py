@@ -24,15 +24,19 @@ class Impairments:
     paths holds (delay in samples, gain at the packet start, gain at its end); the gain
     of each path moves linearly between the two. compression is a in
     rx(t) = tx((1 + a) t) exp(+j 2 pi fc a t), and rate adds rate t^2 / 2 to the time
-    map (t in samples from the preamble's first sample). Levels are in dBFS: level is
-    the sweep's amplitude and the data blocks' RMS, noise the RMS of the complex noise.
+    map (t in samples from the preamble's first sample). offset turns the baseband by
+    that many hertz on top, as a carrier error of the front end would. Levels are in dBFS: level is
+    the sweep's amplitude and the data blocks' RMS (data_level, where given, sets the
+    data blocks' RMS apart), noise the RMS of the complex noise.
     """
 
     paths: tuple = ((0.0, 1.0, 1.0),)
     compression: float = 0.0
     rate: float = 0.0
     carrier: float = 0.0
+    offset: float = 0.0
     level: float = -30.0
+    data_level: float = None
     noise: float = None
     pre_echo: tuple = None
     post_echo: tuple = None
@@ -85,8 +89,8 @@ def symbol_samples(spectrum):
     return np.fft.ifft(wide) * INPUT_PER_SYMBOL
 
 
-def transmit(spectra, preamble=True, postamble=True, pre_echo=None, post_echo=None):
-    """Nominal 10 kHz packet at unit sweep amplitude and unit data RMS."""
+def transmit(spectra, preamble=True, postamble=True, pre_echo=None, post_echo=None, data_gain=1.0):
+    """Nominal 10 kHz packet at unit sweep amplitude and a data RMS of data_gain."""
     signal = np.zeros(PACKET_SAMPLES, dtype=complex)
     chirp = np.array(sweep())
     power = 2.0 * (len(PILOT_CARRIERS) + len(DATA_CARRIERS))
@@ -98,7 +102,7 @@ def transmit(spectra, preamble=True, postamble=True, pre_echo=None, post_echo=No
         signal[post_start:] += chirp
     for block, spectrum in enumerate(spectra):
         start = SWEEP + GUARD + block * BLOCK
-        signal[start:start + INPUT_PER_SYMBOL] = symbol_samples(spectrum) / np.sqrt(power)
+        signal[start:start + INPUT_PER_SYMBOL] = data_gain * symbol_samples(spectrum) / np.sqrt(power)
 
     # sweep echoes may run past the packet's end
     tail = max([echo[0] for echo in (pre_echo, post_echo) if echo] + [0])
@@ -146,7 +150,7 @@ def receive(signal, impairments, rng):
     for delay, start_gain, end_gain in impairments.paths:
         gain = start_gain + (end_gain - start_gain) * np.clip(tau / length, 0.0, 1.0)
         out += gain * interpolate(signal, tau - delay)
-    out *= np.exp(2j * np.pi * impairments.carrier * (tau - t) / SAMPLE_RATE)
+    out *= np.exp(2j * np.pi * (impairments.carrier * (tau - t) + impairments.offset * t) / SAMPLE_RATE)
     out *= scale
 
     if impairments.noise is not None:
@@ -174,8 +178,11 @@ def make_packet(seed, impairments=None):
     rng = np.random.default_rng(seed)
     data = [qpsk(rng, len(DATA_CARRIERS)) for _ in range(BLOCKS)]
     spectra = [block_spectrum(block) for block in data]
+    data_gain = 1.0
+    if impairments.data_level is not None:
+        data_gain = 10.0 ** ((impairments.data_level - impairments.level) / 20.0)
     signal = transmit(spectra, impairments.preamble, impairments.postamble,
-                      impairments.pre_echo, impairments.post_echo)
+                      impairments.pre_echo, impairments.post_echo, data_gain)
     values = receive(signal, impairments, rng)
     first = min(path[0] for path in impairments.paths)
     return Packet(

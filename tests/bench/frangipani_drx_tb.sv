@@ -272,8 +272,13 @@ module frangipani_drx_tb;
         return expected[HEADER_WORDS + packet * PACKET_WORDS + index];
     endfunction
 
+    // bit 16 of the bound word marks a packet judged, so a bound can be zero
+    function automatic bit judged(input int packet);
+        return packet < packet_count && packet_word(packet, 15) & 32'h10000;
+    endfunction
+
     function automatic int error_bound(input int packet);
-        return packet < packet_count ? packet_word(packet, 15) : 0;
+        return packet_word(packet, 15) & 32'hffff;
     endfunction
 
     function automatic int post_sample(input int packet);
@@ -301,7 +306,7 @@ module frangipani_drx_tb;
 
         judged_count = 0;
         for (int packet = 0; packet < packet_count; packet++) begin
-            if (error_bound(packet) != 0) judged_count++;
+            if (judged(packet)) judged_count++;
         end
 
         // only a case that judges a packet needs its signs file, so case
@@ -540,7 +545,7 @@ module frangipani_drx_tb;
 
             // sign errors against the sent data, zero taken as positive
             packet = symbol_index / SYMBOLS_PER_PACKET;
-            if (error_bound(packet) != 0 && {seen[19], seen[9]} != signs[symbol_index]) begin
+            if (judged(packet) && {seen[19], seen[9]} != signs[symbol_index]) begin
                 sign_errors[packet]++;
             end
         end
@@ -651,8 +656,9 @@ module frangipani_drx_tb;
     endtask
 
     task automatic judge_packet(input int packet);
-        int bound = error_bound(packet);
-        if (bound == 0) return;
+        int bound;
+        if (!judged(packet)) return;
+        bound = error_bound(packet);
         $display("packet %0d: %0d symbol errors of %0d against the sent data, at most %0d (model %0d)",
                  packet, sign_errors[packet], SYMBOLS_PER_PACKET, bound, packet_word(packet, 9));
         if (sign_errors[packet] > bound) begin
@@ -786,6 +792,17 @@ module frangipani_drx_tb;
         service = 1'b1;
         run_stream();
         report_turnaround();
+    endtask
+
+    // the doppler case, then the clean packets at their own carrier, each
+    // judged with no symbol error allowed
+    task automatic test_doppler();
+        run_stream();
+        load_case(case_directory, "offsets");
+        restart_sink();
+        registers_checked = 0;
+        drops_expected = 0;
+        run_stream();
     endtask
 
     task automatic test_stalls();
@@ -1882,7 +1899,8 @@ module frangipani_drx_tb;
             "passthrough": test_passthrough();
             "bist": test_bist();
             "test_mode": test_test_mode();
-            "levels", "doppler": run_stream();
+            "levels": run_stream();
+            "doppler": test_doppler();
             "arming": begin
                 run_stream();
                 test_rearming();
