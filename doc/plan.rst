@@ -49,11 +49,21 @@ output bit 6 of the register before each shift). Data subcarriers carry QPSK.
 Time is measured in input samples. The sync places the preamble peak P1 and
 the postamble peak P2 to 1/16 sample and gives D = P2 - P1 in sixteenths of a
 sample. The packet's scale is u = D / 92,160, the input samples per nominal
-sample. Block b (0 to 6) starts at t_b = P1 + (129 + 768 b) u, and its outputs
-are spaced 1.25 u apart before the Doppler-rate term. After resampling, the
-carrier's own Doppler shift leaves a rotation of fc (92,160 - D) / 92,160 Hz,
-where fc is the carrier frequency register, which the rotator removes before
-the residual search.
+sample. After resampling, the carrier's own Doppler shift leaves a rotation
+of f_d = fc (92,160 - D) / 92,160 Hz, where fc is the carrier frequency
+register, which the rotator removes before the residual search. Both sweeps
+peak away from their ends under Doppler: a sweep shifted by f_d peaks f_d /
+31.25 samples early (the sweep runs 8 kHz in 256 samples), and a compressed
+sweep peaks 127.5 (1 - u) samples late, because the correlation lines up the
+sweep's centre. D is free of both. Block b (0 to 6) therefore starts at
+
+    t_b = P1 + f_d / 31.25 - 127.5 + (256.5 + 768 b) u
+
+which is P1 + (129 + 768 b) u without Doppler, and its outputs are spaced
+1.25 u apart before the Doppler-rate term. The rotator's phase runs on from
+block to block by its step times 614.4 outputs, the block spacing, so a
+carrier rotation that the step removes leaves the channel of a static path
+the same in every block and gives it no slope.
 
 Units
 -----
@@ -571,14 +581,13 @@ the transform engine's share of a block.
      - about 51,400, against 60,000
 
 The RTL's passes take 268 cycles (measure), 523 (linear) and 2,180 (wide),
-and the fold passes 160 and 116 cycles, with the search 44 cycles shorter
-because the coarse step is formed in the first pass. The top bench's
-sustained-packet run gives 50,966 cycles, whose last block takes the
-linear channel. A wide block's estimate takes 2,448 cycles, 1,925 more
+and the fold passes 116 cycles each. The packet's coarse step takes 72
+cycles once, before block 0. The top bench's sustained-packet run gives
+50,732 cycles, whose last block takes the linear channel. A wide block's estimate takes 2,448 cycles, 1,925 more
 than release 1.2's 523, so the transform of the block after it waits
 about 370 cycles for FD1. A wide last block adds 1,657 cycles to the
 turnaround. The bench's wide run, whose packets take the wide channel in
-all seven blocks, gives 53,259 cycles, and sign-off's turnaround figure is
+all seven blocks, gives 53,289 cycles, and sign-off's turnaround figure is
 the worse of this run and the sustained-packet run.
 
 Estimated cells

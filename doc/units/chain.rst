@@ -58,6 +58,16 @@ for each part. The weighted sum is an 18-bit value and the result lies
 between the two pilot values, so it needs no saturation. For r = 0 the result
 is Hp_i.
 
+Subcarriers 253 to 255 are the exception. They lie just below +4 kHz, and
+pilot 64 sits at -4 kHz, so a timing offset of a fraction of a sample steps
+the channel's phase between them. They are extrapolated from pilots 62 and
+63 instead:
+
+    H[k] = sat16(rhe(((4 + r) Hp_63 - r Hp_62) / 4))
+
+with a 20-bit weighted sum. The wide channel still takes its taps across
+this step (design review, finding R2.0-11).
+
 Wide channel
 ~~~~~~~~~~~~
 
@@ -202,8 +212,11 @@ request a cycle at most.
      - Hp_j formed from the registered read data
    * - k + 276 (k = 0 to 511)
      - channel bank read request of Hprev[k]
+   * - 4 x 62 + 275
+     - Hp_62 kept in ``pilot_edge`` as it leaves the pilot pair
    * - k + 279
-     - H[k] interpolated from Hp_i and Hp_(i+1)
+     - H[k] interpolated from Hp_i and Hp_(i+1), or for k = 253 to 255
+       extrapolated from Hp_62 and Hp_63
    * - k + 280
      - G[k] formed from H[k] and the registered Hprev[k]
    * - k + 281

@@ -63,10 +63,13 @@ packet finish.
 Block schedule
 --------------
 
-Processing runs two loops side by side. The front loop takes each block
-b = 0 to 6 through the resampler and the transform engine. The chain loop
-starts the pilot estimator on each transformed block, so the chain works on
-block b while the front loop resamples, folds and searches block b + 1.
+Processing runs two loops side by side. The front loop first has the
+transform engine form the packet's coarse step (``coarse_start``, ending on
+``coarse_done`` 72 cycles later), because the resampler times every block
+from it, and then takes each block b = 0 to 6 through the resampler and the
+transform engine. The chain loop starts the pilot estimator on each
+transformed block, so the chain works on block b while the front loop
+resamples, folds and searches block b + 1.
 
 .. list-table:: Front loop, per block
    :header-rows: 1
@@ -76,7 +79,7 @@ block b while the front loop resamples, folds and searches block b + 1.
      - pulse
      - ends on
    * - resample
-     - ``fft_done`` of block b - 1 (FD0 free)
+     - ``fft_done`` of block b - 1 (FD0 free), for block 0 ``coarse_done``
      - ``resamp_start`` with ``resamp_block`` = b
      - ``resamp_done``
    * - fold 1
@@ -117,14 +120,12 @@ Each step is preceded by one preparation cycle in which the unit's clock gate
 opens. The start pulse follows in the next cycle. In both fold passes the
 transform engine asks the resampler for the tail stream itself, so the
 resampler's gate is opened with the engine's and stays open until the pass
-ends. Per block the front loop takes about 405 cycles for the resample, 160
-and 116 for the folds, 2,177 for the search and 2,387 for the transform,
-against 379, 2,221 and 2,387 in release 1.2. A block therefore takes about
-265 cycles more. The resampler spends 27 of them on the tail writes and the
-two passes 276, and the search saves the 44 cycles of the coarse step,
-which the first pass now computes. On the top bench's workload case a
-packet takes 50,698 cycles from its postamble peak to its last soft
-symbol, against 48,871.
+ends. Per block the front loop takes about 405 cycles for the resample, 116
+for each fold, 2,177 for the search and 2,387 for the transform, against
+379, 2,221 and 2,387 in release 1.2, and the packet's coarse step adds 74
+cycles once. On the top bench's workload case a packet takes 50,732 cycles
+from its postamble peak to its last soft symbol, against 48,871 in release
+1.2.
 
 Interlocks
 ----------
@@ -160,7 +161,7 @@ Clock gates
      - preparation cycles, resampling and both fold passes
    * - ``u_cg_fft``
      - ``drx_fft``
-     - preparation cycles, fold passes, search and transform
+     - preparation cycles, the coarse step, fold passes, search and transform
    * - ``u_cg_chain``
      - ``drx_pilot``, ``drx_ici``, ``drx_out``
      - preparation cycle, pilot running, or a started block whose

@@ -30,6 +30,16 @@ Ports
    * - ``clk``, ``rst_n``
      - in
      - gated core clock and the core reset, active low
+   * - ``coarse_start``
+     - in
+     - pulse: form the packet's coarse step and turn
+   * - ``coarse_done``
+     - out
+     - pulse: ``coarse`` and the turn are ready for the packet
+   * - ``coarse[31:0]``
+     - out
+     - the coarse step, held until the next ``coarse_start``, also to the
+       resampler for the block start
    * - ``fold_start``, ``fold_second``
      - in
      - pulse: fold the tail into FD0, the first pass with ``fold_second``
@@ -49,7 +59,7 @@ Ports
    * - ``distance[16:0]``, ``carrier[15:0]``
      - in
      - D in sixteenths of a sample and fc in hertz, sampled with
-       ``fold_start`` of a first pass
+       ``coarse_start``
    * - ``search_done``
      - out
      - pulse: ``cand`` holds the winner of this search
@@ -80,14 +90,15 @@ words with the real part in bits [31:16] and the imaginary part in bits
 Rotation
 --------
 
-Sample x[m] of the block is rotated by x'[m] = x[m] exp(-j 2 pi phi m),
-where the step phi in cycles a sample is the coarse step plus a candidate.
+Sample x[m] of block b is rotated by x'[m] = x[m] exp(-j 2 pi (theta_b +
+phi m)), where the step phi in cycles a sample is the coarse step plus a
+candidate and theta_b is the rotation's phase at the block's output 0.
 Phases are unsigned 32-bit fractions of a cycle and wrap.
 
 The coarse step removes the rotation fc (92,160 - D) / 92,160 Hz that the
 carrier's own Doppler shift leaves after resampling. In units of 2^-32 cycle
-a sample it is computed once per block, at the start of the first fold
-pass, as
+a sample it is computed once per packet, on ``coarse_start`` before the
+first block is resampled, as
 
 .. code-block:: text
 
@@ -96,11 +107,12 @@ pass, as
 
 where 24,433,592 is round(2^37 / 5,625), since 2^32 / (92,160 x 8,000) is
 2^15 / 5,625. The product P x 24,433,592 is exact in 60 bits. Both
-multiplications are done by shift and add, one multiplier bit a cycle, so
-the coarse step is ready 44 cycles after ``fold_start`` and costs one
-60-bit adder. The rounding carry is added over two cycles, 16 bits in each.
-The search and the transform use the coarse step of the block's first
-pass.
+multiplications are done by shift and add, one multiplier bit a cycle, and
+the rounding carry is added over two cycles, 16 bits in each. The same
+adder then forms the turn, turn = rhe(coarse * 2516582, 22) mod 2^22 with
+coarse taken as signed, which is 0.6 coarse (2,516,582 is round(0.6 x
+2^22)). ``coarse_done`` follows 72 cycles after ``coarse_start``, and every
+pass of the packet uses the same coarse step.
 
 Candidate i (0 to 7) adds c_i = (i - 3.5) / 4,096 cycle a sample, which is
 (2i - 7) x 2^19 in phase units. The candidates are eighth-bin steps from
@@ -117,7 +129,24 @@ the top 11 bits of the phase, and the added 2^20 rounds it to the nearest
 
 .. code-block:: text
 
-   n(m) = ((2^20 + m * step) mod 2^32) >> 21
+   n(m) = ((S + m * step) mod 2^32) >> 21
+
+The search takes S = 2^20. The transform of block b takes S_b = 2^20 +
+theta_b, the rotation's phase at the block's output 0 with the rounding
+added. Blocks start 614.4 outputs apart, so the phase runs on by the step
+times 614.4 from one block to the next, and the channel that the pilots
+see keeps the carrier's phase rather than restarting at zero in every
+block:
+
+.. code-block:: text
+
+   S_0 = 2^20
+   S_b = (S_(b-1) + 1024 * turn + T[cand_b]) mod 2^32
+
+with T[i] = round((2i - 7) x 2^19 x 614.4) mod 2^32, the candidate's part
+(0x7999999A, 0xA0000000, 0xC6666666, 0xECCCCCCD, 0x13333333, 0x3999999A,
+0x60000000 and 0x86666666 for candidates 0 to 7). The 1,024 turn term
+differs from 614.4 coarse by at most 2^-21 cycle a block.
 
 The sine table holds C[r] = round(2^15 cos(2 pi r / 2,048)) and
 S[r] = round(2^15 sin(2 pi r / 2,048)) for r = 0 to 256, the first octant
@@ -244,9 +273,8 @@ The pass tracks its reads with four tags of its own. The transform's read
 tags run to cycle r + 8, so a pass ended four cycles earlier would leave
 tags there when the clock stops, and a transform started soon after would
 take them for its own writes.
-In the first pass the engine computes the coarse step (44 cycles) before
-it asks for the stream. The resampler's first word follows about 7 cycles
-after ``tail_request``.
+Both passes ask for the stream at once. The resampler's first word follows
+about 7 cycles after ``tail_request``.
 
 Null-energy search
 ------------------
@@ -412,12 +440,13 @@ last write request. A stage then takes 265 cycles.
 Control
 -------
 
-``fold_start``, ``search_start`` and ``fft_start`` are accepted while the
-unit is idle or holding after a fold pass or a search, and ignored
-otherwise (an assertion flags them). The unit holds between them, reading
-nothing. The sequencer gives ``fft_start`` only when FD1 is free. A
+``coarse_start``, ``fold_start``, ``search_start`` and ``fft_start`` are
+accepted while the unit is idle or holding after a fold pass or a search,
+and ignored otherwise (an assertion flags the last three). The unit holds
+between them, reading nothing. The sequencer gives ``coarse_start`` once a
+packet, before its first block, and ``fft_start`` only when FD1 is free. A
 transform without a search in between uses the last coarse step and
-``cand``.
+``cand``, and its rotation starts a block later than the last transform's.
 
 Register groups that load in a small part of the unit's busy time run on
 gates of their own under the unit's clock. Each gate is enabled exactly in
@@ -434,15 +463,23 @@ the cycles in which its group loads. The control flags (``busy``,
    * - ``u_coarse.u_cg_work``
      - ``count``, ``multiplicand``, ``multiplier``, ``accumulator``
      - 151
-     - start cycle and ``busy``, 42 cycles a first fold pass
+     - start and launch cycles and ``busy``, 68 cycles a packet
    * - ``u_coarse.u_cg_round``
      - ``carry``, ``low``, ``high``
      - 33
-     - ``finish``
+     - ``finish``, twice a packet
    * - ``u_coarse.u_cg_result``
      - ``coarse``
      - 32
-     - ``settle``
+     - ``settle`` of the coarse step
+   * - ``u_coarse.u_cg_turn``
+     - ``turn``
+     - 22
+     - ``settle`` of the turn
+   * - ``u_cg_rotation``
+     - ``rotation_start``, ``rotation_fresh``
+     - 33
+     - ``coarse_start`` or ``fft_start`` accepted
    * - ``u_cg_step``
      - ``step``
      - 32
@@ -487,9 +524,11 @@ Verification
 The unit test ``unit-fft`` loads FD0 with a block in a bench memory that
 keeps the three-cycle read latency, and streams the block's tail from a
 bench source with the resampler's timing whenever the engine asks for it.
-It runs a block as the sequencer does, first pass, search, second pass and
-transform, and compares FD0 after each pass, the coarse step, the eight
-energies, ``cand`` and the whole of FD1 with the model bit for bit. The
+It runs a block as the sequencer does, coarse step, first pass, search,
+second pass and transform, then transforms the same FD0 twice more as
+blocks 1 and 2 of the packet, and compares FD0 after each pass, the coarse
+step and turn, the eight energies, ``cand`` and the whole of FD1 after each
+transform with the model bit for bit. The
 expected values come from ``fold_turned``, ``candidate_energies``,
 ``correct_fold`` and ``transform``, and the generator checks them against
 ``search_folded``. Every third block has random gaps in its tail stream.

@@ -149,10 +149,21 @@ Output m of block b is taken at
 
   t_m = t_b + m s + r m (m - 1) / 2
 
-where t_b = P1 + (129 + 768 b) u is the block start, s = 1.25 u is the
-nominal step and r is the rate. The step between outputs m and m + 1 is
-s + m r, so the rate changes the step linearly and r = 0 gives equally
-spaced outputs. All three quantities are exact in the time format.
+where t_b is the block start, s = 1.25 u is the nominal step and r is the
+rate. The step between outputs m and m + 1 is s + m r, so the rate changes
+the step linearly and r = 0 gives equally spaced outputs. All three
+quantities are exact in the time format. The block start is timed from the
+preamble sweep's centre and moved by the sweep's lead under the carrier's
+Doppler shift (specification, Packet and numerology):
+
+  t_b = (P1 - 127.5) + (513 + 1,536 b) u / 2 + coarse / 2^24
+
+with ``coarse`` the transform engine's coarse step as a signed word, whose
+value over 2^24 is f_d / 31.25 Hz in samples. Every term is exact in the
+time format (P1 - 127.5 is pre_pos - 2,040 sixteenths). A pairing that the
+sync accepts keeps abs(coarse) below 2^28.1 (65,535 Hz and 46 samples of
+5,760), so the lead stays within 17 samples and t_b within one wrap of the
+buffer.
 
 .. list-table:: Fixed-point formats
    :header-rows: 1
@@ -166,6 +177,9 @@ spaced outputs. All three quantities are exact in the time format.
    * - u
      - ``scale[25:0]``
      - unsigned, 24 fraction bits
+   * - coarse step
+     - ``coarse[31:0]``
+     - signed, 2^-32 cycle an output
    * - time t
      - internal
      - unsigned, 13 integer and 40 fraction bits, modulo 6,144
@@ -276,7 +290,9 @@ and the loop stalls, and the tail's 51 steps take about 140 cycles.
 Start
 ~~~~~
 
-``start`` loads ``block``. The start time, the steps and the first row take four cycles.
+``start`` loads ``block``. The start time, the steps and the first row take
+four cycles. ``coarse`` must hold the packet's coarse step from ``start`` on,
+so the sequencer has it formed before the first block.
 The first row read is (n - 3) / 12 modulo 512, where n is the integer part
 of t_b, and the pointer starts at (n - 3) mod 12 in it. The window is then
 filled by five shifts of two, with the select held at zero, before the
