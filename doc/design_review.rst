@@ -438,13 +438,13 @@ without an RTL test yet name the check that the RTL must add.
        60), other seeds of the same channel give up to 31, and the switch's
        thresholds were chosen on the same packets that judge them.
      - moderate
-     - Open. The bench judges the acceptance on the seed that the
-       specification names, and the margin is listed as a weakness of
-       release 2.0. On the held-out packets of R2.0-9 the mean at a = 2^-8
-       is 28.0 errors at an echo of 60 samples and 26.5 at 100, above the
-       bound, and 19.2 at 80 and 23.0 at 120.
-     - ``make model-echoes``; ``make model-heldout``, which fails at 60 and
-       100 samples
+     - Closed by R2.0-11's mends of the block timing and the rotation
+       phase, which changed no threshold of the switch. The seed that the
+       specification names gives 0, 7, 0 and 3 errors at echoes of 100,
+       60, 80 and 120 samples, and the held-out packets of R2.0-9 give
+       means of 7.2, 0.0, 0.1 and 2.8 at a = 2^-8 (worst 9, 0, 2 and 5)
+       and at most 10.6 at a = -2^-8 (worst 13).
+     - ``make model-echoes``; ``make model-heldout``, which passes
    * - R2.0-6
      - The estimator's first RTL adds 89,426 um2 to the chain head
        (synthesized alone), against 40,000 planned. Release 2.0 would then
@@ -515,8 +515,8 @@ without an RTL test yet name the check that the RTL must add.
        open. At a = 0 no packet has an error, and at a = -2^-8 every mean
        is within (at most 21.9). Release 1.2's model gives 66.6, 175.7,
        189.5 and 494.8 at a = 2^-8.
-     - ``make model-heldout`` (fails at 60 and 100 samples, and sees
-       release 1.2 fail)
+     - ``make model-heldout`` (sees release 1.2 fail; release 2.0 passes
+       since R2.0-11)
    * - R2.0-10
      - Release 2.0's layout draws 40.684 mW at the workload against the
        40 mW allowed (37.865 mW in release 1.2). The resampler's clock
@@ -532,4 +532,27 @@ without an RTL test yet name the check that the RTL must add.
        canceller and output stage, open only while the chain head streams,
        at about -0.97 mW.
      - sign-off's power goal on the recorded run of r21-h
+   * - R2.0-11
+     - Three causes of symbol errors on clean Doppler packets. The rotator
+       started every block at phase zero, so a carrier rotation that the
+       step removes turned the channel between blocks and the estimator
+       took it for time variation (up to 2 abs(H) of slope). The blocks
+       were timed from P1, which a carrier shift f moves f / 31.25 samples
+       early and compression 127.5 (1 - u) samples late. The linear
+       channel of k = 253 to 255 took pilots 63 and 64 across the phase
+       step between +4 and -4 kHz that a fractional timing offset makes.
+     - serious
+     - The rotation's phase runs on by the step times 614.4 outputs a
+       block, blocks start at P1 + f_d / 31.25 - 127.5 + (256.5 + 768 b)
+       u, and k = 253 to 255 are extrapolated from pilots 62 and 63. Two
+       weaknesses remain. The wide channel's taps still cross the step
+       for groups 60 to 66, and an extrapolation over three quarters of a
+       pilot spacing misses where the channel turns fast: on seed 53 the
+       echo at 60 samples (linear) leaves 7 errors, all at k = 255, and
+       the echo at 120 samples at a = -2^-8 (wide) 11, all at k = 253 to
+       255.
+     - bench ``doppler`` with the ``offsets`` case (six clean packets,
+       no error allowed, 6 to 69 errors each before the mends);
+       ``make unit-fft`` over three blocks of a packet, ``make
+       unit-resamp`` with a coarse step, ``make unit-chain``
 

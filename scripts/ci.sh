@@ -26,7 +26,7 @@ step() {
 
 # units and bench on the current RTL, the locked files, then release 2.0
 # from RTL to GDS with the sign-off command and the project's own checks
-step units make unit-sync unit-resamp unit-fft unit-chain unit-seq unit-fabric model-echoes
+step units make unit-sync unit-resamp unit-fft unit-chain unit-seq unit-fabric model-echoes model-heldout
 step bench-faults make bench-faults
 step lock signoff run signoff/frangipani_drx.toml --only lock,design --out build/ci/lock
 step signoff make signoff
