@@ -13,6 +13,8 @@ module clock_gate_checks (
     input logic search,
     input logic resamp_start,
     input logic resamp_done,
+    input logic coarse_start,
+    input logic coarse_done,
     input logic fold_start,
     input logic fold_done,
     input logic search_start,
@@ -44,6 +46,7 @@ module clock_gate_checks (
 
     // unit activity from the start and done handshakes
     logic resamp_running = 1'b0;
+    logic coarse_running = 1'b0;
     logic search_running = 1'b0;
     logic fold_running = 1'b0;
     logic transform_running = 1'b0;
@@ -53,7 +56,8 @@ module clock_gate_checks (
 
     assign busy[0] = search;
     assign busy[1] = resamp_start || resamp_running || fold_start || fold_running;
-    assign busy[2] = fold_start || fold_running || search_start || search_running || fft_start || transform_running;
+    assign busy[2] = coarse_start || coarse_running || fold_start || fold_running || search_start || search_running
+                     || fft_start || transform_running;
     assign busy[3] = pilot_start || pilot_running || blocks_in_chain != 0;
 
     // busy over the last LAG + 1 cycles, newest in bit 0
@@ -115,6 +119,7 @@ module clock_gate_checks (
         // handshakes of this cycle
         if (!rst_n) begin
             resamp_running = 1'b0;
+            coarse_running = 1'b0;
             search_running = 1'b0;
             fold_running = 1'b0;
             transform_running = 1'b0;
@@ -123,6 +128,8 @@ module clock_gate_checks (
         end else begin
             if (resamp_start) resamp_running = 1'b1;
             if (resamp_done) resamp_running = 1'b0;
+            if (coarse_start) coarse_running = 1'b1;
+            if (coarse_done) coarse_running = 1'b0;
             if (fold_start) fold_running = 1'b1;
             if (fold_done) fold_running = 1'b0;
             if (search_start) search_running = 1'b1;
@@ -150,6 +157,8 @@ bind frangipani_drx clock_gate_checks u_clock_gate_checks (
     .search       (search),
     .resamp_start (resamp_start),
     .resamp_done  (resamp_done),
+    .coarse_start (coarse_start),
+    .coarse_done  (coarse_done),
     .fold_start   (fold_start),
     .fold_done    (fold_done),
     .search_start (search_start),

@@ -138,8 +138,8 @@ bind frangipani_drx group_gate_check #(.NAME("coarse step"), .WIDTH(151)) u_grou
     .test_mode (test_mode_i),
     .scan_en   (scan_en_i),
     .enable    (u_fft.u_coarse.u_cg_work.enable),
-    .load      (((u_fft.state == 3'd0 || u_fft.state == 3'd4) && u_fft.fold_start && !u_fft.fold_second)
-                || u_fft.u_coarse.busy),
+    .load      (((u_fft.state == 3'd0 || u_fft.state == 3'd3) && u_fft.coarse_start)
+                || u_fft.u_coarse.launch || u_fft.u_coarse.busy),
     .q         ({u_fft.u_coarse.count, u_fft.u_coarse.multiplicand, u_fft.u_coarse.multiplier,
                  u_fft.u_coarse.accumulator})
 );
@@ -151,7 +151,7 @@ bind frangipani_drx group_gate_check #(.NAME("tail fold"), .WIDTH(36)) u_group_t
     .test_mode (test_mode_i),
     .scan_en   (scan_en_i),
     .enable    (u_fft.u_cg_fold.enable),
-    .load      (u_fft.state == 3'd7),
+    .load      (u_fft.state == 3'd6),
     .q         ({u_fft.fold_re, u_fft.fold_im})
 );
 
@@ -162,7 +162,7 @@ bind frangipani_drx group_gate_check #(.NAME("null fold"), .WIDTH(80)) u_group_f
     .test_mode (test_mode_i),
     .scan_en   (scan_en_i),
     .enable    (u_fft.u_null.u_cg_fold.enable),
-    .load      (u_fft.tag_valid[7] && (u_fft.state == 3'd2 || u_fft.state == 3'd3)),
+    .load      (u_fft.tag_valid[7] && (u_fft.state == 3'd1 || u_fft.state == 3'd2)),
     .q         ({u_fft.u_null.fold_a_re, u_fft.u_null.fold_a_im, u_fft.u_null.fold_b_re,
                  u_fft.u_null.fold_b_im})
 );
@@ -185,8 +185,31 @@ bind frangipani_drx group_gate_check #(.NAME("coarse result"), .WIDTH(32)) u_gro
     .test_mode (test_mode_i),
     .scan_en   (scan_en_i),
     .enable    (u_fft.u_coarse.u_cg_result.enable),
-    .load      (u_fft.u_coarse.settle),
+    .load      (u_fft.u_coarse.settle && !u_fft.u_coarse.second),
     .q         (u_fft.u_coarse.coarse)
+);
+
+bind frangipani_drx group_gate_check #(.NAME("coarse turn"), .WIDTH(22)) u_group_turn_check (
+    .clk       (fft_clk),
+    .gclk      (u_fft.u_coarse.turn_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode_i),
+    .scan_en   (scan_en_i),
+    .enable    (u_fft.u_coarse.u_cg_turn.enable),
+    .load      (u_fft.u_coarse.settle && u_fft.u_coarse.second),
+    .q         (u_fft.u_coarse.turn)
+);
+
+bind frangipani_drx group_gate_check #(.NAME("rotation start"), .WIDTH(33)) u_group_rotation_check (
+    .clk       (fft_clk),
+    .gclk      (u_fft.rotation_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode_i),
+    .scan_en   (scan_en_i),
+    .enable    (u_fft.u_cg_rotation.enable),
+    .load      ((u_fft.state == 3'd0 || u_fft.state == 3'd3) && !u_fft.fold_start
+                && (u_fft.coarse_start || u_fft.fft_start)),
+    .q         ({u_fft.rotation_start, u_fft.rotation_fresh})
 );
 
 bind frangipani_drx group_gate_check #(.NAME("transform step"), .WIDTH(32)) u_group_step_check (
@@ -196,9 +219,9 @@ bind frangipani_drx group_gate_check #(.NAME("transform step"), .WIDTH(32)) u_gr
     .test_mode (test_mode_i),
     .scan_en   (scan_en_i),
     .enable    (u_fft.u_cg_step.enable),
-    .load      (((u_fft.state == 3'd0 || u_fft.state == 3'd4) && !u_fft.fold_start
+    .load      (((u_fft.state == 3'd0 || u_fft.state == 3'd3) && !u_fft.fold_start
                  && (u_fft.search_start || u_fft.fft_start))
-                || (u_fft.state == 3'd3 && u_fft.null_done && u_fft.candidate != 3'd7)),
+                || (u_fft.state == 3'd2 && u_fft.null_done && u_fft.candidate != 3'd7)),
     .q         (u_fft.step)
 );
 
@@ -209,7 +232,7 @@ bind frangipani_drx group_gate_check #(.NAME("search leader"), .WIDTH(48)) u_gro
     .test_mode (test_mode_i),
     .scan_en   (scan_en_i),
     .enable    (u_fft.u_cg_leader.enable),
-    .load      (u_fft.state == 3'd3 && u_fft.null_done
+    .load      (u_fft.state == 3'd2 && u_fft.null_done
                 && (u_fft.candidate == 3'd0 || u_fft.energy < u_fft.leader_energy)),
     .q         ({u_fft.leader, u_fft.leader_energy})
 );
