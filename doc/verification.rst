@@ -29,9 +29,11 @@ The channel is applied in continuous time with a 48-tap Kaiser-windowed sinc
 interpolator. The received sample n (counted from the preamble's first
 sample) is taken at transmit time tau = (1 + a) n + r n^2 / 2, every path is
 a delayed copy whose gain moves linearly over the packet, and the result is
-multiplied by exp(j 2 pi fc (tau - n) / 10 kHz). Noise, the level in dBFS,
-sweep echoes, a missing sweep and leading and trailing noise are options of
-each packet, and the samples are rounded and saturated to 16 bits. Every
+multiplied by exp(j 2 pi (fc (tau - n) + f_o n) / 10 kHz), where f_o is a
+carrier offset of the front end (zero unless a case gives one). Noise, the
+level in dBFS, a data level of its own, sweep echoes, a missing sweep and
+leading and trailing noise are options of each packet, and the samples are
+rounded and saturated to 16 bits. Every
 packet is drawn from its own seed.
 
 The receiver model keeps the packet buffer and the capture state around the
@@ -65,8 +67,8 @@ another folder.
        ``CANDIDATES``, ``EXPONENTS``, saturations, first symbol, symbol
        errors, peak buffer indices, write pointer, in the rearming case
        the segment's first sample, held samples and threshold, and in word 15
-       the bound of symbol errors against the sent data, 0 for a packet that
-       is not judged)
+       the bound of symbol errors against the sent data in bits [15:0] with
+       bit 16 set for a packet that is judged, 0 for one that is not)
    * - ``NAME.sym.hex``
      - one soft symbol a line as {last, exp[3:0], re[9:0], im[9:0]}
    * - ``NAME.sgn.hex``
@@ -108,7 +110,8 @@ below the packets, except where the table says otherwise.
        at k = 511, a = -0.002974 (D = 92,430), and the echo packet again
        with its echo at 60, 80 and 120 samples; all with a compression rate
        of 2 x 10^-8 per sample and ``RATE`` set to match it within a block.
-       The four echo packets are judged against the sent data
+       The four echo packets are judged against the sent data, at most 24
+       errors each
    * - ``rearming``
      - 3
      - three segments, each the first samples of one packet, a disarm and a
@@ -124,6 +127,17 @@ below the packets, except where the table says otherwise.
        noise samples before each but the first. Every block of every
        packet takes the wide channel in release 2.0's model, and the
        generator refuses to write the case if one does not
+   * - ``offsets``
+     - 6
+     - single paths without noise at carrier 23,523 Hz, sweeps at -12 dBFS:
+       a = 0 with a carrier offset of +3.5 and -3.5 candidates (+-6.84 Hz),
+       and a = 45.6 / 23,523, whose carrier turns half a cycle a block,
+       with data at +-80 a part (-22.7 dBFS); then a = +2^-7 and -2^-7
+       (184 Hz of carrier Doppler, whose sweeps peak 5.9 samples early)
+       with data at +-100 a part (-20.8 dBFS), and a = -2^-7 with data at
+       +-38 a part (-29.2 dBFS). Every packet is judged with no symbol
+       error allowed. The ``doppler`` run feeds this case after the
+       ``doppler`` case, from a reset of both domains
 
 Four packets sit on a corner of the arithmetic. Their values were found by
 running the unit models with the corner changed and keeping a value for which
@@ -330,8 +344,9 @@ its echo at 100, 60, 80 and 120 input samples (specification, section
 "Release 2.0: echoes late in the guard"). The doppler case therefore carries
 the echo packet three more times after its first five packets, each time
 with the same seed and data and the echo moved, and gives these four
-packets a bound of 24 in word 15 of their records. Every other packet has a
-bound of 0 and is not judged.
+packets a bound of 24 in word 15 of their records. The offsets case judges
+all six of its packets with a bound of 0, so bit 16 of word 15 marks a
+judged packet. Every other packet is not judged.
 
 For a judged packet the bench compares the signs of each soft symbol with
 the signs file and counts the symbols in which either part differs. A zero
@@ -401,10 +416,31 @@ cases byte for byte as they are in ``tests/cases``. The doppler case keeps
 the samples and symbols of its first five packets and grows by the three
 echo packets to 51,707 samples and 19,712 symbols. Apart from the header's
 counts, only word 15 of packet 2 changes, which now holds its bound. Written
-with ``--release 2.0``, the case gives the four echo packets the same 24,
-24, 21 and 22 errors in the stream as ``make model-echoes`` gives them
-alone, so release 2.0's cases meet the bound with no margin at 100 and 60
-samples.
+with ``--release 2.0``, the case gives the four echo packets the same 0, 7,
+0 and 3 errors in the stream as ``make model-echoes`` gives them alone
+(before R2.0-11's mends 24, 24, 21 and 22).
+
+The offsets case tests the mends of R2.0-11. On the RTL and model before
+them (commit 698a356) with the cases written by that model and this
+generator, the six packets match bit for bit and the doppler run fails on
+the bound alone. Lines from ``doppler.log`` of ``make bench-verilator
+BENCH_RUNS=+test=doppler`` in that tree::
+
+   packet 0: 6 symbol errors of 2464 against the sent data, at most 0 (model 6)
+   packet 1: 13 symbol errors of 2464 against the sent data, at most 0 (model 13)
+   packet 2: 20 symbol errors of 2464 against the sent data, at most 0 (model 20)
+   packet 3: 13 symbol errors of 2464 against the sent data, at most 0 (model 13)
+   packet 4: 69 symbol errors of 2464 against the sent data, at most 0 (model 69)
+   packet 5: 14 symbol errors of 2464 against the sent data, at most 0 (model 14)
+   BENCH FAIL
+
+The model splits them by cause. With the rotation phase mended alone,
+packets 0 to 2 have no error and packets 3 to 5 keep 13, 67 and 12, all
+at k = 254 and 255 but for block 6 of packet 4. With the edge extrapolation
+added, packet 4 keeps 58 errors in block 6, whose tail window reaches the
+postamble, and with the block timing added instead of it, packets 3 to 5
+keep 9, 10 and 9 at the edge. With all three mends every packet is free of
+errors in the model and on the RTL.
 
 The committed ``tests/cases`` are written by release 2.0's model
 (``RTL_RELEASE`` is 2.0), and the RTL meets the bound on all four echo
@@ -878,9 +914,12 @@ and linear estimator) runs on the same packets beside it. The target then
 runs release 1.2 as the judged release on the first four seeds and expects
 that to fail, which it does at 10 of the 12 points.
 
-The table below is its output on commit 71d6447, made by ``make
-model-heldout`` in 1 min 36 s (768 packets and the 48 of the negative run).
-The thresholds and the estimator are those of the RTL, unchanged.
+The table below is its output on commit 506b2b7, made by ``make
+model-heldout`` in about 2 minutes (768 packets and the 48 of the negative
+run). The thresholds and the estimator are those of the RTL, unchanged
+since the set was written down. The block timing, the rotation phase and
+the edge extrapolation of design review R2.0-11 came later and were not
+chosen on these packets.
 
 .. list-table:: Symbol errors of the held-out echo packets (of 2,464, 32 seeds a point, ``make model-heldout``)
    :header-rows: 1
@@ -895,24 +934,24 @@ The thresholds and the estimator are those of the RTL, unchanged.
      - release 1.2 worst
    * - 60
      - 0
-     - 0.0
-     - 0
+     - 7.4
+     - 9
      - 0
      - yes
      - 0.8
      - 3
    * - 60
      - +2^-8
-     - 28.0
-     - 39
-     - 25
-     - no
+     - 7.2
+     - 9
+     - 0
+     - yes
      - 66.6
      - 81
    * - 60
      - -2^-8
-     - 17.9
-     - 23
+     - 7.0
+     - 8
      - 0
      - yes
      - 61.8
@@ -927,16 +966,16 @@ The thresholds and the estimator are those of the RTL, unchanged.
      - 27
    * - 80
      - +2^-8
-     - 19.2
-     - 23
+     - 0.0
+     - 0
      - 0
      - yes
      - 175.7
      - 198
    * - 80
      - -2^-8
-     - 21.2
-     - 23
+     - 4.7
+     - 7
      - 0
      - yes
      - 149.5
@@ -944,72 +983,60 @@ The thresholds and the estimator are those of the RTL, unchanged.
    * - 100
      - 0
      - 0.0
-     - 0
+     - 1
      - 0
      - yes
      - 35.4
      - 59
    * - 100
      - +2^-8
-     - 26.5
-     - 35
-     - 23
-     - no
+     - 0.1
+     - 2
+     - 0
+     - yes
      - 189.5
      - 221
    * - 100
      - -2^-8
-     - 21.9
-     - 26
-     - 3
+     - 7.9
+     - 10
+     - 0
      - yes
      - 156.7
      - 187
    * - 120
      - 0
-     - 0.0
-     - 0
+     - 0.5
+     - 2
      - 0
      - yes
      - 96.4
      - 113
    * - 120
      - +2^-8
-     - 23.0
-     - 31
-     - 11
+     - 2.8
+     - 5
+     - 0
      - yes
      - 494.8
      - 533
    * - 120
      - -2^-8
-     - 20.0
-     - 23
+     - 10.6
+     - 13
      - 0
      - yes
      - 481.3
      - 613
 
-At a = 2^-8, the compression of the acceptance, the mean of release 2.0 is
-above 1% at two of the four echoes:
-
-* 60 samples: 28.0 errors, worst 39, with 25 of the 32 seeds above 24. The
-  mean is over the bound.
-* 80 samples: 19.2 errors, worst 23, no seed above 24. The mean is within.
-* 100 samples: 26.5 errors, worst 35, 23 seeds above 24. The mean is over
-  the bound.
-* 120 samples: 23.0 errors, worst 31, 11 seeds above 24. The mean is within,
-  by one error.
-
-At a = 0 release 2.0 decodes all 128 packets without an error, and at a =
--2^-8 every mean is within (17.9, 21.2, 21.9 and 20.0, worst 26 at 100
-samples with 3 seeds above 24). Release 1.2 misses at every point but the
-60 and 80 sample echoes at a = 0. Seed 53 gives 24 errors at 60 and at 100
-samples on the same commit (``make model-echoes``), below the held-out
-means of 28.0 and 26.5, so the acceptance as the bench judges it shows the
-switch at better than its average on this channel. Design review R2.0-5
-therefore stays open, and R2.0-9 records this run. ``make model-heldout``
-fails at present for these two points and is not part of ``make ci``.
+Every mean of release 2.0 is within the bound, the largest 10.6 errors at
+120 samples and a = -2^-8 (worst 13), and no packet has more than 13.
+Release 1.2 misses at every point but the 60 and 80 sample echoes at a = 0.
+At an echo of 60 samples the linear channel now misses k = 255 in most
+blocks even at a = 0 (mean 7.4, against none before R2.0-11's mends),
+because k = 253 to 255 are extrapolated over three quarters of a pilot
+spacing of a channel that turns 0.47 cycle a pilot (R2.0-11). ``make
+model-heldout`` is part of ``make ci``.
 
 Clock gates and test mode
 -------------------------
