@@ -125,44 +125,30 @@ module drx_pilot #(
         pilot_value[15:0] = halve(signed_part(word[15:0], sign[1]) - signed_part(word[31:16], sign[0]));
     endfunction
 
-    function automatic logic [15:0] interpolate(input logic [15:0] low, input logic [15:0] high, input logic [1:0] r);
-        logic signed [17:0] a;
-        logic signed [17:0] b;
-        logic signed [17:0] sum;
-        logic               up;
-        a = {{2{low[15]}}, low};
-        b = {{2{high[15]}}, high};
-        case (r)
-            2'd0:    sum = a <<< 2;
-            2'd1:    sum = (a <<< 1) + a + b;
-            2'd2:    sum = (a <<< 1) + (b <<< 1);
-            default: sum = a + (b <<< 1) + b;
-        endcase
-        up = sum[1] & (sum[0] | sum[2]);
-        interpolate = sum[17:2] + 16'(up);
-    endfunction
-
-    // k = 253 to 255 lie below the step between +4 and -4 kHz, so they are
-    // extrapolated from pilots 62 and 63 rather than taken across it
-    function automatic logic [15:0] extrapolate(input logic [15:0] low, input logic [15:0] high, input logic [1:0] r);
-        logic signed [19:0] a;
-        logic signed [19:0] b;
+    // rhe((4 base + r step) / 4), saturated: the interpolation takes pilot i
+    // as base and the step to pilot i + 1, which never saturates, and k = 253
+    // to 255, below the step between +4 and -4 kHz, take pilot 63 as base and
+    // the step from pilot 62, so that they are extrapolated rather than
+    // taken across it
+    function automatic logic [15:0] interpolate(input logic [15:0] base, input logic [15:0] from,
+                                                input logic [15:0] to, input logic [1:0] r);
+        logic signed [16:0] step;
         logic signed [19:0] sum;
         logic signed [17:0] rounded;
-        a = {{4{low[15]}}, low};
-        b = {{4{high[15]}}, high};
+        step = {to[15], to} - {from[15], from};
         case (r)
-            2'd1:    sum = (b <<< 2) + b - a;
-            2'd2:    sum = (b <<< 2) + (b <<< 1) - (a <<< 1);
-            default: sum = (b <<< 3) - b - (a <<< 1) - a;
+            2'd0:    sum = {{2{base[15]}}, base, 2'b00};
+            2'd1:    sum = {{2{base[15]}}, base, 2'b00} + 20'(step);
+            2'd2:    sum = {{2{base[15]}}, base, 2'b00} + (20'(step) <<< 1);
+            default: sum = {{2{base[15]}}, base, 2'b00} + (20'(step) <<< 1) + 20'(step);
         endcase
         rounded = sum[19:2] + 18'(sum[1] & (sum[0] | sum[2]));
         if (rounded > 18'sd32767) begin
-            extrapolate = 16'h7fff;
+            interpolate = 16'h7fff;
         end else if (rounded < -18'sd32768) begin
-            extrapolate = 16'h8000;
+            interpolate = 16'h8000;
         end else begin
-            extrapolate = rounded[15:0];
+            interpolate = rounded[15:0];
         end
     endfunction
 
@@ -429,8 +415,13 @@ module drx_pilot #(
     logic        edge_load;
     logic        edge_step;
 
+    logic [31:0] step_from;
+    logic [31:0] step_to;
+
     assign edge_load = pilot_load && count == 10'd261;
     assign edge_step = count >= 10'd263 && count <= 10'd265;
+    assign step_from = edge_step ? pilot_edge : pilot_low;
+    assign step_to = edge_step ? pilot_low : pilot_high;
 
     // the sign of a pilot is registered with its read data
     logic        fd1_capture;
@@ -707,13 +698,9 @@ module drx_pilot #(
                 pilot_edge <= pilot_low;
             end
 
-            if (interpolate_step && edge_step) begin
-                h_q[31:16] <= extrapolate(pilot_edge[31:16], pilot_low[31:16], phase);
-                h_q[15:0] <= extrapolate(pilot_edge[15:0], pilot_low[15:0], phase);
-                old_q <= phase[0] ? ch1_rdata[63:32] : ch0_rdata[63:32];
-            end else if (interpolate_step) begin
-                h_q[31:16] <= interpolate(pilot_low[31:16], pilot_high[31:16], phase);
-                h_q[15:0] <= interpolate(pilot_low[15:0], pilot_high[15:0], phase);
+            if (interpolate_step) begin
+                h_q[31:16] <= interpolate(pilot_low[31:16], step_from[31:16], step_to[31:16], phase);
+                h_q[15:0] <= interpolate(pilot_low[15:0], step_from[15:0], step_to[15:0], phase);
                 old_q <= phase[0] ? ch1_rdata[63:32] : ch0_rdata[63:32];
             end else if (widening && (beat == 4'd15 || beat <= 4'd2)) begin
                 h_q <= beat == 4'd2 ? group_pilot : {narrow_channel(acc_re), narrow_channel(acc_im)};

@@ -22,7 +22,6 @@ module drx_resamp_setup (
     logic        stage2;
     logic        stage3;
     logic [39:0] offset_q;
-    logic [55:0] lead_q;
     logic [12:0] index_q;
 
     logic [42:0] step_full;
@@ -62,12 +61,10 @@ module drx_resamp_setup (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             offset_q <= '0;
-            lead_q <= '0;
             step <= '0;
             advance <= '0;
         end else if (stage1) begin
             offset_q <= {14'd0, scale} * {26'd0, block_halves};
-            lead_q <= {3'd0, pre_pos, 36'd0} - {9'd0, 11'd2040, 36'd0} + {{8{coarse[31]}}, coarse, 16'd0};
             step <= step_full[39:0];
             advance <= {step_full[38:0], 1'b0} + {{16{rate[23]}}, rate};
         end
@@ -75,7 +72,8 @@ module drx_resamp_setup (
 
     // start time, wrapped once to the buffer; a shifted sweep peaks early by
     // its frequency over 31.25 Hz a sample, which is the coarse step over 2^24
-    assign start_time = lead_q + {1'b0, offset_q, 15'd0};
+    assign start_time = {3'd0, pre_pos, 36'd0} - {9'd0, 11'd2040, 36'd0} + {{8{coarse[31]}}, coarse, 16'd0}
+                        + {1'b0, offset_q, 15'd0};
     assign start_integer = start_time[55:40];
 
     always_ff @(posedge clk or negedge rst_n) begin
