@@ -545,8 +545,15 @@ inputs, except the flops' clock pins, which hang on ``clk_core``. Gates,
 tie cells and tie nets are dont_touch, so that repair neither sizes nor
 buffers them. The flops are left free, because the tree builder must take
 them as sinks, and they stay out of the scan chains, which are stitched
-before the spares exist. Spares are named ``spare_N`` and tie cells
-``spare_tie_N``, and the figures of the run records count them apart.
+before the spares exist. Once the tree is built, ``flow/spare_clocks.tcl``
+joins each spare flop to the nearest leaf of the ``clk_core`` tree that
+clocks registers alone and has room under the fanout limit of 8, and moves
+it beside the leaf's buffer. Spares left over when those leaves are full get
+leaves of their own, up to eight flops to a copy of the nearest register
+leaf's buffer on that leaf's parent net, so that they arrive with the
+registers. Spares are named ``spare_N``, tie cells ``spare_tie_N`` and the
+added leaf buffers ``clkbuf_spare_N``, and the figures of the run records
+count them apart.
 
 Finishing
 ---------
