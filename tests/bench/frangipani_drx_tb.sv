@@ -1431,6 +1431,11 @@ module frangipani_drx_tb;
         if (status[2] !== 1'b0) fail("STATUS.BIST still set after the session");
         expect_register(IRQ_STATUS, 0, "IRQ_STATUS after a granted BIST session");
 
+        // a new request one and two cycles after a session
+        request_after_session(1, 4'd2, 9'd300, 64'h6d2b_91e4_0c7a_35f8, 64'h92d4_6e1b_f385_ca07);
+        request_after_session(2, 4'd9, 9'd200, 64'h3b7e_05c9_a4d2_1f68, 64'hc481_fa36_5b2d_e097);
+        expect_register(IRQ_STATUS, 0, "IRQ_STATUS after requests right after a session");
+
         // refused while capture is armed, then during the packet
         arm();
         fork
@@ -1461,6 +1466,62 @@ module frangipani_drx_tb;
         load_case(case_directory, "rearming");
         configure();
         rearm_then_packet(0, 1'b1, "preamble held over a BIST session");
+    endtask
+
+    // a session ends with one read of the old word, and bist_en_i is low for
+    // low_cycles cycles from m up to the new request's cycle t. bist_rdata_o
+    // leaves zero three cycles after BIST_EN rises, and the bank's last read
+    // shows first in t + 8 only if BIST_EN rose in t + 5
+    task automatic request_after_session(input int low_cycles, input logic [3:0] select,
+                                         input logic [8:0] address, input logic [63:0] old_word,
+                                         input logic [63:0] new_word);
+        logic [63:0] data;
+        logic [63:0] expected;
+        logic [31:0] status;
+        string what = $sformatf("request %0d low cycle%s after a session, bank %0d", low_cycles,
+                                low_cycles == 1 ? "" : "s", select);
+
+        bist_open(1'b1);
+        bist_access(select, 1'b0, 1'b1, address, old_word, data);
+        bist_access(select, 1'b0, 1'b0, address, '0, data);
+        if (data !== old_word) fail($sformatf("%s: first session reads 0x%016h", what, data));
+
+        @(negedge clk_core);
+        bist_en_i = 1'b0;
+        repeat (low_cycles) @(negedge clk_core);
+        bist_en_i = 1'b1;
+
+        // cycles t + 1 to t + 13
+        for (int offset = 1; offset <= 13; offset++) begin
+            @(negedge clk_core);
+            bist_men_i = offset >= 4 && offset <= 8;
+            bist_wen_i = offset == 4;
+            bist_ren_i = offset >= 5 && offset <= 8;
+            bist_addr_i = address;
+            bist_wdata_i = new_word;
+            bist_mask_i = '1;
+            expected = offset < 8 ? '0 : offset < 10 ? old_word : new_word;
+            if (offset >= 5 && bist_rdata_o !== expected) begin
+                fail($sformatf("%s: bist_rdata_o 0x%016h in t + %0d, 0x%016h expected", what,
+                               bist_rdata_o, offset, expected));
+            end
+        end
+        bist_men_i = 1'b0;
+        bist_wen_i = 1'b0;
+        bist_ren_i = 1'b0;
+
+        axi_read(STATUS, status);
+        if (status[2] !== 1'b1) fail($sformatf("%s: STATUS 0x%08h while bist_en_i is high", what, status));
+        bist_close();
+
+        // a later session finds the word written in t + 4
+        bist_open(1'b1);
+        bist_access(select, 1'b0, 1'b0, address, '0, data);
+        if (data !== new_word) begin
+            fail($sformatf("%s: a later session reads 0x%016h, 0x%016h written in t + 4", what, data,
+                           new_word));
+        end
+        bist_close();
     endtask
 
     // a request with a write to every bank in its cycles; none may land
