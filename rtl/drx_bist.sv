@@ -76,6 +76,7 @@ module drx_bist (
     logic [11:0]  bank_select;
     logic [11:0]  bank_men;
     logic         refused_q;
+    logic         early_request;
 
     logic         bank_en_q;
     logic [11:0]  bank_men_q;
@@ -180,8 +181,19 @@ module drx_bist (
             LOWER: begin
                 state_next = CLEAR;
             end
+            // a new request after one low cycle has en_q high since LOWER and
+            // is decided here, and one after two low cycles is asked next, so
+            // that both keep the timeline from their own first cycle
             CLEAR: begin
-                state_next = IDLE;
+                if (!en_q) begin
+                    state_next = IDLE;
+                end else if (!early_request) begin
+                    state_next = ASK;
+                end else if (bist_allow) begin
+                    state_next = GRANT;
+                end else begin
+                    state_next = REFUSED;
+                end
             end
             default: begin
                 if (!en_q) begin
@@ -195,13 +207,15 @@ module drx_bist (
         if (!rst_n) begin
             state <= IDLE;
             refused_q <= 1'b0;
+            early_request <= 1'b0;
         end else begin
             state <= state_next;
-            refused_q <= state == ASK && state_next == REFUSED;
+            refused_q <= state != REFUSED && state_next == REFUSED;
+            early_request <= state == LOWER && en_q;
         end
     end
 
-    assign bist_request = state == ASK;
+    assign bist_request = state == ASK || (state == CLEAR && early_request);
     assign bist_active = state == GRANT || state == RAISE || state == ON || state == LOWER || state == CLEAR;
     assign bist_refused = refused_q;
 
