@@ -13,6 +13,7 @@ module bank_gate_checks (
     input logic [2:0]         state,
     input logic [2:0]         state_next,
     input logic               refused_q,
+    input logic               early_request,
     input logic               bank_en,
     input logic               bank_en_q,
     input logic [11:0]        bank_men,
@@ -71,6 +72,7 @@ module bank_gate_checks (
     localparam int PORTS = 12;
     localparam logic [2:0] IDLE = 3'd0;
     localparam logic [2:0] ASK = 3'd1;
+    localparam logic [2:0] LOWER = 3'd5;
     localparam logic [2:0] REFUSED = 3'd7;
 
     string names[PORTS] = '{"PB0", "PB1", "PB2", "PB3", "PB4", "PB5",
@@ -114,6 +116,7 @@ module bank_gate_checks (
     // free-clock copies of what each gated register loads
     logic [2:0]  state_free;
     logic        refused_free;
+    logic        early_free;
     logic        bank_en_free;
     logic [11:0] bank_men_free;
     logic [8:0]  en_pin_free;
@@ -148,6 +151,7 @@ module bank_gate_checks (
         if (!rst_n) begin
             state_free <= IDLE;
             refused_free <= 1'b0;
+            early_free <= 1'b0;
             bank_en_free <= 1'b0;
             bank_men_free <= '0;
             en_pin_free <= '0;
@@ -166,7 +170,8 @@ module bank_gate_checks (
             {mem_men_free, mem_wen_free, mem_ren_free} <= '0;
         end else begin
             state_free <= state_next;
-            refused_free <= state == ASK && state_next == REFUSED;
+            refused_free <= state != REFUSED && state_next == REFUSED;
+            early_free <= state == LOWER && en_q;
             bank_en_free <= bank_en;
             bank_men_free <= bank_men;
             en_pin_free <= {9{bank_en}};
@@ -255,6 +260,7 @@ module bank_gate_checks (
             // BIST registers as on the free clock
             if (state != state_free) report($sformatf("BIST state %0d, %0d on the free clock", state, state_free));
             if (refused_q != refused_free) report("BIST refusal flag differs from the free clock");
+            if (early_request != early_free) report("BIST early request flag differs from the free clock");
             if (bank_en_q != bank_en_free || en_pin != en_pin_free) report("BIST_EN registers differ from the free clock");
             if (bank_men_q != bank_men_free) report("BIST memory enables differ from the free clock");
             if (bank_open_q != bank_open_free || data_open != data_open_free || data_last != data_last_free) begin
@@ -333,6 +339,7 @@ bind frangipani_drx bank_gate_checks u_bank_gate_checks (
     .state        (u_bist.state),
     .state_next   (u_bist.state_next),
     .refused_q    (u_bist.refused_q),
+    .early_request (u_bist.early_request),
     .bank_en      (u_bist.bank_en),
     .bank_en_q    (u_bist.bank_en_q),
     .bank_men     (u_bist.bank_men),
