@@ -313,7 +313,7 @@ Every port has 12.0 ns in scan shift mode.
    * - ``rst_core_n``, ``rst_fabric_n``
      - none
      - 7.8 ns max delay
-     - +0.122 ns or more (bound)
+     - at most +0.122 ns (bound)
      -
 
 The slacks are those of ``make check-integration`` on the committed views.
@@ -325,8 +325,10 @@ the reset pins reach every flop's reset in test mode at the slow corner,
 ``rst_core_n`` in 7.122 ns with 0.396 ns to spare and ``rst_fabric_n`` with
 2.142 ns to spare against 7.8 ns less the recovery time, as the sign-off run
 of eco-6 times them. In r21-h's models ``rst_fabric_n`` reaches its
-registers in 7.678 to 7.940 ns at the slow corner, so its bound keeps only
-0.122 ns. In functional mode they reach only the first synchronizer stage,
+registers in 7.678 to 7.940 ns at the slow corner. The check judges the
+bound at the earliest register, so the margin it gives, 0.122 ns, is an
+upper bound, and the latest register can be up to 0.140 ns beyond 7.8 ns.
+In functional mode they reach only the first synchronizer stage,
 in 1.15 and 1.08 ns.
 
 The unread AXI inputs (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``,
@@ -711,3 +713,6 @@ of these faults:
 * the mean line removed from the slow view
 * a figure dropped from the clock table
 * the release removed from the clock table's caption
+
+It also requires the report on the first fault to give the margin of
+``rst_fabric_n`` at the slow corner as an upper bound (``at most``).

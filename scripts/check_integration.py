@@ -771,7 +771,8 @@ def time_ports(view, mode, sdc, spec, lef_pins, slew, data_slews, report):
                                   dict(inputs, constrained_pin_transition=min(data_slews)), max)
                 low, high = value + insertion[arc.related][0], value + insertion[arc.related][1]
                 record(row, "max delay", limits[0] - low, port,
-                       f"{low:.3f} to {high:.3f} ns to {arc.related} registers, bounded")
+                       f"{low:.3f} to {high:.3f} ns to {arc.related} registers, "
+                       f"the bound less the earliest arrival, later registers can arrive after the bound")
             continue
         direction = "input" if pin["direction"] == "input" else "output"
         late = port_budget(sdc, port, direction, "max")
@@ -826,10 +827,17 @@ def time_ports(view, mode, sdc, spec, lef_pins, slew, data_slews, report):
               f"{reference[name][0]:.3f} early and {reference[name][1]:.3f} late, at {slew} ns clock slew, "
               f"data slews {', '.join(map(str, data_slews))} ns")
     for (group, check), (slack, port, detail) in sorted(worst.items()):
-        state = "ok" if slack >= 0 else "MISS"
-        print(f"  {view.corner} {mode} {check:9} {slack:+7.3f} ns {state:4} {group}: {port}, {detail}")
+        print(port_line(view.corner, mode, check, slack, group, port, detail))
         if slack < 0:
             report.fail(f"{view.corner} {mode}: {check} of {port} misses its budget by {-slack:.3f} ns ({detail})")
+
+
+def port_line(corner, mode, check, slack, group, port, detail):
+    state = "ok" if slack >= 0 else "MISS"
+    # a max delay is judged at the earliest register only, and its figure is
+    # an upper bound on the margin
+    figure = f"at most {slack:+.3f} ns" if check == "max delay" else f"{slack:+7.3f} ns"
+    return f"  {corner} {mode} {check:9} {figure} {state:4} {group}: {port}, {detail}"
 
 
 def check_insertion(view, targets, bound, release, slew, listed, report):

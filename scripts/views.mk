@@ -69,6 +69,8 @@ check-integration:
 		$(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_CHECKED)/$(VIEWS_NAME)_$(corner).lib)
 
 # the miss cases list their own misses in a copy of the notes
+# the reset pins are judged at their earliest register only, and their line
+# must give the margin as an upper bound
 VIEWS_NEGATIVE := $(VIEWS_DIR)/negative
 VIEWS_CLEAN_ARGS = --lef $(VIEWS_CHECKED)/$(VIEWS_NAME).lef $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_CHECKED)/$(VIEWS_NAME)_$(corner).lib)
 
@@ -79,6 +81,8 @@ check-integration-negative:
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib,$(VIEWS_NEGATIVE)/slow_arc.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/slow_arc.txt; \
 		test $$? -eq 1 && grep "FAIL slow func: setup of smp_valid_i misses its budget" $(VIEWS_NEGATIVE)/slow_arc.txt
+	grep "slow func max delay at most +[0-9.]* ns .*rst_fabric_n, .*later registers can arrive after the bound" \
+		$(VIEWS_NEGATIVE)/slow_arc.txt
 	$(VIEWS_PYTHON) tests/checks/views_faults.py move-pin $(VIEWS_CHECKED)/$(VIEWS_NAME).lef smp_valid_i east \
 		$(VIEWS_NEGATIVE)/moved_pin.lef
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME).lef,$(VIEWS_NEGATIVE)/moved_pin.lef,$(VIEWS_CLEAN_ARGS)) \
