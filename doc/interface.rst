@@ -693,7 +693,10 @@ read once.
 A request is refused when, in cycle t + 2, the core is processing or
 capturing or ``ARM`` is set. No bank then sees BIST_EN or a memory enable,
 and the request is not retried. A new request needs ``bist_en_i`` low for at
-least one cycle first. A request that is withdrawn before it is decided
+least one cycle first. It follows the timeline above from its own cycle t
+also when ``bist_en_i`` was low for only one or two cycles, and after one
+low cycle (t = m + 1) ``STATUS.BIST`` stays set from one session into the
+next. A request that is withdrawn before it is decided
 (``bist_en_i`` high in cycle t only) is neither granted nor refused. A BIST
 session must end before ``rst_core_n`` is asserted, because the core reset
 drops BIST_EN and the memory enables in the same cycle and the word being

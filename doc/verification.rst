@@ -254,7 +254,8 @@ Runs
      - workload
      - BIST while idle and disarmed (write and read of four addresses in
        every bank and both ports of FD0 and FD1, zero for selects 10 to 15),
-       then requests every 600 to 1,000 core cycles during capture and in
+       new requests one and two cycles after a session (below), then
+       requests every 600 to 1,000 core cycles during capture and in
        every block of every packet, each with a write to every bank; the
        packets stay bit-exact and ``BIST_REFUSED`` is set; then a candidate
        held over a disarm, a BIST session and a rearm, and ``ARM`` written
@@ -295,6 +296,20 @@ Runs
        channel; prints each packet's turnaround and ``FIGURE
        turnaround_cycles N``, and fails above 60,000 cycles
      - R2.0-7
+
+In the bist run a session ends with one read of a word, and ``bist_en_i``
+rises again after one low cycle (PB2, address 300) and after two (CH1,
+address 200). The cycles are named as in the interface specification,
+section BIST access. The new request writes a new word to the same address in
+t + 4 and reads it in t + 5 to t + 8. ``bist_rdata_o`` is checked in every
+cycle from t + 5 to t + 13. It must be zero up to t + 7, and it must show
+the bank's last read in t + 8 and t + 9, because it leaves zero three cycles
+after BIST_EN rises in t + 5. From t + 10 it must show the new word. A
+later session must read the new word, and ``IRQ_STATUS`` must show no
+refusal. On the RTL before the BIST unit decided such requests in CLEAR
+(commit 6056979) the run fails with 13 errors, the first of them::
+
+   ERROR 12991000 core 1663: request 1 low cycle after a session, bank 2: bist_rdata_o 0x0000000000000000 in t + 8, 0x6d2b91e40c7a35f8 expected
 
 Sign-off takes twelve runs at most. The levels and echo packets share
 carrier 0, rate 0 and the stream run, so they form one case, and the wide

@@ -287,6 +287,70 @@ same cycle. The sequencer does not leave idle while ``bist_request`` or
 ``bist_active`` is high. In idle every requester bundle is zero, so the
 functional memory enables are low around each change of BIST_EN.
 
+BIST unit
+---------
+
+``drx_bist`` registers the BIST port once on ``clk_core`` and grants the
+banks from a state machine on its gated clock. The cycles below are those of
+the interface specification, section BIST access, with t the first cycle of
+``bist_en_i`` high and m the first cycle in which it is low again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - cycles
+     - outputs high
+     - leaves to
+   * - IDLE
+     - up to t + 1
+     - none
+     - ASK when ``en_q`` is high
+   * - ASK
+     - t + 2
+     - ``bist_request``
+     - IDLE when ``en_q`` is low, else GRANT or REFUSED by ``bist_allow``
+   * - GRANT
+     - t + 3
+     - ``bist_active``
+     - RAISE
+   * - RAISE
+     - t + 4
+     - ``bist_active``, ``bank_en``
+     - ON
+   * - ON
+     - t + 5 to m + 1
+     - ``bist_active``, ``bank_en``, ``bank_open`` while ``en_q`` is high
+     - LOWER when ``en_q`` is low
+   * - LOWER
+     - m + 2
+     - ``bist_active``
+     - CLEAR
+   * - CLEAR
+     - m + 3
+     - ``bist_active``, and ``bist_request`` while ``early_request`` is set
+     - IDLE when ``en_q`` is low, else ASK or a decision as in ASK
+   * - REFUSED
+     - t + 3 until ``en_q`` is low
+     - ``bist_refused`` in its first cycle
+     - IDLE when ``en_q`` is low
+
+``bank_en`` is registered into BIST_EN at every bank, so BIST_EN is high
+from t + 5 to m + 2. ``bank_open`` passes ``bist_men_i`` to the memory
+enable register of the selected bank.
+
+A new request can start one cycle after ``bist_en_i`` falls, while the
+session still winds down. CLEAR therefore looks at ``en_q`` as well. The
+flag ``early_request`` is registered from LOWER with ``en_q`` high. When it
+is set in CLEAR, ``bist_en_i`` was low for one cycle only (t = m + 1), and
+CLEAR decides the request in t + 2 as ASK would, with ``bist_request`` high.
+When it is clear and ``en_q`` is high, ``bist_en_i`` was low for two cycles
+and CLEAR goes to ASK, which decides in t + 2. After three or more low
+cycles the request starts from IDLE. Every request thus keeps the timeline
+from its own cycle t. After one low cycle ``bist_active`` stays high from
+the old session into the new one, and BIST_EN is low in m + 3 to m + 5.
+``refused_q`` is set on every entry to REFUSED, from ASK or from CLEAR.
+
 Memory modules
 --------------
 
