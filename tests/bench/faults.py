@@ -105,13 +105,13 @@ FAULTS = {
     ),
     "coarse_test_enable_off": (
         "drx_fft_coarse.sv",
-        ".enable      (start || busy),\n        .test_enable (test_enable),",
-        ".enable      (start || busy),\n        .test_enable (1'b0),",
+        ".enable      (start || launch || busy),\n        .test_enable (test_enable),",
+        ".enable      (start || launch || busy),\n        .test_enable (1'b0),",
     ),
     "coarse_start_dropped": (
         "drx_fft_coarse.sv",
-        ".enable      (start || busy),",
-        ".enable      (busy),",
+        ".enable      (start || launch || busy),",
+        ".enable      (launch || busy),",
     ),
     "read_data_free_clock": (
         "drx_regs.sv",
