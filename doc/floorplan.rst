@@ -478,15 +478,19 @@ buffer to its flops, and from its last flop through a port buffer to
      - flops
      - order
    * - 0
-     - 413 ``clk_fabric`` flops, a lockup latch, then 1,418 ``clk_core`` flops
+     - 413 ``clk_fabric`` flops, a lockup latch, then 1,562 ``clk_core`` flops
      - the ``clk_fabric`` flops from the nearest to ``scan_in_i[0]`` onward,
        then the westmost stripe of ``clk_core`` flops
-   * - 1 to 7
-     - 1,830 ``clk_core`` flops each
+   * - 1 to 6
+     - 1,975 ``clk_core`` flops each
      - one stripe each, from west to east
+   * - 7
+     - 1,974 ``clk_core`` flops
+     - the eastmost stripe
 
-The ``clk_core`` flops are cut into eight stripes of equal count by their x
-position. A chain goes north through the west half of its stripe and south
+The ``clk_core`` flops are cut into eight stripes by their x position, so
+that the chains' lengths differ by one flop at most, the ``clk_fabric``
+flops counted in chain 0. A chain goes north through the west half of its stripe and south
 through the east half, in bands about ten flops deep, so that both its ends
 lie at the south edge. The lockup latch (``scan_lockup_0``,
 ``sg13g2_dllrq_1``) stands at the last ``clk_fabric`` flop, is clocked by

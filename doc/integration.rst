@@ -569,8 +569,9 @@ Scan and BIST
 -------------
 
 Eight scan chains run from ``scan_in_i[k]`` to ``scan_out_o[k]``. Chain 0
-holds the 413 ``clk_fabric`` flops, a lockup latch and 1,542 ``clk_core``
-flops, and chains 1 to 7 hold 1,954 ``clk_core`` flops each. The chains
+holds the 413 ``clk_fabric`` flops, a lockup latch and 1,562 ``clk_core``
+flops, chains 1 to 6 hold 1,975 ``clk_core`` flops each and chain 7 holds
+1,974. The chains
 shift on the rising edges of both clocks at 25 MHz with ``scan_en_i`` and
 ``test_mode_i`` high and both resets high. In functional mode both pins must
 be held low, ``scan_in_i`` is ignored and ``scan_out_o`` carries no meaning.
