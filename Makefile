@@ -125,11 +125,12 @@ grt: cts
 		$(REPORTS)/congestion_post_recover_power.rpt $(FLOW_DIR)/$(DESIGN)_congestion.png > $(REPORTS)/congestion_map.txt
 
 # detailed routing starts only from a global route that nearly meets timing
-# and has no gcell over the adjusted capacity; release 2.0 accepts the two
-# gcells at the south-west corners of FD1's second bank and the channel bank
-# below it, which exceed only the reserve on Metal2 and Metal4 with free
-# tracks left (run record Release 2.0 layout)
-GRT_ACCEPTED_OVERFLOW ?= 2
+# and has no gcell over the adjusted capacity; release 2.0 accepts the
+# vertical gcells at the west end of the channel bank pair and at the
+# corners of FD1's banks, eleven in its layout, which exceed only the
+# reserve on Metal2 and Metal4 with no edge over its tracks (run record
+# Release 2.0 RTL mends)
+GRT_ACCEPTED_OVERFLOW ?= 11
 
 check-grt: grt
 	$(PYTHON) scripts/check_flow.py --stage grt --accept $(GRT_ACCEPTED_OVERFLOW) $(FLOW_DIR)

@@ -124,7 +124,9 @@ export ECO_FILL_CELLS = $(FILL_CELLS)
 # 1.2's figures, to which the SoC's clock trees are balanced
 export CLOCK_TARGETS = clk_core 1.975 0.883 clk_fabric 1.904 0.890
 export CLOCK_TRIM_TOLERANCE = 0.004
-# levels of the tree that the trim sizes; the top of each tree is a chain
-# of five single inverters, so eight levels reach its first branches, whose
-# sizes move the mean in smaller steps
-export CLOCK_TRIM_LEVELS = 8
+# levels of the tree that the trim sizes, down to the first branches, whose
+# sizes move the mean in smaller steps; clk_core's tree starts with three
+# single cells and branches into 3 and then 10, and each level more costs
+# four timed trials a buffer in every move (eight levels, 54 buffers, did
+# not finish one round in an hour)
+export CLOCK_TRIM_LEVELS = 5

@@ -63,6 +63,12 @@ if {[trim_cost [view_means $::env(RESULTS_DIR)/6_1_eco.spef]] > $::env(CLOCK_TRI
     remove_fillers
     global_route -start_incremental
     trim_clock_roots_extracted $::env(RESULTS_DIR)/6_1_eco.spef
+    # the trim moves the launch and capture edges, so a path that the first
+    # repair left just inside its margin can fall below it again (the BIST
+    # read data at +0.004 ns on the first mended layout)
+    if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_trim.rpt
     detailed_route -output_drc $::env(REPORTS_DIR)/6_trim_drc.rpt -droute_end_iter 64 -verbose 1
@@ -72,6 +78,62 @@ if {[trim_cost [view_means $::env(RESULTS_DIR)/6_1_eco.spef]] > $::env(CLOCK_TRI
     annotate
     trim_cost [view_means $::env(RESULTS_DIR)/6_1_eco.spef]
 }
+# the slew and capacitance limits once more on the routed extraction, since
+# routing after the trim can leave nets over them (a 430 um net of u_pilot
+# driven by an a22oi_1 at 3.17 ns against 2.51 ns on the first mended
+# layout); each such net gets a buffer after its driver, because a full
+# repair_design here also buffered nets ahead of reset pins and broke their
+# recovery by 0.5 ns. The routing of one round can push other nets over, so
+# rounds go on until none is left, and slews are held to 2.25 ns, 90% of the
+# slow library's limit of 2.507 ns, to leave room for the metal fill
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set inserted 0
+for {set round 0} {$round < 4} {incr round} {
+    annotate
+    source $::env(FLOW_SOURCE)/flow_constraints.tcl
+    set_max_transition 2.25 [current_design]
+    set report $::env(REPORTS_DIR)/6_limits_$round.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set source [open $report]
+    set limit_nets {}
+    foreach line [split [read $source] "\n"] {
+        if {[regexp {^(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            set pins [get_pins -quiet $name]
+            if {[llength $pins]} {
+                lappend limit_nets [get_full_name [get_nets -of_objects $pins]]
+            }
+        }
+    }
+    close $source
+    set limit_nets [lsort -unique $limit_nets]
+    utl::info FLW 950 "round $round: [llength $limit_nets] nets over a slew or capacitance limit after routing"
+    if {![llength $limit_nets]} break
+    remove_fillers
+    global_route -start_incremental
+    foreach name $limit_nets {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            utl::error FLW 951 "no driving cell found for $name over its limit"
+        }
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name limits_buf_$inserted -net_name limits_net_$inserted
+        incr inserted
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_limits.rpt
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_limits_drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $::env(REPORTS_DIR)/limits_antennas.log
+    filler_placement $::env(ECO_FILL_CELLS)
+    global_connect
+}
+if {$round == 4} {
+    utl::error FLW 952 "nets still over a slew or capacitance limit after four rounds, see $report"
+}
+source $::env(FLOW_SOURCE)/flow_constraints.tcl
+
 # metal fill toward the kit's density rules, on Metal1 to TopMetal1 only,
 # since TopMetal2 belongs to the SoC's grid
 density_fill -rules $::env(METAL_FILL_RULES)
