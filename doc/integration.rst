@@ -219,7 +219,7 @@ A release that cannot meet a figure lists the miss as open, in a table with
 the columns clock, corner, mean and reason. The check passes a listed miss
 only at the mean given there, and fails it once the figure is met.
 
-.. list-table:: Open insertion delay misses, release 2.0 (r21-h)
+.. list-table:: Open insertion delay misses, release 2.0 (r27-e)
    :header-rows: 1
 
    * - clock
@@ -228,14 +228,18 @@ only at the mean given there, and fails it once the figure is met.
      - reason
    * - ``clk_fabric``
      - slow
-     - 1.915 ns
-     - 11 ps late, with the fast mean 0.880 ns 10 ps early; release 2.0's
+     - 1.919 ns
+     - 15 ps late, while the fast mean is 19 ps early; release 2.0's
        ``clk_fabric`` tree has a larger ratio of slow to fast delay than
        release 1.2's, and every trim move shifts both corners in about
-       that ratio
+       that ratio, so the trim balances the two misses
+   * - ``clk_fabric``
+     - fast
+     - 0.871 ns
+     - 19 ps early, the other side of the slow corner's miss
 
-Release 2.0's ``clk_core`` means are 1.972 and 0.893 ns, 3 ps early and
-10 ps late, and its ``clk_fabric`` means 1.915 and 0.880 ns.
+Release 2.0's ``clk_core`` means are 1.972 and 0.879 ns, 3 and 4 ps early,
+and its ``clk_fabric`` means 1.919 and 0.871 ns.
 
 Each Liberty model states the mean of both clocks at its corner in a
 comment line below its generator line, and carries a ``min_clock_tree_path``
