@@ -368,3 +368,6 @@ runs/release20_place.png: $(FLOW_DIR)/$(DESIGN)_place.png
 
 runs/release20_congestion.png: $(FLOW_DIR)/$(DESIGN)_congestion.png
 	convert $< -resize 800x -colors 64 $@
+
+runs/release20_mends_congestion.png: $(FLOW_DIR)/$(DESIGN)_congestion.png
+	convert $< -resize 800x -colors 64 $@

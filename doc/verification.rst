@@ -753,6 +753,23 @@ scores: 99.4% of lines, 99.1% of branches, 29 of 30 and 18 of 20 mutants,
 with the same three survivors, and its gatesim check passes on the
 synthesized and the routed netlist (run record *Release 2.0 layout*).
 
+On the mended RTL (commit 87644f4), ``signoff run
+signoff/frangipani_drx.toml --only bench,coverage,mutants -j 4`` gives
+99.1% of lines and 98.8% of branches and kills 28 of 30 general and 18 of
+20 control mutants. The lines and branches left uncovered that are new
+are the BIST unit's refusal decided in CLEAR (no run makes a request
+refused right after a session), candidate 2 in the rotation start's table
+(no block of the cases takes candidate 2), and the saturation of the
+linear channel, which only the edge extrapolation can reach. Three
+survivors are those above (the resampler's clock enable held at 1,
+``product_valid`` without a reset, ``fd1_capture`` held at 1). The fourth
+is new and has no test yet: the lookahead adder of the resampler's lane 0
+with ``group_propagate[134]`` inverted in one generate term. No output of
+the cases meets the carry pattern that it changes. It was not among the
+survivors on release 2.0's first RTL, but whether the same mutant was
+drawn then is not known, and a search for a packet that meets it with the
+mutated adder was not made. It is a listed miss of the bench.
+
 Release 2.0's model (``Config(release="2.0")``, specification section
 "Release 2.0: echoes late in the guard") is held by ``make model-echoes``,
 which runs the doppler case's echo packet with its echo moved from 0 to 128
