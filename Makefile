@@ -142,12 +142,13 @@ route: check-grt
 	$(call stage_def,5_route)
 
 # timing repair on the routed layout, written as the flow's fill stage; fill
-# then keeps 2 um from the wires of every setup path that fill, taken as
-# grounded metal, brings within 0.15 ns, and off the metal just above and
-# below them (run record Metal fill and timing); the step is skipped only
-# when the database is the one it wrote last
+# then keeps 3 um from the wires of every setup path that fill, taken as
+# grounded metal, brings within 0.15 ns, and 1.5 um off the metal just above
+# and below them (run record Metal fill and timing; 2 and 1 um left two
+# paths of r27-e 0.015 ns short); the step is skipped only when the
+# database is the one it wrote last
 FILL_KEEPOUT_SETTINGS := ECO_FILL_TILE=7.2 ECO_HELD_LAYERS=TopMetal1 ECO_FILL_MARGIN=0.15 \
-	ECO_FILL_KEEPOUT=2.0 ECO_FILL_KEEPOUT_ADJACENT=1.0
+	ECO_FILL_KEEPOUT=3.0 ECO_FILL_KEEPOUT_ADJACENT=1.5
 FILL_KEEPOUT_DIR := $(FLOW_DIR)/fill_keepout
 
 eco: route

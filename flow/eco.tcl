@@ -84,15 +84,17 @@ if {[trim_cost [view_means $::env(RESULTS_DIR)/6_1_eco.spef]] > $::env(CLOCK_TRI
 # layout); each such net gets a buffer after its driver, because a full
 # repair_design here also buffered nets ahead of reset pins and broke their
 # recovery by 0.5 ns. The routing of one round can push other nets over, so
-# rounds go on until none is left, and slews are held to 2.25 ns, 90% of the
-# slow library's limit of 2.507 ns, to leave room for the metal fill
+# rounds go on until none is left. Slews are held to 1.8 ns, 72% of the slow
+# library's limit of 2.507 ns, because metal fill adds to the load of such
+# nets; a net at 2.18 ns from an a22oi_1 cost the BIST read data
+# 0.035 ns with the fill taken as grounded metal
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set inserted 0
 for {set round 0} {$round < 4} {incr round} {
     annotate
     source $::env(FLOW_SOURCE)/flow_constraints.tcl
-    set_max_transition 2.25 [current_design]
+    set_max_transition 1.8 [current_design]
     set report $::env(REPORTS_DIR)/6_limits_$round.rpt
     report_check_types -max_slew -max_capacitance -violators > $report
     set source [open $report]

@@ -85,3 +85,8 @@ r21-e,ICI_STAGES=1,129900,routed,,,,,,,,0,,,,r21-a routed with GRT_ACCEPTED_OVER
 r21-f,ICI_STAGES=1,129900,routed and repaired,0.115,0.000,0,,0.180,,,0,,,,tree built from release 1.2's inverters and buffers (CTS_CELLS) at 1.786 to 2.032 ns at placement; global route +0.331 setup and +0.041 hold with 1 gcell over the reserve; trim fast corner first: means 1.977/0.895 and 1.941/0.880 ns slow/fast,0.023,1 gcell
 r21-g,ICI_STAGES=1,129900,routed and repaired,0.115,0.000,0,,0.180,,,0,,,,r21-f with the trim weighing both corners alike: means 1.977/0.895 and 1.911/0.877 ns slow/fast; the trim reached no size of clk_core's tree because its root is an inverter,0.023,1 gcell
 r21-h,ICI_STAGES=1,129890,routed and repaired,0.109,0.000,0,,0.180,,,0,149974,2261950,70.2,release 2.0 layout (make finish of the release 2.0 RTL): trim of both corners down to the first branches; means 1.972/0.893 and 1.915/0.880 ns slow/fast; fill kept off 310 critical nets; recorded run: every check passes but the power goal (40.684 mW); shift +2.749 setup and +0.022 hold,0.022,1 gcell
+r27-a,ICI_STAGES=1,132298,routed and repaired,,,,,,162,0,0,,,70.6,mended release 2.0 RTL (make finish): 18 spare flops on register leaves and 26 on 4 leaf buffers of their own; global route +0.232 setup and +0.036 hold with 11 gcells over the Metal2 and Metal4 reserve and no edge over the tracks; trim at eight levels stopped after an hour in its first round,,11 gcells
+r27-b,ICI_STAGES=1,132298,routed and repaired,0.004,0.000,0,2.246,0.126,,,0,,,70.6,r27-a with the trim at five levels: means 1.972/0.879 and 1.919/0.871 ns slow/fast; u_bist.rdata_q[51] at +0.004 after the second trim,0.030,11 gcells
+r27-c,ICI_STAGES=1,132298,routed and repaired,0.010,0.000,0,2.246,0.126,,,0,,,70.6,r27-b with setup repair after the second trim (no move gained enough); sign-off electrical failed on one u_pilot net (3.166 ns against 2.507),0.030,11 gcells
+r27-d,ICI_STAGES=1,132298,routed and repaired,0.013,0.000,0,2.246,,,,0,,,70.6,r27-c with a buffer after the driver of each net over a limit (a full repair_design there broke reset recovery by 0.505 ns); sign-off electrical failed on 5 slew and 2 capacitance pins of nets moved by that routing,0.029,11 gcells
+r27-e,ICI_STAGES=1,132298,routed and repaired,0.021,0.000,0,2.246,0.129,,,0,,,70.6,r27-d with the limits repaired in rounds until no net is over (1; 2 and 1 nets) and slews held to 90% of the limit; sign-off electrical passed; the fill timing check failed at -0.015 ns on u_pilot.slot[0][27] and u_bist.rdata_q[51],0.030,11 gcells
