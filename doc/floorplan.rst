@@ -503,7 +503,8 @@ Both stages of each reset synchronizer (``u_rst_core``, ``u_rst_fabric``) are
 left out of the chains, so no chain ends on or passes through a flop that
 samples a reset pin. Their scan inputs stay joined to their data inputs.
 
-``scan_en_i`` reaches its 15,637 loads through a buffer tree with at most
+``scan_en_i`` reaches its 15,804 loads (the scan enable pins of the 15,803
+flops and the test enable's OR gate) through a buffer tree with at most
 eight loads on each buffer. Placement repair builds it. It is not balanced,
 and its depth follows the placer's buffering. Repair after the tree times it
 against the shift budget, which leaves it over 15 ns, so the tree is sized to
