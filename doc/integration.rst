@@ -219,7 +219,7 @@ A release that cannot meet a figure lists the miss as open, in a table with
 the columns clock, corner, mean and reason. The check passes a listed miss
 only at the mean given there, and fails it once the figure is met.
 
-.. list-table:: Open insertion delay misses, release 2.0 (r27-e)
+.. list-table:: Open insertion delay misses, release 2.0 (r27-f)
    :header-rows: 1
 
    * - clock
