@@ -260,7 +260,7 @@ hand-off constraints give them as plain numbers on ideal clocks, which is the
 same reference as long as the SoC tree meets the insertion delay above.
 Every port has 12.0 ns in scan shift mode.
 
-.. list-table:: Budgets and the worst slack of the views against them, functional mode, r21-h
+.. list-table:: Budgets and the worst slack of the views against them, functional mode, r27-f
    :header-rows: 1
 
    * - ports
@@ -271,69 +271,70 @@ Every port has 12.0 ns in scan shift mode.
    * - ``smp_valid_i``, ``smp_re_i``, ``smp_im_i``
      - ``clk_core``
      - 3.1 ns in
-     - +2.585 ns
-     - +0.108 ns
+     - +2.275 ns
+     - +0.160 ns
    * - ``soft_ready_i``
      - ``clk_core``
      - 3.9 ns in
-     - +0.980 ns
-     - +0.205 ns
+     - +0.388 ns
+     - +0.313 ns
    * - ``soft_valid_o``, ``soft_re_o``, ``soft_im_o``, ``soft_exp_o``,
        ``soft_last_o``
      - ``clk_core``
      - 3.9 ns out
-     - +2.619 ns
-     - +0.119 ns
+     - +2.430 ns
+     - +0.141 ns
    * - ``pt_data_i``, ``pt_valid_i``, ``pt_credit_i``
      - ``clk_fabric``
      - 7.0 ns in
-     - +6.172 ns
-     - +0.050 ns
+     - +6.348 ns
+     - +0.077 ns
    * - ``pt_data_o``, ``pt_valid_o``, ``pt_credit_o``
      - ``clk_fabric``
      - 7.0 ns out
-     - +5.760 ns
-     - +0.162 ns
+     - +5.905 ns
+     - +0.180 ns
    * - ``axi_*``
      - ``clk_fabric``
      - 7.0 ns in and out
-     - +6.344 ns
-     - +0.013 ns
+     - +5.978 ns
+     - +0.052 ns
    * - ``irq_o``
      - ``clk_fabric``
      - 7.0 ns out
-     - +7.090 ns
-     - +0.135 ns
+     - +6.787 ns
+     - +0.236 ns
    * - ``bist_*``
      - ``clk_core``
      - 3.9 ns in and out
-     - +1.209 ns
-     - +0.070 ns
+     - +0.907 ns
+     - +0.113 ns
    * - ``scan_in_i``, ``scan_out_o``
      - ``clk_core``
      - 3.9 ns in and out
-     - +0.621 ns
-     - +0.155 ns
+     - +1.072 ns
+     - +0.126 ns
    * - ``rst_core_n``, ``rst_fabric_n``
      - none
      - 7.8 ns max delay
-     - at most +0.122 ns in the models
+     - at most +0.457 ns in the models
      -
 
 The slacks are those of ``make check-integration`` on the committed views.
 It takes the clock pins at a 0.05 ns transition and the data pins at 0.05
 and at 0.4 ns, whichever is worse, and the outputs with the 10 fF load of the
 hand-off constraints. The reset margin is estimated from the models, because
-a delay bound that ignores clock latency is not kept in them. On the flat
-layout the reset pins reach every flop's reset in test mode at the slow
-corner, ``rst_core_n`` in 7.122 ns with 0.396 ns to spare and
-``rst_fabric_n`` with 2.142 ns to spare against 7.8 ns less the recovery
-time, as the sign-off run of eco-6 times them. In r21-h's models
-``rst_fabric_n`` reaches its registers in 7.678 to 7.940 ns at the slow
-corner. The models give the margin from the earliest register only. With
-these arrivals it lies between -0.140 and +0.122 ns, so the table gives its
-upper bound. In functional mode they reach only the first synchronizer
-stage, in 1.15 and 1.08 ns.
+a delay bound that ignores clock latency is not kept in them. The models
+give it from the earliest register only: in r27-f's slow model
+``rst_core_n`` reaches its registers in 7.343 to 8.113 ns, so the margin
+there lies between -0.313 and +0.457 ns and the table gives its upper
+bound, and ``rst_fabric_n`` in 5.736 to 5.916 ns, with +1.884 to +2.064 ns.
+On the flat layout, where sign-off times the pins to every flop's reset in
+test mode at the slow corner against 7.8 ns less the recovery time,
+``rst_core_n``'s worst register has 0.334 ns to spare (recorded sign-off
+run of r27-f, ``u_fft.sample_b[24]``), and ``rst_fabric_n`` is not among
+the five worst paths of the group, the fifth of which has 1.505 ns. In functional mode
+they reach only the first synchronizer stage.
 
 The unread AXI inputs (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``,
 ``axi_awprot``, ``axi_arprot``, ``axi_wdata[31:24]`` and ``axi_wstrb[3]``)
