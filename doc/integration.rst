@@ -238,7 +238,7 @@ only at the mean given there, and fails it once the figure is met.
      - 0.871 ns
      - 19 ps early, the other side of the slow corner's miss
 
-Release 2.0's ``clk_core`` means are 1.972 and 0.879 ns, 3 and 4 ps early,
+Release 2.0's ``clk_core`` means are 1.973 and 0.879 ns, 2 and 4 ps early,
 and its ``clk_fabric`` means 1.919 and 0.871 ns.
 
 Each Liberty model states the mean of both clocks at its corner in a
