@@ -90,3 +90,4 @@ r27-b,ICI_STAGES=1,132298,routed and repaired,0.004,0.000,0,2.246,0.126,,,0,,,70
 r27-c,ICI_STAGES=1,132298,routed and repaired,0.010,0.000,0,2.246,0.126,,,0,,,70.6,r27-b with setup repair after the second trim (no move gained enough); sign-off electrical failed on one u_pilot net (3.166 ns against 2.507),0.030,11 gcells
 r27-d,ICI_STAGES=1,132298,routed and repaired,0.013,0.000,0,2.246,,,,0,,,70.6,r27-c with a buffer after the driver of each net over a limit (a full repair_design there broke reset recovery by 0.505 ns); sign-off electrical failed on 5 slew and 2 capacitance pins of nets moved by that routing,0.029,11 gcells
 r27-e,ICI_STAGES=1,132298,routed and repaired,0.021,0.000,0,2.246,0.129,,,0,,,70.6,r27-d with the limits repaired in rounds until no net is over (1; 2 and 1 nets) and slews held to 90% of the limit; sign-off electrical passed; the fill timing check failed at -0.015 ns on u_pilot.slot[0][27] and u_bist.rdata_q[51],0.030,11 gcells
+r27-f,ICI_STAGES=1,132298,routed and repaired,0.048,0.000,0,,0.127,,,0,,2293180,70.6,release 2.0 layout of the mended RTL (make finish): slews held to 72% of the limit in the limit rounds (33 nets buffered) and fill kept 3 um from critical wires; means 1.973/0.879 and 1.919/0.871 ns slow/fast; fill timing +0.031 ns; recorded run SIGNOFF OPEN on the power goal alone (40.591 mW),0.033,11 gcells
