@@ -345,32 +345,38 @@ Release 2.0 follows echoes up to the packet's 128-sample guard (design
 review DR-18), as the specification's chapter "Release 2.0: echoes late in
 the guard" plans it: a switched pilot estimator, which takes a wide,
 delay-centred channel where the pilots show a late echo, and a two-pass
-tail fold (resampler, packet buffer, transform engine, sequencer). It is
-the layout r21-h, ``make finish`` of the release 2.0 RTL on release 1.2's
-floorplan, with the views made from it. The die, core, rows, pins and
-their order, macro places, power grid and TopMetal1 straps are release
-1.2's, and sign-off holds the ports, pin shapes, pin order and outline to
-r13-a through an excerpt of its DEF (``signoff/frangipani_drx_r13a_start.def``,
-written by ``scripts/frozen_start.py``). Spare cells are placed as in
-release 1.1. The clock trees are built anew and trimmed to release 1.2's
-mean insertion delays, to which the SoC's trees are balanced (run record
-*Release 2.0 layout*). The flow's inputs have not changed since commit
-db8ce6c, whose ``make finish`` makes r21-h, and the recorded run's figures
-were committed in b25389b. Release 2.0 is not signed off: its power is
-over the limit, so it has no run under the release bars and no release
+tail fold (resampler, packet buffer, transform engine, sequencer). Its RTL
+was then mended in three places (run record *Release 2.0 RTL mends*,
+design review R2.0-11): the transform's rotation phase runs on from block
+to block, blocks are timed from the preamble sweep's centre moved by its
+Doppler lead, and the linear channel is extrapolated below +4 kHz; and a
+BIST request one or two cycles after a session is decided on its own
+timeline. It is the layout r27-f, ``make finish`` of the mended RTL on
+release 1.2's floorplan, with the views made from it. The die, core, rows,
+pins and their order, macro places, power grid and TopMetal1 straps are
+release 1.2's, and sign-off holds the ports, pin shapes, pin order and
+outline to r13-a through an excerpt of its DEF
+(``signoff/frangipani_drx_r13a_start.def``, written by
+``scripts/frozen_start.py``). The clock trees are built anew and trimmed
+to release 1.2's mean insertion delays, to which the SoC's trees are
+balanced. The first layout of release 2.0, r21-h, was made from the RTL
+before the mends and is replaced (run record *Release 2.0 layout*).
+Release 2.0 is not signed off: its power is over the limit (40.59 mW
+against 40 mW), so it has no run under the release bars and no release
 commit.
 
 Every unit test and bench run passes bit-exactly on the RTL, with the
 clock-gate checks and the seeded faults of ``make bench-faults``. The
 doppler run counts the symbol errors of the echo packet at 100, 60, 80 and
-120 samples against the sent data: 24, 24, 21 and 22, within the bound of
-24, where release 1.2's RTL gives 191, 74, 171 and 430. The bench's
-``levels`` run now holds the former ``echoes`` case too, and the new
-``wide`` run, four sustained packets whose 28 blocks all take the wide
-channel, measures the turnaround of wide blocks: 53,259 cycles, against
-50,966 for the workload run's linear blocks.
+120 samples against the sent data, 0, 7, 0 and 3 within the bound of 24
+(24, 24, 21 and 22 before the mends, and 191, 74, 171 and 430 in release
+1.2), and then feeds the ``offsets`` case, six clean packets that must have
+no symbol error, which the RTL before the mends missed with 6 to 69 each.
+The held-out echo packets now meet the bound at every point (``make
+model-heldout``, part of ``make ci``). The workload run's turnaround is
+50,732 cycles and the wide run's 53,289.
 
-.. list-table:: Sign-off runs of r21-h
+.. list-table:: Sign-off runs of r27-f
    :header-rows: 1
 
    * - run
@@ -378,61 +384,53 @@ channel, measures the turnaround of wide blocks: 53,259 cycles, against
      - result
    * - recorded run, ``signoff run signoff/frangipani_drx.toml --record -j
        8``
-     - r21-h, the tree of commit db8ce6c
-     - SIGNOFF FAIL on the power goal alone (40.684 mW, at most 40), 30
-       checks passed in 76 minutes; the figures of ``runs/signoff.csv``
-       written, and the goal listed open in ``signoff/pending`` since
-   * - density variant, ``signoff run signoff/frangipani_drx_density.toml
-       --only drc -j 2``
-     - r21-h
-     - Metal1 to TopMetal1 meet every rule (Metal3 35.69% and Metal2
-       35.72% at the lowest), and the drc is open on AFil.g (Activ 32.96%)
-       and TM2.c alone, as on r13-a, in 35 minutes on two cores
-   * - the kit's extra rules, ``signoff run
-       signoff/frangipani_drx_extra.toml --only drc -j 6``
-     - r21-h
-     - no marker, in 56 minutes on six cores
+     - r27-f, the tree of commit 2627104 with its views
+     - SIGNOFF OPEN on the power goal alone (40.591 mW, at most 40, listed
+       in ``signoff/pending``), 30 checks passed in 90 minutes; setup
+       +0.048 ns, hold +0.033 ns, cell area 2,293,180 um2, turnaround
+       50,732 cycles; the figures of ``runs/signoff.csv`` written
    * - ``make equiv`` on four threads
-     - r21-h
-     - EQUIVALENT in about one minute
-   * - clean clone with an empty ``HOME`` and ``CI=true``: the steps of
-       ``make ci`` (units, ``make bench-faults``, the lock and design
-       check, ``make signoff``, ``make equiv``, ``make early``)
-     - a3017f5 (``make signoff``) and b25389b (the other steps)
-     - every step passed; ``make finish`` rebuilt r21-h with its
-       ``6_final.def``, LEF and Liberty models equal byte for byte, and
-       ``make signoff`` took 82 minutes and ended in SIGNOFF OPEN on the
-       power goal with the record check passing 16 of 16 and every project
-       check passing
+     - r27-f
+     - EQUIVALENT
+   * - the project's own checks (``make own-checks``,
+       ``check-integration``, ``check-floorplan``, ``check-flow`` with
+       their negative cases)
+     - r27-f
+     - every check passes, slack with the fill taken as grounded metal
+       +0.031 ns
+   * - the kit's extra rules and the density variant
+     - not run on r27-f
+     - r21-h, on the same floorplan and fill rules, had no marker and met
+       Metal1 to TopMetal1
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The acceptance is met without margin at echoes of 100 and 60 samples
-  (R2.0-5). On 32 held-out seeds of the same channel at a = 2^-8 the mean
-  is 28.0 errors at 60 samples and 26.5 at 100, above the bound of 24, and
-  19.2 at 80 and 23.0 at 120 (R2.0-9, ``make model-heldout``, which fails
-  on those two points and is not part of ``make ci``). At a = 0 no packet
-  has an error, and at a = -2^-8 every mean is within the bound.
+* Power at the workload is 40.59 mW against 40 mW (37.86 mW in release
+  1.2; run record *Release 2.0 layout*, section Power, design review
+  R2.0-10). No fix has been tried, and the goal is listed open in
+  ``signoff/pending``.
+* ``clk_fabric``'s mean insertion delay is 1.919 ns at the slow corner,
+  15 ps later than release 1.2's 1.904 ns, and 0.871 ns at the fast
+  corner, 19 ps earlier than its 0.890 ns, against the 10 ps allowed. The
+  tree's ratio of slow to fast delay is larger than release 1.2's, and
+  every trim move shifts both corners in about that ratio, so the trim
+  balances the two misses. ``clk_core`` is within (1.973 and 0.879 ns).
+* The wide channel's taps still cross the phase step between +4 and
+  -4 kHz for groups 60 to 66, and the extrapolation of k = 253 to 255
+  misses where the channel turns fast: the echo at 60 samples, which takes
+  the linear channel, keeps 7 errors at k = 255 on seed 53 and a mean of
+  7.4 on the held-out packets at a = 0, where the interpolation across the
+  step had none (R2.0-11).
 * The mutant that holds ``drx_pilot``'s ``fd1_capture`` at 1 survives
-  every test (R2.0-8). It changes only the data of empty positions, which
-  no consumer reads, and is argued equivalent at every valid output, but
-  no proof ended and no test kills it.
-* ``clk_fabric``'s mean insertion delay is 1.915 ns at the slow corner,
-  11 ps later than release 1.2's 1.904 ns against the 10 ps allowed, with
-  the fast mean 0.880 ns, 10 ps early. The tree's ratio of slow to fast
-  delay is larger than release 1.2's, and every trim move shifts both
-  corners in about that ratio (three attempts, run record *Release 2.0
-  layout*, section Clock trees). ``clk_core`` is within (1.972 and
-  0.893 ns).
-* The abstract equals release 1.2's but for the pins' antenna figures,
-  which follow the new wiring.
-* The global route ends one gcell over the Metal2 and Metal4 reserve at
-  the south-west corner of FD1's second bank, accepted with free tracks
-  left, and detailed routing is clean. Three placements that tried to keep
-  the estimator out of the pocket beside it are in the run record.
-* Release 1.1's items on density at chip level and the flow's power report
-  still stand. ``make power-report STAGE=final`` on r21-h reads 33.22 mW
-  against sign-off's 40.68 mW: tree, logic and macros agree within 1%, and
-  the flops read 13.13 against 20.55 mW.
-
+  every test (R2.0-8), argued equivalent at every valid output but not
+  proved. A mutant of the resampler's lane-0 adder (``group_propagate[134]``
+  inverted) survives the bench with no test yet (verification notes,
+  section Results).
+* The global route ends 11 gcells over the Metal2 and Metal4 reserve at the
+  west end of the channel bank pair and at FD1's bank corners, with no
+  edge over its tracks, accepted; detailed routing is clean.
+* The abstract follows release 1.2's outline and pins; the pins' antenna
+  figures follow the new wiring.
+* Release 1.1's items on density at chip level and on the flow's power
+  report still stand.
