@@ -392,6 +392,9 @@ model-heldout``, part of ``make ci``). The workload run's turnaround is
    * - ``make equiv`` on four threads
      - r27-f
      - EQUIVALENT
+   * - ``make early``, the early run on the layout after the clock tree
+     - r27-f
+     - every check it runs passes (lock, exceptions, constrained, sdc)
    * - the project's own checks (``make own-checks``,
        ``check-integration``, ``check-floorplan``, ``check-flow`` with
        their negative cases)
