@@ -516,7 +516,8 @@ both set.
    * - ``MISS``
      - a preamble's postamble window ended with no peak
      - the twelfth cycle after the one in which ``smp_valid_i`` carries the
-       sample at which the window ends
+       sample after the one at the window's last peak age (5,806), which
+       decides whether that one is a peak
    * - ``DROP``
      - a sample was dropped
      - the second cycle after the one in which the dropped sample arrives
