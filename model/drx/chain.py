@@ -55,6 +55,73 @@ def decide(k, soft):
 
 
 EDGE_PILOT = N // 8 - 1
+PREDICTION_BITS = 14
+LOADING_SHIFT = 6
+COEFFICIENT_FRACTION = 14
+
+
+def lag_sum(pilots, lag):
+    """sum of Hp(i + lag) conj(Hp(i)) over the 128 pilots, i + lag taken mod 128."""
+    count = len(pilots)
+    total_re = 0
+    total_im = 0
+    for i in range(count):
+        low = pilots[i]
+        high = pilots[(i + lag) % count]
+        total_re += high[0] * low[0] + high[1] * low[1]
+        total_im += high[1] * low[0] - high[0] * low[1]
+    return total_re, total_im
+
+
+def rounded_quotient(numerator, denominator):
+    """numerator 2^14 / denominator rounded half away from zero, saturated to 16 bits."""
+    magnitude = ((abs(numerator) << (COEFFICIENT_FRACTION + 1)) // denominator + 1) >> 1
+    return sat(magnitude if numerator >= 0 else -magnitude, 16)
+
+
+def prediction_coefficients(power, lag_one, lag_two):
+    """Two-tap linear prediction along the pilots, Hp(n) = c1 Hp(n - 1) + c2 Hp(n - 2),
+    from the pilot power and the lag sums, each scaled by the same power of two so that
+    the power has at most 14 bits, with the power loaded by 1/64. Zero when the system
+    is singular."""
+    shift = max(0, power.bit_length() - PREDICTION_BITS)
+    a = power >> shift
+    rr, ri = (part >> shift for part in lag_one)
+    qr, qi = (part >> shift for part in lag_two)
+    b = a + (a >> LOADING_SHIFT)
+    det = b * b - rr * rr - ri * ri
+    if det <= 0:
+        return (0, 0), (0, 0)
+    one = (b * rr - (rr * qr + ri * qi), b * ri - (rr * qi - ri * qr))
+    two = (b * qr - (rr * rr - ri * ri), b * qi - 2 * rr * ri)
+    return (tuple(rounded_quotient(part, det) for part in one),
+            tuple(rounded_quotient(part, det) for part in two))
+
+
+def predict(c1, c2, last, before):
+    """sat16(rhe((c1 last + c2 before) / 2^14)) for each part."""
+    re = c1[0] * last[0] - c1[1] * last[1] + c2[0] * before[0] - c2[1] * before[1]
+    im = c1[0] * last[1] + c1[1] * last[0] + c2[0] * before[1] + c2[1] * before[0]
+    return narrow(re, COEFFICIENT_FRACTION, 16), narrow(im, COEFFICIENT_FRACTION, 16)
+
+
+def edge_pilots(pilots, power=None):
+    """Virtual pilots past both ends of the pilot sequence taken in frequency order
+    (pilot 64 at -4 kHz first, pilot 63 last), so that no estimate crosses the phase
+    step between +4 and -4 kHz. Returns (v64 to v67) continuing forward from pilots
+    62 and 63, and (u63, u62, u61) continuing backward from pilots 65 and 64."""
+    if power is None:
+        power = sum(h[0] * h[0] + h[1] * h[1] for h in pilots)
+    c1, c2 = prediction_coefficients(power, lag_sum(pilots, 1), lag_sum(pilots, 2))
+    forward = [pilots[EDGE_PILOT - 1], pilots[EDGE_PILOT]]
+    for _ in range(4):
+        forward.append(predict(c1, c2, forward[-1], forward[-2]))
+    back_one = (c1[0], -c1[1])
+    back_two = (c2[0], -c2[1])
+    backward = [pilots[EDGE_PILOT + 2], pilots[EDGE_PILOT + 1]]
+    for _ in range(3):
+        backward.append(predict(back_one, back_two, backward[-1], backward[-2]))
+    return forward[2:], backward[2:]
 
 
 def estimate(fd1, previous, first, edge=True):
@@ -67,20 +134,20 @@ def estimate(fd1, previous, first, edge=True):
         pilots.append((narrow(y[0] * p[0] + y[1] * p[1], 1, 16),
                        narrow(y[1] * p[0] - y[0] * p[1], 1, 16)))
 
+    edge_high = pilots[0]
+    if edge:
+        edge_high = edge_pilots(pilots)[0][0]
+
     channel = []
     for k in range(N):
         i = k // 4
         r = k % 4
-        if edge and i == EDGE_PILOT:
-            # the phase steps between +4 and -4 kHz, so the last
-            # subcarriers below it are extrapolated from their own side
-            low = pilots[i - 1]
-            high = pilots[i]
-            channel.append(tuple(sat(rhe_shift((4 + r) * high[part] - r * low[part], 2), 16)
-                                 for part in (0, 1)))
-            continue
         low = pilots[i]
         high = pilots[(i + 1) % len(pilots)]
+        if edge and i == EDGE_PILOT:
+            # the phase steps between +4 and -4 kHz, so the last
+            # subcarriers take the continuation of their own side
+            high = edge_high
         channel.append(tuple(rhe_shift((4 - r) * low[part] + r * high[part], 2) for part in (0, 1)))
 
     if first:
@@ -179,7 +246,12 @@ def choose_wide(power, lag_re, lag_im, nulls):
 
 
 def wide_channel(pilots):
+    """Taps run over the pilots in frequency order, pilot 64 (-4 kHz) to pilot 63;
+    those past either end are the virtual pilots of edge_pilots()."""
     turned = [turned_pilot(pilots[i], i) for i in range(PILOT_COUNT)]
+    forward, backward = edge_pilots(pilots)
+    after = [turned_pilot(value, EDGE_PILOT + 1 + j) for j, value in enumerate(forward)]
+    before = [turned_pilot(value, EDGE_PILOT - j) for j, value in enumerate(backward)]
     channel = []
     for k in range(N):
         i = k // 4
@@ -189,7 +261,13 @@ def wide_channel(pilots):
             continue
         acc = [0, 0]
         for t, weight in enumerate(WIDE_WEIGHTS[r]):
-            value = turned[(i + WIDE_FIRST_TAP + t) % PILOT_COUNT]
+            j = i + WIDE_FIRST_TAP + t
+            if i <= EDGE_PILOT < j:
+                value = after[j - EDGE_PILOT - 1]
+            elif j <= EDGE_PILOT < i:
+                value = before[EDGE_PILOT - j]
+            else:
+                value = turned[j % PILOT_COUNT]
             acc[0] += weight * value[0]
             acc[1] += weight * value[1]
         shift = WIDE_COEF_FRACTION - WIDE_FRACTION
