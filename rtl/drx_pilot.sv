@@ -62,8 +62,10 @@ module drx_pilot #(
     localparam logic [2:0] STREAM = 3'd2;
     localparam logic [2:0] MEASURE = 3'd3;
     localparam logic [2:0] WIDE = 3'd4;
+    localparam logic [2:0] SOLVE = 3'd5;
 
-    localparam logic [9:0] MEASURE_LAST = 10'd267;
+    localparam logic [9:0] MEASURE_LAST = 10'd395;
+    localparam logic [9:0] SOLVE_LAST = 10'd136;
     localparam logic [9:0] LINEAR_LAST = 10'd522;
     localparam logic [7:0] WIDE_LAST_FRAME = 8'd136;
     localparam logic [3:0] WIDE_LAST_BEAT = 4'd3;
@@ -125,31 +127,21 @@ module drx_pilot #(
         pilot_value[15:0] = halve(signed_part(word[15:0], sign[1]) - signed_part(word[31:16], sign[0]));
     endfunction
 
-    // rhe((4 base + r step) / 4), saturated: the interpolation takes pilot i
-    // as base and the step to pilot i + 1, which never saturates, and k = 253
-    // to 255, below the step between +4 and -4 kHz, take pilot 63 as base and
-    // the step from pilot 62, so that they are extrapolated rather than
-    // taken across it
-    function automatic logic [15:0] interpolate(input logic [15:0] base, input logic [15:0] from,
-                                                input logic [15:0] to, input logic [1:0] r);
+    // rhe((4 low + r (high - low)) / 4), which lies between the two pilots
+    function automatic logic [15:0] interpolate(input logic [15:0] low, input logic [15:0] high,
+                                                input logic [1:0] r);
         logic signed [16:0] step;
         logic signed [19:0] sum;
         logic signed [17:0] rounded;
-        step = {to[15], to} - {from[15], from};
+        step = {high[15], high} - {low[15], low};
         case (r)
-            2'd0:    sum = {{2{base[15]}}, base, 2'b00};
-            2'd1:    sum = {{2{base[15]}}, base, 2'b00} + 20'(step);
-            2'd2:    sum = {{2{base[15]}}, base, 2'b00} + (20'(step) <<< 1);
-            default: sum = {{2{base[15]}}, base, 2'b00} + (20'(step) <<< 1) + 20'(step);
+            2'd0:    sum = {{2{low[15]}}, low, 2'b00};
+            2'd1:    sum = {{2{low[15]}}, low, 2'b00} + 20'(step);
+            2'd2:    sum = {{2{low[15]}}, low, 2'b00} + (20'(step) <<< 1);
+            default: sum = {{2{low[15]}}, low, 2'b00} + (20'(step) <<< 1) + 20'(step);
         endcase
         rounded = sum[19:2] + 18'(sum[1] & (sum[0] | sum[2]));
-        if (rounded > 18'sd32767) begin
-            interpolate = 16'h7fff;
-        end else if (rounded < -18'sd32768) begin
-            interpolate = 16'h8000;
-        end else begin
-            interpolate = rounded[15:0];
-        end
+        interpolate = rounded[15:0];
     endfunction
 
     function automatic logic [15:0] difference(input logic [15:0] current, input logic [15:0] previous);
@@ -191,9 +183,9 @@ module drx_pilot #(
         quarters = eighths[2:1];
     endfunction
 
-    // rhe by 2^15 to 17 bits, by 2^12 to 20 bits and by 2^17 to 16 bits; the
-    // increment covers the kept bits only, and the bits above them decide
-    // the saturation
+    // rhe by 2^15 to 17 bits, by 2^12 to 20 bits, and by 2^17 and 2^14 to
+    // 16 bits; the increment covers the kept bits only, and the bits above
+    // them decide the saturation
     function automatic logic [16:0] narrow_turn(input logic signed [44:0] value);
         logic        up;
         logic [16:0] kept;
@@ -222,6 +214,34 @@ module drx_pilot #(
         end
     endfunction
 
+    // (quotient + 1) / 2 with the numerator's sign, saturated to 16 bits;
+    // bit 17 of the quotient stands for every larger value
+    function automatic logic [15:0] coefficient(input logic [17:0] quotient, input logic negative);
+        logic [16:0] magnitude;
+        magnitude = 17'(quotient[16:1]) + 17'(quotient[0]);
+        if (quotient[17] || magnitude[16:15] != 2'd0) begin
+            coefficient = negative ? 16'h8000 : 16'h7fff;
+        end else begin
+            coefficient = negative ? -magnitude[15:0] : magnitude[15:0];
+        end
+    endfunction
+
+    function automatic logic [39:0] halve_sum(input logic [39:0] value);
+        halve_sum = {value[39], value[39:1]};
+    endfunction
+
+    // pilots read for the continuation, 62 and 63 forward, then 65 and 64
+    // backward, as {read, index}
+    function automatic logic [7:0] edge_read(input logic [9:0] at);
+        case (at)
+            10'd102: edge_read = {1'b1, 7'd62};
+            10'd103: edge_read = {1'b1, 7'd63};
+            10'd118: edge_read = {1'b1, 7'd65};
+            10'd119: edge_read = {1'b1, 7'd64};
+            default: edge_read = 8'd0;
+        endcase
+    endfunction
+
     function automatic logic [15:0] narrow_channel(input logic signed [44:0] value);
         logic        up;
         logic [15:0] kept;
@@ -233,6 +253,20 @@ module drx_pilot #(
             narrow_channel = 16'h7fff;
         end else begin
             narrow_channel = kept + 16'(up);
+        end
+    endfunction
+
+    function automatic logic [15:0] narrow_prediction(input logic signed [44:0] value);
+        logic        up;
+        logic [15:0] kept;
+        up = value[13] & ((|value[12:0]) | value[14]);
+        kept = value[29:14];
+        if (value[44:29] != {16{value[44]}}) begin
+            narrow_prediction = value[44] ? 16'h8000 : 16'h7fff;
+        end else if (kept == 16'h7fff && up) begin
+            narrow_prediction = 16'h7fff;
+        end else begin
+            narrow_prediction = kept + 16'(up);
         end
     endfunction
 
@@ -320,33 +354,60 @@ module drx_pilot #(
     assign power = est[128:90];
     assign fd1_b_q = est[160:129];
 
+    // prediction coefficients: the lag sums, then the divider; c1 and c2
+    // take the fields of the two pilots before, pilot_low and pilot_high
+    logic [39:0] lag_two_re;
+    logic [39:0] lag_two_im;
+    logic [39:0] lag_one_re;
+    logic [39:0] lag_one_im;
+    logic [28:0] determinant;
+    logic        singular;
+    logic [31:0] remainder;
+    logic [17:0] quotient;
+    logic        numerator_negative;
+
+    assign lag_two_re = est[200:161];
+    assign lag_two_im = est[240:201];
+    assign lag_one_re = est[280:241];
+    assign lag_one_im = est[320:281];
+    assign determinant = est[349:321];
+    assign singular = est[350];
+    assign remainder = est[160:129];
+    assign quotient = est[443:426];
+    assign numerator_negative = est[444];
+
     logic        measuring;
+    logic        solving;
     logic        widening;
     logic        estimating;
 
     assign measuring = state == MEASURE;
+    assign solving = state == SOLVE;
     assign widening = state == WIDE;
-    assign estimating = measuring || widening || state == LINEAR;
+    assign estimating = measuring || solving || widening || state == LINEAR;
 
-    // measure pass: pilot powers, then lag products, then the switch terms
+    // measure pass: pilot powers, then lag-two and lag-one products, then
+    // the switch terms
     logic        measure_read_a;
     logic        measure_read_b;
     logic [8:0]  measure_addr_b;
     logic        measure_capture_a;
     logic        measure_capture_b;
     logic        measure_load;
-    logic        lag_operands;
+    logic        lag_two_operands;
+    logic        lag_one_operands;
     logic        null_step;
     logic        null_real;
     logic [2:0]  wide_flags;
 
-    assign measure_read_a = measuring && count <= 10'd255;
+    assign measure_read_a = measuring && count <= 10'd383;
     assign measure_read_b = measuring && count <= 10'd62 && !count[0];
     assign measure_addr_b = {count[5:1], 4'b0010};
-    assign measure_capture_a = measuring && count >= 10'd4 && count <= 10'd259;
+    assign measure_capture_a = measuring && count >= 10'd4 && count <= 10'd387;
     assign measure_capture_b = measuring && count >= 10'd4 && count <= 10'd66 && !count[0];
-    assign measure_load = measuring && count >= 10'd5 && count <= 10'd260;
-    assign lag_operands = count >= 10'd133;
+    assign measure_load = measuring && count >= 10'd5 && count <= 10'd388;
+    assign lag_two_operands = measuring && count >= 10'd133 && count <= 10'd260;
+    assign lag_one_operands = measuring && count >= 10'd261;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -358,8 +419,10 @@ module drx_pilot #(
         end
     end
 
-    // wide pass: frame f of 16 beats reads and turns pilot f - 3 into the
-    // window, and the window then holds the taps of group f - 8
+    // wide pass: the groups run in frequency order, from pilot 64 at -4 kHz
+    // to pilot 63, so that position n is pilot n xor 64; frame f of 16 beats
+    // turns position f - 3 into the window, and the window then holds the
+    // taps of position f - 8
     logic [3:0]  next_beat;
     logic [6:0]  turn_index;
     logic [6:0]  group;
@@ -371,9 +434,9 @@ module drx_pilot #(
     logic        written_valid;
 
     assign next_beat = 4'(beat + 4'd1);
-    assign turn_index = 7'(frame - 8'd3);
-    assign group = 7'(frame - 8'd8);
-    assign written_group = 7'(frame - 8'd9);
+    assign turn_index = 7'(frame - 8'd3) ^ 7'd64;
+    assign group = 7'(frame - 8'd8) ^ 7'd64;
+    assign written_group = 7'(frame - 8'd9) ^ 7'd64;
     assign group_valid = frame >= 8'd8 && frame <= 8'd135;
     assign written_valid = frame >= 8'd9;
     assign wide_read = widening && (beat == 4'd6 || beat == 4'd12) && frame <= 8'd135;
@@ -410,30 +473,36 @@ module drx_pilot #(
     assign interpolate_step = state == LINEAR && count >= 10'd10 && count <= 10'd521;
     assign write_request = state == LINEAR && count >= 10'd11 && count <= LINEAR_LAST;
 
-    // pilot 62 is kept as it leaves the pair for the band's edge
+    // k = 253 to 255, below the step between +4 and -4 kHz, take v64 in
+    // place of pilot 64
     logic [31:0] pilot_edge;
-    logic        edge_load;
     logic        edge_step;
+    logic [31:0] pilot_upper;
 
-    logic [31:0] step_from;
-    logic [31:0] step_to;
-
-    assign edge_load = pilot_load && count == 10'd261;
     assign edge_step = count >= 10'd263 && count <= 10'd265;
-    assign step_from = edge_step ? pilot_edge : pilot_low;
-    assign step_to = edge_step ? pilot_low : pilot_high;
+    assign pilot_upper = edge_step ? pilot_edge : pilot_high;
 
     // the sign of a pilot is registered with its read data
     logic        fd1_capture;
     logic [6:0]  capture_index;
     logic [1:0]  sign_a;
     logic [31:0] pilot_next;
+    logic        edge_request;
+    logic        edge_capture;
+    logic [7:0]  edge_requested;
+    logic [7:0]  edge_returned;
 
-    assign fd1_capture = pilot_return || measure_capture_a || wide_capture;
+    assign edge_requested = edge_read(count);
+    assign edge_request = solving && edge_requested[7];
+    assign edge_returned = edge_read(10'(count - 10'd4));
+    assign edge_capture = solving && edge_returned[7];
+    assign fd1_capture = pilot_return || measure_capture_a || wide_capture || edge_capture;
 
     always_comb begin
         if (widening) begin
-            capture_index = beat == 4'd10 ? turn_index : 7'(frame - 8'd9);
+            capture_index = beat == 4'd10 ? turn_index : written_group;
+        end else if (solving) begin
+            capture_index = edge_returned[6:0];
         end else if (measuring) begin
             capture_index = 7'(count - 10'd4);
         end else begin
@@ -442,6 +511,29 @@ module drx_pilot #(
     end
 
     assign pilot_next = pilot_value(fd1_q, sign_a);
+
+    // the other virtual pilots of the wide pass: u61 to u63 wait in the
+    // window's first slots, v65 to v67 in the head's product item; the
+    // continuation keeps its last value in slot 0 too
+    logic [95:0] product_data;
+    logic [31:0] turn_pilot;
+    logic        predict_beat;
+
+    assign predict_beat = solving && count >= 10'd108 && count <= 10'd133 && !count[1];
+
+    always_comb begin
+        turn_pilot = pilot_next;
+        if ((widening && frame <= 8'd2) || predict_beat) begin
+            turn_pilot = est[121:90];
+        end else if (widening && frame >= 8'd131) begin
+            case (turn_index[1:0])
+                2'd0:    turn_pilot = pilot_edge;
+                2'd1:    turn_pilot = product_data[95:64];
+                2'd2:    turn_pilot = product_data[63:32];
+                default: turn_pilot = product_data[31:0];
+            endcase
+        end
+    end
 
     assign g_next[31:16] = first_q ? 16'd0 : difference(h_q[31:16], old_q[31:16]);
     assign g_next[15:0] = first_q ? 16'd0 : difference(h_q[15:0], old_q[15:0]);
@@ -488,18 +580,79 @@ module drx_pilot #(
     assign turn_double = widening && !turn_index[0];
     assign back_m = 5'({group[2:0], 2'(next_beat - 4'd12)} * 5'd3);
 
+    // solve operands: r and q are the lag sums scaled with A to 15 bits, and
+    // b = a + a / 64 is the loaded power
+    logic signed [14:0] r_re;
+    logic signed [14:0] r_im;
+    logic signed [14:0] q_re;
+    logic signed [14:0] q_im;
+    logic [14:0]        loaded_power;
+
+    assign r_re = lag_one_re[14:0];
+    assign r_im = lag_one_im[14:0];
+    assign q_re = lag_two_re[14:0];
+    assign q_im = lag_two_im[14:0];
+    assign loaded_power = 15'(power[13:0]) + 15'(power[13:6]);
+
     always_comb begin
         // pilots straight from the read data, the even ones doubled for the turn
-        operand_a_re = turn_double ? {{3{pilot_next[31]}}, pilot_next[31:16], 1'b0} : 20'($signed(pilot_next[31:16]));
-        operand_a_im = turn_double ? {{3{pilot_next[15]}}, pilot_next[15:0], 1'b0} : 20'($signed(pilot_next[15:0]));
-        operand_b_re = lag_operands ? $signed(pilot_high[31:16]) : $signed(pilot_next[31:16]);
-        operand_b_im = lag_operands ? $signed(pilot_high[15:0]) : $signed(pilot_next[15:0]);
+        operand_a_re = turn_double ? {{3{turn_pilot[31]}}, turn_pilot[31:16], 1'b0} : 20'($signed(turn_pilot[31:16]));
+        operand_a_im = turn_double ? {{3{turn_pilot[15]}}, turn_pilot[15:0], 1'b0} : 20'($signed(turn_pilot[15:0]));
+        operand_b_re = $signed(pilot_next[31:16]);
+        operand_b_im = $signed(pilot_next[15:0]);
+        if (lag_two_operands || (predict_beat && count[0])) begin
+            operand_b_re = $signed(pilot_low[31:16]);
+            operand_b_im = $signed(pilot_low[15:0]);
+        end
+        if (lag_one_operands || (predict_beat && !count[0])) begin
+            operand_b_re = $signed(pilot_high[31:16]);
+            operand_b_im = $signed(pilot_high[15:0]);
+        end
         // the accumulators add in every cycle, so the products are zeroed
         // while the switch terms are formed; elsewhere outside the sweeps
         // their sums are cleared or not read
-        if (measuring && count >= 10'd261) begin
+        if (measuring && count >= 10'd389) begin
             operand_b_re = 16'sd0;
             operand_b_im = 16'sd0;
+        end
+
+        // determinant and numerators; a step of the continuation takes the
+        // older value from slot 0 by c2 while the newer one is written there,
+        // and the newer one by c1 in the next cycle
+        if (solving && !predict_beat) begin
+            operand_a_re = 20'sd0;
+            operand_a_im = 20'sd0;
+            operand_b_re = 16'sd0;
+            operand_b_im = 16'sd0;
+            case (count)
+                10'd25, 10'd49: begin
+                    operand_a_re = 20'(r_re);
+                    operand_a_im = 20'(r_im);
+                    operand_b_re = -16'(r_re);
+                    operand_b_im = 16'(r_im);
+                end
+                10'd26: begin
+                    operand_a_re = 20'(loaded_power);
+                    operand_b_re = 16'(loaded_power);
+                end
+                10'd27: begin
+                    operand_a_re = 20'(r_re);
+                    operand_a_im = 20'(r_im);
+                    operand_b_re = 16'(loaded_power);
+                end
+                10'd28: begin
+                    operand_a_re = 20'(q_re);
+                    operand_a_im = 20'(q_im);
+                    operand_b_re = -16'(r_re);
+                    operand_b_im = 16'(r_im);
+                end
+                10'd48: begin
+                    operand_a_re = 20'(q_re);
+                    operand_a_im = 20'(q_im);
+                    operand_b_re = 16'(loaded_power);
+                end
+                default: ;
+            endcase
         end
 
         if (widening) begin
@@ -600,13 +753,18 @@ module drx_pilot #(
             switch_last <= 1'b0;
         end else begin
             acc_clear <= widening ? next_step[1:0] == 2'd0 || next_step >= 4'd12
-                                  : measuring && (next_count == 10'd7 || next_count == 10'd135);
-            acc_negative <= widening && next_step >= 4'd12;
-            lag_negative <= measuring && next_count >= 10'd135 && next_count <= 10'd262;
-            switch_scale <= measuring && next_count == 10'd263;
-            switch_double <= measuring && next_count == 10'd264;
-            switch_power <= measuring && (next_count == 10'd264 || next_count == 10'd265);
-            switch_last <= measuring && next_count == 10'd265;
+                       : measuring ? next_count == 10'd7 || next_count == 10'd135 || next_count == 10'd263
+                       : solving && (next_count == 10'd27 || next_count == 10'd29 || next_count == 10'd50
+                                     || (next_count >= 10'd110 && next_count <= 10'd134 && next_count[1:0] == 2'd2));
+            acc_negative <= widening ? next_step >= 4'd12
+                          : solving && ((next_count >= 10'd27 && next_count <= 10'd30)
+                                        || (next_count >= 10'd110 && next_count <= 10'd123));
+            lag_negative <= measuring ? next_count >= 10'd135 && next_count <= 10'd390
+                          : solving && (next_count == 10'd51 || (next_count >= 10'd126 && next_count <= 10'd135));
+            switch_scale <= measuring && next_count == 10'd391;
+            switch_double <= measuring && next_count == 10'd392;
+            switch_power <= measuring && (next_count == 10'd392 || next_count == 10'd393);
+            switch_last <= measuring && next_count == 10'd393;
         end
     end
 
@@ -631,6 +789,28 @@ module drx_pilot #(
         im_sum = im_base + im_first + (lag_negative ? ~im_second : im_second) + 45'(lag_negative);
     end
 
+    // restoring divider: |N| 2^15 / det one bit a cycle from bit 17 down,
+    // from a numerator left in the accumulators
+    logic               divide_load;
+    logic               divide_step;
+    logic signed [44:0] numerator;
+    logic [31:0]        divisor;
+    logic [32:0]        trial;
+    logic               quotient_bit;
+    logic [31:0]        reduced;
+    logic [15:0]        coefficient_part;
+    logic [31:0]        predicted;
+
+    assign divide_load = solving && (count == 10'd31 || count == 10'd50 || count == 10'd69 || count == 10'd88);
+    assign divide_step = solving && count >= 10'd32 && count <= 10'd106 && !divide_load;
+    assign numerator = (count == 10'd50 || count == 10'd88) ? acc_im : acc_re;
+    assign divisor = {1'b0, determinant, 2'b00};
+    assign trial = {1'b0, remainder} - {1'b0, divisor};
+    assign quotient_bit = !trial[32];
+    assign reduced = quotient_bit ? trial[31:0] : remainder;
+    assign coefficient_part = singular ? 16'd0 : coefficient(quotient, numerator_negative);
+    assign predicted = {narrow_prediction(acc_re), narrow_prediction(acc_im)};
+
     // estimate state update
     always_comb begin
         est_next = est;
@@ -647,6 +827,58 @@ module drx_pilot #(
             if (measure_capture_b) begin
                 est_next[160:129] = fd1_b_rdata;
             end
+            if (count == 10'd263) begin
+                est_next[240:161] = {acc_im[39:0], acc_re[39:0]};
+            end
+            if (count == 10'd391) begin
+                est_next[320:241] = {acc_im[39:0], acc_re[39:0]};
+            end
+        end
+
+        if (solving) begin
+            // A and the lag sums by the same power of two, until A has 14 bits
+            if (count <= 10'd24 && power[38:14] != '0) begin
+                est_next[128:90] = power >> 1;
+                est_next[240:161] = {halve_sum(lag_two_im), halve_sum(lag_two_re)};
+                est_next[320:241] = {halve_sum(lag_one_im), halve_sum(lag_one_re)};
+            end
+
+            // det, below 2^29 when positive
+            if (count == 10'd29) begin
+                est_next[349:321] = acc_re[28:0];
+                est_next[350] = acc_re[44] || acc_re[28:0] == '0;
+            end
+
+            if (divide_load) begin
+                est_next[160:129] = numerator[44] ? -numerator[31:0] : numerator[31:0];
+                est_next[444] = numerator[44];
+            end
+            if (divide_step) begin
+                est_next[160:129] = {reduced[30:0], 1'b0};
+                est_next[443:426] = {quotient[16:0], quotient_bit};
+            end
+            case (count)
+                10'd50:  est_next[393:378] = coefficient_part;
+                10'd69:  est_next[377:362] = coefficient_part;
+                10'd88:  est_next[425:410] = coefficient_part;
+                10'd107: est_next[409:394] = coefficient_part;
+                default: ;
+            endcase
+
+            // continuation: the two pilots of each side, then every new value,
+            // the last of which is u61
+            case (count)
+                10'd107, 10'd108, 10'd123, 10'd124: est_next[121:90] = pilot_next;
+                10'd112, 10'd116, 10'd120, 10'd128, 10'd132, 10'd136: est_next[121:90] = predicted;
+                default: ;
+            endcase
+
+            // u63 and u62 into the window's slots 2 and 1
+            case (count)
+                10'd128: est_next[189:158] = predicted;
+                10'd132: est_next[155:124] = predicted;
+                default: ;
+            endcase
         end
 
         if (pilot_load) begin
@@ -694,13 +926,13 @@ module drx_pilot #(
                 sign_a <= pilot_sign(capture_index);
             end
 
-            if (edge_load) begin
-                pilot_edge <= pilot_low;
+            if (solving && count == 10'd112) begin
+                pilot_edge <= predicted;
             end
 
             if (interpolate_step) begin
-                h_q[31:16] <= interpolate(pilot_low[31:16], step_from[31:16], step_to[31:16], phase);
-                h_q[15:0] <= interpolate(pilot_low[15:0], step_from[15:0], step_to[15:0], phase);
+                h_q[31:16] <= interpolate(pilot_low[31:16], pilot_upper[31:16], phase);
+                h_q[15:0] <= interpolate(pilot_low[15:0], pilot_upper[15:0], phase);
                 old_q <= phase[0] ? ch1_rdata[63:32] : ch0_rdata[63:32];
             end else if (widening && (beat == 4'd15 || beat <= 4'd2)) begin
                 h_q <= beat == 4'd2 ? group_pilot : {narrow_channel(acc_re), narrow_channel(acc_im)};
@@ -723,7 +955,7 @@ module drx_pilot #(
                 block_exp <= exponent(acc_re[38:0]);
                 wide_flags[2] <= {nulls, 3'b000} < {3'b000, acc_re[38:0]};
             end
-            if (measuring && count == 10'd266) begin
+            if (measuring && count == 10'd394) begin
                 wide_flags[0] <= acc_re < 0;
                 wide_flags[1] <= acc_im > 0;
             end
@@ -790,6 +1022,13 @@ module drx_pilot #(
                 MEASURE: begin
                     count <= count + 10'd1;
                     if (count == MEASURE_LAST) begin
+                        count <= '0;
+                        state <= SOLVE;
+                    end
+                end
+                SOLVE: begin
+                    count <= count + 10'd1;
+                    if (count == SOLVE_LAST) begin
                         count <= '0;
                         frame <= '0;
                         beat <= '0;
@@ -895,11 +1134,13 @@ module drx_pilot #(
             ch1_addr <= '0;
             ch1_wdata <= '0;
         end else begin
-            fd1_a_men <= pilot_request | measure_read_a | wide_read | issue;
+            fd1_a_men <= pilot_request | measure_read_a | edge_request | wide_read | issue;
             if (pilot_request) begin
                 fd1_a_addr <= count[8:0];
             end else if (measure_read_a) begin
                 fd1_a_addr <= {count[6:0], 2'b00};
+            end else if (edge_request) begin
+                fd1_a_addr <= {edge_requested[6:0], 2'b00};
             end else if (wide_read) begin
                 fd1_a_addr <= {wide_read_index, 2'b00};
             end else begin
@@ -939,7 +1180,6 @@ module drx_pilot #(
     logic        product_ext;
     logic        product_last;
     logic        product_end;
-    logic [95:0] product_data;
 
     logic [1:0]  pilot_code;
 
@@ -963,6 +1203,22 @@ module drx_pilot #(
     end
     assign pilot_code = pilot_sign(product_k[8:2]);
 
+    // no item passes the head while the estimate runs, so its product item
+    // holds v65 to v67 from the solve to the end of the wide pass
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_data <= '0;
+        end else if (solving && count == 10'd116) begin
+            product_data[95:64] <= predicted;
+        end else if (solving && count == 10'd120) begin
+            product_data[63:32] <= predicted;
+        end else if (solving && count == 10'd124) begin
+            product_data[31:0] <= predicted;
+        end else if (advance && !estimating) begin
+            product_data <= taken_data;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             taken_valid <= 1'b0;
@@ -975,7 +1231,6 @@ module drx_pilot #(
             product_ext <= 1'b0;
             product_last <= 1'b0;
             product_end <= 1'b0;
-            product_data <= '0;
             out_valid <= 1'b0;
             out_k <= '0;
             out_kind <= '0;
@@ -1000,7 +1255,6 @@ module drx_pilot #(
             product_ext <= taken_ext;
             product_last <= taken_last;
             product_end <= taken_end;
-            product_data <= taken_data;
 
             out_valid <= product_valid;
             out_k <= product_k;

@@ -268,7 +268,8 @@ module tb_chain #(
     endtask
 
     // estimate: pass lengths, H and G in the channel banks, block exponent
-    localparam int MEASURE_CYCLES = 268;
+    localparam int MEASURE_CYCLES = 396;
+    localparam int SOLVE_CYCLES = 137;
     localparam int LINEAR_CYCLES = 523;
     localparam int WIDE_CYCLES = 2180;
 
@@ -277,14 +278,20 @@ module tb_chain #(
 
     task automatic check_estimate(input int b);
         int measure_cycles;
+        int solve_cycles;
         int pass_cycles;
         int want_cycles;
         logic [63:0] word;
         measure_cycles = 0;
+        solve_cycles = 0;
         pass_cycles = 0;
         @(negedge clk);
         while (u_pilot.state == 3'd3) begin
             measure_cycles++;
+            @(negedge clk);
+        end
+        while (u_pilot.state == 3'd5) begin
+            solve_cycles++;
             @(negedge clk);
         end
         if (u_pilot.state == 3'd4) begin
@@ -300,9 +307,9 @@ module tb_chain #(
             pass_cycles++;
             @(negedge clk);
         end
-        if (measure_cycles != MEASURE_CYCLES || pass_cycles != want_cycles) begin
-            $error("FAIL: block %0d measure pass %0d cycles, estimate pass %0d, want %0d and %0d",
-                   b, measure_cycles, pass_cycles, MEASURE_CYCLES, want_cycles);
+        if (measure_cycles != MEASURE_CYCLES || solve_cycles != SOLVE_CYCLES || pass_cycles != want_cycles) begin
+            $error("FAIL: block %0d measure pass %0d cycles, solve %0d, estimate pass %0d, want %0d, %0d and %0d",
+                   b, measure_cycles, solve_cycles, pass_cycles, MEASURE_CYCLES, SOLVE_CYCLES, want_cycles);
             errors++;
         end
         if (fd1_men) begin
