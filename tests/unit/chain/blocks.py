@@ -71,3 +71,19 @@ def peak_taps(peak):
     """Two static taps whose sum peaks between subcarriers peak and peak + 1."""
     phase = 2 * np.pi * (peak + 0.45) / N
     return [(0, 1.0, 0.0), (1, 0.9 * np.exp(1j * phase), 0.0)]
+
+
+def two_path(values, offset, echo, gain):
+    """Two paths at fractional delays, as the transform sees them: the channel's phase
+    turns along the band and steps between k = 255 (+4 kHz) and k = 256 (-4 kHz)."""
+    k = np.arange(N)
+    signed = np.where(k < N // 2, k, k - N)
+    turn = np.exp(-2j * np.pi * signed * offset / N)
+    return values * turn * (1 + gain * np.exp(-2j * np.pi * signed * echo / N))
+
+
+def tone(values, amplitude, period, phase, angle):
+    """A channel that swings along the band, amplitude cos(2 pi k / (4 period) + phase)
+    exp(j angle), to be quantized without scaling so that its peaks clip."""
+    k = np.arange(N) / 4
+    return values * amplitude * np.cos(2 * np.pi * k / period + phase) * np.exp(1j * angle)

@@ -234,6 +234,7 @@ module tb_chain #(
     int          want_last [MAX_SYMBOLS];
     logic [31:0] fd1_words [MAX_BLOCKS * 512];
     logic [63:0] channel_words [MAX_BLOCKS * 512];
+    logic [31:0] edge_words [MAX_BLOCKS * 9];
 
     int errors = 0;
     int received = 0;
@@ -265,6 +266,7 @@ module tb_chain #(
         $fclose(fd);
         $readmemh({dir, "/fd1.hex"}, fd1_words);
         $readmemh({dir, "/channel.hex"}, channel_words);
+        $readmemh({dir, "/edge.hex"}, edge_words);
     endtask
 
     // estimate: pass lengths, H and G in the channel banks, block exponent
@@ -275,6 +277,33 @@ module tb_chain #(
 
     int wide_blocks = 0;
     int channel_errors = 0;
+
+    // c1, c2, v64 to v67 and u63 to u61 as the solve leaves them; c1 and c2
+    // sit in the pilot fields
+    int edge_errors = 0;
+
+    task automatic check_continuation(input int b);
+        logic [31:0] got [9];
+        string names [9] = '{"c1", "c2", "v64", "v65", "v66", "v67", "u63", "u62", "u61"};
+        got[0] = u_pilot.pilot_low;
+        got[1] = u_pilot.pilot_high;
+        got[2] = u_pilot.pilot_edge;
+        got[3] = u_pilot.product_data[95:64];
+        got[4] = u_pilot.product_data[63:32];
+        got[5] = u_pilot.product_data[31:0];
+        got[6] = u_pilot.est[189:158];
+        got[7] = u_pilot.est[155:124];
+        got[8] = u_pilot.est[121:90];
+        for (int i = 0; i < 9; i++) begin
+            if (got[i] !== edge_words[b * 9 + i]) begin
+                if (edge_errors < 20) begin
+                    $error("FAIL: block %0d %s %h, model %h", b, names[i], got[i], edge_words[b * 9 + i]);
+                end
+                edge_errors++;
+                errors++;
+            end
+        end
+    endtask
 
     task automatic check_estimate(input int b);
         int measure_cycles;
@@ -294,6 +323,7 @@ module tb_chain #(
             solve_cycles++;
             @(negedge clk);
         end
+        check_continuation(b);
         if (u_pilot.state == 3'd4) begin
             wide_blocks++;
         end
