@@ -46,27 +46,24 @@ channel when 10 Re(R) < 9 A, 10 Im(R) > -A and 8 Z < A all hold, and the
 linear channel otherwise. The comparisons are made on 45-bit values, which
 hold 10 R and 9 A without loss.
 
+Subcarriers 253 to 255 lie just below +4 kHz and pilot 64 sits at -4 kHz, so
+a timing offset of a fraction of a sample steps the channel's phase between
+them. Neither channel takes pilots across this step. Both take the pilots in
+frequency order, pilot 64 first and pilot 63 last, and continue the sequence
+past either end with virtual pilots, v64 to v67 after pilot 63 and u63 to
+u61 before pilot 64 (section Continuation).
+
 Linear channel
 ~~~~~~~~~~~~~~
 
 Subcarrier k = 4i + r (r = 0 to 3) takes the linear interpolation between
-pilots i and i + 1, where pilot 128 is pilot 0:
+pilots i and i + 1:
 
     H[k] = rhe(((4 - r) Hp_i + r Hp_(i+1)) / 4)
 
-for each part. The weighted sum is an 18-bit value and the result lies
-between the two pilot values, so it needs no saturation. For r = 0 the result
-is Hp_i.
-
-Subcarriers 253 to 255 are the exception. They lie just below +4 kHz, and
-pilot 64 sits at -4 kHz, so a timing offset of a fraction of a sample steps
-the channel's phase between them. They are extrapolated from pilots 62 and
-63 instead:
-
-    H[k] = sat16(rhe(((4 + r) Hp_63 - r Hp_62) / 4))
-
-with a 20-bit weighted sum. The wide channel still takes its taps across
-this step (design review, finding R2.0-11).
+for each part, where Hp_64 is replaced by v64 for i = 63 and pilot 128 is
+pilot 0. The weighted sum is an 18-bit value and the result lies between the
+two pilot values, so it needs no saturation. For r = 0 the result is Hp_i.
 
 Wide channel
 ~~~~~~~~~~~~
@@ -79,11 +76,13 @@ turns leave (re', im'), and the eighth turn is
 
     T_i = (narrow17(rhe((re' - im') 23,170 / 2^15)), narrow17(rhe((re' + im') 23,170 / 2^15)))
 
-Subcarrier 4i + r with r = 1 to 3 takes the eight pilots i - 3 to i + 4
-(index mod 128). Taps t and 7 - t form pair p = t (0 to 3), the pilots
-i - 3 + p and i + 4 - p, of which one is odd and one even. The head adds and
-subtracts the two turned pilots of a pair, S_p = T_(i-3+p) + T_(i+4-p) and
-D_p = T_(i-3+p) - T_(i+4-p), 18 bits a part, so that
+Subcarrier 4i + r with r = 1 to 3 takes eight taps, j = i - 3 to i + 4. Tap
+j, X_j, is T_(j mod 128) except where it lies past a band edge: for i <= 63
+a tap j >= 64 is v_j, and for i >= 64 a tap j <= 63 is u_j, each turned by
+its own index j as the pilot would be. Taps t and 7 - t form pair p = t (0
+to 3), the taps i - 3 + p and i + 4 - p, of which one is odd and one even.
+The head adds and subtracts the two taps of a pair, S_p = X_(i-3+p) +
+X_(i+4-p) and D_p = X_(i-3+p) - X_(i+4-p), 18 bits a part, so that
 
     2 W1 = sum of (a_p S_p + b_p D_p),  2 W3 = sum of (a_p S_p - b_p D_p),  2 W2 = sum of 2 c_p S_p
 
@@ -121,6 +120,43 @@ rounded to nearest in 15 fraction bits and m = 3k mod 32. Because k is not
 a multiple of 4, m is never a multiple of 8, and every constant of the turn
 back fits a signed 16-bit word.
 
+Continuation
+~~~~~~~~~~~~
+
+The virtual pilots continue the pilot sequence by a two-tap linear
+prediction, Hp(n) = c1 Hp(n-1) + c2 Hp(n-2). Its coefficients come from A,
+R and the lag-two sum
+
+    Q = sum of Hp_(i+2) conj(Hp_i)
+
+with i + 2 taken mod 128. All three are scaled by the same power of two,
+s = max(0, bitlength(A) - 14), with floor(A / 2^s) = a and each part of R
+and Q shifted right arithmetically by s to r and q. Because \|R\| and \|Q\| are
+at most A, r and q are 15-bit values. The power is loaded by 1/64,
+b = a + floor(a / 64), and
+
+    det = b^2 - rr^2 - ri^2,  N1 = b r - conj(r) q,  N2 = b q - r^2
+
+Each part N of N1 and N2 gives the matching part of c1 = N1 / det and
+c2 = N2 / det with 14 fraction bits, rounded half away from zero:
+
+    c = sign(N) sat16(floor((floor(\|N\| 2^15 / det) + 1) / 2))
+
+det is below 2^29 and \|N\| below 2^30. If det <= 0 both coefficients are
+zero. That happens only when every pilot is zero, and then every virtual
+pilot is zero whatever the coefficients. The loaded system is positive
+definite, so \|c1\| < 2 and \|c2\| <= 1, no part of a coefficient exceeds
+32,764, and the saturation never acts.
+
+The forward run starts from Hp_62 and Hp_63 and gives v64 to v67, the
+backward run starts from Hp_65 and Hp_64 and takes conj(c1) and conj(c2) to
+give u63, u62 and u61:
+
+    v_(n+1) = sat16(rhe((c1 v_n + c2 v_(n-1)) / 2^14))
+
+for each part, with the sum exact in 33 bits. Near full scale a virtual
+pilot can saturate.
+
 Slope and exponent
 ~~~~~~~~~~~~~~~~~~
 
@@ -140,10 +176,11 @@ and is held on ``block_exp`` until the next block's estimate replaces it.
 Estimate
 --------
 
-The estimate of a block is a measure pass followed by the linear or the wide
-pass. The measure pass reads the pilots on FD1 port A and the nulls on port
-B, which the transform engine leaves free until ``fd1_free``, and forms A, R
-and Z on the head's four multipliers and on the squarer. The estimate never
+The estimate of a block is a measure pass, a solve phase and then the linear
+or the wide pass. The measure pass reads the pilots on FD1 port A and the
+nulls on port B, which the transform engine leaves free until ``fd1_free``,
+and forms A, Q, R and Z on the head's four multipliers and on the squarer.
+The solve phase computes the coefficients and the virtual pilots. The estimate never
 overlaps the stream of the previous block, because the sequencer starts it
 only after ``done``, so the multipliers serve both. The estimate's operands
 wait in the head's taken-item register and its products in the head's
@@ -157,45 +194,107 @@ in which it is on the bundle.
 Measure pass
 ~~~~~~~~~~~~
 
-Port A reads the 128 pilots twice, one a cycle. The first sweep sums the
-pilot powers into A, the second the lag products Hp_(i+1) conj(Hp_i) into R.
-The second sweep takes each pilot with the one read before it, so its first
-product pairs pilot 0 with pilot 127 of the first sweep and no pilot is read
-a third time. Meanwhile port B reads the 32 nulls, one every second cycle,
-and the squarer forms Z from one part a cycle. The switch terms
-10 Re(R) - 9 A and 10 Im(R) + A are then built in the accumulators by shifts
-and additions, and 8 Z < A is one comparison.
+Port A reads the 128 pilots three times, one a cycle. The first sweep sums
+the pilot powers into A, the second the lag-two products Hp_n conj(Hp_(n-2))
+into Q and the third the lag-one products Hp_n conj(Hp_(n-1)) into R. A lag
+sweep takes each pilot with the ones read before it, so its first products
+pair pilot 0 with pilots 126 and 127 of the sweep before, and no pilot is
+read a fourth time. Meanwhile port B reads the 32 nulls, one every second
+cycle, and the squarer forms Z from one part a cycle. Q moves into the read
+buffer as the third sweep starts, and R is copied there as the switch terms
+10 Re(R) - 9 A and 10 Im(R) + A are built in the accumulators by shifts and
+additions. 8 Z < A is one comparison.
 
 .. list-table:: Measure pass
    :header-rows: 1
 
    * - cycle
      - event
-   * - j + 2 (j = 0 to 255)
+   * - j + 2 (j = 0 to 383)
      - FD1 port A request of pilot j mod 128
    * - 2j + 2 (j = 0 to 31)
      - FD1 port B request of null j (address 16j + 2)
    * - 6 to 69
      - squarer, the parts of each null in turn
    * - i + 7 (i = 0 to 127)
-     - products of |Hp_i|^2
+     - products of \|Hp_i\|^2
    * - n + 135 (n = 0 to 127)
-     - products of Hp_n conj(Hp_(n-1)), pilot -1 being pilot 127
+     - products of Hp_n conj(Hp_(n-2)), pilot -2 being pilot 126
    * - 136
      - ``block_exp`` and 8 Z < A registered
-   * - 264 to 266
+   * - n + 263 (n = 0 to 127)
+     - products of Hp_n conj(Hp_(n-1)), pilot -1 being pilot 127
+   * - 264
+     - Q moved into the read buffer
+   * - 392
+     - R copied into the read buffer
+   * - 392 to 394
      - switch terms formed from R and A
-   * - 267
+   * - 395
      - the other two comparisons registered
-   * - 268
-     - last cycle, the linear or wide pass starts in cycle 269
+   * - 396
+     - last cycle, the solve phase starts in cycle 397
+
+Solve phase
+~~~~~~~~~~~
+
+The solve phase takes 137 cycles, and its cycle s is cycle 397 + s. It first
+halves A, R and Q together in every cycle in which A is 2^14 or more, which
+leaves a, r and q after at most 25 cycles. det and the numerators are then
+formed on the multipliers. det is kept in the read buffer, and the
+numerators stay in the accumulators, which hold their value while the
+multipliers are given zero operands.
+
+A restoring divider forms each quotient part in 19 cycles. It takes \|N\| and
+the sign of N from the accumulators and then makes one quotient bit a cycle
+from bit 17 down, comparing the remainder with 4 det and doubling the
+remainder or the difference. A quotient of 2^17 or more sets bit 17, which
+saturates. c1 and c2 take the fields of the two pilot values in the read
+buffer, where the lag sweeps find their b operands.
+
+Each step of the continuation takes four cycles, two multiplications and
+two cycles in which the products reach the accumulators. The value before
+is multiplied by c2 and the last value by c1. Both are read from slot 0 of
+the window, which takes the last value in the cycle in which the value
+before is read. The runs start from pilots read again on port A. v64 goes into the register
+``pilot_edge``, v65 to v67 into the head's product item, which no item
+passes while the estimate runs, and u63 to u61 into slots 2 to 0 of the wide
+pass's window.
+
+.. list-table:: Solve phase
+   :header-rows: 1
+
+   * - cycle s
+     - event
+   * - 0 to 24
+     - A, R and Q halved while A >= 2^14
+   * - 26, 27
+     - products of -\|r\|^2 and b^2, det registered in cycle 29
+   * - 28, 29
+     - products of b r and -conj(r) q, N1 in the accumulators from cycle 31
+   * - 31, 50, 69, 88
+     - the divider takes the real part of N1, the imaginary part of N1, the
+       real part of N2 and the imaginary part of N2
+   * - 49, 50
+     - products of b q and -r^2, N2 in the accumulators from cycle 52
+   * - 50, 69, 88, 107
+     - c1 re, c1 im, c2 re and c2 im registered
+   * - 103, 104, 119, 120
+     - FD1 port A requests of pilots 62, 63, 65 and 64
+   * - 4m + 109, 4m + 110 (m = 0 to 3)
+     - products of the forward run, v_(64+m) registered in cycle 4m + 112
+   * - 4m + 125, 4m + 126 (m = 0 to 2)
+     - products of the backward run, u_(63-m) registered in cycle 4m + 128
+   * - 136
+     - last cycle, the linear or wide pass starts in cycle 534
 
 Linear pass
 ~~~~~~~~~~~
 
 The linear pass is release 1.2's estimation pass, 523 cycles long, with its
-cycle numbers moved by 268. FD1 port A is read for pilot j (0 to 128) at
-address 4j mod 512. Channel bank k mod 2 is read at address k / 2 and written
+cycle numbers moved by 533 and v64 from ``pilot_edge`` in place of Hp_64 for
+k = 253 to 255. FD1 port A is read for pilot j (0 to 128) at address 4j mod
+512. Channel bank k mod 2 is read at address k / 2 and written
 with {H[k], G[k]} five cycles later. Because the two requests for one
 subcarrier are five cycles apart, a bank is read in the cycles of one parity
 and written in the cycles of the other, so each single-port bank carries one
@@ -206,43 +305,48 @@ request a cycle at most.
 
    * - cycle
      - event
-   * - 4j + 270 (j = 0 to 128)
+   * - 4j + 535 (j = 0 to 128)
      - FD1 port A request of pilot j mod 128
-   * - 4j + 274
+   * - 4j + 539
      - Hp_j formed from the registered read data
-   * - k + 276 (k = 0 to 511)
+   * - k + 541 (k = 0 to 511)
      - channel bank read request of Hprev[k]
-   * - 4 x 62 + 275
-     - Hp_62 kept in ``pilot_edge`` as it leaves the pilot pair
-   * - k + 279
-     - H[k] interpolated from Hp_i and Hp_(i+1), or for k = 253 to 255
-       extrapolated from Hp_62 and Hp_63
-   * - k + 280
+   * - k + 544
+     - H[k] interpolated from Hp_i and Hp_(i+1), or for k = 253 to 255 from
+       Hp_63 and v64
+   * - k + 545
      - G[k] formed from H[k] and the registered Hprev[k]
-   * - k + 281
+   * - k + 546
      - channel bank write request of {H[k], G[k]}
-   * - 793
+   * - 1,058
      - first stream read request
 
 Wide pass
 ~~~~~~~~~
 
-The wide pass keeps a window of the eight turned pilots T_(g-3) to T_(g+4)
-of group g and takes a frame of 16 beats for each group. Frame f turns
-pilot f - 3 and shifts it into the window, so frame f works on group
-g = f - 8. Beat b of frame f is cycle 269 + 16f + b. The pass runs from beat
+The wide pass runs over the groups in frequency order, so that position n
+(0 to 127) is group g = n xor 64, from pilot 64 at -4 kHz to pilot 63. It
+keeps a window of the eight turned taps of positions n - 3 to n + 4 and
+takes a frame of 16 beats for each position. Frame f turns the tap of
+position f - 3 and shifts it into the window, so frame f works on position
+n = f - 8. Beat b of frame f is cycle 534 + 16f + b. The pass runs from beat
 0 of frame 0 to beat 3 of frame 136, 2,180 cycles, and the first stream read
-request follows in cycle 2,450. Frames 0 to 7 fill the window, and their
+request follows in cycle 2,715. Frames 0 to 7 fill the window, and their
 sums are discarded.
+
+Positions -3 to -1 and 128 to 131 lie past the band's edges. Frames 0 to 2
+turn u61 to u63, which the solve phase leaves in the window's slots 0 to 2
+and which reach slot 0 in turn as the window shifts. Frames 131 to 134 turn
+v64 from ``pilot_edge`` and v65 to v67 from the head's product item. These
+frames still read a pilot, whose value is not used.
 
 Every beat uses the four multipliers once. W1 and W3 share their taps, because
 phase 3 is phase 1 reversed, so one beat with the real parts of the pair's
-two turned pilots as a and (w1[p], w1[7 - p]) as b adds the pair to the real
-parts of both, and a second beat does the same for the imaginary parts. W2 is
-symmetric and takes the pair sum S_p = T_(g-3+p) + T_(g+4-p), 18 bits a part,
-with w2[p]. Each part of W_r is narrow20(rhe(W_r / 2^12)).
+two taps as a and (w1[p], w1[7 - p]) as b adds the pair to the real parts of
+both, and a second beat does the same for the imaginary parts. W2 is
+symmetric and takes the pair sum S_p, 18 bits a part, with w2[p]. Each part of W_r is narrow20(rhe(W_r / 2^12)).
 
-.. list-table:: Frame of group g
+.. list-table:: Frame of position n, group g = n xor 64
    :header-rows: 1
 
    * - beat
@@ -256,21 +360,22 @@ with w2[p]. Each part of W_r is narrow20(rhe(W_r / 2^12)).
    * - 1 to 3
      - W1 and W3, real parts, pairs 1 to 3
      -
-     - write 4g - 3 (bank 1), 4g - 2 (bank 0), 4g - 1 (bank 1)
+     - write 4h + 1 (bank 1), 4h + 2 (bank 0), 4h + 3 (bank 1) of the group
+       h = (n - 1) xor 64 before
    * - 4
      - W1 and W3, imaginary parts, pair 0
      -
-     - write 4g - 4 (bank 0)
+     - write 4h (bank 0)
    * - 5 to 7
      - W1 and W3, imaginary parts, pairs 1 to 3
-     - pilot g + 5 in beat 7
+     - pilot (n + 5) xor 64 in beat 7
      -
    * - 8 to 11
      - W2, pairs 0 to 3
      -
      -
    * - 12
-     - turn of pilot g + 5
+     - turn of position n + 5
      -
      - read 4g + 1 (bank 1)
    * - 13
@@ -301,7 +406,7 @@ ar bi. The upper four bits of a have registers of their own, which hold the
 sign of y while the head streams. One accumulator pair of 45 bits adds two
 products a cycle to each of its halves, as the table gives, and clears at
 the start of every sum. The pilot values come straight from the
-registered read data.
+registered read data, and the solve phase's operands from the read buffer.
 
 .. list-table:: Products
    :header-rows: 1
@@ -316,13 +421,53 @@ registered read data.
      - Hp_i
      - ar br + ai bi
      - not used
-   * - lag product
+   * - lag-two product
+     - Hp_n
+     - Hp_(n-2)
+     - ar br + ai bi
+     - ai br - ar bi
+   * - lag-one product
      - Hp_n
      - Hp_(n-1)
      - ar br + ai bi
      - ai br - ar bi
+   * - det, first term
+     - r
+     - (-rr, ri)
+     - ar br - ai bi
+     - not used
+   * - det, second term
+     - (b, 0)
+     - (b, 0)
+     - ar br - ai bi
+     - not used
+   * - N1 and N2, first term
+     - r, q
+     - (b, 0)
+     - ar br - ai bi
+     - ai br + ar bi
+   * - N1, second term
+     - q
+     - (-rr, ri)
+     - ar br - ai bi
+     - ai br + ar bi
+   * - N2, second term
+     - r
+     - (-rr, ri)
+     - ar br + ai bi
+     - ai br - ar bi
+   * - forward run
+     - value before, last value
+     - c2, c1
+     - ar br - ai bi
+     - ai br + ar bi
+   * - backward run
+     - value before, last value
+     - c2, c1
+     - ar br + ai bi
+     - ai br - ar bi
    * - W1 and W3, pair p
-     - (T_(g-3+p), T_(g+4-p)), real or imaginary parts
+     - (taps p and 7 - p), real or imaginary parts
      - (w1[p], w1[7 - p])
      - ar br + ai bi, to W1
      - ai br + ar bi, to W3
@@ -332,12 +477,12 @@ registered read data.
      - ar br + ai bi
      - ai br + ar bi
    * - turn, odd pilot
-     - Hp
+     - Hp or virtual pilot
      - 23,170 (1 + j) j^q
      - ar br - ai bi
      - ai br + ar bi
    * - turn, even pilot
-     - 2 Hp
+     - 2 Hp or twice the virtual pilot
      - 16,384 j^q
      - ar br - ai bi
      - ai br + ar bi
@@ -347,11 +492,13 @@ registered read data.
      - ar br - ai bi
      - ai br + ar bi
 
-Here q is the number of quarter turns of the pilot, (3i mod 8) / 2, and m =
+Here q is the number of quarter turns of pilot i, (3i mod 8) / 2, and m =
 3k mod 32. A turned pilot is the pair rounded by 2^15 to 17 bits, which is
-exact for an even one, and a channel value the pair rounded by 2^17 and
+exact for an even one, a channel value the pair rounded by 2^17 and
+saturated to 16 bits, and a virtual pilot the pair rounded by 2^14 and
 saturated to 16 bits. Every rounding stage adds its rounding bit to the bits
-it keeps only and saturates on the bits above them.
+it keeps only and saturates on the bits above them. The backward run's sums
+are a conj(b), which takes conj(c1) and conj(c2).
 
 For the switch each half first adds four times itself, giving 5 R. The next
 cycle doubles it and subtracts 8 A from the real part and adds A to the
@@ -364,26 +511,63 @@ are formed, because the accumulators add in every cycle.
 The head's read buffer is empty while the estimate runs, because the stream
 of the previous block has ended and the next one has not begun. Its five
 entries, read as one 480-bit word with entry 0 in the lowest bits, hold the
-estimate's working state and take it only while no stream read lands.
+estimate's working state and take it only while no stream read lands. The
+accumulators take [44:0] (re) and [89:45] (im) in every pass.
 
-.. list-table:: Estimate state in the read buffer
+.. list-table:: Estimate state in the read buffer, measure pass and solve phase
    :header-rows: 1
 
    * - bits
-     - wide pass
-     - measure and linear passes
-   * - [44:0], [89:45]
-     - accumulators re and im
-     - accumulators re and im
-   * - [361:90]
-     - window T_(g-3) to T_(g+4), 34 bits each (re above im)
-     - A in [128:90], port B read data in [160:129]
-   * - [441:362]
-     - W1 and W3, re in [401:362] and im in [441:402]
-     - pilot values, the latest in [425:394] and the one before in [393:362]
-   * - [473:442]
-     - Hp_g until its write
+     - measure pass
+     - solve phase
+   * - [128:90]
+     - A
+     - A, scaled to a, up to cycle 48
+   * - [121:90], [155:124], [189:158]
      -
+     - from cycle 107, the continuation's last value in [121:90], which ends
+       as u61, and u62 and u63
+   * - [160:129]
+     - port B read data
+     - the divider's remainder, up to cycle 106
+   * - [200:161], [240:201]
+     - Q, re and im
+     - Q, scaled to q in the low 15 bits
+   * - [280:241], [320:281]
+     - R, re and im
+     - R, scaled to r in the low 15 bits
+   * - [349:321], [350]
+     -
+     - det and det <= 0
+   * - [393:362], [425:394]
+     - pilot values, the one before and the latest
+     - c1 and c2
+   * - [443:426], [444]
+     -
+     - quotient bits and the sign of the numerator
+
+.. list-table:: Estimate state of the linear and wide passes
+   :header-rows: 1
+
+   * - place
+     - linear pass
+     - wide pass
+   * - read buffer [361:90]
+     -
+     - window of turned taps of positions n - 3 to n + 4, 34 bits each (re
+       above im), with u61 to u63 in the low 32 bits of slots 0 to 2 at the start
+   * - read buffer [441:362]
+     - pilot values, the latest in [425:394] and the one before in [393:362]
+     - W1 and W3, re in [401:362] and im in [441:402]
+   * - read buffer [473:442]
+     -
+     - Hp_g until its write
+   * - ``pilot_edge``
+     - v64
+     - v64
+   * - head's product item
+     -
+     - v65, v66 and v67 in [95:64], [63:32] and [31:0]
 
 Chain head
 ----------
@@ -545,9 +729,9 @@ Latency and throughput
    * - step
      - cycles
    * - ``start`` to the first stream read request, linear channel
-     - 793
+     - 1,058
    * - ``start`` to the first stream read request, wide channel
-     - 2,450
+     - 2,715
    * - stream read request to the head's output register
      - 7
    * - items per block
@@ -557,12 +741,12 @@ Latency and throughput
    * - last stage to the port register
      - 3
    * - ``start`` to ``done``, ``soft_ready_i`` high, linear channel
-     - 1,312 + 6S
+     - 1,577 + 6S
    * - ``start`` to ``done``, ``soft_ready_i`` high, wide channel
-     - 2,969 + 6S
+     - 3,234 + 6S
    * - ``start`` to the symbol with ``soft_last_o`` in the port register,
        linear channel
-     - 1,314 + 14S
+     - 1,579 + 14S
 
 Ports
 -----
@@ -679,14 +863,22 @@ Verification
 The unit test ``make unit-chain`` runs the pilot estimator, the stages and the
 output stage against bank models with the three-cycle latency of the
 specification, for ``ICI_STAGES`` of 1, 3 and 4. The model
-(``estimate_switched``) writes seventeen blocks: a seven-block packet on a
+(``estimate_switched``) writes 22 blocks: a seven-block packet on a
 multipath channel whose taps change by about their own size per block, so
 that the stages change decisions; a block whose largest soft value is at
 k = 511 and saturates; single blocks at -66 and -12 dBFS, which give
-exponents 0 and 15; and the seven blocks of the doppler case's echo packet
+exponents 0 and 15; the seven blocks of the doppler case's echo packet
 (seed 53), as release 2.0's receiver model hands them to the chain with one
-stage. The echo packet and block 4 of the first packet take the wide
-channel, the other nine blocks the linear one. Each configuration runs with
+stage; and five blocks for the band's edges. These are a two-block packet on
+a two-path channel with a timing offset of 0.45 samples, whose echo at 12.3
+samples takes the linear channel and at 90.3 samples the wide one, where
+both continuations change groups 60 to 66; a block whose pilots all round to
+zero, so that det is zero; and two channels that clip next to the edge, a
+linear one whose v64 saturates and a wide one that saturates virtual pilots
+on both sides. The vector generator stops if a block misses its case. The
+echo packet, block 4 of the first packet and the two wide edge blocks take
+the wide channel, the other twelve blocks the linear one. No block can make
+a coefficient saturate (section Continuation). Each configuration runs with
 ``soft_ready_i`` held high, with it random (55% high, with occasional stalls
 of 20 to 80 cycles), and with it held low for 700 cycles after every
 ``done``, which stalls the head with its read buffer full. The bench compares
@@ -695,10 +887,12 @@ saturation count of every block at its ``block_end``, the number of
 ``fd1_free`` and ``block_end`` pulses, the stability of a waiting symbol, and
 the empty positions before each block. After each estimate it compares H
 and G of all 512 subcarriers in the channel bank models, the block exponent
-and the channel taken with the model. It also requires a measure pass of 268
-cycles, a linear pass of 523 or a wide pass of 2,180 cycles, and the first
-stream read in the cycle after the estimate. Release 1.2's ``drx_pilot``, with
-port B tied off, fails this test with 6,593 errors in its first run.
+and the channel taken with the model, and after each solve phase c1, c2,
+v64 to v67 and u63 to u61. It also requires a measure pass of 396 cycles, a
+solve phase of 137, a linear pass of 523 or a wide pass of 2,180 cycles, and
+the first stream read in the cycle after the estimate. A divider that
+truncates its quotient instead of rounding it fails this test with 109
+errors in its first run.
 
 A floating-point check with the exact weights runs ten two-block trials on a
 channel that changes by about 0.7 of its size per block, and requires the
@@ -711,13 +905,13 @@ by at least a fifth.
    * - check
      - result
    * - bench, 9 runs (S = 1, 3, 4 and three ``soft_ready_i`` patterns)
-     - pass, 5,984 symbols each, 36 saturations, 8 of 17 blocks wide
+     - pass, 7,744 symbols each, 557 saturations, 10 of 22 blocks wide
    * - float check, wrong decisions of 3,520 data symbols
      - head 106, stages 1 to 4: 81, 76, 73, 73
    * - ``drx_pilot`` synthesis, slow corner, 7.8125 ns
-     - 18,732 cells (1,383 registers), worst slack 2.51 ns
+     - 22,241 cells (1,415 registers), worst slack 2.38 ns
    * - ``drx_pilot`` synthesized alone (``make synth-pilot``)
-     - 15,495 cells (1,390 registers), 201,789 um2, release 1.2's 156,738 um2
+     - 17,823 cells (1,422 registers), 225,930 um2, release 1.2's 156,738 um2
    * - ``drx_ici`` synthesis
      - 19,917 cells (2,415 registers), worst slack 2.92 ns
    * - ``drx_out`` synthesis
@@ -729,6 +923,7 @@ by its layout estimate, and the other synthesis figures are for an ideal
 clock and no wires. The estimate of release 2.0 keeps its state in the read
 buffer and its operands and products in the head's registers, so the head
 has fewer registers than release 1.2's, and it widens the four shared
-multipliers to 20 x 16 bits. The multipliers are the largest part of the
+multipliers to 20 x 16 bits. The continuation adds no register and about
+18,000 um2, mostly in the divider, the scaling and the choice of operands. The multipliers are the largest part of the
 head, about 10,600 um2 each, because they are built for speed to meet the
 clock.
