@@ -145,6 +145,38 @@ def offsets():
     return dict(carrier=carrier, rate=0, packets=packets, judged=list(range(len(packets))), bound=0)
 
 
+def band_edge(carrier, packets):
+    # clean packets on two static paths, the echo at half the direct path's
+    # amplitude, sweeps at an envelope of 8,000 and data at +-100 a part; the
+    # offset puts the residual carrier on candidate 4 (+0.98 Hz after
+    # resampling), and every packet is judged with no symbol error allowed
+    def clean(seed, compression, delay, turn, lead=100):
+        gain = 0.5 * cmath.exp(2j * math.pi * turn)
+        return seed, Impairments(paths=((0, 1, 1), (float(delay), gain, gain)), compression=compression,
+                                 carrier=carrier, offset=0.9765625 * (1 + compression), level=-12.25,
+                                 data_level=-20.79, lead=lead, trail=200)
+    made = [clean(*entry) for entry in packets]
+    return dict(carrier=carrier, rate=0, packets=made, judged=list(range(len(made))), bound=0)
+
+
+def edges():
+    # k = 253 to 255 at 10,500 Hz: 101 takes the linear channel at a = 0 with
+    # its echo 48 transform samples late, 102 to 107 the wide one, of which
+    # 103 to 106 have echoes that are no whole number of transform samples
+    # late, so that the phase step differs between the paths
+    return band_edge(10500, [(101, 0.0, 60, 0.0, 400), (102, 2 ** -7, 120, 0.75), (103, -2 ** -8, 73, 0.1),
+                             (104, 2 ** -8, 97, 0.6), (105, -2 ** -7, 111, 0.35), (106, 0.0, 89, 0.85),
+                             (107, 2 ** -7, 64, 0.45)])
+
+
+def edges_7867():
+    return band_edge(7867, [(108, 2 ** -8, 60, 0.25, 400)])
+
+
+def edges_20446():
+    return band_edge(20446, [(109, -2 ** -7, 80, 0.5, 400)])
+
+
 def wide():
     # the doppler case's echo packet with new data and its echo at 80 to 120
     # samples, back to back as in workload(). Every block must take the wide
@@ -172,6 +204,9 @@ CASES = {
     "rearming": rearming,
     "wide": wide,
     "offsets": offsets,
+    "edges": edges,
+    "edges_7867": edges_7867,
+    "edges_20446": edges_20446,
 }
 
 

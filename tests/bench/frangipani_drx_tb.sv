@@ -788,21 +788,25 @@ module frangipani_drx_tb;
 
     // tests
 
+    string clean_cases [4] = '{"offsets", "edges", "edges_7867", "edges_20446"};
+
     task automatic test_workload();
         service = 1'b1;
         run_stream();
         report_turnaround();
     endtask
 
-    // the doppler case, then the clean packets at their own carrier, each
+    // the doppler case, then the clean packets at their own carriers, each
     // judged with no symbol error allowed
     task automatic test_doppler();
         run_stream();
-        load_case(case_directory, "offsets");
-        restart_sink();
-        registers_checked = 0;
-        drops_expected = 0;
-        run_stream();
+        foreach (clean_cases[index]) begin
+            load_case(case_directory, clean_cases[index]);
+            restart_sink();
+            registers_checked = 0;
+            drops_expected = 0;
+            run_stream();
+        end
     endtask
 
     task automatic test_stalls();
