@@ -439,11 +439,11 @@ without an RTL test yet name the check that the RTL must add.
        thresholds were chosen on the same packets that judge them.
      - moderate
      - Closed by R2.0-11's mends of the block timing and the rotation
-       phase, which changed no threshold of the switch. The seed that the
-       specification names gives 0, 7, 0 and 3 errors at echoes of 100,
-       60, 80 and 120 samples, and the held-out packets of R2.0-9 give
-       means of 7.2, 0.0, 0.1 and 2.8 at a = 2^-8 (worst 9, 0, 2 and 5)
-       and at most 10.6 at a = -2^-8 (worst 13).
+       phase and R2.0-12's band-edge continuation, which changed no
+       threshold of the switch. The seed that the specification names
+       gives 1, 0, 0 and 0 errors at echoes of 100, 60, 80 and 120
+       samples, and the held-out packets of R2.0-9 give means of at most
+       0.5 at every point (worst 2).
      - ``make model-echoes``; ``make model-heldout``, which passes
    * - R2.0-6
      - The estimator's first RTL adds 89,426 um2 to the chain head
@@ -543,16 +543,32 @@ without an RTL test yet name the check that the RTL must add.
        step between +4 and -4 kHz that a fractional timing offset makes.
      - serious
      - The rotation's phase runs on by the step times 614.4 outputs a
-       block, blocks start at P1 + f_d / 31.25 - 127.5 + (256.5 + 768 b)
-       u, and k = 253 to 255 are extrapolated from pilots 62 and 63. Two
-       weaknesses remain. The wide channel's taps still cross the step
-       for groups 60 to 66, and an extrapolation over three quarters of a
-       pilot spacing misses where the channel turns fast: on seed 53 the
-       echo at 60 samples (linear) leaves 7 errors, all at k = 255, and
-       the echo at 120 samples at a = -2^-8 (wide) 11, all at k = 253 to
-       255.
+       block, and blocks start at P1 + f_d / 31.25 - 127.5 + (256.5 + 768
+       b) u. The estimate of k = 253 to 255 is R2.0-12's.
      - bench ``doppler`` with the ``offsets`` case (six clean packets,
        no error allowed, 6 to 69 errors each before the mends);
        ``make unit-fft`` over three blocks of a packet, ``make
        unit-resamp`` with a coarse step, ``make unit-chain``
+   * - R2.0-12
+     - k = 253 to 255 of clean two-path packets are decided wrong in every
+       block. The linear channel extrapolated them from pilots 62 and 63,
+       three quarters of a pilot spacing past pilot 63, which misses a
+       channel that turns fast (an echo 60 input samples late turns it
+       0.375 cycle a pilot), and the wide channel's taps for groups 60 to
+       66 took pilots on both sides of the phase step between +4 and -4
+       kHz, which each path with a fractional delay makes by its own
+       fraction.
+     - serious
+     - Both channels take the pilots in frequency order and continue
+       them past either end by a two-tap linear prediction from A and the
+       lag-one and lag-two sums (specification, section Band edge), exact
+       for two paths at any speed of turn. Three or more strong paths
+       are predicted only approximately: of 120 clean packets with two
+       echoes of 0.2 to 0.5 at 5 to 120 samples, drawn as above, 7 have
+       errors at k = 253 to 255, 5 of them none elsewhere. No case holds
+       such a packet.
+     - bench ``doppler`` with the ``edges``, ``edges_7867`` and
+       ``edges_20446`` cases (nine clean packets, no error allowed; 3 to
+       21 errors each on eight of them before the mend); ``make
+       unit-chain``; ``make model-echoes`` and ``make model-heldout``
 

@@ -523,6 +523,49 @@ mirrored pair are added and subtracted first and a group of four subcarriers
 takes 24 real products, plus 12 for the turns back and 8 for the odd
 pilots' turns.
 
+Band edge
+~~~~~~~~~
+
+Subcarriers 253 to 255 lie just below +4 kHz and pilot 64 sits at -4 kHz.
+The transform's bins are adjacent there but the frequencies are not, so a
+path whose delay is not a whole number of transform samples steps the
+channel's phase between them, by its own fraction of a cycle. Neither
+channel takes a pilot across that step. The pilots are taken in frequency
+order, pilot 64 (-4 kHz) first and pilot 63 (+3,937.5 Hz) last, and the
+sequence is continued past both ends by a two-tap linear prediction,
+which follows two paths exactly however fast they turn:
+
+    Hp(n) = c1 Hp(n - 1) + c2 Hp(n - 2)
+
+The coefficients come from A, R and the lag-two sum Q = sum Hp_(i+2)
+conj(Hp_i) (i + 2 taken mod 128, exact, 40 bits a part). All three are
+shifted right by s = max(0, bitlength(A) - 14), giving a, r and q (each
+part of r and q rounded down), and the power is loaded by 1/64, b = a + (a
+>> 6). With det = b^2 - |r|^2,
+
+    c1 = (b r - conj(r) q) / det,  c2 = (b q - r^2) / det
+
+each part rounded half away from zero to 14 fraction bits and saturated to
+16 bits. Both are zero when det is not positive. The forward virtual
+pilots v64 to v67 continue from pilots 62 and 63, each sat16(rhe((c1 f1 +
+c2 f2) / 2^14)) of the two values before it. The backward ones u63, u62
+and u61 continue from pilots 65 and 64 with conj(c1) and conj(c2).
+
+The linear channel of k = 253 to 255 interpolates between Hp_63 and v64 as
+every other group interpolates between its two pilots. In the wide
+channel, a tap of a group at or below pilot 63 that lies past it takes the
+virtual pilot v in its place, and a tap of a group from pilot 64 on that
+lies below pilot 64 takes u, each turned by its own pilot index.
+
+On 404 clean packets on two static paths, drawn over a = 0, +-2^-8 and
++-2^-7, carriers of 6,000 to 25,000 Hz, echoes of 60 to 120 input samples
+at half the direct path's amplitude and any phase, the head's decisions at
+k = 253 to 255 go from 3,173 errors in 308 packets to none, and the
+estimate of groups 60 to 66 from 249 errors at other subcarriers to 2.
+Loads of 1/32 to 1/128 gave the same decisions. The bench's cases edges,
+edges_7867 and edges_20446 hold nine such packets, judged with no error
+allowed.
+
 Tail fold
 ~~~~~~~~~
 
@@ -655,12 +698,10 @@ With ``ICI_STAGES`` = 1, the doppler case's echo packet at a = 2^-8
 its echo at 60, 80 and 120 samples each have at most 24 symbol errors of
 2,464 (1%). No other packet of the cases gains more than 24 errors against
 release 1.2's model. ``make model-echoes`` holds the model to both and sees
-release 1.2 fail them. The model meets them with 24, 24, 21 and 22 errors,
-so at 100 and 60 samples without margin, and other seeds of the same
-channel give up to 31. The limit sits at what the one-stage canceller
-leaves, not at the estimator: the echo at 60 samples takes the linear
-channel, and the wide one gives 23 there. The table of errors against echo
-delay is in the verification document.
+release 1.2 fail them. The model meets them with 1, 0, 0 and 0 errors, and
+the held-out packets below with means of at most 0.5. The limit sits at
+what the one-stage canceller leaves, not at the estimator. The table of
+errors against echo delay is in the verification document.
 
 Held-out echo packets
 ~~~~~~~~~~~~~~~~~~~~~

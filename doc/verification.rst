@@ -431,9 +431,8 @@ cases byte for byte as they are in ``tests/cases``. The doppler case keeps
 the samples and symbols of its first five packets and grows by the three
 echo packets to 51,707 samples and 19,712 symbols. Apart from the header's
 counts, only word 15 of packet 2 changes, which now holds its bound. Written
-with ``--release 2.0``, the case gives the four echo packets the same 0, 7,
-0 and 3 errors in the stream as ``make model-echoes`` gives them alone
-(before R2.0-11's mends 24, 24, 21 and 22).
+with ``--release 2.0``, the case gives the four echo packets the same 1, 0,
+0 and 0 errors in the stream as ``make model-echoes`` gives them alone.
 
 The offsets case tests the mends of R2.0-11. On the RTL and model before
 them (commit 698a356) with the cases written by that model and this
@@ -456,6 +455,32 @@ added, packet 4 keeps 58 errors in block 6, whose tail window reaches the
 postamble, and with the block timing added instead of it, packets 3 to 5
 keep 9, 10 and 9 at the edge. With all three mends every packet is free of
 errors in the model and on the RTL.
+
+The edges, edges_7867 and edges_20446 cases test the band-edge
+continuation of R2.0-12: nine clean packets on a direct path and an echo at
+half its amplitude, 60 to 120 input samples late at any phase, at a = 0 to
++-2^-7 and carriers of 7,867, 10,500 and 20,446 Hz, with the residual
+carrier on candidate 4, each judged with no error allowed. The doppler run
+takes them after the offsets case. On the RTL and model before the
+continuation (commit 4e20941) with the cases written by that model and this
+generator, the packets match bit for bit and eight of the nine fail the
+bound, every error at k = 253 to 255 but for packet 6, whose wide groups
+61 and 62 also miss k = 249 to 251 from their taps across the step. Lines from ``doppler.log`` of ``make
+bench-verilator BENCH_RUNS=+test=doppler`` in that tree::
+
+   case edges: 45426 samples, 7 packets, 17248 symbols, 7 packets judged against the sent data
+   packet 0: 7 symbol errors of 2464 against the sent data, at most 0 (model 7)
+   packet 1: 21 symbol errors of 2464 against the sent data, at most 0 (model 21)
+   packet 2: 7 symbol errors of 2464 against the sent data, at most 0 (model 7)
+   packet 3: 0 symbol errors of 2464 against the sent data, at most 0 (model 0)
+   packet 4: 21 symbol errors of 2464 against the sent data, at most 0 (model 21)
+   packet 5: 3 symbol errors of 2464 against the sent data, at most 0 (model 3)
+   packet 6: 19 symbol errors of 2464 against the sent data, at most 0 (model 19)
+   case edges_7867: 6702 samples, 1 packets, 2464 symbols, 1 packets judged against the sent data
+   packet 0: 14 symbol errors of 2464 against the sent data, at most 0 (model 14)
+   case edges_20446: 6794 samples, 1 packets, 2464 symbols, 1 packets judged against the sent data
+   packet 0: 14 symbol errors of 2464 against the sent data, at most 0 (model 14)
+   BENCH FAIL
 
 The committed ``tests/cases`` are written by release 2.0's model
 (``RTL_RELEASE`` is 2.0), and the RTL meets the bound on all four echo
@@ -778,14 +803,12 @@ in both releases' models. It fails if the packet at a = 2^-8 with its echo
 at 100, 60, 80 or 120 samples has more than 24 errors in release 2.0, or if
 a case packet gains more than 24 errors against release 1.2, and it runs
 release 1.2 once to see it fail. The table below is its output on commit
-11ce8ea. Run alone, the case packets give release 1.2's errors in release
-2.0 except for workload (24 and 26 become 18 and 24), levels (186 becomes
-199 on the -66 dBFS packet), doppler (17, 27, 191, 135 and 26 become 10,
-21, 24, 87 and 25) and the packet 6 dB below its noise (1,694 becomes
-1,688). Apart from the echo packet, they come from the fold, because no
-other packet takes the wide channel. Since the doppler case carries the echo
-packet four times, its list now shows seed 53 four times, and the three
-copies (74, 171 and 430 errors) give 24, 21 and 22 in release 2.0.
+f694db0. Run alone in release 2.0, every packet of the workload, arming,
+doppler, wide, offsets and edges cases has at most one error, except the
+doppler case's four equal paths one sample apart (65 errors, 135 in release
+1.2), whose channel has a null at subcarrier 511. The levels case's packet
+at -66 dBFS gives 191 (186 in release 1.2) and the packet 6 dB below its
+noise 1,678 (1,694).
 
 .. list-table:: Symbol errors of the model against echo delay (of 2,464, packet seed 53, ``make model-echoes``)
    :header-rows: 1
@@ -801,135 +824,135 @@ copies (74, 171 and 430 errors) give 24, 21 and 22 in release 2.0.
      - 0
      - 0
      - 12
-     - 12
+     - 0
      - 14
-     - 14
+     - 0
    * - 8
      - 1
-     - 1
+     - 0
      - 7
-     - 5
+     - 0
      - 11
-     - 12
+     - 0
    * - 16
      - 2
-     - 1
+     - 0
      - 13
-     - 4
+     - 0
      - 15
-     - 8
+     - 0
    * - 24
      - 3
-     - 3
+     - 0
      - 23
-     - 14
+     - 0
      - 24
-     - 13
+     - 0
    * - 32
      - 3
-     - 2
+     - 0
      - 32
-     - 14
+     - 0
      - 28
-     - 14
+     - 0
    * - 40
      - 0
      - 0
      - 53
-     - 18
+     - 0
      - 37
-     - 14
+     - 0
    * - 48
      - 1
-     - 1
+     - 0
      - 44
-     - 14
+     - 0
      - 54
-     - 9
+     - 0
    * - 56
      - 2
-     - 2
+     - 0
      - 46
-     - 5
+     - 0
      - 47
-     - 7
+     - 0
    * - 60
      - 0
      - 0
      - 74
-     - 24
+     - 0
      - 70
-     - 15
+     - 0
    * - 64
      - 1
      - 0
      - 74
-     - 19
+     - 0
      - 73
-     - 20
+     - 0
    * - 72
      - 9
-     - 1
+     - 0
      - 94
-     - 21
+     - 1
      - 90
-     - 22
+     - 0
    * - 80
      - 19
      - 0
      - 171
-     - 21
+     - 0
      - 153
-     - 21
+     - 0
    * - 88
      - 18
      - 0
      - 157
-     - 20
+     - 0
      - 134
-     - 27
+     - 1
    * - 96
      - 31
      - 0
      - 148
-     - 13
+     - 0
      - 137
-     - 19
+     - 1
    * - 100
      - 40
      - 0
      - 191
-     - 24
+     - 1
      - 153
-     - 22
+     - 0
    * - 104
      - 70
-     - 0
+     - 1
      - 180
-     - 23
+     - 0
      - 175
-     - 22
+     - 0
    * - 112
      - 131
-     - 3
+     - 1
      - 253
-     - 23
+     - 0
      - 190
-     - 19
+     - 1
    * - 120
      - 114
-     - 0
+     - 2
      - 430
-     - 22
+     - 0
      - 334
-     - 21
+     - 0
    * - 128
      - 381
-     - 6
+     - 0
      - 310
-     - 31
+     - 0
      - 270
-     - 21
+     - 0
 
 Held-out echo packets
 ---------------------
@@ -946,12 +969,12 @@ and linear estimator) runs on the same packets beside it. The target then
 runs release 1.2 as the judged release on the first four seeds and expects
 that to fail, which it does at 10 of the 12 points.
 
-The table below is its output on commit 506b2b7, made by ``make
+The table below is its output on commit ebe5440, made by ``make
 model-heldout`` in about 2 minutes (768 packets and the 48 of the negative
-run). The thresholds and the estimator are those of the RTL, unchanged
-since the set was written down. The block timing, the rotation phase and
-the edge extrapolation of design review R2.0-11 came later and were not
-chosen on these packets.
+run). The switch's thresholds are unchanged since the set was written down.
+The block timing and rotation phase of design review R2.0-11 and the
+band-edge continuation of R2.0-12 came later and were not chosen on these
+packets.
 
 .. list-table:: Symbol errors of the held-out echo packets (of 2,464, 32 seeds a point, ``make model-heldout``)
    :header-rows: 1
@@ -966,24 +989,24 @@ chosen on these packets.
      - release 1.2 worst
    * - 60
      - 0
-     - 7.4
-     - 9
+     - 0.0
+     - 0
      - 0
      - yes
      - 0.8
      - 3
    * - 60
      - +2^-8
-     - 7.2
-     - 9
+     - 0.0
+     - 0
      - 0
      - yes
      - 66.6
      - 81
    * - 60
      - -2^-8
-     - 7.0
-     - 8
+     - 0.0
+     - 0
      - 0
      - yes
      - 61.8
@@ -1006,8 +1029,8 @@ chosen on these packets.
      - 198
    * - 80
      - -2^-8
-     - 4.7
-     - 7
+     - 0.0
+     - 0
      - 0
      - yes
      - 149.5
@@ -1030,8 +1053,8 @@ chosen on these packets.
      - 221
    * - 100
      - -2^-8
-     - 7.9
-     - 10
+     - 0.1
+     - 1
      - 0
      - yes
      - 156.7
@@ -1046,29 +1069,24 @@ chosen on these packets.
      - 113
    * - 120
      - +2^-8
-     - 2.8
-     - 5
+     - 0.3
+     - 2
      - 0
      - yes
      - 494.8
      - 533
    * - 120
      - -2^-8
-     - 10.6
-     - 13
+     - 0.5
+     - 2
      - 0
      - yes
      - 481.3
      - 613
 
-Every mean of release 2.0 is within the bound, the largest 10.6 errors at
-120 samples and a = -2^-8 (worst 13), and no packet has more than 13.
-Release 1.2 misses at every point but the 60 and 80 sample echoes at a = 0.
-At an echo of 60 samples the linear channel now misses k = 255 in most
-blocks even at a = 0 (mean 7.4, against none before R2.0-11's mends),
-because k = 253 to 255 are extrapolated over three quarters of a pilot
-spacing of a channel that turns 0.47 cycle a pilot (R2.0-11). ``make
-model-heldout`` is part of ``make ci``.
+Every mean of release 2.0 is within the bound, the largest 0.5 errors at
+120 samples (worst 2). Release 1.2 misses at every point but the 60 and 80
+sample echoes at a = 0. ``make model-heldout`` is part of ``make ci``.
 
 Clock gates and test mode
 -------------------------
