@@ -46,12 +46,11 @@ channel when 10 Re(R) < 9 A, 10 Im(R) > -A and 8 Z < A all hold, and the
 linear channel otherwise. The comparisons are made on 45-bit values, which
 hold 10 R and 9 A without loss.
 
-Subcarriers 253 to 255 lie just below +4 kHz and pilot 64 sits at -4 kHz, so
-a timing offset of a fraction of a sample steps the channel's phase between
-them. Neither channel takes pilots across this step. Both take the pilots in
-frequency order, pilot 64 first and pilot 63 last, and continue the sequence
-past either end with virtual pilots, v64 to v67 after pilot 63 and u63 to
-u61 before pilot 64 (section Continuation).
+Neither channel takes pilots across the phase step between +4 and -4 kHz
+(specification, section Band edge). Both take the pilots in frequency order,
+pilot 64 first and pilot 63 last, and continue the sequence past either end
+with virtual pilots, v64 to v67 after pilot 63 and u63 to u61 before pilot
+64 (section Continuation).
 
 Linear channel
 ~~~~~~~~~~~~~~
@@ -123,39 +122,20 @@ back fits a signed 16-bit word.
 Continuation
 ~~~~~~~~~~~~
 
-The virtual pilots continue the pilot sequence by a two-tap linear
-prediction, Hp(n) = c1 Hp(n-1) + c2 Hp(n-2). Its coefficients come from A,
-R and the lag-two sum
-
-    Q = sum of Hp_(i+2) conj(Hp_i)
-
-with i + 2 taken mod 128. All three are scaled by the same power of two,
-s = max(0, bitlength(A) - 14), with floor(A / 2^s) = a and each part of R
-and Q shifted right arithmetically by s to r and q. Because \|R\| and \|Q\| are
-at most A, r and q are 15-bit values. The power is loaded by 1/64,
-b = a + floor(a / 64), and
-
-    det = b^2 - rr^2 - ri^2,  N1 = b r - conj(r) q,  N2 = b q - r^2
-
-Each part N of N1 and N2 gives the matching part of c1 = N1 / det and
-c2 = N2 / det with 14 fraction bits, rounded half away from zero:
+The virtual pilots and their prediction coefficients are those of the
+specification, section Band edge. With its a, r, q and b, the numerators are
+N1 = b r - conj(r) q and N2 = b q - r^2, det = b^2 - rr^2 - ri^2, and each
+part N of N1 or N2 gives the matching part of c1 or c2 as
 
     c = sign(N) sat16(floor((floor(\|N\| 2^15 / det) + 1) / 2))
 
-det is below 2^29 and \|N\| below 2^30. If det <= 0 both coefficients are
-zero. That happens only when every pilot is zero, and then every virtual
-pilot is zero whatever the coefficients. The loaded system is positive
-definite, so \|c1\| < 2 and \|c2\| <= 1, no part of a coefficient exceeds
-32,764, and the saturation never acts.
-
-The forward run starts from Hp_62 and Hp_63 and gives v64 to v67, the
-backward run starts from Hp_65 and Hp_64 and takes conj(c1) and conj(c2) to
-give u63, u62 and u61:
-
-    v_(n+1) = sat16(rhe((c1 v_n + c2 v_(n-1)) / 2^14))
-
-for each part, with the sum exact in 33 bits. Near full scale a virtual
-pilot can saturate.
+r and q are 15-bit values, because \|R\| and \|Q\| are at most A, det is
+below 2^29 and \|N\| below 2^30. det is zero or negative only when every
+pilot is zero, and then every virtual pilot is zero whatever the
+coefficients. The loaded system is positive definite, so \|c1\| < 2 and
+\|c2\| <= 1, no part of a coefficient exceeds 32,764, and the saturation
+never acts. The sums of a virtual pilot are exact in 33 bits, and near full
+scale a virtual pilot can saturate.
 
 Slope and exponent
 ~~~~~~~~~~~~~~~~~~
