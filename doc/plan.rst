@@ -596,10 +596,13 @@ winner of a fold with each candidate's own turn in every block.
 Memory accesses and cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimator's measure pass reads the 128 pilots twice on FD1 port A and
-the 32 nulls on port B (port B is free of the transform engine until
-``fd1_free``), and forms A, R and Z with the chain head's four multipliers
-and the squarer, which the stream uses only later. A linear block then
+The estimator's measure pass reads the 128 pilots three times on FD1 port
+A and the 32 nulls on port B (port B is free of the transform engine until
+``fd1_free``), and forms A, Q, R and Z with the chain head's four
+multipliers and the squarer, which the stream uses only later. A solve
+phase then forms the prediction coefficients on the same multipliers with a
+serial divider, one quotient bit a cycle, and the seven virtual pilots of
+the band's edges. A linear block then
 takes release 1.2's pass of 523 cycles. A wide block keeps the eight turned
 pilots of a group in a window, turns one new pilot a group and takes 16
 cycles a group on the four multipliers and one accumulator pair, with the
@@ -623,15 +626,15 @@ the transform engine's share of a block.
    * - release 2.0
      - about 51,400, against 60,000
 
-The RTL's passes take 268 cycles (measure), 523 (linear) and 2,180 (wide),
-and the fold passes 116 cycles each. The packet's coarse step takes 72
-cycles once, before block 0. The top bench's sustained-packet run gives
-50,732 cycles, whose last block takes the linear channel. A wide block's estimate takes 2,448 cycles, 1,925 more
-than release 1.2's 523, so the transform of the block after it waits
-about 370 cycles for FD1. A wide last block adds 1,657 cycles to the
-turnaround. The bench's wide run, whose packets take the wide channel in
-all seven blocks, gives 53,289 cycles, and sign-off's turnaround figure is
-the worse of this run and the sustained-packet run.
+The RTL's passes take 396 cycles (measure), 137 (solve), 523 (linear) and
+2,180 (wide), and the fold passes 116 cycles each. The packet's coarse step
+takes 72 cycles once, before block 0. A linear block's estimate takes 1,056
+cycles and a wide block's 2,713, 2,190 more than release 1.2's 523, so the
+transform of the block after a wide one waits about 630 cycles for FD1.
+On commit 1b4dd9a, ``make bench-verilator`` gives 50,997 cycles for the
+sustained-packet run, whose last block takes the linear channel, and
+55,144 cycles for the wide run, whose packets take the wide channel in all
+seven blocks. Sign-off's turnaround figure is the worse of the two.
 
 Estimated cells
 ~~~~~~~~~~~~~~~
@@ -669,6 +672,13 @@ alone and rounds in three stages. ``make
 synth-pilot`` gives 201,789 um2, an increase of 45,051 um2. The four shared
 multipliers, widened to 20 x 16 bits and built for speed, take about 42,400
 um2 of the head. The fold's units grew by about 10,000 um2, as estimated.
+
+The band-edge continuation keeps its state in the estimate's existing
+fields and adds no register. ``make synth-pilot`` gives the chain head
+225,930 um2 against 208,074 um2 before it, most of the 17,856 um2 in the
+divider, the solve's operand selection and the wide pass's virtual-pilot
+selection, and the whole synthesis grows by 21,526 um2 and 2,075 cells to
+134,373 cells.
 
 Release 1.2's layout places 2,197,661 um2 of cells in the frozen core, a
 utilization of 70.6%, with a synthesized area of 1,793,126 um2 (placed 1.226
