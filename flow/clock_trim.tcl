@@ -4,20 +4,36 @@
 # there, or by sizing the first buffers of the tree; every move is timed and
 # the best one kept, until both corners are within the tolerance
 set ::trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set ::trim_inverter_sizes {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# the inverters of the tree drive its long trunk wires, so the trim keeps
+# them at the fourth size or above
+set ::trim_inverter_sizes {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
+# one size up and one down, since a jump of several sizes can swing the
+# mean by more than 0.1 ns, which the small weight of the corner error in
+# trim_error would let through
 proc trim_sizes_of {master} {
-    expr {[string match sg13g2_inv_* $master] ? $::trim_inverter_sizes : $::trim_sizes}
+    set sizes [expr {[string match sg13g2_inv_* $master] ? $::trim_inverter_sizes : $::trim_sizes}]
+    set index [lsearch $sizes $master]
+    if {$index < 0} {
+        return {}
+    }
+    lrange $sizes [expr {max($index - 1, 0)}] [expr {$index + 1}]
 }
 
-# both corners count alike, since the targets are release 1.2's means, which
-# share the ratio of slow to fast delay that the tree has; the worse corner
-# is brought in first and the sum decides between moves that leave it equal
+# the moves shift the two corners in ratios of slow to fast delay from below
+# 1 to above 3, while a buffer at the port shifts them in the tree's own
+# ratio, which differs from that of the targets. The error is therefore split
+# along the port buffer's ratio: what no port buffer can take out counts in
+# full, and the larger corner error counts a fiftieth, so that a move which
+# trades one corner against the other is kept although it leaves both
+# further off for the buffers that follow it
 proc trim_error {clock slow fast} {
     set late_slow [expr {[mean_clock_arrival $clock slow] - $slow}]
     set late_fast [expr {[mean_clock_arrival $clock fast] - $fast}]
     set tolerance $::env(CLOCK_TRIM_TOLERANCE)
-    list [expr {max(abs($late_fast), abs($late_slow), $tolerance) + 0.05 * (abs($late_fast) + abs($late_slow))}] \
+    set ratio $::trim_ratio
+    set rest [expr {abs($late_slow - $ratio * $late_fast) / ($ratio + 1)}]
+    list [expr {max($rest, $tolerance) + 0.02 * max(abs($late_slow), abs($late_fast), $tolerance)}] \
         $late_slow $late_fast
 }
 
@@ -100,9 +116,21 @@ proc trim_clock {clock slow fast tolerance update} {
     set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
     set location [list [expr {[microns [$pin xMax]] + 20}] [microns [$pin yMin]]]
     eval $update
+
+    # ratio of a buffer at the port
+    set before [list [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $clock] getNet] getName] \
+        -location $location -buffer_name ${clock}_probe -net_name ${clock}_probe
+    eval $update
+    set ::trim_ratio [expr {([mean_clock_arrival $clock slow] - [lindex $before 0]) /
+        ([mean_clock_arrival $clock fast] - [lindex $before 1])}]
+    unbuffer [port_buffer $clock]
+    eval $update
+    utl::info FLW 934 [format "%s port buffer shifts the slow corner %.2f times the fast one" $clock $::trim_ratio]
+
     lassign [trim_error $clock $slow $fast] cost late_slow late_fast
     set moves 0
-    while {$moves < 24} {
+    while {$moves < 48} {
         set best ""
         set best_cost $cost
 
@@ -156,6 +184,7 @@ proc trim_clock {clock slow fast tolerance update} {
         }
 
         if {$best eq ""} break
+        utl::info FLW 935 "$clock trim move: $best"
         switch [lindex $best 0] {
             insert {
                 set name ${clock}_trim_$::trim_count
@@ -247,14 +276,21 @@ proc trim_cost {means} {
 # session on the same extraction, whose wires stay valid for a new size; a
 # buffer put in or taken out leaves its nets without parasitics until the
 # router has been, so the result is measured again after routing
-proc trim_clock_roots_extracted {spef} {
-    set means [view_means $spef]
+proc trim_clock_roots_extracted {spef {means {}}} {
+    if {![dict size $means]} {
+        set means [view_means $spef]
+    }
     if {[trim_cost $means] <= $::env(CLOCK_TRIM_TOLERANCE)} {
         return 0
     }
     set saved $::env(CLOCK_TARGETS)
     set targets {}
     foreach {clock slow fast} $saved {
+        # a clock already on its targets is left as it is
+        if {max(abs([dict get $means $clock slow] - $slow), abs([dict get $means $clock fast] - $fast))
+            <= $::env(CLOCK_TRIM_TOLERANCE)} {
+            continue
+        }
         lappend targets $clock \
             [expr {$slow - [dict get $means $clock slow] + [mean_clock_arrival $clock slow]}] \
             [expr {$fast - [dict get $means $clock fast] + [mean_clock_arrival $clock fast]}]

@@ -124,6 +124,8 @@ export ECO_FILL_CELLS = $(FILL_CELLS)
 # 1.2's figures, to which the SoC's clock trees are balanced
 export CLOCK_TARGETS = clk_core 1.975 0.883 clk_fabric 1.904 0.890
 export CLOCK_TRIM_TOLERANCE = 0.004
+# trims after the first, each on the routed nets of the one before
+export CLOCK_TRIM_ROUNDS = 3
 # levels of the tree that the trim sizes, down to the first branches, whose
 # sizes move the mean in smaller steps; clk_core's tree starts with three
 # single cells and branches into 3 and then 10, and each level more costs

@@ -58,11 +58,13 @@ global_connect
 
 annotate
 
-# a second trim once the first one's nets are routed
-if {[trim_cost [view_means $::env(RESULTS_DIR)/6_1_eco.spef]] > $::env(CLOCK_TRIM_TOLERANCE)} {
+# further trims once the previous one's nets are routed, since the first
+# trim times new buffers on estimated wires
+set means [view_means $::env(RESULTS_DIR)/6_1_eco.spef]
+for {set round 0} {[trim_cost $means] > $::env(CLOCK_TRIM_TOLERANCE) && $round < $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
     remove_fillers
     global_route -start_incremental
-    trim_clock_roots_extracted $::env(RESULTS_DIR)/6_1_eco.spef
+    trim_clock_roots_extracted $::env(RESULTS_DIR)/6_1_eco.spef $means
     # the trim moves the launch and capture edges, so a path that the first
     # repair left just inside its margin can fall below it again (the BIST
     # read data at +0.004 ns on the first mended layout)
@@ -76,7 +78,7 @@ if {[trim_cost [view_means $::env(RESULTS_DIR)/6_1_eco.spef]] > $::env(CLOCK_TRI
     filler_placement $::env(ECO_FILL_CELLS)
     global_connect
     annotate
-    trim_cost [view_means $::env(RESULTS_DIR)/6_1_eco.spef]
+    set means [view_means $::env(RESULTS_DIR)/6_1_eco.spef]
 }
 # the slew and capacitance limits once more on the routed extraction, since
 # routing after the trim can leave nets over them (a 430 um net of u_pilot
