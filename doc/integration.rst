@@ -231,8 +231,8 @@ only at the mean given there, and fails it once the figure is met.
      - 1.919 ns
      - 15 ps late, while the fast mean is 19 ps early; release 2.0's
        ``clk_fabric`` tree has a larger ratio of slow to fast delay than
-       release 1.2's, and every trim move shifts both corners in about
-       that ratio, so the trim balances the two misses
+       release 1.2's, and the trim of r27-f took every move to shift both
+       corners in that ratio, so it balanced the two misses
    * - ``clk_fabric``
      - fast
      - 0.871 ns

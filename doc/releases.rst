@@ -416,9 +416,11 @@ Open items of release 2.0
 * ``clk_fabric``'s mean insertion delay is 1.919 ns at the slow corner,
   15 ps later than release 1.2's 1.904 ns, and 0.871 ns at the fast
   corner, 19 ps earlier than its 0.890 ns, against the 10 ps allowed. The
-  tree's ratio of slow to fast delay is larger than release 1.2's, and
-  every trim move shifts both corners in about that ratio, so the trim
-  balances the two misses. ``clk_core`` is within (1.973 and 0.879 ns).
+  tree's ratio of slow to fast delay is larger than release 1.2's, and the
+  trim that built r27-f took every move to shift both corners in that
+  ratio, so it balanced the two misses. The sizing moves at the root of
+  ``clk_fabric`` shift them in ratios from 0.35 to above 3. ``clk_core``
+  is within (1.973 and 0.879 ns).
 * The wide channel's taps still cross the phase step between +4 and
   -4 kHz for groups 60 to 66, and the extrapolation of k = 253 to 255
   misses where the channel turns fast: the echo at 60 samples, which takes
