@@ -83,7 +83,7 @@ for {set round 0} {[trim_cost $means] > $::env(CLOCK_TRIM_TOLERANCE) && $round <
 # the slew and capacitance limits once more on the routed extraction, since
 # routing after the trim can leave nets over them (a 430 um net of u_pilot
 # driven by an a22oi_1 at 3.17 ns against 2.51 ns on the first mended
-# layout); each such net gets a buffer after its driver, because a full
+# layout); each such net gets a buffer of its own, because a full
 # repair_design here also buffered nets ahead of reset pins and broke their
 # recovery by 0.5 ns. The routing of one round can push other nets over, so
 # rounds go on until none is left. Slews are held to 1.8 ns, 72% of the slow
@@ -120,7 +120,31 @@ for {set round 0} {$round < 4} {incr round} {
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
             utl::error FLW 951 "no driving cell found for $name over its limit"
         }
-        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        # halfway between the driver and the middle of its loads, so that a
+        # long net is split rather than driven harder from its far end (an
+        # output port 2 mm from its driver on the band-edge layout)
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $driver} continue
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+            incr loads
+        }
+        foreach bterm [$net getBTerms] {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set sum_x [expr {$sum_x + [$box xMin]}]
+            set sum_y [expr {$sum_y + [$box yMin]}]
+            incr loads
+        }
+        if {$loads} {
+            set x [expr {($x + $sum_x / $loads) / 2}]
+            set y [expr {($y + $sum_y / $loads) / 2}]
+        }
         insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name limits_buf_$inserted -net_name limits_net_$inserted
