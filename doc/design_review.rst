@@ -564,9 +564,9 @@ without an RTL test yet name the check that the RTL must add.
        lag-one and lag-two sums (specification, section Band edge), exact
        for two paths at any speed of turn. Three or more strong paths
        are predicted only approximately: of 120 clean packets with two
-       echoes of 0.2 to 0.5 at 5 to 120 samples, drawn as above, 7 have
-       errors at k = 253 to 255, 5 of them none elsewhere. No case holds
-       such a packet.
+       echoes of 0.2 to 0.5 at 5 to 120 samples (``model/edge_study.py
+       --paths three``), 7 have errors at k = 253 to 255, 5 of them none
+       elsewhere (72 and 43 before). No case holds such a packet.
      - bench ``doppler`` with the ``edges``, ``edges_7867`` and
        ``edges_20446`` cases (nine clean packets, no error allowed; 3 to
        21 errors each on eight of them before the mend); ``make

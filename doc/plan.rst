@@ -559,9 +559,9 @@ lies below pilot 64 takes u, each turned by its own pilot index.
 
 On 404 clean packets on two static paths, drawn over a = 0, +-2^-8 and
 +-2^-7, carriers of 6,000 to 25,000 Hz, echoes of 60 to 120 input samples
-at half the direct path's amplitude and any phase, the head's decisions at
-k = 253 to 255 go from 3,173 errors in 308 packets to none, and the
-estimate of groups 60 to 66 from 249 errors at other subcarriers to 2.
+at half the direct path's amplitude and any phase (``model/edge_study.py``),
+the head's decisions at k = 253 to 255 go from 3,173 errors in 308 packets
+to none, and those at the other subcarriers from 249 errors to 2.
 Loads of 1/32 to 1/128 gave the same decisions. The bench's cases edges,
 edges_7867 and edges_20446 hold nine such packets, judged with no error
 allowed.
