@@ -33,7 +33,16 @@ proc trim_error {clock slow fast} {
     set tolerance $::env(CLOCK_TRIM_TOLERANCE)
     set ratio $::trim_ratio
     set rest [expr {abs($late_slow - $ratio * $late_fast) / ($ratio + 1)}]
-    list [expr {max($rest, $tolerance) + 0.02 * max(abs($late_slow), abs($late_fast), $tolerance)}] \
+
+    # port buffers only add delay, so lateness along their ratio is taken
+    # out only by removing trim buffers; a clock with none at its root, such
+    # as clk_core, whose root is an inverter, counts that part in full
+    set along [expr {($ratio * $late_slow + $late_fast) / ($ratio * $ratio + 1)}]
+    set stuck 0.0
+    if {$along > 0 && ![llength [trim_buffers $clock]]} {
+        set stuck $along
+    }
+    list [expr {max($rest, $tolerance) + $stuck + 0.02 * max(abs($late_slow), abs($late_fast), $tolerance)}] \
         $late_slow $late_fast
 }
 
@@ -167,11 +176,15 @@ proc trim_clock {clock slow fast tolerance update} {
                 -location $location -buffer_name $name -net_name $name
         }
 
-        # other sizes for the buffers near the root
+        # other sizes for the buffers near the root; the smallest buffer
+        # only in the root chain, whose buffers drive one buffer each, since
+        # a tree buffer of that size drives its branch with a slow edge
+        set chain [root_chain $clock]
         foreach inst [tree_top $clock $::env(CLOCK_TRIM_LEVELS)] {
             set size [[$inst getMaster] getName]
             foreach other [trim_sizes_of $size] {
                 if {$other eq $size} continue
+                if {$other eq "sg13g2_buf_1" && [lsearch $chain $inst] < 0} continue
                 $inst swapMaster [[ord::get_db] findMaster $other]
                 eval $update
                 set trial [lindex [trim_error $clock $slow $fast] 0]
