@@ -35,11 +35,11 @@ proc trim_error {clock slow fast} {
     set rest [expr {abs($late_slow - $ratio * $late_fast) / ($ratio + 1)}]
 
     # port buffers only add delay, so lateness along their ratio is taken
-    # out only by removing trim buffers; a clock with none at its root, such
-    # as clk_core, whose root is an inverter, counts that part in full
+    # out only by removing trim buffers or a pair of the first inverters; a
+    # clock with neither counts that part in full
     set along [expr {($ratio * $late_slow + $late_fast) / ($ratio * $ratio + 1)}]
     set stuck 0.0
-    if {$along > 0 && ![llength [trim_buffers $clock]]} {
+    if {$along > 0 && ![llength [trim_buffers $clock]] && [llength [inverter_chain $clock]] < 2} {
         set stuck $along
     }
     list [expr {max($rest, $tolerance) + $stuck + 0.02 * max(abs($late_slow), abs($late_fast), $tolerance)}] \
@@ -120,6 +120,85 @@ proc unbuffer {inst} {
     odb::dbNet_destroy $output
 }
 
+# single inverters between the root chain and the tree's first branch,
+# nearest the port first
+proc inverter_chain {clock} {
+    set block [ord::get_db_block]
+    set top [root_chain $clock]
+    set net [[$block findBTerm $clock] getNet]
+    if {[llength $top]} {
+        set net [[[lindex $top end] findITerm X] getNet]
+    }
+    set chain {}
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} break
+        lappend chain $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $chain
+}
+
+# two neighbouring inverters of that chain taken out, their loads moved to
+# the first one's input; the returned record puts them back
+proc remove_pair {first second} {
+    set input [[$first findITerm A] getNet]
+    set middle [[$first findITerm Y] getNet]
+    set output [[$second findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $second ? [continue] : $iterm}}]
+    set record [list [$input getName] [$middle getName] [$output getName] \
+        [$middle getNonDefaultRule] [$output getNonDefaultRule]]
+    foreach inst [list $first $second] {
+        lassign [$inst getLocation] x y
+        lappend record [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    set names {}
+    foreach iterm $loads {
+        lappend names [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+        $iterm connect $input
+    }
+    lappend record $names
+    odb::dbInst_destroy $first
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $middle
+    odb::dbNet_destroy $output
+    return $record
+}
+
+proc restore_pair {record} {
+    set block [ord::get_db_block]
+    lassign $record input_name middle_name output_name middle_rule output_rule first second loads
+    set input [$block findNet $input_name]
+    set middle [odb::dbNet_create $block $middle_name]
+    set output [odb::dbNet_create $block $output_name]
+    foreach net [list $middle $output] rule [list $middle_rule $output_rule] {
+        $net setSigType CLOCK
+        if {$rule ne "NULL"} {
+            $net setNonDefaultRule $rule
+        }
+    }
+    set nets [list $input $middle $middle $output]
+    foreach entry [list $first $second] {
+        lassign $entry name master x y orient
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect [lindex $nets 0]
+        [$inst findITerm Y] connect [lindex $nets 1]
+        set nets [lrange $nets 2 end]
+    }
+    foreach entry $loads {
+        lassign $entry name pin
+        set iterm [[$block findInst $name] findITerm $pin]
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+
 proc trim_clock {clock slow fast tolerance update} {
     set block [ord::get_db_block]
     set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
@@ -176,6 +255,26 @@ proc trim_clock {clock slow fast tolerance update} {
                 -location $location -buffer_name $name -net_name $name
         }
 
+        # a pair of inverters fewer in the chain ahead of the first branch,
+        # for a tree deeper than its targets allow, which the sizes alone
+        # cannot bring in (clk_core on the band-edge layout had five single
+        # inverters there, against three on the layout before)
+        if {$late_slow > 0 || $late_fast > 0} {
+            set count [llength [inverter_chain $clock]]
+            for {set index 0} {$index + 1 < $count} {incr index} {
+                set inverters [inverter_chain $clock]
+                set names [list [[lindex $inverters $index] getName] [[lindex $inverters $index+1] getName]]
+                set record [remove_pair {*}[lrange $inverters $index $index+1]]
+                eval $update
+                set trial [lindex [trim_error $clock $slow $fast] 0]
+                if {$trial < $best_cost} {
+                    set best [list pair {*}$names]
+                    set best_cost $trial
+                }
+                restore_pair $record
+            }
+        }
+
         # other sizes for the buffers near the root; the smallest buffer
         # only in the root chain, whose buffers drive one buffer each, since
         # a tree buffer of that size drives its branch with a slow edge
@@ -206,6 +305,7 @@ proc trim_clock {clock slow fast tolerance update} {
                     -location $location -buffer_name $name -net_name $name
             }
             remove { unbuffer [lindex [trim_buffers $clock] 0] }
+            pair { remove_pair [$block findInst [lindex $best 1]] [$block findInst [lindex $best 2]] }
             size { [$block findInst [lindex $best 1]] swapMaster [[ord::get_db] findMaster [lindex $best 2]] }
         }
         eval $update
