@@ -34,14 +34,11 @@ proc trim_error {clock slow fast} {
     set ratio $::trim_ratio
     set rest [expr {abs($late_slow - $ratio * $late_fast) / ($ratio + 1)}]
 
-    # port buffers only add delay, so lateness along their ratio is taken
-    # out only by removing trim buffers or a pair of the first inverters; a
-    # clock with neither counts that part in full
+    # port buffers only add delay, so lateness along their ratio counts in
+    # full, and the moves that take delay out (trim buffers, a pair of the
+    # first inverters, larger sizes) are judged by it
     set along [expr {($ratio * $late_slow + $late_fast) / ($ratio * $ratio + 1)}]
-    set stuck 0.0
-    if {$along > 0 && ![llength [trim_buffers $clock]] && [llength [inverter_chain $clock]] < 2} {
-        set stuck $along
-    }
+    set stuck [expr {max($along, 0.0)}]
     list [expr {max($rest, $tolerance) + $stuck + 0.02 * max(abs($late_slow), abs($late_fast), $tolerance)}] \
         $late_slow $late_fast
 }
