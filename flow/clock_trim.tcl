@@ -35,8 +35,8 @@ proc trim_error {clock slow fast} {
     set rest [expr {abs($late_slow - $ratio * $late_fast) / ($ratio + 1)}]
 
     # port buffers only add delay, so lateness along their ratio counts in
-    # full, and the moves that take delay out (trim buffers, a pair of the
-    # first inverters, larger sizes) are judged by it
+    # full, and the moves that take delay out (trim buffers, larger sizes)
+    # are judged by it
     set along [expr {($ratio * $late_slow + $late_fast) / ($ratio * $ratio + 1)}]
     set stuck [expr {max($along, 0.0)}]
     list [expr {max($rest, $tolerance) + $stuck + 0.02 * max(abs($late_slow), abs($late_fast), $tolerance)}] \
@@ -252,26 +252,6 @@ proc trim_clock {clock slow fast tolerance update} {
                 -location $location -buffer_name $name -net_name $name
         }
 
-        # a pair of inverters fewer in the chain ahead of the first branch,
-        # for a tree deeper than its targets allow, which the sizes alone
-        # cannot bring in (clk_core on the band-edge layout had five single
-        # inverters there, against three on the layout before)
-        if {$late_slow > 0 || $late_fast > 0} {
-            set count [llength [inverter_chain $clock]]
-            for {set index 0} {$index + 1 < $count} {incr index} {
-                set inverters [inverter_chain $clock]
-                set names [list [[lindex $inverters $index] getName] [[lindex $inverters $index+1] getName]]
-                set record [remove_pair {*}[lrange $inverters $index $index+1]]
-                eval $update
-                set trial [lindex [trim_error $clock $slow $fast] 0]
-                if {$trial < $best_cost} {
-                    set best [list pair {*}$names]
-                    set best_cost $trial
-                }
-                restore_pair $record
-            }
-        }
-
         # other sizes for the buffers near the root; the smallest buffer
         # only in the root chain, whose buffers drive one buffer each, since
         # a tree buffer of that size drives its branch with a slow edge
@@ -302,7 +282,6 @@ proc trim_clock {clock slow fast tolerance update} {
                     -location $location -buffer_name $name -net_name $name
             }
             remove { unbuffer [lindex [trim_buffers $clock] 0] }
-            pair { remove_pair [$block findInst [lindex $best 1]] [$block findInst [lindex $best 2]] }
             size { [$block findInst [lindex $best 1]] swapMaster [[ord::get_db] findMaster [lindex $best 2]] }
         }
         eval $update

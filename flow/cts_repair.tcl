@@ -10,6 +10,43 @@ read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# single inverters ahead of a tree's first branch, taken out in pairs while
+# that brings the mean in at both corners and leaves the slow one above its
+# target: the tree builder strung five of them from clk_core's port on the
+# band-edge layout (three before), and the trim after routing cannot take a
+# stage out
+source $::env(FLOW_SOURCE)/clock_trim.tcl
+set block [ord::get_db_block]
+foreach {clock target_slow target_fast} $::env(CLOCK_TARGETS) {
+    while {1} {
+        set slow [mean_clock_arrival $clock slow]
+        set fast [mean_clock_arrival $clock fast]
+        set best ""
+        set best_gain 0.0
+        set count [llength [inverter_chain $clock]]
+        for {set index 0} {$index + 1 < $count} {incr index} {
+            set chain [inverter_chain $clock]
+            set names [list [[lindex $chain $index] getName] [[lindex $chain $index+1] getName]]
+            set record [remove_pair {*}[lrange $chain $index $index+1]]
+            estimate_parasitics -placement
+            set trial_slow [mean_clock_arrival $clock slow]
+            set trial_fast [mean_clock_arrival $clock fast]
+            if {$trial_slow < $slow && $trial_fast < $fast && $trial_slow >= $target_slow
+                && $slow - $trial_slow > $best_gain} {
+                set best $names
+                set best_gain [expr {$slow - $trial_slow}]
+            }
+            restore_pair $record
+        }
+        estimate_parasitics -placement
+        if {$best eq ""} break
+        remove_pair [$block findInst [lindex $best 0]] [$block findInst [lindex $best 1]]
+        estimate_parasitics -placement
+        utl::info FLW 936 [format "%s without inverters %s and %s: mean insertion %.3f ns slow, %.3f ns fast" \
+            $clock {*}$best [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+    }
+}
+
 # clk_fabric to the insertion delay of clk_core
 # the tree builder balances each clock on its own, and clk_fabric, with a
 # thirtieth of the sinks, comes out about 0.8 ns earlier; buffers at its root
