@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # target: the tree builder strung five of them from clk_core's port on the
 # band-edge layout (three before), and the trim after routing cannot take a
 # stage out
-source $::env(FLOW_SOURCE)/clock_trim.tcl
+source $::env(FLOW_SOURCE)/clock_chain.tcl
 set block [ord::get_db_block]
 foreach {clock target_slow target_fast} $::env(CLOCK_TARGETS) {
     while {1} {
