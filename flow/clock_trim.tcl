@@ -33,6 +33,10 @@ proc trim_error {clock slow fast} {
     set late_slow [expr {[mean_clock_arrival $clock slow] - $slow}]
     set late_fast [expr {[mean_clock_arrival $clock fast] - $fast}]
     set tolerance $::env(CLOCK_TRIM_TOLERANCE)
+    if {$::trim_phase eq "direct"} {
+        return [list [expr {max(abs($late_fast), abs($late_slow), $tolerance) + 0.05 * (abs($late_fast) + abs($late_slow))}] \
+            $late_slow $late_fast]
+    }
     set ratio $::trim_ratio
     set rest [expr {abs($late_slow - $ratio * $late_fast) / ($ratio + 1)}]
 
@@ -117,6 +121,7 @@ proc trim_clock {clock slow fast tolerance update} {
     eval $update
 
     # ratio of a buffer at the port
+    set ::trim_phase split
     set before [list [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $clock] getNet] getName] \
         -location $location -buffer_name ${clock}_probe -net_name ${clock}_probe
@@ -127,80 +132,86 @@ proc trim_clock {clock slow fast tolerance update} {
     eval $update
     utl::info FLW 934 [format "%s port buffer shifts the slow corner %.2f times the fast one" $clock $::trim_ratio]
 
-    lassign [trim_error $clock $slow $fast] cost late_slow late_fast
+    # the split error first, then the corner errors themselves, which single
+    # moves of a few picoseconds can still bring in where the split error
+    # sees no gain (clk_fabric stopped 10 ps early at the slow corner on the
+    # band-edge layout)
     set moves 0
-    while {$moves < 48} {
-        set best ""
-        set best_cost $cost
+    foreach ::trim_phase {split direct} {
+        lassign [trim_error $clock $slow $fast] cost late_slow late_fast
+        while {$moves < 48} {
+            set best ""
+            set best_cost $cost
 
-        # another buffer at the port
-        if {$late_slow < 0 || $late_fast < 0} {
-            foreach size $::trim_sizes {
-                set name ${clock}_trim_$::trim_count
+            # another buffer at the port
+            if {$late_slow < 0 || $late_fast < 0} {
+                foreach size $::trim_sizes {
+                    set name ${clock}_trim_$::trim_count
+                    insert_buffer -buffer_cell $size -net [[[$block findBTerm $clock] getNet] getName] \
+                        -location $location -buffer_name $name -net_name $name
+                    eval $update
+                    set trial [lindex [trim_error $clock $slow $fast] 0]
+                    if {$trial < $best_cost} {
+                        set best [list insert $size]
+                        set best_cost $trial
+                    }
+                    unbuffer [port_buffer $clock]
+                }
+            }
+
+            # one trim buffer fewer
+            set trims [trim_buffers $clock]
+            if {[llength $trims] && ($late_slow > 0 || $late_fast > 0)} {
+                set first [lindex $trims 0]
+                set size [[$first getMaster] getName]
+                set name [$first getName]
+                unbuffer $first
+                eval $update
+                set trial [lindex [trim_error $clock $slow $fast] 0]
+                if {$trial < $best_cost} {
+                    set best [list remove]
+                    set best_cost $trial
+                }
                 insert_buffer -buffer_cell $size -net [[[$block findBTerm $clock] getNet] getName] \
                     -location $location -buffer_name $name -net_name $name
-                eval $update
-                set trial [lindex [trim_error $clock $slow $fast] 0]
-                if {$trial < $best_cost} {
-                    set best [list insert $size]
-                    set best_cost $trial
-                }
-                unbuffer [port_buffer $clock]
             }
-        }
 
-        # one trim buffer fewer
-        set trims [trim_buffers $clock]
-        if {[llength $trims] && ($late_slow > 0 || $late_fast > 0)} {
-            set first [lindex $trims 0]
-            set size [[$first getMaster] getName]
-            set name [$first getName]
-            unbuffer $first
+            # other sizes for the buffers near the root; the smallest buffer
+            # only in the root chain, whose buffers drive one buffer each, since
+            # a tree buffer of that size drives its branch with a slow edge
+            set chain [root_chain $clock]
+            foreach inst [tree_top $clock $::env(CLOCK_TRIM_LEVELS)] {
+                set size [[$inst getMaster] getName]
+                foreach other [trim_sizes_of $size] {
+                    if {$other eq $size} continue
+                    if {$other eq "sg13g2_buf_1" && [lsearch $chain $inst] < 0} continue
+                    $inst swapMaster [[ord::get_db] findMaster $other]
+                    eval $update
+                    set trial [lindex [trim_error $clock $slow $fast] 0]
+                    if {$trial < $best_cost} {
+                        set best [list size [$inst getName] $other]
+                        set best_cost $trial
+                    }
+                }
+                $inst swapMaster [[ord::get_db] findMaster $size]
+            }
+
+            if {$best eq ""} break
+            utl::info FLW 935 "$clock trim move: $best"
+            switch [lindex $best 0] {
+                insert {
+                    set name ${clock}_trim_$::trim_count
+                    incr ::trim_count
+                    insert_buffer -buffer_cell [lindex $best 1] -net [[[$block findBTerm $clock] getNet] getName] \
+                        -location $location -buffer_name $name -net_name $name
+                }
+                remove { unbuffer [lindex [trim_buffers $clock] 0] }
+                size { [$block findInst [lindex $best 1]] swapMaster [[ord::get_db] findMaster [lindex $best 2]] }
+            }
             eval $update
-            set trial [lindex [trim_error $clock $slow $fast] 0]
-            if {$trial < $best_cost} {
-                set best [list remove]
-                set best_cost $trial
-            }
-            insert_buffer -buffer_cell $size -net [[[$block findBTerm $clock] getNet] getName] \
-                -location $location -buffer_name $name -net_name $name
+            lassign [trim_error $clock $slow $fast] cost late_slow late_fast
+            incr moves
         }
-
-        # other sizes for the buffers near the root; the smallest buffer
-        # only in the root chain, whose buffers drive one buffer each, since
-        # a tree buffer of that size drives its branch with a slow edge
-        set chain [root_chain $clock]
-        foreach inst [tree_top $clock $::env(CLOCK_TRIM_LEVELS)] {
-            set size [[$inst getMaster] getName]
-            foreach other [trim_sizes_of $size] {
-                if {$other eq $size} continue
-                if {$other eq "sg13g2_buf_1" && [lsearch $chain $inst] < 0} continue
-                $inst swapMaster [[ord::get_db] findMaster $other]
-                eval $update
-                set trial [lindex [trim_error $clock $slow $fast] 0]
-                if {$trial < $best_cost} {
-                    set best [list size [$inst getName] $other]
-                    set best_cost $trial
-                }
-            }
-            $inst swapMaster [[ord::get_db] findMaster $size]
-        }
-
-        if {$best eq ""} break
-        utl::info FLW 935 "$clock trim move: $best"
-        switch [lindex $best 0] {
-            insert {
-                set name ${clock}_trim_$::trim_count
-                incr ::trim_count
-                insert_buffer -buffer_cell [lindex $best 1] -net [[[$block findBTerm $clock] getNet] getName] \
-                    -location $location -buffer_name $name -net_name $name
-            }
-            remove { unbuffer [lindex [trim_buffers $clock] 0] }
-            size { [$block findInst [lindex $best 1]] swapMaster [[ord::get_db] findMaster [lindex $best 2]] }
-        }
-        eval $update
-        lassign [trim_error $clock $slow $fast] cost late_slow late_fast
-        incr moves
     }
     utl::info FLW 931 [format "%s root trimmed in %d moves: mean insertion %.3f ns slow, %.3f ns fast, against %.3f and %.3f" \
         $clock $moves [expr {$slow + $late_slow}] [expr {$fast + $late_fast}] $slow $fast]
