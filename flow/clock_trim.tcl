@@ -66,7 +66,11 @@ proc tree_top {clock levels} {
     if {[llength $top]} {
         set nets [list [[[lindex $top end] findITerm X] getNet]]
     }
-    for {set level 0} {$level < $levels} {incr level} {
+    # a chain of single inverters counts as no level, and a level that would
+    # take the list past CLOCK_TRIM_CELLS is left out, so that the sizes also
+    # reach branches that move the mean by a few picoseconds
+    set branching 0
+    while {$branching < $levels && [llength $nets]} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
@@ -78,7 +82,11 @@ proc tree_top {clock levels} {
                 }
             }
         }
+        if {[llength $top] + [llength $next] > $::env(CLOCK_TRIM_CELLS)} break
         lappend top {*}$next
+        if {[llength $next] > 1} {
+            incr branching
+        }
         set nets {}
         foreach inst $next {
             set output [$inst findITerm X]

@@ -126,9 +126,9 @@ export CLOCK_TARGETS = clk_core 1.975 0.883 clk_fabric 1.904 0.890
 export CLOCK_TRIM_TOLERANCE = 0.004
 # trims after the first, each on the routed nets of the one before
 export CLOCK_TRIM_ROUNDS = 3
-# levels of the tree that the trim sizes, down to the first branches, whose
-# sizes move the mean in smaller steps; clk_core's tree starts with three
-# single cells and branches into 3 and then 10, and each level more costs
-# four timed trials a buffer in every move (eight levels, 54 buffers, did
-# not finish one round in an hour)
+# branching levels of the tree that the trim sizes, below any chain of
+# single cells, and at most so many cells, whose sizes move the mean in
+# smaller steps; each cell costs two timed trials in every move (eight
+# levels, 54 buffers, did not finish one round in an hour)
 export CLOCK_TRIM_LEVELS = 5
+export CLOCK_TRIM_CELLS = 32
