@@ -90,75 +90,96 @@ for {set round 0} {[trim_cost $means] > $::env(CLOCK_TRIM_TOLERANCE) && $round <
 # library's limit of 2.507 ns, because metal fill adds to the load of such
 # nets; a net at 2.18 ns from an a22oi_1 cost the BIST read data
 # 0.035 ns with the fill taken as grounded metal
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set inserted 0
-for {set round 0} {$round < 4} {incr round} {
-    annotate
-    source $::env(FLOW_SOURCE)/flow_constraints.tcl
-    set_max_transition 1.8 [current_design]
-    set report $::env(REPORTS_DIR)/6_limits_$round.rpt
-    report_check_types -max_slew -max_capacitance -violators > $report
-    set source [open $report]
-    set limit_nets {}
-    foreach line [split [read $source] "\n"] {
-        if {[regexp {^(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-            set pins [get_pins -quiet $name]
-            if {[llength $pins]} {
-                lappend limit_nets [get_full_name [get_nets -of_objects $pins]]
+set ::limits_inserted 0
+proc limit_rounds {} {
+    set block [ord::get_db_block]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    for {set round 0} {$round < 4} {incr round} {
+        annotate
+        source $::env(FLOW_SOURCE)/flow_constraints.tcl
+        set_max_transition 1.8 [current_design]
+        set report $::env(REPORTS_DIR)/6_limits_$round.rpt
+        report_check_types -max_slew -max_capacitance -violators > $report
+        set source [open $report]
+        set limit_nets {}
+        foreach line [split [read $source] "\n"] {
+            if {[regexp {^(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+                set pins [get_pins -quiet $name]
+                if {[llength $pins]} {
+                    lappend limit_nets [get_full_name [get_nets -of_objects $pins]]
+                }
             }
         }
+        close $source
+        set limit_nets [lsort -unique $limit_nets]
+        utl::info FLW 950 "round $round: [llength $limit_nets] nets over a slew or capacitance limit after routing"
+        if {![llength $limit_nets]} break
+        remove_fillers
+        global_route -start_incremental
+        foreach name $limit_nets {
+            set net [$block findNet [string map {\\ {}} $name]]
+            if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+                utl::error FLW 951 "no driving cell found for $name over its limit"
+            }
+            # halfway between the driver and the middle of its loads, so that a
+            # long net is split rather than driven harder from its far end (an
+            # output port 2 mm from its driver on the band-edge layout)
+            set driver [[$net getFirstOutput] getInst]
+            lassign [$driver getLocation] x y
+            set sum_x 0.0
+            set sum_y 0.0
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $driver} continue
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set sum_x [expr {$sum_x + $load_x}]
+                set sum_y [expr {$sum_y + $load_y}]
+                incr loads
+            }
+            foreach bterm [$net getBTerms] {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                set sum_x [expr {$sum_x + [$box xMin]}]
+                set sum_y [expr {$sum_y + [$box yMin]}]
+                incr loads
+            }
+            if {$loads} {
+                set x [expr {($x + $sum_x / $loads) / 2}]
+                set y [expr {($y + $sum_y / $loads) / 2}]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name limits_buf_$::limits_inserted -net_name limits_net_$::limits_inserted
+            incr ::limits_inserted
+        }
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_limits.rpt
+        detailed_route -output_drc $::env(REPORTS_DIR)/6_limits_drc.rpt -droute_end_iter 64 -verbose 1
+        check_antennas -report_file $::env(REPORTS_DIR)/limits_antennas.log
+        filler_placement $::env(ECO_FILL_CELLS)
+        global_connect
     }
-    close $source
-    set limit_nets [lsort -unique $limit_nets]
-    utl::info FLW 950 "round $round: [llength $limit_nets] nets over a slew or capacitance limit after routing"
-    if {![llength $limit_nets]} break
+    if {$round == 4} {
+        utl::error FLW 952 "nets still over a slew or capacitance limit after four rounds, see $report"
+    }
+}
+limit_rounds
+
+# setup once more after the limit rounds, whose routing moves late paths
+# (u_pilot's accumulator paths ended at -0.129 ns on the band-edge layout),
+# then the limits again on what this repair routed
+annotate
+source $::env(FLOW_SOURCE)/flow_constraints.tcl
+if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
     remove_fillers
     global_route -start_incremental
-    foreach name $limit_nets {
-        set net [$block findNet [string map {\\ {}} $name]]
-        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-            utl::error FLW 951 "no driving cell found for $name over its limit"
-        }
-        # halfway between the driver and the middle of its loads, so that a
-        # long net is split rather than driven harder from its far end (an
-        # output port 2 mm from its driver on the band-edge layout)
-        set driver [[$net getFirstOutput] getInst]
-        lassign [$driver getLocation] x y
-        set sum_x 0.0
-        set sum_y 0.0
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getInst] eq $driver} continue
-            lassign [[$iterm getInst] getLocation] load_x load_y
-            set sum_x [expr {$sum_x + $load_x}]
-            set sum_y [expr {$sum_y + $load_y}]
-            incr loads
-        }
-        foreach bterm [$net getBTerms] {
-            set box [[lindex [$bterm getBPins] 0] getBBox]
-            set sum_x [expr {$sum_x + [$box xMin]}]
-            set sum_y [expr {$sum_y + [$box yMin]}]
-            incr loads
-        }
-        if {$loads} {
-            set x [expr {($x + $sum_x / $loads) / 2}]
-            set y [expr {($y + $sum_y / $loads) / 2}]
-        }
-        insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name limits_buf_$inserted -net_name limits_net_$inserted
-        incr inserted
-    }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_limits.rpt
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_limits_drc.rpt -droute_end_iter 64 -verbose 1
-    check_antennas -report_file $::env(REPORTS_DIR)/limits_antennas.log
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_final_repair_drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $::env(REPORTS_DIR)/final_repair_antennas.log
     filler_placement $::env(ECO_FILL_CELLS)
     global_connect
-}
-if {$round == 4} {
-    utl::error FLW 952 "nets still over a slew or capacitance limit after four rounds, see $report"
+    limit_rounds
 }
 source $::env(FLOW_SOURCE)/flow_constraints.tcl
 
