@@ -117,6 +117,8 @@ export POST_DENSITY_FILL_TCL = $(FLOW_SOURCE)/eco.tcl
 # only has to cover the rerouting of the repaired nets
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.02
+# percent of area that the last setup repair pays for 1% of the period
+export ECO_AREA_PER_PERIOD = 10
 export ECO_LIMIT_MARGIN = 10
 # the finishing stages are not given FILL_CELLS
 export ECO_FILL_CELLS = $(FILL_CELLS)

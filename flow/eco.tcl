@@ -166,12 +166,16 @@ limit_rounds
 
 # setup once more after the limit rounds, whose routing moves late paths
 # (u_pilot's accumulator paths ended at -0.129 ns on the band-edge layout),
-# then the limits again on what this repair routed
+# then the limits again on what this repair routed. The repair prices 1% of
+# the period at 10% of area here, since the core has a third of its cell
+# area free and at the default the band-edge layout's repair took back its
+# steps at -0.109 ns
 annotate
 source $::env(FLOW_SOURCE)/flow_constraints.tcl
 if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
     remove_fillers
     global_route -start_incremental
+    set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt

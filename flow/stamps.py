@@ -50,7 +50,7 @@ STAGES = [
     ("6_1_fill", ["6_1_fill.odb", "6_1_fill.sdc"],
      ["flow/common.tcl", "flow/flow_constraints.tcl", "flow/corner_spef.tcl", "flow/clock_trim.tcl",
       "flow/clock_chain.tcl", "flow/clock_means.tcl", "constraints/func.sdc", "constraints/shift.sdc"],
-     ["POST_DENSITY_FILL_TCL", "ECO_SETUP_MARGIN", "ECO_HOLD_MARGIN", "ECO_LIMIT_MARGIN", "ECO_FILL_CELLS", "BANK_HOLD_MARGIN",
+     ["POST_DENSITY_FILL_TCL", "ECO_SETUP_MARGIN", "ECO_HOLD_MARGIN", "ECO_AREA_PER_PERIOD", "ECO_LIMIT_MARGIN", "ECO_FILL_CELLS", "BANK_HOLD_MARGIN",
       "CONSTRAINTS_SDC", "SHIFT_SDC", "CLOCK_TARGETS", "CLOCK_TRIM_TOLERANCE", "CLOCK_TRIM_LEVELS", "CLOCK_TRIM_CELLS",
       "CLOCK_TRIM_ROUNDS", "METAL_FILL_RULES"]),
     ("6_final", ["6_final.odb", "6_final.def", "6_final.v", "6_final.sdc", "log/6_report.log"], [],
