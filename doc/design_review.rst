@@ -472,12 +472,12 @@ without an RTL test yet name the check that the RTL must add.
      - moderate
      - Bench run ``+test=wide`` on the ``wide`` case, four sustained echo
        packets whose 28 blocks all take the wide channel, fed as in the
-       workload run. The worst packet takes 53,259 cycles, 2,293 more than
-       the workload run's 50,966.
+       workload run. The worst packet takes 55,144 cycles, 4,147 more than
+       the workload run's 50,997 (``make bench-verilator``, commit
+       1b4dd9a, with the band-edge continuation's solve phase).
      - bench ``wide``, one of sign-off's twelve runs since the echoes case
        joined the levels case, so ``bench_max_turnaround_cycles`` is the
-       worst of the workload and wide runs (``FIGURE turnaround_cycles
-       53259``)
+       worst of the workload and wide runs
    * - R2.0-8
      - The fd1_capture survivor. Sign-off's mutant with ``drx_pilot``'s
        ``fd1_capture`` held at 1 passes every bench run and ``make

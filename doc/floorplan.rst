@@ -262,8 +262,12 @@ The tree builder balances each clock alone. ``clk_fabric`` drives a
 thirty-fourth of the sinks and comes out 0.8 ns earlier, so
 ``flow/cts_repair.tcl`` adds ``sg13g2_buf_4`` stages at its root until its
 mean insertion delay at the slow corner is within half a stage of that of
-``clk_core``. The trees below are measured at the slow corner after the
-tree stage, with wires estimated from placement.
+``clk_core``. The builder can also string single inverters from a port to
+the first branch of a tree (five from ``clk_core``'s port on r32-a, three on
+r27-f). The same script takes them out in pairs while that brings the mean
+in at both corners and leaves the slow mean above its target, judged on
+placement estimates. The trees below are measured at the slow corner after
+the tree stage, with wires estimated from placement.
 
 .. list-table::
    :header-rows: 1
@@ -275,24 +279,43 @@ tree stage, with wires estimated from placement.
      - insertion delay (ns)
      - skew (ns)
    * - ``clk_core``
-     - 14,254
-     - 2,277
-     - 9 to 13
-     - 1.99 to 2.24, mean 2.19
-     - 0.25
+     - 15,412
+     - 2,752
+     - 10 to 15
+     - 2.02 to 2.28 before the inverter pair came out, mean 2.13 after
+     - 0.26
    * - ``clk_fabric``
      - 416
-     - 91 and 7 at the root
-     - 16
-     - mean 2.25
-     - 0.03
+     - 100 and 6 at the root
+     - 17
+     - mean 2.15
+     - 0.04
 
-The insertion delay of both trees is therefore 2.2 ns at the slow corner.
-The skew is bounded at 0.25 ns (``CTS_MAX_SKEW``), which keeps the builder
-from trading skew for slack, and the timer reads 0.46 ns between the
-earliest and latest ``clk_core`` register once the 5% derates are applied.
-The clock gates themselves are reached 1.3 ns before the last register, as
-every gate drives a subtree of its own.
+The table is r32-a's. The insertion delay of both trees is therefore about
+2.1 ns at the slow corner at placement. Routed and extracted, before any
+trim, ``clk_core``'s mean is 1.984 ns and ``clk_fabric``'s 2.131 ns. The skew is bounded at 0.25 ns (``CTS_MAX_SKEW``),
+which keeps the builder from trading skew for slack, and the timer reads
+0.47 ns between the earliest and latest ``clk_core`` register once the 5%
+derates are applied. The clock gates themselves are reached 1.4 ns before
+the last register, as every gate drives a subtree of its own.
+
+After routing, ``flow/clock_trim.tcl`` brings each clock's mean to release
+1.2's at both corners (integration notes, section Clocks), on the routed
+extraction and in up to three rounds (``CLOCK_TRIM_ROUNDS``), each routed
+and measured again as the views measure it. Its moves are a buffer at the
+port, the removal of a buffer that an earlier trim or the tree stage put
+there, and one size up or down for the buffers and inverters near the
+root: the root chain, any chain of single cells below it and the first
+five branching levels (``CLOCK_TRIM_LEVELS``), at most 32 cells
+(``CLOCK_TRIM_CELLS``), inverters kept at the fourth size or above and tree
+buffers above the smallest. A port buffer shifts both corners in the
+tree's own ratio of slow to fast delay (about 2.4), which differs from the
+targets' (2.14 for ``clk_fabric``), while single sizes shift them in ratios
+from below 1 to above 7. The trim's error is therefore first split along
+the port buffer's ratio. What no port buffer can take out counts in full,
+lateness along that ratio counts in full, and earliness only as far as
+whole port buffers leave it over. Where that error sees no gain, the same
+moves are judged by the larger corner error itself.
 
 Timing repair
 -------------

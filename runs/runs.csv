@@ -91,3 +91,10 @@ r27-c,ICI_STAGES=1,132298,routed and repaired,0.010,0.000,0,2.246,0.126,,,0,,,70
 r27-d,ICI_STAGES=1,132298,routed and repaired,0.013,0.000,0,2.246,,,,0,,,70.6,r27-c with a buffer after the driver of each net over a limit (a full repair_design there broke reset recovery by 0.505 ns); sign-off electrical failed on 5 slew and 2 capacitance pins of nets moved by that routing,0.029,11 gcells
 r27-e,ICI_STAGES=1,132298,routed and repaired,0.021,0.000,0,2.246,0.129,,,0,,,70.6,r27-d with the limits repaired in rounds until no net is over (1; 2 and 1 nets) and slews held to 90% of the limit; sign-off electrical passed; the fill timing check failed at -0.015 ns on u_pilot.slot[0][27] and u_bist.rdata_q[51],0.030,11 gcells
 r27-f,ICI_STAGES=1,132298,routed and repaired,0.048,0.000,0,,0.127,,,0,,2293180,70.6,release 2.0 layout of the mended RTL (make finish): slews held to 72% of the limit in the limit rounds (33 nets buffered) and fill kept 3 um from critical wires; means 1.973/0.879 and 1.919/0.871 ns slow/fast; fill timing +0.031 ns; recorded run SIGNOFF OPEN on the power goal alone (40.591 mW),0.033,11 gcells
+r32-a,ICI_STAGES=1,134373,routed and repaired,,,,,,,,0,,,71.4,band-edge RTL (make finish): global route +0.195 setup with 1 gcell over the reserve; the tree builder strung five single inverters from clk_core's port (routed means 2.269/0.961 and 2.268/1.032 ns before the trim); the trim left clk_core +21/+39 ps; the ECO stopped in its limit rounds on bist_rdata_o[30] (2.21 ns from a buf_2 2 mm away),,1 gcell
+r32-b,ICI_STAGES=1,134373,routed,,,,,,,,0,,,71.4,r32-a with limit buffers halfway to the loads and the trim's error split along the port buffer's ratio: clk_core stuck at +69/+35 ps in the estimate; stopped,,1 gcell
+r32-c,ICI_STAGES=1,134373,routed,,,,,,,,0,,,71.4,r32-b with inverter pairs out of the chain tried in the routed trim: the trials judged moved loads on stale wires and clk_core went to +338/+146 ps in the estimate; stopped,,1 gcell
+r32-d,ICI_STAGES=1,134373,routed,,,,,,,,0,,,71.4,r32-c with the pairs taken out at the tree stage instead (clk_core 2.236 to 2.133 ns at placement; routed 1.984/0.886 ns before the trim); the trim stopped clk_fabric 12/9 ps early in the estimate; stopped,,1 gcell
+r32-e,ICI_STAGES=1,134373,routed,,,,,,,,0,,,71.4,r32-d with earliness counted as far as whole port buffers leave it: clk_fabric routed 1.894/0.891 ns after the first round and no move left; stopped,,1 gcell
+r32-f,ICI_STAGES=1,134373,routed,,,,,,,,0,,,71.4,r32-e judged by the corner errors once the split error sees no gain: clk_fabric still 11 ps early in the estimate; stopped,,1 gcell
+r32-g,ICI_STAGES=1,134373,routed and repaired,-0.129,,,,0.021,,,0,,,71.4,r32-f with the trim sizing 5 branching levels below single chains (at most 32 cells): means 1.978/0.886 and 1.904/0.893 ns after two rounds; setup -0.129 ns after the limit rounds on u_pilot's accumulator paths (0.3 ns of launch-capture skew),,1 gcell

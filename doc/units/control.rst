@@ -123,7 +123,7 @@ resampler's gate is opened with the engine's and stays open until the pass
 ends. Per block the front loop takes about 405 cycles for the resample, 116
 for each fold, 2,177 for the search and 2,387 for the transform, against
 379, 2,221 and 2,387 in release 1.2, and the packet's coarse step adds 74
-cycles once. On the top bench's workload case a packet takes 50,732 cycles
+cycles once. On the top bench's workload case a packet takes 50,997 cycles
 from its postamble peak to its last soft symbol, against 48,871 in release
 1.2.
 
