@@ -1,16 +1,21 @@
 #!/usr/bin/env python3
-"""usage: fill_timing.py REPORT
+"""usage: fill_timing.py REPORT [PENDING]
 
 Reads the report of make fill-timing and fails when a slack with fill is
 negative, when a mode or a corner and check is missing, or when a line
-cannot be read."""
+cannot be read. A mode, corner and check whose sign-off slack item stands in
+the pending list (signoff/pending by default) is reported as pending instead."""
 
+import fnmatch
 import re
 import sys
+from pathlib import Path
 
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
+DESIGN = "frangipani_drx"
+CORNER_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
 NUMBER = r"(-?\d+\.\d+)"
 CHANGE = r"([+-]\d+\.\d+)"
@@ -65,16 +70,39 @@ def read(lines):
     return worst, failures
 
 
+def read_pending(path):
+    keys = []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def is_pending(mode, corner, check, pending):
+    name = f"{check}/{mode}/{CORNER_NAMES[corner]}"
+    for row in pending:
+        row_name, _, row_rest = row.partition(":")
+        check_name, _, item = row_rest.partition(":")
+        if fnmatch.fnmatchcase(DESIGN, row_name) and check_name == "slack" and fnmatch.fnmatchcase(name, item):
+            return True
+    return False
+
+
 def main(argv):
-    if len(argv) != 2:
+    if len(argv) not in (2, 3):
         print(__doc__.strip())
         return 2
     try:
         with open(argv[1]) as report:
             worst, failures = read(report)
+        pending = read_pending(argv[2] if len(argv) == 3 else "signoff/pending")
     except OSError as error:
         print(f"check-fill-timing: FAIL, cannot run: {error}")
         return 1
+
+    # a pending miss is printed with its figures and does not fail the check
+    held = []
     for mode in MODES:
         for corner in CORNERS:
             for check in CHECKS:
@@ -86,6 +114,15 @@ def main(argv):
                 print(f"{mode:<6} {corner:<5} {check:<6} {before:+.3f} ns without fill, {after:+.3f} ns with")
                 if after < 0:
                     failures.append(f"{mode} {corner} {check} slack with fill {after:+.3f} ns")
+                if after < 0 and is_pending(mode, corner, check, pending):
+                    held.append(f"{mode} {corner} {check}")
+    kept = []
+    for failure in failures:
+        if any(failure.startswith((prefix + " ", prefix + ":")) for prefix in held):
+            print(f"pending {failure}")
+        else:
+            kept.append(failure)
+    failures = kept
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
