@@ -219,27 +219,9 @@ A release that cannot meet a figure lists the miss as open, in a table with
 the columns clock, corner, mean and reason. The check passes a listed miss
 only at the mean given there, and fails it once the figure is met.
 
-.. list-table:: Open insertion delay misses, release 2.0 (r27-f)
-   :header-rows: 1
-
-   * - clock
-     - corner
-     - mean
-     - reason
-   * - ``clk_fabric``
-     - slow
-     - 1.919 ns
-     - 15 ps late, while the fast mean is 19 ps early; release 2.0's
-       ``clk_fabric`` tree has a larger ratio of slow to fast delay than
-       release 1.2's, and the trim of r27-f took every move to shift both
-       corners in that ratio, so it balanced the two misses
-   * - ``clk_fabric``
-     - fast
-     - 0.871 ns
-     - 19 ps early, the other side of the slow corner's miss
-
-Release 2.0's ``clk_core`` means are 1.973 and 0.879 ns, 2 and 4 ps early,
-and its ``clk_fabric`` means 1.919 and 0.871 ns.
+Release 2.0 (r32-h) lists no miss. Its ``clk_core`` means are 1.978 and
+0.886 ns, 3 ps late at both corners, and its ``clk_fabric`` means 1.904
+and 0.894 ns, on target at the slow corner and 4 ps late at the fast one.
 
 Each Liberty model states the mean of both clocks at its corner in a
 comment line below its generator line, and carries a ``min_clock_tree_path``
