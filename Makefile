@@ -211,7 +211,7 @@ define negative_case
 endef
 
 check-flow-negative:
-	$(call negative_case,setup,sed -e 's/^slow setup all .*/slow setup all -0.500 -3.000 7 46788/',reports/$(BASE)/6_final_timing_func.txt,,FAIL $(DESIGN):slack:setup/func/slow_1p08V_125C)
+	$(call negative_case,hold,sed -e 's/^fast hold all .*/fast hold all -0.500 -3.000 7 46788/',reports/$(BASE)/6_final_timing_func.txt,,FAIL $(DESIGN):slack:hold/func/fast_1p32V_m40C)
 	$(call negative_case,missing,cat,reports/$(BASE)/6_final_layout.txt,drop,6_final_layout.txt is missing)
 	$(call negative_case,supply,sed -e '$$a supply_unconnected u_out.valid_q VDD',reports/$(BASE)/6_final_layout.txt,,supply pins unconnected)
 	$(call negative_case,unmatched,sed -e '$$a [WARNING STA-0366] port '"'"'no_such_port'"'"' not found.',logs/$(BASE)/6_report.log,,constraints match nothing)

@@ -233,7 +233,10 @@ every fill shape drawn as a wire of VSS, and times both in func and shift
 mode at the slow and fast corners. ``scripts/fill_timing.py`` fails when a
 slack with fill is below zero, when a mode or a corner and check has no
 worst slack, when a change is not the difference of its two slacks, and when
-a line cannot be read. A missing report fails as ``cannot run``.
+a line cannot be read. A missing report fails as ``cannot run``. A negative
+slack whose sign-off item ``signoff/pending`` lists (such as
+``frangipani_drx:slack:setup/func/slow_1p08V_125C``) is printed as pending
+with its figures and does not fail the check.
 
 The report is made again only when the content of the layout, the two
 scripts or the constraints change. It takes about 3.5 minutes, because the

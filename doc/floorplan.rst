@@ -639,9 +639,10 @@ net is unrouted or open, when the router reports a DRC violation, when setup
 or hold slack is negative and ``signoff/pending`` does not list it, and when
 a report it needs is missing or cannot be read. With ``--stage grt`` it
 judges global routing instead, by its overflow and its setup slack.
-``make check-flow-negative`` feeds it a setup miss, a missing report, an
-unconnected supply pin and a constraint that matches nothing, and passes
-only if each of them fails it.
+``make check-flow-negative`` feeds it a hold miss at the fast corner, which
+``signoff/pending`` does not list, a missing report, an unconnected supply
+pin and a constraint that matches nothing, and passes only if each of them
+fails it.
 
 Rebuilds
 --------
