@@ -571,4 +571,20 @@ without an RTL test yet name the check that the RTL must add.
        ``edges_20446`` cases (nine clean packets, no error allowed; 3 to
        21 errors each on eight of them before the mend); ``make
        unit-chain``; ``make model-echoes`` and ``make model-heldout``
-
+   * - R2.0-13
+     - The mutants check builds its bench on the RTL as its own reader
+       takes it, and its run of ``reset_cycles`` with no mutant on fails on
+       the band-edge RTL: ``soft_valid_o`` is high during the first core
+       reset, which meets random flop states with both reset pins low from
+       power-up. The same run passes in the bench check and in ``make
+       bench-verilator``. The reset synchronizer is sampled as data, so
+       its output starts at whatever its two flops held. A likely cause,
+       not confirmed, is that both start at 0 in that build, so the
+       internal reset never falls, and a flop with an edge-triggered reset
+       behind a closed clock gate keeps its start value, where silicon
+       resets it by level.
+     - moderate
+     - Open. The mutants were not scored on r32-h, and the check is listed
+       in ``signoff/pending``. The bench and the design are unchanged.
+     - sign-off's mutants check on r32-h; ``signoff run ... --only
+       mutants``

@@ -795,6 +795,14 @@ survivors on release 2.0's first RTL, but whether the same mutant was
 drawn then is not known, and a search for a packet that meets it with the
 mutated adder was not made. It is a listed miss of the bench.
 
+On the band-edge RTL, the recorded sign-off run of r32-h (tree of commit
+4147e67) gives 99.2% of lines and 99.0% of branches by the design's own
+bench. Its mutants check stopped on its run of ``reset_cycles`` with no
+mutant on, which fails in that check's own build (design review R2.0-13),
+so no mutant was scored on this RTL. The saturation of the prediction
+coefficients in ``drx_pilot`` cannot be reached by any input, since the
+loaded system keeps every coefficient part below 32,765.
+
 Release 2.0's model (``Config(release="2.0")``, specification section
 "Release 2.0: echoes late in the guard") is held by ``make model-echoes``,
 which runs the doppler case's echo packet with its echo moved from 0 to 128
