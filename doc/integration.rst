@@ -8,16 +8,18 @@ straps over the whole die and leaves TopMetal2 to the SoC grid. It has two
 synchronous clocks, two asynchronous resets and 665 signal pins, all on the
 die edge.
 
-Release 2.0 is the layout r21-h, a new implementation of the release 2.0
-RTL (switched pilot estimator and two-pass tail fold) on release 1.2's
-floorplan. The die, the pins and their order, the macro places, the power
-straps and the use of TopMetal1 are release 1.2's, and sign-off holds the
-ports, pin shapes, pin order and outline to release 1.2's layout r13-a.
-Every cell, wire and fill shape below TopMetal1 is new (run record *Release
-2.0 layout*). Section Changes in release 2.0 lists what the SoC sees
-change. A figure that names r21-h is release 2.0's. A figure that names
-r13-a, r12-a, r11-j or eco-6 belongs to an earlier release and was not
-measured again on r21-h, unless this document gives an r21-h figure beside
+Release 2.0 is the layout r32-h, a new implementation of the release 2.0
+RTL (switched pilot estimator with its band-edge continuation and two-pass
+tail fold) on release 1.2's floorplan. The die, the pins and their order,
+the macro places, the power straps and the use of TopMetal1 are release
+1.2's, and sign-off holds the ports, pin shapes, pin order and outline to
+release 1.2's layout r13-a. Every cell, wire and fill shape below TopMetal1
+is new (run records *Release 2.0 layout* and *Release 2.0 band edge and
+clock trim*). Section Changes in release 2.0 lists what the SoC sees
+change. A figure that names r32-h is release 2.0's. A figure that names
+r21-h or r27-f belongs to an earlier layout of release 2.0, and one that
+names r13-a, r12-a, r11-j or eco-6 to an earlier release; neither was
+measured again on r32-h, unless this document gives an r32-h figure beside
 it.
 
 Changes in release 2.0
@@ -35,27 +37,25 @@ prints it for release 1.2's committed models and for release 2.0's.
 
    * - corner and check
      - release 1.2 (r13-a)
-     - release 2.0 (r21-h)
+     - release 2.0 (r32-h)
    * - slow, setup
      - +0.834 ns, ``soft_ready_i``
-     - +0.621 ns, ``scan_out_o[1]``
+     - +0.531 ns, ``bist_rdata_o[34]``
    * - slow, hold
      - +0.143 ns, ``bist_en_i``
-     - +0.101 ns, ``axi_rdata[29]``
+     - +0.102 ns, ``bist_sel_i[3]``
    * - fast, setup
      - +2.537 ns, ``soft_ready_i``
-     - +2.586 ns, ``soft_ready_i``
+     - +2.531 ns, ``soft_ready_i``
    * - fast, hold
      - +0.022 ns, ``bist_en_i``
-     - +0.013 ns, ``axi_rdata[29]``
+     - +0.018 ns, ``pt_data_i[106]``
 
-The hold margins of the BIST inputs grow (``bist_en_i`` from +0.022 to
-+0.124 ns at the fast corner) and those of the outputs shrink, the AXI read
-data most (``axi_rdata[29]`` from +0.044 to +0.013 ns), since the trees
-reach the registers at the target means with a new spread. The mean
-insertion delays are within 10 ps of release 1.2's, but for ``clk_fabric``
-at the slow corner, 11 ps late (section Clocks). Power at the workload
-rises from 37.9 to 40.7 mW, above the block's 40 mW (section Power).
+Every port meets its budget at both corners in both modes. The margins
+move because the trees reach the registers at the target means with a new
+spread. The mean insertion delays are within 10 ps of release 1.2's at both
+corners (section Clocks). Power at the workload rises from 37.9 to
+41.05 mW, above the block's 40 mW (section Power).
 
 Views
 -----
@@ -242,7 +242,7 @@ hand-off constraints give them as plain numbers on ideal clocks, which is the
 same reference as long as the SoC tree meets the insertion delay above.
 Every port has 12.0 ns in scan shift mode.
 
-.. list-table:: Budgets and the worst slack of the views against them, functional mode, r27-f
+.. list-table:: Budgets and the worst slack of the views against them, functional mode, r32-h
    :header-rows: 1
 
    * - ports
@@ -253,53 +253,53 @@ Every port has 12.0 ns in scan shift mode.
    * - ``smp_valid_i``, ``smp_re_i``, ``smp_im_i``
      - ``clk_core``
      - 3.1 ns in
-     - +2.275 ns
-     - +0.160 ns
+     - +2.368 ns
+     - +0.083 ns
    * - ``soft_ready_i``
      - ``clk_core``
      - 3.9 ns in
-     - +0.388 ns
-     - +0.313 ns
+     - +0.918 ns
+     - +0.130 ns
    * - ``soft_valid_o``, ``soft_re_o``, ``soft_im_o``, ``soft_exp_o``,
        ``soft_last_o``
      - ``clk_core``
      - 3.9 ns out
-     - +2.430 ns
-     - +0.141 ns
+     - +2.008 ns
+     - +0.239 ns
    * - ``pt_data_i``, ``pt_valid_i``, ``pt_credit_i``
      - ``clk_fabric``
      - 7.0 ns in
-     - +6.348 ns
-     - +0.077 ns
+     - +6.602 ns
+     - +0.018 ns
    * - ``pt_data_o``, ``pt_valid_o``, ``pt_credit_o``
      - ``clk_fabric``
      - 7.0 ns out
-     - +5.905 ns
-     - +0.180 ns
+     - +6.187 ns
+     - +0.227 ns
    * - ``axi_*``
      - ``clk_fabric``
      - 7.0 ns in and out
-     - +5.978 ns
-     - +0.052 ns
+     - +5.983 ns
+     - +0.076 ns
    * - ``irq_o``
      - ``clk_fabric``
      - 7.0 ns out
-     - +6.787 ns
-     - +0.236 ns
+     - +6.774 ns
+     - +0.235 ns
    * - ``bist_*``
      - ``clk_core``
      - 3.9 ns in and out
-     - +0.907 ns
-     - +0.113 ns
+     - +0.531 ns
+     - +0.092 ns
    * - ``scan_in_i``, ``scan_out_o``
      - ``clk_core``
      - 3.9 ns in and out
-     - +1.072 ns
-     - +0.126 ns
+     - +1.044 ns
+     - +0.085 ns
    * - ``rst_core_n``, ``rst_fabric_n``
      - none
      - 7.8 ns max delay
-     - at most +0.457 ns in the models
+     - at most +0.377 ns in the models
      -
 
 The slacks are those of ``make check-integration`` on the committed views.
@@ -307,14 +307,14 @@ It takes the clock pins at a 0.05 ns transition and the data pins at 0.05
 and at 0.4 ns, whichever is worse, and the outputs with the 10 fF load of the
 hand-off constraints. The reset margin is estimated from the models, because
 a delay bound that ignores clock latency is not kept in them. The models
-give it from the earliest register only: in r27-f's slow model
-``rst_core_n`` reaches its registers in 7.343 to 8.113 ns, so the margin
-there lies between -0.313 and +0.457 ns and the table gives its upper
-bound, and ``rst_fabric_n`` in 5.736 to 5.916 ns, with +1.884 to +2.064 ns.
+give it from the earliest register only: in r32-h's slow model
+``rst_core_n`` reaches its registers in 7.423 to 8.065 ns, so the margin
+there lies between -0.265 and +0.377 ns and the table gives its upper
+bound, and ``rst_fabric_n`` in 7.356 to 7.520 ns, with +0.280 to +0.444 ns.
 On the flat layout, where sign-off times the pins to every flop's reset in
 test mode at the slow corner against 7.8 ns less the recovery time,
-``rst_core_n``'s worst register has 0.334 ns to spare (recorded sign-off
-run of r27-f, ``u_fft.sample_b[24]``), and ``rst_fabric_n`` is not among
+``rst_core_n``'s worst register had 0.334 ns to spare on r27-f (recorded
+sign-off run, ``u_fft.sample_b[24]``), not measured again on r32-h, and ``rst_fabric_n`` is not among
 the five worst paths of the group, the fifth of which has 1.505 ns. In functional mode
 they reach only the first synchronizer stage.
 
@@ -454,9 +454,9 @@ pitch must be checked again.
      - value
      - run
    * - power, typical corner, bench activity
-     - 40.7 mW, over the 40 mW allowed (release 1.2: 37.9 mW, release 1.0:
+     - 41.1 mW, over the 40 mW allowed (release 1.2: 37.9 mW, release 1.0:
        52.6 mW)
-     - recorded sign-off run on r21-h
+     - recorded sign-off run on r32-h
    * - static drop on ``VDD``, from the TopMetal2 crossings to the cells
      - 1.40 mV, 0.12% of the supply
      - recorded sign-off run on r21-h
@@ -607,10 +607,11 @@ boxes.
 Not signed off
 --------------
 
-Release 2.0 (r21-h) is not signed off. Its recorded sign-off run passes
-every check but the power goal (40.684 mW against 40 mW), with a worst
-setup slack of +0.109 ns at the slow corner and a worst hold slack of
-+0.022 ns at the fast corner, and it has no run under the release bars.
+Release 2.0 (r32-h) is not signed off. Its recorded sign-off run misses
+setup at the slow corner (-0.096 ns, 11 endpoints of the pilot estimator)
+and the power goal (41.052 mW against 40 mW), its mutants check scored no
+mutant (design review R2.0-13), its worst hold slack is +0.021 ns at the
+fast corner, and it has no run under the release bars.
 Release 1.2 (r13-a) is signed off by runs that end in SIGNOFF PASS (run
 record *Sign-off*). The table lists what the runs note as unchecked, and
 what the views leave out.

@@ -349,34 +349,39 @@ tail fold (resampler, packet buffer, transform engine, sequencer). Its RTL
 was then mended in three places (run record *Release 2.0 RTL mends*,
 design review R2.0-11): the transform's rotation phase runs on from block
 to block, blocks are timed from the preamble sweep's centre moved by its
-Doppler lead, and the linear channel is extrapolated below +4 kHz; and a
-BIST request one or two cycles after a session is decided on its own
-timeline. It is the layout r27-f, ``make finish`` of the mended RTL on
-release 1.2's floorplan, with the views made from it. The die, core, rows,
-pins and their order, macro places, power grid and TopMetal1 straps are
-release 1.2's, and sign-off holds the ports, pin shapes, pin order and
-outline to r13-a through an excerpt of its DEF
+Doppler lead, and a BIST request one or two cycles after a session is
+decided on its own timeline. The estimate of the subcarriers next to the
+band's edge was mended after that (run record *Release 2.0 band edge and
+clock trim*, design review R2.0-12): both channels take the pilots in
+frequency order and continue them past either end by a two-tap linear
+prediction, so that no estimate crosses the phase step between +4 and -4
+kHz.
+
+Release 2.0 is the layout r32-h, ``make finish`` of that RTL on release
+1.2's floorplan, with the views made from it. The die, core, rows, pins
+and their order, macro places, power grid and TopMetal1 straps are release
+1.2's, and sign-off holds the ports, pin shapes, pin order and outline to
+r13-a through an excerpt of its DEF
 (``signoff/frangipani_drx_r13a_start.def``, written by
 ``scripts/frozen_start.py``). The clock trees are built anew and trimmed
 to release 1.2's mean insertion delays, to which the SoC's trees are
-balanced. The first layout of release 2.0, r21-h, was made from the RTL
-before the mends and is replaced (run record *Release 2.0 layout*).
-Release 2.0 is not signed off: its power is over the limit (40.59 mW
-against 40 mW), so it has no run under the release bars and no release
-commit.
+balanced, and both clocks now meet them at both corners. The earlier
+layouts of release 2.0, r21-h and r27-f, are replaced. Release 2.0 is not
+signed off: its power is over the limit (41.05 mW against 40 mW) and its
+setup slack at the slow corner is -0.096 ns, so it has no run under the
+release bars and no release commit.
 
 Every unit test and bench run passes bit-exactly on the RTL, with the
 clock-gate checks and the seeded faults of ``make bench-faults``. The
 doppler run counts the symbol errors of the echo packet at 100, 60, 80 and
-120 samples against the sent data, 0, 7, 0 and 3 within the bound of 24
-(24, 24, 21 and 22 before the mends, and 191, 74, 171 and 430 in release
-1.2), and then feeds the ``offsets`` case, six clean packets that must have
-no symbol error, which the RTL before the mends missed with 6 to 69 each.
-The held-out echo packets now meet the bound at every point (``make
-model-heldout``, part of ``make ci``). The workload run's turnaround is
-50,732 cycles and the wide run's 53,289.
+120 samples against the sent data, 1, 0, 0 and 0 within the bound of 24
+(191, 74, 171 and 430 in release 1.2), and then feeds the ``offsets`` case
+and the three ``edges`` cases, fifteen clean packets that must have no
+symbol error. The held-out echo packets meet the bound at every point with
+means of at most 0.5 (``make model-heldout``, part of ``make ci``). The
+workload run's turnaround is 50,997 cycles and the wide run's 55,144.
 
-.. list-table:: Sign-off runs of r27-f
+.. list-table:: Sign-off runs of r32-h
    :header-rows: 1
 
    * - run
@@ -384,57 +389,55 @@ model-heldout``, part of ``make ci``). The workload run's turnaround is
      - result
    * - recorded run, ``signoff run signoff/frangipani_drx.toml --record -j
        8``
-     - r27-f, the tree of commit 2627104 with its views
-     - SIGNOFF OPEN on the power goal alone (40.591 mW, at most 40, listed
-       in ``signoff/pending``), 30 checks passed in 90 minutes; setup
-       +0.048 ns, hold +0.033 ns, cell area 2,293,180 um2, turnaround
-       50,732 cycles; the figures of ``runs/signoff.csv`` written
+     - r32-h, the tree of commit 4147e67 with its views
+     - SIGNOFF FAIL, 28 checks passed: the mutants check failed on its own run of reset_cycles with no mutant on (listed in ``signoff/pending`` after the run, R2.0-13), and slack (setup -0.096 ns at the slow corner) and the power goal (41.052 mW) are open; hold +0.021 ns, cell area 2,330,746 um2, turnaround 50,997 and 55,144 cycles; the figures of ``runs/signoff.csv`` written; ``signoff run --only mutants`` with that row ends OPEN on it
    * - ``make equiv`` on four threads
-     - r27-f
+     - r32-h
      - EQUIVALENT
    * - ``make early``, the early run on the layout after the clock tree
-     - r27-f
+     - r32-h
      - every check it runs passes (lock, exceptions, constrained, sdc)
    * - the project's own checks (``make own-checks``,
        ``check-integration``, ``check-floorplan``, ``check-flow`` with
        their negative cases)
-     - r27-f
-     - every check passes, slack with the fill taken as grounded metal
-       +0.031 ns
+     - r32-h
+     - every check passes; slack with the fill taken as grounded metal -0.126 ns at the slow corner in func mode, reported as pending
    * - the kit's extra rules and the density variant
-     - not run on r27-f
+     - not run on r32-h
      - r21-h, on the same floorplan and fill rules, had no marker and met
        Metal1 to TopMetal1
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Power at the workload is 40.59 mW against 40 mW (37.86 mW in release
+* Setup at the slow corner is -0.096 ns in functional mode, on paths of
+  ``u_pilot``'s accumulators and operand registers. The routed extraction
+  reads them 1.6 ns worse than global routing, where the estimator's cells
+  crowd, and about 0.3 ns of the worst is clock skew inside the chain's
+  gated tree. The ECO's repairs leave -0.095 ns in the flow's own timing
+  (run record *Release 2.0 band edge and clock trim*, section Layout), and
+  the miss is listed in ``signoff/pending``.
+* Power at the workload is 41.05 mW against 40 mW (37.86 mW in release
   1.2; run record *Release 2.0 layout*, section Power, design review
   R2.0-10). No fix has been tried, and the goal is listed open in
   ``signoff/pending``.
-* ``clk_fabric``'s mean insertion delay is 1.919 ns at the slow corner,
-  15 ps later than release 1.2's 1.904 ns, and 0.871 ns at the fast
-  corner, 19 ps earlier than its 0.890 ns, against the 10 ps allowed. The
-  tree's ratio of slow to fast delay is larger than release 1.2's, and the
-  trim that built r27-f took every move to shift both corners in that
-  ratio, so it balanced the two misses. The sizing moves at the root of
-  ``clk_fabric`` shift them in ratios from 0.35 to above 3. ``clk_core``
-  is within (1.973 and 0.879 ns).
-* The wide channel's taps still cross the phase step between +4 and
-  -4 kHz for groups 60 to 66, and the extrapolation of k = 253 to 255
-  misses where the channel turns fast: the echo at 60 samples, which takes
-  the linear channel, keeps 7 errors at k = 255 on seed 53 and a mean of
-  7.4 on the held-out packets at a = 0, where the interpolation across the
-  step had none (R2.0-11).
-* The mutant that holds ``drx_pilot``'s ``fd1_capture`` at 1 survives
-  every test (R2.0-8), argued equivalent at every valid output but not
-  proved. A mutant of the resampler's lane-0 adder (``group_propagate[134]``
-  inverted) survives the bench with no test yet (verification notes,
-  section Results).
-* The global route ends 11 gcells over the Metal2 and Metal4 reserve at the
-  west end of the channel bank pair and at FD1's bank corners, with no
-  edge over its tracks, accepted; detailed routing is clean.
+* The band-edge continuation is exact for two paths. Three or more strong
+  paths are predicted only approximately: 7 of 120 drawn clean packets with
+  two echoes keep errors at k = 253 to 255 (R2.0-12).
+* Sign-off's mutants check scored no mutant on r32-h. Its own build of the
+  bench fails the ``reset_cycles`` run with no mutant on, which passes in
+  the bench check and in ``make bench-verilator`` (design review R2.0-13),
+  and the check is listed in ``signoff/pending``. On the RTL of r27-f the
+  mutant that holds ``drx_pilot``'s ``fd1_capture`` at 1 survived every
+  test (R2.0-8), argued equivalent at every valid output but not proved,
+  and a mutant of the resampler's lane-0 adder (``group_propagate[134]``
+  inverted) survived the bench with no test (verification notes, section
+  Results).
+* The saturation of the prediction coefficients cannot act: with the
+  power loaded by 1/64 the system stays positive definite, so no
+  coefficient part passes 32,764, and no test reaches that branch.
+* The global route ends 1 gcell over the Metal2 and Metal4 reserve, within
+  the 11 accepted, with no edge over its tracks; detailed routing is clean.
 * The abstract follows release 1.2's outline and pins; the pins' antenna
   figures follow the new wiring.
 * Release 1.1's items on density at chip level and on the flow's power

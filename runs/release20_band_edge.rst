@@ -138,3 +138,103 @@ An output port also stopped the ECO's limit rounds: ``bist_rdata_o[30]``,
 2 mm from its ``buf_2`` driver, stayed at a slew of 2.21 ns against 1.8
 through four rounds of a buffer at the driver. The buffer of each net over
 a limit now stands halfway between the driver and the middle of its loads.
+
+Layout
+------
+
+The band-edge RTL synthesizes to 134,373 cells, 21,526 um2 more than
+r27-f's synthesis, and places at 71.4% of release 1.2's frozen core. Global
+routing ends 1 gcell over the Metal2 and Metal4 reserve with no edge over
+the tracks and reads +0.195 ns of setup slack, and detailed routing is
+clean. The runs r32-a to r32-h of the run table are ``make finish`` of
+the same netlist. Each changed the clock tree or the ECO, as the sections
+above give, and each was judged at the ECO's trim and repair before the
+next; r32-b to r32-f were stopped there.
+
+The routed extraction reads far worse than global routing on the paths of
+``u_pilot``'s accumulators and operand registers: -1.43 ns at
+``u_pilot.taken_data[33]`` before the ECO, against +0.195 ns at global
+route, on nets such as ``lag_negative``, whose fanout of two carries
+0.195 pF. The ECO's first setup repair takes them to +0.12 ns with 1,587
+buffers, and once those are routed they read -0.63 ns, which the second
+repair leaves at -0.40 ns and the limit rounds at -0.129 ns. The last
+repair, added after the limit rounds, takes back its own steps
+(RSZ-9933) and ends at -0.095 ns with 11 endpoints failing. About 0.3 ns
+of the worst path is clock skew inside the chain's gated tree, between the
+``lag_negative`` branch (``clkbuf_2_1_0`` an ``inv_4``) and the
+accumulators' (an ``inv_8``). Sizing that inverter up alone gains 20 ps
+and moves the worst path to ``u_pilot.h_q[15]``. The estimator's 17,268
+cells are spread around a centroid at 2,043 and 446 um, where the global
+route's congestion map is densest (``runs/release20_band_edge_congestion.png``),
+and the worst path's registers stand about 700 um apart (``lag_negative``
+at 2,151 and 541 um, ``slot[0][89]`` at 1,692 and 306 um). The setup miss
+is open in ``signoff/pending``.
+
+.. image:: release20_band_edge_congestion.png
+
+Congestion of r32-h after global routing (``make
+runs/release20_band_edge_congestion.png``).
+
+.. list-table:: r27-f and r32-h
+   :header-rows: 1
+
+   * - figure
+     - r27-f
+     - r32-h
+   * - synthesized cells
+     - 132,298
+     - 134,373
+   * - placement utilization
+     - 70.6%
+     - 71.4%
+   * - global route
+     - 11 gcells over the reserve
+     - 1 gcell over the reserve
+   * - ``clk_core`` mean, slow / fast
+     - 1.973 / 0.879 ns
+     - 1.978 / 0.886 ns
+   * - ``clk_fabric`` mean, slow / fast
+     - 1.919 / 0.871 ns
+     - 1.904 / 0.894 ns
+   * - setup, slow corner (flow)
+     - +0.048 ns
+     - -0.095 ns, 11 endpoints
+   * - hold, fast corner (flow)
+     - +0.033 ns
+     - +0.021 ns
+   * - turnaround, workload and wide runs
+     - 50,732 and 53,289 cycles
+     - 50,997 and 55,144 cycles
+
+Sign-off
+--------
+
+The recorded run (``signoff run signoff/frangipani_drx.toml --record -j
+8``, tree of commit 4147e67 with r32-h's views, 76 minutes) ends::
+
+   OPEN  slack        38 of 39 items passed, 453 s
+           fail setup/func/slow_1p08V_125C: -0.095683 ns (at least 0), u_pilot.count[7]$_DFFE_PP0P_/Q to u_pilot.h_q[15]$_DFFE_PP0P_/D; 11 of 34231 endpoints miss, by 0.6887 ns in all
+   ERROR mutants      0 of 1 items passed, 223 s
+           error run: with no mutant on, run test=reset_cycles,verilator+rand+reset+2,verilator+seed+5 of frangipani_drx_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after: ERROR 31000 core
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail power_mw: 41.052 (at most 40)
+   SIGNOFF FAIL frangipani_drx (not signed off): 28 passed; failed: mutants; open: slack, goals; not applicable: levels, faults, record
+
+Every other check passes: DRC, LVS, antennas, routing, electrical, clocks,
+the frozen outline and pins, equivalence, gate-level simulation (24 of 24)
+and the RTL check. Hold is +0.021 ns at the fast corner, cell area
+2,330,746 um2, drop 0.055% of the supply, and the turnaround 50,997 cycles
+in the workload run and 55,144 in the wide run. The mutants row was added
+to ``signoff/pending`` after the run (design review R2.0-13), and ``signoff
+run signoff/frangipani_drx.toml --only mutants`` with it ends with the
+check OPEN. ``make equiv`` on four threads reads EQUIVALENT, ``make early``
+passes what it runs, and ``make own-checks``, ``check-integration``,
+``check-floorplan`` and ``check-flow`` pass with their negative cases; the
+slack with the fill taken as grounded metal is -0.126 ns in func mode at
+the slow corner, printed as pending. The kit's extra rules and the density
+deck were not run on r32-h.
+
+The flow's power report (``make power-report``) reads 33.43 mW against
+sign-off's 41.05 mW. All but the flops agree within 0.3% (20.30 against
+20.36 mW), and the flops read 13.13 against 20.69 mW, as on r21-h, so the
+'tool:' row of ``signoff/pending`` stays.

@@ -98,3 +98,4 @@ r32-d,ICI_STAGES=1,134373,routed,,,,,,,,0,,,71.4,r32-c with the pairs taken out 
 r32-e,ICI_STAGES=1,134373,routed,,,,,,,,0,,,71.4,r32-d with earliness counted as far as whole port buffers leave it: clk_fabric routed 1.894/0.891 ns after the first round and no move left; stopped,,1 gcell
 r32-f,ICI_STAGES=1,134373,routed,,,,,,,,0,,,71.4,r32-e judged by the corner errors once the split error sees no gain: clk_fabric still 11 ps early in the estimate; stopped,,1 gcell
 r32-g,ICI_STAGES=1,134373,routed and repaired,-0.129,,,,0.021,,,0,,,71.4,r32-f with the trim sizing 5 branching levels below single chains (at most 32 cells): means 1.978/0.886 and 1.904/0.893 ns after two rounds; setup -0.129 ns after the limit rounds on u_pilot's accumulator paths (0.3 ns of launch-capture skew),,1 gcell
+r32-h,ICI_STAGES=1,134373,routed and repaired,-0.096,-0.689,11,,0.021,,,0,,2330746,71.4,release 2.0 layout of the band-edge RTL (make finish): r32-g with one more setup repair after the limit rounds (1% of the period priced at 10% of area); means 1.978/0.886 and 1.904/0.894 ns slow/fast; setup -0.096 ns on u_pilot's accumulator and operand paths; recorded run SIGNOFF FAIL on the mutants check's own baseline run (R2.0-13) with slack and power (41.052 mW) open,0.021,1 gcell
