@@ -55,9 +55,13 @@ def decide(k, soft):
 
 
 EDGE_PILOT = N // 8 - 1
+PREDICTION_ORDER = 4
 PREDICTION_BITS = 14
 LOADING_SHIFT = 6
+REFLECTION_FRACTION = 14
+REFLECTION_BITS = 16
 COEFFICIENT_FRACTION = 14
+COEFFICIENT_BITS = 18
 
 
 def lag_sum(pilots, lag):
@@ -75,33 +79,58 @@ def lag_sum(pilots, lag):
 
 def rounded_quotient(numerator, denominator):
     """numerator 2^14 / denominator rounded half away from zero, saturated to 16 bits."""
-    magnitude = ((abs(numerator) << (COEFFICIENT_FRACTION + 1)) // denominator + 1) >> 1
-    return sat(magnitude if numerator >= 0 else -magnitude, 16)
+    magnitude = ((abs(numerator) << (REFLECTION_FRACTION + 1)) // denominator + 1) >> 1
+    return sat(magnitude if numerator >= 0 else -magnitude, REFLECTION_BITS)
 
 
-def prediction_coefficients(power, lag_one, lag_two):
-    """Two-tap linear prediction along the pilots, Hp(n) = c1 Hp(n - 1) + c2 Hp(n - 2),
-    from the pilot power and the lag sums, each scaled by the same power of two so that
-    the power has at most 14 bits, with the power loaded by 1/64. Zero when the system
-    is singular."""
+def scaled_lags(power, lags):
+    """The loaded power b and the lag sums, each shifted right by the same amount so
+    that the power has at most 14 bits (every part rounded down)."""
     shift = max(0, power.bit_length() - PREDICTION_BITS)
     a = power >> shift
-    rr, ri = (part >> shift for part in lag_one)
-    qr, qi = (part >> shift for part in lag_two)
-    b = a + (a >> LOADING_SHIFT)
-    det = b * b - rr * rr - ri * ri
-    if det <= 0:
-        return (0, 0), (0, 0)
-    one = (b * rr - (rr * qr + ri * qi), b * ri - (rr * qi - ri * qr))
-    two = (b * qr - (rr * rr - ri * ri), b * qi - 2 * rr * ri)
-    return (tuple(rounded_quotient(part, det) for part in one),
-            tuple(rounded_quotient(part, det) for part in two))
+    return a + (a >> LOADING_SHIFT), [(re >> shift, im >> shift) for re, im in lags]
 
 
-def predict(c1, c2, last, before):
-    """sat16(rhe((c1 last + c2 before) / 2^14)) for each part."""
-    re = c1[0] * last[0] - c1[1] * last[1] + c2[0] * before[0] - c2[1] * before[1]
-    im = c1[0] * last[1] + c1[1] * last[0] + c2[0] * before[1] + c2[1] * before[0]
+def prediction_coefficients(power, lags):
+    """Four-tap linear prediction along the pilots, Hp(n) = sum of a_m Hp(n - m) for m =
+    1 to 4, from the pilot power and the lag sums of lags 1 to 4: the Levinson-Durbin
+    recursion on the loaded Toeplitz system, in integers. Returns a_1 to a_4, each part
+    with 14 fraction bits in 18 bits; the recursion stops, leaving the higher
+    coefficients zero, where the prediction error is not positive."""
+    b, rho = scaled_lags(power, lags)
+    one = 1 << COEFFICIENT_FRACTION
+    coefficients = []
+    error = b * one
+    for m in range(1, PREDICTION_ORDER + 1):
+        if error <= 0:
+            break
+        num_re = rho[m - 1][0] * one
+        num_im = rho[m - 1][1] * one
+        for i, (ar, ai) in enumerate(coefficients, start=1):
+            rr, ri = rho[m - i - 1]
+            num_re -= ar * rr - ai * ri
+            num_im -= ar * ri + ai * rr
+        kr = rounded_quotient(num_re, error)
+        ki = rounded_quotient(num_im, error)
+        updated = []
+        for i, (ar, ai) in enumerate(coefficients, start=1):
+            br, bi = coefficients[m - i - 1]
+            updated.append((sat(ar - rhe_shift(kr * br + ki * bi, COEFFICIENT_FRACTION), COEFFICIENT_BITS),
+                            sat(ai - rhe_shift(ki * br - kr * bi, COEFFICIENT_FRACTION), COEFFICIENT_BITS)))
+        updated.append((kr, ki))
+        coefficients = updated
+        error = b * one - sum(ar * rr + ai * ri for (ar, ai), (rr, ri) in zip(coefficients, rho))
+    return coefficients + [(0, 0)] * (PREDICTION_ORDER - len(coefficients))
+
+
+def predict(coefficients, history):
+    """sat16(rhe(sum of a_m h(n - m) / 2^14)), history[-1] being h(n - 1)."""
+    re = 0
+    im = 0
+    for m, (ar, ai) in enumerate(coefficients, start=1):
+        hr, hi = history[-m]
+        re += ar * hr - ai * hi
+        im += ar * hi + ai * hr
     return narrow(re, COEFFICIENT_FRACTION, 16), narrow(im, COEFFICIENT_FRACTION, 16)
 
 
@@ -109,19 +138,20 @@ def edge_pilots(pilots, power=None):
     """Virtual pilots past both ends of the pilot sequence taken in frequency order
     (pilot 64 at -4 kHz first, pilot 63 last), so that no estimate crosses the phase
     step between +4 and -4 kHz. Returns (v64 to v67) continuing forward from pilots
-    62 and 63, and (u63, u62, u61) continuing backward from pilots 65 and 64."""
+    60 to 63, and (u63, u62, u61) continuing backward from pilots 67 to 64 with the
+    conjugate coefficients."""
     if power is None:
         power = sum(h[0] * h[0] + h[1] * h[1] for h in pilots)
-    c1, c2 = prediction_coefficients(power, lag_sum(pilots, 1), lag_sum(pilots, 2))
-    forward = [pilots[EDGE_PILOT - 1], pilots[EDGE_PILOT]]
+    lags = [lag_sum(pilots, lag) for lag in range(1, PREDICTION_ORDER + 1)]
+    coefficients = prediction_coefficients(power, lags)
+    forward = list(pilots[EDGE_PILOT - PREDICTION_ORDER + 1:EDGE_PILOT + 1])
     for _ in range(4):
-        forward.append(predict(c1, c2, forward[-1], forward[-2]))
-    back_one = (c1[0], -c1[1])
-    back_two = (c2[0], -c2[1])
-    backward = [pilots[EDGE_PILOT + 2], pilots[EDGE_PILOT + 1]]
+        forward.append(predict(coefficients, forward))
+    conjugate = [(ar, -ai) for ar, ai in coefficients]
+    backward = [pilots[EDGE_PILOT + PREDICTION_ORDER - j] for j in range(PREDICTION_ORDER)]
     for _ in range(3):
-        backward.append(predict(back_one, back_two, backward[-1], backward[-2]))
-    return forward[2:], backward[2:]
+        backward.append(predict(conjugate, backward))
+    return forward[PREDICTION_ORDER:], backward[PREDICTION_ORDER:]
 
 
 def estimate(fd1, previous, first, edge=True):
