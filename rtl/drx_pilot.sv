@@ -64,11 +64,95 @@ module drx_pilot #(
     localparam logic [2:0] WIDE = 3'd4;
     localparam logic [2:0] SOLVE = 3'd5;
 
-    localparam logic [9:0] MEASURE_LAST = 10'd395;
-    localparam logic [9:0] SOLVE_LAST = 10'd136;
+    localparam logic [9:0] MEASURE_LAST = 10'd651;
+    localparam logic [9:0] SOLVE_LAST = 10'd225;
     localparam logic [9:0] LINEAR_LAST = 10'd522;
     localparam logic [7:0] WIDE_LAST_FRAME = 8'd136;
     localparam logic [3:0] WIDE_LAST_BEAT = 4'd3;
+
+    // loading of the continuation's power, b = a + (a >> LOADING_SHIFT)
+    localparam int LOADING_SHIFT = 6;
+
+    // operands of the shared multipliers in the measure pass and the solve
+    // phase, named by the control word
+    localparam logic [3:0] B_ZERO = 4'd0;
+    localparam logic [3:0] B_PILOT = 4'd1;
+    localparam logic [3:0] B_BEFORE1 = 4'd2;
+    localparam logic [3:0] B_BEFORE2 = 4'd3;
+    localparam logic [3:0] B_BEFORE3 = 4'd4;
+    localparam logic [3:0] B_BEFORE4 = 4'd5;
+    localparam logic [3:0] B_LAG1 = 4'd6;
+    localparam logic [3:0] B_LAG2 = 4'd7;
+    localparam logic [3:0] B_LAG3 = 4'd8;
+    localparam logic [3:0] B_LAG4 = 4'd9;
+    localparam logic [3:0] B_REFLECTION = 4'd10;
+    localparam logic [3:0] B_POWER = 4'd11;
+    localparam logic [3:0] B_LOAD = 4'd12;
+    localparam logic [3:0] B_ONE = 4'd13;
+
+    localparam logic [2:0] A_ZERO = 3'd0;
+    localparam logic [2:0] A_ONE = 3'd1;
+    localparam logic [2:0] A_COEF1 = 3'd2;
+    localparam logic [2:0] A_COEF2 = 3'd3;
+    localparam logic [2:0] A_COEF3 = 3'd4;
+    localparam logic [2:0] A_COEF4 = 3'd5;
+
+    // narrowed accumulator: a coefficient update, or a virtual pilot into a
+    // lag field and, with bit 3, into pilot_edge or the head's product item
+    localparam logic [3:0] NARROW_NONE = 4'd0;
+    localparam logic [3:0] NARROW_COEF1 = 4'd1;
+    localparam logic [3:0] NARROW_COEF2 = 4'd2;
+    localparam logic [3:0] NARROW_COEF3 = 4'd3;
+    localparam logic [3:0] NARROW_LAG1 = 4'd4;
+    localparam logic [3:0] NARROW_LAG2 = 4'd5;
+    localparam logic [3:0] NARROW_LAG3 = 4'd6;
+    localparam logic [3:0] NARROW_V64 = 4'd12;
+    localparam logic [3:0] NARROW_V65 = 4'd13;
+    localparam logic [3:0] NARROW_V66 = 4'd14;
+    localparam logic [3:0] NARROW_V67 = 4'd15;
+
+    localparam logic [2:0] DIVIDE_NONE = 3'd0;
+    localparam logic [2:0] DIVIDE_ERROR = 3'd1;
+    localparam logic [2:0] DIVIDE_LOAD = 3'd2;
+    localparam logic [2:0] DIVIDE_STEP = 3'd3;
+    localparam logic [2:0] DIVIDE_NEXT = 3'd4;
+    localparam logic [2:0] DIVIDE_LAST = 3'd5;
+
+    // control word, decoded a cycle ahead; the fields after halve mean
+    // different things in each pass
+    typedef struct packed {
+        logic [2:0] divide;
+        logic [3:0] narrow;
+        logic       conjugate;
+        logic [2:0] operand_a;
+        logic       halve;
+        logic [3:0] operand_b;
+        logic       capture;
+    } solve_step_t;
+
+    typedef struct packed {
+        logic [3:0] spare;
+        logic       null_load;
+        logic [1:0] copy;
+        logic       halve_power;
+        logic       power;
+        logic       sum_load;
+        logic       delay;
+        logic       halve;
+        logic [3:0] operand_b;
+        logic       capture;
+    } measure_step_t;
+
+    typedef struct packed {
+        logic [5:0] spare;
+        logic [1:0] phase;
+        logic       upper;
+        logic       interpolate;
+        logic       pilot_load;
+        logic       halve;
+        logic [3:0] operand_b;
+        logic       capture;
+    } linear_step_t;
 
     localparam logic signed [15:0] EIGHTH = 16'sd23170;
 
@@ -79,7 +163,6 @@ module drx_pilot #(
     logic [3:0]  beat;
     logic        first_q;
     logic        final_q;
-
     // pilot signs {re negative, im negative} of p_i
     function automatic logic [1:0] pilot_sign(input logic [6:0] index);
         case (index)
@@ -214,34 +297,6 @@ module drx_pilot #(
         end
     endfunction
 
-    // (quotient + 1) / 2 with the numerator's sign, saturated to 16 bits;
-    // bit 17 of the quotient stands for every larger value
-    function automatic logic [15:0] coefficient(input logic [17:0] quotient, input logic negative);
-        logic [16:0] magnitude;
-        magnitude = 17'(quotient[16:1]) + 17'(quotient[0]);
-        if (quotient[17] || magnitude[16:15] != 2'd0) begin
-            coefficient = negative ? 16'h8000 : 16'h7fff;
-        end else begin
-            coefficient = negative ? -magnitude[15:0] : magnitude[15:0];
-        end
-    endfunction
-
-    function automatic logic [39:0] halve_sum(input logic [39:0] value);
-        halve_sum = {value[39], value[39:1]};
-    endfunction
-
-    // pilots read for the continuation, 62 and 63 forward, then 65 and 64
-    // backward, as {read, index}
-    function automatic logic [7:0] edge_read(input logic [9:0] at);
-        case (at)
-            10'd102: edge_read = {1'b1, 7'd62};
-            10'd103: edge_read = {1'b1, 7'd63};
-            10'd118: edge_read = {1'b1, 7'd65};
-            10'd119: edge_read = {1'b1, 7'd64};
-            default: edge_read = 8'd0;
-        endcase
-    endfunction
-
     function automatic logic [15:0] narrow_channel(input logic signed [44:0] value);
         logic        up;
         logic [15:0] kept;
@@ -253,20 +308,6 @@ module drx_pilot #(
             narrow_channel = 16'h7fff;
         end else begin
             narrow_channel = kept + 16'(up);
-        end
-    endfunction
-
-    function automatic logic [15:0] narrow_prediction(input logic signed [44:0] value);
-        logic        up;
-        logic [15:0] kept;
-        up = value[13] & ((|value[12:0]) | value[14]);
-        kept = value[29:14];
-        if (value[44:29] != {16{value[44]}}) begin
-            narrow_prediction = value[44] ? 16'h8000 : 16'h7fff;
-        end else if (kept == 16'h7fff && up) begin
-            narrow_prediction = 16'h7fff;
-        end else begin
-            narrow_prediction = kept + 16'(up);
         end
     endfunction
 
@@ -316,6 +357,254 @@ module drx_pilot #(
         sine = cosine(5'(m - 5'd8));
     endfunction
 
+    // (quotient + 1) / 2 with the numerator's sign, saturated to 16 bits;
+    // bit 16 of the quotient stands for every larger value
+    function automatic logic [15:0] reflection(input logic [16:0] quotient, input logic negative);
+        logic [16:0] magnitude;
+        magnitude = 17'(quotient[15:1]) + 17'(quotient[0]);
+        if (quotient[16] || magnitude[15]) begin
+            reflection = negative ? 16'h8000 : 16'h7fff;
+        end else begin
+            reflection = negative ? -magnitude[15:0] : magnitude[15:0];
+        end
+    endfunction
+
+    // a virtual pilot is rhe(value / 2^14) saturated to 16 bits; an updated
+    // coefficient is minus that, saturated to 18 bits, where a tie rounds to
+    // the parity of the coefficient it replaces, because the accumulator
+    // holds the product less 2^14 times that coefficient
+    function automatic logic [17:0] narrow_solve(input logic [36:0] value, input logic update, input logic parity);
+        logic [22:0] kept;
+        logic        up;
+        logic [23:0] rounded;
+        kept = value[36:14];
+        up = value[13] && (value[12:0] != '0 || (kept[0] ^ parity));
+        rounded = ({kept[22], kept} ^ {24{update}}) + 24'(up ^ update);
+        if (update) begin
+            if (rounded[23:17] != {7{rounded[23]}}) begin
+                narrow_solve = rounded[23] ? 18'h20000 : 18'h1ffff;
+            end else begin
+                narrow_solve = rounded[17:0];
+            end
+        end else begin
+            if (rounded[23:15] != {9{rounded[23]}}) begin
+                narrow_solve = rounded[23] ? 18'h38000 : 18'h07fff;
+            end else begin
+                narrow_solve = rounded[17:0];
+            end
+        end
+    endfunction
+
+    // right shift that leaves at most 14 bits of A
+    function automatic logic [4:0] scale_shift(input logic [38:0] sum);
+        scale_shift = 5'd0;
+        for (int i = 14; i < 39; i++) begin
+            if (sum[i]) begin
+                scale_shift = 5'(i - 13);
+            end
+        end
+    endfunction
+
+    // pilot taken straight from the read data by a product of the solve
+    // phase, as {used, index}
+    function automatic logic [7:0] continuation_pilot(input logic [7:0] at);
+        case (at)
+            8'd195:                        continuation_pilot = {1'b1, 7'd60};
+            8'd196, 8'd199:                continuation_pilot = {1'b1, 7'd61};
+            8'd197, 8'd200, 8'd203:        continuation_pilot = {1'b1, 7'd62};
+            8'd198, 8'd201, 8'd204, 8'd207: continuation_pilot = {1'b1, 7'd63};
+            8'd211:                        continuation_pilot = {1'b1, 7'd67};
+            8'd212, 8'd215:                continuation_pilot = {1'b1, 7'd66};
+            8'd213, 8'd216, 8'd219:        continuation_pilot = {1'b1, 7'd65};
+            8'd214, 8'd217, 8'd220:        continuation_pilot = {1'b1, 7'd64};
+            default:                       continuation_pilot = 8'd0;
+        endcase
+    endfunction
+
+    // measure pass: powers, lag one, the switch terms, then lags two to four,
+    // each lag sum scaled in the sweep after it
+    function automatic measure_step_t measure_control(input logic [9:0] at, input logic [4:0] shift);
+        logic [6:0] phase;
+        measure_control = '0;
+        measure_control.capture = at >= 10'd4 && at <= 10'd647;
+        measure_control.null_load = at >= 10'd4 && at <= 10'd66 && !at[0];
+        measure_control.delay = at >= 10'd5 && at <= 10'd648;
+        if (at >= 10'd5 && at <= 10'd132) begin
+            measure_control.operand_b = B_PILOT;
+        end else if (at >= 10'd133 && at <= 10'd260) begin
+            measure_control.operand_b = B_BEFORE1;
+        end else if (at >= 10'd264 && at <= 10'd392) begin
+            measure_control.operand_b = B_BEFORE2;
+        end else if (at >= 10'd393 && at <= 10'd520) begin
+            measure_control.operand_b = B_BEFORE3;
+        end else if (at >= 10'd521 && at <= 10'd648) begin
+            measure_control.operand_b = B_BEFORE4;
+        end
+        measure_control.power = at == 10'd135;
+        measure_control.sum_load = at == 10'd263 || at == 10'd395 || at == 10'd523 || at == 10'd651;
+
+        // shift cycles from 268, 396 and 524, and the same from the solve
+        // phase's cycle 0 for lag four
+        phase = 7'(at - 10'd12);
+        measure_control.halve = at >= 10'd268 && phase < 7'(shift);
+        measure_control.halve_power = measure_control.halve && at <= 10'd292;
+        case (at)
+            10'd293: measure_control.copy = 2'd1;
+            10'd421: measure_control.copy = 2'd2;
+            10'd549: measure_control.copy = 2'd3;
+            default: ;
+        endcase
+    endfunction
+
+    function automatic logic [2:0] division(input logic [7:0] at, input logic [7:0] load);
+        if (at == load) begin
+            division = DIVIDE_LOAD;
+        end else if (at == load + 8'd18) begin
+            division = DIVIDE_NEXT;
+        end else if (at == load + 8'd36) begin
+            division = DIVIDE_LAST;
+        end else if (at > load && at < load + 8'd36) begin
+            division = DIVIDE_STEP;
+        end else begin
+            division = DIVIDE_NONE;
+        end
+    endfunction
+
+    // solve phase: each step of the recursion forms -E and -N, divides, takes
+    // the reflection coefficient into the coefficients and updates the
+    // others; then the forward and the backward runs
+    function automatic solve_step_t solve_control(input logic [7:0] at, input logic [4:0] shift);
+        logic [7:0] product;
+        logic [7:0] pilot;
+        solve_control = '0;
+        solve_control.halve = at < 8'(shift);
+        pilot = continuation_pilot(at + 8'd1);
+        solve_control.capture = pilot[7];
+
+        // {a, conjugate a, b}
+        case (at)
+            // -E0 = -b 2^14, -N1
+            8'd0:   product = {A_ONE, 1'b0, B_POWER};
+            8'd1:   product = {A_ONE, 1'b0, B_LOAD};
+            8'd2:   product = {A_ONE, 1'b0, B_LAG1};
+            // a1 = k1, -E1, -N2
+            8'd42:  product = {A_COEF4, 1'b0, B_ONE};
+            8'd43:  product = {A_ONE, 1'b0, B_POWER};
+            8'd44:  product = {A_ONE, 1'b0, B_LOAD};
+            8'd45:  product = {A_COEF4, 1'b1, B_LAG1};
+            8'd46:  product = {A_ONE, 1'b0, B_LAG2};
+            8'd47:  product = {A_COEF4, 1'b0, B_LAG1};
+            // a2 = k2, a1 update, -E2, -N3
+            8'd87:  product = {A_COEF4, 1'b0, B_ONE};
+            8'd88:  product = {A_COEF1, 1'b1, B_REFLECTION};
+            8'd89:  product = {A_COEF1, 1'b0, B_ONE};
+            8'd90:  product = {A_ONE, 1'b0, B_POWER};
+            8'd91:  product = {A_ONE, 1'b0, B_LOAD};
+            8'd92:  product = {A_COEF2, 1'b1, B_LAG2};
+            8'd93:  product = {A_COEF1, 1'b1, B_LAG1};
+            8'd94:  product = {A_ONE, 1'b0, B_LAG3};
+            8'd95:  product = {A_COEF1, 1'b0, B_LAG2};
+            8'd96:  product = {A_COEF2, 1'b0, B_LAG1};
+            // a3 = k3, a1 and a2 updates, -E3, -N4
+            8'd136: product = {A_COEF4, 1'b0, B_ONE};
+            8'd137: product = {A_COEF2, 1'b1, B_REFLECTION};
+            8'd138: product = {A_COEF1, 1'b0, B_ONE};
+            8'd139: product = {A_COEF1, 1'b1, B_REFLECTION};
+            8'd140: product = {A_COEF2, 1'b0, B_ONE};
+            8'd141: product = {A_ONE, 1'b0, B_POWER};
+            8'd142: product = {A_ONE, 1'b0, B_LOAD};
+            8'd143: product = {A_COEF3, 1'b1, B_LAG3};
+            8'd144: product = {A_COEF1, 1'b1, B_LAG1};
+            8'd145: product = {A_COEF2, 1'b1, B_LAG2};
+            8'd146: product = {A_ONE, 1'b0, B_LAG4};
+            8'd147: product = {A_COEF1, 1'b0, B_LAG3};
+            8'd148: product = {A_COEF2, 1'b0, B_LAG2};
+            8'd149: product = {A_COEF3, 1'b0, B_LAG1};
+            // a3, a2 and a1 updates by k4, which stays in coefficient 4
+            8'd189: product = {A_COEF1, 1'b1, B_REFLECTION};
+            8'd190: product = {A_COEF3, 1'b0, B_ONE};
+            8'd191: product = {A_COEF2, 1'b1, B_REFLECTION};
+            8'd192: product = {A_COEF2, 1'b0, B_ONE};
+            8'd193: product = {A_COEF3, 1'b1, B_REFLECTION};
+            8'd194: product = {A_COEF1, 1'b0, B_ONE};
+            // forward run from pilots 60 to 63
+            8'd195: product = {A_COEF4, 1'b0, B_PILOT};
+            8'd196: product = {A_COEF3, 1'b0, B_PILOT};
+            8'd197: product = {A_COEF2, 1'b0, B_PILOT};
+            8'd198: product = {A_COEF1, 1'b0, B_PILOT};
+            8'd199: product = {A_COEF4, 1'b0, B_PILOT};
+            8'd200: product = {A_COEF3, 1'b0, B_PILOT};
+            8'd201: product = {A_COEF2, 1'b0, B_PILOT};
+            8'd202: product = {A_COEF1, 1'b0, B_LAG1};
+            8'd203: product = {A_COEF4, 1'b0, B_PILOT};
+            8'd204: product = {A_COEF3, 1'b0, B_PILOT};
+            8'd205: product = {A_COEF2, 1'b0, B_LAG1};
+            8'd206: product = {A_COEF1, 1'b0, B_LAG2};
+            8'd207: product = {A_COEF4, 1'b0, B_PILOT};
+            8'd208: product = {A_COEF3, 1'b0, B_LAG1};
+            8'd209: product = {A_COEF2, 1'b0, B_LAG2};
+            8'd210: product = {A_COEF1, 1'b0, B_LAG3};
+            // backward run from pilots 67 to 64
+            8'd211: product = {A_COEF4, 1'b1, B_PILOT};
+            8'd212: product = {A_COEF3, 1'b1, B_PILOT};
+            8'd213: product = {A_COEF2, 1'b1, B_PILOT};
+            8'd214: product = {A_COEF1, 1'b1, B_PILOT};
+            8'd215: product = {A_COEF4, 1'b1, B_PILOT};
+            8'd216: product = {A_COEF3, 1'b1, B_PILOT};
+            8'd217: product = {A_COEF2, 1'b1, B_PILOT};
+            8'd218: product = {A_COEF1, 1'b1, B_LAG3};
+            8'd219: product = {A_COEF4, 1'b1, B_PILOT};
+            8'd220: product = {A_COEF3, 1'b1, B_PILOT};
+            8'd221: product = {A_COEF2, 1'b1, B_LAG3};
+            8'd222: product = {A_COEF1, 1'b1, B_LAG2};
+            default: product = {A_ZERO, 1'b0, B_ZERO};
+        endcase
+        {solve_control.operand_a, solve_control.conjugate, solve_control.operand_b} = product;
+
+        // results three cycles after the last product of a sum
+        case (at)
+            8'd45, 8'd92, 8'd141, 8'd197:   solve_control.narrow = NARROW_COEF1;
+            8'd90, 8'd143, 8'd195:          solve_control.narrow = NARROW_COEF2;
+            8'd139, 8'd193:                 solve_control.narrow = NARROW_COEF3;
+            8'd201:                         solve_control.narrow = NARROW_V64;
+            8'd205:                         solve_control.narrow = NARROW_V65;
+            8'd209:                         solve_control.narrow = NARROW_V66;
+            8'd213:                         solve_control.narrow = NARROW_V67;
+            8'd217:                         solve_control.narrow = NARROW_LAG3;
+            8'd221:                         solve_control.narrow = NARROW_LAG2;
+            8'd225:                         solve_control.narrow = NARROW_LAG1;
+            default:                        solve_control.narrow = NARROW_NONE;
+        endcase
+
+        if (at == 8'd4 || at == 8'd48 || at == 8'd96 || at == 8'd148) begin
+            solve_control.divide = DIVIDE_ERROR;
+        end else begin
+            solve_control.divide = division(at, 8'd5) | division(at, 8'd50) | division(at, 8'd99)
+                                 | division(at, 8'd152);
+        end
+    endfunction
+
+    // first product of each sum of the solve phase, by the cycle it reaches
+    // the accumulators
+    function automatic logic solve_clear(input logic [7:0] at);
+        case (at)
+            8'd2, 8'd4, 8'd44, 8'd45, 8'd48, 8'd89, 8'd90, 8'd92, 8'd96, 8'd138, 8'd139, 8'd141,
+            8'd143, 8'd148, 8'd191, 8'd193, 8'd195, 8'd197, 8'd201, 8'd205, 8'd209, 8'd213,
+            8'd217, 8'd221: solve_clear = 1'b1;
+            default:        solve_clear = 1'b0;
+        endcase
+    endfunction
+
+    function automatic linear_step_t linear_control(input logic [9:0] at);
+        linear_control = '0;
+        linear_control.capture = at[1:0] == 2'd0 && at >= 10'd4 && at <= 10'd516;
+        linear_control.pilot_load = at[1:0] == 2'd1 && at >= 10'd5 && at <= 10'd517;
+        linear_control.interpolate = at >= 10'd10 && at <= 10'd521;
+        linear_control.phase = 2'(at - 10'd10);
+        // k = 253 to 255, below the step between +4 and -4 kHz
+        linear_control.upper = at >= 10'd263 && at <= 10'd265;
+    endfunction
+
     // estimate state, kept in the read buffer while no stream runs
     logic [479:0] est;
     logic [479:0] est_next;
@@ -332,7 +621,6 @@ module drx_pilot #(
     logic [31:0]        group_pilot;
     logic [31:0]        pilot_low;
     logic [31:0]        pilot_high;
-    logic [38:0]        power;
     logic [31:0]        fd1_b_q;
 
     assign acc_re = est[44:0];
@@ -351,30 +639,51 @@ module drx_pilot #(
     // the passes without a window reuse its bits
     assign pilot_low = est[393:362];
     assign pilot_high = est[425:394];
-    assign power = est[128:90];
     assign fd1_b_q = est[160:129];
 
-    // prediction coefficients: the lag sums, then the divider; c1 and c2
-    // take the fields of the two pilots before, pilot_low and pilot_high
-    logic [39:0] lag_two_re;
-    logic [39:0] lag_two_im;
-    logic [39:0] lag_one_re;
-    logic [39:0] lag_one_im;
-    logic [28:0] determinant;
-    logic        singular;
-    logic [31:0] remainder;
-    logic [17:0] quotient;
-    logic        numerator_negative;
+    // measure pass: pilots three and four before the latest, A, and the lag
+    // sum being scaled, whose low halves are lag 4
+    logic [31:0] pilot_third;
+    logic [31:0] pilot_fourth;
+    logic [38:0] power;
+    logic [39:0] sum_re;
+    logic [39:0] sum_im;
 
-    assign lag_two_re = est[200:161];
-    assign lag_two_im = est[240:201];
-    assign lag_one_re = est[280:241];
-    assign lag_one_im = est[320:281];
-    assign determinant = est[349:321];
-    assign singular = est[350];
-    assign remainder = est[160:129];
-    assign quotient = est[443:426];
-    assign numerator_negative = est[444];
+    assign pilot_third = est[361:330];
+    assign pilot_fourth = est[329:298];
+    assign power = est[479:441];
+    assign sum_re = {est[249:226], est[223:208]};
+    assign sum_im = {est[273:250], est[207:192]};
+
+    // solve phase: the scaled lag sums, whose fields 1 to 3 then hold the
+    // continuation's last values, coefficients a1 to a4 (18 bits a part, re
+    // above im) with the reflection coefficient in a4's field, and the
+    // divider; the upper bits of the lag sum being scaled lie in a2 and a3
+    logic [31:0] lag [1:4];
+    logic [35:0] coefficient [1:4];
+    logic [13:0] scaled_power;
+    logic [35:0] remainder;
+    logic        carry;
+    logic [33:0] error;
+    logic [16:0] quotient;
+    logic        negative;
+    logic        error_positive;
+
+    assign lag[1] = est[121:90];
+    assign lag[2] = est[155:124];
+    assign lag[3] = est[189:158];
+    assign lag[4] = est[223:192];
+    assign coefficient[1] = est[440:405];
+    assign coefficient[2] = est[297:262];
+    assign coefficient[3] = est[261:226];
+    assign coefficient[4] = est[404:369];
+    assign scaled_power = est[454:441];
+    assign remainder = est[368:333];
+    assign carry = est[298];
+    assign error = est[332:299];
+    assign quotient = est[471:455];
+    assign negative = est[472];
+    assign error_positive = est[473];
 
     logic        measuring;
     logic        solving;
@@ -386,28 +695,53 @@ module drx_pilot #(
     assign widening = state == WIDE;
     assign estimating = measuring || solving || widening || state == LINEAR;
 
-    // measure pass: pilot powers, then lag-two and lag-one products, then
-    // the switch terms
+    // control word of the measure pass, the solve phase and the linear pass
+    logic [16:0]   control;
+    logic [16:0]   control_next;
+    measure_step_t measure_step;
+    solve_step_t   solve_step;
+    linear_step_t  linear_step;
+    logic [4:0]    shift;
+    logic [9:0]    next_count;
+
+    assign next_count = count + 10'd1;
+
+    always_comb begin
+        control_next = '0;
+        if (measuring && count == MEASURE_LAST) begin
+            control_next = solve_control(8'd0, shift);
+        end else if (measuring) begin
+            control_next = measure_control(next_count, shift);
+        end else if (solving && count != SOLVE_LAST) begin
+            control_next = solve_control(next_count[7:0], shift);
+        end else if (state == LINEAR && count != LINEAR_LAST) begin
+            control_next = linear_control(next_count);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            control <= '0;
+        end else begin
+            control <= control_next;
+        end
+    end
+
+    assign measure_step = measuring ? control : '0;
+    assign solve_step = solving ? control : '0;
+    assign linear_step = state == LINEAR ? control : '0;
+
+    // measure pass: the port B reads of the nulls and the switch terms
     logic        measure_read_a;
     logic        measure_read_b;
     logic [8:0]  measure_addr_b;
-    logic        measure_capture_a;
-    logic        measure_capture_b;
-    logic        measure_load;
-    logic        lag_two_operands;
-    logic        lag_one_operands;
     logic        null_step;
     logic        null_real;
     logic [2:0]  wide_flags;
 
-    assign measure_read_a = measuring && count <= 10'd383;
+    assign measure_read_a = measuring && count <= 10'd643;
     assign measure_read_b = measuring && count <= 10'd62 && !count[0];
     assign measure_addr_b = {count[5:1], 4'b0010};
-    assign measure_capture_a = measuring && count >= 10'd4 && count <= 10'd387;
-    assign measure_capture_b = measuring && count >= 10'd4 && count <= 10'd66 && !count[0];
-    assign measure_load = measuring && count >= 10'd5 && count <= 10'd388;
-    assign lag_two_operands = measuring && count >= 10'd133 && count <= 10'd260;
-    assign lag_one_operands = measuring && count >= 10'd261;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -416,6 +750,15 @@ module drx_pilot #(
         end else begin
             null_step <= measuring && count >= 10'd4 && count <= 10'd67;
             null_real <= !count[0];
+        end
+    end
+
+    // the lag sums are scaled like A, by the shift that leaves A 14 bits
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift <= '0;
+        end else if (measure_step.power) begin
+            shift <= scale_shift(acc_re[38:0] & {39{measure_step.power}});
         end
     end
 
@@ -443,15 +786,13 @@ module drx_pilot #(
     assign wide_read_index = beat == 4'd6 ? turn_index : group;
     assign wide_capture = widening && (beat == 4'd10 || beat == 4'd0);
 
+
     // pilot reads and values
     logic [8:0]  read_k;
     logic [1:0]  phase;
     logic [8:0]  write_k;
     logic        pilot_request;
-    logic        pilot_return;
-    logic        pilot_load;
     logic        old_request;
-    logic        interpolate_step;
     logic        write_request;
 
     logic [31:0] fd1_q;
@@ -464,23 +805,17 @@ module drx_pilot #(
     logic [38:0] nulls;
 
     assign read_k = 9'(count - 10'd6);
-    assign phase = 2'(count - 10'd10);
+    assign phase = linear_step.phase;
     assign write_k = 9'(count - 10'd11);
     assign pilot_request = state == LINEAR && count[1:0] == 2'd0 && count <= 10'd512;
-    assign pilot_return = state == LINEAR && count[1:0] == 2'd0 && count >= 10'd4 && count <= 10'd516;
-    assign pilot_load = state == LINEAR && count[1:0] == 2'd1 && count >= 10'd5 && count <= 10'd517;
     assign old_request = state == LINEAR && count >= 10'd6 && count <= 10'd517;
-    assign interpolate_step = state == LINEAR && count >= 10'd10 && count <= 10'd521;
     assign write_request = state == LINEAR && count >= 10'd11 && count <= LINEAR_LAST;
 
-    // k = 253 to 255, below the step between +4 and -4 kHz, take v64 in
-    // place of pilot 64
+    // k = 253 to 255 take v64 in place of pilot 64
     logic [31:0] pilot_edge;
-    logic        edge_step;
     logic [31:0] pilot_upper;
 
-    assign edge_step = count >= 10'd263 && count <= 10'd265;
-    assign pilot_upper = edge_step ? pilot_edge : pilot_high;
+    assign pilot_upper = linear_step.upper ? pilot_edge : pilot_high;
 
     // the sign of a pilot is registered with its read data
     logic        fd1_capture;
@@ -488,15 +823,13 @@ module drx_pilot #(
     logic [1:0]  sign_a;
     logic [31:0] pilot_next;
     logic        edge_request;
-    logic        edge_capture;
     logic [7:0]  edge_requested;
     logic [7:0]  edge_returned;
 
-    assign edge_requested = edge_read(count);
+    assign edge_requested = continuation_pilot(8'(count + 10'd5));
     assign edge_request = solving && edge_requested[7];
-    assign edge_returned = edge_read(10'(count - 10'd4));
-    assign edge_capture = solving && edge_returned[7];
-    assign fd1_capture = pilot_return || measure_capture_a || wide_capture || edge_capture;
+    assign edge_returned = continuation_pilot(8'(count + 10'd1));
+    assign fd1_capture = control[0] || wide_capture;
 
     always_comb begin
         if (widening) begin
@@ -513,17 +846,13 @@ module drx_pilot #(
     assign pilot_next = pilot_value(fd1_q, sign_a);
 
     // the other virtual pilots of the wide pass: u61 to u63 wait in the
-    // window's first slots, v65 to v67 in the head's product item; the
-    // continuation keeps its last value in slot 0 too
+    // window's first slots, v65 to v67 in the head's product item
     logic [95:0] product_data;
     logic [31:0] turn_pilot;
-    logic        predict_beat;
-
-    assign predict_beat = solving && count >= 10'd108 && count <= 10'd133 && !count[1];
 
     always_comb begin
         turn_pilot = pilot_next;
-        if ((widening && frame <= 8'd2) || predict_beat) begin
+        if (widening && frame <= 8'd2) begin
             turn_pilot = est[121:90];
         end else if (widening && frame >= 8'd131) begin
             case (turn_index[1:0])
@@ -580,79 +909,54 @@ module drx_pilot #(
     assign turn_double = widening && !turn_index[0];
     assign back_m = 5'({group[2:0], 2'(next_beat - 4'd12)} * 5'd3);
 
-    // solve operands: r and q are the lag sums scaled with A to 15 bits, and
-    // b = a + a / 64 is the loaded power
-    logic signed [14:0] r_re;
-    logic signed [14:0] r_im;
-    logic signed [14:0] q_re;
-    logic signed [14:0] q_im;
-    logic [14:0]        loaded_power;
+    // operand b of the measure pass and the solve phase; every source is
+    // gated by its select, so that the choice stays still outside them
+    logic [3:0]  b_select;
+    logic [31:0] b_pick;
+    logic [31:0] reflection_operand;
 
-    assign r_re = lag_one_re[14:0];
-    assign r_im = lag_one_im[14:0];
-    assign q_re = lag_two_re[14:0];
-    assign q_im = lag_two_im[14:0];
-    assign loaded_power = 15'(power[13:0]) + 15'(power[13:6]);
+    assign b_select = control[4:1];
+    assign reflection_operand = {coefficient[4][33:18], coefficient[4][15:0]};
+
+    always_comb begin
+        b_pick = ({32{b_select == B_PILOT}} & pilot_next)
+               | ({32{b_select == B_BEFORE1}} & pilot_high)
+               | ({32{b_select == B_BEFORE2}} & pilot_low)
+               | ({32{b_select == B_BEFORE3}} & pilot_third)
+               | ({32{b_select == B_BEFORE4}} & pilot_fourth)
+               | ({32{b_select == B_LAG1}} & lag[1])
+               | ({32{b_select == B_LAG2}} & lag[2])
+               | ({32{b_select == B_LAG3}} & lag[3])
+               | ({32{b_select == B_LAG4}} & lag[4])
+               | ({32{b_select == B_REFLECTION}} & reflection_operand)
+               | ({32{b_select == B_POWER}} & {2'b00, scaled_power, 16'd0})
+               | ({32{b_select == B_LOAD}} & {16'(scaled_power >> LOADING_SHIFT), 16'd0})
+               | ({32{b_select == B_ONE}} & {16'hc000, 16'd0});
+    end
+
+    // operand a of the solve phase: -2^14, or a coefficient or its conjugate
+    logic [35:0]        a_pick;
+    logic signed [19:0] solve_a_re;
+    logic signed [19:0] solve_a_im;
+
+    always_comb begin
+        a_pick = ({36{solve_step.operand_a == A_COEF1}} & coefficient[1])
+               | ({36{solve_step.operand_a == A_COEF2}} & coefficient[2])
+               | ({36{solve_step.operand_a == A_COEF3}} & coefficient[3])
+               | ({36{solve_step.operand_a == A_COEF4}} & coefficient[4]);
+        solve_a_re = solve_step.operand_a == A_ONE ? -20'sd16384 : 20'($signed(a_pick[35:18]));
+        solve_a_im = solve_step.conjugate ? -20'($signed(a_pick[17:0])) : 20'($signed(a_pick[17:0]));
+    end
 
     always_comb begin
         // pilots straight from the read data, the even ones doubled for the turn
         operand_a_re = turn_double ? {{3{turn_pilot[31]}}, turn_pilot[31:16], 1'b0} : 20'($signed(turn_pilot[31:16]));
         operand_a_im = turn_double ? {{3{turn_pilot[15]}}, turn_pilot[15:0], 1'b0} : 20'($signed(turn_pilot[15:0]));
-        operand_b_re = $signed(pilot_next[31:16]);
-        operand_b_im = $signed(pilot_next[15:0]);
-        if (lag_two_operands || (predict_beat && count[0])) begin
-            operand_b_re = $signed(pilot_low[31:16]);
-            operand_b_im = $signed(pilot_low[15:0]);
-        end
-        if (lag_one_operands || (predict_beat && !count[0])) begin
-            operand_b_re = $signed(pilot_high[31:16]);
-            operand_b_im = $signed(pilot_high[15:0]);
-        end
-        // the accumulators add in every cycle, so the products are zeroed
-        // while the switch terms are formed; elsewhere outside the sweeps
-        // their sums are cleared or not read
-        if (measuring && count >= 10'd389) begin
-            operand_b_re = 16'sd0;
-            operand_b_im = 16'sd0;
-        end
-
-        // determinant and numerators; a step of the continuation takes the
-        // older value from slot 0 by c2 while the newer one is written there,
-        // and the newer one by c1 in the next cycle
-        if (solving && !predict_beat) begin
-            operand_a_re = 20'sd0;
-            operand_a_im = 20'sd0;
-            operand_b_re = 16'sd0;
-            operand_b_im = 16'sd0;
-            case (count)
-                10'd25, 10'd49: begin
-                    operand_a_re = 20'(r_re);
-                    operand_a_im = 20'(r_im);
-                    operand_b_re = -16'(r_re);
-                    operand_b_im = 16'(r_im);
-                end
-                10'd26: begin
-                    operand_a_re = 20'(loaded_power);
-                    operand_b_re = 16'(loaded_power);
-                end
-                10'd27: begin
-                    operand_a_re = 20'(r_re);
-                    operand_a_im = 20'(r_im);
-                    operand_b_re = 16'(loaded_power);
-                end
-                10'd28: begin
-                    operand_a_re = 20'(q_re);
-                    operand_a_im = 20'(q_im);
-                    operand_b_re = -16'(r_re);
-                    operand_b_im = 16'(r_im);
-                end
-                10'd48: begin
-                    operand_a_re = 20'(q_re);
-                    operand_a_im = 20'(q_im);
-                    operand_b_re = 16'(loaded_power);
-                end
-                default: ;
-            endcase
+        operand_b_re = $signed(b_pick[31:16]);
+        operand_b_im = $signed(b_pick[15:0]);
+        if (solving) begin
+            operand_a_re = solve_a_re;
+            operand_a_im = solve_a_im;
         end
 
         if (widening) begin
@@ -735,11 +1039,10 @@ module drx_pilot #(
     logic signed [44:0] im_second;
     logic signed [44:0] re_sum;
     logic signed [44:0] im_sum;
-    logic [9:0]         next_count;
     logic [3:0]         next_step;
 
-    // the controls are decoded a cycle ahead, off the accumulators' paths
-    assign next_count = count + 10'd1;
+    // the controls are decoded a cycle ahead, off the accumulators' paths;
+    // every product of the solve phase is a b, ar br - ai bi and ai br + ar bi
     assign next_step = beat;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -753,18 +1056,16 @@ module drx_pilot #(
             switch_last <= 1'b0;
         end else begin
             acc_clear <= widening ? next_step[1:0] == 2'd0 || next_step >= 4'd12
-                       : measuring ? next_count == 10'd7 || next_count == 10'd135 || next_count == 10'd263
-                       : solving && (next_count == 10'd27 || next_count == 10'd29 || next_count == 10'd50
-                                     || (next_count >= 10'd110 && next_count <= 10'd134 && next_count[1:0] == 2'd2));
-            acc_negative <= widening ? next_step >= 4'd12
-                          : solving && ((next_count >= 10'd27 && next_count <= 10'd30)
-                                        || (next_count >= 10'd110 && next_count <= 10'd123));
-            lag_negative <= measuring ? next_count >= 10'd135 && next_count <= 10'd390
-                          : solving && (next_count == 10'd51 || (next_count >= 10'd126 && next_count <= 10'd135));
-            switch_scale <= measuring && next_count == 10'd391;
-            switch_double <= measuring && next_count == 10'd392;
-            switch_power <= measuring && (next_count == 10'd392 || next_count == 10'd393);
-            switch_last <= measuring && next_count == 10'd393;
+                       : measuring ? next_count == 10'd7 || next_count == 10'd135 || next_count == 10'd267
+                                     || next_count == 10'd395 || next_count == 10'd523
+                       : solving && solve_clear(next_count[7:0]);
+            acc_negative <= widening ? next_step >= 4'd12 : solving && count != SOLVE_LAST;
+            lag_negative <= measuring && ((next_count >= 10'd135 && next_count <= 10'd262)
+                                          || (next_count >= 10'd267 && next_count <= 10'd650));
+            switch_scale <= measuring && next_count == 10'd263;
+            switch_double <= measuring && next_count == 10'd264;
+            switch_power <= measuring && (next_count == 10'd264 || next_count == 10'd265);
+            switch_last <= measuring && next_count == 10'd265;
         end
     end
 
@@ -789,27 +1090,60 @@ module drx_pilot #(
         im_sum = im_base + im_first + (lag_negative ? ~im_second : im_second) + 45'(lag_negative);
     end
 
-    // restoring divider: |N| 2^15 / det one bit a cycle from bit 17 down,
-    // from a numerator left in the accumulators
-    logic               divide_load;
+    // restoring divider: |N| 2^15 / E one bit a cycle from bit 16 down, from
+    // -N left in the accumulators and -E kept in the read buffer; a negative
+    // -N is loaded as its complement, and the carry that makes it |N| waits
+    // in the remainder's last bit until a trial takes it
+    logic               divide_load_re;
+    logic               divide_load_im;
     logic               divide_step;
+    logic               divide_result;
     logic signed [44:0] numerator;
-    logic [31:0]        divisor;
-    logic [32:0]        trial;
+    logic [35:0]        trial_remainder;
+    logic [33:0]        trial_error;
+    logic               trial_carry;
+    logic [36:0]        trial;
     logic               quotient_bit;
-    logic [31:0]        reduced;
-    logic [15:0]        coefficient_part;
-    logic [31:0]        predicted;
+    logic [15:0]        reflection_part;
+    logic [17:0]        reflection_next;
 
-    assign divide_load = solving && (count == 10'd31 || count == 10'd50 || count == 10'd69 || count == 10'd88);
-    assign divide_step = solving && count >= 10'd32 && count <= 10'd106 && !divide_load;
-    assign numerator = (count == 10'd50 || count == 10'd88) ? acc_im : acc_re;
-    assign divisor = {1'b0, determinant, 2'b00};
-    assign trial = {1'b0, remainder} - {1'b0, divisor};
-    assign quotient_bit = !trial[32];
-    assign reduced = quotient_bit ? trial[31:0] : remainder;
-    assign coefficient_part = singular ? 16'd0 : coefficient(quotient, numerator_negative);
-    assign predicted = {narrow_prediction(acc_re), narrow_prediction(acc_im)};
+    assign divide_load_re = solve_step.divide == DIVIDE_LOAD;
+    assign divide_load_im = solve_step.divide == DIVIDE_NEXT;
+    assign divide_step = solve_step.divide == DIVIDE_STEP;
+    assign divide_result = solve_step.divide == DIVIDE_NEXT || solve_step.divide == DIVIDE_LAST;
+    assign numerator = (acc_re & {45{divide_load_re}}) | (acc_im & {45{divide_load_im}});
+    assign trial_remainder = remainder & {36{divide_step}};
+    assign trial_error = error & {34{divide_step}};
+    assign trial_carry = carry & divide_step;
+    assign trial = {1'b0, trial_remainder} + {2'b11, trial_error, 1'b0} + 37'(trial_carry);
+    assign quotient_bit = !trial[36];
+    assign reflection_part = reflection(quotient & {17{divide_result}}, negative & divide_result);
+    assign reflection_next = error_positive ? 18'($signed(reflection_part)) : 18'd0;
+
+    // narrowed accumulators, a coefficient update or a virtual pilot
+    logic        narrowing;
+    logic        narrow_update;
+    logic [1:0]  narrow_coefficient;
+    logic [36:0] narrow_re_in;
+    logic [36:0] narrow_im_in;
+    logic        parity_re;
+    logic        parity_im;
+    logic [17:0] narrowed_re;
+    logic [17:0] narrowed_im;
+    logic [31:0] predicted;
+
+    assign narrowing = solve_step.narrow != NARROW_NONE;
+    assign narrow_update = solve_step.narrow[3:2] == 2'b00;
+    assign narrow_coefficient = narrow_update ? solve_step.narrow[1:0] : 2'd0;
+    assign narrow_re_in = acc_re[36:0] & {37{narrowing}};
+    assign narrow_im_in = acc_im[36:0] & {37{narrowing}};
+    assign parity_re = (narrow_coefficient == 2'd1 && coefficient[1][18]) || (narrow_coefficient == 2'd2 && coefficient[2][18])
+                       || (narrow_coefficient == 2'd3 && coefficient[3][18]);
+    assign parity_im = (narrow_coefficient == 2'd1 && coefficient[1][0]) || (narrow_coefficient == 2'd2 && coefficient[2][0])
+                       || (narrow_coefficient == 2'd3 && coefficient[3][0]);
+    assign narrowed_re = narrow_solve(narrow_re_in, narrow_update && narrowing, parity_re);
+    assign narrowed_im = narrow_solve(narrow_im_in, narrow_update && narrowing, parity_im);
+    assign predicted = {narrowed_re[15:0], narrowed_im[15:0]};
 
     // estimate state update
     always_comb begin
@@ -817,73 +1151,74 @@ module drx_pilot #(
         est_next[44:0] = re_sum;
         est_next[89:45] = im_sum;
 
-        if (measuring) begin
-            if (measure_load) begin
-                est_next[425:362] = {pilot_next, pilot_high};
-            end
-            if (count == 10'd135) begin
-                est_next[128:90] = acc_re[38:0];
-            end
-            if (measure_capture_b) begin
-                est_next[160:129] = fd1_b_rdata;
-            end
-            if (count == 10'd263) begin
-                est_next[240:161] = {acc_im[39:0], acc_re[39:0]};
-            end
-            if (count == 10'd391) begin
-                est_next[320:241] = {acc_im[39:0], acc_re[39:0]};
-            end
+        // pilots n - 1 to n - 4 of the measure pass, and the linear pass's
+        // pilot values
+        if (measure_step.delay) begin
+            est_next[425:298] = {pilot_next, pilot_high, pilot_low, pilot_third};
         end
-
-        if (solving) begin
-            // A and the lag sums by the same power of two, until A has 14 bits
-            if (count <= 10'd24 && power[38:14] != '0) begin
-                est_next[128:90] = power >> 1;
-                est_next[240:161] = {halve_sum(lag_two_im), halve_sum(lag_two_re)};
-                est_next[320:241] = {halve_sum(lag_one_im), halve_sum(lag_one_re)};
-            end
-
-            // det, below 2^29 when positive
-            if (count == 10'd29) begin
-                est_next[349:321] = acc_re[28:0];
-                est_next[350] = acc_re[44] || acc_re[28:0] == '0;
-            end
-
-            if (divide_load) begin
-                est_next[160:129] = numerator[44] ? -numerator[31:0] : numerator[31:0];
-                est_next[444] = numerator[44];
-            end
-            if (divide_step) begin
-                est_next[160:129] = {reduced[30:0], 1'b0};
-                est_next[443:426] = {quotient[16:0], quotient_bit};
-            end
-            case (count)
-                10'd50:  est_next[393:378] = coefficient_part;
-                10'd69:  est_next[377:362] = coefficient_part;
-                10'd88:  est_next[425:410] = coefficient_part;
-                10'd107: est_next[409:394] = coefficient_part;
-                default: ;
-            endcase
-
-            // continuation: the two pilots of each side, then every new value,
-            // the last of which is u61
-            case (count)
-                10'd107, 10'd108, 10'd123, 10'd124: est_next[121:90] = pilot_next;
-                10'd112, 10'd116, 10'd120, 10'd128, 10'd132, 10'd136: est_next[121:90] = predicted;
-                default: ;
-            endcase
-
-            // u63 and u62 into the window's slots 2 and 1
-            case (count)
-                10'd128: est_next[189:158] = predicted;
-                10'd132: est_next[155:124] = predicted;
-                default: ;
-            endcase
-        end
-
-        if (pilot_load) begin
+        if (linear_step.pilot_load) begin
             est_next[425:362] = {pilot_next, pilot_high};
         end
+        if (measure_step.null_load) begin
+            est_next[160:129] = fd1_b_rdata;
+        end
+
+        // A, halved with lag one into a
+        if (measure_step.power) begin
+            est_next[479:441] = acc_re[38:0];
+        end
+        if (measure_step.halve_power) begin
+            est_next[479:441] = power >> 1;
+        end
+
+        // a lag sum, shifted right as A was, into lag 4 and then copied
+        if (measure_step.sum_load) begin
+            {est_next[249:226], est_next[223:208]} = acc_re[39:0];
+            {est_next[273:250], est_next[207:192]} = acc_im[39:0];
+        end
+        if (control[5] && (measuring || solving)) begin
+            {est_next[249:226], est_next[223:208]} = {sum_re[39], sum_re[39:1]};
+            {est_next[273:250], est_next[207:192]} = {sum_im[39], sum_im[39:1]};
+        end
+        case (measure_step.copy)
+            2'd1:    est_next[121:90] = lag[4];
+            2'd2:    est_next[155:124] = lag[4];
+            2'd3:    est_next[189:158] = lag[4];
+            default: ;
+        endcase
+
+        // divider
+        if (solve_step.divide == DIVIDE_ERROR) begin
+            est_next[332:299] = acc_re[33:0];
+            est_next[473] = acc_re[44];
+        end
+        if (divide_load_re || divide_load_im) begin
+            est_next[368:333] = numerator[35:0] ^ {36{numerator[44]}};
+            est_next[298] = numerator[44];
+            est_next[472] = !numerator[44];
+        end
+        if (divide_step) begin
+            est_next[368:333] = quotient_bit ? {trial[34:0], 1'b0} : {remainder[34:0], carry};
+            est_next[298] = carry && !quotient_bit;
+            est_next[471:455] = {quotient[15:0], quotient_bit};
+        end
+        if (solve_step.divide == DIVIDE_NEXT) begin
+            est_next[404:387] = reflection_next;
+        end
+        if (solve_step.divide == DIVIDE_LAST) begin
+            est_next[386:369] = reflection_next;
+        end
+
+        // coefficient updates and the continuation's values
+        case (solve_step.narrow[2:0])
+            3'd1:    est_next[440:405] = {narrowed_re, narrowed_im};
+            3'd2:    est_next[297:262] = {narrowed_re, narrowed_im};
+            3'd3:    est_next[261:226] = {narrowed_re, narrowed_im};
+            3'd4:    est_next[121:90] = predicted;
+            3'd5:    est_next[155:124] = predicted;
+            3'd6:    est_next[189:158] = predicted;
+            default: ;
+        endcase
 
         if (widening) begin
             if (beat == 4'd5) begin
@@ -926,11 +1261,11 @@ module drx_pilot #(
                 sign_a <= pilot_sign(capture_index);
             end
 
-            if (solving && count == 10'd112) begin
+            if (solve_step.narrow == NARROW_V64) begin
                 pilot_edge <= predicted;
             end
 
-            if (interpolate_step) begin
+            if (linear_step.interpolate) begin
                 h_q[31:16] <= interpolate(pilot_low[31:16], pilot_upper[31:16], phase);
                 h_q[15:0] <= interpolate(pilot_low[15:0], pilot_upper[15:0], phase);
                 old_q <= phase[0] ? ch1_rdata[63:32] : ch0_rdata[63:32];
@@ -951,16 +1286,17 @@ module drx_pilot #(
             end
 
             // 8 Z < A, then 10 Re(R) - 9 A < 0 and 10 Im(R) + A > 0
-            if (measuring && count == 10'd135) begin
+            if (measure_step.power) begin
                 block_exp <= exponent(acc_re[38:0]);
                 wide_flags[2] <= {nulls, 3'b000} < {3'b000, acc_re[38:0]};
             end
-            if (measuring && count == 10'd394) begin
+            if (measuring && count == 10'd266) begin
                 wide_flags[0] <= acc_re < 0;
                 wide_flags[1] <= acc_im > 0;
             end
         end
     end
+
 
     // stream reads
     logic [9:0]  issued;
@@ -1208,11 +1544,11 @@ module drx_pilot #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_data <= '0;
-        end else if (solving && count == 10'd116) begin
+        end else if (solve_step.narrow == NARROW_V65) begin
             product_data[95:64] <= predicted;
-        end else if (solving && count == 10'd120) begin
+        end else if (solve_step.narrow == NARROW_V66) begin
             product_data[63:32] <= predicted;
-        end else if (solving && count == 10'd124) begin
+        end else if (solve_step.narrow == NARROW_V67) begin
             product_data[31:0] <= predicted;
         end else if (advance && !estimating) begin
             product_data <= taken_data;

@@ -9,8 +9,8 @@ import blocks
 import gen_cases
 from drx import chain as chain_model
 from drx import packet
-from drx.chain import (Chain, DATA, block_measures, choose_wide, edge_pilots, estimate_switched, lag_sum,
-                       narrowed_pilots, prediction_coefficients)
+from drx.chain import (Chain, DATA, PREDICTION_ORDER, block_measures, choose_wide, edge_pilots,
+                       estimate_switched, lag_sum, narrowed_pilots, prediction_coefficients)
 from drx.numerology import N, kind
 from drx.receiver import Config, Receiver
 
@@ -91,12 +91,12 @@ def case_blocks(seed):
 
 
 def continuation(fd1):
-    """Coefficients and virtual pilots of a block: c1, c2, v64 to v67, u63 to u61."""
+    """Coefficients and virtual pilots of a block: a1 to a4, v64 to v67, u63 to u61."""
     pilots = narrowed_pilots(fd1)
     power = sum(h[0] * h[0] + h[1] * h[1] for h in pilots)
-    c1, c2 = prediction_coefficients(power, lag_sum(pilots, 1), lag_sum(pilots, 2))
+    lags = [lag_sum(pilots, lag) for lag in range(1, PREDICTION_ORDER + 1)]
     forward, backward = edge_pilots(pilots)
-    return [c1, c2] + forward + backward
+    return prediction_coefficients(power, lags) + forward + backward
 
 
 def saturated(value):
@@ -121,7 +121,7 @@ def check_edge(cases):
     (short, _, _), (late, _, _), (tiny, _, _), (clipped, _, _), (swinging, _, _) = cases[EDGE_BLOCKS:]
     if is_wide(short) or not is_wide(late):
         raise SystemExit("FAIL: the two-path blocks do not take the linear and the wide channel")
-    if continuation(short)[2] == narrowed_pilots(short)[64]:
+    if continuation(short)[PREDICTION_ORDER] == narrowed_pilots(short)[64]:
         raise SystemExit("FAIL: v64 of the short echo equals pilot 64")
     plain = wide_without_continuation(late)
     continued = chain_model.wide_channel(narrowed_pilots(late))
@@ -133,10 +133,10 @@ def check_edge(cases):
         raise SystemExit("FAIL: the tiny block has a pilot that does not round to zero")
     if any(value != (0, 0) for value in continuation(tiny)):
         raise SystemExit("FAIL: the tiny block has a coefficient or a virtual pilot that is not zero")
-    if is_wide(clipped) or not saturated(continuation(clipped)[2]):
+    if is_wide(clipped) or not saturated(continuation(clipped)[PREDICTION_ORDER]):
         raise SystemExit("FAIL: v64 of the clipped linear block does not saturate")
-    values = continuation(swinging)
-    if not is_wide(swinging) or not any(map(saturated, values[2:6])) or not any(map(saturated, values[6:])):
+    values = continuation(swinging)[PREDICTION_ORDER:]
+    if not is_wide(swinging) or not any(map(saturated, values[:4])) or not any(map(saturated, values[4:])):
         raise SystemExit("FAIL: the swinging wide block saturates no forward and no backward virtual pilot")
 
 
@@ -168,8 +168,11 @@ def write_case(directory, stages, cases):
                 fd1_file.write("%04x%04x\n" % (re & 0xFFFF, im & 0xFFFF))
             for h, g in zip(chain.channel, chain.slope):
                 channel_file.write("%04x%04x%04x%04x\n" % tuple(value & 0xFFFF for value in h + g))
-            for value in continuation(fd1):
-                edge_file.write("%04x%04x\n" % (value[0] & 0xFFFF, value[1] & 0xFFFF))
+            values = continuation(fd1)
+            for re, im in values[:PREDICTION_ORDER]:
+                edge_file.write("%09x\n" % ((re & 0x3FFFF) << 18 | im & 0x3FFFF))
+            for re, im in values[PREDICTION_ORDER:]:
+                edge_file.write("%09x\n" % ((re & 0xFFFF) << 16 | im & 0xFFFF))
             expect_file.write("%d %d %d %d %d\n" % (int(first), int(final), saturations, chain.exponent, int(wide)))
             for re, im, exponent, last in symbols:
                 expect_file.write("%d %d %d %d\n" % (re, im, exponent, int(last)))

@@ -234,7 +234,7 @@ module tb_chain #(
     int          want_last [MAX_SYMBOLS];
     logic [31:0] fd1_words [MAX_BLOCKS * 512];
     logic [63:0] channel_words [MAX_BLOCKS * 512];
-    logic [31:0] edge_words [MAX_BLOCKS * 9];
+    logic [35:0] edge_words [MAX_BLOCKS * 11];
 
     int errors = 0;
     int received = 0;
@@ -270,34 +270,35 @@ module tb_chain #(
     endtask
 
     // estimate: pass lengths, H and G in the channel banks, block exponent
-    localparam int MEASURE_CYCLES = 396;
-    localparam int SOLVE_CYCLES = 137;
+    localparam int MEASURE_CYCLES = 652;
+    localparam int SOLVE_CYCLES = 226;
     localparam int LINEAR_CYCLES = 523;
     localparam int WIDE_CYCLES = 2180;
 
     int wide_blocks = 0;
     int channel_errors = 0;
 
-    // c1, c2, v64 to v67 and u63 to u61 as the solve leaves them; c1 and c2
-    // sit in the pilot fields
+    // a1 to a4 (18 bits a part), v64 to v67 and u63 to u61 as the solve
+    // leaves them
     int edge_errors = 0;
 
     task automatic check_continuation(input int b);
-        logic [31:0] got [9];
-        string names [9] = '{"c1", "c2", "v64", "v65", "v66", "v67", "u63", "u62", "u61"};
-        got[0] = u_pilot.pilot_low;
-        got[1] = u_pilot.pilot_high;
-        got[2] = u_pilot.pilot_edge;
-        got[3] = u_pilot.product_data[95:64];
-        got[4] = u_pilot.product_data[63:32];
-        got[5] = u_pilot.product_data[31:0];
-        got[6] = u_pilot.est[189:158];
-        got[7] = u_pilot.est[155:124];
-        got[8] = u_pilot.est[121:90];
-        for (int i = 0; i < 9; i++) begin
-            if (got[i] !== edge_words[b * 9 + i]) begin
+        logic [35:0] got [11];
+        string names [11] = '{"a1", "a2", "a3", "a4", "v64", "v65", "v66", "v67", "u63", "u62", "u61"};
+        for (int i = 0; i < 4; i++) begin
+            got[i] = u_pilot.coefficient[i + 1];
+        end
+        got[4] = {4'd0, u_pilot.pilot_edge};
+        got[5] = {4'd0, u_pilot.product_data[95:64]};
+        got[6] = {4'd0, u_pilot.product_data[63:32]};
+        got[7] = {4'd0, u_pilot.product_data[31:0]};
+        got[8] = {4'd0, u_pilot.est[189:158]};
+        got[9] = {4'd0, u_pilot.est[155:124]};
+        got[10] = {4'd0, u_pilot.est[121:90]};
+        for (int i = 0; i < 11; i++) begin
+            if (got[i] !== edge_words[b * 11 + i]) begin
                 if (edge_errors < 20) begin
-                    $error("FAIL: block %0d %s %h, model %h", b, names[i], got[i], edge_words[b * 9 + i]);
+                    $error("FAIL: block %0d %s %h, model %h", b, names[i], got[i], edge_words[b * 11 + i]);
                 end
                 edge_errors++;
                 errors++;
