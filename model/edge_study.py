@@ -20,6 +20,8 @@ from drx.packet import Impairments
 from drx.receiver import Config, Receiver
 
 EDGE = (253, 254, 255)
+# data subcarriers from k = 237 to 275, across the step between +4 and -4 kHz
+NEAR = tuple(k for k in DATA_CARRIERS if 237 <= k <= 275)
 COMPRESSIONS = (0.0, 2 ** -8, -2 ** -8, 2 ** -7, -2 ** -7)
 THRESHOLD = 128
 
@@ -41,10 +43,11 @@ def draws(kind, count, seed):
             jobs.append((compression, carrier, ((0, 1, 1), (float(delay), gain, gain)),
                          int(rng.integers(1000, 9999)), 0.0))
     else:
+        echoes = 2 if kind == "three" else 3
         for _ in range(count):
-            first, second = sorted(rng.integers(5, 121, size=2))
-            gains = [float(rng.uniform(0.2, 0.5)) * cmath.exp(2j * cmath.pi * rng.uniform()) for _ in range(2)]
-            paths = ((0, 1, 1), (float(first), gains[0], gains[0]), (float(second), gains[1], gains[1]))
+            delays = sorted(rng.integers(5, 121, size=echoes))
+            gains = [float(rng.uniform(0.2, 0.5)) * cmath.exp(2j * cmath.pi * rng.uniform()) for _ in delays]
+            paths = ((0, 1, 1),) + tuple((float(delay), gain, gain) for delay, gain in zip(delays, gains))
             compression = float(rng.choice(COMPRESSIONS))
             carrier = int(rng.uniform(6000, 25000))
             # the residual carrier on candidate 4
@@ -74,6 +77,7 @@ def run(job):
         return None
     edge = 0
     other = 0
+    near = {}
     for block, (fd1, channel) in enumerate(channels):
         for index, k in enumerate(DATA_CARRIERS):
             soft = fd1[k] * channel[k].conjugate()
@@ -83,12 +87,14 @@ def run(job):
                 edge += 1
             elif wrong:
                 other += 1
-    return edge, other
+            if wrong and k in NEAR:
+                near[k] = near.get(k, 0) + 1
+    return edge, other, near
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--paths", choices=("two", "three"), default="two")
+    parser.add_argument("--paths", choices=("two", "three", "four"), default="two")
     parser.add_argument("--packets", type=int, default=400, help="random packets")
     parser.add_argument("--seed", type=int, default=2)
     parser.add_argument("--workers", type=int, default=4)
@@ -105,6 +111,8 @@ def main():
     print("other data subcarriers: %d errors in %d packets" % (other, sum(result[1] > 0 for result in found)))
     print("packets with errors at k = 253 to 255 alone: %d"
           % sum(result[0] > 0 and result[1] == 0 for result in found))
+    print("errors at each data subcarrier from k = 237 to 275: "
+          + " ".join("%d:%d" % (k, sum(result[2].get(k, 0) for result in found)) for k in NEAR))
     return 0
 
 

@@ -159,6 +159,20 @@ def band_edge(carrier, packets):
     return dict(carrier=carrier, rate=0, packets=made, judged=list(range(len(made))), bound=0)
 
 
+def three_path_edge(carrier, packets):
+    # clean packets on three static paths, judged with no symbol error allowed:
+    # (seed, compression, candidate of the residual carrier, pilot level a part,
+    # echoes as (delay, amplitude, phase))
+    def clean(seed, compression, candidate, pilot, echoes, lead=100):
+        paths = ((0, 1, 1),) + tuple((float(delay), amplitude * cmath.exp(1j * phase),
+                                      amplitude * cmath.exp(1j * phase)) for delay, amplitude, phase in echoes)
+        return seed, Impairments(paths=paths, compression=compression, carrier=carrier,
+                                 offset=(2 * candidate - 7) * 0.9765625 * (1 + compression), level=-12.25,
+                                 data_level=-20.79 + 20 * math.log10(pilot / 100), lead=lead, trail=200)
+    made = [clean(*entry) for entry in packets]
+    return dict(carrier=carrier, rate=0, packets=made, judged=list(range(len(made))), bound=0)
+
+
 def edges():
     # k = 253 to 255 at 10,500 Hz: 101 takes the linear channel at a = 0 with
     # its echo 48 transform samples late, 102 to 107 the wide one, of which
@@ -175,6 +189,18 @@ def edges_7867():
 
 def edges_20446():
     return band_edge(20446, [(109, -2 ** -7, 80, 0.5, 400)])
+
+
+def edges_three():
+    # two echoes each at 10,500 Hz: 110 takes the linear channel at a = 0, 111
+    # and 113 the wide one at a = 2^-8, with the same echoes at opposite phases
+    return three_path_edge(10500, [(110, 0.0, 2, 100, ((36, 0.455, -0.844), (103, 0.206, 1.642)), 400),
+                                   (111, 2 ** -8, 3, 81, ((44, 0.437, 0.757), (97, 0.341, 1.038))),
+                                   (113, 2 ** -8, 3, 81, ((44, 0.437, -0.757), (97, 0.341, -1.038)))])
+
+
+def edges_15157():
+    return three_path_edge(15157, [(112, 0.0, 3, 105, ((38, 0.305, 2.690), (96, 0.292, -1.591)), 400)])
 
 
 def wide():
@@ -207,6 +233,8 @@ CASES = {
     "edges": edges,
     "edges_7867": edges_7867,
     "edges_20446": edges_20446,
+    "edges_three": edges_three,
+    "edges_15157": edges_15157,
 }
 
 

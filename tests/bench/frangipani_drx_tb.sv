@@ -788,7 +788,7 @@ module frangipani_drx_tb;
 
     // tests
 
-    string clean_cases [4] = '{"offsets", "edges", "edges_7867", "edges_20446"};
+    string clean_cases [6] = '{"offsets", "edges", "edges_7867", "edges_20446", "edges_three", "edges_15157"};
 
     task automatic test_workload();
         service = 1'b1;
