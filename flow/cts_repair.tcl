@@ -68,7 +68,22 @@ utl::info FLW 930 [format "clk_fabric delayed by %d buffers: mean insertion %.3f
 
 source $::env(FLOW_SOURCE)/flow_constraints.tcl
 
+# drivers of output ports with 2 ns or more to spare keep their size through
+# the repair, which sizes every cell for slack and area together and upsized
+# 43 of the pass-through's output buffers on the band-edge layout, for
+# 0.12 mW at the workload and no slack that any path needed
+set port_drivers {}
+foreach port [get_ports -filter "direction == output"] {
+    set slack [get_property $port slack_max]
+    if {$slack eq "INF" || $slack < 2.0} continue
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+        lappend port_drivers [get_cells -of_objects $pin]
+    }
+}
+utl::info FLW 971 "[llength $port_drivers] output port drivers kept at their size"
+set_dont_touch $port_drivers
 repair_timing_helper
+unset_dont_touch $port_drivers
 detailed_placement
 estimate_parasitics -placement
 
