@@ -560,17 +560,22 @@ without an RTL test yet name the check that the RTL must add.
        fraction.
      - serious
      - Both channels take the pilots in frequency order and continue
-       them past either end by a two-tap linear prediction from A and the
-       lag-one and lag-two sums (specification, section Band edge), exact
-       for two paths at any speed of turn. Three or more strong paths
-       are predicted only approximately: of 120 clean packets with two
-       echoes of 0.2 to 0.5 at 5 to 120 samples (``model/edge_study.py
-       --paths three``), 7 have errors at k = 253 to 255, 5 of them none
-       elsewhere (72 and 43 before). No case holds such a packet.
+       them past either end by a four-tap linear prediction from A and the
+       lag sums of lags 1 to 4 (specification, section Band edge), which
+       follows up to four paths at any speed of turn. The first mend, a
+       two-tap prediction, left clean channels of three paths wrong at k =
+       253 to 255 (55 errors in 15 of 300 packets with two echoes, 12 of
+       them with no other error, ``model/edge_study.py --paths three``).
+       With four taps k = 253 to 255 have 2, 4 and 2 errors on that set
+       and 30, 30 and 25 on 300 packets with three echoes, within the
+       range of the other data subcarriers from k = 237 to 275 (0 to 11
+       and 5 to 57). A channel of more than four strong paths is continued
+       as its best four-path fit.
      - bench ``doppler`` with the ``edges``, ``edges_7867`` and
-       ``edges_20446`` cases (nine clean packets, no error allowed; 3 to
-       21 errors each on eight of them before the mend); ``make
-       unit-chain``; ``make model-echoes`` and ``make model-heldout``
+       ``edges_20446`` cases (nine clean two-path packets) and the
+       ``edges_three`` and ``edges_15157`` cases (four clean three-path
+       packets), all with no error allowed; ``make unit-chain``; ``make
+       model-echoes`` and ``make model-heldout``
    * - R2.0-13
      - The mutants check builds its bench on the RTL as its own reader
        takes it, and its run of ``reset_cycles`` with no mutant on fails on

@@ -532,24 +532,36 @@ path whose delay is not a whole number of transform samples steps the
 channel's phase between them, by its own fraction of a cycle. Neither
 channel takes a pilot across that step. The pilots are taken in frequency
 order, pilot 64 (-4 kHz) first and pilot 63 (+3,937.5 Hz) last, and the
-sequence is continued past both ends by a two-tap linear prediction,
-which follows two paths exactly however fast they turn:
+sequence is continued past both ends by a four-tap linear prediction,
+which follows up to four static paths however fast they turn:
 
-    Hp(n) = c1 Hp(n - 1) + c2 Hp(n - 2)
+    Hp(n) = a1 Hp(n - 1) + a2 Hp(n - 2) + a3 Hp(n - 3) + a4 Hp(n - 4)
 
-The coefficients come from A, R and the lag-two sum Q = sum Hp_(i+2)
-conj(Hp_i) (i + 2 taken mod 128, exact, 40 bits a part). All three are
-shifted right by s = max(0, bitlength(A) - 14), giving a, r and q (each
-part of r and q rounded down), and the power is loaded by 1/64, b = a + (a
->> 6). With det = b^2 - |r|^2,
+The coefficients solve the Toeplitz system of the pilots' circular lag
+sums. A and R of the estimate are the sums of lags 0 and 1, and the sums of
+lags 2 to 4 are formed alike,
 
-    c1 = (b r - conj(r) q) / det,  c2 = (b q - r^2) / det
+    R_l = sum Hp_(i+l) conj(Hp_i)  (i + l taken mod 128, exact, 40 bits a part)
 
-each part rounded half away from zero to 14 fraction bits and saturated to
-16 bits. Both are zero when det is not positive. The forward virtual
-pilots v64 to v67 continue from pilots 62 and 63, each sat16(rhe((c1 f1 +
-c2 f2) / 2^14)) of the two values before it. The backward ones u63, u62
-and u61 continue from pilots 65 and 64 with conj(c1) and conj(c2).
+All are shifted right by s = max(0, bitlength(A) - 14), giving a and rho_l
+(each part rounded down), and the power is loaded by 1/64, b = a + (a >>
+6). The Levinson-Durbin recursion then runs in integers from E_0 = b 2^14.
+For m = 1 to 4,
+
+    N_m = rho_m 2^14 - sum over i = 1 to m - 1 of a_i rho_(m-i)
+    k_m = N_m 2^14 / E_(m-1)
+    a_i = a_i - rhe(k_m conj(a_(m-i)) / 2^14)  for i = 1 to m - 1, and a_m = k_m
+    E_m = b 2^14 - sum over i = 1 to m of Re(a_i conj(rho_i))
+
+where each part of k_m is rounded half away from zero and saturated to 16
+bits, and each part of an updated a_i is saturated to 18 bits. The
+coefficients have 14 fraction bits. Where E_(m-1) is not positive the
+recursion stops and the coefficients from a_m on stay zero, so a block
+whose pilots are all zero is continued with zeros. The forward virtual
+pilots v64 to v67 continue from pilots 60 to 63, each sat16(rhe((a1 h1 + a2
+h2 + a3 h3 + a4 h4) / 2^14)) of the four values before it, h1 the nearest.
+The backward ones u63, u62 and u61 continue from pilots 67 down to 64 with
+the conjugate coefficients.
 
 The linear channel of k = 253 to 255 interpolates between Hp_63 and v64 as
 every other group interpolates between its two pilots. In the wide
@@ -557,14 +569,35 @@ channel, a tap of a group at or below pilot 63 that lies past it takes the
 virtual pilot v in its place, and a tap of a group from pilot 64 on that
 lies below pilot 64 takes u, each turned by its own pilot index.
 
-On 404 clean packets on two static paths, drawn over a = 0, +-2^-8 and
-+-2^-7, carriers of 6,000 to 25,000 Hz, echoes of 60 to 120 input samples
-at half the direct path's amplitude and any phase (``model/edge_study.py``),
-the head's decisions at k = 253 to 255 go from 3,173 errors in 308 packets
-to none, and those at the other subcarriers from 249 errors to 2.
-Loads of 1/32 to 1/128 gave the same decisions. The bench's cases edges,
-edges_7867 and edges_20446 hold nine such packets, judged with no error
-allowed.
+The continuation was judged on clean static packets drawn over a = 0,
++-2^-8 and +-2^-7 and carriers of 6,000 to 25,000 Hz, with the residual
+carrier on candidate 4 (``model/edge_study.py``). The table gives the
+head's decisions at k = 253 to 255 against those at the 24 other data
+subcarriers from k = 237 to 275.
+
+.. list-table:: Head decision errors next to the band's edge, release 2.0 model
+   :header-rows: 1
+
+   * - packets
+     - errors at k = 253, 254, 255
+     - errors at each other data subcarrier, k = 237 to 275
+   * - 404, one echo of 60 to 120 samples at half amplitude
+     - 0, 0, 0
+     - 0 to 1
+   * - 300, two echoes of 5 to 120 samples at 0.2 to 0.5 of the direct
+       path, any phase
+     - 2, 4, 2
+     - 0 to 11
+   * - 300, three such echoes
+     - 30, 30, 25
+     - 5 to 57
+
+A channel of more paths than four is continued as the best four-path fit
+to its pilots, and the table's last row shows k = 253 to 255 within the
+range of their neighbours there too. The loading of 1/64 keeps the
+recursion stable on noisy blocks. The bench's cases edges, edges_7867 and
+edges_20446 hold nine clean packets on two paths, and edges_three and
+edges_15157 four on three paths, all judged with no error allowed.
 
 Tail fold
 ~~~~~~~~~
@@ -699,6 +732,13 @@ missed the acceptance. Centres of 52 and 56 put the band's edge on the main
 path. A wide channel on every block lost 5 to 20 errors on early echoes at
 +-2^-8 and 61 on the packet 6 dB below its noise, which the switch avoids:
 no packet of the cases but the echo packet takes the wide channel.
+
+A two-tap continuation of the band's edge from A, R and R_2, which
+follows two paths exactly, left 7, 18 and 30 errors at k = 253 to 255 on
+the two-echo set of the section Band edge, in 15 packets of which 12 had
+no other error, and 45, 94 and 139 on the three-echo set
+(``model/edge_study.py`` with the model of commit be4593a). Four taps
+bring both within the range of the neighbouring subcarriers.
 
 Acceptance
 ~~~~~~~~~~
