@@ -441,7 +441,7 @@ without an RTL test yet name the check that the RTL must add.
      - Closed by R2.0-11's mends of the block timing and the rotation
        phase and R2.0-12's band-edge continuation, which changed no
        threshold of the switch. The seed that the specification names
-       gives 1, 0, 0 and 0 errors at echoes of 100, 60, 80 and 120
+       gives 0, 0, 0 and 0 errors at echoes of 100, 60, 80 and 120
        samples, and the held-out packets of R2.0-9 give means of at most
        0.5 at every point (worst 2).
      - ``make model-echoes``; ``make model-heldout``, which passes

@@ -748,7 +748,7 @@ With ``ICI_STAGES`` = 1, the doppler case's echo packet at a = 2^-8
 its echo at 60, 80 and 120 samples each have at most 24 symbol errors of
 2,464 (1%). No other packet of the cases gains more than 24 errors against
 release 1.2's model. ``make model-echoes`` holds the model to both and sees
-release 1.2 fail them. The model meets them with 1, 0, 0 and 0 errors, and
+release 1.2 fail them. The model meets them with no error, and
 the held-out packets below with means of at most 0.5. The limit sits at
 what the one-stage canceller leaves, not at the estimator. The table of
 errors against echo delay is in the verification document.

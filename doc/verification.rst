@@ -811,8 +811,8 @@ in both releases' models. It fails if the packet at a = 2^-8 with its echo
 at 100, 60, 80 or 120 samples has more than 24 errors in release 2.0, or if
 a case packet gains more than 24 errors against release 1.2, and it runs
 release 1.2 once to see it fail. The table below is its output on commit
-f694db0. Run alone in release 2.0, every packet of the workload, arming,
-doppler, wide, offsets and edges cases has at most one error, except the
+3e83253. Run alone in release 2.0, every packet of the workload, arming,
+doppler, wide, offsets and edges cases (edges, edges_7867, edges_20446, edges_three and edges_15157) has at most one error, except the
 doppler case's four equal paths one sample apart (65 errors, 135 in release
 1.2), whose channel has a null at subcarrier 511. The levels case's packet
 at -66 dBFS gives 191 (186 in release 1.2) and the packet 6 dB below its
@@ -930,7 +930,7 @@ noise 1,678 (1,694).
      - 40
      - 0
      - 191
-     - 1
+     - 0
      - 153
      - 0
    * - 104
