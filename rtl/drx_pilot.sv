@@ -64,8 +64,8 @@ module drx_pilot #(
     localparam logic [2:0] WIDE = 3'd4;
     localparam logic [2:0] SOLVE = 3'd5;
 
-    localparam logic [9:0] MEASURE_LAST = 10'd651;
-    localparam logic [9:0] SOLVE_LAST = 10'd225;
+    localparam logic [9:0] MEASURE_LAST = 10'd656;
+    localparam logic [9:0] SOLVE_LAST = 10'd237;
     localparam logic [9:0] LINEAR_LAST = 10'd522;
     localparam logic [7:0] WIDE_LAST_FRAME = 8'd136;
     localparam logic [3:0] WIDE_LAST_BEAT = 4'd3;
@@ -79,37 +79,44 @@ module drx_pilot #(
     localparam logic [3:0] B_PILOT = 4'd1;
     localparam logic [3:0] B_BEFORE1 = 4'd2;
     localparam logic [3:0] B_BEFORE2 = 4'd3;
-    localparam logic [3:0] B_BEFORE3 = 4'd4;
-    localparam logic [3:0] B_BEFORE4 = 4'd5;
-    localparam logic [3:0] B_LAG1 = 4'd6;
-    localparam logic [3:0] B_LAG2 = 4'd7;
-    localparam logic [3:0] B_LAG3 = 4'd8;
-    localparam logic [3:0] B_LAG4 = 4'd9;
-    localparam logic [3:0] B_REFLECTION = 4'd10;
-    localparam logic [3:0] B_POWER = 4'd11;
-    localparam logic [3:0] B_LOAD = 4'd12;
-    localparam logic [3:0] B_ONE = 4'd13;
+    localparam logic [3:0] B_LAG1 = 4'd4;
+    localparam logic [3:0] B_LAG2 = 4'd5;
+    localparam logic [3:0] B_LAG3 = 4'd6;
+    localparam logic [3:0] B_LAG4 = 4'd7;
+    localparam logic [3:0] B_REFLECTION = 4'd8;
+    localparam logic [3:0] B_POWER = 4'd9;
+    localparam logic [3:0] B_LOAD = 4'd10;
+    localparam logic [3:0] B_MINUS = 4'd11;
+    localparam logic [3:0] B_PLUS = 4'd12;
 
     localparam logic [2:0] A_ZERO = 3'd0;
-    localparam logic [2:0] A_ONE = 3'd1;
+    localparam logic [2:0] A_MINUS = 3'd1;
     localparam logic [2:0] A_COEF1 = 3'd2;
     localparam logic [2:0] A_COEF2 = 3'd3;
     localparam logic [2:0] A_COEF3 = 3'd4;
     localparam logic [2:0] A_COEF4 = 3'd5;
 
-    // narrowed accumulator: a coefficient update, or a virtual pilot into a
-    // lag field and, with bit 3, into pilot_edge or the head's product item
-    localparam logic [3:0] NARROW_NONE = 4'd0;
-    localparam logic [3:0] NARROW_COEF1 = 4'd1;
-    localparam logic [3:0] NARROW_COEF2 = 4'd2;
-    localparam logic [3:0] NARROW_COEF3 = 4'd3;
-    localparam logic [3:0] NARROW_LAG1 = 4'd4;
-    localparam logic [3:0] NARROW_LAG2 = 4'd5;
-    localparam logic [3:0] NARROW_LAG3 = 4'd6;
-    localparam logic [3:0] NARROW_V64 = 4'd12;
-    localparam logic [3:0] NARROW_V65 = 4'd13;
-    localparam logic [3:0] NARROW_V66 = 4'd14;
-    localparam logic [3:0] NARROW_V67 = 4'd15;
+    // narrowed accumulator, {mode, target}: a coefficient taken whole, a
+    // coefficient's real or imaginary part updated, or a virtual pilot into a
+    // lag field, and for v64 to v67 into pilot_edge or the head's product
+    // item; the backward run's sums are conjugated on the way
+    localparam logic [4:0] NARROW_NONE = 5'd0;
+    localparam logic [4:0] NARROW_COPY1 = 5'd1;
+    localparam logic [4:0] NARROW_COPY2 = 5'd2;
+    localparam logic [4:0] NARROW_COPY3 = 5'd3;
+    localparam logic [4:0] NARROW_V64 = 5'd4;
+    localparam logic [4:0] NARROW_V65 = 5'd5;
+    localparam logic [4:0] NARROW_V66 = 5'd6;
+    localparam logic [4:0] NARROW_V67 = 5'd7;
+    localparam logic [4:0] NARROW_RE1 = 5'd9;
+    localparam logic [4:0] NARROW_RE2 = 5'd10;
+    localparam logic [4:0] NARROW_RE3 = 5'd11;
+    localparam logic [4:0] NARROW_IM1 = 5'd17;
+    localparam logic [4:0] NARROW_IM2 = 5'd18;
+    localparam logic [4:0] NARROW_IM3 = 5'd19;
+    localparam logic [4:0] NARROW_U61 = 5'd25;
+    localparam logic [4:0] NARROW_U62 = 5'd26;
+    localparam logic [4:0] NARROW_U63 = 5'd27;
 
     localparam logic [2:0] DIVIDE_NONE = 3'd0;
     localparam logic [2:0] DIVIDE_ERROR = 3'd1;
@@ -122,7 +129,7 @@ module drx_pilot #(
     // different things in each pass
     typedef struct packed {
         logic [2:0] divide;
-        logic [3:0] narrow;
+        logic [4:0] narrow;
         logic       conjugate;
         logic [2:0] operand_a;
         logic       halve;
@@ -131,10 +138,10 @@ module drx_pilot #(
     } solve_step_t;
 
     typedef struct packed {
-        logic [3:0] spare;
+        logic [5:0] spare;
         logic       null_load;
-        logic [1:0] copy;
-        logic       halve_power;
+        logic       window;
+        logic       power_copy;
         logic       power;
         logic       sum_load;
         logic       delay;
@@ -144,7 +151,7 @@ module drx_pilot #(
     } measure_step_t;
 
     typedef struct packed {
-        logic [5:0] spare;
+        logic [6:0] spare;
         logic [1:0] phase;
         logic       upper;
         logic       interpolate;
@@ -369,18 +376,19 @@ module drx_pilot #(
         end
     endfunction
 
-    // a virtual pilot is rhe(value / 2^14) saturated to 16 bits; an updated
-    // coefficient is minus that, saturated to 18 bits, where a tie rounds to
-    // the parity of the coefficient it replaces, because the accumulator
-    // holds the product less 2^14 times that coefficient
-    function automatic logic [17:0] narrow_solve(input logic [36:0] value, input logic update, input logic parity);
+    // rhe(value / 2^14) saturated to 16 bits, or to 18 bits for a coefficient
+    // update, negated where invert is set; a tie rounds to the parity given,
+    // which is that of the coefficient being updated, because the
+    // accumulator then holds the product less 2^14 times that coefficient
+    function automatic logic [17:0] narrow_solve(input logic [36:0] value, input logic invert, input logic parity,
+                                                 input logic wide);
         logic [22:0] kept;
         logic        up;
         logic [23:0] rounded;
         kept = value[36:14];
         up = value[13] && (value[12:0] != '0 || (kept[0] ^ parity));
-        rounded = ({kept[22], kept} ^ {24{update}}) + 24'(up ^ update);
-        if (update) begin
+        rounded = ({kept[22], kept} ^ {24{invert}}) + 24'(up ^ invert);
+        if (wide) begin
             if (rounded[23:17] != {7{rounded[23]}}) begin
                 narrow_solve = rounded[23] ? 18'h20000 : 18'h1ffff;
             end else begin
@@ -405,55 +413,69 @@ module drx_pilot #(
         end
     endfunction
 
-    // pilot taken straight from the read data by a product of the solve
-    // phase, as {used, index}
-    function automatic logic [7:0] continuation_pilot(input logic [7:0] at);
+    // pilot taken straight from the read data by the product of the solve
+    // phase's cycle at + lead, as {used, index}
+    function automatic logic [7:0] continuation_pilot(input logic [7:0] at, input logic [7:0] lead);
         case (at)
-            8'd195:                        continuation_pilot = {1'b1, 7'd60};
-            8'd196, 8'd199:                continuation_pilot = {1'b1, 7'd61};
-            8'd197, 8'd200, 8'd203:        continuation_pilot = {1'b1, 7'd62};
-            8'd198, 8'd201, 8'd204, 8'd207: continuation_pilot = {1'b1, 7'd63};
-            8'd211:                        continuation_pilot = {1'b1, 7'd67};
-            8'd212, 8'd215:                continuation_pilot = {1'b1, 7'd66};
-            8'd213, 8'd216, 8'd219:        continuation_pilot = {1'b1, 7'd65};
-            8'd214, 8'd217, 8'd220:        continuation_pilot = {1'b1, 7'd64};
-            default:                       continuation_pilot = 8'd0;
+            8'd207 - lead:                                               continuation_pilot = {1'b1, 7'd60};
+            8'd208 - lead, 8'd211 - lead:                                continuation_pilot = {1'b1, 7'd61};
+            8'd209 - lead, 8'd212 - lead, 8'd215 - lead:                 continuation_pilot = {1'b1, 7'd62};
+            8'd210 - lead, 8'd213 - lead, 8'd216 - lead, 8'd219 - lead:  continuation_pilot = {1'b1, 7'd63};
+            8'd223 - lead:                                               continuation_pilot = {1'b1, 7'd67};
+            8'd224 - lead, 8'd227 - lead:                                continuation_pilot = {1'b1, 7'd66};
+            8'd225 - lead, 8'd228 - lead, 8'd231 - lead:                 continuation_pilot = {1'b1, 7'd65};
+            8'd226 - lead, 8'd229 - lead, 8'd232 - lead:                 continuation_pilot = {1'b1, 7'd64};
+            default:                                                     continuation_pilot = 8'd0;
         endcase
     endfunction
 
-    // measure pass: powers, lag one, the switch terms, then lags two to four,
-    // each lag sum scaled in the sweep after it
+    // pilot read by the measure pass lag cycles before its cycle at: three
+    // sweeps in order, then lag three's in steps of 3 from pilot 125, and lag
+    // four's in steps of 2, the even pilots from 124 and the odd ones from
+    // 125, each sweep opening with the pilots its first products pair with
+    function automatic logic [6:0] measure_pilot(input logic [9:0] at, input logic [9:0] lag);
+        logic [9:0] straight;
+        logic [9:0] third;
+        logic [9:0] fourth;
+        straight = at - lag;
+        third = at - (10'd389 + lag);
+        fourth = at - (10'd519 + lag);
+        if (at <= 10'd387 + lag) begin
+            measure_pilot = straight[6:0];
+        end else if (at <= 10'd516 + lag) begin
+            measure_pilot = 7'({third[5:0], 1'b0} + third[6:0]);
+        end else begin
+            measure_pilot = 7'({fourth[5:0], 1'b0} + (at >= 10'd583 + lag ? 7'd125 : 7'd0));
+        end
+    endfunction
+
+    // measure pass: powers, lag one and the switch terms, then lags two to
+    // four, lag three on the pilot before and lag four on the one before
+    // that; each sum is scaled in the sweep after it
     function automatic measure_step_t measure_control(input logic [9:0] at, input logic [4:0] shift);
         logic [6:0] phase;
         measure_control = '0;
-        measure_control.capture = at >= 10'd4 && at <= 10'd647;
+        measure_control.capture = at >= 10'd4 && at <= 10'd652;
         measure_control.null_load = at >= 10'd4 && at <= 10'd66 && !at[0];
-        measure_control.delay = at >= 10'd5 && at <= 10'd648;
+        measure_control.delay = at >= 10'd5 && at <= 10'd653;
         if (at >= 10'd5 && at <= 10'd132) begin
             measure_control.operand_b = B_PILOT;
-        end else if (at >= 10'd133 && at <= 10'd260) begin
+        end else if ((at >= 10'd133 && at <= 10'd260) || (at >= 10'd394 && at <= 10'd521)) begin
             measure_control.operand_b = B_BEFORE1;
-        end else if (at >= 10'd264 && at <= 10'd392) begin
+        end else if ((at >= 10'd264 && at <= 10'd392) || (at >= 10'd524 && at <= 10'd587)
+                     || (at >= 10'd590 && at <= 10'd653)) begin
             measure_control.operand_b = B_BEFORE2;
-        end else if (at >= 10'd393 && at <= 10'd520) begin
-            measure_control.operand_b = B_BEFORE3;
-        end else if (at >= 10'd521 && at <= 10'd648) begin
-            measure_control.operand_b = B_BEFORE4;
         end
         measure_control.power = at == 10'd135;
-        measure_control.sum_load = at == 10'd263 || at == 10'd395 || at == 10'd523 || at == 10'd651;
+        measure_control.sum_load = at == 10'd135 || at == 10'd263 || at == 10'd395 || at == 10'd524
+                                   || at == 10'd656;
 
-        // shift cycles from 268, 396 and 524, and the same from the solve
-        // phase's cycle 0 for lag four
-        phase = 7'(at - 10'd12);
-        measure_control.halve = at >= 10'd268 && phase < 7'(shift);
-        measure_control.halve_power = measure_control.halve && at <= 10'd292;
-        case (at)
-            10'd293: measure_control.copy = 2'd1;
-            10'd421: measure_control.copy = 2'd2;
-            10'd549: measure_control.copy = 2'd3;
-            default: ;
-        endcase
+        // A is scaled in its own sum field, from cycle 141, the lag sums from
+        // 269, 397 and 525, and lag four from the solve phase's cycle 0
+        phase = 7'(at - 10'd13);
+        measure_control.halve = at >= 10'd141 && at <= 10'd549 && phase < 7'(shift);
+        measure_control.power_copy = at == 10'd166;
+        measure_control.window = at == 10'd294 || at == 10'd422 || at == 10'd550;
     endfunction
 
     function automatic logic [2:0] division(input logic [7:0] at, input logic [7:0] load);
@@ -470,117 +492,138 @@ module drx_pilot #(
         end
     endfunction
 
-    // solve phase: each step of the recursion forms -E and -N, divides, takes
-    // the reflection coefficient into the coefficients and updates the
-    // others; then the forward and the backward runs
+    // solve phase: each step of the recursion forms -E and -N, divides,
+    // takes the reflection coefficient k into a_m through a product by 2^14,
+    // and updates the others, the real and the imaginary parts apart, in an
+    // order that reads every coefficient before it is written; then the
+    // forward and the backward runs
     function automatic solve_step_t solve_control(input logic [7:0] at, input logic [4:0] shift);
         logic [7:0] product;
         logic [7:0] pilot;
         solve_control = '0;
         solve_control.halve = at < 8'(shift);
-        pilot = continuation_pilot(at + 8'd1);
+        pilot = continuation_pilot(at, 8'd1);
         solve_control.capture = pilot[7];
 
-        // {a, conjugate a, b}
+        // {a, conjugate form, b}: a b is ar br - ai bi and ai br + ar bi, the
+        // conjugate form a conj(b) ar br + ai bi and ai br - ar bi
         case (at)
             // -E0 = -b 2^14, -N1
-            8'd0:   product = {A_ONE, 1'b0, B_POWER};
-            8'd1:   product = {A_ONE, 1'b0, B_LOAD};
-            8'd2:   product = {A_ONE, 1'b0, B_LAG1};
+            8'd0:   product = {A_MINUS, 1'b0, B_POWER};
+            8'd1:   product = {A_MINUS, 1'b0, B_LOAD};
+            8'd2:   product = {A_MINUS, 1'b0, B_LAG1};
             // a1 = k1, -E1, -N2
-            8'd42:  product = {A_COEF4, 1'b0, B_ONE};
-            8'd43:  product = {A_ONE, 1'b0, B_POWER};
-            8'd44:  product = {A_ONE, 1'b0, B_LOAD};
+            8'd42:  product = {A_COEF4, 1'b0, B_PLUS};
+            8'd43:  product = {A_MINUS, 1'b1, B_POWER};
+            8'd44:  product = {A_MINUS, 1'b1, B_LOAD};
             8'd45:  product = {A_COEF4, 1'b1, B_LAG1};
-            8'd46:  product = {A_ONE, 1'b0, B_LAG2};
+            8'd46:  product = {A_MINUS, 1'b0, B_LAG2};
             8'd47:  product = {A_COEF4, 1'b0, B_LAG1};
-            // a2 = k2, a1 update, -E2, -N3
-            8'd87:  product = {A_COEF4, 1'b0, B_ONE};
+            // a2 = k2, a1 by k2, -E2, -N3
+            8'd87:  product = {A_COEF4, 1'b0, B_PLUS};
             8'd88:  product = {A_COEF1, 1'b1, B_REFLECTION};
-            8'd89:  product = {A_COEF1, 1'b0, B_ONE};
-            8'd90:  product = {A_ONE, 1'b0, B_POWER};
-            8'd91:  product = {A_ONE, 1'b0, B_LOAD};
-            8'd92:  product = {A_COEF2, 1'b1, B_LAG2};
-            8'd93:  product = {A_COEF1, 1'b1, B_LAG1};
-            8'd94:  product = {A_ONE, 1'b0, B_LAG3};
-            8'd95:  product = {A_COEF1, 1'b0, B_LAG2};
-            8'd96:  product = {A_COEF2, 1'b0, B_LAG1};
-            // a3 = k3, a1 and a2 updates, -E3, -N4
-            8'd136: product = {A_COEF4, 1'b0, B_ONE};
-            8'd137: product = {A_COEF2, 1'b1, B_REFLECTION};
-            8'd138: product = {A_COEF1, 1'b0, B_ONE};
-            8'd139: product = {A_COEF1, 1'b1, B_REFLECTION};
-            8'd140: product = {A_COEF2, 1'b0, B_ONE};
-            8'd141: product = {A_ONE, 1'b0, B_POWER};
-            8'd142: product = {A_ONE, 1'b0, B_LOAD};
-            8'd143: product = {A_COEF3, 1'b1, B_LAG3};
-            8'd144: product = {A_COEF1, 1'b1, B_LAG1};
-            8'd145: product = {A_COEF2, 1'b1, B_LAG2};
-            8'd146: product = {A_ONE, 1'b0, B_LAG4};
-            8'd147: product = {A_COEF1, 1'b0, B_LAG3};
-            8'd148: product = {A_COEF2, 1'b0, B_LAG2};
-            8'd149: product = {A_COEF3, 1'b0, B_LAG1};
-            // a3, a2 and a1 updates by k4, which stays in coefficient 4
-            8'd189: product = {A_COEF1, 1'b1, B_REFLECTION};
-            8'd190: product = {A_COEF3, 1'b0, B_ONE};
-            8'd191: product = {A_COEF2, 1'b1, B_REFLECTION};
-            8'd192: product = {A_COEF2, 1'b0, B_ONE};
-            8'd193: product = {A_COEF3, 1'b1, B_REFLECTION};
-            8'd194: product = {A_COEF1, 1'b0, B_ONE};
+            8'd89:  product = {A_COEF1, 1'b1, B_MINUS};
+            8'd90:  product = {A_COEF1, 1'b1, B_REFLECTION};
+            8'd91:  product = {A_COEF1, 1'b1, B_PLUS};
+            8'd92:  product = {A_MINUS, 1'b1, B_POWER};
+            8'd93:  product = {A_MINUS, 1'b1, B_LOAD};
+            8'd94:  product = {A_COEF2, 1'b1, B_LAG2};
+            8'd95:  product = {A_COEF1, 1'b1, B_LAG1};
+            8'd96:  product = {A_MINUS, 1'b0, B_LAG3};
+            8'd97:  product = {A_COEF1, 1'b0, B_LAG2};
+            8'd98:  product = {A_COEF2, 1'b0, B_LAG1};
+            // a3 = k3, a1 and a2 by k3, -E3, -N4
+            8'd138: product = {A_COEF4, 1'b0, B_PLUS};
+            8'd139: product = {A_COEF2, 1'b1, B_REFLECTION};
+            8'd140: product = {A_COEF1, 1'b1, B_MINUS};
+            8'd141: product = {A_COEF1, 1'b1, B_REFLECTION};
+            8'd142: product = {A_COEF2, 1'b1, B_MINUS};
+            8'd143: product = {A_COEF1, 1'b1, B_REFLECTION};
+            8'd144: product = {A_COEF2, 1'b1, B_PLUS};
+            8'd145: product = {A_COEF2, 1'b1, B_REFLECTION};
+            8'd146: product = {A_COEF1, 1'b1, B_PLUS};
+            8'd147: product = {A_MINUS, 1'b1, B_POWER};
+            8'd148: product = {A_MINUS, 1'b1, B_LOAD};
+            8'd149: product = {A_COEF3, 1'b1, B_LAG3};
+            8'd150: product = {A_COEF2, 1'b1, B_LAG2};
+            8'd151: product = {A_COEF1, 1'b1, B_LAG1};
+            8'd152: product = {A_MINUS, 1'b0, B_LAG4};
+            8'd153: product = {A_COEF1, 1'b0, B_LAG3};
+            8'd154: product = {A_COEF2, 1'b0, B_LAG2};
+            8'd155: product = {A_COEF3, 1'b0, B_LAG1};
+            // a2, a1 and a3 by k4, which stays in a4's field
+            8'd195: product = {A_COEF2, 1'b1, B_REFLECTION};
+            8'd196: product = {A_COEF2, 1'b1, B_MINUS};
+            8'd197: product = {A_COEF2, 1'b1, B_REFLECTION};
+            8'd198: product = {A_COEF2, 1'b1, B_PLUS};
+            8'd199: product = {A_COEF3, 1'b1, B_REFLECTION};
+            8'd200: product = {A_COEF1, 1'b1, B_MINUS};
+            8'd201: product = {A_COEF1, 1'b1, B_REFLECTION};
+            8'd202: product = {A_COEF3, 1'b1, B_MINUS};
+            8'd203: product = {A_COEF1, 1'b1, B_REFLECTION};
+            8'd204: product = {A_COEF3, 1'b1, B_PLUS};
+            8'd205: product = {A_COEF3, 1'b1, B_REFLECTION};
+            8'd206: product = {A_COEF1, 1'b1, B_PLUS};
             // forward run from pilots 60 to 63
-            8'd195: product = {A_COEF4, 1'b0, B_PILOT};
-            8'd196: product = {A_COEF3, 1'b0, B_PILOT};
-            8'd197: product = {A_COEF2, 1'b0, B_PILOT};
-            8'd198: product = {A_COEF1, 1'b0, B_PILOT};
-            8'd199: product = {A_COEF4, 1'b0, B_PILOT};
-            8'd200: product = {A_COEF3, 1'b0, B_PILOT};
-            8'd201: product = {A_COEF2, 1'b0, B_PILOT};
-            8'd202: product = {A_COEF1, 1'b0, B_LAG1};
-            8'd203: product = {A_COEF4, 1'b0, B_PILOT};
-            8'd204: product = {A_COEF3, 1'b0, B_PILOT};
-            8'd205: product = {A_COEF2, 1'b0, B_LAG1};
-            8'd206: product = {A_COEF1, 1'b0, B_LAG2};
             8'd207: product = {A_COEF4, 1'b0, B_PILOT};
-            8'd208: product = {A_COEF3, 1'b0, B_LAG1};
-            8'd209: product = {A_COEF2, 1'b0, B_LAG2};
-            8'd210: product = {A_COEF1, 1'b0, B_LAG3};
-            // backward run from pilots 67 to 64
-            8'd211: product = {A_COEF4, 1'b1, B_PILOT};
-            8'd212: product = {A_COEF3, 1'b1, B_PILOT};
-            8'd213: product = {A_COEF2, 1'b1, B_PILOT};
-            8'd214: product = {A_COEF1, 1'b1, B_PILOT};
-            8'd215: product = {A_COEF4, 1'b1, B_PILOT};
-            8'd216: product = {A_COEF3, 1'b1, B_PILOT};
-            8'd217: product = {A_COEF2, 1'b1, B_PILOT};
-            8'd218: product = {A_COEF1, 1'b1, B_LAG3};
-            8'd219: product = {A_COEF4, 1'b1, B_PILOT};
-            8'd220: product = {A_COEF3, 1'b1, B_PILOT};
-            8'd221: product = {A_COEF2, 1'b1, B_LAG3};
-            8'd222: product = {A_COEF1, 1'b1, B_LAG2};
+            8'd208: product = {A_COEF3, 1'b0, B_PILOT};
+            8'd209: product = {A_COEF2, 1'b0, B_PILOT};
+            8'd210: product = {A_COEF1, 1'b0, B_PILOT};
+            8'd211: product = {A_COEF4, 1'b0, B_PILOT};
+            8'd212: product = {A_COEF3, 1'b0, B_PILOT};
+            8'd213: product = {A_COEF2, 1'b0, B_PILOT};
+            8'd214: product = {A_COEF1, 1'b0, B_LAG1};
+            8'd215: product = {A_COEF4, 1'b0, B_PILOT};
+            8'd216: product = {A_COEF3, 1'b0, B_PILOT};
+            8'd217: product = {A_COEF2, 1'b0, B_LAG1};
+            8'd218: product = {A_COEF1, 1'b0, B_LAG2};
+            8'd219: product = {A_COEF4, 1'b0, B_PILOT};
+            8'd220: product = {A_COEF3, 1'b0, B_LAG1};
+            8'd221: product = {A_COEF2, 1'b0, B_LAG2};
+            8'd222: product = {A_COEF1, 1'b0, B_LAG3};
+            // backward run from pilots 67 to 64, as a conj(h)
+            8'd223: product = {A_COEF4, 1'b1, B_PILOT};
+            8'd224: product = {A_COEF3, 1'b1, B_PILOT};
+            8'd225: product = {A_COEF2, 1'b1, B_PILOT};
+            8'd226: product = {A_COEF1, 1'b1, B_PILOT};
+            8'd227: product = {A_COEF4, 1'b1, B_PILOT};
+            8'd228: product = {A_COEF3, 1'b1, B_PILOT};
+            8'd229: product = {A_COEF2, 1'b1, B_PILOT};
+            8'd230: product = {A_COEF1, 1'b1, B_LAG3};
+            8'd231: product = {A_COEF4, 1'b1, B_PILOT};
+            8'd232: product = {A_COEF3, 1'b1, B_PILOT};
+            8'd233: product = {A_COEF2, 1'b1, B_LAG3};
+            8'd234: product = {A_COEF1, 1'b1, B_LAG2};
             default: product = {A_ZERO, 1'b0, B_ZERO};
         endcase
         {solve_control.operand_a, solve_control.conjugate, solve_control.operand_b} = product;
 
         // results three cycles after the last product of a sum
         case (at)
-            8'd45, 8'd92, 8'd141, 8'd197:   solve_control.narrow = NARROW_COEF1;
-            8'd90, 8'd143, 8'd195:          solve_control.narrow = NARROW_COEF2;
-            8'd139, 8'd193:                 solve_control.narrow = NARROW_COEF3;
-            8'd201:                         solve_control.narrow = NARROW_V64;
-            8'd205:                         solve_control.narrow = NARROW_V65;
-            8'd209:                         solve_control.narrow = NARROW_V66;
-            8'd213:                         solve_control.narrow = NARROW_V67;
-            8'd217:                         solve_control.narrow = NARROW_LAG3;
-            8'd221:                         solve_control.narrow = NARROW_LAG2;
-            8'd225:                         solve_control.narrow = NARROW_LAG1;
-            default:                        solve_control.narrow = NARROW_NONE;
+            8'd45:   solve_control.narrow = NARROW_COPY1;
+            8'd90:   solve_control.narrow = NARROW_COPY2;
+            8'd141:  solve_control.narrow = NARROW_COPY3;
+            8'd92, 8'd143, 8'd203:  solve_control.narrow = NARROW_RE1;
+            8'd145, 8'd199:         solve_control.narrow = NARROW_RE2;
+            8'd205:                 solve_control.narrow = NARROW_RE3;
+            8'd94, 8'd149, 8'd209:  solve_control.narrow = NARROW_IM1;
+            8'd147, 8'd201:         solve_control.narrow = NARROW_IM2;
+            8'd207:                 solve_control.narrow = NARROW_IM3;
+            8'd213:  solve_control.narrow = NARROW_V64;
+            8'd217:  solve_control.narrow = NARROW_V65;
+            8'd221:  solve_control.narrow = NARROW_V66;
+            8'd225:  solve_control.narrow = NARROW_V67;
+            8'd229:  solve_control.narrow = NARROW_U63;
+            8'd233:  solve_control.narrow = NARROW_U62;
+            8'd237:  solve_control.narrow = NARROW_U61;
+            default: solve_control.narrow = NARROW_NONE;
         endcase
 
-        if (at == 8'd4 || at == 8'd48 || at == 8'd96 || at == 8'd148) begin
+        if (at == 8'd4 || at == 8'd48 || at == 8'd98 || at == 8'd154) begin
             solve_control.divide = DIVIDE_ERROR;
         end else begin
-            solve_control.divide = division(at, 8'd5) | division(at, 8'd50) | division(at, 8'd99)
-                                 | division(at, 8'd152);
+            solve_control.divide = division(at, 8'd5) | division(at, 8'd50) | division(at, 8'd101)
+                                 | division(at, 8'd158);
         end
     endfunction
 
@@ -588,10 +631,10 @@ module drx_pilot #(
     // the accumulators
     function automatic logic solve_clear(input logic [7:0] at);
         case (at)
-            8'd2, 8'd4, 8'd44, 8'd45, 8'd48, 8'd89, 8'd90, 8'd92, 8'd96, 8'd138, 8'd139, 8'd141,
-            8'd143, 8'd148, 8'd191, 8'd193, 8'd195, 8'd197, 8'd201, 8'd205, 8'd209, 8'd213,
-            8'd217, 8'd221: solve_clear = 1'b1;
-            default:        solve_clear = 1'b0;
+            8'd2, 8'd4, 8'd44, 8'd45, 8'd48, 8'd89, 8'd90, 8'd92, 8'd94, 8'd98, 8'd140, 8'd141,
+            8'd143, 8'd145, 8'd147, 8'd149, 8'd154, 8'd197, 8'd199, 8'd201, 8'd203, 8'd205,
+            8'd207, 8'd209, 8'd213, 8'd217, 8'd221, 8'd225, 8'd229, 8'd233: solve_clear = 1'b1;
+            default: solve_clear = 1'b0;
         endcase
     endfunction
 
@@ -641,24 +684,19 @@ module drx_pilot #(
     assign pilot_high = est[425:394];
     assign fd1_b_q = est[160:129];
 
-    // measure pass: pilots three and four before the latest, A, and the lag
-    // sum being scaled, whose low halves are lag 4
-    logic [31:0] pilot_third;
-    logic [31:0] pilot_fourth;
+    // measure pass: A, and the sum being scaled, whose low halves are lag 4
     logic [38:0] power;
     logic [39:0] sum_re;
     logic [39:0] sum_im;
 
-    assign pilot_third = est[361:330];
-    assign pilot_fourth = est[329:298];
-    assign power = est[479:441];
+    assign power = est[336:298];
     assign sum_re = {est[249:226], est[223:208]};
     assign sum_im = {est[273:250], est[207:192]};
 
     // solve phase: the scaled lag sums, whose fields 1 to 3 then hold the
     // continuation's last values, coefficients a1 to a4 (18 bits a part, re
     // above im) with the reflection coefficient in a4's field, and the
-    // divider; the upper bits of the lag sum being scaled lie in a2 and a3
+    // divider; the upper bits of the sum being scaled lie in a2 and a3
     logic [31:0] lag [1:4];
     logic [35:0] coefficient [1:4];
     logic [13:0] scaled_power;
@@ -677,13 +715,13 @@ module drx_pilot #(
     assign coefficient[2] = est[297:262];
     assign coefficient[3] = est[261:226];
     assign coefficient[4] = est[404:369];
-    assign scaled_power = est[454:441];
+    assign scaled_power = est[479:466];
     assign remainder = est[368:333];
     assign carry = est[298];
     assign error = est[332:299];
-    assign quotient = est[471:455];
-    assign negative = est[472];
-    assign error_positive = est[473];
+    assign quotient = est[465:449];
+    assign negative = est[448];
+    assign error_positive = est[447];
 
     logic        measuring;
     logic        solving;
@@ -696,24 +734,36 @@ module drx_pilot #(
     assign estimating = measuring || solving || widening || state == LINEAR;
 
     // control word of the measure pass, the solve phase and the linear pass
-    logic [16:0]   control;
-    logic [16:0]   control_next;
+    logic [17:0]   control;
+    logic [17:0]   control_next;
     measure_step_t measure_step;
     solve_step_t   solve_step;
     linear_step_t  linear_step;
     logic [4:0]    shift;
     logic [9:0]    next_count;
 
+    // the count that reaches the tables of the measure pass and the solve
+    // phase is held at zero in the other passes, so that those tables stay
+    // still while the linear pass counts
+    logic [9:0]    measure_at;
+    logic [9:0]    measure_next;
+    logic [7:0]    solve_at;
+    logic [7:0]    solve_next;
+
     assign next_count = count + 10'd1;
+    assign measure_at = count & {10{measuring || solving}};
+    assign measure_next = measure_at + 10'd1;
+    assign solve_at = measure_at[7:0];
+    assign solve_next = measure_next[7:0];
 
     always_comb begin
         control_next = '0;
         if (measuring && count == MEASURE_LAST) begin
             control_next = solve_control(8'd0, shift);
         end else if (measuring) begin
-            control_next = measure_control(next_count, shift);
+            control_next = measure_control(measure_next, shift);
         end else if (solving && count != SOLVE_LAST) begin
-            control_next = solve_control(next_count[7:0], shift);
+            control_next = solve_control(solve_next, shift);
         end else if (state == LINEAR && count != LINEAR_LAST) begin
             control_next = linear_control(next_count);
         end
@@ -739,7 +789,7 @@ module drx_pilot #(
     logic        null_real;
     logic [2:0]  wide_flags;
 
-    assign measure_read_a = measuring && count <= 10'd643;
+    assign measure_read_a = measuring && count <= 10'd648;
     assign measure_read_b = measuring && count <= 10'd62 && !count[0];
     assign measure_addr_b = {count[5:1], 4'b0010};
 
@@ -805,7 +855,7 @@ module drx_pilot #(
     logic [38:0] nulls;
 
     assign read_k = 9'(count - 10'd6);
-    assign phase = linear_step.phase;
+    assign phase = control[10:9];
     assign write_k = 9'(count - 10'd11);
     assign pilot_request = state == LINEAR && count[1:0] == 2'd0 && count <= 10'd512;
     assign old_request = state == LINEAR && count >= 10'd6 && count <= 10'd517;
@@ -815,7 +865,7 @@ module drx_pilot #(
     logic [31:0] pilot_edge;
     logic [31:0] pilot_upper;
 
-    assign pilot_upper = linear_step.upper ? pilot_edge : pilot_high;
+    assign pilot_upper = control[8] ? pilot_edge : pilot_high;
 
     // the sign of a pilot is registered with its read data
     logic        fd1_capture;
@@ -826,9 +876,9 @@ module drx_pilot #(
     logic [7:0]  edge_requested;
     logic [7:0]  edge_returned;
 
-    assign edge_requested = continuation_pilot(8'(count + 10'd5));
+    assign edge_requested = continuation_pilot(solve_at, 8'd5);
     assign edge_request = solving && edge_requested[7];
-    assign edge_returned = continuation_pilot(8'(count + 10'd1));
+    assign edge_returned = continuation_pilot(solve_at, 8'd1);
     assign fd1_capture = control[0] || wide_capture;
 
     always_comb begin
@@ -837,7 +887,7 @@ module drx_pilot #(
         end else if (solving) begin
             capture_index = edge_returned[6:0];
         end else if (measuring) begin
-            capture_index = 7'(count - 10'd4);
+            capture_index = measure_pilot(measure_at, 10'd4);
         end else begin
             capture_index = 7'((count - 10'd4) >> 2);
         end
@@ -922,8 +972,6 @@ module drx_pilot #(
         b_pick = ({32{b_select == B_PILOT}} & pilot_next)
                | ({32{b_select == B_BEFORE1}} & pilot_high)
                | ({32{b_select == B_BEFORE2}} & pilot_low)
-               | ({32{b_select == B_BEFORE3}} & pilot_third)
-               | ({32{b_select == B_BEFORE4}} & pilot_fourth)
                | ({32{b_select == B_LAG1}} & lag[1])
                | ({32{b_select == B_LAG2}} & lag[2])
                | ({32{b_select == B_LAG3}} & lag[3])
@@ -931,10 +979,11 @@ module drx_pilot #(
                | ({32{b_select == B_REFLECTION}} & reflection_operand)
                | ({32{b_select == B_POWER}} & {2'b00, scaled_power, 16'd0})
                | ({32{b_select == B_LOAD}} & {16'(scaled_power >> LOADING_SHIFT), 16'd0})
-               | ({32{b_select == B_ONE}} & {16'hc000, 16'd0});
+               | ({32{b_select == B_MINUS}} & {16'hc000, 16'd0})
+               | ({32{b_select == B_PLUS}} & {16'h4000, 16'd0});
     end
 
-    // operand a of the solve phase: -2^14, or a coefficient or its conjugate
+    // operand a of the solve phase: -2^14 or a coefficient
     logic [35:0]        a_pick;
     logic signed [19:0] solve_a_re;
     logic signed [19:0] solve_a_im;
@@ -944,8 +993,8 @@ module drx_pilot #(
                | ({36{solve_step.operand_a == A_COEF2}} & coefficient[2])
                | ({36{solve_step.operand_a == A_COEF3}} & coefficient[3])
                | ({36{solve_step.operand_a == A_COEF4}} & coefficient[4]);
-        solve_a_re = solve_step.operand_a == A_ONE ? -20'sd16384 : 20'($signed(a_pick[35:18]));
-        solve_a_im = solve_step.conjugate ? -20'($signed(a_pick[17:0])) : 20'($signed(a_pick[17:0]));
+        solve_a_re = solve_step.operand_a == A_MINUS ? -20'sd16384 : 20'($signed(a_pick[35:18]));
+        solve_a_im = 20'($signed(a_pick[17:0]));
     end
 
     always_comb begin
@@ -1040,9 +1089,9 @@ module drx_pilot #(
     logic signed [44:0] re_sum;
     logic signed [44:0] im_sum;
     logic [3:0]         next_step;
+    logic               conjugate_form;
 
-    // the controls are decoded a cycle ahead, off the accumulators' paths;
-    // every product of the solve phase is a b, ar br - ai bi and ai br + ar bi
+    // the controls are decoded a cycle ahead, off the accumulators' paths
     assign next_step = beat;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1054,18 +1103,21 @@ module drx_pilot #(
             switch_double <= 1'b0;
             switch_power <= 1'b0;
             switch_last <= 1'b0;
+            conjugate_form <= 1'b0;
         end else begin
+            conjugate_form <= solve_step.conjugate;
             acc_clear <= widening ? next_step[1:0] == 2'd0 || next_step >= 4'd12
-                       : measuring ? next_count == 10'd7 || next_count == 10'd135 || next_count == 10'd267
-                                     || next_count == 10'd395 || next_count == 10'd523
-                       : solving && solve_clear(next_count[7:0]);
-            acc_negative <= widening ? next_step >= 4'd12 : solving && count != SOLVE_LAST;
-            lag_negative <= measuring && ((next_count >= 10'd135 && next_count <= 10'd262)
-                                          || (next_count >= 10'd267 && next_count <= 10'd650));
-            switch_scale <= measuring && next_count == 10'd263;
-            switch_double <= measuring && next_count == 10'd264;
-            switch_power <= measuring && (next_count == 10'd264 || next_count == 10'd265);
-            switch_last <= measuring && next_count == 10'd265;
+                       : measuring ? measure_next == 10'd7 || measure_next == 10'd135 || measure_next == 10'd267
+                                     || measure_next == 10'd396 || measure_next == 10'd526
+                       : solving && solve_clear(solve_next);
+            acc_negative <= widening ? next_step >= 4'd12 : solving && count != SOLVE_LAST && !conjugate_form;
+            lag_negative <= measuring ? (measure_next >= 10'd135 && measure_next <= 10'd262)
+                                        || (measure_next >= 10'd267 && measure_next <= 10'd655)
+                          : solving && conjugate_form;
+            switch_scale <= measuring && measure_next == 10'd263;
+            switch_double <= measuring && measure_next == 10'd264;
+            switch_power <= measuring && (measure_next == 10'd264 || measure_next == 10'd265);
+            switch_last <= measuring && measure_next == 10'd265;
         end
     end
 
@@ -1120,10 +1172,10 @@ module drx_pilot #(
     assign reflection_part = reflection(quotient & {17{divide_result}}, negative & divide_result);
     assign reflection_next = error_positive ? 18'($signed(reflection_part)) : 18'd0;
 
-    // narrowed accumulators, a coefficient update or a virtual pilot
+    // narrowed accumulators: a coefficient, a part of one, or a virtual pilot
     logic        narrowing;
-    logic        narrow_update;
-    logic [1:0]  narrow_coefficient;
+    logic [1:0]  narrow_mode;
+    logic [2:0]  narrow_target;
     logic [36:0] narrow_re_in;
     logic [36:0] narrow_im_in;
     logic        parity_re;
@@ -1133,16 +1185,16 @@ module drx_pilot #(
     logic [31:0] predicted;
 
     assign narrowing = solve_step.narrow != NARROW_NONE;
-    assign narrow_update = solve_step.narrow[3:2] == 2'b00;
-    assign narrow_coefficient = narrow_update ? solve_step.narrow[1:0] : 2'd0;
+    assign narrow_mode = solve_step.narrow[4:3];
+    assign narrow_target = solve_step.narrow[2:0];
     assign narrow_re_in = acc_re[36:0] & {37{narrowing}};
     assign narrow_im_in = acc_im[36:0] & {37{narrowing}};
-    assign parity_re = (narrow_coefficient == 2'd1 && coefficient[1][18]) || (narrow_coefficient == 2'd2 && coefficient[2][18])
-                       || (narrow_coefficient == 2'd3 && coefficient[3][18]);
-    assign parity_im = (narrow_coefficient == 2'd1 && coefficient[1][0]) || (narrow_coefficient == 2'd2 && coefficient[2][0])
-                       || (narrow_coefficient == 2'd3 && coefficient[3][0]);
-    assign narrowed_re = narrow_solve(narrow_re_in, narrow_update && narrowing, parity_re);
-    assign narrowed_im = narrow_solve(narrow_im_in, narrow_update && narrowing, parity_im);
+    assign parity_re = narrow_mode == 2'd1 && ((narrow_target == 3'd1 && coefficient[1][18])
+                       || (narrow_target == 3'd2 && coefficient[2][18]) || (narrow_target == 3'd3 && coefficient[3][18]));
+    assign parity_im = narrow_mode == 2'd2 && ((narrow_target == 3'd1 && coefficient[1][0])
+                       || (narrow_target == 3'd2 && coefficient[2][0]) || (narrow_target == 3'd3 && coefficient[3][0]));
+    assign narrowed_re = narrow_solve(narrow_re_in, narrow_mode == 2'd1, parity_re, narrow_mode == 2'd1);
+    assign narrowed_im = narrow_solve(narrow_im_in, narrow_mode == 2'd3, parity_im, narrow_mode == 2'd2);
     assign predicted = {narrowed_re[15:0], narrowed_im[15:0]};
 
     // estimate state update
@@ -1151,27 +1203,21 @@ module drx_pilot #(
         est_next[44:0] = re_sum;
         est_next[89:45] = im_sum;
 
-        // pilots n - 1 to n - 4 of the measure pass, and the linear pass's
+        // pilots n - 1 and n - 2 of the measure pass, and the linear pass's
         // pilot values
-        if (measure_step.delay) begin
-            est_next[425:298] = {pilot_next, pilot_high, pilot_low, pilot_third};
-        end
-        if (linear_step.pilot_load) begin
+        if (measure_step.delay || linear_step.pilot_load) begin
             est_next[425:362] = {pilot_next, pilot_high};
         end
         if (measure_step.null_load) begin
             est_next[160:129] = fd1_b_rdata;
         end
-
-        // A, halved with lag one into a
         if (measure_step.power) begin
-            est_next[479:441] = acc_re[38:0];
-        end
-        if (measure_step.halve_power) begin
-            est_next[479:441] = power >> 1;
+            est_next[336:298] = acc_re[38:0];
         end
 
-        // a lag sum, shifted right as A was, into lag 4 and then copied
+        // A and the lag sums, shifted right one bit a cycle in the sum field;
+        // a then moves to its own field, and the window's slot shift takes
+        // each lag sum from lag 4 down to its own field
         if (measure_step.sum_load) begin
             {est_next[249:226], est_next[223:208]} = acc_re[39:0];
             {est_next[273:250], est_next[207:192]} = acc_im[39:0];
@@ -1180,27 +1226,24 @@ module drx_pilot #(
             {est_next[249:226], est_next[223:208]} = {sum_re[39], sum_re[39:1]};
             {est_next[273:250], est_next[207:192]} = {sum_im[39], sum_im[39:1]};
         end
-        case (measure_step.copy)
-            2'd1:    est_next[121:90] = lag[4];
-            2'd2:    est_next[155:124] = lag[4];
-            2'd3:    est_next[189:158] = lag[4];
-            default: ;
-        endcase
+        if (measure_step.power_copy) begin
+            est_next[479:466] = sum_re[13:0];
+        end
 
         // divider
         if (solve_step.divide == DIVIDE_ERROR) begin
             est_next[332:299] = acc_re[33:0];
-            est_next[473] = acc_re[44];
+            est_next[447] = acc_re[44];
         end
         if (divide_load_re || divide_load_im) begin
             est_next[368:333] = numerator[35:0] ^ {36{numerator[44]}};
             est_next[298] = numerator[44];
-            est_next[472] = !numerator[44];
+            est_next[448] = !numerator[44];
         end
         if (divide_step) begin
             est_next[368:333] = quotient_bit ? {trial[34:0], 1'b0} : {remainder[34:0], carry};
             est_next[298] = carry && !quotient_bit;
-            est_next[471:455] = {quotient[15:0], quotient_bit};
+            est_next[465:449] = {quotient[15:0], quotient_bit};
         end
         if (solve_step.divide == DIVIDE_NEXT) begin
             est_next[404:387] = reflection_next;
@@ -1209,16 +1252,39 @@ module drx_pilot #(
             est_next[386:369] = reflection_next;
         end
 
-        // coefficient updates and the continuation's values
-        case (solve_step.narrow[2:0])
-            3'd1:    est_next[440:405] = {narrowed_re, narrowed_im};
-            3'd2:    est_next[297:262] = {narrowed_re, narrowed_im};
-            3'd3:    est_next[261:226] = {narrowed_re, narrowed_im};
-            3'd4:    est_next[121:90] = predicted;
-            3'd5:    est_next[155:124] = predicted;
-            3'd6:    est_next[189:158] = predicted;
-            default: ;
-        endcase
+        // coefficients and the continuation's values
+        if (narrow_mode != 2'd3 && narrow_target >= 3'd4) begin
+            case (narrow_target)
+                3'd4:    est_next[121:90] = predicted;
+                3'd5:    est_next[155:124] = predicted;
+                3'd6:    est_next[189:158] = predicted;
+                default: ;
+            endcase
+        end else if (narrow_mode == 2'd3) begin
+            case (narrow_target)
+                3'd1:    est_next[121:90] = predicted;
+                3'd2:    est_next[155:124] = predicted;
+                3'd3:    est_next[189:158] = predicted;
+                default: ;
+            endcase
+        end else begin
+            if (narrow_mode != 2'd2) begin
+                case (narrow_target)
+                    3'd1:    est_next[440:423] = narrowed_re;
+                    3'd2:    est_next[297:280] = narrowed_re;
+                    3'd3:    est_next[261:244] = narrowed_re;
+                    default: ;
+                endcase
+            end
+            if (narrow_mode != 2'd1) begin
+                case (narrow_target)
+                    3'd1:    est_next[422:405] = narrowed_im;
+                    3'd2:    est_next[279:262] = narrowed_im;
+                    3'd3:    est_next[243:226] = narrowed_im;
+                    default: ;
+                endcase
+            end
+        end
 
         if (widening) begin
             if (beat == 4'd5) begin
@@ -1231,9 +1297,11 @@ module drx_pilot #(
                 est_next[441:402] = {narrow_weighted(acc_im), narrow_weighted(acc_re)};
             end
             if (beat == 4'd14) begin
-                est_next[327:90] = est[361:124];
                 est_next[361:328] = {narrow_turn(acc_re), narrow_turn(acc_im)};
             end
+        end
+        if ((widening && beat == 4'd14) || measure_step.window) begin
+            est_next[327:90] = est[361:124];
         end
     end
 
@@ -1474,7 +1542,7 @@ module drx_pilot #(
             if (pilot_request) begin
                 fd1_a_addr <= count[8:0];
             end else if (measure_read_a) begin
-                fd1_a_addr <= {count[6:0], 2'b00};
+                fd1_a_addr <= {measure_pilot(measure_at, 10'd0), 2'b00};
             end else if (edge_request) begin
                 fd1_a_addr <= {edge_requested[6:0], 2'b00};
             end else if (wide_read) begin

@@ -270,8 +270,8 @@ module tb_chain #(
     endtask
 
     // estimate: pass lengths, H and G in the channel banks, block exponent
-    localparam int MEASURE_CYCLES = 652;
-    localparam int SOLVE_CYCLES = 226;
+    localparam int MEASURE_CYCLES = 657;
+    localparam int SOLVE_CYCLES = 238;
     localparam int LINEAR_CYCLES = 523;
     localparam int WIDE_CYCLES = 2180;
 
