@@ -1190,9 +1190,11 @@ module drx_pilot #(
     assign narrow_re_in = acc_re[36:0] & {37{narrowing}};
     assign narrow_im_in = acc_im[36:0] & {37{narrowing}};
     assign parity_re = narrow_mode == 2'd1 && ((narrow_target == 3'd1 && coefficient[1][18])
-                       || (narrow_target == 3'd2 && coefficient[2][18]) || (narrow_target == 3'd3 && coefficient[3][18]));
+                       || (narrow_target == 3'd2 && coefficient[2][18])
+                       || (narrow_target == 3'd3 && coefficient[3][18]));
     assign parity_im = narrow_mode == 2'd2 && ((narrow_target == 3'd1 && coefficient[1][0])
-                       || (narrow_target == 3'd2 && coefficient[2][0]) || (narrow_target == 3'd3 && coefficient[3][0]));
+                       || (narrow_target == 3'd2 && coefficient[2][0])
+                       || (narrow_target == 3'd3 && coefficient[3][0]));
     assign narrowed_re = narrow_solve(narrow_re_in, narrow_mode == 2'd1, parity_re, narrow_mode == 2'd1);
     assign narrowed_im = narrow_solve(narrow_im_in, narrow_mode == 2'd3, parity_im, narrow_mode == 2'd2);
     assign predicted = {narrowed_re[15:0], narrowed_im[15:0]};

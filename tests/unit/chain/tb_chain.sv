@@ -218,7 +218,7 @@ module tb_chain #(
     end
 
     // expected symbols from the model
-    localparam int MAX_BLOCKS = 24;
+    localparam int MAX_BLOCKS = 40;
     localparam int MAX_SYMBOLS = MAX_BLOCKS * 352;
 
     string       dir;
@@ -235,6 +235,15 @@ module tb_chain #(
     logic [31:0] fd1_words [MAX_BLOCKS * 512];
     logic [63:0] channel_words [MAX_BLOCKS * 512];
     logic [35:0] edge_words [MAX_BLOCKS * 11];
+
+    // blocks whose solve phase starts from a and lag sums set here, in
+    // place of the measured ones, with no shift
+    int          solves;
+    int          solve_block [MAX_BLOCKS];
+    int          solve_power [MAX_BLOCKS];
+    logic [31:0] solve_lag [MAX_BLOCKS][4];
+    logic [13:0] set_power;
+    logic [31:0] set_lag [4];
 
     int errors = 0;
     int received = 0;
@@ -262,6 +271,16 @@ module tb_chain #(
                 code = $fscanf(fd, "%d %d %d %d", want_re[n], want_im[n], want_exp[n], want_last[n]);
                 n++;
             end
+        end
+        $fclose(fd);
+        fd = $fopen({dir, "/solve.txt"}, "r");
+        if (fd == 0) begin
+            $fatal(1, "FAIL: cannot open %s/solve.txt", dir);
+        end
+        code = $fscanf(fd, "%d", solves);
+        for (int i = 0; i < solves; i++) begin
+            code = $fscanf(fd, "%d %d %h %h %h %h", solve_block[i], solve_power[i], solve_lag[i][0], solve_lag[i][1],
+                           solve_lag[i][2], solve_lag[i][3]);
         end
         $fclose(fd);
         $readmemh({dir, "/fd1.hex"}, fd1_words);
@@ -312,17 +331,46 @@ module tb_chain #(
         int pass_cycles;
         int want_cycles;
         logic [63:0] word;
+        int set_solve;
         measure_cycles = 0;
         solve_cycles = 0;
         pass_cycles = 0;
+        set_solve = -1;
+        for (int i = 0; i < solves; i++) begin
+            if (solve_block[i] == b) begin
+                set_solve = i;
+            end
+        end
         @(negedge clk);
+        if (set_solve >= 0) begin
+            force u_pilot.shift = 5'd0;
+        end
         while (u_pilot.state == 3'd3) begin
             measure_cycles++;
             @(negedge clk);
         end
         while (u_pilot.state == 3'd5) begin
+            if (set_solve >= 0 && solve_cycles == 0) begin
+                set_power = 14'(solve_power[set_solve]);
+                set_lag = solve_lag[set_solve];
+                force u_pilot.est[479:466] = set_power;
+                force u_pilot.est[121:90] = set_lag[0];
+                force u_pilot.est[155:124] = set_lag[1];
+                force u_pilot.est[189:158] = set_lag[2];
+                force u_pilot.est[223:192] = set_lag[3];
+            end
+            if (set_solve >= 0 && solve_cycles == 1) begin
+                release u_pilot.est[479:466];
+                release u_pilot.est[121:90];
+                release u_pilot.est[155:124];
+                release u_pilot.est[189:158];
+                release u_pilot.est[223:192];
+            end
             solve_cycles++;
             @(negedge clk);
+        end
+        if (set_solve >= 0) begin
+            release u_pilot.shift;
         end
         check_continuation(b);
         if (u_pilot.state == 3'd4) begin
