@@ -171,6 +171,23 @@ reloads them on its way to the output register. Cycles are counted from the
 cycle in which ``start`` is high (cycle 0). A request is listed in the cycle
 in which it is on the bundle.
 
+.. note::
+
+   ``drx_pilot`` computes the four-tap continuation of the specification,
+   section Band edge, and the tables of the measure pass and the solve phase
+   below are those of the two-tap one. Its measure pass takes 657 cycles:
+   the pilot powers, lag one and the switch terms, then lags two to four.
+   Lag three reads the pilots in steps of 3 and lag four in steps of 2, so
+   that their second operands are the pilots read one and two cycles
+   before. Each lag sum is shifted right in the sweep after it, as A is. The
+   solve phase takes 238 cycles. Each step of the recursion forms -E and -N
+   on the shared multipliers, divides on a restoring divider in 18 cycles a
+   part, and updates the real and the imaginary parts of the coefficients in
+   separate sums. The forward and the backward runs follow, and the linear
+   or wide pass starts in cycle 896. A control word, registered from the
+   next count, selects the operands, the accumulators' signs and the field
+   written back.
+
 Measure pass
 ~~~~~~~~~~~~
 
