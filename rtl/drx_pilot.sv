@@ -170,6 +170,7 @@ module drx_pilot #(
     logic [3:0]  beat;
     logic        first_q;
     logic        final_q;
+
     // pilot signs {re negative, im negative} of p_i
     function automatic logic [1:0] pilot_sign(input logic [6:0] index);
         case (index)
@@ -434,18 +435,18 @@ module drx_pilot #(
     // four's in steps of 2, the even pilots from 124 and the odd ones from
     // 125, each sweep opening with the pilots its first products pair with
     function automatic logic [6:0] measure_pilot(input logic [9:0] at, input logic [9:0] lag);
-        logic [9:0] straight;
-        logic [9:0] third;
-        logic [9:0] fourth;
-        straight = at - lag;
-        third = at - (10'd389 + lag);
-        fourth = at - (10'd519 + lag);
+        logic [6:0] low;
+        logic [6:0] third;
+        logic [6:0] fourth;
+        low = at[6:0];
+        third = {low[5:0], 1'b0} + low - 7'(10'd3 * (10'd389 + lag));
+        fourth = {low[5:0], 1'b0} - 7'(10'd2 * (10'd519 + lag)) + (at >= 10'd583 + lag ? 7'd125 : 7'd0);
         if (at <= 10'd387 + lag) begin
-            measure_pilot = straight[6:0];
+            measure_pilot = low - lag[6:0];
         end else if (at <= 10'd516 + lag) begin
-            measure_pilot = 7'({third[5:0], 1'b0} + third[6:0]);
+            measure_pilot = third;
         end else begin
-            measure_pilot = 7'({fourth[5:0], 1'b0} + (at >= 10'd583 + lag ? 7'd125 : 7'd0));
+            measure_pilot = fourth;
         end
     endfunction
 
@@ -470,8 +471,8 @@ module drx_pilot #(
         measure_control.sum_load = at == 10'd135 || at == 10'd263 || at == 10'd395 || at == 10'd524
                                    || at == 10'd656;
 
-        // A is scaled in its own sum field, from cycle 141, the lag sums from
-        // 269, 397 and 525, and lag four from the solve phase's cycle 0
+        // A is scaled in the sum field from cycle 141, the lag sums from 269,
+        // 397 and 525, and lag four from the solve phase's cycle 0
         phase = 7'(at - 10'd13);
         measure_control.halve = at >= 10'd141 && at <= 10'd549 && phase < 7'(shift);
         measure_control.power_copy = at == 10'd166;
