@@ -73,8 +73,7 @@ module drx_pilot #(
     // loading of the continuation's power, b = a + (a >> LOADING_SHIFT)
     localparam int LOADING_SHIFT = 6;
 
-    // operands of the shared multipliers in the measure pass and the solve
-    // phase, named by the control word
+    // operands named by the control word
     localparam logic [3:0] B_ZERO = 4'd0;
     localparam logic [3:0] B_PILOT = 4'd1;
     localparam logic [3:0] B_BEFORE1 = 4'd2;
@@ -459,6 +458,10 @@ module drx_pilot #(
         measure_control.capture = at >= 10'd4 && at <= 10'd652;
         measure_control.null_load = at >= 10'd4 && at <= 10'd66 && !at[0];
         measure_control.delay = at >= 10'd5 && at <= 10'd653;
+
+        // the accumulators add in every cycle, so operand b is zero for the
+        // products that would reach them with the switch terms and for those
+        // of the pilots that open a strided sweep
         if (at >= 10'd5 && at <= 10'd132) begin
             measure_control.operand_b = B_PILOT;
         end else if ((at >= 10'd133 && at <= 10'd260) || (at >= 10'd394 && at <= 10'd521)) begin
