@@ -26,7 +26,8 @@ module drx_ici (
     output logic [31:0] out_h,
     output logic [31:0] out_g,
     output logic [3:0]  out_d,
-    output logic [65:0] out_s
+    output logic [65:0] out_s,
+    output logic        busy
 );
 
     localparam int LINE = 11;
@@ -273,5 +274,17 @@ module drx_ici (
     assign out_g = line[10].g;
     assign out_d = decision;
     assign out_s = {s_re, s_im};
+
+    // the top stops this clock while no stage is busy, which holds a line of
+    // empty positions. their window entries are zero as after a shift, every
+    // other register feeds only its own position's output, and the stream
+    // brings its own wrap items for the band's ends, so no valid item sees a
+    // held value
+    always_comb begin
+        busy = in_valid;
+        for (int i = 0; i < LINE; i++) begin
+            busy = busy | line[i].valid;
+        end
+    end
 
 endmodule

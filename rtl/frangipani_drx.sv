@@ -71,6 +71,7 @@ module frangipani_drx #(
     logic resamp_clk;
     logic fft_clk;
     logic chain_clk;
+    logic cancel_clk;
 
     // configuration and status
     logic        cfg_arm;
@@ -241,6 +242,8 @@ module frangipani_drx #(
     logic [31:0] stream_g [ICI_STAGES + 1];
     logic [3:0]  stream_d [ICI_STAGES + 1];
     logic [65:0] stream_s [ICI_STAGES];
+    logic [ICI_STAGES-1:0] stage_busy;
+    logic        cancel_clock_en;
 
     // resets and clock gates
     rst_sync u_rst_core (
@@ -286,6 +289,18 @@ module frangipani_drx #(
         .enable      (chain_clock_en),
         .test_enable (test_enable),
         .gclk        (chain_clk)
+    );
+
+    // canceller stages, clocked only while they hold or receive a valid item.
+    // their registers keep the advance enables, because test mode opens this
+    // gate
+    assign cancel_clock_en = chain_clock_en && advance && |stage_busy;
+
+    cg_icg u_cg_cancel (
+        .clk         (clk_core),
+        .enable      (cancel_clock_en),
+        .test_enable (test_enable),
+        .gclk        (cancel_clk)
     );
 
     // scan chains are stitched in the layout
@@ -601,7 +616,7 @@ module frangipani_drx #(
 
     for (genvar stage = 0; stage < ICI_STAGES; stage++) begin : gen_ici
         drx_ici u_ici (
-            .clk       (chain_clk),
+            .clk       (cancel_clk),
             .rst_n     (core_rst_n),
             .advance   (advance),
             .in_valid  (stream_valid[stage]),
@@ -626,7 +641,8 @@ module frangipani_drx #(
             .out_h     (stream_h[stage + 1]),
             .out_g     (stream_g[stage + 1]),
             .out_d     (stream_d[stage + 1]),
-            .out_s     (stream_s[stage])
+            .out_s     (stream_s[stage]),
+            .busy      (stage_busy[stage])
         );
     end
 

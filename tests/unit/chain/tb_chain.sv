@@ -69,6 +69,9 @@ module tb_chain #(
     logic [63:0] ch_rdata [2];
 
     logic        advance;
+    logic [ICI_STAGES-1:0] stage_busy;
+    logic        stage_open;
+    logic        stage_clk;
 
     logic        st_valid [ICI_STAGES + 1];
     logic [8:0]  st_k [ICI_STAGES + 1];
@@ -137,9 +140,18 @@ module tb_chain #(
 
     assign st_s[0] = '0;
 
+    // stages behind a latch gate, enabled as in the top
+    always_latch begin
+        if (!clk) begin
+            stage_open = advance && |stage_busy;
+        end
+    end
+
+    assign stage_clk = clk && stage_open;
+
     for (genvar i = 0; i < ICI_STAGES; i++) begin : gen_ici
         drx_ici u_ici (
-            .clk       (clk),
+            .clk       (stage_clk),
             .rst_n     (rst_n),
             .advance   (advance),
             .in_valid  (st_valid[i]),
@@ -164,7 +176,8 @@ module tb_chain #(
             .out_h     (st_h[i+1]),
             .out_g     (st_g[i+1]),
             .out_d     (st_d[i+1]),
-            .out_s     (st_s[i+1])
+            .out_s     (st_s[i+1]),
+            .busy      (stage_busy[i])
         );
     end
 
