@@ -148,7 +148,11 @@ BENCH_FAULTS := \
 	bist_set_test_enable_off:gates:+test=test_mode \
 	coarse_test_enable_off:gates:+test=test_mode \
 	coarse_start_dropped:gates:+test=workload \
-	read_data_free_clock:gates:+test=registers
+	read_data_free_clock:gates:+test=registers \
+	cancel_gate_open:gates:+test=workload \
+	cancel_gate_chain_only:gates:+test=workload \
+	cancel_gate_head_only:gates:+test=workload \
+	cancel_test_enable_off:gates:+test=test_mode
 
 bench-faults: bench-gates
 	@status=0; \

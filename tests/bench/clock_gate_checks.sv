@@ -10,6 +10,10 @@ module clock_gate_checks (
     input logic fft_clk,
     input logic chain_clk,
     input logic history_clk,
+    input logic cancel_clk,
+    input logic advance,
+    input logic head_valid,
+    input logic last_valid,
     input logic search,
     input logic resamp_start,
     input logic resamp_done,
@@ -27,11 +31,11 @@ module clock_gate_checks (
 );
 
     localparam int UNITS = 4;
-    localparam int GATES = 5;
+    localparam int GATES = 6;
     localparam int LAG = 5;
     localparam int SETTLE = 3;
 
-    string names[GATES] = '{"sync", "resampler", "transform engine", "chain", "sync history"};
+    string names[GATES] = '{"sync", "resampler", "transform engine", "chain", "sync history", "canceller"};
 
     // a rising edge of each gated clock since the last falling edge of clk
     int edges [GATES];
@@ -43,6 +47,7 @@ module clock_gate_checks (
     always @(posedge fft_clk) edges[2]++;
     always @(posedge chain_clk) edges[3]++;
     always @(posedge history_clk) edges[4]++;
+    always @(posedge cancel_clk) edges[5]++;
 
     // unit activity from the start and done handshakes
     logic resamp_running = 1'b0;
@@ -65,6 +70,18 @@ module clock_gate_checks (
     logic [UNITS-1:0] pulse_q = '0;
     logic test_q = 1'b0;
     int quiet = 0;
+
+    // valid items inside the canceller stages, counted from the stream at
+    // both ends, and the estimate from pilot_start to the head's first item
+    int items_held = 0;
+    logic estimating = 1'b0;
+    logic advance_q = 1'b0;
+    logic head_valid_q = 1'b0;
+    logic last_valid_q = 1'b0;
+    logic reset_seen = 1'b0;
+
+    // a core pulse in test mode can fall between two falling edges of clk
+    always @(negedge rst_n) reset_seen = 1'b1;
 
     initial begin
         for (int gate = 0; gate < GATES; gate++) begin
@@ -96,6 +113,18 @@ module clock_gate_checks (
             end
         end
 
+        // the canceller clock pulses only with the chain clock, and on every chain edge on
+        // which advance moves a valid item into or through a stage
+        if (rst_n && !reset_seen) begin
+            if (pulsed[5] && !pulsed[3]) begin
+                report("canceller clock pulsed without the chain clock");
+            end
+            if (pulsed[3] && advance_q && (head_valid_q || items_held != 0) && !pulsed[5]) begin
+                report($sformatf("canceller clock stopped with %0d items in the stages and %0d at the head",
+                                 items_held, head_valid_q));
+            end
+        end
+
         // a unit's clock runs at most one cycle before it starts and LAG cycles after it ends;
         // a pulse is judged one cycle late so that the start can be seen
         if (!rst_n || test_now) begin
@@ -108,7 +137,26 @@ module clock_gate_checks (
                     report($sformatf("%s clock running while the sequencer idles it", names[unit]));
                 end
             end
+            if (estimating && items_held == 0 && pulsed[5]) begin
+                report("canceller clock running while the chain estimates");
+            end
         end
+
+        // items moved by this edge
+        if (!rst_n || reset_seen) begin
+            items_held = 0;
+            estimating = 1'b0;
+        end else if (pulsed[3] && advance_q) begin
+            items_held += int'(head_valid_q) - int'(last_valid_q);
+            if (items_held < 0) begin
+                report("an item left the canceller that was not counted in");
+                items_held = 0;
+            end
+        end
+        reset_seen = 1'b0;
+        advance_q = advance;
+        head_valid_q = head_valid;
+        last_valid_q = last_valid;
 
         for (int unit = 0; unit < UNITS; unit++) begin
             recent[unit] = {recent[unit][LAG-1:0], busy[unit]};
@@ -139,6 +187,8 @@ module clock_gate_checks (
             if (pilot_start) pilot_running = 1'b1;
             if (pilot_done) pilot_running = 1'b0;
             blocks_in_chain += int'(pilot_start) - int'(block_end);
+            if (pilot_start) estimating = 1'b1;
+            if (head_valid) estimating = 1'b0;
         end
     end
 
@@ -154,6 +204,10 @@ bind frangipani_drx clock_gate_checks u_clock_gate_checks (
     .fft_clk      (fft_clk),
     .chain_clk    (chain_clk),
     .history_clk  (u_sync.u_corr.history_clk),
+    .cancel_clk   (cancel_clk),
+    .advance      (advance),
+    .head_valid   (stream_valid[0]),
+    .last_valid   (stream_valid[ICI_STAGES]),
     .search       (search),
     .resamp_start (resamp_start),
     .resamp_done  (resamp_done),

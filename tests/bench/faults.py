@@ -113,6 +113,26 @@ FAULTS = {
         ".enable      (start || launch || busy),",
         ".enable      (launch || busy),",
     ),
+    "cancel_gate_open": (
+        "frangipani_drx.sv",
+        ".enable      (cancel_clock_en),",
+        ".enable      (1'b1),",
+    ),
+    "cancel_gate_chain_only": (
+        "frangipani_drx.sv",
+        "assign cancel_clock_en = chain_clock_en && advance && |stage_busy;",
+        "assign cancel_clock_en = chain_clock_en;",
+    ),
+    "cancel_gate_head_only": (
+        "frangipani_drx.sv",
+        "assign cancel_clock_en = chain_clock_en && advance && |stage_busy;",
+        "assign cancel_clock_en = chain_clock_en && advance && stream_valid[0];",
+    ),
+    "cancel_test_enable_off": (
+        "frangipani_drx.sv",
+        ".enable      (cancel_clock_en),\n        .test_enable (test_enable),",
+        ".enable      (cancel_clock_en),\n        .test_enable (1'b0),",
+    ),
     "read_data_free_clock": (
         "drx_regs.sv",
         "always_ff @(posedge read_clk or negedge rst_n) begin",
