@@ -169,6 +169,22 @@ selecting the sum, so it holds while test mode opens its gate. A group that
 the test-mode packet relies on to take each sample once (the sync's peak
 registers) keeps its load enable and its unit's clock.
 
+The canceller stages are the one group whose gate is narrower than its load
+condition. Every ``drx_ici`` instance takes its clock from ``u_cg_cancel``
+in the top, whose enable is high when ``chain_clock_en``, ``advance`` and
+the OR of the stages' ``busy`` outputs are high. ``busy`` is high while the stage's input item
+or any item of its delay line is valid. The stages' registers keep their
+``advance`` enables, because test mode opens the gate. A closed gate holds
+only empty positions. The window entry of an empty position is zero whether
+it is held or shifted, every other register of a stage feeds only its own
+position's output, and the items at the band's ends find their neighbours
+in the stream's wrap items, so every valid item sees the values it would see
+on the chain clock. The enable comes from flops (``chain_clock_en``,
+``advance``, the head's ``out_valid`` and the stages' valid bits) through an
+OR of 1 + 11 ``ICI_STAGES`` inputs and a three-input AND. The gate opens
+only where ``u_cg_chain`` opens, and it stays closed while the pilot
+estimator works.
+
 Memory requests
 ~~~~~~~~~~~~~~~
 

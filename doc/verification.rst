@@ -1100,14 +1100,16 @@ Clock gates and test mode
 -------------------------
 
 The sequencer idles the sync, the resampler, the transform engine and the
-chain by closing their clock gates, and the sync's correlator clocks its
-sample history only on the sample strobe. Every one of the five gates opens
-in test mode and in scan shift, where its test enable is ``test_mode_i`` or
-``scan_en_i``. Sign-off accepts only a bench that stays at the ports (its
-design check fails a hierarchical reference or a ``bind``), and its mutation
-run simulates a flattened copy of the RTL without assertions. The gates are
-therefore checked in two ways: at the ports by the ``test_mode`` run, and
-inside the design by checks that are bound into the top outside sign-off.
+chain by closing their clock gates, the sync's correlator clocks its
+sample history only on the sample strobe, and the canceller stages are
+clocked only while they hold or receive a valid item. Every one of the six
+gates opens in test mode and in scan shift, where its test enable is
+``test_mode_i`` or ``scan_en_i``. Sign-off accepts only a bench that stays
+at the ports (its design check fails a hierarchical reference or a
+``bind``), and its mutation run simulates a flattened copy of the RTL
+without assertions. The gates are therefore checked in two ways: at the
+ports by the ``test_mode`` run, and inside the design by checks that are
+bound into the top outside sign-off.
 
 With ``test_mode_i`` high the history clock runs at every core edge, so the
 history holds each sample four times and the preamble no longer correlates.
@@ -1143,15 +1145,21 @@ measured again.
 
 ``make bench-gates`` builds the bench with ``tests/bench/clock_gate_checks.sv``
 bound into the top and runs the twelve runs and ``test_mode`` with
-``+shift``. The checks compare the gated clocks of the four units and of
-the sync history with the units' own handshakes and with the test pins, and
-end the run with an error in two cases:
+``+shift``. The checks compare the gated clocks of the four units, of the
+sync history and of the canceller stages with the units' own handshakes,
+the stream and the test pins, and end the run with an error in these cases:
 
 * a gated clock gives no rising edge in a core cycle for which
   ``test_mode_i`` or ``scan_en_i`` was high at both falling edges around it
 * a unit's gated clock rises, outside resets, test mode and the three
   cycles after them, in a cycle in which the unit is not busy, was not busy
   in the five cycles before and does not become busy in the next
+* the canceller clock rises in a cycle in which the chain clock does not
+* the chain clock rises with ``advance`` high while the head's output item
+  or an item inside the stages is valid, and the canceller clock does not
+* the canceller clock rises, outside resets, test mode and the three cycles
+  after them, between ``pilot_start`` and the head's first valid item while
+  no item is inside the stages
 
 .. list-table:: Busy units for the clock-gate checks
    :header-rows: 1
@@ -1172,6 +1180,12 @@ end the run with an error in two cases:
 The five cycles cover the three cycles that an enable stays high after its
 unit, the enable register itself and, for the chain, the registered count of
 blocks in flight.
+
+The items inside the canceller stages are counted by the checks, not taken
+from the stages' ``busy`` outputs. Each chain edge with ``advance`` high
+adds the head's ``out_valid`` and takes away the last stage's, and every
+core reset, a pulse between two edges in test mode included, clears the
+count. A count below zero is an error of its own.
 
 ``make bench-faults`` shows that each of these checks fails on a fault. It
 writes a copy of the RTL with one hand-made change (``tests/bench/faults.py``)
@@ -1225,6 +1239,31 @@ runs are seen to pass without the fault.
 Without a fault the same build passes all thirteen runs of ``make
 bench-gates``. A ``STATUS`` of 0x00000002 is busy and no longer armed: the
 packet was found.
+
+.. list-table:: Faults of the canceller gate (on commit 6a61296, with the bound checks)
+   :header-rows: 1
+
+   * - fault
+     - run
+     - first error
+   * - enable tied to 1 (``cancel_gate_open``)
+     - workload
+     - canceller clock pulsed without the chain clock (at 148 ns)
+   * - enable ``chain_clock_en`` alone (``cancel_gate_chain_only``)
+     - workload
+     - canceller clock running while the chain estimates (at 342,314 ns)
+   * - the stages' ``busy`` replaced by the head's ``out_valid``
+       (``cancel_gate_head_only``)
+     - workload
+     - canceller clock stopped with 11 items in the stages and 0 at the head
+       (at 354,680 ns)
+   * - test enable tied to 0 (``cancel_test_enable_off``)
+     - test_mode
+     - canceller clock stopped with test_mode_i 1 and scan_en_i 0 (at 555 ns)
+
+With the head's ``out_valid`` bound to 0 in a copy of the checks, the
+workload run reports the estimate error and then an item leaving the
+stages that was not counted in.
 
 Release 1.1 gates
 -----------------

@@ -662,6 +662,11 @@ c, Y', the four products, and s with d'. The latency from the stage's
 input to its output is eleven advancing cycles, and every field travels
 through the same eleven registers.
 
+The stages run on the canceller clock, which the top stops while no stage
+holds or receives a valid item (specification, section Clock gating of
+register groups). A stopped stage holds only empty positions, whose window
+entries are zero as they would be after shifting.
+
 Wrapped items
 ~~~~~~~~~~~~~
 
@@ -791,7 +796,7 @@ Ports
      - meaning
    * - ``clk``, ``rst_n``, ``advance``
      - in
-     - chain clock, core reset and the chain's advance
+     - canceller clock, core reset and the chain's advance
    * - ``in_valid`` to ``in_d[3:0]``
      - in
      - stream item, the same fields as the head's ``out_*``
@@ -801,6 +806,9 @@ Ports
    * - ``out_s[65:0]``
      - out
      - soft value, real part in [65:33], imaginary part in [32:0]
+   * - ``busy``
+     - out
+     - the input item or an item of the delay line is valid
 
 .. list-table:: ``drx_out``
    :header-rows: 1
@@ -842,7 +850,9 @@ Verification
 
 The unit test ``make unit-chain`` runs the pilot estimator, the stages and the
 output stage against bank models with the three-cycle latency of the
-specification, for ``ICI_STAGES`` of 1, 3 and 4. The model
+specification, for ``ICI_STAGES`` of 1, 3 and 4. The stages take their
+clock through a latch gate enabled by ``advance`` and their ``busy``
+outputs, as in the top. The model
 (``estimate_switched``) writes 22 blocks: a seven-block packet on a
 multipath channel whose taps change by about their own size per block, so
 that the stages change decisions; a block whose largest soft value is at

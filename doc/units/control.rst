@@ -163,17 +163,29 @@ Clock gates
      - ``drx_fft``
      - preparation cycles, the coarse step, fold passes, search and transform
    * - ``u_cg_chain``
-     - ``drx_pilot``, ``drx_ici``, ``drx_out``
+     - ``drx_pilot``, ``drx_out``
      - preparation cycle, pilot running, or a started block whose
        ``block_end`` has not arrived
+   * - ``u_cg_cancel``
+     - every ``drx_ici`` stage
+     - ``chain_clock_en`` and ``advance`` high, and a stage's input item or
+       an item of its delay line valid
 
-The enables are registers in ``drx_seq``. Each enable is high in the cycle
-before its unit's start pulse (or before ``search`` rises). After the unit
+The first four enables are registers in ``drx_seq``. Each is high in the
+cycle before its unit's start pulse (or before ``search`` rises). After the unit
 finishes, the enable stays high three more cycles, so a registered done
 pulse and the unit's request bundle return to zero before its clock stops.
 The transform engine's gate also closes while a searched block waits for
-FD1. In test mode and scan shift every gate is open (test enable =
-``test_mode_i`` or ``scan_en_i``).
+FD1. The enable of ``u_cg_cancel`` is formed in the top from
+``chain_clock_en``, ``advance`` and the stages' ``busy`` outputs, so the
+stages stop while the pilot estimator works (specification, section Clock
+gating of register groups). In test mode and scan shift every gate is open
+(test enable = ``test_mode_i`` or ``scan_en_i``).
+
+On the top bench's workload case (``make bench-enables``) the chain gate is
+open on 33,600 of the 230,644 core cycles (1,600 a block) and the canceller
+gate on 11,109 (529 a block, the 518 items of the stream and the eleven
+cycles in which the last one leaves the stage).
 
 The banks' read data registers and the BIST unit have gates of their own,
 each enabled from flops beside it. A gate's clock arrives about 1.3 ns before
