@@ -645,44 +645,31 @@ winner of a fold with each candidate's own turn in every block.
 Memory accesses and cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimator's measure pass reads the 128 pilots three times on FD1 port
+The estimator's measure pass reads the 128 pilots five times on FD1 port
 A and the 32 nulls on port B (port B is free of the transform engine until
-``fd1_free``), and forms A, Q, R and Z with the chain head's four
-multipliers and the squarer, which the stream uses only later. A solve
-phase then forms the prediction coefficients on the same multipliers with a
-serial divider, one quotient bit a cycle, and the seven virtual pilots of
-the band's edges. A linear block then
-takes release 1.2's pass of 523 cycles. A wide block keeps the eight turned
-pilots of a group in a window, turns one new pilot a group and takes 16
-cycles a group on the four multipliers and one accumulator pair, with the
-channel bank requests of release 1.2 (one read and one write a
-subcarrier). The estimate can grow by 1,557 cycles before the transform of
-the next block waits for FD1 (measured on the top bench with
-``soft_ready_i`` high). The two fold passes add about 100 cycles each to
-the transform engine's share of a block.
+``fd1_free``), and forms A, R, Z and the lag sums of lags 2 to 4 with the
+chain head's four multipliers and the squarer, which the stream uses only
+later. The sweeps of lags 3 and 4 read the pilots in steps of 3 and 2, so
+that the two delayed pilots that the pass keeps give the second operand.
+A solve phase then runs the Levinson-Durbin recursion on the same
+multipliers and the accumulator pair with a serial divider, one quotient
+bit a cycle, and forms the seven virtual pilots of the band's edges. A
+linear block then takes release 1.2's pass of 523 cycles. A wide block
+keeps the eight turned pilots of a group in a window, turns one new pilot
+a group and takes 16 cycles a group on the four multipliers and one
+accumulator pair, with the channel bank requests of release 1.2 (one read
+and one write a subcarrier). The two fold passes add about 100 cycles each
+to the transform engine's share of a block.
 
-.. list-table:: Turnaround of release 2.0, estimated
-   :header-rows: 1
-
-   * - part
-     - cycles
-   * - release 1.2, sustained-packet run
-     - 48,871
-   * - two fold passes in each of seven blocks
-     - about 1,400
-   * - wide estimate of the last block
-     - about 1,120
-   * - release 2.0
-     - about 51,400, against 60,000
-
-The RTL's passes take 396 cycles (measure), 137 (solve), 523 (linear) and
+The RTL's passes take 657 cycles (measure), 238 (solve), 523 (linear) and
 2,180 (wide), and the fold passes 116 cycles each. The packet's coarse step
-takes 72 cycles once, before block 0. A linear block's estimate takes 1,056
-cycles and a wide block's 2,713, 2,190 more than release 1.2's 523, so the
-transform of the block after a wide one waits about 630 cycles for FD1.
-On commit 1b4dd9a, ``make bench-verilator`` gives 50,997 cycles for the
+takes 72 cycles once, before block 0. A linear block's estimate takes 1,418
+cycles and a wide block's 3,075. The estimate of a linear block ends before
+the next block's transform needs FD1, so only the last block's adds to the
+turnaround, while every wide block delays the next transform. ``make
+bench-verilator`` on commit 5d112a5 gives 51,354 cycles for the
 sustained-packet run, whose last block takes the linear channel, and
-55,144 cycles for the wide run, whose packets take the wide channel in all
+57,678 cycles for the wide run, whose packets take the wide channel in all
 seven blocks. Sign-off's turnaround figure is the worse of the two.
 
 Estimated cells
