@@ -122,20 +122,29 @@ back fits a signed 16-bit word.
 Continuation
 ~~~~~~~~~~~~
 
-The virtual pilots and their prediction coefficients are those of the
-specification, section Band edge. With its a, r, q and b, the numerators are
-N1 = b r - conj(r) q and N2 = b q - r^2, det = b^2 - rr^2 - ri^2, and each
-part N of N1 or N2 gives the matching part of c1 or c2 as
+The virtual pilots continue the pilot sequence by the four-tap linear
+prediction of the specification, section Band edge: the lag sums R_1 = R to
+R_4, their scaling by s = max(0, bitlength(A) - 14) to a and rho_1 to rho_4,
+the loaded power b and the Levinson-Durbin recursion in integers. a has at
+most 14 bits, and each part of rho_l fits 16 bits, because \|R_l\| <= A.
+Each part N of N_m gives the matching part of the reflection coefficient as
 
-    c = sign(N) sat16(floor((floor(\|N\| 2^15 / det) + 1) / 2))
+    k_m = sign(N) sat16(floor((floor(\|N\| 2^15 / E_(m-1)) + 1) / 2))
 
-r and q are 15-bit values, because \|R\| and \|Q\| are at most A, det is
-below 2^29 and \|N\| below 2^30. det is zero or negative only when every
-pilot is zero, and then every virtual pilot is zero whatever the
-coefficients. The loaded system is positive definite, so \|c1\| < 2 and
-\|c2\| <= 1, no part of a coefficient exceeds 32,764, and the saturation
-never acts. The sums of a virtual pilot are exact in 33 bits, and near full
-scale a virtual pilot can saturate.
+Where E_(m-1) is not positive, k_m is zero. The updates then leave the other
+coefficients as they are, every later error equals E_(m-1) and every later
+reflection coefficient is zero, so the recursion stops with the coefficients
+from a_m on at zero. The coefficients have 14 fraction bits and 18 bits a
+part. The virtual pilots are formed outward from each edge, each from the
+four values next to it on the inner side, virtual pilots already formed
+among them, and near full scale a virtual pilot can saturate.
+
+Of the unit test's blocks measured from FD1, only the block whose pilots
+are all zero has an error that is not positive. Its a is zero, the recursion
+stops at its first step, and its coefficients and virtual pilots are zero.
+No block measured from FD1 saturates a reflection coefficient or an update,
+or stops at a later step, and the unit test reaches these branches with a
+and lag sums that the testbench sets (section Verification).
 
 Slope and exponent
 ~~~~~~~~~~~~~~~~~~
@@ -157,139 +166,307 @@ Estimate
 --------
 
 The estimate of a block is a measure pass, a solve phase and then the linear
-or the wide pass. The measure pass reads the pilots on FD1 port A and the
-nulls on port B, which the transform engine leaves free until ``fd1_free``,
-and forms A, Q, R and Z on the head's four multipliers and on the squarer.
-The solve phase computes the coefficients and the virtual pilots. The estimate never
-overlaps the stream of the previous block, because the sequencer starts it
-only after ``done``, so the multipliers serve both. The estimate's operands
-wait in the head's taken-item register and its products in the head's
-product registers, and both load in every cycle of the estimate whatever
-``advance`` does. The next block's stream therefore starts with stale
-contents in them, which only empty positions carry, and the first item
-reloads them on its way to the output register. Cycles are counted from the
-cycle in which ``start`` is high (cycle 0). A request is listed in the cycle
-in which it is on the bundle.
+or the wide pass. The measure pass reads the pilots five times on FD1 port A
+and the nulls on port B, which the transform engine leaves free until
+``fd1_free``, and forms A, the lag sums and Z on the head's four multipliers
+and on the squarer. The solve phase runs the recursion of the section
+Continuation on the same multipliers with a serial divider and forms the
+virtual pilots. The estimate never overlaps the stream of the previous block,
+because the sequencer starts it only after ``done``, so the multipliers serve
+both. The estimate's operands wait in the head's taken-item register and its
+products in the head's product registers, and both load in every cycle of
+the estimate whatever ``advance`` does. The next block's stream therefore
+starts with stale contents in them, which only empty positions carry, and
+the first item reloads them on its way to the output register.
 
-.. note::
+Cycles are counted from the cycle in which ``start`` is high (cycle 0). A
+request is listed in the cycle in which it is on the bundle, and a product in
+the cycle in which the multipliers form it. A sum whose last product is
+formed in cycle c is in the accumulators from cycle c + 2. The cycles given
+below are those of the RTL on commit ffe76eb, read from the unit testbench,
+which also checks the length of every pass (section Verification).
 
-   ``drx_pilot`` computes the four-tap continuation of the specification,
-   section Band edge, and the tables of the measure pass and the solve phase
-   below are those of the two-tap one. Its measure pass takes 657 cycles:
-   the pilot powers, lag one and the switch terms, then lags two to four.
-   Lag three reads the pilots in steps of 3 and lag four in steps of 2, so
-   that their second operands are the pilots read one and two cycles
-   before. Each lag sum is shifted right in the sweep after it, as A is. The
-   solve phase takes 238 cycles. Each step of the recursion forms -E and -N
-   on the shared multipliers, divides on a restoring divider in 18 cycles a
-   part, and updates the real and the imaginary parts of the coefficients in
-   separate sums. The forward and the backward runs follow, and the linear
-   or wide pass starts in cycle 896. A control word, registered from the
-   next count, selects the operands, the accumulators' signs and the field
-   written back.
+.. list-table:: Estimate passes
+   :header-rows: 1
+
+   * - pass
+     - cycles
+     - first cycle
+   * - measure pass
+     - 657
+     - 1
+   * - solve phase
+     - 238
+     - 658
+   * - linear pass
+     - 523
+     - 896
+   * - wide pass
+     - 2,180
+     - 896
+
+Control word
+~~~~~~~~~~~~
+
+The measure pass, the solve phase and the linear pass are driven by an
+18-bit control word. It is decoded from the next value of the pass's count
+and registered, so that the operand selection, the accumulators and the
+field written back see register outputs and no decode of the count. The
+count that reaches the tables of the measure pass and the solve phase is held
+at zero in the other passes, so that those tables stay still while the
+linear pass counts. The wide pass decodes its frame and beat directly.
+
+.. list-table:: Fields of the control word
+   :header-rows: 1
+
+   * - bits
+     - measure pass
+     - solve phase
+     - linear pass
+   * - [0]
+     - capture the port A read data
+     - capture the port A read data
+     - capture the port A read data
+   * - [4:1]
+     - operand b
+     - operand b
+     - zero
+   * - [5]
+     - halve the sum field
+     - halve the sum field
+     - zero
+   * - [6]
+     - shift the pilot values
+     - operand a, [8:6]
+     - load the pilot values
+   * - [7]
+     - load the sum field from the accumulators
+     -
+     - interpolate and take Hprev
+   * - [8]
+     - register A, its shift, ``block_exp`` and 8 Z < A
+     -
+     - take v64 in place of pilot 64 (k = 253 to 255)
+   * - [9]
+     - copy a to its own field
+     - conjugate form of the product
+     - phase r, [10:9]
+   * - [10]
+     - slot shift of the read buffer
+     - write-back, [14:10]
+     -
+   * - [11]
+     - load the port B read data
+     -
+     - zero
+   * - [14:12]
+     - zero
+     -
+     - zero
+   * - [17:15]
+     - zero
+     - divider step
+     - zero
+
+Operand b selects one of the pilot value just read, the two pilot values
+before it, the four lag fields, the reflection coefficient, a, a >> 6, -2^14
+and 2^14, or zero. Operand a is the pilot value just read in the measure
+pass and, in the solve phase, -2^14 or one of the four coefficients. Every
+source is gated by its select, so that the choice stays still outside the
+passes that use it.
 
 Measure pass
 ~~~~~~~~~~~~
 
-Port A reads the 128 pilots three times, one a cycle. The first sweep sums
-the pilot powers into A, the second the lag-two products Hp_n conj(Hp_(n-2))
-into Q and the third the lag-one products Hp_n conj(Hp_(n-1)) into R. A lag
-sweep takes each pilot with the ones read before it, so its first products
-pair pilot 0 with pilots 126 and 127 of the sweep before, and no pilot is
-read a fourth time. Meanwhile port B reads the 32 nulls, one every second
-cycle, and the squarer forms Z from one part a cycle. Q moves into the read
-buffer as the third sweep starts, and R is copied there as the switch terms
-10 Re(R) - 9 A and 10 Im(R) + A are built in the accumulators by shifts and
-additions. 8 Z < A is one comparison.
+Port A reads the 128 pilots five times, one a cycle. The first sweep sums
+the pilot powers into A and the second the lag-one products Hp_n
+conj(Hp_(n-1)) into R, which gives the switch terms. The third, fourth and
+fifth sweeps sum the products of lags 2, 3 and 4. The pass keeps the two
+pilot values read before the latest, and each lag product takes one of them
+as its b operand. The lag-one and lag-two sweeps read the pilots in order,
+so that pilots n - 1 and n - 2 are read one and two requests before pilot
+n. The lag-three sweep reads them in steps of 3 and the lag-four sweep in
+steps of 2, the even pilots and then the odd ones, so that pilots n - 3 and
+n - 4 are read one and two requests before pilot n. Each strided sweep opens with the
+pilots that its first products pair with (125 for lag three, 124 and 126 and
+then 125 and 127 for lag four). The lag-one sweep pairs pilot 0 with pilot
+127 of the sweep before, and the lag-two sweep pairs pilots 0 and 1, which
+it reads again at its end, with its own pilots 126 and 127.
+
+The accumulators add in every cycle, so a product that must not count is
+formed with a zero b operand. These are the products of the opening reads
+and those of pilots 0 to 2 of the lag-two sweep, which would land while the
+switch terms are formed. The product of pilot 3 lands in the cycle before
+the lag-two sum starts, and the sweep reads pilots 0 to 3 again at its end.
+
+Meanwhile port B reads the 32 nulls, one every second cycle, and the squarer
+forms Z from one part a cycle.
 
 .. list-table:: Measure pass
    :header-rows: 1
 
    * - cycle
      - event
-   * - j + 2 (j = 0 to 383)
-     - FD1 port A request of pilot j mod 128
    * - 2j + 2 (j = 0 to 31)
      - FD1 port B request of null j (address 16j + 2)
    * - 6 to 69
      - squarer, the parts of each null in turn
+   * - j + 2 (j = 0 to 255)
+     - FD1 port A request of pilot j mod 128 (A, then lag one)
+   * - j + 258 (j = 0 to 131)
+     - FD1 port A request of pilot j mod 128 (lag two)
+   * - 390, then j + 391 (j = 0 to 127)
+     - FD1 port A request of pilot 125, then of pilot 3j mod 128 (lag three)
+   * - 519, 520, then j + 521 (j = 0 to 63)
+     - FD1 port A requests of pilots 124 and 126, then of pilot 2j (lag four)
+   * - 585, 586, then j + 587 (j = 0 to 63)
+     - FD1 port A requests of pilots 125 and 127, then of pilot 2j + 1
    * - i + 7 (i = 0 to 127)
      - products of \|Hp_i\|^2
    * - n + 135 (n = 0 to 127)
-     - products of Hp_n conj(Hp_(n-2)), pilot -2 being pilot 126
-   * - 136
-     - ``block_exp`` and 8 Z < A registered
-   * - n + 263 (n = 0 to 127)
      - products of Hp_n conj(Hp_(n-1)), pilot -1 being pilot 127
+   * - 136
+     - A kept for the switch and loaded into the sum field, s, ``block_exp``
+       and 8 Z < A registered
+   * - 142 to 141 + s
+     - A halved
+   * - 167
+     - a copied to its own field
    * - 264
-     - Q moved into the read buffer
-   * - 392
-     - R copied into the read buffer
-   * - 392 to 394
+     - R loaded into the sum field, 5 R in the accumulators
+   * - 265, 266
      - switch terms formed from R and A
-   * - 395
+   * - 267
      - the other two comparisons registered
+   * - n + 263 (n = 4 to 127), n + 391 (n = 0 to 3)
+     - products of Hp_n conj(Hp_(n-2))
+   * - 270 to 269 + s
+     - R halved
+   * - 295
+     - slot shift, R to the lag-three field
    * - 396
-     - last cycle, the solve phase starts in cycle 397
+     - lag two loaded into the sum field
+   * - 398 to 397 + s
+     - lag two halved
+   * - j + 396 (j = 0 to 127)
+     - products of Hp_n conj(Hp_(n-3)), n = 3j mod 128
+   * - 423
+     - slot shift, R to the lag-two field and lag two to the lag-three field
+   * - 525
+     - lag three loaded into the sum field
+   * - 526 to 525 + s
+     - lag three halved
+   * - j + 526, j + 592 (j = 0 to 63)
+     - products of Hp_n conj(Hp_(n-4)), n = 2j and n = 2j + 1
+   * - 551
+     - slot shift, lags one to three into their own fields
+   * - 657
+     - lag four loaded into the sum field, last cycle
+
+A and every lag sum are loaded into the sum field of the read buffer when
+their sweep ends and halved there one bit a cycle, s times, while the next
+sweep runs. s is at most 25. The scaled A is copied to its own field. Each
+scaled lag sum keeps the low 16 bits of each part, which lie in the
+lag-four field, and the slot shift of the read buffer, which moves the wide
+pass's window by one slot, carries it down to the lag-three, lag-two and
+lag-one fields. Lag four is halved in the first cycles of the solve phase
+and stays in its field.
+
+For the switch each half of the accumulators first adds four times itself,
+giving 5 R. The next cycle doubles it, subtracts 8 A from the real part and
+adds A to the imaginary one, and a last cycle subtracts A once more, which
+leaves 10 Re(R) - 9 A and 10 Im(R) + A. The block takes the wide channel if
+the first is negative, the second positive and 8 Z < A. These values need 44
+bits. 8 Z < A is one comparison.
 
 Solve phase
 ~~~~~~~~~~~
 
-The solve phase takes 137 cycles, and its cycle s is cycle 397 + s. It first
-halves A, R and Q together in every cycle in which A is 2^14 or more, which
-leaves a, r and q after at most 25 cycles. det and the numerators are then
-formed on the multipliers. det is kept in the read buffer, and the
-numerators stay in the accumulators, which hold their value while the
-multipliers are given zero operands.
+The solve phase takes 238 cycles, and its cycle t is cycle 658 + t. Each
+step m of the recursion forms -E_(m-1) and -N_m as sums of products. -E is
+kept in the read buffer with a flag for E > 0, and -N stays in the
+accumulators, which hold their value while operand b is zero.
 
-A restoring divider forms each quotient part in 19 cycles. It takes \|N\| and
-the sign of N from the accumulators and then makes one quotient bit a cycle
-from bit 17 down, comparing the remainder with 4 det and doubling the
-remainder or the difference. A quotient of 2^17 or more sets bit 17, which
-saturates. c1 and c2 take the fields of the two pilot values in the read
-buffer, where the lag sweeps find their b operands.
+A restoring divider forms each part of k_m in 18 cycles. It takes the part
+of -N from the accumulators and then makes one quotient bit a cycle, from
+bit 16 down, comparing the remainder with 2E and keeping the remainder or
+the difference, doubled. A negative -N is loaded as its complement, and the
+1 that makes it \|N\| waits in a carry bit until a trial takes it. The
+seventeen bits give floor(\|N\| 2^15 / E), and in the next cycle the part of
+k_m is formed from them and the sign of N and written into a4's field, or
+zero where the flag shows E <= 0. Bit 16 of the quotient stands for every
+larger value and saturates. The real part of k_m is written in the cycle in
+which the divider takes the imaginary part of -N.
 
-Each step of the continuation takes four cycles, two multiplications and
-two cycles in which the products reach the accumulators. The value before
-is multiplied by c2 and the last value by c1. Both are read from slot 0 of
-the window, which takes the last value in the cycle in which the value
-before is read. The runs start from pilots read again on port A. v64 goes into the register
-``pilot_edge``, v65 to v67 into the head's product item, which no item
-passes while the estimate runs, and u63 to u61 into slots 2 to 0 of the wide
-pass's window.
+k1 to k3 are copied into the fields of a1 to a3 by a product with 2^14, and
+k4 stays in a4's field. The updates take the real and the imaginary part of
+each coefficient in separate sums, the real part as Re(a_(m-i) conj(k_m)) -
+2^14 Re(a_i), which is negated on narrowing, and the imaginary part as
+Im(a_(m-i) conj(k_m)) + 2^14 Im(a_i). Because each sum holds 2^14 times the
+coefficient besides the product, a tie in its rounding is decided by the
+parity of the coefficient, so that the result equals the rounding of the
+product alone. The result is saturated to 18 bits. The order of the sums
+reads every coefficient before it is written.
+
+The forward run forms v64 to v67 from pilots 60 to 63 and the backward run
+u63, u62 and u61 from pilots 67 down to 64. The backward run forms a_m
+conj(h) and negates the imaginary part on narrowing, which gives conj(a_m)
+h. Each virtual pilot is a sum of four products. The pilots are read again
+on port A, each five cycles before the product that takes it, and a virtual
+pilot already formed is taken from the lag field that holds it. v64 is
+written to the lag-one field and to ``pilot_edge``, v65 and v66 to the
+lag-two and lag-three fields and to the head's product item, v67 to the
+product item alone, and u63, u62 and u61 to the lag-three, lag-two and
+lag-one fields, which are the low 32 bits of the wide pass's window slots 2,
+1 and 0. No item passes the product item while the estimate runs.
 
 .. list-table:: Solve phase
    :header-rows: 1
 
-   * - cycle s
+   * - cycle t
      - event
-   * - 0 to 24
-     - A, R and Q halved while A >= 2^14
-   * - 26, 27
-     - products of -\|r\|^2 and b^2, det registered in cycle 29
-   * - 28, 29
-     - products of b r and -conj(r) q, N1 in the accumulators from cycle 31
-   * - 31, 50, 69, 88
-     - the divider takes the real part of N1, the imaginary part of N1, the
-       real part of N2 and the imaginary part of N2
-   * - 49, 50
-     - products of b q and -r^2, N2 in the accumulators from cycle 52
-   * - 50, 69, 88, 107
-     - c1 re, c1 im, c2 re and c2 im registered
-   * - 103, 104, 119, 120
-     - FD1 port A requests of pilots 62, 63, 65 and 64
-   * - 4m + 109, 4m + 110 (m = 0 to 3)
-     - products of the forward run, v_(64+m) registered in cycle 4m + 112
-   * - 4m + 125, 4m + 126 (m = 0 to 2)
-     - products of the backward run, u_(63-m) registered in cycle 4m + 128
-   * - 136
-     - last cycle, the linear or wide pass starts in cycle 534
+   * - 0 to s - 1
+     - lag four halved
+   * - 1, 2
+     - products of -2^14 a and -2^14 (a >> 6), -E_0
+   * - 3
+     - product of -2^14 rho_1, -N_1
+   * - 4, 48, 98, 154
+     - -E_0 to -E_3 registered with their flags
+   * - 5 to 41, 50 to 86, 101 to 137, 158 to 194
+     - divider, k1 to k4, the real part registered in cycle 23, 68, 119 or
+       176 and the imaginary part in 41, 86, 137 or 194
+   * - 43, 88, 139
+     - products of k1, k2 and k3 by 2^14, a1, a2 and a3 registered in cycle
+       45, 90 and 141
+   * - 44 to 46, 93 to 96, 148 to 152
+     - products of -E_1, -E_2 and -E_3
+   * - 47, 48, 97 to 99, 153 to 156
+     - products of -N_2, -N_3 and -N_4
+   * - 89 to 92
+     - updates by k2, a1 re and im registered in cycles 92 and 94
+   * - 140 to 147
+     - updates by k3, a1 re, a2 re, a2 im and a1 im registered in cycles 143,
+       145, 147 and 149
+   * - 196 to 207
+     - updates by k4, a2 re, a2 im, a1 re, a3 re, a3 im and a1 im registered
+       in cycles 199, 201, 203, 205, 207 and 209
+   * - 203 to 206, 207 to 209, 211, 212, 215
+     - FD1 port A requests of pilots 60 to 63, 61 to 63, 62 and 63, and 63
+   * - 219 to 222, 223 to 225, 227, 228
+     - FD1 port A requests of pilots 67 to 64, 66 to 64, and 65 and 64
+   * - 4m + 208 to 4m + 211 (m = 0 to 3)
+     - products of the forward run, v_(64+m) registered in cycle 4m + 213
+   * - 4m + 224 to 4m + 227 (m = 0 to 2)
+     - products of the backward run, u_(63-m) registered in cycle 4m + 229
+   * - 237
+     - last cycle
 
 Linear pass
 ~~~~~~~~~~~
 
 The linear pass is release 1.2's estimation pass, 523 cycles long, with its
-cycle numbers moved by 533 and v64 from ``pilot_edge`` in place of Hp_64 for
+cycle numbers moved by 895 and v64 from ``pilot_edge`` in place of Hp_64 for
 k = 253 to 255. FD1 port A is read for pilot j (0 to 128) at address 4j mod
 512. Channel bank k mod 2 is read at address k / 2 and written
 with {H[k], G[k]} five cycles later. Because the two requests for one
@@ -302,20 +479,20 @@ request a cycle at most.
 
    * - cycle
      - event
-   * - 4j + 535 (j = 0 to 128)
+   * - 4j + 897 (j = 0 to 128)
      - FD1 port A request of pilot j mod 128
-   * - 4j + 539
+   * - 4j + 901
      - Hp_j formed from the registered read data
-   * - k + 541 (k = 0 to 511)
+   * - k + 903 (k = 0 to 511)
      - channel bank read request of Hprev[k]
-   * - k + 544
+   * - k + 906
      - H[k] interpolated from Hp_i and Hp_(i+1), or for k = 253 to 255 from
        Hp_63 and v64
-   * - k + 545
+   * - k + 907
      - G[k] formed from H[k] and the registered Hprev[k]
-   * - k + 546
+   * - k + 908
      - channel bank write request of {H[k], G[k]}
-   * - 1,058
+   * - 1,420
      - first stream read request
 
 Wide pass
@@ -326,9 +503,9 @@ The wide pass runs over the groups in frequency order, so that position n
 keeps a window of the eight turned taps of positions n - 3 to n + 4 and
 takes a frame of 16 beats for each position. Frame f turns the tap of
 position f - 3 and shifts it into the window, so frame f works on position
-n = f - 8. Beat b of frame f is cycle 534 + 16f + b. The pass runs from beat
+n = f - 8. Beat b of frame f is cycle 896 + 16f + b. The pass runs from beat
 0 of frame 0 to beat 3 of frame 136, 2,180 cycles, and the first stream read
-request follows in cycle 2,715. Frames 0 to 7 fill the window, and their
+request follows in cycle 3,077. Frames 0 to 7 fill the window, and their
 sums are discarded.
 
 Positions -3 to -1 and 128 to 131 lie past the band's edges. Frames 0 to 2
@@ -402,8 +579,11 @@ and (br, bi), registered in the cycle before, and form ar br, ai bi, ai br and
 ar bi. The upper four bits of a have registers of their own, which hold the
 sign of y while the head streams. One accumulator pair of 45 bits adds two
 products a cycle to each of its halves, as the table gives, and clears at
-the start of every sum. The pilot values come straight from the
-registered read data, and the solve phase's operands from the read buffer.
+the start of every sum. Whether a half subtracts its second product is
+registered a cycle ahead, from the count in the measure pass, from the
+conjugate-form bit of the control word in the solve phase and from the beat
+in the wide pass. The pilot values come straight from the registered read data, and the solve
+phase's operands from the read buffer and from constants.
 
 .. list-table:: Products
    :header-rows: 1
@@ -418,49 +598,44 @@ registered read data, and the solve phase's operands from the read buffer.
      - Hp_i
      - ar br + ai bi
      - not used
-   * - lag-two product
+   * - lag-l product (l = 1 to 4)
      - Hp_n
-     - Hp_(n-2)
+     - Hp_(n-l)
      - ar br + ai bi
      - ai br - ar bi
-   * - lag-one product
-     - Hp_n
-     - Hp_(n-1)
+   * - -E_(m-1)
+     - -2^14, -2^14, a_i (i = 1 to m - 1)
+     - a, a >> 6, rho_i
      - ar br + ai bi
-     - ai br - ar bi
-   * - det, first term
-     - r
-     - (-rr, ri)
-     - ar br - ai bi
      - not used
-   * - det, second term
-     - (b, 0)
-     - (b, 0)
-     - ar br - ai bi
-     - not used
-   * - N1 and N2, first term
-     - r, q
-     - (b, 0)
+   * - -N_m
+     - -2^14, a_i (i = 1 to m - 1)
+     - rho_m, rho_(m-i)
      - ar br - ai bi
      - ai br + ar bi
-   * - N1, second term
-     - q
-     - (-rr, ri)
+   * - copy of k_m
+     - k_m
+     - 2^14
      - ar br - ai bi
      - ai br + ar bi
-   * - N2, second term
-     - r
-     - (-rr, ri)
+   * - update of a_i, real part
+     - a_(m-i), a_i
+     - k_m, -2^14
      - ar br + ai bi
+     - not used
+   * - update of a_i, imaginary part
+     - a_(m-i), a_i
+     - k_m, 2^14
+     - not used
      - ai br - ar bi
-   * - forward run
-     - value before, last value
-     - c2, c1
+   * - forward run, v_n
+     - a_m (m = 1 to 4)
+     - h_(n-m)
      - ar br - ai bi
      - ai br + ar bi
-   * - backward run
-     - value before, last value
-     - c2, c1
+   * - backward run, u_n
+     - a_m (m = 1 to 4)
+     - h_(n+m)
      - ar br + ai bi
      - ai br - ar bi
    * - W1 and W3, pair p
@@ -490,26 +665,25 @@ registered read data, and the solve phase's operands from the read buffer.
      - ai br + ar bi
 
 Here q is the number of quarter turns of pilot i, (3i mod 8) / 2, and m =
-3k mod 32. A turned pilot is the pair rounded by 2^15 to 17 bits, which is
-exact for an even one, a channel value the pair rounded by 2^17 and
-saturated to 16 bits, and a virtual pilot the pair rounded by 2^14 and
-saturated to 16 bits. Every rounding stage adds its rounding bit to the bits
-it keeps only and saturates on the bits above them. The backward run's sums
-are a conj(b), which takes conj(c1) and conj(c2).
+3k mod 32. The constants -2^14, 2^14, a and a >> 6 are real, so the form of
+their products does not matter. A turned pilot is the pair rounded by 2^15 to
+17 bits, which is exact for an even one, a channel value the pair rounded by
+2^17 and saturated to 16 bits, a virtual pilot or a copied k the pair
+rounded by 2^14 and saturated to 16 bits, and an updated coefficient part
+the sum rounded by 2^14 and saturated to 18 bits. Every rounding stage adds
+its rounding bit to the bits it keeps only and saturates on the bits above
+them.
 
-For the switch each half first adds four times itself, giving 5 R. The next
-cycle doubles it and subtracts 8 A from the real part and adds A to the
-imaginary one, and a last cycle subtracts A once more, which leaves
-10 Re(R) - 9 A and 10 Im(R) + A. The block takes the wide channel if the
-first is negative, the second positive and 8 Z < A. These values need 44
-bits. The products are zeroed while these terms
-are formed, because the accumulators add in every cycle.
+Estimate state
+~~~~~~~~~~~~~~
 
 The head's read buffer is empty while the estimate runs, because the stream
 of the previous block has ended and the next one has not begun. Its five
 entries, read as one 480-bit word with entry 0 in the lowest bits, hold the
 estimate's working state and take it only while no stream read lands. The
-accumulators take [44:0] (re) and [89:45] (im) in every pass.
+accumulators take [44:0] (re) and [89:45] (im) in every pass. A complex
+field of 32 bits holds the real part above the imaginary part, and a
+coefficient of 36 bits holds two 18-bit parts in the same order.
 
 .. list-table:: Estimate state in the read buffer, measure pass and solve phase
    :header-rows: 1
@@ -517,31 +691,51 @@ accumulators take [44:0] (re) and [89:45] (im) in every pass.
    * - bits
      - measure pass
      - solve phase
-   * - [128:90]
-     - A
-     - A, scaled to a, up to cycle 48
-   * - [121:90], [155:124], [189:158]
-     -
-     - from cycle 107, the continuation's last value in [121:90], which ends
-       as u61, and u62 and u63
+   * - [121:90]
+     - lag-one field, R after the slot shift in cycle 551
+     - rho_1, then v64 and at the end u61
+   * - [155:124]
+     - lag-two field, lag two after the slot shift in cycle 551
+     - rho_2, then v65 and at the end u62
    * - [160:129]
-     - port B read data
-     - the divider's remainder, up to cycle 106
-   * - [200:161], [240:201]
-     - Q, re and im
-     - Q, scaled to q in the low 15 bits
-   * - [280:241], [320:281]
-     - R, re and im
-     - R, scaled to r in the low 15 bits
-   * - [349:321], [350]
+     - port B read data, up to cycle 69
      -
-     - det and det <= 0
+   * - [189:158]
+     - lag-three field, lag three after the slot shift in cycle 551
+     - rho_3, then v66 and at the end u63
+   * - [223:192]
+     - lag-four field, the low 16 bits of each part of the sum field
+     - rho_4, halved in cycles 0 to s - 1
+   * - [249:226] and [223:208], [273:250] and [207:192]
+     - sum field, re and im, 40 bits each
+     - upper bits of the sum field while lag four is halved
+   * - [261:226], [297:262]
+     -
+     - a3 and a2
+   * - [298], [332:299]
+     -
+     - divider's carry, -E (34 bits)
+   * - [336:298]
+     - A, for the switch terms, up to the slot shift in cycle 295
+     -
+   * - [368:333]
+     -
+     - divider's remainder (36 bits)
    * - [393:362], [425:394]
-     - pilot values, the one before and the latest
-     - c1 and c2
-   * - [443:426], [444]
+     - pilot values read two and one requests before the latest
      -
-     - quotient bits and the sign of the numerator
+   * - [404:369]
+     -
+     - k_m, and a4 after the last step
+   * - [440:405]
+     -
+     - a1
+   * - [447], [448], [465:449]
+     -
+     - E > 0, N <= 0, quotient bits
+   * - [479:466]
+     - a, from cycle 167
+     - a
 
 .. list-table:: Estimate state of the linear and wide passes
    :header-rows: 1
@@ -565,6 +759,43 @@ accumulators take [44:0] (re) and [89:45] (im) in every pass.
    * - head's product item
      -
      - v65, v66 and v67 in [95:64], [63:32] and [31:0]
+
+.. list-table:: Registers of the estimate outside the head's pipeline
+   :header-rows: 1
+
+   * - register
+     - bits
+     - content
+   * - ``control``
+     - 18
+     - control word (section Control word)
+   * - ``shift``
+     - 5
+     - s, registered with A in cycle 136
+   * - ``conjugate_form``
+     - 1
+     - the product now formed is in the conjugate form
+   * - ``acc_clear``, ``acc_negative``, ``lag_negative``
+     - 3
+     - start of a sum and the signs of the second products of the two halves
+   * - ``switch_scale``, ``switch_double``, ``switch_power``, ``switch_last``
+     - 4
+     - steps of the switch terms
+   * - ``fd1_q``, ``sign_a``
+     - 34
+     - FD1 port A read data and the signs of its pilot
+   * - ``null_step``, ``null_real``, ``square_valid``, ``square``, ``nulls``
+     - 74
+     - squarer input control, square and Z
+   * - ``wide_flags``
+     - 3
+     - the three conditions of the wide channel
+   * - ``block_exp``
+     - 4
+     - block exponent
+   * - ``h_q``, ``old_q``
+     - 64
+     - H[k] and Hprev[k] of the linear and wide passes
 
 Chain head
 ----------
@@ -731,9 +962,9 @@ Latency and throughput
    * - step
      - cycles
    * - ``start`` to the first stream read request, linear channel
-     - 1,058
+     - 1,420
    * - ``start`` to the first stream read request, wide channel
-     - 2,715
+     - 3,077
    * - stream read request to the head's output register
      - 7
    * - items per block
@@ -743,12 +974,18 @@ Latency and throughput
    * - last stage to the port register
      - 3
    * - ``start`` to ``done``, ``soft_ready_i`` high, linear channel
-     - 1,577 + 6S
+     - 1,939 + 6S
    * - ``start`` to ``done``, ``soft_ready_i`` high, wide channel
-     - 3,234 + 6S
+     - 3,596 + 6S
    * - ``start`` to the symbol with ``soft_last_o`` in the port register,
        linear channel
-     - 1,579 + 14S
+     - 1,941 + 14S
+   * - ``start`` to the symbol with ``soft_last_o`` in the port register,
+       wide channel
+     - 3,598 + 14S
+
+The figures are those of the unit testbench on commit ffe76eb with
+``soft_ready_i`` held high, at S = 1, 3 and 4.
 
 Ports
 -----
