@@ -1106,37 +1106,93 @@ The unit test ``make unit-chain`` runs the pilot estimator, the stages and the
 output stage against bank models with the three-cycle latency of the
 specification, for ``ICI_STAGES`` of 1, 3 and 4. The stages take their
 clock through a latch gate enabled by ``advance`` and their ``busy``
-outputs, as in the top. The model
-(``estimate_switched``) writes 22 blocks: a seven-block packet on a
-multipath channel whose taps change by about their own size per block, so
-that the stages change decisions; a block whose largest soft value is at
-k = 511 and saturates; single blocks at -66 and -12 dBFS, which give
-exponents 0 and 15; the seven blocks of the doppler case's echo packet
-(seed 53), as release 2.0's receiver model hands them to the chain with one
-stage; and five blocks for the band's edges. These are a two-block packet on
-a two-path channel with a timing offset of 0.45 samples, whose echo at 12.3
-samples takes the linear channel and at 90.3 samples the wide one, where
-both continuations change groups 60 to 66; a block whose pilots all round to
-zero, so that det is zero; and two channels that clip next to the edge, a
-linear one whose v64 saturates and a wide one that saturates virtual pilots
-on both sides. The vector generator stops if a block misses its case. The
-echo packet, block 4 of the first packet and the two wide edge blocks take
-the wide channel, the other twelve blocks the linear one. No block can make
-a coefficient saturate (section Continuation). Each configuration runs with
-``soft_ready_i`` held high, with it random (55% high, with occasional stalls
-of 20 to 80 cycles), and with it held low for 700 cycles after every
-``done``, which stalls the head with its read buffer full. The bench compares
-every symbol, exponent and ``soft_last_o`` with the model in order, the
-saturation count of every block at its ``block_end``, the number of
-``fd1_free`` and ``block_end`` pulses, the stability of a waiting symbol, and
-the empty positions before each block. After each estimate it compares H
-and G of all 512 subcarriers in the channel bank models, the block exponent
-and the channel taken with the model, and after each solve phase c1, c2,
-v64 to v67 and u63 to u61. It also requires a measure pass of 396 cycles, a
-solve phase of 137, a linear pass of 523 or a wide pass of 2,180 cycles, and
-the first stream read in the cycle after the estimate. A divider that
-truncates its quotient instead of rounding it fails this test with 109
-errors in its first run.
+outputs, as ``u_cg_cancel`` is in the top. The model
+(``estimate_switched``) writes the 32 blocks of the table, and the vector
+generator stops if a block misses its case. Blocks 26 to 31 start their solve
+phase from a and lag sums that the testbench forces into the read buffer,
+with s held at zero, and the model continues their pilots with the same
+inputs, because no FD1 content reaches the branches they test.
+
+.. list-table:: Blocks of the unit test
+   :header-rows: 1
+
+   * - blocks
+     - content
+     - wide
+   * - 0 to 6
+     - a packet on a multipath channel whose taps change by about their own
+       size per block, so that the stages change decisions
+     - 4
+   * - 7
+     - the largest soft value at k = 511, where it saturates
+     -
+   * - 8, 9
+     - single blocks at -66 and -12 dBFS, which give exponents 0 and 15
+     -
+   * - 10 to 16
+     - the doppler case's echo packet (seed 53), as release 2.0's receiver
+       model hands it to the chain with one stage
+     - all
+   * - 17, 18
+     - a packet on a two-path channel with a timing offset of 0.45 samples,
+       with the echo at 12.3 and at 90.3 samples, where the continuation
+       changes groups 60 to 66
+     - 18
+   * - 19
+     - pilots that all round to zero, so that the recursion stops at its
+       first step
+     -
+   * - 20, 21
+     - channels that clip next to the edge, so that v64 saturates, and
+       virtual pilots on both sides
+     - 21
+   * - 22 to 25
+     - channels of one to four paths whose continuation rounds a tie, in the
+       update of an odd coefficient's real part and of its imaginary part, in
+       the forward run and in the imaginary part of the backward run
+     - 22, 24
+   * - 26 to 31
+     - set solve inputs that stop the recursion at steps 2, 3 and 4, saturate
+       a reflection coefficient both ways and at a rounded magnitude of
+       exactly 2^15, and saturate an update both ways
+     - 26, 29, 30
+
+Each configuration runs with ``soft_ready_i`` held high, with it random
+(55% high, with occasional stalls of 20 to 80 cycles), and with it held low
+for 700 cycles after every ``done``, which stalls the head with its read
+buffer full.
+
+The testbench compares every symbol, exponent and ``soft_last_o`` with the
+model in order, the saturation count of every block at its ``block_end``,
+the number of ``fd1_free`` and ``block_end`` pulses, the stability of a
+waiting symbol, and the empty positions before each block. After each solve
+phase it compares a1 to a4 (18 bits a part), v64 to v67 and u63 to u61 with
+the model, and after each estimate H and G of all 512 subcarriers in the
+channel bank models, the block exponent and the channel taken. It also
+requires a measure pass of 657 cycles, a solve phase of 238, a linear pass
+of 523 or a wide pass of 2,180 cycles, and the first stream read in the
+cycle after the estimate.
+
+Copies of ``drx_pilot.sv`` with one change each, run by hand in the unit
+test's first configuration (S = 1, ``soft_ready_i`` high) on commit ffe76eb,
+fail with the errors of the table.
+
+.. list-table:: Changes to the continuation and the errors of the first run
+   :header-rows: 1
+
+   * - change
+     - errors
+   * - quotient truncated, (q + 1) / 2 replaced by q / 2
+     - 286
+   * - ties of the updates rounded to even, without the coefficient's parity
+     - 5
+   * - no stop, k_m taken whatever the sign of the error
+     - 115
+   * - updates not saturated to 18 bits
+     - 63
+   * - k_m saturated only for quotients of 2^16 and more, so that a rounded
+       magnitude of 2^15 wraps
+     - 16
 
 A floating-point check with the exact weights runs ten two-block trials on a
 channel that changes by about 0.7 of its size per block, and requires the
@@ -1148,26 +1204,26 @@ by at least a fifth.
 
    * - check
      - result
-   * - bench, 9 runs (S = 1, 3, 4 and three ``soft_ready_i`` patterns)
-     - pass, 7,744 symbols each, 557 saturations, 10 of 22 blocks wide
+     - source
+   * - unit test, 9 runs (S = 1, 3, 4 and three ``soft_ready_i`` patterns)
+     - pass, 11,264 symbols each, 583 saturations, 15 of 32 blocks wide
+     - ``make unit-chain``, commit ffe76eb
    * - float check, wrong decisions of 3,520 data symbols
      - head 106, stages 1 to 4: 81, 76, 73, 73
-   * - ``drx_pilot`` synthesis, slow corner, 7.8125 ns
-     - 22,241 cells (1,415 registers), worst slack 2.38 ns
-   * - ``drx_pilot`` synthesized alone (``make synth-pilot``)
-     - 17,823 cells (1,422 registers), 225,930 um2, release 1.2's 156,738 um2
-   * - ``drx_ici`` synthesis
+     - ``make unit-chain``, commit ffe76eb
+   * - ``drx_pilot`` synthesized alone on the core clock's rules
+     - 18,572 cells (1,446 registers), 233,958 um2, the 7.8125 ns clock met
+       with 0.15 ns to spare by the layout estimate (worst slack -0.39 ns
+       with ideal clocks, before repair)
+     - ``make synth-pilot NUM_CORES=4``, commit ffe76eb
+   * - ``drx_ici`` synthesis, ideal clock and no wires
      - 19,917 cells (2,415 registers), worst slack 2.92 ns
-   * - ``drx_out`` synthesis
+     - commit 0bf5e96, before the ``busy`` output
+   * - ``drx_out`` synthesis, ideal clock and no wires
      - 1,383 cells (185 registers), worst slack 5.91 ns
+     - commit 0bf5e96, the same RTL as now
 
-The figures of ``make synth-pilot`` come from the project's synthesis with
-the core clock's rules (``constraints/pilot_unit.sdc``), which meets the clock
-by its layout estimate, and the other synthesis figures are for an ideal
-clock and no wires. The estimate of release 2.0 keeps its state in the read
-buffer and its operands and products in the head's registers, so the head
-has fewer registers than release 1.2's, and it widens the four shared
-multipliers to 20 x 16 bits. The continuation adds no register and about
-18,000 um2, mostly in the divider, the scaling and the choice of operands. The multipliers are the largest part of the
-head, about 10,600 um2 each, because they are built for speed to meet the
-clock.
+``make synth-pilot`` synthesizes the chain head with
+``constraints/pilot_unit.sdc``, and release 1.2's head gave 156,738 um2 there
+(specification, section Estimated cells). The ``busy`` output adds to
+``drx_ici`` an OR of twelve valid bits and no register.
