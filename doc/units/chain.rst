@@ -910,10 +910,16 @@ c, Y', the four products, and s with d'. The latency from the stage's
 input to its output is eleven advancing cycles, and every field travels
 through the same eleven registers.
 
-The stages run on the canceller clock, which the top stops while no stage
-holds or receives a valid item (specification, section Clock gating of
-register groups). A stopped stage holds only empty positions, whose window
-entries are zero as they would be after shifting.
+The stages take their clock from the top's gate ``u_cg_cancel``, whose
+enable is high when ``chain_clock_en``, ``advance`` and the OR of the stages'
+``busy`` outputs are all high. A stage's ``busy`` is high while its input
+item or any item of its delay line is valid. While the chain clock runs and
+``advance`` is high, the gate is therefore closed only when no stage holds or
+receives a valid item, and the positions it then holds are empty, with
+window entries of zero as they would have after shifting. The specification,
+section Clock gating of register groups, shows that every valid item sees
+the values it would see on the chain clock. The stages' registers keep their
+``advance`` enables, because test mode and scan shift open the gate.
 
 Wrapped items
 ~~~~~~~~~~~~~
@@ -1050,7 +1056,8 @@ Ports
      - meaning
    * - ``clk``, ``rst_n``, ``advance``
      - in
-     - canceller clock, core reset and the chain's advance
+     - canceller clock from ``u_cg_cancel``, core reset and the chain's
+       advance
    * - ``in_valid`` to ``in_d[3:0]``
      - in
      - stream item, the same fields as the head's ``out_*``
@@ -1062,7 +1069,8 @@ Ports
      - soft value, real part in [65:33], imaginary part in [32:0]
    * - ``busy``
      - out
-     - the input item or an item of the delay line is valid
+     - the input item or an item of the delay line is valid, for the enable
+       of ``u_cg_cancel``
 
 .. list-table:: ``drx_out``
    :header-rows: 1
