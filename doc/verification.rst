@@ -1332,17 +1332,22 @@ branches, and caught 29 of the 30 mutants of the general draw and 18 of the
 (``test=bist,seed=11``), so the score that binds at a release is 29 of 30
 again. The survivors are the three above.
 
-``make bench-faults`` holds 25 hand-made faults, among them a fault for each
-kind of new check: the BIST enable without its pipeline flags or its
-``data_last``, without ``en_q``, closed at IDLE or tied open, each test
-enable of the new gates tied low, a strip enable a cycle early, a BIST read
-left out of the FD read count, the FD request registers on the gated clock,
-the coarse search's start dropped from its enable, and the register file's
-read data back on the free clock. On commit cb025c1 every fault failed its
-run and every run passed without a fault. The 25th fault,
-``bist_active_grant_dropped``, was added with the arming race; it was seen to
-fail the own BIST bench by hand on commit 885c78a, and in the whole of
-``make bench-faults`` on commit 885c78a (run record *Sign-off*, section Release 1.1, r12-a).
+``tests/bench/faults.py`` holds 26 hand-made faults, and
+``make bench-faults`` runs them as 30 entries, because
+``test_mode_dropped``, ``scan_en_dropped``, ``bist_gate_no_data_last`` and
+``bist_active_grant_dropped`` are each run on two benches. Among the
+faults is one for each kind of release 1.1 check: the BIST enable without
+its pipeline flags or its ``data_last``, without ``en_q``, closed at IDLE or
+tied open, each test enable of the release 1.1 gates tied low, a strip
+enable a cycle early, a BIST read left out of the FD read count, the FD
+request registers on the gated clock, the coarse search's start dropped
+from its enable, and the register file's read data back on the free clock.
+The four faults of the canceller gate are given in the section Clock gates
+and test mode. On commit cb025c1 each of the 24 entries of that commit
+failed its run, and every run passed without a fault.
+``bist_active_grant_dropped`` failed the own BIST bench by hand and in the
+whole of ``make bench-faults`` on commit 885c78a (run record *Sign-off*,
+section Release 1.1, r12-a).
 
 Disarm and rearm
 ----------------
