@@ -404,8 +404,8 @@ each coefficient in separate sums, the real part as Re(a_(m-i) conj(k_m)) -
 2^14 Re(a_i), which is negated on narrowing, and the imaginary part as
 Im(a_(m-i) conj(k_m)) + 2^14 Im(a_i). Because each sum holds 2^14 times the
 coefficient besides the product, a tie in its rounding is decided by the
-parity of the coefficient, so that the result equals the rounding of the
-product alone. The result is saturated to 18 bits. The order of the sums
+parity of the coefficient, so that the result equals the coefficient less
+the product rounded half to even. It is then saturated to 18 bits. The order of the sums
 reads every coefficient before it is written.
 
 The forward run forms v64 to v67 from pilots 60 to 63 and the backward run
