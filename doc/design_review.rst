@@ -472,9 +472,10 @@ without an RTL test yet name the check that the RTL must add.
      - moderate
      - Bench run ``+test=wide`` on the ``wide`` case, four sustained echo
        packets whose 28 blocks all take the wide channel, fed as in the
-       workload run. The worst packet takes 55,144 cycles, 4,147 more than
-       the workload run's 50,997 (``make bench-verilator``, commit
-       1b4dd9a, with the band-edge continuation's solve phase).
+       workload run. The worst packet takes 57,678 cycles, 6,324 more than
+       the workload run's 51,354 (``make bench-verilator``, commit
+       5d112a5, with the four-tap continuation's measure and solve
+       phases).
      - bench ``wide``, one of sign-off's twelve runs since the echoes case
        joined the levels case, so ``bench_max_turnaround_cycles`` is the
        worst of the workload and wide runs

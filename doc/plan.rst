@@ -709,12 +709,13 @@ synth-pilot`` gives 201,789 um2, an increase of 45,051 um2. The four shared
 multipliers, widened to 20 x 16 bits and built for speed, take about 42,400
 um2 of the head. The fold's units grew by about 10,000 um2, as estimated.
 
-The band-edge continuation keeps its state in the estimate's existing
-fields and adds no register. ``make synth-pilot`` gives the chain head
-225,930 um2 against 208,074 um2 before it, most of the 17,856 um2 in the
-divider, the solve's operand selection and the wide pass's virtual-pilot
-selection, and the whole synthesis grows by 21,526 um2 and 2,075 cells to
-134,373 cells.
+The band-edge continuation keeps its sums, coefficients and virtual pilots
+in the estimate's existing fields. ``make synth-pilot`` gives the chain head
+233,958 um2 and 1,446 registers against 208,074 um2 and 1,422 registers
+without a continuation. Most of the difference lies in the solve's operand
+selection, the divider and the wide pass's virtual-pilot selection, and the
+24 new registers are the solve's control word, the scaling shift and one
+sign. The whole synthesis of commit 5d112a5 has 135,046 cells.
 
 Release 1.2's layout places 2,197,661 um2 of cells in the frozen core, a
 utilization of 70.6%, with a synthesized area of 1,793,126 um2 (placed 1.226
