@@ -73,8 +73,7 @@ module drx_pilot #(
     // loading of the continuation's power, b = a + (a >> LOADING_SHIFT)
     localparam int LOADING_SHIFT = 6;
 
-    // operands of the shared multipliers in the measure pass and the solve
-    // phase, named by the control word
+    // operands named by the control word
     localparam logic [3:0] B_ZERO = 4'd0;
     localparam logic [3:0] B_PILOT = 4'd1;
     localparam logic [3:0] B_BEFORE1 = 4'd2;
@@ -170,6 +169,7 @@ module drx_pilot #(
     logic [3:0]  beat;
     logic        first_q;
     logic        final_q;
+
     // pilot signs {re negative, im negative} of p_i
     function automatic logic [1:0] pilot_sign(input logic [6:0] index);
         case (index)
@@ -434,18 +434,18 @@ module drx_pilot #(
     // four's in steps of 2, the even pilots from 124 and the odd ones from
     // 125, each sweep opening with the pilots its first products pair with
     function automatic logic [6:0] measure_pilot(input logic [9:0] at, input logic [9:0] lag);
-        logic [9:0] straight;
-        logic [9:0] third;
-        logic [9:0] fourth;
-        straight = at - lag;
-        third = at - (10'd389 + lag);
-        fourth = at - (10'd519 + lag);
+        logic [6:0] low;
+        logic [6:0] third;
+        logic [6:0] fourth;
+        low = at[6:0];
+        third = {low[5:0], 1'b0} + low - 7'(10'd3 * (10'd389 + lag));
+        fourth = {low[5:0], 1'b0} - 7'(10'd2 * (10'd519 + lag)) + (at >= 10'd583 + lag ? 7'd125 : 7'd0);
         if (at <= 10'd387 + lag) begin
-            measure_pilot = straight[6:0];
+            measure_pilot = low - lag[6:0];
         end else if (at <= 10'd516 + lag) begin
-            measure_pilot = 7'({third[5:0], 1'b0} + third[6:0]);
+            measure_pilot = third;
         end else begin
-            measure_pilot = 7'({fourth[5:0], 1'b0} + (at >= 10'd583 + lag ? 7'd125 : 7'd0));
+            measure_pilot = fourth;
         end
     endfunction
 
@@ -458,6 +458,10 @@ module drx_pilot #(
         measure_control.capture = at >= 10'd4 && at <= 10'd652;
         measure_control.null_load = at >= 10'd4 && at <= 10'd66 && !at[0];
         measure_control.delay = at >= 10'd5 && at <= 10'd653;
+
+        // the accumulators add in every cycle, so operand b is zero for the
+        // products that would reach them with the switch terms and for those
+        // of the pilots that open a strided sweep
         if (at >= 10'd5 && at <= 10'd132) begin
             measure_control.operand_b = B_PILOT;
         end else if ((at >= 10'd133 && at <= 10'd260) || (at >= 10'd394 && at <= 10'd521)) begin
@@ -470,8 +474,8 @@ module drx_pilot #(
         measure_control.sum_load = at == 10'd135 || at == 10'd263 || at == 10'd395 || at == 10'd524
                                    || at == 10'd656;
 
-        // A is scaled in its own sum field, from cycle 141, the lag sums from
-        // 269, 397 and 525, and lag four from the solve phase's cycle 0
+        // A is scaled in the sum field from cycle 141, the lag sums from 269,
+        // 397 and 525, and lag four from the solve phase's cycle 0
         phase = 7'(at - 10'd13);
         measure_control.halve = at >= 10'd141 && at <= 10'd549 && phase < 7'(shift);
         measure_control.power_copy = at == 10'd166;
@@ -1190,9 +1194,11 @@ module drx_pilot #(
     assign narrow_re_in = acc_re[36:0] & {37{narrowing}};
     assign narrow_im_in = acc_im[36:0] & {37{narrowing}};
     assign parity_re = narrow_mode == 2'd1 && ((narrow_target == 3'd1 && coefficient[1][18])
-                       || (narrow_target == 3'd2 && coefficient[2][18]) || (narrow_target == 3'd3 && coefficient[3][18]));
+                       || (narrow_target == 3'd2 && coefficient[2][18])
+                       || (narrow_target == 3'd3 && coefficient[3][18]));
     assign parity_im = narrow_mode == 2'd2 && ((narrow_target == 3'd1 && coefficient[1][0])
-                       || (narrow_target == 3'd2 && coefficient[2][0]) || (narrow_target == 3'd3 && coefficient[3][0]));
+                       || (narrow_target == 3'd2 && coefficient[2][0])
+                       || (narrow_target == 3'd3 && coefficient[3][0]));
     assign narrowed_re = narrow_solve(narrow_re_in, narrow_mode == 2'd1, parity_re, narrow_mode == 2'd1);
     assign narrowed_im = narrow_solve(narrow_im_in, narrow_mode == 2'd3, parity_im, narrow_mode == 2'd2);
     assign predicted = {narrowed_re[15:0], narrowed_im[15:0]};
