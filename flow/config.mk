@@ -67,7 +67,7 @@ export OR_SEED = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/bank_registers.tcl
 export BANK_STRIP_FILL = 0.5
 # unit centres in um where global placement starts, those of r32-h
-export PLACE_ANCHORS = u_resamp 762 692 u_sync 514 1187 u_fft 2341 1232 u_pilot 2045 435 gen_ici[0] 2897 684 u_out 3135 903
+export PLACE_ANCHORS = u_resamp 762 692 u_sync 514 1187 u_fft 2341 1232 u_pilot 2045 435 gen_ici[0] 2840 810 u_out 3100 130
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/global_place_hooks.tcl
 # spare cells, one in a hundred, spread by the logic in each 200 um tile
 export SPARE_FRACTION = 0.01
