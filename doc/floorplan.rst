@@ -192,6 +192,47 @@ east-west and 264 um north-south, since the channel banks take the east end
 of the middle band. Every fence tried at the centroid made timing and
 congestion worse (run record Resampler cluster).
 
+Unit anchors
+------------
+
+The east end of the core, where the transform engine's second bank pair
+(FD1) stands, joins the middle band only through the channel-bank gap and
+three passages of about 22 um between the banks' corners, so that a unit
+split across them takes its own wires through the passages. Global placement
+settles the chain's units there by a small margin, and the four-tap netlist
+left free put the chain head against FD1's southern bank, the canceller
+north of FD1, and its wires through the passages (146 gcells over the
+reserve at global routing and up to 507 on other netlists of the same RTL).
+After the first global placement, each unit named in ``PLACE_ANCHORS`` is
+therefore shifted so that the mean of its cells lies at its anchor, and
+global placement runs again incrementally from there
+(``flow/place_anchors.tcl``, the first step of the hook after global
+placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - anchor (um)
+   * - ``u_resamp``
+     - 762, 692
+   * - ``u_sync``
+     - 514, 1,187
+   * - ``u_fft``
+     - 2,341, 1,232
+   * - ``u_pilot`` (chain head)
+     - 2,045, 435
+   * - ``gen_ici[0]`` (canceller)
+     - 2,840, 810
+   * - ``u_out``
+     - 3,100, 130
+
+The first four are the unit centres of the band-edge layout r32-h. The
+canceller is anchored in the middle of the gap between FD1's banks, where
+both banks' pins face, and the output stage beside the soft-symbol ports
+south of FD1. Fences, tried instead, made timing and congestion worse, as
+they did for the resampler.
+
 Pins
 ----
 
