@@ -375,3 +375,6 @@ runs/release20_mends_congestion.png: $(FLOW_DIR)/$(DESIGN)_congestion.png
 
 runs/release20_band_edge_congestion.png: $(FLOW_DIR)/$(DESIGN)_congestion.png
 	convert $< -resize 800x -colors 64 $@
+
+runs/release20_edge_power_congestion.png: $(FLOW_DIR)/$(DESIGN)_congestion.png
+	convert $< -resize 800x -colors 64 $@
