@@ -219,9 +219,54 @@ A release that cannot meet a figure lists the miss as open, in a table with
 the columns clock, corner, mean and reason. The check passes a listed miss
 only at the mean given there, and fails it once the figure is met.
 
-Release 2.0 (r32-h) lists no miss. Its ``clk_core`` means are 1.978 and
-0.886 ns, 3 ps late at both corners, and its ``clk_fabric`` means 1.904
-and 0.894 ns, on target at the slow corner and 4 ps late at the fast one.
+.. list-table:: Open insertion delay misses, release 2.0 (r35-j)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean
+     - reason
+   * - ``clk_core``
+     - slow
+     - 2.042 ns
+     - 67 ps late; the routed tree of the four-tap layout came out 177 ps
+       late, and the trim's moves took back 110 ps at this corner while
+       the fast one moved 10 ps later
+   * - ``clk_core``
+     - fast
+     - 0.936 ns
+     - 53 ps late, as at the slow corner
+
+Release 2.0's ``clk_fabric`` means are 1.904 and 0.892 ns, on target at
+the slow corner and 2 ps late at the fast one.
+
+A port whose budget the views miss is listed as open in the same way, in a
+table with the columns corner, mode, check, port, slack and reason. The
+check passes a listed miss only at the slack given there, and fails it once
+the budget is met.
+
+.. list-table:: Open port budget misses, release 2.0 (r35-j)
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - check
+     - port
+     - slack
+     - reason
+   * - fast
+     - func
+     - hold
+     - ``bist_wdata_i[46]``
+     - -0.0005 ns
+     - the hold arc of 0.836 ns to ``clk_core`` counts the tree's 53 ps
+       of lateness at the fast corner
+   * - fast
+     - shift
+     - hold
+     - ``bist_wdata_i[46]``
+     - -0.0005 ns
+     - as in functional mode
 
 Each Liberty model states the mean of both clocks at its corner in a
 comment line below its generator line, and carries a ``min_clock_tree_path``
@@ -683,8 +728,10 @@ in the LEF or the GDS, when the supply pins are not TopMetal1 straps, when a
 timed pin lacks its antenna figure, when the GDS top cell is not
 ``frangipani_drx``, when the mean insertion delay of either clock has moved
 beyond the bound of section Clocks and is not listed as an open miss at
-that mean, when a listed miss meets its target, when the clock table's
-caption names no release, and when a file or a figure cannot be read.
+that mean, when a listed miss meets its target, when a port misses its
+budget and is not listed as an open miss at that slack, when a listed port
+miss meets its budget, when the clock table's caption names no release,
+and when a file or a figure cannot be read.
 
 ``make check-integration-negative`` passes only if the check fails on each
 of these faults:
@@ -694,11 +741,15 @@ of these faults:
 * that pin moved to the east edge
 * the fast view cut short
 * ``clk_fabric``'s clock tree path arcs and mean in the fast view delayed by
-  20 ps
+  30 ps
 * ``clk_core``'s arcs and mean in the slow view delayed by 40 ps, with a
-  copy of this document that lists a slow ``clk_core`` miss at 25 ps late
+  copy of this document that lists the slow ``clk_core`` miss at 2.000 ns
 * a copy of this document that lists the met fast ``clk_fabric`` mean as a
   miss
+* a copy of this document that lists the fast hold miss of
+  ``bist_wdata_i[46]`` at -0.0100 ns
+* a copy of this document that lists the met slow setup budget of
+  ``smp_valid_i`` as a miss
 * the mean line removed from the slow view
 * a figure dropped from the clock table
 * the release removed from the clock table's caption

@@ -544,6 +544,7 @@ def read_clock_targets(path):
 
 
 MISS_HEADER = ["clock", "corner", "mean", "reason"]
+PORT_MISS_HEADER = ["corner", "mode", "check", "port", "slack", "reason"]
 
 
 # misses of the insertion targets that a release lists as open, each with the
@@ -558,6 +559,22 @@ def read_listed_misses(path):
         if not clock or cells[1] not in ("slow", "fast") or not mean or not cells[3].strip():
             raise ParseError(f"{path}: cannot read open miss row {cells}")
         listed[(clock.group(1), cells[1])] = float(mean.group(1))
+    return listed
+
+
+# port budget misses that a release lists as open, each with the slack it was
+# measured at; a missing table lists none
+def read_listed_port_misses(path):
+    text = Path(path).read_text()
+    rows = next((rows[1:] for rows in list_tables(text, path) if rows[0] == PORT_MISS_HEADER), [])
+    listed = {}
+    for cells in rows:
+        port = re.fullmatch(r"``([\w\[\]]+)``", cells[3]) if len(cells) == len(PORT_MISS_HEADER) else None
+        slack = re.fullmatch(r"(-[0-9.]+) ns", cells[4]) if port else None
+        if (not port or cells[0] not in ("slow", "fast") or cells[1] not in ("func", "shift")
+                or cells[2] not in ("setup", "hold") or not slack or not cells[5].strip()):
+            raise ParseError(f"{path}: cannot read open port miss row {cells}")
+        listed[(cells[0], cells[1], cells[2], port.group(1))] = float(slack.group(1))
     return listed
 
 
@@ -709,7 +726,7 @@ def uncertainty(sdc, check, launch, capture):
     return value
 
 
-def time_ports(view, mode, sdc, spec, lef_pins, slew, data_slews, report):
+def time_ports(view, mode, sdc, spec, lef_pins, slew, data_slews, listed_ports, report):
     clocks = sdc["clocks"]
     for name, clock in clocks.items():
         if clocks[name]["waveform"][0] != 0.0:
@@ -828,8 +845,18 @@ def time_ports(view, mode, sdc, spec, lef_pins, slew, data_slews, report):
               f"data slews {', '.join(map(str, data_slews))} ns")
     for (group, check), (slack, port, detail) in sorted(worst.items()):
         print(port_line(view.corner, mode, check, slack, group, port, detail))
-        if slack < 0:
-            report.fail(f"{view.corner} {mode}: {check} of {port} misses its budget by {-slack:.3f} ns ({detail})")
+        key = (view.corner, mode, check, port)
+        if key in listed_ports:
+            # a listed miss holds only at the slack it was listed with
+            if slack >= 0:
+                report.fail(f"{view.corner} {mode}: {check} of {port} meets its budget, so its open miss must be dropped")
+            elif abs(slack - listed_ports[key]) > 0.0015:
+                report.fail(f"{view.corner} {mode}: {check} of {port} misses by {-slack:.4f} ns, not the "
+                            f"{-listed_ports[key]:.4f} ns of its open miss")
+            else:
+                print(f"MISS {view.corner} {mode}: {check} of {port} misses its budget by {-slack:.4f} ns, listed as open")
+        elif slack < 0:
+            report.fail(f"{view.corner} {mode}: {check} of {port} misses its budget by {-slack:.4f} ns ({detail})")
 
 
 def port_line(corner, mode, check, slack, group, port, detail):
@@ -906,6 +933,7 @@ def run_check(arguments):
     floorplan = read_floorplan(arguments.floorplan)
     targets, bound, release = read_clock_targets(arguments.targets)
     listed = read_listed_misses(arguments.targets)
+    listed_ports = read_listed_port_misses(arguments.targets)
     lef_pins = check_lef(arguments.lef, spec, floorplan, report)
     if arguments.gds:
         check_gds(arguments.gds, report)
@@ -933,7 +961,8 @@ def run_check(arguments):
     for mode, sdc in sorted(modes.items()):
         check_budgets(mode, sdc, spec, shift_budget, shift_period, directions, report)
         for corner in CORNERS:
-            time_ports(views[corner], mode, sdc, spec, lef_pins, arguments.slew, arguments.data_slews, report)
+            time_ports(views[corner], mode, sdc, spec, lef_pins, arguments.slew, arguments.data_slews, listed_ports,
+                       report)
     if report.failures:
         print(f"check-integration: FAIL, {len(report.failures)} problems")
         return 1

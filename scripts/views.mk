@@ -92,11 +92,11 @@ check-integration-negative:
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib,$(VIEWS_NEGATIVE)/cut.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/cut.txt; \
 		test $$? -eq 1 && grep "cannot read the views" $(VIEWS_NEGATIVE)/cut.txt
-	$(VIEWS_PYTHON) tests/checks/views_faults.py shift-clock $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib clk_core 0.030 \
+	$(VIEWS_PYTHON) tests/checks/views_faults.py shift-clock $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib clk_fabric 0.030 \
 		$(VIEWS_NEGATIVE)/shifted_clock.lib
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_fast.lib,$(VIEWS_NEGATIVE)/shifted_clock.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/shifted_clock.txt; \
-		test $$? -eq 1 && grep "FAIL fast: clk_core mean insertion delay .* ps from release 1.2's" $(VIEWS_NEGATIVE)/shifted_clock.txt
+		test $$? -eq 1 && grep "FAIL fast: clk_fabric mean insertion delay .* ps from release 1.2's" $(VIEWS_NEGATIVE)/shifted_clock.txt
 	$(VIEWS_PYTHON) tests/checks/views_faults.py shift-clock $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib clk_core 0.040 \
 		$(VIEWS_NEGATIVE)/shifted_miss.lib
 	$(VIEWS_PYTHON) tests/checks/views_faults.py list-miss doc/integration.rst clk_core slow 2.000 $(VIEWS_NEGATIVE)/listed_miss.rst
@@ -105,11 +105,23 @@ check-integration-negative:
 		> $(VIEWS_NEGATIVE)/shifted_miss.txt; \
 		test $$? -eq 1 && grep "FAIL slow: clk_core mean insertion delay [0-9.]* ns differs from the 2.000 ns of its open miss" \
 		$(VIEWS_NEGATIVE)/shifted_miss.txt
-	$(VIEWS_PYTHON) tests/checks/views_faults.py list-miss doc/integration.rst clk_core fast 0.883 $(VIEWS_NEGATIVE)/stale_miss.rst
+	$(VIEWS_PYTHON) tests/checks/views_faults.py list-miss doc/integration.rst clk_fabric fast 0.890 $(VIEWS_NEGATIVE)/stale_miss.rst
 	$(subst --targets doc/integration.rst,--targets $(VIEWS_NEGATIVE)/stale_miss.rst,$(CHECK_INTEGRATION)) $(VIEWS_CLEAN_ARGS) \
 		> $(VIEWS_NEGATIVE)/stale_miss.txt; \
-		test $$? -eq 1 && grep "FAIL fast: clk_core mean insertion delay [0-9.]* ns meets its target, so its open miss must be dropped" \
+		test $$? -eq 1 && grep "FAIL fast: clk_fabric mean insertion delay [0-9.]* ns meets its target, so its open miss must be dropped" \
 		$(VIEWS_NEGATIVE)/stale_miss.txt
+	$(VIEWS_PYTHON) tests/checks/views_faults.py list-port-miss doc/integration.rst fast func hold bist_wdata_i[46] -0.0100 \
+		$(VIEWS_NEGATIVE)/moved_port_miss.rst
+	$(subst --targets doc/integration.rst,--targets $(VIEWS_NEGATIVE)/moved_port_miss.rst,$(CHECK_INTEGRATION)) $(VIEWS_CLEAN_ARGS) \
+		> $(VIEWS_NEGATIVE)/moved_port_miss.txt; \
+		test $$? -eq 1 && grep "FAIL fast func: hold of bist_wdata_i\[46\] misses by [0-9.]* ns, not the 0.0100 ns of its open miss" \
+		$(VIEWS_NEGATIVE)/moved_port_miss.txt
+	$(VIEWS_PYTHON) tests/checks/views_faults.py list-port-miss doc/integration.rst slow func setup smp_valid_i -0.0100 \
+		$(VIEWS_NEGATIVE)/stale_port_miss.rst
+	$(subst --targets doc/integration.rst,--targets $(VIEWS_NEGATIVE)/stale_port_miss.rst,$(CHECK_INTEGRATION)) $(VIEWS_CLEAN_ARGS) \
+		> $(VIEWS_NEGATIVE)/stale_port_miss.txt; \
+		test $$? -eq 1 && grep "FAIL slow func: setup of smp_valid_i meets its budget, so its open miss must be dropped" \
+		$(VIEWS_NEGATIVE)/stale_port_miss.txt
 	sed '/mean register insertion delay/d' $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib > $(VIEWS_NEGATIVE)/no_mean.lib
 	$(CHECK_INTEGRATION) $(subst $(VIEWS_CHECKED)/$(VIEWS_NAME)_slow.lib,$(VIEWS_NEGATIVE)/no_mean.lib,$(VIEWS_CLEAN_ARGS)) \
 		> $(VIEWS_NEGATIVE)/no_mean.txt; \

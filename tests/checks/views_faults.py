@@ -3,11 +3,13 @@
        views_faults.py shift-clock LIB CLOCK DELTA_NS OUT
        views_faults.py move-pin LEF PIN EDGE OUT
        views_faults.py list-miss RST CLOCK CORNER MEAN_NS OUT
+       views_faults.py list-port-miss RST CORNER MODE CHECK PORT SLACK_NS OUT
 
 Writes a faulty copy of a hand-off view for the negative integration check:
 every table of PIN's arcs of TIMING_TYPE raised by DELTA_NS, both clock tree
 path arcs and the mean insertion delay of CLOCK raised by DELTA_NS, PIN's shapes moved to EDGE of the die,
-or an open insertion delay miss of CLOCK at CORNER listed at MEAN_NS in a copy of the integration notes.
+an open insertion delay miss of CLOCK at CORNER listed at MEAN_NS in a copy of the integration notes,
+or an open budget miss of PORT listed at SLACK_NS there.
 """
 
 import re
@@ -98,6 +100,20 @@ def list_miss(rst, clock, corner, mean, out):
     Path(out).write_text(text)
 
 
+PORT_MISS_HEADER = "   * - corner\n     - mode\n     - check\n     - port\n     - slack\n     - reason\n"
+
+
+def list_port_miss(rst, corner, mode, check, port, slack, out):
+    text = Path(rst).read_text()
+    row = (f"   * - {corner}\n     - {mode}\n     - {check}\n     - ``{port}``\n     - {slack:.4f} ns\n"
+           f"     - listed by the negative check\n")
+    header = re.search(r"^\.\. list-table::[^\n]*\n(?:[ \t]+:[^\n]*\n)*\n" + re.escape(PORT_MISS_HEADER), text, re.M)
+    if not header:
+        raise SystemExit(f"no open port miss table in {rst}")
+    end = re.compile(r"\n*(?=^\S|\Z)", re.M).search(text, header.end()).start() + 1
+    Path(out).write_text(text[:end] + row + text[end:])
+
+
 def main(argv):
     if len(argv) == 7 and argv[1] == "slow-arc":
         slow_arc(argv[2], argv[3], argv[4], float(argv[5]), argv[6])
@@ -107,6 +123,8 @@ def main(argv):
         move_pin(argv[2], argv[3], argv[4], argv[5])
     elif len(argv) == 7 and argv[1] == "list-miss":
         list_miss(argv[2], argv[3], argv[4], float(argv[5]), argv[6])
+    elif len(argv) == 9 and argv[1] == "list-port-miss":
+        list_port_miss(argv[2], argv[3], argv[4], argv[5], argv[6], float(argv[7]), argv[8])
     else:
         print(__doc__.strip())
         return 2
