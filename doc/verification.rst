@@ -482,6 +482,23 @@ bench-verilator BENCH_RUNS=+test=doppler`` in that tree::
    packet 0: 14 symbol errors of 2464 against the sent data, at most 0 (model 14)
    BENCH FAIL
 
+The edges_three and edges_15157 cases test the four-tap continuation of
+R2.0-12: four clean packets on a direct path and two echoes, at 10,500 and
+15,157 Hz, with the residual carrier on candidates 2 and 3 and pilots at
+81 to 105 a part, each judged with no error allowed. On the RTL and model
+of the two-tap continuation (commit be4593a) with the cases written by
+that model and this generator, three of the four fail, every error at k =
+253 to 255. Lines from ``doppler.log`` of ``make bench-verilator
+BENCH_RUNS=+test=doppler`` in that tree::
+
+   case edges_three: 19646 samples, 3 packets, 7392 symbols, 3 packets judged against the sent data
+   packet 0: 7 symbol errors of 2464 against the sent data, at most 0 (model 7)
+   packet 1: 0 symbol errors of 2464 against the sent data, at most 0 (model 0)
+   packet 2: 16 symbol errors of 2464 against the sent data, at most 0 (model 16)
+   case edges_15157: 6761 samples, 1 packets, 2464 symbols, 1 packets judged against the sent data
+   packet 0: 6 symbol errors of 2464 against the sent data, at most 0 (model 6)
+   BENCH FAIL
+
 The committed ``tests/cases`` are written by release 2.0's model
 (``RTL_RELEASE`` is 2.0), and the RTL meets the bound on all four echo
 packets in the doppler run.
