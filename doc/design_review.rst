@@ -525,14 +525,17 @@ without an RTL test yet name the check that the RTL must add.
        the tail, and the chain's gate through the estimator's measure pass,
        where the canceller and the output stage do nothing.
      - serious
-     - Open. ``make bench-enables`` counts 14,520 enabled cycles of the
-       resampler's gate in the workload run against 8,052 in release 1.2,
-       and 28,035 of the chain's against 22,407. A gate of its own for the
-       resampler's setup, lanes and write registers (2,666 registers),
-       closed through the folds, is estimated at -0.30 mW, and one for the
-       canceller and output stage, open only while the chain head streams,
-       at about -0.97 mW.
-     - sign-off's power goal on the recorded run of r21-h
+     - Open at 40.483 mW (r35-j). The canceller stages now have a clock
+       gate of their own (``u_cg_cancel``), open only while an item passes
+       through them: 11,109 enabled cycles of the 230,644 of the workload
+       run against the chain gate's 33,600 (``make bench-enables``), and
+       the canceller draws 0.900 mW less than on r32-h. Output port
+       drivers with 2 ns of slack or more keep their size through the
+       repair after the clock tree. A gate of its own for the resampler's
+       setup, lanes and write registers (2,666 registers), closed through
+       the folds, is estimated at -0.30 mW and not built.
+     - sign-off's power goal on the recorded runs of r21-h, r32-h (41.052
+       mW) and r35-j
    * - R2.0-11
      - Three causes of symbol errors on clean Doppler packets. The rotator
        started every block at phase zero, so a carrier rotation that the

@@ -8,19 +8,20 @@ straps over the whole die and leaves TopMetal2 to the SoC grid. It has two
 synchronous clocks, two asynchronous resets and 665 signal pins, all on the
 die edge.
 
-Release 2.0 is the layout r32-h, a new implementation of the release 2.0
-RTL (switched pilot estimator with its band-edge continuation and two-pass
-tail fold) on release 1.2's floorplan. The die, the pins and their order,
-the macro places, the power straps and the use of TopMetal1 are release
-1.2's, and sign-off holds the ports, pin shapes, pin order and outline to
-release 1.2's layout r13-a. Every cell, wire and fill shape below TopMetal1
-is new (run records *Release 2.0 layout* and *Release 2.0 band edge and
-clock trim*). Section Changes in release 2.0 lists what the SoC sees
-change. A figure that names r32-h is release 2.0's. A figure that names
-r21-h or r27-f belongs to an earlier layout of release 2.0, and one that
-names r13-a, r12-a, r11-j or eco-6 to an earlier release; neither was
-measured again on r32-h, unless this document gives an r32-h figure beside
-it.
+Release 2.0 is the layout r35-j, a new implementation of the release 2.0
+RTL (switched pilot estimator with its four-tap band-edge continuation,
+the canceller's own clock gate and the two-pass tail fold) on release
+1.2's floorplan. The die, the pins and their order, the macro places, the
+power straps and the use of TopMetal1 are release 1.2's, and sign-off
+holds the ports, pin shapes, pin order and outline to release 1.2's layout
+r13-a. Every cell, wire and fill shape below TopMetal1 is new (run records
+*Release 2.0 layout*, *Release 2.0 band edge and clock trim* and *Release
+2.0 four-tap band edge, setup and power*). Section Changes in release 2.0
+lists what the SoC sees change. A figure that names r35-j is release 2.0's.
+A figure that names r21-h, r27-f or r32-h belongs to an earlier layout of
+release 2.0, and one that names r13-a, r12-a, r11-j or eco-6 to an earlier
+release; neither was measured again on r35-j, unless this document gives
+an r35-j figure beside it.
 
 Changes in release 2.0
 ----------------------
@@ -37,25 +38,27 @@ prints it for release 1.2's committed models and for release 2.0's.
 
    * - corner and check
      - release 1.2 (r13-a)
-     - release 2.0 (r32-h)
+     - release 2.0 (r35-j)
    * - slow, setup
      - +0.834 ns, ``soft_ready_i``
-     - +0.531 ns, ``bist_rdata_o[34]``
+     - +0.683 ns, ``bist_rdata_o[53]``
    * - slow, hold
      - +0.143 ns, ``bist_en_i``
-     - +0.102 ns, ``bist_sel_i[3]``
+     - +0.077 ns, ``scan_in_i[2]``
    * - fast, setup
      - +2.537 ns, ``soft_ready_i``
-     - +2.531 ns, ``soft_ready_i``
+     - +2.538 ns, ``soft_ready_i``
    * - fast, hold
      - +0.022 ns, ``bist_en_i``
-     - +0.018 ns, ``pt_data_i[106]``
+     - -0.0005 ns, ``bist_wdata_i[46]``, listed open
 
-Every port meets its budget at both corners in both modes. The margins
-move because the trees reach the registers at the target means with a new
-spread. The mean insertion delays are within 10 ps of release 1.2's at both
-corners (section Clocks). Power at the workload rises from 37.9 to
-41.05 mW, above the block's 40 mW (section Power).
+Every port but one meets its budget at both corners in both modes. The
+margins move because the trees reach the registers with a new spread, and
+``clk_core``'s means are 67 ps late at the slow corner and 53 ps at the
+fast one, listed open with the fast hold of ``bist_wdata_i[46]`` (section
+Clocks). ``clk_fabric``'s means are within 2 ps of release 1.2's. Power
+at the workload rises from 37.9 to 40.48 mW, above the block's 40 mW
+(section Power).
 
 Views
 -----
@@ -287,7 +290,7 @@ hand-off constraints give them as plain numbers on ideal clocks, which is the
 same reference as long as the SoC tree meets the insertion delay above.
 Every port has 12.0 ns in scan shift mode.
 
-.. list-table:: Budgets and the worst slack of the views against them, functional mode, r32-h
+.. list-table:: Budgets and the worst slack of the views against them, functional mode, r35-j
    :header-rows: 1
 
    * - ports
@@ -298,53 +301,53 @@ Every port has 12.0 ns in scan shift mode.
    * - ``smp_valid_i``, ``smp_re_i``, ``smp_im_i``
      - ``clk_core``
      - 3.1 ns in
-     - +2.368 ns
-     - +0.083 ns
+     - +2.119 ns
+     - +0.143 ns
    * - ``soft_ready_i``
      - ``clk_core``
      - 3.9 ns in
-     - +0.918 ns
-     - +0.130 ns
+     - +0.909 ns
+     - +0.209 ns
    * - ``soft_valid_o``, ``soft_re_o``, ``soft_im_o``, ``soft_exp_o``,
        ``soft_last_o``
      - ``clk_core``
      - 3.9 ns out
-     - +2.008 ns
-     - +0.239 ns
+     - +2.286 ns
+     - +0.194 ns
    * - ``pt_data_i``, ``pt_valid_i``, ``pt_credit_i``
      - ``clk_fabric``
      - 7.0 ns in
-     - +6.602 ns
-     - +0.018 ns
+     - +6.301 ns
+     - +0.053 ns
    * - ``pt_data_o``, ``pt_valid_o``, ``pt_credit_o``
      - ``clk_fabric``
      - 7.0 ns out
-     - +6.187 ns
-     - +0.227 ns
+     - +5.665 ns
+     - +0.133 ns
    * - ``axi_*``
      - ``clk_fabric``
      - 7.0 ns in and out
-     - +5.983 ns
-     - +0.076 ns
+     - +6.198 ns
+     - +0.057 ns
    * - ``irq_o``
      - ``clk_fabric``
      - 7.0 ns out
-     - +6.774 ns
-     - +0.235 ns
+     - +7.146 ns
+     - +0.139 ns
    * - ``bist_*``
      - ``clk_core``
      - 3.9 ns in and out
-     - +0.531 ns
-     - +0.092 ns
+     - +0.683 ns
+     - -0.0005 ns at ``bist_wdata_i[46]``, listed open; +0.057 ns at the other ports
    * - ``scan_in_i``, ``scan_out_o``
      - ``clk_core``
      - 3.9 ns in and out
-     - +1.044 ns
-     - +0.085 ns
+     - +1.183 ns
+     - +0.044 ns
    * - ``rst_core_n``, ``rst_fabric_n``
      - none
      - 7.8 ns max delay
-     - at most +0.377 ns in the models
+     - at most +0.147 ns in the models
      -
 
 The slacks are those of ``make check-integration`` on the committed views.
@@ -352,14 +355,14 @@ It takes the clock pins at a 0.05 ns transition and the data pins at 0.05
 and at 0.4 ns, whichever is worse, and the outputs with the 10 fF load of the
 hand-off constraints. The reset margin is estimated from the models, because
 a delay bound that ignores clock latency is not kept in them. The models
-give it from the earliest register only: in r32-h's slow model
-``rst_core_n`` reaches its registers in 7.423 to 8.065 ns, so the margin
-there lies between -0.265 and +0.377 ns and the table gives its upper
-bound, and ``rst_fabric_n`` in 7.356 to 7.520 ns, with +0.280 to +0.444 ns.
+give it from the earliest register only: in r35-j's slow model
+``rst_fabric_n`` reaches its registers in 7.653 to 7.726 ns, so the margin
+there lies between +0.074 and +0.147 ns and the table gives its upper
+bound, and ``rst_core_n`` in 6.686 to 7.233 ns, with +0.567 to +1.114 ns.
 On the flat layout, where sign-off times the pins to every flop's reset in
 test mode at the slow corner against 7.8 ns less the recovery time,
 ``rst_core_n``'s worst register had 0.334 ns to spare on r27-f (recorded
-sign-off run, ``u_fft.sample_b[24]``), not measured again on r32-h, and ``rst_fabric_n`` is not among
+sign-off run, ``u_fft.sample_b[24]``), not measured again on r35-j, and ``rst_fabric_n`` is not among
 the five worst paths of the group, the fifth of which has 1.505 ns. In functional mode
 they reach only the first synchronizer stage.
 
@@ -499,9 +502,9 @@ pitch must be checked again.
      - value
      - run
    * - power, typical corner, bench activity
-     - 41.1 mW, over the 40 mW allowed (release 1.2: 37.9 mW, release 1.0:
+     - 40.5 mW, over the 40 mW allowed (release 1.2: 37.9 mW, release 1.0:
        52.6 mW)
-     - recorded sign-off run on r32-h
+     - recorded sign-off run on r35-j
    * - static drop on ``VDD``, from the TopMetal2 crossings to the cells
      - 1.40 mV, 0.12% of the supply
      - recorded sign-off run on r21-h
