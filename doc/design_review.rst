@@ -593,7 +593,15 @@ without an RTL test yet name the check that the RTL must add.
        behind a closed clock gate keeps its start value, where silicon
        resets it by level.
      - moderate
-     - Open. The mutants were not scored on r32-h, and the check is listed
-       in ``signoff/pending``. The bench and the design are unchanged.
-     - sign-off's mutants check on r32-h; ``signoff run ... --only
-       mutants``
+     - Not seen since. On the RTL of r35-j (commit 5d112a5) the check's
+       own run of ``reset_cycles`` passes, and it catches 27 of 30
+       mutants and 18 of 20 in control logic. The cause of the failure on
+       r32-h was not confirmed. Five mutants survive: ``u_out.advance``
+       held at 1 as the load condition inside ``drx_ici`` (the canceller's
+       gate now opens only on ``advance``, so the condition differs only
+       in test mode), an inverted carry term of the resampler's lane-0
+       adder, ``u_seq.resamp_clock_en`` held at 1 (a clock gate left
+       open), ``drx_pilot``'s ``fd1_capture`` held at 1 (R2.0-8) and
+       ``drx_pilot``'s ``product_valid`` without its reset. No test was
+       added for them.
+     - sign-off's mutants check on r32-h and on the recorded run of r35-j
