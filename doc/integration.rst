@@ -655,11 +655,11 @@ boxes.
 Not signed off
 --------------
 
-Release 2.0 (r32-h) is not signed off. Its recorded sign-off run misses
-setup at the slow corner (-0.096 ns, 11 endpoints of the pilot estimator)
-and the power goal (41.052 mW against 40 mW), its mutants check scored no
-mutant (design review R2.0-13), its worst hold slack is +0.021 ns at the
-fast corner, and it has no run under the release bars.
+Release 2.0 (r35-j) is not signed off. Its recorded sign-off run fails on
+the missing port buffer of ``scan_in_i[2]`` (listed open since) and misses
+the power goal (40.483 mW against 40 mW), ``clk_core``'s means are 67 and
+53 ps late (section Clocks), its worst hold slack is +0.027 ns at the fast
+corner, and it has no run under the release bars.
 Release 1.2 (r13-a) is signed off by runs that end in SIGNOFF PASS (run
 record *Sign-off*). The table lists what the runs note as unchecked, and
 what the views leave out.

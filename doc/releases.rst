@@ -351,37 +351,41 @@ design review R2.0-11): the transform's rotation phase runs on from block
 to block, blocks are timed from the preamble sweep's centre moved by its
 Doppler lead, and a BIST request one or two cycles after a session is
 decided on its own timeline. The estimate of the subcarriers next to the
-band's edge was mended after that (run record *Release 2.0 band edge and
-clock trim*, design review R2.0-12): both channels take the pilots in
-frequency order and continue them past either end by a two-tap linear
-prediction, so that no estimate crosses the phase step between +4 and -4
-kHz.
+band's edge was mended after that (run records *Release 2.0 band edge and
+clock trim* and *Release 2.0 four-tap band edge, setup and power*, design
+review R2.0-12): both channels take the pilots in frequency order and
+continue them past either end by a four-tap linear prediction, so that no
+estimate crosses the phase step between +4 and -4 kHz. The canceller
+stages run on a clock gate of their own, open while an item passes through
+them (design review R2.0-10).
 
-Release 2.0 is the layout r32-h, ``make finish`` of that RTL on release
+Release 2.0 is the layout r35-j, ``make finish`` of that RTL on release
 1.2's floorplan, with the views made from it. The die, core, rows, pins
 and their order, macro places, power grid and TopMetal1 straps are release
 1.2's, and sign-off holds the ports, pin shapes, pin order and outline to
 r13-a through an excerpt of its DEF
 (``signoff/frangipani_drx_r13a_start.def``, written by
-``scripts/frozen_start.py``). The clock trees are built anew and trimmed
-to release 1.2's mean insertion delays, to which the SoC's trees are
-balanced, and both clocks now meet them at both corners. The earlier
-layouts of release 2.0, r21-h and r27-f, are replaced. Release 2.0 is not
-signed off: its power is over the limit (41.05 mW against 40 mW) and its
-setup slack at the slow corner is -0.096 ns, so it has no run under the
-release bars and no release commit.
+``scripts/frozen_start.py``). The chain's units are anchored in placement
+(floorplan, section Unit anchors). The clock trees are built anew and
+trimmed to release 1.2's mean insertion delays, to which the SoC's trees
+are balanced: ``clk_fabric`` meets them, and ``clk_core`` is 67 ps late at
+the slow corner and 53 ps at the fast one, listed as open. The earlier
+layouts of release 2.0, r21-h, r27-f and r32-h, are replaced. Release 2.0
+is not signed off: its power is over the limit (40.48 mW against 40 mW),
+``clk_core``'s insertion misses its target, and ``scan_in_i[2]`` has lost its port buffer, so it has no run
+under the release bars and no release commit.
 
 Every unit test and bench run passes bit-exactly on the RTL, with the
 clock-gate checks and the seeded faults of ``make bench-faults``. The
 doppler run counts the symbol errors of the echo packet at 100, 60, 80 and
-120 samples against the sent data, 1, 0, 0 and 0 within the bound of 24
-(191, 74, 171 and 430 in release 1.2), and then feeds the ``offsets`` case
-and the three ``edges`` cases, fifteen clean packets that must have no
-symbol error. The held-out echo packets meet the bound at every point with
-means of at most 0.5 (``make model-heldout``, part of ``make ci``). The
-workload run's turnaround is 50,997 cycles and the wide run's 55,144.
+120 samples against the sent data, none within the bound of 24 (191, 74,
+171 and 430 in release 1.2), and then feeds the ``offsets`` case and the
+five ``edges`` cases, nineteen clean packets that must have no symbol
+error. The held-out echo packets meet the bound at every point with means
+of at most 0.5 (``make model-heldout``, part of ``make ci``). The workload
+run's turnaround is 51,354 cycles and the wide run's 57,678.
 
-.. list-table:: Sign-off runs of r32-h
+.. list-table:: Sign-off runs of r35-j
    :header-rows: 1
 
    * - run
@@ -389,55 +393,52 @@ workload run's turnaround is 50,997 cycles and the wide run's 55,144.
      - result
    * - recorded run, ``signoff run signoff/frangipani_drx.toml --record -j
        8``
-     - r32-h, the tree of commit 4147e67 with its views
-     - SIGNOFF FAIL, 28 checks passed: the mutants check failed on its own run of reset_cycles with no mutant on (listed in ``signoff/pending`` after the run, R2.0-13), and slack (setup -0.096 ns at the slow corner) and the power goal (41.052 mW) are open; hold +0.021 ns, cell area 2,330,746 um2, turnaround 50,997 and 55,144 cycles; the figures of ``runs/signoff.csv`` written; ``signoff run --only mutants`` with that row ends OPEN on it
+     - r35-j, the tree of commit bba31a2 with its views
+     - SIGNOFF FAIL, 28 checks passed: electrical failed on ``scan_in_i[2]``, which has lost its port buffer (listed in ``signoff/pending`` after the run), and mutants on its stale pending row (taken out after the run; the check itself caught 27 of 30 and 18 of 20); the power goal (40.483 mW) is open; setup +0.171 ns func and +0.181 ns shift at the slow corner, hold +0.027 ns, cell area 2,324,114 um2, drop 0.050% of the supply, turnaround 51,354 and 57,678 cycles; the figures of ``runs/signoff.csv`` written
+   * - ``signoff run ... --only electrical`` with the pending row
+     - r35-j
+     - OPEN on the port buffer of ``scan_in_i[2]``, 18 of 19 items passed
    * - ``make equiv`` on four threads
-     - r32-h
+     - r35-j
      - EQUIVALENT
-   * - ``make early``, the early run on the layout after the clock tree
-     - r32-h
-     - every check it runs passes (lock, exceptions, constrained, sdc)
    * - the project's own checks (``make own-checks``,
        ``check-integration``, ``check-floorplan``, ``check-flow`` with
        their negative cases)
-     - r32-h
-     - every check passes; slack with the fill taken as grounded metal -0.126 ns at the slow corner in func mode, reported as pending
-   * - the kit's extra rules and the density variant
-     - not run on r32-h
+     - r35-j
+     - every check passes; slack with the fill taken as grounded metal +0.162 ns at the slow corner in func mode; ``check-integration`` passes with ``clk_core``'s means and the fast hold of ``bist_wdata_i[46]`` listed open
+   * - ``make early``, the kit's extra rules and the density variant
+     - not run on r35-j
      - r21-h, on the same floorplan and fill rules, had no marker and met
        Metal1 to TopMetal1
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Setup at the slow corner is -0.096 ns in functional mode, on paths of
-  ``u_pilot``'s accumulators and operand registers. The routed extraction
-  reads them 1.6 ns worse than global routing, where the estimator's cells
-  crowd, and about 0.3 ns of the worst is clock skew inside the chain's
-  gated tree. The ECO's repairs leave -0.095 ns in the flow's own timing
-  (run record *Release 2.0 band edge and clock trim*, section Layout), and
-  the miss is listed in ``signoff/pending``.
-* Power at the workload is 41.05 mW against 40 mW (37.86 mW in release
-  1.2; run record *Release 2.0 layout*, section Power, design review
-  R2.0-10). No fix has been tried, and the goal is listed open in
+* Power at the workload is 40.48 mW against 40 mW (37.86 mW in release
+  1.2; run record *Release 2.0 four-tap band edge, setup and power*,
+  section Power, design review R2.0-10), and the goal is listed open in
   ``signoff/pending``.
-* The band-edge continuation is exact for two paths. Three or more strong
-  paths are predicted only approximately: 7 of 120 drawn clean packets with
-  two echoes keep errors at k = 253 to 255 (R2.0-12).
-* Sign-off's mutants check scored no mutant on r32-h. Its own build of the
-  bench fails the ``reset_cycles`` run with no mutant on, which passes in
-  the bench check and in ``make bench-verilator`` (design review R2.0-13),
-  and the check is listed in ``signoff/pending``. On the RTL of r27-f the
-  mutant that holds ``drx_pilot``'s ``fd1_capture`` at 1 survived every
-  test (R2.0-8), argued equivalent at every valid output but not proved,
-  and a mutant of the resampler's lane-0 adder (``group_propagate[134]``
-  inverted) survived the bench with no test (verification notes, section
-  Results).
-* The saturation of the prediction coefficients cannot act: with the
-  power loaded by 1/64 the system stays positive definite, so no
-  coefficient part passes 32,764, and no test reaches that branch.
-* The global route ends 1 gcell over the Metal2 and Metal4 reserve, within
-  the 11 accepted, with no edge over its tracks; detailed routing is clean.
+* ``clk_core``'s mean insertion delays are 2.042 and 0.936 ns, 67 and 53
+  ps late against release 1.2's, and the fast corner's lateness leaves the
+  hold of ``bist_wdata_i[46]`` 0.5 ps short of the SoC's budget in both
+  modes. Both are listed open in *FRANGIPANI-DRX integration*, section
+  Clocks (run record *Release 2.0 four-tap band edge, setup and power*,
+  section Clock insertion delay).
+* ``scan_in_i[2]`` has no port buffer: the repair after the clock tree took
+  out the buffer that scan stitching had left at the chain's input, and
+  sign-off's electrical check fails on it (listed in ``signoff/pending``).
+* The band-edge continuation follows up to four paths exactly; channels of
+  more strong paths are continued as their best four-path fit (R2.0-12).
+* Five of sign-off's mutants survive the bench (design review R2.0-13):
+  ``drx_pilot``'s ``fd1_capture`` held at 1 (R2.0-8) and ``product_valid``
+  without its reset, the canceller's ``advance`` condition held at 1, a
+  carry term of the resampler's lane-0 adder and the resampler's clock
+  enable held at 1. No test was added for them.
+* The saturation of the prediction coefficients and the recursion's early
+  stop are reached only by the unit test's forced solve phases, since the
+  loaded system keeps every real block positive definite.
+* The global route ends 4 gcells over the reserve, within the 11 accepted,
+  with no edge over their tracks; detailed routing is clean.
 * The abstract follows release 1.2's outline and pins; the pins' antenna
   figures follow the new wiring.
 * Release 1.1's items on density at chip level and on the flow's power

@@ -812,13 +812,18 @@ survivors on release 2.0's first RTL, but whether the same mutant was
 drawn then is not known, and a search for a packet that meets it with the
 mutated adder was not made. It is a listed miss of the bench.
 
-On the band-edge RTL, the recorded sign-off run of r32-h (tree of commit
-4147e67) gives 99.2% of lines and 99.0% of branches by the design's own
-bench. Its mutants check stopped on its run of ``reset_cycles`` with no
-mutant on, which fails in that check's own build (design review R2.0-13),
-so no mutant was scored on this RTL. The saturation of the prediction
-coefficients in ``drx_pilot`` cannot be reached by any input, since the
-loaded system keeps every coefficient part below 32,765.
+On the four-tap RTL, the recorded sign-off run of r35-j (tree of commit
+bba31a2) gives 99.1% of lines and 98.5% of branches by the design's own
+bench, and its mutants check catches 27 of 30 mutants and 18 of 20 in
+control logic. The survivors are ``drx_pilot``'s ``fd1_capture`` held at
+1 (R2.0-8) and ``product_valid`` without its reset, the canceller's
+``advance`` condition held at 1 (the canceller's gate opens only on
+``advance``, so it differs only in test mode), an inverted carry term of
+the resampler's lane-0 adder and the resampler's clock enable held at 1,
+and no test was added for them. The saturation of the prediction
+coefficients and the recursion's early stop are reached only by the unit
+test's forced solve phases, since the loaded system keeps every real
+block positive definite.
 
 Release 2.0's model (``Config(release="2.0")``, specification section
 "Release 2.0: echoes late in the guard") is held by ``make model-echoes``,

@@ -99,3 +99,16 @@ r32-e,ICI_STAGES=1,134373,routed,,,,,,,,0,,,71.4,r32-d with earliness counted as
 r32-f,ICI_STAGES=1,134373,routed,,,,,,,,0,,,71.4,r32-e judged by the corner errors once the split error sees no gain: clk_fabric still 11 ps early in the estimate; stopped,,1 gcell
 r32-g,ICI_STAGES=1,134373,routed and repaired,-0.129,,,,0.021,,,0,,,71.4,r32-f with the trim sizing 5 branching levels below single chains (at most 32 cells): means 1.978/0.886 and 1.904/0.893 ns after two rounds; setup -0.129 ns after the limit rounds on u_pilot's accumulator paths (0.3 ns of launch-capture skew),,1 gcell
 r32-h,ICI_STAGES=1,134373,routed and repaired,-0.096,-0.689,11,,0.021,,,0,,2330746,71.4,release 2.0 layout of the band-edge RTL (make finish): r32-g with one more setup repair after the limit rounds (1% of the period priced at 10% of area); means 1.978/0.886 and 1.904/0.894 ns slow/fast; setup -0.096 ns on u_pilot's accumulator and operand paths; recorded run SIGNOFF FAIL on the mutants check's own baseline run (R2.0-13) with slack and power (41.052 mW) open,0.021,1 gcell
+r35-a,ICI_STAGES=1,134984,global route,0.072,,,,,174,,,,,,four-tap RTL (dba9279) placed as r32-h: chain head against FD1's south bank and canceller north of FD1; streams over CH0 on TopMetal1; stopped,,146 gcells
+r35-b,ICI_STAGES=1,,placed,-4.087,-459.706,400,,,,,,,,,842fd44 with the canceller gate: canceller in two inclusive boxes below and between FD1's banks; split around the south bank; stopped,,
+r35-c,ICI_STAGES=1,,placed,,,,,,,,,,,,canceller in one inclusive box over FD1's south bank and its register strip: detailed placement failed (DPL-0036),,
+r35-d,ICI_STAGES=1,,global route,,,,,,208,,,,,,842fd44 with the canceller gate placed free: chain head across the passage beside FD1's south bank; global routing stopped (GRT-0116),,
+r35-e,ICI_STAGES=1,,placed,-5.367,-2025.541,834,,,490,,,,,,chain head in three inclusive boxes south of west of and between the channel banks; global routing stopped (GRT-0232),,
+r35-f,ICI_STAGES=1,,global route,,,,,,,,,,,,unit anchors set before the flow's placement: no effect since it starts from the centre; as r35-d,,
+r35-g,ICI_STAGES=1,,global route,-1.957,-25.894,63,,,184,,,,,,anchors at r32-h's unit centres and an incremental placement from them: canceller split around FD1's south bank,,44 gcells
+r35-h,ICI_STAGES=1,,global route,0.024,,,,,194,,,,,,anchors: chain head west of the channel banks (1500 800) and canceller (2900 800),,398 gcells
+r35-i,ICI_STAGES=1,,global route,-4.007,,,,,233,,,,,,anchors at r35-a's unit centres,,507 gcells
+r35-j,ICI_STAGES=1,135046,routed and repaired,0.171,0.000,0,,0.027,178,,0,155463,2324114,71.3,release 2.0 layout of the four-tap RTL with the canceller gate (make finish): anchors chain head (2045 435) canceller (2840 810) output stage (3100 130) with the transform engine resampler and sync at r32-h's centres; means 2.042/0.936 (clk_core open) and 1.904/0.892 ns; setup +0.171 ns; recorded run SIGNOFF FAIL on electrical (scan_in_i[2] lost its port buffer) and on the mutants check's stale pending row with power (40.483 mW) open,0.027,4 gcells
+r35-k,ICI_STAGES=1,135046,global route,0.159,,,,,,,,,,,5d112a5: anchors chain head at the channel banks' gap (2350 800) canceller (2950 800) output stage (3100 130),,45 gcells
+r35-l,ICI_STAGES=1,135046,clock tree,,,,,,,,,,,,r35-j with the tree stage allowed to leave the slow mean up to 0.1 and then 0.3 ns below its target when taking out a pair of root inverters: no pair taken out since each pair's removal made the mean later (the four inverters repeat the 1.5 mm wire from the port); stopped and not kept,,
+r35-m,ICI_STAGES=1,135046,routed,,,,,,136,,0,,,,r35-j with clock nets routed on Metal4 to TopMetal1: routed means 2.154/0.927 ns against r35-j's 2.152/0.926; stopped and not kept,,3 gcells
